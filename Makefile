@@ -1,0 +1,51 @@
+export TMPDIR := /tmp
+BUILD   := build
+RTL     := $(shell grep -v '^\s*\#' rtl/files.f | grep -v '^\s*$$')
+LPF     := constraints/nd_top.lpf
+DEVICE  := --85k --package CABGA756 --speed 8
+SEED    ?= 1
+SEEDS   ?= 1 2 3 4
+
+.PHONY: check lint model synth pins pack pnr seeds bitstream full clean
+
+# CI: lint, model tests, unit and top-level tests, synthesis, pins, pack, planted bugs
+check:
+	scripts/check_all.sh
+
+lint:
+	scripts/lint.sh
+
+# Protocol models (rumur), outside CI
+model:
+	proto/run.sh
+
+# SYNTHESIS
+# Stages rerun when the content of their inputs changes, not their dates
+synth:
+	mkdir -p $(BUILD)/synth
+	scripts/stage.py $(BUILD)/synth/stamp $(BUILD)/synth/nd_top.json $(RTL) rtl/files.f flow/synth.ys -- \
+	  yosys -q -l $(BUILD)/synth/yosys.log -p \"read_slang $(RTL) --top nd_top\; script flow/synth.ys\; write_json $(BUILD)/synth/nd_top.json\"
+
+pins: synth
+	python3 scripts/check_pins.py $(BUILD)/synth/nd_top.json $(LPF)
+
+# PACK ONLY (CI)
+pack: synth
+	mkdir -p $(BUILD)/pack
+	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/nd_top.json --lpf $(LPF) --pack-only --log $(BUILD)/pack/nextpnr.log
+
+# PLACE AND ROUTE, one seed
+pnr: synth
+	scripts/pnr.sh $(SEED)
+
+# Four seeds side by side
+seeds: synth
+	for s in $(SEEDS); do scripts/pnr.sh $$s & done; wait
+	python3 scripts/timing_summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
+
+# Every result from committed files: models, long runs, place and route on four seeds
+full: model seeds
+	tb/top/run.sh long
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,3 @@
+hierarchy -check -top nd_top
+synth_ecp5 -nowidelut -top nd_top
+stat

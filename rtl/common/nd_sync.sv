@@ -1,0 +1,24 @@
+// Two-flop synchronizer for a level.
+module nd_sync #(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  (* keep *) logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      meta <= RESET_VALUE;
+      q    <= RESET_VALUE;
+    end else begin
+      meta <= d;
+      q    <= meta;
+    end
+  end
+
+endmodule

@@ -1,0 +1,26 @@
+#!/usr/bin/env bash
+# Place and route the synthesized image on one seed, then pack the bitstream if timing closed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+seed=${1:?usage: pnr.sh SEED}
+netlist=build/synth/nd_top.json
+lpf=constraints/nd_top.lpf
+out=build/pnr/seed$seed
+mkdir -p "$out"
+
+scripts/stage.py "$out/stamp" "$out/result" "$netlist" "$lpf" scripts/pnr.sh -- \
+  "nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $netlist --lpf $lpf \
+     --placer static --seed $seed --report $out/report.json --detailed-timing-report \
+     --placed-svg $out/placed.svg --textcfg $out/nd_top.config --log $out/nextpnr.log \
+     > $out/stdout.txt 2>&1; echo \$? > $out/result"
+status=$(cat "$out/result")
+
+if [ "$status" = 0 ] && [ -f "$out/nd_top.config" ]; then
+  ecppack --compress "$out/nd_top.config" --bit "$out/nd_top.bit" > "$out/ecppack.log" 2>&1 \
+    && echo "bitstream: packed" > "$out/bitstream.txt" || echo "bitstream: FAILED" > "$out/bitstream.txt"
+else
+  echo "bitstream: not packed, nextpnr exit $status" > "$out/bitstream.txt"
+fi
+echo "seed $seed: nextpnr exit $status, $(cat "$out/bitstream.txt")"
+exit "$status"
