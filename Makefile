@@ -6,7 +6,7 @@ DEVICE  := --85k --package CABGA756 --speed 8
 SEED    ?= 1
 SEEDS   ?= 1 2 3 4
 
-.PHONY: check lint model synth pins pack pnr seeds bitstream full clean
+.PHONY: check lint model synth ports pins constraints pack pnr seeds full clean
 
 # CI: lint, model tests, unit and top-level tests, synthesis, pins, pack, planted bugs
 check:
@@ -26,8 +26,18 @@ synth:
 	scripts/stage.py $(BUILD)/synth/stamp $(BUILD)/synth/nd_top.json $(RTL) rtl/files.f flow/synth.ys -- \
 	  yosys -q -l $(BUILD)/synth/yosys.log -p \"read_slang $(RTL) --top nd_top\; script flow/synth.ys\; write_json $(BUILD)/synth/nd_top.json\"
 
-pins: synth
-	python3 scripts/check_pins.py $(BUILD)/synth/nd_top.json $(LPF)
+# Elaborated port list, quicker than synthesis, for the pin check
+ports:
+	mkdir -p $(BUILD)/ports
+	scripts/stage.py $(BUILD)/ports/stamp $(BUILD)/ports/nd_top.json $(RTL) rtl/files.f -- \
+	  yosys -q -p \"read_slang $(RTL) --top nd_top\; hierarchy -top nd_top\; write_json $(BUILD)/ports/nd_top.json\"
+
+pins: ports
+	python3 scripts/pinout.py --check
+	python3 scripts/check_pins.py $(BUILD)/ports/nd_top.json $(LPF)
+
+constraints:
+	python3 scripts/check_constraints.py $(LPF)
 
 # PACK ONLY (CI)
 pack: synth

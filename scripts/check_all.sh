@@ -33,6 +33,7 @@ step unit-hub        tb/unit/hub/run.sh
 step top-short       tb/top/run.sh ci
 step synth           make --no-print-directory synth
 step pins            make --no-print-directory pins
+step constraints     make --no-print-directory constraints
 step pack            make --no-print-directory pack
 step planted-bugs    python3 scripts/mutants.py check
 
