@@ -1,0 +1,557 @@
+Host link
+=========
+
+Each SoC talks to the FPGA over one host link port (``nd_link_port``), port 0 on the left side
+and port 1 on the right. A port has four LVDS lanes each way at 600 Mb/s and a forwarded clock
+each way. Above the line it runs a framed link layer with CRC checks, sequence numbers,
+acknowledges, a replay buffer and credit-based flow control, so that every message reaches the
+other side exactly once and in order, across bit errors, lost clocks and retrains.
+
+The port is split into three clock domains:
+
+- the receive domain, 150 MHz divided from the forwarded clock of the SoC (lane alignment,
+  training, frame checks),
+- the transmit domain, 150 MHz divided from this side's 300 MHz transmit PLL output (training
+  words, frame serialization, check words),
+- the core domain (sequence, acknowledge, replay, credits, link state and the core-side
+  message interface).
+
+Everything the link layer must remember across a retrain lives in the core domain.
+
+Line interface
+--------------
+
+Every 150 MHz cycle carries one 16-bit line word. Lane ``l`` carries bits ``4l+3:4l`` of the
+word, bit ``4l+3`` first in time.
+
+Receive side. The forwarded 300 MHz clock enters on a PCLK pin, drives an ECLKSYNCB and then
+the edge clock of four IDDRX2F gearboxes. A CLKDIVF with ``DIV "2.0"`` makes the 150 MHz receive
+clock. The SoC sends its clock centre-aligned to the data, which we assume. Every data lane
+passes a DELAYF with a static tap count (parameter ``RX_DATA_DELAY``, 0 by default). IDDRX2F
+output Q0 is the first bit in time and becomes bit ``4l+3``.
+
+Transmit side. The 300 MHz PLL output drives an ECLKSYNCB and the edge clock of five ODDRX2F
+gearboxes, and a CLKDIVF makes the 150 MHz transmit clock. ODDRX2F input D0 leaves first. The
+fifth gearbox sends the constant pattern 1, 0, 1, 0 as the forwarded clock, and a DELAYF
+delays it by a quarter of the clock period (half a bit, 833 ps) so the SoC sees it
+centre-aligned. The tap count is parameter ``TX_CLOCK_DELAY``, 33 taps at a nominal 25 ps.
+
+Nibble alignment is done per lane with the IDDRX2F ``ALIGNWD`` bit slip. The CLKDIVF ``ALIGNWD``
+inputs are tied low, because the four slip positions of each lane already cover every nibble
+phase. The top-level pins are the P side of each LVDS pair, with ``IO_TYPE=LVDS`` in the
+constraints.
+
+Line words
+----------
+
+==========  ============  ===============================================================
+Word        Value         Meaning
+==========  ============  ===============================================================
+IDLE        ``16'h0000``  fill between frames
+TRAIN1      ``16'h8888``  my receiver is not aligned (each lane 1000)
+TRAIN2      ``16'hCCCC``  my receiver is aligned (each lane 1100)
+TRAIN2R     ``16'hEEEE``  my receiver is aligned and my link layer has just been reset
+SOF         ``16'hA55A``  start of frame
+==========  ============  ===============================================================
+
+Training
+--------
+
+A retrain always starts with TRAIN1. A side sends TRAIN1 for at least 256 words after any
+retrain or transmit reset, and then until its receiver is aligned.
+
+- A lane is aligned when its nibble reads 1000, 1100 or 1110 for eight words in a row. Any
+  other nibble slips the lane by one bit, and the lane is looked at again seven words later.
+  No rotation of one pattern equals another, so a lane can lock on any training word.
+- The receiver is aligned when all four lanes are. It stays aligned until the next retrain.
+- An aligned side sends TRAIN2, or TRAIN2R while its link layer reset is not yet confirmed.
+- The receiver goes up after 64 consecutive TRAIN2 or TRAIN2R words. Any TRAIN2R seen after
+  alignment marks a peer reset.
+- After its receiver goes up a side still sends 128 TRAIN2 or TRAIN2R words, and only then IDLE
+  and frames. Without this tail the side that goes up first could stop training before the
+  other side has seen its 64 words.
+- A side sends TRAIN2R from its core reset until it has received a frame with a good CRC-32
+  while up. The peer can only send a frame after it has gone up, which needs 64 of our
+  TRAIN2R words, so it has applied our reset by then.
+- Training that has not finished 40 us after it started is abandoned and begun again.
+
+Once up, TRAIN2 and TRAIN2R words between frames are ignored (they are the tail of the peer's
+training). Four consecutive TRAIN1 words between frames mean that the peer is retraining.
+
+Frames
+------
+
+A frame is SOF, the header H0 to H6, the payload and the CRC-32. The payload is ``2*len``
+words, each 32-bit payload word high half first, at most 32 words (128 bytes).
+
+==========  ==============================================================================
+Word        Content
+==========  ==============================================================================
+SOF         ``16'hA55A``
+H0          ``{type[7:0], sub[1:0], len[5:0]}``, len in 32-bit payload words, 0 to 32
+H1          ``{seq[7:0], ack[7:0]}``
+H2          tag
+H3          cumulative credit limit of the sender's receive pool 0 (request)
+H4          cumulative credit limit of pool 1 (dereference)
+H5          cumulative credit limit of pool 2 (completion)
+H6          CRC-16 over H0 to H5
+payload     ``2*len`` words
+CRC         CRC-32 over H0 to H6 and the payload, two words, high half first
+==========  ==============================================================================
+
+The CRC-16 is CCITT (polynomial ``0x1021``), initial value ``16'hFFFF``, most significant bit
+first, no final inversion. The CRC-32 uses the IEEE 802.3 polynomial ``0x04C11DB7``, initial
+value ``32'hFFFFFFFF``, most significant bit first, not reflected, with a final inversion.
+Both run over the 16-bit words in line order. Over the four words ``3132 3334 3536 3738`` the
+CRC-16 is ``A12B`` and the CRC-32 is ``B61C3D04``.
+
+Type ``FRAME_NULL`` (``8'h00``) carries only the acknowledge and the credit limits. It has
+``len`` 0, is not sequenced and is never replayed. Its seq field is ignored by the receiver (we
+send our next sequence number). A NULL frame with ``sub`` 1 is a NAK and asks for a replay
+from ``ack+1``. Every other type is a message, carries one message and takes the next 8-bit
+sequence number.
+
+Two frames worked out from these rules:
+
+.. code-block:: text
+
+   NULL, ack 05, limits 0020 0100 0040
+   A55A 0000 0005 0000 0020 0100 0040 C5F1 8D6A 098C
+
+   LANDED, seq 07, ack 05, tag 1234, limits 0020 0100 0040, payload 0000002A
+   A55A 0401 0705 1234 0020 0100 0040 26CF 0000 002A 3109 FD92
+
+Receiving
+---------
+
+Between frames the receiver hunts for SOF.
+
+- A header whose H6 is wrong, or whose len is above 32, counts a header error. So does a word
+  that is neither IDLE, SOF nor a training word while hunting. A good header clears the count,
+  and four header errors without a good header between them are a loss of framing.
+- The H6 comparison is registered, so the word that follows a bad header is dropped unseen and
+  hunting resumes with the next one.
+- A frame with a bad CRC-32 is dropped and answered with a NAK.
+- The acknowledge and the credit limits are taken from every frame with a good CRC-32,
+  including NULL frames, duplicates and frames that are ahead.
+- An acknowledge is taken when it covers between one and all of our unacknowledged messages.
+  Anything else is ignored.
+- A message whose seq is the expected one is delivered and acknowledged (``ack`` is the seq
+  of the last in-order message). One that is behind (``seq - expected`` modulo 256 is 128 or
+  more) is a duplicate and is dropped. One that is ahead is dropped and answered with a NAK.
+- Only one NAK is outstanding at a time. A further NAK is sent only after an in-order message
+  has arrived or after the next link up.
+- A frame that starts while the 512-entry receive buffer has fewer than 35 free entries is
+  dropped and, if its CRC-32 is good, answered with a NAK. This happens only when the core
+  holds ``rx_ready`` low for long.
+
+We send a NULL frame when a message or a credit return has not been acknowledged to the peer
+and no frame has gone out for 1 us, at least every 4 us, and at once after every link up.
+Every frame carries the current acknowledge and credit limits.
+
+Sending
+-------
+
+Messages are taken from the reply stream (``rsp``) and the bulk stream (``blk``) into a replay
+buffer of 32 messages of up to 32 words. The sequence number is assigned when a message is
+taken. A message is taken only when every message taken before it has started transmission, so
+messages never queue in the replay buffer ahead of the line. Between messages a waiting reply
+always goes first. A message is pushed into the 64-entry transmit FIFO when at most 8 entries of
+earlier frames are still queued there. A reply therefore waits for at most the frame on the
+line and one bulk frame. NULL frames go before messages.
+
+The transmitter replays from the oldest unacknowledged message:
+
+- on a NAK,
+- when no acknowledge has arrived for 16 us while transmitted frames are unacknowledged,
+- after every link up.
+
+The expected sequence number, the replay buffer and the credit counters are in the core
+domain. They survive a retrain and a reset of the receive or transmit domain alone, so a message
+replayed after a retrain that had already arrived is dropped as a duplicate. They are reset by
+``rst_core`` and by a TRAIN2R from the peer.
+
+The line side starts a frame once its header and up to 8 payload entries are in the transmit
+FIFO. The core writes one entry every core cycle without a gap, which is faster than the line
+takes them (one every two line words) while the core clock is above 75 MHz. Should the FIFO
+still run dry during a frame, the frame is sent with an inverted CRC-32 and gets replayed.
+
+Credits
+-------
+
+A sender may send a message of pool ``p`` only while ``limit[p] - sent[p]``, taken as a signed
+16-bit number, is above zero. ``sent[p]`` counts the messages of pool ``p`` taken since the
+last link layer reset, and ``limit[p]`` is the peer's last advertised limit.
+
+Our receive limit for pool ``p`` is the number of messages the core has freed in that pool
+(``rx_credit_return[p]`` pulses) plus the pool size (parameters ``REQUEST_CREDITS`` = 32,
+``DEREF_CREDITS`` = 256, ``COMPLETION_CREDITS`` = 64). LOOKUP and REFERENCE use pool 0,
+DEREFERENCE pool 1 and every other type pool 2. The host's limits gate our reply stream (host
+pool 2) and our bulk stream (host pool 0). After a reset the peer's limits count as zero until
+its first frame arrives.
+
+When the peer resets its link layer it restarts its sent counts at zero while messages of the
+old numbering may still sit in our buffers. We then lower each advertised limit by the number of
+messages received since the last reset, so the limit still covers exactly the free buffers.
+
+Link state
+----------
+
+==========  ===================================================================================
+State       Behaviour
+==========  ===================================================================================
+down        at least 2 us; receive and transmit domains held in training reset, TRAIN1 sent
+training    training as above; left for up when the receiver is up, the marker of this training
+            has been read from the receive buffer and the transmit side has finished its tail
+up          ``link_up`` high, messages taken and sent
+==========  ===================================================================================
+
+The port goes down on a loss of framing, four TRAIN1 words from the peer, a receive or transmit
+domain that is no longer up, a loss of the received clock, ``force_retrain``, and from training
+after 40 us. The received clock counts as lost when the heartbeat from the receive domain has
+not toggled for 1 us in the core clock.
+
+While down the port quiesces. ``link_up``, ``rsp_ready`` and ``blk_ready`` go low. A message whose
+first word was already taken is still taken to its end, and one granted in the last up cycle
+starts in the next one. Messages already taken stay in the replay buffer and are replayed after
+the retrain. Messages already in the receive buffer are still delivered.
+
+Resets
+------
+
+==================  ===============================================================================
+Reset               Effect
+==================  ===============================================================================
+``rst_rx``          Lane alignment and framing. The receive buffer and all core state are kept. The
+                    port goes down and retrains, and nothing is lost or duplicated.
+``rst_tx``,         Training and serialization. The transmit FIFO and all core state are kept. The
+PLL lock low        port goes down and retrains, and nothing is lost or duplicated.
+``rst_core``        Everything. The port sends TRAIN2R in its next training. Messages not yet
+                    acknowledged by either side are discarded by both.
+TRAIN2R from peer   Sequence numbers, replay buffer and credits go back to their initial values,
+                    and ``peer_reset`` pulses. Our unacknowledged messages are discarded.
+==================  ===============================================================================
+
+``rst_rx`` and ``rst_tx`` are asynchronous requests, synchronized inside. ``rst_core`` is
+synchronous to ``clk_core``. No port accepts a transfer while the logic behind it is in reset:
+``rsp_ready``, ``blk_ready`` and ``rx_valid`` are low from the first cycle of ``rst_core``.
+
+Message payloads
+----------------
+
+Payload word 0 is sent first. The tag travels in H2. Host-to-FPGA messages name our receive
+pool, FPGA-to-host messages the host's.
+
+=================  ====  ==============  ===========================================================
+Message            Pool  Tag             Payload words
+=================  ====  ==============  ===========================================================
+LOOKUP             0     token           fingerprint, 8 words, ``fp[255:224]`` first
+REFERENCE          0     token           fingerprint, 8 words, extent, 2 words, ``extent[63:32]`` first
+DEREFERENCE        1     token           fingerprint, 8 words
+LANDED             2     token           word 0 bits 7:0 handle
+FILL_DATA          2     fill tag        ``sub`` = chunk c, page words 32c to 32c+31
+FLUSH_ACK          2     flush tag       bucket, session (bits 15:0), version
+REG_WRITE          2     id              address, data
+REG_READ           2     id              address
+HIT                2     token           extent high, extent low, count, stamp
+ABSENT             2     token           stamp
+APPLIED            2     token           extent high, extent low, count, stamp, flags (bit 0 inserted)
+FULL               2     token           stamp
+RELEASE            2     token           0
+FAILED             2     token           reason code
+PARKED             2     token           handle
+DONE               2     token           count, stamp
+ERROR              2     token           code, stamp
+FREED              2     token           fingerprint, 8 words, extent, 2 words
+REG_DATA           2     id              data
+NOTICE             2     token           code, session
+FILL_REQUEST       0     fill tag        bucket
+FLUSH              0     flush tag       ``sub`` = chunk, 32 page words
+=================  ====  ==============  ===========================================================
+
+The type codes are those of ``nd_pkg``.
+
+Core-side interface
+-------------------
+
+All signals are in ``clk_core``. Every message has at least one payload word, and a stream
+carries one beat per payload word with ``last`` on the final one.
+
+=========================  =====  =====================================================================
+Signal                     Dir    Meaning
+=========================  =====  =====================================================================
+``rx_valid``               out    received message word, in order
+``rx_ready``               in     may stay low as long as the core needs, nothing is lost
+``rx_type/sub/tag/len``    out    held for the whole message
+``rx_data``, ``rx_last``   out    payload word, last word
+``rx_credit_return``       in     one pulse per message buffer freed, per pool
+``rsp_*``                  in     replies, taken while ``rsp_ready``; type, sub, tag and len are
+                                  read with the first word
+``blk_*``                  in     FILL_REQUEST and FLUSH, as ``rsp_*``
+``link_up``                out    link is up
+``peer_reset``             out    one-cycle pulse when a TRAIN2R from the peer has been applied
+``event_pulse[7:0]``       out    one-cycle event pulses, see below
+``force_retrain``          in     a high cycle takes the port down and retrains it
+=========================  =====  =====================================================================
+
+===  ====================================================================================
+Bit  Event
+===  ====================================================================================
+0    received frame with a bad CRC-32
+1    header error (bad H6 or junk while hunting)
+2    NAK sent
+3    replay started (NAK, time-out or link up)
+4    retrain from the up state
+5    duplicate message dropped
+6    received clock lost
+7    a message waits for credit (once per wait)
+===  ====================================================================================
+
+Events 0 and 1 come from the receive domain through toggle synchronizers. Header errors in
+consecutive words can merge into one pulse, so that count is a lower bound.
+
+========================  =======  ===================================================================
+Parameter                 Default  Meaning
+========================  =======  ===================================================================
+``PORT``                  0        port number, for identification only
+``REQUEST_CREDITS``       32       our receive pool 0
+``DEREF_CREDITS``         256      our receive pool 1
+``COMPLETION_CREDITS``    64       our receive pool 2
+``CYCLES_PER_US``         94       core cycles per microsecond, rounded up (93.75 MHz)
+``RX_DATA_DELAY``         0        DELAYF taps on the received data lanes
+``TX_CLOCK_DELAY``        33       DELAYF taps on the forwarded clock
+========================  =======  ===================================================================
+
+Clock crossings
+---------------
+
+==============  ===========================================  =====================================
+From, to        Signals                                      Cell
+==============  ===========================================  =====================================
+core, receive   training request, training epoch (Gray,      ``nd_sync``, 3 bits; the epoch only
+                changes while the request is held)           changes 2 us before it is read
+core, transmit  training request, TRAIN2R flag               ``nd_sync``, 2 bits
+receive,        receiver aligned, receiver up                ``nd_sync``, 2 bits
+transmit
+receive, core   up, fault, heartbeat                         ``nd_sync``, 3 bits (with transmit up)
+transmit, core  up                                           ``nd_sync``
+receive, core   CRC error, header error, overflow            ``nd_pulse_sync``, one each
+receive, core   checked frames                               ``nd_link_frame_fifo``, 512 x 36 block
+                                                             RAM, Gray pointers through ``nd_sync``
+core, transmit  frames to send                               ``nd_link_frame_fifo``, 64 x 36 LUT
+                                                             RAM, Gray pointers through ``nd_sync``
+core, receive   receive buffer reset                         ``nd_reset_sync`` of ``rst_core``
+and transmit    and transmit FIFO reset
+==============  ===========================================  =====================================
+
+The receive buffer's writer publishes its pointer only up to the last frame with a good CRC-32,
+one Gray step per cycle, so the core never sees part of a bad frame. The buffer ends in the
+line domains are reset by ``rst_core`` only, which keeps both FIFOs consistent through a reset
+of one line domain. Out of context the worst routed crossing path between any two of the three
+clocks is 0.9 to 1.3 ns on all four seeds, against clock periods of 6.7 ns and more.
+
+Latency and rate
+----------------
+
+Measured at the pins in the ``basic`` test at about half load each way. The two figures are
+from the Icarus and the Verilator run, whose random traffic differs.
+
+===================================================  ==========  ==============  ==============
+Path                                                 Minimum     Mean            Maximum
+===================================================  ==========  ==============  ==============
+last request bit in to first word at ``rx_valid``    128 ns      180, 193 ns     562, 535 ns
+first reply word taken to first reply bit out        130 ns      258, 232 ns     765, 762 ns
+===================================================  ==========  ==============  ==============
+
+The receive maximum includes waits for ``rx_ready`` (held low 15 % of the cycles in the
+test) behind 32-word FILL_DATA messages. The transmit maximum is a reply waiting behind a bulk
+frame of 74 words (493 ns on the line), as allowed above.
+
+A full frame is 74 line words for 128 payload bytes, 259 MB/s of the 300 MB/s line. A stream of
+bulk messages (three FLUSH frames to one FILL_REQUEST) reaches 184 and 194 MB/s of payload,
+because the replay buffer is store-and-forward and the next frame is pushed only near the end
+of the current one.
+
+Implementation
+--------------
+
+=========================  =========================================================================
+Storage                    Use
+=========================  =========================================================================
+receive buffer             512 x 36, one DP16KD, written in the receive domain
+replay buffer              32 messages x 32 words, two DP16KD, written on acceptance, read on push
+replay headers             32 x 32, one DP16KD
+transmit FIFO              64 x 36 LUT RAM, so no block RAM output sits in a 150 MHz path
+=========================  =========================================================================
+
+The port was synthesized (``synth_ecp5``) and placed and routed out of context with
+``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static``. The
+gearboxes, ECLKSYNCB, CLKDIVF and DELAYF cells need I/O sites, so the run covers
+``nd_link_layer``, everything above the gearboxes, and its gearbox-side ports are plain nets.
+The full ``nd_link_port`` with its primitives was synthesized separately and maps to 4 IDDRX2F,
+5 ODDRX2F, 5 DELAYF, 2 ECLKSYNCB and 2 CLKDIVF. Targets are a third above the clocks.
+
+======  ===========  ===========  ===========
+Seed    rx_clk       tx_clk       clk_core
+        (200 MHz)    (200 MHz)    (125 MHz)
+======  ===========  ===========  ===========
+1       205.8 MHz    214.1 MHz    142.2 MHz
+2       217.7 MHz    223.7 MHz    151.7 MHz
+3       221.1 MHz    210.5 MHz    154.3 MHz
+4       222.5 MHz    222.9 MHz    146.3 MHz
+======  ===========  ===========  ===========
+
+The unit takes 2377 LUT4 (1673 logic, 488 carry, 216 for the transmit FIFO's LUT RAM), 1334
+flip-flops and 4 DP16KD, against the plan's 2400 LUTs and 6 block RAMs per port. The register
+packets named in the plan are not part of this unit.
+
+Reaching these figures took these changes, in this order:
+
+- block RAM outputs feed a register before any logic, and the transmit FIFO moved to LUT RAM
+  (the DP16KD clock-to-output alone is 4.3 ns),
+- the CRCs are computed in matrix form, one stage after the word is placed, and the CRC-16 of
+  the transmitted header in the sequencer stage, so H6 is a plain register,
+- the received H6 and CRC-32 comparisons are registered, the low CRC-32 word being compared
+  while it is still on the input,
+- pointers are converted from Gray code into registers, and emptiness, counts and free space
+  are registered,
+- acknowledges are checked and applied in two further cycles,
+- status levels that cross domains come from registers.
+
+Verification
+------------
+
+The testbench (``tb/unit/link``) connects one port to the SoC-side link model
+``nd_link_peer`` through its pins, with the ECP5 primitive models of ``tb/prims`` and the
+transmit and core clocks from two EHXPLLL models fed by a 25 MHz reference. Random replies and
+bulk messages go in at ``rsp`` and ``blk``, random host messages go in at the model, and a
+scoreboard checks every message on both sides for content, order within its stream (per pool
+for host messages) and exactly one delivery. ``rx_ready`` is low 15 % of the cycles and credits
+are returned after random delays. Only the ``rst_core`` and ``peer_restart`` tests allow
+messages queued before the reset to be missing, and even there nothing may arrive twice or out
+of order. ``run.sh`` lints the RTL with Verilator, slang and Icarus, runs every test under Icarus
+and Verilator, prints ``N passed, N failed`` and exits non-zero on any failure.
+
+==================  ==============================================================================
+Test                Checks beyond the scoreboard
+==================  ==============================================================================
+basic               traffic both ways for 160 us, latency figures
+crc                 six frames from the model with a bad CRC-32 and six flipped bits on our
+                    transmit lanes: at least 5 CRC errors and 5 NAKs counted, the model sees a
+                    NAK and the noise, no request takes over 5 us (recovery by NAK)
+header              four bad headers from the model: at least four header errors counted
+credit              the host holds its credits 30 us: a credit stall is counted and at most 96
+                    messages arrive; then the core withholds its credit returns and the model
+                    must be held back
+clockstop           the model's clock stops for 3 us and 0.8 us in traffic: the link is down
+                    within 2 us, exactly one clock loss and at least one retrain are counted
+rst_rx, rst_tx      each reset alone for 0.2 us and 3 us in traffic, a reply offered in the first
+                    cycle after each reset ends, two retrains counted
+rst_core            core reset while a reply is being taken and a message waits at ``rx_valid``:
+                    nothing shown as transferred during the reset or in the four cycles after,
+                    the model sees two TRAIN2R resets (start and reset)
+peer_restart        the model restarts its link layer: two ``peer_reset`` pulses
+force_retrain       two forced retrains: exactly two retrains counted
+rx_stall            ``rx_ready`` low for 40 us: receive buffer overflow, NAKs, duplicates
+bulk_rate           bulk stream alone, payload rate printed
+drift_fast,         the model's clock 300 ppm fast, 300 ppm slow, and swept from -300 to +300 ppm
+drift_slow,         in steps of 50 ppm
+drift_sweep
+==================  ==============================================================================
+
+A second testbench (``tb_prims``) checks the primitive models on their own: PLL output
+frequencies, the CLKOS phase offset and the lock delay, DELAYF taps, a serializer to
+deserializer loopback that must find the nibble boundary by bit slips, the ODDRX1F halves, the
+CLKDIVF alignment slip and the ECLKSYNCB stop. It found the first CLKDIVF model swallowing two
+edge clock cycles instead of one.
+
+Every check was seen to fail on a planted bug, each in a copy of the tree:
+
+=======================================================  ==================================================
+Planted bug                                              Failing check
+=======================================================  ==================================================
+messages behind the expected seq delivered               rx_stall scoreboard (duplicates)
+reply credit ignored                                     credit: 160 messages while 96 credits were held
+low CRC-32 word not compared                             crc: 2 CRC errors counted; Verilator lint
+no NAK for a bad CRC-32                                  crc: 0 NAKs for 6 broken frames
+peer reset not applied                                   peer_restart: no pulses, messages never arrive
+``rsp_ready`` not gated by ``rst_core``                  rst_core: transfer shown during reset
+clock loss never declared                                clockstop: link still up 2 us after the stop
+header error event removed                               header: 0 header errors counted
+TRAIN2R never sent                                       rst_core: model saw no TRAIN2R
+``force_retrain`` ignored                                force_retrain: 0 retrains
+credit stall event removed                               credit: no stall counted
+``rx_last`` one word early                               basic: wrong beat, scoreboard
+transmit tail never ends                                 basic: link did not come up
+one CRC-16 matrix column wrong                           basic: check codes differ from the worked frame
+syntax error                                             all three lints and both builds
+=======================================================  ==================================================
+
+Not covered: the transmit underrun path (the FIFO never ran dry), dynamic DELAYF moves, lane
+skew between lanes, bit errors inside the training sequence, and hold timing, which the
+out-of-context run does not report. The receive alignment lock has no check against a lane
+that locks on a rotated pattern of payload data; a training attempt that cannot finish is
+abandoned after 40 us instead.
+
+SoC-side link model
+-------------------
+
+``nd_link_peer`` is a behavioural host end for Icarus 13 and Verilator (``--binary --timing``).
+It drives the FPGA's receive lanes and a centre-aligned forwarded clock from its own bit clock
+(parameter ``BIT_NS``, drift set by ``START_PPM`` or at run time), samples the FPGA's lanes on both
+edges of the FPGA's forwarded clock, and implements training, framing, both CRCs (written
+bit-serially, independent of the RTL), sequence numbers, acknowledges, NAKs, replay and credits
+by the rules above. It keeps one send queue per FPGA pool and sends the oldest message whose
+pool has credit, so a pool without credit never blocks the others. Its own receive pools are
+parameters (32, 32, 64) and are freed as soon as a message is received.
+
+=====================================================  =========================================
+Task or variable                                       Use
+=====================================================  =========================================
+``send(type, sub, tag, len, payload[1023:0])``         queue a message, word i in bits 32i+31:32i
+``receive(type, sub, tag, len, payload, arrival)``     next message, blocking; arrival in ps
+``queued()``, ``unacknowledged()``                     messages waiting, frames unacknowledged
+``corrupt_next_crc()``, ``corrupt_next_header()``      break the next message frame
+``stop_clock(ns)``                                     hold the forwarded clock low, blocking
+``hold_credits(bit)``                                  freeze our advertised limits
+``restart()``                                          link layer reset, retrain with TRAIN2R
+``set_ppm(real)``                                      bit clock offset
+``sent_log``, ``sent_log_time``                        last bit of each first transmission, ps
+``stat_*``                                             CRC and header errors, NAKs, replays,
+                                                       retrains, duplicates, TRAIN2R seen
+=====================================================  =========================================
+
+A received message is stamped with the time of the first bit of its SOF at the pins, and a sent
+message with the time its last CRC bit is driven. Both are for latency measured at the pins.
+
+Primitive models
+----------------
+
+``tb/prims`` holds behavioural simulation models, written from the primitives' documented
+behaviour with the port names of Yosys's ECP5 ``cells_bb.v``. They are never synthesized.
+Where the documents leave a detail open, the models choose as follows.
+
+=============  =================================================================================
+Model          Behaviour
+=============  =================================================================================
+IDDRX2F        samples D on both ECLK edges, closes a word every fourth sample, Q0 first in
+               time, words taken on SCLK rising; ALIGNWD high at a SCLK edge holds the word
+               boundary back by one bit
+ODDRX2F        word taken on SCLK rising, D0 leaves from the next ECLK falling edge, one bit
+               per ECLK edge
+ODDRX1F        D0 in the high half of SCLK, D1 in the low half
+ECLKSYNCB      STOP taken while the clock is low, no short pulses
+CLKDIVF        ``DIV "2.0"`` only, CDIVX toggles on CLKI rising; an ALIGNWD rising edge swallows
+               one CLKI cycle
+DELAYF         25 ps per tap, 128 taps, ``USER_DEFINED`` starts at ``DEL_VALUE``, other modes at 0;
+               LOADN low reloads, a MOVE rising edge steps (DIRECTION 0 adds delay), CFLAG at
+               either end; transport delay
+EHXPLLL        VCO = CLKI / CLKI_DIV x CLKFB_DIV x divider of the feedback output; each output
+               divides the VCO; phase against CLKOP is (CPHASE - CLKOP_CPHASE) + (FPHASE -
+               CLKOP_FPHASE) / 8 VCO periods; LOCK after ``SIM_LOCK_CYCLES`` (model only, 64)
+               reference periods within 0.1 %, low when the reference stops for two periods or
+               RST is high; outputs low until lock; dynamic phase, STDBY and ENCLK not modelled
+=============  =================================================================================
+
+Edge times of the PLL outputs and of the model's bit clock are computed absolutely, so the 1 ps
+time precision never accumulates into a frequency error.

@@ -1,0 +1,741 @@
+`timescale 1ns / 1ps
+// Self-checking testbench of one host link port against the SoC-side link model.
+module tb_nd_link_port;
+
+  localparam int MSG_BITS = 1056;
+
+  // TEST SELECTION
+  string test_name;
+  real   peer_ppm;
+  bit    failed;
+  int    run_us;
+
+  task automatic fail(input string text);
+    $display("%0t ERROR %s", $time, text);
+    failed = 1;
+  endtask
+
+  // CLOCKS
+  logic ref_clk = 1'b0;
+  logic clk_tx_edge, tx_pll_lock, clk_core, core_pll_lock;
+
+  always #20.0 ref_clk = ~ref_clk;
+
+  EHXPLLL #(.CLKI_DIV(1), .CLKFB_DIV(12), .CLKOP_DIV(2), .SIM_LOCK_CYCLES(16)) tx_pll (
+    .CLKI(ref_clk), .CLKFB(clk_tx_edge), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+    .ENCLKOP(1'b1), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(clk_tx_edge), .CLKOS(), .CLKOS2(), .CLKOS3(), .LOCK(tx_pll_lock), .INTLOCK(),
+    .REFCLK(), .CLKINTFB());
+
+  EHXPLLL #(.CLKI_DIV(4), .CLKFB_DIV(15), .CLKOP_DIV(8), .SIM_LOCK_CYCLES(16)) core_pll (
+    .CLKI(ref_clk), .CLKFB(clk_core), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+    .ENCLKOP(1'b1), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(clk_core), .CLKOS(), .CLKOS2(), .CLKOS3(), .LOCK(core_pll_lock), .INTLOCK(),
+    .REFCLK(), .CLKINTFB());
+
+  // DEVICE UNDER TEST
+  logic [3:0]  rx_data_pin, tx_data_pin, peer_line_in;
+  logic        rx_clk_pin, tx_clk_pin;
+  logic        rst_rx = 1'b1, rst_tx = 1'b1, rst_core = 1'b1;
+  logic        rx_valid, rx_ready, rx_last;
+  logic [7:0]  rx_type;
+  logic [1:0]  rx_sub;
+  logic [15:0] rx_tag;
+  logic [5:0]  rx_len;
+  logic [31:0] rx_data;
+  logic [2:0]  rx_credit_return;
+  logic        rsp_valid, rsp_ready, rsp_last;
+  logic [7:0]  rsp_type;
+  logic [1:0]  rsp_sub;
+  logic [15:0] rsp_tag;
+  logic [5:0]  rsp_len;
+  logic [31:0] rsp_data;
+  logic        blk_valid, blk_ready, blk_last;
+  logic [7:0]  blk_type;
+  logic [1:0]  blk_sub;
+  logic [15:0] blk_tag;
+  logic [5:0]  blk_len;
+  logic [31:0] blk_data;
+  logic        link_up, peer_reset;
+  logic [7:0]  event_pulse;
+  logic        force_retrain = 1'b0;
+  logic [3:0]  line_noise = 4'd0;
+
+  nd_link_port dut (
+    .rx_data_pin(rx_data_pin), .rx_clk_pin(rx_clk_pin), .tx_data_pin(tx_data_pin), .tx_clk_pin(tx_clk_pin),
+    .clk_tx_edge(clk_tx_edge), .tx_pll_lock(tx_pll_lock), .rst_rx(rst_rx), .rst_tx(rst_tx),
+    .clk_core(clk_core), .rst_core(rst_core),
+    .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_type(rx_type), .rx_sub(rx_sub), .rx_tag(rx_tag),
+    .rx_len(rx_len), .rx_data(rx_data), .rx_last(rx_last), .rx_credit_return(rx_credit_return),
+    .rsp_valid(rsp_valid), .rsp_ready(rsp_ready), .rsp_type(rsp_type), .rsp_sub(rsp_sub),
+    .rsp_tag(rsp_tag), .rsp_len(rsp_len), .rsp_data(rsp_data), .rsp_last(rsp_last),
+    .blk_valid(blk_valid), .blk_ready(blk_ready), .blk_type(blk_type), .blk_sub(blk_sub),
+    .blk_tag(blk_tag), .blk_len(blk_len), .blk_data(blk_data), .blk_last(blk_last),
+    .link_up(link_up), .peer_reset(peer_reset), .event_pulse(event_pulse), .force_retrain(force_retrain));
+
+  assign peer_line_in = tx_data_pin ^ line_noise;
+
+  nd_link_peer #(.VERBOSE(0)) peer (
+    .line_out(rx_data_pin), .clock_out(rx_clk_pin), .line_in(peer_line_in), .clock_in(tx_clk_pin));
+
+  // EVENT COUNTS
+  int events [8];
+  int peer_reset_pulses;
+
+  always @(posedge clk_core) begin
+    for (int i = 0; i < 8; i++) if (event_pulse[i] === 1'b1) events[i]++;
+    if (peer_reset === 1'b1) peer_reset_pulses++;
+  end
+
+  // MESSAGE RECORDS
+  // A record is {type, sub, tag, len, payload}; payload word 0 carries a serial number.
+  function automatic logic [MSG_BITS-1:0] pack(input logic [7:0] mtype, input logic [1:0] sub,
+                                              input logic [15:0] tag, input logic [5:0] len,
+                                              input logic [1023:0] payload);
+    return {mtype, sub, tag, len, payload};
+  endfunction
+
+  function automatic int length_of(input logic [7:0] mtype);
+    case (mtype)
+      8'h01: return 8;  8'h02: return 10; 8'h03: return 8;  8'h04: return 1;
+      8'h05: return 32; 8'h06: return 3;  8'h07: return 2;  8'h08: return 1;
+      8'h41: return 4;  8'h42: return 1;  8'h43: return 5;  8'h44: return 1;
+      8'h45: return 1;  8'h46: return 1;  8'h47: return 1;  8'h48: return 2;
+      8'h49: return 2;  8'h4A: return 10; 8'h4B: return 1;  8'h4C: return 2;
+      8'h51: return 1;  8'h52: return 32;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic int fpga_pool(input logic [7:0] mtype);
+    if (mtype == 8'h01 || mtype == 8'h02) return 0;
+    if (mtype == 8'h03) return 1;
+    return 2;
+  endfunction
+
+  int serial;
+
+  function automatic logic [MSG_BITS-1:0] random_message(input logic [7:0] mtype);
+    logic [1023:0] payload;
+    int            len;
+    len = length_of(mtype);
+    payload = '0;
+    for (int i = 0; i < len; i++) payload[32*i +: 32] = $urandom;
+    payload[31:0] = serial;
+    serial++;
+    return pack(mtype, 2'($urandom), 16'($urandom), 6'(len), payload);
+  endfunction
+
+  // SCOREBOARD
+  // Messages are checked in order per stream. A message queued before the last lossy event
+  // (a link layer reset on either side) may be missing, nothing may arrive twice or out of order.
+  int generation;
+  bit loss_window;                 // between a lossy event and the link settling again
+  int record_generation;
+
+  assign record_generation = loss_window ? generation - 1 : generation;
+  int lost_allowed, lost_seen;
+
+  logic [MSG_BITS-1:0] expect_host [$];      // host to FPGA, in submission order
+  int                  expect_host_gen [$];
+  logic [MSG_BITS-1:0] expect_rsp [$], expect_blk [$];
+  int                  expect_rsp_gen [$], expect_blk_gen [$];
+  int                  delivered_to_fpga, delivered_to_host;
+
+  // The peer keeps order within each FPGA pool, so the oldest entry of the same pool must match.
+  task automatic check_host_to_fpga(input logic [MSG_BITS-1:0] got);
+    logic [MSG_BITS-1:0] candidate;
+    int pool, index;
+    bit matched;
+    pool = fpga_pool(got[1055:1048]);
+    matched = 0;
+    index = 0;
+    while (!matched) begin
+      candidate = '0;
+      while (index < expect_host.size()) begin
+        candidate = expect_host[index];
+        if (fpga_pool(candidate[1055:1048]) == pool) break;
+        index++;
+      end
+      if (index >= expect_host.size()) begin
+        fail($sformatf("FPGA received unexpected message type %h serial %0d", got[1055:1048], got[31:0]));
+        return;
+      end
+      if (candidate == got) begin
+        matched = 1;
+      end else if (expect_host_gen[index] < generation) begin
+        lost_seen++;
+      end else begin
+        fail($sformatf("FPGA received type %h serial %0d, expected serial %0d", got[1055:1048],
+                       got[31:0], candidate[31:0]));
+        return;
+      end
+      expect_host.delete(index);
+      expect_host_gen.delete(index);
+    end
+    delivered_to_fpga++;
+  endtask
+
+  task automatic check_fpga_to_host(input logic [MSG_BITS-1:0] got);
+    logic [MSG_BITS-1:0] candidate;
+    int gen;
+    bit bulk, matched;
+    bulk = got[1055:1048] == 8'h51 || got[1055:1048] == 8'h52;
+    matched = 0;
+    while (!matched) begin
+      if ((bulk ? expect_blk.size() : expect_rsp.size()) == 0) begin
+        fail($sformatf("host received unexpected message type %h serial %0d", got[1055:1048], got[31:0]));
+        return;
+      end
+      if (bulk) begin
+        candidate = expect_blk.pop_front();
+        gen       = expect_blk_gen.pop_front();
+      end else begin
+        candidate = expect_rsp.pop_front();
+        gen       = expect_rsp_gen.pop_front();
+      end
+      if (candidate == got) begin
+        matched = 1;
+      end else if (gen < generation) begin
+        lost_seen++;
+      end else begin
+        fail($sformatf("host received type %h serial %0d, expected serial %0d", got[1055:1048],
+                       got[31:0], candidate[31:0]));
+        return;
+      end
+    end
+    delivered_to_host++;
+  endtask
+
+  // LATENCY AT THE PINS
+  // Receive: last bit of a request frame at the pins to its first word at rx_valid.
+  // Transmit: first reply word taken at rsp to the first bit of its frame at the pins.
+  longint rsp_taken_time [$];
+  int     rsp_taken_serial [$];
+  real    receive_sum, receive_max, transmit_sum, transmit_max;
+  real    receive_min = 1.0e9, transmit_min = 1.0e9;
+  int     receive_count, transmit_count;
+  int     bulk_words;
+
+  task automatic note_receive_latency(input logic [31:0] serial);
+    logic [1055:0] sent;
+    longint        sent_time;
+    real           latency;
+    while (peer.sent_log.size() != 0) begin
+      sent      = peer.sent_log.pop_front();
+      sent_time = peer.sent_log_time.pop_front();
+      if (sent[31:0] == serial) begin
+        latency = ($realtime * 1000.0 - sent_time) / 1000.0;
+        receive_sum = receive_sum + latency;
+        if (latency > receive_max) receive_max = latency;
+        if (latency < receive_min) receive_min = latency;
+        receive_count++;
+        return;
+      end
+    end
+  endtask
+
+  task automatic note_transmit_latency(input logic [31:0] serial, input longint arrival);
+    longint taken;
+    int     taken_serial;
+    real    latency;
+    while (rsp_taken_serial.size() != 0) begin
+      taken        = rsp_taken_time.pop_front();
+      taken_serial = rsp_taken_serial.pop_front();
+      if (taken_serial == serial) begin
+        latency = (arrival - taken) / 1000.0;
+        transmit_sum = transmit_sum + latency;
+        if (latency > transmit_max) transmit_max = latency;
+        if (latency < transmit_min) transmit_min = latency;
+        transmit_count++;
+        return;
+      end
+    end
+  endtask
+
+  // TRAFFIC CONTROL
+  bit traffic_on;
+  int rsp_gap, blk_gap, host_gap;
+  int rx_ready_percent;
+  bit credits_withheld, rx_blocked;
+
+  // REPLY AND BULK DRIVERS
+  logic [MSG_BITS-1:0] rsp_message, blk_message;
+  int                  rsp_beat, blk_beat, rsp_wait, blk_wait;
+  bit                  rsp_busy, blk_busy;
+
+  localparam logic [12*8-1:0] REPLY_TYPES = {8'h4C, 8'h4B, 8'h4A, 8'h49, 8'h48, 8'h47,
+                                              8'h46, 8'h45, 8'h44, 8'h43, 8'h42, 8'h41};
+
+  assign rsp_valid = rsp_busy;
+  assign rsp_type  = rsp_message[1055:1048];
+  assign rsp_sub   = rsp_message[1047:1046];
+  assign rsp_tag   = rsp_message[1045:1030];
+  assign rsp_len   = rsp_message[1029:1024];
+  assign rsp_data  = rsp_message[32*rsp_beat +: 32];
+  assign rsp_last  = rsp_beat == int'(rsp_len) - 1;
+
+  assign blk_valid = blk_busy;
+  assign blk_type  = blk_message[1055:1048];
+  assign blk_sub   = blk_message[1047:1046];
+  assign blk_tag   = blk_message[1045:1030];
+  assign blk_len   = blk_message[1029:1024];
+  assign blk_data  = blk_message[32*blk_beat +: 32];
+  assign blk_last  = blk_beat == int'(blk_len) - 1;
+
+  // A message granted in the last cycle of link_up starts in the next one.
+  logic link_up_before;
+
+  always @(posedge clk_core) link_up_before <= link_up;
+
+  always @(posedge clk_core) begin
+    if (rst_core) begin
+      // Messages stay offered through the reset and start again from their first word.
+      if (rsp_ready || blk_ready || rx_valid)
+        fail($sformatf("port shows a transfer while in core reset: rsp_ready %b blk_ready %b rx_valid %b rst %b %b",
+                       rsp_ready, blk_ready, rx_valid, rst_core, dut.layer.control.rst));
+      rsp_beat <= 0;
+      blk_beat <= 0;
+      if (!rsp_busy && traffic_on) begin
+        rsp_message <= random_message(REPLY_TYPES[8*$urandom_range(11) +: 8]);
+        rsp_busy    <= 1'b1;
+      end
+    end else begin
+      // replies
+      if (rsp_busy && rsp_ready) begin
+        if (rsp_beat == 0 && !link_up && !link_up_before) fail("reply accepted while the link is down");
+        if (rsp_beat == 0) begin
+          rsp_taken_time.push_back(longint'($realtime * 1000.0));
+          rsp_taken_serial.push_back(rsp_message[31:0]);
+        end
+        if (rsp_last) begin
+          expect_rsp.push_back(rsp_message);
+          expect_rsp_gen.push_back(record_generation);
+          rsp_beat <= 0;
+          if (rsp_gap == 0 && traffic_on) begin
+            rsp_message <= random_message(REPLY_TYPES[8*$urandom_range(11) +: 8]);
+          end else begin
+            rsp_busy <= 1'b0;
+            rsp_wait <= $urandom_range(rsp_gap);
+          end
+        end else begin
+          rsp_beat <= rsp_beat + 1;
+        end
+      end else if (!rsp_busy) begin
+        if (rsp_wait > 0) rsp_wait <= rsp_wait - 1;
+        else if (traffic_on) begin
+          rsp_message <= random_message(REPLY_TYPES[8*$urandom_range(11) +: 8]);
+          rsp_busy    <= 1'b1;
+        end
+      end
+
+      // fill requests and flushes
+      if (blk_busy && blk_ready) begin
+        if (blk_beat == 0 && !link_up && !link_up_before) fail("bulk message accepted while the link is down");
+        if (blk_last) begin
+          expect_blk.push_back(blk_message);
+          expect_blk_gen.push_back(record_generation);
+          blk_busy <= 1'b0;
+          blk_beat <= 0;
+          blk_wait <= $urandom_range(blk_gap);
+        end else begin
+          blk_beat <= blk_beat + 1;
+        end
+      end else if (!blk_busy) begin
+        if (blk_wait > 0) blk_wait <= blk_wait - 1;
+        else if (traffic_on) begin
+          blk_message <= random_message(($urandom_range(3) == 0) ? 8'h51 : 8'h52);
+          blk_busy    <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // RECEIVED MESSAGE SINK AND CREDIT RETURN
+  logic [MSG_BITS-1:0] sink_message;
+  int                  sink_beat;
+  int                  credit_due0 [$], credit_due1 [$], credit_due2 [$];
+  int                  core_cycle;
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    rx_ready <= !rst_core && !rx_blocked && ($urandom_range(99) < rx_ready_percent);
+    if (!rst_core && rx_valid && rx_ready) begin
+      if (sink_beat == 0) begin
+        sink_message = pack(rx_type, rx_sub, rx_tag, rx_len, '0);
+        note_receive_latency(rx_data);
+      end
+      sink_message[32*sink_beat +: 32] = rx_data;
+      if (rx_last) begin
+        if (sink_beat != int'(rx_len) - 1) fail("rx_last on the wrong beat");
+        check_host_to_fpga(sink_message);
+        case (fpga_pool(rx_type))
+          0: credit_due0.push_back(core_cycle + $urandom_range(300));
+          1: credit_due1.push_back(core_cycle + $urandom_range(300));
+          default: credit_due2.push_back(core_cycle + $urandom_range(300));
+        endcase
+        sink_beat = 0;
+      end else begin
+        sink_beat++;
+      end
+    end
+    rx_credit_return <= 3'b000;
+    if (!credits_withheld && !rst_core) begin
+      if (credit_due0.size() != 0 && credit_due0[0] <= core_cycle) begin
+        rx_credit_return[0] <= 1'b1;
+        void'(credit_due0.pop_front());
+      end
+      if (credit_due1.size() != 0 && credit_due1[0] <= core_cycle) begin
+        rx_credit_return[1] <= 1'b1;
+        void'(credit_due1.pop_front());
+      end
+      if (credit_due2.size() != 0 && credit_due2[0] <= core_cycle) begin
+        rx_credit_return[2] <= 1'b1;
+        void'(credit_due2.pop_front());
+      end
+    end
+    if (rst_core) begin
+      sink_beat = 0;
+      credit_due0.delete();
+      credit_due1.delete();
+      credit_due2.delete();
+    end
+  end
+
+  // HOST TRAFFIC
+
+  initial begin
+    logic [MSG_BITS-1:0] message;
+    logic [7:0]          mtype;
+    wait (traffic_on);
+    forever begin
+      #($urandom_range(host_gap) * 1.0);
+      if (traffic_on) begin
+        mtype   = 8'($urandom_range(8, 1));
+        message = random_message(mtype);
+        expect_host.push_back(message);
+        expect_host_gen.push_back(record_generation);
+        peer.send(message[1055:1048], message[1047:1046], message[1045:1030], message[1029:1024],
+                  message[1023:0]);
+      end
+    end
+  end
+
+  initial begin
+    logic [7:0]    mtype;
+    logic [1:0]    sub;
+    logic [15:0]   tag;
+    logic [5:0]    len;
+    logic [1023:0] payload;
+    longint        arrival;
+    forever begin
+      peer.receive(mtype, sub, tag, len, payload, arrival);
+      if (mtype != 8'h51 && mtype != 8'h52) note_transmit_latency(payload[31:0], arrival);
+      else bulk_words = bulk_words + len;
+      check_fpga_to_host(pack(mtype, sub, tag, len, payload));
+    end
+  end
+
+  // TEST STEPS
+  task automatic wait_us(input real us);
+    #(us * 1000.0);
+  endtask
+
+  task automatic wait_link(input real limit_us);
+    real start;
+    start = $realtime;
+    while (!(link_up && peer.link_up) && ($realtime - start) < limit_us * 1000.0) #100;
+    if (!(link_up && peer.link_up)) fail("link did not come up");
+  endtask
+
+  // Stimulus changes on the falling edge, so both simulators see it the same way.
+  // With during_accept set, the reset starts while a reply is being taken.
+  task automatic core_reset(input int cycles, input bit during_accept);
+    @(negedge clk_core);
+    while (during_accept && !rsp_ready) @(negedge clk_core);
+    rst_core = 1'b1;
+    repeat (cycles) @(negedge clk_core);
+    rst_core = 1'b0;
+  endtask
+
+  task automatic inject_noise(input int lane);
+    line_noise[lane] = 1'b1;
+    #1.6;
+    line_noise[lane] = 1'b0;
+  endtask
+
+  function automatic int pending();
+    return expect_host.size() + expect_rsp.size() + expect_blk.size() + peer.queued();
+  endfunction
+
+  // From a lossy event until the link settles again, queued messages may be missing.
+  task automatic open_loss_window();
+    generation++;
+    loss_window = 1;
+  endtask
+
+  task automatic settle_after_loss(input real limit_us);
+    wait_us(2.0);
+    wait_link(limit_us);
+    wait_us(2.0);
+    loss_window = 0;
+  endtask
+
+  // CHECK CODE VECTORS
+  // A LANDED frame worked out by hand from the frame rules; RTL and model must both give it.
+  localparam logic [16*12-1:0] LANDED_FRAME = {16'h0401, 16'h0705, 16'h1234, 16'h0020, 16'h0100,
+                                               16'h0040, 16'h26CF, 16'h0000, 16'h002A, 16'h3109,
+                                               16'hFD92, 16'h0000};
+
+  function automatic logic [15:0] landed_word(input int index);
+    return LANDED_FRAME[16*(11 - index) +: 16];
+  endfunction
+
+  initial begin
+    logic [15:0] crc16;
+    logic [31:0] crc32;
+    crc16 = 16'hFFFF;
+    crc32 = 32'hFFFFFFFF;
+    for (int i = 0; i < 6; i++) crc16 = nd_link_pkg::crc16_step(crc16, landed_word(i));
+    for (int i = 0; i < 9; i++) crc32 = nd_link_pkg::crc32_step(crc32, landed_word(i));
+    if (crc16 != landed_word(6) || ~crc32 != {landed_word(9), landed_word(10)})
+      fail($sformatf("RTL check codes %h %h differ from the worked frame", crc16, ~crc32));
+    for (int i = 0; i < 9; i++) peer.frame_scratch[i] = landed_word(i);
+    if (peer.crc16_over_scratch(6) != landed_word(6) ||
+        peer.crc32_over_scratch(0, 9) != {landed_word(9), landed_word(10)})
+      fail("model check codes differ from the worked frame");
+  end
+
+  // TEST SEQUENCES
+  logic [MSG_BITS-1:0] leftover;
+
+  initial begin
+    if (!$value$plusargs("TEST=%s", test_name)) test_name = "basic";
+    if (!$value$plusargs("RUN_US=%d", run_us)) run_us = 160;
+    rsp_gap = 60;  blk_gap = 400;  host_gap = 800;
+    rx_ready_percent = 85;
+    traffic_on = 0;
+    peer_ppm = 0.0;
+    if (test_name == "drift_fast") peer_ppm = 300.0;
+    if (test_name == "drift_slow") peer_ppm = -300.0;
+    peer.set_ppm(peer_ppm);
+
+    wait (tx_pll_lock && core_pll_lock);
+    #200;
+    rst_tx = 1'b0;
+    rst_rx = 1'b0;
+    core_reset(20, 0);
+    wait_link(60.0);
+    traffic_on = 1;
+
+    if (test_name == "basic") begin
+      wait_us(run_us);
+    end else if (test_name == "drift_fast" || test_name == "drift_slow") begin
+      wait_us(run_us);
+    end else if (test_name == "drift_sweep") begin
+      for (int step = 0; step <= 12; step++) begin
+        peer.set_ppm(-300.0 + 50.0 * step);
+        wait_us(run_us / 13.0);
+      end
+    end else if (test_name == "crc") begin
+      for (int i = 0; i < 6; i++) begin
+        wait_us(12.0);
+        peer.corrupt_next_crc();
+        wait_us(3.0);
+        inject_noise(i % 4);
+      end
+      wait_us(40.0);
+      if (events[0] < 5) fail($sformatf("FPGA counted %0d CRC errors, expected at least 5", events[0]));
+      if (events[2] < 5) fail($sformatf("FPGA sent %0d NAKs for 6 broken frames", events[2]));
+      if (receive_max > 5000.0) fail($sformatf("a request took %0.0f ns to arrive, recovery was not by NAK", receive_max));
+      if (peer.stat_naks_received < 1) fail("peer received no NAK");
+      if (peer.stat_crc_errors + peer.stat_header_errors < 3) fail("line noise was not seen by the peer");
+    end else if (test_name == "header") begin
+      for (int i = 0; i < 4; i++) begin
+        wait_us(20.0);
+        peer.corrupt_next_header();
+      end
+      wait_us(40.0);
+      if (events[1] < 4) fail($sformatf("FPGA counted %0d header errors, expected at least 4", events[1]));
+    end else if (test_name == "credit") begin
+      int delivered_before, stalls_before;
+      wait_us(20.0);
+      rsp_gap = 5;
+      stalls_before = events[7];
+      peer.hold_credits(1);
+      wait_us(2.0);
+      delivered_before = delivered_to_host;
+      wait_us(28.0);
+      if (events[7] == stalls_before) fail("no credit stall while the host held its credits");
+      if (delivered_to_host - delivered_before > 64 + 32)
+        fail($sformatf("%0d messages reached the host while it held 96 credits", delivered_to_host - delivered_before));
+      peer.hold_credits(0);
+      rsp_gap = 60;
+      wait_us(20.0);
+      host_gap = 200;
+      credits_withheld = 1;
+      wait_us(20.0);
+      if (peer.queued() < 20) fail("host traffic was not held back by credits");
+      credits_withheld = 0;
+      host_gap = 800;
+      wait_us(40.0);
+    end else if (test_name == "clockstop") begin
+      wait_us(30.0);
+      fork
+        peer.stop_clock(3000.0);
+        begin
+          wait_us(2.0);
+          if (link_up) fail("link still up 2 us after the received clock stopped");
+        end
+      join
+      wait_link(60.0);
+      wait_us(30.0);
+      peer.stop_clock(800.0);
+      wait_link(60.0);
+      wait_us(40.0);
+      if (events[6] != 1) fail($sformatf("%0d clock losses counted, expected 1", events[6]));
+      if (events[4] < 1) fail("no retrain counted");
+    end else if (test_name == "rst_rx" || test_name == "rst_tx") begin
+      for (int i = 0; i < 2; i++) begin
+        wait_us(29.0);
+        rsp_gap = 0;
+        wait_us(1.0);
+        if (test_name == "rst_rx") rst_rx = 1'b1; else rst_tx = 1'b1;
+        wait_us(i == 0 ? 0.2 : 3.0);
+        @(negedge clk_core);
+        if (test_name == "rst_rx") rst_rx = 1'b0; else rst_tx = 1'b0;
+        @(negedge clk_core);
+        if (!rsp_valid) fail("no reply offered in the first cycle after the reset");
+        rsp_gap = 60;
+        wait_us(1.0);
+        wait_link(60.0);
+      end
+      wait_us(40.0);
+      if (events[4] < 2) fail($sformatf("%0d retrains counted, expected 2", events[4]));
+    end else if (test_name == "rst_core") begin
+      wait_us(28.0);
+      rx_blocked = 1;
+      rsp_gap = 0;
+      wait_us(2.0);
+      if (!rx_valid) fail("no received message waiting when the core reset starts");
+      open_loss_window();
+      core_reset(30, 1);
+      rx_blocked = 0;
+      rsp_gap = 60;
+      @(posedge clk_core);
+      if (!rsp_valid) fail("no reply offered in the first cycle after the reset");
+      repeat (4) begin
+        @(posedge clk_core);
+        if (rsp_ready || blk_ready) fail("port accepted a message right after the core reset");
+      end
+      settle_after_loss(60.0);
+      wait_us(60.0);
+      if (peer.stat_fpga_resets != 2) fail($sformatf("peer saw %0d TRAIN2R resets, expected 2", peer.stat_fpga_resets));
+    end else if (test_name == "peer_restart") begin
+      wait_us(30.0);
+      open_loss_window();
+      peer.restart();
+      settle_after_loss(60.0);
+      wait_us(60.0);
+      if (peer_reset_pulses != 2) fail($sformatf("%0d peer_reset pulses, expected 2", peer_reset_pulses));
+    end else if (test_name == "force_retrain") begin
+      for (int i = 0; i < 2; i++) begin
+        wait_us(30.0);
+        @(posedge clk_core) force_retrain <= 1'b1;
+        @(posedge clk_core) force_retrain <= 1'b0;
+        wait_link(60.0);
+      end
+      wait_us(40.0);
+      if (events[4] != 2) fail($sformatf("%0d retrains counted, expected 2", events[4]));
+    end else if (test_name == "bulk_rate") begin
+      int   words_before;
+      real  start;
+      rsp_gap = 100000;
+      blk_gap = 0;
+      host_gap = 100000;
+      wait_us(10.0);
+      words_before = bulk_words;
+      start = $realtime;
+      wait_us(50.0);
+      $display("bulk_rate: %0.1f MB/s of FLUSH and FILL_REQUEST payload",
+               (bulk_words - words_before) * 4.0 * 1000.0 / ($realtime - start));
+      blk_gap = 400;
+    end else if (test_name == "rx_stall") begin
+      wait_us(20.0);
+      rx_blocked = 1;
+      wait_us(40.0);
+      rx_blocked = 0;
+      wait_us(60.0);
+    end else begin
+      fail({"unknown test ", test_name});
+    end
+
+    // DRAIN
+    traffic_on = 0;
+    begin
+      real start;
+      start = $realtime;
+      while (pending() != 0 && $realtime - start < 200000.0) #1000;
+    end
+    wait_us(5.0);
+    lost_allowed = generation > 0;
+    while (expect_host.size() != 0) begin
+      leftover = expect_host.pop_front();
+      if (expect_host_gen.pop_front() < generation) lost_seen++;
+      else fail($sformatf("message serial %0d never reached the FPGA", leftover[31:0]));
+    end
+    while (expect_rsp.size() != 0) begin
+      leftover = expect_rsp.pop_front();
+      if (expect_rsp_gen.pop_front() < generation) lost_seen++;
+      else fail($sformatf("reply serial %0d never reached the host", leftover[31:0]));
+    end
+    while (expect_blk.size() != 0) begin
+      leftover = expect_blk.pop_front();
+      if (expect_blk_gen.pop_front() < generation) lost_seen++;
+      else fail($sformatf("bulk serial %0d never reached the host", leftover[31:0]));
+    end
+    if (!lost_allowed && lost_seen != 0) fail($sformatf("%0d messages lost", lost_seen));
+    if (test_name != "bulk_rate" && (delivered_to_fpga < 50 || delivered_to_host < 50))
+      fail($sformatf("too little traffic: %0d to the FPGA, %0d to the host", delivered_to_fpga, delivered_to_host));
+
+    $display("%s: to FPGA %0d, to host %0d, lost in resets %0d, events crc %0d header %0d nak %0d replay %0d retrain %0d duplicate %0d clock %0d stall %0d",
+             test_name, delivered_to_fpga, delivered_to_host, lost_seen, events[0], events[1], events[2],
+             events[3], events[4], events[5], events[6], events[7]);
+    $display("%s: peer crc %0d header %0d naks sent %0d received %0d replays %0d retrains %0d duplicates %0d",
+             test_name, peer.stat_crc_errors, peer.stat_header_errors, peer.stat_naks_sent,
+             peer.stat_naks_received, peer.stat_replays, peer.stat_retrains, peer.stat_duplicates);
+    if (receive_count != 0 && transmit_count != 0)
+      $display("%s: latency ns, receive min %0.1f mean %0.1f max %0.1f (%0d), transmit min %0.1f mean %0.1f max %0.1f (%0d)",
+               test_name, receive_min, receive_sum / receive_count, receive_max, receive_count,
+               transmit_min, transmit_sum / transmit_count, transmit_max, transmit_count);
+    if (failed) $display("FAIL %s", test_name);
+    else        $display("PASS %s", test_name);
+    $finish;
+  end
+
+  // TRACE
+  initial begin
+    if ($test$plusargs("TRACE")) begin
+      forever begin
+        #5000;
+        $display("%0t trace: up %0d/%0d fpga exp %0d next %0d send %0d acked %0d | peer exp %0d next %0d send %0d acked %0d queued %0d lim %0d/%0d/%0d sent %0d/%0d/%0d",
+                 $time, link_up, peer.link_up, dut.layer.control.expected_seq, dut.layer.control.next_seq,
+                 dut.layer.control.send_seq, dut.layer.control.acked_seq, peer.expected_seq, peer.next_seq,
+                 peer.send_seq, peer.acked_seq, peer.queued(), peer.fpga_limit[0], peer.fpga_limit[1],
+                 peer.fpga_limit[2], peer.sent_count[0], peer.sent_count[1], peer.sent_count[2]);
+        $display("%0t trace: fpga lim %0d/%0d sent %0d/%0d accept %0d push %0d rsp %0d blk %0d tf_free %0d", $time, dut.layer.control.peer_limit_request, dut.layer.control.peer_limit_completion, dut.layer.control.sent_request, dut.layer.control.sent_completion, dut.layer.control.accept_state, dut.layer.control.push_state, rsp_valid, blk_valid, dut.layer.control.tf_free);
+      end
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    #(2000.0 * 1000.0);
+    fail("simulation time limit");
+    $display("FAIL %s", test_name);
+    $finish;
+  end
+
+endmodule
