@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Hub unit test under Icarus and Verilator, then lint of the hub with slang, Verilator and Icarus.
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+export TMPDIR=/tmp
+out=${BUILD:-build}/hub/unit
+mkdir -p "$out"
+rtl="rtl/common/nd_pkg.sv rtl/hub/nd_hub_ram.sv rtl/hub/nd_hub_port_in.sv rtl/hub/nd_hub_order.sv
+     rtl/hub/nd_hub_reply.sv rtl/hub/nd_hub_fill.sv rtl/hub/nd_hub_flush.sv rtl/hub/nd_hub.sv"
+tb="tb/unit/hub/tb_hub.sv"
+simulators=${SIMULATORS:-"icarus verilator"}
+passed=0
+failed=0
+
+tally() {
+  local log=$1 name=$2 line
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
+  if [ -z "$line" ]; then
+    echo "$name: no result line, counted as a failure"
+    failed=$((failed + 1))
+    return
+  fi
+  grep -E '^(FAIL|VIOLATION)' "$log" | head -20
+  echo "$name: $line"
+  passed=$((passed + $(echo "$line" | cut -d' ' -f1)))
+  failed=$((failed + $(echo "$line" | cut -d' ' -f3)))
+}
+
+for sim in $simulators; do
+  case $sim in
+    icarus)
+      if iverilog -g2012 -I tb/unit/hub -o "$out/tb_hub.vvp" -s tb_hub $rtl $tb > "$out/icarus_build.log" 2>&1; then
+        timeout 900 vvp -n "$out/tb_hub.vvp" > "$out/icarus.log" 2>&1
+      else
+        cat "$out/icarus_build.log" > "$out/icarus.log"
+      fi
+      tally "$out/icarus.log" icarus ;;
+    verilator)
+      if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -O2 -Itb/unit/hub --top-module tb_hub \
+           -Mdir "$out/verilator" $rtl $tb > "$out/verilator_build.log" 2>&1; then
+        timeout 900 "$out/verilator/Vtb_hub" > "$out/verilator.log" 2>&1
+      else
+        cat "$out/verilator_build.log" > "$out/verilator.log"
+      fi
+      tally "$out/verilator.log" verilator ;;
+  esac
+done
+
+# LINT
+lint_ok=1
+TMPDIR=/tmp yosys -q -p "read_slang $(echo $rtl) --top nd_hub; hierarchy -top nd_hub" > "$out/slang.log" 2>&1 || lint_ok=0
+grep -qiE "warning|error" "$out/slang.log" && lint_ok=0
+verilator --lint-only -Wall --top-module nd_hub tb/unit/hub/lint.vlt $rtl > "$out/verilator_lint.log" 2>&1 || lint_ok=0
+grep -qE "^%(Warning|Error)" "$out/verilator_lint.log" && lint_ok=0
+iverilog -g2012 -o "$out/lint.vvp" -s nd_hub $rtl > "$out/icarus_lint.log" 2>&1 || lint_ok=0
+grep -qiE "warning|error|sorry" "$out/icarus_lint.log" && lint_ok=0
+if [ "$lint_ok" = 1 ]; then
+  passed=$((passed + 1)); echo "lint: clean (slang, verilator, icarus)"
+else
+  failed=$((failed + 1)); echo "lint: FAILED, see $out/*lint.log and $out/slang.log"
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]

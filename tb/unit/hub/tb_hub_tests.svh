@@ -1,0 +1,634 @@
+// NOTICE AND RESET
+task automatic test_notice();
+  int index;
+  int count_then;
+  check(rx_ready_in_reset == 0, "ports and shard interfaces take nothing in reset or while clearing");
+  for (int p = 0; p < 2; p++) begin
+    wait_rsp(p, 0, MSG_NOTICE, 16'd0, 200, index);
+    check(index == 0, "NOTICE is the first message after a core reset");
+    if (index == 0)
+      check(rsp_word[p][0][0] == {24'd0, NOTICE_CORE_RESET} && rsp_word[p][0][1] == {16'd0, session},
+            "NOTICE carries CORE_RESET and the session");
+  end
+  notice_core_reset = 2'b00;
+  idle(50);
+  check(count_rsp(0, 0, MSG_NOTICE, 16'd0) == 1 && count_rsp(1, 0, MSG_NOTICE, 16'd0) == 1,
+        "one NOTICE per port while the level is still high");
+  check(events[13] == 2, "NOTICE counted");
+
+  // peer reset on port 1 while a reply waits: NOTICE(core reset) first, then NOTICE(port up) on both ports
+  link_up[1] = 1'b0;
+  idle(5);
+  port_peer_reset[1] = 1'b1;
+  idle(1);
+  port_peer_reset[1] = 1'b0;
+  count_then = rsp_count[1];
+  send_lookup(1, 16'h0F01, make_fp(2'd3, 32'h0F01, 8'h00));
+  idle(60);
+  check(rsp_count[1] == count_then, "nothing sent while the port is down");
+  link_up[1] = 1'b1;
+  wait_rsp(1, 0, MSG_HIT, 16'h0F01, 200, index);
+  check(index >= 3 && rsp_type[1][index - 2] == MSG_NOTICE && rsp_word[1][index - 2][0] == {24'd0, NOTICE_CORE_RESET} &&
+        rsp_type[1][index - 1] == MSG_NOTICE && rsp_word[1][index - 1][0] == {24'd0, NOTICE_PORT_UP} &&
+        rsp_word[1][index - 1][1] == 32'd1, "NOTICE(core reset) then NOTICE(port up) precede the held reply");
+  index = -1;
+  for (int i = 0; i < rsp_count[0]; i++)
+    if (rsp_type[0][i] == MSG_NOTICE && rsp_word[0][i][0] == {24'd0, NOTICE_PORT_UP} && rsp_word[0][i][1] == 32'd1)
+      index = i;
+  check(index > 0, "NOTICE(port up) on the other port too");
+endtask
+
+// REQUEST ROUTING
+task automatic test_routing();
+  int index;
+  int base;
+  int first_request [4];
+  logic [255:0] fp;
+  logic [15:0] tag;
+  for (int p = 0; p < 2; p++) begin
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 4; k++) first_request[k] = req_count[k];
+      fp  = make_fp(2'(s), 32'h100 + 32'(4*p + s), 8'h00);
+      tag = 16'h1000 + 16'(16*p + s);
+      base = rsp_count[p];
+      send_lookup(p, tag, fp);
+      wait_rsp(p, base, MSG_HIT, tag, 300, index);
+      check(index >= 0, "LOOKUP answered HIT");
+      check(req_count[s] == first_request[s] + 1, "LOOKUP reaches the shard of fp[227:226]");
+      for (int k = 0; k < 4; k++) if (k != s) check(req_count[k] == first_request[k], "no other shard sees it");
+      check(req_kind[s][first_request[s]] == SREQ_LOOKUP && req_host[s][first_request[s]] == p[0] &&
+            req_token[s][first_request[s]] == tag && req_fp[s][first_request[s]] == fp,
+            "shard request carries kind, host, token and fingerprint");
+      if (index >= 0) begin
+        check(rsp_len[p][index] == 6'd4 && rsp_word[p][index][0] == fp[95:64] && rsp_word[p][index][1] == fp[63:32] &&
+              rsp_word[p][index][2] == 32'd1000 + 32'(first_request[s]),
+              "HIT carries extent and count");
+      end
+      check(find_rsp(1 - p, 0, MSG_HIT, tag) < 0, "no reply on the other port");
+    end
+  end
+  base = rsp_count[0];
+  send_lookup(0, 16'h1100, make_fp(2'd1, 32'h1100, 8'h01));
+  wait_rsp(0, base, MSG_ABSENT, 16'h1100, 300, index);
+  check(index >= 0 && rsp_len[0][index] == 6'd1, "ABSENT with its stamp");
+
+  // both ports to all shards at once, with the shards slow to take requests
+  base = rsp_count[0];
+  shard_stall = 4'b1111;
+  fork
+    for (int i = 0; i < 12; i++) send_lookup(0, 16'h1200 + 16'(i), make_fp(2'(i), 32'h1200 + 32'(i), 8'h00));
+    for (int i = 0; i < 12; i++) send_lookup(1, 16'h1300 + 16'(i), make_fp(2'(i + 1), 32'h1300 + 32'(i), 8'h00));
+    begin idle(80); shard_stall = 4'b0000; end
+  join
+  idle(400);
+  begin
+    int ok0 = 1;
+    int ok1 = 1;
+    int order_ok = 1;
+    int last_index = -1;
+    for (int i = 0; i < 12; i++) begin
+      if (count_rsp(0, base, MSG_HIT, 16'h1200 + 16'(i)) != 1) ok0 = 0;
+      if (count_rsp(1, 0, MSG_HIT, 16'h1300 + 16'(i)) != 1) ok1 = 0;
+    end
+    check(ok0 == 1 && ok1 == 1, "24 concurrent LOOKUPs each answered once on their own port");
+    // per port and shard, requests reach the shard in arrival order
+    for (int i = 0; i < req_count[0]; i++) begin
+      if (req_host[0][i] == 1'b0 && req_token[0][i] >= 16'h1200 && req_token[0][i] < 16'h1210) begin
+        if (int'(req_token[0][i]) < last_index) order_ok = 0;
+        last_index = int'(req_token[0][i]);
+      end
+    end
+    check(order_ok == 1, "one port keeps its order to one shard");
+  end
+endtask
+
+// RELEASE AFTER THE DURABLE EPOCH
+task automatic test_release();
+  int applied;
+  int released;
+  int base = rsp_count[0];
+  shard_epoch[1] = 8'd5;
+  durable[1]     = 8'd4;
+  send_reference(0, 16'h2001, make_fp(2'd1, 32'h201, 8'h04), 64'h1111_2222_3333_4444);
+  wait_rsp(0, base, MSG_APPLIED, 16'h2001, 300, applied);
+  check(applied >= 0, "REFERENCE answered APPLIED");
+  if (applied >= 0)
+    check(rsp_len[0][applied] == 6'd5 && rsp_word[0][applied][0] == 32'h1111_2222 &&
+          rsp_word[0][applied][1] == 32'h3333_4444 && rsp_word[0][applied][4] == 32'd1,
+          "APPLIED carries extent, count, stamp and inserted");
+  idle(400);
+  check(find_rsp(0, base, MSG_RELEASE, 16'h2001) < 0, "no RELEASE before the epoch is durable");
+  durable[1] = 8'd5;
+  wait_rsp(0, base, MSG_RELEASE, 16'h2001, 200, released);
+  check(released > applied, "RELEASE once the durable epoch reaches the change");
+
+  // window of 64: durable+64 is still open, durable+65 counts as old
+  base = rsp_count[0];
+  durable[1]     = 8'd250;
+  shard_epoch[1] = 8'd58;          // 64 ahead, modulo 256
+  send_reference(0, 16'h2002, make_fp(2'd1, 32'h202, 8'h00), 64'h5);
+  wait_rsp(0, base, MSG_APPLIED, 16'h2002, 300, applied);
+  idle(300);
+  check(applied >= 0 && find_rsp(0, base, MSG_RELEASE, 16'h2002) < 0, "epoch 64 ahead across the wrap waits");
+  durable[1] = 8'd57;
+  idle(200);
+  check(find_rsp(0, base, MSG_RELEASE, 16'h2002) < 0, "one short of the epoch still waits");
+  durable[1] = 8'd58;
+  wait_rsp(0, base, MSG_RELEASE, 16'h2002, 200, released);
+  check(released >= 0, "released when the wrapped epoch is durable");
+endtask
+
+// FULL AND ERROR RETIRE THEIR TOKENS
+task automatic test_full_retires();
+  int index;
+  int r [5];
+  int base = rsp_count[1];
+  shard_epoch[2] = 8'd3;
+  durable[2]     = 8'd2;
+  send_reference(1, 16'h3000, make_fp(2'd2, 32'h300, 8'h01), 64'h30);   // full bucket
+  send_reference(1, 16'h3001, make_fp(2'd2, 32'h301, 8'h00), 64'h31);
+  send_reference(1, 16'h3002, make_fp(2'd2, 32'h302, 8'h00), 64'h32);
+  send_reference(1, 16'h3003, make_fp(2'd2, 32'h303, 8'h02), 64'h33);   // memory error
+  send_reference(1, 16'h3004, make_fp(2'd2, 32'h304, 8'h00), 64'h34);
+  wait_rsp(1, base, MSG_APPLIED, 16'h3004, 400, index);
+  check(find_rsp(1, base, MSG_FULL, 16'h3000) >= 0, "FULL answered");
+  r[3] = find_rsp(1, base, MSG_ERROR, 16'h3003);
+  check(r[3] >= 0 && rsp_word[1][r[3]][0] == {24'd0, ERR_MEMORY} && rsp_word[1][r[3]][1] == 32'd0,
+        "ERROR(memory) answered with stamp 0");
+  durable[2] = 8'd3;
+  idle(300);
+  r[0] = find_rsp(1, base, MSG_RELEASE, 16'h3000);
+  r[1] = find_rsp(1, base, MSG_RELEASE, 16'h3001);
+  r[2] = find_rsp(1, base, MSG_RELEASE, 16'h3002);
+  r[3] = find_rsp(1, base, MSG_RELEASE, 16'h3003);
+  r[4] = find_rsp(1, base, MSG_RELEASE, 16'h3004);
+  check(r[1] >= 0 && r[2] > r[1] && r[4] > r[2], "REFERENCEs behind a FULL one are released in order");
+  check(r[0] < 0 && r[3] < 0, "no RELEASE for the FULL or failed REFERENCE");
+endtask
+
+// FILL RE-SEND AND STALE DATA
+task automatic test_fill();
+  int index;
+  int p1;
+  int q;
+  int b0 [2];
+  int stale_before;
+  int dup_before;
+  int credit_before;
+  logic [15:0] tag1;
+  logic [15:0] tag2;
+  logic [29:0] bucket = 30'h0ABCD3;
+
+  for (int p = 0; p < 2; p++) b0[p] = blk_count[p];
+  fill_expect_bucket[3] = bucket;
+  shard_fill_req_valid[3] = 1'b1;
+  shard_fill_req_bucket[90 +: 30] = bucket;
+  shard_fill_req_slot[42 +: 14] = 14'h123;
+  idle(100);
+  p1 = (find_blk(0, b0[0], MSG_FILL_REQUEST) >= 0) ? 0 : 1;
+  q  = 1 - p1;
+  index = find_blk(p1, b0[p1], MSG_FILL_REQUEST);
+  check(index >= 0, "FILL_REQUEST sent");
+  if (index < 0) return;
+  tag1 = blk_tag[p1][index];
+  check(blk_word[p1][index][0] == {2'b00, bucket}, "FILL_REQUEST carries the bucket");
+  check(find_blk(q, b0[q], MSG_FILL_REQUEST) < 0, "sent on one port only");
+
+  // no answer: the same fill goes out again on the other port with a new tag
+  wait_blk(q, b0[q], MSG_FILL_REQUEST, 4500, index);
+  check(index >= 0, "FILL_REQUEST re-sent on the other port after the time-out");
+  if (index < 0) return;
+  tag2 = blk_tag[q][index];
+  check(tag2 != tag1 && blk_word[q][index][0] == {2'b00, bucket}, "re-send has a new tag");
+  check(events[2] >= 1, "fill re-send counted");
+
+  // data of the old tag is dropped, data of the new one forwarded once per chunk
+  stale_before  = events[0];
+  dup_before    = events[12];
+  credit_before = credits[p1][POOL_COMPLETION] + credits[q][POOL_COMPLETION];
+  fill_words[3] = 0;
+  fill_chunks[3] = 0;
+  fill_chunk_seen[3] = '0;
+  send_fill_data(p1, tag1, 2'd0, bucket);
+  idle(20);
+  check(fill_words[3] == 0 && events[0] == stale_before + 1, "FILL_DATA with a stale tag dropped and counted");
+  send_fill_data(q, tag2, 2'd0, bucket);
+  send_fill_data(q, tag2, 2'd2, bucket);
+  send_fill_data(q, tag2, 2'd2, bucket);
+  send_fill_data(q, tag2, 2'd1, bucket);
+  check(fill_done_count[3] == 0, "no fill_done before all four chunks");
+  send_fill_data(q, tag2, 2'd3, bucket);
+  idle(150);
+  check(fill_chunks[3] == 4 && fill_chunk_seen[3] == 4'b1111 && fill_words[3] == 128,
+        "four chunks forwarded once each");
+  check(events[12] == dup_before + 1, "repeated chunk dropped");
+  check(fill_bad_words[3] == 0 && fill_chunk_slot[3] == 14'h123, "chunk words and slot intact");
+  check(fill_done_count[3] == 1 && fill_done_last[3] == 14'h123, "fill_done with the slot");
+  check(credits[p1][POOL_COMPLETION] + credits[q][POOL_COMPLETION] == credit_before + 6,
+        "completion credit per FILL_DATA");
+
+  // port loss: re-sent on the other port at once
+  for (int p = 0; p < 2; p++) b0[p] = blk_count[p];
+  shard_fill_req_valid[3] = 1'b1;
+  shard_fill_req_slot[42 +: 14] = 14'h124;
+  idle(200);
+  p1 = (find_blk(0, b0[0], MSG_FILL_REQUEST) >= 0) ? 0 : 1;
+  q  = 1 - p1;
+  check(find_blk(p1, b0[p1], MSG_FILL_REQUEST) >= 0, "second FILL_REQUEST sent");
+  link_up[p1] = 1'b0;
+  wait_blk(q, b0[q], MSG_FILL_REQUEST, 200, index);
+  check(index >= 0, "FILL_REQUEST re-sent promptly when its port goes down");
+  link_up[p1] = 1'b1;
+  if (index >= 0) begin
+    fill_chunks[3] = 0;
+    for (int c = 0; c < 4; c++) send_fill_data(q, blk_tag[q][index], 2'(c), bucket);
+    idle(150);
+    check(fill_done_count[3] == 2 && fill_done_last[3] == 14'h124, "fill on the surviving port completes");
+  end
+endtask
+
+// FLUSH, RE-SEND AND ACKNOWLEDGEMENT
+function automatic int find_flush_frame(input int p, input int from, input logic [1:0] sub, input logic [15:0] tag,
+                                        input logic match_tag);
+  for (int i = from; i < blk_count[p]; i++)
+    if (blk_type[p][i] == MSG_FLUSH && blk_sub[p][i] == sub && (!match_tag || blk_tag[p][i] == tag)) return i;
+  return -1;
+endfunction
+
+task automatic image_ok(input int p, input int first_frame, input logic [29:0] bucket, input logic [31:0] version,
+                        output logic ok);
+  int frame;
+  ok = 1'b1;
+  for (int c = 0; c < 4; c++) begin
+    frame = find_flush_frame(p, first_frame, 2'(c), blk_tag[p][first_frame], 1'b1);
+    if (frame < 0) ok = 1'b0;
+    else begin
+      for (int i = 0; i < 32; i++) begin
+        automatic int w = 32*c + i;
+        automatic logic [31:0] expected = (w == 0) ? {2'b00, bucket} : (w == 1) ? version : page_word(bucket, w);
+        if (blk_word[p][frame][i] != expected) ok = 1'b0;
+      end
+    end
+  end
+endtask
+
+task automatic test_flush();
+  int frame;
+  int p;
+  int b0 [2];
+  int resend_before;
+  logic [15:0] tag;
+  logic ok;
+  logic [29:0] bucket = 30'h0001230;
+
+  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
+  queue_flush(0, 14'h40, bucket, 32'd7, 1'b0);
+  idle(400);
+  p = (find_flush_frame(0, b0[0], 2'd0, 16'd0, 1'b0) >= 0) ? 0 : 1;
+  frame = find_flush_frame(p, b0[p], 2'd0, 16'd0, 1'b0);
+  check(frame >= 0, "FLUSH sent");
+  if (frame < 0) return;
+  tag = blk_tag[p][frame];
+  image_ok(p, frame, bucket, 32'd7, ok);
+  check(ok, "image sent as four FLUSH frames, sub = chunk, one tag");
+  check(events[5] >= 1, "flush counted");
+
+  // no acknowledgement: the shard streams the snapshot again and the frames repeat on the same port
+  resend_before = resend_seen[0];
+  b0[p] = blk_count[p];
+  wait_blk(p, b0[p], MSG_FLUSH, 5000, frame);
+  check(resend_seen[0] == resend_before + 1 && resend_last[0] == 14'h40, "re-send asked of the shard after the time-out");
+  idle(300);
+  frame = find_flush_frame(p, b0[p], 2'd0, tag, 1'b1);
+  check(frame >= 0, "re-sent image keeps its tag");
+  if (frame >= 0) begin
+    image_ok(p, frame, bucket, 32'd7, ok);
+    check(ok, "re-sent image intact");
+  end
+
+  // acknowledgement: routed to the shard of b[1:0] and the entry freed, matched without its tag
+  send_flush_ack(p, 16'h0000, bucket, session, 32'd7);
+  idle(20);
+  check(acks_seen[0] >= 1 && merges[0] == 1 && ack_last_session[0] == session, "FLUSH_ACK reaches its shard and merges");
+  resend_before = resend_seen[0];
+  idle(8000);
+  check(resend_seen[0] == resend_before, "no re-send after the merge");
+
+  // a stale acknowledgement goes to the shard and changes nothing
+  send_flush_ack(1 - p, tag, bucket, session, 32'd6);
+  idle(20);
+  check(acks_seen[0] >= 2 && merges[0] == 1, "stale FLUSH_ACK dropped by the shard");
+
+  // port loss after sending: re-sent on the other port
+  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
+  queue_flush(0, 14'h41, bucket, 32'd9, 1'b0);
+  idle(400);
+  p = (find_flush_frame(0, b0[0], 2'd3, 16'd0, 1'b0) >= 0) ? 0 : 1;
+  frame = find_flush_frame(p, b0[p], 2'd0, 16'd0, 1'b0);
+  check(frame >= 0, "second FLUSH sent");
+  if (frame < 0) return;
+  tag = blk_tag[p][frame];
+  link_up[p] = 1'b0;
+  idle(600);
+  frame = find_flush_frame(1 - p, b0[1 - p], 2'd0, tag, 1'b1);
+  check(frame >= 0, "image re-sent on the other port when its port goes down");
+  if (frame >= 0) begin
+    image_ok(1 - p, frame, bucket, 32'd9, ok);
+    check(ok, "image on the other port intact");
+  end
+  link_up[p] = 1'b1;
+  send_flush_ack(1 - p, tag, bucket, session, 32'd9);
+  idle(20);
+  check(merges[0] == 2, "acknowledged through the surviving port");
+endtask
+
+// AT MOST 16 FLUSHES IN FLIGHT PER SHARD
+task automatic test_flush_limit();
+  int b0 [2];
+  int frame;
+  int taken;
+  logic [29:0] bucket;
+  auto_resend[1] = 1'b0;
+  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
+  for (int i = 0; i < 17; i++) queue_flush(1, 14'h60 + 14'(i), 30'h100 + 30'(4*i + 1), 32'd100 + 32'(i), 1'b0);
+  idle(3000);
+  check(fq_head[1] == 16 && fs_active[1] && first_offered[1] > 500, "17th image of one shard waits");
+  // acknowledge the first image sent
+  frame = find_flush_frame(0, b0[0], 2'd0, 16'd0, 1'b0);
+  taken = 0;
+  if (frame >= 0) begin
+    bucket = blk_word[0][frame][0][29:0];
+    send_flush_ack(0, blk_tag[0][frame], bucket, session, blk_word[0][frame][1]);
+    taken = 1;
+  end else begin
+    frame = find_flush_frame(1, b0[1], 2'd0, 16'd0, 1'b0);
+    if (frame >= 0) begin
+      bucket = blk_word[1][frame][0][29:0];
+      send_flush_ack(1, blk_tag[1][frame], bucket, session, blk_word[1][frame][1]);
+      taken = 1;
+    end
+  end
+  check(taken == 1, "an image of the shard was sent");
+  idle(400);
+  check(fq_head[1] == 17, "17th image taken once one merged");
+  // leave the table empty for later tests
+  for (int p = 0; p < 2; p++) begin
+    for (int i = b0[p]; i < blk_count[p]; i++) begin
+      if (blk_type[p][i] == MSG_FLUSH && blk_sub[p][i] == 2'd0 && blk_word[p][i][0][1:0] == 2'd1)
+        send_flush_ack(p, blk_tag[p][i], blk_word[p][i][0][29:0], session, blk_word[p][i][1]);
+    end
+  end
+  idle(200);
+  check(merges[1] == 17, "every image of the shard merged");
+  auto_resend[1] = 1'b1;
+endtask
+
+// LANDED NEVER WAITS, DONE AFTER THE DURABLE EPOCH
+task automatic test_dereference();
+  int index;
+  int parked;
+  int done;
+  int first_request;
+  int credit_before;
+  logic [7:0] handle;
+  logic [255:0] fp = make_fp(2'd2, 32'h600, 8'h00);
+  int base = rsp_count[0];
+
+  shard_epoch[2] = 8'd9;
+  durable[2]     = 8'd8;
+  first_request  = req_count[2];
+  credit_before  = credits[0][POOL_DEREFERENCE];
+  send_deref(0, 16'h6000, fp);
+  wait_rsp(0, base, MSG_PARKED, 16'h6000, 600, parked);
+  check(parked >= 0, "DEREFERENCE answered PARKED");
+  if (parked < 0) return;
+  handle = rsp_word[0][parked][0][7:0];
+  idle(600);
+  check(req_count[2] == first_request, "no decrement before LANDED");
+
+  // shard stalled and reply path blocked: LANDED and FLUSH_ACK are still taken at once
+  shard_stall[2] = 1'b1;
+  port_rsp_ready[0] = 1'b0;
+  rx_wait_max[0] = 0;
+  send_landed(0, 16'h6000, handle);
+  send_flush_ack(0, 16'hEEEE, 30'h2, session, 32'd1);
+  send_landed(0, 16'h6001, 8'hFF);
+  check(rx_wait_max[0] == 0, "LANDED and FLUSH_ACK never wait");
+  idle(300);
+  check(req_count[2] == first_request, "decrement waits for the shard");
+  shard_stall[2] = 1'b0;
+  port_rsp_ready[0] = 1'b1;
+  idle(800);
+  check(req_count[2] == first_request + 1 && req_kind[2][first_request] == SREQ_DECREMENT &&
+        req_handle[2][first_request] == handle && req_token[2][first_request] == 16'h6000 &&
+        req_fp[2][first_request] == fp, "decrement issued with handle, token and fingerprint");
+  check(events[1] >= 1, "LANDED for a row not parked counted and dropped");
+  check(find_rsp(0, base, MSG_DONE, 16'h6000) < 0, "no DONE before the durable epoch");
+  port_rsp_ready[0] = 1'b0;
+  durable[2] = 8'd9;
+  idle(800);
+  check(credits[0][POOL_DEREFERENCE] == credit_before, "row kept while its DONE waits in the reply queue");
+  port_rsp_ready[0] = 1'b1;
+  wait_rsp(0, base, MSG_DONE, 16'h6000, 800, done);
+  check(done > parked, "DONE once the -1 is durable");
+  if (done >= 0)
+    check(rsp_len[0][done] == 6'd2 && rsp_word[0][done][0] == 32'd1000 + 32'(first_request),
+          "DONE carries the count");
+  idle(20);
+  check(credits[0][POOL_DEREFERENCE] == credit_before + 1, "dereference credit back once DONE has left");
+
+  // decrement answered with an error
+  base = rsp_count[0];
+  send_deref(0, 16'h6100, make_fp(2'd2, 32'h610, 8'h02));
+  wait_rsp(0, base, MSG_PARKED, 16'h6100, 600, parked);
+  if (parked >= 0) send_landed(0, 16'h6100, rsp_word[0][parked][0][7:0]);
+  wait_rsp(0, base, MSG_ERROR, 16'h6100, 1200, index);
+  check(index >= 0 && rsp_word[0][index][0] == {24'd0, ERR_UNDERFLOW}, "decrement ERROR sent with its code");
+  idle(20);
+  check(credits[0][POOL_DEREFERENCE] == credit_before + 2, "dereference credit back after ERROR");
+endtask
+
+// A HOST WITH 256 PARKED DEREFERENCES KEEPS WORKING
+task automatic test_parked_full();
+  int index;
+  int base = rsp_count[1];
+  int parked = 0;
+  int distinct = 1;
+  int hits = 0;
+  int done = 0;
+  logic [255:0] seen;
+  logic [7:0] handle [256];
+  seen = '0;
+  shard_epoch[3] = 8'd12;
+  durable[3]     = 8'd12;
+  for (int i = 0; i < 256; i++) send_deref(1, 16'h7000 + 16'(i), make_fp(2'd3, 32'h7000 + 32'(i), 8'h00));
+  idle(2000);
+  for (int i = 0; i < 256; i++) begin
+    index = find_rsp(1, base, MSG_PARKED, 16'h7000 + 16'(i));
+    if (index >= 0) begin
+      parked++;
+      handle[i] = rsp_word[1][index][0][7:0];
+      if (seen[handle[i]]) distinct = 0;
+      seen[handle[i]] = 1'b1;
+    end
+  end
+  check(parked == 256 && distinct == 1, "256 DEREFERENCEs parked with distinct handles");
+  begin
+    int lowest = 1;
+    for (int i = 0; i < 256; i++) if (handle[i] != 8'(i)) lowest = 0;
+    check(lowest == 1, "each DEREFERENCE takes the lowest free row");
+  end
+  send_deref(1, 16'h7100, make_fp(2'd3, 32'h7100, 8'h00));
+  idle(100);
+  check(find_rsp(1, base, MSG_PARKED, 16'h7100) < 0 && events[7] >= 1, "257th DEREFERENCE dropped as over-credit");
+
+  for (int i = 0; i < 16; i++) send_lookup(1, 16'h7200 + 16'(i), make_fp(2'(i), 32'h7200 + 32'(i), 8'h00));
+  send_reference(1, 16'h7300, make_fp(2'd3, 32'h7300, 8'h00), 64'h73);
+  idle(300);
+  for (int i = 0; i < 16; i++) if (find_rsp(1, base, MSG_HIT, 16'h7200 + 16'(i)) >= 0) hits++;
+  check(hits == 16, "LOOKUPs answered with the parked table full");
+  check(find_rsp(1, base, MSG_RELEASE, 16'h7300) >= 0, "REFERENCE released with the parked table full");
+
+  for (int i = 0; i < 256; i++) send_landed(1, 16'h7000 + 16'(i), handle[i]);
+  idle(6000);
+  for (int i = 0; i < 256; i++) if (find_rsp(1, base, MSG_DONE, 16'h7000 + 16'(i)) >= 0) done++;
+  check(done == 256, "every parked dereference DONE");
+endtask
+
+// REGISTER PACKETS
+task automatic test_registers();
+  int index;
+  int base0 = rsp_count[0];
+  int base1 = rsp_count[1];
+  tx_words[1][0] = 32'h0012;
+  send(1, MSG_REG_READ, 16'h0055, 2'd0, 1);
+  tx_words[0][0] = 32'h0020;
+  tx_words[0][1] = 32'hCAFE_F00D;
+  send(0, MSG_REG_WRITE, 16'h0056, 2'd0, 2);
+  wait_rsp(1, base1, MSG_REG_DATA, 16'h0055, 200, index);
+  check(index >= 0 && rsp_word[1][index][0] == 32'h0012_BEEF, "REG_READ answered on its port with its tag");
+  wait_rsp(0, base0, MSG_REG_DATA, 16'h0056, 200, index);
+  check(index >= 0 && rsp_word[0][index][0] == 32'hCAFE_F00D, "REG_WRITE answered on its port");
+  check(find_rsp(0, base0, MSG_REG_DATA, 16'h0055) < 0, "REG_DATA not on the other port");
+endtask
+
+// LOST CHANGES
+task automatic test_lost();
+  int index;
+  int base0 = rsp_count[0];
+  int base1 = rsp_count[1];
+  logic [255:0] fp = make_fp(2'd0, 32'h0A05, 8'h00);
+  shard_epoch[0] = 8'd20;
+  durable[0]     = 8'd19;
+  send_reference(0, 16'hA000, fp, 64'hA0);
+  send_reference(1, 16'hA001, fp, 64'hA0);
+  send_reference(0, 16'hA002, make_fp(2'd0, 32'h0A06, 8'h00), 64'hA2);
+  send_deref(0, 16'hA003, fp);
+  wait_rsp(0, base0, MSG_PARKED, 16'hA003, 600, index);
+  if (index >= 0) send_landed(0, 16'hA003, rsp_word[0][index][0][7:0]);
+  idle(800);
+  check(find_rsp(0, base0, MSG_APPLIED, 16'hA002) >= 0 && find_rsp(1, base1, MSG_APPLIED, 16'hA001) >= 0,
+        "changes applied before the loss");
+  shard_lost_slot[0 +: 14] = fp[21:8];
+  shard_lost_entry[0 +: 4] = fp[25:22];
+  shard_lost_valid[0] = 1'b1;
+  idle(1500);
+  check(lost_accepted[0] == 1, "lost notice accepted");
+  check(find_rsp(0, base0, MSG_FAILED, 16'hA000) >= 0 && find_rsp(1, base1, MSG_FAILED, 16'hA001) >= 0,
+        "FAILED to every unreleased REFERENCE on the lost entry, both hosts");
+  wait_rsp(0, base0, MSG_ERROR, 16'hA003, 1000, index);
+  check(index >= 0 && rsp_word[0][index][0] == {24'd0, ERR_LOST}, "ERROR(lost) for the decrement on the lost entry");
+  durable[0] = 8'd20;
+  idle(300);
+  check(find_rsp(0, base0, MSG_RELEASE, 16'hA002) >= 0, "other entry still released");
+  check(find_rsp(0, base0, MSG_RELEASE, 16'hA000) < 0 && find_rsp(1, base1, MSG_RELEASE, 16'hA001) < 0,
+        "no RELEASE for a lost change");
+endtask
+
+// FREED EXTENTS
+task automatic test_freed();
+  int i0;
+  int i1;
+  logic [255:0] fp = make_fp(2'd2, 32'h0F2E, 8'h00);
+  int base0 = rsp_count[0];
+  int base1 = rsp_count[1];
+  shard_freed_fp[512 +: 256] = fp;
+  shard_freed_extent[128 +: 64] = 64'hFEED_0000_0000_BEEF;
+  shard_freed_valid[2] = 1'b1;
+  wait_rsp(0, base0, MSG_FREED, 16'd0, 200, i0);
+  wait_rsp(1, base1, MSG_FREED, 16'd0, 200, i1);
+  check(i0 >= 0 && i1 >= 0, "FREED on every live port");
+  if (i0 >= 0)
+    check(rsp_len[0][i0] == 6'd10 && rsp_word[0][i0][0] == fp[255:224] && rsp_word[0][i0][7] == fp[31:0] &&
+          rsp_word[0][i0][8] == 32'hFEED_0000 && rsp_word[0][i0][9] == 32'h0000_BEEF, "FREED carries fp and extent");
+  check(freed_taken[2] == 1, "freed extent taken from the shard once");
+endtask
+
+// REPLIES SURVIVE A PORT LOSS
+task automatic test_port_loss();
+  int index;
+  int base = rsp_count[0];
+  port_rsp_ready[0] = 1'b0;
+  send_lookup(0, 16'hB000, make_fp(2'd1, 32'h0B00, 8'h00));
+  send_lookup(0, 16'hB001, make_fp(2'd2, 32'h0B01, 8'h00));
+  idle(100);
+  link_up[0] = 1'b0;
+  idle(20);
+  port_rsp_ready[0] = 1'b1;
+  idle(100);
+  check(rsp_count[0] == base, "replies held while the port is down");
+  link_up[0] = 1'b1;
+  idle(200);
+  check(count_rsp(0, base, MSG_HIT, 16'hB000) == 1 && count_rsp(0, base, MSG_HIT, 16'hB001) == 1,
+        "held replies delivered once, whole, after the port returns");
+  index = find_rsp(0, base, MSG_HIT, 16'hB000);
+  check(index >= 0 && rsp_len[0][index] == 6'd4, "restarted reply complete");
+
+  // a reply whose first word was taken goes on to its end while the port is down
+  base = rsp_count[0];
+  port_rsp_ready[0] = 1'b0;
+  send_lookup(0, 16'hB002, make_fp(2'd3, 32'h0B02, 8'h00));
+  idle(60);
+  port_rsp_ready[0] = 1'b1;
+  @(posedge clk);
+  @(negedge clk);
+  port_rsp_ready[0] = 1'b0;
+  link_up[0] = 1'b0;
+  idle(10);
+  port_rsp_ready[0] = 1'b1;
+  idle(20);
+  check(count_rsp(0, base, MSG_HIT, 16'hB002) == 1, "started reply finished while the port is down");
+  check(rsp_count[0] == base + 1, "no further message starts while the port is down");
+  link_up[0] = 1'b1;
+  idle(100);
+  check(count_rsp(0, base, MSG_HIT, 16'hB002) == 1, "started reply not sent again");
+endtask
+
+// CREDITS
+int request_messages [2];
+task automatic test_credits();
+  for (int p = 0; p < 2; p++)
+    check(credits[p][POOL_REQUEST] == request_messages[p], "a request credit per LOOKUP and REFERENCE");
+endtask
+
+task automatic run_tests();
+  test_notice();
+  test_routing();
+  test_release();
+  test_full_retires();
+  test_fill();
+  test_flush();
+  test_flush_limit();
+  test_dereference();
+  test_parked_full();
+  test_registers();
+  test_lost();
+  test_freed();
+  test_port_loss();
+  request_messages[0] = 0;
+  request_messages[1] = 0;
+  for (int s = 0; s < 4; s++)
+    for (int i = 0; i < req_count[s]; i++)
+      if (req_kind[s][i] != SREQ_DECREMENT) request_messages[req_host[s][i]]++;
+  test_credits();
+endtask
