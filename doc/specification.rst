@@ -1,0 +1,878 @@
+Specification
+=============
+
+The FPGA caches 512-byte pages of the fingerprint index that the two controller SoCs keep durable. Host 0 is
+the SoC on link 0 (left side) and host 1 the SoC on link 1 (right side). Both reach one common durable index,
+and either one can fill or persist any page. The FPGA answers lookups from its cache, applies reference-count
+changes to the cached pages, and holds every change until a SoC has acknowledged a flush that contains it. Only
+then does it tell the host that the map update depending on an increment may go ahead, or that a decrement is
+complete.
+
+The fingerprint space is cut into four shards by the two low bits of the bucket number. Each shard has its own
+engine, directory, count-delta table and SDRAM channel, and shards never share state. Requests to one page are
+applied one at a time in arrival order. Between pages, shards and hosts the order is free unless this document
+says otherwise.
+
+Message encodings, register packets and pin timing are in the interface specification. This document gives the
+behaviour that verification checks against, and the Python reference model (``model/nd_model``) implements it.
+
+Terms
+-----
+
+* *fp* is the 256-bit SHA-256 fingerprint, *extent* a 64-bit extent address chosen by the host.
+* The *bucket* of a fingerprint is ``b = fp[255:226]`` (30 bits). The page of bucket ``b`` holds up to ten
+  entries. The shard and SDRAM channel of a page is ``b[1:0]``.
+* A *change* is the +1 of a REFERENCE or the -1 of a landed DEREFERENCE.
+* The *logical count* of an entry is its live count plus its pending part plus its in-flight part. Every count
+  reported to a host is the logical count after the request, as a 32-bit unsigned number.
+* An *era* is the time between two core resets (a power cut counts as one).
+
+Operations
+----------
+
+Every request from a host carries a 16-bit token in the message tag. The replies to it carry the same tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Request
+     - Effect
+     - Replies
+   * - LOOKUP(fp)
+     - Finds the entry of ``fp``. Changes nothing.
+     - HIT(extent, count, stamp) or ABSENT(stamp).
+   * - REFERENCE(fp, extent)
+     - +1 on the entry of ``fp``, or a new entry (``fp``, ``extent``, count 1) if there is none.
+     - APPLIED(extent, count, stamp, inserted) at once, later RELEASE once the change is durable, or
+       FAILED if an uncorrectable memory error destroyed it first. FULL(stamp) if the fingerprint is absent
+       and all ten entries are in use, in which case nothing changes and no second reply follows.
+   * - DEREFERENCE(fp)
+     - Parks the decrement in a row of the host's parked table.
+     - PARKED(handle) at once, later DONE(count, stamp) once the -1 is durable, or ERROR(code, stamp).
+   * - LANDED(handle)
+     - The map page that dropped the reference is durable, so the -1 may be applied.
+     - None of its own. The DEREFERENCE gets DONE or ERROR.
+
+APPLIED returns the extent stored in the entry. For an existing entry this is the extent of the first
+REFERENCE that inserted it, whatever extent the new request carries, and the host must use the returned one.
+The ``inserted`` flag is 1 when the request created the entry.
+
+The -1 of a DEREFERENCE is answered ERROR(absent) when the entry does not exist and ERROR(underflow) when its
+logical count is 0. In both cases nothing changes. ERROR(lost) is described under uncorrectable errors.
+
+The FPGA also sends, without a request:
+
+* FILL_REQUEST(bucket) and FLUSH(page image) to a SoC, answered by FILL_DATA and FLUSH_ACK(bucket, session,
+  version).
+* FREED(fp, extent) on every live port once the removal of an entry with count 0 is durable.
+* NOTICE(core reset) and NOTICE(port up), described under resets.
+
+Malformed messages are dropped and counted (interface specification, messages).
+
+Pages
+-----
+
+A page is 128 little-endian 32-bit words, word 0 first on the link and in SDRAM. The same layout is used for the
+live copy in SDRAM, the snapshot, every FLUSH and FILL_DATA, and the durable store.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Word
+     - Contents
+   * - 0
+     - bits 29:0 bucket, bits 31:30 zero
+   * - 1
+     - version (32 bits)
+   * - 2
+     - bits 31:16 session, bits 15:10 epoch[5:0] of the snapshot, bits 9:0 entry map (bit k set: entry k in use)
+   * - 3 to 7
+     - tags: entry ``2j`` in bits 15:0 and entry ``2j+1`` in bits 31:16 of word ``3+j``. The tag of an entry in use
+       is ``fp[15:0]``. The tag of an unused entry is 0.
+   * - 8+12k to 8+12k+11
+     - entry k (k = 0 to 9): words 0 to 7 ``fp``, ``fp[255:224]`` first; words 8 and 9 ``extent``,
+       ``extent[63:32]`` first; word 10 count (unsigned); word 11 last tokens, bits 15:0 host 0 and bits 31:16
+       host 1
+
+The entry count is the number of set bits in the entry map. The words of an unused entry hold whatever was last
+written there (zero in a page the store has never held, or the old contents of a removed entry), and they travel
+with the page unchanged.
+
+A page the durable store has never held is, for every purpose, the page whose word 0 is its bucket and whose other
+127 words are zero (version 0, session 0).
+
+The word ``count`` of an image (FLUSH, FILL_DATA, durable store) is the logical count of the entry at the moment
+the snapshot was taken. The live copy in SDRAM holds the count last merged, and the count-delta table holds the
+rest.
+
+Bucket, directory and slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field
+     - Bits
+   * - shard, SDRAM channel
+     - ``b[1:0]``
+   * - directory set (8,192 per shard)
+     - ``b[14:2]``
+   * - directory tag (15 bits)
+     - ``b[29:15]``
+   * - slot (16,384 per shard)
+     - ``set * 2 + way``
+
+The live page of slot ``s`` is at SDRAM word address ``{0, s[0], s[12:1], s[13], word[6:0]}`` (bank, row,
+column) and its snapshot at ``{1, s[0], s[12:1], s[13], word[6:0]}``. A page is half a row, the live page and its
+snapshot sit in different banks, and no burst crosses a row.
+
+Shard processing
+----------------
+
+Serialization and the busy state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every access to a cached page (lookup, change, insert, fill write, snapshot read, merge, refill) takes the page's
+directory way into the busy state for its whole duration, bursts included. A request to a busy page waits in
+arrival order behind the access in progress, so each access sees the page and its deltas either before or after
+another access, never in between. Accesses to different pages interleave freely, burst by burst.
+
+A shard applies the requests of one page in the order it accepted them. For one host and one shard that is the
+order in which the host's messages crossed the link, because the dispatcher keeps one queue per port and shard.
+The -1 of a landed DEREFERENCE comes from the ordering queue and takes its place among the page's requests when
+the shard accepts it, so it can be applied after requests that the same host sent later.
+
+Stamps
+~~~~~~
+
+Every request a shard applies (LOOKUP, REFERENCE, the -1 of a DEREFERENCE) takes the next value of the shard's
+32-bit stamp counter, which starts at 0 after a core reset and wraps. The stamp is the serial number of the
+request in that shard's apply order, and every reply that a shard request produces carries it. Snapshots,
+merges, fills, refills and requests answered ERROR(memory) take no stamp. A REFERENCE
+answered FULL and a -1 answered ERROR(underflow) or ERROR(absent) take one.
+
+Replaying one shard's stamped requests in stamp order against the rules below gives every reply and every page
+image exactly. The order between shards and between hosts is free. The immediate replies of one shard to one host
+(HIT, ABSENT, APPLIED, FULL) leave the FPGA in stamp order. RELEASE, FAILED, DONE and the ERRORs of a -1 come
+from the ordering queues and follow their own rules below.
+
+Entry match, change and insert
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The entry of ``fp`` is the entry in use whose 256 fingerprint bits equal ``fp``. The shard compares ``fp[15:0]``
+with the ten header tags and reads only the candidate entries. A page never holds two entries in use with one
+fingerprint.
+
+* LOOKUP: HIT with the entry's extent and logical count, even when the count is 0, otherwise ABSENT.
+* REFERENCE on an existing entry: pending part +1, last token of the host set to the token, APPLIED with
+  ``inserted`` 0.
+* REFERENCE on an absent entry: the lowest unused entry index k is taken. The shard writes entry k in the live
+  page (``fp``, ``extent``, count 0, last tokens with the host's half set to the token and the other half 0), sets
+  entry map bit k and tag k, and adds +1 to the pending part. APPLIED with ``inserted`` 1. FULL when all ten bits
+  are set.
+* -1 on an existing entry with logical count of at least 1: pending part -1, last token of the host set to the
+  DEREFERENCE token, DONE later.
+
+The last token of a host is overwritten by every change of that host, whatever its value, so a -1 applied late
+leaves the older DEREFERENCE token in the entry.
+
+Every change is tagged with the shard's open epoch when it is applied.
+
+Count deltas and flushes
+------------------------
+
+The count-delta table of a shard holds, for each entry with an unacknowledged change, two signed parts:
+
+* the *pending* part, the sum of the changes not yet in any snapshot, and
+* the *in-flight* part, the sum of the changes carried by the flush in flight.
+
+A page has at most one flush in flight. To flush a page the scheduler reads the live page, adds every entry's
+pending part to its count, sets the version to the live version plus 1, the session to the current session and
+the epoch field to ``epoch[5:0]`` of the oldest change the snapshot carries (the open epoch if it carries none),
+writes the result to the snapshot slot and sends it as FLUSH. In the same access the pending parts become the
+in-flight parts and the pending parts are cleared.
+
+A FLUSH_ACK matches when the bucket is cached, its page has a flush in flight, and the acknowledgement's session
+and version equal the current session and the in-flight version. A matching FLUSH_ACK starts the merge: the
+in-flight parts are added to the live counts, the live version is set to the acknowledged version and the
+in-flight parts are cleared, all in one page access. Any other FLUSH_ACK is stale, so it is counted and dropped
+and changes nothing. A page is merged at most once per version, however many acknowledgements arrive.
+
+A change that arrives while a flush is in flight goes to the pending part and keeps the page dirty. It is flushed
+with the next snapshot, which may be taken only after the merge.
+
+A flush not acknowledged within FLUSH_TIMEOUT is sent again from the snapshot slot with the same image. It goes on
+the same port while that port is up, otherwise on the other one. When the port that carries a flush goes down,
+the flush is sent again on the other port at once.
+
+Flushes are spread over the live ports, and which port carries a flush is free. When no port is up, flushes
+wait.
+
+Versions and sessions
+~~~~~~~~~~~~~~~~~~~~~
+
+The version counts snapshots of one page across its whole life: a page filled with version v sends v+1 next,
+whatever session v was written in. The session is a 16-bit number written by a host into the SESSION register
+at bring-up and after every core reset (registers section of the interface specification). Every FLUSH carries
+the current session, so an image of an earlier session can never match the acknowledgement of a later one.
+
+Epochs
+------
+
+Each shard numbers its epochs with 8 bits, modulo 256. Exactly one epoch is open. Every change takes the open
+epoch as its tag.
+
+Each cached page has an *oldest unacknowledged epoch* (OUE): the smallest epoch tag of any change in its pending
+part or in its in-flight snapshot. A page with no such change has none. For every epoch the shard keeps the number
+of cached pages whose OUE is that epoch. The counter of the page's OUE changes when:
+
+* the page gets its first unacknowledged change (OUE becomes the open epoch),
+* a merge clears the in-flight part (OUE becomes the epoch of the oldest pending change, or none), or
+* an uncorrectable error drops the page's in-flight part (same as a merge).
+
+The open epoch is closed when either of these holds and at least one change has been applied in it:
+
+* EPOCH_PERIOD microseconds have passed since it opened, or
+* the number of pages that received a change in it reaches DIRTY_THRESHOLD.
+
+Closing opens the next epoch. At most 64 epochs are unfinished (closed or open but not durable). While 64 are
+unfinished the open epoch is not closed. Comparisons between epochs are made relative to the oldest unfinished
+one, so the modular numbers never alias.
+
+When an epoch closes, every cached page whose pending part holds a change of a closed epoch is flushed as soon as
+it has no flush in flight. Epoch E is *durable* when E is closed, every earlier epoch is durable, and no page has
+an OUE of E or earlier. A page whose changes are all acknowledged blocks no epoch, so a page flushed and evicted
+before its epoch closes never holds the epoch back.
+
+A change of epoch E is in an acknowledged snapshot when E is durable, and so is every change applied before it in
+the same shard, because epochs are applied in order. The durable epoch of a shard moves forward only.
+
+Ordering queues
+---------------
+
+Release FIFOs
+~~~~~~~~~~~~~
+
+Each host has one release FIFO per shard, 512 entries deep. A REFERENCE takes an entry when the dispatcher
+accepts it. The entry records the epoch of the change once the shard applies it. RELEASE is sent for the
+head of the FIFO when the change is applied and its epoch is durable, and the entry leaves the FIFO.
+
+* A REFERENCE answered FULL or with an error leaves its FIFO when the reply is sent.
+* A REFERENCE answered FAILED leaves its FIFO when FAILED is sent.
+* A full FIFO stops the dispatcher from accepting REFERENCEs of that host for that shard. Other shards and the
+  other host are not held.
+
+For one host and one shard, RELEASEs are sent in the order the REFERENCEs were accepted. Between shards the
+order is free.
+
+Parked dereferences
+~~~~~~~~~~~~~~~~~~~
+
+Each host has 256 parked rows. A DEREFERENCE takes the lowest free row and PARKED returns its index as the
+handle. DEREFERENCE has its own credit pool of 256 per host, so the table never overflows and a host with 256
+parked rows keeps sending its other requests. The row holds the fingerprint, the DEREFERENCE token, the shard
+and, once applied, the epoch of the -1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - State
+     - Meaning
+     - Leaves on
+   * - PARKED
+     - DEREFERENCE accepted, PARKED sent
+     - LANDED for this handle
+   * - LANDED
+     - map page durable, -1 waiting for the shard
+     - the ordering queue issuing the -1
+   * - ISSUED
+     - -1 queued or being applied
+     - the shard applying it
+   * - APPLIED
+     - -1 applied with an epoch tag
+     - the epoch becoming durable (DONE) or the entry being lost (ERROR)
+   * - DONE, ERROR
+     - reply queued
+     - the reply being handed to the link, which frees the row
+
+LANDED marks its row and never waits for the shard, the delta table or the reply path. A LANDED for a row that
+is not in state PARKED is dropped and counted. A -1 answered ERROR(underflow) or ERROR(absent) goes from ISSUED
+to ERROR. DONE carries the logical count right after the -1 and the -1's stamp. DONEs of one host are sent as
+their epochs become durable, in any order.
+
+Durability rule
+~~~~~~~~~~~~~~~
+
+RELEASE of a REFERENCE and DONE of a DEREFERENCE are sent only after the epoch of the change is durable. When
+either is sent, the durable store therefore holds that change and every change applied before it in the same
+shard (lower stamp), except changes destroyed by an uncorrectable error.
+
+Directory, fills and eviction
+-----------------------------
+
+The directory of a shard has 8,192 sets of two ways and one replacement bit per set. A way holds a 15-bit tag and
+a 3-bit state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 75
+
+   * - State
+     - Code
+     - Meaning
+   * - INVALID
+     - 0
+     - slot empty
+   * - FILLING
+     - 1
+     - FILL_REQUEST sent, waiting for its four FILL_DATA chunks
+   * - CLEAN
+     - 2
+     - every change acknowledged, no flush in flight
+   * - DIRTY
+     - 3
+     - pending changes, no flush in flight
+   * - BUSY
+     - 4
+     - a page access in progress. The state it came from is held with the access and restored after it
+   * - FLUSHING
+     - 5
+     - a flush in flight, with or without pending changes
+   * - EVICTING
+     - 6
+     - chosen as victim while not clean. It takes no new requests, gets one last flush, and is replaced when it
+       is clean
+
+A request whose page is not cached, is FILLING or is EVICTING waits in the shard's outstanding-miss table, in
+arrival order per page. On a miss the victim way of the set is chosen in this order:
+
+1. an INVALID way (way 0 first),
+2. a CLEAN way (the one the replacement bit names when both are clean),
+3. the way the replacement bit names, if it is DIRTY or FLUSHING. It becomes EVICTING.
+
+When neither way can be chosen (both BUSY, FILLING or EVICTING) the miss waits. Every hit and every fill points
+the replacement bit at the other way. A request that finds its page EVICTING waits until the slot has been
+refilled with the page it needs, so a miss waits at most one flush round trip and one fill.
+
+Only clean pages (no pending or in-flight part, no waiting request) are replaced, so a fill always reads the
+newest durable page.
+
+Fills
+~~~~~
+
+A fill sends FILL_REQUEST(bucket) with a 16-bit fill tag that no other fill in progress uses. A re-sent request
+gets a new tag, and the fill keeps only the tag of its latest request. The SoC answers with four FILL_DATA chunks
+of 32 words (sub = 0 to 3) carrying that tag.
+
+* FILL_DATA whose tag is not the fill's latest is dropped and counted.
+* A fill not complete within FILL_TIMEOUT, or whose port goes down, is requested again with a new tag on the
+  other port (on the same port when the other is down).
+* The first FILL_REQUEST goes on either live port.
+* A complete fill is checked before it is used: word 0 must equal the bucket, and every entry in use must have
+  its tag equal to its ``fp[15:0]`` and its bucket equal to ``b``. A page that fails is not written. Every
+  request waiting for it is answered ERROR(memory) without a stamp, the slot returns to INVALID and the error is
+  logged.
+
+Zero-count removal
+------------------
+
+When a merge leaves an entry in use with live count 0 and both delta parts 0, the merge removes it (entry map bit
+and tag cleared, other words left as they are) and, in the same page access, takes a snapshot and sends it as a
+flush. After that flush is acknowledged the FPGA sends FREED(fp, extent) on every live port, once per removal.
+A later REFERENCE to the fingerprint inserts a new entry.
+
+An entry whose logical count is 0 but which has not been removed yet still answers HIT with count 0, and a
+REFERENCE on it adds +1 to it.
+
+Delta-wait queue
+----------------
+
+A change whose count-delta set is full (all eight ways valid, key not present) or whose part would leave the
+range -4096 to 4095 is moved to the shard's delta-wait queue, and the page's busy state is released, so
+snapshots and merges of that page and others go on. While a change of a page waits, every later request to the
+same page, lookups included, queues behind it. The queue retries in order whenever a merge frees a delta entry.
+A change takes its stamp when it is finally applied.
+
+Uncorrectable memory errors
+---------------------------
+
+SEC-DED corrects one bit in a 40-bit word and detects two. A corrected error is counted and logged. An
+uncorrectable error found while reading the live page of a cached bucket is handled in one sequence, during
+which the page takes no other access:
+
+1. Wait until any flush in flight is acknowledged (re-sent as usual on time-out).
+2. Drop the in-flight parts without merging, because the durable copy already holds them.
+3. Refill the page from the durable store (a normal fill with a new tag).
+4. Keep the pending parts of every entry that is in use in the refilled page, and copy its last-token word from
+   the old live page, so the tokens of the kept changes stay in the page.
+5. Treat every other entry of the old live page that had a pending part as lost: an entry not in use in the
+   refilled page, and an entry whose last-token word is the word that could not be corrected. Delete its pending
+   part. Answer FAILED to every REFERENCE whose change went into it and that has not been released, and
+   ERROR(lost, stamp) to every -1 that was applied to it and has not been answered. A lost entry keeps the words
+   of the refilled page.
+6. Recount the page's OUE.
+
+Every change that was not lost is therefore in the page as before, with its count and token, and the next
+snapshot is what it would have been without the error.
+
+No epoch waits on a lost change. The request that found the error is served from the refilled page.
+
+An uncorrectable error in a snapshot slot, found while re-sending a flush, rebuilds the snapshot from the live
+page and the in-flight parts, which gives the same image. An uncorrectable error in a slot that is not cached is
+never read.
+
+Resets and clock loss
+---------------------
+
+Each clock domain has its own reset, asserted asynchronously and released synchronously to its clock. No port
+accepts a transfer while the logic behind it is in reset: a link grants no credit and a controller takes no
+command until the logic that would handle them is out of reset. The first transfer accepted after a reset ends
+is handled like any other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - rst_n pin
+     - Resets every domain. The FPGA comes up as after a core reset.
+   * - core
+     - Drops the cache, the count-delta tables, the ordering queues, the parked rows, the stamps and the epochs.
+       The links' framing, sequence numbers and replay buffers restart. When the reset ends each live port sends
+       NOTICE(core reset) first. No request or dereference credit is granted until SESSION has been written,
+       and no fill is requested before. Register packets keep working.
+   * - SDRAM channel c
+     - The controller re-runs its initialization within one refresh interval, so the page contents survive. The
+       shard keeps every access that the controller has not confirmed and sends it again afterwards. Requests to
+       shard c wait. Nothing is visible at the hosts except latency.
+   * - link p receive side
+     - Port p loses framing and retrains. The expected sequence number and the transmit replay buffer survive,
+       so no message is lost or delivered twice. The other port is not affected.
+   * - link p transmit side
+     - Port p retrains. Unacknowledged frames are replayed from the buffer after training. The other port is not
+       affected.
+   * - management
+     - Registers return to their reset values, counters and the error log are cleared, and the core takes the
+       reset values of EPOCH_PERIOD, DIRTY_THRESHOLD and the time-outs. The session and the shard enable live in
+       the core domain and are kept. Register packets wait until the reset ends.
+
+A core reset is also taken when the core PLL loses lock, because both the core and the SDRAM clocks come from it.
+The SDRAM controllers are held in reset until lock returns and then initialize. Page contents are not trusted
+after a loss of lock, and after a core reset none are used. When a transmit PLL loses lock its port goes down and
+retrains once lock returns. The management domain runs from ``clk_ref`` without a PLL, so it stays up and
+STATUS shows the lost lock.
+
+After a core reset the FPGA behaves as after power-up, except that the hosts know which of their changes were
+unfinished. The SoC obligations below make the restart safe.
+
+Link loss
+~~~~~~~~~
+
+When a link loses its clock or framing, that port quiesces: it stops sending, keeps its replay buffer, its
+expected sequence number, the parked rows and the release FIFOs of its host, and retrains. Flushes and fills on
+it are re-sent on the other port. The other port never waits on it. After training the port sends NOTICE(port
+up) on both ports, replays what the host has not acknowledged and resumes. No change is applied twice because a
+replayed request is dropped by its sequence number.
+
+SoC obligations
+---------------
+
+The design is correct only if the SoCs follow these rules. The testbench's SoC models implement them.
+
+* Apply every FLUSH to the common durable page as one atomic compare-and-write on (session, version), compared
+  lexicographically: a newer image is written and acknowledged, an equal one is only acknowledged, an older one is
+  discarded without acknowledgement. FLUSH_ACK carries the image's bucket, session and version.
+* Answer FILL_REQUEST from the durable store with the newest page, echoing the tag in all four chunks. A bucket
+  never stored is sent as the empty page described under pages.
+* Issue REFERENCE and DEREFERENCE tokens from one increasing sequence per host, modulo 65,536, skipping 0, with
+  fewer than 32,768 changes unfinished. Token ``a`` is older than token ``b`` when ``(b - a) mod 65536`` is
+  between 1 and 32,767, and 0 is older than every token.
+* Persist a map reference only after its RELEASE. Send LANDED(handle), tagged with the DEREFERENCE token, only
+  after the map page dropping the reference has landed.
+* Give every unfinished LOOKUP a token that no other unfinished LOOKUP of the host uses.
+* Write SESSION after a core reset only when every live SoC has written, kept or discarded each flush of the old
+  session it had received, with a value greater than every session used before.
+* After a core reset or a power cut, read the durable entry of every unfinished change and send the change again
+  only if the entry does not hold it:
+
+  - a REFERENCE when the entry is absent or the host's last token in it is older than the REFERENCE token,
+  - a landed DEREFERENCE when the entry exists and the host's last token in it is not 0 and is older than the
+    DEREFERENCE token.
+
+  Other unfinished changes are finished as they are: a REFERENCE is persisted as if released, and a DEREFERENCE
+  counts as done. A DEREFERENCE that was parked and never landed is sent again as a new DEREFERENCE.
+
+The DEREFERENCE rule is narrower than it looks necessary, for a reason. An absent entry means that the count
+reached 0, which it cannot do while the host's own reference is uncounted, so the -1 was applied. A last token of
+0 means that the host never changed the entry as it now stands, so the entry was removed and inserted again by
+the other host after the -1. Sending the -1 again in either case would take it from a reference that the other
+host holds.
+
+With these rules no change is applied twice across a core reset, and the durable count of an extent never
+falls below its durable map references: an increment is durable before its release, and a decrement is applied
+only after its map page has landed. A change can be judged applied when it was not (the limits below), which only
+ever leaves a count too high.
+
+Internal records
+----------------
+
+These layouts are fixed so that the unit testbenches and the reference model agree. Bit 0 is the least
+significant.
+
+.. list-table:: Directory set (37 bits, one per set)
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Field
+   * - 36
+     - replacement bit: the way to replace next
+   * - 35:18
+     - way 1: state in 35:33, tag in 32:18
+   * - 17:0
+     - way 0: state in 17:15, tag in 14:0
+
+.. list-table:: Count-delta entry (36 bits, 512 sets of 8 ways per shard)
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Field
+   * - 35
+     - valid
+   * - 34:26
+     - tag, ``key[17:9]``
+   * - 25:13
+     - pending part, two's complement
+   * - 12:0
+     - in-flight part, two's complement
+
+The key is ``{slot[13:0], entry[3:0]}`` and the set is ``key[8:0] xor key[17:9]``. An entry is freed when both
+parts are 0 after a merge.
+
+.. list-table:: Parked row (288 bits, two halves of 144 bits at addresses 2h and 2h+1)
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Field
+   * - 287:32
+     - fingerprint
+   * - 31:16
+     - token of the DEREFERENCE
+   * - 15:8
+     - epoch of the -1 (valid in APPLIED)
+   * - 7:6
+     - shard
+   * - 5
+     - host
+   * - 4:2
+     - state: PARKED 0, LANDED 1, ISSUED 2, APPLIED 3, DONE 4, ERROR 5
+   * - 1
+     - valid
+   * - 0
+     - zero
+
+
+Budgets
+-------
+
+The reference mix is 1,000,000 operations per second, 500,000 per host and 250,000 per shard: 80% LOOKUP, 15%
+REFERENCE, 5% DEREFERENCE (each with one LANDED), and 10% of all operations miss the cache. Figures from outside
+the design are marked *assumed*.
+
+Link bandwidth per direction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each message is sent in its own frame (the worst case) with 10 16-bit words of frame overhead (20 bytes) plus 4
+bytes per payload word. For the flush rate we take one flush per change (no two changes share a flush), the
+worst case, so a port carries 100,000 flushes per second of four frames each. Fills go to the port of the host
+that missed.
+
+.. list-table:: Host to FPGA, one port
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Message
+     - Per second
+     - Bytes each
+     - MB/s
+   * - LOOKUP
+     - 400,000
+     - 52
+     - 20.8
+   * - REFERENCE
+     - 75,000
+     - 60
+     - 4.5
+   * - DEREFERENCE
+     - 25,000
+     - 52
+     - 1.3
+   * - LANDED
+     - 25,000
+     - 24
+     - 0.6
+   * - FILL_DATA (4 frames)
+     - 50,000
+     - 592
+     - 29.6
+   * - FLUSH_ACK
+     - 100,000
+     - 32
+     - 3.2
+   * - Total
+     -
+     -
+     - 60.0
+
+.. list-table:: FPGA to host, one port
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Message
+     - Per second
+     - Bytes each
+     - MB/s
+   * - HIT or ABSENT (HIT counted)
+     - 400,000
+     - 36
+     - 14.4
+   * - APPLIED
+     - 75,000
+     - 40
+     - 3.0
+   * - RELEASE
+     - 75,000
+     - 24
+     - 1.8
+   * - PARKED
+     - 25,000
+     - 24
+     - 0.6
+   * - DONE
+     - 25,000
+     - 28
+     - 0.7
+   * - FILL_REQUEST
+     - 50,000
+     - 24
+     - 1.2
+   * - FLUSH (4 frames)
+     - 100,000
+     - 592
+     - 59.2
+   * - Total
+     -
+     -
+     - 80.9
+
+A port carries 2.4 Gb/s raw (4 lanes at 600 Mb/s), 300 MB/s. One port is at most 27% busy, and with the other
+port down it carries both hosts' traffic, 161.8 MB/s out and 120.0 MB/s in, 54% of its capacity. Credits,
+acknowledgements and replays come on top and are covered by this margin. The requirement's figure of about 60 MB/s
+each way matches the inbound total. The outbound total is higher because we count the flush worst case.
+
+SDRAM bandwidth per channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The channel runs at 125 MHz with 32 data bits, 500 MB/s peak. Assumed part timing: CL = 3, tRCD = tRP = 3 cycles,
+write recovery 2 cycles, one refresh every 15.6 us taking about 70 ns (9 cycles) plus a 3-cycle precharge. Bursts
+are at most 32 words and never cross a row. Each shard sees 250,000 requests per second: 200,000 lookups, 37,500
+REFERENCEs (all counted as inserts, the worst case), 12,500 decrements and 25,000 fills. With one flush per
+change there are 50,000 flushes and 50,000 merges per second.
+
+.. list-table:: One channel
+   :header-rows: 1
+   :widths: 34 22 14 14 16
+
+   * - Access
+     - Per second
+     - Words
+     - MB/s
+     - Cycles (M/s)
+   * - header and candidate entry read (8 + 12 words, one row)
+     - 250,000
+     - 20
+     - 20.0
+     - 8.0 (32 each)
+   * - insert write (12 entry + 2 header words)
+     - 37,500
+     - 14
+     - 2.1
+     - 0.8 (22 each)
+   * - fill write (4 bursts of 32)
+     - 25,000
+     - 128
+     - 12.8
+     - 4.0 (160 each)
+   * - flush: live read and snapshot write
+     - 50,000
+     - 256
+     - 51.2
+     - 16.2 (324 each)
+   * - merge: header and count read and write
+     - 50,000
+     - 18
+     - 3.6
+     - 1.8 (35 each)
+   * - refresh
+     - 64,100
+     - 0
+     - 0
+     - 0.8 (12 each)
+   * - Total
+     -
+     -
+     - 89.7
+     - 31.6
+
+The channel is busy 31.6 million of 125 million cycles, 25%. The requirement's budget is about 170 MB/s per
+channel against 350 MB/s usable at 70% efficiency, and we keep it as the requirement. Our 89.7 MB/s is lower
+because a lookup reads the header and one candidate entry (20 words) where the requirement's figure assumes whole
+pages: 250,000 page reads of 512 bytes are 128 MB/s, plus 12.8 MB/s of fills and the flush traffic, which comes
+to roughly the requirement's 170 MB/s. Either figure is within the 350 MB/s usable.
+
+Cached lookup latency
+~~~~~~~~~~~~~~~~~~~~~
+
+From the last request bit in to the first response bit out, at full load, for a lookup that hits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Cycles
+     - us
+   * - deserialize, frame end, CRC check (rx 150 MHz)
+     - 15 rx
+     - 0.10
+   * - receive FIFO into the core, dispatch to the shard queue
+     - 10 core
+     - 0.11
+   * - shard pipeline: directory read, busy check (core 93.75 MHz)
+     - 6 core
+     - 0.06
+   * - wait behind one background burst (41 SDRAM cycles) or one refresh
+     - 41 sdram
+     - 0.33
+   * - header read and candidate entry read in the open row, SEC-DED
+     - 32 sdram
+     - 0.26
+   * - clock crossing back, tag compare, entry match
+     - 12 core
+     - 0.13
+   * - reply queue, response merger, transmit FIFO
+     - 12 core
+     - 0.13
+   * - wait behind one frame in transmission (20 + 128 bytes at 2 bytes per cycle)
+     - 74 tx
+     - 0.49
+   * - serialize first word
+     - 5 tx
+     - 0.03
+   * - Total
+     -
+     - 1.64
+
+The budget is 4 us. The 2.36 us left cover queueing in the shard at 25% channel load and behind other replies on
+the port (a reply queue of about 10 short replies at 0.16 us each).
+
+Block RAMs and LUTs
+~~~~~~~~~~~~~~~~~~~
+
+DP16KD blocks are 18 Kbit, used as 512 x 36, 1K x 18, 2K x 9, 4K x 4, 8K x 2 or 16K x 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 34 16
+
+   * - Unit (count)
+     - Req. EBR
+     - Our EBR
+     - Basis
+     - LUTs
+   * - host link (2)
+     - 12
+     - 12
+     - per port: transmit replay buffer 4 (1K x 72), receive FIFO 2
+     - to be measured (4,800 estimated)
+   * - SDRAM controller (4)
+     - 0
+     - 0
+     - registers only
+     - to be measured (6,000)
+   * - dispatcher and response merger (1)
+     - 4
+     - 4
+     - per-port and per-shard request queues, 512 x 36 each
+     - to be measured (2,200)
+   * - shard engine (4)
+     - 80
+     - 80
+     - directory 8K x 37 bits in 19 blocks of 8K x 2, outstanding-miss table 1
+     - to be measured (20,800)
+   * - count-delta table (4)
+     - 32
+     - 32
+     - 8 ways of 512 x 36
+     - to be measured (10,400)
+   * - ordering queue (2)
+     - 12
+     - 12
+     - parked rows 256 x 288 in 4 blocks of 512 x 36, release FIFOs 4 x 512 x 16 in 2 blocks of 1K x 18
+     - to be measured (3,600)
+   * - fill and flush scheduler (1)
+     - 4
+     - 4
+     - one 128-word page buffer per shard
+     - to be measured (2,400)
+   * - registers, counters, error log (1)
+     - 2
+     - 2
+     - counters 64 x 32 bits, error log 16 entries
+     - to be measured (1,600)
+   * - Total
+     - 146
+     - 146
+     - of 208 on the device (70%)
+     - 51,800 of 83,640 (62%)
+
+Parked rows
+~~~~~~~~~~~
+
+Dereferences arrive at 25,000 per second per host. With 256 rows, a row may stay parked for 256 / 25,000 =
+10.2 ms on average before the host runs out of dereference credits. Since a row is freed only by DONE, the 10.2 ms
+must cover the SoC's map write (DEREFERENCE to LANDED) plus the FPGA's part (LANDED to DONE, about one epoch
+period and one flush round trip, 0.3 ms with the register defaults). That leaves about 9.9 ms for LANDED
+latency. A slower SoC throttles only its own dereferences.
+
+Pins
+~~~~
+
+The requirement puts the memories at about 264 pins (66 per channel), and we keep that as the requirement's
+figure. Our channel uses 61: 40 data, 12 address, 2 bank, CS, RAS, CAS, WE, CKE, CLK and one mask common to every
+byte lane, because SEC-DED writes whole words. Four channels need 244, which fits the 256 pins that the 3.3 V banks
+left by the links provide. 264 would not fit.
+
+Known limits
+------------
+
+* An entry that the durable store held before the FPGA first ran has last tokens of 0. A host whose first
+  DEREFERENCE of such an entry is unfinished at a core reset does not send it again, so the count stays one too
+  high.
+* A -1 applied after a later REFERENCE of the same host to the same entry overwrites the REFERENCE token with
+  the older DEREFERENCE token. If a core reset comes before that REFERENCE is released, the host sends it again
+  and the count ends one too high. If the -1 is still parked while the later REFERENCE is durable, the host
+  judges the -1 applied and the count again ends one too high.
+* A REFERENCE held in the dispatcher for longer than a flush round trip, while a later -1 of the same host takes
+  the entry to 0 and the merge removes it, inserts the entry afresh with the older REFERENCE token. A core reset
+  before the DONE of that -1 then leads the host to send the -1 again. This needs a stall of the REFERENCE far
+  beyond any queue in the design and a core reset inside it.
+* The epoch field of an image depends on when epochs close, which is timing. The reference model checks it only
+  for order (it never goes back for one page).

@@ -1,0 +1,7 @@
+from .page import (Page, bucket_of, shard_of, directory_set, directory_tag, sdram_address, fp_words, words_fp,
+                   token_older)
+from .store import DurableStore
+from .cache import Model, Message
+
+__all__ = ["Page", "bucket_of", "shard_of", "directory_set", "directory_tag", "sdram_address", "fp_words", "words_fp", "token_older", "DurableStore", "Model",
+           "Message"]

@@ -1,0 +1,1147 @@
+import argparse
+import bisect
+import copy
+import sys
+
+from . import codes as C
+from .cache import (Message, hit, absent, applied, full, done, error, HostMaps, count_invariant)
+from .page import Page, bucket_of, shard_of, words_fp, token_older
+from .record import RecordError, read_record
+from .store import DurableStore, newer
+
+INFINITY = float("inf")
+
+
+class CheckFailure(Exception):
+    pass
+
+
+def fail(text, event=None):
+    where = f"line {event.line} ({event.time} ps): " if event is not None else ""
+    raise CheckFailure(where + text)
+
+
+def show(message):
+    return repr(message)
+
+
+# HOST MESSAGES AND REQUESTS
+class HostMessage:
+    def __init__(self, event):
+        self.event = event
+        self.host = event.source[1]
+        self.time = event.time
+        self.line = event.line
+        self.type = event.keys["type"]
+        self.tag = event.keys["tag"]
+        self.sub = event.keys["sub"]
+        self.words = event.keys["w"]
+
+    def message(self):
+        return Message(self.type, self.tag, self.sub, self.words)
+
+    def well_formed(self):
+        return self.type in C.TO_FPGA and len(self.words) == C.LENGTH[self.type] and \
+            (self.sub == 0 or self.type == C.FILL_DATA)
+
+
+class Request:
+    """A LOOKUP, REFERENCE or DEREFERENCE and everything that answered it."""
+
+    def __init__(self, message, era):
+        self.message = message
+        self.era = era
+        self.host = message.host
+        self.kind = message.type
+        self.tag = message.tag
+        self.time = message.time
+        self.fp = words_fp(message.words[0:8])
+        self.extent = (message.words[8] << 32 | message.words[9]) if self.kind == C.REFERENCE else None
+        self.bucket = bucket_of(self.fp)
+        self.shard = shard_of(self.bucket)
+        self.reply = None           # HIT, ABSENT, APPLIED, FULL or PARKED
+        self.final = None           # RELEASE, FAILED, DONE or ERROR
+        self.handle = None
+        self.landed = None          # the LANDED message that landed this row
+        self.stamp = None
+        self.change = None          # the change it made in the replay
+        self.unstamped_error = None
+
+    def name(self):
+        return f"{C.NAMES[self.kind]} tag {self.tag:04x} of host {self.host} (line {self.message.line})"
+
+    def stamped_reply(self):
+        """The reply that carries the stamp of the applied request, or None."""
+        if self.kind == C.DEREFERENCE:
+            if self.final is not None and self.final.type in (C.DONE, C.ERROR):
+                if self.final.type == C.DONE or self.final.words[0] & 0xFF != C.ERR_MEMORY:
+                    return self.final
+            return None
+        if self.reply is not None and self.reply.type != C.ERROR:
+            return self.reply
+        return None
+
+    def apply_time(self):
+        """Time before which the request cannot have been applied."""
+        if self.kind == C.DEREFERENCE:
+            return self.landed.time if self.landed is not None else INFINITY
+        return self.time
+
+    def answered_by(self):
+        """Time by which the request had been applied, when an immediate reply shows it."""
+        if self.kind != C.DEREFERENCE and self.reply is not None and self.reply.type != C.ERROR:
+            return self.reply.time
+        return INFINITY
+
+
+class ChangeRecord:
+    __slots__ = ("request", "host", "token", "delta", "entry", "stamp", "lost", "image_key", "claimed_lost",
+                 "answered")
+
+    def __init__(self, request, token, delta, entry, stamp, answered):
+        self.request = request
+        self.host = request.host
+        self.token = token
+        self.delta = delta
+        self.entry = entry
+        self.stamp = stamp
+        self.lost = False
+        self.claimed_lost = False
+        self.image_key = None
+        self.answered = answered
+
+    def clone(self):
+        other = ChangeRecord(self.request, self.token, self.delta, self.entry, self.stamp, self.answered)
+        other.lost = self.lost
+        other.claimed_lost = self.claimed_lost
+        other.image_key = self.image_key
+        return other
+
+
+# FLUSH IMAGES AND FILLS
+class FlushImage:
+    def __init__(self, port, tag, first):
+        self.port = port
+        self.tag = tag
+        self.chunks = [first]
+        self.time = first.time
+        self.line = first.line
+        self.page = None
+        self.done_time = None
+
+    def add(self, message):
+        if message.sub != len(self.chunks):
+            fail(f"FLUSH chunk {message.sub} with tag {self.tag:04x} where chunk {len(self.chunks)} was due",
+                 message.event)
+        self.chunks.append(message)
+        if len(self.chunks) == 4:
+            self.page = Page([w for chunk in self.chunks for w in chunk.words])
+            self.done_time = message.time
+
+    @property
+    def key(self):
+        return (self.page.bucket, self.page.session, self.page.version)
+
+
+class Fill:
+    def __init__(self, port, tag, bucket, request_time, first):
+        self.port = port
+        self.tag = tag
+        self.bucket = bucket
+        self.request_time = request_time
+        self.chunks = [first]
+        self.time = None
+        self.line = first.line
+        self.page = None
+        self.latest = False
+        self.problems = []
+
+    def add(self, message):
+        if message.sub != len(self.chunks):
+            fail(f"FILL_DATA chunk {message.sub} with tag {self.tag:04x} where chunk {len(self.chunks)} was due",
+                 message.event)
+        self.chunks.append(message)
+        if len(self.chunks) == 4:
+            self.page = Page([w for chunk in self.chunks for w in chunk.words])
+            self.time = message.time
+            self.problems = self.page.check_fill(self.bucket)
+
+
+class Era:
+    def __init__(self, index, start):
+        self.index = index
+        self.start = start
+        self.end = INFINITY
+        self.end_kind = "end of record"
+        self.session = None
+        self.messages = []
+        self.images = []
+        self.fills = []
+        self.ecc = []
+        self.requests = []
+
+
+# STORE HISTORY
+class StoreHistory:
+    def __init__(self, store):
+        self.store = store
+        self.writes = {}        # bucket -> [(time, session, version)]
+        self.pages = {}
+
+    def record(self, time, page):
+        self.writes.setdefault(page.bucket, []).append((time, page.session, page.version))
+        self.pages.setdefault(page.bucket, []).append((time, page.copy()))
+
+    def page_at(self, bucket, time):
+        history = self.pages.get(bucket, [])
+        held = [page for when, page in history if when <= time]
+        return held[-1] if held else Page.empty(bucket)
+
+    def key_at(self, bucket, time):
+        """(session, version) the store held for a bucket just before `time`, or None."""
+        history = self.writes.get(bucket, [])
+        index = bisect.bisect_left(history, (time,)) - 1
+        if index < 0:
+            return None
+        return history[index][1:]
+
+    def durable_time(self, bucket, key):
+        """Time of the first write of a bucket with (session, version) at least `key`."""
+        for time, session, version in self.writes.get(bucket, []):
+            if (session, version) >= key:
+                return time
+        return INFINITY
+
+
+# REPLAY OF ONE SHARD
+class PageRun:
+    def clone(self):
+        other = copy.copy(self)
+        other.page = self.page.copy() if self.page is not None else None
+        other.changes = [change.clone() for change in self.changes]
+        other.removals = list(self.removals)
+        return other
+
+    def __init__(self, bucket):
+        self.bucket = bucket
+        self.page = None
+        self.base = None                # last durable image of the page (fill or acknowledged flush)
+        self.previous_image = None      # last matched image in this era
+        self.images = []
+        self.image_index = 0
+        self.fills = []
+        self.fill_index = 0
+        self.changes = []
+        self.included = 0
+        self.epoch = None
+        self.removals = []              # (image, fp, extent)
+
+
+class ReplayState:
+    def __init__(self):
+        self.runs = {}
+        self.used = set()               # candidate requests applied in gaps or at the tail
+
+    def clone(self):
+        other = ReplayState()
+        other.runs = {bucket: run.clone() for bucket, run in self.runs.items()}
+        other.used = set(self.used)
+        return other
+
+
+class Checker:
+    def __init__(self, events, allow_open=False):
+        self.events = events
+        self.allow_open = allow_open
+        self.store = DurableStore()
+        self.history = StoreHistory(self.store)
+        self.maps = HostMaps()
+        self.eras = []
+        self.images_by_key = {}
+        self.flush_acks = []
+        self.map_events = []
+        self.freed = []
+        self.dumps = 0
+        self.traffic = 0
+        self.store_pages_at = []        # snapshots of the store at dumps
+
+    # FIRST PASS: TIME ORDER
+    def walk(self):
+        era = Era(0, 0)
+        self.eras.append(era)
+        assembling_flush = {}
+        assembling_fill = {}
+        fill_requests = {}
+        latest_fill_tag = {}
+        dump = None
+        seen_other = False
+
+        for event in self.events:
+            kind, index = event.source
+            is_dump = (kind == "store" and event.event == "page") or (kind == "host" and event.event == "map")
+            if is_dump:
+                if dump is None:
+                    dump = {"event": event, "pages": {}, "maps": [{}, {}], "initial": not seen_other}
+                if kind == "store":
+                    bucket = event.keys["bucket"]
+                    if bucket in dump["pages"]:
+                        fail(f"bucket {bucket:x} dumped twice", event)
+                    page = Page(event.keys["w"])
+                    if page.bucket != bucket:
+                        fail(f"dumped page of bucket {bucket:x} holds bucket {page.bucket:x} in word 0", event)
+                    dump["pages"][bucket] = page
+                else:
+                    key = (event.keys["fp"], event.keys["extent"])
+                    if key in dump["maps"][index]:
+                        fail("map reference dumped twice", event)
+                    dump["maps"][index][key] = event.keys["refs"]
+                continue
+            if dump is not None:
+                self.finish_dump(dump)
+                dump = None
+            seen_other = True
+
+            if kind == "core" or kind == "power":
+                era.end = event.time
+                era.end_kind = "core reset" if kind == "core" else "power cut"
+                era = Era(len(self.eras), event.time)
+                self.eras.append(era)
+                assembling_flush = {}
+                assembling_fill = {}
+                fill_requests = {}
+                latest_fill_tag = {}
+                if kind == "power":
+                    era.after_power_cut = True
+                continue
+            if kind == "session":
+                if era.session is not None and era.session != event.keys["value"]:
+                    fail("the session is set twice in one era with different values", event)
+                era.session = event.keys["value"]
+                continue
+            if kind == "ecc":
+                era.ecc.append(event)
+                continue
+            if kind in ("link", "sdram", "rx", "tx", "mgmt"):
+                continue
+
+            if kind == "store":
+                self.store_event(event, era)
+                continue
+
+            # host events
+            if event.event == "map_add":
+                self.map_events.append(event)
+                self.maps.add(index, event.keys["fp"], event.keys["extent"])
+                continue
+            if event.event == "map_drop":
+                self.map_events.append(event)
+                held = [e for (f, e), n in self.maps.refs[index].items() if f == event.keys["fp"] and n > 0]
+                if len(held) != 1:
+                    fail(f"host {index} drops a reference to fp {event.keys['fp']:x} but holds "
+                         f"{len(held)} extents for it", event)
+                self.maps.drop(index, event.keys["fp"], held[0])
+                continue
+
+            message = HostMessage(event)
+            era.messages.append(message)
+            self.traffic += 1
+            if event.event == "tx" and message.type == C.FLUSH:
+                key = (index, message.tag)
+                if message.sub == 0:
+                    if key in assembling_flush:
+                        fail(f"FLUSH with tag {message.tag:04x} starts again before its chunk 3", event)
+                    assembling_flush[key] = FlushImage(index, message.tag, message)
+                elif key not in assembling_flush:
+                    fail(f"FLUSH chunk {message.sub} without chunk 0", event)
+                else:
+                    image = assembling_flush[key]
+                    image.add(message)
+                    if image.page is not None:
+                        del assembling_flush[key]
+                        image.era = era
+                        era.images.append(image)
+                        self.images_by_key.setdefault((index,) + image.key, []).append(image)
+            elif event.event == "tx" and message.type == C.FILL_REQUEST:
+                bucket = message.words[0] & 0x3FFFFFFF
+                fill_requests[message.tag] = (bucket, message.time)
+                latest_fill_tag[bucket] = message.tag
+            elif event.event == "rx" and message.type == C.FILL_DATA and message.well_formed():
+                key = (index, message.tag)
+                if message.sub == 0:
+                    if message.tag not in fill_requests:
+                        fail(f"FILL_DATA with tag {message.tag:04x}, which no FILL_REQUEST carried", event)
+                    bucket, request_time = fill_requests[message.tag]
+                    fill = Fill(index, message.tag, bucket, request_time, message)
+                    assembling_fill[key] = fill
+                    expected = self.store.get(bucket)
+                    fill.store_page = expected
+                elif key not in assembling_fill:
+                    fail(f"FILL_DATA chunk {message.sub} without chunk 0", event)
+                else:
+                    fill = assembling_fill[key]
+                    fill.add(message)
+                    if fill.page is not None:
+                        del assembling_fill[key]
+                        if fill.page != fill.store_page:
+                            fail(f"FILL_DATA of bucket {fill.bucket:x} differs from the durable store "
+                                 f"({fill.page.describe()} against {fill.store_page.describe()})", event)
+                        fill.latest = latest_fill_tag.get(fill.bucket) == fill.tag
+                        era.fills.append(fill)
+            elif event.event == "rx" and message.type == C.FLUSH_ACK and message.well_formed():
+                self.flush_ack(message, era)
+            elif event.event == "tx" and message.type == C.FREED:
+                self.freed.append((era, message))
+
+        if dump is not None:
+            self.finish_dump(dump)
+        if self.traffic == 0:
+            raise CheckFailure("the record holds no host traffic")
+        if self.dumps == 0:
+            raise CheckFailure("the record ends without a dump of the durable store and the host maps")
+        last = self.events[-1]
+        if not (last.source[0] == "store" and last.event == "page") and \
+                not (last.source[0] == "host" and last.event == "map"):
+            raise CheckFailure("the record does not end with a dump of the durable store and the host maps")
+
+    def store_event(self, event, era):
+        keys = event.keys
+        bucket, session, version, soc = keys["bucket"], keys["session"], keys["version"], keys["soc"]
+        candidates = [image for image in self.images_by_key.get((soc, bucket, session, version), [])
+                      if image.done_time <= event.time]
+        if not candidates:
+            fail(f"store {event.event} of bucket {bucket:x} session {session:x} version {version:x} by SoC {soc}, "
+                 f"which no FLUSH on port {soc} carried before", event)
+        sent = candidates[-1]
+        if getattr(era, "after_power_cut", False) and sent.time < era.start:
+            fail("a SoC applied a FLUSH sent before the power cut", event)
+        if sent.time < era.start and era.session is not None:
+            fail("a SoC applied a FLUSH of the old session after SESSION was written", event)
+        current = self.store.get(bucket)
+        key = (session, version)
+        if event.event == "write":
+            page = Page(keys["w"])
+            if page != sent.page:
+                fail(f"stored page differs from the FLUSH image of version {version:x}", event)
+            if page.bucket != bucket or (page.session, page.version) != key:
+                fail("stored page header disagrees with the event's keys", event)
+            if not newer(page, current):
+                fail(f"store wrote ({session:x}, {version:x}) over the newer or equal "
+                     f"({current.session:x}, {current.version:x})", event)
+            self.store.put(page)
+            self.history.record(event.time, page)
+        elif event.event == "keep":
+            if (current.session, current.version) != key:
+                fail(f"store kept ({session:x}, {version:x}) but holds ({current.session:x}, {current.version:x})",
+                     event)
+            if current != sent.page:
+                fail("store kept an image that differs from the stored page of the same version", event)
+        else:
+            if not newer(current, sent.page):
+                fail(f"store discarded ({session:x}, {version:x}) while holding the older "
+                     f"({current.session:x}, {current.version:x})", event)
+        self.acknowledgeable = getattr(self, "acknowledgeable", {})
+        if event.event != "discard":
+            self.acknowledgeable.setdefault((soc, bucket, session, version), []).append(event.time)
+
+    def flush_ack(self, message, era):
+        bucket, session, version = message.words[0] & 0x3FFFFFFF, message.words[1] & 0xFFFF, message.words[2]
+        times = getattr(self, "acknowledgeable", {}).get((message.host, bucket, session, version), [])
+        if not any(t <= message.time for t in times):
+            fail(f"FLUSH_ACK of bucket {bucket:x} ({session:x}, {version:x}) on port {message.host} before SoC "
+                 f"{message.host} wrote or kept it", message.event)
+        self.flush_acks.append((era, message, bucket, session, version))
+
+    def finish_dump(self, dump):
+        event = dump["event"]
+        if dump["initial"]:
+            for page in dump["pages"].values():
+                self.store.put(page)
+                self.history.record(event.time, page)
+            for host in range(2):
+                for (fp, extent), refs in dump["maps"][host].items():
+                    for _ in range(refs):
+                        self.maps.add(host, fp, extent)
+            return
+        self.dumps += 1
+        held = set(self.store.pages)
+        dumped = set(dump["pages"])
+        if held != dumped:
+            missing = sorted(held - dumped)[:4]
+            extra = sorted(dumped - held)[:4]
+            fail(f"store dump differs from the model's store: missing buckets {[hex(b) for b in missing]}, "
+                 f"unexpected {[hex(b) for b in extra]}", event)
+        for bucket, page in dump["pages"].items():
+            expected = self.store.get(bucket)
+            if page != expected:
+                fail(f"dumped page of bucket {bucket:x} is {page.describe()}, the model predicts "
+                     f"{expected.describe()}", event)
+        for host in range(2):
+            if dump["maps"][host] != {k: n for k, n in self.maps.refs[host].items() if n}:
+                fail(f"host {host} map dump differs from its map_add and map_drop events", event)
+        short = count_invariant(self.store, self.maps)
+        if short:
+            extent, count, refs = short[0]
+            fail(f"extent {extent:x} has durable count {count} below its {refs} durable map references", event)
+
+    # SECOND PASS: ONE ERA AT A TIME
+    def check_era(self, era):
+        if not era.messages:
+            return
+        requests = self.match_replies(era)
+        self.ack_time = {}
+        for era_of, message, bucket, session, version in self.flush_acks:
+            key = (bucket, session, version)
+            self.ack_time[key] = min(self.ack_time.get(key, INFINITY), message.time)
+        needs_session = any(m.type in (C.FLUSH, C.FILL_REQUEST) for m in era.messages)
+        if needs_session and era.session is None:
+            fail(f"era {era.index} (from {era.start} ps) has flushes or fills but no 'session set'")
+        for shard in range(4):
+            self.replay_shard(era, shard, requests)
+        self.check_durability(era, requests)
+        self.check_release_order(era, requests)
+        self.check_one_in_flight(era)
+
+    def match_replies(self, era):
+        open_by_tag = {}
+        rows = [{}, {}]
+        requests = []
+        era.requests = requests
+        for message in era.messages:
+            event = message.event
+            host = message.host
+            if event.event == "rx":
+                if not message.well_formed():
+                    continue
+                if message.type in (C.LOOKUP, C.REFERENCE, C.DEREFERENCE):
+                    request = Request(message, era)
+                    requests.append(request)
+                    open_by_tag.setdefault((host, message.type, message.tag), []).append(request)
+                elif message.type == C.LANDED:
+                    handle = message.words[0] & 0xFF
+                    request = rows[host].get(handle)
+                    if message.words[0] >> 8 or request is None or request.landed is not None:
+                        continue
+                    request.landed = message
+                continue
+
+            # tx
+            kind = message.type
+            if kind in (C.HIT, C.ABSENT):
+                request = self.take(open_by_tag, host, C.LOOKUP, message, lambda r: r.reply is None)
+                request.reply = message
+            elif kind in (C.APPLIED, C.FULL):
+                request = self.take(open_by_tag, host, C.REFERENCE, message, lambda r: r.reply is None)
+                request.reply = message
+            elif kind in (C.RELEASE, C.FAILED):
+                request = self.take(open_by_tag, host, C.REFERENCE, message,
+                                    lambda r: r.reply is not None and r.reply.type == C.APPLIED and r.final is None)
+                expected = 0 if kind == C.RELEASE else C.ERR_LOST
+                if message.words[0] != expected:
+                    fail(f"{C.NAMES[kind]} carries {message.words[0]:08x}, not {expected:08x}", event)
+                request.final = message
+            elif kind == C.PARKED:
+                request = self.take(open_by_tag, host, C.DEREFERENCE, message, lambda r: r.reply is None)
+                handle = message.words[0]
+                if handle > 0xFF:
+                    fail(f"PARKED handle {handle:x} is not 8 bits", event)
+                if handle in rows[host]:
+                    fail(f"PARKED hands out handle {handle} of host {host}, which "
+                         f"{rows[host][handle].name()} still holds", event)
+                request.reply = message
+                request.handle = handle
+                rows[host][handle] = request
+            elif kind in (C.DONE, C.ERROR):
+                code = message.words[0] & 0xFF if kind == C.ERROR else None
+                if code == C.ERR_MEMORY:
+                    request = self.take_any(open_by_tag, host, message)
+                    request.unstamped_error = message
+                    if request.kind == C.DEREFERENCE:
+                        request.final = message
+                        rows[host].pop(request.handle, None)
+                    else:
+                        request.reply = message
+                    continue
+                request = self.take(open_by_tag, host, C.DEREFERENCE, message,
+                                    lambda r: r.final is None and r.landed is not None)
+                if kind == C.ERROR and code not in (C.ERR_UNDERFLOW, C.ERR_ABSENT, C.ERR_LOST):
+                    fail(f"ERROR code {code} is not a DEREFERENCE outcome", event)
+                request.final = message
+                if rows[host].get(request.handle) is request:
+                    del rows[host][request.handle]
+        self.close_requests(era, requests)
+        return requests
+
+    def take(self, open_by_tag, host, kind, message, condition):
+        for request in open_by_tag.get((host, kind, message.tag), []):
+            if request.time <= message.time and condition(request):
+                return request
+        fail(f"{C.NAMES[message.type]} with tag {message.tag:04x} on port {host} answers no "
+             f"{C.NAMES[kind]} of that host", message.event)
+
+    def take_any(self, open_by_tag, host, message):
+        for kind in (C.LOOKUP, C.REFERENCE, C.DEREFERENCE):
+            for request in open_by_tag.get((host, kind, message.tag), []):
+                if request.time > message.time:
+                    continue
+                if kind == C.DEREFERENCE:
+                    if request.final is None and request.landed is not None:
+                        return request
+                elif request.reply is None:
+                    return request
+        fail(f"ERROR(memory) with tag {message.tag:04x} answers no request", message.event)
+
+    def close_requests(self, era, requests):
+        if era.end_kind != "end of record" or self.allow_open:
+            return
+        for request in requests:
+            if request.kind == C.DEREFERENCE:
+                finished = request.final is not None
+            elif request.kind == C.REFERENCE:
+                finished = request.reply is not None and (request.reply.type != C.APPLIED or request.final)
+            else:
+                finished = request.reply is not None
+            if not finished:
+                fail(f"{request.name()} is unfinished at the end of the record")
+
+    # REPLAY
+    def replay_shard(self, era, shard, requests):
+        stamped = {}
+        candidates = []
+        for request in requests:
+            if request.shard != shard:
+                continue
+            reply = request.stamped_reply()
+            if reply is None:
+                if request.unstamped_error is not None:
+                    if not any(f.bucket == request.bucket and f.problems for f in era.fills):
+                        fail(f"{request.name()} answered ERROR(memory) but no fill of its page failed its checks",
+                             request.unstamped_error.event)
+                    continue
+                if request.kind == C.DEREFERENCE and request.landed is None:
+                    continue
+                candidates.append(request)
+                continue
+            stamp = reply.words[3] if reply.type in (C.HIT, C.APPLIED) else \
+                reply.words[0] if reply.type in (C.ABSENT, C.FULL) else reply.words[1]
+            if stamp in stamped:
+                fail(f"stamp {stamp} of shard {shard} answers both {stamped[stamp].name()} and {request.name()}",
+                     reply.event)
+            request.stamp = stamp
+            stamped[stamp] = request
+        buckets = {r.bucket for r in requests if r.shard == shard}
+        buckets |= {i.page.bucket for i in era.images if i.page.bucket & 3 == shard}
+        if not stamped and not candidates and not buckets:
+            return
+        top = max(stamped) if stamped else -1
+
+        state = ReplayState()
+        for bucket in buckets:
+            run = PageRun(bucket)
+            run.images = self.era_images(era, bucket)
+            run.fills = [f for f in era.fills if f.bucket == bucket and f.latest and not f.problems]
+            state.runs[bucket] = run
+
+        bound = {}
+        answered_after = {}
+        earliest = INFINITY
+        hosts = set()
+        for stamp in range(top, -1, -1):
+            bound[stamp] = earliest
+            answered_after[stamp] = frozenset(hosts)
+            if stamp in stamped:
+                request = stamped[stamp]
+                earliest = min(earliest, request.stamped_reply().time)
+                if request.kind != C.DEREFERENCE:
+                    hosts.add(request.host)
+
+        # A missing stamp belongs to a request whose reply was lost. Each choice of that request is tried in
+        # turn, going back to the latest choice when a later check fails.
+        stack = []
+        first_failure = None
+        position = 0
+        retry = None
+        attempts = 0
+        while True:
+            try:
+                if retry is not None:
+                    option, gap = retry
+                    retry = None
+                    self.apply_option(era, state, option, gap)
+                    position = gap + 1
+                while position <= top:
+                    if position in stamped:
+                        self.apply_request(era, state, stamped[position], position, answered=True)
+                    else:
+                        options = self.gap_options(state, candidates, bound[position], answered_after[position])
+                        if not options:
+                            fail(f"stamp {position} of shard {shard} in era {era.index} was taken by no recorded "
+                                 f"request")
+                        stack.append((position, options[1:], state.clone()))
+                        self.apply_option(era, state, options[0], position)
+                    position += 1
+                self.finish_shard(era, state, candidates)
+                break
+            except CheckFailure as failure:
+                if first_failure is None:
+                    first_failure = failure
+                attempts += 1
+                while stack and not stack[-1][1]:
+                    stack.pop()
+                if not stack or attempts > 10000:
+                    raise first_failure
+                gap, options, saved = stack.pop()
+                stack.append((gap, options[1:], saved))
+                state = saved.clone()
+                retry = (options[0], gap)
+
+        self.collect_changes(era, shard, state)
+
+    def era_images(self, era, bucket):
+        by_version = {}
+        for image in era.images:
+            if image.page.bucket != bucket:
+                continue
+            version = image.page.version
+            if version in by_version:
+                if by_version[version].page != image.page:
+                    fail(f"FLUSH of bucket {bucket:x} version {version:x} sent again with another image",
+                         image.chunks[0].event)
+                continue
+            by_version[version] = image
+        images = [by_version[v] for v in sorted(by_version)]
+        for image in images:
+            if image.page.session != era.session:
+                fail(f"FLUSH of bucket {bucket:x} carries session {image.page.session:x}, the era's is "
+                     f"{era.session:x}", image.chunks[0].event)
+        return images
+
+    def gap_options(self, state, candidates, bound, answered_hosts):
+        """Requests that may have taken a missing stamp.
+
+        A shard's immediate replies to one host leave in stamp order, so a LOOKUP or REFERENCE of a host that has
+        an immediate reply with a later stamp cannot have taken the stamp.
+        """
+        options = []
+        lookup_taken = False
+        for request in sorted(candidates, key=lambda r: r.apply_time()):
+            if request in state.used or request.apply_time() > bound:
+                continue
+            if request.kind != C.DEREFERENCE and request.host in answered_hosts:
+                continue
+            if request.kind == C.LOOKUP:
+                if lookup_taken:
+                    continue
+                lookup_taken = True
+            options.append(request)
+        return options
+
+    def apply_option(self, era, state, request, position):
+        state.used.add(request)
+        if request.kind != C.LOOKUP:
+            self.apply_request(era, state, request, position, answered=False)
+
+    def begin_page(self, era, run, request):
+        if run.page is not None:
+            return
+        if not run.fills:
+            fail(f"{request.name()} was applied but no fill of bucket {run.bucket:x} arrived in this era")
+        fill = run.fills[0]
+        if fill.time > request.answered_by():
+            fail(f"{request.name()} was answered before bucket {run.bucket:x} was filled (line {fill.line})",
+                 request.stamped_reply().event)
+        run.fill_index = 1
+        run.page = fill.page.copy()
+        run.base = fill.page.copy()
+
+    def refills_before(self, era, run, request):
+        while run.fill_index < len(run.fills):
+            fill = run.fills[run.fill_index]
+            if request is not None and not self.after(run, request, fill):
+                return
+            self.match_images(era, run, fill.request_time)
+            self.refill(era, run, fill)
+            run.fill_index += 1
+
+    @staticmethod
+    def after(run, request, fill):
+        """Whether a request was applied after a refill of its page.
+
+        A reply sent after the fill arrived shows it. Without an immediate reply (a -1, or a request whose reply
+        was lost at a reset) the request goes after the refill unless it was lost to it, or an image sent before
+        the refill was requested still waits for it.
+        """
+        if request.answered_by() < INFINITY:
+            return request.answered_by() > fill.time
+        final = request.final
+        if final is not None and final.type == C.ERROR and final.words[0] & 0xFF == C.ERR_LOST:
+            return False
+        if final is not None and final.time < fill.request_time:
+            return False
+        waiting = run.images[run.image_index:]
+        return not any(image.time < fill.request_time for image in waiting)
+
+    def refill(self, era, run, fill):
+        pending = [c for c in run.changes[run.included:] if not c.lost]
+        if fill.page != run.base:
+            fail(f"refill of bucket {run.bucket:x} is not the page's last durable image", fill.chunks[-1].event)
+        if not pending:
+            if run.page != fill.page:
+                fail(f"bucket {run.bucket:x} was refilled while its cached page held changes that no "
+                     f"acknowledged flush carried", fill.chunks[-1].event)
+            run.page = fill.page.copy()
+            return
+        old = run.page
+        durable = fill.page
+        double = [e for e in era.ecc if e.keys["bits"] == 2 and e.keys["ch"] == run.bucket & 3]
+        if not double:
+            fail(f"bucket {run.bucket:x} was refilled with changes pending and no uncorrectable error injected",
+                 fill.chunks[-1].event)
+        lost = set()
+        for change in pending:
+            k = change.entry
+            if not durable.in_use(k) or durable.fp(k) != old.fp(k) or change.claimed_lost:
+                lost.add(k)
+        page = durable.copy()
+        for k in range(C.ENTRIES):
+            if durable.in_use(k) and k not in lost:
+                page.copy_entry_from(old, k)
+        for change in pending:
+            if change.entry in lost:
+                change.lost = True
+        run.page = page
+
+    def match_images(self, era, run, before, request=None):
+        limit = run.fills[run.fill_index].request_time if run.fill_index < len(run.fills) else INFINITY
+        while run.image_index < len(run.images):
+            image = run.images[run.image_index]
+            if image.time > limit:
+                return
+            if self.image_matches(era, run, image, request):
+                run.image_index += 1
+                continue
+            if image.time < before:
+                expected = run.page.image(era.session, image.page.epoch)
+                fail(f"FLUSH of bucket {run.bucket:x} version {image.page.version:x} matches no prefix of the "
+                     f"page's changes: sent {image.page.describe()}, the model has {expected.describe()} after "
+                     f"{len(run.changes)} changes", image.chunks[0].event)
+            return
+
+    def image_matches(self, era, run, image, request=None):
+        if run.page is None:
+            return False
+        got = image.page
+        expected = run.page.image(era.session, got.epoch)
+        removed = []
+        if got != expected:
+            removal = run.page.removable(run.previous_image)
+            if not removal:
+                return False
+            # The removal happens at the merge, which follows the acknowledgement of the previous image, so a
+            # request answered before that acknowledgement still saw the entry.
+            merged = self.ack_time.get((run.bucket, run.previous_image.session, run.previous_image.version),
+                                       INFINITY)
+            if request is not None and request.answered_by() < merged:
+                return False
+            variant = run.page.copy()
+            for k in removal:
+                variant.remove(k)
+            if got != variant.image(era.session, got.epoch):
+                return False
+            removed = removal
+        if run.epoch is not None and (got.epoch - run.epoch) % 64 >= 32:
+            fail(f"FLUSH of bucket {run.bucket:x} version {got.version:x} has epoch {got.epoch}, older than the "
+                 f"page's previous {run.epoch}", image.chunks[0].event)
+        for k in removed:
+            run.removals.append((image, run.page.fp(k), run.page.extent(k)))
+            run.page.remove(k)
+        run.page.version = got.version
+        run.page.set_header(era.session, got.epoch)
+        run.epoch = got.epoch
+        run.previous_image = got.copy()
+        run.base = got.copy()
+        for change in run.changes[run.included:]:
+            if not change.lost:
+                change.image_key = (run.bucket, got.session, got.version)
+        run.included = len(run.changes)
+        return True
+
+    def apply_request(self, era, state, request, stamp, answered):
+        run = state.runs[request.bucket]
+        self.begin_page(era, run, request)
+        self.match_images(era, run, -1, request)
+        self.refills_before(era, run, request)
+        self.match_images(era, run, request.apply_time(), request)
+        page = run.page
+        reply = request.stamped_reply() if answered else None
+        if request.kind == C.LOOKUP:
+            result = page.lookup(request.fp)
+            expected = hit(request.tag, result[1], result[2], stamp) if result[0] == "HIT" else \
+                absent(request.tag, stamp)
+        elif request.kind == C.REFERENCE:
+            result = page.reference(request.host, request.tag, request.fp, request.extent)
+            if result[0] == "FULL":
+                expected = full(request.tag, stamp)
+            else:
+                expected = applied(request.tag, result[1], result[2], stamp, result[3])
+                change = ChangeRecord(request, request.tag, +1, result[4], stamp, answered)
+                run.changes.append(change)
+        else:
+            result = page.decrement(request.host, request.tag, request.fp)
+            if result[0] == "ERROR":
+                expected = error(request.tag, result[1], stamp)
+            else:
+                expected = done(request.tag, result[1], stamp)
+                change = ChangeRecord(request, request.tag, -1, result[2], stamp, answered)
+                run.changes.append(change)
+                if reply is not None and reply.type == C.ERROR and reply.words[0] & 0xFF == C.ERR_LOST:
+                    change.claimed_lost = True
+                    expected = error(request.tag, C.ERR_LOST, stamp)
+        if reply is not None and reply.message() != expected:
+            fail(f"{request.name()} answered {show(reply.message())}, the model expects {show(expected)} "
+                 f"(stamp {stamp} of shard {request.shard})", reply.event)
+
+    def finish_shard(self, era, state, candidates):
+        """Bring every page to the end of the era.
+
+        Requests applied after the last recorded stamp, whose replies were lost at the end of the era, are added
+        in arrival order while an image still needs them.
+        """
+        for bucket, run in sorted(state.runs.items()):
+            tail = [r for r in candidates if r.bucket == bucket and r not in state.used and r.kind != C.LOOKUP]
+            tail.sort(key=lambda r: r.apply_time())
+            if run.page is None:
+                if not run.images:
+                    continue
+                if not tail:
+                    fail(f"bucket {bucket:x} was flushed but no request touched it in this era")
+                self.begin_page(era, run, tail[0])
+            stamp = 1 << 40
+            while True:
+                self.match_images(era, run, -1)
+                image = run.images[run.image_index] if run.image_index < len(run.images) else None
+                fill = run.fills[run.fill_index] if run.fill_index < len(run.fills) else None
+                if image is not None and (fill is None or image.time < fill.request_time):
+                    usable = [r for r in tail if r not in state.used and r.apply_time() < image.time]
+                    if not usable:
+                        expected = run.page.image(era.session, image.page.epoch)
+                        fail(f"FLUSH of bucket {bucket:x} version {image.page.version:x} matches no prefix of the "
+                             f"page's changes: sent {image.page.describe()}, the model has {expected.describe()}",
+                             image.chunks[0].event)
+                    state.used.add(usable[0])
+                    self.apply_request(era, state, usable[0], stamp, answered=False)
+                    stamp += 1
+                    continue
+                if fill is not None:
+                    self.match_images(era, run, fill.request_time)
+                    self.refill(era, run, fill)
+                    run.fill_index += 1
+                    continue
+                break
+            for change in run.changes:
+                if change.claimed_lost and not change.lost:
+                    fail(f"{change.request.name()} was answered ERROR(lost) but its entry survived",
+                         change.request.final.event)
+
+    def collect_changes(self, era, shard, state):
+        era.changes = getattr(era, "changes", {})
+        era.removals = getattr(era, "removals", [])
+        changes = []
+        for run in state.runs.values():
+            changes.extend(run.changes)
+            era.removals.extend(run.removals)
+        changes.sort(key=lambda c: c.stamp)
+        era.changes[shard] = changes
+
+    # CROSS CHECKS
+    def check_durability(self, era, requests):
+        for shard, changes in era.changes.items():
+            latest = -INFINITY
+            needed = []
+            for change in changes:
+                if not change.lost:
+                    when = INFINITY if change.image_key is None else \
+                        self.history.durable_time(change.image_key[0], change.image_key[1:])
+                    latest = max(latest, when)
+                needed.append(latest)
+            stamps = [c.stamp for c in changes]
+            for change in changes:
+                request = change.request
+                final = request.final
+                if change.lost:
+                    if final is not None and final.type in (C.RELEASE, C.DONE):
+                        fail(f"{request.name()} was finished although its change was lost", final.event)
+                    if final is None and era.end_kind == "end of record" and not self.allow_open:
+                        fail(f"{request.name()} lost its change but was never answered FAILED or ERROR(lost)")
+                    continue
+                if final is None:
+                    continue
+                if final.type in (C.FAILED,) or (final.type == C.ERROR and final.words[0] & 0xFF == C.ERR_LOST):
+                    fail(f"{request.name()} answered {C.NAMES[final.type]} but its change was not lost",
+                         final.event)
+                if final.type in (C.RELEASE, C.DONE):
+                    index = bisect.bisect_right(stamps, change.stamp) - 1
+                    if final.time <= needed[index]:
+                        if change.image_key is None or needed[index] == INFINITY:
+                            why = "a change of the shard up to this stamp is in no stored image"
+                        else:
+                            why = f"the store held every change up to this stamp only at {needed[index]} ps"
+                        fail(f"{C.NAMES[final.type]} for {request.name()} sent before its change was durable: "
+                             f"{why}", final.event)
+        for era_of, message in self.freed:
+            if era_of is not era:
+                continue
+            fp = words_fp(message.words[0:8])
+            extent = message.words[8] << 32 | message.words[9]
+            owed = [r for r in era.removals if r[1] == fp and r[2] == extent]
+            if not owed:
+                fail(f"FREED for fp {fp:x} without a removal of that entry", message.event)
+            image = owed[0][0]
+            acks = [m.time for e, m, b, s, v in self.flush_acks
+                    if e is era and (b, s, v) == image.key]
+            if not acks or min(acks) > message.time:
+                fail("FREED sent before the removal flush was acknowledged", message.event)
+
+    def check_release_order(self, era, requests):
+        for host in range(2):
+            for shard in range(4):
+                references = [r for r in requests if r.host == host and r.shard == shard and r.kind == C.REFERENCE]
+                retired = []
+                for request in references:
+                    if request.final is not None:
+                        retired.append(request.final.time)
+                    elif request.reply is not None and request.reply.type != C.APPLIED:
+                        retired.append(request.reply.time)
+                    else:
+                        retired.append(INFINITY)
+                for index, request in enumerate(references):
+                    if request.final is None or request.final.type != C.RELEASE:
+                        continue
+                    for earlier in range(index):
+                        if retired[earlier] > request.final.time:
+                            fail(f"RELEASE of {request.name()} overtakes {references[earlier].name()} in the "
+                                 f"release FIFO of shard {shard}", request.final.event)
+
+    def check_one_in_flight(self, era):
+        by_bucket = {}
+        for image in era.images:
+            by_bucket.setdefault(image.page.bucket, []).append(image)
+        for bucket, images in by_bucket.items():
+            images.sort(key=lambda i: i.time)
+            for image in images:
+                version = image.page.version
+                previous = version - 1
+                earlier = [i for i in images if i.page.version == previous]
+                if not earlier:
+                    continue
+                acks = [m.time for e, m, b, s, v in self.flush_acks
+                        if b == bucket and s == era.session and v == previous]
+                if not any(t < image.time for t in acks):
+                    fail(f"FLUSH of bucket {bucket:x} version {version:x} sent while version {previous:x} was "
+                         f"unacknowledged", image.chunks[0].event)
+
+    def check_maps(self):
+        for event in self.map_events:
+            host = event.source[1]
+            token = event.keys["token"]
+            fp = event.keys["fp"]
+            era = self.era_at(event.time)
+            if event.event == "map_add":
+                releases = [r for e in self.eras for r in e.requests
+                            if r.host == host and r.kind == C.REFERENCE and r.tag == token and r.fp == fp
+                            and r.final is not None and r.final.type == C.RELEASE and r.final.time <= event.time]
+                if releases:
+                    if releases[-1].reply.words[0] << 32 | releases[-1].reply.words[1] != event.keys["extent"]:
+                        fail("map_add names another extent than the APPLIED reply", event)
+                    continue
+                # Without a RELEASE, only a REFERENCE cut off by a reset and found in the durable entry.
+                page = self.history.page_at(bucket_of(fp), event.time)
+                k = page.find(fp)
+                contained = k is not None and not token_older(page.tokens(k)[host], token)
+                sent = [r for e in self.eras for r in e.requests
+                        if r.host == host and r.kind == C.REFERENCE and r.tag == token and r.fp == fp
+                        and r.time < event.time]
+                cut_off = bool(sent) and sent[-1].era is not era
+                if not contained or not cut_off:
+                    fail(f"host {host} persisted map reference {token:04x} without its RELEASE", event)
+            else:
+                lands = [r for e in self.eras for r in e.requests
+                         if r.host == host and r.kind == C.DEREFERENCE and r.fp == fp and r.landed is not None
+                         and token == r.tag]
+                for request in lands:
+                    if request.landed.time < event.time:
+                        fail(f"LANDED of {request.name()} sent before its map page landed", request.landed.event)
+
+    def check_repeats(self):
+        """A change applied again after a reset must have been missing from its durable entry when it was sent.
+
+        The entry can lack a durable change only through the token limits of the specification (a -1 applied
+        late), which leave the count too high, never too low.
+        """
+        seen = {}
+        for era in self.eras:
+            for changes in getattr(era, "changes", {}).values():
+                for change in changes:
+                    request = change.request
+                    key = (change.host, change.token, request.fp)
+                    if key in seen:
+                        earlier_era, earlier = seen[key]
+                        if earlier_era is era:
+                            fail(f"{request.name()} applied twice in one era")
+                        page = self.history.page_at(request.bucket, request.time)
+                        k = page.find(request.fp)
+                        last = page.tokens(k)[change.host] if k is not None else 0
+                        if request.kind == C.REFERENCE:
+                            held = k is not None and not token_older(last, change.token)
+                        else:
+                            held = k is None or last == 0 or not token_older(last, change.token)
+                        if held:
+                            fail(f"{request.name()} was sent again after a reset although its durable entry held "
+                                 f"it", request.message.event)
+                    seen[key] = (era, change)
+
+    def era_at(self, time):
+        for era in reversed(self.eras):
+            if era.start <= time:
+                return era
+        return self.eras[0]
+
+    def run(self):
+        self.walk()
+        for era in self.eras:
+            self.check_era(era)
+        self.check_maps()
+        self.check_repeats()
+        return sum(len(e.requests) for e in self.eras)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m nd_model.check",
+                                     description="Check a top-level run record against the reference model.")
+    parser.add_argument("record")
+    parser.add_argument("--allow-open", action="store_true",
+                        help="accept requests still unfinished at the end of the record")
+    arguments = parser.parse_args(argv)
+    try:
+        events = read_record(arguments.record)
+    except (OSError, UnicodeDecodeError) as problem:
+        print(f"{arguments.record}: cannot read: {problem}", file=sys.stderr)
+        return 2
+    except RecordError as problem:
+        print(f"{arguments.record}: {problem}", file=sys.stderr)
+        return 2
+    if not events:
+        print(f"{arguments.record}: empty record", file=sys.stderr)
+        return 2
+    checker = Checker(events, allow_open=arguments.allow_open)
+    try:
+        requests = checker.run()
+    except CheckFailure as failure:
+        print(f"{arguments.record}: FAIL: {failure}", file=sys.stderr)
+        return 1
+    print(f"{arguments.record}: PASS: {len(events)} events, {requests} requests, {len(checker.eras)} eras, "
+          f"{checker.dumps} dumps")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
