@@ -1,0 +1,79 @@
+from expected import (ABSENT_CODE, absent, applied, as_tuple, as_tuples, build_page, done, entry_words, error, freed,
+                      hit, host_replies, make_fp, parked, persist, release)
+
+P = 0x00001233                  # shard 3
+A = make_fp(P, 0xA001, middle=1)
+B = make_fp(P, 0xB002, middle=2)
+EXTENT_A = 0x000000A1000000A2
+EXTENT_B = 0x000000B1000000B2
+
+
+def to_zero(model):
+    model.reference(0, 0x0001, A, EXTENT_A)
+    model.reference(1, 0x0001, B, EXTENT_B)
+    handle = model.dereference(1, 0x0002, A).words[0]
+    assert as_tuples(model.landed(1, handle)) == []
+    return handle
+
+
+def test_zero_count_entry_is_removed_and_freed(nd):
+    model = nd.Model(session=3)
+    to_zero(model)
+    assert as_tuple(model.lookup(0, 0x0003, A)) == hit(0x0003, EXTENT_A, 0, 3)
+    model.close_epoch(3)
+    image = persist(model, P)
+    assert image[18] == 0 and image[2] & 0x3FF == 0b11
+
+    # the merge removes entry 0 and sends the removal snapshot at once
+    removal = list(model.inflight_image(P).words)
+    expected = build_page(P, version=2, session=3, epoch=1, entries={1: (B, EXTENT_B, 1, 0, 0x0001)},
+                          unused={0: entry_words(A, EXTENT_A, 0, 0x0001, 0x0002)})
+    assert removal == expected
+    assert sorted(host_replies(model)) == sorted([(0, release(0x0001, 3)), (1, release(0x0001, 3)),
+                                                  (1, done(0x0002, 0, 2))])
+
+    # FREED only once the removal is acknowledged, on every port
+    assert model.soc_flush(model.inflight_image(P)) is not None
+    assert host_replies(model) == []
+    assert model.acknowledge(P, 3, 2)
+    assert host_replies(model) == [(None, freed(A, EXTENT_A))]
+    assert host_replies(model) == []
+    assert model.store.get(P).words[2] & 0x3FF == 0b10
+
+    assert as_tuple(model.lookup(0, 0x0004, A)) == absent(0x0004, 4)
+    assert as_tuple(model.dereference(1, 0x0006, A)) == parked(0x0006, 0)
+    assert as_tuples(model.landed(1, 0)) + [reply for _, reply in host_replies(model)] == \
+        [error(0x0006, ABSENT_CODE, 5)]
+
+    # a new REFERENCE inserts afresh with its own extent
+    assert as_tuple(model.reference(0, 0x0005, A, 0x99)) == applied(0x0005, 0x99, 1, 6, 1)
+    model.close_epoch(3)
+    image = persist(model, P)
+    assert image[2] & 0x3FF == 0b11 and image[3] == 0xB002A001
+    assert image[8:20] == entry_words(A, 0x99, 1, 0x0005, 0)
+
+
+def test_zero_count_entry_still_answers(nd):
+    model = nd.Model(session=3)
+    to_zero(model)
+    assert as_tuple(model.reference(0, 0x0003, A, 0x77)) == applied(0x0003, EXTENT_A, 1, 3, 0)
+    model.close_epoch(3)
+    persist(model, P)
+    assert model.inflight_image(P) is None
+    assert as_tuple(model.lookup(0, 0x0004, A)) == hit(0x0004, EXTENT_A, 1, 4)
+    assert all(reply[1][0] != 0x4A for reply in host_replies(model))
+
+
+def test_change_in_flight_window_prevents_removal(nd):
+    model = nd.Model(session=3)
+    to_zero(model)
+    model.close_epoch(3)
+    model.flush(P)
+    model.reference(0, 0x0003, A, 0x77)
+    assert model.soc_flush(model.inflight_image(P)) is not None
+    assert model.acknowledge(P, 3, 1)
+    assert as_tuple(model.lookup(1, 0x0004, A)) == hit(0x0004, EXTENT_A, 1, 4)
+    image = persist(model, P)
+    assert image[1] == 2 and image[2] & 0x3FF == 0b11 and image[18] == 1
+    assert model.inflight_image(P) is None
+    assert all(reply[1][0] != 0x4A for reply in host_replies(model))

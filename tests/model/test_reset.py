@@ -1,0 +1,106 @@
+from expected import (absent, applied, as_tuple, as_tuples, build_page, done, find_entry, host_replies, hit, make_fp,
+                      parked, persist, release, token_older)
+
+P = 0x00001230                  # shard 0
+A = make_fp(P, 0xA001, middle=3)
+EXTENT = 0x0000001200000034
+
+
+def must_resend_reference(store, host, fp, token):
+    _, entry = find_entry(list(store.get(P).words), fp)
+    return entry is None or token_older(entry[4 + host], token)
+
+
+def must_resend_dereference(store, host, fp, token):
+    _, entry = find_entry(list(store.get(P).words), fp)
+    return entry is not None and entry[4 + host] != 0 and token_older(entry[4 + host], token)
+
+
+def test_token_order(nd):
+    cases = [(0, 1, True), (1, 0, False), (1, 2, True), (2, 1, False), (0xFFFF, 0x0001, True),
+             (0x0001, 0x8000, True), (0x0001, 0x8001, False), (5, 5, False), (0, 0xFFFF, True)]
+    for a, b, older in cases:
+        assert token_older(a, b) == older, (a, b)
+        assert nd.token_older(a, b) == older, (a, b)
+
+
+def test_references_across_core_reset(nd):
+    model = nd.Model(session=1)
+    assert as_tuple(model.reference(0, 0x0001, A, EXTENT)) == applied(0x0001, EXTENT, 1, 0, 1)
+    model.close_epoch(0)
+    persist(model, P)
+    assert host_replies(model) == [(0, release(0x0001, 0))]
+
+    # 0x0002 reaches the store but its acknowledgement is lost to the reset
+    model.reference(0, 0x0002, A, EXTENT)
+    model.close_epoch(0)
+    model.flush(P)
+    assert model.soc_flush(model.inflight_image(P)) is not None
+
+    # 0x0003 and host 1's 0x0001 are only in the cache
+    model.reference(0, 0x0003, A, EXTENT)
+    assert as_tuple(model.reference(1, 0x0001, A, 0x5)) == applied(0x0001, EXTENT, 4, 3, 0)
+
+    model.core_reset(2)
+    assert not model.cached(P)
+    unfinished = [(0, 0x0002), (0, 0x0003), (1, 0x0001)]
+    resend = [(host, token) for host, token in unfinished if must_resend_reference(model.store, host, A, token)]
+    assert resend == [(0, 0x0003), (1, 0x0001)]
+
+    assert as_tuple(model.reference(0, 0x0003, A, EXTENT)) == applied(0x0003, EXTENT, 3, 0, 0)
+    assert as_tuple(model.reference(1, 0x0001, A, EXTENT)) == applied(0x0001, EXTENT, 4, 1, 0)
+    model.close_epoch(0)
+    image = persist(model, P)
+    assert image[:3] == [P, 3, 0x00020001]
+    assert image[18:20] == [4, 0x00010003]
+    assert sorted(host_replies(model)) == [(0, release(0x0003, 0)), (1, release(0x0001, 0))]
+
+
+def test_dereferences_across_core_reset(nd):
+    store = nd.DurableStore()
+    store.put(nd.Page(build_page(P, version=6, session=2, entries={0: (A, EXTENT, 4, 0x0010, 0x0020)})))
+    model = nd.Model(session=3, store=store)
+
+    # 0x0011 is stored, 0x0012 only applied, 0x0013 never landed
+    assert as_tuple(model.dereference(0, 0x0011, A)) == parked(0x0011, 0)
+    assert as_tuples(model.landed(0, 0)) == []
+    model.close_epoch(0)
+    model.flush(P)
+    assert model.soc_flush(model.inflight_image(P)) is not None
+    assert as_tuple(model.dereference(0, 0x0012, A)) == parked(0x0012, 1)
+    assert as_tuples(model.landed(0, 1)) == []
+    assert as_tuple(model.dereference(0, 0x0013, A)) == parked(0x0013, 2)
+
+    model.core_reset(4)
+    assert as_tuples(model.landed(0, 2)) == []
+    assert host_replies(model) == []
+    landed = [0x0011, 0x0012]
+    resend = [token for token in landed if must_resend_dereference(model.store, 0, A, token)]
+    assert resend == [0x0012]
+
+    assert as_tuple(model.lookup(1, 0x0040, A)) == hit(0x0040, EXTENT, 3, 0)
+    assert as_tuple(model.dereference(0, 0x0012, A)) == parked(0x0012, 0)
+    assert as_tuple(model.dereference(0, 0x0014, A)) == parked(0x0014, 1)
+    assert as_tuples(model.landed(0, 0)) == []
+    assert as_tuples(model.landed(0, 1)) == []
+    model.close_epoch(0)
+    image = persist(model, P)
+    assert image[:3] == [P, 8, 0x00040001]
+    assert image[18:20] == [1, 0x00200014]
+    assert sorted(host_replies(model)) == [(0, done(0x0012, 2, 1)), (0, done(0x0014, 1, 2))]
+
+
+def test_reset_restarts_stamps_and_keeps_versions(nd):
+    model = nd.Model(session=5)
+    b = make_fp(P, 0xB001)
+    for token in range(1, 4):
+        model.lookup(0, token, b)
+    model.reference(0, 0x0010, b, 1)
+    model.close_epoch(0)
+    persist(model, P)
+    model.core_reset(6)
+    assert as_tuple(model.lookup(0, 0x0011, A)) == absent(0x0011, 0)
+    model.reference(1, 0x0012, b, 1)
+    model.close_epoch(0)
+    image = persist(model, P)
+    assert image[1] == 2 and image[2] >> 16 == 6
