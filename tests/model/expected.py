@@ -91,12 +91,13 @@ def full(tag, stamp):
     return (FULL, tag, 0, (stamp,))
 
 
-def release(tag, shard):
-    return (RELEASE, tag, 0, (shard,))
+# RELEASE carries 0 and FAILED its reason code (interface specification, FPGA to host)
+def release(tag):
+    return (RELEASE, tag, 0, (0,))
 
 
-def failed(tag, shard):
-    return (FAILED, tag, 0, (shard,))
+def failed(tag):
+    return (FAILED, tag, 0, (LOST,))
 
 
 def parked(tag, handle):
@@ -156,3 +157,12 @@ def flush_words(messages):
         assert message.type == FLUSH and message.sub == sub and len(message.words) == 32
         words.extend(message.words)
     return words
+
+
+def no_second_flush(model, bucket):
+    """A page with a flush in flight takes no other snapshot; the model may refuse or return nothing."""
+    try:
+        messages = model.flush(bucket)
+    except RuntimeError:
+        return
+    assert len(messages) == 0

@@ -185,3 +185,10 @@ def test_count_invariant(nd):
     maps.drop(1, FP, EXTENT)
     maps.add(1, other, 0x77)
     assert list(count_invariant(store, maps)) == [(0x77, 0, 1)]
+
+
+def test_release_with_nonzero_word_fails(tmp_path):
+    # RELEASE carries 0 (interface specification, FPGA to host), not the shard or anything else
+    lines = replace(consistent_record(), "10000 ", message(10000, 0, "tx", "RELEASE", 0x0002, [1]))
+    code, output = run_checker(tmp_path, lines)
+    assert code != 0 and "RELEASE" in output, output

@@ -25,7 +25,7 @@ def test_lost_insert_fails_and_kept_change_survives(nd):
     assert as_tuple(model.reference(0, 0x0011, A, 0)) == applied(0x0011, EXTENT_A, 2, 1, 0)
     assert as_tuple(model.lookup(1, 0x0001, B)) == hit(0x0001, EXTENT_B, 1, 2)
 
-    assert refill(model, P) == [(0, failed(0x0010, 2))]
+    assert refill(model, P) == [(0, failed(0x0010))]
     assert as_tuple(model.lookup(1, 0x0002, B)) == absent(0x0002, 3)
     assert as_tuple(model.lookup(1, 0x0003, A)) == hit(0x0003, EXTENT_A, 2, 4)
 
@@ -33,7 +33,7 @@ def test_lost_insert_fails_and_kept_change_survives(nd):
     image = persist(model, P)
     assert image == build_page(P, version=4, session=2, epoch=0, entries={0: (A, EXTENT_A, 2, 0x0011, 0)})
     assert model.durable_epoch(2) == 0
-    assert host_replies(model) == [(0, release(0x0011, 2))]
+    assert host_replies(model) == [(0, release(0x0011))]
 
 
 def test_acknowledged_flush_is_not_merged_twice(nd):
@@ -50,7 +50,7 @@ def test_acknowledged_flush_is_not_merged_twice(nd):
     model.close_epoch(2)
     image = persist(model, P)
     assert image == build_page(P, version=5, session=2, epoch=0, entries={0: (A, EXTENT_A, 3, 0x0021, 0)})
-    assert host_replies(model) == [(0, release(0x0020, 2)), (0, release(0x0021, 2))]
+    assert host_replies(model) == [(0, release(0x0020)), (0, release(0x0021))]
 
 
 def test_applied_decrement_on_lost_entry(nd):
@@ -61,7 +61,7 @@ def test_applied_decrement_on_lost_entry(nd):
     assert as_tuples(model.landed(0, 0)) == []
     assert as_tuple(model.lookup(1, 0x0003, A)) == hit(0x0003, EXTENT_A, 1, 3)
 
-    assert refill(model, P) == sorted([(0, failed(0x0001, 2)), (1, failed(0x0001, 2)),
+    assert refill(model, P) == sorted([(0, failed(0x0001)), (1, failed(0x0001)),
                                        (0, error(0x0002, LOST, 2))])
     assert as_tuple(model.lookup(1, 0x0004, A)) == absent(0x0004, 4)
     assert len(model.flush(P)) == 0
@@ -79,7 +79,7 @@ def test_lost_token_word_loses_the_entry_changes(nd):
     assert as_tuple(model.reference(0, 0x0030, A, 0)) == applied(0x0030, EXTENT_A, 3, 0, 0)
     assert as_tuple(model.reference(1, 0x0031, B, 0)) == applied(0x0031, EXTENT_B, 2, 1, 0)
 
-    assert refill(model, P, token_word_lost=0) == [(0, failed(0x0030, 2))]
+    assert refill(model, P, token_word_lost=0) == [(0, failed(0x0030))]
     assert as_tuple(model.lookup(0, 0x0032, A)) == hit(0x0032, EXTENT_A, 2, 2)
 
     model.close_epoch(2)
@@ -87,4 +87,4 @@ def test_lost_token_word_loses_the_entry_changes(nd):
     expected = build_page(P, version=4, session=2, epoch=0,
                           entries={0: (A, EXTENT_A, 2, 0x0005, 0x0006), 1: (B, EXTENT_B, 2, 0x0007, 0x0031)})
     assert image == expected
-    assert host_replies(model) == [(1, release(0x0031, 2))]
+    assert host_replies(model) == [(1, release(0x0031))]

@@ -22,7 +22,7 @@ def test_epoch_needs_closing(nd):
     assert host_replies(model) == []
     model.close_epoch(0)
     assert model.durable_epoch(0) == 0
-    assert host_replies(model) == [(0, release(0x0001, 0))]
+    assert host_replies(model) == [(0, release(0x0001))]
 
 
 def test_flush_in_flight_at_close_does_not_finish_the_epoch(nd):
@@ -41,7 +41,7 @@ def test_flush_in_flight_at_close_does_not_finish_the_epoch(nd):
     image = persist(model, P)
     assert image[18] == 2
     assert model.durable_epoch(0) == 0
-    assert host_replies(model) == [(0, release(0x0001, 0)), (0, release(0x0002, 0))]
+    assert host_replies(model) == [(0, release(0x0001)), (0, release(0x0002))]
 
 
 def test_change_of_next_epoch_during_flight(nd):
@@ -55,7 +55,7 @@ def test_change_of_next_epoch_during_flight(nd):
 
     store_and_ack(model, P)
     assert model.durable_epoch(0) == 0
-    assert host_replies(model) == [(0, release(0x0001, 0))]
+    assert host_replies(model) == [(0, release(0x0001))]
     assert model.store.get(P).words[18] == 1
 
     model.flush(P)
@@ -63,7 +63,7 @@ def test_change_of_next_epoch_during_flight(nd):
     assert host_replies(model) == []
     store_and_ack(model, P)
     assert model.durable_epoch(0) == 1
-    assert host_replies(model) == [(0, release(0x0002, 0))]
+    assert host_replies(model) == [(0, release(0x0002))]
 
 
 def test_page_flushed_and_evicted_before_close(nd):
@@ -78,7 +78,7 @@ def test_page_flushed_and_evicted_before_close(nd):
     assert model.flush_due() == [Q]
     persist(model, Q)
     assert model.durable_epoch(0) == 0
-    assert sorted(host_replies(model)) == [(0, release(0x0001, 0)), (1, release(0x0001, 0))]
+    assert sorted(host_replies(model)) == [(0, release(0x0001)), (1, release(0x0001))]
 
 
 def test_clean_cached_page_blocks_nothing(nd):
@@ -90,7 +90,7 @@ def test_clean_cached_page_blocks_nothing(nd):
     assert model.flush_due() == [Q]
     persist(model, Q)
     assert model.durable_epoch(0) == 0
-    assert host_replies(model) == [(0, release(0x0001, 0)), (0, release(0x0002, 0))]
+    assert host_replies(model) == [(0, release(0x0001)), (0, release(0x0002))]
 
 
 def test_earlier_epoch_holds_later_one(nd):
@@ -106,7 +106,7 @@ def test_earlier_epoch_holds_later_one(nd):
     assert host_replies(model) == []
     persist(model, P)
     assert model.durable_epoch(0) == 1
-    assert host_replies(model) == [(0, release(0x0001, 0)), (0, release(0x0002, 0))]
+    assert host_replies(model) == [(0, release(0x0001)), (0, release(0x0002))]
 
 
 def test_shards_keep_their_own_epochs(nd):
@@ -118,10 +118,10 @@ def test_shards_keep_their_own_epochs(nd):
     persist(model, P)
     assert model.durable_epoch(0) == 0
     assert model.durable_epoch(1) == -1
-    assert host_replies(model) == [(0, release(0x0002, 0))]
+    assert host_replies(model) == [(0, release(0x0002))]
     persist(model, R)
     assert model.durable_epoch(1) == 0
-    assert host_replies(model) == [(0, release(0x0001, 1))]
+    assert host_replies(model) == [(0, release(0x0001))]
 
 
 def test_no_change_no_close(nd):

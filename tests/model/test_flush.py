@@ -1,7 +1,7 @@
 import pytest
 
-from expected import (FLUSH, applied, as_tuple, build_page, flush_words, hit, host_replies, make_fp, persist,
-                      release)
+from expected import (FLUSH, applied, as_tuple, build_page, flush_words, hit, host_replies, make_fp,
+                      no_second_flush, persist, release)
 
 P = 0x00001230                  # shard 0
 Q = 0x00001234                  # shard 0
@@ -16,14 +16,6 @@ def two_entries(nd, session=7):
     assert as_tuple(model.reference(0, 0x0001, A, EXTENT_A)) == applied(0x0001, EXTENT_A, 1, 0, 1)
     assert as_tuple(model.reference(1, 0x0002, B, EXTENT_B)) == applied(0x0002, EXTENT_B, 1, 1, 1)
     return model
-
-
-def no_second_flush(model, bucket):
-    try:
-        messages = model.flush(bucket)
-    except RuntimeError:
-        return
-    assert len(messages) == 0
 
 
 # SNAPSHOT
@@ -125,7 +117,7 @@ def test_epoch_field_holds_six_bits(nd):
         assert model.soc_flush(model.inflight_image(P)) is not None
         assert model.acknowledge(P, 2, epoch + 1)
         assert model.durable_epoch(0) == epoch
-        assert host_replies(model) == [(0, release(epoch + 1, 0))]
+        assert host_replies(model) == [(0, release(epoch + 1))]
 
 
 def test_epoch_field_of_oldest_change(nd):

@@ -1,4 +1,4 @@
-from expected import applied, as_tuple, build_page, full, host_replies, make_fp, persist, release
+from expected import RELEASE, applied, as_tuple, build_page, full, host_replies, make_fp, persist, release
 
 P = 0x00001230                  # shard 0
 Q = 0x00001234                  # shard 0
@@ -18,8 +18,8 @@ def test_release_in_acceptance_order_per_shard(nd):
     persist(model, P)
     replies = host_replies(model)
     assert [reply for host, reply in replies if host == 0] == \
-        [release(0x0005, 0), release(0x0006, 0), release(0x0007, 0)]
-    assert [reply for host, reply in replies if host == 1] == [release(0x0005, 0)]
+        [release(0x0005), release(0x0006), release(0x0007)]
+    assert [reply for host, reply in replies if host == 1] == [release(0x0005)]
 
 
 def test_release_is_sent_once(nd):
@@ -27,11 +27,11 @@ def test_release_is_sent_once(nd):
     model.reference(0, 0x0001, make_fp(P, 0x0001), 1)
     model.close_epoch(0)
     persist(model, P)
-    assert host_replies(model) == [(0, release(0x0001, 0))]
+    assert host_replies(model) == [(0, release(0x0001))]
     model.reference(0, 0x0002, make_fp(P, 0x0001), 1)
     model.close_epoch(0)
     persist(model, P)
-    assert host_replies(model) == [(0, release(0x0002, 0))]
+    assert host_replies(model) == [(0, release(0x0002))]
     assert host_replies(model) == []
 
 
@@ -42,9 +42,9 @@ def test_other_shard_is_not_held(nd):
     model.close_epoch(0)
     model.close_epoch(1)
     persist(model, R)
-    assert host_replies(model) == [(0, release(0x0002, 1))]
+    assert host_replies(model) == [(0, release(0x0002))]
     persist(model, P)
-    assert host_replies(model) == [(0, release(0x0001, 0))]
+    assert host_replies(model) == [(0, release(0x0001))]
 
 
 def test_full_retires_its_token(nd):
@@ -59,7 +59,7 @@ def test_full_retires_its_token(nd):
     model.close_epoch(0)
     persist(model, Q)
     persist(model, P)
-    assert host_replies(model) == [(0, release(0x0002, 0)), (0, release(0x0003, 0))]
+    assert host_replies(model) == [(0, release(0x0002)), (0, release(0x0003))]
     assert host_replies(model) == []
 
 
@@ -75,4 +75,16 @@ def test_release_waits_for_store_write(nd):
     assert model.store.get(P).words[18] == 1
     assert host_replies(model) == []
     assert model.acknowledge(P, image.session, image.version)
-    assert host_replies(model) == [(1, release(0x0001, 0))]
+    assert host_replies(model) == [(1, release(0x0001))]
+
+
+# RELEASE carries 0 whatever the shard (interface specification, FPGA to host)
+def test_release_payload_is_zero_in_every_shard(nd):
+    model = nd.Model()
+    buckets = [0x00001230 + shard for shard in range(4)]
+    for shard, bucket in enumerate(buckets):
+        model.reference(shard % 2, 0x0100 + shard, make_fp(bucket, 0x0100 + shard), shard)
+        model.close_epoch(shard)
+        persist(model, bucket)
+    assert sorted(host_replies(model)) == sorted((shard % 2, (RELEASE, 0x0100 + shard, 0, (0,)))
+                                                 for shard in range(4))

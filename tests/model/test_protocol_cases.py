@@ -7,8 +7,18 @@ CASES = sorted((ROOT / "tests" / "cases" / "protocol").glob("*.txt"))
 
 def test_protocol_counterexamples_replay(nd):
     if not CASES:
-        pytest.skip("no protocol counterexamples in tests/cases/protocol")
+        pytest.skip("tests/cases/protocol holds no counterexample yet, so there is nothing to replay")
+
+    # Once a case exists it must be replayed, so a missing entry point is a failure and never a skip
     replay = getattr(nd, "replay_case", None)
-    assert replay is not None, "the model offers no entry point to replay a protocol counterexample"
+    assert replay is not None, "the model offers no replay_case() for the counterexamples in tests/cases/protocol"
+    failures = []
     for case in CASES:
-        replay(case.read_text())
+        try:
+            result = replay(case.read_text())
+        except Exception as problem:
+            failures.append(f"{case.name}: {problem!r}")
+            continue
+        if result is False:
+            failures.append(f"{case.name}: replay reported a mismatch")
+    assert not failures, failures

@@ -1,5 +1,5 @@
 from expected import (ABSENT_CODE, absent, applied, as_tuple, as_tuples, build_page, done, entry_words, error, freed,
-                      hit, host_replies, make_fp, parked, persist, release)
+                      hit, host_replies, make_fp, no_second_flush, parked, persist, release)
 
 P = 0x00001233                  # shard 3
 A = make_fp(P, 0xA001, middle=1)
@@ -29,7 +29,7 @@ def test_zero_count_entry_is_removed_and_freed(nd):
     expected = build_page(P, version=2, session=3, epoch=1, entries={1: (B, EXTENT_B, 1, 0, 0x0001)},
                           unused={0: entry_words(A, EXTENT_A, 0, 0x0001, 0x0002)})
     assert removal == expected
-    assert sorted(host_replies(model)) == sorted([(0, release(0x0001, 3)), (1, release(0x0001, 3)),
+    assert sorted(host_replies(model)) == sorted([(0, release(0x0001)), (1, release(0x0001)),
                                                   (1, done(0x0002, 0, 2))])
 
     # FREED only once the removal is acknowledged, on every port
@@ -77,3 +77,58 @@ def test_change_in_flight_window_prevents_removal(nd):
     assert image[1] == 2 and image[2] & 0x3FF == 0b11 and image[18] == 1
     assert model.inflight_image(P) is None
     assert all(reply[1][0] != 0x4A for reply in host_replies(model))
+
+
+# REMOVAL SNAPSHOT (specification, zero-count removal: taken and sent in the merge's page access)
+def test_removal_snapshot_carries_pending_changes(nd):
+    model = nd.Model(session=3)
+    to_zero(model)
+    model.close_epoch(3)
+    model.flush(P)
+    assert as_tuple(model.reference(0, 0x0003, B, 0)) == applied(0x0003, EXTENT_B, 2, 3, 0)
+    assert model.soc_flush(model.inflight_image(P)) is not None
+    assert model.acknowledge(P, 3, 1)
+
+    # the +1 of 0x0003 (epoch 1) leaves with the removal, so epoch 0 is durable and epoch 1 waits on it
+    removal = list(model.inflight_image(P).words)
+    expected = build_page(P, version=2, session=3, epoch=1, entries={1: (B, EXTENT_B, 2, 0x0003, 0x0001)},
+                          unused={0: entry_words(A, EXTENT_A, 0, 0x0001, 0x0002)})
+    assert removal == expected
+    no_second_flush(model, P)
+    assert sorted(host_replies(model)) == sorted([(0, release(0x0001)), (1, release(0x0001)),
+                                                  (1, done(0x0002, 0, 2))])
+    assert model.close_epoch(3)
+    assert model.flush_due() == []
+    assert model.durable_epoch(3) == 0
+    assert host_replies(model) == []
+
+    assert model.soc_flush(model.inflight_image(P)) is not None
+    assert model.acknowledge(P, 3, 2)
+    assert model.durable_epoch(3) == 1
+    assert sorted(host_replies(model), key=repr) == sorted([(0, release(0x0003)), (None, freed(A, EXTENT_A))],
+                                                           key=repr)
+    assert as_tuple(model.lookup(1, 0x0004, B)) == hit(0x0004, EXTENT_B, 2, 4)
+    assert model.inflight_image(P) is None
+
+
+def test_insert_after_removal_merge_waits_for_next_snapshot(nd):
+    model = nd.Model(session=3)
+    to_zero(model)
+    model.close_epoch(3)
+    persist(model, P)
+    host_replies(model)
+
+    # A is gone from the page as soon as the merge ends, before the removal is acknowledged
+    assert as_tuple(model.reference(1, 0x0005, A, 0x55)) == applied(0x0005, 0x55, 1, 3, 1)
+    removal = list(model.inflight_image(P).words)
+    assert removal[1] == 2 and removal[2] & 0x3FF == 0b10 and removal[8:20] == entry_words(A, EXTENT_A, 0, 1, 2)
+
+    assert model.soc_flush(model.inflight_image(P)) is not None
+    assert model.acknowledge(P, 3, 2)
+    assert not model.acknowledge(P, 3, 2)
+    assert host_replies(model) == [(None, freed(A, EXTENT_A))]
+    model.close_epoch(3)
+    image = persist(model, P)
+    assert image[1] == 3 and image[2] & 0x3FF == 0b11
+    assert image[8:20] == entry_words(A, 0x55, 1, 0, 0x0005)
+    assert host_replies(model) == [(1, release(0x0005))]

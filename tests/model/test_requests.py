@@ -164,7 +164,7 @@ def test_landed_for_row_not_parked_is_dropped(nd):
     assert as_tuple(model.lookup(1, 0x0035, a)) == hit(0x0035, 3, 0, 3)
     model.close_epoch(0)
     persist(model, P)
-    assert sorted(host_replies(model)) == sorted([(0, release(0x0001, 0)), (0, done(0x0031, 0, 2))])
+    assert sorted(host_replies(model)) == sorted([(0, release(0x0001)), (0, done(0x0031, 0, 2))])
 
 
 def test_late_decrement_leaves_its_older_token(nd):
@@ -190,7 +190,7 @@ def test_dirty_page_is_not_replaced(nd):
     assert as_tuple(model.lookup(0, 0x0002, a)) == hit(0x0002, 0x42, 1, 1)
     model.close_epoch(0)
     persist(model, P)
-    assert host_replies(model) == [(1, release(0x0001, 0))]
+    assert host_replies(model) == [(1, release(0x0001))]
 
     # once clean it may go, and a refill reads the stored page
     model.evict(P)

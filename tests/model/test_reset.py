@@ -29,7 +29,7 @@ def test_references_across_core_reset(nd):
     assert as_tuple(model.reference(0, 0x0001, A, EXTENT)) == applied(0x0001, EXTENT, 1, 0, 1)
     model.close_epoch(0)
     persist(model, P)
-    assert host_replies(model) == [(0, release(0x0001, 0))]
+    assert host_replies(model) == [(0, release(0x0001))]
 
     # 0x0002 reaches the store but its acknowledgement is lost to the reset
     model.reference(0, 0x0002, A, EXTENT)
@@ -53,7 +53,7 @@ def test_references_across_core_reset(nd):
     image = persist(model, P)
     assert image[:3] == [P, 3, 0x00020001]
     assert image[18:20] == [4, 0x00010003]
-    assert sorted(host_replies(model)) == [(0, release(0x0003, 0)), (1, release(0x0001, 0))]
+    assert sorted(host_replies(model)) == [(0, release(0x0003)), (1, release(0x0001))]
 
 
 def test_dereferences_across_core_reset(nd):
