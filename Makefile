@@ -1,5 +1,6 @@
 export TMPDIR := /tmp
 BUILD   := build
+PRIMS   := flow/ecp5_blackboxes.sv
 RTL     := $(shell grep -v '^\s*\#' rtl/files.f | grep -v '^\s*$$')
 LPF     := constraints/nd_top.lpf
 DEVICE  := --85k --package CABGA756 --speed 8
@@ -23,14 +24,14 @@ model:
 # Stages rerun when the content of their inputs changes, not their dates
 synth:
 	mkdir -p $(BUILD)/synth
-	scripts/stage.py $(BUILD)/synth/stamp $(BUILD)/synth/nd_top.json $(RTL) rtl/files.f flow/synth.ys -- \
-	  yosys -q -l $(BUILD)/synth/yosys.log -p \"read_slang $(RTL) --top nd_top\; script flow/synth.ys\; write_json $(BUILD)/synth/nd_top.json\"
+	scripts/stage.py $(BUILD)/synth/stamp $(BUILD)/synth/nd_top.json $(PRIMS) $(RTL) rtl/files.f flow/synth.ys -- \
+	  yosys -q -l $(BUILD)/synth/yosys.log -p \"read_slang $(PRIMS) $(RTL) --top nd_top --keep-hierarchy\; script flow/synth.ys\; write_json $(BUILD)/synth/nd_top.json\"
 
 # Elaborated port list, quicker than synthesis, for the pin check
 ports:
 	mkdir -p $(BUILD)/ports
-	scripts/stage.py $(BUILD)/ports/stamp $(BUILD)/ports/nd_top.json $(RTL) rtl/files.f -- \
-	  yosys -q -p \"read_slang $(RTL) --top nd_top\; hierarchy -top nd_top\; write_json $(BUILD)/ports/nd_top.json\"
+	scripts/stage.py $(BUILD)/ports/stamp $(BUILD)/ports/nd_top.json $(PRIMS) $(RTL) rtl/files.f -- \
+	  yosys -q -p \"read_slang $(PRIMS) $(RTL) --top nd_top\; hierarchy -top nd_top\; write_json $(BUILD)/ports/nd_top.json\"
 
 pins: ports
 	python3 scripts/pinout.py --check

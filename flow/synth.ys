@@ -1,3 +1,3 @@
 hierarchy -check -top nd_top
-synth_ecp5 -nowidelut -top nd_top
+synth_ecp5 -nowidelut -noflatten -top nd_top
 stat

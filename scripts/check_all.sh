@@ -1,43 +1,53 @@
 #!/usr/bin/env bash
-# Run every CI check in turn, keep going after a failure, and close with one summary line.
+# Run every CI check side by side, keep going after a failure, and close with one summary line.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
-mkdir -p build/check
-passed=0
-failed=0
-failures=()
+out=build/check
+rm -rf "$out"
+mkdir -p "$out"
 
 step() {
   local name=$1; shift
-  local log=build/check/$name.log
   local start=$SECONDS
-  echo "== $name"
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   pass ($((SECONDS - start)) s)"
+  if "$@" >"$out/$name.log" 2>&1; then
+    echo "pass $((SECONDS - start))" >"$out/$name.result"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
-    tail -25 "$log" | sed 's/^/   | /'
+    echo "FAIL $((SECONDS - start))" >"$out/$name.result"
   fi
 }
 
-step lint            scripts/lint.sh
-step model-tests     python3 -m pytest -q tests/model
-step unit-sdram      tb/unit/sdram/run.sh
-step unit-link       tb/unit/link/run.sh
-step unit-shard      tb/unit/shard/run.sh
-step unit-hub        tb/unit/hub/run.sh
-step top-short       tb/top/run.sh ci
-step synth           make --no-print-directory synth
-step pins            make --no-print-directory pins
-step constraints     make --no-print-directory constraints
-step pack            make --no-print-directory pack
-step planted-bugs    python3 scripts/mutants.py check
+chain_synth() {
+  make --no-print-directory synth && make --no-print-directory pack
+}
 
-echo
-for f in "${failures[@]}"; do echo "failed: $f"; done
+names=(lint model-tests unit-sdram unit-link unit-shard unit-hub top-short pins constraints synth-pack planted-faults)
+step lint           scripts/lint.sh &
+step model-tests    python3 -m pytest -q tests/model &
+step unit-sdram     tb/unit/sdram/run.sh &
+step unit-link      tb/unit/link/run.sh &
+step unit-shard     tb/unit/shard/run.sh &
+step unit-hub       tb/unit/hub/run.sh &
+step top-short      tb/top/run.sh ci &
+step pins           make --no-print-directory pins &
+step constraints    make --no-print-directory constraints &
+step synth-pack     chain_synth &
+step planted-faults python3 scripts/mutants.py check --jobs 4 &
+wait
+
+passed=0
+failed=0
+for name in "${names[@]}"; do
+  result=$(cat "$out/$name.result" 2>/dev/null || echo "FAIL 0")
+  verdict=${result%% *}
+  seconds=${result##* }
+  printf '%-15s %s (%s s)\n' "$name" "$verdict" "$seconds"
+  if [ "$verdict" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    tail -25 "$out/$name.log" | sed 's/^/   | /'
+  fi
+done
 echo "checks: $passed passed, $failed failed"
 [ "$failed" = 0 ]

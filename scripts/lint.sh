@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}/lint
 mkdir -p "$build"
-files=$(grep -v '^\s*#' rtl/files.f | grep -v '^\s*$')
+files="flow/ecp5_blackboxes.sv $(grep -v '^\s*#' rtl/files.f | grep -v '^\s*$' | tr '\n' ' ')"
 missing=0
 for f in $files; do
   [ -f "$f" ] || { echo "lint: missing RTL file $f"; missing=1; }
@@ -34,8 +34,10 @@ if ! iverilog -g2012 -o "$build/icarus.vvp" -s nd_top $files >"$build/icarus.log
   head -40 "$build/icarus.log"
   status=1
 fi
-if grep -qiE "warning|error|sorry" "$build/icarus.log"; then
-  grep -iE "warning|error|sorry" "$build/icarus.log" | head -40
+# Icarus notes that a constant part-select widens an always_* sensitivity list; that is harmless and filtered.
+grep -v "constant selects in always_\* processes are not fully supported" "$build/icarus.log" > "$build/icarus.filtered" || true
+if grep -qiE "warning|error|sorry" "$build/icarus.filtered"; then
+  grep -iE "warning|error|sorry" "$build/icarus.filtered" | head -40
   status=1
 fi
 

@@ -6,6 +6,7 @@ draw   picks lines at random from the RTL or the constraints and a fault for eac
 check  plants each row in its own copy of the tree, runs the row's check there, and fails unless that check fails.
 """
 import argparse
+import concurrent.futures
 import pathlib
 import random
 import re
@@ -161,6 +162,28 @@ def copy_tree(destination):
             shutil.copy2(source, target)
 
 
+def plant_and_run(row, timeout):
+    """Plant one row in its own copy of the tree; return (caught, message)."""
+    work = ROOT / "build" / "mutants" / row["id"]
+    copy_tree(work / "tree")
+    target = work / "tree" / row["file"]
+    try:
+        target.write_text(apply(target.read_text(), row["operator"], row["anchor"]))
+    except (ValueError, FileNotFoundError) as error:
+        return False, f"{row['id']}: cannot plant in {row['file']}: {error}"
+    log = work / "check.log"
+    try:
+        with log.open("w") as handle:
+            result = subprocess.run(row["check"], shell=True, cwd=work / "tree", stdout=handle,
+                                    stderr=subprocess.STDOUT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return False, f"{row['id']}: check '{row['check']}' timed out after {timeout} s"
+    if result.returncode != 0:
+        return True, f"{row['id']}: caught by '{row['check']}' ({row['operator']} in {row['file']})"
+    return False, (f"{row['id']}: NOT caught by '{row['check']}' ({row['operator']} in {row['file']}: "
+                   f"{row['anchor']})")
+
+
 def check(args):
     rows = read_table()
     if len(rows) < 3:
@@ -168,28 +191,12 @@ def check(args):
     if not any(r["file"].startswith("constraints/") for r in rows):
         sys.exit("mutants: no row plants a fault in the constraints or flow settings")
     selected = [r for r in rows if not args.only or r["id"] in args.only]
-    caught = escaped = 0
-    for row in selected:
-        work = ROOT / "build" / "mutants" / row["id"]
-        copy_tree(work / "tree")
-        target = work / "tree" / row["file"]
-        try:
-            target.write_text(apply(target.read_text(), row["operator"], row["anchor"]))
-        except (ValueError, FileNotFoundError) as error:
-            print(f"{row['id']}: cannot plant in {row['file']}: {error}")
-            escaped += 1
-            continue
-        log = work / "check.log"
-        with log.open("w") as handle:
-            result = subprocess.run(row["check"], shell=True, cwd=work / "tree", stdout=handle,
-                                    stderr=subprocess.STDOUT, timeout=args.timeout)
-        if result.returncode != 0:
-            caught += 1
-            print(f"{row['id']}: caught by '{row['check']}' ({row['operator']} in {row['file']})")
-        else:
-            escaped += 1
-            print(f"{row['id']}: NOT caught by '{row['check']}' ({row['operator']} in {row['file']}: "
-                  f"{row['anchor']})")
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = list(pool.map(lambda row: plant_and_run(row, args.timeout), selected))
+    caught = sum(1 for ok, _ in outcomes if ok)
+    escaped = len(outcomes) - caught
+    for _, message in outcomes:
+        print(message)
     print(f"planted faults: {caught} passed, {escaped} failed")
     return 0 if escaped == 0 else 1
 
@@ -204,6 +211,7 @@ def main():
     c = sub.add_parser("check")
     c.add_argument("--only", nargs="*")
     c.add_argument("--timeout", type=int, default=900)
+    c.add_argument("--jobs", type=int, default=1)
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)

@@ -7,7 +7,7 @@ module nd_reset_sync #(
   output logic rst_out
 );
 
-  logic [STAGES-1:0] chain;
+  logic [STAGES-1:0] chain = {STAGES{1'b1}};  // configuration value: in reset
 
   always_ff @(posedge clk or posedge rst_in) begin
     if (rst_in) chain <= '1;
