@@ -1,0 +1,598 @@
+`timescale 1ps / 1ps
+// One controller SoC: durable-store service, host traffic and block map, on a behavioural link peer.
+module nd_soc_model #(
+  parameter int  HOST      = 0,
+  parameter real START_PPM = 0.0
+) (
+  output logic [3:0] line_out,
+  output logic       clock_out,
+  input  logic [3:0] line_in,
+  input  logic       clock_in
+);
+  import nd_tb_pkg::*;
+
+  nd_link_peer #(.START_PPM(START_PPM)) link (
+    .line_out(line_out), .clock_out(clock_out), .line_in(line_in), .clock_in(clock_in));
+
+  // SETTINGS (the top-level testbench changes them)
+  int  operations       = 0;              // requests to issue
+  int  interval_ns      = 2000;           // between requests
+  int  miss_percent     = 10;
+  int  hot_percent      = 0;
+  int  lookup_percent   = 80;
+  int  reference_percent = 15;            // the rest are dereferences
+  int  window           = 32;             // requests waiting for their first reply
+  int  fill_delay_ns    = 400;            // SoC response delays, uniform up to twice this
+  int  flush_delay_ns   = 400;
+  int  map_delay_ns     = 1000;           // DEREFERENCE parked to map page landed
+  bit  traffic_on;
+  bit  flush_gate_on;                     // hold flushes of gate_bucket
+  bit [29:0] gate_bucket;
+  int  flushes_gated;
+  bit [255:0] hot_fps [$];
+
+  // OPERATIONS IN FLIGHT
+  localparam bit [3:0] WAIT_REPLY   = 4'd1;
+  localparam bit [3:0] WAIT_RELEASE = 4'd2;
+  localparam bit [3:0] WAIT_DROP    = 4'd3;
+  localparam bit [3:0] WAIT_DONE    = 4'd4;
+
+  typedef struct packed {
+    bit [7:0]   kind;
+    bit [15:0]  token;
+    bit [255:0] fp;
+    bit [63:0]  extent;
+    bit [3:0]   state;
+    bit         transmitted;
+    longint     sent_ps;
+    bit [7:0]   handle;
+    bit [15:0]  landed_token;
+    bit         landed_sent;
+    bit         dropped;
+    bit         reland;                    // LANDED token kept from before a core reset
+    bit         resent;                    // sent again after a core reset
+  } operation_t;
+
+  operation_t ops [int];                  // keyed by issue order
+  int         serial_of [bit [15:0]];   // request and LANDED tokens to issue order
+  int         next_serial = 1;
+  bit [15:0]  next_token = 16'd1;
+  int         issued, waiting_reply;
+  int         completed, lookups_done, references_released, dereferences_done;
+  int         errors_seen, fulls_seen, failed_seen, freed_seen, notices_seen, resent_errors;
+
+  // BLOCK MAP
+  bit [63:0]  map_extent [bit [255:0]];
+  int         map_refs [bit [255:0]];
+  int         map_dropping [bit [255:0]];
+  bit [255:0] map_fps [$];
+
+  // REGISTER ACCESS
+  bit [15:0]  next_register_tag = 16'hE000;
+  bit [31:0]  register_reply [bit [15:0]];
+
+  // CORE RESETS
+  bit         recovering;
+  bit         reset_pending;              // the FPGA's link layer restarted, a NOTICE will follow
+  int         core_resets;
+
+  function automatic longint now_ps();
+    return longint'($time);
+  endfunction
+
+  function automatic string host_name();
+    return $sformatf("h%0d", HOST);
+  endfunction
+
+  function automatic bit [15:0] take_token();
+    bit [15:0] token;
+    token = next_token;
+    next_token = next_token + 16'd1;
+    if (next_token == 16'd0) next_token = 16'd1;
+    return token;
+  endfunction
+
+  function automatic logic [1023:0] fp_payload(input bit [255:0] fp, input bit [63:0] extent);
+    logic [1023:0] payload;
+    payload = '0;
+    for (int j = 0; j < 8; j++) payload[32*j +: 32] = fp[255 - 32*j -: 32];
+    payload[32*8 +: 32] = extent[63:32];
+    payload[32*9 +: 32] = extent[31:0];
+    return payload;
+  endfunction
+
+  // ISSUE
+  task automatic issue(input bit [7:0] kind, input bit [255:0] fp, input bit [63:0] extent,
+                       input bit [15:0] token);
+    operation_t op;
+    int         serial;
+    op = '0;
+    op.kind   = kind;
+    op.token  = token;
+    op.fp     = fp;
+    op.extent = extent;
+    op.state  = WAIT_REPLY;
+    serial = next_serial++;
+    ops[serial] = op;
+    serial_of[token] = serial;
+    waiting_reply++;
+    issued++;
+    link.send(kind, 2'd0, token, kind == REFERENCE ? 6'd10 : 6'd8, fp_payload(fp, extent));
+  endtask
+
+  task automatic send_landed(input int serial);
+    operation_t op;
+    logic [1023:0] payload;
+    op = ops[serial];
+    if (!op.reland) op.landed_token = take_token();
+    op.landed_sent = 1'b0;
+    op.state = WAIT_DONE;
+    ops[serial] = op;
+    serial_of[op.landed_token] = serial;
+    payload = '0;
+    payload[7:0] = op.handle;
+    link.send(LANDED, 2'd0, op.landed_token, 6'd1, payload);
+  endtask
+
+  task automatic register_access(input bit write, input bit [15:0] address, input bit [31:0] data,
+                                 output bit [31:0] result);
+    bit [15:0]     tag;
+    logic [1023:0] payload;
+    tag = next_register_tag;
+    next_register_tag = next_register_tag == 16'hEFFF ? 16'hE000 : next_register_tag + 16'd1;
+    payload = '0;
+    payload[15:0]  = address;
+    payload[63:32] = data;
+    link.send(write ? REG_WRITE : REG_READ, 2'd0, tag, write ? 6'd2 : 6'd1, payload);
+    while (!register_reply.exists(tag)) #10000;
+    result = register_reply[tag];
+    register_reply.delete(tag);
+  endtask
+
+  // A write whose own reply can be lost, such as the one that resets the core, is only sent.
+  task automatic post_register_write(input bit [15:0] address, input bit [31:0] data);
+    logic [1023:0] payload;
+    payload = '0;
+    payload[15:0]  = address;
+    payload[63:32] = data;
+    link.send(REG_WRITE, 2'd0, next_register_tag, 6'd2, payload);
+    next_register_tag = next_register_tag == 16'hEFFF ? 16'hE000 : next_register_tag + 16'd1;
+  endtask
+
+  task automatic write_register(input bit [15:0] address, input bit [31:0] data);
+    bit [31:0] unused;
+    register_access(1'b1, address, data, unused);
+  endtask
+
+  // TRAFFIC
+  function automatic bit [255:0] random_fp(input bit [29:0] bucket);
+    bit [255:0] fp;
+    for (int j = 0; j < 8; j++) fp[32*j +: 32] = $urandom;
+    fp[255:226] = bucket;
+    return fp;
+  endfunction
+
+  function automatic bit [29:0] fresh_bucket();
+    bit [29:0] bucket;
+    bucket = 30'($urandom);
+    known_buckets.push_back(bucket);
+    return bucket;
+  endfunction
+
+  function automatic bit [29:0] known_bucket();
+    if (known_buckets.size() == 0) return fresh_bucket();
+    return known_buckets[$urandom_range(known_buckets.size() - 1)];
+  endfunction
+
+  function automatic bit [63:0] extent_for(input bit [255:0] fp);
+    return {fp[63:32] ^ fp[255:224], fp[31:0] ^ 32'h0000_1000};
+  endfunction
+
+  task automatic issue_random();
+    int         draw;
+    bit [255:0] fp;
+    draw = $urandom_range(99);
+    if (draw >= lookup_percent + reference_percent && map_fps.size() != 0) begin
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        fp = map_fps[$urandom_range(map_fps.size() - 1)];
+        if (map_refs[fp] > map_dropping[fp]) begin
+          map_dropping[fp]++;
+          issue(DEREFERENCE, fp, 64'd0, take_token());
+          return;
+        end
+      end
+    end
+
+    if (hot_fps.size() != 0 && $urandom_range(99) < hot_percent) fp = hot_fps[$urandom_range(hot_fps.size() - 1)];
+    else if ($urandom_range(99) < miss_percent) fp = random_fp(fresh_bucket());
+    else if (draw < lookup_percent && known_fps.size() != 0) fp = known_fps[$urandom_range(known_fps.size() - 1)];
+    else if ($urandom_range(1) == 0 && known_fps.size() != 0) fp = known_fps[$urandom_range(known_fps.size() - 1)];
+    else fp = random_fp(known_bucket());
+
+    if (draw < lookup_percent) issue(LOOKUP, fp, 64'd0, take_token());
+    else begin
+      known_fps.push_back(fp);
+      issue(REFERENCE, fp, extent_for(fp), take_token());
+    end
+  endtask
+
+  initial begin
+    forever begin
+      #(longint'(interval_ns) * 1000);
+      if (traffic_on && !recovering && issued < operations && waiting_reply < window && link.queued() < 8)
+        issue_random();
+    end
+  end
+
+  // SENT MESSAGES AND LINK STATE
+  // The peer logs the last bit of each first transmission. The log is drained here into the record and marks
+  // what the FPGA may have seen.
+  bit link_was_up;
+  int fpga_resets_seen;
+
+  initial begin
+    logic [1055:0] message;
+    longint        time_ps;
+    bit [7:0]      kind;
+    bit [15:0]     tag;
+    bit [5:0]      length;
+    forever begin
+      #10000;
+      while (link.sent_log.size() > 0) begin
+        message = link.sent_log.pop_front();
+        time_ps = link.sent_log_time.pop_front();
+        kind    = message[1055:1048];
+        tag     = message[1045:1030];
+        length  = message[1029:1024];
+        record(time_ps, $sformatf("%s rx type=%s tag=%04x sub=%0d %s", host_name(), message_name(kind), tag,
+                                  message[1047:1046], word_list({3072'd0, message[1023:0]}, int'(length))));
+        if ((kind == LOOKUP || kind == REFERENCE || kind == DEREFERENCE) && serial_of.exists(tag)) begin
+          if (ops.exists(serial_of[tag]) && ops[serial_of[tag]].token == tag) begin
+            ops[serial_of[tag]].transmitted = 1'b1;
+            ops[serial_of[tag]].sent_ps     = time_ps;
+          end
+        end
+        if (kind == LANDED && serial_of.exists(tag) && ops.exists(serial_of[tag]))
+          ops[serial_of[tag]].landed_sent = 1'b1;
+      end
+      if (link.stat_fpga_resets != fpga_resets_seen) begin
+        fpga_resets_seen = link.stat_fpga_resets;
+        withdraw_queued();
+      end
+      if (link.link_up != link_was_up) begin
+        link_was_up = link.link_up;
+        soc_link_up[HOST] = link.link_up;
+        if (link.link_up) record(now_ps(), $sformatf("link%0d up", HOST));
+        else              record(now_ps(), $sformatf("link%0d down", HOST));
+      end
+    end
+  end
+
+  // RECEIVED MESSAGES
+  initial begin
+    logic [7:0]    kind;
+    logic [1:0]    sub;
+    logic [15:0]   tag;
+    logic [5:0]    length;
+    logic [1023:0] payload;
+    longint        arrival;
+    forever begin
+      link.receive(kind, sub, tag, length, payload, arrival);
+      record(arrival, $sformatf("%s tx type=%s tag=%04x sub=%0d %s", host_name(), message_name(kind), tag, sub,
+                                word_list({3072'd0, payload}, int'(length))));
+      handle_message(kind, sub, tag, payload, arrival);
+    end
+  end
+
+  task automatic finish_operation(input int serial);
+    ops.delete(serial);
+    completed++;
+    operations_done++;
+  endtask
+
+  function automatic int operation_of(input bit [15:0] tag, input bit [7:0] reply);
+    if (!serial_of.exists(tag) || !ops.exists(serial_of[tag])) begin
+      fail(now_ps(), $sformatf("%s: %s with tag %04x matches no request", host_name(), message_name(reply), tag));
+      return -1;
+    end
+    return serial_of[tag];
+  endfunction
+
+  task automatic handle_message(input bit [7:0] kind, input bit [1:0] sub, input bit [15:0] tag,
+                                input logic [1023:0] payload, input longint arrival);
+    int serial;
+    case (kind)
+      HIT, ABSENT: begin
+        serial = operation_of(tag, kind);
+        if (serial >= 0) begin
+          note_lookup(ops[serial], arrival);
+          waiting_reply--;
+          lookups_done++;
+          finish_operation(serial);
+        end
+      end
+
+      APPLIED: begin
+        serial = operation_of(tag, kind);
+        if (serial >= 0) begin
+          ops[serial].extent = {payload[31:0], payload[63:32]};
+          ops[serial].state  = WAIT_RELEASE;
+          waiting_reply--;
+        end
+      end
+
+      FULL: begin
+        serial = operation_of(tag, kind);
+        if (serial >= 0) begin
+          fulls_seen++;
+          waiting_reply--;
+          finish_operation(serial);
+        end
+      end
+
+      RELEASE: begin
+        serial = operation_of(tag, kind);
+        if (serial >= 0) begin
+          if (ops[serial].state != WAIT_RELEASE) fail(arrival, $sformatf("%s: RELEASE %04x before APPLIED", host_name(), tag));
+          add_map_reference(ops[serial].token, ops[serial].fp, ops[serial].extent);
+          references_released++;
+          finish_operation(serial);
+        end
+      end
+
+      FAILED: begin
+        serial = operation_of(tag, kind);
+        if (serial >= 0) begin
+          failed_seen++;
+          finish_operation(serial);
+        end
+      end
+
+      PARKED: begin
+        serial = operation_of(tag, kind);
+        if (serial >= 0) begin
+          ops[serial].handle = payload[7:0];
+          ops[serial].state  = WAIT_DROP;
+          waiting_reply--;
+          fork
+            land_after_drop(serial);
+          join_none
+        end
+      end
+
+      DONE: begin
+        serial = operation_of(tag, kind);
+        if (serial >= 0) begin
+          dereferences_done++;
+          finish_operation(serial);
+        end
+      end
+
+      // A DEREFERENCE sent again after a core reset can find its entry removed or at zero, because whether its
+      // first -1 was applied cannot always be told from the durable page. The record check judges those.
+      ERROR: begin
+        errors_seen++;
+        serial = operation_of(tag, kind);
+        if (serial < 0 || !(ops[serial].resent && ops[serial].kind == DEREFERENCE &&
+                            (payload[7:0] == 8'd1 || payload[7:0] == 8'd2)))
+          fail(arrival, $sformatf("%s: ERROR code %0d for tag %04x", host_name(), payload[7:0], tag));
+        else
+          resent_errors++;
+        if (serial >= 0) begin
+          if (ops[serial].state == WAIT_REPLY) waiting_reply--;
+          finish_operation(serial);
+        end
+      end
+
+      FREED: freed_seen++;
+
+      REG_DATA: register_reply[tag] = payload[31:0];
+
+      // A NOTICE(core reset) also follows a port coming up after our own link restart. Only one that comes
+      // after the FPGA's link layer restarted, which a core reset does, starts a recovery.
+      NOTICE: begin
+        notices_seen++;
+        if (payload[7:0] == 8'd1 && reset_pending) begin
+          reset_pending = 1'b0;
+          fork
+            recover_from_core_reset();
+          join_none
+        end
+      end
+
+      FILL_REQUEST: begin
+        fill_request_ps[payload[29:0]] = arrival;
+        fork
+          answer_fill(tag, payload[29:0]);
+        join_none
+      end
+
+      FLUSH: take_flush_chunk(tag, sub, payload);
+
+      default: fail(arrival, $sformatf("%s: unexpected message %02x", host_name(), kind));
+    endcase
+  endtask
+
+  function automatic void note_lookup(input operation_t op, input longint arrival);
+    bit [29:0] bucket;
+    bucket = bucket_of(op.fp);
+    if (op.sent_ps == 0) return;
+    // Cached: the page had been filled before the lookup left, and no fill of it started since.
+    if (fill_answer_ps.exists(bucket) && fill_answer_ps[bucket] < op.sent_ps &&
+        !(fill_request_ps.exists(bucket) && fill_request_ps[bucket] > op.sent_ps))
+      note_latency(arrival - op.sent_ps);
+  endfunction
+
+  // MAP
+  function automatic void add_map_reference(input bit [15:0] token, input bit [255:0] fp, input bit [63:0] extent);
+    if (!map_refs.exists(fp)) begin
+      map_refs[fp]     = 0;
+      map_dropping[fp] = 0;
+      map_fps.push_back(fp);
+    end
+    map_refs[fp]++;
+    map_extent[fp] = extent;
+    record(now_ps(), $sformatf("%s map_add token=%04x fp=%064x extent=%016x", host_name(), token, fp, extent));
+  endfunction
+
+  task automatic land_after_drop(input int serial);
+    bit [255:0] fp;
+    #(longint'($urandom_range(2 * map_delay_ns)) * 1000);
+    if (!ops.exists(serial) || ops[serial].state != WAIT_DROP) return;
+    fp = ops[serial].fp;
+    if (!ops[serial].dropped) begin
+      map_refs[fp]--;
+      map_dropping[fp]--;
+      ops[serial].dropped = 1'b1;
+      record(now_ps(), $sformatf("%s map_drop token=%04x fp=%064x", host_name(), ops[serial].token, fp));
+    end
+    send_landed(serial);
+  endtask
+
+  function automatic void report_open();
+    int shown;
+    shown = 0;
+    foreach (ops[serial]) begin
+      if (shown < 6)
+        $display("  open h%0d %s token %04x state %0d transmitted %0d", HOST, message_name(ops[serial].kind),
+                 ops[serial].token, ops[serial].state, ops[serial].transmitted);
+      shown++;
+    end
+  endfunction
+
+  function automatic void map_dump(input longint time_ps);
+    foreach (map_refs[fp])
+      if (map_refs[fp] != 0)
+        record(time_ps, $sformatf("%s map fp=%064x extent=%016x refs=%0d", host_name(), fp, map_extent[fp],
+                                  map_refs[fp]));
+  endfunction
+
+  // FILLS
+  task automatic answer_fill(input bit [15:0] tag, input bit [29:0] bucket);
+    page_t         page;
+    logic [1023:0] chunk;
+    #(longint'($urandom_range(2 * fill_delay_ns)) * 1000);
+    page = store_read(bucket);
+    for (int c = 0; c < 4; c++) begin
+      chunk = page[1024*c +: 1024];
+      link.send(FILL_DATA, 2'(c), tag, 6'd32, chunk);
+    end
+    fill_answer_ps[bucket] = now_ps();
+  endtask
+
+  // FLUSHES
+  page_t     flush_image [bit [15:0]];
+  int        flush_next_chunk [bit [15:0]];
+
+  task automatic take_flush_chunk(input bit [15:0] tag, input bit [1:0] sub, input logic [1023:0] payload);
+    if (sub == 2'd0) flush_next_chunk[tag] = 0;
+    if (!flush_next_chunk.exists(tag) || flush_next_chunk[tag] != int'(sub)) begin
+      fail(now_ps(), $sformatf("%s: FLUSH %04x chunk %0d out of order", host_name(), tag, sub));
+      return;
+    end
+    if (sub == 2'd0) flush_image[tag] = '0;
+    flush_image[tag][1024*sub +: 1024] = payload;
+    flush_next_chunk[tag] = flush_next_chunk[tag] + 1;
+    if (sub == 2'd3) begin
+      flushes_pending[HOST]++;
+      fork
+        apply_flush(tag, flush_image[tag]);
+      join_none
+      flush_next_chunk.delete(tag);
+    end
+  endtask
+
+  task automatic apply_flush(input bit [15:0] tag, input page_t image);
+    int            outcome;
+    logic [1023:0] payload;
+    #(longint'($urandom_range(2 * flush_delay_ns)) * 1000);
+    if (flush_gate_on && image[29:0] == gate_bucket) begin
+      flushes_gated++;
+      while (flush_gate_on) #10000;
+    end
+    outcome = store_apply(now_ps(), HOST, image);
+    if (page_session(image) > 16'(max_session)) max_session = int'(page_session(image));
+    if (outcome != 0) begin
+      payload = '0;
+      payload[29:0]   = image[29:0];
+      payload[47:32]  = page_session(image);
+      payload[95:64]  = page_version(image);
+      link.send(FLUSH_ACK, 2'd0, tag, 6'd3, payload);
+    end
+    flushes_pending[HOST]--;
+  endtask
+
+  // CORE RESET RECOVERY
+  // When the FPGA's link layer restarts, everything not yet on the wire is withdrawn, because a queued LANDED
+  // would name a row the new era never parked. On the NOTICE that follows, and once every live SoC has applied
+  // the old era's flushes, SESSION is written and each unfinished change whose effect the durable entry lacks
+  // is sent again.
+  function automatic void withdraw_queued();
+    link.send_queue0.delete();
+    link.send_queue1.delete();
+    link.send_queue2.delete();
+    link.send_order0.delete();
+    link.send_order1.delete();
+    link.send_order2.delete();
+    flush_next_chunk.delete();
+    recovering    = 1'b1;
+    reset_pending = 1'b1;
+  endfunction
+
+  task automatic recover_from_core_reset();
+    int            other;
+    int            serials [$];
+    operation_t    op;
+    page_t         page;
+    int            k;
+    core_resets++;
+    core_reset_generation[HOST]++;
+    other = 1 - HOST;
+
+    while (flushes_pending[HOST] != 0) #10000;
+    while (soc_link_up[other] &&
+           (core_reset_generation[other] < core_reset_generation[HOST] || flushes_pending[other] != 0)) #10000;
+
+    fork
+      write_register(REG_SESSION, 32'(max_session + 1));
+    join_none
+
+    foreach (ops[serial]) serials.push_back(serial);
+    waiting_reply = 0;
+    foreach (serials[i]) begin
+      op = ops[serials[i]];
+      ops.delete(serials[i]);
+      page = store_read(bucket_of(op.fp));
+      k = find_entry(page, op.fp);
+      case (op.kind)
+        LOOKUP: ;
+        REFERENCE: begin
+          if (op.transmitted && k >= 0 && token_covers(entry_last_token(page, k, HOST), op.token)) begin
+            add_map_reference(op.token, op.fp, entry_extent(page, k));
+            references_released++;
+            completed++;
+          end else begin
+            issue(REFERENCE, op.fp, op.extent, op.token);
+            ops[next_serial - 1].resent = 1'b1;
+          end
+        end
+        DEREFERENCE: begin
+          if (op.landed_sent && k >= 0 && token_covers(entry_last_token(page, k, HOST), op.landed_token)) begin
+            dereferences_done++;
+            completed++;
+          end else begin
+            // Sent again as a new DEREFERENCE. A LANDED that was on the wire keeps its token.
+            issue(DEREFERENCE, op.fp, 64'd0, take_token());
+            ops[next_serial - 1].dropped      = op.dropped;
+            ops[next_serial - 1].reland       = op.landed_sent;
+            ops[next_serial - 1].landed_token = op.landed_token;
+            ops[next_serial - 1].resent       = 1'b1;
+          end
+        end
+        default: ;
+      endcase
+    end
+    recovering = 1'b0;
+  endtask
+
+endmodule

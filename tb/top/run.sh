@@ -1,0 +1,140 @@
+#!/usr/bin/env bash
+# Build the top-level testbench with Verilator, run tests, and check each record against the reference model.
+# Usage: tb/top/run.sh [ci | long | all | regs | xcheck | TEST...]; SEED, OPS and JOBS override the defaults.
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+root=$PWD
+build=$root/build/top
+mkdir -p "$build"
+export TMPDIR=/tmp
+
+# REGISTER BLOCK ALONE, BOTH SIMULATORS
+if [ "${1:-}" = regs ]; then
+  sources="rtl/common/nd_sync.sv rtl/common/nd_reset_sync.sv rtl/common/nd_pulse_sync.sv rtl/common/nd_async_fifo.sv
+           rtl/top/nd_regs.sv tb/top/nd_regs_tb.sv"
+  status=0
+  echo "== regs (verilator)"
+  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module nd_regs_tb -Mdir "$build/regs_obj" \
+       $sources > "$build/regs_build.log" 2>&1; then
+    "$build/regs_obj/Vnd_regs_tb" > "$build/regs_verilator.log" 2>&1
+    grep -E "FAIL|passed" "$build/regs_verilator.log" | sed 's/^/   /'
+    grep -qE "^[1-9][0-9]* passed, 0 failed" "$build/regs_verilator.log" || status=1
+  else
+    echo "   build failed, see $build/regs_build.log"; status=1
+  fi
+  echo "== regs (icarus)"
+  if iverilog -g2012 -o "$build/regs.vvp" -s nd_regs_tb $sources > "$build/regs_icarus_build.log" 2>&1; then
+    vvp -n "$build/regs.vvp" > "$build/regs_icarus.log" 2>&1
+    grep -E "FAIL|passed" "$build/regs_icarus.log" | sed 's/^/   /'
+    grep -qE "^[1-9][0-9]* passed, 0 failed" "$build/regs_icarus.log" || status=1
+  else
+    echo "   build failed, see $build/regs_icarus_build.log"; status=1
+  fi
+  exit $status
+fi
+
+# SOURCES
+# Packages first, then the RTL in the order of rtl/files.f, then any RTL file the list does not name yet.
+missing=0
+for unit in rtl/link/nd_link_port.sv rtl/sdram/nd_sdram_channel.sv rtl/shard/nd_shard.sv rtl/hub/nd_hub.sv \
+            rtl/top/nd_top.sv tb/models/nd_link_peer.sv tb/models/nd_sdram_model.sv tb/prims/EHXPLLL.v; do
+  if [ ! -f "$unit" ]; then
+    echo "run.sh: $unit does not exist yet, so the top-level testbench cannot be built"
+    missing=1
+  fi
+done
+[ "$missing" = 0 ] || exit 1
+
+listed=$(grep -v '^\s*#' rtl/files.f | grep -v '^\s*$')
+on_disk=$(ls rtl/*/*.sv)
+packages=$(ls rtl/*/*_pkg.sv | sort -r)
+rtl=""
+for f in $packages $listed $on_disk; do
+  case " $rtl " in *" $f "*) ;; *) rtl="$rtl $f" ;; esac
+done
+for f in $on_disk; do
+  echo "$listed" | grep -qx "$f" || echo "run.sh: note: $f is not in rtl/files.f"
+done
+models="tb/prims/*.v tb/models/nd_link_peer.sv tb/models/nd_sdram_model.sv ${EXTRA_MODELS:-}"
+bench="tb/top/nd_tb_pkg.sv tb/top/nd_soc_model.sv tb/top/nd_top_tb.sv"
+
+# FOUR-STATE START-UP RUN (ICARUS)
+if [ "${1:-}" = xcheck ]; then
+  echo "== xcheck (icarus)"
+  if ! iverilog -g2012 -o "$build/xcheck.vvp" -s nd_top_xcheck_tb $models $rtl tb/top/nd_top_xcheck_tb.sv \
+        > "$build/xcheck_build.log" 2>&1; then
+    grep -iE "error" "$build/xcheck_build.log" | head -20
+    echo "top-level: 0 passed, 1 failed"
+    exit 1
+  fi
+  timeout 900 vvp -n "$build/xcheck.vvp" "${@:2}" > "$build/xcheck.log" 2>&1
+  grep "^xcheck" "$build/xcheck.log" | tail -12
+  grep -q "^xcheck: 1 passed, 0 failed" "$build/xcheck.log"
+  exit $?
+fi
+
+# BUILD
+start=$SECONDS
+echo "== build (verilator)"
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+      --top-module nd_top_tb -Mdir "$build/obj" -j "${JOBS:-8}" -O2 \
+      $models $rtl $bench > "$build/build.log" 2>&1; then
+  grep -E "^%Error" "$build/build.log" | head -30
+  echo "run.sh: build failed, see $build/build.log"
+  exit 1
+fi
+echo "   built in $((SECONDS - start)) s"
+
+# RUN ONE TEST
+passed=0
+failed=0
+
+run_test() {
+  local name=$1 seed=$2 ops=$3 limit=$4
+  local dir=$build/$name-$seed
+  mkdir -p "$dir"
+  local t0=$SECONDS
+  echo "== $name (seed $seed, $ops operations per host)"
+  ( cd "$dir" && timeout 900 "$build/obj/Vnd_top_tb" +test="$name" +seed="$seed" +ops="$ops" \
+      +limit_us="$limit" +record=record_raw.txt +verilator+seed+"$seed" +verilator+error+limit+100000 > sim.log 2>&1 )
+  local sim_status=$?
+  grep -E "^RESULT|^tb:|TB FAIL" "$dir/sim.log" | sed 's/^/   /'
+  local ok=1
+  if [ "$sim_status" != 0 ]; then echo "   simulation exit $sim_status"; ok=0; fi
+  grep -q "^tb: 0 failures" "$dir/sim.log" || { echo "   testbench reported failures"; ok=0; }
+
+  # The record is written as events become known, so it is put in time order first.
+  if [ -s "$dir/record_raw.txt" ]; then
+    sort -s -n -k1,1 "$dir/record_raw.txt" > "$dir/record.txt"
+    if PYTHONPATH="$root/model" python3 -m nd_model.check "$dir/record.txt" > "$dir/check.log" 2>&1; then
+      echo "   model check: pass"
+    else
+      echo "   model check: FAIL"
+      tail -15 "$dir/check.log" | sed 's/^/   | /'
+      ok=0
+    fi
+  else
+    echo "   no record written"
+    ok=0
+  fi
+  echo "   wall time $((SECONDS - t0)) s"
+  if [ "$ok" = 1 ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+}
+
+seed=${SEED:-1}
+tests=${*:-ci}
+case "$tests" in
+  ci)   set -- "ci:${OPS:-300}:3000" ;;
+  long) set -- "ci:${OPS:-8000}:60000" "power_cut:0:3000" "hot_conflict:${OPS:-2000}:20000" ;;
+  all)  set -- "ci:${OPS:-300}:3000" "same_page_merge:${OPS:-300}:6000" "same_page_snapshot:${OPS:-300}:6000" \
+              "epoch_inflight_cut:0:3000" "full_bucket:0:3000" "hot_conflict:${OPS:-200}:6000" "power_cut:0:3000" ;;
+  *)    set -- $(for t in $tests; do echo "$t:${OPS:-300}:6000"; done) ;;
+esac
+
+for spec in "$@"; do
+  IFS=: read -r name ops limit <<< "$spec"
+  run_test "$name" "$seed" "$ops" "$limit"
+done
+
+echo "top-level: $passed passed, $failed failed"
+[ "$failed" = 0 ]
