@@ -167,7 +167,7 @@ module nd_top_tb;
   end
 
   // ---------------------------------------------------------------------------------------------------------------
-  // HELPERS
+  // COMMON TASKS
   task automatic wait_us(input int us);
     #(longint'(us) * 1000000);
   endtask
