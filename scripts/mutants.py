@@ -126,7 +126,8 @@ def draw(args):
     rows = read_table()
     next_id = max((int(r["id"][1:]) for r in rows), default=0) + 1
     if args.kind == "rtl":
-        pool = [p for p in (ROOT / "rtl" / "files.f").read_text().split() if not p.startswith("#")]
+        lines = (ROOT / "rtl" / "files.f").read_text().splitlines()
+        pool = [line.strip() for line in lines if line.strip() and not line.strip().startswith("#")]
         pool = [p for p in pool if not p.endswith("nd_pkg.sv")]
         operators = RTL_OPERATORS
     else:
