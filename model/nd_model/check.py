@@ -10,6 +10,7 @@ from .record import RecordError, read_record
 from .store import DurableStore, newer
 
 INFINITY = float("inf")
+IMMEDIATE = (C.HIT, C.ABSENT, C.APPLIED, C.FULL)
 
 
 class CheckFailure(Exception):
@@ -23,6 +24,15 @@ def fail(text, event=None):
 
 def show(message):
     return repr(message)
+
+
+def stamp_of(reply):
+    """Stamp carried by a stamped reply (HIT, ABSENT, APPLIED, FULL, DONE, ERROR)."""
+    if reply.type in (C.HIT, C.APPLIED):
+        return reply.words[3]
+    if reply.type in (C.ABSENT, C.FULL):
+        return reply.words[0]
+    return reply.words[1]
 
 
 # HOST MESSAGES AND REQUESTS
@@ -171,14 +181,18 @@ class Era:
     def __init__(self, index, start):
         self.index = index
         self.start = start
+        self.start_kind = "start of record"
         self.end = INFINITY
         self.end_kind = "end of record"
         self.session = None
+        self.session_time = None
         self.messages = []
         self.images = []
         self.fills = []
         self.ecc = []
         self.requests = []
+        self.changes = {}           # shard -> changes in stamp order, after the replay
+        self.removals = []
 
 
 # STORE HISTORY
@@ -264,6 +278,7 @@ class Checker:
         self.dumps = 0
         self.traffic = 0
         self.store_pages_at = []        # snapshots of the store at dumps
+        self.acknowledgeable = {}       # (soc, bucket, session, version) -> times written or kept
 
     # FIRST PASS: TIME ORDER
     def walk(self):
@@ -305,18 +320,19 @@ class Checker:
                 era.end = event.time
                 era.end_kind = "core reset" if kind == "core" else "power cut"
                 era = Era(len(self.eras), event.time)
+                era.start_kind = "core reset" if kind == "core" else "power cut"
                 self.eras.append(era)
                 assembling_flush = {}
                 assembling_fill = {}
                 fill_requests = {}
                 latest_fill_tag = {}
-                if kind == "power":
-                    era.after_power_cut = True
                 continue
             if kind == "session":
                 if era.session is not None and era.session != event.keys["value"]:
                     fail("the session is set twice in one era with different values", event)
                 era.session = event.keys["value"]
+                if era.session_time is None:
+                    era.session_time = event.time
                 continue
             if kind == "ecc":
                 era.ecc.append(event)
@@ -412,7 +428,7 @@ class Checker:
             fail(f"store {event.event} of bucket {bucket:x} session {session:x} version {version:x} by SoC {soc}, "
                  f"which no FLUSH on port {soc} carried before", event)
         sent = candidates[-1]
-        if getattr(era, "after_power_cut", False) and sent.time < era.start:
+        if era.start_kind == "power cut" and sent.time < era.start:
             fail("a SoC applied a FLUSH sent before the power cut", event)
         if sent.time < era.start and era.session is not None:
             fail("a SoC applied a FLUSH of the old session after SESSION was written", event)
@@ -439,13 +455,12 @@ class Checker:
             if not newer(current, sent.page):
                 fail(f"store discarded ({session:x}, {version:x}) while holding the older "
                      f"({current.session:x}, {current.version:x})", event)
-        self.acknowledgeable = getattr(self, "acknowledgeable", {})
         if event.event != "discard":
             self.acknowledgeable.setdefault((soc, bucket, session, version), []).append(event.time)
 
     def flush_ack(self, message, era):
         bucket, session, version = message.words[0] & 0x3FFFFFFF, message.words[1] & 0xFFFF, message.words[2]
-        times = getattr(self, "acknowledgeable", {}).get((message.host, bucket, session, version), [])
+        times = self.acknowledgeable.get((message.host, bucket, session, version), [])
         if not any(t <= message.time for t in times):
             fail(f"FLUSH_ACK of bucket {bucket:x} ({session:x}, {version:x}) on port {message.host} before SoC "
                  f"{message.host} wrote or kept it", message.event)
@@ -495,6 +510,8 @@ class Checker:
         needs_session = any(m.type in (C.FLUSH, C.FILL_REQUEST) for m in era.messages)
         if needs_session and era.session is None:
             fail(f"era {era.index} (from {era.start} ps) has flushes or fills but no 'session set'")
+        self.check_notices(era)
+        self.check_reply_order(era, requests)
         for shard in range(4):
             self.replay_shard(era, shard, requests)
         self.check_durability(era, requests)
@@ -621,8 +638,7 @@ class Checker:
                     continue
                 candidates.append(request)
                 continue
-            stamp = reply.words[3] if reply.type in (C.HIT, C.APPLIED) else \
-                reply.words[0] if reply.type in (C.ABSENT, C.FULL) else reply.words[1]
+            stamp = stamp_of(reply)
             if stamp in stamped:
                 fail(f"stamp {stamp} of shard {shard} answers both {stamped[stamp].name()} and {request.name()}",
                      reply.event)
@@ -943,8 +959,6 @@ class Checker:
                          change.request.final.event)
 
     def collect_changes(self, era, shard, state):
-        era.changes = getattr(era, "changes", {})
-        era.removals = getattr(era, "removals", [])
         changes = []
         for run in state.runs.values():
             changes.extend(run.changes)
@@ -1000,6 +1014,46 @@ class Checker:
                     if e is era and (b, s, v) == image.key]
             if not acks or min(acks) > message.time:
                 fail("FREED sent before the removal flush was acknowledged", message.event)
+
+    def check_notices(self, era):
+        first = {}
+        for message in era.messages:
+            if message.event.event != "tx":
+                continue
+            first.setdefault(message.host, message)
+            if message.type != C.NOTICE:
+                continue
+            code, value = message.words
+            if message.tag or message.sub:
+                fail(f"NOTICE with tag {message.tag:04x} and sub {message.sub}, where both are 0", message.event)
+            if code == C.NOTICE_CORE_RESET:
+                if value not in (0, era.session):
+                    fail(f"NOTICE(core reset) carries {value:x}, neither 0 nor the era's session", message.event)
+            elif code == C.NOTICE_PORT_UP:
+                if value > 1:
+                    fail(f"NOTICE(port up) names port {value:x}", message.event)
+            else:
+                fail(f"NOTICE with code {code:08x}, which is not a defined NOTICE code", message.event)
+        if era.start_kind == "start of record":
+            return
+        for port, message in sorted(first.items()):
+            if message.type != C.NOTICE or message.words[0] != C.NOTICE_CORE_RESET:
+                fail(f"port {port} sends {C.NAMES[message.type]} as its first message after the {era.start_kind}, "
+                     f"where NOTICE(core reset) comes first", message.event)
+
+    def check_reply_order(self, era, requests):
+        immediate = [r for r in requests if r.reply is not None and r.reply.type in IMMEDIATE]
+        immediate.sort(key=lambda r: (r.reply.time, r.reply.line))
+        previous = {}
+        for request in immediate:
+            stamp = stamp_of(request.reply)
+            key = (request.host, request.shard)
+            if key in previous and stamp <= stamp_of(previous[key].reply):
+                earlier = previous[key]
+                fail(f"{C.NAMES[request.reply.type]} for {request.name()} with stamp {stamp} leaves after "
+                     f"{C.NAMES[earlier.reply.type]} with stamp {stamp_of(earlier.reply)} (line {earlier.reply.line}), "
+                     f"out of shard {request.shard}'s stamp order", request.reply.event)
+            previous[key] = request
 
     def check_release_order(self, era, requests):
         for host in range(2):
@@ -1072,32 +1126,58 @@ class Checker:
                         fail(f"LANDED of {request.name()} sent before its map page landed", request.landed.event)
 
     def check_repeats(self):
-        """A change applied again after a reset must have been missing from its durable entry when it was sent.
-
-        The entry can lack a durable change only through the token limits of the specification (a -1 applied
-        late), which leave the count too high, never too low.
-        """
-        seen = {}
+        """No change is applied twice in one era."""
         for era in self.eras:
-            for changes in getattr(era, "changes", {}).values():
+            seen = set()
+            for changes in era.changes.values():
                 for change in changes:
-                    request = change.request
-                    key = (change.host, change.token, request.fp)
+                    key = (change.host, change.token, change.request.fp, change.delta)
                     if key in seen:
-                        earlier_era, earlier = seen[key]
-                        if earlier_era is era:
-                            fail(f"{request.name()} applied twice in one era")
-                        page = self.history.page_at(request.bucket, request.time)
-                        k = page.find(request.fp)
-                        last = page.tokens(k)[change.host] if k is not None else 0
-                        if request.kind == C.REFERENCE:
-                            held = k is not None and not token_older(last, change.token)
-                        else:
-                            held = k is None or last == 0 or not token_older(last, change.token)
-                        if held:
-                            fail(f"{request.name()} was sent again after a reset although its durable entry held "
-                                 f"it", request.message.event)
-                    seen[key] = (era, change)
+                        fail(f"{change.request.name()} applied twice in one era")
+                    seen.add(key)
+
+    def check_resends(self):
+        """A change unfinished at a reset is sent again only when the durable entry lacks it.
+
+        The host reads the entry once the old session's flushes have drained, so it is judged at the era's
+        'session set' (or at the request, if that comes first). A DEREFERENCE that never landed is sent again as
+        a new one and is not judged.
+        """
+        latest = {}
+        for era in self.eras:
+            for request in era.requests:
+                if request.kind == C.LOOKUP:
+                    continue
+                key = (request.host, request.kind, request.tag, request.fp)
+                previous = latest.get(key)
+                latest[key] = request
+                request.landed_before = request.landed is not None
+                if previous is None or previous.era is era or not self.unfinished(previous):
+                    continue
+                if request.kind == C.DEREFERENCE:
+                    request.landed_before = request.landed_before or previous.landed_before
+                    if not previous.landed_before:
+                        continue
+                when = request.time if era.session_time is None else min(request.time, era.session_time)
+                page = self.history.page_at(request.bucket, when)
+                k = page.find(request.fp)
+                last = page.tokens(k)[request.host] if k is not None else 0
+                if request.kind == C.REFERENCE:
+                    owed = k is None or token_older(last, request.tag)
+                    rule = "the entry is absent or holds an older token of the host"
+                else:
+                    owed = k is not None and last != 0 and token_older(last, request.tag)
+                    rule = "the entry exists and holds a non-zero token of the host older than the DEREFERENCE's"
+                if not owed:
+                    held = "was absent" if k is None else f"held last token {last:04x} of the host"
+                    fail(f"{request.name()} was sent again after a reset although its durable entry {held}, and a "
+                         f"change is sent again only when {rule}", request.message.event)
+
+    @staticmethod
+    def unfinished(request):
+        if request.kind == C.REFERENCE:
+            return request.final is None and (request.reply is None or request.reply.type == C.APPLIED)
+        return request.final is None
 
     def era_at(self, time):
         for era in reversed(self.eras):
@@ -1111,6 +1191,7 @@ class Checker:
             self.check_era(era)
         self.check_maps()
         self.check_repeats()
+        self.check_resends()
         return sum(len(e.requests) for e in self.eras)
 
 

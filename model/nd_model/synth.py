@@ -175,6 +175,8 @@ class RecordWriter:
         self.emit(kind)
         if kind == "power cut":
             self.dump()
+        for port in (0, 1):
+            self.message(port, "tx", Message(C.NOTICE, 0, 0, [C.NOTICE_CORE_RESET, 0]))
         self.session += 1
         self.model.core_reset(self.session)
         self.next_fill_tag = [0, 0, 0, 0]
@@ -203,6 +205,14 @@ class RecordWriter:
             for handle, (tag, fp, landed) in sorted(parked.items()):
                 if not landed:
                     self.send_dereference(host, tag, fp, False)
+
+    def retrain(self):
+        """One link goes down and trains again. Nothing is lost, and both ports hear NOTICE(port up)."""
+        port = self.random.randrange(2)
+        self.emit(f"link{port} down")
+        self.emit(f"link{port} up")
+        for other in (0, 1):
+            self.message(other, "tx", Message(C.NOTICE, 0, 0, [C.NOTICE_PORT_UP, port]))
 
     def uncorrectable(self):
         """A double-bit error in the live copy of a dirty page, and the refill that follows it."""
@@ -257,6 +267,8 @@ class RecordWriter:
             self.background()
             if index in error_at:
                 self.uncorrectable()
+            if self.random.random() < 0.01:
+                self.retrain()
             if index in cut_at:
                 self.power_cut(self.random.choice(["power cut", "core reset"]))
         for host in range(2):

@@ -73,7 +73,10 @@ class Record:
         self.add(f"session set value={value:x}")
 
     def core_reset(self):
+        # Interface specification, NOTICE codes: each port opens the new era with NOTICE(core reset)
         self.add("core reset")
+        for port in (0, 1):
+            self.tx(port, "NOTICE", 0, [1, 0])
 
     # FINAL DUMP
     def dump(self, pages, maps=()):

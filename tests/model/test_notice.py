@@ -18,7 +18,7 @@ def around_core_reset(notices):
     record = Record(pages=[STORED], maps=[(0, make_fp(P, 0xB001), 0x77, 1)])
     record.session(2)
     lookup_absent(record, 0x0001, 0x0010)
-    record.core_reset()
+    record.add("core reset")
     for port, code, value in notices:
         record.tx(port, "NOTICE", 0, [code, value])
     record.session(3)
