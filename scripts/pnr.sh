@@ -9,12 +9,13 @@ lpf=constraints/nd_top.lpf
 out=build/pnr/seed$seed
 mkdir -p "$out"
 
-scripts/stage.py "$out/stamp" "$out/result" "$netlist" "$lpf" scripts/pnr.sh -- \
-  "nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $netlist --lpf $lpf \
+scripts/stage.py "$out/stamp" "$out/result" "$netlist" "$lpf" scripts/pnr.sh flow/dump_placement.py -- \
+  "ND_PLACEMENT=$out/placement.txt nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $netlist --lpf $lpf \
      --placer static --seed $seed --report $out/report.json --detailed-timing-report \
-     --placed-svg $out/placed.svg --textcfg $out/nd_top.config --log $out/nextpnr.log \
+     --pre-route flow/dump_placement.py --textcfg $out/nd_top.config --log $out/nextpnr.log \
      > $out/stdout.txt 2>&1; echo \$? > $out/result"
 status=$(cat "$out/result")
+python3 scripts/placement_png.py "$out/placement.txt" "$out/placement.png" > "$out/placement_units.txt"
 
 if [ "$status" = 0 ] && [ -f "$out/nd_top.config" ]; then
   ecppack --compress "$out/nd_top.config" --bit "$out/nd_top.bit" > "$out/ecppack.log" 2>&1 \
