@@ -224,7 +224,10 @@ module nd_link_ctrl
 
   assign outstanding = next_seq - acked_seq - 1'b1;
   assign accept_idle = accept_state == ACCEPT_IDLE;
-  assign accept_open = link_state == LINK_UP && accept_idle && send_seq == next_seq &&
+  // No grant in the last up cycle, so the first word of every granted message is taken while
+  // link_up is still high. A core that withdraws rsp_valid or blk_valid on link_up low would
+  // otherwise leave acceptance waiting, and with it the training marker.
+  assign accept_open = link_state == LINK_UP && !go_down && accept_idle && send_seq == next_seq &&
                        outstanding < 8'(REPLAY_SLOTS) && !replay_now;
   assign grant_rsp   = accept_open && rsp_valid && credit_open(peer_limit_completion, sent_completion);
   assign grant_blk   = accept_open && !grant_rsp && blk_valid && credit_open(peer_limit_request, sent_request);

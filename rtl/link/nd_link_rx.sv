@@ -102,6 +102,7 @@ module nd_link_rx
   logic [31:0] crc32;
   logic        crc_hi_match, crc_lo_match;
   logic [2:0]  header_errors;
+  logic [6:0]  skip_left;          // words of a frame whose header failed
   logic [2:0]  train1_run;
   logic [3:0]  heartbeat_count;
 
@@ -127,17 +128,20 @@ module nd_link_rx
       peer_reset_seen <= 1'b0;
       fault           <= 1'b0;
       header_errors   <= '0;
+      skip_left       <= '0;
       train1_run      <= '0;
       fifo_rewind     <= 1'b1;
       check_pending   <= 1'b0;
       if (rst) heartbeat_count <= '0;
 
     // The H6 comparison is registered and acted on one word later, so the word after a bad
-    // header is dropped without being looked at.
+    // header is dropped without being looked at. The rest of that frame, at most 65 words, is
+    // not counted as junk, because one broken header would otherwise lose framing.
     end else if (check_pending && !header_good) begin
       check_pending <= 1'b0;
       header_error  <= 1'b1;
       header_errors <= header_errors + 1'b1;
+      skip_left     <= 7'(2 * MAX_LEN + 1);
       fifo_rewind   <= 1'b1;
       if (header_errors == 3'(HEADER_ERRORS - 1)) begin
         fault <= 1'b1;
@@ -147,7 +151,12 @@ module nd_link_rx
       end
     end else begin
       check_pending <= 1'b0;
-      if (check_pending) header_errors <= '0;
+      if (check_pending) begin
+        header_errors <= '0;
+        skip_left     <= '0;
+      end else if (skip_left != '0) begin
+        skip_left <= skip_left - 1'b1;
+      end
       case (state)
 
         // TRAINING
@@ -178,7 +187,7 @@ module nd_link_rx
               fault <= 1'b1;
               state <= RX_FAULT;
             end
-          end else if (!is_idle && !is_train2) begin
+          end else if (!is_idle && !is_train2 && skip_left == '0) begin
             header_error  <= 1'b1;
             header_errors <= header_errors + 1'b1;
             if (header_errors == 3'(HEADER_ERRORS - 1)) begin

@@ -472,17 +472,27 @@ module nd_sdram_sequencer #(
     end
   end
 
+  // Bank and column also reach the pins between commands, so they are reset to a defined value.
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      current_bank   <= '0;
+      current_column <= '0;
+    end else if (take) begin
+      current_bank   <= next_bank;
+      current_column <= next_column;
+    end else if (column_go) begin
+      current_column <= current_column + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (take) begin
       current_write  <= next_write;
-      current_bank   <= next_bank;
       current_row    <= next_row;
-      current_column <= next_column;
       current_left   <= next_len - 1'b1;
       last_word      <= next_len == 6'd1;
       current_id     <= next_id;
     end else if (column_go) begin
-      current_column <= current_column + 1'b1;
       current_left   <= current_left - 1'b1;
       last_word      <= current_left == 6'd1;
     end

@@ -80,6 +80,7 @@ module nd_link_peer #(
   bit  credits_held;
   bit  corrupt_crc_pending;
   bit  corrupt_header_pending;
+  int  corrupt_header_burst;          // frames of any kind still to send with a bad header
 
   int  stat_crc_errors, stat_header_errors, stat_naks_sent, stat_naks_received, stat_replays;
   int  stat_retrains, stat_duplicates, stat_fpga_resets, stat_clock_losses, stat_frames;
@@ -96,9 +97,15 @@ module nd_link_peer #(
   longint              received_time [$];      // first bit of the frame at the pins, ps
   int                  received_available;
 
-  // SENT LOG: last bit of the first transmission of each message, ps
+  // SENT LOG: last bit of the first transmission of each message, ps, and the same for every replay.
+  // ACKED LOG: each message once the FPGA has acknowledged it, with the time of its first transmission. A message
+  // dropped by a link layer reset of either side never gets there.
   logic [MSG_BITS-1:0] sent_log [$];
   longint              sent_log_time [$];
+  logic [MSG_BITS-1:0] replay_log [$];
+  longint              replay_log_time [$];
+  logic [MSG_BITS-1:0] acked_log [$];
+  longint              acked_log_time [$];
 
   // LINK LAYER STATE
   logic [7:0]  expected_seq, next_seq, send_seq, acked_seq;
@@ -112,6 +119,7 @@ module nd_link_peer #(
 
   logic [MSG_BITS-1:0] replay_message [REPLAY_SLOTS];
   bit                  replay_logged [REPLAY_SLOTS];
+  longint              replay_first_time [REPLAY_SLOTS];
 
   // TRANSMIT TRAINING STATE
   localparam int TX_TRAIN1 = 0, TX_TRAIN2 = 1, TX_TAIL = 2, TX_UP = 3;
@@ -129,6 +137,7 @@ module nd_link_peer #(
   bit          lane_locked [4];
   int          lane_offset [4], lane_good [4], lane_settle [4];
   int          train_run, train1_run, header_errors;
+  int          skip_words;             // rest of a frame whose header failed
   bit          saw_train2r, rx_up;
   localparam int RX_HUNT = 0, RX_HEADER = 1, RX_PAYLOAD = 2, RX_CRC = 3;
   int          rx_state, rx_index, rx_payload_words;
@@ -207,6 +216,10 @@ module nd_link_peer #(
     window    = next_seq - acked_seq - 8'd1;
     sent_span = send_seq - acked_seq - 8'd1;
     if (newly != 0 && newly <= window) begin
+      for (logic [7:0] seq_acked = acked_seq + 8'd1; seq_acked != ack + 8'd1; seq_acked++) begin
+        acked_log.push_back(replay_message[seq_acked % REPLAY_SLOTS]);
+        acked_log_time.push_back(replay_first_time[seq_acked % REPLAY_SLOTS]);
+      end
       if (sent_span < newly) send_seq = ack + 8'd1;
       acked_seq = ack;
       last_ack_progress = $realtime;
@@ -258,6 +271,7 @@ module nd_link_peer #(
 
   task automatic receive_word(input logic [15:0] word, input longint first_bit);
     bit all_locked;
+    bit skipping;
     all_locked = 1;
     for (int l = 0; l < 4; l++) begin
       if (!lane_locked[l]) begin
@@ -284,6 +298,7 @@ module nd_link_peer #(
           rx_up         = 1;
           rx_state      = RX_HUNT;
           header_errors = 0;
+          skip_words    = 0;
           train1_run    = 0;
           if (saw_train2r) begin
             note("FPGA link layer reset seen");
@@ -297,6 +312,10 @@ module nd_link_peer #(
       return;
     end
 
+    // The rest of a frame whose header failed is not junk of its own.
+    skipping = skip_words > 0;
+    if (skipping) skip_words--;
+
     case (rx_state)
       RX_HUNT: begin
         train1_run = (word == TRAIN1) ? train1_run + 1 : 0;
@@ -306,7 +325,7 @@ module nd_link_peer #(
           rx_sof_time = first_bit;
         end else if (word == TRAIN1) begin
           if (train1_run >= 4) go_down("TRAIN1 from the FPGA");
-        end else if (word != IDLE && word != TRAIN2 && word != TRAIN2R) begin
+        end else if (word != IDLE && word != TRAIN2 && word != TRAIN2R && !skipping) begin
           header_error();
         end
       end
@@ -317,11 +336,13 @@ module nd_link_peer #(
           for (int i = 0; i < 6; i++) frame_scratch[i] = rx_frame[i];
           if (crc16_over_scratch(6) == word && rx_frame[0][5:0] <= 6'd32) begin
             header_errors    = 0;
+            skip_words       = 0;
             rx_payload_words = 2 * rx_frame[0][5:0];
             rx_state         = RX_CRC;
             if (rx_payload_words != 0) rx_state = RX_PAYLOAD;
           end else begin
             header_error();
+            skip_words = 66;
             rx_state = RX_HUNT;
           end
         end
@@ -383,7 +404,10 @@ module nd_link_peer #(
     frame_length   = n + 2;
     frame_position = 0;
     frame_slot     = slot;
-    if (slot >= 0 && corrupt_header_pending) begin
+    if (corrupt_header_burst > 0) begin
+      frame_words[7] = frame_words[7] ^ 16'h0001;
+      corrupt_header_burst--;
+    end else if (slot >= 0 && corrupt_header_pending) begin
       frame_words[7] = frame_words[7] ^ 16'h0001;
       corrupt_header_pending = 0;
     end else if (slot >= 0 && corrupt_crc_pending) begin
@@ -447,12 +471,13 @@ module nd_link_peer #(
   endtask
 
   // NEXT LINE WORD
-  bit word_ends_message;
+  bit word_ends_message, word_ends_replay;
   int word_slot;
 
   task automatic next_word(output logic [15:0] word);
     bit started;
     word_ends_message = 0;
+    word_ends_replay  = 0;
 
     if ($realtime - last_clock_in > CLOCK_NS) begin
       if (!clock_loss_seen) begin
@@ -517,6 +542,9 @@ module nd_link_peer #(
             replay_logged[frame_slot] = 1;
             word_ends_message = 1;
             word_slot = frame_slot;
+          end else if (frame_position == frame_length && frame_slot >= 0) begin
+            word_ends_replay = 1;
+            word_slot = frame_slot;
           end
         end else begin
           word = IDLE;
@@ -554,6 +582,11 @@ module nd_link_peer #(
         if (b == 3 && word_ends_message) begin
           sent_log.push_back(replay_message[word_slot]);
           sent_log_time.push_back(longint'($realtime * 1000.0));
+          replay_first_time[word_slot] = longint'($realtime * 1000.0);
+        end
+        if (b == 3 && word_ends_replay) begin
+          replay_log.push_back(replay_message[word_slot]);
+          replay_log_time.push_back(longint'($realtime * 1000.0));
         end
         #(edge_time + bit_ns / 2.0 - $realtime);
         clock_out = clock_stopped ? 1'b0 : ~clock_out;
@@ -617,6 +650,10 @@ module nd_link_peer #(
 
   task automatic corrupt_next_header();
     corrupt_header_pending = 1;
+  endtask
+
+  task automatic corrupt_headers(input int count);
+    corrupt_header_burst = count;
   endtask
 
   task automatic stop_clock(input real duration_ns);

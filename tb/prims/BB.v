@@ -1,3 +1,4 @@
+`timescale 1ns / 1ps
 // Behavioural model of the ECP5 bidirectional buffer, for simulation only.
 module BB (
   input  wire I,

@@ -44,12 +44,11 @@ module nd_soc_model #(
     bit [63:0]  extent;
     bit [3:0]   state;
     bit         transmitted;
+    bit         replayed;                  // request frame sent more than once
     longint     sent_ps;
     bit [7:0]   handle;
-    bit [15:0]  landed_token;
     bit         landed_sent;
     bit         dropped;
-    bit         reland;                    // LANDED token kept from before a core reset
     bit         resent;                    // sent again after a core reset
   } operation_t;
 
@@ -120,33 +119,51 @@ module nd_soc_model #(
     link.send(kind, 2'd0, token, kind == REFERENCE ? 6'd10 : 6'd8, fp_payload(fp, extent));
   endtask
 
+  // LANDED carries the DEREFERENCE token, which is also the token the -1 leaves in the entry.
   task automatic send_landed(input int serial);
     operation_t op;
     logic [1023:0] payload;
     op = ops[serial];
-    if (!op.reland) op.landed_token = take_token();
     op.landed_sent = 1'b0;
     op.state = WAIT_DONE;
     ops[serial] = op;
-    serial_of[op.landed_token] = serial;
     payload = '0;
     payload[7:0] = op.handle;
-    link.send(LANDED, 2'd0, op.landed_token, 6'd1, payload);
+    link.send(LANDED, 2'd0, op.token, 6'd1, payload);
   endtask
+
+  // A register packet is lost legitimately only when the FPGA's link layer restarts, which drops everything
+  // unacknowledged. It is then sent again with a new tag. Any other missing reply is a failure.
+  localparam int REGISTER_TIMEOUT_US = 400;
 
   task automatic register_access(input bit write, input bit [15:0] address, input bit [31:0] data,
                                  output bit [31:0] result);
     bit [15:0]     tag;
     logic [1023:0] payload;
-    tag = next_register_tag;
-    next_register_tag = next_register_tag == 16'hEFFF ? 16'hE000 : next_register_tag + 16'd1;
+    int            resets;
+    longint        deadline;
     payload = '0;
     payload[15:0]  = address;
     payload[63:32] = data;
-    link.send(write ? REG_WRITE : REG_READ, 2'd0, tag, write ? 6'd2 : 6'd1, payload);
-    while (!register_reply.exists(tag)) #10000;
-    result = register_reply[tag];
-    register_reply.delete(tag);
+    result = '0;
+    forever begin
+      tag = next_register_tag;
+      next_register_tag = next_register_tag == 16'hEFFF ? 16'hE000 : next_register_tag + 16'd1;
+      resets   = link.stat_fpga_resets;
+      deadline = now_ps() + longint'(REGISTER_TIMEOUT_US) * 1000000;
+      link.send(write ? REG_WRITE : REG_READ, 2'd0, tag, write ? 6'd2 : 6'd1, payload);
+      while (!register_reply.exists(tag) && link.stat_fpga_resets == resets && now_ps() < deadline) #10000;
+      if (register_reply.exists(tag)) begin
+        result = register_reply[tag];
+        register_reply.delete(tag);
+        return;
+      end
+      if (link.stat_fpga_resets == resets) begin
+        fail(now_ps(), $sformatf("%s: no REG_DATA for %s %04x (tag %04x) within %0d us", host_name(),
+                                 message_name(write ? REG_WRITE : REG_READ), address, tag, REGISTER_TIMEOUT_US));
+        return;
+      end
+    end
   endtask
 
   // A write whose own reply can be lost, such as the one that resets the core, is only sent.
@@ -225,17 +242,32 @@ module nd_soc_model #(
   end
 
   // SENT MESSAGES AND LINK STATE
-  // The peer logs the last bit of each first transmission. The log is drained here into the record and marks
-  // what the FPGA may have seen.
+  // The peer logs the last bit of each first transmission, which marks what the FPGA may have seen, and each
+  // message again once the FPGA has acknowledged it. Only acknowledged messages go into the record, with the time
+  // of their first transmission, because a message lost to a link layer reset never reached the application.
   bit link_was_up;
   int fpga_resets_seen;
+
+  // Also called when the run ends, so a reply recorded at once never lacks its request.
+  function automatic void record_acknowledged();
+    logic [1055:0] message;
+    longint        time_ps;
+    bit [5:0]      length;
+    while (link.acked_log.size() > 0) begin
+      message = link.acked_log.pop_front();
+      time_ps = link.acked_log_time.pop_front();
+      length  = message[1029:1024];
+      record(time_ps, $sformatf("%s rx type=%s tag=%04x sub=%0d %s", host_name(), message_name(message[1055:1048]),
+                                message[1045:1030], message[1047:1046], word_list({3072'd0, message[1023:0]},
+                                int'(length))));
+    end
+  endfunction
 
   initial begin
     logic [1055:0] message;
     longint        time_ps;
     bit [7:0]      kind;
     bit [15:0]     tag;
-    bit [5:0]      length;
     forever begin
       #10000;
       while (link.sent_log.size() > 0) begin
@@ -243,9 +275,6 @@ module nd_soc_model #(
         time_ps = link.sent_log_time.pop_front();
         kind    = message[1055:1048];
         tag     = message[1045:1030];
-        length  = message[1029:1024];
-        record(time_ps, $sformatf("%s rx type=%s tag=%04x sub=%0d %s", host_name(), message_name(kind), tag,
-                                  message[1047:1046], word_list({3072'd0, message[1023:0]}, int'(length))));
         if ((kind == LOOKUP || kind == REFERENCE || kind == DEREFERENCE) && serial_of.exists(tag)) begin
           if (ops.exists(serial_of[tag]) && ops[serial_of[tag]].token == tag) begin
             ops[serial_of[tag]].transmitted = 1'b1;
@@ -254,6 +283,15 @@ module nd_soc_model #(
         end
         if (kind == LANDED && serial_of.exists(tag) && ops.exists(serial_of[tag]))
           ops[serial_of[tag]].landed_sent = 1'b1;
+      end
+      record_acknowledged();
+      while (link.replay_log.size() > 0) begin
+        message = link.replay_log.pop_front();
+        time_ps = link.replay_log_time.pop_front();
+        kind    = message[1055:1048];
+        tag     = message[1045:1030];
+        if ((kind == LOOKUP || kind == REFERENCE || kind == DEREFERENCE) && serial_of.exists(tag))
+          if (ops.exists(serial_of[tag]) && ops[serial_of[tag]].token == tag) ops[serial_of[tag]].replayed = 1'b1;
       end
       if (link.stat_fpga_resets != fpga_resets_seen) begin
         fpga_resets_seen = link.stat_fpga_resets;
@@ -305,7 +343,7 @@ module nd_soc_model #(
       HIT, ABSENT: begin
         serial = operation_of(tag, kind);
         if (serial >= 0) begin
-          note_lookup(ops[serial], arrival);
+          note_lookup_latency(lookup_key(HOST, tag), ops[serial].sent_ps, ops[serial].replayed, arrival);
           waiting_reply--;
           lookups_done++;
           finish_operation(serial);
@@ -401,7 +439,6 @@ module nd_soc_model #(
       end
 
       FILL_REQUEST: begin
-        fill_request_ps[payload[29:0]] = arrival;
         fork
           answer_fill(tag, payload[29:0]);
         join_none
@@ -412,16 +449,6 @@ module nd_soc_model #(
       default: fail(arrival, $sformatf("%s: unexpected message %02x", host_name(), kind));
     endcase
   endtask
-
-  function automatic void note_lookup(input operation_t op, input longint arrival);
-    bit [29:0] bucket;
-    bucket = bucket_of(op.fp);
-    if (op.sent_ps == 0) return;
-    // Cached: the page had been filled before the lookup left, and no fill of it started since.
-    if (fill_answer_ps.exists(bucket) && fill_answer_ps[bucket] < op.sent_ps &&
-        !(fill_request_ps.exists(bucket) && fill_request_ps[bucket] > op.sent_ps))
-      note_latency(arrival - op.sent_ps);
-  endfunction
 
   // MAP
   function automatic void add_map_reference(input bit [15:0] token, input bit [255:0] fp, input bit [63:0] extent);
@@ -477,7 +504,6 @@ module nd_soc_model #(
       chunk = page[1024*c +: 1024];
       link.send(FILL_DATA, 2'(c), tag, 6'd32, chunk);
     end
-    fill_answer_ps[bucket] = now_ps();
   endtask
 
   // FLUSHES
@@ -576,17 +602,21 @@ module nd_soc_model #(
             ops[next_serial - 1].resent = 1'b1;
           end
         end
+        // A landed -1 is sent again, with its token, only when the entry exists and holds an older non-zero
+        // token of this host. One that never landed is sent again as a new DEREFERENCE.
         DEREFERENCE: begin
-          if (op.landed_sent && k >= 0 && token_covers(entry_last_token(page, k, HOST), op.landed_token)) begin
+          if (!op.landed_sent) begin
+            issue(DEREFERENCE, op.fp, 64'd0, take_token());
+            ops[next_serial - 1].dropped = op.dropped;
+            ops[next_serial - 1].resent  = 1'b1;
+          end else if (k >= 0 && entry_last_token(page, k, HOST) != 16'd0 &&
+                       !token_covers(entry_last_token(page, k, HOST), op.token)) begin
+            issue(DEREFERENCE, op.fp, 64'd0, op.token);
+            ops[next_serial - 1].dropped = 1'b1;
+            ops[next_serial - 1].resent  = 1'b1;
+          end else begin
             dereferences_done++;
             completed++;
-          end else begin
-            // Sent again as a new DEREFERENCE. A LANDED that was on the wire keeps its token.
-            issue(DEREFERENCE, op.fp, 64'd0, take_token());
-            ops[next_serial - 1].dropped      = op.dropped;
-            ops[next_serial - 1].reland       = op.landed_sent;
-            ops[next_serial - 1].landed_token = op.landed_token;
-            ops[next_serial - 1].resent       = 1'b1;
           end
         end
         default: ;

@@ -181,27 +181,119 @@ package nd_tb_pkg;
   // Fingerprints either host has referenced, buckets either host has touched.
   bit [255:0] known_fps [$];
   bit [29:0]  known_buckets [$];
-  longint     fill_request_ps [bit [29:0]];  // latest FILL_REQUEST seen for a bucket
-  longint     fill_answer_ps [bit [29:0]];   // latest fill answered for a bucket
+
+  // LOOKUP STAGES INSIDE THE IMAGE
+  // The testbench stamps each LOOKUP, keyed by host and token, where it crosses a unit boundary of nd_top: offered
+  // and taken at the link's receive port, offered to and taken by its shard, offered and taken at the shard's
+  // reply port, offered and taken at the link's reply port. STAGE_RX_AHEAD is the time the message before it on
+  // the same port was taken completely. lookup_hit is decided when the shard's reply is taken.
+  localparam int STAGE_RX_OFFER     = 0;
+  localparam int STAGE_RX_TAKE      = 1;
+  localparam int STAGE_SHARD_OFFER  = 2;
+  localparam int STAGE_SHARD_IN     = 3;
+  localparam int STAGE_REPLY_OFFER  = 4;
+  localparam int STAGE_REPLY_TAKE   = 5;
+  localparam int STAGE_TX_OFFER     = 6;
+  localparam int STAGE_TX_TAKE      = 7;
+  localparam int STAGE_RX_AHEAD     = 8;
+  localparam int STAGES             = 9;
+
+  bit     trace_latency;                     // print every cached lookup (+trace_latency)
+  longint stage_time [int];                  // key * STAGES + stage
+  bit     lookup_hit [int];                  // page cached for the whole time in the shard
+  int     lookup_shard [int];
+  bit [29:0] lookup_bucket [int];
+
+  function automatic int lookup_key(input int host, input bit [15:0] token);
+    return host * 65536 + int'(token);
+  endfunction
+
+  function automatic void note_stage(input int key, input int stage, input longint time_ps);
+    if (!stage_time.exists(key * STAGES + stage)) stage_time[key * STAGES + stage] = time_ps;
+  endfunction
+
+  function automatic void forget_lookup(input int key);
+    for (int stage = 0; stage < STAGES; stage++) stage_time.delete(key * STAGES + stage);
+    lookup_hit.delete(key);
+    lookup_shard.delete(key);
+    lookup_bucket.delete(key);
+  endfunction
 
   // LATENCY AND RATE
+  // Cached lookups only: last request bit in to first reply bit out. Segments, in order:
+  //   0 link receive      last bit in to the first word offered to the hub, less segment 1
+  //   1 receive queue     the part of that in which the message ahead on the port was still being taken
+  //   2 hub dispatch      first word offered to the request offered to the shard
+  //   3 shard accept      to the shard taking it
+  //   4 shard             to the shard offering the reply
+  //   5 hub reply path    to the reply offered to the link (includes the shard's wait for the hub)
+  //   6 link transmit     to the first reply bit out (includes the wait for the link's grant)
   localparam int HISTOGRAM_BINS = 10;        // 0.5 us each, last bin open
+  localparam int SEGMENTS = 7;
+  localparam string SEGMENT_NAMES [SEGMENTS] = '{"link_receive", "receive_queue", "hub_dispatch", "shard_accept",
+                                                  "shard", "hub_reply", "link_transmit"};
   int     latency_count;
   longint latency_max_ps;
   longint latency_sum_ps;
   int     latency_histogram [HISTOGRAM_BINS];
+  longint segment_sum_ps [SEGMENTS];
+  longint segment_max_ps [SEGMENTS];
+  longint segment_at_max_ps [SEGMENTS];      // segments of the slowest lookup
+  int     lookups_missed, lookups_replayed, lookups_untracked;
   int     operations_done;
   longint rate_start_ps, rate_end_ps;
   int     rate_start_ops, rate_end_ops;
 
-  function automatic void note_latency(input longint latency_ps);
+  function automatic void note_latency(input longint latency_ps, input longint segment_ps [SEGMENTS]);
     int bin;
     latency_count++;
     latency_sum_ps += latency_ps;
-    if (latency_ps > latency_max_ps) latency_max_ps = latency_ps;
+    if (latency_ps > latency_max_ps) begin
+      latency_max_ps = latency_ps;
+      segment_at_max_ps = segment_ps;
+    end
+    for (int i = 0; i < SEGMENTS; i++) begin
+      segment_sum_ps[i] += segment_ps[i];
+      if (segment_ps[i] > segment_max_ps[i]) segment_max_ps[i] = segment_ps[i];
+    end
     bin = int'(latency_ps / 500000);
     if (bin >= HISTOGRAM_BINS) bin = HISTOGRAM_BINS - 1;
     latency_histogram[bin]++;
+  endfunction
+
+  // A cached LOOKUP: every stage seen, no fill of its page from 2 us before it reached the shard until the shard
+  // answered, and its request frame sent once. The arrival is the first bit of the reply at the pins.
+  function automatic void note_lookup_latency(input int key, input longint sent_ps, input bit replayed,
+                                              input longint arrival);
+    longint segment_ps [SEGMENTS];
+    longint at [STAGES];
+    for (int stage = 0; stage < STAGES; stage++) begin
+      if (!stage_time.exists(key * STAGES + stage) || !lookup_hit.exists(key) || sent_ps == 0) begin
+        lookups_untracked++;
+        forget_lookup(key);
+        return;
+      end
+      at[stage] = stage_time[key * STAGES + stage];
+    end
+    if (!lookup_hit[key]) lookups_missed++;
+    else if (replayed)    lookups_replayed++;
+    else begin
+      segment_ps[1] = at[STAGE_RX_AHEAD] > sent_ps ? at[STAGE_RX_AHEAD] - sent_ps : 0;
+      segment_ps[0] = at[STAGE_RX_OFFER] - sent_ps - segment_ps[1];
+      segment_ps[2] = at[STAGE_SHARD_OFFER] - at[STAGE_RX_OFFER];
+      segment_ps[3] = at[STAGE_SHARD_IN] - at[STAGE_SHARD_OFFER];
+      segment_ps[4] = at[STAGE_REPLY_OFFER] - at[STAGE_SHARD_IN];
+      segment_ps[5] = at[STAGE_TX_OFFER] - at[STAGE_REPLY_OFFER];
+      segment_ps[6] = arrival - at[STAGE_TX_OFFER];
+      note_latency(arrival - sent_ps, segment_ps);
+      if (trace_latency)
+        $display("%0d ps: cached lookup host %0d token %04x shard %0d: %0.3f us, segments %0.3f %0.3f %0.3f %0.3f %0.3f %0.3f %0.3f",
+                 arrival, key / 65536, key % 65536, lookup_shard[key], real'(arrival - sent_ps) / 1.0e6,
+                 real'(segment_ps[0]) / 1.0e6, real'(segment_ps[1]) / 1.0e6, real'(segment_ps[2]) / 1.0e6,
+                 real'(segment_ps[3]) / 1.0e6, real'(segment_ps[4]) / 1.0e6, real'(segment_ps[5]) / 1.0e6,
+                 real'(segment_ps[6]) / 1.0e6);
+    end
+    forget_lookup(key);
   endfunction
 
 endpackage

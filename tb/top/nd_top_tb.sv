@@ -152,10 +152,92 @@ module nd_top_tb;
     end
   end
 
+  // LOOKUP PATH THROUGH THE IMAGE
+  // Every LOOKUP is stamped where it crosses a unit boundary of nd_top, and the shards' fills are followed, so the
+  // SoC models can split the latency of cached lookups and leave out misses. A lookup counts as cached when no
+  // fill of its page was in progress, or ended less than FILL_GUARD before, while it was in the shard.
+  localparam longint FILL_GUARD = 2000000;  // ps, covers the shard's own work after the last fill word
+  bit        rx_in_message [2], tx_in_message [2];
+  longint    rx_message_done [2];          // last word of the latest message taken from the port
+  longint    fill_started [bit [29:0]], fill_ended [bit [29:0]];
+  bit [29:0] fill_slot_bucket [int];
+
+  always @(posedge dut.clk_core) begin
+    longint    t;
+    int        key;
+    bit [29:0] bucket;
+    t = now_ps();
+    if (dut.rst_core) begin
+      stage_time.delete();
+      lookup_hit.delete();
+      lookup_shard.delete();
+      lookup_bucket.delete();
+      rx_in_message = '{2{1'b0}};
+      tx_in_message = '{2{1'b0}};
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (dut.port_rx_valid[p] && !rx_in_message[p] && dut.port_rx_type[p*8 +: 8] == LOOKUP) begin
+          key = lookup_key(p, dut.port_rx_tag[p*16 +: 16]);
+          note_stage(key, STAGE_RX_OFFER, t);
+          note_stage(key, STAGE_RX_AHEAD, rx_message_done[p]);
+          if (dut.port_rx_ready[p]) note_stage(key, STAGE_RX_TAKE, t);
+        end
+        if (dut.port_rx_valid[p] && dut.port_rx_ready[p]) begin
+          rx_in_message[p] = !dut.port_rx_last[p];
+          if (dut.port_rx_last[p]) rx_message_done[p] = t;
+        end
+
+        if (dut.port_rsp_valid[p] && !tx_in_message[p] &&
+            (dut.port_rsp_type[p*8 +: 8] == HIT || dut.port_rsp_type[p*8 +: 8] == ABSENT)) begin
+          key = lookup_key(p, dut.port_rsp_tag[p*16 +: 16]);
+          note_stage(key, STAGE_TX_OFFER, t);
+          if (dut.port_rsp_ready[p]) note_stage(key, STAGE_TX_TAKE, t);
+        end
+        if (dut.port_rsp_valid[p] && dut.port_rsp_ready[p]) tx_in_message[p] = !dut.port_rsp_last[p];
+      end
+
+      for (int s = 0; s < 4; s++) begin
+        if (dut.shard_req_valid[s] && dut.shard_req_kind[s*3 +: 3] == nd_pkg::SREQ_LOOKUP) begin
+          key = lookup_key(int'(dut.shard_req_host[s]), dut.shard_req_token[s*16 +: 16]);
+          note_stage(key, STAGE_SHARD_OFFER, t);
+          if (dut.shard_req_ready[s]) begin
+            note_stage(key, STAGE_SHARD_IN, t);
+            lookup_shard[key]  = s;
+            lookup_bucket[key] = dut.shard_req_fp[s*256 + 226 +: 30];
+          end
+        end
+        if (dut.shard_rsp_valid[s] && (dut.shard_rsp_kind[s*4 +: 4] == nd_pkg::SRSP_HIT ||
+                                       dut.shard_rsp_kind[s*4 +: 4] == nd_pkg::SRSP_ABSENT)) begin
+          key = lookup_key(int'(dut.shard_rsp_host[s]), dut.shard_rsp_token[s*16 +: 16]);
+          note_stage(key, STAGE_REPLY_OFFER, t);
+          if (dut.shard_rsp_ready[s] && lookup_bucket.exists(key) && !lookup_hit.exists(key)) begin
+            note_stage(key, STAGE_REPLY_TAKE, t);
+            bucket = lookup_bucket[key];
+            lookup_hit[key] = !fill_started.exists(bucket) ||
+                              (fill_ended.exists(bucket) && fill_ended[bucket] > fill_started[bucket] &&
+                               fill_ended[bucket] + FILL_GUARD < stage_time[key * STAGES + STAGE_SHARD_IN]);
+          end
+        end
+
+        if (dut.shard_fill_req_valid[s] && dut.shard_fill_req_ready[s]) begin
+          bucket = dut.shard_fill_req_bucket[s*30 +: 30];
+          fill_started[bucket] = t;
+          fill_slot_bucket[s * 16384 + int'(dut.shard_fill_req_slot[s*14 +: 14])] = bucket;
+        end
+        if (dut.shard_fill_done_valid[s] && dut.shard_fill_done_ready[s] &&
+            fill_slot_bucket.exists(s * 16384 + int'(dut.shard_fill_done_slot[s*14 +: 14])))
+          fill_ended[fill_slot_bucket[s * 16384 + int'(dut.shard_fill_done_slot[s*14 +: 14])]] = t;
+      end
+    end
+  end
+
   // Register traffic at the core side of the register block, printed with +trace_registers.
   bit trace_registers;
 
-  initial trace_registers = $test$plusargs("trace_registers");
+  initial begin
+    trace_registers = $test$plusargs("trace_registers");
+    trace_latency   = $test$plusargs("trace_latency");
+  end
 
   always @(posedge dut.clk_core) begin
     if (trace_registers && dut.reg_req_valid && dut.reg_req_ready)
@@ -269,8 +351,14 @@ module nd_top_tb;
     longint lower;
     $display("RESULT test %s", test_name);
     $display("RESULT cached_lookups %0d", latency_count);
+    $display("RESULT lookups_left_out missed %0d replayed %0d untracked %0d", lookups_missed, lookups_replayed,
+             lookups_untracked);
     $display("RESULT latency_max_us %0.3f", real'(latency_max_ps) / 1.0e6);
     $display("RESULT latency_mean_us %0.3f", latency_count == 0 ? 0.0 : real'(latency_sum_ps) / latency_count / 1.0e6);
+    for (int i = 0; i < SEGMENTS; i++)
+      $display("RESULT latency_segment %0d %s mean_us %0.3f max_us %0.3f in_slowest_us %0.3f", i, SEGMENT_NAMES[i],
+               latency_count == 0 ? 0.0 : real'(segment_sum_ps[i]) / latency_count / 1.0e6,
+               real'(segment_max_ps[i]) / 1.0e6, real'(segment_at_max_ps[i]) / 1.0e6);
     for (int bin = 0; bin < HISTOGRAM_BINS; bin++) begin
       lower = longint'(bin) * 500000;
       if (bin == HISTOGRAM_BINS - 1)
@@ -315,6 +403,8 @@ module nd_top_tb;
       soc0.traffic_on = 1'b0;
       soc1.traffic_on = 1'b0;
     end
+    soc0.record_acknowledged();
+    soc1.record_acknowledged();
     store_dump(now_ps());
     soc0.map_dump(now_ps());
     soc1.map_dump(now_ps());
@@ -434,6 +524,21 @@ module nd_top_tb;
     wait_us(20);
 
     drain(3000);
+    finish_run(1'b0);
+  endtask
+
+  // The reference load without faults: 500,000 operations per second per host, the reference mix, 10% misses.
+  // This is the load at which the cached-lookup latency is specified.
+  task automatic test_load();
+    power_up();
+    start_rate();
+    set_traffic(operations, 2000, 10);
+    while (soc0.issued < soc0.operations || soc1.issued < soc1.operations) #1000000;
+    drain(2000);
+    if (latency_count < operations / 2)
+      fail(now_ps(), $sformatf("only %0d cached lookups measured", latency_count));
+    if (latency_max_ps > 64'd4_000_000)
+      fail(now_ps(), $sformatf("a cached lookup took %0.3f us, the limit is 4 us", real'(latency_max_ps) / 1.0e6));
     finish_run(1'b0);
   endtask
 
@@ -604,6 +709,7 @@ module nd_top_tb;
     $display("tb: test %s seed %0d operations %0d record %s", test_name, seed, operations, record_name);
     case (test_name)
       "ci":                 test_ci();
+      "load":               test_load();
       "same_page_merge":    test_same_page(1'b1);
       "same_page_snapshot": test_same_page(1'b0);
       "epoch_inflight_cut": test_epoch_inflight_cut();

@@ -126,7 +126,7 @@ tests=${*:-ci}
 case "$tests" in
   ci)   set -- "ci:${OPS:-300}:3000" ;;
   long) set -- "ci:${OPS:-8000}:60000" "power_cut:0:3000" "hot_conflict:${OPS:-2000}:20000" ;;
-  all)  set -- "ci:${OPS:-300}:3000" "same_page_merge:${OPS:-300}:6000" "same_page_snapshot:${OPS:-300}:6000" \
+  all)  set -- "ci:${OPS:-300}:3000" "load:${OPS:-1000}:6000" "same_page_merge:${OPS:-300}:6000" "same_page_snapshot:${OPS:-300}:6000" \
               "epoch_inflight_cut:0:3000" "full_bucket:0:3000" "hot_conflict:${OPS:-200}:6000" "power_cut:0:3000" ;;
   *)    set -- $(for t in $tests; do echo "$t:${OPS:-300}:6000"; done) ;;
 esac

@@ -260,6 +260,7 @@ module tb_nd_link_port;
   int rsp_gap, blk_gap, host_gap;
   int rx_ready_percent;
   bit credits_withheld, rx_blocked;
+  bit withdraw_on_down;            // offers drop while the link is down, until their first word is taken
 
   // REPLY AND BULK DRIVERS
   logic [MSG_BITS-1:0] rsp_message, blk_message;
@@ -269,7 +270,7 @@ module tb_nd_link_port;
   localparam logic [12*8-1:0] REPLY_TYPES = {8'h4C, 8'h4B, 8'h4A, 8'h49, 8'h48, 8'h47,
                                               8'h46, 8'h45, 8'h44, 8'h43, 8'h42, 8'h41};
 
-  assign rsp_valid = rsp_busy;
+  assign rsp_valid = rsp_busy && (!withdraw_on_down || link_up || rsp_beat != 0);
   assign rsp_type  = rsp_message[1055:1048];
   assign rsp_sub   = rsp_message[1047:1046];
   assign rsp_tag   = rsp_message[1045:1030];
@@ -277,7 +278,7 @@ module tb_nd_link_port;
   assign rsp_data  = rsp_message[32*rsp_beat +: 32];
   assign rsp_last  = rsp_beat == int'(rsp_len) - 1;
 
-  assign blk_valid = blk_busy;
+  assign blk_valid = blk_busy && (!withdraw_on_down || link_up || blk_beat != 0);
   assign blk_type  = blk_message[1055:1048];
   assign blk_sub   = blk_message[1047:1046];
   assign blk_tag   = blk_message[1045:1030];
@@ -553,12 +554,22 @@ module tb_nd_link_port;
       if (peer.stat_naks_received < 1) fail("peer received no NAK");
       if (peer.stat_crc_errors + peer.stat_header_errors < 3) fail("line noise was not seen by the peer");
     end else if (test_name == "header") begin
+      // Single bad headers are recovered by NAK or replay, four in a row lose framing once.
       for (int i = 0; i < 4; i++) begin
         wait_us(20.0);
         peer.corrupt_next_header();
       end
       wait_us(40.0);
       if (events[1] < 4) fail($sformatf("FPGA counted %0d header errors, expected at least 4", events[1]));
+      if (events[4] != 0 || peer.stat_retrains != 0)
+        fail($sformatf("single bad headers caused %0d retrains here and %0d at the peer", events[4],
+                       peer.stat_retrains));
+      if (receive_max > 5000.0) fail($sformatf("a request took %0.0f ns to arrive after a bad header", receive_max));
+      peer.corrupt_headers(4);
+      wait_us(2.0);
+      wait_link(60.0);
+      wait_us(20.0);
+      if (events[4] != 1) fail($sformatf("four bad headers in a row caused %0d retrains, expected 1", events[4]));
     end else if (test_name == "credit") begin
       int delivered_before, stalls_before;
       wait_us(20.0);
@@ -640,6 +651,23 @@ module tb_nd_link_port;
       settle_after_loss(60.0);
       wait_us(60.0);
       if (peer_reset_pulses != 2) fail($sformatf("%0d peer_reset pulses, expected 2", peer_reset_pulses));
+    end else if (test_name == "withdraw") begin
+      // Each retrain is forced in a cycle that would grant a reply. The core withdraws its offer once
+      // link_up is low, so a grant in the last up cycle would leave acceptance, and the marker, waiting.
+      withdraw_on_down = 1;
+      rsp_gap = 0;
+      blk_gap = 40;
+      for (int i = 0; i < 4; i++) begin
+        wait_us(20.0);
+        @(negedge clk_core);
+        while (!(dut.layer.control.grant_rsp || dut.layer.control.grant_blk)) @(negedge clk_core);
+        force_retrain = 1'b1;
+        @(negedge clk_core);
+        force_retrain = 1'b0;
+        wait_link(60.0);
+      end
+      wait_us(20.0);
+      if (events[4] != 4) fail($sformatf("%0d retrains counted, expected 4", events[4]));
     end else if (test_name == "force_retrain") begin
       for (int i = 0; i < 2; i++) begin
         wait_us(30.0);

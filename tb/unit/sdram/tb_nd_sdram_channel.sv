@@ -208,6 +208,27 @@ module tb_nd_sdram_channel;
     end
   endtask
 
+  // PINS DEFINED FROM THE FIRST RESET ON
+  // Only the four-state Icarus run can see an unknown pin. Sampled a quarter period after the rising edge,
+  // away from the register updates and the forwarded clock's edges.
+  longint pins_checked_from = -1;
+  int     pin_samples, unknown_pin_samples;
+
+  always @(negedge rst_sdram) if (pins_checked_from < 0) pins_checked_from = $time + 1000000;
+
+  always @(posedge clk_sdram) begin
+    #(SDRAM_HALF / 2);
+    if (pins_checked_from >= 0 && $time > pins_checked_from) begin
+      pin_samples++;
+      if ((^{sd_clk, sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_dqm, sd_ba, sd_a}) === 1'bx) begin
+        unknown_pin_samples++;
+        if (unknown_pin_samples == 1)
+          fail($sformatf("unknown control pin: clk %b cke %b command %b%b%b%b dqm %b ba %b a %b", sd_clk, sd_cke,
+                         sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_dqm, sd_ba, sd_a));
+      end
+    end
+  end
+
   // CORE-SIDE DRIVER AND CHECKER
   always @(posedge clk_core) begin
     core_cycle++;
@@ -590,6 +611,8 @@ module tb_nd_sdram_channel;
     check(confirmations > 1000, "too few writes confirmed");
     $display("words compared %0d, corrected %0d, uncorrectable %0d, writes confirmed %0d, refreshes %0d",
              words_checked, corrected_seen, uncorrectable_seen, confirmations, part.refreshes);
+    check(pin_samples > 10000, $sformatf("only %0d pin samples", pin_samples));
+    $display("pin samples %0d, with an unknown control pin %0d", pin_samples, unknown_pin_samples);
     $display("seed %0d: checks %0d, errors %0d", seed, checks, errors);
     if (errors == 0) $display("RESULT PASS");
     else             $display("RESULT FAIL");
