@@ -1,0 +1,2308 @@
+// Shard engine: directory, page access, count deltas, epochs and flushes for one quarter of the index.
+module nd_shard #(
+  parameter int SHARD = 0
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         req_valid,
+  output logic         req_ready,
+  input  logic [2:0]   req_kind,
+  input  logic         req_host,
+  input  logic [15:0]  req_token,
+  input  logic [8:0]   req_qidx,
+  input  logic [7:0]   req_handle,
+  input  logic [255:0] req_fp,
+  input  logic [63:0]  req_extent,
+
+  output logic         rsp_valid,
+  input  logic         rsp_ready,
+  output logic [3:0]   rsp_kind,
+  output logic         rsp_host,
+  output logic [15:0]  rsp_token,
+  output logic [8:0]   rsp_qidx,
+  output logic [7:0]   rsp_handle,
+  output logic [63:0]  rsp_extent,
+  output logic [31:0]  rsp_count,
+  output logic [31:0]  rsp_stamp,
+  output logic         rsp_inserted,
+  output logic [7:0]   rsp_code,
+  output logic [7:0]   rsp_epoch,
+  output logic [13:0]  rsp_slot,
+  output logic [3:0]   rsp_entry,
+
+  output logic [7:0]   durable_epoch,
+
+  output logic         lost_valid,
+  input  logic         lost_ready,
+  output logic [13:0]  lost_slot,
+  output logic [3:0]   lost_entry,
+
+  output logic         freed_valid,
+  input  logic         freed_ready,
+  output logic [255:0] freed_fp,
+  output logic [63:0]  freed_extent,
+
+  output logic         fill_req_valid,
+  input  logic         fill_req_ready,
+  output logic [29:0]  fill_req_bucket,
+  output logic [13:0]  fill_req_slot,
+  input  logic         fill_data_valid,
+  output logic         fill_data_ready,
+  input  logic [13:0]  fill_data_slot,
+  input  logic [1:0]   fill_data_chunk,
+  input  logic [31:0]  fill_data_word,
+  input  logic         fill_data_last,
+  input  logic         fill_done_valid,
+  output logic         fill_done_ready,
+  input  logic [13:0]  fill_done_slot,
+
+  output logic         flush_valid,
+  input  logic         flush_ready,
+  output logic         flush_first,
+  output logic         flush_last,
+  output logic         flush_resend,
+  output logic [13:0]  flush_slot,
+  output logic [29:0]  flush_bucket,
+  output logic [31:0]  flush_version,
+  output logic [31:0]  flush_word,
+  input  logic         resend_valid,
+  output logic         resend_ready,
+  input  logic [13:0]  resend_slot,
+  input  logic         ack_valid,
+  output logic         ack_ready,
+  input  logic [29:0]  ack_bucket,
+  input  logic [15:0]  ack_session,
+  input  logic [31:0]  ack_version,
+  output logic         ack_result_valid,
+  output logic         ack_merged,
+
+  input  logic [15:0]  session,
+  input  logic [15:0]  epoch_period_us,
+  input  logic [15:0]  dirty_threshold,
+  input  logic         enable,
+
+  output logic         mem_cmd_valid,
+  input  logic         mem_cmd_ready,
+  output logic         mem_cmd_write,
+  output logic [21:0]  mem_cmd_addr,
+  output logic [5:0]   mem_cmd_len,
+  output logic [3:0]   mem_cmd_id,
+  output logic         mem_wdata_valid,
+  input  logic         mem_wdata_ready,
+  output logic [31:0]  mem_wdata,
+  input  logic         mem_rdata_valid,
+  input  logic [31:0]  mem_rdata,
+  input  logic         mem_rdata_last,
+  input  logic [3:0]   mem_rdata_id,
+  input  logic         mem_rdata_corrected,
+  input  logic         mem_rdata_uncorrectable,
+  input  logic         mem_done_valid,
+  input  logic [3:0]   mem_done_id,
+  input  logic         mem_channel_up,
+
+  output logic [7:0]   event_pulse
+);
+
+  import nd_pkg::WAY_INVALID, nd_pkg::WAY_FILLING, nd_pkg::WAY_CLEAN, nd_pkg::WAY_DIRTY;
+  import nd_pkg::WAY_FLUSHING, nd_pkg::WAY_EVICTING, nd_pkg::page_address;
+  import nd_pkg::SREQ_LOOKUP, nd_pkg::SREQ_REFERENCE, nd_pkg::SREQ_DECREMENT;
+  import nd_pkg::SRSP_HIT, nd_pkg::SRSP_ABSENT, nd_pkg::SRSP_APPLIED, nd_pkg::SRSP_FULL;
+  import nd_pkg::SRSP_DECREMENTED, nd_pkg::SRSP_ERROR;
+  import nd_pkg::ERR_UNDERFLOW, nd_pkg::ERR_ABSENT, nd_pkg::ERR_MEMORY;
+
+  localparam logic [2:0] WAY_EVICT_FLUSH = 3'd7;   // evicting, its flush in flight
+  localparam logic [1:0] WAIT_SLOT  = 2'd0;
+  localparam logic [1:0] WAIT_DELTA = 2'd1;
+  localparam logic [1:0] WAIT_CHAIN = 2'd2;
+  localparam int         DIRTY_DEPTH = 1024;
+  localparam int         INFLIGHT    = 16;
+  localparam int         RECORDS     = 8;
+  localparam int         LOSTS       = 8;
+  localparam logic [1:0] SHARD_BITS  = 2'(SHARD);
+
+  // Page buffer areas: two flush images, a work page, a fill chunk, FREED records and saved tokens.
+  localparam logic [8:0] WORK_AREA   = 9'd256;
+  localparam logic [8:0] FILL_AREA   = 9'd384;
+  localparam logic [8:0] RECORD_AREA = 9'd416;   // eight records of ten words
+  localparam logic [8:0] TOKEN_AREA  = 9'd496;
+
+  typedef enum logic [1:0] {OWN_NONE, OWN_FG, OWN_BG} owner_t;
+
+  function automatic logic [6:0] entry_word(input logic [3:0] entry, input logic [3:0] word);
+    return 7'({entry, 3'b000}) + 7'({entry, 2'b00}) + 7'd8 + 7'(word);
+  endfunction
+
+  function automatic logic [31:0] fp_word(input logic [255:0] fp, input logic [2:0] index);
+    logic [2:0] reversed;
+    reversed = ~index;
+    return fp[{reversed, 5'd0} +: 32];
+  endfunction
+
+  // Directory set word: way w in bits 18w+17:18w, state above tag.
+  function automatic logic [35:0] set_way(input logic [35:0] word, input logic way,
+                                          input logic [14:0] tag, input logic [2:0] state);
+    logic [35:0] result;
+    result = word;
+    if (way) result[35:18] = {state, tag};
+    else     result[17:0]  = {state, tag};
+    return result;
+  endfunction
+
+  // SUBMODULE WIRES
+  logic        directory_ready, delta_ready, epoch_ready, tables_ready;
+  logic        dir_read_enable, dir_write_enable, dir_read_victim, dir_write_victim;
+  logic [12:0] dir_read_set, dir_write_set;
+  logic [35:0] dir_read_word, dir_write_word;
+
+  logic               delta_lookup, delta_hit, delta_free_available, delta_write, delta_write_valid;
+  logic [17:0]        delta_lookup_key, delta_write_key;
+  logic [2:0]         delta_hit_way, delta_free_way, delta_write_way;
+  logic signed [12:0] delta_pending, delta_in_flight, delta_write_pending, delta_write_in_flight;
+
+  logic        acc_start, acc_write, acc_idle, acc_finish, acc_finish_bad;
+  logic [21:0] acc_address;
+  logic [5:0]  acc_length;
+  logic        acc_fetch_valid, acc_read_valid, acc_corrected, acc_uncorrectable;
+  logic [4:0]  acc_fetch_index, acc_read_index;
+  logic [31:0] acc_fetch_data, acc_read_data;
+
+  logic        buf_we;
+  logic [8:0]  buf_addr_a, buf_addr_b;
+  logic [31:0] buf_wdata, buf_rdata_a, buf_rdata_b;
+
+  logic [7:0]  open_epoch;
+  logic        epoch_update, epoch_up, dirty_mark, change_mark, durable_hold;
+  logic [5:0]  epoch_update_value;
+
+  assign tables_ready = directory_ready && delta_ready && epoch_ready;
+
+  nd_shard_directory directory (
+    .clk, .rst, .ready(directory_ready),
+    .read_enable(dir_read_enable), .read_set(dir_read_set),
+    .read_word(dir_read_word), .read_victim(dir_read_victim),
+    .write_enable(dir_write_enable), .write_set(dir_write_set),
+    .write_word(dir_write_word), .write_victim(dir_write_victim));
+
+  nd_shard_delta delta (
+    .clk, .rst, .ready(delta_ready),
+    .lookup_enable(delta_lookup), .lookup_key(delta_lookup_key),
+    .hit(delta_hit), .hit_way(delta_hit_way), .pending(delta_pending), .in_flight(delta_in_flight),
+    .free_available(delta_free_available), .free_way(delta_free_way),
+    .write_enable(delta_write), .write_way(delta_write_way), .write_key(delta_write_key),
+    .write_valid(delta_write_valid), .write_pending(delta_write_pending),
+    .write_in_flight(delta_write_in_flight));
+
+  nd_shard_access access (
+    .clk, .rst,
+    .start(acc_start), .write(acc_write), .address(acc_address), .length(acc_length),
+    .idle(acc_idle), .finish(acc_finish), .finish_uncorrectable(acc_finish_bad),
+    .fetch_valid(acc_fetch_valid), .fetch_index(acc_fetch_index), .fetch_data(acc_fetch_data),
+    .read_valid(acc_read_valid), .read_index(acc_read_index), .read_data(acc_read_data),
+    .corrected_pulse(acc_corrected), .uncorrectable_pulse(acc_uncorrectable),
+    .mem_cmd_valid, .mem_cmd_ready, .mem_cmd_write, .mem_cmd_addr, .mem_cmd_len, .mem_cmd_id,
+    .mem_wdata_valid, .mem_wdata_ready, .mem_wdata,
+    .mem_rdata_valid, .mem_rdata, .mem_rdata_last, .mem_rdata_id,
+    .mem_rdata_corrected, .mem_rdata_uncorrectable,
+    .mem_done_valid, .mem_done_id, .mem_channel_up);
+
+  nd_shard_buffer page_buffer (
+    .clk, .write_enable(buf_we), .address_a(buf_addr_a), .write_data(buf_wdata),
+    .read_data_a(buf_rdata_a), .address_b(buf_addr_b), .read_data_b(buf_rdata_b));
+
+  nd_shard_epoch epochs (
+    .clk, .rst, .ready(epoch_ready), .epoch_period_us, .dirty_threshold, .change_mark, .dirty_mark,
+    .hold(durable_hold), .update_valid(epoch_update), .update_index(epoch_update_value), .update_up(epoch_up),
+    .open_epoch, .durable_epoch);
+
+  // RESOURCE LOCKS
+  // The directory and delta read-modify-writes hold their lock from read to write, so no two of them
+  // overlap and no bypass is needed.
+  owner_t dir_owner, delta_owner, acc_owner;
+  logic   fg_dir_req, bg_dir_req, fg_delta_req, bg_delta_req;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dir_owner   <= OWN_NONE;
+      delta_owner <= OWN_NONE;
+    end else begin
+      case (dir_owner)
+        OWN_NONE: if (fg_dir_req) dir_owner <= OWN_FG;
+                  else if (bg_dir_req) dir_owner <= OWN_BG;
+        OWN_FG:   if (!fg_dir_req) dir_owner <= OWN_NONE;
+        default:  if (!bg_dir_req) dir_owner <= OWN_NONE;
+      endcase
+      case (delta_owner)
+        OWN_NONE: if (fg_delta_req) delta_owner <= OWN_FG;
+                  else if (bg_delta_req) delta_owner <= OWN_BG;
+        OWN_FG:   if (!fg_delta_req) delta_owner <= OWN_NONE;
+        default:  if (!bg_delta_req) delta_owner <= OWN_NONE;
+      endcase
+    end
+  end
+
+  // ACCESS ARBITRATION
+  // Requests go first, so a lookup waits behind at most one background burst.
+  logic        fg_acc_req, bg_acc_req, fg_acc_grant, bg_acc_grant;
+  logic        fg_acc_write, bg_acc_write;
+  logic [21:0] fg_acc_address, bg_acc_address;
+  logic [5:0]  fg_acc_length, bg_acc_length;
+  logic        fg_acc_finish, bg_acc_finish;
+
+  assign fg_acc_grant = acc_idle && fg_acc_req;
+  assign bg_acc_grant = acc_idle && !fg_acc_req && bg_acc_req;
+  assign acc_start    = fg_acc_grant || bg_acc_grant;
+  assign acc_write    = fg_acc_grant ? fg_acc_write : bg_acc_write;
+  assign acc_address  = fg_acc_grant ? fg_acc_address : bg_acc_address;
+  assign acc_length   = fg_acc_grant ? fg_acc_length : bg_acc_length;
+
+  always_ff @(posedge clk) begin
+    if (rst) acc_owner <= OWN_NONE;
+    else if (fg_acc_grant) acc_owner <= OWN_FG;
+    else if (bg_acc_grant) acc_owner <= OWN_BG;
+  end
+
+  assign fg_acc_finish = acc_finish && acc_owner == OWN_FG;
+  assign bg_acc_finish = acc_finish && acc_owner == OWN_BG;
+
+  logic [31:0] fg_fetch_data;
+  assign acc_fetch_data = acc_owner == OWN_FG ? fg_fetch_data : buf_rdata_a;
+
+  // IN-FLIGHT FLUSHES
+  logic [INFLIGHT-1:0] infl_valid, infl_acked, infl_pend_valid, infl_counted;
+  logic [INFLIGHT-1:0] infl_pend_counted;   // the pending part holds the page's count, the flush holds none
+  logic [13:0]         infl_slot        [INFLIGHT];
+  logic [14:0]         infl_tag         [INFLIGHT];
+
+
+  logic        infl_free_available;
+  logic [3:0]  infl_free_index;
+  logic        refill_active;
+  logic [13:0] refill_slot;
+
+  always_comb begin
+    infl_free_available = 1'b0;
+    infl_free_index     = '0;
+    for (int i = INFLIGHT - 1; i >= 0; i--) begin
+      if (!infl_valid[i]) begin
+        infl_free_available = 1'b1;
+        infl_free_index     = 4'(i);
+      end
+    end
+  end
+
+  // Acknowledged flushes wait for their merge, except the page being refilled, whose refill takes them.
+  logic       merge_available, drop_available;
+  logic [3:0] merge_index, drop_index;
+  always_comb begin
+    merge_available = 1'b0;
+    merge_index     = '0;
+    drop_available  = 1'b0;
+    drop_index      = '0;
+    for (int i = INFLIGHT - 1; i >= 0; i--) begin
+      if (infl_valid[i] && infl_acked[i]) begin
+        if (refill_active && infl_slot[i] == refill_slot) begin
+          drop_available = 1'b1;
+          drop_index     = 4'(i);
+        end else begin
+          merge_available = 1'b1;
+          merge_index     = 4'(i);
+        end
+      end
+    end
+  end
+
+  // Flush acknowledgements: the bucket is matched one cycle after the acknowledgement is taken, the
+  // session and version of that entry one cycle later.
+  logic        ack_a_valid, ack_b_valid, ack_b_hit;
+  logic [29:0] ack_a_bucket;
+  logic [15:0] ack_a_session, ack_b_session;
+  logic [31:0] ack_a_version, ack_b_version;
+  logic [3:0]  ack_b_index;
+  logic [INFLIGHT-1:0] ack_hits;
+  logic [3:0]  ack_hit_index;
+  logic        ack_match;
+
+  assign ack_ready = 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_a_valid <= 1'b0;
+      ack_b_valid <= 1'b0;
+    end else begin
+      ack_a_valid <= ack_valid;
+      ack_b_valid <= ack_a_valid;
+    end
+    ack_a_bucket  <= ack_bucket;
+    ack_a_session <= ack_session;
+    ack_a_version <= ack_version;
+    ack_b_session <= ack_a_session;
+    ack_b_version <= ack_a_version;
+    ack_b_hit     <= |ack_hits;
+    ack_b_index   <= ack_hit_index;
+  end
+
+  // A page has at most one flush in flight, so at most one entry matches and its index is an OR.
+  always_comb begin
+    ack_hit_index = '0;
+    for (int i = 0; i < INFLIGHT; i++) begin
+      ack_hits[i] = infl_valid[i] && {infl_tag[i], infl_slot[i][13:1], SHARD_BITS} == ack_a_bucket;
+      if (ack_hits[i]) ack_hit_index = ack_hit_index | 4'(i);
+    end
+  end
+
+
+  // Fields read by index sit in distributed RAM: slot and tag again for those reads, version, the epoch of
+  // the snapshot and the epoch of the oldest change that arrived while it was in flight.
+  logic [13:0] infl_slot_ram       [INFLIGHT];
+  logic [14:0] infl_tag_ram        [INFLIGHT];
+  logic [31:0] infl_version_ram    [INFLIGHT];
+  logic [7:0]  infl_epoch_ram      [INFLIGHT];
+  logic [7:0]  infl_pend_epoch_ram [INFLIGHT];
+  logic        infl_write_new, infl_write_chain;
+  logic [3:0]  infl_write_index;
+  logic [31:0] infl_write_version;
+  logic [7:0]  infl_write_epoch;
+  logic [13:0] infl_write_slot;
+  logic [14:0] infl_write_tag;
+  logic        infl_pend_write;
+  logic [3:0]  infl_pend_index;
+  logic [7:0]  infl_pend_epoch_value;
+
+  always_ff @(posedge clk) begin
+    if (infl_write_new) begin
+      infl_slot_ram[infl_write_index] <= infl_write_slot;
+      infl_tag_ram[infl_write_index]  <= infl_write_tag;
+    end
+    if (infl_write_new || infl_write_chain) begin
+      infl_version_ram[infl_write_index] <= infl_write_version;
+      infl_epoch_ram[infl_write_index]   <= infl_write_epoch;
+    end
+    if (infl_pend_write) infl_pend_epoch_ram[infl_pend_index] <= infl_pend_epoch_value;
+  end
+
+  logic [13:0] infl_slot_read, infl_slot_resend;
+  logic [14:0] infl_tag_read, infl_tag_resend;
+  logic [31:0] infl_version_read, infl_version_resend, ack_version_read;
+  logic [5:0]  infl_epoch_read;
+  logic [7:0]  infl_pend_epoch_read;
+  logic [3:0]  infl_read_index, infl_resend_index;
+
+  assign infl_slot_read       = infl_slot_ram[infl_read_index];
+  assign infl_tag_read        = infl_tag_ram[infl_read_index];
+  assign infl_version_read    = infl_version_ram[infl_read_index];
+  assign infl_epoch_read      = infl_epoch_ram[infl_read_index][5:0];
+  assign infl_pend_epoch_read = infl_pend_epoch_ram[infl_read_index];
+  assign infl_slot_resend     = infl_slot_ram[infl_resend_index];
+  assign infl_tag_resend      = infl_tag_ram[infl_resend_index];
+  assign infl_version_resend  = infl_version_ram[infl_resend_index];
+  assign ack_version_read     = infl_version_ram[ack_b_index];
+
+  assign ack_match = ack_b_valid && ack_b_hit && infl_valid[ack_b_index] && !infl_acked[ack_b_index] &&
+                     ack_version_read == ack_b_version && ack_b_session == session;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_result_valid <= 1'b0;
+      ack_merged       <= 1'b0;
+    end else begin
+      ack_result_valid <= ack_b_valid;
+      ack_merged       <= ack_match;
+    end
+  end
+
+  // DIRTY PAGE FIFO
+  // A slot is in the FIFO exactly while its way is DIRTY or EVICTING, with the epoch of its oldest pending change.
+  logic [10:0] dirty_write_pointer, dirty_read_pointer, dirty_count;
+  logic        dirty_push, dirty_read;
+  logic [21:0] dirty_push_data, dirty_head;
+
+  assign dirty_count = dirty_write_pointer - dirty_read_pointer;
+
+  nd_shard_ram #(.WIDTH(22), .DEPTH(DIRTY_DEPTH)) dirty_fifo (
+    .clk, .write_enable(dirty_push), .write_address(dirty_write_pointer[9:0]), .write_data(dirty_push_data),
+    .read_enable(dirty_read), .read_address(dirty_read_pointer[9:0]), .read_data(dirty_head));
+
+  always_ff @(posedge clk) begin
+    if (rst) dirty_write_pointer <= '0;
+    else if (dirty_push) dirty_write_pointer <= dirty_write_pointer + 1'b1;
+  end
+
+  // FILL REQUESTS
+  logic [43:0] fill_queue [4];
+  logic [1:0]  fill_queue_head, fill_queue_tail;
+  logic [2:0]  fill_queue_count;
+  logic        fill_push;
+  logic [43:0] fill_push_data;
+
+  assign fill_req_valid  = fill_queue_count != 3'd0;
+  assign fill_req_bucket = fill_queue[fill_queue_head][43:14];
+  assign fill_req_slot   = fill_queue[fill_queue_head][13:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_queue_head  <= '0;
+      fill_queue_tail  <= '0;
+      fill_queue_count <= '0;
+    end else begin
+      if (fill_push) begin
+        fill_queue[fill_queue_tail] <= fill_push_data;
+        fill_queue_tail <= fill_queue_tail + 1'b1;
+      end
+      if (fill_req_valid && fill_req_ready) fill_queue_head <= fill_queue_head + 1'b1;
+      fill_queue_count <= fill_queue_count + 3'(fill_push) - 3'(fill_req_valid && fill_req_ready);
+    end
+  end
+
+  // FLUSH STREAM
+  // Two image areas of the page buffer take turns, so a stalled stream never holds the sequencer.
+  logic [1:0]  image_busy;
+  logic        stream_push;
+  logic [0:0]  stream_push_image;
+  logic        stream_push_resend;
+  logic [13:0] stream_push_slot;
+  logic [29:0] stream_push_bucket;
+  logic [31:0] stream_push_version;
+
+  logic [0:0]  stream_image    [2];
+  logic        stream_resend_q [2];
+  logic [13:0] stream_slot_q   [2];
+  logic [29:0] stream_bucket_q [2];
+  logic [31:0] stream_version_q[2];
+  logic        stream_head, stream_tail;
+  logic [1:0]  stream_count;
+  logic [7:0]  stream_fetched, stream_sent;
+  logic [31:0] stream_word [2];
+  logic [1:0]  stream_buffered;
+  logic        stream_fetch_pending, stream_fetch, stream_pop, stream_done;
+
+  assign stream_fetch = stream_count != 2'd0 && stream_fetched != 8'd128 &&
+                        (2'(stream_buffered) + 2'(stream_fetch_pending)) < 2'(2'd2 + 2'(stream_pop));
+  assign buf_addr_b   = {1'b0, stream_image[stream_head], stream_fetched[6:0]};
+
+  assign flush_valid   = stream_buffered != 2'd0;
+  assign flush_word    = stream_word[0];
+  assign flush_first   = stream_sent == 8'd0;
+  assign flush_last    = stream_sent == 8'd127;
+  assign flush_resend  = stream_resend_q[stream_head];
+  assign flush_slot    = stream_slot_q[stream_head];
+  assign flush_bucket  = stream_bucket_q[stream_head];
+  assign flush_version = stream_version_q[stream_head];
+  assign stream_pop    = flush_valid && flush_ready;
+  assign stream_done   = stream_pop && flush_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stream_head     <= 1'b0;
+      stream_tail     <= 1'b0;
+      stream_count    <= '0;
+      stream_fetched  <= '0;
+      stream_sent     <= '0;
+      stream_buffered <= '0;
+      stream_fetch_pending <= 1'b0;
+    end else begin
+      if (stream_push) begin
+        stream_image[stream_tail]     <= stream_push_image;
+        stream_resend_q[stream_tail]  <= stream_push_resend;
+        stream_slot_q[stream_tail]    <= stream_push_slot;
+        stream_bucket_q[stream_tail]  <= stream_push_bucket;
+        stream_version_q[stream_tail] <= stream_push_version;
+        stream_tail <= !stream_tail;
+      end
+      stream_count <= stream_count + 2'(stream_push) - 2'(stream_done);
+
+      stream_fetch_pending <= stream_fetch;
+      if (stream_fetch) stream_fetched <= stream_fetched + 1'b1;
+      case ({stream_fetch_pending, stream_pop})
+        2'b10: begin
+          stream_word[stream_buffered[0]] <= buf_rdata_b;
+          stream_buffered <= stream_buffered + 1'b1;
+        end
+        2'b01: begin
+          stream_word[0]  <= stream_word[1];
+          stream_buffered <= stream_buffered - 1'b1;
+        end
+        2'b11: begin
+          if (stream_buffered == 2'd1) stream_word[0] <= buf_rdata_b;
+          else begin
+            stream_word[0] <= stream_word[1];
+            stream_word[1] <= buf_rdata_b;
+          end
+        end
+        default: ;
+      endcase
+      if (stream_pop) stream_sent <= stream_sent + 1'b1;
+      if (stream_done) begin
+        stream_head    <= !stream_head;
+        stream_fetched <= '0;
+        stream_sent    <= '0;
+      end
+    end
+  end
+
+  // LOST CHANGES
+  logic [17:0] lost_queue [LOSTS];
+  logic [2:0]  lost_head, lost_tail;
+  logic [3:0]  lost_count;
+  logic        lost_push;
+  logic [17:0] lost_push_data;
+
+  assign lost_valid   = lost_count != 4'd0;
+  assign lost_slot    = lost_queue[lost_head][17:4];
+  assign lost_entry   = lost_queue[lost_head][3:0];
+  assign durable_hold = lost_count != 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost_head  <= '0;
+      lost_tail  <= '0;
+      lost_count <= '0;
+    end else begin
+      if (lost_push) begin
+        lost_queue[lost_tail] <= lost_push_data;
+        lost_tail <= lost_tail + 1'b1;
+      end
+      if (lost_valid && lost_ready) lost_head <= lost_head + 1'b1;
+      lost_count <= lost_count + 4'(lost_push) - 4'(lost_valid && lost_ready);
+    end
+  end
+
+  // FREED RECORDS
+  // A removed entry's fingerprint and extent wait in the page buffer until the flush carrying the removal
+  // is acknowledged.
+  localparam logic [1:0] RECORD_FREE = 2'd0;
+  localparam logic [1:0] RECORD_SNAP = 2'd1;   // removal done, its snapshot not yet taken
+  localparam logic [1:0] RECORD_ACK  = 2'd2;   // its flush in flight
+  localparam logic [1:0] RECORD_SEND = 2'd3;   // flush acknowledged, FREED to send
+
+  logic [1:0]  record_state [RECORDS];
+  logic [13:0] record_slot  [RECORDS];
+  logic [3:0]  record_infl  [RECORDS];
+  logic        record_free_available, record_send_available;
+  logic [2:0]  record_free_index, record_send_index;
+
+  always_comb begin
+    record_free_available = 1'b0;
+    record_free_index     = '0;
+    record_send_available = 1'b0;
+    record_send_index     = '0;
+    for (int r = RECORDS - 1; r >= 0; r--) begin
+      if (record_state[r] == RECORD_FREE) begin
+        record_free_available = 1'b1;
+        record_free_index     = 3'(r);
+      end
+      if (record_state[r] == RECORD_SEND) begin
+        record_send_available = 1'b1;
+        record_send_index     = 3'(r);
+      end
+    end
+  end
+
+  // WAIT TABLE
+  logic        wait_free_available, wait_match_any, wait_waiters_0, wait_waiters_1;
+  logic [4:0]  wait_free_index, wait_match_tail;
+  logic        park_valid, park_new, park_chain, park_ready_now;
+  logic [4:0]  park_index;
+  logic [1:0]  park_kind;
+  logic        park_way;
+  logic        wait_loaded_valid, wait_retire_valid, wait_replay_valid, wait_replay_take;
+  logic [4:0]  wait_replay_index;
+  logic        fg_slot_event, bg_slot_event, delta_event;
+  logic [13:0] fg_event_slot, bg_event_slot;
+
+  // FOREGROUND REQUEST REGISTERS
+  logic [2:0]   op_kind;
+  logic         op_host;
+  logic [15:0]  op_token;
+  logic [8:0]   op_qidx;
+  logic [7:0]   op_handle;
+  logic [255:0] op_fp;
+  logic [63:0]  op_extent;
+  logic         op_replay;
+  logic [4:0]   op_index;
+  logic [29:0]  op_bucket;
+  logic [12:0]  op_set;
+  logic [14:0]  op_tag;
+  logic [15:0]  op_key;
+
+  assign op_bucket = op_fp[255:226];
+  assign op_set    = op_bucket[14:2];
+  assign op_tag    = op_bucket[29:15];
+  assign op_key    = {op_set, op_tag[2:0]};
+
+  // Wake-ups reach the table one cycle late. A request parks in the cycle after its decision at the
+  // earliest, and the table also matches a parking request against the event of that cycle, so none is missed.
+  logic        slot_event_q, delta_event_q;
+  logic [13:0] event_slot_q;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_event_q  <= 1'b0;
+      delta_event_q <= 1'b0;
+    end else begin
+      slot_event_q  <= fg_slot_event || bg_slot_event;
+      delta_event_q <= delta_event;
+    end
+    event_slot_q <= fg_slot_event ? fg_event_slot : bg_event_slot;
+  end
+
+  nd_shard_wait #(.ENTRIES(32)) waits (
+    .clk, .rst,
+    .free_available(wait_free_available), .free_index(wait_free_index),
+    .match_key(op_key), .match_any(wait_match_any), .match_tail(wait_match_tail),
+    .query_exclude_valid(op_replay), .query_exclude(op_index),
+    .query_waiters_0(wait_waiters_0), .query_waiters_1(wait_waiters_1),
+    .park_valid, .park_index, .park_new, .park_chain, .park_after(wait_match_tail),
+    .park_key(op_key), .park_kind, .park_way, .park_ready_now,
+    .loaded_valid(wait_loaded_valid), .loaded_index(op_index),
+    .retire_valid(wait_retire_valid), .retire_index(op_index),
+    .slot_event_valid(slot_event_q), .slot_event(event_slot_q), .delta_event(delta_event_q),
+    .replay_valid(wait_replay_valid), .replay_index(wait_replay_index), .replay_take(wait_replay_take));
+
+  logic        payload_write, payload_read;
+  logic [8:0]  payload_write_address, payload_read_address;
+  logic [35:0] payload_write_data, payload_read_data;
+
+  nd_shard_ram #(.WIDTH(36), .DEPTH(512)) payloads (
+    .clk, .write_enable(payload_write), .write_address(payload_write_address), .write_data(payload_write_data),
+    .read_enable(payload_read), .read_address(payload_read_address), .read_data(payload_read_data));
+
+  // CLAIMS
+  // A page belongs to at most one of the request sequencer and the background sequencer at a time.
+  logic        fg_claim_valid, bg_claim_valid;
+  logic [13:0] fg_claim_slot, bg_claim_slot;
+
+  // REFILL AFTER AN UNCORRECTABLE ERROR
+  localparam logic [2:0] REFILL_SAVE = 3'd0;   // save the old last-token words
+  localparam logic [2:0] REFILL_DROP = 3'd1;   // wait for the flush in flight, then drop its parts
+  localparam logic [2:0] REFILL_FILL = 3'd2;   // request the fill
+  localparam logic [2:0] REFILL_WAIT = 3'd3;   // fill in progress
+
+  logic [2:0]  refill_phase;
+  logic [14:0] refill_tag;
+  logic [2:0]  refill_state;                   // state the page returns to
+  logic [9:0]  token_bad;
+
+  // FILL FAILURES
+  logic        failed_valid;
+  logic [29:0] failed_bucket;
+
+  // FOREGROUND SEQUENCER
+  typedef enum logic [5:0] {
+    F_IDLE, F_LOAD, F_DIR_REQ, F_DIR_W1, F_EVAL, F_ACT, F_RETRY, F_STORE,
+    F_HDR, F_HDR_WAIT, F_TAGS, F_CAND, F_ENT_WAIT, F_ABSENT,
+    F_DELTA_REQ, F_DELTA_W1, F_DELTA_W2, F_DELTA_W3, F_DELTA_MOD,
+    F_TOKEN, F_TOKEN_WAIT, F_INS_ENTRY, F_INS_ENTRY_WAIT, F_INS_HDR, F_INS_HDR_WAIT,
+    F_DIRTY_REQ, F_DIRTY_W1, F_DIRTY_MOD, F_ECC_REQ, F_ECC_W1, F_ECC_MOD, F_REPLY
+  } fg_state_t;
+
+  typedef enum logic [1:0] {W_TOKEN, W_ENTRY, W_HEADER} write_mode_t;
+
+  (* fsm_encoding = "one-hot" *) fg_state_t fg_state;
+  write_mode_t fg_write_mode;
+  logic [3:0]  fg_step;
+  logic [13:0] fg_slot;
+  logic [31:0] hdr_word [2:7];
+  logic [9:0]  candidates;
+  logic [3:0]  fg_entry;
+  logic        fg_inserting;
+  logic [7:0]  entry_match;
+  logic [63:0] entry_extent;
+  logic [31:0] entry_count;
+  logic [31:0] entry_tokens;
+  logic        delta_freed_since;
+  logic [3:0]  load_word;
+  logic        fg_stamped;
+
+  logic [3:0]  r_kind;
+  logic [63:0] r_extent;
+  logic [31:0] r_count;
+  logic        r_inserted;
+  logic [7:0]  r_code;
+  logic [7:0]  r_epoch;
+  logic [31:0] stamp;
+
+  logic [9:0]  entry_map;
+  logic [9:0]  tag_hits;
+  logic [3:0]  first_candidate, first_free;
+  logic        map_full;
+
+  assign entry_map = hdr_word[2][9:0];
+  assign map_full  = entry_map == 10'h3ff;
+
+  always_comb begin
+    for (int k = 0; k < 10; k++) begin
+      tag_hits[k] = entry_map[k] &&
+                    (k[0] ? hdr_word[3 + k/2][31:16] : hdr_word[3 + k/2][15:0]) == op_fp[15:0];
+    end
+    first_candidate = '0;
+    for (int k = 9; k >= 0; k--) if (candidates[k]) first_candidate = 4'(k);
+    first_free = '0;
+    for (int k = 9; k >= 0; k--) if (!entry_map[k]) first_free = 4'(k);
+  end
+
+  // Directory way fields of the set word
+  logic [2:0]  way_state [2];
+  logic [14:0] way_tag   [2];
+  assign way_state[0] = dir_read_word[17:15];
+  assign way_tag[0]   = dir_read_word[14:0];
+  assign way_state[1] = dir_read_word[35:33];
+  assign way_tag[1]   = dir_read_word[32:18];
+
+  // Lookup outcome of the set word
+  logic       hit_0, hit_1, hit_any, hit_way;
+  logic [2:0] hit_state;
+  logic       bg_on_0, bg_on_1, clean_0, clean_1, named, named_busy;
+  logic [2:0] named_state;
+
+  assign hit_0       = way_state[0] != WAY_INVALID && way_tag[0] == op_tag;
+  assign hit_1       = way_state[1] != WAY_INVALID && way_tag[1] == op_tag;
+  assign hit_any     = hit_0 || hit_1;
+  assign hit_way     = hit_1;
+  assign hit_state   = hit_1 ? way_state[1] : way_state[0];
+  assign bg_on_0     = bg_claim_valid && bg_claim_slot == {op_set, 1'b0};
+  assign bg_on_1     = bg_claim_valid && bg_claim_slot == {op_set, 1'b1};
+  assign clean_0     = way_state[0] == WAY_CLEAN && !wait_waiters_0 && !bg_on_0;
+  assign clean_1     = way_state[1] == WAY_CLEAN && !wait_waiters_1 && !bg_on_1;
+  assign named       = dir_read_victim;
+  assign named_state = way_state[named];
+  assign named_busy  = named ? bg_on_1 : bg_on_0;
+
+  // Eval decision
+  typedef enum logic [2:0] {D_CLAIM, D_PARK, D_FILL, D_EVICT, D_RETRY, D_FAIL, D_CHAIN} decision_t;
+  decision_t   decision, decision_q;
+  logic [13:0] decision_slot, decision_slot_q;
+  logic        fg_fill_soon;
+  logic        failed_same;
+  logic [2:0]  named_state_q;
+  logic        hit_way_q;
+
+  // A fill request decided in F_EVAL is queued in F_ACT, so the background sequencer queues none in between.
+  assign fg_fill_soon = fg_state == F_EVAL || (fg_state == F_ACT && decision_q == D_FILL);
+
+  always_comb begin
+    decision      = D_PARK;
+    decision_slot = {op_set, hit_way};
+    // A new request to a page with a waiting request queues behind it; the set word is not used.
+    if (!op_replay && wait_match_any) begin
+      decision = D_CHAIN;
+    end else if (op_replay && failed_same) begin
+      decision = D_FAIL;
+    end else if (hit_any) begin
+      if ((hit_state == WAY_CLEAN || hit_state == WAY_DIRTY || hit_state == WAY_FLUSHING) &&
+          !(hit_way ? bg_on_1 : bg_on_0))
+        decision = D_CLAIM;
+    end else begin
+      // victim: an invalid way, then a clean one, then the named way if it only has to be flushed
+      if (way_state[0] == WAY_INVALID || way_state[1] == WAY_INVALID) begin
+        decision      = D_FILL;
+        decision_slot = {op_set, way_state[0] != WAY_INVALID};
+      end else if (clean_0 || clean_1) begin
+        decision      = D_FILL;
+        decision_slot = {op_set, (clean_0 && clean_1) ? named : clean_1};
+      end else if ((named_state == WAY_DIRTY || named_state == WAY_FLUSHING) && !named_busy) begin
+        decision      = D_EVICT;
+        decision_slot = {op_set, named};
+      end else begin
+        decision_slot = {op_set, named};
+      end
+      if (decision == D_FILL && fill_queue_count == 3'd4) decision = D_RETRY;
+    end
+  end
+
+  // Delta outcome
+  logic signed [12:0] fg_pend, fg_infl, fg_new_pend;
+  logic [31:0]        fg_total;
+  logic               fg_delta_room, fg_delta_limit;
+
+  // The delta result is registered once more before it is used, with the lock still held.
+  logic               fg_hit_q;
+  logic [2:0]         fg_way_q;
+  logic               fg_underflow_q;
+  always_ff @(posedge clk) begin
+    if (fg_state == F_DELTA_W3) begin
+      fg_pend        <= delta_hit ? delta_pending : 13'sd0;
+      fg_infl        <= delta_hit ? delta_in_flight : 13'sd0;
+      fg_total       <= entry_count + 32'(delta_hit ? delta_pending : 13'sd0) +
+                        32'(delta_hit ? delta_in_flight : 13'sd0);
+      fg_hit_q       <= delta_hit;
+      fg_way_q       <= delta_hit ? delta_hit_way : delta_free_way;
+      fg_delta_room  <= delta_hit || delta_free_available;
+      fg_underflow_q <= op_kind == SREQ_DECREMENT &&
+                        entry_count + 32'(delta_hit ? delta_pending : 13'sd0) +
+                        32'(delta_hit ? delta_in_flight : 13'sd0) == 32'd0;
+      fg_delta_limit <= op_kind == SREQ_DECREMENT ? (delta_hit && delta_pending == -13'sd4096)
+                                                  : (delta_hit && delta_pending == 13'sd4095);
+    end
+  end
+  assign fg_new_pend = op_kind == SREQ_DECREMENT ? fg_pend - 13'sd1 : fg_pend + 13'sd1;
+
+  // In-flight entry of the foreground page, registered, since the page cannot change hands while it is held
+  logic       fg_infl_found;
+  logic [3:0] fg_infl_index;
+  always_ff @(posedge clk) begin
+    fg_infl_found <= 1'b0;
+    fg_infl_index <= '0;
+    for (int i = 0; i < INFLIGHT; i++) begin
+      if (infl_valid[i] && infl_slot[i] == fg_slot) begin
+        fg_infl_found <= 1'b1;
+        fg_infl_index <= 4'(i);
+      end
+    end
+  end
+
+  logic intake_ok, fifo_room;
+  always_ff @(posedge clk) fifo_room <= dirty_count < 11'(DIRTY_DEPTH - 24);
+  assign intake_ok = tables_ready && enable && wait_free_available && fifo_room && !wait_replay_valid;
+  assign req_ready = fg_state == F_IDLE && intake_ok;
+  assign wait_replay_take = fg_state == F_IDLE && tables_ready && fifo_room && wait_replay_valid;
+
+  // One fingerprint word select serves the entry compare and the insert write, which never overlap.
+  logic [31:0] fp_selected;
+  assign fp_selected = fp_word(op_fp, fg_state == F_ENT_WAIT ? acc_read_index[2:0] : acc_fetch_index[2:0]);
+
+  // New words for writes of the foreground page
+  logic [31:0] new_tokens;
+  logic [31:0] new_header [2:7];
+  assign new_tokens = op_host ? {op_token, fg_inserting ? 16'h0 : entry_tokens[15:0]}
+                              : {fg_inserting ? 16'h0 : entry_tokens[31:16], op_token};
+
+  always_comb begin
+    for (int w = 2; w <= 7; w++) new_header[w] = hdr_word[w];
+    new_header[2][5'(fg_entry)] = 1'b1;
+    if (fg_entry[0]) new_header[3 + fg_entry / 2][31:16] = op_fp[15:0];
+    else             new_header[3 + fg_entry / 2][15:0]  = op_fp[15:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (acc_fetch_valid) begin
+      case (fg_write_mode)
+        W_TOKEN:  fg_fetch_data <= new_tokens;
+        W_HEADER: fg_fetch_data <= new_header[2 + acc_fetch_index[2:0]];
+        default: begin
+          if (acc_fetch_index < 5'd8)        fg_fetch_data <= fp_selected;
+          else if (acc_fetch_index == 5'd8)  fg_fetch_data <= op_extent[63:32];
+          else if (acc_fetch_index == 5'd9)  fg_fetch_data <= op_extent[31:0];
+          else if (acc_fetch_index == 5'd10) fg_fetch_data <= 32'd0;
+          else                               fg_fetch_data <= new_tokens;
+        end
+      endcase
+    end
+  end
+
+  // Foreground control outputs
+  always_comb begin
+    fg_dir_req   = fg_state == F_DIR_REQ || fg_state == F_DIR_W1 || fg_state == F_EVAL || fg_state == F_ACT ||
+                   fg_state == F_DIRTY_REQ || fg_state == F_DIRTY_W1 || fg_state == F_DIRTY_MOD ||
+                   fg_state == F_ECC_REQ || fg_state == F_ECC_W1 || fg_state == F_ECC_MOD;
+    fg_delta_req = fg_state == F_DELTA_REQ || fg_state == F_DELTA_W1 || fg_state == F_DELTA_W2 ||
+                   fg_state == F_DELTA_W3 || fg_state == F_DELTA_MOD;
+    fg_acc_req     = 1'b0;
+    fg_acc_write   = 1'b0;
+    fg_acc_address = page_address(fg_slot, 1'b0, 7'd2);
+    fg_acc_length  = 6'd6;
+    case (fg_state)
+      F_HDR: fg_acc_req = 1'b1;
+      F_CAND: begin
+        fg_acc_req     = candidates != '0;
+        fg_acc_address = page_address(fg_slot, 1'b0, entry_word(first_candidate, 4'd0));
+        fg_acc_length  = 6'd12;
+      end
+      F_TOKEN: begin
+        fg_acc_req     = 1'b1;
+        fg_acc_write   = 1'b1;
+        fg_acc_address = page_address(fg_slot, 1'b0, entry_word(fg_entry, 4'd11));
+        fg_acc_length  = 6'd1;
+      end
+      F_INS_ENTRY: begin
+        fg_acc_req     = 1'b1;
+        fg_acc_write   = 1'b1;
+        fg_acc_address = page_address(fg_slot, 1'b0, entry_word(fg_entry, 4'd0));
+        fg_acc_length  = 6'd12;
+      end
+      F_INS_HDR: begin
+        fg_acc_req     = 1'b1;
+        fg_acc_write   = 1'b1;
+        fg_acc_address = page_address(fg_slot, 1'b0, 7'd2);
+        fg_acc_length  = 6'd6;
+      end
+      default: ;
+    endcase
+  end
+
+  // Foreground directory, delta, epoch and FIFO actions
+  logic        fg_dir_write;
+  logic [35:0] fg_dir_word;
+  logic        fg_dir_victim;
+  logic        fg_became_dirty, fg_first_pending, fg_refill, fg_count_page;
+  logic [2:0]  fg_page_state;
+
+  assign fg_page_state    = way_state[fg_slot[0]];
+  assign fg_became_dirty  = fg_state == F_DIRTY_MOD && fg_page_state == WAY_CLEAN;
+  assign fg_first_pending = fg_state == F_DIRTY_MOD && fg_page_state == WAY_FLUSHING && fg_infl_found &&
+                            !infl_pend_valid[fg_infl_index];
+  assign fg_refill        = fg_state == F_ECC_MOD && !refill_active;
+  assign change_mark      = fg_state == F_DIRTY_MOD;
+  assign dirty_mark       = fg_became_dirty || fg_first_pending;
+  // A flush that carries no change (a removal alone) holds no count, so the first change behind it counts the page.
+  assign fg_count_page    = fg_became_dirty || (fg_first_pending && !infl_counted[fg_infl_index]);
+
+  always_comb begin
+    fg_dir_write  = 1'b0;
+    fg_dir_word   = dir_read_word;
+    fg_dir_victim = dir_read_victim;
+    if (fg_state == F_ACT && decision_q == D_CLAIM && dir_read_victim == hit_way_q) begin
+      fg_dir_write  = 1'b1;
+      fg_dir_victim = !hit_way_q;
+    end
+    if (fg_state == F_ACT && decision_q == D_FILL) begin
+      fg_dir_write  = 1'b1;
+      fg_dir_word   = set_way(dir_read_word, decision_slot_q[0], op_tag, WAY_FILLING);
+      fg_dir_victim = !decision_slot_q[0];
+    end
+    if (fg_state == F_ACT && decision_q == D_EVICT) begin
+      fg_dir_write  = 1'b1;
+      fg_dir_word   = set_way(dir_read_word, decision_slot_q[0], way_tag[decision_slot_q[0]],
+                              named_state_q == WAY_DIRTY ? WAY_EVICTING : WAY_EVICT_FLUSH);
+    end
+    if (fg_became_dirty) begin
+      fg_dir_write = 1'b1;
+      fg_dir_word  = set_way(dir_read_word, fg_slot[0], way_tag[fg_slot[0]], WAY_DIRTY);
+    end
+    if (fg_refill) begin
+      fg_dir_write = 1'b1;
+      fg_dir_word  = set_way(dir_read_word, fg_slot[0], way_tag[fg_slot[0]], WAY_FILLING);
+    end
+  end
+
+  // Delta change of the foreground request
+  logic              fg_delta_write, fg_delta_valid, fg_park_delta, fg_underflow;
+  logic [2:0]        fg_delta_way;
+
+  assign fg_underflow   = fg_underflow_q;
+  assign fg_delta_way   = fg_way_q;
+  assign fg_delta_valid = fg_new_pend != 13'sd0 || fg_infl != 13'sd0;
+  assign fg_delta_write = fg_state == F_DELTA_MOD && op_kind != SREQ_LOOKUP && !fg_underflow &&
+                          fg_delta_room && !fg_delta_limit;
+  assign fg_park_delta  = fg_state == F_DELTA_MOD && op_kind != SREQ_LOOKUP && !fg_underflow &&
+                          (!fg_delta_room || fg_delta_limit);
+
+  // Parking
+  always_comb begin
+    park_valid     = 1'b0;
+    park_new       = !op_replay;
+    park_index     = op_replay ? op_index : wait_free_index;
+    park_chain     = 1'b0;
+    park_kind      = WAIT_SLOT;
+    park_way       = decision_slot_q[0];
+    park_ready_now = 1'b0;
+    if (fg_state == F_ACT && decision_q == D_CHAIN) begin
+      park_valid = 1'b1;
+      park_chain = 1'b1;
+      park_kind  = WAIT_CHAIN;
+    end
+    if (fg_state == F_ACT && (decision_q == D_PARK || decision_q == D_FILL || decision_q == D_EVICT))
+      park_valid = 1'b1;
+    if (fg_park_delta) begin
+      park_valid     = 1'b1;
+      park_kind      = WAIT_DELTA;
+      park_way       = fg_slot[0];
+      park_ready_now = delta_freed_since;
+    end
+    // A page that cannot start its refill yet waits for any refill to end, which raises a delta event.
+    if (fg_state == F_ECC_MOD) begin
+      park_valid = 1'b1;
+      park_kind  = fg_refill ? WAIT_SLOT : WAIT_DELTA;
+      park_way   = fg_slot[0];
+    end
+  end
+
+  assign wait_loaded_valid = fg_state == F_STORE && fg_step == 4'd10;
+  assign wait_retire_valid = fg_state == F_REPLY && rsp_ready && op_replay;
+  assign fg_slot_event     = fg_state == F_REPLY && rsp_ready;
+  assign fg_event_slot     = fg_slot;
+
+  // Payload store and load
+  assign load_word = fg_step - 1'b1;
+
+  always_comb begin
+    payload_write         = fg_state == F_STORE;
+    payload_write_address = {op_index, fg_step};
+    case (fg_step)
+      4'd8:    payload_write_data = {4'd0, op_extent[63:32]};
+      4'd9:    payload_write_data = {4'd0, op_extent[31:0]};
+      4'd10:   payload_write_data = {op_kind[1:0], op_host, op_token, op_qidx, op_handle};
+      default: payload_write_data = {4'd0, op_fp[255:224]};
+    endcase
+    payload_read         = fg_state == F_LOAD && fg_step <= 4'd10;
+    payload_read_address = {op_index, fg_step};
+  end
+
+  // Foreground state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fg_state          <= F_IDLE;
+      fg_claim_valid    <= 1'b0;
+      op_replay         <= 1'b0;
+      stamp             <= '0;
+      delta_freed_since <= 1'b0;
+    end else begin
+      if (delta_event) delta_freed_since <= 1'b1;
+
+      case (fg_state)
+        F_IDLE: begin
+          fg_step <= '0;
+          if (wait_replay_take) begin
+            op_replay <= 1'b1;
+            op_index  <= wait_replay_index;
+            fg_state  <= F_LOAD;
+          end else if (req_valid && req_ready) begin
+            op_replay <= 1'b0;
+            op_kind   <= req_kind;
+            op_host   <= req_host;
+            op_token  <= req_token;
+            op_qidx   <= req_qidx;
+            op_handle <= req_handle;
+            op_fp     <= req_fp;
+            op_extent <= req_extent;
+            fg_state  <= F_DIR_REQ;
+          end
+        end
+
+        F_LOAD: begin
+          fg_step <= fg_step + 1'b1;
+          if (fg_step != 4'd0) begin
+            case (load_word)
+              4'd8:  op_extent[63:32] <= payload_read_data[31:0];
+              4'd9:  op_extent[31:0]  <= payload_read_data[31:0];
+              4'd10: begin
+                op_kind   <= {1'b0, payload_read_data[35:34]};
+                op_host   <= payload_read_data[33];
+                op_token  <= payload_read_data[32:17];
+                op_qidx   <= payload_read_data[16:8];
+                op_handle <= payload_read_data[7:0];
+              end
+              default: op_fp <= {op_fp[223:0], payload_read_data[31:0]};
+            endcase
+          end
+          if (fg_step == 4'd11) fg_state <= F_DIR_REQ;
+        end
+
+        F_DIR_REQ: if (dir_owner == OWN_FG) fg_state <= F_DIR_W1;
+        F_DIR_W1: begin
+          failed_same <= failed_valid && op_bucket == failed_bucket;
+          fg_state   <= F_EVAL;
+        end
+
+        F_EVAL: begin
+          decision_q      <= decision;
+          decision_slot_q <= decision_slot;
+          named_state_q   <= named_state;
+          hit_way_q       <= hit_way;
+          fg_state        <= F_ACT;
+        end
+
+        F_ACT: begin
+          fg_slot <= decision_slot_q;
+          fg_step <= '0;
+          case (decision_q)
+            D_CLAIM: begin
+              fg_claim_valid <= 1'b1;
+              fg_claim_slot  <= decision_slot_q;
+              fg_state       <= F_HDR;
+            end
+            D_RETRY: fg_state <= F_RETRY;
+            D_FAIL: begin
+              r_kind     <= SRSP_ERROR;
+              r_code     <= ERR_MEMORY;
+              r_extent   <= op_extent;
+              r_count    <= '0;
+              r_inserted <= 1'b0;
+              r_epoch    <= '0;
+              fg_stamped <= 1'b0;
+              fg_state   <= F_REPLY;
+            end
+            default: begin
+              if (!op_replay) op_index <= wait_free_index;
+              if (op_replay) fg_state <= F_IDLE;
+              else           fg_state <= F_STORE;
+            end
+          endcase
+        end
+
+        F_RETRY: fg_state <= F_DIR_REQ;
+
+        // the fingerprint goes out word by word, rotating back into place
+        F_STORE: begin
+          fg_step <= fg_step + 1'b1;
+          if (fg_step < 4'd8) op_fp <= {op_fp[223:0], op_fp[255:224]};
+          if (fg_step == 4'd10) fg_state <= F_IDLE;
+        end
+
+        F_HDR: if (fg_acc_grant) fg_state <= F_HDR_WAIT;
+        F_HDR_WAIT: begin
+          if (acc_read_valid && acc_owner == OWN_FG && acc_read_index <= 5'd5)
+            hdr_word[3'd2 + acc_read_index[2:0]] <= acc_read_data;
+          if (fg_acc_finish) begin
+            if (acc_finish_bad) fg_state <= F_ECC_REQ;
+            else                fg_state <= F_TAGS;
+          end
+        end
+
+        F_TAGS: begin
+          candidates   <= tag_hits;
+          fg_inserting <= 1'b0;
+          fg_state     <= F_CAND;
+        end
+
+        F_CAND: begin
+          fg_entry <= first_candidate;
+          if (candidates == '0) fg_state <= F_ABSENT;
+          else if (fg_acc_grant) fg_state <= F_ENT_WAIT;
+        end
+
+        F_ENT_WAIT: begin
+          if (acc_read_valid && acc_owner == OWN_FG) begin
+            if (acc_read_index < 5'd8)
+              entry_match[acc_read_index[2:0]] <= acc_read_data == fp_selected;
+            if (acc_read_index == 5'd8)  entry_extent[63:32] <= acc_read_data;
+            if (acc_read_index == 5'd9)  entry_extent[31:0]  <= acc_read_data;
+            if (acc_read_index == 5'd10) entry_count  <= acc_read_data;
+            if (acc_read_index == 5'd11) entry_tokens <= acc_read_data;
+          end
+          if (fg_acc_finish) begin
+            if (acc_finish_bad) fg_state <= F_ECC_REQ;
+            else if (entry_match == 8'hff) fg_state <= F_DELTA_REQ;
+            else begin
+              candidates[fg_entry] <= 1'b0;
+              fg_state <= F_CAND;
+            end
+          end
+        end
+
+        F_ABSENT: begin
+          r_extent   <= op_extent;
+          r_count    <= '0;
+          r_inserted <= 1'b0;
+          r_code     <= '0;
+          r_epoch    <= '0;
+          fg_stamped <= 1'b1;
+          if (op_kind == SREQ_REFERENCE && !map_full) begin
+            fg_inserting <= 1'b1;
+            fg_entry     <= first_free;
+            entry_count  <= '0;
+            entry_tokens <= '0;
+            fg_state     <= F_DELTA_REQ;
+          end else begin
+            case (op_kind)
+              SREQ_LOOKUP:    r_kind <= SRSP_ABSENT;
+              SREQ_REFERENCE: r_kind <= SRSP_FULL;
+              default: begin
+                r_kind <= SRSP_ERROR;
+                r_code <= ERR_ABSENT;
+              end
+            endcase
+            fg_state <= F_REPLY;
+          end
+        end
+
+        F_DELTA_REQ: if (delta_owner == OWN_FG) begin
+          delta_freed_since <= delta_event;
+          fg_state <= F_DELTA_W1;
+        end
+        F_DELTA_W1: fg_state <= F_DELTA_W2;
+        F_DELTA_W2: fg_state <= F_DELTA_W3;
+        F_DELTA_W3: fg_state <= F_DELTA_MOD;
+
+        F_DELTA_MOD: begin
+          r_extent   <= fg_inserting ? op_extent : entry_extent;
+          r_inserted <= fg_inserting;
+          r_code     <= '0;
+          r_epoch    <= '0;
+          fg_stamped <= 1'b1;
+          if (op_kind == SREQ_LOOKUP) begin
+            r_kind   <= SRSP_HIT;
+            r_count  <= fg_total;
+            fg_state <= F_REPLY;
+          end else if (fg_underflow) begin
+            r_kind   <= SRSP_ERROR;
+            r_code   <= ERR_UNDERFLOW;
+            r_count  <= '0;
+            fg_state <= F_REPLY;
+          end else if (fg_park_delta) begin
+            fg_claim_valid <= 1'b0;
+            fg_step <= '0;
+            if (!op_replay) op_index <= wait_free_index;
+            if (op_replay) fg_state <= F_IDLE;
+            else           fg_state <= F_STORE;
+          end else begin
+            r_kind  <= op_kind == SREQ_DECREMENT ? SRSP_DECREMENTED : SRSP_APPLIED;
+            r_count <= op_kind == SREQ_DECREMENT ? fg_total - 1'b1 : fg_total + 1'b1;
+            if (fg_inserting) begin
+              fg_write_mode <= W_ENTRY;
+              fg_state      <= F_INS_ENTRY;
+            end else begin
+              fg_write_mode <= W_TOKEN;
+              fg_state      <= F_TOKEN;
+            end
+          end
+        end
+
+        F_TOKEN: if (fg_acc_grant) fg_state <= F_TOKEN_WAIT;
+        F_TOKEN_WAIT: if (fg_acc_finish) fg_state <= F_DIRTY_REQ;
+
+        F_INS_ENTRY: if (fg_acc_grant) fg_state <= F_INS_ENTRY_WAIT;
+        F_INS_ENTRY_WAIT: if (fg_acc_finish) begin
+          fg_write_mode <= W_HEADER;
+          fg_state <= F_INS_HDR;
+        end
+        F_INS_HDR: if (fg_acc_grant) fg_state <= F_INS_HDR_WAIT;
+        F_INS_HDR_WAIT: if (fg_acc_finish) fg_state <= F_DIRTY_REQ;
+
+        F_DIRTY_REQ: if (dir_owner == OWN_FG) fg_state <= F_DIRTY_W1;
+        F_DIRTY_W1:  fg_state <= F_DIRTY_MOD;
+        F_DIRTY_MOD: begin
+          r_epoch  <= open_epoch;
+          fg_state <= F_REPLY;
+        end
+
+        // uncorrectable error in the live page: start its refill and wait for it
+        F_ECC_REQ: if (dir_owner == OWN_FG) fg_state <= F_ECC_W1;
+        F_ECC_W1:  fg_state <= F_ECC_MOD;
+        F_ECC_MOD: begin
+          fg_claim_valid <= 1'b0;
+          fg_step <= '0;
+          if (!op_replay) op_index <= wait_free_index;
+          if (op_replay) fg_state <= F_IDLE;
+          else           fg_state <= F_STORE;
+        end
+
+        F_REPLY: if (rsp_ready) begin
+          if (fg_stamped) stamp <= stamp + 1'b1;
+          fg_claim_valid <= 1'b0;
+          fg_state       <= F_IDLE;
+        end
+
+        default: fg_state <= F_IDLE;
+      endcase
+    end
+  end
+
+  assign rsp_valid    = fg_state == F_REPLY;
+  assign rsp_kind     = r_kind;
+  assign rsp_host     = op_host;
+  assign rsp_token    = op_token;
+  assign rsp_qidx     = op_qidx;
+  assign rsp_handle   = op_handle;
+  assign rsp_extent   = r_extent;
+  assign rsp_count    = r_count;
+  assign rsp_stamp    = fg_stamped ? stamp : 32'd0;   // ERROR(memory) takes no stamp
+  assign rsp_inserted = r_inserted;
+  assign rsp_code     = r_code;
+  assign rsp_epoch    = r_epoch;
+  assign rsp_slot     = fg_slot;
+  assign rsp_entry    = fg_entry;
+
+  // BACKGROUND SEQUENCER
+  typedef enum logic [2:0] {OP_SNAPSHOT, OP_MERGE, OP_CHAIN, OP_RESEND, OP_CHECK, OP_DROP, OP_RESTORE, OP_SAVE} bg_op_t;
+  typedef enum logic [6:0] {
+    B_IDLE, B_FILL_RECV, B_FILL_WRITE, B_FILL_WAIT,
+    B_CHK_DIR_REQ, B_CHK_DIR_W1, B_CHK_DIR, B_CHK_RD, B_CHK_WAIT, B_CHK_WORD, B_CHK_END_REQ, B_CHK_END_W1, B_CHK_END_MOD,
+    B_REFETCH, B_SNAP_HEAD_RD, B_SNAP_HEAD_Q, B_SNAP_HEAD, B_SNAP_DIR_REQ, B_SNAP_DIR_W1, B_SNAP_DIR, B_REPUSH,
+    B_MRG_START, B_MRG_CLAIM, B_RSD_START,
+    B_PAGE_RD, B_PAGE_RD_WAIT, B_HDR_RD1, B_HDR_RD2, B_HDR_CAP,
+    B_ENT_NEXT, B_ENT_REQ, B_ENT_W1, B_ENT_W2, B_ENT_MOD, B_CNT_RD, B_CNT_WAIT, B_CNT_ADD, B_CNT_WR,
+    B_RM_TAG_RD, B_RM_TAG_WAIT, B_RM_TAG_WR, B_RM_COPY_RD, B_RM_COPY_WR,
+    B_TOK_RD, B_TOK_WAIT, B_TOK_WR, B_HDR_WR1, B_HDR_WR2, B_PAGE_WR, B_PAGE_WR_WAIT,
+    B_EPOCH_UP, B_EPOCH_DOWN, B_DROP_END, B_CHAIN_UP, B_CHAIN_DOWN, B_CHAIN_END,
+    B_END_DIR_REQ, B_END_DIR_W1, B_END_DIR_MOD, B_ABORT_REQ, B_ABORT_W1, B_ABORT_MOD,
+    B_RF_SAVE, B_RF_SAVE_WAIT, B_RF_FILL, B_FREED_RD, B_EVENT
+  } bg_state_t;
+
+  (* fsm_encoding = "one-hot" *) bg_state_t bg_state;
+  bg_op_t      bg_op;
+  logic [13:0] bg_slot;
+  logic [14:0] bg_tag;
+  logic [7:0]  bg_epoch;
+  logic        bg_counted;
+  logic [3:0]  bg_infl;
+  logic [0:0]  bg_image;
+  logic [1:0]  bg_burst;
+  logic [8:0]  bg_base;
+  logic [31:0] bg_version;
+  logic [31:0] bg_map_word;
+  logic [3:0]  bg_entry;
+  logic        bg_read_bad;
+  logic        bg_removed;
+  logic        bg_delta_events;
+  logic signed [12:0] bg_amount, bg_entry_pend;
+  logic [2:0]  bg_record;
+  logic [3:0]  bg_copy;
+  logic [4:0]  fill_count;
+  logic [13:0] fill_slot_q;
+  logic [1:0]  fill_chunk_q;
+  logic        resend_pending;
+  logic [13:0] resend_slot_q;
+  logic [2:0]  chk_sub;
+  logic        chk_ok;
+  logic [15:0] chk_tag;
+  logic        chk_refill;
+  logic [29:0] chk_bucket;
+  logic [255:0] freed_fp_q;
+  logic [63:0] freed_extent_q;
+  logic        freed_valid_q;
+
+  logic        bg_we;
+  logic [8:0]  bg_addr;
+  logic [31:0] bg_wdata;
+
+  assign resend_ready = !resend_pending;
+  assign chk_bucket   = {bg_tag, bg_slot[13:1], SHARD_BITS};
+
+  logic       image_free;
+  logic [0:0] image_pick;
+  assign image_free = image_busy != 2'b11;
+  assign image_pick = image_busy[0] ? 1'b1 : 1'b0;
+
+  logic       rsd_found;
+  logic [3:0] rsd_index;
+  always_comb begin
+    rsd_found = 1'b0;
+    rsd_index = '0;
+    for (int i = 0; i < INFLIGHT; i++) begin
+      if (infl_valid[i] && !infl_acked[i] && infl_slot[i] == resend_slot_q) begin
+        rsd_found = 1'b1;
+        rsd_index = 4'(i);
+      end
+    end
+  end
+
+  // Choices of the idle sequencer come from registered copies of the table searches.
+  logic        image_free_q, rsd_found_q;
+  logic [3:0]  merge_index_q, drop_index_q, infl_free_index_q, rsd_index_q;
+  logic [2:0]  record_send_index_q;
+  logic [0:0]  image_pick_q;
+  logic [21:0] head_q;
+
+  always_ff @(posedge clk) begin
+    merge_index_q           <= merge_index;
+    drop_index_q            <= drop_index;
+    infl_free_index_q       <= infl_free_index;
+    record_send_index_q     <= record_send_index;
+    image_free_q            <= image_free;
+    image_pick_q            <= image_pick;
+    rsd_found_q             <= rsd_found;
+    rsd_index_q             <= rsd_index;
+  end
+
+  // The next background operation is chosen one cycle ahead from the table searches, and taken only after
+  // the sequencer has been idle for a cycle, so every choice sees the tables as its predecessor left them.
+  typedef enum logic [3:0] {
+    C_NONE, C_FILL_DATA, C_FILL_DONE, C_SAVE, C_DROP, C_RF_FILL, C_FREED, C_MERGE, C_RESEND, C_SNAPSHOT
+  } choice_t;
+
+  choice_t bg_choice;
+  logic    bg_settled;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bg_choice  <= C_NONE;
+      bg_settled <= 1'b0;
+    end else begin
+      bg_settled <= bg_state == B_IDLE && !(bg_settled && bg_choice != C_NONE);
+      if (!tables_ready)                                                  bg_choice <= C_NONE;
+      else if (fill_data_valid)                                           bg_choice <= C_FILL_DATA;
+      else if (fill_done_valid)                                           bg_choice <= C_FILL_DONE;
+      else if (refill_active && refill_phase == REFILL_SAVE)              bg_choice <= C_SAVE;
+      else if (refill_active && refill_phase == REFILL_DROP && drop_available) bg_choice <= C_DROP;
+      else if (refill_active && refill_phase == REFILL_FILL)              bg_choice <= C_RF_FILL;
+      else if (record_send_available && !freed_valid_q)                   bg_choice <= C_FREED;
+      else if (merge_available && image_free)                             bg_choice <= C_MERGE;
+      else if (resend_pending)                                            bg_choice <= C_RESEND;
+      else if (dirty_count != '0 && infl_free_available && image_free)   bg_choice <= C_SNAPSHOT;
+      else                                                                bg_choice <= C_NONE;
+    end
+  end
+
+  logic        bg_can_claim;
+  logic [13:0] bg_want_slot;
+  assign bg_can_claim = !(fg_claim_valid && fg_claim_slot == bg_want_slot) && fg_state != F_EVAL && fg_state != F_ACT;
+
+  always_comb begin
+    case (bg_state)
+      B_SNAP_HEAD: bg_want_slot = head_q[21:8];
+      default:     bg_want_slot = bg_slot;
+    endcase
+  end
+
+  assign fill_data_ready = bg_state == B_FILL_RECV;
+  assign fill_done_ready = bg_state == B_IDLE && bg_settled && bg_choice == C_FILL_DONE;
+
+  // Background access parameters
+  always_comb begin
+    bg_acc_req     = 1'b0;
+    bg_acc_write   = 1'b0;
+    bg_acc_address = page_address(bg_slot, 1'b0, {bg_burst, 5'd0});
+    bg_acc_length  = 6'd32;
+    case (bg_state)
+      B_FILL_WRITE: begin
+        bg_acc_req     = 1'b1;
+        bg_acc_write   = 1'b1;
+        bg_acc_address = page_address(fill_slot_q, 1'b0, {fill_chunk_q, 5'd0});
+      end
+      B_PAGE_RD: begin
+        bg_acc_req     = 1'b1;
+        bg_acc_address = page_address(bg_slot, bg_op == OP_RESEND, {bg_burst, 5'd0});
+      end
+      B_PAGE_WR: begin
+        bg_acc_req     = 1'b1;
+        bg_acc_write   = 1'b1;
+        bg_acc_address = page_address(bg_slot, bg_op == OP_SNAPSHOT || bg_op == OP_CHAIN, {bg_burst, 5'd0});
+      end
+      B_RF_SAVE: begin
+        bg_acc_req     = 1'b1;
+        bg_acc_address = page_address(refill_slot, 1'b0, entry_word(bg_entry, 4'd11));
+        bg_acc_length  = 6'd1;
+      end
+      default: ;
+    endcase
+  end
+
+  // Buffer port A
+  logic [8:0] bg_access_base;
+  always_comb begin
+    if (bg_state == B_FILL_WRITE || bg_state == B_FILL_WAIT) bg_access_base = FILL_AREA;
+    else if (bg_op == OP_SAVE)                              bg_access_base = TOKEN_AREA + 9'(bg_entry);
+    else                                                     bg_access_base = bg_base + {2'b0, bg_burst, 5'd0};
+  end
+
+  always_comb begin
+    buf_we     = bg_we;
+    buf_addr_a = bg_addr;
+    buf_wdata  = bg_wdata;
+    if (acc_owner == OWN_BG && acc_read_valid) begin
+      buf_we     = 1'b1;
+      buf_addr_a = bg_access_base + 9'(acc_read_index);
+      buf_wdata  = acc_read_data;
+    end else if (acc_owner == OWN_BG && acc_fetch_valid) begin
+      buf_we     = 1'b0;
+      buf_addr_a = bg_access_base + 9'(acc_fetch_index);
+    end
+  end
+
+  logic [8:0] record_base;
+  assign record_base = RECORD_AREA + 9'({bg_record, 3'b000}) + 9'({bg_record, 1'b0});
+
+  logic [8:0] chk_address;
+  always_comb begin
+    case (chk_sub)
+      3'd0:    chk_address = WORK_AREA;
+      3'd1:    chk_address = WORK_AREA + 9'd2;
+      3'd2:    chk_address = WORK_AREA + 9'd3 + 9'(bg_entry[3:1]);
+      3'd3:    chk_address = WORK_AREA + 9'(entry_word(bg_entry, 4'd0));
+      default: chk_address = WORK_AREA + 9'(entry_word(bg_entry, 4'd7));
+    endcase
+  end
+
+  logic [31:0] cleared_tags;
+  always_comb begin
+    cleared_tags = buf_rdata_a;
+    if (bg_entry[0]) cleared_tags[31:16] = 16'd0;
+    else             cleared_tags[15:0]  = 16'd0;
+  end
+
+  // Buffer words that feed compares or adds are registered first, since the block RAM output is slow.
+  logic [31:0] buffer_word;
+  always_ff @(posedge clk) buffer_word <= buf_rdata_a;
+
+  // The count read from the buffer is added and registered before it is written back and tested for zero.
+  logic [31:0] counted_word;
+  always_ff @(posedge clk) if (bg_state == B_CNT_ADD) counted_word <= buffer_word + 32'(bg_amount);
+
+  always_comb begin
+    bg_we    = 1'b0;
+    bg_addr  = bg_base;
+    bg_wdata = fill_data_word;
+    case (bg_state)
+      B_FILL_RECV: begin
+        bg_we   = fill_data_valid;
+        bg_addr = FILL_AREA + 9'(fill_count);
+      end
+      B_CHK_RD: bg_addr = chk_address;
+      B_HDR_RD1: bg_addr = bg_base + 9'd1;
+      B_HDR_RD2: bg_addr = bg_base + 9'd2;
+      B_CNT_RD: bg_addr = bg_base + 9'(entry_word(bg_entry, 4'd10));
+      B_CNT_WR: begin
+        bg_we    = 1'b1;
+        bg_addr  = bg_base + 9'(entry_word(bg_entry, 4'd10));
+        bg_wdata = counted_word;
+      end
+      B_RM_TAG_RD, B_RM_TAG_WAIT: bg_addr = bg_base + 9'd3 + 9'(bg_entry[3:1]);
+      B_RM_TAG_WR: begin
+        bg_we    = 1'b1;
+        bg_addr  = bg_base + 9'd3 + 9'(bg_entry[3:1]);
+        bg_wdata = cleared_tags;
+      end
+      B_RM_COPY_RD: bg_addr = bg_base + 9'(entry_word(bg_entry, bg_copy));
+      B_RM_COPY_WR: begin
+        bg_we    = 1'b1;
+        bg_addr  = record_base + 9'(bg_copy);
+        bg_wdata = buf_rdata_a;
+      end
+      B_TOK_RD, B_TOK_WAIT: bg_addr = TOKEN_AREA + 9'(bg_entry);
+      B_TOK_WR: begin
+        bg_we    = 1'b1;
+        bg_addr  = bg_base + 9'(entry_word(bg_entry, 4'd11));
+        bg_wdata = buf_rdata_a;
+      end
+      B_HDR_WR1: begin
+        bg_we    = 1'b1;
+        bg_addr  = bg_base + 9'd1;
+        bg_wdata = bg_version;
+      end
+      B_HDR_WR2: begin
+        bg_we    = 1'b1;
+        bg_addr  = bg_base + 9'd2;
+        bg_wdata = bg_op == OP_MERGE ? bg_map_word : {session, bg_epoch[5:0], bg_map_word[9:0]};
+      end
+      B_FREED_RD: bg_addr = record_base + 9'(bg_copy);
+      default: ;
+    endcase
+  end
+
+  // Background directory writes
+  logic        bg_dir_write;
+  logic [35:0] bg_dir_word;
+  logic [2:0]  bg_way_state, bg_end_state, fill_way_state;
+  logic        bg_pend;
+
+  assign bg_way_state   = way_state[bg_slot[0]];
+  assign fill_way_state = way_state[fill_slot_q[0]];
+  assign bg_pend        = infl_pend_valid[bg_infl];
+
+  always_comb begin
+    case (bg_op)
+      OP_SNAPSHOT: bg_end_state = bg_way_state == WAY_EVICTING ? WAY_EVICT_FLUSH : WAY_FLUSHING;
+      OP_MERGE: begin
+        if (bg_way_state == WAY_EVICT_FLUSH) bg_end_state = bg_pend ? WAY_EVICTING : WAY_INVALID;
+        else                                 bg_end_state = bg_pend ? WAY_DIRTY : WAY_CLEAN;
+      end
+      default: bg_end_state = refill_state;
+    endcase
+  end
+
+  always_comb begin
+    bg_dir_write = 1'b0;
+    bg_dir_word  = dir_read_word;
+    if (bg_state == B_CHK_END_MOD && !chk_refill && !bg_read_bad && fill_way_state == WAY_FILLING) begin
+      bg_dir_write = 1'b1;
+      bg_dir_word  = set_way(dir_read_word, fill_slot_q[0], way_tag[fill_slot_q[0]],
+                             chk_ok ? WAY_CLEAN : WAY_INVALID);
+    end
+    if (bg_state == B_END_DIR_MOD) begin
+      bg_dir_write = 1'b1;
+      bg_dir_word  = set_way(dir_read_word, bg_slot[0], way_tag[bg_slot[0]], bg_end_state);
+    end
+    if (bg_state == B_ABORT_MOD && !refill_active) begin
+      bg_dir_write = 1'b1;
+      bg_dir_word  = set_way(dir_read_word, bg_slot[0], way_tag[bg_slot[0]], WAY_FILLING);
+    end
+  end
+
+  always_comb begin
+    bg_dir_req   = bg_state == B_CHK_DIR_REQ || bg_state == B_CHK_DIR_W1 || bg_state == B_CHK_DIR ||
+                   bg_state == B_CHK_END_REQ || bg_state == B_CHK_END_W1 || bg_state == B_CHK_END_MOD ||
+                   bg_state == B_SNAP_DIR_REQ || bg_state == B_SNAP_DIR_W1 || bg_state == B_SNAP_DIR ||
+                   bg_state == B_END_DIR_REQ || bg_state == B_END_DIR_W1 || bg_state == B_END_DIR_MOD ||
+                   bg_state == B_ABORT_REQ || bg_state == B_ABORT_W1 || bg_state == B_ABORT_MOD;
+    bg_delta_req = bg_state == B_ENT_REQ || bg_state == B_ENT_W1 || bg_state == B_ENT_W2 ||
+                   bg_state == B_ENT_MOD;
+  end
+
+  // Delta moves: pending to in-flight on a snapshot, in-flight to the live count on a merge, in-flight
+  // dropped before a refill, and lost pending parts deleted after it.
+  logic               bg_delta_write, bg_delta_valid, bg_keep;
+  logic signed [12:0] bg_delta_pend_new, bg_delta_infl_new, bg_delta_amount;
+
+  assign bg_keep = bg_map_word[5'(bg_entry)] && !token_bad[bg_entry];
+
+  always_comb begin
+    bg_delta_amount   = 13'sd0;
+    bg_delta_pend_new = delta_pending;
+    bg_delta_infl_new = 13'sd0;
+    bg_delta_write    = bg_state == B_ENT_MOD && delta_hit;
+    case (bg_op)
+      OP_SNAPSHOT, OP_CHAIN: begin
+        bg_delta_amount   = delta_pending;
+        bg_delta_pend_new = 13'sd0;
+        bg_delta_infl_new = delta_in_flight + delta_pending;
+      end
+      OP_MERGE: bg_delta_amount = delta_in_flight;
+      OP_RESTORE: begin
+        bg_delta_pend_new = 13'sd0;
+        bg_delta_write    = bg_state == B_ENT_MOD && delta_hit && !bg_keep;
+      end
+      default: ;
+    endcase
+    bg_delta_valid = bg_delta_pend_new != 13'sd0 || bg_delta_infl_new != 13'sd0;
+  end
+
+  logic bg_shared_busy;
+  assign bg_shared_busy = fg_count_page;
+
+  // Shared ports
+  always_comb begin
+    dir_read_enable = 1'b0;
+    dir_read_set    = op_set;
+    if (dir_owner == OWN_FG && (fg_state == F_DIR_REQ || fg_state == F_DIRTY_REQ || fg_state == F_ECC_REQ)) begin
+      dir_read_enable = 1'b1;
+      dir_read_set    = fg_state == F_DIR_REQ ? op_set : fg_slot[13:1];
+    end
+    if (dir_owner == OWN_BG && (bg_state == B_CHK_DIR_REQ || bg_state == B_CHK_END_REQ ||
+                                bg_state == B_SNAP_DIR_REQ || bg_state == B_END_DIR_REQ ||
+                                bg_state == B_ABORT_REQ)) begin
+      dir_read_enable = 1'b1;
+      dir_read_set    = bg_slot[13:1];
+      if (bg_state == B_CHK_DIR_REQ || bg_state == B_CHK_END_REQ) dir_read_set = fill_slot_q[13:1];
+    end
+
+    dir_write_enable = 1'b0;
+    dir_write_set    = op_set;
+    dir_write_word   = fg_dir_word;
+    dir_write_victim = fg_dir_victim;
+    if (dir_owner == OWN_FG && fg_dir_write) begin
+      dir_write_enable = 1'b1;
+      dir_write_set    = fg_state == F_ACT ? op_set : fg_slot[13:1];
+    end
+    if (dir_owner == OWN_BG && bg_dir_write) begin
+      dir_write_enable = 1'b1;
+      dir_write_set    = bg_state == B_CHK_END_MOD ? fill_slot_q[13:1] : bg_slot[13:1];
+      dir_write_word   = bg_dir_word;
+      dir_write_victim = dir_read_victim;
+    end
+
+    delta_lookup     = 1'b0;
+    delta_lookup_key = {fg_slot, fg_entry};
+    if (delta_owner == OWN_FG && fg_state == F_DELTA_REQ) delta_lookup = 1'b1;
+    if (delta_owner == OWN_BG && bg_state == B_ENT_REQ) begin
+      delta_lookup     = 1'b1;
+      delta_lookup_key = {bg_slot, bg_entry};
+    end
+
+    delta_write           = 1'b0;
+    delta_write_way       = fg_delta_way;
+    delta_write_key       = {fg_slot, fg_entry};
+    delta_write_valid     = fg_delta_valid;
+    delta_write_pending   = fg_new_pend;
+    delta_write_in_flight = fg_infl;
+    if (delta_owner == OWN_FG && fg_delta_write) delta_write = 1'b1;
+    if (delta_owner == OWN_BG && bg_delta_write) begin
+      delta_write           = 1'b1;
+      delta_write_way       = delta_hit_way;
+      delta_write_key       = {bg_slot, bg_entry};
+      delta_write_valid     = bg_delta_valid;
+      delta_write_pending   = bg_delta_pend_new;
+      delta_write_in_flight = bg_delta_infl_new;
+    end
+
+    delta_event = (delta_owner == OWN_FG && fg_delta_write && !fg_delta_valid && fg_hit_q) ||
+                  (delta_owner == OWN_BG && bg_delta_write && !bg_delta_valid) ||
+                  (bg_state == B_EVENT && bg_delta_events && !fg_slot_event);
+
+    // counts and the dirty FIFO, requests first
+    epoch_update       = 1'b0;
+    epoch_update_value = open_epoch[5:0];
+    epoch_up           = 1'b1;
+    dirty_push         = 1'b0;
+    dirty_push_data    = {fg_slot, open_epoch};
+    if (fg_count_page) begin
+      epoch_update = 1'b1;
+      dirty_push   = fg_became_dirty;
+    end else if (bg_state == B_EPOCH_UP && bg_pend) begin
+      epoch_update       = !infl_pend_counted[bg_infl];
+      epoch_update_value = infl_pend_epoch_read[5:0];
+      dirty_push         = 1'b1;
+      dirty_push_data    = {bg_slot, infl_pend_epoch_read};
+    end else if (bg_state == B_EPOCH_DOWN && infl_counted[bg_infl]) begin
+      epoch_update       = 1'b1;
+      epoch_update_value = infl_epoch_read;
+      epoch_up           = 1'b0;
+    end else if (bg_state == B_CHAIN_UP && bg_counted && !infl_pend_counted[bg_infl]) begin
+      epoch_update       = 1'b1;
+      epoch_update_value = bg_epoch[5:0];
+    end else if (bg_state == B_CHAIN_DOWN && infl_counted[bg_infl]) begin
+      epoch_update       = 1'b1;
+      epoch_update_value = infl_epoch_read;
+      epoch_up           = 1'b0;
+    end else if (bg_state == B_REPUSH) begin
+      dirty_push         = 1'b1;
+      dirty_push_data    = {bg_slot, bg_epoch};
+    end
+
+    fill_push      = 1'b0;
+    fill_push_data = {op_bucket, decision_slot_q};
+    if (fg_state == F_ACT && decision_q == D_FILL) fill_push = 1'b1;
+    else if ((bg_state == B_RF_FILL || bg_state == B_REFETCH) && !fg_fill_soon && fill_queue_count != 3'd4) begin
+      fill_push      = 1'b1;
+      fill_push_data = bg_state == B_RF_FILL ? {refill_tag, refill_slot[13:1], SHARD_BITS, refill_slot}
+                                             : {chk_bucket, fill_slot_q};
+    end
+
+    lost_push      = bg_state == B_ENT_MOD && bg_op == OP_RESTORE && delta_hit && !bg_keep;
+    lost_push_data = {bg_slot, bg_entry};
+  end
+
+  assign dirty_read = bg_state == B_SNAP_HEAD_RD;
+
+  // FLUSH AND EVENT OUTPUTS OF THE BACKGROUND SEQUENCER
+  assign stream_push_image   = bg_image;
+  assign stream_push_resend  = bg_op == OP_RESEND;
+  assign stream_push_slot    = bg_slot;
+  assign stream_push_bucket  = {bg_tag, bg_slot[13:1], SHARD_BITS};
+  assign stream_push_version = bg_version;
+  assign stream_push         = (bg_state == B_END_DIR_MOD && bg_op == OP_SNAPSHOT) ||
+                               (bg_state == B_CHAIN_END) ||
+                               (bg_state == B_PAGE_RD_WAIT && bg_acc_finish && bg_burst == 2'd3 &&
+                                bg_op == OP_RESEND && !bg_read_bad && !acc_finish_bad);
+
+  assign infl_write_new        = bg_state == B_END_DIR_MOD && bg_op == OP_SNAPSHOT;
+  assign infl_write_chain      = bg_state == B_CHAIN_END;
+  assign infl_write_index      = bg_infl;
+  assign infl_write_version    = bg_version;
+  assign infl_write_epoch      = bg_epoch;
+  assign infl_write_slot       = bg_slot;
+  assign infl_write_tag        = bg_tag;
+  assign infl_pend_write       = fg_first_pending;
+  assign infl_pend_index       = fg_infl_index;
+  assign infl_pend_epoch_value = open_epoch;
+  assign infl_read_index       = bg_infl;
+  assign infl_resend_index     = rsd_index_q;
+
+  assign bg_slot_event = bg_state == B_EVENT && !fg_slot_event;
+  assign bg_event_slot = bg_slot;
+
+  assign freed_valid  = freed_valid_q;
+  assign freed_fp     = freed_fp_q;
+  assign freed_extent = freed_extent_q;
+
+  logic fill_done_refill;
+  assign fill_done_refill = refill_active && refill_phase == REFILL_WAIT && fill_done_slot == refill_slot;
+
+  // Background state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bg_state           <= B_IDLE;
+      bg_op              <= OP_SNAPSHOT;
+      bg_claim_valid     <= 1'b0;
+      dirty_read_pointer <= '0;
+      image_busy         <= '0;
+      infl_valid         <= '0;
+      infl_acked         <= '0;
+      infl_pend_valid    <= '0;
+      infl_counted       <= '0;
+      infl_pend_counted  <= '0;
+      resend_pending     <= 1'b0;
+      fill_count         <= '0;
+      refill_active      <= 1'b0;
+      failed_valid       <= 1'b0;
+      freed_valid_q      <= 1'b0;
+      bg_delta_events    <= 1'b0;
+      for (int r = 0; r < RECORDS; r++) record_state[r] <= RECORD_FREE;
+    end else begin
+      // table updates from outside the sequencer
+      if (ack_match) infl_acked[ack_b_index] <= 1'b1;
+      if (fg_first_pending) begin
+        infl_pend_valid[fg_infl_index] <= 1'b1;
+        infl_pend_counted[fg_infl_index] <= !infl_counted[fg_infl_index];
+      end
+      if (stream_done) image_busy[stream_image[stream_head]] <= 1'b0;
+      if (resend_valid && resend_ready) begin
+        resend_pending <= 1'b1;
+        resend_slot_q  <= resend_slot;
+      end
+      if (freed_valid_q && freed_ready) freed_valid_q <= 1'b0;
+      if (fill_push && fg_state == F_ACT && failed_same) failed_valid <= 1'b0;
+      if (fg_refill) begin
+        refill_active <= 1'b1;
+        refill_slot   <= fg_slot;
+        refill_tag    <= way_tag[fg_slot[0]];
+        refill_state  <= fg_page_state;
+        refill_phase  <= REFILL_SAVE;
+      end
+
+      case (bg_state)
+        B_IDLE: begin
+          bg_burst        <= '0;
+          bg_entry        <= '0;
+          bg_read_bad     <= 1'b0;
+          bg_removed      <= 1'b0;
+          bg_delta_events <= 1'b0;
+          if (bg_settled) begin
+            case (bg_choice)
+              C_FILL_DATA: begin
+                fill_count <= '0;
+                bg_state   <= B_FILL_RECV;
+              end
+              C_FILL_DONE: begin
+                fill_slot_q <= fill_done_slot;
+                chk_refill  <= fill_done_refill;
+                bg_slot     <= fill_done_slot;
+                bg_op       <= OP_CHECK;
+                bg_base     <= WORK_AREA;
+                bg_state    <= B_CHK_DIR_REQ;
+              end
+              C_SAVE: begin
+                bg_op    <= OP_SAVE;
+                bg_state <= B_RF_SAVE;
+              end
+              C_DROP: begin
+                bg_op    <= OP_DROP;
+                bg_slot  <= refill_slot;
+                bg_infl  <= drop_index_q;
+                for (int r = 0; r < RECORDS; r++)
+                  if (record_state[r] == RECORD_ACK && record_infl[r] == drop_index_q) record_state[r] <= RECORD_SEND;
+                bg_state <= B_ENT_NEXT;
+              end
+              C_RF_FILL: bg_state <= B_RF_FILL;
+              C_FREED: begin
+                bg_copy   <= '0;
+                bg_record <= record_send_index_q;
+                bg_state  <= B_FREED_RD;
+              end
+              C_MERGE: begin
+                bg_op    <= OP_MERGE;
+                bg_infl  <= merge_index_q;
+                bg_state <= B_MRG_START;
+              end
+              C_RESEND:   bg_state <= B_RSD_START;
+              C_SNAPSHOT: bg_state <= B_SNAP_HEAD_RD;
+              default: ;
+            endcase
+          end
+        end
+
+        // fill chunk: take 32 words, then write them to the live page
+        B_FILL_RECV: if (fill_data_valid) begin
+          if (fill_count == 5'd0) begin
+            fill_slot_q  <= fill_data_slot;
+            fill_chunk_q <= fill_data_chunk;
+          end
+          fill_count <= fill_count + 1'b1;
+          if (fill_data_last) bg_state <= B_FILL_WRITE;
+        end
+        B_FILL_WRITE: if (bg_acc_grant) bg_state <= B_FILL_WAIT;
+        B_FILL_WAIT:  if (bg_acc_finish) bg_state <= B_IDLE;
+
+        // complete fill: read it back and check it before the page is used
+        B_CHK_DIR_REQ: if (dir_owner == OWN_BG) bg_state <= B_CHK_DIR_W1;
+        B_CHK_DIR_W1:  bg_state <= B_CHK_DIR;
+        B_CHK_DIR: begin
+          bg_tag   <= way_tag[fill_slot_q[0]];
+          bg_state <= B_PAGE_RD;
+        end
+        B_CHK_RD: begin
+          if (chk_sub >= 3'd2 && bg_entry == 4'd10) bg_state <= B_CHK_END_REQ;
+          else if (chk_sub >= 3'd2 && !bg_map_word[5'(bg_entry)]) bg_entry <= bg_entry + 1'b1;
+          else bg_state <= B_CHK_WAIT;
+        end
+        B_CHK_WAIT: bg_state <= B_CHK_WORD;
+        B_CHK_WORD: begin
+          bg_state <= B_CHK_RD;
+          case (chk_sub)
+            3'd0: begin
+              if (buffer_word != {2'b00, chk_bucket}) chk_ok <= 1'b0;
+              chk_sub <= 3'd1;
+            end
+            3'd1: begin
+              bg_map_word <= buffer_word;
+              bg_entry    <= '0;
+              chk_sub     <= 3'd2;
+            end
+            3'd2: begin
+              chk_tag <= bg_entry[0] ? buffer_word[31:16] : buffer_word[15:0];
+              chk_sub <= 3'd3;
+            end
+            3'd3: begin
+              if (buffer_word[31:2] != chk_bucket) chk_ok <= 1'b0;
+              chk_sub <= 3'd4;
+            end
+            default: begin
+              if (buffer_word[15:0] != chk_tag) chk_ok <= 1'b0;
+              bg_entry <= bg_entry + 1'b1;
+              chk_sub  <= 3'd2;
+            end
+          endcase
+        end
+        B_CHK_END_REQ: if (dir_owner == OWN_BG) bg_state <= B_CHK_END_W1;
+        B_CHK_END_W1:  bg_state <= B_CHK_END_MOD;
+        B_CHK_END_MOD: begin
+          if (bg_read_bad) begin
+            if (chk_refill) begin
+              refill_phase <= REFILL_FILL;
+              bg_state     <= B_IDLE;
+            end else begin
+              bg_state <= B_REFETCH;
+            end
+          end else if (chk_refill) begin
+            if (chk_ok) begin
+              bg_op    <= OP_RESTORE;
+              bg_entry <= '0;
+              bg_state <= B_ENT_NEXT;
+            end else begin
+              refill_phase <= REFILL_FILL;
+              bg_state     <= B_IDLE;
+            end
+          end else begin
+            if (!chk_ok && fill_way_state == WAY_FILLING) begin
+              failed_valid  <= 1'b1;
+              failed_bucket <= chk_bucket;
+            end
+            bg_state <= B_EVENT;
+          end
+        end
+        B_REFETCH: if (!fg_fill_soon && fill_queue_count != 3'd4) bg_state <= B_IDLE;
+
+        // snapshot of the oldest dirty page
+        B_SNAP_HEAD_RD: bg_state <= B_SNAP_HEAD_Q;
+        B_SNAP_HEAD_Q: begin
+          head_q   <= dirty_head;
+          bg_state <= B_SNAP_HEAD;
+        end
+        B_SNAP_HEAD: begin
+          if (refill_active && head_q[21:8] == refill_slot) begin
+            bg_slot            <= head_q[21:8];
+            bg_epoch           <= head_q[7:0];
+            dirty_read_pointer <= dirty_read_pointer + 1'b1;
+            bg_state           <= B_REPUSH;
+          end else if (bg_can_claim) begin
+            bg_op              <= OP_SNAPSHOT;
+            bg_slot            <= head_q[21:8];
+            bg_epoch           <= head_q[7:0];
+            bg_claim_valid     <= 1'b1;
+            bg_claim_slot      <= head_q[21:8];
+            bg_infl            <= infl_free_index_q;
+            bg_image           <= image_pick_q;
+            image_busy[image_pick_q] <= 1'b1;
+            bg_base            <= {1'b0, image_pick_q, 7'd0};
+            dirty_read_pointer <= dirty_read_pointer + 1'b1;
+            bg_state           <= B_SNAP_DIR_REQ;
+          end
+        end
+        B_SNAP_DIR_REQ: if (dir_owner == OWN_BG) bg_state <= B_SNAP_DIR_W1;
+        B_SNAP_DIR_W1:  bg_state <= B_SNAP_DIR;
+        B_SNAP_DIR: begin
+          bg_tag   <= way_tag[bg_slot[0]];
+          bg_state <= B_PAGE_RD;
+        end
+        B_REPUSH: if (!bg_shared_busy) bg_state <= B_IDLE;
+
+        // merge of an acknowledged flush
+        B_MRG_START: begin
+          bg_slot    <= infl_slot_read;
+          bg_tag     <= infl_tag_read;
+          bg_version <= infl_version_read;
+          bg_state   <= B_MRG_CLAIM;
+        end
+        B_MRG_CLAIM: if (bg_can_claim) begin
+          bg_claim_valid <= 1'b1;
+          bg_claim_slot  <= bg_slot;
+          bg_image       <= image_pick_q;
+          image_busy[image_pick_q] <= 1'b1;
+          bg_base        <= {1'b0, image_pick_q, 7'd0};
+          for (int r = 0; r < RECORDS; r++)
+            if (record_state[r] == RECORD_ACK && record_infl[r] == bg_infl) record_state[r] <= RECORD_SEND;
+          bg_state       <= B_PAGE_RD;
+        end
+
+        // flush sent again from its snapshot slot
+        B_RSD_START: begin
+          if (!rsd_found_q) begin
+            resend_pending <= 1'b0;
+            bg_state       <= B_IDLE;
+          end else if (image_free_q) begin
+            bg_op      <= OP_RESEND;
+            bg_slot    <= infl_slot_resend;
+            bg_tag     <= infl_tag_resend;
+            bg_version <= infl_version_resend;
+            bg_image   <= image_pick_q;
+            image_busy[image_pick_q] <= 1'b1;
+            bg_base    <= {1'b0, image_pick_q, 7'd0};
+            resend_pending <= 1'b0;
+            bg_state   <= B_PAGE_RD;
+          end else begin
+            bg_state <= B_IDLE;
+          end
+        end
+
+        // page read in bursts
+        B_PAGE_RD: if (bg_acc_grant) bg_state <= B_PAGE_RD_WAIT;
+        B_PAGE_RD_WAIT: if (bg_acc_finish) begin
+          bg_burst <= bg_burst + 1'b1;
+          if (acc_finish_bad) bg_read_bad <= 1'b1;
+          if (bg_burst != 2'd3) bg_state <= B_PAGE_RD;
+          else begin
+            case (bg_op)
+              OP_RESEND: begin
+                // A resend whose snapshot cannot be read is dropped and asked for again on time-out.
+                if (bg_read_bad || acc_finish_bad) image_busy[bg_image] <= 1'b0;
+                bg_state <= B_IDLE;
+              end
+              OP_CHECK: begin
+                chk_ok   <= 1'b1;
+                chk_sub  <= 3'd0;
+                bg_entry <= '0;
+                if (bg_read_bad || acc_finish_bad) bg_state <= B_CHK_END_REQ;
+                else                               bg_state <= B_CHK_RD;
+              end
+              default: begin
+                if (bg_read_bad || acc_finish_bad) bg_state <= B_ABORT_REQ;
+                else                               bg_state <= B_HDR_RD1;
+              end
+            endcase
+          end
+        end
+
+        // uncorrectable error in a snapshot or merge read: put the page back and start its refill
+        B_ABORT_REQ: if (dir_owner == OWN_BG) bg_state <= B_ABORT_W1;
+        B_ABORT_W1:  bg_state <= B_ABORT_MOD;
+        B_ABORT_MOD: begin
+          if (!refill_active) begin
+            refill_active <= 1'b1;
+            refill_slot   <= bg_slot;
+            refill_tag    <= way_tag[bg_slot[0]];
+            refill_state  <= bg_way_state;
+            refill_phase  <= REFILL_SAVE;
+          end
+          image_busy[bg_image] <= 1'b0;
+          bg_claim_valid <= 1'b0;
+          if (bg_op == OP_SNAPSHOT) bg_state <= B_REPUSH;
+          else                      bg_state <= B_IDLE;
+        end
+
+        B_HDR_RD1: bg_state <= B_HDR_RD2;
+        B_HDR_RD2: begin
+          if (bg_op == OP_SNAPSHOT) bg_version <= buf_rdata_a;
+          bg_state <= B_HDR_CAP;
+        end
+        B_HDR_CAP: begin
+          if (bg_op == OP_SNAPSHOT) bg_version <= bg_version + 1'b1;
+          bg_map_word <= buf_rdata_a;
+          bg_entry    <= '0;
+          bg_state    <= B_ENT_NEXT;
+        end
+
+        // entries of the page
+        B_ENT_NEXT: begin
+          if (bg_entry == 4'd10) begin
+            case (bg_op)
+              OP_DROP:    bg_state <= B_EPOCH_UP;
+              OP_RESTORE: bg_state <= B_PAGE_WR;
+              default:    bg_state <= B_HDR_WR1;
+            endcase
+          end else if ((bg_op == OP_DROP || bg_op == OP_RESTORE || bg_map_word[5'(bg_entry)]) &&
+                       !(bg_op == OP_RESTORE && lost_count == 4'(LOSTS)))
+            bg_state <= B_ENT_REQ;
+          else if (!(bg_op == OP_RESTORE && lost_count == 4'(LOSTS)))
+            bg_entry <= bg_entry + 1'b1;
+        end
+        B_ENT_REQ: if (delta_owner == OWN_BG) bg_state <= B_ENT_W1;
+        B_ENT_W1:  bg_state <= B_ENT_W2;
+        B_ENT_W2:  bg_state <= B_ENT_MOD;
+        B_ENT_MOD: begin
+          bg_amount     <= delta_hit ? bg_delta_amount : 13'sd0;
+          bg_entry_pend <= delta_hit ? delta_pending : 13'sd0;
+          if (bg_op == OP_MERGE) bg_state <= B_CNT_RD;
+          else if ((bg_op == OP_SNAPSHOT || bg_op == OP_CHAIN) && delta_hit && bg_delta_amount != 13'sd0)
+            bg_state <= B_CNT_RD;
+          else if (bg_op == OP_RESTORE && delta_hit && bg_keep)
+            bg_state <= B_TOK_RD;
+          else begin
+            bg_entry <= bg_entry + 1'b1;
+            bg_state <= B_ENT_NEXT;
+          end
+        end
+        B_CNT_RD:   bg_state <= B_CNT_WAIT;
+        B_CNT_WAIT: bg_state <= B_CNT_ADD;
+        B_CNT_ADD:  bg_state <= B_CNT_WR;
+        B_CNT_WR: begin
+          // zero-count removal: the entry leaves the map and its fingerprint and extent are kept for FREED
+          if (bg_op == OP_MERGE && counted_word == 32'd0 && bg_entry_pend == 13'sd0 && record_free_available) begin
+            bg_record <= record_free_index;
+            bg_state  <= B_RM_TAG_RD;
+          end else begin
+            bg_entry <= bg_entry + 1'b1;
+            bg_state <= B_ENT_NEXT;
+          end
+        end
+        B_RM_TAG_RD:   bg_state <= B_RM_TAG_WAIT;
+        B_RM_TAG_WAIT: bg_state <= B_RM_TAG_WR;
+        B_RM_TAG_WR: begin
+          bg_map_word[5'(bg_entry)] <= 1'b0;
+          bg_removed <= 1'b1;
+          bg_copy    <= '0;
+          record_state[bg_record] <= RECORD_SNAP;
+          record_slot[bg_record]  <= bg_slot;
+          bg_state   <= B_RM_COPY_RD;
+        end
+        B_RM_COPY_RD: bg_state <= B_RM_COPY_WR;
+        B_RM_COPY_WR: begin
+          bg_copy <= bg_copy + 1'b1;
+          if (bg_copy == 4'd9) begin
+            bg_entry <= bg_entry + 1'b1;
+            bg_state <= B_ENT_NEXT;
+          end else bg_state <= B_RM_COPY_RD;
+        end
+        B_TOK_RD:   bg_state <= B_TOK_WAIT;
+        B_TOK_WAIT: bg_state <= B_TOK_WR;
+        B_TOK_WR: begin
+          bg_entry <= bg_entry + 1'b1;
+          bg_state <= B_ENT_NEXT;
+        end
+
+        B_HDR_WR1: begin
+          if (bg_op == OP_MERGE && !bg_removed) bg_state <= B_PAGE_WR;
+          else                                  bg_state <= B_HDR_WR2;
+        end
+        B_HDR_WR2: bg_state <= B_PAGE_WR;
+
+        // page write in bursts
+        B_PAGE_WR: if (bg_acc_grant) bg_state <= B_PAGE_WR_WAIT;
+        B_PAGE_WR_WAIT: if (bg_acc_finish) begin
+          bg_burst <= bg_burst + 1'b1;
+          if (bg_burst != 2'd3) bg_state <= B_PAGE_WR;
+          else begin
+            case (bg_op)
+              OP_MERGE: begin
+                if (bg_removed) begin
+                  // The removal goes out at once as a new snapshot, taken in the same page access.
+                  bg_op      <= OP_CHAIN;
+                  bg_version <= bg_version + 1'b1;
+                  bg_epoch   <= bg_pend ? infl_pend_epoch_read : open_epoch;
+                  bg_counted <= bg_pend;
+                  bg_entry   <= '0;
+                  bg_state   <= B_ENT_NEXT;
+                end else bg_state <= B_EPOCH_UP;
+              end
+              OP_CHAIN:   bg_state <= B_CHAIN_UP;
+              OP_RESTORE: bg_state <= B_END_DIR_REQ;
+              default:    bg_state <= B_END_DIR_REQ;
+            endcase
+          end
+        end
+
+        // The newer epoch is counted before the older one is released, so no epoch is passed too early.
+        B_EPOCH_UP:   if (!bg_shared_busy) bg_state <= B_EPOCH_DOWN;
+        B_EPOCH_DOWN: if (!bg_shared_busy) begin
+          if (bg_op == OP_DROP) bg_state <= B_DROP_END;
+          else                  bg_state <= B_END_DIR_REQ;
+        end
+        B_DROP_END: begin
+          infl_valid[bg_infl] <= 1'b0;
+          if (refill_state == WAY_EVICT_FLUSH && !bg_pend) begin
+            refill_state <= WAY_INVALID;
+            bg_state     <= B_END_DIR_REQ;
+          end else begin
+            if (refill_state == WAY_EVICT_FLUSH) refill_state <= WAY_EVICTING;
+            else                                 refill_state <= bg_pend ? WAY_DIRTY : WAY_CLEAN;
+            refill_phase <= REFILL_FILL;
+            bg_state     <= B_IDLE;
+          end
+        end
+        B_CHAIN_UP:   if (!bg_shared_busy) bg_state <= B_CHAIN_DOWN;
+        B_CHAIN_DOWN: if (!bg_shared_busy) bg_state <= B_CHAIN_END;
+        B_CHAIN_END: begin
+          infl_acked[bg_infl]      <= 1'b0;
+          infl_pend_valid[bg_infl] <= 1'b0;
+          infl_counted[bg_infl]    <= bg_counted;
+          infl_pend_counted[bg_infl] <= 1'b0;
+          for (int r = 0; r < RECORDS; r++)
+            if (record_state[r] == RECORD_SNAP && record_slot[r] == bg_slot) begin
+              record_state[r] <= RECORD_ACK;
+              record_infl[r]  <= bg_infl;
+            end
+          bg_claim_valid <= 1'b0;
+          bg_state       <= B_EVENT;
+        end
+
+        B_END_DIR_REQ: if (dir_owner == OWN_BG) bg_state <= B_END_DIR_W1;
+        B_END_DIR_W1:  bg_state <= B_END_DIR_MOD;
+        B_END_DIR_MOD: begin
+          case (bg_op)
+            OP_SNAPSHOT: begin
+              infl_valid[bg_infl]      <= 1'b1;
+              infl_acked[bg_infl]      <= 1'b0;
+              infl_pend_valid[bg_infl] <= 1'b0;
+              infl_counted[bg_infl]    <= 1'b1;
+              infl_pend_counted[bg_infl] <= 1'b0;
+              infl_slot[bg_infl]       <= bg_slot;
+              infl_tag[bg_infl]        <= bg_tag;
+            end
+            OP_MERGE: begin
+              infl_valid[bg_infl]  <= 1'b0;
+              image_busy[bg_image] <= 1'b0;
+            end
+            default: begin
+              // refill finished, or ended by the eviction it was part of
+              refill_active   <= 1'b0;
+              bg_delta_events <= 1'b1;
+            end
+          endcase
+          bg_claim_valid <= 1'b0;
+          bg_state       <= B_EVENT;
+        end
+
+        // refill: save the last-token words, then request the fill
+        B_RF_SAVE: if (bg_acc_grant) bg_state <= B_RF_SAVE_WAIT;
+        B_RF_SAVE_WAIT: if (bg_acc_finish) begin
+          token_bad[bg_entry] <= acc_finish_bad;
+          bg_entry <= bg_entry + 1'b1;
+          if (bg_entry != 4'd9) bg_state <= B_RF_SAVE;
+          else begin
+            refill_phase <= (refill_state == WAY_FLUSHING || refill_state == WAY_EVICT_FLUSH) ?
+                            REFILL_DROP : REFILL_FILL;
+            bg_state <= B_IDLE;
+          end
+        end
+        B_RF_FILL: if (!fg_fill_soon && fill_queue_count != 3'd4) begin
+          refill_phase <= REFILL_WAIT;
+          bg_state     <= B_IDLE;
+        end
+
+        // FREED of an acknowledged removal
+        B_FREED_RD: begin
+          bg_copy <= bg_copy + 1'b1;
+          if (bg_copy != 4'd0) begin
+            if (bg_copy <= 4'd8) freed_fp_q <= {freed_fp_q[223:0], buf_rdata_a};
+            if (bg_copy == 4'd9)  freed_extent_q[63:32] <= buf_rdata_a;
+            if (bg_copy == 4'd10) freed_extent_q[31:0]  <= buf_rdata_a;
+          end
+          if (bg_copy == 4'd10) begin
+            freed_valid_q <= 1'b1;
+            record_state[bg_record] <= RECORD_FREE;
+            bg_state <= B_IDLE;
+          end
+        end
+
+        // wake the requests waiting on the page
+        B_EVENT: if (!fg_slot_event) bg_state <= B_IDLE;
+
+        default: bg_state <= B_IDLE;
+      endcase
+    end
+  end
+
+  // EVENTS
+  always_ff @(posedge clk) begin
+    if (rst) event_pulse <= '0;
+    else begin
+      event_pulse[0] <= fg_state == F_ACT && decision_q == D_CLAIM;
+      event_pulse[1] <= fill_push && fg_state == F_ACT;
+      event_pulse[2] <= fg_state == F_INS_HDR_WAIT && fg_acc_finish;
+      event_pulse[3] <= fg_state == F_ABSENT && op_kind == SREQ_REFERENCE && map_full;
+      event_pulse[4] <= stream_push && !stream_push_resend;
+      event_pulse[5] <= ack_b_valid && !ack_match;
+      event_pulse[6] <= acc_corrected;
+      event_pulse[7] <= acc_uncorrectable;
+    end
+  end
+
+endmodule

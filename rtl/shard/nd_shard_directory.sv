@@ -1,0 +1,61 @@
+// Page directory of one shard, 8K sets of two ways plus a victim bit per set.
+module nd_shard_directory (
+  input  logic        clk,
+  input  logic        rst,
+  output logic        ready,             // clear after reset finished
+
+  input  logic        read_enable,
+  input  logic [12:0] read_set,
+  output logic [35:0] read_word,         // two cycles after read_enable
+  output logic        read_victim,
+
+  input  logic        write_enable,
+  input  logic [12:0] write_set,
+  input  logic [35:0] write_word,
+  input  logic        write_victim
+);
+
+  logic [13:0] clear_count;
+  logic        clearing;
+
+  // CLEAR SWEEP
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_count <= '0;
+      clearing    <= 1'b1;
+    end else if (clearing) begin
+      clear_count <= clear_count + 1'b1;
+      if (clear_count == 14'd8191) clearing <= 1'b0;
+    end
+  end
+
+  assign ready = !clearing;
+
+  logic        ram_write;
+  logic [12:0] ram_set;
+  logic [35:0] ram_word;
+  logic        ram_victim;
+
+  assign ram_write  = clearing || write_enable;
+  assign ram_set    = clearing ? clear_count[12:0] : write_set;
+  assign ram_word   = clearing ? 36'd0 : write_word;
+  assign ram_victim = clearing ? 1'b0 : write_victim;
+
+  logic [35:0] word_raw;
+  logic        victim_raw;
+
+  nd_shard_ram #(.WIDTH(36), .DEPTH(8192)) ways (
+    .clk, .write_enable(ram_write), .write_address(ram_set), .write_data(ram_word),
+    .read_enable, .read_address(read_set), .read_data(word_raw));
+
+  nd_shard_ram #(.WIDTH(1), .DEPTH(8192)) victims (
+    .clk, .write_enable(ram_write), .write_address(ram_set), .write_data(ram_victim),
+    .read_enable, .read_address(read_set), .read_data(victim_raw));
+
+  // Output register after the block select, so the tag compare starts from a flop.
+  always_ff @(posedge clk) begin
+    read_word   <= word_raw;
+    read_victim <= victim_raw;
+  end
+
+endmodule

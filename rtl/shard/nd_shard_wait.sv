@@ -1,0 +1,165 @@
+// Table of requests waiting on a slot, on delta room or behind an earlier request to the same page.
+module nd_shard_wait #(
+  parameter int ENTRIES = 32
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // Both choices below are registered. The user takes at most one of them per request and spends longer
+  // than a cycle on it, so a choice one cycle old is never taken twice.
+  output logic        free_available,
+  output logic [4:0]  free_index,
+
+  // Page chain of a new request, and the waiters of the two slots of its set. The key is the set and the
+  // low tag bits, so two buckets can share a chain, which only costs waiting. A request only ever waits
+  // on a slot of its own set, so an entry keeps just the way of that slot.
+  input  logic [15:0] match_key,
+  output logic        match_any,          // registered, one cycle after match_key
+  output logic [4:0]  match_tail,
+
+  input  logic        query_exclude_valid,
+  input  logic [4:0]  query_exclude,
+  output logic        query_waiters_0,    // registered
+  output logic        query_waiters_1,
+
+  // park a new request or park a replayed one again
+  input  logic        park_valid,
+  input  logic [4:0]  park_index,
+  input  logic        park_new,
+  input  logic        park_chain,         // new request behind park_after
+  input  logic [4:0]  park_after,
+  input  logic [15:0] park_key,
+  input  logic [1:0]  park_kind,          // WAIT_SLOT, WAIT_DELTA, WAIT_CHAIN
+  input  logic        park_way,
+  input  logic        park_ready_now,
+
+  input  logic        loaded_valid,
+  input  logic [4:0]  loaded_index,
+
+  input  logic        retire_valid,
+  input  logic [4:0]  retire_index,
+
+  input  logic        slot_event_valid,
+  input  logic [13:0] slot_event,
+  input  logic        delta_event,
+
+  output logic        replay_valid,
+  output logic [4:0]  replay_index,
+  input  logic        replay_take
+);
+
+  localparam logic [1:0] WAIT_SLOT  = 2'd0;
+  localparam logic [1:0] WAIT_DELTA = 2'd1;
+  localparam logic [1:0] WAIT_CHAIN = 2'd2;
+
+  logic [ENTRIES-1:0] valid, loaded, head, ready, has_next;
+  logic [1:0]         kind     [ENTRIES];
+  logic               way      [ENTRIES];
+  logic [15:0]        key      [ENTRIES];
+  logic [4:0]         next     [ENTRIES];
+
+  // FREE ENTRY
+  always_ff @(posedge clk) begin
+    free_available <= 1'b0;
+    free_index     <= '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (!valid[i]) begin
+        free_available <= 1'b1;
+        free_index     <= 5'(i);
+      end
+    end
+  end
+
+  // CHAIN TAIL
+  // A key has one chain, so at most one tail matches and its index is an OR of the matching bits.
+  logic [ENTRIES-1:0] tail_hit, set_hit, way_one, excluded;
+  logic [4:0]         tail_index;
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      set_hit[i]  = valid[i] && key[i][15:3] == match_key[15:3];
+      tail_hit[i] = set_hit[i] && !has_next[i] && key[i][2:0] == match_key[2:0];
+      way_one[i]  = way[i];
+      excluded[i] = kind[i] == WAIT_CHAIN || (query_exclude_valid && query_exclude == 5'(i));
+    end
+    tail_index = '0;
+    for (int i = 0; i < ENTRIES; i++) if (tail_hit[i]) tail_index = tail_index | 5'(i);
+  end
+
+  always_ff @(posedge clk) begin
+    match_any  <= |tail_hit;
+    match_tail <= tail_index;
+  end
+
+  // SLOT WAITERS
+  always_ff @(posedge clk) begin
+    query_waiters_0 <= |(set_hit & ~excluded & ~way_one);
+    query_waiters_1 <= |(set_hit & ~excluded & way_one);
+  end
+
+  // REPLAY CHOICE
+  logic [ENTRIES-1:0] eligible;
+  assign eligible = valid & loaded & head & ready;
+
+  always_ff @(posedge clk) begin
+    replay_valid <= 1'b0;
+    replay_index <= '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (eligible[i]) begin
+        replay_valid <= 1'b1;
+        replay_index <= 5'(i);
+      end
+    end
+  end
+
+  // ENTRY UPDATES
+  logic [ENTRIES-1:0] woken;
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++)
+      woken[i] = (slot_event_valid && kind[i] == WAIT_SLOT && {key[i][15:3], way[i]} == slot_event) ||
+                 (delta_event && kind[i] == WAIT_DELTA);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid    <= '0;
+      loaded   <= '0;
+      head     <= '0;
+      ready    <= '0;
+      has_next <= '0;
+    end else begin
+      ready <= ready | woken;
+
+      if (replay_take) ready[replay_index] <= 1'b0;
+
+      if (loaded_valid) loaded[loaded_index] <= 1'b1;
+
+      if (park_valid) begin
+        kind[park_index] <= park_kind;
+        way[park_index]  <= park_way;
+        ready[park_index] <= park_ready_now ||
+                             (park_kind == WAIT_SLOT && slot_event_valid && slot_event == {park_key[15:3], park_way}) ||
+                             (park_kind == WAIT_DELTA && delta_event);
+        if (park_new) begin
+          valid[park_index]    <= 1'b1;
+          loaded[park_index]   <= 1'b0;
+          has_next[park_index] <= 1'b0;
+          key[park_index]      <= park_key;
+          head[park_index]     <= !park_chain;
+          if (park_chain) begin
+            has_next[park_after] <= 1'b1;
+            next[park_after]     <= park_index;
+          end
+        end
+      end
+
+      if (retire_valid) begin
+        valid[retire_index] <= 1'b0;
+        if (has_next[retire_index]) begin
+          head[next[retire_index]]  <= 1'b1;
+          ready[next[retire_index]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

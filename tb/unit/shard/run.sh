@@ -1,0 +1,130 @@
+#!/usr/bin/env bash
+# Shard unit tests under Icarus and Verilator, plus planted faults that the testbench must catch.
+set -u
+
+repo=$(cd "$(dirname "$0")/../../.." && pwd)
+build=$repo/build/shard
+mkdir -p "$build"
+cd "$repo"
+
+rtl="rtl/common/nd_pkg.sv rtl/shard/nd_shard_ram.sv rtl/shard/nd_shard_directory.sv rtl/shard/nd_shard_delta.sv
+     rtl/shard/nd_shard_access.sv rtl/shard/nd_shard_buffer.sv rtl/shard/nd_shard_wait.sv
+     rtl/shard/nd_shard_epoch.sv rtl/shard/nd_shard.sv"
+bench="tb/unit/shard/tb_shard_memory.sv tb/unit/shard/tb_shard.sv"
+verilator_flags="--binary --timing -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY
+                 --top-module tb_shard"
+
+passed=0
+failed=0
+
+result() {
+  if [ "$2" = pass ]; then
+    passed=$((passed + 1))
+    echo "PASS $1"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $1"
+  fi
+}
+
+# A run passes only if the simulator exits cleanly and the testbench printed its pass line.
+run_test() {
+  local name=$1; shift
+  local log=$build/$name.log
+  if timeout 900 "$@" > "$log" 2>&1 && grep -q '^RESULT PASS' "$log"; then
+    result "$name" pass
+  else
+    result "$name" fail
+    grep -E 'FAIL|RESULT' "$log" | head -5
+  fi
+}
+
+# A planted fault passes only if the testbench reports a failure.
+run_mutant() {
+  local name=$1 file=$2 from=$3 to=$4
+  local dir=$build/mutant_$name
+  rm -rf "$dir"
+  mkdir -p "$dir/rtl/shard" "$dir/rtl/common"
+  cp rtl/shard/*.sv "$dir/rtl/shard/"
+  cp rtl/common/nd_pkg.sv "$dir/rtl/common/"
+  if ! grep -qF -- "$from" "$dir/$file"; then
+    result "mutant $name (fault line not found)" fail
+    return
+  fi
+  python3 - "$dir/$file" "$from" "$to" <<'EOF'
+import sys
+path, old, new = sys.argv[1:4]
+text = open(path).read()
+open(path, "w").write(text.replace(old, new, 1))
+EOF
+  local mrtl=${rtl//rtl\//$dir/rtl/}
+  if ! verilator $verilator_flags -Mdir "$dir/obj" -o sim $mrtl $bench > "$dir/build.log" 2>&1; then
+    result "mutant $name (does not build)" fail
+    return
+  fi
+  timeout 900 "$dir/obj/sim" +requests=1500 +seed=11 +ecc=1 > "$dir/run.log" 2>&1
+  if grep -q '^RESULT FAIL' "$dir/run.log"; then
+    result "mutant $name caught: $(grep -m1 ' FAIL ' "$dir/run.log" | sed 's/^[0-9]* FAIL //')" pass
+  else
+    result "mutant $name not caught" fail
+  fi
+}
+
+# LINT
+# Icarus notes every constant select in an always_comb block; those notes are its only output here.
+if verilator --lint-only -Wall tb/unit/shard/lint.vlt $rtl --top-module nd_shard > "$build/lint_verilator.log" 2>&1; then
+  result lint_verilator pass
+else
+  result lint_verilator fail
+fi
+if TMPDIR=/tmp yosys -q -p "read_slang $(echo $rtl) --top nd_shard" > "$build/lint_slang.log" 2>&1 &&
+   ! grep -qi warning "$build/lint_slang.log"; then
+  result lint_slang pass
+else
+  result lint_slang fail
+fi
+if iverilog -g2012 -Wall -o "$build/lint_icarus.vvp" -s nd_shard $rtl > "$build/lint_icarus.log" 2>&1 &&
+   ! grep -v 'constant selects in always_\* processes' "$build/lint_icarus.log" | grep -q .; then
+  result lint_icarus pass
+else
+  result lint_icarus fail
+fi
+
+# BUILD
+rm -rf "$build/tb_icarus" "$build/obj"
+if ! iverilog -g2012 -o "$build/tb_icarus" $rtl $bench > "$build/icarus_build.log" 2>&1; then
+  result "icarus build" fail
+  grep -i error "$build/icarus_build.log" | head -5
+fi
+if ! verilator $verilator_flags -Mdir "$build/obj" -o tb_verilator $rtl $bench > "$build/verilator_build.log" 2>&1; then
+  result "verilator build" fail
+  grep -i error "$build/verilator_build.log" | head -5
+fi
+
+# TESTS
+run_test icarus_seed1 vvp -n "$build/tb_icarus" +requests=120 +seed=1
+run_test icarus_memory_errors vvp -n "$build/tb_icarus" +requests=20 +seed=2 +ecc=1
+run_test verilator_seed1 "$build/obj/tb_verilator" +requests=4000 +seed=1
+run_test verilator_seed2 "$build/obj/tb_verilator" +requests=4000 +seed=2
+run_test verilator_channel_resets "$build/obj/tb_verilator" +requests=3000 +seed=3 +drops=300
+run_test verilator_slow_acks "$build/obj/tb_verilator" +requests=2000 +seed=4 +ackdelay=20000
+run_test verilator_delta_wait "$build/obj/tb_verilator" +requests=1000 +seed=5 +deltawait=1
+run_test verilator_memory_errors "$build/obj/tb_verilator" +requests=1000 +seed=6 +ecc=1 +drops=100
+
+# PLANTED FAULTS
+run_mutant merge_keeps_in_flight rtl/shard/nd_shard.sv \
+  "      OP_MERGE: bg_delta_amount = delta_in_flight;" "      OP_MERGE: begin bg_delta_amount = delta_in_flight; bg_delta_infl_new = delta_in_flight; end"
+run_mutant lookup_ignores_in_flight rtl/shard/nd_shard.sv \
+  "      fg_total       <= entry_count + 32'(delta_hit ? delta_pending : 13'sd0) +" \
+  "      fg_total       <= entry_count + 32'(delta_hit ? delta_pending : 13'sd0) + 32'd0 * "
+run_mutant epoch_released_first rtl/shard/nd_shard_epoch.sv \
+  "next_pages == '0)" "next_pages <= 15'd1)"
+run_mutant bad_token_kept rtl/shard/nd_shard.sv \
+  "assign bg_keep = bg_map_word[5'(bg_entry)] && !token_bad[bg_entry];" "assign bg_keep = bg_map_word[5'(bg_entry)];"
+run_mutant fill_check_ignores_tags rtl/shard/nd_shard.sv \
+  "              if (buffer_word[15:0] != chk_tag) chk_ok <= 1'b0;" ""
+run_mutant removal_without_flush rtl/shard/nd_shard.sv \
+  "                if (bg_removed) begin" "                if (1'b0) begin"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

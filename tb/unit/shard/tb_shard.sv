@@ -1,0 +1,1257 @@
+`timescale 1ns/1ps
+// Self-checking testbench of one shard against a scoreboard, a behavioural channel and a scheduler stand-in.
+module tb_shard;
+
+  // Stimulus changes at the falling edge. Ready is read just after it, the beat moves at the next rising edge,
+  // and the task resumes at the falling edge after that.
+`define HANDSHAKE(ready) begin #1; while (!(ready)) begin @(negedge clk); #1; end @(posedge clk); @(negedge clk); end
+
+  import nd_pkg::*;
+
+  localparam int SHARD = 1;
+  localparam int NB = 31;                 // buckets used
+  localparam int NB_DELTA = 25;           // buckets 16 to 24 share one delta set, 25 to 27 take memory errors
+  localparam int NB_REPLACE = 28;         // buckets 28 to 30 share a set for the replacement case
+  localparam int NB_RANDOM = 16;          // buckets of the random phases; the rest share one delta set
+  localparam int NF = 12;                 // fingerprints per bucket
+  localparam logic [15:0] SESSION = 16'h5a01;
+  localparam logic [1:0]  BG_SNAPSHOT = 2'd0;   // background operation codes of the shard
+  localparam logic [1:0]  BG_MERGE    = 2'd1;
+
+  logic clk = 1'b0;
+  logic rst;
+  always #5 clk = ~clk;
+
+  // DUT PORTS
+  logic         req_valid, req_ready;
+  logic [2:0]   req_kind;
+  logic         req_host;
+  logic [15:0]  req_token;
+  logic [8:0]   req_qidx;
+  logic [7:0]   req_handle;
+  logic [255:0] req_fp;
+  logic [63:0]  req_extent;
+  logic         rsp_valid, rsp_ready;
+  logic [3:0]   rsp_kind;
+  logic         rsp_host;
+  logic [15:0]  rsp_token;
+  logic [8:0]   rsp_qidx;
+  logic [7:0]   rsp_handle;
+  logic [63:0]  rsp_extent;
+  logic [31:0]  rsp_count, rsp_stamp;
+  logic         rsp_inserted;
+  logic [7:0]   rsp_code, rsp_epoch;
+  logic [13:0]  rsp_slot;
+  logic [3:0]   rsp_entry;
+  logic [7:0]   durable_epoch;
+  logic         lost_valid, lost_ready;
+  logic [13:0]  lost_slot;
+  logic [3:0]   lost_entry;
+  logic         freed_valid, freed_ready;
+  logic [255:0] freed_fp;
+  logic [63:0]  freed_extent;
+  logic         fill_req_valid, fill_req_ready;
+  logic [29:0]  fill_req_bucket;
+  logic [13:0]  fill_req_slot;
+  logic         fill_data_valid, fill_data_ready;
+  logic [13:0]  fill_data_slot;
+  logic [1:0]   fill_data_chunk;
+  logic [31:0]  fill_data_word;
+  logic         fill_data_last;
+  logic         fill_done_valid, fill_done_ready;
+  logic [13:0]  fill_done_slot;
+  logic         flush_valid, flush_ready, flush_first, flush_last, flush_resend;
+  logic [13:0]  flush_slot;
+  logic [29:0]  flush_bucket;
+  logic [31:0]  flush_version, flush_word;
+  logic         resend_valid, resend_ready;
+  logic [13:0]  resend_slot;
+  logic         ack_valid, ack_ready;
+  logic [29:0]  ack_bucket;
+  logic [15:0]  ack_session;
+  logic [31:0]  ack_version;
+  logic         ack_result_valid, ack_merged;
+  logic [15:0]  epoch_period_us, dirty_threshold;
+  logic         enable;
+  logic         mem_cmd_valid, mem_cmd_ready, mem_cmd_write;
+  logic [21:0]  mem_cmd_addr;
+  logic [5:0]   mem_cmd_len;
+  logic [3:0]   mem_cmd_id;
+  logic         mem_wdata_valid, mem_wdata_ready;
+  logic [31:0]  mem_wdata;
+  logic         mem_rdata_valid;
+  logic [31:0]  mem_rdata;
+  logic         mem_rdata_last;
+  logic [3:0]   mem_rdata_id;
+  logic         mem_rdata_corrected, mem_rdata_uncorrectable;
+  logic         mem_done_valid;
+  logic [3:0]   mem_done_id;
+  logic         mem_channel_up;
+  logic [7:0]   event_pulse;
+
+  nd_shard #(.SHARD(SHARD)) dut (.*, .session(SESSION));
+
+  tb_shard_memory memory (.*);
+
+  // RANDOM
+  logic [31:0] rng;
+  function automatic int unsigned random32();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 17);
+    rng = rng ^ (rng << 5);
+    return rng;
+  endfunction
+  function automatic int unsigned below(input int unsigned n);
+    return random32() % n;
+  endfunction
+
+  // CHECKS
+  int checks, errors;
+  longint cycle;
+  task automatic check(input bit condition, input string what);
+    checks++;
+    if (!condition) begin
+      errors++;
+      if (errors <= 20) $display("%0t FAIL %s", $time, what);
+    end
+  endtask
+
+  // BUCKETS AND FINGERPRINTS
+  logic [29:0]  bucket [NB];
+  logic [255:0] fps [NB][NF];
+
+  // Loops here avoid return and break, which upset one simulator's thread handling.
+  function automatic int bucket_index(input logic [29:0] value);
+    int result;
+    result = -1;
+    for (int b = 0; b < NB; b++) if (bucket[b] == value) result = b;
+    return result;
+  endfunction
+
+  // DURABLE STORE AND LOGICAL PAGES
+  logic [31:0] store_page [NB][128];
+  logic [31:0] store_version [NB];
+  logic [31:0] model_page [NB][128];
+  int          durable_change [NB];      // changes of the bucket contained in the durable page
+  int          change_count [NB];
+  int          last_image_change [NB];
+  logic [31:0] acked_version [NB];
+  logic [31:0] last_image [NB][128];
+  bit          image_outstanding [NB];
+  int          slot_of [NB];
+
+  function automatic logic [4095:0] pack_page(input int b);
+    logic [4095:0] result;
+    for (int w = 0; w < 128; w++) result[32 * w +: 32] = model_page[b][w];
+    return result;
+  endfunction
+
+  function automatic int find_entry(input int b, input logic [255:0] fp);
+    int result;
+    bit same;
+    result = -1;
+    for (int k = 9; k >= 0; k--) begin
+      if (model_page[b][2][k]) begin
+        same = 1'b1;
+        for (int w = 0; w < 8; w++)
+          if (model_page[b][8 + 12 * k + w] != fp[(7 - w) * 32 +: 32]) same = 1'b0;
+        if (same) result = k;
+      end
+    end
+    return result;
+  endfunction
+
+  // another entry with the same tag is read and rejected before the match
+  function automatic bit tag_collision(input int b, input logic [255:0] fp, input int found);
+    logic [31:0] tags;
+    bit result;
+    result = 1'b0;
+    for (int k = 0; k < 10; k++) begin
+      tags = model_page[b][3 + k / 2];
+      if (model_page[b][2][k] && k != found && (found < 0 || k < found) &&
+          (k % 2 == 1 ? tags[31:16] : tags[15:0]) == fp[15:0])
+        result = 1'b1;
+    end
+    return result;
+  endfunction
+
+  // History of logical page states after each change, searched by flush images.
+  logic [4095:0] history_page [$];
+  int            history_bucket [$];
+  int            history_change [$];
+
+  // Applied changes not yet known durable
+  int change_bucket [$];
+  int change_entry [$];
+  int change_number [$];
+  int change_epoch [$];
+  logic [7:0] newest_epoch, last_change_epoch;
+  bit         any_change;
+
+  function automatic bit epoch_at_most(input logic [7:0] a, input logic [7:0] b);
+    return 8'(b - a) < 8'd128;
+  endfunction
+
+  task automatic remove_entry(input int b, input int k);
+    model_page[b][2][k] = 1'b0;
+    if (k % 2 == 1) model_page[b][3 + k / 2][31:16] = 16'd0;
+    else            model_page[b][3 + k / 2][15:0]  = 16'd0;
+  endtask
+
+  function automatic bit all_durable();
+    bit result;
+    result = 1'b1;
+    for (int i = 0; i < change_bucket.size(); i++)
+      if (durable_change[change_bucket[i]] < change_number[i]) result = 1'b0;
+    return result;
+  endfunction
+
+  // COVERAGE
+  int cover_hit, cover_absent, cover_insert, cover_existing, cover_full, cover_decrement;
+  int cover_underflow, cover_error_absent, cover_collision, cover_merged, cover_stale, cover_resend;
+  int cover_evict, cover_fill, cover_images, cover_snapshot_overlap, cover_merge_overlap;
+  int cover_insert_overlap, cover_delta_wait, cover_removed, cover_freed, cover_memory_errors;
+  int cover_uncorrectable, cover_lost, cover_refills, cover_fill_failed;
+  bit fill_failed [NB];
+  bit corrupt_fill [NB];
+
+  // REQUEST RECORDS
+  logic [2:0]  record_kind   [2][4096];
+  int          record_bucket [2][4096];
+  int          record_finger [2][4096];
+  logic [63:0] record_extent [2][4096];
+  int          record_order  [2][4096];
+  longint      record_time   [2][4096];
+  longint      hit_cycles, hit_count, hit_worst, quiet_hit_best;
+  bit          record_live   [2][4096];
+  int          issued_to [NB];
+  int          replied_to [NB];
+  logic [15:0] next_token [2];
+  int          outstanding;
+  logic [31:0] expected_stamp;
+  int          replies;
+
+  // REPLY CHECK
+  always @(posedge clk) begin
+    if (!rst && rsp_valid && rsp_ready) check_reply();
+  end
+
+  task automatic check_reply();
+    begin
+      int h, t, b, f, k;
+      bit memory_failure;
+      logic [255:0] fp;
+      logic [31:0]  count;
+      h = rsp_host;
+      t = rsp_token[11:0];
+      check(record_live[h][t], $sformatf("reply without request host %0d token %0h", h, rsp_token));
+      b  = record_bucket[h][t];
+      f  = record_finger[h][t];
+      fp = fps[b][f];
+      record_live[h][t] = 1'b0;
+      outstanding--;
+      replies++;
+      memory_failure = rsp_kind == SRSP_ERROR && rsp_code == ERR_MEMORY;
+      if (memory_failure) begin
+        check(fill_failed[b], "ERROR(memory) without a failed fill");
+        check(rsp_stamp == 0, "ERROR(memory) carries a stamp");
+        cover_fill_failed++;
+      end else begin
+        check(rsp_stamp == expected_stamp, $sformatf("stamp %0d expected %0d", rsp_stamp, expected_stamp));
+        expected_stamp++;
+      end
+      check(record_order[h][t] == replied_to[b],
+            $sformatf("bucket %0d reply out of order (%0d, expected %0d)", b, record_order[h][t], replied_to[b]));
+      replied_to[b]++;
+      check(rsp_qidx == 9'(t) && rsp_handle == 8'(t ^ 5), "qidx or handle not echoed");
+      check(rsp_slot[13:1] == bucket[b][14:2], "slot outside the bucket's set");
+      slot_of[b] = rsp_slot;
+      k = find_entry(b, fp);
+      if (tag_collision(b, fp, k)) cover_collision++;
+      count = k >= 0 ? model_page[b][8 + 12 * k + 10] : 32'd0;
+      // An entry at count 0 may have been removed by a merge since the model last saw it.
+      if (k >= 0 && count == 0 &&
+          ((record_kind[h][t] == SREQ_LOOKUP && rsp_kind == SRSP_ABSENT) ||
+           (record_kind[h][t] == SREQ_REFERENCE && rsp_kind == SRSP_APPLIED && rsp_inserted) ||
+           (record_kind[h][t] == SREQ_DECREMENT && rsp_kind == SRSP_ERROR && rsp_code == ERR_ABSENT))) begin
+        remove_entry(b, k);
+        cover_removed++;
+        k = -1;
+      end
+      if (k < 0 && record_kind[h][t] == SREQ_REFERENCE && rsp_kind == SRSP_APPLIED && rsp_inserted &&
+          model_page[b][2][rsp_entry] && model_page[b][8 + 12 * rsp_entry + 10] == 0) begin
+        remove_entry(b, rsp_entry);
+        cover_removed++;
+      end
+      if (!memory_failure) case (record_kind[h][t])
+        SREQ_LOOKUP: begin
+          if (k >= 0) begin
+            cover_hit++;
+            if (record_time[h][t] >= 0 && !dut.op_replay) begin
+              hit_cycles += cycle - record_time[h][t];
+              hit_count++;
+              if (cycle - record_time[h][t] > hit_worst) hit_worst = cycle - record_time[h][t];
+            end
+            check(rsp_kind == SRSP_HIT, $sformatf("lookup b%0d f%0d kind %0d expected HIT", b, f, rsp_kind));
+            check(rsp_count == count, $sformatf("lookup b%0d f%0d count %0d expected %0d", b, f, rsp_count, count));
+            check(rsp_extent == {model_page[b][8 + 12 * k + 8], model_page[b][8 + 12 * k + 9]}, "lookup extent");
+            check(rsp_entry == 4'(k), "lookup entry index");
+          end else begin
+            cover_absent++;
+            check(rsp_kind == SRSP_ABSENT, $sformatf("lookup b%0d f%0d kind %0d expected ABSENT", b, f, rsp_kind));
+          end
+        end
+        SREQ_REFERENCE: begin
+          int free_k;
+          free_k = -1;
+          for (int i = 9; i >= 0; i--) if (!model_page[b][2][i]) free_k = i;
+          if (k < 0 && free_k < 0) begin
+            cover_full++;
+            check(rsp_kind == SRSP_FULL, $sformatf("reference b%0d f%0d kind %0d expected FULL", b, f, rsp_kind));
+          end else begin
+            check(rsp_kind == SRSP_APPLIED, $sformatf("reference b%0d f%0d kind %0d expected APPLIED", b, f, rsp_kind));
+            if (k >= 0) begin
+              cover_existing++;
+              check(!rsp_inserted, "reference on an existing entry reported inserted");
+              check(rsp_count == count + 1, $sformatf("reference b%0d f%0d count %0d expected %0d", b, f, rsp_count, count + 1));
+              check(rsp_extent == {model_page[b][8 + 12 * k + 8], model_page[b][8 + 12 * k + 9]}, "reference extent");
+              model_page[b][8 + 12 * k + 10] = count + 1;
+            end else begin
+              cover_insert++;
+              k = free_k;
+              check(rsp_inserted, "insert not reported");
+              check(rsp_count == 1, "insert count");
+              check(rsp_extent == record_extent[h][t], "insert extent");
+              for (int w = 0; w < 8; w++) model_page[b][8 + 12 * k + w] = fp[(7 - w) * 32 +: 32];
+              model_page[b][8 + 12 * k + 8]  = record_extent[h][t][63:32];
+              model_page[b][8 + 12 * k + 9]  = record_extent[h][t][31:0];
+              model_page[b][8 + 12 * k + 10] = 32'd1;
+              model_page[b][8 + 12 * k + 11] = 32'd0;
+              model_page[b][2][k] = 1'b1;
+              if (k % 2 == 1) model_page[b][3 + k / 2][31:16] = fp[15:0];
+              else            model_page[b][3 + k / 2][15:0]  = fp[15:0];
+            end
+            check(rsp_entry == 4'(k), $sformatf("reference entry %0d expected %0d", rsp_entry, k));
+            if (h == 1) model_page[b][8 + 12 * k + 11][31:16] = rsp_token;
+            else        model_page[b][8 + 12 * k + 11][15:0]  = rsp_token;
+          end
+        end
+        default: begin
+          if (k < 0) begin
+            cover_error_absent++;
+            check(rsp_kind == SRSP_ERROR && rsp_code == ERR_ABSENT, "decrement of an absent entry");
+          end else if (count == 0) begin
+            cover_underflow++;
+            check(rsp_kind == SRSP_ERROR && rsp_code == ERR_UNDERFLOW, "decrement below zero");
+          end else begin
+            cover_decrement++;
+            check(rsp_kind == SRSP_DECREMENTED, $sformatf("decrement b%0d kind %0d", b, rsp_kind));
+            check(rsp_count == count - 1, $sformatf("decrement b%0d count %0d expected %0d", b, rsp_count, count - 1));
+            check(rsp_entry == 4'(k), "decrement entry index");
+            model_page[b][8 + 12 * k + 10] = count - 1;
+            if (h == 1) model_page[b][8 + 12 * k + 11][31:16] = rsp_token;
+            else        model_page[b][8 + 12 * k + 11][15:0]  = rsp_token;
+          end
+        end
+      endcase
+
+      // a change gets a history entry and waits to become durable
+      if (rsp_kind == SRSP_APPLIED || rsp_kind == SRSP_DECREMENTED) begin
+        check(!epoch_at_most(rsp_epoch, durable_epoch), "change tagged with an epoch already durable");
+        change_count[b]++;
+        history_page.push_back(pack_page(b));
+        history_bucket.push_back(b);
+        history_change.push_back(change_count[b]);
+        change_bucket.push_back(b);
+        change_entry.push_back(rsp_entry);
+        change_number.push_back(change_count[b]);
+        change_epoch.push_back(rsp_epoch);
+        if (!any_change || epoch_at_most(newest_epoch, rsp_epoch)) newest_epoch = rsp_epoch;
+        last_change_epoch = rsp_epoch;
+`ifdef TRACE
+        $display("%0t change %0d of bucket %0d: kind %0d entry %0d epoch %0d count %0d", $time, change_count[b], b,
+                 rsp_kind, rsp_entry, rsp_epoch, rsp_count);
+`endif
+        any_change = 1'b1;
+      end
+    end
+  endtask
+
+  // DURABLE EPOCH CHECK
+  logic [7:0] last_durable;
+  always @(posedge clk) begin
+    if (rst) last_durable <= 8'd0;
+    else if (durable_epoch != last_durable) begin
+      check(durable_epoch == 8'(last_durable + 1), "durable epoch skipped");
+      for (int i = change_bucket.size() - 1; i >= 0; i--) begin
+        if (durable_change[change_bucket[i]] >= change_number[i]) begin
+          change_bucket.delete(i);
+          change_entry.delete(i);
+          change_number.delete(i);
+          change_epoch.delete(i);
+        end else if (epoch_at_most(8'(change_epoch[i]), durable_epoch)) begin
+          check(1'b0, $sformatf("epoch %0d durable but change %0d of bucket %0d is not",
+                                durable_epoch, change_number[i], change_bucket[i]));
+        end
+      end
+      last_durable <= durable_epoch;
+    end
+  end
+
+  // FILL SERVICE
+  logic [29:0] fill_queue_bucket [$];
+  logic [13:0] fill_queue_slot [$];
+  int          fill_requests [NB];
+
+  always @(posedge clk) begin
+    fill_req_ready <= below(100) < 70;
+    if (!rst && fill_req_valid && fill_req_ready) take_fill_request();
+  end
+
+  task automatic take_fill_request();
+    begin
+      int b;
+      b = bucket_index(fill_req_bucket);
+      check(b >= 0, "fill of an unknown bucket");
+      check(fill_req_slot[13:1] == fill_req_bucket[14:2], "fill slot outside the bucket's set");
+      if (b >= 0) fill_requests[b]++;
+      cover_fill++;
+      fill_queue_bucket.push_back(fill_req_bucket);
+      fill_queue_slot.push_back(fill_req_slot);
+    end
+  endtask
+
+  task automatic serve_fills();
+    forever begin
+      @(negedge clk);
+      if (fill_queue_bucket.size() != 0) begin
+        int b, order [4];
+        logic [13:0] slot;
+        b = bucket_index(fill_queue_bucket[0]);
+        slot = fill_queue_slot[0];
+        void'(fill_queue_bucket.pop_front());
+        void'(fill_queue_slot.pop_front());
+        repeat (5 + below(60)) @(negedge clk);
+        for (int c = 0; c < 4; c++) order[c] = c;
+        for (int c = 3; c > 0; c--) begin
+          int j, swap;
+          j = below(c + 1);
+          swap = order[c]; order[c] = order[j]; order[j] = swap;
+        end
+        for (int c = 0; c < 4; c++) begin
+          for (int w = 0; w < 32; w++) begin
+            fill_data_valid <= 1'b1;
+            fill_data_slot  <= slot;
+            fill_data_chunk <= 2'(order[c]);
+            fill_data_word  <= (corrupt_fill[b] && order[c] == 0 && w == 3) ? store_page[b][3] ^ 32'h1
+                                                                            : store_page[b][32 * order[c] + w];
+            fill_data_last  <= w == 31;
+            `HANDSHAKE(fill_data_ready)
+`ifdef TRACE
+            $display("%0t tb fill word %0d of chunk %0d sent", $time, w, order[c]);
+`endif
+            if (below(4) == 0) begin
+              fill_data_valid <= 1'b0;
+              @(negedge clk);
+            end
+          end
+        end
+        fill_failed[b]  = corrupt_fill[b];
+        corrupt_fill[b] = 1'b0;
+        fill_data_valid <= 1'b0;
+        fill_done_valid <= 1'b1;
+        fill_done_slot  <= slot;
+        `HANDSHAKE(fill_done_ready)
+        fill_done_valid <= 1'b0;
+      end
+    end
+  endtask
+
+  // FLUSH SERVICE
+  logic [31:0] image [128];
+  int          image_words;
+  int          pending_ack_bucket [$];
+  logic [31:0] pending_ack_version [$];
+  logic [15:0] pending_ack_session [$];
+  int          pending_ack_change [$];
+  longint      pending_ack_due [$];
+  bit          pending_ack_store [$];
+  logic [13:0] pending_resend [$];
+  bit          expect_merged [$];
+  int          ack_delay_max;
+  bit          hold_acks;
+  logic [319:0] image_freed [NB][10];
+  int           image_freed_count [NB];
+  logic [319:0] expected_freed [$];
+  int          resend_percent;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    flush_ready <= below(100) < 75;
+  end
+
+  always @(posedge clk) begin
+    if (rst) image_words <= 0;
+    else if (flush_valid && flush_ready) begin
+      check((image_words == 0) == flush_first, "flush first marker");
+      check((image_words == 127) == flush_last, "flush last marker");
+      image[image_words] = flush_word;
+      image_words <= image_words + 1;
+      if (flush_last) begin
+        image_words <= 0;
+        take_image();
+      end
+    end
+  end
+
+  task automatic take_image();
+    int b, found, removed_count;
+    bit same;
+    logic [4095:0] seen, state, matched;
+    b = bucket_index(flush_bucket);
+    check(b >= 0, "flush of an unknown bucket");
+    check(image[0] == {2'b00, flush_bucket}, "image bucket word");
+    check(image[1] == flush_version, "image version word");
+    check(image[2][31:16] == SESSION, "image session");
+    check(flush_slot[13:1] == flush_bucket[14:2], "flush slot");
+    if (b >= 0 && flush_resend) begin
+      cover_resend++;
+      for (int w = 0; w < 128; w++) check(image[w] == last_image[b][w], "resent image differs");
+      queue_ack(b, flush_version, SESSION, last_image_change[b], cycle + 10 + below(ack_delay_max), 1'b1);
+    end else if (b >= 0) begin
+      cover_images++;
+      check(!image_outstanding[b], "second flush of a bucket before the first was acknowledged");
+      check(flush_version == store_version[b] + 1, $sformatf("flush b%0d version %0d, durable %0d",
+                                                            b, flush_version, store_version[b]));
+      for (int w = 0; w < 128; w++) seen[32 * w +: 32] = image[w];
+      seen[32 +: 32] = '0;
+      seen[74 +: 22] = '0;
+      found = -1;
+      for (int i = 0; i < history_page.size(); i++) begin
+        if (history_bucket[i] == b && history_change[i] >= last_image_change[b]) begin
+          state = history_page[i];
+          state[32 +: 32] = '0;
+          state[74 +: 22] = '0;
+          // entries at count 0 that the image no longer has were removed by the merge before it
+          for (int k = 0; k < 10; k++) begin
+            if (state[64 + k] && !seen[64 + k] && state[32 * (8 + 12 * k + 10) +: 32] == 0) begin
+              state[64 + k] = 1'b0;
+              state[32 * (3 + k / 2) + 16 * (k % 2) +: 16] = 16'd0;
+            end
+          end
+          if (state == seen) begin
+            found = history_change[i];
+            matched = history_page[i];
+          end
+        end
+      end
+      check(found > 0, $sformatf("flush image of bucket %0d matches no prefix of its changes", b));
+`ifdef TRACE
+    if (image[2][9:0] != last_image[b][2][9:0])
+      $display("%0t image of bucket %0d version %0d map %b after %b", $time, b, flush_version, image[2][9:0],
+               last_image[b][2][9:0]);
+`endif
+`ifdef TRACE
+      if (found <= 0) begin
+        for (int i = 0; i < history_page.size(); i++) begin
+          if (history_bucket[i] == b && history_change[i] >= last_image_change[b]) begin
+            state = history_page[i];
+            $display("  against change %0d:", history_change[i]);
+            for (int w = 0; w < 128; w++)
+              if (state[32 * w +: 32] != seen[32 * w +: 32])
+                $display("    word %0d image %h model %h", w, seen[32 * w +: 32], state[32 * w +: 32]);
+          end
+        end
+      end
+`endif
+      if (found > 0) begin
+        last_image_change[b] = found;
+        for (int i = history_page.size() - 1; i >= 0; i--) begin
+          if (history_bucket[i] == b && history_change[i] < found) begin
+            history_page.delete(i);
+            history_bucket.delete(i);
+            history_change.delete(i);
+          end
+        end
+      end
+      // removals carried by the image reach the model page, and their FREED is due once it is acknowledged
+      removed_count = 0;
+      for (int k = 0; k < 10; k++) begin
+        if (found > 0 && matched[64 + k] && !image[2][k]) begin
+          logic [319:0] notice;
+          for (int w = 0; w < 10; w++) notice[32 * (9 - w) +: 32] = matched[32 * (8 + 12 * k + w) +: 32];
+          image_freed[b][removed_count] = notice;
+`ifdef TRACE
+          $display("%0t image of bucket %0d removes %h", $time, b, notice[319:256]);
+`endif
+          removed_count++;
+          same = 1'b1;
+          for (int w = 0; w < 8; w++)
+            if (model_page[b][8 + 12 * k + w] != matched[32 * (8 + 12 * k + w) +: 32]) same = 1'b0;
+          if (model_page[b][2][k] && model_page[b][8 + 12 * k + 10] == 0 && same) remove_entry(b, k);
+        end
+      end
+      image_freed_count[b] = removed_count;
+      // the remaining history of the bucket reflects the removals too
+      for (int i = 0; i < history_page.size(); i++) begin
+        if (history_bucket[i] == b && found > 0) begin
+          state = history_page[i];
+          for (int k = 0; k < 10; k++) begin
+            if (matched[64 + k] && !image[2][k] && state[64 + k] &&
+                state[32 * (8 + 12 * k) +: 256] == matched[32 * (8 + 12 * k) +: 256]) begin
+              state[64 + k] = 1'b0;
+              state[32 * (3 + k / 2) + 16 * (k % 2) +: 16] = 16'd0;
+            end
+          end
+          history_page[i] = state;
+        end
+      end
+      for (int w = 0; w < 128; w++) last_image[b][w] = image[w];
+      image_outstanding[b] = 1'b1;
+`ifdef TRACE
+      $display("%0t image of bucket %0d version %0d holds changes up to %0d", $time, b, flush_version, found);
+`endif
+      queue_ack(b, flush_version, SESSION, found, cycle + 10 + below(ack_delay_max), 1'b1);
+      if (below(100) < resend_percent) pending_resend.push_back(flush_slot);
+    end
+  endtask
+
+  task automatic queue_ack(input int b, input logic [31:0] version, input logic [15:0] ack_session_value,
+                           input int change, input longint due, input bit store);
+    pending_ack_bucket.push_back(b);
+    pending_ack_version.push_back(version);
+    pending_ack_session.push_back(ack_session_value);
+    pending_ack_change.push_back(change);
+    pending_ack_due.push_back(due);
+    pending_ack_store.push_back(store);
+  endtask
+
+  // acknowledgements, resends and stale copies
+  task automatic serve_acks();
+    int due_index, b;
+    logic [31:0] v;
+    bit merge;
+    forever begin
+      @(negedge clk);
+      if (pending_resend.size() != 0 && below(50) == 0) begin
+        resend_valid <= 1'b1;
+        resend_slot  <= pending_resend[0];
+        `HANDSHAKE(resend_ready)
+        resend_valid <= 1'b0;
+        void'(pending_resend.pop_front());
+      end
+      due_index = -1;
+      for (int i = pending_ack_due.size() - 1; i >= 0; i--)
+        if (pending_ack_due[i] <= cycle && !hold_acks) due_index = i;
+      if (due_index >= 0) begin
+        b = pending_ack_bucket[due_index];
+        v = pending_ack_version[due_index];
+        merge = pending_ack_session[due_index] == SESSION && v > acked_version[b];
+        if (pending_ack_store[due_index] && pending_ack_session[due_index] == SESSION && v > store_version[b]) begin
+          for (int w = 0; w < 128; w++) store_page[b][w] = last_image[b][w];
+          store_version[b] = v;
+          durable_change[b] = pending_ack_change[due_index];
+`ifdef TRACE
+          $display("%0t store bucket %0d version %0d changes up to %0d", $time, b, v, pending_ack_change[due_index]);
+`endif
+        end
+        if (merge) begin
+          acked_version[b] = v;
+          image_outstanding[b] = 1'b0;
+          for (int i = 0; i < image_freed_count[b]; i++) expected_freed.push_back(image_freed[b][i]);
+          image_freed_count[b] = 0;
+        end
+        expect_merged.push_back(merge);
+        ack_valid   <= 1'b1;
+        ack_bucket  <= bucket[b];
+        ack_session <= pending_ack_session[due_index];
+        ack_version <= v;
+        // stale copies: a duplicate later, or one from another session
+        if (below(100) < 15)
+          queue_ack(b, v, below(3) == 0 ? 16'(SESSION + 1) : SESSION, pending_ack_change[due_index],
+                    cycle + below(3000), 1'b0);
+        pending_ack_bucket.delete(due_index);
+        pending_ack_version.delete(due_index);
+        pending_ack_session.delete(due_index);
+        pending_ack_change.delete(due_index);
+        pending_ack_due.delete(due_index);
+        pending_ack_store.delete(due_index);
+        `HANDSHAKE(ack_ready)
+        ack_valid <= 1'b0;
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst && ack_result_valid) begin
+      check(expect_merged.size() != 0, "acknowledgement result without an acknowledgement");
+      if (expect_merged.size() != 0) begin
+        check(ack_merged == expect_merged[0], $sformatf("acknowledgement merged %0d expected %0d",
+                                                         ack_merged, expect_merged[0]));
+        if (ack_merged) cover_merged++;
+        else            cover_stale++;
+        void'(expect_merged.pop_front());
+      end
+    end
+  end
+
+  // LOST CHANGES
+  // A lost entry takes the words of the refilled page, and its changes that were not durable are dropped.
+  int lost_seen [NB][10];
+
+  always @(negedge clk) lost_ready <= below(100) < 50;
+
+  always @(posedge clk) begin
+    if (!rst && lost_valid && lost_ready) take_lost();
+  end
+
+  task automatic take_lost();
+    int b, k;
+    b = -1;
+    for (int i = 0; i < NB; i++) if (slot_of[i] == int'(lost_slot)) b = i;
+    k = lost_entry;
+    check(b >= 0 && k < 10, "lost notice for an unknown page");
+    if (b >= 0 && k < 10) begin
+      lost_seen[b][k]++;
+      cover_lost++;
+      for (int w = 0; w < 12; w++) model_page[b][8 + 12 * k + w] = store_page[b][8 + 12 * k + w];
+      model_page[b][2][k] = store_page[b][2][k];
+      model_page[b][3 + k / 2][16 * (k % 2) +: 16] = store_page[b][3 + k / 2][16 * (k % 2) +: 16];
+      for (int i = change_bucket.size() - 1; i >= 0; i--) begin
+        if (change_bucket[i] == b && change_entry[i] == k && durable_change[b] < change_number[i]) begin
+          change_bucket.delete(i);
+          change_entry.delete(i);
+          change_number.delete(i);
+          change_epoch.delete(i);
+        end
+      end
+      change_count[b]++;
+      history_page.push_back(pack_page(b));
+      history_bucket.push_back(b);
+      history_change.push_back(change_count[b]);
+    end
+  endtask
+
+  // Uncorrectable errors in live pages: a lost insert, a kept change and a bad last-token word.
+  task automatic memory_errors();
+    int lookups_before;
+    // A: an insert still pending when its page is refilled is lost
+    issue(0, SREQ_REFERENCE, 25, 0);
+    wait_quiet(100000);
+    wait_durable(200000);
+    hold_acks = 1'b1;
+    issue(0, SREQ_REFERENCE, 25, 0);
+    wait_quiet(100000);
+    wait_image(25);
+    issue(1, SREQ_REFERENCE, 25, 1);
+    wait_quiet(100000);
+    memory.inject(int'(page_address(14'(slot_of[25]), 1'b0, 7'd3)));
+    issue(0, SREQ_LOOKUP, 25, 1);
+    repeat (3000) @(negedge clk);
+    hold_acks = 1'b0;
+    wait_quiet(200000);
+    check(lost_seen[25][1] == 1 && lost_seen[25][0] == 0, "lost insert not reported exactly once");
+
+    // B: a change pending in an entry the refilled page has is kept, with its last token
+    issue(1, SREQ_REFERENCE, 26, 0);
+    wait_quiet(100000);
+    wait_durable(200000);
+    hold_acks = 1'b1;
+    issue(1, SREQ_REFERENCE, 26, 0);
+    wait_quiet(100000);
+    wait_image(26);
+    issue(0, SREQ_REFERENCE, 26, 0);
+    wait_quiet(100000);
+    memory.inject(int'(page_address(14'(slot_of[26]), 1'b0, 7'(8 + 5))));
+    issue(1, SREQ_LOOKUP, 26, 0);
+    repeat (3000) @(negedge clk);
+    hold_acks = 1'b0;
+    wait_quiet(200000);
+    check(lost_seen[26][0] == 0, "kept change reported lost");
+
+    // C: a pending change whose last-token word cannot be read is lost
+    issue(0, SREQ_REFERENCE, 27, 0);
+    wait_quiet(100000);
+    wait_durable(200000);
+    hold_acks = 1'b1;
+    issue(0, SREQ_REFERENCE, 27, 0);
+    wait_quiet(100000);
+    wait_image(27);
+    issue(1, SREQ_REFERENCE, 27, 0);
+    wait_quiet(100000);
+    memory.inject(int'(page_address(14'(slot_of[27]), 1'b0, 7'(8 + 11))));
+    issue(0, SREQ_LOOKUP, 27, 0);
+    repeat (3000) @(negedge clk);
+    hold_acks = 1'b0;
+    wait_quiet(200000);
+    check(lost_seen[27][0] == 1, "change under a bad token word not reported lost");
+    wait_durable(400000);
+    lookups_before = cover_hit;
+    issue(1, SREQ_LOOKUP, 25, 0);
+    issue(1, SREQ_LOOKUP, 26, 0);
+    issue(1, SREQ_LOOKUP, 27, 0);
+    wait_quiet(100000);
+    check(cover_hit == lookups_before + 3, "pages after refill do not answer");
+    cover_memory_errors++;
+  endtask
+
+  task automatic wait_image(input int b);
+    int n;
+    n = 0;
+    while (!image_outstanding[b] && n < 100000) begin
+      @(negedge clk);
+      n++;
+    end
+    check(image_outstanding[b], "page was not flushed");
+  endtask
+
+  // FREED NOTICES
+  always @(negedge clk) freed_ready <= below(100) < 60;
+
+  always @(posedge clk) begin
+    if (!rst && freed_valid && freed_ready) take_freed();
+  end
+
+  task automatic take_freed();
+    int found;
+    found = -1;
+    for (int i = expected_freed.size() - 1; i >= 0; i--)
+      if (expected_freed[i] == {freed_fp, freed_extent}) found = i;
+    check(found >= 0, $sformatf("FREED of fingerprint %h not expected", freed_fp[255:224]));
+`ifdef TRACE
+    if (found < 0) begin
+      $display("  FREED %h extent %h; expected:", freed_fp, freed_extent);
+      for (int i = 0; i < expected_freed.size(); i++) $display("    %h", expected_freed[i]);
+    end
+`endif
+    if (found >= 0) expected_freed.delete(found);
+    cover_freed++;
+`ifdef TRACE
+    $display("%0t FREED %h", $time, freed_fp[255:192]);
+`endif
+  endtask
+
+  // OVERLAP AND EVENT COVERAGE
+  logic refill_seen;
+  always @(posedge clk) begin
+    if (!rst && event_pulse[7]) cover_uncorrectable++;
+    refill_seen <= dut.refill_active;
+    if (!rst && dut.refill_active && !refill_seen) cover_refills++;
+  end
+
+  always @(posedge clk) begin
+    if (!rst && dut.dir_write_enable) begin
+      for (int w = 0; w < 2; w++) begin
+        logic [2:0] old_state, new_state;
+        old_state = dut.dir_read_word[18 * w + 15 +: 3];
+        new_state = dut.dir_write_word[18 * w + 15 +: 3];
+        if (new_state >= WAY_EVICTING && old_state < WAY_EVICTING) cover_evict++;
+      end
+    end
+  end
+
+  // requests taken while a background operation holds their page
+  always @(posedge clk) begin
+    if (!rst && req_valid && req_ready) begin
+      int b;
+      b = bucket_index(req_fp[255:226]);
+      record_time[req_host][req_token[11:0]] = cycle;
+      if (dut.bg_claim_valid && slot_of[b] >= 0 && dut.bg_claim_slot == 14'(slot_of[b])) begin
+        if (dut.bg_op == BG_SNAPSHOT) cover_snapshot_overlap++;
+        if (dut.bg_op == BG_MERGE)    cover_merge_overlap++;
+        if (req_kind == SREQ_REFERENCE && find_entry(b, req_fp) < 0) cover_insert_overlap++;
+      end
+    end
+  end
+
+  // REQUESTS
+  task automatic issue(input int host, input logic [2:0] kind, input int b, input int f);
+    int t;
+    t = next_token[host][11:0];
+    while (record_live[host][t]) begin
+      @(negedge clk);
+    end
+    record_kind[host][t]   = kind;
+    record_bucket[host][t] = b;
+    record_finger[host][t] = f;
+    record_extent[host][t] = {32'(b), 32'(f) ^ 32'hE000_0000};
+    record_order[host][t]  = issued_to[b];
+    record_time[host][t]   = -1;
+    record_live[host][t]   = 1'b1;
+    issued_to[b]++;
+    outstanding++;
+    req_valid  <= 1'b1;
+    req_kind   <= kind;
+    req_host   <= host[0];
+    req_token  <= next_token[host];
+    req_qidx   <= 9'(t);
+    req_handle <= 8'(t ^ 5);
+    req_fp     <= fps[b][f];
+    req_extent <= record_extent[host][t];
+    next_token[host] = next_token[host] + 1'b1;
+    `HANDSHAKE(req_ready)
+    req_valid <= 1'b0;
+  endtask
+
+  task automatic random_traffic(input int count, input int max_outstanding);
+    for (int n = 0; n < count; n++) begin
+      int b, f, roll;
+      logic [2:0] kind;
+      while (outstanding >= max_outstanding) @(negedge clk);
+      b = below(4) == 0 ? 0 : below(NB_RANDOM);
+      f = below(NF);
+      roll = below(100);
+      kind = roll < 55 ? SREQ_LOOKUP : (roll < 85 ? SREQ_REFERENCE : SREQ_DECREMENT);
+      issue(below(2), kind, b, f);
+      if (below(3) == 0) repeat (below(20)) @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_quiet(input int limit);
+    int n;
+    n = 0;
+    while (outstanding != 0 && n < limit) begin
+      @(negedge clk);
+      n++;
+    end
+    check(outstanding == 0, $sformatf("%0d requests never answered", outstanding));
+  endtask
+
+  // Wait until every applied change is durable and the durable epoch has passed the newest one.
+  task automatic wait_durable(input int limit);
+    int n;
+    n = 0;
+    while ((!all_durable() || (any_change && !epoch_at_most(newest_epoch, durable_epoch))) && n < limit) begin
+      @(negedge clk);
+      n++;
+    end
+    check(all_durable(), "changes never became durable");
+    check(!any_change || epoch_at_most(newest_epoch, durable_epoch),
+          $sformatf("durable epoch %0d never reached %0d", durable_epoch, newest_epoch));
+  endtask
+
+  // Requests to one page timed into a snapshot or a merge of that page.
+  task automatic overlap_page(input int b, input int rounds);
+    for (int r = 0; r < rounds; r++) begin
+      int n, f;
+      issue(0, SREQ_REFERENCE, b, 2);
+      n = 0;
+      while (!(dut.bg_claim_valid && slot_of[b] >= 0 && dut.bg_claim_slot == 14'(slot_of[b]) &&
+               dut.bg_op == (r % 2 == 0 ? BG_SNAPSHOT : BG_MERGE)) && n < 20000) begin
+        @(negedge clk);
+        n++;
+      end
+      f = 3 + below(NF - 3);
+      issue(1, SREQ_LOOKUP, b, 2);
+      issue(0, SREQ_REFERENCE, b, f);
+      wait_quiet(100000);
+    end
+  endtask
+
+  // Nine inserts keyed into one delta set of eight ways, with every flush acknowledgement held back.
+  task automatic delta_set_full();
+    int replies_before;
+    hold_acks = 1'b1;
+    for (int b = NB_RANDOM; b < NB_DELTA - 1; b++) issue(b % 2, SREQ_REFERENCE, b, 0);
+    wait_quiet(100000);
+    replies_before = replies;
+`ifdef TRACE
+    $display("delta set 0: %h %h %h %h %h %h %h %h", dut.delta.g_way[0].entries.storage[0],
+             dut.delta.g_way[1].entries.storage[0], dut.delta.g_way[2].entries.storage[0],
+             dut.delta.g_way[3].entries.storage[0], dut.delta.g_way[4].entries.storage[0],
+             dut.delta.g_way[5].entries.storage[0], dut.delta.g_way[6].entries.storage[0],
+             dut.delta.g_way[7].entries.storage[0]);
+    for (int b = NB_RANDOM; b < NB; b++) $display("bucket %0d slot %h", b, slot_of[b]);
+`endif
+    issue(0, SREQ_REFERENCE, NB_DELTA - 1, 0);
+    issue(1, SREQ_LOOKUP, NB_DELTA - 1, 0);
+    repeat (20000) @(negedge clk);
+    check(replies == replies_before, "a change went ahead while its delta set was full");
+    hold_acks = 1'b0;
+    wait_quiet(200000);
+    check(replies == replies_before + 2, "waiting change and the lookup behind it were not answered");
+    cover_delta_wait++;
+  endtask
+
+  // Page flushed, acknowledged and replaced while its epoch is still open.
+  task automatic replaced_before_close();
+    logic [7:0] epoch_of_change;
+    int fills_before;
+    epoch_period_us = 16'hffff;
+    dirty_threshold = 16'd0;
+    repeat (200) @(negedge clk);
+    issue(0, SREQ_REFERENCE, NB_REPLACE, 5);
+    wait_quiet(100000);
+    epoch_of_change = last_change_epoch;
+`ifdef TRACE
+    $display("replacement case: change epoch %0d open %0d age %0d dirty %0d changed %0d", epoch_of_change,
+             dut.open_epoch, dut.epochs.age_us, dut.epochs.dirty_pages, dut.epochs.changed);
+`endif
+    check(epoch_of_change == dut.open_epoch, "epoch closed under the change");
+    while (image_outstanding[NB_REPLACE] || !all_durable()) @(negedge clk);
+    repeat (200) @(negedge clk);
+    for (int i = 0; i < 6; i++) begin
+      issue(1, SREQ_LOOKUP, NB_REPLACE + 1 + (i % 2), i);
+      wait_quiet(100000);
+    end
+    fills_before = fill_requests[NB_REPLACE];
+    issue(0, SREQ_LOOKUP, NB_REPLACE, 5);
+    wait_quiet(100000);
+    check(fill_requests[NB_REPLACE] > fills_before, "page of the changed bucket was not replaced");
+    check(dut.open_epoch == epoch_of_change, "epoch closed early in the replacement case");
+    epoch_period_us = 16'd3;
+    dirty_threshold = 16'd6;
+    wait_durable(200000);
+    check(epoch_at_most(epoch_of_change, durable_epoch), "epoch of a replaced page never completed");
+  endtask
+
+  // MAIN
+  int requests, drop_rate, seed, delta_wait_test, memory_error_test, memory_latency;
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("requests=%d", requests)) requests = 3000;
+    if (!$value$plusargs("drops=%d", drop_rate)) drop_rate = 0;
+    if (!$value$plusargs("ackdelay=%d", ack_delay_max)) ack_delay_max = 1500;
+    if (!$value$plusargs("deltawait=%d", delta_wait_test)) delta_wait_test = 0;
+    if (!$value$plusargs("ecc=%d", memory_error_test)) memory_error_test = 0;
+    hold_acks = 1'b0;
+    cover_delta_wait = 0;
+    resend_percent = 10;
+    rng = 32'h9e37_79b9 ^ 32'(seed * 7919);
+    memory.rng = 32'h2545_f491 ^ 32'(seed * 104729);
+    memory.drop_per_million = drop_rate;
+    if ($value$plusargs("memlatency=%d", memory_latency)) begin
+      memory.max_latency   = memory_latency;
+      memory.ready_percent = 100;
+      memory.read_percent  = 100;
+    end
+
+    checks = 0;
+    errors = 0;
+    cycle = 0;
+    outstanding = 0;
+    expected_stamp = 0;
+    replies = 0;
+    any_change = 1'b0;
+    next_token[0] = 16'h0100;
+    next_token[1] = 16'h8000;
+    for (int h = 0; h < 2; h++) for (int t = 0; t < 4096; t++) record_live[h][t] = 1'b0;
+
+    // buckets: four sets of three buckets, then four buckets alone in their sets
+    for (int b = 0; b < NB; b++) begin
+      logic [12:0] set;
+      logic [14:0] tag;
+      logic [3:0]  high;
+      // Buckets 16 to 24 have their first entry keyed into delta set 0: set = {t, 00000, t}.
+      high = 4'(b - 15);
+      set = b < 12 ? 13'h0100 + 13'(b / 3) : (b < NB_RANDOM ? 13'h0800 + 13'(37 * b) :
+            (b < NB_DELTA ? {high, 5'd0, high} : (b < NB_REPLACE ? 13'h1500 + 13'(b) : 13'h1600)));
+      tag = 15'h0100 + 15'(13 * b);
+      bucket[b] = {tag, set, 2'(SHARD)};
+      for (int f = 0; f < NF; f++) begin
+        logic [255:0] fp;
+        for (int w = 0; w < 8; w++) fp[32 * w +: 32] = random32();
+        fp[255:226] = bucket[b];
+        if (f == 1) fp[15:0] = fps[b][0][15:0];
+        fps[b][f] = fp;
+      end
+      for (int w = 0; w < 128; w++) store_page[b][w] = 32'd0;
+      store_page[b][0] = {2'b00, bucket[b]};
+      store_version[b] = 32'd0;
+      // every fourth bucket starts with three durable entries
+      if (b % 4 == 2 && b < NB_RANDOM) begin
+        store_version[b] = 32'd5;
+        store_page[b][1] = 32'd5;
+        for (int k = 0; k < 3; k++) begin
+          logic [255:0] fp;
+          fp = fps[b][4 + k];
+          store_page[b][2][k] = 1'b1;
+          if (k % 2 == 1) store_page[b][3 + k / 2][31:16] = fp[15:0];
+          else            store_page[b][3 + k / 2][15:0]  = fp[15:0];
+          for (int w = 0; w < 8; w++) store_page[b][8 + 12 * k + w] = fp[(7 - w) * 32 +: 32];
+          store_page[b][8 + 12 * k + 8]  = 32'hABCD_0000 + 32'(b);
+          store_page[b][8 + 12 * k + 9]  = 32'(k);
+          store_page[b][8 + 12 * k + 10] = 32'(1 + k);
+          store_page[b][8 + 12 * k + 11] = 32'h0001_0001;
+        end
+      end
+      for (int w = 0; w < 128; w++) model_page[b][w] = store_page[b][w];
+      acked_version[b]     = store_version[b];
+      durable_change[b]    = 0;
+      change_count[b]      = 0;
+      last_image_change[b] = 0;
+      image_outstanding[b] = 1'b0;
+      issued_to[b]         = 0;
+      replied_to[b]        = 0;
+      fill_requests[b]     = 0;
+      slot_of[b]           = -1;
+    end
+
+    req_valid       = 1'b0;
+    rsp_ready       = 1'b1;
+    fill_data_valid = 1'b0;
+    fill_done_valid = 1'b0;
+    resend_valid    = 1'b0;
+    ack_valid       = 1'b0;
+    enable          = 1'b1;
+    epoch_period_us = 16'd8;
+    dirty_threshold = 16'd6;
+    rst = 1'b1;
+    repeat (10) @(negedge clk);
+    rst = 1'b0;
+    @(negedge clk);
+
+    fork
+      serve_fills();
+      serve_acks();
+      forever begin
+        @(negedge clk);
+        rsp_ready <= below(100) < 85;
+      end
+    join_none
+
+    // wait for the clear sweeps
+    while (!dut.tables_ready) @(negedge clk);
+
+    // a fill that fails its check answers its waiting requests ERROR(memory), and the next one succeeds
+    $display("fill failing its check");
+    store_page[NB - 1][2][0] = 1'b1;
+    store_page[NB - 1][3][15:0] = fps[NB - 1][0][15:0];
+    for (int w = 0; w < 8; w++) store_page[NB - 1][8 + w] = fps[NB - 1][0][(7 - w) * 32 +: 32];
+    store_page[NB - 1][8 + 10] = 32'd3;
+    for (int w = 0; w < 128; w++) model_page[NB - 1][w] = store_page[NB - 1][w];
+    corrupt_fill[NB - 1] = 1'b1;
+    issue(0, SREQ_LOOKUP, NB - 1, 0);
+    issue(1, SREQ_REFERENCE, NB - 1, 0);
+    wait_quiet(100000);
+    check(cover_fill_failed == 2, "requests waiting for a failed fill were not answered ERROR(memory)");
+    issue(0, SREQ_LOOKUP, NB - 1, 0);
+    wait_quiet(100000);
+    check(!fill_failed[NB - 1], "page was not filled again");
+
+    if (memory_error_test) begin
+      $display("uncorrectable errors in live pages");
+      memory_errors();
+    end
+
+    if (delta_wait_test) begin
+      $display("inserts into a full delta set");
+      delta_set_full();
+      wait_durable(400000);
+    end
+
+    $display("random traffic, %0d requests", requests);
+    random_traffic(requests, 40);
+    wait_quiet(400000);
+    wait_durable(400000);
+
+    $display("requests during a snapshot or a merge of their page");
+    overlap_page(6, 24);
+    wait_durable(400000);
+
+    $display("page replaced before its epoch closed");
+    replaced_before_close();
+
+    $display("second random phase");
+    random_traffic(requests / 3, 12);
+    wait_quiet(400000);
+    wait_durable(400000);
+
+    // lookup latency with nothing else in the shard
+    quiet_hit_best = 1000000;
+    for (int i = 0; i < 8; i++) begin
+      longint start;
+      issue(0, SREQ_LOOKUP, NB_REPLACE, 5);
+      wait_quiet(100000);
+      repeat (300) @(negedge clk);
+      start = cycle;
+      issue(0, SREQ_LOOKUP, NB_REPLACE, 5);
+      wait_quiet(100000);
+      if (cycle - start < quiet_hit_best) quiet_hit_best = cycle - start;
+    end
+    $display("lookup hit on an idle shard: %0d cycles from request to reply", quiet_hit_best);
+
+    // coverage of the cases that the run has to reach
+    if (requests >= 1000) begin
+      check(cover_hit > 0 && cover_absent > 0, "lookups did not both hit and miss");
+      check(cover_insert > 0 && cover_existing > 0, "references did not both insert and add");
+      check(cover_full > 0, "no reference reached a full bucket");
+      check(cover_decrement > 0 && cover_underflow > 0 && cover_error_absent > 0, "decrement cases");
+      check(cover_collision > 0, "no tag collision");
+      check(cover_merged > 0 && cover_stale > 0, "acknowledgements did not both merge and go stale");
+      check(cover_resend > 0, "no flush was sent again");
+      check(cover_evict > 0, "no dirty page was evicted");
+      check(cover_snapshot_overlap > 0 && cover_merge_overlap > 0, "no request met a snapshot and a merge of its page");
+      check(cover_insert_overlap > 0, "no insert met a background operation on its page");
+      check(cover_freed > 0, "no zero-count removal reached FREED");
+    end
+    if (drop_rate != 0) check(memory.drops_mid_access > 0, "no channel reset hit an access");
+    if (delta_wait_test != 0) check(cover_delta_wait > 0, "delta set never filled");
+    if (memory_error_test != 0) check(cover_memory_errors > 0, "memory error cases did not finish");
+    repeat (2000) @(negedge clk);
+    check(expected_freed.size() == 0, $sformatf("%0d FREED notices never sent", expected_freed.size()));
+`ifdef TRACE
+    for (int i = 0; i < expected_freed.size(); i++) $display("  missing FREED %h", expected_freed[i]);
+    for (int r = 0; r < 8; r++) $display("  record %0d state %0d slot %h infl %0d", r, dut.record_state[r],
+                                         dut.record_slot[r], dut.record_infl[r]);
+    $display("  infl valid %b acked %b", dut.infl_valid, dut.infl_acked);
+`endif
+
+    $display("replies %0d, images %0d, fills %0d, merged %0d, stale %0d, resent %0d, evictions %0d",
+             replies, cover_images, cover_fill, cover_merged, cover_stale, cover_resend, cover_evict);
+    $display("hit %0d absent %0d insert %0d add %0d full %0d decrement %0d underflow %0d absent-error %0d collision %0d",
+             cover_hit, cover_absent, cover_insert, cover_existing, cover_full, cover_decrement,
+             cover_underflow, cover_error_absent, cover_collision);
+    $display("overlap snapshot %0d merge %0d insert %0d, channel resets %0d (%0d mid-access), durable epoch %0d",
+             cover_snapshot_overlap, cover_merge_overlap, cover_insert_overlap, memory.drops,
+             memory.drops_mid_access, durable_epoch);
+    if (hit_count != 0)
+      $display("lookup hits served at once: %0d, request taken to reply %0d cycles on average, %0d at worst",
+               hit_count, hit_cycles / hit_count, hit_worst);
+    $display("removals seen %0d, FREED %0d, uncorrectable reads %0d, lost notices %0d, refills %0d",
+             cover_removed, cover_freed, cover_uncorrectable, cover_lost, cover_refills);
+    if (errors == 0) $display("RESULT PASS %0d checks", checks);
+    else             $display("RESULT FAIL %0d of %0d checks failed", errors, checks);
+    $finish;
+  end
+
+`ifdef TRACE
+  always @(negedge clk) begin
+    if (mem_cmd_valid || mem_wdata_valid || mem_rdata_valid || mem_done_valid)
+      $display("%0t mem cmd %b/%b w%b a%h l%0d id%0d wdata %b/%b rdata %b last %b id%0d done %b id%0d access %0d", $time,
+               mem_cmd_valid, mem_cmd_ready, mem_cmd_write, mem_cmd_addr, mem_cmd_len, mem_cmd_id,
+               mem_wdata_valid, mem_wdata_ready, mem_rdata_valid, mem_rdata_last, mem_rdata_id,
+               mem_done_valid, mem_done_id, dut.access.state, " m%0d c%0d s%0d f%0d b%0d bg%0d burst%0d", memory.state, memory.op_count, dut.access.sent, dut.access.fetched, dut.access.buffer_count, dut.bg_state, dut.bg_burst);
+  end
+  always @(negedge clk) begin
+    if (fill_data_valid && fill_data_ready) $display("%0t dut takes fill word, count %0d last %b", $time, dut.fill_count, fill_data_last);
+  end
+  always @(negedge clk) begin
+    if (fill_data_valid || fill_done_valid || fill_req_valid)
+      $display("%0t fill data %b/%b last %b done %b/%b request %b/%b background %0d count %0d", $time,
+               fill_data_valid, fill_data_ready, fill_data_last, fill_done_valid, fill_done_ready,
+               fill_req_valid, fill_req_ready, dut.bg_state, dut.fill_count);
+  end
+`endif
+
+  // progress watchdog
+  int quiet_cycles;
+  always @(negedge clk) begin
+    if (rst || (rsp_valid && rsp_ready) || outstanding == 0) quiet_cycles <= 0;
+    else quiet_cycles <= quiet_cycles + 1;
+    if (quiet_cycles == 300000) begin
+      $display("%0t no reply for 300000 cycles: outstanding %0d, request state %0d, background state %0d",
+               $time, outstanding, dut.fg_state, dut.bg_state);
+      $display("RESULT FAIL stalled");
+      $finish;
+    end
+  end
+
+  // overall time limit
+  initial begin
+    #200ms;
+    $display("RESULT FAIL time limit");
+    $finish;
+  end
+
+endmodule
