@@ -4,7 +4,8 @@ Clocks and resets
 The board gives the FPGA one 25 MHz reference (``clk_ref``) and each SoC sends a forwarded 300 MHz clock with its
 receive lanes. Three PLLs make the rest: a core PLL for the core and SDRAM clocks, and one transmit PLL per side for
 the links. Every crossing between the resulting domains is asynchronous, including the crossing between the core
-and SDRAM clocks, which come from the same PLL.
+and SDRAM clocks, which come from the same PLL. The one exception is the SDRAM read capture, which moves from the
+capture clock to the sdram clock as a timed transfer between two phases of one frequency.
 
 .. list-table::
    :header-rows: 1
@@ -22,14 +23,14 @@ and SDRAM clocks, which come from the same PLL.
      - 93.75 MHz
      - core PLL CLKOP
      - dispatcher, shards, tables, queues, scheduler, link upper layers
-   * - sdram
+   * - sdram (``clk_sdram``)
      - 125 MHz
      - core PLL CLKOS
-     - the four SDRAM controllers and all their I/O registers
-   * - sdram shift
-     - 125 MHz, +150 degrees
+     - the four SDRAM controllers, all their I/O registers and the ``sdC_clk`` ODDRX1F
+   * - capture (``clk_capture``)
+     - 125 MHz, 1.0 ns after sdram
      - core PLL CLKOS2
-     - the four ``sdC_clk`` output registers only
+     - the read capture flops of the four channels only
    * - tx[p] edge
      - 300 MHz
      - transmit PLL p CLKOP through ECLKSYNCB
@@ -57,8 +58,9 @@ PLLs
 
 All three PLLs are EHXPLLL. The VCO runs at CLKI / CLKI_DIV x CLKFB_DIV x (divider of the feedback output), and
 each output at VCO / its divider. Each VCO cycle of CPHASE, or eighth of one in FPHASE, delays an output by that
-much. We set CPHASE = DIV - 1 on every output except CLKOS2. Only the phase of CLKOS2 against CLKOS matters, and
-with equal dividers it is the difference of their phase settings.
+much. We set CPHASE = DIV - 1 on every output, and CLKOS2 adds an FPHASE of 6. Only the phase of CLKOS2 against
+CLKOS matters, and with equal dividers it is the difference of their phase settings. At 750 MHz a CPHASE step is
+1.333 ns and an FPHASE step 0.167 ns.
 
 .. list-table::
    :header-rows: 1
@@ -86,11 +88,11 @@ with equal dividers it is the difference of their phase settings.
      - 6, 5, 0 (125 MHz, sdram)
      - disabled
    * - CLKOS2: DIV, CPHASE, FPHASE
-     - 6, 7, 4 (125 MHz, sdram shift)
+     - 6, 5, 6 (125 MHz, capture)
      - disabled
 
-CLKOS2 lags CLKOS by 2 + 4/8 = 2.5 VCO cycles, which is 3.333 ns or 150 degrees at 125 MHz. The reason for the
-shift is given under SDRAM below.
+CLKOS2 lags CLKOS by 6/8 of a VCO cycle, which is 1.0 ns. The phase is the ``nd_clocks`` parameter pair
+``SHIFT_CPHASE`` and ``SHIFT_FPHASE``, and the reason for it is given under SDRAM below.
 
 The PLL sites follow from the edge clocks. Each side's two PLLs can drive that side's edge clocks, and a PLL on
 the other side cannot (nextpnr stops with "Unable to route edge clock source" when the port 1 transmit PLL is put
@@ -98,9 +100,10 @@ at LLC or ULC). The transmit PLLs therefore sit at ULC and URC, beside banks 7 a
 LLC. LRC is spare. Left unconstrained, nextpnr chose the same three sites. Once the PLL instance names exist, a
 ``LOCATE COMP "<instance>" SITE "EHXPLL_LL";`` line per PLL in the LPF fixes them.
 
-The reference enters on PCLKT7_1, a clock buffer (DCC) puts it on a primary clock, and every PLL takes CLKI from
-the primary clock through its reference selector. None of the dedicated GPLL input pins is used, because the
-reference also clocks the management domain.
+The reference enters on ball N6 (PCLKT7_1), not on the dedicated input of the upper-left PLL. From PCLKT7_1 it
+reaches a clock buffer (DCC) and the primary clock network by dedicated routing, and every PLL takes CLKI from the
+primary clock through its reference selector, so the management domain and all three PLLs are fed without
+general routing. The upper-left PLL input has a dedicated path to that PLL alone.
 
 Link clocks
 -----------
@@ -130,16 +133,24 @@ side starts when its PLL locks, the receive side when the forwarded clock is see
 SDRAM
 -----
 
-In nextpnr's model of the ECP5 an I/O logic block has one clock for its input and output registers, and a pin whose
-input and output registers use two clocks is rejected. The data pins are bidirectional, so their read capture
-cannot run on a clock of its own. We therefore put every SDRAM I/O register on the sdram clock (address, command,
-mask and data outputs, and the data input register) and shift the clock that goes to the parts instead. ``sdC_clk``
-is an ODDRX1F with D0 = 1 and D1 = 0 on the sdram shift clock, so it reaches the parts 150 degrees after the edge
-that launches the command. Nothing else is clocked by the sdram shift clock, so it has no crossing.
+Every SDRAM I/O register runs on the sdram clock (``clk_sdram``, core PLL CLKOS, 125 MHz). That covers the
+command, address, mask and write data outputs and the per-pin output enables. Each of these pins has its own flop
+in ``nd_sdram_phy``, marked for packing into the pin's I/O logic. The read data is not captured in the I/O logic,
+because nextpnr rejects a pin whose input and output registers use two clocks. It is captured instead in fabric
+flops clocked by ``clk_capture`` (core PLL CLKOS2, 125 MHz, 1.0 ns after ``clk_sdram``), and taken into
+``clk_sdram`` by a second flop one edge later.
 
-The phase is chosen to balance the read capture against the command and write timing at the parts. Delays inside
-the FPGA are from the Trellis speed grade 8 timing database (minimum to maximum), and the part and board figures
-are assumed.
+The clock to the parts, ``sdC_clk``, is an ODDRX1F on ``clk_sdram`` with D0 = 0 and D1 = 1. It is low while
+``clk_sdram`` is high and high while it is low, so its rising edge leaves half a period (4.0 ns) after the
+``clk_sdram`` edge that launches a command. No PLL output drives ``sdC_clk``. The capture phase is the CLKOS2
+setting in the PLL table above.
+
+Figures
+~~~~~~~
+
+Delays inside the FPGA marked *database* are from the Trellis speed grade 8 timing database. Part and board
+figures are assumed, and so is the path from a data pad to its capture flop in the fabric, which only the routed
+design gives.
 
 .. list-table::
    :header-rows: 1
@@ -148,15 +159,21 @@ are assumed.
    * - Figure
      - Value
      - Source
-   * - output register to pad (1.018 ns register, 1.819 to 2.193 ns LVCMOS33 buffer)
+   * - output register to pad, ``t_co``
      - 2.84 to 3.21 ns
-     - timing database
-   * - ODDRX1F to pad for ``sdC_clk`` (0.739 to 0.743 ns, same buffer)
+     - database
+   * - ODDRX1F to pad for ``sdC_clk``, ``t_ck``
      - 2.56 to 2.94 ns
-     - timing database
-   * - pad to input register, then its setup and hold
-     - 0.92 to 0.97 ns, 0.32 ns, 0.26 ns
-     - timing database
+     - database
+   * - data pad to the fabric capture flop, ``t_in`` (input buffer 0.92 to 0.97 ns plus routing)
+     - 1.2 to 2.0 ns
+     - assumed
+   * - capture flop setup and hold
+     - 0.2 ns, 0.2 ns
+     - assumed
+   * - skew between the ``clk_sdram`` and ``clk_capture`` trees
+     - 0.2 ns at most
+     - assumed
    * - SDRAM access time tAC at CL 3, output hold tOH
      - 5.4 ns max, 2.5 ns min
      - assumed
@@ -167,48 +184,76 @@ are assumed.
      - 0.5 to 1.0 ns, within 0.1 ns
      - assumed
 
-With the shift written as t (in ns after the edge that launches the command), and a read word captured at the
-second sdram edge after the one that launched the part's clock edge, the slacks are as below. The two setup slacks
-are equal at t = 3.315 ns, and the nearest PLL step (7.5 degrees) is 150 degrees, t = 3.333 ns.
+Commands and write data
+~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
+A command leaves its I/O register at a ``clk_sdram`` edge E and reaches the part ``t_co`` plus one flight later.
+The part samples it at the rising edge of ``sdC_clk``, which reaches the part 4.0 ns plus ``t_ck`` plus one flight
+after E. Because the traces of a group are matched to their clock, only the 0.1 ns mismatch of the flights enters.
+
+* setup at the part: 4.0 + 2.56 - 3.21 - 0.1 - 1.5 = 1.75 ns of slack,
+* hold at the part: 8.0 + 2.84 - 4.0 - 2.94 - 0.1 - 0.8 = 3.00 ns of slack.
+
+Write data uses the same registers and the same clock, so it has the same slacks. The output enable of each data
+pin is registered with its data (``off`` in ``nd_sdram_phy``) and turns the driver on at the same edge as the first
+write word. This holds only if the enable flop is packed into the I/O logic. If it stays in the fabric, the enable
+path must be read from the routed design and must leave 1.75 ns at the part as above. On an earlier I/O skeleton
+nextpnr left a registered enable in the fabric, 7.1 ns from the pins, so it must be checked in the routed image.
+
+Channel 1's command group leaves from bank 4 and its clock from bank 1 (pinout document), so matching to 0.1 ns
+is not assumed there. With up to 0.5 ns between their flights (assumed) its command setup is 1.35 ns and its hold
+2.60 ns, and the board must keep that group within 0.5 ns of the clock. Channel 1's data and mask share bank 1 with
+its clock and take the budget above.
+
+Read capture
+~~~~~~~~~~~~
+
+The sequencer loads a READ into its pin register at ``clk_sdram`` edge n, the I/O register launches it at edge
+n+1 (E = 8(n+1) ns), and the part sees it at its clock edge T0 = E + 4.0 + ``t_ck`` + flight. At CL 3 the word is
+valid at the part from T0 + 16 + tAC to T0 + 24 + tOH, and at the capture flop one return flight plus ``t_in``
+later. With the figures above the word is valid at the capture flop
+
+* from E + 4.0 + 2.94 + 1.0 + 16.0 + 5.4 + 1.0 + ``t_in,max`` = E + 30.34 + ``t_in,max`` ns,
+* until E + 4.0 + 2.56 + 0.5 + 24.0 + 2.5 + 0.5 + ``t_in,min`` = E + 34.06 + ``t_in,min`` ns.
+
+The window is 3.72 ns less the spread of ``t_in``. The capture flop takes it at the ``clk_capture`` edge
+E + 32 + phi, where phi is the CLKOS2 shift (1.0 ns), and ``clk_sdram`` takes it from there at E + 40, edge n+6.
+This is the ``READ_LATENCY`` of 6 in ``nd_sdram_channel``.
+
+* capture setup: 32 + phi - 30.34 - ``t_in,max`` - 0.2 - 0.2 = 1.26 + phi - ``t_in,max``,
+* capture hold: 34.06 + ``t_in,min`` - 32 - phi - 0.2 - 0.2 = 1.66 + ``t_in,min`` - phi,
+* capture to ``clk_sdram``: 8.0 - phi - 0.2 ns for the route between the two flops, less the second flop's setup.
+
+.. list-table:: Capture slacks
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 20 20 20
 
-   * - Check
-     - Slack
-     - At 150 degrees
-     - At 180 degrees
-   * - command and write data setup at the part
-     - t - 2.253 ns
-     - 1.08 ns
-     - 1.75 ns
-   * - command and write data hold at the part
-     - 7.001 - t ns
-     - 3.67 ns
-     - 3.00 ns
-   * - read data setup at the input register
-     - 4.377 - t ns
-     - 1.04 ns
-     - 0.38 ns
-   * - read data hold at the input register
-     - t - 1.279 ns
-     - 2.05 ns
-     - 2.72 ns
+   * - ``t_in``
+     - phi
+     - Setup
+     - Hold
+   * - 1.2 to 2.0 ns (assumed above)
+     - 1.0 ns (RTL)
+     - 0.26 ns
+     - 1.86 ns
+   * - 1.2 to 2.0 ns
+     - 1.5 ns (CPHASE 6, FPHASE 1)
+     - 0.76 ns
+     - 1.36 ns
+   * - 1.0 to 1.4 ns, if the flops sit next to the pads
+     - 1.0 ns (RTL)
+     - 0.86 ns
+     - 1.66 ns
 
-A plain inverted clock (180 degrees) would leave 0.38 ns for read setup, so the shifted copy buys about 0.7 ns on
-the worst check. The remaining 1.04 ns covers the skew between the sdram and sdram shift clock trees, which is
-assumed to be under 0.2 ns. With CL 3 the first word of a READ is in the input register at the fourth sdram edge
-after the edge that launched the READ command.
+The two slacks are equal at phi = (``t_in,max`` + ``t_in,min``) / 2 + 0.2 ns, where each is 1.46 ns less half the
+spread of ``t_in``. The RTL's 1.0 ns is centred for a ``t_in`` of about 0.8 ns, less than the input buffer alone,
+so it samples early in every case above. With the assumed ``t_in`` it leaves only 0.26 ns of setup, and 1.5 ns
+would give 0.76 ns of setup and 1.36 ns of hold. The phase is to be settled from the routed ``t_in`` of the data
+pads. The capture flops must sit beside their pads to keep the spread small, which no placement constraint
+enforces yet. The pads of one channel share one ``clk_capture`` edge, so the spread over all 40 pads counts.
 
-Channel 1's command group leaves from bank 4 and its clock from bank 1 (see the pinout document), so matching to
-0.1 ns is not assumed there. With up to 0.5 ns between the command traces' flight and ``sd1_clk``'s (assumed),
-command setup is 0.68 ns and hold 3.27 ns. The board must keep that group within 0.5 ns of the clock. Channel 1's
-data and mask share bank 1 with its clock and take the budget above.
-
-In our tries nextpnr did not pack a registered output enable into the I/O register, so the data drivers are
-enabled from the fabric. That path is not fixed (7.1 ns on the skeleton, where the enable register sat far from
-the pins), so the controller must turn the drivers on one cycle before the first word of a write.
+The pad to capture flop path is not timed by nextpnr, because the design has no input constraint. Its routed
+delay must be read from the report and checked against the window above.
 
 Management
 ----------
@@ -257,16 +302,19 @@ side's synchronizer, so its pointers always start together.
 Clock crossings
 ---------------
 
-Every crossing is one of two kinds. Streams use an asynchronous FIFO with Gray-coded pointers (``nd_async_fifo``).
-Single values use a toggle or level through a two-flop synchronizer, with any data held stable until the
-handshake returns (``nd_sync``, ``nd_pulse_sync``).
+Every asynchronous crossing is one of two kinds. Streams use an asynchronous FIFO with Gray-coded pointers
+(``nd_async_fifo``). Single values use a toggle or level through a two-flop synchronizer, with any data held stable
+until the handshake returns (``nd_sync``, ``nd_pulse_sync``). The read capture transfer from capture to sdram is
+no synchronizer but a timed path between two phases of one PLL.
 
 nextpnr honours no false-path constraint (``set_false_path`` does nothing), and it times no path between two
 clocks against a constraint. It does report the worst routed path for every pair of clocks. The crossings are
 therefore bounded by ``scripts/check_crossings.py``, to be written once the routed design exists, which reads
 nextpnr's timing report and fails if the worst path of a pair exceeds the bound below, or if a pair of clocks
 appears that this table does not list. The bound is the destination clock period, measured from the source
-register to the first destination register (for FIFO data, to the register that takes the read data).
+register to the first destination register (for FIFO data, to the register that takes the read data). The
+capture to sdram row is the exception, bounded by 8.0 ns less the capture phase and the 0.2 ns of assumed skew
+between the two trees.
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +348,10 @@ register to the first destination register (for FIFO data, to the register that 
      - read data and confirmations, write pointers, read pointers of the command FIFOs
      - async FIFO
      - 10.67 ns
+   * - capture to sdram (per channel)
+     - the 40 captured read data bits, capture flop to ``read_word`` flop
+     - none, timed transfer one edge later
+     - 6.8 ns (8.0 - 1.0 - 0.2)
    * - management to core
      - register access requests, register write data
      - toggle handshake
@@ -326,5 +378,4 @@ register to the first destination register (for FIFO data, to the register that 
      - 40.0 ns and 6.67 ns
 
 The 300 MHz edge clocks and their CLKDIVF outputs meet only inside the IDDRX2F and ODDRX2F, which the start-up
-sequence aligns, so they add no crossing to the table. The sdram shift clock drives only the ``sdC_clk`` output
-registers, whose inputs are constants.
+sequence aligns, so they add no crossing to the table.

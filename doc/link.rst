@@ -127,10 +127,11 @@ Receiving
 Between frames the receiver hunts for SOF.
 
 - A header whose H6 is wrong, or whose len is above 32, counts a header error. So does a word
-  that is neither IDLE, SOF nor a training word while hunting. A good header clears the count,
-  and four header errors without a good header between them are a loss of framing.
+  that is neither IDLE, SOF nor a training word while hunting, except in the 65 words that
+  follow a bad header, which are taken as the rest of the broken frame. A good header clears the
+  count, and four header errors without a good header between them are a loss of framing.
 - The H6 comparison is registered, so the word that follows a bad header is dropped unseen and
-  hunting resumes with the next one.
+  hunting resumes with the next one. SOF is still recognised in the 65 words after a bad header.
 - A frame with a bad CRC-32 is dropped and answered with a NAK.
 - The acknowledge and the credit limits are taken from every frame with a good CRC-32,
   including NULL frames, duplicates and frames that are ahead.
@@ -211,10 +212,12 @@ domain that is no longer up, a loss of the received clock, ``force_retrain``, an
 after 40 us. The received clock counts as lost when the heartbeat from the receive domain has
 not toggled for 1 us in the core clock.
 
-While down the port quiesces. ``link_up``, ``rsp_ready`` and ``blk_ready`` go low. A message whose
-first word was already taken is still taken to its end, and one granted in the last up cycle
-starts in the next one. Messages already taken stay in the replay buffer and are replayed after
-the retrain. Messages already in the receive buffer are still delivered.
+While down the port quiesces. ``link_up``, ``rsp_ready`` and ``blk_ready`` go low. No message is
+granted in the last up cycle, so the first word of every granted message is taken while
+``link_up`` is still high, and a message whose first word was taken is still taken to its end. A
+core may therefore drop ``rsp_valid`` or ``blk_valid`` when ``link_up`` falls, as long as no
+first word has been taken. Messages already taken stay in the replay buffer and are replayed
+after the retrain. Messages already in the receive buffer are still delivered.
 
 Resets
 ------
@@ -439,7 +442,9 @@ basic               traffic both ways for 160 us, latency figures
 crc                 six frames from the model with a bad CRC-32 and six flipped bits on our
                     transmit lanes: at least 5 CRC errors and 5 NAKs counted, the model sees a
                     NAK and the noise, no request takes over 5 us (recovery by NAK)
-header              four bad headers from the model: at least four header errors counted
+header              four single bad headers from the model 20 us apart: at least four header errors
+                    counted, no retrain on either side, no request over 5 us; then four bad headers
+                    in a row: exactly one retrain
 credit              the host holds its credits 30 us: a credit stall is counted and at most 96
                     messages arrive; then the core withholds its credit returns and the model
                     must be held back
@@ -452,6 +457,8 @@ rst_core            core reset while a reply is being taken and a message waits 
                     the model sees two TRAIN2R resets (start and reset)
 peer_restart        the model restarts its link layer: two ``peer_reset`` pulses
 force_retrain       two forced retrains: exactly two retrains counted
+withdraw            the core drops its offers while ``link_up`` is low, and four retrains are forced
+                    in cycles that would grant a message: the link comes up each time, four retrains
 rx_stall            ``rx_ready`` low for 40 us: receive buffer overflow, NAKs, duplicates
 bulk_rate           bulk stream alone, payload rate printed
 drift_fast,         the model's clock 300 ppm fast, 300 ppm slow, and swept from -300 to +300 ppm
@@ -484,6 +491,9 @@ credit stall event removed                               credit: no stall counte
 ``rx_last`` one word early                               basic: wrong beat, scoreboard
 transmit tail never ends                                 basic: link did not come up
 one CRC-16 matrix column wrong                           basic: check codes differ from the worked frame
+junk after a bad header counted word by word             header: four retrains here and at the peer
+grant allowed in the last up cycle                       withdraw: reply accepted while the link is down,
+                                                         replies out of order
 syntax error                                             all three lints and both builds
 =======================================================  ==================================================
 
@@ -512,17 +522,25 @@ Task or variable                                       Use
 ``receive(type, sub, tag, len, payload, arrival)``     next message, blocking; arrival in ps
 ``queued()``, ``unacknowledged()``                     messages waiting, frames unacknowledged
 ``corrupt_next_crc()``, ``corrupt_next_header()``      break the next message frame
+``corrupt_headers(n)``                                 break the headers of the next n frames
 ``stop_clock(ns)``                                     hold the forwarded clock low, blocking
 ``hold_credits(bit)``                                  freeze our advertised limits
 ``restart()``                                          link layer reset, retrain with TRAIN2R
 ``set_ppm(real)``                                      bit clock offset
 ``sent_log``, ``sent_log_time``                        last bit of each first transmission, ps
+``replay_log``, ``replay_log_time``                    last bit of every replayed frame, ps
+``acked_log``, ``acked_log_time``                      each message once acknowledged, with the
+                                                       time of its first transmission
 ``stat_*``                                             CRC and header errors, NAKs, replays,
                                                        retrains, duplicates, TRAIN2R seen
 =====================================================  =========================================
 
 A received message is stamped with the time of the first bit of its SOF at the pins, and a sent
 message with the time its last CRC bit is driven. Both are for latency measured at the pins.
+
+The model skips the same 66 words after a bad header as the port does. It counts one more
+because it checks H6 on the word itself, where the port drops one word while its comparison is
+registered.
 
 Primitive models
 ----------------

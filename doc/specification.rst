@@ -388,6 +388,11 @@ A later REFERENCE to the fingerprint inserts a new entry.
 An entry whose logical count is 0 but which has not been removed yet still answers HIT with count 0, and a
 REFERENCE on it adds +1 to it.
 
+This covers the time between the FLUSH_ACK whose merge leaves the entry at zero and the removal snapshot. Until
+the merge access has removed the entry it is still in the page with count 0, so a LOOKUP answers HIT with count 0
+before the removal is applied and ABSENT after it. The order between the FLUSH_ACK and the LOOKUP is free and
+both answers are legal. Merges take no stamp, so the reference model accepts either.
+
 Delta-wait queue
 ----------------
 
@@ -761,10 +766,15 @@ From the last request bit in to the first response bit out, at full load, for a 
    * - wait behind one background burst (41 SDRAM cycles) or one refresh
      - 41 sdram
      - 0.33
-   * - header read and candidate entry read in the open row, SEC-DED
-     - 32 sdram
+   * - header read (8 words) and candidate entry read (12 words) in the open row, each 6 cycles from READ to
+       read word and 2 for SEC-DED
+     - 36 sdram
+     - 0.29
+   * - SDRAM controller clock crossings for both reads: command into the 125 MHz domain and read data back,
+       4 to 6 core cycles each way, 6 taken
+     - 24 core
      - 0.26
-   * - clock crossing back, tag compare, entry match
+   * - tag compare, entry match, delta read
      - 12 core
      - 0.13
    * - reply queue, response merger, transmit FIFO
@@ -778,10 +788,17 @@ From the last request bit in to the first response bit out, at full load, for a 
      - 0.03
    * - Total
      -
-     - 1.64
+     - 1.93
 
-The budget is 4 us. The 2.36 us left cover queueing in the shard at 25% channel load and behind other replies on
-the port (a reply queue of about 10 short replies at 0.16 us each).
+The lookup needs two SDRAM accesses in turn, because the candidate entry is known only after the header tags
+have come back, so it pays the controller's clock crossings twice. Each way is the front's command register or
+the read return register, plus a Gray pointer through two flops of the other clock and the register that takes
+the word there.
+
+The 4 us figure is a requirement at full load, not an estimate. The 2.07 us left must cover queueing in the
+shard at 25% channel load and behind other replies on the port, where a reply queue of about 10 short replies at
+0.16 us each already takes 1.6 us, and a tag collision adds one entry read with its crossings. The table shows
+that the path fits, not that the requirement is met. The measured figure is in the status table of the README.
 
 Block RAMs and LUTs
 ~~~~~~~~~~~~~~~~~~~
