@@ -670,8 +670,22 @@ class Checker:
                 if request.kind != C.DEREFERENCE:
                     hosts.add(request.host)
 
-        # A missing stamp belongs to a request whose reply was lost. Each choice of that request is tried in
-        # turn, going back to the latest choice when a later check fails.
+        # A missing stamp belongs to a request whose reply was lost, and a zero-count removal can fall before or
+        # after a request that met it in its window. Each choice is tried in turn, going back to the latest choice
+        # when a later check fails.
+        def attempt(position, request, defer, alternatives):
+            self.deferrable = False
+            try:
+                if position in stamped:
+                    self.apply_request(era, state, request, position, answered=True, defer=defer)
+                else:
+                    self.apply_option(era, state, request, position, defer)
+            finally:
+                if self.deferrable:
+                    if alternatives is None:
+                        raise AssertionError(f"removal before {request.name()} met without a saved state")
+                    alternatives.insert(0, (request, True))
+
         stack = []
         first_failure = None
         position = 0
@@ -680,20 +694,27 @@ class Checker:
         while True:
             try:
                 if retry is not None:
-                    option, gap = retry
+                    (request, defer), gap = retry
                     retry = None
-                    self.apply_option(era, state, option, gap)
+                    attempt(gap, request, defer, stack[-1][1])
                     position = gap + 1
                 while position <= top:
                     if position in stamped:
-                        self.apply_request(era, state, stamped[position], position, answered=True)
+                        choices = [(stamped[position], False)]
                     else:
                         options = self.gap_options(state, candidates, bound[position], answered_after[position])
                         if not options:
                             fail(f"stamp {position} of shard {shard} in era {era.index} was taken by no recorded "
                                  f"request")
-                        stack.append((position, options[1:], state.clone()))
-                        self.apply_option(era, state, options[0], position)
+                        choices = [(request, False) for request in options]
+                    request = choices[0][0]
+                    alternatives = None
+                    if len(choices) > 1 or self.may_remove(state, request):
+                        alternatives = choices[1:]
+                        stack.append((position, alternatives, state.clone()))
+                    attempt(position, request, False, alternatives)
+                    if alternatives == []:
+                        stack.pop()
                     position += 1
                 self.finish_shard(era, state, candidates)
                 break
@@ -751,10 +772,21 @@ class Checker:
             options.append(request)
         return options
 
-    def apply_option(self, era, state, request, position):
+    def apply_option(self, era, state, request, position, defer=False):
         state.used.add(request)
         if request.kind != C.LOOKUP:
-            self.apply_request(era, state, request, position, answered=False)
+            self.apply_request(era, state, request, position, answered=False, defer=defer)
+
+    @staticmethod
+    def may_remove(state, request):
+        """Whether a removal can fall just before the request, so the replay may have to try both orders.
+
+        Only an entry in use with logical count 0 can be removed, and a fill or refill still to come may bring one.
+        """
+        run = state.runs[request.bucket]
+        if run.page is None or run.fill_index < len(run.fills):
+            return True
+        return any(run.page.count(k) == 0 for k in run.page.entries())
 
     def begin_page(self, era, run, request):
         if run.page is not None:
@@ -826,13 +858,13 @@ class Checker:
                 change.lost = True
         run.page = page
 
-    def match_images(self, era, run, before, request=None):
+    def match_images(self, era, run, before, request=None, defer=False):
         limit = run.fills[run.fill_index].request_time if run.fill_index < len(run.fills) else INFINITY
         while run.image_index < len(run.images):
             image = run.images[run.image_index]
             if image.time > limit:
                 return
-            if self.image_matches(era, run, image, request):
+            if self.image_matches(era, run, image, request, defer):
                 run.image_index += 1
                 continue
             if image.time < before:
@@ -842,7 +874,7 @@ class Checker:
                      f"{len(run.changes)} changes", image.chunks[0].event)
             return
 
-    def image_matches(self, era, run, image, request=None):
+    def image_matches(self, era, run, image, request=None, defer=False):
         if run.page is None:
             return False
         got = image.page
@@ -852,12 +884,18 @@ class Checker:
             removal = run.page.removable(run.previous_image)
             if not removal:
                 return False
-            # The removal happens at the merge, which follows the acknowledgement of the previous image, so a
-            # request answered before that acknowledgement still saw the entry.
+            # The removal happens at the merge, some time after the acknowledgement of the previous image, and
+            # the snapshot leaves in the same page access. A request answered before the acknowledgement saw the
+            # entry, and one that arrived after the snapshot left did not. In between either order is legal, so
+            # the replay removes the entry first and keeps the other order (defer) as a choice to go back to.
             merged = self.ack_time.get((run.bucket, run.previous_image.session, run.previous_image.version),
                                        INFINITY)
             if request is not None and request.answered_by() < merged:
                 return False
+            if request is not None and image.time >= request.apply_time():
+                if defer:
+                    return False
+                self.deferrable = True
             variant = run.page.copy()
             for k in removal:
                 variant.remove(k)
@@ -881,12 +919,12 @@ class Checker:
         run.included = len(run.changes)
         return True
 
-    def apply_request(self, era, state, request, stamp, answered):
+    def apply_request(self, era, state, request, stamp, answered, defer=False):
         run = state.runs[request.bucket]
         self.begin_page(era, run, request)
-        self.match_images(era, run, -1, request)
+        self.match_images(era, run, -1, request, defer)
         self.refills_before(era, run, request)
-        self.match_images(era, run, request.apply_time(), request)
+        self.match_images(era, run, request.apply_time(), request, defer)
         page = run.page
         reply = request.stamped_reply() if answered else None
         if request.kind == C.LOOKUP:
