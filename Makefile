@@ -7,7 +7,7 @@ DEVICE  := --85k --package CABGA756 --speed 8
 SEED    ?= 1
 SEEDS   ?= 1 2 3 4
 
-.PHONY: check lint model synth ports pins constraints pack pnr seeds full clean
+.PHONY: check lint model ooc synth ports pins constraints pack pnr seeds full clean
 
 # CI: lint, model tests, unit and top-level tests, synthesis, pins, pack, planted bugs
 check:
@@ -54,8 +54,12 @@ seeds: synth
 	for s in $(SEEDS); do scripts/pnr.sh $$s & done; wait
 	python3 scripts/timing_summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
 
+# Units alone, out of context, seeds 1 and 2
+ooc:
+	for u in shard hub link; do scripts/ooc.sh $$u 1 2 > $(BUILD)/ooc_$$u.txt 2>&1; done; cat $(BUILD)/ooc_*.txt
+
 # Every result from committed files: models, long runs, place and route on four seeds
-full: model seeds
+full: model ooc seeds
 	tb/top/run.sh long
 
 clean:

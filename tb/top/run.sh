@@ -86,54 +86,68 @@ fi
 echo "   built in $((SECONDS - start)) s"
 
 # RUN ONE TEST
-passed=0
-failed=0
-
+# Each test writes its verdict to its own folder, so tests can run side by side.
 run_test() {
   local name=$1 seed=$2 ops=$3 limit=$4
   local dir=$build/$name-$seed
+  rm -rf "$dir"
   mkdir -p "$dir"
   local t0=$SECONDS
-  echo "== $name (seed $seed, $ops operations per host)"
-  ( cd "$dir" && timeout 900 "$build/obj/Vnd_top_tb" +test="$name" +seed="$seed" +ops="$ops" \
-      +limit_us="$limit" +record=record_raw.txt +verilator+seed+"$seed" +verilator+error+limit+100000 > sim.log 2>&1 )
-  local sim_status=$?
-  grep -E "^RESULT|^tb:|TB FAIL" "$dir/sim.log" | sed 's/^/   /'
-  local ok=1
-  if [ "$sim_status" != 0 ]; then echo "   simulation exit $sim_status"; ok=0; fi
-  grep -q "^tb: 0 failures" "$dir/sim.log" || { echo "   testbench reported failures"; ok=0; }
+  {
+    echo "== $name (seed $seed, $ops operations per host)"
+    ( cd "$dir" && timeout 900 "$build/obj/Vnd_top_tb" +test="$name" +seed="$seed" +ops="$ops" \
+        +limit_us="$limit" +record=record_raw.txt +verilator+seed+"$seed" +verilator+error+limit+100000 > sim.log 2>&1 )
+    local sim_status=$?
+    grep -E "^RESULT|^tb:|TB FAIL" "$dir/sim.log" | sed 's/^/   /'
+    local ok=1
+    if [ "$sim_status" != 0 ]; then echo "   simulation exit $sim_status"; ok=0; fi
+    grep -q "^tb: 0 failures" "$dir/sim.log" || { echo "   testbench reported failures"; ok=0; }
 
-  # The record is written as events become known, so it is put in time order first.
-  if [ -s "$dir/record_raw.txt" ]; then
-    sort -s -n -k1,1 "$dir/record_raw.txt" > "$dir/record.txt"
-    if PYTHONPATH="$root/model" python3 -m nd_model.check "$dir/record.txt" > "$dir/check.log" 2>&1; then
-      echo "   model check: pass"
+    # The record is written as events become known, so it is put in time order first.
+    if [ -s "$dir/record_raw.txt" ]; then
+      sort -s -n -k1,1 "$dir/record_raw.txt" > "$dir/record.txt"
+      if PYTHONPATH="$root/model" python3 -m nd_model.check "$dir/record.txt" > "$dir/check.log" 2>&1; then
+        echo "   model check: pass"
+      else
+        echo "   model check: FAIL"
+        tail -15 "$dir/check.log" | sed 's/^/   | /'
+        ok=0
+      fi
     else
-      echo "   model check: FAIL"
-      tail -15 "$dir/check.log" | sed 's/^/   | /'
+      echo "   no record written"
       ok=0
     fi
-  else
-    echo "   no record written"
-    ok=0
-  fi
-  echo "   wall time $((SECONDS - t0)) s"
-  if [ "$ok" = 1 ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+    echo "   wall time $((SECONDS - t0)) s"
+    echo "$ok" > "$dir/verdict"
+  } > "$dir/summary.txt" 2>&1
 }
 
 seed=${SEED:-1}
 tests=${*:-ci}
+# The CI set is the short mixed test plus the directed tests of the review findings on the main path.
 case "$tests" in
-  ci)   set -- "ci:${OPS:-300}:3000" ;;
+  ci)   set -- "ci:${OPS:-300}:3000" "same_page_merge:${OPS:-300}:6000" "same_page_snapshot:${OPS:-300}:6000" \
+              "epoch_inflight_cut:0:3000" "full_bucket:0:3000" "hot_conflict:${OPS:-200}:6000" "power_cut:0:3000" ;;
   long) set -- "ci:${OPS:-8000}:60000" "power_cut:0:3000" "hot_conflict:${OPS:-2000}:20000" ;;
   all)  set -- "ci:${OPS:-300}:3000" "load:${OPS:-1000}:6000" "same_page_merge:${OPS:-300}:6000" "same_page_snapshot:${OPS:-300}:6000" \
               "epoch_inflight_cut:0:3000" "full_bucket:0:3000" "hot_conflict:${OPS:-200}:6000" "power_cut:0:3000" ;;
   *)    set -- $(for t in $tests; do echo "$t:${OPS:-300}:6000"; done) ;;
 esac
 
+names=()
 for spec in "$@"; do
   IFS=: read -r name ops limit <<< "$spec"
-  run_test "$name" "$seed" "$ops" "$limit"
+  run_test "$name" "$seed" "$ops" "$limit" &
+  names+=("$name")
+done
+wait
+
+passed=0
+failed=0
+for name in "${names[@]}"; do
+  dir=$build/$name-$seed
+  cat "$dir/summary.txt"
+  if [ "$(cat "$dir/verdict" 2>/dev/null)" = 1 ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 done
 
 echo "top-level: $passed passed, $failed failed"
