@@ -7,7 +7,7 @@ DEVICE  := --85k --package CABGA756 --speed 8
 SEED    ?= 1
 SEEDS   ?= 1 2 3 4
 
-.PHONY: check lint model ooc synth ports pins constraints pack pnr seeds full clean
+.PHONY: check lint model model-planted ooc synth ports pins constraints pack pnr seeds full clean
 
 # CI: lint, model tests, unit and top-level tests, synthesis, pins, pack, planted bugs
 check:
@@ -19,6 +19,10 @@ lint:
 # Protocol models (rumur), outside CI
 model:
 	proto/run.sh
+
+# Planted bad rules in copies of the protocol models, each must be caught
+model-planted:
+	proto/plant.sh
 
 # SYNTHESIS
 # Stages rerun when the content of their inputs changes, not their dates

@@ -1,0 +1,397 @@
+Protocol models
+===============
+
+We check the ordering rules with two Murphi models before the ordering RTL is written. The message
+model (``proto/messages.m``) follows every message between the two SoCs and one cached page. The
+pipeline model (``proto/pipeline.m``) follows one shard engine cycle by cycle, with its directory, its
+count-delta table and the snapshot and merge that read and write them. Both are checked with rumur at
+the smallest size at which requests collide, and ``make model`` runs them through ``proto/run.sh``.
+``proto/plant.sh`` builds copies with one rule broken each and fails unless every copy is caught.
+
+Message model
+-------------
+
+The model holds two hosts (SoC 0 on link 0, SoC 1 on link 1), the shard that caches one page P of two
+entries, and the durable page that both SoCs share. Entry 0 holds fingerprint A and entry 1 holds B.
+At the start the durable page holds A with count 1 and host 0's map holds that one reference. Host 0
+drops its reference to A and then references A again. Host 1 references A or B, chosen when it sends.
+These three changes are the fewest that make two hosts meet on one entry, insert into the second
+entry, remove A at count zero and insert it again.
+
+The model contains:
+
+- fills with fill tags, re-sent on the other port after a time-out, stale FILL_DATA dropped
+- flushes with session and version, at most one in flight, re-sent from the snapshot with the same
+  version, stale FLUSH_ACK dropped
+- the SoCs' compare-and-write on (session, version) against the one durable page they both use
+- REFERENCE and RELEASE with epochs, the oldest unacknowledged epoch of the page and in-order
+  releases per host
+- DEREFERENCE, PARKED, LANDED and DONE, with DONE only after the -1's epoch is durable
+- per-entry last tokens per host, and the host's check of its unfinished changes after a core reset
+- zero-count removal and FREED after the acknowledged removal flush
+- a retrain of link 0 that replays the frames held for replay, with the receivers' sequence numbers
+  kept, so replayed frames are dropped as duplicates
+- a core reset that drops the shard's state, changes the session and sends the reset notice on both
+  ports behind every frame already queued
+- a power cut at any state
+
+Every message that a state does not expect stops the check with an error, at the FPGA and at the
+SoCs alike.
+
+A power cut keeps only the durable page and the two maps. The invariants look at nothing else, so
+they check every reachable state as a cut point. We do not explore the restart after a cut: it is the
+start state with another durable page, and the fill reads that page like any other fill. An explicit
+cut rule would be enabled in every state, and rumur's deadlock check would then never fire.
+
+.. list-table:: Message model sizes
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Hosts, links, pages, entries
+     - 2, 2, 1, 2
+   * - Changes
+     - 3 (host 0: -1 and +1 on A, host 1: +1 on A or B)
+   * - Frames on the wire per direction
+     - 3, plus the last delivered frame held for replay on link 0
+   * - Faults per run
+     - one retrain of link 0 or one core reset, one time-out (fill or flush), one eviction
+   * - Fill tags
+     - 4
+   * - Versions, epochs
+     - shifted down to start at zero after every step, since only their order matters
+
+The model leaves out the ECC refill, FULL and the other error replies, LOOKUP, credits and quotas,
+token and epoch wrap-around, more than one page or shard, a second core reset, a retrain and a core
+reset in one run, the restart after a power cut, a SoC that stops for good, and register packets.
+The parked table has one row per host. A retrain with the sequence rules is invisible above the link,
+so leaving out the pair of a retrain and a core reset removes no behaviour that either alone does
+not show.
+
+Pipeline model
+--------------
+
+The pipeline model holds one directory set of two ways and three pages P, Q and R that map to it.
+Page P uses entries A and A2, Q uses B and R uses C. Every count-delta key maps to one count-delta set
+of two ways, so a third live key finds the set full. Five requests arrive in this order, each at any
+cycle: +1 on A, +1 on B, +1 on C, -1 on A (after the LANDED that dropped host 0's reference) and +1
+on A2. Page C needs a way, so one of P and Q is evicted, and A2 or C can find the delta set full.
+
+One rule firing is one cycle. In each cycle at most one pass enters stage R and reads the directory
+set and the count-delta set, as registered EBR reads do. One cycle later the pass is in stage W,
+computes on what it read and writes both tables. The directory set is one word, so a pass writes the
+whole set. A count-delta way is one word, so a pass writes one way. The bypass hands the pass in W the
+directory set and the count-delta word that the previous cycle wrote.
+
+.. list-table:: Passes
+   :header-rows: 1
+
+   * - Pass
+     - Owner
+     - Reads and writes
+   * - LOOKUP
+     - request engine
+     - directory: hit takes the page busy, a miss takes a way (invalid, then clean) or marks a dirty
+       way evicting
+   * - UPDATE
+     - request engine
+     - count-delta word: pending part plus the change, or the change waits when the set is full;
+       directory: busy released, dirty set, oldest pending epoch set
+   * - SNAPSHOT_START, SNAPSHOT_MOVE
+     - scheduler
+     - busy taken, then per entry pending part moved to the in-flight part, then busy released,
+       flushing set and the FLUSH sent
+   * - MERGE_START, MERGE_APPLY
+     - scheduler
+     - busy taken, then per entry in-flight part added to the live count and the word freed when both
+       parts are zero, then busy released, and an evicting way with nothing pending replaced
+   * - FILL_DONE
+     - filler
+     - a filling way becomes clean
+
+The request engine holds one request from LOOKUP to UPDATE, the scheduler one snapshot or merge, and
+the filler one fill. SDRAM work between two passes of one owner takes any number of cycles, because
+other owners' passes and empty cycles interleave freely. Requests that miss wait in one
+outstanding-miss slot. Requests whose change finds the delta set full wait in a delta-wait queue of
+two, and later requests to the same page queue behind them. The SoC writes a flush and acknowledges
+it at any time, and the epoch closes at any time when it holds a change.
+
+The model leaves out versions, sessions, re-sent flushes and fill tags (the message model has them),
+the links and the per-host order of releases, SDRAM bursts and their timing, inserts and zero-count
+removal, lookups and the entry match against the header tags, ECC, channel resets, more than one
+directory set, and two requests overlapping in the engine.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Property
+     - Where
+   * - Ownership
+     - at most one flush in flight per page (no two different newer images on the links)
+     - messages
+   * - Ownership
+     - the busy state of a page has exactly one owner, and only the owner releases it
+     - pipeline
+   * - Data
+     - the durable count is never below the durable map references
+     - both
+   * - Data
+     - the durable count equals the initial count plus the changes it includes, and a finished change
+       stays in the durable page
+     - both
+   * - Data
+     - no change is applied, snapshotted or merged twice, and a durable page is never overwritten by
+       one that lacks a change it holds
+     - both
+   * - Data
+     - live counts and delta parts of a cached page hold every applied change once, and an uncached
+       page holds no unflushed change
+     - pipeline
+   * - Data
+     - a fill reads the newest durable page
+     - messages
+   * - Order
+     - RELEASE and DONE only when the change is in the durable page
+     - both
+   * - Order
+     - a -1 only after its LANDED, FREED only after the removal is durable
+     - messages
+   * - Deadlock
+     - rumur's deadlock check (a state with no move, or whose moves all return to itself) is on;
+       a finished run starts again from the start state
+     - both
+
+Data are checked with ghost fields that record which changes each count, part, image and frame
+includes. Cover statements make a run fail unless it reaches the cases that matter: a stale
+acknowledgement and a stale fill on their way, a replayed frame, a change sent again after a core
+reset, FREED, a change added while a flush is in flight, a closed epoch held back by a pending
+change, a full delta set, an evicting page, a lookup that finds its page busy and a bypassed delta
+word.
+
+Liveness (every state can reach the end of the run) was tried on the message model. After exploring
+the states in 77 s, rumur proved about 4,000 liveness states per second against 8.4 million, so we
+left it out and rely on the deadlock check.
+
+Results
+-------
+
+.. list-table:: Runs on 15 threads (rumur v2025.02.02-1, C compiled with -O2 -mcx16)
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - messages
+     - 8,653,131
+     - 32,128,817
+     - 46 to 102 s
+     - no error, no deadlock, every cover hit
+   * - pipeline
+     - 2,874,324
+     - 10,871,693
+     - 33 to 46 s
+     - no error, no deadlock, every cover hit
+
+The spread in time comes from other jobs on the machine. Compiling the generated C takes about 35 s
+for the message model.
+
+Planted rules
+-------------
+
+Each row is one rule broken in a copy. Every copy is caught, and its counterexample is a test case.
+The search runs on 15 threads, so the error found first can differ between runs, and two copies
+show either of two errors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Rule broken
+     - Error reported
+     - Test case
+   * - stale_ack
+     - any FLUSH_ACK merges the flush in flight
+     - reply sent before the change is durable
+     - stale_ack
+   * - early_release
+     - the pending part does not hold back its epoch
+     - reply sent before the change is durable
+     - early_release, review_epoch_in_flight
+   * - write_without_compare
+     - the SoC writes every FLUSH
+     - durable change overwritten
+     - compare_and_write
+   * - retrain_forgets_sequence
+     - the receivers lose their sequence numbers at the retrain
+     - DEREFERENCE parked twice
+     - retrain_replay
+   * - fill_tag_ignored
+     - FILL_DATA is taken whatever its tag
+     - fill did not read the newest durable page
+     - fill_tag
+   * - decrement_before_landed
+     - the -1 is applied when the DEREFERENCE arrives
+     - decrement applied before LANDED
+     - decrement_after_landed
+   * - decrement_records_dereference_token
+     - an applied -1 records the DEREFERENCE token
+     - a finished change is durable (invariant)
+     - decrement_token
+   * - removal_before_done
+     - a zero-count entry is removed at the merge
+     - change applied twice, or decrement on an absent entry
+     - removal_waits_for_done
+   * - check_after_session
+     - the host answers the reset notice first and checks later
+     - decrement on an absent entry, or change applied twice
+     - check_before_session
+   * - second_flush_in_flight
+     - a snapshot is taken while a flush is in flight
+     - one flush in flight per page (invariant)
+     - one_flush_in_flight
+   * - no_epoch_close
+     - the open epoch never closes
+     - deadlock
+     - epoch_timer
+   * - no_directory_bypass
+     - the directory set written in the previous cycle is not forwarded
+     - page busy state has exactly its owner (invariant)
+     - directory_bypass
+   * - busy_ignored
+     - a lookup takes a page that is busy
+     - page busy state has two owners
+     - busy_serialization
+   * - merge_frees_pending
+     - a merge frees a delta word whose pending part is not zero
+     - live counts and delta parts hold every applied change once (invariant)
+     - merge_keeps_pending
+   * - retry_as_pulse
+     - the retry request of the delta-wait queue lasts one cycle
+     - deadlock
+     - wait_queue_retry
+
+Rules for the specification
+---------------------------
+
+Writing the models forced the following decisions, and checking them gave the findings marked as
+such. Each must be stated in the specification.
+
+#. *Finding.* An applied -1 records in the entry's last-token field the token carried by its LANDED,
+   which the host takes from the same increasing counter as its REFERENCE and DEREFERENCE tokens.
+   The -1 joins the host's stream of requests to its shard where the LANDED arrives, so one host's
+   changes to an entry are applied in token order. Recording the DEREFERENCE token fails: host 0
+   sends DEREFERENCE 1, REFERENCE 2 and LANDED 3, the flush carries the +1 (last token 2) but not
+   the -1, a core reset follows, and the host's check takes the -1 for applied. The -1 is lost.
+#. *Finding.* Zero-count removal clears the entry's last tokens, so an entry whose count has reached
+   zero is removed only after the DONE of every -1 applied to it has been sent. Otherwise host 1
+   inserts A again (last token of host 0 now 0) before host 0's DONE goes out, a core reset follows,
+   and host 0 sends its applied -1 again. The durable count falls below the references.
+#. *Finding.* After a core reset a host checks its unfinished changes against the durable page only
+   after both SoCs have processed the reset notice (so every FLUSH of the old session has been
+   written or discarded), and before it answers the notice with SESSION. The shard sends no FILL_REQUEST
+   until both hosts have answered. A host that checks later can find the page already changed by
+   the new session, including a removal and a new insert, and sends an applied -1 again.
+#. *Finding.* A host checks every unfinished change before it sends any of them again, because a
+   change sent again records a newer token. In the first version of the model host 0 sent
+   DEREFERENCE 1 again, landed it with token 3, and only then checked REFERENCE 2, which it took for
+   applied although it had been dropped with the old session.
+#. With rules 1 to 4 a host that follows them never receives ERROR for a -1 after a core reset. The
+   model asserts this.
+#. At a core reset each port sends the reset notice behind every frame already queued for its SoC.
+   The shard drops every frame from a link until that link's SESSION arrives, since those frames
+   belong to the old session. A host sends no new request until it has answered the notice.
+#. A page is dirty when a change has been applied since its last snapshot, not when a part is
+   non-zero. A +1 and a -1 that cancel still carry tokens and epochs that must become durable.
+#. FREED goes out only after the flush that removes the entry is acknowledged, and only while the
+   entry is still absent. A REFERENCE that inserts the fingerprint again before that cancels it.
+   *Finding:* once sent, FREED can still cross such a REFERENCE on the other link, and a SoC can
+   receive FREED after the new insert is durable. The hosts must not free an extent named by FREED
+   while a REFERENCE naming that extent is unfinished at either SoC.
+#. The fill tag changes for every fill, and a re-sent FILL_REQUEST keeps its tag.
+#. Hosts keep their token counters and the last session number across a power cut. The last-token
+   check after a later core reset needs tokens that are newer than every token in the durable page,
+   and a new session must be greater than every session in it. The model does not check this.
+#. The busy state is kept beside the page state (clean, dirty, flushing, evicting), because the state
+   after a request depends on whether a flush is in flight.
+#. The oldest pending and in-flight epoch of a page are kept in its directory word and go through the
+   directory read-modify-write and its bypass. The per-epoch page counters are registers updated in
+   the cycle of that write.
+#. The directory bypass is needed: a snapshot takes page P busy in one cycle and a lookup of page Q
+   of the same set, reading one cycle earlier, writes the set back the next cycle and clears P's
+   busy state.
+#. *Finding.* With one request in the engine at a time and every page access serialized by busy, two
+   passes never read and write the same count-delta word in consecutive cycles. A copy without any
+   delta bypass passes (2,884,436 states). Its only effect is that a change can see a word freed in
+   the previous cycle as taken and wait in the delta-wait queue. If the RTL overlaps requests, the
+   delta bypass must forward every word of the set written in the previous cycle, not only a word
+   with the same key, since two keys of one set can otherwise take the same free way. The model does
+   not check an overlapping engine.
+#. *Finding.* A merge that frees a delta word sets a retry request that stays set until the head of
+   the delta-wait queue has been retried. A one-cycle retry pulse is lost when the engine is busy in
+   that cycle, and the waiting change then waits forever.
+#. A request that cannot start its miss (the one miss slot is taken, or a fill or eviction is under
+   way) goes back to its queue, so the engine never holds a request that waits on a fill.
+#. An evicting victim must not be busy when it is chosen, and a page is replaced only when it is
+   clean and no request waits for it.
+
+Test cases
+----------
+
+Each counterexample, planted or found, is a test case in ``tests/cases/protocol``, as a sequence of
+events that the hosts and SoCs see. The first line says which rule the case exercises. In the
+message cases page P holds fingerprints A and B. The pipeline cases start with ``init set``: there
+P holds A and A2, Q holds B and R holds C, and the three pages share one directory set. Messages that
+a case does not list are allowed unless an ``expect none`` line forbids them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``init durable fp=A count=1``, ``init map 0 fp=A refs=1``
+     - durable page and SoC map before the case
+   * - ``init set P Q R``
+     - P, Q and R map to one directory set of one shard
+   * - ``init delta-set free=2``
+     - the count-delta set of the case's keys has only two free ways
+   * - ``0 REFERENCE fp=A token=1``
+     - host 0 sends a request, LANDED or SESSION
+   * - ``soc0 FILL_DATA page=P tag=0 version=0``
+     - SoC 0 answers a FILL_REQUEST with its durable page
+   * - ``soc0 FLUSH_ACK page=P version=1``
+     - SoC 0 applies the FLUSH it holds by compare-and-write and answers
+   * - ``soc0 WRITE page=P version=1``
+     - SoC 0 applies the FLUSH but holds back its FLUSH_ACK
+   * - ``soc1 DISCARD page=P version=1``
+     - SoC 1 processes a FLUSH that compare-and-write discards
+   * - ``wait TIMEOUT FLUSH page=P``
+     - the SoC holds back its answer until the FPGA sends the FLUSH or FILL_REQUEST on the other port
+   * - ``wait EPOCH``
+     - wait until the epoch timer has closed the open epoch
+   * - ``evict page=P``
+     - misses to two other pages of P's set force P out of the cache
+   * - ``link0 RETRAIN replay=DEREFERENCE``
+     - link 0 retrains while the named frame is still held for replay
+   * - ``link1 HOLD FREED``, ``link1 RELEASE FREED``
+     - link 1 delays the named frame, then delivers it
+   * - ``core RESET``, ``power CUT``
+     - core reset, power cut
+   * - ``align same-cycle MERGE page=P``
+     - the next request reaches the directory in the cycle the named pass holds P (shard testbench)
+   * - ``expect 0 RELEASE token=1``, ``expect soc0 FLUSH page=P version=1 count.A=2``
+     - the FPGA sends this message (``count.X``, ``absent.X`` and ``lastH.X`` describe the image)
+   * - ``expect none 1 RELEASE token=2``
+     - the FPGA has not sent this message by this point
+   * - ``expect dropped soc1 FLUSH_ACK page=P version=1``
+     - the FPGA drops this frame as stale
+   * - ``expect durable fp=A count=1 last0.A=3``
+     - the durable page of both SoCs holds this now
+
+Handles in LANDED are those that PARKED returned. Versions after a core reset are those of the
+filled page plus one per flush.

@@ -1,0 +1,62 @@
+#!/bin/sh
+set -u
+cd "$(dirname "$0")/.."
+out=build/proto/planted
+mkdir -p "$out"
+status=0
+
+# name @ model @ expected errors (extended regular expression) @ sed program
+cat > "$out/list" <<'EOF'
+stale_ack@messages@reply sent before the change is durable@s/^      if m.session = session & m.version = flight_version then$/      if true then/
+early_release@messages@reply sent before the change is durable@s/^    if pending_epoch <= t then return false; end;$/    if false then return false; end;/
+write_without_compare@messages@durable change overwritten@s/^    if newer(m.image, durable) then$/    if true then/
+retrain_forgets_sequence@messages@DEREFERENCE parked twice@s/^  down_wire\[0\] := 0;$/  down_wire[0] := 0; down_received[0] := 0;/;s/^  up_wire\[0\] := 0;$/  up_wire[0] := 0; up_received[0] := 0;/
+fill_tag_ignored@messages@fill did not read the newest durable page@s/^      if m.tag = fill_tag then$/      if true then/
+decrement_before_landed@messages@decrement applied before LANDED@s/^    parked\[h\].change := m.change;$/&\n    accept_request(h, true, m.fp, m.token, m.token, m.change);/;/^    accept_request(h, true, parked\[h\].fp, m.token, parked\[h\].token, parked\[h\].change);$/d
+decrement_records_dereference_token@messages@a finished change is durable@s/^    accept_request(h, true, parked\[h\].fp, m.token,/    accept_request(h, true, parked[h].fp, parked[h].token,/;s/^              done := durable.last\[key(e, h)\] >= ops\[h\]\[i\].landed;$/              done := durable.last[key(e, h)] >= ops[h][i].token;/
+removal_before_done@messages@decrement on an absent entry|change applied twice@s/ & inflight_count\[e\] = 0 & !done_owed(e) then$/ \& inflight_count[e] = 0 then/
+check_after_session@messages@decrement on an absent entry|change applied twice@s/^    session_owed\[h\] := true;$/    session_owed[h] := true; send_up(h, message(SESSION));/;/^    send_up(h, message(SESSION));$/d
+second_flush_in_flight@messages@one flush in flight per page@s/^    mode = RUNNING & dir = PRESENT & isundefined(flight_version) & dirty() & down_room(h)$/    mode = RUNNING \& dir = PRESENT \& dirty() \& down_room(h)/
+no_epoch_close@messages@deadlock@s/^  mode = RUNNING & open_used$/  false/
+no_directory_bypass@pipeline@page busy state@s/^      if last_dir_written then$/      if false then/
+merge_frees_pending@pipeline@live counts and delta parts hold every applied change once@s/^      if t\[i\].pending = 0 then$/      if true then/
+busy_ignored@pipeline@page busy state has two owners@s/^        if d\[w\].busy then$/        if false then/
+retry_as_pulse@pipeline@deadlock@s/^    read_delta := delta;$/&\n    retry_wait := false;/
+EOF
+
+# BUILD
+while IFS='@' read -r name model expect program; do
+  sed "$program" "proto/$model.m" > "$out/$name.m"
+  rm -f "$out/$name"
+  if ! cmp -s "proto/$model.m" "$out/$name.m"; then
+    (rumur "$out/$name.m" -o "$out/$name.c" > /dev/null &&
+      cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread) &
+  fi
+done < "$out/list"
+wait
+
+# RUN
+while IFS='@' read -r name model expect program; do
+  if cmp -s "proto/$model.m" "$out/$name.m"; then
+    echo "$name: planted edit did not apply"
+    status=1
+    continue
+  fi
+  if [ ! -x "$out/$name" ]; then
+    echo "$name: build failed"
+    status=1
+    continue
+  fi
+  timeout 300 "$out/$name" > "$out/$name.log"
+  code=$?
+  states=$(grep -o '[0-9]* states, [0-9]* rules fired in [0-9]*s' "$out/$name.log")
+  error=$(grep -A2 'error trace for the error' "$out/$name.log" | tail -1 | sed 's/^[[:space:]]*//')
+  if [ "$code" -eq 1 ] && echo "$error" | grep -Eq "$expect"; then
+    echo "$name: caught ($error; $states)"
+  else
+    echo "$name: NOT caught (exit $code; $error; $states)"
+    status=1
+  fi
+done < "$out/list"
+
+exit $status

@@ -1,0 +1,109 @@
+# Protocol model check
+
+Command: `proto/run.sh` (what `make model` runs), then `proto/plant.sh` for the planted copies.
+Tools: Rumur version v2025.02.02-1, cc (Debian 12.4.0-5) 12.4.0 with `-O2 -mcx16`, 15 threads.
+Other jobs ran on the machine at the same time (load average 9 to 26), so times vary by about two to one.
+
+## Result
+
+| Model | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| messages | 8,653,131 | 32,128,817 | 68 s | no error, no deadlock, 7 covers hit |
+| pipeline | 2,874,324 | 10,871,693 | 38 s | no error, no deadlock, 5 covers hit |
+
+`proto/run.sh` took 2 min 26 s including the two compiles and exited 0. Earlier runs of the same
+models took 46 to 102 s (messages) and 33 to 46 s (pipeline). With the time limit cut to 5 s in a
+copy of the script both models failed with "time limit of 5 s" and the script exited 1. With `rumur`
+off the path it stopped with "rumur not found" and exit 2.
+
+## Planted rules
+
+`proto/plant.sh` exited 0 in 2 min 44 s: every copy was caught.
+
+| Copy | Error reported | States | Time |
+|---|---|---|---|
+| stale_ack | reply sent before the change is durable | 236,266 | 1 s |
+| early_release | reply sent before the change is durable | 1,063 | 0 s |
+| write_without_compare | durable change overwritten | 66,706 | 1 s |
+| retrain_forgets_sequence | DEREFERENCE parked twice | 63 | 0 s |
+| fill_tag_ignored | fill did not read the newest durable page | 59,695 | 0 s |
+| decrement_before_landed | decrement applied before LANDED | 867 | 0 s |
+| decrement_records_dereference_token | invariant "a finished change is durable" | 78,155 | 1 s |
+| removal_before_done | change applied twice | 5,330,838 | 39 s |
+| check_after_session | decrement on an absent entry | 6,745,281 | 52 s |
+| second_flush_in_flight | invariant "one flush in flight per page" | 6,424 | 0 s |
+| no_epoch_close | deadlock | 61,158 | 1 s |
+| no_directory_bypass | invariant "page busy state has exactly its owner" | 185 | 0 s |
+| merge_frees_pending | invariant "live counts and delta parts hold every applied change once" | 35,306 | 0 s |
+| busy_ignored | page busy state has two owners | 4,828 | 0 s |
+| retry_as_pulse | deadlock | 762,623 | 8 s |
+
+The search runs on 15 threads, so the error found first can change between runs. In another run
+removal_before_done stopped at "decrement on an absent entry" and check_after_session at "change
+applied twice", and the script accepts either for those two. Single-threaded runs are deterministic
+but took 13 min 47 s and timed out on those two copies, so we kept the threads.
+
+## Generated C too large to compile
+
+The first message model nested records and arrays up to eight levels deep (link, slot, message,
+image, entry, token). Rumur's printing code repeats the parent expression at every level, so the
+generated C was 13.5 MB with lines of 1.4 MB, and `cc -O2` took 12 min 25 s. We flattened the state
+into shallow arrays and records (at most four levels), which gave 2.4 MB of C compiled in 32 s.
+
+## Message model too large for the time limit
+
+The first complete message model had four changes, a retrain, a core reset and a power cut in every
+run. It was still exploring at the limit (59.5 million states in 300 s, over a million queued per
+thread). We cut it down in steps and checked that every step kept the cases that matter with cover
+statements.
+
+| Step | States | Time |
+|---|---|---|
+| flattened model, every fault in every run | > 59,500,000 | limit reached |
+| one time-out and one eviction per run, power cut ends the run | > 49,700,000 | limit reached |
+| versions and epochs shifted to zero, one replayed frame held, host 1 sends one change | > 30,670,000 | limit reached, almost done |
+| one retrain or one core reset per run | 14,252,739 | 123 s |
+| link 0 holds frames only until the first fault (committed) | 8,653,131 | 46 to 102 s |
+
+The third step also took in the rule fixes below, so its count is not a clean comparison.
+
+Measured alone, the run without faults had 401,472 states, with the core reset alone 4,078,924 and
+with the retrain alone 4,201,301. Together they multiplied to about 31 million, and a retrain with
+the sequence rules changes nothing above the link, so one fault of the two per run is enough. The
+power cut became the invariants, because a rule enabled in every state would have hidden every
+deadlock.
+
+## Findings on the way
+
+Runs of earlier versions failed on the rules, not on the models, and each failure changed the
+protocol. Each is a rule in the specification list of the protocol models note and a test case.
+
+- A recovered REFERENCE was taken for applied after the host had already sent its DEREFERENCE
+  again and landed it with a newer token (core reset with both changes dropped, 36,140 states,
+  "durable count covers the durable map references"). Fix: every unfinished change is checked
+  before any is sent again.
+- An applied -1 was sent again after a zero-count removal and a new insert by the other host had
+  cleared host 0's last token (10,771,055 states, "change applied twice"). Fix: removal waits until
+  every DONE for the entry has been sent.
+- An applied -1 was sent again when the host checked after the new session had already flushed a
+  removal (12,983,113 states). That run stopped on an assertion placed before the absent-entry test,
+  which we then moved. With the late check planted on purpose, the copy applied a -1 twice (477,214
+  states, in the version that still answered ERROR). Fix: the check comes before the SESSION answer,
+  and a fill no longer removes zero-count entries.
+- A check at the SoC that FREED never meets a durable entry failed on a re-insert that crossed it
+  (6,105,887 states). The FPGA's side is right, and the hosts must allow for the crossing, so the
+  check was moved to the FPGA (FREED only after the removal is durable).
+- Liveness on the message model did not finish: rumur proved about 4,000 states a second against
+  8.4 million. We rely on the deadlock check.
+
+## Unchecked
+
+- A request engine that overlaps two requests. The model keeps one, and without any count-delta
+  bypass it still passes (2,884,436 states), so the set-wide delta bypass that overlap would need is
+  argued, not checked.
+- Two core resets, a retrain and a core reset in one run, the restart after a power cut, and tokens
+  and sessions across a power cut.
+- ECC refill, FULL, lookups, token and epoch wrap-around, and more than one page (messages) or one
+  set (pipeline).
+- The test cases in `tests/cases/protocol` were written from the counterexamples by hand and have
+  not been replayed against the Python model or the testbench yet.
