@@ -9,6 +9,9 @@ missing=0
 for f in $files; do
   [ -f "$f" ] || { echo "lint: missing RTL file $f"; missing=1; }
 done
+for f in rtl/*/*.sv; do
+  grep -qx "$f" rtl/files.f || { echo "lint: $f is not listed in rtl/files.f"; missing=1; }
+done
 [ "$missing" = 0 ] || exit 1
 
 status=0
