@@ -24,55 +24,54 @@ First review
      - high
      - 256 parked rows per host, PARKED returns a handle that LANDED carries, and DEREFERENCE has its own credit
        pool of 256.
-     - Hub unit test ``parked_full`` (256 parked dereferences, lookups keep flowing). Top-level test not built yet.
+     - Hub unit test ``test_parked_full`` (256 parked dereferences, lookups and releases keep flowing). No top-level test yet.
    * - With a count-delta set full, a LANDED's -1 at the head of the completion pool blocks the FLUSH_ACKs that
        would free the set, and both ports stop.
      - high
      - LANDED only marks its parked row. The ordering queue issues the -1 when the shard and the reply path have
        room.
-     - Hub unit test ``landed_never_waits``. Top-level case with a full delta set not built yet.
+     - Hub unit test ``test_dereference`` (LANDED never waits), shard unit test ``delta_set_full``, protocol model ``pipeline``. No top-level case with a full delta set yet.
    * - A lookup between the merge's SDRAM write and the clear of the in-flight part answers the count twice. An
        insert between two snapshot bursts reaches the durable page without its tag.
      - high
      - Every access to one page is serialized through the busy state in the directory.
-     - Shard unit test ``busy_merge`` and ``busy_snapshot``, top-level test ``same_page_merge`` and
-       ``same_page_snapshot``.
+     - Shard unit test ``overlap_page``, top-level tests ``same_page_merge`` and ``same_page_snapshot``, protocol model
+       ``pipeline``.
    * - Flush v13 of page P is in flight when r2 (epoch 7) lands in the pending part and epoch 7 closes. The v13
        acknowledgement completed epoch 7 and released r2, which a power cut then lost.
      - high
      - An epoch is durable only when no cached page holds an unacknowledged change tagged with it or an earlier
        epoch (oldest unacknowledged epoch per page).
-     - Protocol model ``messages``, shard unit test ``epoch_inflight_close``, top-level test
-       ``epoch_inflight_cut``.
+     - Protocol model ``messages`` (case ``review_epoch_in_flight``), top-level test ``epoch_inflight_cut``.
    * - A REFERENCE answered FULL never leaves the release FIFO, so every later release of that host waits.
      - medium
      - FULL and error replies retire their token when the reply goes out.
-     - Hub unit test ``full_retires``, top-level test ``full_bucket``.
+     - Hub unit test ``test_full_retires``, top-level test ``full_bucket``.
    * - SoC 0 fails with a FILL_REQUEST outstanding. Requests to that slot wait forever and the surviving port's
        in-order releases stop behind them.
      - high
      - Fill tags, re-send on the other port after a time-out or port loss, stale FILL_DATA dropped.
-     - Hub unit test ``fill_resend``. Top-level case with the clock lost mid-fill not built yet.
+     - Hub unit test ``test_fill``, protocol model ``messages`` (case ``fill_tag``). No top-level case with the clock lost mid-fill yet.
    * - A hot fingerprint keeps its page dirty, so with a direct-mapped directory every miss to that slot waits and
        both hosts stall.
      - high
      - Two-way directory that prefers a clean victim, and an evicting state that gives a dirty victim one last
        flush.
-     - Top-level test ``hot_conflict``.
+     - Top-level test ``hot_conflict``, protocol model ``pipeline`` (evicting page).
    * - Page versions restart after a core reset, so an old v8 still queued at a SoC collides with a new v8.
      - high
      - A session number in the header and FLUSH_ACK, changed at every core reset, and SoC compare-and-write on
        (session, version).
-     - Protocol model ``messages`` (core reset then power cut). Top-level case not built yet.
+     - Protocol model ``messages`` (core reset, every state checked as a cut point), top-level test ``power_cut``. A top-level core reset with a flush queued at a SoC is not built yet.
    * - An SDRAM channel reset drops a queued merge write, so the next flush reuses a version.
      - high
      - The shard keeps every access until the controller confirms it and re-issues the unconfirmed ones after
        initialization.
-     - SDRAM unit test ``channel_reset``. Top-level reset of one channel in mid-traffic in the short test.
+     - SDRAM unit test (reset of the SDRAM side alone in mid-traffic, access in the first cycle after), shard unit test with channel resets, top-level ``ci`` (each channel reset alone with an access in the first cycle after).
    * - A double-bit error in an unflushed insert leaves only wrong choices: flush garbage or hold the epoch.
      - medium
      - Refill from the durable copy, re-apply the deltas, FAILED for lost inserts, no epoch waits on them.
-     - Protocol model ``pipeline``. RTL refill path and its top-level test not built yet.
+     - Shard unit test ``memory_errors`` (three uncorrectable-error cases). No top-level double-bit injection yet.
    * - The plan said a link in a 64-pin bank leaves 224 pins at 3.3 V. It leaves at most 240, still fewer than 244.
      - low
      - Arithmetic corrected in the pin plan.
@@ -95,34 +94,35 @@ Second review
      - high
      - The oldest-unacknowledged-epoch rule. A page whose changes are all acknowledged holds no epoch, whether it is
        still cached or not.
-     - Shard unit test ``epoch_replaced``, protocol model ``messages``.
+     - Shard unit test ``replaced_before_close``, protocol model ``messages``.
    * - Flush v5 queued at SoC 0 is written after SoC 1 has persisted v6, because each SoC kept only the highest
        version it had seen itself.
      - high
      - Every SoC applies a FLUSH as an atomic compare-and-write on (session, version) against the shared durable
        page. Older is discarded, equal is only acknowledged.
-     - SoC model in the top-level testbench, protocol model ``messages``.
+     - SoC model in the top-level testbench, protocol model ``messages`` (case ``compare_and_write``), model tests ``test_store``.
    * - After a core reset a host cannot tell whether its unfinished DEREFERENCE was applied, so a re-send can free
        live data and no re-send can lose a decrement.
      - high
      - Each entry records the last token of each host included in the image, DONE follows durability, and hosts
        re-send only changes that the durable entry does not hold.
-     - Protocol model ``messages``. Top-level core reset test not built yet.
+     - Protocol model ``messages`` (cases ``decrement_token``, ``check_all_before_resend``), model tests ``test_resend``. The model finds the DEREFERENCE token insufficient; open, see the README.
    * - Refill after an uncorrectable error releases a reference whose insert was lost, and an acknowledgement still
        travelling adds its in-flight part a second time.
      - high
      - Wait for the in-flight flush, clear its parts without merging, refill, answer FAILED to unreleased
        REFERENCEs on missing entries and delete their deltas.
-     - Protocol model ``pipeline``. RTL not built yet.
+     - Shard unit test ``memory_errors``, model tests ``test_ecc``. No top-level case yet.
    * - Entries whose count reaches zero are never removed, so a bucket fills for good, and an extent the SoC frees
        can still be handed out by a cached entry.
      - medium
      - A merge that leaves count and both parts at zero removes the entry and flushes the page. FREED is sent after
        that flush is acknowledged.
-     - Not built yet.
+     - Shard unit test (removal and FREED), model tests ``test_removal``, protocol model ``messages`` (case
+       ``removal_waits_for_done``, which adds a rule that is still open).
    * - A change stalled on a full delta set holds the page busy, so the FLUSH_ACK that would free the set waits
        behind it and the shard hangs.
      - high
      - The delta entry is reserved before the page is taken. A change that finds its set full waits in the
        delta-wait queue with the page released.
-     - Protocol model ``pipeline``. RTL not built yet.
+     - Shard unit test ``delta_set_full``, protocol model ``pipeline`` (case ``wait_queue_retry``).

@@ -893,3 +893,19 @@ Known limits
   beyond any queue in the design and a core reset inside it.
 * The epoch field of an image depends on when epochs close, which is timing. The reference model checks it only
   for order (it never goes back for one page).
+
+Open rules from the protocol models
+-----------------------------------
+
+The Murphi model of the message protocol checks a variant of the rules above and finds that two of them are not
+enough. Neither is adopted in this release, and the RTL follows the rules above. They are listed here so that
+verification does not take the rules above as proven.
+
+* The -1 of a DEREFERENCE should record the token of its LANDED, and join the host's request order where the
+  LANDED arrives. Recording the DEREFERENCE token, as above, lets a REFERENCE sent between the DEREFERENCE and its
+  LANDED make the check after a core reset treat an unapplied -1 as applied, so the -1 is lost.
+* A zero-count removal should wait until every DONE for that entry has gone out. Otherwise the other host can
+  insert the entry again, a core reset follows, and the -1 is applied twice.
+
+The protocol-model document lists these with four further rules on the order of checks after a core reset, FREED
+crossing a REFERENCE, and the delta-wait retry.
