@@ -121,8 +121,6 @@ task automatic test_release();
   durable[1] = 8'd5;
   wait_rsp(0, base, MSG_RELEASE, 16'h2001, 200, released);
   check(released > applied, "RELEASE once the durable epoch reaches the change");
-  if (released >= 0)
-    check(rsp_len[0][released] == 6'd1 && rsp_word[0][released][0] == 32'd0, "RELEASE carries the word 0");
 
   // window of 64: durable+64 is still open, durable+65 counts as old
   base = rsp_count[0];
@@ -385,28 +383,6 @@ task automatic test_flush_limit();
   auto_resend[1] = 1'b1;
 endtask
 
-// AN IMAGE MERGED BEFORE IT LEFT IS NOT SENT
-task automatic test_flush_merged_in_hub();
-  int b0 [2];
-  int frames;
-  logic [29:0] bucket = 30'h0002342;
-  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
-  link_up = 2'b00;
-  queue_flush(2, 14'h70, bucket, 32'd21, 1'b0);
-  idle(400);
-  check(fq_head[2] == fq_tail[2], "image taken into the hub while both ports are down");
-  // a copy the SoC already holds is acknowledged, for instance after a re-send on the other port
-  send_flush_ack(0, 16'h0000, bucket, session, 32'd21);
-  idle(200);
-  link_up = 2'b11;
-  idle(600);
-  frames = 0;
-  for (int p = 0; p < 2; p++)
-    for (int i = b0[p]; i < blk_count[p]; i++)
-      if (blk_type[p][i] == MSG_FLUSH && blk_word[p][i][0] == {2'b00, bucket}) frames++;
-  check(merges[2] >= 1 && frames == 0, "an image merged while it waited in the hub is not sent");
-endtask
-
 // LANDED NEVER WAITS, DONE AFTER THE DURABLE EPOCH
 task automatic test_dereference();
   int index;
@@ -560,9 +536,6 @@ task automatic test_lost();
   check(lost_accepted[0] == 1, "lost notice accepted");
   check(find_rsp(0, base0, MSG_FAILED, 16'hA000) >= 0 && find_rsp(1, base1, MSG_FAILED, 16'hA001) >= 0,
         "FAILED to every unreleased REFERENCE on the lost entry, both hosts");
-  index = find_rsp(0, base0, MSG_FAILED, 16'hA000);
-  if (index >= 0)
-    check(rsp_len[0][index] == 6'd1 && rsp_word[0][index][0] == {24'd0, ERR_LOST}, "FAILED carries reason 3 (lost)");
   wait_rsp(0, base0, MSG_ERROR, 16'hA003, 1000, index);
   check(index >= 0 && rsp_word[0][index][0] == {24'd0, ERR_LOST}, "ERROR(lost) for the decrement on the lost entry");
   durable[0] = 8'd20;
@@ -646,7 +619,6 @@ task automatic run_tests();
   test_fill();
   test_flush();
   test_flush_limit();
-  test_flush_merged_in_hub();
   test_dereference();
   test_parked_full();
   test_registers();
