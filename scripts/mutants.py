@@ -211,7 +211,7 @@ def main():
     d.add_argument("--kind", choices=["rtl", "constraints"], required=True)
     c = sub.add_parser("check")
     c.add_argument("--only", nargs="*")
-    c.add_argument("--timeout", type=int, default=900)
+    c.add_argument("--timeout", type=int, default=1500)
     c.add_argument("--jobs", type=int, default=1)
     args = parser.parse_args()
     if args.command == "draw":

@@ -48,7 +48,7 @@ run_mutant() {
   cp rtl/shard/*.sv "$dir/rtl/shard/"
   cp rtl/common/nd_pkg.sv "$dir/rtl/common/"
   if ! grep -qF -- "$from" "$dir/$file"; then
-    result "mutant $name (fault line not found)" fail
+    echo "fail mutant $name (fault line not found)" > "$dir/result"
     return
   fi
   python3 - "$dir/$file" "$from" "$to" <<'EOF'
@@ -58,15 +58,15 @@ text = open(path).read()
 open(path, "w").write(text.replace(old, new, 1))
 EOF
   local mrtl=${rtl//rtl\//$dir/rtl/}
-  if ! verilator $verilator_flags -Mdir "$dir/obj" -o sim $mrtl $bench > "$dir/build.log" 2>&1; then
-    result "mutant $name (does not build)" fail
+  if ! verilator ${verilator_flags/-j 8/-j 2} -Mdir "$dir/obj" -o sim $mrtl $bench > "$dir/build.log" 2>&1; then
+    echo "fail mutant $name (does not build)" > "$dir/result"
     return
   fi
   timeout 900 "$dir/obj/sim" +requests=1500 +seed=11 +ecc=1 > "$dir/run.log" 2>&1
   if grep -q '^RESULT FAIL' "$dir/run.log"; then
-    result "mutant $name caught: $(grep -m1 ' FAIL ' "$dir/run.log" | sed 's/^[0-9]* FAIL //')" pass
+    echo "pass mutant $name caught: $(grep -m1 ' FAIL ' "$dir/run.log" | sed 's/^[0-9]* FAIL //')" > "$dir/result"
   else
-    result "mutant $name not caught" fail
+    echo "fail mutant $name not caught" > "$dir/result"
   fi
 }
 
@@ -112,19 +112,27 @@ run_test verilator_delta_wait "$build/obj/tb_verilator" +requests=1000 +seed=5 +
 run_test verilator_memory_errors "$build/obj/tb_verilator" +requests=1000 +seed=6 +ecc=1 +drops=100
 
 # PLANTED FAULTS
+# Each fault builds and runs in its own folder, side by side, and leaves its verdict in a file.
 run_mutant merge_keeps_in_flight rtl/shard/nd_shard.sv \
-  "      OP_MERGE: bg_delta_amount = delta_in_flight;" "      OP_MERGE: begin bg_delta_amount = delta_in_flight; bg_delta_infl_new = delta_in_flight; end"
+  "      OP_MERGE: bg_delta_amount = delta_in_flight;" "      OP_MERGE: begin bg_delta_amount = delta_in_flight; bg_delta_infl_new = delta_in_flight; end" &
 run_mutant lookup_ignores_in_flight rtl/shard/nd_shard.sv \
   "      fg_total       <= entry_count + 32'(delta_hit ? delta_pending : 13'sd0) +" \
-  "      fg_total       <= entry_count + 32'(delta_hit ? delta_pending : 13'sd0) + 32'd0 * "
+  "      fg_total       <= entry_count + 32'(delta_hit ? delta_pending : 13'sd0) + 32'd0 * " &
 run_mutant epoch_released_first rtl/shard/nd_shard_epoch.sv \
-  "next_pages == '0)" "next_pages <= 15'd1)"
+  "next_pages == '0)" "next_pages <= 15'd1)" &
 run_mutant bad_token_kept rtl/shard/nd_shard.sv \
-  "assign bg_keep = bg_map_word[5'(bg_entry)] && !token_bad[bg_entry];" "assign bg_keep = bg_map_word[5'(bg_entry)];"
+  "assign bg_keep = bg_map_word[5'(bg_entry)] && !token_bad[bg_entry];" "assign bg_keep = bg_map_word[5'(bg_entry)];" &
 run_mutant fill_check_ignores_tags rtl/shard/nd_shard.sv \
-  "              if (buffer_word[15:0] != chk_tag) chk_ok <= 1'b0;" ""
+  "              if (buffer_word[15:0] != chk_tag) chk_ok <= 1'b0;" "" &
 run_mutant removal_without_flush rtl/shard/nd_shard.sv \
-  "                if (bg_removed) begin" "                if (1'b0) begin"
+  "                if (bg_removed) begin" "                if (1'b0) begin" &
+
+wait
+for name in merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \
+            fill_check_ignores_tags removal_without_flush; do
+  verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
+  result "${verdict#* }" "${verdict%% *}"
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
