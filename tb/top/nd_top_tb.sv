@@ -418,11 +418,19 @@ module nd_top_tb;
   // TESTS
 
   task automatic power_up();
+    bit [31:0] value;
     rst_n = 1'b0;
     wait_us(1);
     rst_n = 1'b1;
     watch_resets = 1'b1;
     wait_ready(600);
+
+    // No frame has been sent yet, so neither port may have counted a CRC error: a count here is a pulse
+    // invented by a reset.
+    for (int p = 0; p < 2; p++) begin
+      soc0.register_access(1'b0, 16'h0100 + 16'(32 * p), 32'd0, value);
+      if (value != 0) fail(now_ps(), $sformatf("port %0d counts %0d CRC errors after power-up", p, value));
+    end
   endtask
 
   // Short CI test: traffic with every fault the design must ride through.

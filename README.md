@@ -63,45 +63,54 @@ stand as written; where a figure misses one, it is in the known issues.
 
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
+| CI (`make check`) | every check passes | CI_SUMMARY | CI_STATE | 931ea16, `bash .ci/run` on a clean worktree |
+| top-level CI set against the reference model | ci and the six review-finding tests pass | 7 passed, 0 failed | met | 931ea16, `tb/top/run.sh ci` |
+| unit testbenches (Icarus and Verilator) | pass | SDRAM 6/6, link 37/37, shard 17/17, hub 323/323 | met | 931ea16, `make check` |
+| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | TRELLIS_COMB 76,197 (91%), FF 33,374, DP16KD 164 | met | 931ea16, `make synth pack` |
 | pinout, every port on its ball with its I/O standard | all 270 port bits | 270 bits on 290 balls, banks as planned | met | 0276408, `make pins` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | c87f3f8, `scripts/lint.sh` |
-| reference model unit tests | pass | 109 passed, 1 skipped (no protocol cases replayed yet) | met | fab1ef8, `python3 -m pytest tests/model` |
+| reference model unit tests | pass | 109 passed, 1 expected failure (protocol cases, known issue 6) | met | 931ea16, `python3 -m pytest tests/model` |
 | four-state start-up (Icarus) | no unknown control output after reset | 36,363 samples, 0 unknown | met | c87f3f8, `tb/top/run.sh xcheck` |
 | link alone, out of context | rx/tx 200 MHz, core 125 MHz | seed 1: 206.4 / 218.1 / 136.0; seed 2: 200.6 / 223.6 / 140.0 | met | c87f3f8, `scripts/ooc.sh link 1 2` |
 | shard alone, out of context | 125 MHz | 103.6 and 101.0 MHz; 8,546 LUT4, 30 EBR | open | c87f3f8, `scripts/ooc.sh shard 1 2` |
-| hub alone, out of context | 125 MHz | 128.24 and 133.42 MHz; 8,589 LUT4, 25 EBR (first version: 17,465 LUT4, 69.6 MHz) | met | 39c0acb, `scripts/ooc.sh hub 1 2` |
+| reworked hub alone, out of context (not in the image) | 125 MHz | 128.24 and 133.42 MHz; 8,589 LUT4, 25 EBR | met alone | 39c0acb, `scripts/ooc.sh hub 1 2` |
+| hub in the image, alone, out of context | 125 MHz | 69.01 MHz; 17,455 LUT4, 34 EBR | open | 931ea16, `scripts/ooc.sh hub 1` |
 | protocol models (rumur) | no error, no deadlock, under 5 min each | messages 8,653,131 states in 68 s, pipeline 2,874,324 states in 38 s; 15 planted bad rules caught | met | 13c47dc, `make model`, `make model-planted`; `runs/model-check.md` |
-| core clock, whole image routed | 93.75 MHz | 56.57 and 54.07 MHz (seeds 1 and 3) | open | fab1ef8, `make seeds`; `runs/pnr-1.md` |
-| SDRAM clock, whole image routed | 125 MHz | 137.17 and 130.72 MHz | met on two seeds | fab1ef8, `make seeds` |
-| link clocks, whole image routed | 150 MHz | 202.6 to 220.6 MHz | met | fab1ef8, `make seeds` |
+| core clock, whole image routed | 93.75 MHz | 56.57, 57.33, 54.07 MHz (seeds 1 to 3; seed 4 unfinished) | open | fab1ef8, `make seeds`; `runs/pnr-1.md` |
+| SDRAM clock, whole image routed | 125 MHz | 137.17, 124.33, 130.72 MHz (seeds 1 to 3) | met on seeds 1 and 3 | fab1ef8, `make seeds` |
+| link clocks, whole image routed | 150 MHz | 202.6 to 220.6 MHz (seeds 1 to 3) | met | fab1ef8, `make seeds` |
+| utilization, whole image | fits | TRELLIS_COMB 76,145 of 83,640 (91%), DP16KD 164 of 208, 270 of 365 I/O | fits | fab1ef8, `make seeds` |
 
 ## Known issues
 
 Missed targets, failing or unbuilt checks, and weaknesses found by tests, models or reading. Each has its reason.
 
 1. **Core clock not met.** The whole image routes with the core clock at 54 to 57 MHz against 93.75 MHz (run 1,
-   `runs/pnr-1.md`). The shard alone reaches 101 to 104 MHz against its 125 MHz out-of-context target, and the
-   scouting run's worst path crossed from the hub into a shard's waiting-request table without a register. Run 1
-   used the hub before its rework; the reworked hub meets 125 MHz alone but has not yet been routed in the image.
+   `runs/pnr-1.md`; its seed 4 had not finished routing when the record was written, so only three seeds are
+   reported). The shard alone reaches 101 to 104 MHz against its 125 MHz out-of-context target, and the
+   scouting run's worst path crossed from the hub into a shard's waiting-request table without a register. The
+   reworked hub meets 125 MHz alone at half the LUTs but stalls three top-level tests, so the image keeps the
+   first hub (`runs/hub-rework.md`). Hold is reported clean on the three routed seeds, which proves little while
+   setup fails. No bitstream was packed, because timing failed.
 2. **Cached-lookup latency not met.** At the reference load (`tb/top/run.sh load`, 500,000 operations per second
-   per host, 10% misses) a working-tree measurement gave a mean of 5.56 us and a maximum of 35.8 us against 4 us,
-   and the test fails its check. The time goes to the shard (reads wait behind background bursts; a merge rereads
-   and rewrites the whole page, 7.6 us; a snapshot takes 6.7 us against 2.6 us planned), to lookups parked behind a
-   merge or snapshot of their page, and to FILL_DATA waiting for the shard at the head of a port's receive stream.
-   The figure was measured on a copy of the tree between commits and has not been repeated on a commit.
-3. **Operation rate not shown.** The load test reached 947,000 operations per second, not the required one million,
-   in the same uncommitted measurement, with the first hub. Full-length Verilator runs at the stated rates have not been run.
+   per host, 10% misses) the mean is 5.76 us and the maximum 25.6 us against 4 us, and 755 of 1,426 cached lookups
+   take longer than 4 us (931ea16, `runs/top-load.md`). The test fails its check and stays out of the CI set. The
+   time goes to the shard (one request at a time, reads waiting behind background bursts, whole-page merges and
+   slow snapshots) and to FILL_DATA holding a port's receive stream until the shard takes it.
+3. **Operation rate not met.** The same run reached 954,198 operations per second against one million. Full-length
+   Verilator runs at the stated rates have not been run.
 4. **LUTs above the estimate.** The shard is 8,546 LUT4 alone against about 5,200 (directory, misses, match and
-   update) plus 2,600 (delta table) in the requirement's table; the scouting image used 65,618 of 83,640 LUTs (78%)
-   against the 51,800 estimated. The waiting-request table alone is about 1,900 LUTs.
-5. **Protocol-model rules not yet in the RTL or the specification.** The message model shows that recording the
+   update) plus 2,600 (delta table) in the requirement's table; run 1 used 76,145 of 83,640 LUTs (91%) against the
+   51,800 estimated, 17,465 of them in the first hub. The waiting-request table alone is about 1,900 LUTs.
+5. **Protocol-model rules not yet adopted.** The message model shows that recording the
    DEREFERENCE token for a -1 (as the specification and RTL do) can lose a -1 when a REFERENCE is sent between the
    DEREFERENCE and its LANDED, and that a zero-count removal must wait until every DONE for the entry has gone out.
-   Both are listed with four further rules in the protocol-model document and are open.
+   The specification lists both as open rules, and the protocol-model document four more.
 6. **Protocol cases not replayed.** The 18 counterexample cases in `tests/cases/protocol/` use events that
    `nd_model.replay_case` does not read yet; their test is marked as an expected failure (strict), and the
    pipeline cases also need a shard-level driver that does not exist.
-7. **Top-level load test fails** (item 2), so it is not in the CI set; it runs in `tb/top/run.sh all`.
+7. **Reworked hub stalls the image.** The hub of b958830 meets 125 MHz alone at 8,589 LUT4 but three top-level tests
+   never drain with it (`runs/hub-rework.md`); it is not in the image until that is found.
 8. **Not yet run:** line coverage of the top-level testbench (target 90%), the smoke test on the synthesized
    netlist, the clock-crossing delay check from the routed report (`scripts/check_crossings.py` is not written),
    hold on a closed image, and the long power-cut runs. The per-host quota counters and back-pressure thresholds
@@ -115,13 +124,11 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
     unreadable is dropped rather than rebuilt; a fill that fails its check during a refill is requested again
     without limit; removal is put off while all eight FREED records are in use; requests for two buckets of one
     set with the same low three tag bits queue behind each other.
-12. **Hub weaknesses found by its authors.** A FILL_DATA for a shard whose SDRAM channel is in reset holds that
-    port's receive stream, so a CONTROL write behind it waits (seen on two seeds of the top-level test with the
-    first hub, not re-checked since), and the shard's fill-data ready still reaches the port's receive ready
-    combinationally. Each release FIFO holds 508 entries, not 512. One FLUSH_ACK is handled at a time across the
-    four shards. A parked row freed in the last three cycles before a DEREFERENCE arrives is not picked. LANDED's
-    token is not checked against its row. The hub uses 25 EBRs against 20 in the plan.
+12. **Hub in the image (first version).** It reaches 69.01 MHz alone against 125 MHz, at 17,455 LUT4 and 34 EBRs (931ea16)
+    against about 8,200 LUTs and 20 EBRs in the plan. A FILL_DATA for a shard whose SDRAM channel is in reset holds
+    that port's receive stream, so a CONTROL write behind it waits (seen on two seeds of the top-level test). Each
+    release FIFO holds 510 entries, not 512. The lowest free parked row is picked a cycle late. LANDED's token is
+    not checked against its row. An image merged while still queued in the hub is still sent. Fill requests and
+    completions can wait up to two scanner laps, about 40 cycles.
 13. **Record checker limits.** Handles, the port a fill or flush uses, register traffic and FREED on every live port
     are not checked; a lost reply's stamp is assigned by timing with backtracking.
-14. **Multiplier use.** The synthesized image holds one MULT18X18D against zero in the estimate; its source has not
-    been traced.

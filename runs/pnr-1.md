@@ -2,19 +2,19 @@
 
 `make seeds` on a clean checkout of fab1ef8: synthesis of the whole design with the hierarchy kept, then
 nextpnr-ecp5 `--85k --package CABGA756 --speed 8 --placer static` with `constraints/nd_top.lpf` on seeds 1 to 4
-side by side, no relaxing option. The hub in this commit is the first version, before its rework. The machine was
+side by side, no relaxing option. Seed 4 was still routing when this record was written and is not reported. The hub in this commit is the first version, before its rework. The machine was
 shared with simulations, and each seed took about an hour.
 
 ## Results
 
 | | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|
-| clk_core, 93.75 MHz | 56.57 FAIL | SEED2_CORE | 54.07 FAIL | SEED4_CORE |
-| clk_sdram, 125 MHz | 137.17 PASS | SEED2_SDRAM | 130.72 PASS | SEED4_SDRAM |
-| link rx and tx clocks, 150 MHz | 214.9 to 220.6 PASS | SEED2_LINK | 202.6 to 219.5 PASS | SEED4_LINK |
-| clk_ref, 25 MHz | 88.64 PASS | | 87.80 PASS | |
-| hold violations reported | none | | none | |
-| bitstream | not packed (timing) | | not packed (timing) | |
+| clk_core, 93.75 MHz | 56.57 FAIL | 57.33 FAIL | 54.07 FAIL | not finished |
+| clk_sdram, 125 MHz | 137.17 PASS | 124.33 FAIL | 130.72 PASS |  |
+| link rx and tx clocks, 150 MHz | 214.9 to 220.6 PASS | 203.3 to 211.6 PASS | 202.6 to 219.5 PASS |  |
+| clk_ref, 25 MHz | 88.64 PASS | 92.13 PASS | 87.80 PASS | |
+| hold violations reported | none | none | none | |
+| bitstream | not packed (timing) | not packed (timing) | not packed (timing) | |
 
 Utilization, the same on every seed: TRELLIS_COMB 76,145 of 83,640 (91%), TRELLIS_FF 33,378 (39%), DP16KD 164 of
 208 (78%), TRELLIS_IO 270 of 365, three EHXPLLL, no multiplier.
@@ -38,9 +38,11 @@ and wraps round the shards; shard 1 sits on the right although its channel is on
 ## Cause and next step
 
 - Both worst paths start at a shard's handshake output and pass combinationally through the hub into one of its
-  tables, 14 to 16 ns of it routing. The hub of this commit is 17,465 LUT4 alone and fills the centre. The reworked
-  hub (b958830) is 8,807 LUT4 and meets 125 MHz alone; the next run takes it, with every hub-shard signal registered
+  tables, 14 to 16 ns of it routing. The hub of this commit is 17,465 LUT4 alone and fills the centre. A reworked
+  hub (b958830, 8,589 LUT4, 125 MHz alone) stalls three top-level tests (`runs/hub-rework.md`), so the image keeps
+  this hub until the stall is found; the next run takes the fixed rework, with every hub-shard signal registered
   on both sides.
 - At 91% of the LUTs the placer has no room to keep units compact. The shard (8,546 LUT4 alone, 101 to 104 MHz)
   is next, starting with its waiting-request table.
-- The SDRAM clock passes on both finished seeds, so the capture phase can now be set from a routed delay.
+- The SDRAM clock passes on seeds 1 and 3 and misses by 0.7 MHz on seed 2, so it is met on the committed seed and
+  one other but not on all three; its read-capture path and the controller's front half come next.
