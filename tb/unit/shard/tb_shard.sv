@@ -113,6 +113,11 @@ module tb_shard;
     if (!condition) begin
       errors++;
       if (errors <= 20) $display("%0t FAIL %s", $time, what);
+      // Twenty failures say enough, and a broken design can otherwise run on to the time limit
+      if (errors == 20) begin
+        $display("RESULT FAIL %0d of %0d checks failed, stopped early", errors, checks);
+        $finish;
+      end
     end
   endtask
 
