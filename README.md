@@ -63,34 +63,34 @@ stand as written; where a figure misses one, it is in the known issues.
 
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
-| CI (`make check`) | every check passes | CI_SUMMARY | CI_STATE | 931ea16, `bash .ci/run` on a clean worktree |
-| top-level CI set against the reference model | ci and the six review-finding tests pass | 7 passed, 0 failed | met | 931ea16, `tb/top/run.sh ci` |
-| unit testbenches (Icarus and Verilator) | pass | SDRAM 6/6, link 37/37, shard 17/17, hub 323/323 | met | 931ea16, `make check` |
-| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | TRELLIS_COMB 76,197 (91%), FF 33,374, DP16KD 164 | met | 931ea16, `make synth pack` |
-| pinout, every port on its ball with its I/O standard | all 270 port bits | 270 bits on 290 balls, banks as planned | met | 0276408, `make pins` |
-| lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | c87f3f8, `scripts/lint.sh` |
-| reference model unit tests | pass | 109 passed, 1 expected failure (protocol cases, known issue 6) | met | 931ea16, `python3 -m pytest tests/model` |
+| CI (`make check`) | every check passes, about 20 minutes | 11 passed, 0 failed, 11 min 21 s | met | 2171890, `bash .ci/run` on a clean worktree |
+| planted faults | each caught by its check | 4 of 4 caught (three in the RTL, one in the constraints) | met | 2171890, `make check` |
+| top-level CI set against the reference model | ci and the six review-finding tests pass | 7 passed, 0 failed | met | 2171890, `make check` |
+| unit testbenches (Icarus and Verilator) | pass | SDRAM 6/6, link 37/37, shard 17/17, hub 323/323 | met | 2171890, `make check` |
+| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | TRELLIS_COMB 76,197 (91%), FF 33,374, DP16KD 164 | met | 2171890, `make check` |
+| pinout, every port on its ball with its I/O standard | all 270 port bits | 270 bits on 290 balls, banks as planned | met | 2171890, `make check` |
+| lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | 2171890, `make check` |
+| reference model unit tests | pass | 109 passed, 1 expected failure (protocol cases, known issue 6) | met | 2171890, `make check` |
 | four-state start-up (Icarus) | no unknown control output after reset | 36,363 samples, 0 unknown | met | c87f3f8, `tb/top/run.sh xcheck` |
 | link alone, out of context | rx/tx 200 MHz, core 125 MHz | seed 1: 206.4 / 218.1 / 136.0; seed 2: 200.6 / 223.6 / 140.0 | met | c87f3f8, `scripts/ooc.sh link 1 2` |
 | shard alone, out of context | 125 MHz | 103.6 and 101.0 MHz; 8,546 LUT4, 30 EBR | open | c87f3f8, `scripts/ooc.sh shard 1 2` |
 | reworked hub alone, out of context (not in the image) | 125 MHz | 128.24 and 133.42 MHz; 8,589 LUT4, 25 EBR | met alone | 39c0acb, `scripts/ooc.sh hub 1 2` |
 | hub in the image, alone, out of context | 125 MHz | 69.01 MHz; 17,455 LUT4, 34 EBR | open | 931ea16, `scripts/ooc.sh hub 1` |
 | protocol models (rumur) | no error, no deadlock, under 5 min each | messages 8,653,131 states in 68 s, pipeline 2,874,324 states in 38 s; 15 planted bad rules caught | met | 13c47dc, `make model`, `make model-planted`; `runs/model-check.md` |
-| core clock, whole image routed | 93.75 MHz | 56.57, 57.33, 54.07 MHz (seeds 1 to 3; seed 4 unfinished) | open | fab1ef8, `make seeds`; `runs/pnr-1.md` |
-| SDRAM clock, whole image routed | 125 MHz | 137.17, 124.33, 130.72 MHz (seeds 1 to 3) | met on seeds 1 and 3 | fab1ef8, `make seeds` |
-| link clocks, whole image routed | 150 MHz | 202.6 to 220.6 MHz (seeds 1 to 3) | met | fab1ef8, `make seeds` |
+| core clock, whole image routed | 93.75 MHz | 56.57, 57.33, 54.07, 58.30 MHz (seeds 1 to 4) | open | fab1ef8, `make seeds`; `runs/pnr-1.md` |
+| SDRAM clock, whole image routed | 125 MHz | 137.17, 124.33, 130.72, 138.73 MHz (seeds 1 to 4) | met on seeds 1, 3 and 4 | fab1ef8, `make seeds` |
+| link clocks, whole image routed | 150 MHz | 199.5 to 224.3 MHz (seeds 1 to 4) | met | fab1ef8, `make seeds` |
 | utilization, whole image | fits | TRELLIS_COMB 76,145 of 83,640 (91%), DP16KD 164 of 208, 270 of 365 I/O | fits | fab1ef8, `make seeds` |
 
 ## Known issues
 
 Missed targets, failing or unbuilt checks, and weaknesses found by tests, models or reading. Each has its reason.
 
-1. **Core clock not met.** The whole image routes with the core clock at 54 to 57 MHz against 93.75 MHz (run 1,
-   `runs/pnr-1.md`; its seed 4 had not finished routing when the record was written, so only three seeds are
-   reported). The shard alone reaches 101 to 104 MHz against its 125 MHz out-of-context target, and the
+1. **Core clock not met.** The whole image routes with the core clock at 54 to 58 MHz against 93.75 MHz (run 1,
+   `runs/pnr-1.md`, four seeds). The shard alone reaches 101 to 104 MHz against its 125 MHz out-of-context target, and the
    scouting run's worst path crossed from the hub into a shard's waiting-request table without a register. The
    reworked hub meets 125 MHz alone at half the LUTs but stalls three top-level tests, so the image keeps the
-   first hub (`runs/hub-rework.md`). Hold is reported clean on the three routed seeds, which proves little while
+   first hub (`runs/hub-rework.md`). Hold is reported clean on all four seeds, which proves little while
    setup fails. No bitstream was packed, because timing failed.
 2. **Cached-lookup latency not met.** At the reference load (`tb/top/run.sh load`, 500,000 operations per second
    per host, 10% misses) the mean is 5.76 us and the maximum 25.6 us against 4 us, and 755 of 1,426 cached lookups

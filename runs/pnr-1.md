@@ -2,19 +2,19 @@
 
 `make seeds` on a clean checkout of fab1ef8: synthesis of the whole design with the hierarchy kept, then
 nextpnr-ecp5 `--85k --package CABGA756 --speed 8 --placer static` with `constraints/nd_top.lpf` on seeds 1 to 4
-side by side, no relaxing option. Seed 4 was still routing when this record was written and is not reported. The hub in this commit is the first version, before its rework. The machine was
+side by side, no relaxing option. The hub in this commit is the first version, before its rework. The machine was
 shared with simulations, and each seed took about an hour.
 
 ## Results
 
 | | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|
-| clk_core, 93.75 MHz | 56.57 FAIL | 57.33 FAIL | 54.07 FAIL | not finished |
-| clk_sdram, 125 MHz | 137.17 PASS | 124.33 FAIL | 130.72 PASS |  |
-| link rx and tx clocks, 150 MHz | 214.9 to 220.6 PASS | 203.3 to 211.6 PASS | 202.6 to 219.5 PASS |  |
-| clk_ref, 25 MHz | 88.64 PASS | 92.13 PASS | 87.80 PASS | |
-| hold violations reported | none | none | none | |
-| bitstream | not packed (timing) | not packed (timing) | not packed (timing) | |
+| clk_core, 93.75 MHz | 56.57 FAIL | 57.33 FAIL | 54.07 FAIL | 58.30 FAIL |
+| clk_sdram, 125 MHz | 137.17 PASS | 124.33 FAIL | 130.72 PASS | 138.73 PASS |
+| link rx and tx clocks, 150 MHz | 214.9 to 220.6 PASS | 203.3 to 211.6 PASS | 202.6 to 219.5 PASS | 199.5 to 224.3 PASS |
+| clk_ref, 25 MHz | 88.64 PASS | 92.13 PASS | 87.80 PASS | 87.06 PASS |
+| hold violations reported | none | none | none | none |
+| bitstream | not packed (timing) | not packed (timing) | not packed (timing) | not packed (timing) |
 
 Utilization, the same on every seed: TRELLIS_COMB 76,145 of 83,640 (91%), TRELLIS_FF 33,378 (39%), DP16KD 164 of
 208 (78%), TRELLIS_IO 270 of 365, three EHXPLLL, no multiplier.
@@ -28,6 +28,8 @@ Info:      setup  0.00  17.68 Source hub.g_order[0].order.g_fifo[2].count_TRELLI
 
 Seed 3 fails the same way, from `shard_fill_data_ready[3]` into the hub's fill logic and on into an ordering queue's
 distributed RAM (18.5 ns).
+
+The timing summary (`scripts/timing_summary.py`) closes with `committed seed met: False; other seeds met: 0 of 3`.
 
 ## Placement
 
@@ -44,5 +46,5 @@ and wraps round the shards; shard 1 sits on the right although its channel is on
   on both sides.
 - At 91% of the LUTs the placer has no room to keep units compact. The shard (8,546 LUT4 alone, 101 to 104 MHz)
   is next, starting with its waiting-request table.
-- The SDRAM clock passes on seeds 1 and 3 and misses by 0.7 MHz on seed 2, so it is met on the committed seed and
-  one other but not on all three; its read-capture path and the controller's front half come next.
+- The SDRAM clock passes on seeds 1, 3 and 4 and misses by 0.7 MHz on seed 2; its read-capture path and the
+  controller's front half come next.
