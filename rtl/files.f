@@ -3,6 +3,7 @@ rtl/common/nd_pkg.sv
 rtl/link/nd_link_pkg.sv
 rtl/sdram/nd_sdram_ecc_pkg.sv
 rtl/common/nd_async_fifo.sv
+rtl/common/nd_queue.sv
 rtl/common/nd_pulse_sync.sv
 rtl/common/nd_reset_sync.sv
 rtl/common/nd_sync.sv

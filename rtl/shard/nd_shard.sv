@@ -429,30 +429,14 @@ module nd_shard #(
   end
 
   // FILL REQUESTS
-  logic [43:0] fill_queue [4];
-  logic [1:0]  fill_queue_head, fill_queue_tail;
   logic [2:0]  fill_queue_count;
   logic        fill_push;
   logic [43:0] fill_push_data;
 
-  assign fill_req_valid  = fill_queue_count != 3'd0;
-  assign fill_req_bucket = fill_queue[fill_queue_head][43:14];
-  assign fill_req_slot   = fill_queue[fill_queue_head][13:0];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fill_queue_head  <= '0;
-      fill_queue_tail  <= '0;
-      fill_queue_count <= '0;
-    end else begin
-      if (fill_push) begin
-        fill_queue[fill_queue_tail] <= fill_push_data;
-        fill_queue_tail <= fill_queue_tail + 1'b1;
-      end
-      if (fill_req_valid && fill_req_ready) fill_queue_head <= fill_queue_head + 1'b1;
-      fill_queue_count <= fill_queue_count + 3'(fill_push) - 3'(fill_req_valid && fill_req_ready);
-    end
-  end
+  nd_queue #(.WIDTH(44), .ADDR_BITS(2)) fill_queue (
+    .clk(clk), .rst(rst), .push(fill_push), .push_data(fill_push_data),
+    .valid(fill_req_valid), .ready(fill_req_ready), .head_data({fill_req_bucket, fill_req_slot}),
+    .count(fill_queue_count));
 
   // FLUSH STREAM
   // Two image areas of the page buffer take turns, so a stalled stream never holds the sequencer.
@@ -541,31 +525,16 @@ module nd_shard #(
   end
 
   // LOST CHANGES
-  logic [17:0] lost_queue [LOSTS];
-  logic [2:0]  lost_head, lost_tail;
   logic [3:0]  lost_count;
   logic        lost_push;
   logic [17:0] lost_push_data;
 
-  assign lost_valid   = lost_count != 4'd0;
-  assign lost_slot    = lost_queue[lost_head][17:4];
-  assign lost_entry   = lost_queue[lost_head][3:0];
-  assign durable_hold = lost_count != 4'd0;
+  nd_queue #(.WIDTH(18), .ADDR_BITS($clog2(LOSTS))) lost_queue (
+    .clk(clk), .rst(rst), .push(lost_push), .push_data(lost_push_data),
+    .valid(lost_valid), .ready(lost_ready), .head_data({lost_slot, lost_entry}),
+    .count(lost_count));
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lost_head  <= '0;
-      lost_tail  <= '0;
-      lost_count <= '0;
-    end else begin
-      if (lost_push) begin
-        lost_queue[lost_tail] <= lost_push_data;
-        lost_tail <= lost_tail + 1'b1;
-      end
-      if (lost_valid && lost_ready) lost_head <= lost_head + 1'b1;
-      lost_count <= lost_count + 4'(lost_push) - 4'(lost_valid && lost_ready);
-    end
-  end
+  assign durable_hold = lost_valid;
 
   // FREED RECORDS
   // A removed entry's fingerprint and extent wait in the page buffer until the flush carrying the removal

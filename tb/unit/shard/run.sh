@@ -7,7 +7,7 @@ build=$repo/build/shard
 mkdir -p "$build"
 cd "$repo"
 
-rtl="rtl/common/nd_pkg.sv rtl/shard/nd_shard_ram.sv rtl/shard/nd_shard_directory.sv rtl/shard/nd_shard_delta.sv
+rtl="rtl/common/nd_pkg.sv rtl/common/nd_queue.sv rtl/shard/nd_shard_ram.sv rtl/shard/nd_shard_directory.sv rtl/shard/nd_shard_delta.sv
      rtl/shard/nd_shard_access.sv rtl/shard/nd_shard_buffer.sv rtl/shard/nd_shard_wait.sv
      rtl/shard/nd_shard_epoch.sv rtl/shard/nd_shard.sv"
 bench="tb/unit/shard/tb_shard_memory.sv tb/unit/shard/tb_shard.sv"
@@ -46,7 +46,7 @@ run_mutant() {
   rm -rf "$dir"
   mkdir -p "$dir/rtl/shard" "$dir/rtl/common"
   cp rtl/shard/*.sv "$dir/rtl/shard/"
-  cp rtl/common/nd_pkg.sv "$dir/rtl/common/"
+  cp rtl/common/nd_pkg.sv rtl/common/nd_queue.sv "$dir/rtl/common/"
   if ! grep -qF -- "$from" "$dir/$file"; then
     echo "fail mutant $name (fault line not found)" > "$dir/result"
     return
