@@ -63,14 +63,14 @@ stand as written; where a figure misses one, it is in the known issues.
 
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
-| CI (`make check`) | every check passes, about 20 minutes | 11 passed, 0 failed, 11 min 21 s | met | 2171890, `bash .ci/run` on a clean worktree |
-| planted faults | each caught by its check | 4 of 4 caught (three in the RTL, one in the constraints) | met | 2171890, `make check` |
-| top-level CI set against the reference model | ci and the six review-finding tests pass | 7 passed, 0 failed | met | 2171890, `make check` |
-| unit testbenches (Icarus and Verilator) | pass | SDRAM 6/6, link 37/37, shard 17/17, hub 323/323 | met | 2171890, `make check` |
-| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | TRELLIS_COMB 76,197 (91%), FF 33,374, DP16KD 164 | met | 2171890, `make check` |
-| pinout, every port on its ball with its I/O standard | all 270 port bits | 270 bits on 290 balls, banks as planned | met | 2171890, `make check` |
-| lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | 2171890, `make check` |
-| reference model unit tests | pass | 109 passed, 1 expected failure (protocol cases, known issue 6) | met | 2171890, `make check` |
+| CI (`make check`) | every check passes, about 20 minutes | 11 passed, 0 failed, 9 min 35 s (2171890 on a clean worktree through `.ci/run`: 11 passed, 11 min 21 s) | met | ea962af, `make check` |
+| planted faults | each caught by its check | 4 of 4 caught (three in the RTL, one in the constraints) | met | ea962af, `make check` |
+| top-level CI set against the reference model | ci and the six review-finding tests pass | 7 passed, 0 failed | met | ea962af, `make check` |
+| unit testbenches (Icarus and Verilator) | pass | SDRAM 6/6, link 37/37, shard 17/17, hub 323/323 | met | ea962af, `make check` |
+| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | TRELLIS_COMB 75,306 (90%), FF 33,374, DP16KD 164 | met | ea962af, `make check` |
+| pinout, every port on its ball with its I/O standard | all 270 port bits | 270 bits on 290 balls, banks as planned | met | ea962af, `make check` |
+| lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | ea962af, `make check` |
+| reference model unit tests | pass | 109 passed, 1 expected failure (protocol cases, known issue 6) | met | ea962af, `make check` |
 | four-state start-up (Icarus) | no unknown control output after reset | 36,363 samples, 0 unknown | met | c87f3f8, `tb/top/run.sh xcheck` |
 | link alone, out of context | rx/tx 200 MHz, core 125 MHz | seed 1: 206.4 / 218.1 / 136.0; seed 2: 200.6 / 223.6 / 140.0 | met | c87f3f8, `scripts/ooc.sh link 1 2` |
 | shard alone, out of context | 125 MHz | 103.6 and 101.0 MHz; 8,546 LUT4, 30 EBR | open | c87f3f8, `scripts/ooc.sh shard 1 2` |
