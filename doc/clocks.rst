@@ -356,9 +356,9 @@ no synchronizer but a timed path between two phases of one PLL.
 
 nextpnr honours no false-path constraint (``set_false_path`` does nothing), and it times no path between two
 clocks against a constraint. It does report the worst routed path for every pair of clocks. The crossings are
-therefore bounded by ``scripts/check_crossings.py``, to be written once the routed design exists, which reads
-nextpnr's timing report and fails if the worst path of a pair exceeds the bound below, or if a pair of clocks
-appears that this table does not list. The bound is the destination clock period, measured from the source
+therefore bounded by ``scripts/check_crossings.py``, which reads nextpnr's timing report and fails if the worst
+path of a pair exceeds the bound below, if a pair of clocks appears that this table does not list, or if a bounded
+pair of the table is missing from the report. The bound is the destination clock period, measured from the source
 register to the first destination register (for FIFO data, to the register that takes the read data). The
 capture to sdram row is the exception, bounded by 8.0 ns less the capture phase and the 0.2 ns of assumed skew
 between the two trees.
@@ -415,6 +415,14 @@ between the two trees.
      - retrain requests
      - two-flop level
      - 6.67 ns
+   * - rx[p] to tx[p]
+     - receiver aligned and up, for the training pattern sent back
+     - two-flop level
+     - 6.67 ns
+   * - management to sdram
+     - the SDRAM reset bits of CONTROL into each channel's reset synchronizer
+     - asynchronous assertion, three-flop release
+     - 8.00 ns
    * - PLL locks, ``rst_n``, reset requests into every domain
      - reset assertion and lock status
      - asynchronous assertion, two-flop release

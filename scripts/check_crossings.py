@@ -78,11 +78,12 @@ def read_crossings(path):
         if len(row) != 4:
             raise SystemExit(f"check_crossings: row with {len(row)} cells in the crossing table: {row}")
         pairs, bound_text = row[0], row[3]
+        # "none, ..." may give a reason with a time in it, which is not a bound
+        if bound_text.strip().lower().startswith("none"):
+            unbounded.append(pairs)
+            continue
         values = [float(v) for v in re.findall(r"([0-9]+(?:\.[0-9]+)?)\s*ns", bound_text)]
         if not values:
-            if bound_text.strip().lower().startswith("none"):
-                unbounded.append(pairs)
-                continue
             raise SystemExit(f"check_crossings: bound '{bound_text}' of '{pairs}' is not understood")
 
         # A row is one or more clauses "A to B"; a clause without "to" adds to its neighbour's sources or
@@ -103,10 +104,16 @@ def read_crossings(path):
             raise SystemExit(f"check_crossings: '{pairs}' has {len(clauses)} clauses and {len(values)} bounds")
         for index, (sources, destinations) in enumerate(clauses):
             bound = values[index] if len(values) > 1 else values[0]
-            for source in [d for s in sources for d in side(s)]:
-                for destination in [d for s in destinations for d in side(s)]:
-                    key = (source, destination)
-                    bounds[key] = min(bound, bounds.get(key, bound))
+            for source_text in sources:
+                for destination_text in destinations:
+                    # "rx[p] to tx[p]" pairs the two sides of one port only
+                    same_port = "[p]" in source_text and "[p]" in destination_text
+                    for source in side(source_text):
+                        for destination in side(destination_text):
+                            if same_port and source[-3:] != destination[-3:]:
+                                continue
+                            key = (source, destination)
+                            bounds[key] = min(bound, bounds.get(key, bound))
     return bounds, unbounded
 
 
