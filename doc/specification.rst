@@ -460,8 +460,11 @@ A change takes its stamp when it is finally applied.
 Uncorrectable memory errors
 ---------------------------
 
-SEC-DED corrects one bit in a 40-bit word and detects two. A corrected error is counted and logged. An
-uncorrectable error found while reading the live page of a cached bucket is handled in one sequence, during
+SEC-DED corrects one bit in a 40-bit word and detects two. A corrected error is counted in the shard's event
+counter and, with the default log mask, not logged, because a stuck bit is corrected on every read and would fill
+the 16-entry error log ahead of the uncorrectable errors.
+
+An uncorrectable error found while reading the live page of a cached bucket is handled in one sequence, during
 which the page takes no other access:
 
 1. Wait until any flush in flight is acknowledged (re-sent as usual on time-out).

@@ -622,9 +622,10 @@
   // ---------------------------------------------------------------------------------------------------------------
   // MEMORY ERRORS UNDER LOAD
   // A single-bit and a double-bit error each go into an entry of a live page, a snapshot slot holding a flush
-  // in flight, and a page header, while both hosts run the reference load. A single-bit error must be corrected,
-  // counted and logged. A double-bit error must be counted and logged, and the page must follow the refill and
-  // FAILED rules, which the record check judges together with the durable invariant.
+  // in flight, and a page header, while both hosts run the reference load. A single-bit error must be corrected
+  // and counted, and the default log mask keeps it out of the error log. A double-bit error must be counted and
+  // logged, and the page must follow the refill and FAILED rules, which the record check judges together with the
+  // durable invariant.
   function automatic bit [39:0] sdram_peek(input int channel, input int address);
     case (channel)
       0: return sdram0.peek(address);
@@ -853,8 +854,9 @@
                logged_corrected[s], logged_uncorrectable[s]);
       if (injected_shards_single[s] != 0 && corrected[s] == 0)
         fail(now_ps(), $sformatf("shard %0d counted no corrected error", s));
-      if (injected_shards_single[s] != 0 && logged_corrected[s] == 0)
-        fail(now_ps(), $sformatf("shard %0d logged no corrected error", s));
+      if (logged_corrected[s] != 0)
+        fail(now_ps(), $sformatf("shard %0d logged %0d corrected errors under the default log mask", s,
+                                 logged_corrected[s]));
       if (injected_shards_double[s] != 0 && uncorrectable[s] == 0)
         fail(now_ps(), $sformatf("shard %0d counted no uncorrectable error", s));
       if (injected_shards_double[s] != 0 && logged_uncorrectable[s] == 0)
