@@ -124,7 +124,7 @@ def rows_between(logic, y0, y1):
     return len({y for _, y in logic if y0 <= y <= y1})
 
 
-def layout(logic, pins, need):
+def layout(logic, pins, need, fill):
     """Homes sized to the demand: two shards across the top, two in the lower corners, the links beside their banks
     and the hub in the middle."""
     xs = sorted({x for x, _ in logic})
@@ -133,7 +133,7 @@ def layout(logic, pins, need):
     width = len(xs)
 
     # Top shards: a band from the top edge, split where their demands balance
-    top_sites = (need["shard0"] + need["shard1"]) / HOME_FILL
+    top_sites = (need["shard0"] + need["shard1"]) / fill
     bottom = ys[0]
     while rows_between(logic, ys[0], bottom) * width * 8 < top_sites:
         bottom += 1
@@ -144,7 +144,7 @@ def layout(logic, pins, need):
     low = min(y for group in ("SDRAM CHANNEL 2", "SDRAM CHANNEL 3") for _, y in pins[group])
     low_rows = rows_between(logic, low, ys[-1])
     for region, left in (("shard2", True), ("shard3", False)):
-        columns = -(-need[region] / HOME_FILL // (low_rows * 8))
+        columns = -(-need[region] / fill // (low_rows * 8))
         columns = int(columns)
         homes[region] = (Box(xs[0], low, xs[0] + columns - 1, ys[-1]) if left
                          else Box(xs[-1] - columns + 1, low, xs[-1], ys[-1]))
@@ -152,7 +152,7 @@ def layout(logic, pins, need):
     # Links: between the top band and the lower shards, beside their banks
     link_rows = rows_between(logic, bottom + 1, low - 1)
     for region, left in (("link0", True), ("link1", False)):
-        columns = int(-(-need[region] / HOME_FILL // (link_rows * 8)))
+        columns = int(-(-need[region] / fill // (link_rows * 8)))
         homes[region] = (Box(xs[0], bottom + 1, xs[0] + columns - 1, low - 1) if left
                          else Box(xs[-1] - columns + 1, bottom + 1, xs[-1], low - 1))
 
@@ -244,6 +244,9 @@ def main():
     parser.add_argument("--lpf", default=str(ROOT / "constraints" / "nd_top.lpf"))
     parser.add_argument("--database", default=str(DATABASE), help="Trellis database folder of the LFE5U-85F")
     parser.add_argument("--table", help="write the region table (Markdown) here")
+    parser.add_argument("--home-fill", type=float, default=HOME_FILL,
+                        help="share of a shard's or link's home that its logic may fill")
+    parser.add_argument("--only", help="constrain only these regions (comma-separated); the others are free")
     args = parser.parse_args()
 
     database = pathlib.Path(args.database)
@@ -258,7 +261,9 @@ def main():
                 sys.exit(f"floorplan: the LPF has no pins under '# {group}' for region {region}")
     totals, free = demand(args.netlist)
     need = {name: total["luts"] for name, total in totals.items()}
-    homes, device = layout(logic, pins, need)
+    if not 0.5 <= args.home_fill <= 1.0:
+        sys.exit(f"floorplan: home fill {args.home_fill} is outside 0.5 to 1.0")
+    homes, device = layout(logic, pins, need, args.home_fill)
 
     # FIT
     errors = []
@@ -295,9 +300,13 @@ def main():
             print(f"floorplan: {error}", file=sys.stderr)
         return 1
 
+    kept = args.only.split(",") if args.only else list(REGIONS)
+    unknown = [name for name in kept if name not in REGIONS]
+    if unknown:
+        sys.exit(f"floorplan: no region named {', '.join(unknown)}")
     script = SCRIPT.format(
-        regions={n: (b.x0, b.y0, b.x1, b.y1) for n, b in regions.items()},
-        members=REGIONS, types=PLACED_TYPES,
+        regions={n: (b.x0, b.y0, b.x1, b.y1) for n, b in regions.items() if n in kept},
+        members={n: REGIONS[n] for n in kept}, types=PLACED_TYPES,
         excluded=EXCLUDED)
     pathlib.Path(args.output).write_text(script)
     return 0

@@ -7,19 +7,28 @@ seed=${1:?usage: pnr.sh SEED}
 netlist=build/synth/nd_top.json
 lpf=constraints/nd_top.lpf
 out=build/pnr/seed$seed
-# REGIONS=0 places without the floorplan regions, to measure what they cost or gain; sign-off runs keep them
+# REGIONS=0 places without the floorplan regions, to measure what they cost or gain, and REGIONS=link0,link1 keeps
+# only the regions named. HOME_FILL sizes the shard and link homes. Sign-off runs keep every region at the default.
 regions=${REGIONS:-1}
-[ "$regions" = 1 ] || out=build/pnr/open-seed$seed
+fill=${HOME_FILL:-0.97}
+variant=""
+[ "$regions" = 1 ] || variant="${regions//,/-}-"
+[ "$fill" = 0.97 ] || variant="${variant}fill${fill#0.}-"
+[ "$regions" = 0 ] && variant="open-"
+out=build/pnr/${variant}seed$seed
 mkdir -p "$out"
 
 # Placement regions from the pin plan and the unit sizes, written once when seeds start together
-floorplan=build/floorplan/regions.py
+floorplan=build/floorplan/${variant}regions.py
+only=""
+[ "$regions" = 1 ] || [ "$regions" = 0 ] || only="--only $regions"
 mkdir -p build/floorplan
-flock build/floorplan/lock scripts/stage.py build/floorplan/stamp "$floorplan" "$netlist" "$lpf" scripts/floorplan.py scripts/resources.py -- \
-  "python3 scripts/floorplan.py $netlist $floorplan --lpf $lpf --table build/floorplan/regions.md" || exit 1
+flock build/floorplan/lock scripts/stage.py "build/floorplan/${variant}stamp" "$floorplan" "$netlist" "$lpf" \
+    scripts/floorplan.py scripts/resources.py -- \
+  "python3 scripts/floorplan.py $netlist $floorplan --lpf $lpf --home-fill $fill $only --table build/floorplan/${variant}regions.md" || exit 1
 
 place_script="--pre-place $floorplan"
-[ "$regions" = 1 ] || place_script=""
+[ "$regions" = 0 ] && place_script=""
 scripts/stage.py "$out/stamp" "$out/result" "$netlist" "$lpf" "$floorplan" scripts/pnr.sh flow/dump_placement.py \
     flow/capture_pins.py -- \
   "ND_LPF=$lpf ND_PLACEMENT=$out/placement.txt nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $netlist --lpf $lpf \
@@ -28,7 +37,7 @@ scripts/stage.py "$out/stamp" "$out/result" "$netlist" "$lpf" "$floorplan" scrip
      > $out/stdout.txt 2>&1; echo \$? > $out/result"
 status=$(cat "$out/result")
 outlines="--regions $floorplan"
-[ "$regions" = 1 ] || outlines=""
+[ "$regions" = 0 ] && outlines=""
 python3 scripts/placement_png.py "$out/placement.txt" "$out/placement.png" $outlines > "$out/placement_units.txt"
 
 if [ "$status" = 0 ] && [ -f "$out/nd_top.config" ]; then
