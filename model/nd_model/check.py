@@ -53,6 +53,12 @@ class HostMessage:
         self.words = event.keys["w"]
         self.inbound = event.event in ("rx", "sent")
         self.unacknowledged = event.event == "sent"
+        self.handed = self.time         # earliest time the FPGA may have handed it to its port
+
+    def held_over(self, outage):
+        """Place a message that may have waited in the replay buffer across the outage starting at `outage`."""
+        if outage is not None:
+            self.handed = outage - 1
 
     def message(self):
         return Message(self.type, self.tag, self.sub, self.words)
@@ -142,6 +148,7 @@ class FlushImage:
         self.tag = tag
         self.chunks = [first]
         self.time = first.time
+        self.handed = first.handed
         self.line = first.line
         self.page = None
         self.done_time = None
@@ -299,9 +306,14 @@ class Checker:
         assembling_flush = {}
         assembling_fill = {}
         fill_requests = {}
-        latest_fill_tag = {}
+        latest_fill_request = {}
         dump = None
         seen_other = False
+
+        # A frame handed to a port before it went down is replayed after training, ahead of the NOTICE(port up)
+        # that the FPGA sends on the port once it is up. A message arriving before that NOTICE may therefore
+        # have been handed over before the outage began, and is placed there.
+        outage = [None, None]
 
         for event in self.events:
             kind, index = event.source
@@ -338,7 +350,8 @@ class Checker:
                 assembling_flush = {}
                 assembling_fill = {}
                 fill_requests = {}
-                latest_fill_tag = {}
+                latest_fill_request = {}
+                outage = [None, None]
                 continue
             if kind == "session":
                 if era.session is not None and era.session != event.keys["value"]:
@@ -352,6 +365,8 @@ class Checker:
                 continue
             if kind == "link":
                 self.link_events.append((event.time, index, event.event == "up"))
+                if event.event == "down" and outage[index] is None:
+                    outage[index] = event.time
                 continue
             if kind == "mgmt":
                 self.mgmt_resets.append(event.time)
@@ -382,6 +397,11 @@ class Checker:
             self.traffic += 1
             if message.unacknowledged:
                 era.sent.append(message)
+            if event.event == "tx":
+                message.held_over(outage[index])
+                if message.type == C.NOTICE and (message.words[0] == C.NOTICE_CORE_RESET or
+                                                 message.words[:2] == [C.NOTICE_PORT_UP, index]):
+                    outage[index] = None
             if event.event == "tx" and message.type == C.FLUSH:
                 key = (index, message.tag)
                 if message.sub == 0:
@@ -401,7 +421,9 @@ class Checker:
             elif event.event == "tx" and message.type == C.FILL_REQUEST:
                 bucket = message.words[0] & 0x3FFFFFFF
                 fill_requests[message.tag] = (bucket, message.time)
-                latest_fill_tag[bucket] = message.tag
+                latest = latest_fill_request.get(bucket)
+                if latest is None or not (latest.host != index and message.handed < latest.time):
+                    latest_fill_request[bucket] = message
             elif message.inbound and message.type == C.FILL_DATA and message.well_formed():
                 key = (index, message.tag)
                 if message.sub == 0:
@@ -422,7 +444,8 @@ class Checker:
                         if fill.page != fill.store_page:
                             fail(f"FILL_DATA of bucket {fill.bucket:x} differs from the durable store "
                                  f"({fill.page.describe()} against {fill.store_page.describe()})", event)
-                        fill.latest = latest_fill_tag.get(fill.bucket) == fill.tag
+                        latest = latest_fill_request.get(fill.bucket)
+                        fill.latest = latest is not None and latest.tag == fill.tag
                         era.fills.append(fill)
             elif message.inbound and message.type == C.FLUSH_ACK and message.well_formed():
                 self.flush_ack(message, era)
@@ -1334,23 +1357,24 @@ class Checker:
                 key = (bucket, session, version)
                 acked[key] = min(acked.get(key, INFINITY), message.time)
         for key, images in copies.items():
-            images.sort(key=lambda i: i.time)
+            images.sort(key=lambda i: i.handed)
             for first, second in zip(images, images[1:]):
-                if second.port != first.port and not self.went_down(first.port, first.time, second.time):
+                if second.port != first.port and not self.went_down(first.port, first.handed, second.time):
                     fail(f"FLUSH of bucket {key[0]:x} version {key[2]:x} sent again on port {second.port} while "
                          f"port {first.port}, which carried it, was up", second.chunks[0].event)
             self.check_port_loss(era, images, acked.get(key, INFINITY), f"FLUSH of bucket {key[0]:x} version "
                                  f"{key[2]:x}")
 
         # Fills: a fill requested again gets a new tag and goes on the other port unless that one is down.
-        requests = [m for m in era.messages if m.event.event == "tx" and m.type == C.FILL_REQUEST]
+        requests = sorted((m for m in era.messages if m.event.event == "tx" and m.type == C.FILL_REQUEST),
+                          key=lambda m: m.handed)
         by_bucket = {}
         for message in requests:
             by_bucket.setdefault(message.words[0] & 0x3FFFFFFF, []).append(message)
         for bucket, sent in by_bucket.items():
             done = sorted(f.time for f in era.fills if f.bucket == bucket and f.latest)
             for first, second in zip(sent, sent[1:]):
-                if any(first.time < t <= second.time for t in done):
+                if any(first.handed < t <= second.time for t in done):
                     continue
                 if second.tag == first.tag:
                     fail(f"FILL_REQUEST of bucket {bucket:x} sent again with its old tag {first.tag:04x}",
@@ -1360,7 +1384,7 @@ class Checker:
                     fail(f"FILL_REQUEST of bucket {bucket:x} sent again on port {first.host} while port {other} "
                          f"was up", second.event)
             for index, first in enumerate(sent):
-                finished = min([t for t in done if t > first.time] + [INFINITY])
+                finished = min([t for t in done if t > first.handed] + [INFINITY])
                 self.check_port_loss(era, [first] + sent[index + 1:], finished,
                                      f"FILL_REQUEST of bucket {bucket:x} (tag {first.tag:04x})", single=True)
 

@@ -1,5 +1,5 @@
 from expected import build_page
-from test_check import (BUCKET, EXTENT, FP, FP_WORDS, IMAGE, chunks, consistent_record, fp_hex, hexes, message,
+from test_check import (BUCKET, EMPTY, EXTENT, FP, FP_WORDS, IMAGE, chunks, consistent_record, fp_hex, hexes, message,
                         run_checker)
 
 FREED_WORDS = FP_WORDS + [EXTENT >> 32, EXTENT & 0xFFFFFFFF]
@@ -59,6 +59,36 @@ def test_flush_sent_again_on_the_other_port_after_a_port_loss_passes(tmp_path):
     assert code == 0, output
 
 
+def replayed_original(copy_time, notice_time=18350, second_down=None):
+    """Port 0 goes down with the removal's first flush handed to it but not delivered. The original arrives after
+    the retrain, and its copy goes on port 1 at `copy_time`."""
+    lines = removal_record(extra=["17500 link0 down", "17900 link0 up"])
+    lines = [line for line in lines if not (" h0 tx type=FLUSH tag=0002 " in line)]
+    lines += chunks(18000, 0, "tx", "FLUSH", 0x0002, SECOND)
+    lines += [message(notice_time, port, "tx", "NOTICE", 0x0000, [2, 0]) for port in (0, 1)]
+    lines += chunks(copy_time, 1, "tx", "FLUSH", 0x0002, SECOND)
+    if second_down is not None:
+        lines += [f"{second_down} link0 down", f"{second_down + 300} link0 up"]
+    return sorted(lines, key=lambda line: int(line.split()[0]))
+
+
+def test_original_replayed_after_a_retrain_ahead_of_its_copy_passes(tmp_path):
+    code, output = run_checker(tmp_path, replayed_original(18500))
+    assert code == 0, output
+
+
+def test_original_delivered_after_the_port_up_notice_and_copied_while_up_fails(tmp_path):
+    # With the NOTICE(port up) ahead of it, the original was handed over after the retrain, so the copy on port 1
+    # was decided while port 0 was up.
+    code, output = run_checker(tmp_path, replayed_original(18500, notice_time=17950))
+    assert code == 1 and "while port 0, which carried it, was up" in output, output
+
+
+def test_copy_after_a_later_loss_of_the_original_port_passes(tmp_path):
+    code, output = run_checker(tmp_path, replayed_original(18600, notice_time=17950, second_down=18450))
+    assert code == 0, output
+
+
 def test_port_loss_without_sending_the_flush_again_fails(tmp_path):
     extra = ["18450 link0 down", "18900 link0 up"]
     code, output = run_checker(tmp_path, removal_record(extra=extra))
@@ -71,6 +101,24 @@ def fill_again(port):
     lines.insert(3, message(2700, port, "tx", "FILL_REQUEST", 0x0001, [BUCKET]))
     lines[4:4] = chunks(3000, port, "rx", "FILL_DATA", 0x0001, [BUCKET] + [0] * 127)
     return lines
+
+
+def replayed_fill_request(notice_time):
+    """Port 0 goes down with FILL_REQUEST tag 0 handed to it, and the fill is requested again on port 1 with tag
+    1 and answered there. The first request arrives after the retrain, and SoC 0 answers it once the page has
+    taken a change."""
+    lines = [line for line in consistent_record() if " type=FILL_DATA " not in line and " type=FILL_REQUEST " not in line]
+    lines += ["2400 link0 down", message(2500, 1, "tx", "FILL_REQUEST", 0x0001, [BUCKET])]
+    lines += chunks(2600, 1, "rx", "FILL_DATA", 0x0001, EMPTY)
+    lines += ["2950 link0 up", message(3000, 0, "tx", "FILL_REQUEST", 0x0000, [BUCKET])]
+    lines += [message(notice_time, port, "tx", "NOTICE", 0x0000, [2, 0]) for port in (0, 1)]
+    lines += chunks(6500, 0, "rx", "FILL_DATA", 0x0000, EMPTY)
+    return sorted(lines, key=lambda line: int(line.split()[0]))
+
+
+def test_fill_request_replayed_after_a_retrain_is_stale_and_passes(tmp_path):
+    code, output = run_checker(tmp_path, replayed_fill_request(3100))
+    assert code == 0, output
 
 
 def test_fill_requested_again_on_the_other_port_passes(tmp_path):
