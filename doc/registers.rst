@@ -239,7 +239,11 @@ clears all of them. An event reaches its counter within 10 us.
    * - 15
      - FREED sent
 
-Events of both ports are counted together in the dispatcher counters.
+Events of both ports are counted together in the dispatcher counters. Every FILL_DATA message is one event, so
+a fill that is requested again because its port went down before the SoC answered counts once as requested again
+and can add up to four stale FILL_DATA events, one for each chunk of the old request that reaches the FPGA after
+the retrain. The refill after an uncorrectable error is a FILL_REQUEST sent but neither a miss nor a fill
+requested again.
 
 Error log
 ^^^^^^^^^

@@ -86,7 +86,10 @@ module nd_soc_model #(
   bit [29:0]  fill_open [bit [15:0]];     // FILL_REQUEST received, not answered
   bit [61:0]  flush_open [bit [15:0]];    // {bucket, version} received whole, not applied
   bit [29:0]  fill_request_bucket [$];
+  bit [15:0]  fill_request_tag [$];
   longint     fill_request_time [$];
+  bit [15:0]  fill_chunk_tag [$];         // FILL_DATA chunks, at their first transmission
+  longint     fill_chunk_time [$];
   bit [61:0]  flush_key [$];              // {bucket, version} of every whole FLUSH
   bit [15:0]  flush_session [$];
   longint     flush_time [$];
@@ -326,6 +329,10 @@ module nd_soc_model #(
         end
         if (kind == LANDED && serial_of.exists(tag) && ops.exists(serial_of[tag]))
           if (ops[serial_of[tag]].landed_token == tag) ops[serial_of[tag]].landed_sent = 1'b1;
+        if (kind == FILL_DATA) begin
+          fill_chunk_tag.push_back(tag);
+          fill_chunk_time.push_back(time_ps);
+        end
       end
       record_acknowledged();
       while (link.replay_log.size() > 0) begin
@@ -503,6 +510,7 @@ module nd_soc_model #(
       FILL_REQUEST: begin
         fill_open[tag] = payload[29:0];
         fill_request_bucket.push_back(payload[29:0]);
+        fill_request_tag.push_back(tag);
         fill_request_time.push_back(arrival);
         fork
           answer_fill(tag, payload[29:0]);

@@ -927,6 +927,76 @@
     if (value < low || value > high) fail(now_ps(), $sformatf("%s reads %0d, expected %0d to %0d", what, value, low, high));
   endtask
 
+  // Fills requested again and stale FILL_DATA, bounded from what the SoCs received and sent. A request whose
+  // bucket's previous request was not yet answered in full when it arrived must be a fill requested again, and
+  // one that follows a full answer may be one (a port loss can hold the answer back) or a new fill. The old tag's
+  // chunks sent after the new request arrived are dropped as stale, and those sent before it may be. The refill
+  // of `refill_bucket` after `refill_ps` follows an uncorrectable error and is left out.
+  task automatic tally_fill_requests(input longint start_ps, input longint end_ps, input bit [29:0] refill_bucket,
+                                     input longint refill_ps, output int again_low, output int again_high,
+                                     output int stale_low, output int stale_high);
+    bit [29:0] request_bucket [$];
+    bit [15:0] request_tag [$];
+    longint    request_time [$];
+    int        request_soc [$];
+    again_low  = 0;
+    again_high = 0;
+    stale_low  = 0;
+    stale_high = 0;
+    foreach (soc0.fill_request_bucket[i]) begin
+      request_bucket.push_back(soc0.fill_request_bucket[i]);
+      request_tag.push_back(soc0.fill_request_tag[i]);
+      request_time.push_back(soc0.fill_request_time[i]);
+      request_soc.push_back(0);
+    end
+    foreach (soc1.fill_request_bucket[i]) begin
+      request_bucket.push_back(soc1.fill_request_bucket[i]);
+      request_tag.push_back(soc1.fill_request_tag[i]);
+      request_time.push_back(soc1.fill_request_time[i]);
+      request_soc.push_back(1);
+    end
+
+    foreach (request_bucket[later]) begin
+      int     previous, answered_before, answered_after;
+      longint window_end;
+      if (request_time[later] <= start_ps || request_time[later] > end_ps) continue;
+      previous = -1;
+      foreach (request_bucket[i])
+        if (request_bucket[i] == request_bucket[later] && request_time[i] < request_time[later] &&
+            (previous < 0 || request_time[i] > request_time[previous]))
+          previous = i;
+      if (previous < 0) continue;
+      if (request_bucket[later] == refill_bucket && request_time[later] > refill_ps &&
+          request_time[previous] <= refill_ps) continue;
+
+      // Chunks of the previous tag from its SoC, up to that SoC's next request with the same tag.
+      window_end = end_ps;
+      foreach (request_bucket[i])
+        if (request_soc[i] == request_soc[previous] && request_tag[i] == request_tag[previous] &&
+            request_time[i] > request_time[previous] && request_time[i] < window_end)
+          window_end = request_time[i];
+      answered_before = 0;
+      answered_after  = 0;
+      if (request_soc[previous] == 0) begin
+        foreach (soc0.fill_chunk_tag[c])
+          if (soc0.fill_chunk_tag[c] == request_tag[previous] && soc0.fill_chunk_time[c] > request_time[previous] &&
+              soc0.fill_chunk_time[c] <= window_end) begin
+            if (soc0.fill_chunk_time[c] <= request_time[later]) answered_before++; else answered_after++;
+          end
+      end else begin
+        foreach (soc1.fill_chunk_tag[c])
+          if (soc1.fill_chunk_tag[c] == request_tag[previous] && soc1.fill_chunk_time[c] > request_time[previous] &&
+              soc1.fill_chunk_time[c] <= window_end) begin
+            if (soc1.fill_chunk_time[c] <= request_time[later]) answered_before++; else answered_after++;
+          end
+      end
+      if (answered_before < 4) again_low++;
+      again_high++;
+      stale_low  += answered_after;
+      stale_high += answered_after + answered_before;
+    end
+  endtask
+
   // Live-page address of header word 2 of bucket b (the first word a lookup reads), from the slot its fill used.
   function automatic int header_address(input bit [29:0] bucket, output int shard);
     shard = int'(bucket[1:0]);
@@ -950,6 +1020,9 @@
     int         fill_requests_by_shard [4];
     bit [255:0] single_fp, double_fp;
     int         single_shard, double_shard, address;
+    longint     read_ps;
+    int         again_low, again_high, stale_low, stale_high;
+    longint     double_ps;
 
     // IDENTITY, READ-ONLY AND UNLISTED ADDRESSES
     for (int host = 0; host < 2; host++) begin
@@ -1114,6 +1187,7 @@
         default: sdram3.flip_bits(address, 5, 9);
       endcase
       record(now_ps(), $sformatf("ecc inject ch=%0d addr=%06x bits=2", double_shard, address));
+      double_ps = now_ps();
       soc1.issue(LOOKUP, double_fp, 64'd0, soc1.take_token());
     end
     soc0.operations = soc0.issued;
@@ -1122,6 +1196,7 @@
     wait_us(20);
 
     // READ EVERY COUNTER FROM BOTH HOSTS
+    read_ps = now_ps();
     read_all_counters(0);
     begin
       bit [31:0] first [bit [15:0]];
@@ -1191,11 +1266,18 @@
     end
 
     // DISPATCHER COUNTERS
-    expect_count("stale FILL_DATA", hub_counter(0), 1, 1);
+    // The injected FILL_DATA with a tag no request used is stale as well. Every FILL_REQUEST is a shard's miss, a
+    // fill requested again or the one refill after the double-bit error.
+    tally_fill_requests(clear_ps, read_ps, bucket_of(double_fp), double_ps, again_low, again_high, stale_low,
+                        stale_high);
+    expect_count("stale FILL_DATA", hub_counter(0), 1 + stale_low, 1 + stale_high);
     expect_count("LANDED for a row not parked", hub_counter(1), 1, 1);
     expect_count("FILL_REQUEST sent", hub_counter(4), soc0.fill_request_bucket.size() + soc1.fill_request_bucket.size() -
                  base_fill_requests, soc0.fill_request_bucket.size() + soc1.fill_request_bucket.size() - base_fill_requests);
-    expect_count("fills requested again", hub_counter(2), 0, 0);
+    expect_count("fills requested again", hub_counter(2), again_low, again_high);
+    expect_count("FILL_REQUEST sent less misses and fills requested again",
+                 hub_counter(4) - shard_counter(0, 1) - shard_counter(1, 1) - shard_counter(2, 1) - shard_counter(3, 1) -
+                 hub_counter(2), 1, 1);
     expect_count("flushes sent and sent again", hub_counter(5) + (hub_counter(5) == flush_messages ? 0 : hub_counter(3)),
                  flush_messages, flush_messages);
     expect_count("malformed messages", hub_counter(6), 1, 1);
