@@ -45,7 +45,7 @@ for case in $cases; do
   python3 tb/unit/shard_cases/translate.py "$case" "$build/$name.cmd" > "$build/$name.translate" 2>&1 || continue
   # A rushed acknowledgement is also held for 3000 cycles once, so a change that did not wait is seen.
   sweep=0
-  grep -q '^align' "$build/$name.cmd" && sweep=$offsets
+  grep -qE '^(align|follow)' "$build/$name.cmd" && sweep=$offsets
   grep -q '^rush' "$build/$name.cmd" && sweep="$offsets 3000"
   for offset in $sweep; do
     while [ "$(jobs -rp | wc -l)" -ge "${JOBS:-4}" ]; do sleep 0.2; done

@@ -589,6 +589,8 @@ module tb_shard_cases;
           aligned = 1'b1;
           rushed = 1'b1;
         end
+        // The acknowledgement follows the request just made by the offset, while its pass is still running.
+        128'("follow"): rushed = 1'b1;
         128'("settle"): settle();
         default: begin
           check(1'b0, $sformatf("unknown command %0s", command));

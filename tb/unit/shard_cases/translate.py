@@ -42,6 +42,7 @@ class ShardScript(Case):
         self.fillers = []               # (bucket, fp) of pages that fill the count-delta set
         self.crowded = False
         self.waiting = None             # the change that must wait for the freeing merge
+        self.follow = False             # the next change is followed by its page's merge at the offset
 
     def run(self, text):
         # A full count-delta set is built from real keys: the page whose merge frees a way and seven filler pages
@@ -102,6 +103,8 @@ class ShardScript(Case):
                 self.emit("flush", f"{bucket:x}", 1, 0)
             self.emit("rush")
             self.crowded = True
+        elif source == "align" and words[:1] == ["next-cycle"] and "UPDATE" in words and "MERGE" in words:
+            self.follow = True
         elif source == "align":
             page = keys.get("page", self.default_page())
             self.emit("align", f"{self.bucket(page):x}")
@@ -147,6 +150,9 @@ class ShardScript(Case):
                 raise Unsupported("a -1 answered with an ERROR is not played at the shard's ports")
             self.emit("landed", SREQ["DECREMENT"], port, f"{int(keys['token']):x}", f"{handle:x}",
                       f"{row['fp']:064x}", "0" * 16, DECREMENTED, f"{row['count']:x}", 0)
+            if self.follow:
+                self.emit("follow")
+                self.follow = False
         elif source == "expect":
             self.expect_commands(fields[1:])
 
