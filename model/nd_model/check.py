@@ -454,7 +454,7 @@ class Checker:
 
         if dump is not None:
             self.finish_dump(dump)
-        self.check_sent(era, False)
+        self.check_sent(era, True)
         if self.traffic == 0:
             raise CheckFailure("the record holds no host traffic")
         if self.dumps == 0:
@@ -465,12 +465,13 @@ class Checker:
             raise CheckFailure("the record does not end with a dump of the durable store and the host maps")
 
     @staticmethod
-    def check_sent(era, power_cut):
-        """Messages sent but never acknowledged are recorded only at a power cut, once each."""
+    def check_sent(era, last):
+        """Messages sent but never acknowledged are recorded only where the record stops, at a power cut or at its
+        end, once each."""
         if not era.sent:
             return
-        if not power_cut:
-            fail("a 'sent' line in an era that no power cut ends", era.sent[0].event)
+        if not last:
+            fail("a 'sent' line in an era that a core reset ends", era.sent[0].event)
         received = {(m.host, m.type, m.tag, m.sub, tuple(m.words)) for m in era.messages
                     if m.inbound and not m.unacknowledged}
         for message in era.sent:
@@ -678,6 +679,8 @@ class Checker:
         if era.end_kind != "end of record" or self.allow_open:
             return
         for request in requests:
+            if request.message.unacknowledged:
+                continue
             if request.kind == C.DEREFERENCE:
                 finished = request.final is not None
             elif request.kind == C.REFERENCE:

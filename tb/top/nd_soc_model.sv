@@ -288,8 +288,27 @@ module nd_soc_model #(
   bit link_was_up;
   int fpga_resets_seen;
 
-  // Also called when the run ends, so a reply recorded at once never lacks its request.
+  // Called by the testbench when the run ends, so a reply recorded at once never lacks its request. The messages
+  // still in the peer's replay buffer after a whole first transmission may have reached the FPGA, so they are
+  // recorded as sent, and the record check takes them as possibly received.
   function automatic void record_acknowledged();
+    log_acknowledged();
+    for (logic [7:0] seq = link.acked_seq + 8'd1; seq != link.next_seq; seq++) begin
+      logic [1055:0] message;
+      int            slot;
+      slot    = int'(seq) % link.REPLAY_STORE;
+      message = link.replay_message[slot];
+      if (!link.replay_logged[slot] || unrecorded.exists({message[1055:1048], message[1045:1030]})) continue;
+      // The last word may still be on the lanes, and the slot then holds the time of its previous message.
+      if (link.word_ends_message && link.word_slot == slot && now_ps() - link.replay_first_time[slot] > 10000) continue;
+      record(link.replay_first_time[slot], $sformatf("%s sent type=%s tag=%04x sub=%0d %s", host_name(),
+                                                      message_name(message[1055:1048]), message[1045:1030],
+                                                      message[1047:1046], word_list({3072'd0, message[1023:0]},
+                                                      int'(message[1029:1024]))));
+    end
+  endfunction
+
+  function automatic void log_acknowledged();
     logic [1055:0] message;
     longint        time_ps;
     bit [5:0]      length;
@@ -334,7 +353,7 @@ module nd_soc_model #(
           fill_chunk_time.push_back(time_ps);
         end
       end
-      record_acknowledged();
+      log_acknowledged();
       while (link.replay_log.size() > 0) begin
         message = link.replay_log.pop_front();
         time_ps = link.replay_log_time.pop_front();

@@ -113,7 +113,7 @@ def test_reset_restarts_stamps_and_keeps_versions(nd):
 
 
 # RECORD CHECK OF REQUESTS SENT BUT NOT ACKNOWLEDGED AT A POWER CUT
-def cut_with_unacknowledged_reference(applied_by_fpga, cut=True, duplicate=False, sent=True):
+def cut_with_unacknowledged_reference(applied_by_fpga, end="power cut", duplicate=False, sent=True):
     record = Record(pages=[[P] + [0] * 127])
     record.session(1)
     record.reference(0, 0x0001, A, EXTENT)
@@ -128,8 +128,10 @@ def cut_with_unacknowledged_reference(applied_by_fpga, cut=True, duplicate=False
     record.lookup(0, 0x0002, A)
     count = 2 if applied_by_fpga else 1
     record.tx(0, "HIT", 0x0002, [EXTENT >> 32, EXTENT & MASK32, count, 2 if applied_by_fpga else 1])
-    if cut:
+    if end == "power cut":
         record.add("power cut")
+    elif end == "core reset":
+        record.core_reset()
     record.dump([[P] + [0] * 127])
     return record
 
@@ -145,9 +147,36 @@ def test_stamp_of_unrecorded_request_fails(tmp_path):
     assert code != 0 and "no recorded request" in output, output
 
 
-def test_unacknowledged_request_without_power_cut_fails(tmp_path):
-    code, output = check(tmp_path, cut_with_unacknowledged_reference(True, cut=False))
-    assert code == 1 and "power cut" in output, output
+def test_unacknowledged_request_before_a_core_reset_fails(tmp_path):
+    code, output = check(tmp_path, cut_with_unacknowledged_reference(True, end="core reset"))
+    assert code == 1 and "'sent' line in an era that a core reset ends" in output, output
+
+
+def unacknowledged_lookup_at_the_end(taken_by_fpga):
+    """Host 1's LOOKUP leaves the SoC as the record ends, and host 0's next LOOKUP shows whether it took a stamp."""
+    record = Record(pages=[[P] + [0] * 127])
+    record.session(1)
+    record.lookup(0, 0x0001, A)
+    record.fill(0, 0x0000, [P] + [0] * 127)
+    record.tx(0, "ABSENT", 0x0001, [0])
+    record.message(1, "sent", "LOOKUP", 0x0005, fp_to_words(A))
+    record.lookup(0, 0x0002, A)
+    record.tx(0, "ABSENT", 0x0002, [2 if taken_by_fpga else 1])
+    record.dump([[P] + [0] * 127])
+    return record
+
+
+def test_unacknowledged_request_at_the_end_of_the_record_passes(tmp_path):
+    for taken_by_fpga in (True, False):
+        code, output = check(tmp_path, unacknowledged_lookup_at_the_end(taken_by_fpga))
+        assert code == 0, output
+
+
+def test_unrecorded_request_at_the_end_of_the_record_fails(tmp_path):
+    record = unacknowledged_lookup_at_the_end(True)
+    record.lines = [line for line in record.lines if " sent " not in line]
+    code, output = check(tmp_path, record)
+    assert code == 1 and "no recorded request" in output, output
 
 
 def test_unacknowledged_request_also_received_fails(tmp_path):
