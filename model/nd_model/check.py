@@ -1427,6 +1427,13 @@ class Checker:
                     fail(f"FREED for fp {fp:x} after {inserts[0].name()} inserted it again before the removal "
                          f"was acknowledged", sent[0].event)
                 continue
+
+            # An insert after the acknowledgement still cancels a FREED that has not been read out for sending, so
+            # no FREED at all is legal once such an insert was answered within the time a FREED is owed in.
+            if not sent and any(r.kind == C.REFERENCE and r.fp == fp and r.reply is not None and
+                                r.reply.type == C.APPLIED and r.reply.words[4] & 1 and
+                                acked < r.reply.time <= min(until, acked + FREED_MARGIN) for r in era.requests):
+                continue
             # A port that goes down between the acknowledgement and the FREED on the other port owes none.
             end = min(era.end, self.events[-1].time)
             first = min([m.time for m in sent] + [end])

@@ -137,6 +137,27 @@ def test_freed_missing_on_a_live_port_fails(tmp_path):
     assert code == 1 and "no FREED" in output and "live port 1" in output, output
 
 
+def reinsert_after_removal(insert_time):
+    """The removed FP inserted again by host 1 after the removal's acknowledgement, with no FREED sent, and the
+    power cut 150 us later."""
+    lines = [line for line in removal_record(freed_ports=()) if " store page " not in line]
+    lines.append(message(insert_time, 1, "rx", "REFERENCE", 0x0010, FP_WORDS + [EXTENT >> 32, EXTENT & 0xFFFFFFFF]))
+    lines.append(message(insert_time + 500, 1, "tx", "APPLIED", 0x0010, [EXTENT >> 32, EXTENT & 0xFFFFFFFF, 1, 4, 1]))
+    lines.append("150000000 power cut")
+    lines.append(f"150000000 store page bucket={BUCKET:x} w={hexes(REMOVAL)}")
+    return sorted(lines, key=lambda line: int(line.split()[0]))
+
+
+def test_insert_after_the_acknowledgement_cancels_the_freed(tmp_path):
+    code, output = run_checker(tmp_path, reinsert_after_removal(25000))
+    assert code == 0, output
+
+
+def test_insert_long_after_the_acknowledgement_leaves_the_freed_owed(tmp_path):
+    code, output = run_checker(tmp_path, reinsert_after_removal(120_000_000))
+    assert code == 1 and "no FREED" in output, output
+
+
 def test_freed_not_owed_on_a_port_that_is_down(tmp_path):
     lines = removal_record(freed_ports=(0,)) + ["19650 link1 down"]
     code, output = run_checker(tmp_path, sorted(lines, key=lambda line: int(line.split()[0])))
