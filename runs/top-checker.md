@@ -41,6 +41,12 @@ the original, finished on its own port after the retrain, is acknowledged (seed 
 528.25 us) before the copy of 244113f3 or 37d9d110 has started, and the hub then drops the copy. The
 specification sends the copy at once, whatever happens to the lost port afterwards.
 
+The same records show a link behaviour that no check catches. In all four seeds the first receive-side reset of
+each port (at about 250 and 350 us) is followed by the SoC seeing the link up 4.7 us later, but the FPGA sends
+nothing on that port and no NOTICE(port up) on either port until the SoC's link layer retrains by itself about
+40 us later (seed 1: down 250.28, up 254.79, down 292.21, up 296.92, NOTICE 296.73 us on port 1). The test only
+waits up to 300 us for the link, so it passes.
+
 ## Fill counters in `registers`
 
 The test expected no fill requested again and one stale FILL_DATA (the one it injects). The retrain of port 1 at
