@@ -534,7 +534,10 @@ check of the specification, so a case that sends an applied change again does no
 ``nd_model.replay_case`` replays every case against the reference model, and the model unit tests run
 all of them. The shard-level testbench (``tb/unit/shard_cases``) drives the four pipeline cases into
 the shard RTL at its ports. It meets an ``align`` line by waiting for the named pass's first read of
-the page and then sweeps the next request over 16 offsets. The RTL has no single count-delta set for
+the page and then sweeps the next request over 16 offsets, except in merge_sweep_bypass, where the
+FLUSH_ACK follows the -1 by 0 to 15 cycles because the -1's pass has already started when its first
+read is seen. In the RTL the -1 holds the page until its SDRAM write is confirmed, so the merge reads
+the delta word about 50 cycles later and the case never reaches the next-cycle hazard of the model. The RTL has no single count-delta set for
 every key, so for wait_queue_retry the driver gives the freeing page and seven filler pages directory
 sets whose entry 0 falls in the waiting change's set, holds the fillers' flushes until the change has
 been applied, and checks that the change is answered only after the freeing merge.
