@@ -76,6 +76,68 @@ if [ "${1:-}" = xcheck ]; then
   exit $?
 fi
 
+# LINE COVERAGE OF THE CI SET AND THE SHORT PORT TESTS
+# Every test of both sets runs, the listed misses too, since a failing test still covers its lines. The figure is
+# taken from the merged file, and a failing test is reported but does not stop the merge.
+if [ "${1:-}" = coverage ]; then
+  cov=$root/build/coverage
+  mkdir -p "$cov"
+  start=$SECONDS
+  echo "== build with line coverage (verilator)"
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --output-split-cfuncs 1000 \
+        --coverage-line --top-module nd_top_tb -Mdir "$cov/obj" -j "${JOBS:-4}" -O2 -Itb/top \
+        $models $rtl $bench > "$cov/build.log" 2>&1; then
+    grep -E "^%Error" "$cov/build.log" | head -30
+    echo "run.sh: coverage build failed, see $cov/build.log"
+    exit 1
+  fi
+  echo "   built in $((SECONDS - start)) s"
+
+  specs="same_page_merge:300:6000 same_page_snapshot:300:6000 epoch_inflight_cut:0:3000 full_bucket:0:3000
+    hot_conflict:200:6000 power_cut:0:3000
+    port_loss_clock1:150:3000 port_loss_framing1:150:3000 port_loss_clock0:150:3000 port_loss_framing0:150:3000
+    reset_core:150:3000 reset_mgmt:150:3000 reset_sdram:150:3000 reset_link:150:3000 parked_full:100:6000
+    delta_full:100:3000 credit_exhaust:100:3000 registers:100:6000 order_reference_between:0:3000
+    order_zero_race:0:3000 order_reset_flushed:0:3000 reference_burst:0:3000"
+  seed=${SEED:-1}
+  for spec in $specs; do
+    IFS=: read -r name ops limit <<< "$spec"
+    while [ "$(jobs -rp | wc -l)" -ge "${JOBS:-4}" ]; do sleep 2; done
+    (
+      dir=$cov/$name
+      rm -rf "$dir"
+      mkdir -p "$dir"
+      cd "$dir"
+      timeout 1800 "$cov/obj/Vnd_top_tb" +test="$name" +seed="$seed" +ops="$ops" +limit_us="$limit" \
+        +record=record_raw.txt +verilator+seed+"$seed" +verilator+coverage+file+coverage.dat > sim.log 2>&1
+      verdict=pass
+      grep -q "^tb: 0 failures" sim.log || verdict=FAIL
+      if [ -s record_raw.txt ]; then
+        sort -s -n -k1,1 record_raw.txt > record.txt
+        PYTHONPATH="$root/model" python3 -m nd_model.check record.txt > check.log 2>&1 || verdict=FAIL
+      else
+        verdict=FAIL
+      fi
+      echo "$verdict" > verdict
+    ) &
+  done
+  wait
+
+  files=()
+  for spec in $specs; do
+    name=${spec%%:*}
+    printf '   %-24s %s\n' "$name" "$(cat "$cov/$name/verdict" 2>/dev/null || echo FAIL)"
+    if [ -s "$cov/$name/coverage.dat" ]; then files+=("$cov/$name/coverage.dat"); else echo "   $name wrote no coverage"; fi
+  done
+  [ "${#files[@]}" -gt 0 ] || { echo "run.sh: no coverage file written"; exit 1; }
+  verilator_coverage --write "$cov/merged.dat" "${files[@]}" > "$cov/merge.log" 2>&1 &&
+    verilator_coverage --write-info "$cov/merged.info" "$cov/merged.dat" >> "$cov/merge.log" 2>&1 ||
+    { echo "run.sh: merge failed, see $cov/merge.log"; exit 1; }
+  echo "   ${#files[@]} coverage files merged in $((SECONDS - start)) s"
+  python3 scripts/coverage_table.py "$cov/merged.info"
+  exit $?
+fi
+
 # BUILD
 # The long tests are built only for the modes that run them, because each one inlines into a function that
 # takes minutes to compile.
