@@ -7,7 +7,7 @@ DEVICE  := --85k --package CABGA756 --speed 8
 SEED    ?= 1
 SEEDS   ?= 1 2 3 4
 
-.PHONY: check lint model model-planted ooc synth ports pins constraints pack pnr seeds full clean
+.PHONY: check lint model model-planted ooc synth ports pins constraints pack pnr seeds coverage smoke full clean
 
 # CI: lint, model tests, unit and top-level tests, synthesis, pins, pack, planted bugs
 check:
@@ -64,9 +64,19 @@ seeds: synth
 ooc:
 	for u in shard hub link sdram regs; do scripts/ooc.sh $$u 1 2 > $(BUILD)/ooc_$$u.txt 2>&1; done; cat $(BUILD)/ooc_*.txt
 
-# Every result from committed files: models, long runs, place and route on four seeds
+# SIGN-OFF CHECKS, outside CI
+# Line coverage of the CI set and the short port tests, at least 90% of the RTL's lines
+coverage:
+	tb/top/run.sh coverage
+
+# Short directed test on the synthesized netlist with the Yosys ECP5 cell models
+smoke: synth
+	scripts/smoke.sh netlist
+
+# Every result from committed files: models, long runs, place and route on four seeds, sign-off checks
 full: model ooc seeds
-	status=0; for mode in long load saturation memory_errors cuts full; do tb/top/run.sh $$mode || status=1; done; exit $$status
+	status=0; for mode in long load saturation memory_errors cuts full coverage; do tb/top/run.sh $$mode || status=1; done; \
+	scripts/smoke.sh netlist || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
