@@ -59,20 +59,22 @@ provokes:
 - **Uncorrectable memory errors** (about 230 lines). The shard's refill after an unreadable page, the re-fetch and
   the give-up, the rebuild of a snapshot re-send (`OP_REBUILD`), the abandon, re-push and drop of a page, the
   restore of the host tokens, and the FAILED replay. In the hub, the lost-entry drain and scan (`nd_hub.sv`
-  636 to 661, `nd_hub_order.sv` 168 to 215 and 746 to 891) and the `ERR_LOST` reply. The `memory_errors` run and
-  the shard's unit tests reach these, the CI set does not.
+  636 to 661, `nd_hub_order.sv` 168 to 215 and 746 to 891) and the `ERR_LOST` reply. Errors are injected by the
+  long `memory_errors` run, which is not in either set.
 - **Error replies.** A DEREFERENCE of an absent entry (`ERR_ABSENT`) and a count that would go below zero
-  (`ERR_UNDERFLOW`) are never sent.
-- **Link faults.** Loss of framing after repeated header errors (`nd_link_rx.sv` 186 to 190) and the transmit of
-  a deliberately bad CRC. Only the short mixed test `ci` corrupts headers, and it is in the misses, not the CI set.
+  (`ERR_UNDERFLOW`) are never answered in these tests.
+- **Link corners.** Junk words between frames while the receiver hunts for a start of frame (`nd_link_rx.sv` 186
+  to 190), since the SoC model corrupts headers and CRCs but never the idle words. A frame whose transmit data runs
+  dry and is closed with a bad CRC, which no run provokes. Alignment lost in the second training phase.
 - **Port loss in mid-image.** A few flush and fill states after a port is lost, partly in the failing
   port-loss tests.
 - **Back-pressure corners.** The second word of the shard's stream and access buffers, the writer's rewind, and
   the look-ahead's hold with the waiting-request table full.
 - **Unreachable `default` arms** of state machines, 14 lines.
 
-The five case items of the writer's `reply_recipe` function read zero although every reply passes through it.
-Verilator does not count lines that end in a `return` there, so the figure understates that file by five lines.
+The five case items of the writer's `reply_recipe` function, each a bare `return`, read zero although every
+reply passes through that function, so the figure understates that file by five lines. We did not find out why
+Verilator leaves them uncounted.
 
 ### The check fails on bad input
 
