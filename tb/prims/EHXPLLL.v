@@ -117,15 +117,18 @@ module EHXPLLL #(
   reg [3:0] outputs = 4'd0;
 
   function real output_phase(input integer index);
-    integer coarse, fine;
+    integer coarse, fine, base_coarse, base_fine;
     begin
+      // A netlist writer may give the phases as unsigned constants, so take them as integers before subtracting
+      base_coarse = CLKOP_CPHASE;
+      base_fine   = CLKOP_FPHASE;
       case (index)
         0: begin coarse = CLKOP_CPHASE;  fine = CLKOP_FPHASE;  end
         1: begin coarse = CLKOS_CPHASE;  fine = CLKOS_FPHASE;  end
         2: begin coarse = CLKOS2_CPHASE; fine = CLKOS2_FPHASE; end
         default: begin coarse = CLKOS3_CPHASE; fine = CLKOS3_FPHASE; end
       endcase
-      output_phase = (coarse - CLKOP_CPHASE) + (fine - CLKOP_FPHASE) / 8.0;
+      output_phase = (coarse - base_coarse) + (fine - base_fine) / 8.0;
     end
   endfunction
 
