@@ -15,10 +15,12 @@ variant=""
 [ "$regions" = 1 ] || variant="${regions//,/-}-"
 [ "$fill" = 0.97 ] || variant="${variant}fill${fill#0.}-"
 [ "$regions" = 0 ] && variant="open-"
-# ROUTER=router2 tries the second router
+# ROUTER=router2 tries the second router, PLACER=heap the analytic placer
 router=${ROUTER:-router1}
+placer=${PLACER:-static}
 route_variant=""
-[ "$router" = router1 ] || route_variant="$router-"
+[ "$placer" = static ] || route_variant="$placer-"
+[ "$router" = router1 ] || route_variant="$route_variant$router-"
 out=build/pnr/${variant}${route_variant}seed$seed
 mkdir -p "$out"
 
@@ -36,7 +38,7 @@ place_script="--pre-place $floorplan"
 scripts/stage.py "$out/stamp" "$out/result" "$netlist" "$lpf" "$floorplan" scripts/pnr.sh flow/dump_placement.py \
     flow/capture_pins.py -- \
   "ND_LPF=$lpf ND_PLACEMENT=$out/placement.txt nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $netlist --lpf $lpf \
-     --placer static --router $router --seed $seed --report $out/report.json --detailed-timing-report \
+     --placer $placer --router $router --seed $seed --report $out/report.json --detailed-timing-report \
      --pre-pack flow/capture_pins.py $place_script --pre-route flow/dump_placement.py --textcfg $out/nd_top.config --log $out/nextpnr.log \
      > $out/stdout.txt 2>&1; echo \$? > $out/result"
 status=$(cat "$out/result")
