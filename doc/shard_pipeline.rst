@@ -23,13 +23,19 @@ inputs feed only flops.
    * - Stream
      - Direction
      - Register
-   * - request, fill data, fill done, re-send
+   * - request, fill done, re-send
+     - in
+     - single-entry slice (``nd_skid``, ``SPARE`` = 0), ready registered
+   * - fill data
      - in
      - two-entry slice (``nd_skid``), ready registered
    * - FLUSH_ACK
      - in
      - a flop stage inside the engine, ready tied high
-   * - reply, lost change, fill request, flush words
+   * - reply
+     - out
+     - single-entry slice
+   * - lost change, fill request, flush words
      - out
      - two-entry slice
    * - FREED, acknowledgement result, durable epoch, events
@@ -41,6 +47,12 @@ inputs feed only flops.
    * - read words, write done, ``mem_channel_up``
      - in
      - one flop stage (these streams have no ready)
+
+A single-entry slice takes a transfer at most every other cycle, because its ready is registered. It is used
+where the engine itself takes or gives at most one transfer every two cycles, so no throughput is lost: a request
+moves the request sequencer out of its idle state, a reply is handed over once per request, and a fill completion
+or a re-send starts a background operation of several cycles. A request that waits at the hub behind another
+enters the slice one cycle after the previous one leaves it, instead of waiting in the second entry.
 
 The command and word slices are emptied while the channel is down. The controller drops every command and word it
 had taken, and a command left in a slice would reach the controller after it reopens, ahead of the re-issued copy,
@@ -165,8 +177,8 @@ writes the image to the snapshot slot in the same way.
 A merge writes only what it changes:
 
 1. Header read (words 0 to 7) for the entry map.
-2. Delta lookups of the entries in use. Each entry's way, pending part and in-flight part are kept in registers,
-   and nothing is written.
+2. Delta lookups of the entries in use. Each entry's way, pending part and in-flight part are kept in
+   distributed RAM, and nothing is written.
 3. One-word reads of the count word of every entry with a nonzero in-flight part.
 4. New counts are formed in the image area. When a count becomes 0 with a pending part of 0, the merge starts
    again as the whole-page merge, which removes the entry and chains the removal snapshot. Nothing was written yet.
@@ -198,11 +210,29 @@ arrived, so these decisions are now taken from registers:
    * - page-buffer port A during a background write
      - The fetch address is on the port for the whole write, not only in the cycles a word is wanted.
    * - entry compare and insert write
-     - Separate fingerprint word selects, so the fetch count never reaches the compare.
+     - The read word, its index and the selected fingerprint word are registered, and the compare is made a cycle
+       later. Word 7 is compared while words 8 to 11 still arrive, so the read ends no later. The compare and the
+       insert write never overlap, so they share one word select.
+   * - park of a request in the wait table
+     - Kind, way, chain and ready-now are registered in the state before the park (F_EVAL, F_DELTA_MOD,
+       F_ECC_W1), each of which always leads to its parking state. The park itself stays in the same cycle.
+   * - next entry read of a lookup
+     - The first candidate and whether any is left are registered with the candidate set. While an entry is read,
+       the candidate after it is prepared, so F_CAND asks for its access from flops.
+   * - fields of a new SDRAM access
+     - Chosen by whether the request sequencer asks, not by the grant. The background is granted only when the
+       request sequencer asks for nothing, so the chosen fields are the same in every granted cycle.
+   * - FREED records of a chained snapshot
+     - The match of each record's slot with the background's page is registered. Both are set well before the
+       chained snapshot ends.
+   * - background's claim in the request decision
+     - The claimed slot is compared with the request's set a cycle ahead. The background does not claim in the
+       cycle the request sequencer takes the directory lock, so no claim appears between that compare and the
+       decision.
    * - epoch updates and dirty FIFO pushes
      - The in-flight record's flags and epochs are read from registers, taken while the page is held.
    * - delta-wait park of a change
-     - One cycle after the decision, in F_DELTA_PARK.
+     - One cycle after the decision, in F_DELTA_PARK, with its fields registered in F_DELTA_MOD.
    * - fill give-up of a check
      - Registered in the cycle before the check's directory write.
    * - delta table match
@@ -234,6 +264,19 @@ The latency table of the specification gets no new cycle from this work:
 * The epoch and directory flags that were registered for timing are read a cycle earlier than before, from a
   record that does not change while the page is held.
 
+The timing and area round that followed adds cycles only at the port slices:
+
+* Request slice, single entry: a request that waits at the hub behind another reaches the shard's input register
+  one cycle after the previous request leaves it (one cycle, in "dispatch"). A request that finds the slice empty
+  gains nothing.
+* Reply slice, single entry: a reply waits for the one before it to leave the slice. With the hub taking replies
+  as they come, which is the normal case, no cycle is added, since the sequencer gives at most one reply in about
+  60 cycles.
+* The registered park fields, candidate choice, access fields and entry compare add none. The entry compare ends
+  while the entry's last four words still arrive.
+* A background claim that falls in the cycle the request sequencer takes the directory lock waits one cycle. This
+  is not on the lookup path.
+
 Weaknesses fixed
 ----------------
 
@@ -242,9 +285,12 @@ Fingerprint inserted again before its FREED
 
 A FREED record now keeps bits 47:0 of the removed fingerprint. When a REFERENCE inserts into a page, its
 fingerprint is compared with every record of that page, and a match frees the record, so no FREED is sent for a
-fingerprint that is in use again. The compare is registered while the insert writes its entry and takes effect
-when the header write is confirmed. A record whose FREED is being read out is checked again at its end. A FREED
-already handed to the port is not recalled, which the hosts allow for. The unit run
+fingerprint that is in use again. The records' fingerprint bits sit in distributed RAM. One record per cycle is
+read into registers and compared with the request in the next cycle, so each match is at most ten cycles old when
+the insert's header write is confirmed, which is when it takes effect. The request's page and fingerprint are set
+long before, and a record taken for another page's removal drops its match, including the one being compared. A
+record whose FREED is being read out is checked again at its end. A FREED already handed to the port is not
+recalled, which the hosts allow for. The unit run
 ``verilator_reinsert_before_freed`` removes an entry by a merge, inserts it again while the removal's flush is held
 unacknowledged, and checks that no FREED follows. It fails without the cancel (planted fault
 ``reinsert_keeps_freed``).

@@ -114,7 +114,10 @@ module nd_shard #(
   logic [255:0] core_req_fp;
   logic [63:0]  core_req_extent;
 
-  nd_skid #(.WIDTH(357)) request_slice (
+  // Single-entry slices where the engine takes at most one transfer every two cycles: a request moves the
+  // request sequencer out of its idle state, a reply is handed over once per request, and a fill completion and
+  // a re-send are each taken by a background operation of several cycles. Those slices lose no throughput.
+  nd_skid #(.WIDTH(357), .SPARE(1'b0)) request_slice (
     .clk, .rst,
     .in_valid(req_valid), .in_ready(req_ready),
     .in_data({req_kind, req_host, req_token, req_qidx, req_handle, req_fp, req_extent}),
@@ -135,7 +138,7 @@ module nd_shard #(
   logic [13:0]  core_rsp_slot;
   logic [3:0]   core_rsp_entry;
 
-  nd_skid #(.WIDTH(201)) reply_slice (
+  nd_skid #(.WIDTH(201), .SPARE(1'b0)) reply_slice (
     .clk, .rst,
     .in_valid(core_rsp_valid), .in_ready(core_rsp_ready),
     .in_data({core_rsp_kind, core_rsp_host, core_rsp_token, core_rsp_qidx, core_rsp_handle, core_rsp_extent,
@@ -180,7 +183,7 @@ module nd_shard #(
   logic        core_fill_done_valid, core_fill_done_ready;
   logic [13:0] core_fill_done_slot;
 
-  nd_skid #(.WIDTH(14)) fill_done_slice (
+  nd_skid #(.WIDTH(14), .SPARE(1'b0)) fill_done_slice (
     .clk, .rst,
     .in_valid(fill_done_valid), .in_ready(fill_done_ready), .in_data(fill_done_slot),
     .out_valid(core_fill_done_valid), .out_ready(core_fill_done_ready), .out_data(core_fill_done_slot));
@@ -201,7 +204,7 @@ module nd_shard #(
   logic        core_resend_valid, core_resend_ready;
   logic [13:0] core_resend_slot;
 
-  nd_skid #(.WIDTH(14)) resend_slice (
+  nd_skid #(.WIDTH(14), .SPARE(1'b0)) resend_slice (
     .clk, .rst,
     .in_valid(resend_valid), .in_ready(resend_ready), .in_data(resend_slot),
     .out_valid(core_resend_valid), .out_ready(core_resend_ready), .out_data(core_resend_slot));
@@ -574,12 +577,14 @@ module nd_shard_core #(
   assign fg_acc_grant    = fg_acc_req && acc_room;
   assign ahead_acc_grant = fg_acc_grant && !main_acc_req;
   assign bg_acc_grant    = bg_acc_req && !fg_acc_req && !fg_reserve && acc_room && bg_in_flight != 2'd2;
+  // The access fields follow the request alone, not the grant: the background is granted only when the request
+  // sequencer asks for nothing, and the fields matter only in a granted cycle.
   assign acc_start       = fg_acc_grant || bg_acc_grant;
-  assign acc_start_owner = !fg_acc_grant;
-  assign acc_start_tag   = fg_acc_grant ? 9'(!main_acc_req) : bg_acc_tag;
-  assign acc_write       = fg_acc_grant ? fg_acc_write : bg_acc_write;
-  assign acc_address     = fg_acc_grant ? fg_acc_address : bg_acc_address;
-  assign acc_length      = fg_acc_grant ? fg_acc_length : bg_acc_length;
+  assign acc_start_owner = !fg_acc_req;
+  assign acc_start_tag   = fg_acc_req ? 9'(!main_acc_req) : bg_acc_tag;
+  assign acc_write       = fg_acc_req ? fg_acc_write : bg_acc_write;
+  assign acc_address     = fg_acc_req ? fg_acc_address : bg_acc_address;
+  assign acc_length      = fg_acc_req ? fg_acc_length : bg_acc_length;
 
   // One sequencer never has a read and a write finishing in the same cycle, and only reads report errors.
   assign ahead_word       = acc_read_valid && !acc_read_owner && acc_read_tag[0];
@@ -888,7 +893,6 @@ module nd_shard_core #(
   logic [1:0]  record_state [RECORDS];
   logic [13:0] record_slot  [RECORDS];
   logic [3:0]  record_infl  [RECORDS];
-  logic [47:0] record_print [RECORDS];   // fingerprint bits 47:0, to recognize an insert of it again
   logic        record_free_available, record_send_available;
   logic [2:0]  record_free_index, record_send_index;
 
@@ -1082,6 +1086,26 @@ module nd_shard_core #(
   logic [3:0]  first_candidate, first_free;
   logic        map_full;
 
+  // The candidate to read next is registered with the candidate set, so F_CAND asks for its access from flops.
+  // While an entry is read, the next candidate behind it is prepared from the set without that entry.
+  logic [3:0]  first_hit, next_candidate;
+  logic        candidate_any, next_candidate_any;
+  logic [9:0]  candidates_rest;
+
+  function automatic logic [3:0] lowest(input logic [9:0] bits);
+    logic [3:0] index;
+    index = '0;
+    for (int k = 9; k >= 0; k--) if (bits[k]) index = 4'(k);
+    return index;
+  endfunction
+
+  assign candidates_rest = candidates & ~(10'd1 << fg_entry);
+
+  always_ff @(posedge clk) begin
+    next_candidate     <= lowest(candidates_rest);
+    next_candidate_any <= candidates_rest != '0;
+  end
+
   assign entry_map = hdr_word[2][9:0];
   assign map_full  = entry_map == 10'h3ff;
 
@@ -1090,8 +1114,7 @@ module nd_shard_core #(
       tag_hits[k] = entry_map[k] &&
                     (k[0] ? hdr_word[3 + k/2][31:16] : hdr_word[3 + k/2][15:0]) == op_fp[15:0];
     end
-    first_candidate = '0;
-    for (int k = 9; k >= 0; k--) if (candidates[k]) first_candidate = 4'(k);
+    first_hit  = lowest(tag_hits);
     first_free = '0;
     for (int k = 9; k >= 0; k--) if (!entry_map[k]) first_free = 4'(k);
   end
@@ -1108,6 +1131,14 @@ module nd_shard_core #(
   logic       hit_0, hit_1, hit_any, hit_way;
   logic [2:0] hit_state;
   logic       bg_on_0, bg_on_1, clean_0, clean_1, named, named_busy;
+
+  // The background's claimed slot is compared with the request's set a cycle ahead of the decision. The slot only
+  // changes when a claim is taken, and no claim is taken in the cycle before the decision (see the claim test).
+  logic       claim_on_set_q, claim_way_q;
+  always_ff @(posedge clk) begin
+    claim_on_set_q <= bg_claim_slot[13:1] == op_set;
+    claim_way_q    <= bg_claim_slot[0];
+  end
   logic [2:0] named_state;
 
   assign hit_0       = way_state[0] != WAY_INVALID && way_tag[0] == op_tag;
@@ -1115,8 +1146,8 @@ module nd_shard_core #(
   assign hit_any     = hit_0 || hit_1;
   assign hit_way     = hit_1;
   assign hit_state   = hit_1 ? way_state[1] : way_state[0];
-  assign bg_on_0     = bg_claim_valid && bg_claim_slot == {op_set, 1'b0};
-  assign bg_on_1     = bg_claim_valid && bg_claim_slot == {op_set, 1'b1};
+  assign bg_on_0     = bg_claim_valid && claim_on_set_q && !claim_way_q;
+  assign bg_on_1     = bg_claim_valid && claim_on_set_q && claim_way_q;
   assign clean_0     = way_state[0] == WAY_CLEAN && !wait_waiters_0 && !bg_on_0;
   assign clean_1     = way_state[1] == WAY_CLEAN && !wait_waiters_1 && !bg_on_1;
   assign named       = dir_read_victim;
@@ -1130,7 +1161,7 @@ module nd_shard_core #(
   logic        fg_fill_soon;
   logic        failed_same;
   logic [2:0]  named_state_q;
-  logic        hit_way_q, hit_any_q;
+  logic        hit_way_q;
 
   // A fill request decided in F_EVAL is queued in F_ACT, so the background sequencer queues none in between.
   assign fg_fill_soon = fg_state == F_EVAL || (fg_state == F_ACT && decision_q == D_FILL);
@@ -1222,31 +1253,51 @@ module nd_shard_core #(
   assign req_ready  = (fg_state == F_IDLE && intake_ok && ahead_open) || ahead_swap;
   assign wait_replay_take = fg_state == F_IDLE && tables_ready && fifo_room && wait_replay_valid && ahead_open;
 
-  // The entry compare and the insert write have word selects of their own, to keep the fetch count off the compare.
-  logic [31:0] fp_compared, fp_fetched;
-  assign fp_compared = fp_word(op_fp, acc_read_index[2:0]);
-  assign fp_fetched  = fp_word(op_fp, acc_fetch_index[2:0]);
+  // One fingerprint word select serves the entry compare and the insert write, which never overlap.
+  logic [31:0] fp_compared, fp_selected;
+  assign fp_selected = fp_word(op_fp, fg_state == F_ENT_WAIT ? acc_read_index[2:0] : acc_fetch_index[2:0]);
+
+  // The entry's fingerprint words are compared a cycle after they arrive, from registers. The compare of word 7
+  // is in place long before the read finishes with word 11.
+  logic        compare_valid;
+  logic [2:0]  compare_index;
+  logic [31:0] compare_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) compare_valid <= 1'b0;
+    else     compare_valid <= fg_state == F_ENT_WAIT && acc_read_valid && !acc_read_owner && !acc_read_tag[0] &&
+                              acc_read_index < 5'd8;
+    compare_index <= acc_read_index[2:0];
+    compare_word  <= acc_read_data;
+    fp_compared   <= fp_selected;
+    if (compare_valid) entry_match[compare_index] <= compare_word == fp_compared;
+  end
 
   // New words for writes of the foreground page
   logic [31:0] new_tokens;
-  logic [31:0] new_header [2:7];
+  logic [31:0] new_header;
+  logic [2:0]  header_index;
   assign new_tokens = op_host ? {op_token, fg_inserting ? 16'h0 : entry_tokens[15:0]}
                               : {fg_inserting ? 16'h0 : entry_tokens[31:16], op_token};
 
   always_comb begin
-    for (int w = 2; w <= 7; w++) new_header[w] = hdr_word[w];
-    new_header[2][5'(fg_entry)] = 1'b1;
-    if (fg_entry[0]) new_header[3 + fg_entry / 2][31:16] = op_fp[15:0];
-    else             new_header[3 + fg_entry / 2][15:0]  = op_fp[15:0];
+    // header word fetched, with the entry's map bit and tag put in
+    header_index = acc_fetch_index[2:0];
+    new_header   = hdr_word[3'd2 + header_index];
+    if (header_index == 3'd0) new_header[5'(fg_entry)] = 1'b1;
+    if (header_index == 3'd1 + fg_entry[3:1]) begin
+      if (fg_entry[0]) new_header[31:16] = op_fp[15:0];
+      else             new_header[15:0]  = op_fp[15:0];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (acc_fetch_valid) begin
       case (fg_write_mode)
         W_TOKEN:  fg_fetch_data <= new_tokens;
-        W_HEADER: fg_fetch_data <= new_header[2 + acc_fetch_index[2:0]];
+        W_HEADER: fg_fetch_data <= new_header;
         default: begin
-          if (acc_fetch_index < 5'd8)        fg_fetch_data <= fp_fetched;
+          if (acc_fetch_index < 5'd8)        fg_fetch_data <= fp_selected;
           else if (acc_fetch_index == 5'd8)  fg_fetch_data <= op_extent[63:32];
           else if (acc_fetch_index == 5'd9)  fg_fetch_data <= op_extent[31:0];
           else if (acc_fetch_index == 5'd10) fg_fetch_data <= 32'd0;
@@ -1271,7 +1322,7 @@ module nd_shard_core #(
     case (fg_state)
       F_HDR: main_acc_req = 1'b1;
       F_CAND: begin
-        main_acc_req     = candidates != '0;
+        main_acc_req     = candidate_any;
         main_acc_address = page_address(fg_slot, 1'b0, entry_word(first_candidate, 4'd0));
         fg_acc_length    = 6'd12;
       end
@@ -1348,7 +1399,7 @@ module nd_shard_core #(
   end
 
   // Delta change of the foreground request
-  logic              fg_delta_write, fg_delta_valid, fg_park_delta, fg_park_next, fg_underflow;
+  logic              fg_delta_write, fg_delta_valid, fg_park_next, fg_underflow;
   logic [2:0]        fg_delta_way;
 
   assign fg_underflow   = fg_underflow_q;
@@ -1358,40 +1409,28 @@ module nd_shard_core #(
                           fg_delta_room && !fg_delta_limit;
   assign fg_park_next   = fg_state == F_DELTA_MOD && op_kind != SREQ_LOOKUP && !fg_underflow &&
                           (!fg_delta_room || fg_delta_limit);
-  // A change without delta room parks one cycle after its decision, to keep the decision off the wait table.
-  assign fg_park_delta  = fg_state == F_DELTA_PARK;
 
   // Parking
-  always_comb begin
-    park_valid     = 1'b0;
-    park_new       = !op_replay;
-    park_index     = op_replay ? op_index : wait_free_index;
-    park_chain     = 1'b0;
-    park_kind      = WAIT_SLOT;
-    park_way       = decision_slot_q[0];
-    park_ready_now = 1'b0;
-    if (fg_state == F_ACT && decision_q == D_CHAIN) begin
-      park_valid = 1'b1;
-      park_chain = 1'b1;
-      park_kind  = WAIT_CHAIN;
-    end
-    if (fg_state == F_ACT && (decision_q == D_PARK || decision_q == D_FILL || decision_q == D_EVICT)) begin
-      park_valid = 1'b1;
-      if (decision_q == D_PARK && !hit_any_q) park_kind = WAIT_VICTIM;
-    end
-    if (fg_park_delta) begin
-      park_valid     = 1'b1;
-      park_kind      = WAIT_DELTA;
-      park_way       = fg_slot[0];
-      park_ready_now = delta_freed_since;
-    end
-    // A page that cannot start its refill yet waits for any refill to end, which raises a delta event.
-    if (fg_state == F_ECC_MOD) begin
-      park_valid = 1'b1;
-      park_kind  = fg_refill ? WAIT_SLOT : WAIT_DELTA;
-      park_way   = fg_slot[0];
-    end
+  // The park fields are registered in the cycle before the park, in F_EVAL, F_DELTA_MOD and F_ECC_W1, each of
+  // which always leads to its parking state one cycle later, so the wait table's update starts from flops. A change
+  // without delta room therefore parks in F_DELTA_PARK, one cycle after its decision.
+  always_ff @(posedge clk) begin
+    if (rst) park_valid <= 1'b0;
+    else     park_valid <= (fg_state == F_EVAL && decision != D_CLAIM && decision != D_RETRY && decision != D_FAIL) ||
+                           fg_park_next || fg_state == F_ECC_W1;
+    park_chain     <= fg_state == F_EVAL && decision == D_CHAIN;
+    park_way       <= fg_state == F_EVAL ? decision_slot[0] : fg_slot[0];
+    park_ready_now <= fg_state == F_DELTA_MOD && (delta_freed_since || delta_event);
+    if (fg_state == F_EVAL)
+      park_kind <= decision == D_CHAIN ? WAIT_CHAIN : decision == D_PARK && !hit_any ? WAIT_VICTIM : WAIT_SLOT;
+    else if (fg_state == F_ECC_W1)
+      park_kind <= !refill_active && !(bg_claim_valid && bg_claim_slot == fg_slot) ? WAIT_SLOT : WAIT_DELTA;
+    else
+      park_kind <= WAIT_DELTA;
   end
+
+  assign park_new   = !op_replay;
+  assign park_index = op_replay ? op_index : wait_free_index;
 
   assign wait_loaded_valid = fg_state == F_STORE && fg_step == 4'd10;
   assign wait_retire_valid = fg_state == F_REPLY && rsp_ready && op_replay;
@@ -1414,6 +1453,37 @@ module nd_shard_core #(
     payload_read_address = {op_index, fg_step};
   end
 
+  // Request registers
+  // They are loaded from the port register, or word by word from the payload store on a replay. The fingerprint
+  // goes out to the store word by word, rotating back into place, so a shift serves both directions.
+  logic op_take, op_shift;
+  assign op_take  = fg_state == F_IDLE && (ahead_swap || (!wait_replay_take && req_valid && req_ready));
+  assign op_shift = (fg_state == F_LOAD && fg_step != 4'd0 && load_word < 4'd8) ||
+                    (fg_state == F_STORE && fg_step < 4'd8);
+
+  always_ff @(posedge clk) begin
+    if (!rst && op_take) begin
+      op_kind   <= req_kind;
+      op_host   <= req_host;
+      op_token  <= req_token;
+      op_qidx   <= req_qidx;
+      op_handle <= req_handle;
+      op_fp     <= req_fp;
+      op_extent <= req_extent;
+    end else if (!rst) begin
+      if (op_shift) op_fp <= {op_fp[223:0], fg_state == F_STORE ? op_fp[255:224] : payload_read_data[31:0]};
+      if (fg_state == F_LOAD && load_word == 4'd8) op_extent[63:32] <= payload_read_data[31:0];
+      if (fg_state == F_LOAD && load_word == 4'd9) op_extent[31:0]  <= payload_read_data[31:0];
+      if (fg_state == F_LOAD && load_word == 4'd10) begin
+        op_kind   <= {1'b0, payload_read_data[35:34]};
+        op_host   <= payload_read_data[33];
+        op_token  <= payload_read_data[32:17];
+        op_qidx   <= payload_read_data[16:8];
+        op_handle <= payload_read_data[7:0];
+      end
+    end
+  end
+
   // Foreground state
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1430,13 +1500,6 @@ module nd_shard_core #(
           fg_step <= '0;
           if (ahead_swap) begin
             op_replay      <= 1'b0;
-            op_kind        <= req_kind;
-            op_host        <= req_host;
-            op_token       <= req_token;
-            op_qidx        <= req_qidx;
-            op_handle      <= req_handle;
-            op_fp          <= req_fp;
-            op_extent      <= req_extent;
             fg_slot        <= ahead_slot;
             fg_claim_valid <= 1'b1;
             fg_claim_slot  <= ahead_slot;
@@ -1449,33 +1512,12 @@ module nd_shard_core #(
             fg_state  <= F_LOAD;
           end else if (req_valid && req_ready) begin
             op_replay <= 1'b0;
-            op_kind   <= req_kind;
-            op_host   <= req_host;
-            op_token  <= req_token;
-            op_qidx   <= req_qidx;
-            op_handle <= req_handle;
-            op_fp     <= req_fp;
-            op_extent <= req_extent;
             fg_state  <= F_DIR_REQ;
           end
         end
 
         F_LOAD: begin
           fg_step <= fg_step + 1'b1;
-          if (fg_step != 4'd0) begin
-            case (load_word)
-              4'd8:  op_extent[63:32] <= payload_read_data[31:0];
-              4'd9:  op_extent[31:0]  <= payload_read_data[31:0];
-              4'd10: begin
-                op_kind   <= {1'b0, payload_read_data[35:34]};
-                op_host   <= payload_read_data[33];
-                op_token  <= payload_read_data[32:17];
-                op_qidx   <= payload_read_data[16:8];
-                op_handle <= payload_read_data[7:0];
-              end
-              default: op_fp <= {op_fp[223:0], payload_read_data[31:0]};
-            endcase
-          end
           if (fg_step == 4'd11) fg_state <= F_DIR_REQ;
         end
 
@@ -1490,7 +1532,6 @@ module nd_shard_core #(
           decision_slot_q <= decision_slot;
           named_state_q   <= named_state;
           hit_way_q       <= hit_way;
-          hit_any_q       <= hit_any;
           fg_state        <= F_ACT;
         end
 
@@ -1526,10 +1567,8 @@ module nd_shard_core #(
         // background, whose fill checks may be what frees the room.
         F_RETRY: if (fill_queue_count != 3'd4) fg_state <= F_DIR_REQ;
 
-        // the fingerprint goes out word by word, rotating back into place
         F_STORE: begin
           fg_step <= fg_step + 1'b1;
-          if (fg_step < 4'd8) op_fp <= {op_fp[223:0], op_fp[255:224]};
           if (fg_step == 4'd10) fg_state <= F_IDLE;
         end
 
@@ -1544,21 +1583,21 @@ module nd_shard_core #(
         end
 
         F_TAGS: begin
-          candidates   <= tag_hits;
+          candidates      <= tag_hits;
+          first_candidate <= first_hit;
+          candidate_any   <= tag_hits != '0;
           fg_inserting <= 1'b0;
           fg_state     <= F_CAND;
         end
 
         F_CAND: begin
           fg_entry <= first_candidate;
-          if (candidates == '0) fg_state <= F_ABSENT;
+          if (!candidate_any) fg_state <= F_ABSENT;
           else if (fg_acc_grant) fg_state <= F_ENT_WAIT;
         end
 
         F_ENT_WAIT: begin
           if (acc_read_valid && !acc_read_owner && !acc_read_tag[0]) begin
-            if (acc_read_index < 5'd8)
-              entry_match[acc_read_index[2:0]] <= acc_read_data == fp_compared;
             if (acc_read_index == 5'd8)  entry_extent[63:32] <= acc_read_data;
             if (acc_read_index == 5'd9)  entry_extent[31:0]  <= acc_read_data;
             if (acc_read_index == 5'd10) entry_count  <= acc_read_data;
@@ -1569,6 +1608,8 @@ module nd_shard_core #(
             else if (entry_match == 8'hff) fg_state <= F_DELTA_REQ;
             else begin
               candidates[fg_entry] <= 1'b0;
+              first_candidate      <= next_candidate;
+              candidate_any        <= next_candidate_any;
               fg_state <= F_CAND;
             end
           end
@@ -1773,14 +1814,10 @@ module nd_shard_core #(
 
   // INSERT AGAIN BEFORE FREED
   // An insert of a removed fingerprint into its page cancels the removal's FREED record. The records are compared
-  // on 48 fingerprint bits, registered while the insert writes its entry. Two fingerprints of one page that agree
-  // on those bits would cost a FREED notice, about once in 2^48 pairs.
+  // on 48 fingerprint bits, one record per cycle, while the insert writes its entry. Two fingerprints of one page
+  // that agree on those bits would cost a FREED notice, about once in 2^48 pairs.
   logic [RECORDS-1:0] record_match_q, record_cancel;
   logic               freed_cancelled;
-
-  always_ff @(posedge clk)
-    for (int r = 0; r < RECORDS; r++)
-      record_match_q[r] <= record_slot[r] == fg_slot && record_print[r] == op_fp[47:0];
 
   always_comb
     for (int r = 0; r < RECORDS; r++)
@@ -1815,9 +1852,6 @@ module nd_shard_core #(
   // MERGE RECORDS
   // A merge looks its entries up first and writes only the count words that change, then the delta entries.
   logic [9:0]         mrg_hit, mrg_need;
-  logic [2:0]         mrg_way  [10];
-  logic signed [12:0] mrg_pend [10];
-  logic signed [12:0] mrg_amount [10];
   logic               mrg_whole;                 // a count reaches zero, so the whole-page merge runs
 
   logic [2:0]  bg_burst;                       // bursts confirmed
@@ -1850,8 +1884,61 @@ module nd_shard_core #(
   logic [8:0]  bg_addr;
   logic [31:0] bg_wdata;
 
+  // Each merged entry's delta way, pending part and in-flight part sit in distributed RAM, read at the current entry.
+  logic [28:0]        mrg_record [16];
+  logic [2:0]         mrg_way;
+  logic signed [12:0] mrg_pend, mrg_amount;
+
+  always_ff @(posedge clk)
+    if (bg_state == B_MRG_ENT_MOD) mrg_record[bg_entry] <= {delta_hit_way, delta_pending, delta_in_flight};
+
+  assign {mrg_way, mrg_pend, mrg_amount} = mrg_record[bg_entry];
+
   assign resend_ready = !resend_pending;
   assign chk_bucket   = {bg_tag, bg_slot[13:1], SHARD_BITS};
+
+  // Records of the background's page, registered. A record's slot is set at its removal and the page stays the
+  // same from there to the end of the chained snapshot that uses this.
+  logic [RECORDS-1:0] record_on_page_q;
+
+  always_ff @(posedge clk)
+    for (int r = 0; r < RECORDS; r++) record_on_page_q[r] <= record_slot[r] == bg_slot;
+
+  // Fingerprint bits 47:0 of each record, in distributed RAM, and their compare with the request, one record a
+  // cycle: read and registered, then compared. A match is at most ten cycles old when an insert uses it, and the
+  // request's page and fingerprint were set long before. Only another page's removal can reuse a record while the
+  // request holds its own, so a record taken for a removal drops its match, also the one still being compared.
+  logic [15:0]         record_print_high [RECORDS];
+  logic [31:0]         record_print_low  [RECORDS];
+  logic [2:0]          record_sweep, sweep_index;
+  logic [47:0]         sweep_print;
+  logic                sweep_slot_match, taken_q;
+  logic [2:0]          taken_record_q;
+
+  always_ff @(posedge clk) begin
+    if (bg_state == B_RM_COPY_WR && bg_copy == 4'd6) record_print_high[bg_record] <= buf_rdata_a[15:0];
+    if (bg_state == B_RM_COPY_WR && bg_copy == 4'd7) record_print_low[bg_record]  <= buf_rdata_a;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_sweep   <= '0;
+      record_match_q <= '0;
+    end else begin
+      record_sweep <= record_sweep + 1'b1;
+      record_match_q[sweep_index] <= sweep_slot_match && sweep_print == op_fp[47:0];
+      if (taken_q) record_match_q[taken_record_q] <= 1'b0;
+      if (bg_state == B_RM_TAG_WR) record_match_q[bg_record] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sweep_index      <= record_sweep;
+    sweep_print      <= {record_print_high[record_sweep], record_print_low[record_sweep]};
+    sweep_slot_match <= record_slot[record_sweep] == fg_slot;
+    taken_q          <= !rst && bg_state == B_RM_TAG_WR;
+    taken_record_q   <= bg_record;
+  end
 
   logic       image_free;
   logic [0:0] image_pick;
@@ -1933,7 +2020,9 @@ module nd_shard_core #(
   end
 
   // The claim test is registered, so a claim state waits one cycle before it may claim. The test is taken a cycle
-  // ahead of the request sequencer's decision, so F_DIR_W1 is excluded as well as F_EVAL and F_ACT.
+  // ahead of the request sequencer's decision, so F_DIR_W1 is excluded as well as F_EVAL and F_ACT. The cycle in
+  // which the sequencer takes the directory lock is excluded too, because the decision compares the claimed slot
+  // from a register, a cycle early.
   // The background also waits while a woken request is on its way to its directory read, so a request parked on
   // a page gets the page before the background claims it again. The wait is dropped while the dirty FIFO is
   // nearly full, since the sequencer then takes no replay and only a snapshot makes room.
@@ -1946,7 +2035,8 @@ module nd_shard_core #(
   always_ff @(posedge clk)
     claim_clear_q <= !(fg_claim_valid && fg_claim_slot == bg_want_slot) &&
                      !(ahead_claim_valid && ahead_slot == bg_want_slot) &&
-                     !replay_near && fg_state != F_DIR_W1 && fg_state != F_EVAL && fg_state != F_ACT &&
+                     !replay_near && !(fg_state == F_DIR_REQ && dir_owner == OWN_FG) &&
+                     fg_state != F_DIR_W1 && fg_state != F_EVAL && fg_state != F_ACT &&
                      ahead_state != A_DIR_W1 && ahead_state != A_EVAL && ahead_state != A_ACT;
 
   assign bg_can_claim = claim_armed && claim_clear_q;
@@ -2294,16 +2384,16 @@ module nd_shard_core #(
     end
     if (delta_owner == OWN_BG && mrg_commit_write) begin
       delta_write           = 1'b1;
-      delta_write_way       = mrg_way[bg_entry];
+      delta_write_way       = mrg_way;
       delta_write_key       = {bg_slot, bg_entry};
-      delta_write_valid     = mrg_pend[bg_entry] != 13'sd0;
-      delta_write_pending   = mrg_pend[bg_entry];
+      delta_write_valid     = mrg_pend != 13'sd0;
+      delta_write_pending   = mrg_pend;
       delta_write_in_flight = 13'sd0;
     end
 
     delta_event = (delta_owner == OWN_FG && fg_delta_write && !fg_delta_valid && fg_hit_q) ||
                   (delta_owner == OWN_BG && bg_delta_write && !bg_delta_valid) ||
-                  (delta_owner == OWN_BG && mrg_commit_write && mrg_pend[bg_entry] == 13'sd0) ||
+                  (delta_owner == OWN_BG && mrg_commit_write && mrg_pend == 13'sd0) ||
                   (bg_state == B_EVENT && bg_delta_events && !fg_slot_event);
 
     // counts and the dirty FIFO, requests first
@@ -2689,9 +2779,6 @@ module nd_shard_core #(
         B_MRG_ENT_MOD: begin
           mrg_hit[bg_entry]    <= delta_hit;
           mrg_need[bg_entry]   <= delta_hit && delta_in_flight != 13'sd0;
-          mrg_way[bg_entry]    <= delta_hit_way;
-          mrg_pend[bg_entry]   <= delta_pending;
-          mrg_amount[bg_entry] <= delta_in_flight;
           bg_entry <= bg_entry + 1'b1;
           bg_state <= B_MRG_ENT;
         end
@@ -2712,7 +2799,7 @@ module nd_shard_core #(
             if (mrg_whole) bg_state <= B_PAGE_RD;
             else           bg_state <= B_MRG_VERSION;
           end else if (mrg_need[bg_entry]) begin
-            bg_amount <= mrg_amount[bg_entry];
+            bg_amount <= mrg_amount;
             bg_state  <= B_MRG_ADD_RD;
           end else bg_entry <= bg_entry + 1'b1;
         end
@@ -2721,7 +2808,7 @@ module nd_shard_core #(
         B_MRG_ADD_SUM:  bg_state <= B_MRG_ADD_WR;
         B_MRG_ADD_WR: begin
           // A count that reaches zero may remove its entry, which the whole-page merge does.
-          if (counted_word == 32'd0 && mrg_pend[bg_entry] == 13'sd0) mrg_whole <= 1'b1;
+          if (counted_word == 32'd0 && mrg_pend == 13'sd0) mrg_whole <= 1'b1;
           bg_entry <= bg_entry + 1'b1;
           bg_state <= B_MRG_ADD;
         end
@@ -2926,8 +3013,6 @@ module nd_shard_core #(
         end
         B_RM_COPY_RD: bg_state <= B_RM_COPY_WR;
         B_RM_COPY_WR: begin
-          if (bg_copy == 4'd6) record_print[bg_record][47:32] <= buf_rdata_a[15:0];
-          if (bg_copy == 4'd7) record_print[bg_record][31:0]  <= buf_rdata_a;
           bg_copy <= bg_copy + 1'b1;
           if (bg_copy == 4'd9) begin
             bg_entry <= bg_entry + 1'b1;
@@ -3001,7 +3086,7 @@ module nd_shard_core #(
           infl_counted[bg_infl]    <= bg_counted;
           infl_pend_counted[bg_infl] <= 1'b0;
           for (int r = 0; r < RECORDS; r++)
-            if (record_state[r] == RECORD_SNAP && record_slot[r] == bg_slot) begin
+            if (record_state[r] == RECORD_SNAP && record_on_page_q[r]) begin
               record_state[r] <= RECORD_ACK;
               record_infl[r]  <= bg_infl;
             end

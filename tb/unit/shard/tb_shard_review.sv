@@ -1196,8 +1196,10 @@ module tb_shard_review;
     int n;
     fired = 1'b0;
     n = 0;
+    // A lookup is issued only when the port can take it at once, so the condition below is sampled every cycle
+    // however deep the shard's request register is.
     while (!fired && n < limit) begin
-      if (outstanding < 3) issue(n % 2, SREQ_LOOKUP, b, n_entry);
+      if (outstanding < 3 && req_ready) issue(n % 2, SREQ_LOOKUP, b, n_entry);
       @(negedge clk);
       n++;
       if (header_queued(b) && channel.count >= 2 &&
