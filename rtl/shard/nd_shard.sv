@@ -1423,6 +1423,7 @@ module nd_shard_core #(
     park_ready_now <= fg_state == F_DELTA_MOD && (delta_freed_since || delta_event);
     if (fg_state == F_EVAL)
       park_kind <= decision == D_CHAIN ? WAIT_CHAIN : decision == D_PARK && !hit_any ? WAIT_VICTIM : WAIT_SLOT;
+    // A page that cannot start its refill yet waits for any refill to end, which raises a delta event.
     else if (fg_state == F_ECC_W1)
       park_kind <= !refill_active && !(bg_claim_valid && bg_claim_slot == fg_slot) ? WAIT_SLOT : WAIT_DELTA;
     else
