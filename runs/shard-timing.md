@@ -62,8 +62,8 @@ The test still fails its 4 us check, as it is listed to. The maximum grew by 1.0
 | shard alone, adders removed from buffer addresses | working tree, not kept | `scripts/ooc.sh shard 1 2` | 99.95 and 108.15 MHz, 10,336 LUT4 |
 | unit, final | 42df52b RTL | `tb/unit/shard/run.sh` | 29 passed, 0 failed (3 lint, 13 runs, 13 planted faults caught) |
 | top CI set, final | 42df52b | `JOBS=4 tb/top/run.sh ci` | 16 passed, 0 failed |
-| review tests, final | 42df52b | `JOBS=3 tb/unit/shard/review.sh` | Verilator: 8 passed, `review3_rebuild_torn` failed as listed. Icarus: 8 passed, `review3_rebuild_torn` still running when this was written |
-| case sweep, final | 42df52b | `JOBS=2 tb/unit/shard_cases/run.sh` | 75 of the planned runs done when this was written: all pass except `merge_sweep_bypass`, which is listed and fails as it should |
+| review tests, final | 42df52b | `JOBS=3 tb/unit/shard/review.sh` | 16 passed, 0 failed, 2 known misses (`review3_rebuild_torn` in both simulators, listed) |
+| case sweep, final | 42df52b | `JOBS=2 tb/unit/shard_cases/run.sh` 8 passed, 0 failed, 1 known miss (`merge_sweep_bypass`, 16 of 16 runs fail as listed), 115 runs |
 | load test, final | 42df52b | `tb/top/run.sh load_short` | fails its 4 us check as listed, figures above |
 | review test alone, bisection | 33d14db; 33d14db with the four slices single-entry; the third step with them two-entry | `review3_reset_in_flight` (33d14db in both simulators, the others in Verilator) | pass; fail; pass |
 
