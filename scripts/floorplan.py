@@ -37,7 +37,7 @@ PLACED_TYPES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"]
 
 # A home holds no more than this share of its LUT sites, and each region then reaches this many tiles into its
 # neighbours, so two neighbours share a band the placer can use for either.
-HOME_FILL = 0.97
+HOME_FILL = 0.85
 OVERLAP = 3
 EBR_MARGIN = 1.1
 

@@ -10,10 +10,10 @@ out=build/pnr/seed$seed
 # REGIONS=0 places without the floorplan regions, to measure what they cost or gain, and REGIONS=link0,link1 keeps
 # only the regions named. HOME_FILL sizes the shard and link homes. Sign-off runs keep every region at the default.
 regions=${REGIONS:-1}
-fill=${HOME_FILL:-0.97}
+fill=${HOME_FILL:-0.85}
 variant=""
 [ "$regions" = 1 ] || variant="${regions//,/-}-"
-[ "$fill" = 0.97 ] || variant="${variant}fill${fill#0.}-"
+[ "$fill" = 0.85 ] || variant="${variant}fill${fill#0.}-"
 [ "$regions" = 0 ] && variant="open-"
 # ROUTER=router2 tries the second router, PLACER=heap the analytic placer
 router=${ROUTER:-router1}
