@@ -600,6 +600,7 @@ module nd_shard_core #(
   // IN-FLIGHT FLUSHES
   logic [INFLIGHT-1:0] infl_valid, infl_acked, infl_pend_valid, infl_counted;
   logic [INFLIGHT-1:0] infl_pend_counted;   // the pending part holds the page's count, the flush holds none
+  logic [INFLIGHT-1:0] infl_removal;        // the flush carries a zero-count removal
   logic [13:0]         infl_slot        [INFLIGHT];
   logic [14:0]         infl_tag         [INFLIGHT];
 
@@ -1025,6 +1026,13 @@ module nd_shard_core #(
   logic [14:0] refill_tag;
   logic [2:0]  refill_state;                   // state the page returns to
   logic [9:0]  token_bad;
+
+  // A flush in flight whose snapshot slot is unreadable can never be acknowledged, so the refill does not wait for
+  // it. The version of the refilled page then tells whether the store holds that flush.
+  logic        refill_unsent;
+  logic [3:0]  refill_infl;
+  logic        refill_landed;                  // the refilled page holds the flush: its in-flight parts go
+  logic        refill_undone;                  // the refilled page predates a removal it carried: all changes lost
 
   // FILL ATTEMPTS
   // A fill is requested at most four times. A refill that still fails gives the page up, and a page fill whose
@@ -2194,7 +2202,7 @@ module nd_shard_core #(
   logic               bg_delta_write, bg_delta_valid, bg_keep;
   logic signed [12:0] bg_delta_pend_new, bg_delta_infl_new, bg_delta_amount;
 
-  assign bg_keep = bg_map_word[5'(bg_entry)] && !token_bad[bg_entry] && !refill_lose_all;
+  assign bg_keep = bg_map_word[5'(bg_entry)] && !token_bad[bg_entry] && !refill_lose_all && !refill_undone;
 
   always_comb begin
     bg_delta_amount   = 13'sd0;
@@ -2214,8 +2222,8 @@ module nd_shard_core #(
       end
       OP_MERGE: bg_delta_amount = delta_in_flight;
       OP_RESTORE: begin
-        bg_delta_pend_new = 13'sd0;
-        bg_delta_write    = bg_state == B_ENT_MOD && delta_hit && !bg_keep;
+        bg_delta_pend_new = bg_keep ? delta_pending : 13'sd0;
+        bg_delta_write    = bg_state == B_ENT_MOD && delta_hit && (!bg_keep || refill_landed);
       end
       default: ;
     endcase
@@ -2394,6 +2402,10 @@ module nd_shard_core #(
   logic fill_done_refill;
   assign fill_done_refill = refill_active && refill_phase == REFILL_WAIT && fill_done_slot == refill_slot;
 
+  // Word 1 of the refilled page against the version of the flush that could not be sent, in B_HDR_CAP.
+  logic restore_landed;
+  assign restore_landed = buffer_word == infl_version_read;
+
   // Background state
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -2407,11 +2419,15 @@ module nd_shard_core #(
       infl_pend_valid    <= '0;
       infl_counted       <= '0;
       infl_pend_counted  <= '0;
+      infl_removal       <= '0;
       resend_pending     <= 1'b0;
       fill_count         <= '0;
       refill_active      <= 1'b0;
       failed_valid       <= 1'b0;
       refill_lose_all    <= 1'b0;
+      refill_unsent      <= 1'b0;
+      refill_landed      <= 1'b0;
+      refill_undone      <= 1'b0;
       refetch_valid      <= 1'b0;
       abandon_valid      <= 1'b0;
       freed_valid_q      <= 1'b0;
@@ -2441,6 +2457,9 @@ module nd_shard_core #(
         refill_state  <= fg_page_state;
         refill_phase  <= REFILL_SAVE;
         refill_attempts <= '0;
+        refill_unsent <= 1'b0;
+        refill_landed <= 1'b0;
+        refill_undone <= 1'b0;
       end
 
       case (bg_state)
@@ -2561,6 +2580,7 @@ module nd_shard_core #(
               bg_op           <= OP_RESTORE;
               refill_lose_all <= 1'b1;
               bg_entry        <= '0;
+              bg_infl         <= refill_infl;
               bg_state        <= B_ENT_NEXT;
             end else begin
               refill_attempts <= refill_attempts + 1'b1;
@@ -2584,7 +2604,9 @@ module nd_shard_core #(
           end else if (chk_refill) begin
             bg_op    <= OP_RESTORE;
             bg_entry <= '0;
-            bg_state <= B_ENT_NEXT;
+            bg_infl  <= refill_infl;
+            if (refill_unsent) bg_state <= B_HDR_RD1;
+            else               bg_state <= B_ENT_NEXT;
           end else begin
             if (!chk_ok && fill_way_state == WAY_FILLING) begin
               failed_valid  <= 1'b1;
@@ -2799,6 +2821,12 @@ module nd_shard_core #(
         // refilled, or a flush acknowledged meanwhile, needs none.
         B_RBD_CLAIM: begin
           if (infl_acked[bg_infl] || !infl_valid[bg_infl] || (refill_active && refill_slot == bg_slot)) begin
+            if (refill_active && refill_slot == bg_slot && infl_valid[bg_infl] && !infl_acked[bg_infl] &&
+                !refill_unsent && (refill_phase == REFILL_SAVE || refill_phase == REFILL_DROP)) begin
+              refill_unsent <= 1'b1;
+              refill_infl   <= bg_infl;
+              if (refill_phase == REFILL_DROP) refill_phase <= REFILL_FILL;
+            end
             image_busy[bg_image] <= 1'b0;
             bg_state <= B_IDLE;
           end else if (bg_can_claim) begin
@@ -2847,6 +2875,10 @@ module nd_shard_core #(
             refill_state  <= bg_way_state;
             refill_phase  <= REFILL_SAVE;
             refill_attempts <= '0;
+            refill_unsent <= bg_op == OP_REBUILD;
+            refill_infl   <= bg_infl;
+            refill_landed <= 1'b0;
+            refill_undone <= 1'b0;
           end
           image_busy[bg_image] <= 1'b0;
           bg_claim_valid <= 1'b0;
@@ -2861,6 +2893,13 @@ module nd_shard_core #(
         end
         B_HDR_CAP: begin
           if (bg_op == OP_SNAPSHOT) bg_version <= bg_version + 1'b1;
+          if (bg_op == OP_RESTORE) begin
+            refill_landed <= restore_landed;
+            refill_undone <= !restore_landed && infl_removal[bg_infl];
+            if (!restore_landed)
+              for (int r = 0; r < RECORDS; r++)
+                if (record_state[r] == RECORD_ACK && record_infl[r] == bg_infl) record_state[r] <= RECORD_FREE;
+          end
           bg_map_word <= buf_rdata_a;
           bg_entry    <= '0;
           bg_state    <= B_ENT_NEXT;
@@ -2872,8 +2911,9 @@ module nd_shard_core #(
             case (bg_op)
               OP_DROP:    bg_state <= B_EPOCH_UP;
               OP_RESTORE: begin
-                if (refill_lose_all) bg_state <= B_GIVE_UP;
-                else                 bg_state <= B_PAGE_WR;
+                if (refill_lose_all && refill_unsent) bg_state <= B_EPOCH_UP;
+                else if (refill_lose_all)             bg_state <= B_GIVE_UP;
+                else                                  bg_state <= B_PAGE_WR;
               end
               default:    bg_state <= B_HDR_WR1;
             endcase
@@ -2978,12 +3018,18 @@ module nd_shard_core #(
         // The newer epoch is counted before the older one is released, so no epoch is passed too early.
         B_EPOCH_UP:   if (!bg_shared_busy) bg_state <= B_EPOCH_DOWN;
         B_EPOCH_DOWN: if (!bg_shared_busy) begin
-          if (bg_op == OP_DROP) bg_state <= B_DROP_END;
-          else                  bg_state <= B_END_DIR_REQ;
+          if (bg_op == OP_DROP || bg_op == OP_RESTORE) bg_state <= B_DROP_END;
+          else                                         bg_state <= B_END_DIR_REQ;
         end
         B_DROP_END: begin
           infl_valid[bg_infl] <= 1'b0;
-          if (refill_state == WAY_EVICT_FLUSH && !bg_pend) begin
+          // A given-up page retires its unsent flush. Its pending epoch now waits in the dirty FIFO for the abandon.
+          if (bg_op == OP_RESTORE) begin
+            refill_state <= bg_pend ? WAY_DIRTY : WAY_CLEAN;
+            for (int r = 0; r < RECORDS; r++)
+              if (record_state[r] == RECORD_ACK && record_infl[r] == bg_infl) record_state[r] <= RECORD_FREE;
+            bg_state     <= B_GIVE_UP;
+          end else if (refill_state == WAY_EVICT_FLUSH && !bg_pend) begin
             refill_state <= WAY_INVALID;
             bg_state     <= B_END_DIR_REQ;
           end else begin
@@ -2997,6 +3043,7 @@ module nd_shard_core #(
         B_CHAIN_DOWN: if (!bg_shared_busy) bg_state <= B_CHAIN_END;
         B_CHAIN_END: begin
           infl_acked[bg_infl]      <= 1'b0;
+          infl_removal[bg_infl]    <= 1'b1;
           infl_pend_valid[bg_infl] <= 1'b0;
           infl_counted[bg_infl]    <= bg_counted;
           infl_pend_counted[bg_infl] <= 1'b0;
@@ -3019,6 +3066,7 @@ module nd_shard_core #(
               infl_pend_valid[bg_infl] <= 1'b0;
               infl_counted[bg_infl]    <= 1'b1;
               infl_pend_counted[bg_infl] <= 1'b0;
+              infl_removal[bg_infl]    <= 1'b0;
               infl_slot[bg_infl]       <= bg_slot;
               infl_tag[bg_infl]        <= bg_tag;
             end
@@ -3043,7 +3091,7 @@ module nd_shard_core #(
           bg_entry <= bg_entry + 1'b1;
           if (bg_entry != 4'd9) bg_state <= B_RF_SAVE;
           else begin
-            refill_phase <= (refill_state == WAY_FLUSHING || refill_state == WAY_EVICT_FLUSH) ?
+            refill_phase <= (refill_state == WAY_FLUSHING || refill_state == WAY_EVICT_FLUSH) && !refill_unsent ?
                             REFILL_DROP : REFILL_FILL;
             bg_state <= B_IDLE;
           end

@@ -156,7 +156,7 @@ done | run_all
 
 # A test listed below fails on the RTL for the reason given. It is reported as a known miss and must still fail:
 # once it passes, the run fails until it leaves the list.
-known_misses="review3_rebuild_torn"   # the refill waits forever for the acknowledgement of a flush no SoC holds
+known_misses=""
 missed=0
 for test in $tests; do
   for simulator in icarus verilator; do
