@@ -464,7 +464,8 @@ SEC-DED corrects one bit in a 40-bit word and detects two. A corrected error is 
 uncorrectable error found while reading the live page of a cached bucket is handled in one sequence, during
 which the page takes no other access:
 
-1. Wait until any flush in flight is acknowledged (re-sent as usual on time-out).
+1. Wait until any flush in flight is acknowledged (re-sent as usual on time-out), unless its snapshot slot
+   cannot be read either (see below).
 2. Drop the in-flight parts without merging, because the durable copy already holds them.
 3. Refill the page from the durable store (a normal fill with a new tag).
 4. Keep the pending parts of every entry that is in use in the refilled page, and copy its last-token word from
@@ -484,9 +485,34 @@ No epoch waits on a lost change. The request that found the error is served from
 An uncorrectable error in a snapshot slot, found while re-sending a flush, is repaired by a new snapshot of the page
 that carries the in-flight and the pending parts together, with the in-flight version plus 1. It cannot be rebuilt
 from the live page and the in-flight parts alone, because a change applied since the snapshot has already written
-its last token, or its new entry, into the live page. The in-flight flush takes the new version, and an
-acknowledgement of the old one is stale from the moment the error is found. An uncorrectable error in a slot that
-is not cached is never read.
+its last token, or its new entry, into the live page. The in-flight flush takes the new version, and while the new
+snapshot is built an acknowledgement of the old version is stale. An uncorrectable error in a slot that is not
+cached is never read.
+
+When the live page cannot be read either, the new snapshot cannot be built and the flush keeps its old version.
+Its image may never have reached a SoC and cannot be sent again, so no acknowledgement of it can be counted on, and
+the refill does not wait for one. Steps 1 and 2 become a test after the fill:
+
+* When word 1 of the refilled page equals the in-flight version, the store holds the flush, and the in-flight parts
+  are dropped as in step 2.
+* Otherwise the store holds the version before it. The in-flight parts stay, and in steps 4 and 5 they are kept or
+  lost together with the pending parts of their entry.
+
+In both cases the flush stays in flight. The next re-send finds the slot still unreadable and builds the new
+snapshot from the refilled page, with the in-flight version plus 1, so the FLUSH that reaches a SoC carries every
+change that was not lost. Its acknowledgement merges as usual, and so does a late acknowledgement of the old
+version, because the parts left in flight are exactly those that the refilled page lacks.
+
+A lost flush can carry a zero-count removal. When the store does not hold that flush, the refilled page still has
+the removed entry, and its index may since have been taken by an insert whose words were only in the lost live page.
+Every change of the page is then treated as lost in step 5, no FREED is sent for the removal, and the entry stays
+in the page with count 0.
+
+The hosts see the same replies as for any other uncorrectable error. A lost change is answered FAILED or
+ERROR(lost). A change that survives is released (RELEASE or DONE) once the new snapshot is acknowledged. That
+snapshot is built at the first re-send after the refill, up to FLUSH_TIMEOUT later, because re-sends asked for
+during the refill find the page busy and are not answered. A refill of such a page that is given up (fills) loses
+the in-flight parts with the pending ones, and the flush is dropped without an acknowledgement.
 
 Resets and clock loss
 ---------------------
