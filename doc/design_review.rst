@@ -176,10 +176,11 @@ model, and all but ``merge_sweep_bypass`` also play at the shard's ports (``tb/u
        torn slot now reads clean, goes out as v+1, is stored by a SoC and acknowledged as stale, so P never leaves
        FLUSHING and the shard's releases stop.
      - medium
-     - The rebuild reads the whole page before it writes the slot. An aborted rebuild marks the slot unreadable,
-       and a refill that cannot have its flush acknowledged compares the refilled version with the in-flight one.
-     - Shard unit test ``review3_rebuild_torn`` (fails: the rebuild is fixed, but the refill still waits for an
-       acknowledgement that no SoC can send, so the page never leaves FLUSHING).
+     - The rebuild reads the whole page before it writes the slot, so an error in the live page stops it before
+       anything changes. The refill that follows does not wait for an acknowledgement. It keeps the in-flight parts
+       when the refilled version is older than the in-flight one and drops them when it is equal, and the next
+       re-send rebuilds the flush from the refilled page as v+1.
+     - Shard unit test ``review3_rebuild_torn`` (passes in Icarus and Verilator).
    * - A SoC that stops acknowledging with its link up lets a hot entry's pending part reach 4095 while the
        in-flight part holds an earlier 4095. A rebuild adds them into the 13-bit in-flight part.
      - low

@@ -286,6 +286,28 @@ an uncorrectable word there starts the refill without any delta having changed. 
 queue when its pending part, or the sum of its pending and in-flight parts, would leave -4096 to 4095, so a rebuilt
 part cannot overflow (review case R3-4).
 
+The refill that such a rebuild starts cannot wait for the acknowledgement of its flush, since no image of it can be
+sent. It is marked unsent and goes from saving the last-token words straight to its fill. A refill that already
+waits for the acknowledgement when a re-send finds the slot unreadable is marked the same way and moves on to its
+fill. With the mark, the restore first reads word 1 of the fill (the three buffer reads of a snapshot's header) and
+compares it with the in-flight version:
+
+* equal: the store holds the flush, and each kept key is written back with its in-flight part cleared,
+* different: each kept key keeps both parts, and a lost key loses both.
+
+The in-flight record stays as it was, so the page stays FLUSHING and its epoch count stays on the flush side until
+the rebuilt flush is merged. The hub keeps asking for the re-send on its time-out. A request that arrives during
+the refill finds the page being refilled and is dropped, and the first one after it rebuilds the image from the
+refilled page as above. The in-flight record has one more flag, set by the snapshot chained to a removal. When it
+is set and the versions differ, the refilled page predates the removal, so every key of the page is lost and the
+FREED records of the flush are freed. A refill that is given up after its fourth fill retires the record through
+the drop's epoch steps, which put the pending epoch into the dirty FIFO for the give-up to abandon.
+
+We checked three more orders in copies of the review bench that are not committed: the store holding flush v
+without acknowledging it, a lookup finding the live error before the re-send finds the slot, and both together.
+All three pass. Without the version test the first gives count 3 where the logical page has 2, and without the
+mark on a waiting refill the second never leaves FLUSHING. The removal and give-up paths have no test.
+
 Fill that keeps failing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -327,9 +349,9 @@ The plan was reviewed by working concrete cases through it. The table gives the 
        (355 before).
    * - R3-3. An aborted rebuild left a torn snapshot slot that was later sent.
      - medium
-     - The rebuild reads the whole live page before it writes the slot. Not done: a way out of the refill's wait
-       when neither copy can be read.
-     - ``rebuild_unreadable_slot`` (clean live page). ``review3_rebuild_torn`` is not written.
+     - The rebuild reads the whole live page before it writes the slot. A refill whose flush cannot be sent does
+       not wait for its acknowledgement, and the refilled version decides whether the in-flight parts stay.
+     - ``rebuild_unreadable_slot`` (clean live page) and ``review3_rebuild_torn`` (both copies unreadable).
    * - R3-4. The rebuild's in-flight part could overflow 13 bits.
      - low
      - A change waits while pending or pending plus in-flight would leave the range.
