@@ -1032,7 +1032,6 @@ module nd_shard_core #(
   logic        refill_unsent;
   logic [3:0]  refill_infl;
   logic        refill_landed;                  // the refilled page holds the flush: its in-flight parts go
-  logic        refill_undone;                  // the refilled page predates a removal it carried: all changes lost
 
   // FILL ATTEMPTS
   // A fill is requested at most four times. A refill that still fails gives the page up, and a page fill whose
@@ -2202,7 +2201,7 @@ module nd_shard_core #(
   logic               bg_delta_write, bg_delta_valid, bg_keep;
   logic signed [12:0] bg_delta_pend_new, bg_delta_infl_new, bg_delta_amount;
 
-  assign bg_keep = bg_map_word[5'(bg_entry)] && !token_bad[bg_entry] && !refill_lose_all && !refill_undone;
+  assign bg_keep = bg_map_word[5'(bg_entry)] && !token_bad[bg_entry] && !refill_lose_all;
 
   always_comb begin
     bg_delta_amount   = 13'sd0;
@@ -2427,7 +2426,6 @@ module nd_shard_core #(
       refill_lose_all    <= 1'b0;
       refill_unsent      <= 1'b0;
       refill_landed      <= 1'b0;
-      refill_undone      <= 1'b0;
       refetch_valid      <= 1'b0;
       abandon_valid      <= 1'b0;
       freed_valid_q      <= 1'b0;
@@ -2459,7 +2457,6 @@ module nd_shard_core #(
         refill_attempts <= '0;
         refill_unsent <= 1'b0;
         refill_landed <= 1'b0;
-        refill_undone <= 1'b0;
       end
 
       case (bg_state)
@@ -2878,7 +2875,6 @@ module nd_shard_core #(
             refill_unsent <= bg_op == OP_REBUILD;
             refill_infl   <= bg_infl;
             refill_landed <= 1'b0;
-            refill_undone <= 1'b0;
           end
           image_busy[bg_image] <= 1'b0;
           bg_claim_valid <= 1'b0;
@@ -2893,9 +2889,11 @@ module nd_shard_core #(
         end
         B_HDR_CAP: begin
           if (bg_op == OP_SNAPSHOT) bg_version <= bg_version + 1'b1;
+          // A refilled page older than a removal that the lost flush carried may hold the removed entry where a
+          // new insert now sits. No change can be matched to its entry, so all are lost, as with unreadable tokens.
           if (bg_op == OP_RESTORE) begin
             refill_landed <= restore_landed;
-            refill_undone <= !restore_landed && infl_removal[bg_infl];
+            if (!restore_landed && infl_removal[bg_infl]) token_bad <= '1;
             if (!restore_landed)
               for (int r = 0; r < RECORDS; r++)
                 if (record_state[r] == RECORD_ACK && record_infl[r] == bg_infl) record_state[r] <= RECORD_FREE;
