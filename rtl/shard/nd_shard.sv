@@ -2356,7 +2356,9 @@ module nd_shard_core #(
                                              : {chk_bucket, fill_slot_q};
     end
 
-    lost_push      = bg_state == B_ENT_MOD && bg_op == OP_RESTORE && delta_hit && !bg_keep;
+    // A key of a refill whose store held the unsent flush loses only a pending part, as after a drop.
+    lost_push      = bg_state == B_ENT_MOD && bg_op == OP_RESTORE && delta_hit && !bg_keep &&
+                     !(refill_landed && delta_pending == 13'sd0);
     lost_push_data = {bg_slot, bg_entry};
   end
 
