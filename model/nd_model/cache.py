@@ -105,6 +105,7 @@ class CachedPage:
         self.inflight = []
         self.inflight_image = None
         self.removed_owed = []            # (fp, extent) to announce once the removal flush is acknowledged
+        self.inflight_removes = False     # the flush in flight carries a zero-count removal
 
     def oldest_epoch(self):
         changes = [c for c in self.inflight + self.pending if not c.lost]
@@ -274,6 +275,28 @@ class Model:
         cached.inflight = cached.pending
         cached.pending = []
         cached.inflight_image = image
+        cached.inflight_removes = removal
+        return image.copy()
+
+    def rebuild(self, bucket):
+        """New snapshot of a page whose flush in flight cannot be sent again from its unreadable snapshot slot.
+
+        It carries the in-flight and the pending changes together, one version above the flush in flight, and the
+        flush takes it, so an acknowledgement of the old version is stale from then on. Returns the new image.
+        """
+        cached = self._page(bucket)
+        old = cached.inflight_image
+        if old is None:
+            raise RuntimeError("the page has no flush in flight")
+        oldest = cached.oldest_epoch()
+        epoch = oldest if oldest is not None else old.epoch
+        cached.page.version = old.version
+        image = cached.page.image(self.session, epoch)
+        cached.page.version = image.version
+        cached.page.set_header(self.session, epoch)
+        cached.inflight = cached.inflight + cached.pending
+        cached.pending = []
+        cached.inflight_image = image
         return image.copy()
 
     def flush(self, bucket):
@@ -353,26 +376,34 @@ class Model:
         return True
 
     # UNCORRECTABLE ERROR
-    def uncorrectable(self, bucket, token_word_lost=None):
+    def uncorrectable(self, bucket, token_word_lost=None, unsent=False):
         """Refill a cached page from the durable store after an uncorrectable error in its live copy.
 
-        The in-flight flush must have been acknowledged first. `token_word_lost` names an entry whose last-token
-        word was the uncorrectable one. Returns FAILED and ERROR(lost) replies.
+        The in-flight flush must have been acknowledged first, unless `unsent` says that its snapshot slot cannot
+        be read either. The version of the durable page then tells whether the store holds that flush. If it does
+        not, the flush's changes are kept or lost with the pending ones, and all are lost when the flush carried a
+        removal. The flush is rebuilt from the refilled page at once. `token_word_lost` names an entry whose
+        last-token word was the uncorrectable one. Returns FAILED and ERROR(lost) replies.
         """
         cached = self._page(bucket)
-        if cached.inflight_image is not None:
+        image = cached.inflight_image
+        if image is not None and not unsent:
             raise RuntimeError("the refill waits for the in-flight flush to be acknowledged")
+        if image is None and unsent:
+            raise RuntimeError("the page has no flush in flight")
         durable = self.store.get(bucket)
         old = cached.page
         refilled = durable.copy()
+        landed = image is not None and durable.version == image.version
+        undone = image is not None and not landed and cached.inflight_removes
+        exposed = cached.inflight + cached.pending if image is not None and not landed else cached.pending
         lost_entries = set()
-        for change in cached.pending:
+        for change in exposed:
             k = change.entry
-            if not durable.in_use(k) or durable.fp(k) != old.fp(k) or k == token_word_lost:
+            if undone or not durable.in_use(k) or durable.fp(k) != old.fp(k) or k == token_word_lost:
                 lost_entries.add(k)
         replies = []
-        kept = []
-        for change in cached.pending:
+        for change in exposed:
             if change.entry in lost_entries:
                 change.lost = True
                 if change.delta > 0:
@@ -385,15 +416,18 @@ class Model:
                         if row is not None and row["change"] is change:
                             self.parked[change.host][handle] = None
                     replies.append((change.host, error(change.tag, ERR_LOST, change.stamp)))
-            else:
-                kept.append(change)
         for k in range(10):
-            if durable.in_use(k) and k not in lost_entries:
+            if durable.in_use(k) and k not in lost_entries and not undone:
                 refilled.copy_entry_from(old, k)
         refilled.version = durable.version
         cached.page = refilled
-        cached.pending = kept
+        cached.pending = [c for c in cached.pending if not c.lost]
+        cached.inflight = [c for c in cached.inflight if not c.lost]
         cached.acknowledged = durable.copy()
+        if image is not None:
+            if not landed:
+                cached.removed_owed = []
+            self.rebuild(bucket)
         return replies
 
     # ORDERING QUEUES

@@ -1,5 +1,5 @@
-from expected import (LOST, MASK32, absent, applied, as_tuple, as_tuples, build_page, error, failed, hit,
-                      host_replies, make_fp, parked, persist, release)
+from expected import (LOST, MASK32, absent, applied, as_tuple, as_tuples, build_page, done, error, failed,
+                      hit, host_replies, make_fp, parked, persist, release)
 from records import Record, check
 
 P = 0x00001232                  # shard 2
@@ -9,9 +9,9 @@ EXTENT_A = 0x00000AAA00000001
 EXTENT_B = 0x00000BBB00000002
 
 
-def refill(model, bucket, token_word_lost=None):
+def refill(model, bucket, token_word_lost=None, unsent=False):
     return sorted((host, as_tuples([message])[0])
-                  for host, message in model.uncorrectable(bucket, token_word_lost=token_word_lost))
+                  for host, message in model.uncorrectable(bucket, token_word_lost=token_word_lost, unsent=unsent))
 
 
 def store_with(nd, entries, version=3, session=1):
@@ -89,6 +89,75 @@ def test_lost_token_word_loses_the_entry_changes(nd):
                           entries={0: (A, EXTENT_A, 2, 0x0005, 0x0006), 1: (B, EXTENT_B, 2, 0x0007, 0x0031)})
     assert image == expected
     assert host_replies(model) == [(1, release(0x0031))]
+
+
+# BOTH COPIES UNREADABLE (specification, uncorrectable memory errors: the flush in flight cannot be sent again)
+C = make_fp(P, 0xC003, middle=3)
+EXTENT_C = 0x00000CCC00000003
+
+
+def unsent_page(nd):
+    entries = {0: (A, EXTENT_A, 1, 0x0005, 0), 1: (B, EXTENT_B, 1, 0x0006, 0)}
+    model = nd.Model(session=2, store=store_with(nd, entries))
+    model.reference(0, 0x0010, A, 0)
+    assert len(model.flush(P)) == 4
+    model.reference(1, 0x0011, B, 0)
+    return model
+
+
+def test_unsent_flush_missing_from_the_store_keeps_its_changes(nd):
+    model = unsent_page(nd)
+    assert refill(model, P, unsent=True) == []
+    image = model.inflight_image(P)
+    assert list(image.words) == build_page(P, version=5, session=2, epoch=0,
+                                           entries={0: (A, EXTENT_A, 2, 0x0010, 0), 1: (B, EXTENT_B, 2, 0x0006, 0x0011)})
+    assert not model.acknowledge(P, 2, 4)
+    model.close_epoch(2)
+    assert host_replies(model) == []
+    assert model.soc_flush(image) is not None
+    assert model.acknowledge(P, 2, 5)
+    assert sorted(host_replies(model)) == [(0, release(0x0010)), (1, release(0x0011))]
+
+
+def test_unsent_flush_held_by_the_store_keeps_its_changes_despite_a_lost_token(nd):
+    model = unsent_page(nd)
+    assert model.soc_flush(model.inflight_image(P)) is not None
+    assert refill(model, P, token_word_lost=0, unsent=True) == []
+    image = model.inflight_image(P)
+    assert list(image.words) == build_page(P, version=5, session=2, epoch=0,
+                                           entries={0: (A, EXTENT_A, 2, 0x0010, 0), 1: (B, EXTENT_B, 2, 0x0006, 0x0011)})
+    assert as_tuple(model.lookup(0, 0x0012, A)) == hit(0x0012, EXTENT_A, 2, 2)
+
+
+def test_unsent_flush_missing_from_the_store_loses_a_change_with_a_lost_token(nd):
+    model = unsent_page(nd)
+    assert refill(model, P, token_word_lost=0, unsent=True) == [(0, failed(0x0010))]
+    image = model.inflight_image(P)
+    assert list(image.words) == build_page(P, version=5, session=2, epoch=0,
+                                           entries={0: (A, EXTENT_A, 1, 0x0005, 0), 1: (B, EXTENT_B, 2, 0x0006, 0x0011)})
+
+
+def test_unsent_removal_missing_from_the_store_loses_the_page_changes(nd):
+    entries = {0: (A, EXTENT_A, 1, 0x0005, 0), 1: (B, EXTENT_B, 1, 0x0006, 0)}
+    model = nd.Model(session=2, store=store_with(nd, entries))
+    handle = model.dereference(0, 0x0010, A).words[0]
+    assert as_tuples(model.landed(0, handle, 0x0011)) == []
+    model.close_epoch(2)
+    persist(model, P)
+    assert host_replies(model) == [(0, done(0x0010, 0, 0))]
+    assert model.inflight_image(P).version == 5
+
+    # an insert takes the index of the removed entry while the removal is in flight, and B gets a +1
+    assert as_tuple(model.reference(1, 0x0020, C, EXTENT_C)) == applied(0x0020, EXTENT_C, 1, 1, 1)
+    assert as_tuple(model.reference(1, 0x0021, B, 0)) == applied(0x0021, EXTENT_B, 2, 2, 0)
+    assert refill(model, P, unsent=True) == [(1, failed(0x0020)), (1, failed(0x0021))]
+    image = model.inflight_image(P)
+    assert list(image.words) == build_page(P, version=6, session=2, epoch=1,
+                                           entries={0: (A, EXTENT_A, 0, 0x0011, 0), 1: (B, EXTENT_B, 1, 0x0006, 0)})
+    assert model.soc_flush(image) is not None
+    assert model.acknowledge(P, 2, 6)
+    assert host_replies(model) == []
+    assert as_tuple(model.lookup(1, 0x0022, C)) == absent(0x0022, 3)
 
 
 # RECORD CHECK OF A REFILL (specification, uncorrectable memory errors: the request that found the error is
