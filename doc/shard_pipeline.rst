@@ -292,7 +292,8 @@ waits for the acknowledgement when a re-send finds the slot unreadable is marked
 fill. With the mark, the restore first reads word 1 of the fill (the three buffer reads of a snapshot's header) and
 compares it with the in-flight version:
 
-* equal: the store holds the flush, and each kept key is written back with its in-flight part cleared,
+* equal: the store holds the flush. Each key is written back with its in-flight part cleared, and a lost key is
+  reported only if it has a pending part, as after a drop.
 * different: each kept key keeps both parts, and a lost key loses both.
 
 The in-flight record stays as it was, so the page stays FLUSHING and its epoch count stays on the flush side until
@@ -303,10 +304,37 @@ is set and the versions differ, the refilled page predates the removal, so every
 FREED records of the flush are freed. A refill that is given up after its fourth fill retires the record through
 the drop's epoch steps, which put the pending epoch into the dirty FIFO for the give-up to abandon.
 
-We checked three more orders in copies of the review bench that are not committed: the store holding flush v
-without acknowledging it, a lookup finding the live error before the re-send finds the slot, and both together.
-All three pass. Without the version test the first gives count 3 where the logical page has 2, and without the
-mark on a waiting refill the second never leaves FLUSHING. The removal and give-up paths have no test.
+Besides ``review3_rebuild_torn`` we ran six variants of it in Icarus, in a copy of the review bench that is not
+committed. Each passes on this RTL and fails as listed on the RTL with the named part taken out:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Variant
+     - Part taken out
+     - Failure
+   * - the store holds flush v, unacknowledged
+     - version test
+     - count 3 where the logical page has 2
+   * - a lookup finds the live error before the re-send finds the slot
+     - mark on a waiting refill
+     - page never leaves FLUSHING
+   * - both of the above
+     - not tried
+     - not tried
+   * - the store holds flush v, and the lost live word is a last-token word
+     - no report for in-flight-only keys
+     - a durable change reported lost
+   * - the lost flush carried a removal, and a new fingerprint took its index
+     - loss of all changes
+     - count 1 on the removed fingerprint, no loss reported
+   * - every refill fails its check (give-up)
+     - retiring the flush
+     - a FLUSH of the given-up page is sent
+
+On the RTL before this change the first, second, fifth and sixth variants fail because the epoch of the pending
+change never becomes durable. The variants were not run in Verilator.
 
 Fill that keeps failing
 ~~~~~~~~~~~~~~~~~~~~~~~
