@@ -500,8 +500,9 @@ the refill does not wait for one. Steps 1 and 2 become a test after the fill:
 
 In both cases the flush stays in flight. The next re-send finds the slot still unreadable and builds the new
 snapshot from the refilled page, with the in-flight version plus 1, so the FLUSH that reaches a SoC carries every
-change that was not lost. Its acknowledgement merges as usual, and so does a late acknowledgement of the old
-version, because the parts left in flight are exactly those that the refilled page lacks.
+change that was not lost. Its acknowledgement merges as usual. A late acknowledgement of the old version that
+arrives before that re-send merges too, because the parts left in flight are exactly those that the refilled page
+lacks.
 
 A lost flush can carry a zero-count removal. When the store does not hold that flush, the refilled page still has
 the removed entry, and its index may since have been taken by an insert whose words were only in the lost live page.
