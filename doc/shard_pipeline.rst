@@ -336,6 +336,11 @@ committed. Each passes on this RTL and fails as listed on the RTL with the named
 On the RTL before this change the first, second, fifth and sixth variants fail because the epoch of the pending
 change never becomes durable. The variants were not run in Verilator.
 
+The two marks back each other up. With the mark at the rebuild's abort taken out, ``review3_rebuild_torn`` still
+passes, because the refill waits for the acknowledgement until the next re-send marks it. With the version test
+forced to "held", the test fails on entry 3 (count 1 where the logical page has 2), so that is the fault this test
+catches.
+
 Fill that keeps failing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
