@@ -332,6 +332,61 @@ an uncorrectable word there starts the refill without any delta having changed. 
 queue when its pending part, or the sum of its pending and in-flight parts, would leave -4096 to 4095, so a rebuilt
 part cannot overflow (review case R3-4).
 
+The refill that such a rebuild starts cannot wait for the acknowledgement of its flush, since no image of it can be
+sent. It is marked unsent and goes from saving the last-token words straight to its fill. A refill that already
+waits for the acknowledgement when a re-send finds the slot unreadable is marked the same way and moves on to its
+fill. With the mark, the restore first reads word 1 of the fill (the three buffer reads of a snapshot's header) and
+compares it with the in-flight version:
+
+* equal: the store holds the flush. Each key is written back with its in-flight part cleared, and a lost key is
+  reported only if it has a pending part, as after a drop.
+* different: each kept key keeps both parts, and a lost key loses both.
+
+The in-flight record stays as it was, so the page stays FLUSHING and its epoch count stays on the flush side until
+the rebuilt flush is merged. The hub keeps asking for the re-send on its time-out. A request that arrives during
+the refill finds the page being refilled and is dropped, and the first one after it rebuilds the image from the
+refilled page as above. The in-flight record has one more flag, set by the snapshot chained to a removal. When it
+is set and the versions differ, the refilled page predates the removal, so every key of the page is lost and the
+FREED records of the flush are freed. A refill that is given up after its fourth fill retires the record through
+the drop's epoch steps, which put the pending epoch into the dirty FIFO for the give-up to abandon.
+
+Besides ``review3_rebuild_torn`` we ran six variants of it in Icarus, in a copy of the review bench that is not
+committed. Each passes on this RTL and fails as listed on the RTL with the named part taken out:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Variant
+     - Part taken out
+     - Failure
+   * - the store holds flush v, unacknowledged
+     - version test
+     - count 3 where the logical page has 2
+   * - a lookup finds the live error before the re-send finds the slot
+     - mark on a waiting refill
+     - page never leaves FLUSHING
+   * - both of the above
+     - not tried
+     - not tried
+   * - the store holds flush v, and the lost live word is a last-token word
+     - no report for in-flight-only keys
+     - a durable change reported lost
+   * - the lost flush carried a removal, and a new fingerprint took its index
+     - loss of all changes
+     - count 1 on the removed fingerprint, no loss reported
+   * - every refill fails its check (give-up)
+     - retiring the flush
+     - a FLUSH of the given-up page is sent
+
+On the RTL before this change the first, second, fifth and sixth variants fail because the epoch of the pending
+change never becomes durable. The variants were not run in Verilator.
+
+The two marks back each other up. With the mark at the rebuild's abort taken out, ``review3_rebuild_torn`` still
+passes, because the refill waits for the acknowledgement until the next re-send marks it. With the version test
+forced to "held", the test fails on entry 3 (count 1 where the logical page has 2), so that is the fault this test
+catches.
+
 Fill that keeps failing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -373,9 +428,9 @@ The plan was reviewed by working concrete cases through it. The table gives the 
        (355 before).
    * - R3-3. An aborted rebuild left a torn snapshot slot that was later sent.
      - medium
-     - The rebuild reads the whole live page before it writes the slot. Not done: a way out of the refill's wait
-       when neither copy can be read.
-     - ``rebuild_unreadable_slot`` (clean live page). ``review3_rebuild_torn`` is not written.
+     - The rebuild reads the whole live page before it writes the slot. A refill whose flush cannot be sent does
+       not wait for its acknowledgement, and the refilled version decides whether the in-flight parts stay.
+     - ``rebuild_unreadable_slot`` (clean live page) and ``review3_rebuild_torn`` (both copies unreadable).
    * - R3-4. The rebuild's in-flight part could overflow 13 bits.
      - low
      - A change waits while pending or pending plus in-flight would leave the range.
