@@ -226,6 +226,108 @@
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
+  // RECEIVE STALLS AND WAITING QUEUE HEADS
+  // A port's receive stream is stalled in a cycle where the link offers a beat and the hub does not take it. The
+  // cause is the message held in the hub's receive stage. A queue head waits in a cycle where a port's request
+  // queue for a shard holds a request and the loader does not take it. Stalls of 1 us or more are printed as
+  // they end.
+  localparam int STALL_CAUSES = 6;
+  localparam string STALL_NAMES [STALL_CAUSES] = '{"hold", "fill_data", "flush_ack", "register", "other",
+                                                   "draining"};
+  localparam int HEAD_CAUSES = 6;
+  localparam string HEAD_NAMES [HEAD_CAUSES] = '{"shard_register", "loader_busy", "landed_place", "release_fifo",
+                                                 "reply_room", "arbitration"};
+  localparam longint STALL_PRINT_PS = 1000000;
+
+  longint stall_cycles [2][STALL_CAUSES];
+  longint stall_worst_ps [2][STALL_CAUSES];
+  longint head_cycles [2][2][HEAD_CAUSES];   // port, head is a REFERENCE, cause
+  longint head_worst_ps [2][HEAD_CAUSES];
+
+  function automatic int stall_cause(input bit hold, input bit in_valid, input bit in_ready, input bit [2:0] mode);
+    if (hold) return 0;
+    if (!in_valid || in_ready) return 5;
+    case (mode)
+      3'd3:    return 1;
+      3'd4:    return 2;
+      3'd5:    return 3;
+      default: return 4;
+    endcase
+  endfunction
+
+  for (genvar p = 0; p < 2; p++) begin : g_stall_watch
+    longint stall_start;
+    int     stall_kind;
+    bit     stalled;
+    longint head_start [4];
+    int     head_kind [4];
+    bit     head_waiting [4];
+
+    always @(posedge dut.clk_core) begin
+      int cause;
+      if (dut.rst_core) begin
+        stalled = 1'b0;
+        head_waiting = '{4{1'b0}};
+      end else begin
+        if (dut.port_rx_valid[p] && !dut.port_rx_ready[p]) begin
+          cause = stall_cause(dut.hub.g_port_in[p].port_in.hold, dut.hub.g_port_in[p].port_in.in_valid,
+                              dut.hub.g_port_in[p].port_in.in_ready, dut.hub.g_port_in[p].port_in.mode);
+          stall_cycles[p][cause]++;
+          if (!stalled) begin
+            stalled     = 1'b1;
+            stall_start = now_ps();
+            stall_kind  = cause;
+          end
+          if (cause != 5) stall_kind = cause;
+        end else if (stalled) begin
+          stalled = 1'b0;
+          if (now_ps() - stall_start > stall_worst_ps[p][stall_kind])
+            stall_worst_ps[p][stall_kind] = now_ps() - stall_start;
+          if (now_ps() - stall_start >= STALL_PRINT_PS)
+            $display("tb: %0d ps: port %0d receive stalled %0.3f us by %s", now_ps(), p,
+                     real'(now_ps() - stall_start) / 1.0e6, STALL_NAMES[stall_kind]);
+        end
+
+        for (int s = 0; s < 4; s++) begin
+          if (dut.hub.head_valid[p][s] && !(dut.hub.port_grant[p] && dut.hub.load_shard == 2'(s))) begin
+            if (dut.shard_req_valid[s])                                         cause = 0;
+            else if (dut.hub.shard_loading[s] || dut.hub.loading)               cause = 1;
+            else if (dut.hub.queue_block[p][s])                                 cause = 2;
+            else if (dut.hub.head_reference[p][s] && !dut.hub.release_ok[p][s]) cause = 3;
+            else if (!dut.hub.reserve_ok[p])                                    cause = 4;
+            else                                                                cause = 5;
+            head_cycles[p][dut.hub.head_reference[p][s]][cause]++;
+            if (!head_waiting[s]) begin
+              head_waiting[s] = 1'b1;
+              head_start[s]   = now_ps();
+              head_kind[s]    = cause;
+            end
+            if (cause < head_kind[s]) head_kind[s] = cause;
+          end else if (head_waiting[s]) begin
+            head_waiting[s] = 1'b0;
+            if (now_ps() - head_start[s] > head_worst_ps[p][head_kind[s]])
+              head_worst_ps[p][head_kind[s]] = now_ps() - head_start[s];
+            if (now_ps() - head_start[s] >= STALL_PRINT_PS)
+              $display("tb: %0d ps: port %0d queue head of shard %0d waited %0.3f us, mostly for %s", now_ps(), p, s,
+                       real'(now_ps() - head_start[s]) / 1.0e6, HEAD_NAMES[head_kind[s]]);
+          end
+        end
+      end
+    end
+  end
+
+  task automatic report_stalls();
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < STALL_CAUSES; c++)
+        $display("RESULT receive_stall port %0d %s cycles %0d longest_us %0.3f", p, STALL_NAMES[c],
+                 stall_cycles[p][c], real'(stall_worst_ps[p][c]) / 1.0e6);
+      for (int c = 0; c < HEAD_CAUSES; c++)
+        $display("RESULT queue_head_wait port %0d %s lookup_cycles %0d reference_cycles %0d longest_us %0.3f", p,
+                 HEAD_NAMES[c], head_cycles[p][0][c], head_cycles[p][1][c], real'(head_worst_ps[p][c]) / 1.0e6);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
   // LOAD AT THE REFERENCE RATE
   // Both hosts at 500,000 requests per second, the reference mix and 10% misses. The steady state runs from a
   // quarter of the nominal issue time, when the cache is warm, to 95% of it, before the hosts run out.
@@ -256,6 +358,7 @@
              real'(window_start_ps) / 1.0e6, real'(window_end_ps) / 1.0e6, window_end_issued - window_start_issued,
              rate, 2.0e12 / real'(interval_ps));
     $display("RESULT latencies_merged %0d", latencies_merged);
+    report_stalls();
     if (latency_count < operations / 2)
       fail(now_ps(), $sformatf("only %0d cached lookups measured", latency_count));
     if (worst_ps > LATENCY_LIMIT_PS)
