@@ -229,8 +229,8 @@
   // RECEIVE STALLS AND WAITING QUEUE HEADS
   // A port's receive stream is stalled in a cycle where the link offers a beat and the hub does not take it. The
   // cause is the message held in the hub's receive stage. A queue head waits in a cycle where a port's request
-  // queue for a shard holds a request and the loader does not take it. Stalls of 1 us or more are printed as
-  // they end.
+  // queue for a shard holds a request and the loader does not take it. In the load tests, stalls of 1 us or more
+  // are printed as they end.
   localparam int STALL_CAUSES = 6;
   localparam string STALL_NAMES [STALL_CAUSES] = '{"hold", "fill_data", "flush_ack", "register", "other",
                                                    "draining"};
@@ -243,6 +243,10 @@
   longint stall_worst_ps [2][STALL_CAUSES];
   longint head_cycles [2][2][HEAD_CAUSES];   // port, head is a REFERENCE, cause
   longint head_worst_ps [2][HEAD_CAUSES];
+
+  function automatic bit stall_printed(input longint length_ps);
+    return length_ps >= STALL_PRINT_PS && (test_name == "load" || test_name == "load_short" || test_name == "saturation");
+  endfunction
 
   function automatic int stall_cause(input bit hold, input bit in_valid, input bit in_ready, input bit [2:0] mode);
     if (hold) return 0;
@@ -283,7 +287,7 @@
           stalled = 1'b0;
           if (now_ps() - stall_start > stall_worst_ps[p][stall_kind])
             stall_worst_ps[p][stall_kind] = now_ps() - stall_start;
-          if (now_ps() - stall_start >= STALL_PRINT_PS)
+          if (stall_printed(now_ps() - stall_start))
             $display("tb: %0d ps: port %0d receive stalled %0.3f us by %s", now_ps(), p,
                      real'(now_ps() - stall_start) / 1.0e6, STALL_NAMES[stall_kind]);
         end
@@ -307,7 +311,7 @@
             head_waiting[s] = 1'b0;
             if (now_ps() - head_start[s] > head_worst_ps[p][head_kind[s]])
               head_worst_ps[p][head_kind[s]] = now_ps() - head_start[s];
-            if (now_ps() - head_start[s] >= STALL_PRINT_PS)
+            if (stall_printed(now_ps() - head_start[s]))
               $display("tb: %0d ps: port %0d queue head of shard %0d waited %0.3f us, mostly for %s", now_ps(), p, s,
                        real'(now_ps() - head_start[s]) / 1.0e6, HEAD_NAMES[head_kind[s]]);
           end
