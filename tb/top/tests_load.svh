@@ -245,7 +245,8 @@
   longint head_worst_ps [2][HEAD_CAUSES];
 
   function automatic bit stall_printed(input longint length_ps);
-    return length_ps >= STALL_PRINT_PS && (test_name == "load" || test_name == "load_short" || test_name == "saturation");
+    return length_ps >= STALL_PRINT_PS &&
+           (test_name == "load" || test_name == "load_short" || test_name == "saturation");
   endfunction
 
   function automatic int stall_cause(input bit hold, input bit in_valid, input bit in_ready, input bit [2:0] mode);
