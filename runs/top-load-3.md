@@ -121,4 +121,11 @@ the steady state. Those counts follow which lookups meet a merge of their page.
   queue head at once: every word and token was loaded exactly, with 4,456 to 48,225 waiting cycles of the
   loader, and a copy of the receive side without the wait failed it with 8,859 wrong words.
 - `scripts/ooc.sh hub 1` at 9e0896c: 133.49 MHz against 125 MHz, 10,284 LUT4, 35 DP16KD.
-- The long `load`, `saturation`, the misses mode and `make check` were not run.
+- `JOBS=2 OPS=150 tb/top/run.sh` with the four port-loss tests, `reset_link` and `registers` at 9e0896c: all six
+  fail as before, on flush copies not re-sent within 10 us, one or two cached lookups of the surviving host over
+  4 us (longest 5.849 us), the stale FILL_DATA and re-request counts, and the copy-order record check of
+  `reset_link`. `port_loss_clock0` now also fails that copy-order check ("FLUSH of bucket 20ca7538 version 3
+  sent again on port 1 while port 0, which carried it, was up"), which it passed with the RTL of 8f93eda. The
+  copy was decided while port 0 was down and streamed 5 us after the original's first chunk went out on the
+  retrained port.
+- The long `load`, `saturation`, the short mixed test `ci` and `make check` were not run.
