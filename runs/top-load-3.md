@@ -32,9 +32,10 @@ RESULT queue_head_wait port 1 release_fifo lookup_cycles 0 reference_cycles 0 lo
 ```
 
 FILL_DATA stalls for the forwarder's three-cycle tag look-up at each chunk, and for up to one chunk of the other
-port to the same shard. No lookup waited behind a REFERENCE held by its release FIFO or behind a LANDED's place
-for more than 20 cycles, so reordering the per-shard queues would gain nothing at this load. In seeds 2 and 4 a
-shard register stayed full for up to 10.9 us during start-up because the shard took no request at all.
+port to the same shard. No lookup waited behind a REFERENCE held by its release FIFO, and lookups waited 20
+cycles in all behind a LANDED's place, so reordering the per-shard queues would gain nothing at this load.
+During start-up a shard register stayed full for up to 10.9 us in seed 4 and 3.3 us in seed 2, because the
+shard took no request in that time.
 
 ## Cause and fix in the hub
 
@@ -53,7 +54,8 @@ was written.
 ## Cause in the shard
 
 Of the 28 lookups over 4 us after the fix (seed 1), 16 waited for a merge of their page, 7 were start-up
-requests to one hot page, one waited in the reply path, and 4 met a busy shard and a flush frame on the link.
+requests to two hot pages, one waited in the reply path, and 4 spent 2.2 to 2.7 us in a busy shard and about
+1 us behind a flush frame on the link or behind fill data on the port.
 The slowest lookup before the fix shows the merge case (host 1, token 0314, shard 2, slot 3cce, 11.479 us, of
 which 9.536 us in the shard):
 
@@ -100,8 +102,8 @@ messages.
 Every run issued and achieved 1,000,000 operations per second over the steady state (1,209 to 4,009 us). The
 rows of seed 1 are `tb/top/run.sh load_short`. The other seeds ran the same binaries directly with `+seed` and
 `+trace_latency`. All rows use the testbench of 48e6098, whose counters do not change the design's behaviour
-(the seed 1 figures of 8f93eda are identical to those of main), with the RTL of the commit named. The hub dispatch mean fell from
-0.288 to 0.215 us in seed 1, and the mean latency fell by 0.03 to 0.10 us in every seed. The count over 4 us
+(its seed 1 figures equal those of 8f93eda unchanged), with the RTL of the commit named. The hub dispatch mean
+fell from 0.288 to 0.215 us in seed 1, and the mean latency fell by 0.03 to 0.10 us in every seed. The count over 4 us
 did not change beyond what any timing shift gives: 302 against 340 over the four seeds, and 41 against 44 in
 the steady state. Those counts follow which lookups meet a merge of their page.
 
@@ -109,9 +111,9 @@ the steady state. Those counts follow which lookups meet a merge of their page.
 
 - `JOBS=2 tb/top/run.sh ci` at 9e0896c: 14 passed, 2 failed. `hot_conflict` and `power_cut` fail the record
   check with "no FREED for fp ... after its removal was acknowledged". Both pass with the RTL of 8f93eda on
-  seeds 1 to 3, and with that of 9cb97b2 on seeds 2 and 3. In `power_cut` the FLUSH_ACK of the removal reached shard 2 at 342.50 us,
-  but its merge waited behind 13 fills, so the FREED record was still waiting for the acknowledgement (state 2)
-  when a new REFERENCE of the fingerprint cancelled it at 361.91 us. In `hot_conflict` the cancel came 1 us
+  seeds 1 to 3, and with that of 9cb97b2 on seeds 2 and 3. In `power_cut` the FLUSH_ACK of the removal reached
+  shard 2 at 342.50 us, but its merge waited behind 13 fills, so the FREED record was still waiting for the
+  acknowledgement (state 2) when a new REFERENCE of the fingerprint cancelled it at 361.91 us. In `hot_conflict` the cancel came 1 us
   after the acknowledgement reached the port and before its merge. The shard ends the cancel window at the
   merge and the record checker at the FLUSH_ACK at the port. The same check fails without this change in
   `load_short` with the RTL of 8f93eda on seeds 2, 3 and 4.
