@@ -113,10 +113,10 @@ the steady state. Those counts follow which lookups meet a merge of their page.
   check with "no FREED for fp ... after its removal was acknowledged". Both pass with the RTL of 8f93eda on
   seeds 1 to 3, and with that of 9cb97b2 on seeds 2 and 3. In `power_cut` the FLUSH_ACK of the removal reached
   shard 2 at 342.50 us, but its merge waited behind 13 fills, so the FREED record was still waiting for the
-  acknowledgement (state 2) when a new REFERENCE of the fingerprint cancelled it at 361.91 us. In `hot_conflict` the cancel came 1 us
-  after the acknowledgement reached the port and before its merge. The shard ends the cancel window at the
-  merge and the record checker at the FLUSH_ACK at the port. The same check fails without this change in
-  `load_short` with the RTL of 8f93eda on seeds 2, 3 and 4.
+  acknowledgement (state 2) when a new REFERENCE of the fingerprint cancelled it at 361.91 us. In
+  `hot_conflict` the cancel came 1 us after the acknowledgement reached the port and before its merge. The
+  shard ends the cancel window at the merge and the record checker at the FLUSH_ACK at the port. The same check
+  fails without this change in `load_short` with the RTL of 8f93eda on seeds 2, 3 and 4.
 - `scripts/lint.sh` is clean and `tb/unit/hub/run.sh` passes 409 of 409 at 9cb97b2. The hub unit test sends
   the words of a message back to back, so the loader never waits there for a word. A scratch testbench of the
   receive side alone, not committed, sent 3,000 requests with random gaps inside the messages and granted each
