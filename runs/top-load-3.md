@@ -99,13 +99,24 @@ messages.
 | 8f93eda, 4 | 2,834 | 2.332 | 14.166 | 23.474 | 98 | 2.037 | 11 |
 | 9cb97b2, 4 | 2,839 | 2.265 | 14.166 | 23.474 | 93 | 1.994 | 16 |
 
-Every run issued and achieved 1,000,000 operations per second over the steady state (1,209 to 4,009 us). The
-rows of seed 1 are `tb/top/run.sh load_short`. The other seeds ran the same binaries directly with `+seed` and
-`+trace_latency`. All rows use the testbench of 48e6098, whose counters do not change the design's behaviour
-(its seed 1 figures equal those of 8f93eda unchanged), with the RTL of the commit named. The hub dispatch mean
-fell from 0.288 to 0.215 us in seed 1, and the mean latency fell by 0.03 to 0.10 us in every seed. The count over 4 us
-did not change beyond what any timing shift gives: 302 against 340 over the four seeds, and 41 against 44 in
-the steady state. Those counts follow which lookups meet a merge of their page.
+The long `load` (10,000 operations per host, steady state 5,209 to 19,209 us) gives the same picture:
+
+| commit | cached lookups | mean us | p99 us | max us | over 4 us | steady mean us | steady over 4 us |
+|---|---|---|---|---|---|---|---|
+| 8f93eda | 14,390 | 2.016 | 3.368 | 11.479 | 56 | 1.994 | 20 |
+| 9e0896c | 14,291 | 1.949 | 3.368 | 11.012 | 51 | 1.936 | 17 |
+
+Both long runs passed the record check. Of the 56 lookups over 4 us with the RTL of 8f93eda, 24 waited for a
+merge of their page, 16 came before the steady state, 6 waited in the reply path and 10 in a busy shard.
+
+Every run issued and achieved 1,000,000 operations per second over its steady state. The seed 1 rows and the
+long run of 9e0896c are `tb/top/run.sh load_short` and `tb/top/run.sh load`. The other seeds and the long run of
+8f93eda ran the same binaries directly with `+seed` and `+trace_latency`. The rows of 8f93eda use its RTL with
+the testbench of 48e6098, whose counters do not change the design's behaviour (its seed 1 figures equal those
+of 8f93eda unchanged). The hub dispatch mean fell from 0.288 to 0.215 us in seed 1, and the mean latency fell by
+0.03 to 0.10 us in every run. The count over 4 us did not change beyond what any timing shift gives: 302
+against 340 over the four short seeds and 56 against 51 in the long run. Those counts follow which lookups meet
+a merge of their page.
 
 ## What failed or was not run
 
@@ -130,4 +141,4 @@ the steady state. Those counts follow which lookups meet a merge of their page.
   sent again on port 1 while port 0, which carried it, was up"), which it passed with the RTL of 8f93eda. The
   copy was decided while port 0 was down and streamed 5 us after the original's first chunk went out on the
   retrained port.
-- The long `load`, `saturation`, the short mixed test `ci` and `make check` were not run.
+- `saturation`, the short mixed test `ci` and `make check` were not run.
