@@ -264,6 +264,8 @@ module nd_hub_port_in
   logic        buffer_read;
   logic [8:0]  buffer_read_addr;
   logic [4:0]  request_slot;
+  logic [1:0]  request_shard;
+  logic        request_reference;
   logic [4:0]  write_slot;
   logic        request_beat;
 
@@ -277,22 +279,17 @@ module nd_hub_port_in
     .clk(clk), .wr_en(buffer_write), .wr_addr(buffer_write_addr), .wr_data(buffer_write_data),
     .rd_en(buffer_read), .rd_addr(buffer_read_addr), .rd_data(load_word));
 
-  // words of the arriving request already in the buffer
-  logic       arriving_request;
-  logic [3:0] words_written;
-
   always_ff @(posedge clk) begin
-    if (request_beat && act_first) request_slot <= act_free_slot;
-    if (rst) arriving_request <= 1'b0;
-    else if (request_beat) arriving_request <= !act_last;
-    if (request_beat && act_index < 6'd10) words_written <= act_index[3:0] + 4'd1;
+    if (request_beat && act_first) begin
+      request_slot      <= act_free_slot;
+      request_shard     <= act_data[3:2];   // fp[227:226]
+      request_reference <= act_reference;
+    end
   end
 
   // PER-SHARD QUEUES
   // One linked list of slots per shard, so one port keeps its order to each shard. The link word of a slot
-  // names the next slot and whether it holds a REFERENCE. A request is queued on its first word, so the loader
-  // can stream it while the rest arrives; the messages of a port arrive one after another, so the queue order
-  // is still the arrival order.
+  // names the next slot and whether it holds a REFERENCE.
   logic [5:0]  link_ram [32];
   logic        push;
   logic [1:0]  push_shard;
@@ -303,10 +300,10 @@ module nd_hub_port_in
   logic [5:0]  queue_count [4];
   logic [5:0]  head_link;
 
-  assign push           = request_beat && act_first;
-  assign push_shard     = act_data[3:2];   // fp[227:226]
-  assign push_slot      = act_free_slot;
-  assign push_reference = act_reference;
+  assign push           = request_beat && act_last;
+  assign push_shard     = act_first ? act_data[3:2] : request_shard;
+  assign push_slot      = write_slot;
+  assign push_reference = act_first ? act_reference : request_reference;
   assign head_link      = link_ram[queue_head[grant_shard]];
 
   always_ff @(posedge clk) begin
@@ -341,19 +338,16 @@ module nd_hub_port_in
   end
 
   // LOADER
-  // A granted request streams its words from the buffer, one per cycle, and waits for a word of a request
-  // still arriving until that word has been written.
+  // A granted request streams its words from the buffer, one per cycle.
   logic       loading;
   logic [4:0] load_slot;
   logic [3:0] read_index;
   logic [3:0] read_count;
   logic       read_last;
-  logic       read_word;
 
-  assign read_word        = loading && !(arriving_request && load_slot == request_slot && read_index >= words_written);
-  assign buffer_read      = read_word;
+  assign buffer_read      = loading;
   assign buffer_read_addr = {load_slot, read_index};
-  assign read_last        = read_word && read_index == read_count - 4'd1;
+  assign read_last        = loading && read_index == read_count - 4'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -361,14 +355,14 @@ module nd_hub_port_in
       load_valid <= 1'b0;
       load_last  <= 1'b0;
     end else begin
-      load_valid <= read_word;
+      load_valid <= loading;
       load_last  <= read_last;
       if (grant) begin
         loading    <= 1'b1;
         load_slot  <= queue_head[grant_shard];
         read_count <= head_reference[grant_shard] ? 4'd10 : 4'd8;
         read_index <= '0;
-      end else if (read_word) begin
+      end else if (loading) begin
         read_index <= read_index + 4'd1;
         if (read_last) loading <= 1'b0;
       end
