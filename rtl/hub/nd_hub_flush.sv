@@ -99,13 +99,16 @@ module nd_hub_flush
 
   logic [2:0] bstate [BUFFERS];
   logic       bport  [BUFFERS];
+  logic       bcopy  [BUFFERS];    // holds a copy sent again from the snapshot slot
   logic [5:0] bentry [BUFFERS];
   logic       buffer_any;
+  logic       buffer_two;          // a new image leaves one free buffer behind
   logic [1:0] buffer_free;
   // buffer state changes registered for the next cycle
   logic       lock_event;
   logic [1:0] lock_event_buffer;
   logic [5:0] lock_event_entry;
+  logic       lock_event_copy;
   logic [1:0] abort_event;
   logic [1:0] abort_event_buffer [2];
   logic       free_event;
@@ -119,9 +122,11 @@ module nd_hub_flush
 
   always @* begin
     buffer_any  = 1'b0;
+    buffer_two  = 1'b0;
     buffer_free = '0;
     for (int b = BUFFERS - 1; b >= 0; b--) begin
       if (bstate[b] == B_FREE) begin
+        buffer_two  = buffer_any;
         buffer_any  = 1'b1;
         buffer_free = 2'(b);
       end
@@ -203,6 +208,7 @@ module nd_hub_flush
   // The acceptance of each shard's first beat is registered, and the beat holds still meanwhile. A re-sent
   // image that no longer matches its request is taken and dropped.
   logic [3:0] acceptable;
+  logic [3:0] acceptable_copy;
   logic [3:0] resend_match;
   logic [3:0] slot_match;
 
@@ -214,10 +220,14 @@ module nd_hub_flush
     for (int s = 0; s < 4; s++) begin
       resend_match[s] <= slot_match[s];
       acceptable[s]   <= flush_valid[s] && flush_first[s] && !flush_ready[s] &&
-                         (flush_resend[s] ? (!slot_match[s] || buffer_any) : (spare_valid[s] && buffer_any));
+                         (flush_resend[s] ? (!slot_match[s] || buffer_any) :
+                                            (spare_valid[s] && (resend_pending == '0 ? buffer_any : buffer_two)));
+      acceptable_copy[s] <= flush_valid[s] && flush_first[s] && !flush_ready[s] && flush_resend[s] &&
+                            (!slot_match[s] || buffer_any);
     end
   end
 
+  // Copies for a lost port go first, so a new image never holds the stream or the buffers a copy needs.
   always @* begin
     plan       = 1'b0;
     plan_shard = stream_rotate;
@@ -225,6 +235,11 @@ module nd_hub_flush
       if (acceptable[2'(stream_rotate + 2'(k))]) begin
         plan       = !stream_active && !lock && !clearing && !rst;
         plan_shard = 2'(stream_rotate + 2'(k));
+      end
+    end
+    if (acceptable_copy != '0) begin
+      for (int k = 3; k >= 0; k--) begin
+        if (acceptable_copy[2'(stream_rotate + 2'(k))]) plan_shard = 2'(stream_rotate + 2'(k));
       end
     end
   end
@@ -546,16 +561,26 @@ module nd_hub_flush
   logic [1:0]  frame_started;     // first word of the current frame taken: the frame goes out whole
   logic [1:0]  arriving;
   logic [1:0]  peer_restarted;     // since this image started
+  logic [1:0]  chunk_loaded;       // the next chunk of the image is in its buffer
 
   // A buffer waits for its port, or for either port once its own is down. The pick is registered and
   // checked again when it is taken. The two ports never pick one buffer: a port picks only while its own
-  // link is up, and the other port picks the buffer only while that link is down.
+  // link is up, and the other port picks the buffer only while that link is down. A copy goes first, and may
+  // start while it is still loading, because its port is fixed at the lock. Each frame then waits until its
+  // chunk is in the buffer.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       queued_any_q[p] <= 1'b0;
       start_pick[p]   <= '0;
       for (int b = BUFFERS - 1; b >= 0; b--) begin
-        if (bstate[b] == B_QUEUED && (bport[b] == p[0] || !link_up[bport[b]]) && link_up[p]) begin
+        if (bstate[b] == B_QUEUED && (bport[b] == p[0] || !link_up[bport[b]]) && link_up[p] && !bcopy[b]) begin
+          queued_any_q[p] <= 1'b1;
+          start_pick[p]   <= 2'(b);
+        end
+      end
+      for (int b = BUFFERS - 1; b >= 0; b--) begin
+        if ((bstate[b] == B_QUEUED || (bstate[b] == B_LOADING && stream_index[6:5] != 2'd0)) &&
+            (bport[b] == p[0] || !link_up[bport[b]]) && link_up[p] && bcopy[b]) begin
           queued_any_q[p] <= 1'b1;
           start_pick[p]   <= 2'(b);
         end
@@ -566,8 +591,9 @@ module nd_hub_flush
   always @* begin
     for (int p = 0; p < 2; p++) begin
       start_buffer[p] = start_pick[p];
-      queued_any[p]   = queued_any_q[p] && bstate[start_pick[p]] == B_QUEUED &&
-                        !(free_event && free_event_buffer == start_pick[p]);
+      queued_any[p]   = queued_any_q[p] && !(free_event && free_event_buffer == start_pick[p]) &&
+                        (bstate[start_pick[p]] == B_QUEUED || bstate[start_pick[p]] == B_LOADING);
+      chunk_loaded[p] = !(stream_active && stream_buffer == image_buffer[p]) || stream_index[6:5] > image_chunk[p];
       abort[p]       = image_active[p] && !link_up[p] && !frame_started[p] &&
                        (image_chunk[p] == 2'd0 || peer_restarted[p]);
       offer_taken[p] = send_state[p] == SEND_IDLE && !abort[p] && port_enable[p] && offer_valid[p];
@@ -704,7 +730,7 @@ module nd_hub_flush
               image_buffer[p] <= start_buffer[p];
               image_tag[p]    <= bentry[start_buffer[p]];
               image_chunk[p]  <= 2'd0;
-            end else if (image_active[p] && port_enable[p] && !abort[p]) begin
+            end else if (image_active[p] && port_enable[p] && !abort[p] && chunk_loaded[p]) begin
               send_state[p]  <= SEND_FRAME;
               fetch_index[p] <= '0;
               fetch_done[p]  <= 1'b0;
@@ -815,6 +841,7 @@ module nd_hub_flush
     end
     lock_event_buffer     <= lock_buffer;
     lock_event_entry      <= lock_entry;
+    lock_event_copy       <= !lock_new;
     abort_event_buffer[0] <= image_buffer[0];
     abort_event_buffer[1] <= image_buffer[1];
     free_event_buffer     <= act_buffer;
@@ -826,13 +853,16 @@ module nd_hub_flush
     for (int b = 0; b < BUFFERS; b++) begin
       if (rst) begin
         bstate[b]   <= B_FREE;
+        bcopy[b]    <= 1'b0;
         detached[b] <= 1'b0;
       end else begin
         if (lock_event && lock_event_buffer == 2'(b)) begin
           bstate[b] <= B_LOADING;
           bentry[b] <= lock_event_entry;
+          bcopy[b]  <= lock_event_copy;
+          bport[b]  <= stream_port;
         end
-        if (stream_done && !stream_discard && stream_buffer == 2'(b)) begin
+        if (stream_done && !stream_discard && stream_buffer == 2'(b) && bstate[b] == B_LOADING) begin
           bstate[b] <= B_QUEUED;
           bport[b]  <= queue_port;
         end
