@@ -15,6 +15,9 @@ FREED_MARGIN = 100_000_000      # ps, an era that ends this soon after a removal
 RESEND_MARGIN = 100_000_000     # ps, the same for a flush or fill that a port loss must send again
 COUNTER_LAG = 10_000_000        # ps, an event reaches its counter within 10 us
 LINK_MARGIN = 1_000_000         # ps, how far the record's link events may lag the frames around them
+COPY_FIRST = 10_000_000         # ps, first flush copy of a lost port complete on the other port
+REPLAY_SPAN = 20_000_000        # ps, a port replays its 32 unacknowledged frames within this after it is up again
+COPY_NEXT = 3_000_000           # ps, each further copy
 IMMEDIATE = (C.HIT, C.ABSENT, C.APPLIED, C.FULL)
 
 
@@ -1315,6 +1318,17 @@ class Checker:
             return True
         return any(index == port and not state and start < when <= end for when, index, state in self.link_events)
 
+    def loss_before_replay(self, port, time):
+        """When a port last went down, if a frame it carried at time can be a replay after that loss."""
+        last_down = None
+        for when, index, state in self.link_events:
+            if index == port and when <= time:
+                if not state:
+                    last_down = when
+                elif last_down is not None and time - when > REPLAY_SPAN:
+                    last_down = None
+        return last_down
+
     def check_ports(self, era):
         """Specification, count deltas and flushes, and fills: which port carries a flush or a fill."""
         # The record's link events are the SoC's view, which can see the link up a little after the first frame.
@@ -1333,14 +1347,26 @@ class Checker:
             if era_of is era:
                 key = (bucket, session, version)
                 acked[key] = min(acked.get(key, INFINITY), message.time)
+        def copy_due(port, when):
+            """When the last copy of the flushes a port carried unacknowledged at its loss is due."""
+            carried = sum(1 for k, i in copies.items()
+                          if any(c.port == port and c.time < when for c in i) and acked.get(k, INFINITY) > when)
+            return when + COPY_FIRST + COPY_NEXT * max(carried - 1, 0)
+
         for key, images in copies.items():
             images.sort(key=lambda i: i.time)
             for first, second in zip(images, images[1:]):
-                if second.port != first.port and not self.went_down(first.port, first.time, second.time):
+                # The original can reach its host after a retrain, replayed, so after its copy was decided or even
+                # after the copy itself.
+                lost_first = self.loss_before_replay(first.port, first.time)
+                lost_second = self.loss_before_replay(second.port, second.time)
+                if second.port != first.port and not self.went_down(first.port, first.time, second.time) and \
+                        not (lost_first is not None and lost_first < second.time) and \
+                        not (lost_second is not None and lost_second < first.time):
                     fail(f"FLUSH of bucket {key[0]:x} version {key[2]:x} sent again on port {second.port} while "
                          f"port {first.port}, which carried it, was up", second.chunks[0].event)
             self.check_port_loss(era, images, acked.get(key, INFINITY), f"FLUSH of bucket {key[0]:x} version "
-                                 f"{key[2]:x}")
+                                 f"{key[2]:x}", copy_due=copy_due)
 
         # Fills: a fill requested again gets a new tag and goes on the other port unless that one is down.
         requests = [m for m in era.messages if m.event.event == "tx" and m.type == C.FILL_REQUEST]
@@ -1364,8 +1390,9 @@ class Checker:
                 self.check_port_loss(era, [first] + sent[index + 1:], finished,
                                      f"FILL_REQUEST of bucket {bucket:x} (tag {first.tag:04x})", single=True)
 
-    def check_port_loss(self, era, copies, settled, what, single=False):
-        """A port that goes down while it carries a flush or fill makes it go out on the other port."""
+    def check_port_loss(self, era, copies, settled, what, single=False, copy_due=None):
+        """A port that goes down while it carries a flush or fill makes it go out on the other port. A flush
+        acknowledged before its copy is due needs none, and one acknowledged later must have its copy."""
         first = copies[0]
         port = first.host if single else first.port
         for when, index, state in self.link_events:
@@ -1373,10 +1400,14 @@ class Checker:
                 continue
             if not self.port_up(1 - port, when) or min(era.end, self.events[-1].time) - when < RESEND_MARGIN:
                 continue
-            later = [c for c in copies[1:] if (c.host if single else c.port) != port and c.time > when]
+            # The record's link events are the SoC's view, which can see the loss after the FPGA acted on it.
+            later = [c for c in copies[1:] if (c.host if single else c.port) != port and c.time > when - LINK_MARGIN]
+            if not later and copy_due is not None and settled <= copy_due(port, when) + LINK_MARGIN:
+                break
             if not later:
+                due = f" nor acknowledged by {copy_due(port, when)} ps" if copy_due is not None else ""
                 fail(f"port {port} went down at {when} ps while it carried the {what}, which was not sent on "
-                     f"port {1 - port}")
+                     f"port {1 - port}{due}")
             if not single:
                 break
 

@@ -59,10 +59,38 @@ def test_flush_sent_again_on_the_other_port_after_a_port_loss_passes(tmp_path):
     assert code == 0, output
 
 
-def test_port_loss_without_sending_the_flush_again_fails(tmp_path):
+def late(lines, start, shift):
+    """The record with every event from `start` on moved `shift` ps later."""
+    moved = []
+    for line in lines:
+        time, rest = line.split(" ", 1)
+        moved.append(f"{int(time) + shift if int(time) >= start else int(time)} {rest}")
+    return sorted(moved, key=lambda line: int(line.split()[0]))
+
+
+def test_flush_replayed_after_a_retrain_and_copied_passes(tmp_path):
+    extra = ["17500 link0 down", "17900 link0 up"] + chunks(18500, 1, "tx", "FLUSH", 0x0002, SECOND)
+    code, output = run_checker(tmp_path, removal_record(extra=extra))
+    assert code == 0, output
+
+
+def test_flush_copied_long_after_a_retrain_fails(tmp_path):
+    extra = ["17500 link0 down", "17900 link0 up"] + chunks(18500, 1, "tx", "FLUSH", 0x0002, SECOND)
+    lines = late(removal_record(extra=extra), 18000, 30_000_000)
+    code, output = run_checker(tmp_path, lines)
+    assert code == 1 and "while port 0, which carried it, was up" in output, output
+
+
+def test_port_loss_acknowledged_before_the_copy_was_due_passes(tmp_path):
     extra = ["18450 link0 down", "18900 link0 up"]
     code, output = run_checker(tmp_path, removal_record(extra=extra))
-    assert code == 1 and "went down" in output and "not sent on port 1" in output, output
+    assert code == 0, output
+
+
+def test_port_loss_without_sending_the_flush_again_fails(tmp_path):
+    extra = ["18450 link0 down", "18900 link0 up"]
+    code, output = run_checker(tmp_path, late(removal_record(extra=extra), 19000, 20_000_000))
+    assert code == 1 and "went down" in output and "not sent on port 1 nor acknowledged by" in output, output
 
 
 def fill_again(port):
