@@ -239,6 +239,12 @@ the flush is sent again on the other port at once. That port is chosen when ``li
 so the copy goes there even when the lost port is up again before the shard has streamed it. It moves back only
 if the chosen port is down in turn.
 
+A matching FLUSH_ACK that reaches the FPGA before the first frame of the copy has been taken by the port cancels
+the copy, because the flush is then acknowledged. This happens when the lost port comes back quickly, finishes
+the original image there and its SoC acknowledges it. A copy whose first frame was taken goes out whole. A lost
+port's flush therefore ends in one of two ways by the time the surviving-port section gives for its copy: the
+copy is complete at the other host, or the flush is acknowledged. It is never left with neither.
+
 Flushes are spread over the live ports, and which port carries a flush is free. When no port is up, flushes
 wait.
 
@@ -548,9 +554,56 @@ Surviving port
 
 Nothing on the surviving port waits for the lost one. Its replies leave from its own reply queue, the dispatcher
 reserves the reply slot on the requesting port before it takes a request, and the fills and flushes moved over
-from the lost port travel in the bulk stream, behind which a reply waits for at most one frame. The lost port's
-outstanding fills and flushes are sent again on the surviving port within 10 us of the port going down (``link_up``
-low). That covers the dispatcher's scan of its fills and flushes and the four frames of a FLUSH.
+from the lost port travel in the bulk stream, behind which a reply waits for at most one frame.
+
+The lost port's outstanding fills are requested again on the surviving port within 10 us of the port going down
+(``link_up`` low). Its outstanding flushes are copied to the surviving port one after another, and copies go ahead
+of new flushes at the hub's stream from the shards, in its page buffers and at the port. Counted in the order they
+reach the surviving host, the k-th copy is complete there within
+
+    10 us + 3 us x (k - 1)
+
+of the port going down. A copy cancelled by its acknowledgement keeps its place in this count. The first copy
+takes the following steps, of which the port's and the shard's run side by side:
+
+.. list-table:: First flush copy after a port loss
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Time
+   * - scan of the 64-entry in-flight table, one entry per cycle and four stages
+     - 0.73 us
+   * - re-send request to the shard through two register slices, and its choice
+     - 0.1 us
+   * - background operation the shard has begun, a snapshot at most (see below)
+     - 2.8 us
+   * - snapshot-slot read, 8 bursts of 16 words, at most two unconfirmed behind requests
+     - 1.9 us
+   * - first chunk streamed into a page buffer, 32 words at 93.75 MHz, the rest follows behind the port
+     - 0.34 us
+   * - four frames of 74 line words at 150 MHz (1.97 us), with a reply frame between frames
+     - 3.0 us
+   * - total
+     - 8.9 us
+
+Meanwhile the port may finish a FLUSH it started before the copy was ready (3.0 us), which the shard's 5.9 us
+cover. Each further copy is paced by the port at 3.0 us. The hub takes a shard's stream in 1.37 us, and a shard
+reads its next snapshot slot while the previous copy streams, so copies of one shard follow each other within
+about 2.8 us.
+
+At the reference load a port carries at most 100,000 flushes per second (budgets), and a flush is acknowledged
+about 4 us after its first frame (3 us of frames, the SoC's write, *assumed* under 1 us, and the acknowledgement).
+A port therefore has 0.4 flushes unacknowledged on average. Taking the flushes as independent, it has two or more
+at 6% of instants and three or more at 0.8%. The 10 us of the first copy covers the single flush, and each further
+one needs its 3 us, so a fixed 10 us for every copy cannot hold even at the reference load. A SoC that holds its
+acknowledgements lets the number grow, for example to four in the port-loss tests, whose last copy is then due
+after 19 us.
+
+A background operation longer than a snapshot delays the copy of its shard by the difference. A merge that
+removes an entry writes the whole page and then snapshots it again under the same claim. One such merge held the
+background for 9.1 us in a port-loss test, so a copy of that shard could miss the 10 us of the first copy by about
+6.3 us. This is a known limit of the shard.
 
 The surviving port's reply stream (every message in the host's pool 2) is bounded as follows. A lookup of a
 cached page is answered within 4 us, and PARKED needs no shard access, so it is never later than that. We call

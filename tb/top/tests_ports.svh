@@ -2,7 +2,8 @@
   // PORT LOSS, RESET, FULL TABLE, REGISTER AND ORDERING TESTS
 
   localparam longint CACHED_LIMIT_PS = 4_000_000;    // cached lookup, requirement
-  localparam longint RESEND_LIMIT_PS = 10_000_000;   // fill or flush re-sent after its port went down
+  localparam longint RESEND_LIMIT_PS = 10_000_000;   // fill re-sent, or first flush copy, after its port went down
+  localparam longint RESEND_NEXT_PS  = 3_000_000;    // each further flush copy on the surviving port
   localparam int     STATUS_RUNNING  = 32'h2F1F;
 
   // PORT STATE SEEN INSIDE THE IMAGE
@@ -262,6 +263,8 @@
     int         fpga_resets [2];
     int         notices_before [2];
     int         warmup_us, after_us, core_resets_before;
+    int         partial_flushes;
+    longint     copy_times [$];
     survivor  = 1 - lost;
     core_resets_before = soc0.core_resets + soc1.core_resets;
     warmup_us = operations >= 1000 ? 200 : 60;
@@ -311,16 +314,21 @@
     if (lost == 0) begin
       foreach (soc0.fill_open[tag]) open_fills.push_back(soc0.fill_open[tag]);
       foreach (soc0.flush_open[tag]) open_flushes.push_back(soc0.flush_open[tag]);
+      partial_flushes = soc0.flush_next_chunk.size();
     end else begin
       foreach (soc1.fill_open[tag]) open_fills.push_back(soc1.fill_open[tag]);
       foreach (soc1.flush_open[tag]) open_flushes.push_back(soc1.flush_open[tag]);
+      partial_flushes = soc1.flush_next_chunk.size();
     end
-    $display("RESULT port_loss outstanding_on_lost_port fills %0d flushes %0d", open_fills.size(),
-             open_flushes.size());
-    hold_bulk(lost, 1'b0);
+    $display("RESULT port_loss outstanding_on_lost_port fills %0d flushes %0d partial %0d", open_fills.size(),
+             open_flushes.size(), partial_flushes);
 
     // RE-SENT ON THE SURVIVING PORT
-    wait_us(int'(RESEND_LIMIT_PS / 1000000) + 1);
+    // Copies leave the surviving port one after another, so the k-th to arrive has 3 us more than the one before.
+    // A flush the lost port had only partly sent is copied too and may take an earlier place. The lost SoC answers
+    // nothing until the last copy is due, because an acknowledgement of the original after the retrain would
+    // rightly cancel a copy not yet sent.
+    wait_us(int'((RESEND_LIMIT_PS + RESEND_NEXT_PS * (open_flushes.size() + partial_flushes)) / 1000000) + 1);
     foreach (open_fills[i]) begin
       bit seen;
       seen = 1'b0;
@@ -337,20 +345,34 @@
                                           open_fills[i], lost, survivor));
     end
     foreach (open_flushes[i]) begin
-      bit seen;
-      seen = 1'b0;
+      longint arrival;
+      arrival = 0;
       if (survivor == 0) begin
         foreach (soc0.flush_key[j])
-          if (soc0.flush_key[j] == open_flushes[i] && soc0.flush_time[j] > down_ps &&
-              soc0.flush_time[j] <= down_ps + RESEND_LIMIT_PS) seen = 1'b1;
+          if (soc0.flush_key[j] == open_flushes[i] && soc0.flush_time[j] > down_ps && arrival == 0)
+            arrival = soc0.flush_time[j];
       end else begin
         foreach (soc1.flush_key[j])
-          if (soc1.flush_key[j] == open_flushes[i] && soc1.flush_time[j] > down_ps &&
-              soc1.flush_time[j] <= down_ps + RESEND_LIMIT_PS) seen = 1'b1;
+          if (soc1.flush_key[j] == open_flushes[i] && soc1.flush_time[j] > down_ps && arrival == 0)
+            arrival = soc1.flush_time[j];
       end
-      if (!seen) fail(now_ps(), $sformatf("flush of bucket %0h version %0h outstanding on port %0d not re-sent on port %0d",
-                                          open_flushes[i][61:32], open_flushes[i][31:0], lost, survivor));
+      if (arrival == 0)
+        fail(now_ps(), $sformatf("flush of bucket %0h version %0h outstanding on port %0d not re-sent on port %0d",
+                                 open_flushes[i][61:32], open_flushes[i][31:0], lost, survivor));
+      else copy_times.push_back(arrival - down_ps);
     end
+    copy_times.sort();
+    foreach (copy_times[k]) begin
+      longint bound;
+      bound = RESEND_LIMIT_PS + RESEND_NEXT_PS * (k + partial_flushes);
+      $display("RESULT port_loss flush_copy %0d of %0d after_us %0.3f bound_us %0.3f", k + 1, copy_times.size(),
+               real'(copy_times[k]) / 1.0e6, real'(bound) / 1.0e6);
+      if (copy_times[k] > bound)
+        fail(now_ps(), $sformatf("flush copy %0d of %0d reached port %0d %0.3f us after the loss, later than %0.3f us",
+                                 k + 1, copy_times.size(), survivor, real'(copy_times[k]) / 1.0e6,
+                                 real'(bound) / 1.0e6));
+    end
+    hold_bulk(lost, 1'b0);
     if (open_fills.size() == 0) fail(now_ps(), "no fill was outstanding on the lost port");
     if (open_flushes.size() == 0) fail(now_ps(), "no flush was outstanding on the lost port");
 
