@@ -508,6 +508,67 @@ task automatic test_flush_port_back();
   check(merges[0] == merged_before + 1, "the copy on the other port acknowledged");
 endtask
 
+// A COPY FOR A LOST PORT OVERTAKES THE NEW IMAGES WAITING FOR THE OTHER PORT
+task automatic test_copy_first();
+  int b0 [2];
+  int frame;
+  int p, q;
+  int asked;
+  int copy_at, new_at, started_at;
+  logic [15:0] tag;
+  logic [29:0] bucket = 30'h0003450;
+  int merged_before [4];
+  for (int s = 0; s < 4; s++) merged_before[s] = merges[s];
+  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
+  queue_flush(0, 14'h50, bucket, 32'd31, 1'b0);
+  idle(400);
+  p = (find_flush_frame(0, b0[0], 2'd3, 16'd0, 1'b0) >= 0) ? 0 : 1;
+  q = 1 - p;
+  frame = find_flush_frame(p, b0[p], 2'd0, 16'd0, 1'b0);
+  check(frame >= 0, "FLUSH sent before its port is lost");
+  if (frame < 0) return;
+  tag = blk_tag[p][frame];
+
+  // two new images wait for the stalled port, then the copy arrives
+  auto_resend[0] = 1'b0;
+  asked = resend_seen[0];
+  port_blk_ready[q] = 1'b0;
+  link_up[p] = 1'b0;
+  for (int t = 0; t < 3000 && resend_seen[0] == asked; t++) idle(1);
+  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
+  queue_flush(2, 14'h52, 30'h0003452, 32'd5, 1'b0);
+  idle(300);
+  queue_flush(3, 14'h53, 30'h0003453, 32'd6, 1'b0);
+  idle(300);
+  queue_flush(0, 14'h50, bucket, 32'd31, 1'b1);
+  idle(300);
+  port_blk_ready[q] = 1'b1;
+  idle(2500);
+  started_at = -1;
+  copy_at    = -1;
+  new_at     = -1;
+  for (int i = b0[q]; i < blk_count[q]; i++) begin
+    if (blk_type[q][i] == MSG_FLUSH && blk_sub[q][i] == 2'd0) begin
+      if (blk_word[q][i][0][29:0] == bucket && copy_at < 0) copy_at = i;
+      else if (started_at < 0) started_at = i;
+      else if (new_at < 0) new_at = i;
+    end
+  end
+  check(copy_at >= 0 && started_at >= 0 && new_at >= 0 && started_at < copy_at && copy_at < new_at,
+        "a copy for a lost port goes ahead of a new image still waiting, behind the one already started");
+
+  // leave the table empty for later tests
+  link_up[p] = 1'b1;
+  auto_resend[0] = 1'b1;
+  send_flush_ack(q, tag, bucket, session, 32'd31);
+  for (int i = b0[q]; i < blk_count[q]; i++)
+    if (blk_type[q][i] == MSG_FLUSH && blk_sub[q][i] == 2'd0 && blk_word[q][i][0][29:0] != bucket)
+      send_flush_ack(q, blk_tag[q][i], blk_word[q][i][0][29:0], session, blk_word[q][i][1]);
+  idle(400);
+  check(merges[0] == merged_before[0] + 1 && merges[2] == merged_before[2] + 1 && merges[3] == merged_before[3] + 1,
+        "the copy and both new images merged once each");
+endtask
+
 // AT MOST 16 FLUSHES IN FLIGHT PER SHARD
 task automatic test_flush_limit();
   int b0 [2];
@@ -855,6 +916,7 @@ task automatic run_tests();
   test_flush();
   test_flush_cut();
   test_flush_port_back();
+  test_copy_first();
   test_flush_limit();
   test_flush_merged_in_hub();
   test_dereference();
