@@ -185,22 +185,20 @@ ports_long="port_loss_clock1:${OPS:-2000}:20000 port_loss_framing1:${OPS:-2000}:
 
 # Short tests that fail on the design as it stands, each for the reason in the README's known issues. They run in
 # the misses mode and stay out of the CI set until they pass.
-misses="port_loss_clock1 port_loss_framing1 port_loss_clock0 port_loss_framing0 reset_link
-  registers"
+misses="port_loss_clock1 port_loss_framing1 port_loss_clock0 port_loss_framing0 registers"
 ports_ci=""
 ports_missed=""
 for spec in $ports_short; do
   if [[ " $(echo $misses) " == *" ${spec%%:*} "* ]]; then ports_missed="$ports_missed $spec"; else ports_ci="$ports_ci $spec"; fi
 done
 
-# The CI set is the directed tests of the review findings on the main path and the short port, reset, table and
-# ordering tests that pass. The short mixed test (ci) is in the misses until a lost port's flush copy reaches the
-# other port before the flush is acknowledged on its own.
+# The CI set is the short mixed test, the directed tests of the review findings on the main path and the short
+# port, reset, table and ordering tests that pass.
 case "$tests" in
-  ci)   set -- "same_page_merge:${OPS:-300}:6000" "same_page_snapshot:${OPS:-300}:6000" \
+  ci)   set -- "ci:${OPS:-300}:3000" "same_page_merge:${OPS:-300}:6000" "same_page_snapshot:${OPS:-300}:6000" \
               "epoch_inflight_cut:0:3000" "full_bucket:0:3000" "hot_conflict:${OPS:-200}:6000" "power_cut:0:3000" \
               $ports_ci ;;
-  misses) set -- "ci:${OPS:-300}:3000" $ports_missed "load_short:${OPS:-2000}:12000" ;;
+  misses) set -- $ports_missed "load_short:${OPS:-2000}:12000" ;;
   ports) set -- $ports_short ;;
   ports_long) set -- $ports_long ;;
   long) set -- "ci:${OPS:-8000}:60000" "power_cut:0:3000" "hot_conflict:${OPS:-2000}:20000" $ports_long ;;
