@@ -1920,13 +1920,13 @@ module nd_shard_core #(
       else if (!bg_settled)                                          bg_idle_age <= bg_idle_age + 1'b1;
       if (!tables_ready)                                               bg_choice <= C_NONE;
       else if (fill_data_valid)                                        bg_choice <= C_FILL_DATA;
-      else if (resend_pending && image_free_q)                         bg_choice <= C_RESEND;
       else if (fill_done_valid)                                        bg_choice <= C_FILL_DONE;
       else if (refill_active && refill_phase == REFILL_SAVE)           bg_choice <= C_SAVE;
       else if (refill_active && refill_phase == REFILL_DROP && drop_seen) bg_choice <= C_DROP;
       else if (refill_active && refill_phase == REFILL_FILL)           bg_choice <= C_RF_FILL;
       else if (record_seen && !freed_valid_q)                          bg_choice <= C_FREED;
       else if (merge_seen)                                             bg_choice <= C_MERGE;
+      else if (resend_pending)                                         bg_choice <= C_RESEND;
       else if (snapshot_seen)                                          bg_choice <= C_SNAPSHOT;
       else                                                             bg_choice <= C_NONE;
     end
