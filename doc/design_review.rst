@@ -212,3 +212,40 @@ uncorrectable word in a snapshot read, a merge count read and a lookup entry rea
 and ``review3_merge_after_decrement`` (a merge that claims a page right after a -1 on it). Four accesses in one
 reset cannot happen as built, since the background runs one operation at a time and a snapshot reads all its
 bursts before it writes, so the four are covered over three resets.
+
+Port loss
+---------
+
+The re-send rules were reviewed again when the port-loss tests measured the copies of a lost port's flushes.
+The cases below broke the rules as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Port 1 goes down with four flushes unacknowledged, because its SoC held its acknowledgements. Each copy
+       needs its snapshot slot read (1.9 us), its stream into a page buffer (1.37 us) and four frames on port 0
+       (1.97 us of line time, about 3 us with replies between frames), so the fourth copy cannot arrive within the
+       10 us the specification gave every copy. A new image that had just taken the port or the stream delayed
+       the copies further.
+     - medium
+     - Copies go ahead of new images at the hub's stream, its page buffers and the port, a new image leaves one
+       buffer free while a copy is asked for, and a copy starts one chunk behind its load. The specification
+       gives the k-th copy 10 us + 3 us x (k - 1), with the arithmetic in its surviving-port section. A shard
+       whose background is busy for longer than one snapshot still delays its copy (known limit).
+     - Top-level tests ``port_loss_clock0``, ``port_loss_clock1``, ``port_loss_framing0`` and
+       ``port_loss_framing1`` (each copy against its place; the tests still fail their 4 us lookup check), hub
+       unit test ``test_copy_first``.
+   * - Port 0 is down for 5 us while it carries a flush. After the retrain the original image is finished on
+       port 0 and acknowledged before the shard has streamed the copy for port 1. The rule "the copy goes to the
+       other port even when the lost port is back" asked for a copy that the hub rightly dropped, while dropping
+       it on anything short of an acknowledgement would leave a flush neither acknowledged nor sent again.
+     - low
+     - A matching FLUSH_ACK that arrives before the copy's first frame is taken cancels the copy. The record
+       checker accepts a missing copy only when the acknowledgement came by the time the copy was due.
+     - Top-level test ``ci``. The checker fails on the same record with the acknowledgement moved past the due
+       time.

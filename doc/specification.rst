@@ -576,7 +576,7 @@ takes the following steps, of which the port's and the shard's run side by side:
      - 0.73 us
    * - re-send request to the shard through two register slices, and its choice
      - 0.1 us
-   * - background operation the shard has begun, a snapshot at most (see below)
+   * - background operation the shard has begun, a snapshot (see below)
      - 2.8 us
    * - snapshot-slot read, 8 bursts of 16 words, at most two unconfirmed behind requests
      - 1.9 us
@@ -600,10 +600,11 @@ one needs its 3 us, so a fixed 10 us for every copy cannot hold even at the refe
 acknowledgements lets the number grow, for example to four in the port-loss tests, whose last copy is then due
 after 19 us.
 
-A background operation longer than a snapshot delays the copy of its shard by the difference. A merge that
-removes an entry writes the whole page and then snapshots it again under the same claim. One such merge held the
-background for 9.1 us in a port-loss test, so a copy of that shard could miss the 10 us of the first copy by about
-6.3 us. This is a known limit of the shard.
+The shard's background takes a re-send after incoming fill data, a fill's check, a refill step, a FREED read and
+a merge, so more work than one snapshot ahead of it delays the copy of its shard by the difference. So does a
+merge that removes an entry, which writes the whole page and then snapshots it again under the same claim, and a
+snapshot that waits to claim a page that requests keep busy. In the port-loss tests such a merge held the
+background for 9.1 us and such a claim for more than 7 us. These are known limits of the shard.
 
 The surviving port's reply stream (every message in the host's pool 2) is bounded as follows. A lookup of a
 cached page is answered within 4 us, and PARKED needs no shard access, so it is never later than that. We call

@@ -311,23 +311,29 @@
     end
     down_ps = port_down_ps[lost][$];
     $display("tb: port %0d down at %0d ps", lost, down_ps);
+    // The lost SoC answers again once its port is back, except the flushes it holds, which it neither writes nor
+    // acknowledges until the last copy is due. An acknowledgement of the original after the retrain would rightly
+    // cancel a copy not yet sent.
     if (lost == 0) begin
       foreach (soc0.fill_open[tag]) open_fills.push_back(soc0.fill_open[tag]);
       foreach (soc0.flush_open[tag]) open_flushes.push_back(soc0.flush_open[tag]);
       partial_flushes = soc0.flush_next_chunk.size();
+      foreach (soc0.flush_open[tag]) soc0.gated_buckets[soc0.flush_open[tag][61:32]] = 1'b1;
+      foreach (soc0.flush_next_chunk[tag]) soc0.gated_buckets[soc0.flush_image[tag][29:0]] = 1'b1;
     end else begin
       foreach (soc1.fill_open[tag]) open_fills.push_back(soc1.fill_open[tag]);
       foreach (soc1.flush_open[tag]) open_flushes.push_back(soc1.flush_open[tag]);
       partial_flushes = soc1.flush_next_chunk.size();
+      foreach (soc1.flush_open[tag]) soc1.gated_buckets[soc1.flush_open[tag][61:32]] = 1'b1;
+      foreach (soc1.flush_next_chunk[tag]) soc1.gated_buckets[soc1.flush_image[tag][29:0]] = 1'b1;
     end
     $display("RESULT port_loss outstanding_on_lost_port fills %0d flushes %0d partial %0d", open_fills.size(),
              open_flushes.size(), partial_flushes);
+    hold_bulk(lost, 1'b0);
 
     // RE-SENT ON THE SURVIVING PORT
     // Copies leave the surviving port one after another, so the k-th to arrive has 3 us more than the one before.
-    // A flush the lost port had only partly sent is copied too and may take an earlier place. The lost SoC answers
-    // nothing until the last copy is due, because an acknowledgement of the original after the retrain would
-    // rightly cancel a copy not yet sent.
+    // A flush the lost port had only partly sent is copied too and may take an earlier place.
     wait_us(int'((RESEND_LIMIT_PS + RESEND_NEXT_PS * (open_flushes.size() + partial_flushes)) / 1000000) + 1);
     foreach (open_fills[i]) begin
       bit seen;
@@ -372,7 +378,7 @@
                                  k + 1, copy_times.size(), survivor, real'(copy_times[k]) / 1.0e6,
                                  real'(bound) / 1.0e6));
     end
-    hold_bulk(lost, 1'b0);
+    if (lost == 0) soc0.gated_buckets.delete(); else soc1.gated_buckets.delete();
     if (open_fills.size() == 0) fail(now_ps(), "no fill was outstanding on the lost port");
     if (open_flushes.size() == 0) fail(now_ps(), "no flush was outstanding on the lost port");
 
