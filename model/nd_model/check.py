@@ -1318,8 +1318,15 @@ class Checker:
             return True
         return any(index == port and not state and start < when <= end for when, index, state in self.link_events)
 
-    def loss_before_replay(self, port, time):
-        """When a port last went down, if a frame it carried at time can be a replay after that loss."""
+    def loss_before_replay(self, port, time, delivered):
+        """When a port went down, if a frame it carried at time can be a replay from before that loss: the port
+        delivered nothing to its host in between, or it has been up again for at most REPLAY_SPAN. The record's
+        link events are the SoC's view, so a port can look up while the FPGA's side of it is still down."""
+        index_before = bisect.bisect_left(delivered[port], time) - 1
+        quiet_since = delivered[port][index_before] if index_before >= 0 else -1
+        for when, index, state in self.link_events:
+            if index == port and not state and quiet_since < when <= time:
+                return when
         last_down = None
         for when, index, state in self.link_events:
             if index == port and when <= time:
@@ -1342,6 +1349,8 @@ class Checker:
         copies = {}
         for image in era.images:
             copies.setdefault(image.key, []).append(image)
+        delivered = {port: sorted(m.time for m in era.messages if m.event.event == "tx" and m.host == port)
+                     for port in (0, 1)}
         acked = {}
         for era_of, message, bucket, session, version in self.flush_acks:
             if era_of is era:
@@ -1358,8 +1367,8 @@ class Checker:
             for first, second in zip(images, images[1:]):
                 # The original can reach its host after a retrain, replayed, so after its copy was decided or even
                 # after the copy itself.
-                lost_first = self.loss_before_replay(first.port, first.time)
-                lost_second = self.loss_before_replay(second.port, second.time)
+                lost_first = self.loss_before_replay(first.port, first.time, delivered)
+                lost_second = self.loss_before_replay(second.port, second.time, delivered)
                 if second.port != first.port and not self.went_down(first.port, first.time, second.time) and \
                         not (lost_first is not None and lost_first < second.time) and \
                         not (lost_second is not None and lost_second < first.time):

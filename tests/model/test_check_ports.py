@@ -74,9 +74,18 @@ def test_flush_replayed_after_a_retrain_and_copied_passes(tmp_path):
     assert code == 0, output
 
 
+def test_flush_replayed_long_after_a_retrain_on_a_quiet_port_passes(tmp_path):
+    # The port delivered nothing since its loss, so the FPGA's side of it may still have been down.
+    extra = ["17500 link0 down", "17900 link0 up"] + chunks(18500, 1, "tx", "FLUSH", 0x0002, SECOND)
+    code, output = run_checker(tmp_path, late(removal_record(extra=extra), 18000, 30_000_000))
+    assert code == 0, output
+
+
 def test_flush_copied_long_after_a_retrain_fails(tmp_path):
     extra = ["17500 link0 down", "17900 link0 up"] + chunks(18500, 1, "tx", "FLUSH", 0x0002, SECOND)
     lines = late(removal_record(extra=extra), 18000, 30_000_000)
+    lines = sorted(lines + [message(20_000_000, 0, "tx", "NOTICE", 0x0000, [2, 0])],
+                   key=lambda line: int(line.split()[0]))
     code, output = run_checker(tmp_path, lines)
     assert code == 1 and "while port 0, which carried it, was up" in output, output
 
