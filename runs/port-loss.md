@@ -66,8 +66,9 @@ or more at about 6% of instants. The specification's 10 us held only for one flu
   (377.272 us, acknowledgement 377.772 us).
 - **Replayed originals.** The checker now also takes an original whose first frame arrives within 20 us of its
   port's retrain as a replay, and counts a copy the FPGA sent up to 1 us before the SoC saw the loss. These are
-  what `reset_link` and `ci` at seed 2 tripped over. The model tests cover each rule with a passing and a failing
-  record.
+  what `reset_link` and `ci` at seed 2 tripped over. A frame also counts as a possible replay while its port has
+  delivered nothing since the loss, because the record's link events are the SoC's view. The model tests cover
+  each rule with a passing and a failing record.
 
 The port-loss tests keep the lost SoC's flushes unwritten and unacknowledged until the last copy is due (its
 fills are answered once the port is back, as before), so an acknowledgement of the original after the retrain
@@ -123,9 +124,12 @@ traced.
 
 ## Not run or not settled
 
-- `ci` at seed 3 fails the record check: a flush copied to port 0 and acknowledged there reaches port 1 as the
-  original 21 us after its copy, after port 1's second retrain and beyond the 20 us replay allowance. Whether the
-  link held the original's first frame over the first retrain or the allowance is too narrow is open. The CI set
-  runs seed 1.
+- `ci` at seed 3 first failed the flush check: a flush copied to port 0 and acknowledged there reached port 1 as
+  the original 21 us after its copy. Port 1 delivered nothing to its host from 412.3 us to 442.5 us although the
+  record showed it up from 417.9 to 435.6 us, so the original, handed over before the first loss, came with the
+  replay after the second. The checker now takes a frame as a possible replay while its port has delivered nothing
+  since the loss (12d4387). The record then fails the FREED check instead (an insert answered 2.2 us after the
+  removal's acknowledgement, the checker window named in the README's ordering weaknesses), which we did not
+  change. The CI set runs seed 1.
 - Before-and-after runs at seeds 2 and 3 of 33d14db were not made, and the long port-loss runs
   (`tb/top/run.sh ports_long`) and `load_short` were not run with the change.
