@@ -128,7 +128,7 @@ traced.
   the original 21 us after its copy. Port 1 delivered nothing to its host from 412.3 us to 442.5 us although the
   record showed it up from 417.9 to 435.6 us, so the original, handed over before the first loss, came with the
   replay after the second. The checker now takes a frame as a possible replay while its port has delivered nothing
-  since the loss (12d4387). The record then fails the FREED check instead (an insert answered 2.2 us after the
+  since the loss (12d4387). The record then fails the FREED check instead (an insert sent 2.2 us after the
   removal's acknowledgement, the checker window named in the README's ordering weaknesses), which we did not
   change. The CI set runs seed 1.
 - Before-and-after runs at seeds 2 and 3 of 33d14db were not made, and the long port-loss runs
