@@ -122,6 +122,18 @@ behind requests), then by the snapshot chained to it under the same claim (to 34
 link port's wait is in the hub's re-send path, so we did not change them. The seed 2 and 3 lookups were not
 traced.
 
+## Other checks
+
+- `make check`, started on 48a5818 (the checker change of 12d4387 was edited in while it ran): 13 passed, 1
+  failed in about 34 minutes. The planted faults m2 (shard delta table) and m3 (link frame FIFO) timed out after
+  1500 s at load averages of 35 to 95, and m1 and m4 were caught. The CI set passed 18 of 18 in 595 s.
+- `tb/unit/hub/run.sh`: 415 passed (197 in each simulator with `test_copy_first`, stress seeds 2 and 3, lint).
+- `tb/unit/shard/run.sh` on the reverted shard: 29 passed. `python3 -m pytest -q tests/model`: 169 passed.
+- Synthesis of the whole design (from `make check`): the fill and flush scheduler grew from 2,591 to 2,611 LUT4
+  and from 1,681 to 1,690 flops.
+- `scripts/ooc.sh hub 1` at 6cb195a: the hub alone reaches 127.39 MHz against 125 MHz with 10,281 LUT4 and 35 EBR.
+  Seed 2 was not run.
+
 ## Not run or not settled
 
 - `ci` at seed 3 first failed the flush check: a flush copied to port 0 and acknowledged there reached port 1 as
