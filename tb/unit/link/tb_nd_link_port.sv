@@ -588,6 +588,31 @@ module tb_nd_link_port;
       fail("model check codes differ from the worked frame");
   end
 
+  // SILENCE AFTER LINK UP
+  // Every time the peer goes up it must take a good frame from the port within the bound of the link
+  // document, which the port's NULL at link up meets with room to spare.
+  localparam real UP_SILENCE_NS = 2000.0;
+
+  int  peer_ups;
+  real longest_up_silence;
+
+  initial begin
+    forever begin
+      realtime up_time;
+      int      frames_before;
+      @(posedge peer.link_up);
+      up_time       = $realtime;
+      frames_before = peer.stat_frames;
+      peer_ups++;
+      while (peer.link_up && peer.stat_frames == frames_before && $realtime - up_time <= UP_SILENCE_NS) #10;
+      if (peer.stat_frames != frames_before) begin
+        if ($realtime - up_time > longest_up_silence) longest_up_silence = $realtime - up_time;
+      end else if (peer.link_up) begin
+        fail($sformatf("peer up for %0.0f ns without a frame from the port", $realtime - up_time));
+      end
+    end
+  end
+
   // TEST SEQUENCES
   logic [MSG_BITS-1:0] leftover;
 
@@ -688,12 +713,13 @@ module tb_nd_link_port;
       if (events[6] != 1) fail($sformatf("%0d clock losses counted, expected 1", events[6]));
       if (events[4] < 1) fail("no retrain counted");
     end else if (test_name == "rst_rx" || test_name == "rst_tx") begin
-      for (int i = 0; i < 2; i++) begin
+      // The longest reset outlasts the down time and the first TRAIN1 words of the retrain.
+      for (int i = 0; i < 3; i++) begin
         wait_us(29.0);
         rsp_gap = 0;
         wait_us(1.0);
         if (test_name == "rst_rx") rst_rx = 1'b1; else rst_tx = 1'b1;
-        wait_us(i == 0 ? 0.2 : 3.0);
+        wait_us(i == 0 ? 0.2 : i == 1 ? 3.0 : 8.0);
         @(negedge clk_core);
         if (test_name == "rst_rx") rst_rx = 1'b0; else rst_tx = 1'b0;
         @(negedge clk_core);
@@ -702,8 +728,22 @@ module tb_nd_link_port;
         wait_us(1.0);
         wait_link(60.0);
       end
+
+      // A receive reset while the transmit side sends its training tail, after the peer has seen enough of it to
+      // go up, must start the training again.
+      if (test_name == "rst_rx") begin
+        wait_us(29.0);
+        @(posedge clk_core) force_retrain <= 1'b1;
+        @(posedge clk_core) force_retrain <= 1'b0;
+        while (!(dut.layer.transmitter.state === 2'd2 && peer.rx_up)) #1;
+        rst_rx = 1'b1;
+        wait_us(8.0);
+        @(negedge clk_core) rst_rx = 1'b0;
+        wait_us(1.0);
+        wait_link(60.0);
+      end
       wait_us(40.0);
-      if (events[4] < 2) fail($sformatf("%0d retrains counted, expected 2", events[4]));
+      if (events[4] < 3) fail($sformatf("%0d retrains counted, expected 3", events[4]));
     end else if (test_name == "rst_core") begin
       wait_us(28.0);
       rx_blocked = 1;
@@ -837,6 +877,8 @@ module tb_nd_link_port;
     $display("%s: peer crc %0d header %0d naks sent %0d received %0d replays %0d retrains %0d duplicates %0d",
              test_name, peer.stat_crc_errors, peer.stat_header_errors, peer.stat_naks_sent,
              peer.stat_naks_received, peer.stat_replays, peer.stat_retrains, peer.stat_duplicates);
+    $display("%s: peer went up %0d times, longest wait for the first frame %0.0f ns", test_name, peer_ups,
+             longest_up_silence);
     if (receive_count != 0 && transmit_count != 0)
       $display("%s: latency ns, receive min %0.1f mean %0.1f max %0.1f (%0d), transmit min %0.1f mean %0.1f max %0.1f (%0d)",
                test_name, receive_min, receive_sum / receive_count, receive_max, receive_count,
