@@ -74,6 +74,9 @@ retrain or transmit reset, and then until its receiver is aligned.
 - After its receiver goes up a side still sends 128 TRAIN2 or TRAIN2R words, and only then IDLE
   and frames. Without this tail the side that goes up first could stop training before the
   other side has seen its 64 words.
+- A side goes back to TRAIN1 when its receiver is no longer up while it sends its tail or after.
+  Only a receive reset can cause this, and the TRAIN1 words make the peer retrain at once instead
+  of waiting for frames that cannot come.
 - A side sends TRAIN2R from its core reset until it has received a frame with a good CRC-32
   while up. The peer can only send a frame after it has gone up, which needs 64 of our
   TRAIN2R words, so it has applied our reset by then.
@@ -81,6 +84,11 @@ retrain or transmit reset, and then until its receiver is aligned.
 
 Once up, TRAIN2 and TRAIN2R words between frames are ignored (they are the tail of the peer's
 training). Four consecutive TRAIN1 words between frames mean that the peer is retraining.
+
+The peer must receive our first frame within 2 us of going up. It goes up at the end of its own
+tail, by which time our receiver has seen its 64 words. What follows is our tail (128 words,
+0.85 us), a few core cycles to take the port up and the NULL frame sent at link up, about 1.2 us
+in all.
 
 Frames
 ------
@@ -242,14 +250,19 @@ TRAIN2R from peer   Sequence numbers, replay buffer and credits go back to their
                     and ``peer_reset`` pulses. Our unacknowledged messages are discarded.
 ==================  ===============================================================================
 
-``rst_rx`` and ``rst_tx`` are asynchronous requests, synchronized inside, and each also runs the gearbox
-start-up of its direction again. ``rst_core`` is synchronous to ``clk_core``. No port accepts a transfer while
-the logic behind it is in reset. ``rsp_ready``, ``blk_ready`` and ``rx_valid`` are flops cleared by ``rst_core``
-itself, so they are low from its first cycle. The line logic takes its reset through a register and registers its
-outputs, so a frame whose end was received just before ``rx_rst`` can still reach the receive buffer, and a
-frame start can still reach the line, up to the third clock edge after the reset rises. The transmit side
-empties its FIFO while in reset, which loses nothing, because the replay buffer keeps every unacknowledged
-frame.
+``rst_rx`` and ``rst_tx`` are asynchronous requests, synchronized inside, and each also runs the gearbox start-up
+of its direction again. ``rst_core`` is synchronous to ``clk_core``. No port accepts a transfer while the logic
+behind it is in reset. ``rsp_ready``, ``blk_ready`` and ``rx_valid`` are flops cleared by ``rst_core`` itself, so
+they are low from its first cycle. The gearbox start-up stops the divided clock of a direction while it holds that
+domain in reset, so the line logic may see no clock edge during the whole reset. The receiver's aligned, up and
+fault flags and the transmitter's up flag are therefore cleared by the domain reset itself, and the transmit side
+and the core see a line domain in reset as not up within three of their own cycles. Otherwise a receive reset longer
+than the down time and the first 256 TRAIN1 words (about 3.7 us) would leave the old flags standing, the transmit
+side would finish its training on them and the peer would go up while our receiver was still in reset. The line
+logic takes its reset through a register and registers its outputs, so a frame whose end was received just before
+``rx_rst`` can still reach the receive buffer, and a frame start can still reach the line, up to the third clock
+edge after the reset rises. The transmit side empties its FIFO while in reset, which loses nothing, because the
+replay buffer keeps every unacknowledged frame.
 
 Simulation-only assertions in the RTL stop a run when any of this is broken:
 
@@ -485,8 +498,9 @@ credit              the host holds its credits 30 us: a credit stall is counted 
                     must be held back
 clockstop           the model's clock stops for 3 us and 0.8 us in traffic: the link is down
                     within 2 us, exactly one clock loss and at least one retrain are counted
-rst_rx, rst_tx      each reset alone for 0.2 us and 3 us in traffic, a reply offered in the first
-                    cycle after each reset ends, two retrains counted
+rst_rx, rst_tx      each reset alone for 0.2 us, 3 us and 8 us in traffic, a reply offered in the
+                    first cycle after each reset ends, three retrains counted; ``rst_rx`` once
+                    more for 8 us during our training tail, once the peer's receiver is up
 rst_core            core reset while a reply is being taken and a message waits at ``rx_valid``:
                     nothing shown as transferred during the reset or in the four cycles after,
                     the model sees two TRAIN2R resets (start and reset)
@@ -505,7 +519,8 @@ In every test a monitor checks the start-up order at the primitives of both dire
 DDR element resets may fall only while STOP is high and the edge clock has had no edge for 10 ns, STOP may fall
 only after every one of those resets, and the domain reset may fall only after that. A domain release counts as
 a start only when a legal reset release came before it. At the end no primitive model may have flagged a reset
-released while its clock ran.
+released while its clock ran. A second monitor checks that the peer receives a good frame from the port within
+2 us of each time it goes up, and the summary line gives the longest wait.
 
 A second testbench (``tb_prims``) checks the primitive models on their own: PLL output
 frequencies, the CLKOS phase offset and the lock delay, DELAYF taps, a serializer to
@@ -548,6 +563,8 @@ no gearbox restart at a retrain                          startup: one start each
 ``rsp_ready`` cleared synchronously by ``rst_core``     rst_core: assertion, transfer during the core reset
 receiver writes its buffer while held                    rst_rx: assertion, frame written in reset
 start of frame placed during training and reset          rst_tx: assertion, frame sent in reset
+receiver status flags cleared only on a clock edge       rst_rx: peer up for 2 us without a frame
+transmit tail and up state blind to the receiver         rst_rx: peer up for 2 us without a frame
 =======================================================  ==================================================
 
 Not covered: the transmit underrun path (the FIFO never ran dry), dynamic DELAYF moves, lane

@@ -30,7 +30,10 @@ module nd_link_rx
   // Reset and training requests meet in one register to keep them off the logic paths.
   logic hold;
 
-  always_ff @(posedge clk) hold <= rst || train_request;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) hold <= 1'b1;
+    else     hold <= train_request;
+  end
 
   // INPUT REGISTER AND WORD CLASSES
   logic [15:0] word;
@@ -76,8 +79,6 @@ module nd_link_rx
     end
   end
 
-  always_ff @(posedge clk) aligned <= &lane_locked && !hold;
-
   // FRAMING STATE
   localparam logic [2:0] RX_TRAIN   = 3'd0;
   localparam logic [2:0] RX_MARKER  = 3'd1;
@@ -116,13 +117,11 @@ module nd_link_rx
     crc_error    <= 1'b0;
     header_error <= 1'b0;
     overflow     <= 1'b0;
-    up <= state != RX_TRAIN && state != RX_MARKER && !hold;
 
     if (hold) begin
       state           <= RX_TRAIN;
       train_run       <= '0;
       peer_reset_seen <= 1'b0;
-      fault           <= 1'b0;
       header_errors   <= '0;
       skip_left       <= '0;
       train1_run      <= '0;
@@ -138,12 +137,7 @@ module nd_link_rx
       header_errors <= header_errors + 1'b1;
       skip_left     <= 7'(2 * MAX_LEN + 1);
       fifo_rewind   <= 1'b1;
-      if (header_errors == 3'(HEADER_ERRORS - 1)) begin
-        fault <= 1'b1;
-        state <= RX_FAULT;
-      end else begin
-        state <= RX_HUNT;
-      end
+      state         <= (header_errors == 3'(HEADER_ERRORS - 1)) ? RX_FAULT : RX_HUNT;
     end else begin
       check_pending <= 1'b0;
       if (check_pending) begin
@@ -178,17 +172,11 @@ module nd_link_rx
           if (is_sof) begin
             state <= RX_HEADER;
           end else if (is_train1) begin
-            if (train1_run == 3'(HEADER_ERRORS - 1)) begin
-              fault <= 1'b1;
-              state <= RX_FAULT;
-            end
+            if (train1_run == 3'(HEADER_ERRORS - 1)) state <= RX_FAULT;
           end else if (!is_idle && !is_train2 && skip_left == '0) begin
             header_error  <= 1'b1;
             header_errors <= header_errors + 1'b1;
-            if (header_errors == 3'(HEADER_ERRORS - 1)) begin
-              fault <= 1'b1;
-              state <= RX_FAULT;
-            end
+            if (header_errors == 3'(HEADER_ERRORS - 1)) state <= RX_FAULT;
           end
         end
 
@@ -219,6 +207,22 @@ module nd_link_rx
 
         default: state <= RX_FAULT;
       endcase
+    end
+  end
+
+  // STATUS
+  // The gearbox start-up stops the divided clock while it holds this domain in reset, so the status flops are
+  // cleared by the reset itself. Left standing, they would tell the transmit side and the core that a receiver
+  // in reset is still aligned and up.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      aligned <= 1'b0;
+      up      <= 1'b0;
+      fault   <= 1'b0;
+    end else begin
+      aligned <= &lane_locked && !hold;
+      up      <= state != RX_TRAIN && state != RX_MARKER && !hold;
+      fault   <= state == RX_FAULT && !hold;
     end
   end
 

@@ -23,7 +23,10 @@ module nd_link_tx
   // Reset and training requests meet in one register to keep them off the logic paths.
   logic hold;
 
-  always_ff @(posedge clk) hold <= rst || train_request;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) hold <= 1'b1;
+    else     hold <= train_request;
+  end
 
   // TRAINING STATE
   localparam logic [1:0] TX_TRAIN1 = 2'd0;
@@ -37,8 +40,16 @@ module nd_link_tx
 
   assign train2_word = reset_flag ? WORD_TRAIN2R : WORD_TRAIN2;
 
+  // The divided clock is stopped while the gearbox start-up holds this domain in reset, so up is cleared by the
+  // reset itself and never reaches the core from a transmitter in reset.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) up <= 1'b0;
+    else     up <= state == TX_UP && !hold;
+  end
+
+  // A receiver that is no longer up sends the transmitter from its tail or the up state back to TRAIN1, so the
+  // peer retrains with us rather than wait, up, for frames that cannot come.
   always_ff @(posedge clk) begin
-    up <= state == TX_UP && !hold;
     if (hold) begin
       state       <= TX_TRAIN1;
       train_count <= '0;
@@ -59,6 +70,10 @@ module nd_link_tx
         end
         default: ;
       endcase
+      if ((state == TX_TAIL || state == TX_UP) && !rx_up) begin
+        state       <= TX_TRAIN1;
+        train_count <= '0;
+      end
     end
   end
 

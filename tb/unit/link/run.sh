@@ -40,6 +40,12 @@ if [ "${1:-}" = planted ]; then
     case (state)"
     "frame_start_in_reset%rst_tx%nd_link_tx.sv%placed_word <= (state == TX_TRAIN1) ? WORD_TRAIN1 : train2_word;%placed_word <= WORD_SOF;"
     "grant_in_last_up_cycle%withdraw%nd_link_ctrl.sv%assign accept_open = link_state == LINK_UP && !go_down && accept_idle%assign accept_open = link_state == LINK_UP && accept_idle"
+    "receiver_status_kept_in_reset%rst_rx%nd_link_rx.sv%  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      aligned <= 1'b0;%  always_ff @(posedge clk) begin
+    if (rst) begin
+      aligned <= 1'b0;"
+    "tail_ignores_receiver%rst_rx%nd_link_tx.sv%      if ((state == TX_TAIL || state == TX_UP) && !rx_up) begin%      if (1'b0) begin"
   )
   for fault in "${faults[@]}"; do
     IFS='%' read -r -d '' name test file before after <<< "$fault"
@@ -124,7 +130,7 @@ for simulator in $simulators; do
       check verilator_prims sh -c "verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_prims \
                                        -Mdir '$out/verilator_prims' -o tb '$here/tb_prims.sv' $(echo $prims) &&
                                      timeout 600 '$out/verilator_prims/tb' | tee /dev/stderr | grep -q '^PASS prims'"
-      if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_nd_link_port \
+      if ! verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style --top-module tb_nd_link_port \
            -Mdir "$out/verilator" -o tb $packages $tb $modules > "$out/verilator_build.log" 2>&1; then
         echo "FAIL  verilator build (see $out/verilator_build.log)"
         failed=$((failed + 1))
