@@ -91,9 +91,11 @@ module nd_link_rx
 
   logic [2:0]  state;
   logic [6:0]  train_run;
+  logic        train_run_last;     // train_run at its final count
   logic        peer_reset_seen;
   logic [2:0]  header_index;
   logic [6:0]  payload_left;
+  logic        payload_last;       // payload_left is 1
   logic [5:0]  frame_len;
   logic [15:0] held_half;
   logic        half_odd;
@@ -103,12 +105,19 @@ module nd_link_rx
   logic        crc_hi_match, crc_lo_match;
   logic [2:0]  header_errors;
   logic [6:0]  skip_left;          // words of a frame whose header failed
+  logic        skipping;           // skip_left is not zero
+  logic        room;               // receive buffer not full, a cycle old
   logic [2:0]  train1_run;
 
   logic        header_good, check_pending;
   logic [31:0] crc32_final;
 
   assign crc32_final = ~crc32;
+
+  // The state logic reads one-bit flags kept beside the counters instead of comparing the counters, which keeps
+  // it within the receive clock. The buffer's zero test is a cycle old, which is safe at the marker because this
+  // side writes nothing while it trains and only its own writes take space.
+  always_ff @(posedge clk) room <= fifo_free != '0;
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -121,9 +130,11 @@ module nd_link_rx
     if (hold) begin
       state           <= RX_TRAIN;
       train_run       <= '0;
+      train_run_last  <= 1'b0;
       peer_reset_seen <= 1'b0;
       header_errors   <= '0;
       skip_left       <= '0;
+      skipping        <= 1'b0;
       train1_run      <= '0;
       fifo_rewind     <= 1'b1;
       check_pending   <= 1'b0;
@@ -136,6 +147,7 @@ module nd_link_rx
       header_error  <= 1'b1;
       header_errors <= header_errors + 1'b1;
       skip_left     <= 7'(2 * MAX_LEN + 1);
+      skipping      <= 1'b1;
       fifo_rewind   <= 1'b1;
       state         <= (header_errors == 3'(HEADER_ERRORS - 1)) ? RX_FAULT : RX_HUNT;
     end else begin
@@ -143,24 +155,28 @@ module nd_link_rx
       if (check_pending) begin
         header_errors <= '0;
         skip_left     <= '0;
-      end else if (skip_left != '0) begin
+        skipping      <= 1'b0;
+      end else if (skipping) begin
         skip_left <= skip_left - 1'b1;
+        skipping  <= skip_left != 7'd1;
       end
       case (state)
 
         // TRAINING
         RX_TRAIN: begin
           if (aligned && is_train2) begin
-            train_run <= train_run + 1'b1;
+            train_run      <= train_run + 1'b1;
+            train_run_last <= train_run == 7'(TRAIN_COUNT - 2);
             if (is_train2r) peer_reset_seen <= 1'b1;
-            if (train_run == 7'(TRAIN_COUNT - 1)) state <= RX_MARKER;
+            if (train_run_last) state <= RX_MARKER;
           end else begin
-            train_run <= '0;
+            train_run      <= '0;
+            train_run_last <= 1'b0;
           end
         end
 
         RX_MARKER: begin
-          if (fifo_free != '0) begin
+          if (room) begin
             fifo_commit <= 1'b1;
             state       <= RX_HUNT;
           end
@@ -173,7 +189,7 @@ module nd_link_rx
             state <= RX_HEADER;
           end else if (is_train1) begin
             if (train1_run == 3'(HEADER_ERRORS - 1)) state <= RX_FAULT;
-          end else if (!is_idle && !is_train2 && skip_left == '0) begin
+          end else if (!is_idle && !is_train2 && !skipping) begin
             header_error  <= 1'b1;
             header_errors <= header_errors + 1'b1;
             if (header_errors == 3'(HEADER_ERRORS - 1)) state <= RX_FAULT;
@@ -188,7 +204,7 @@ module nd_link_rx
           end
         end
 
-        RX_PAYLOAD: if (payload_left == 7'd1) state <= RX_CRC_HI;
+        RX_PAYLOAD: if (payload_last) state <= RX_CRC_HI;
 
         RX_CRC_HI: state <= RX_CRC_LO;
 
@@ -233,7 +249,7 @@ module nd_link_rx
     fifo_write <= 1'b0;
     case (state)
       RX_MARKER: begin
-        fifo_write <= fifo_free != '0;
+        fifo_write <= room;
         fifo_data  <= {ENTRY_MARKER, 29'd0, train_epoch, peer_reset_seen};
       end
       RX_HUNT: begin
@@ -259,12 +275,14 @@ module nd_link_rx
         end else begin
           header_good  <= (word == crc16) && (frame_len <= 6'(MAX_LEN));
           payload_left <= {frame_len, 1'b0};
+          payload_last <= 1'b0;
         end
       end
       RX_PAYLOAD: begin
         crc32        <= crc32_step(crc32, word);
         half_odd     <= ~half_odd;
         payload_left <= payload_left - 1'b1;
+        payload_last <= payload_left == 7'd2;
         if (!half_odd) begin
           held_half <= word;
         end else begin
