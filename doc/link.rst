@@ -438,20 +438,23 @@ gearboxes, ECLKSYNCB, CLKDIVF and DELAYF cells need I/O sites, so the run covers
 The full ``nd_link_port`` with its primitives was synthesized separately and maps to 4 IDDRX2F,
 5 ODDRX2F, 5 DELAYF, 2 ECLKSYNCB and 2 CLKDIVF. Targets are a third above the clocks.
 
-With the gearbox start-up and the registered core ports (commit da2406a, ``scripts/ooc.sh link 1 2``):
+With the status flags cleared by the line resets and the receiver's one-bit flags (commit 207d2e7,
+``scripts/ooc.sh link 1 2``):
 
 ======  ===========  ===========  ===========
 Seed    rx_clk       tx_clk       clk_core
         (200 MHz)    (200 MHz)    (125 MHz)
 ======  ===========  ===========  ===========
-1       201.5 MHz    236.2 MHz    138.1 MHz
-2       213.5 MHz    215.4 MHz    140.3 MHz
+1       221.4 MHz    229.4 MHz    136.1 MHz
+2       223.7 MHz    236.4 MHz    135.1 MHz
 ======  ===========  ===========  ===========
 
-Seeds 3 and 4 were not run. The unit takes 1779 LUT4, 260 CCU2C, 36 TRELLIS_DPR16X4 for the transmit
-FIFO, 1599 flip-flops and 4 DP16KD, against the plan's 2400 LUTs and 6 block RAMs per port. Before the
-start-up sequences, the port registers and the received-word slice it had 1334 flip-flops. The register
-packets named in the plan are not part of this unit.
+Seeds 3 and 4 were not run. The same command on the tree before these changes (cf8f929) gave 207.3, 222.1
+and 140.4 MHz on seed 1 and 198.1, 217.8 and 137.7 MHz on seed 2, so its receive clock missed 200 MHz on
+seed 2 (da2406a had given 201.5 and 213.5 MHz). The unit takes 1769 LUT4, 264 CCU2C, 36 TRELLIS_DPR16X4
+for the transmit FIFO, 1603 flip-flops and 4 DP16KD, against the plan's 2400 LUTs and 6 block RAMs per
+port. Before the start-up sequences, the port registers and the received-word slice it had 1334
+flip-flops. The register packets named in the plan are not part of this unit.
 
 Reaching these figures took these changes, in this order:
 
@@ -464,7 +467,9 @@ Reaching these figures took these changes, in this order:
 - pointers are converted from Gray code into registers, and emptiness, counts and free space
   are registered,
 - acknowledges are checked and applied in two further cycles,
-- status levels that cross domains come from registers.
+- status levels that cross domains come from registers,
+- the receiver's state logic reads one-bit flags kept beside its training, payload and skip
+  counters, and a registered "not full" of the receive buffer, instead of comparing them.
 
 Verification
 ------------
@@ -520,7 +525,8 @@ DDR element resets may fall only while STOP is high and the edge clock has had n
 only after every one of those resets, and the domain reset may fall only after that. A domain release counts as
 a start only when a legal reset release came before it. At the end no primitive model may have flagged a reset
 released while its clock ran. A second monitor checks that the peer receives a good frame from the port within
-2 us of each time it goes up, and the summary line gives the longest wait.
+2 us of each time it goes up, and the summary line gives the longest wait. Over every test in both simulators
+the longest was 740 ns (``rst_core`` under Icarus, commit 207d2e7).
 
 A second testbench (``tb_prims``) checks the primitive models on their own: PLL output
 frequencies, the CLKOS phase offset and the lock delay, DELAYF taps, a serializer to
