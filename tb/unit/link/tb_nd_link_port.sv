@@ -589,12 +589,15 @@ module tb_nd_link_port;
   end
 
   // SILENCE AFTER LINK UP
-  // Every time the peer goes up it must take a good frame from the port within the bound of the link
-  // document, which the port's NULL at link up meets with room to spare.
+  // Every time the peer goes up it must have taken a good frame from the port since its receiver went up, or take
+  // one within the bound of the link document. A frame can come first when the port goes up before the peer.
   localparam real UP_SILENCE_NS = 2000.0;
 
   int  peer_ups;
+  int  frames_at_peer_receiver_up;
   real longest_up_silence;
+
+  always @(posedge peer.rx_up) frames_at_peer_receiver_up = peer.stat_frames;
 
   initial begin
     forever begin
@@ -602,7 +605,7 @@ module tb_nd_link_port;
       int      frames_before;
       @(posedge peer.link_up);
       up_time       = $realtime;
-      frames_before = peer.stat_frames;
+      frames_before = frames_at_peer_receiver_up;
       peer_ups++;
       while (peer.link_up && peer.stat_frames == frames_before && $realtime - up_time <= UP_SILENCE_NS) #10;
       if (peer.stat_frames != frames_before) begin
