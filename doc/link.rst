@@ -85,8 +85,9 @@ retrain or transmit reset, and then until its receiver is aligned.
 Once up, TRAIN2 and TRAIN2R words between frames are ignored (they are the tail of the peer's
 training). Four consecutive TRAIN1 words between frames mean that the peer is retraining.
 
-The peer must receive our first frame within 2 us of going up. It goes up at the end of its own
-tail, by which time our receiver has seen its 64 words. What follows is our tail (128 words,
+After each training our first frame must reach the peer no later than 2 us after the peer goes
+up, and it arrives before that when we go up first. The peer goes up at the end of its own tail,
+by which time our receiver has seen its 64 words. What can follow is our tail (128 words,
 0.85 us), a few core cycles to take the port up and the NULL frame sent at link up, about 1.2 us
 in all.
 
@@ -520,13 +521,13 @@ drift_slow,         in steps of 50 ppm
 drift_sweep
 ==================  ==============================================================================
 
-In every test a monitor checks the start-up order at the primitives of both directions. The CLKDIVF and
-DDR element resets may fall only while STOP is high and the edge clock has had no edge for 10 ns, STOP may fall
-only after every one of those resets, and the domain reset may fall only after that. A domain release counts as
-a start only when a legal reset release came before it. At the end no primitive model may have flagged a reset
-released while its clock ran. A second monitor checks that the peer receives a good frame from the port within
-2 us of each time it goes up, and the summary line gives the longest wait. Over every test in both simulators
-the longest was 740 ns (``rst_core`` under Icarus, commit 207d2e7).
+In every test a monitor checks the start-up order at the primitives of both directions. The CLKDIVF and DDR element
+resets may fall only while STOP is high and the edge clock has had no edge for 10 ns, STOP may fall only after
+every one of those resets, and the domain reset may fall only after that. A domain release counts as a start only
+when a legal reset release came before it. At the end no primitive model may have flagged a reset released while
+its clock ran. A second monitor checks that each time the peer goes up it has received a good frame from the port
+since its receiver went up, or receives one within 2 us, and the summary line gives the longest wait. Over every
+test in both simulators the longest was 380 ns (commit aaf1fec).
 
 A second testbench (``tb_prims``) checks the primitive models on their own: PLL output
 frequencies, the CLKOS phase offset and the lock delay, DELAYF taps, a serializer to
