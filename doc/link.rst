@@ -74,6 +74,9 @@ retrain or transmit reset, and then until its receiver is aligned.
 - After its receiver goes up a side still sends 128 TRAIN2 or TRAIN2R words, and only then IDLE
   and frames. Without this tail the side that goes up first could stop training before the
   other side has seen its 64 words.
+- A side goes back to TRAIN1 when its receiver is no longer up while it sends its tail or after.
+  Only a receive reset can cause this, and the TRAIN1 words make the peer retrain at once instead
+  of waiting for frames that cannot come.
 - A side sends TRAIN2R from its core reset until it has received a frame with a good CRC-32
   while up. The peer can only send a frame after it has gone up, which needs 64 of our
   TRAIN2R words, so it has applied our reset by then.
@@ -81,6 +84,12 @@ retrain or transmit reset, and then until its receiver is aligned.
 
 Once up, TRAIN2 and TRAIN2R words between frames are ignored (they are the tail of the peer's
 training). Four consecutive TRAIN1 words between frames mean that the peer is retraining.
+
+After each training our first frame must reach the peer no later than 2 us after the peer goes
+up, and it arrives before that when we go up first. The peer goes up at the end of its own tail,
+by which time our receiver has seen its 64 words. What can follow is our tail (128 words,
+0.85 us), a few core cycles to take the port up and the NULL frame sent at link up, about 1.2 us
+in all.
 
 Frames
 ------
@@ -242,14 +251,19 @@ TRAIN2R from peer   Sequence numbers, replay buffer and credits go back to their
                     and ``peer_reset`` pulses. Our unacknowledged messages are discarded.
 ==================  ===============================================================================
 
-``rst_rx`` and ``rst_tx`` are asynchronous requests, synchronized inside, and each also runs the gearbox
-start-up of its direction again. ``rst_core`` is synchronous to ``clk_core``. No port accepts a transfer while
-the logic behind it is in reset. ``rsp_ready``, ``blk_ready`` and ``rx_valid`` are flops cleared by ``rst_core``
-itself, so they are low from its first cycle. The line logic takes its reset through a register and registers its
-outputs, so a frame whose end was received just before ``rx_rst`` can still reach the receive buffer, and a
-frame start can still reach the line, up to the third clock edge after the reset rises. The transmit side
-empties its FIFO while in reset, which loses nothing, because the replay buffer keeps every unacknowledged
-frame.
+``rst_rx`` and ``rst_tx`` are asynchronous requests, synchronized inside, and each also runs the gearbox start-up
+of its direction again. ``rst_core`` is synchronous to ``clk_core``. No port accepts a transfer while the logic
+behind it is in reset. ``rsp_ready``, ``blk_ready`` and ``rx_valid`` are flops cleared by ``rst_core`` itself, so
+they are low from its first cycle. The gearbox start-up stops the divided clock of a direction while it holds that
+domain in reset, so the line logic may see no clock edge during the whole reset. The receiver's aligned, up and
+fault flags and the transmitter's up flag are therefore cleared by the domain reset itself, and the transmit side
+and the core see a line domain in reset as not up within three of their own cycles. Otherwise a receive reset longer
+than the down time and the first 256 TRAIN1 words (about 3.7 us) would leave the old flags standing, the transmit
+side would finish its training on them and the peer would go up while our receiver was still in reset. The line
+logic takes its reset through a register and registers its outputs, so a frame whose end was received just before
+``rx_rst`` can still reach the receive buffer, and a frame start can still reach the line, up to the third clock
+edge after the reset rises. The transmit side empties its FIFO while in reset, which loses nothing, because the
+replay buffer keeps every unacknowledged frame.
 
 Simulation-only assertions in the RTL stop a run when any of this is broken:
 
@@ -425,20 +439,23 @@ gearboxes, ECLKSYNCB, CLKDIVF and DELAYF cells need I/O sites, so the run covers
 The full ``nd_link_port`` with its primitives was synthesized separately and maps to 4 IDDRX2F,
 5 ODDRX2F, 5 DELAYF, 2 ECLKSYNCB and 2 CLKDIVF. Targets are a third above the clocks.
 
-With the gearbox start-up and the registered core ports (commit da2406a, ``scripts/ooc.sh link 1 2``):
+With the status flags cleared by the line resets and the receiver's one-bit flags (commit 207d2e7,
+``scripts/ooc.sh link 1 2``):
 
 ======  ===========  ===========  ===========
 Seed    rx_clk       tx_clk       clk_core
         (200 MHz)    (200 MHz)    (125 MHz)
 ======  ===========  ===========  ===========
-1       201.5 MHz    236.2 MHz    138.1 MHz
-2       213.5 MHz    215.4 MHz    140.3 MHz
+1       221.4 MHz    229.4 MHz    136.1 MHz
+2       223.7 MHz    236.4 MHz    135.1 MHz
 ======  ===========  ===========  ===========
 
-Seeds 3 and 4 were not run. The unit takes 1779 LUT4, 260 CCU2C, 36 TRELLIS_DPR16X4 for the transmit
-FIFO, 1599 flip-flops and 4 DP16KD, against the plan's 2400 LUTs and 6 block RAMs per port. Before the
-start-up sequences, the port registers and the received-word slice it had 1334 flip-flops. The register
-packets named in the plan are not part of this unit.
+Seeds 3 and 4 were not run. The same command on the tree before these changes (cf8f929) gave 207.3, 222.1
+and 140.4 MHz on seed 1 and 198.1, 217.8 and 137.7 MHz on seed 2, so its receive clock missed 200 MHz on
+seed 2 (da2406a had given 201.5 and 213.5 MHz). The unit takes 1769 LUT4, 264 CCU2C, 36 TRELLIS_DPR16X4
+for the transmit FIFO, 1603 flip-flops and 4 DP16KD, against the plan's 2400 LUTs and 6 block RAMs per
+port. Before the start-up sequences, the port registers and the received-word slice it had 1334
+flip-flops. The register packets named in the plan are not part of this unit.
 
 Reaching these figures took these changes, in this order:
 
@@ -451,7 +468,9 @@ Reaching these figures took these changes, in this order:
 - pointers are converted from Gray code into registers, and emptiness, counts and free space
   are registered,
 - acknowledges are checked and applied in two further cycles,
-- status levels that cross domains come from registers.
+- status levels that cross domains come from registers,
+- the receiver's state logic reads one-bit flags kept beside its training, payload and skip
+  counters, and a registered "not full" of the receive buffer, instead of comparing them.
 
 Verification
 ------------
@@ -485,8 +504,9 @@ credit              the host holds its credits 30 us: a credit stall is counted 
                     must be held back
 clockstop           the model's clock stops for 3 us and 0.8 us in traffic: the link is down
                     within 2 us, exactly one clock loss and at least one retrain are counted
-rst_rx, rst_tx      each reset alone for 0.2 us and 3 us in traffic, a reply offered in the first
-                    cycle after each reset ends, two retrains counted
+rst_rx, rst_tx      each reset alone for 0.2 us, 3 us and 8 us in traffic, a reply offered in the
+                    first cycle after each reset ends, three retrains counted; ``rst_rx`` once
+                    more for 8 us during our training tail, once the peer's receiver is up
 rst_core            core reset while a reply is being taken and a message waits at ``rx_valid``:
                     nothing shown as transferred during the reset or in the four cycles after,
                     the model sees two TRAIN2R resets (start and reset)
@@ -501,11 +521,13 @@ drift_slow,         in steps of 50 ppm
 drift_sweep
 ==================  ==============================================================================
 
-In every test a monitor checks the start-up order at the primitives of both directions. The CLKDIVF and
-DDR element resets may fall only while STOP is high and the edge clock has had no edge for 10 ns, STOP may fall
-only after every one of those resets, and the domain reset may fall only after that. A domain release counts as
-a start only when a legal reset release came before it. At the end no primitive model may have flagged a reset
-released while its clock ran.
+In every test a monitor checks the start-up order at the primitives of both directions. The CLKDIVF and DDR element
+resets may fall only while STOP is high and the edge clock has had no edge for 10 ns, STOP may fall only after
+every one of those resets, and the domain reset may fall only after that. A domain release counts as a start only
+when a legal reset release came before it. At the end no primitive model may have flagged a reset released while
+its clock ran. A second monitor checks that each time the peer goes up it has received a good frame from the port
+since its receiver went up, or receives one within 2 us, and the summary line gives the longest wait. Over every
+test in both simulators the longest was 380 ns (commit aaf1fec).
 
 A second testbench (``tb_prims``) checks the primitive models on their own: PLL output
 frequencies, the CLKOS phase offset and the lock delay, DELAYF taps, a serializer to
@@ -548,6 +570,8 @@ no gearbox restart at a retrain                          startup: one start each
 ``rsp_ready`` cleared synchronously by ``rst_core``     rst_core: assertion, transfer during the core reset
 receiver writes its buffer while held                    rst_rx: assertion, frame written in reset
 start of frame placed during training and reset          rst_tx: assertion, frame sent in reset
+receiver status flags cleared only on a clock edge       rst_rx: peer up for 2 us without a frame
+transmit tail and up state blind to the receiver         rst_rx: peer up for 2 us without a frame
 =======================================================  ==================================================
 
 Not covered: the transmit underrun path (the FIFO never ran dry), dynamic DELAYF moves, lane
