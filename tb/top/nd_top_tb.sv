@@ -153,6 +153,42 @@ module nd_top_tb;
     end
   end
 
+  // FIRST FRAME AFTER A LINK COMES UP
+  // Every time a SoC's link comes up, the FPGA's first frame since the SoC's receiver went up must have reached it
+  // already or reach it within the 2 us that the link document allows.
+  localparam longint UP_SILENCE_PS = 2000000;
+
+  longint longest_up_silence_ps [2];
+
+  task automatic watch_up_silence(input int host);
+    bit     was_up, was_receiving, waiting, up, receiving;
+    int     frames, frames_before;
+    longint up_ps;
+    forever begin
+      #10000;
+      up        = host == 0 ? soc0.link.link_up : soc1.link.link_up;
+      receiving = host == 0 ? soc0.link.rx_up : soc1.link.rx_up;
+      frames    = host == 0 ? soc0.link.stat_frames : soc1.link.stat_frames;
+      if (receiving && !was_receiving) frames_before = frames;
+      if (up && !was_up) begin
+        up_ps   = now_ps();
+        waiting = 1'b1;
+      end
+      if (waiting && (!up || frames != frames_before)) begin
+        waiting = 1'b0;
+        if (up && now_ps() - up_ps > longest_up_silence_ps[host]) longest_up_silence_ps[host] = now_ps() - up_ps;
+      end else if (waiting && now_ps() - up_ps > UP_SILENCE_PS) begin
+        waiting = 1'b0;
+        fail(now_ps(), $sformatf("link %0d up since %0d ps without a frame from the FPGA", host, up_ps));
+      end
+      was_up        = up;
+      was_receiving = receiving;
+    end
+  endtask
+
+  initial watch_up_silence(0);
+  initial watch_up_silence(1);
+
   // LOOKUP PATH THROUGH THE IMAGE
   // Every LOOKUP is stamped where it crosses a unit boundary of nd_top, and the shards' fills are followed, so the
   // SoC models can split the latency of cached lookups and leave out misses. A lookup counts as cached when no
@@ -383,6 +419,8 @@ module nd_top_tb;
     $display("RESULT link1 crc %0d header %0d retrains %0d replays %0d duplicates %0d lost %0d",
              soc1.link.stat_crc_errors, soc1.link.stat_header_errors, soc1.link.stat_retrains,
              soc1.link.stat_replays, soc1.link.stat_duplicates, soc1.link.stat_lost);
+    $display("RESULT link_first_frame_max_us %0.3f %0.3f", real'(longest_up_silence_ps[0]) / 1.0e6,
+             real'(longest_up_silence_ps[1]) / 1.0e6);
     $display("RESULT sdram_violations %0d %0d %0d %0d", sdram0.violations, sdram1.violations, sdram2.violations,
              sdram3.violations);
     $display("RESULT channel_recoveries %0d %0d %0d %0d", channel_recoveries[0], channel_recoveries[1],
