@@ -11,7 +11,8 @@ from .store import DurableStore, newer
 
 INFINITY = float("inf")
 HANDLE_MARGIN = 1_000_000       # ps, a row freed this shortly before a DEREFERENCE may still look taken
-FREED_MARGIN = 100_000_000      # ps, an era that ends this soon after a removal is acknowledged owes no FREED
+FREED_MARGIN = 100_000_000      # ps, a FREED not cancelled is read out this soon after its acknowledgement
+FREED_MATCH = (1 << 48) - 1     # fingerprint bits the shard compares to cancel a FREED
 RESEND_MARGIN = 100_000_000     # ps, the same for a flush or fill that a port loss must send again
 COUNTER_LAG = 10_000_000        # ps, an event reaches its counter within 10 us
 LINK_MARGIN = 1_000_000         # ps, how far the record's link events may lag the frames around them
@@ -167,6 +168,16 @@ class FlushImage:
         return (self.page.bucket, self.page.session, self.page.version)
 
 
+class Removal:
+    """A zero-count removal and the inserts that follow it in its page, up to the next removal of its entry."""
+
+    def __init__(self, image, fp, extent, inserts):
+        self.image = image
+        self.fp = fp
+        self.extent = extent
+        self.inserts = inserts
+
+
 class Fill:
     def __init__(self, port, tag, bucket, request_time, first):
         self.port = port
@@ -249,6 +260,7 @@ class PageRun:
         other.page = self.page.copy() if self.page is not None else None
         other.changes = [change.clone() for change in self.changes]
         other.removals = list(self.removals)
+        other.inserts = list(self.inserts)
         return other
 
     def __init__(self, bucket):
@@ -264,7 +276,8 @@ class PageRun:
         self.included = 0
         self.epoch = None
         self.epoch_low = None           # stamp of the change that set the epoch of the last image, or one before
-        self.removals = []              # (image, fp, extent)
+        self.removals = []              # (image, fp, extent, inserts before it)
+        self.inserts = []               # REFERENCEs that inserted an entry, in replay order
         self.answered = []              # (stamp, time) of the page's immediate replies
 
 
@@ -995,7 +1008,7 @@ class Checker:
                      f"the page's previous {run.epoch} or up to {high - run.epoch_low} epochs after it (stamps "
                      f"{run.epoch_low} to {high})", image.chunks[0].event)
         for k in removed:
-            run.removals.append((image, run.page.fp(k), run.page.extent(k)))
+            run.removals.append((image, run.page.fp(k), run.page.extent(k), len(run.inserts)))
             run.page.remove(k)
         run.page.version = got.version
         run.page.set_header(era.session, got.epoch)
@@ -1047,6 +1060,8 @@ class Checker:
                 expected = applied(request.tag, result[1], result[2], stamp, result[3])
                 change = ChangeRecord(request, request.tag, +1, result[4], stamp, answered)
                 run.changes.append(change)
+                if result[3]:
+                    run.inserts.append(request)
         else:
             result = page.decrement(request.host, request.landed.tag, request.fp)
             if result[0] == "ERROR":
@@ -1108,7 +1123,11 @@ class Checker:
         changes = []
         for run in state.runs.values():
             changes.extend(run.changes)
-            era.removals.extend(run.removals)
+            for index, (image, fp, extent, position) in enumerate(run.removals):
+                following = [p for _, f, _, p in run.removals[index + 1:] if f == fp]
+                inserts = [r for r in run.inserts[position:min(following + [len(run.inserts)])]
+                           if (r.fp ^ fp) & FREED_MATCH == 0]
+                era.removals.append(Removal(image, fp, extent, inserts))
         changes.sort(key=lambda c: c.stamp)
         era.changes[shard] = changes
 
@@ -1152,13 +1171,12 @@ class Checker:
                 continue
             fp = words_fp(message.words[0:8])
             extent = message.words[8] << 32 | message.words[9]
-            owed = [r for r in era.removals if r[1] == fp and r[2] == extent]
+            owed = [r for r in era.removals if r.fp == fp and r.extent == extent and r.image.time < message.time]
             if not owed:
                 fail(f"FREED for fp {fp:x} without a removal of that entry", message.event)
-            image = owed[0][0]
-            acks = [m.time for e, m, b, s, v in self.flush_acks
-                    if e is era and (b, s, v) == image.key]
-            if not acks or min(acks) > message.time:
+            keys = {r.image.key for r in owed}
+            if not any(e is era and (b, s, v) in keys and m.time <= message.time
+                       for e, m, b, s, v in self.flush_acks):
                 fail("FREED sent before the removal flush was acknowledged", message.event)
 
     def check_notices(self, era):
@@ -1409,33 +1427,38 @@ class Checker:
 
     # FREED
     def check_freed_ports(self, era):
-        """FREED on every live port once per removal, and none after an insert has cancelled it."""
-        removals = sorted(era.removals, key=lambda r: r[0].time)
-        for index, (image, fp, extent) in enumerate(removals):
-            acks = [m.time for e, m, b, s, v in self.flush_acks if e is era and (b, s, v) == image.key]
+        """FREED on every live port once per removal, and none after an insert that cancels it."""
+        removals = sorted(era.removals, key=lambda r: r.image.time)
+        end = min(era.end, self.events[-1].time)
+        for index, removal in enumerate(removals):
+            fp, extent = removal.fp, removal.extent
+            acks = [m.time for e, m, b, s, v in self.flush_acks if e is era and (b, s, v) == removal.image.key]
             if not acks:
                 continue
             acked = min(acks)
-            later = [r[0].time for r in removals[index + 1:] if r[1] == fp and r[2] == extent]
+            later = [r.image.time for r in removals[index + 1:] if r.fp == fp and r.extent == extent]
             until = min(later + [INFINITY])
-            inserts = [r for r in era.requests if r.kind == C.REFERENCE and r.fp == fp and r.reply is not None and
-                       r.reply.type == C.APPLIED and r.reply.words[4] & 1 and image.time < r.reply.time <= acked]
             sent = [m for e, m in self.freed if e is era and acked <= m.time < until and
                     words_fp(m.words[0:8]) == fp and (m.words[8] << 32 | m.words[9]) == extent]
-            if inserts:
+
+            # Cancel before the acknowledgement
+            # An insert answered by the time the acknowledgement reached the port was applied before the merge
+            # that makes the FREED sendable, so it must have cancelled the FREED.
+            before = [r for r in removal.inserts if r.reply is not None and r.reply.time <= acked]
+            if before:
                 if sent:
-                    fail(f"FREED for fp {fp:x} after {inserts[0].name()} inserted it again before the removal "
-                         f"was acknowledged", sent[0].event)
+                    fail(f"FREED for fp {fp:x} after {before[0].name()} inserted it again before the removal "
+                         f"was acknowledged at {acked} ps", sent[0].event)
                 continue
 
-            # An insert after the acknowledgement still cancels a FREED that has not been read out for sending, so
-            # no FREED at all is legal once such an insert was answered within the time a FREED is owed in.
-            if not sent and any(r.kind == C.REFERENCE and r.fp == fp and r.reply is not None and
-                                r.reply.type == C.APPLIED and r.reply.words[4] & 1 and
-                                acked < r.reply.time <= min(until, acked + FREED_MARGIN) for r in era.requests):
+            # Cancel before the read-out
+            # A later insert cancels the FREED only while it has not been read out, and once read out it goes to
+            # every live port. Any insert that arrived within FREED_MARGIN may have come first.
+            if not sent and any(r.time < acked + FREED_MARGIN for r in removal.inserts):
                 continue
+
+            # Every live port
             # A port that goes down between the acknowledgement and the FREED on the other port owes none.
-            end = min(era.end, self.events[-1].time)
             first = min([m.time for m in sent] + [end])
             for port in (0, 1):
                 mine = [m for m in sent if m.host == port]

@@ -1,4 +1,4 @@
-from expected import build_page
+from expected import build_page, fp_to_words, make_fp
 from test_check import (BUCKET, EMPTY, EXTENT, FP, FP_WORDS, IMAGE, chunks, consistent_record, fp_hex, hexes, message,
                         run_checker)
 
@@ -137,12 +137,14 @@ def test_freed_missing_on_a_live_port_fails(tmp_path):
     assert code == 1 and "no FREED" in output and "live port 1" in output, output
 
 
-def reinsert_after_removal(insert_time):
-    """The removed FP inserted again by host 1 after the removal's acknowledgement, with no FREED sent, and the
-    power cut 150 us later."""
-    lines = [line for line in removal_record(freed_ports=()) if " store page " not in line]
-    lines.append(message(insert_time, 1, "rx", "REFERENCE", 0x0010, FP_WORDS + [EXTENT >> 32, EXTENT & 0xFFFFFFFF]))
-    lines.append(message(insert_time + 500, 1, "tx", "APPLIED", 0x0010, [EXTENT >> 32, EXTENT & 0xFFFFFFFF, 1, 4, 1]))
+def reinsert_after_removal(insert_time, reply_time=None, freed_ports=(), fp=FP):
+    """The removed FP inserted again by host 1, FREED sent on `freed_ports`, and the power cut at 150 us."""
+    if reply_time is None:
+        reply_time = insert_time + 500
+    lines = [line for line in removal_record(freed_ports=freed_ports) if " store page " not in line]
+    extent = [EXTENT >> 32, EXTENT & 0xFFFFFFFF]
+    lines.append(message(insert_time, 1, "rx", "REFERENCE", 0x0010, fp_to_words(fp) + extent))
+    lines.append(message(reply_time, 1, "tx", "APPLIED", 0x0010, extent + [1, 4, 1]))
     lines.append("150000000 power cut")
     lines.append(f"150000000 store page bucket={BUCKET:x} w={hexes(REMOVAL)}")
     return sorted(lines, key=lambda line: int(line.split()[0]))
@@ -156,6 +158,75 @@ def test_insert_after_the_acknowledgement_cancels_the_freed(tmp_path):
 def test_insert_long_after_the_acknowledgement_leaves_the_freed_owed(tmp_path):
     code, output = run_checker(tmp_path, reinsert_after_removal(120_000_000))
     assert code == 1 and "no FREED" in output, output
+
+
+# The removal's FLUSH_ACK reaches port 0 at 19,700 ps, and the removal flush starts at 19,200 ps.
+def test_insert_arriving_before_the_freed_is_due_cancels_it(tmp_path):
+    code, output = run_checker(tmp_path, reinsert_after_removal(100_019_000, 100_500_000))
+    assert code == 0, output
+
+
+def test_insert_arriving_after_the_freed_is_due_leaves_it_owed(tmp_path):
+    code, output = run_checker(tmp_path, reinsert_after_removal(100_020_000, 100_500_000))
+    assert code == 1 and "no FREED" in output and "live port 0" in output, output
+
+
+def test_insert_before_the_removal_flush_leaves_cancels_the_freed(tmp_path):
+    code, output = run_checker(tmp_path, reinsert_after_removal(19110, 19150))
+    assert code == 0, output
+
+
+def test_freed_after_an_insert_before_the_removal_flush_leaves_fails(tmp_path):
+    code, output = run_checker(tmp_path, reinsert_after_removal(19110, 19150, freed_ports=(0, 1)))
+    assert code == 1 and "inserted it again before the removal was acknowledged" in output, output
+
+
+def test_freed_after_an_insert_before_the_acknowledgement_fails(tmp_path):
+    code, output = run_checker(tmp_path, reinsert_after_removal(19300, 19650, freed_ports=(0, 1)))
+    assert code == 1 and "inserted it again before the removal was acknowledged" in output, output
+
+
+def test_freed_crossing_an_insert_after_the_acknowledgement_passes(tmp_path):
+    code, output = run_checker(tmp_path, reinsert_after_removal(19750, 19950, freed_ports=(0, 1)))
+    assert code == 0, output
+
+
+def test_freed_read_out_goes_to_both_ports_despite_an_insert(tmp_path):
+    code, output = run_checker(tmp_path, reinsert_after_removal(25000, freed_ports=(0,)))
+    assert code == 1 and "no FREED" in output and "live port 1" in output, output
+
+
+def test_insert_of_another_fingerprint_leaves_the_freed_owed(tmp_path):
+    other = make_fp(BUCKET, 0xABCE, middle=0x1234)
+    code, output = run_checker(tmp_path, reinsert_after_removal(25000, fp=other))
+    assert code == 1 and "no FREED" in output, output
+
+
+def test_insert_agreeing_on_the_compared_bits_cancels_the_freed(tmp_path):
+    # Specification, zero-count removal: the shard compares the page and fingerprint bits 47:0 only
+    alias = FP | 1 << 200
+    code, output = run_checker(tmp_path, reinsert_after_removal(25000, fp=alias))
+    assert code == 0, output
+
+
+def test_freed_before_the_acknowledgement_fails(tmp_path):
+    lines = [line for line in removal_record() if " type=FREED " not in line]
+    lines += [message(19650, port, "tx", "FREED", 0x0000, FREED_WORDS) for port in (0, 1)]
+    code, output = run_checker(tmp_path, sorted(lines, key=lambda line: int(line.split()[0])))
+    assert code == 1 and "FREED sent before the removal flush was acknowledged" in output, output
+
+
+def test_freed_without_a_removal_fails(tmp_path):
+    lines = consistent_record()
+    lines.insert(-2, message(13500, 0, "tx", "FREED", 0x0000, FREED_WORDS))
+    code, output = run_checker(tmp_path, lines)
+    assert code == 1 and "without a removal of that entry" in output, output
+
+
+def test_freed_sent_twice_on_one_port_fails(tmp_path):
+    lines = removal_record() + [message(19950, 1, "tx", "FREED", 0x0000, FREED_WORDS)]
+    code, output = run_checker(tmp_path, sorted(lines, key=lambda line: int(line.split()[0])))
+    assert code == 1 and "sent twice on port 1" in output, output
 
 
 def test_freed_not_owed_on_a_port_that_is_down(tmp_path):
