@@ -104,7 +104,8 @@ NOTICE(port up). We did not look into it further.
 
 ## Not done
 
-- `make check` and the planted-fault run were not run.
+- `make check` was not run. Of the planted faults only m1 was run (`scripts/mutants.py check --only m1`), the
+  one that the top-level CI set must catch. It is still caught, by the testbench's CRC count after power-up.
 - With 9cb97b2 on be7a5d3 the CI records differ from those of the branch and pass all three checkers. In
   `power_cut` fingerprint 648327d8 is inserted again twice, once answered before an acknowledgement and once after
   one, but the power cut falls 13 us after that acknowledgement, where no FREED is owed yet. The failing cases are
