@@ -1477,7 +1477,9 @@ class Checker:
                 mine = [m for m in sent if m.host == port]
                 if len(mine) > 1:
                     fail(f"FREED for fp {fp:x} sent twice on port {port} for one removal", mine[1].event)
-                if not mine and not self.went_down(port, acked - LINK_MARGIN, first + LINK_MARGIN) and \
+                # A port that was down when the removal was acknowledged, or went down before the FREED, owes none.
+                if not mine and self.port_up(port, acked) and \
+                        not self.went_down(port, acked - LINK_MARGIN, first + LINK_MARGIN) and \
                         end - acked >= FREED_MARGIN:
                     fail(f"no FREED for fp {fp:x} on live port {port} after its removal was acknowledged at "
                          f"{acked} ps")

@@ -272,6 +272,19 @@ def test_freed_not_owed_on_a_port_that_is_down(tmp_path):
     assert code == 0, output
 
 
+def test_freed_not_owed_on_a_port_down_since_before_the_acknowledgement(tmp_path):
+    # Port 1 goes down before the removal is acknowledged and is up again only after the FREED on port 0.
+    lines = removal_record(freed_ports=(0,)) + ["18900 link1 down", "19950 link1 up"]
+    code, output = run_checker(tmp_path, late(lines, 18950, 5_000_000))
+    assert code == 0, output
+
+
+def test_freed_owed_on_a_port_up_again_before_the_acknowledgement(tmp_path):
+    lines = removal_record(freed_ports=(0,)) + ["18900 link1 down", "18940 link1 up"]
+    code, output = run_checker(tmp_path, late(lines, 18950, 5_000_000))
+    assert code == 1 and "no FREED" in output and "on live port 1" in output, output
+
+
 # REGISTERS
 def register_record(reads):
     """The consistent record with register packets on port 1 after it, 20 us apart, then its dump."""
