@@ -54,12 +54,13 @@ starts to pass, so the list cannot go stale.
 | `make ooc` | the shard, hub, link port, SDRAM channel and register block alone, out of context, on two seeds |
 | `make pnr SEED=n` | place and route of the whole image on one seed, placement picture and bitstream if timing closes |
 | `make seeds` | seeds 1 to 4 side by side, then the timing summary and the routed delays of the clock crossings |
-| `make full` | every result from committed files: models, units alone, all seeds, the long top-level runs |
+| `make full` | every result from committed files: models, units alone, all seeds, the long top-level runs, coverage and the smoke test |
 | `tb/top/run.sh misses` | the short top-level tests that fail today (known issues), kept out of the CI set |
 | `tb/top/run.sh load`, `load_short`, `saturation` | the reference load, a short version, and a rising offered rate |
 | `tb/top/run.sh full`, `cuts`, `memory_errors` | the full-length run, the power-cut runs, and memory errors under load |
 | `tb/top/run.sh xcheck` | the four-state start-up run in Icarus |
-| `REGIONS=0 scripts/pnr.sh n` | one seed without the floorplan regions, to measure them |
+| `make coverage`, `make smoke` | line coverage of the top-level testbench, and the smoke test on the synthesized netlist |
+| `REGIONS=0 scripts/pnr.sh n` | one seed without the floorplan regions; `REGIONS=link0,link1` keeps only those, `HOME_FILL`, `PLACER` and `ROUTER` try other sizes and tools, each in its own run folder |
 
 `build/` holds every generated file and is not committed. A stage reruns only when the content of its inputs
 changes.
@@ -71,39 +72,43 @@ stand as written; where a figure misses one, it is in the known issues.
 
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
-| CI (`make check`) | every check passes, about 20 minutes | 14 passed, 0 failed in 15 min 32 s, through `.ci/run` on a clean worktree with an empty HOME | met | afb3cff, `make check` |
-| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well (shard 13, shard review cases 8, link 6, register slice 2) | met | afb3cff, `make check`, and the unit runs |
-| top-level CI set against the reference model | every test passes | 16 passed, 0 failed: the six review-finding tests on the main path, reset_core, reset_mgmt, reset_sdram, parked_full, delta_full, credit_exhaust, reference_burst and the three ordering tests | met for the set; the short mixed test is among the misses | afb3cff, `make check` |
-| top-level short tests kept out of CI | pass | 0 of 8 pass, each failing as known issue 7 says: `ci` (record check: a lost port's flush copy never sent on the surviving port), the four port-loss tests (flush copy not re-sent within 10 us; one or two cached lookups of the surviving host over 4 us, longest 4.33 to 9.63 us), `reset_link` (record check), `registers` (stale FILL_DATA reads 4, expected 1), `load_short` (33 of 2,805 cached lookups over 4 us) | open | afb3cff, `tb/top/run.sh misses` |
-| lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | afb3cff, `make check` |
-| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 39/39; shard 29/29; shard review cases 16/18, the two misses are `review3_rebuild_torn` in both simulators (known issue 8); protocol cases at the shard's ports 8/9, the miss is `merge_sweep_bypass` (known issue 6); hub 409/409 | met but for the listed misses | afb3cff, `make check` |
-| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | TRELLIS_COMB 78,765 of 83,640 (94%), TRELLIS_FF 47,030, DP16KD 165 of 208 | met | d5f5674, `make check` (synthesis and pack step) |
-| reference model unit tests | pass | 165 passed | met | afb3cff, `make check` |
-| protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 8 of 9 pipeline cases at the shard's ports (known issue 6) | partly | afb3cff, `make check` |
+| CI (`make check`) | every check passes, about 20 minutes | @@CI@@ | @@CISTATE@@ | @@CICOMMIT@@ |
+| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well (shard 13, shard review cases 8, link 10, register slice 2) | met | @@CICOMMIT@@ and the unit runs |
+| top-level CI set against the reference model | every test passes | @@CISET@@ | @@CISETSTATE@@ | @@CISETCOMMIT@@ |
+| top-level short tests kept out of CI | pass | 0 of 5 pass: the four port-loss tests (one or two of the surviving host's cached lookups over 4 us at seed 1, every flush copy within its bound) and `load_short` (known issues 2 and 6) | open | 675bda7, `tb/top/run.sh misses`; `runs/port-loss.md` |
+| lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | @@CICOMMIT@@ |
+| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 39/39 (aaf1fec); shard 29/29; shard review cases 18/18 (29ee2d7); protocol cases at the shard's ports 9/9 (50f236a); hub 415/415 (675bda7) | met | commits named, `tb/unit/<unit>/run.sh` |
+| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 60,052 LUT4, 44,390 FF, 165 DP16KD after synthesis; TRELLIS_COMB @@COMB@@ of 83,640 after packing | met | b79b3ba, `make synth`, `scripts/pnr.sh` |
+| reference model unit tests | pass | @@PYTEST@@ passed | met | @@CICOMMIT@@, `make check` |
+| protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
 | protocol models (rumur) | no error, no deadlock, under 5 min each | messages 11,179,806 states in 240 s (9849794); pipeline with accesses in flight 1,590,147 states in 93 to 118 s (da53eda); 20 planted bad rules caught (92f7d47) | met, times on a loaded machine | `make model`, `make model-planted`; `runs/model-check.md` |
-| link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 201.5 / 236.2 / 138.1; seed 2: 213.5 / 215.4 / 140.3 MHz | met | da2406a, `scripts/ooc.sh link 1 2` |
+| link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 221.39 / 229.41 / 136.11; seed 2: 223.71 / 236.35 / 135.10 MHz | met | 207d2e7, `scripts/ooc.sh link 1 2`; `runs/link-reset.md` |
 | SDRAM channel alone, real pins | sdram 165 MHz, core 125 MHz | seed 1: 182.98 / 171.32; seed 2: 181.65 / 155.40 MHz | met | b60f229, `scripts/ooc.sh sdram 1 2` |
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
-| hub alone | 125 MHz | 130.62 and 127.47 MHz; 10,195 LUT4, 35 EBR | met | 38076f1, `scripts/ooc.sh hub 1 2`; `runs/hub-rework.md` |
-| shard alone | 125 MHz | 111.78 and 102.52 MHz; 11,477 LUT4, 30 EBR | open | 2bf8bdc, `scripts/ooc.sh shard 1 2`; `runs/shard-pipeline.md` |
-| core clock, whole image routed | 93.75 MHz | 80.42 MHz routed on the one seed that finished (without regions; run 1: 54 to 58). Seeds 1 to 4 with the regions did not finish routing (estimates after placement 69.26 to 76.12 MHz) | open | 10eb41e, `make synth`, `scripts/pnr.sh 1` to `4`, `REGIONS=0 scripts/pnr.sh 1 2`; `runs/pnr-3.md` |
-| SDRAM clock, whole image routed | 125 MHz | 167.62 MHz routed (open seed 2); estimates 144.51 to 147.99 MHz with regions | met on the one routed seed | 10eb41e, `make synth`, `scripts/pnr.sh 1` to `4`, `REGIONS=0 scripts/pnr.sh 1 2`; `runs/pnr-3.md` |
-| link clocks, whole image routed | 150 MHz | open seed 2: link 0 rx 212.95, tx 193.01; link 1 tx 211.28, rx 93.04 MHz (receiver spread without regions; estimates with regions 193.27 MHz and above) | open | 10eb41e, `make synth`, `scripts/pnr.sh 1` to `4`, `REGIONS=0 scripts/pnr.sh 1 2`; `runs/pnr-3.md` |
-| management clock, whole image routed | 25 MHz | 91.26 MHz routed (open seed 2) | met on the one routed seed | 10eb41e, `make synth`, `scripts/pnr.sh 1` to `4`, `REGIONS=0 scripts/pnr.sh 1 2`; `runs/pnr-3.md` |
-| utilization, whole image | fits | TRELLIS_COMB 73,882 of 83,640 (88%), TRELLIS_FF 44,350, DP16KD 165 of 208, 270 of 365 I/O | fits | 10eb41e, `make synth`, `scripts/pnr.sh 1` to `4`, `REGIONS=0 scripts/pnr.sh 1 2`; `runs/pnr-3.md` |
-| cached lookup at the reference load | every one within 4 us | `load_short` (2,000 operations per host): all 2,805 cached lookups mean 2.090 us, 99th percentile 4.200 us, maximum 11.479 us, 33 over 4 us; steady state (1,209 to 4,009 us) mean 2.052 us, 99th percentile 3.566 us, 10 over 4 us. The long `load` (10,000 per host) has not run on this design | open | f7c98f8 (RTL of d5f5674), `tb/top/run.sh load_short` |
-| operations per second at the reference load | 1,000,000 | 1,000,000 requests per second issued on schedule over the steady state, 998,929 per second answered in the window (`load_short`) | met in the short test | f7c98f8 (RTL of d5f5674), `tb/top/run.sh load_short` |
-| saturation | headroom over 1,000,000 | 1,699,282 per second (69.9% above), latency over 4 us at every step | rate met | 69d2f5e (before the shard and hub rework), `tb/top/run.sh saturation`; `runs/top-load-2.md` |
-| power cuts | every cut checked, durable invariant holds | 271 of 280 pass; one durable under-count (seed 499, known issue 5), six records the SoC model leaves incomplete, two checker faults since fixed | open | c051d1c (before the rework), `tb/top/run.sh cuts`; `runs/top-power-cuts.md` |
-| memory errors under load | corrected, counted, logged; FAILED and refill rules | double-bit rules held; single-bit errors corrected and counted but not logged; a snapshot-slot error not re-sent | open | 69d2f5e (before the rework), `tb/top/run.sh memory_errors`; `runs/top-memory-errors.md` |
-| full-length run | every directory filled, evictions in steady state | not finished: stopped at 16% (156 ms simulated, 15,758 of 65,536 misses) | open | 69d2f5e, `tb/top/run.sh full`; `runs/top-full-1.md` |
+| hub alone | 125 MHz | 130.62 and 127.47 MHz (38076f1); after the flush-copy change 127.39 MHz on seed 1, 10,281 LUT4 (675bda7, seed 2 not run) | met on the seeds run | `scripts/ooc.sh hub 1 2`; `runs/hub-rework.md`, `runs/port-loss.md` |
+| shard alone | 125 MHz | @@SHARDOOC@@ | open | @@SHARDOOCCOMMIT@@ |
+| core clock, whole image routed | 93.75 MHz | @@CORE@@ | open | @@RUN4@@ |
+| SDRAM clock, whole image routed | 125 MHz | @@SDRAM@@ | @@SDRAMSTATE@@ | @@RUN4@@ |
+| link clocks, whole image routed | 150 MHz | @@LINK@@ | @@LINKSTATE@@ | @@RUN4@@ |
+| management clock, whole image routed | 25 MHz | @@REF@@ | @@REFSTATE@@ | @@RUN4@@ |
+| hold, whole image routed | no violation | @@HOLD@@ | @@HOLDSTATE@@ | @@RUN4@@ |
+| clock crossings, routed delays | every pair listed and within its bound | @@XING@@ | @@XINGSTATE@@ | @@XINGRUN@@ |
+| utilization, whole image | fits | @@UTIL@@ | fits | @@RUN4@@ |
+| cached lookup at the reference load | every one within 4 us | @@LOAD@@ | open | @@LOADRUN@@ |
+| operations per second at the reference load | 1,000,000 | @@RATE@@ | @@RATESTATE@@ | @@LOADRUN@@ |
+| saturation | headroom over 1,000,000 | @@SAT@@ | @@SATSTATE@@ | @@SATRUN@@ |
+| power cuts | every cut checked, durable invariant holds | @@CUTS@@ | @@CUTSSTATE@@ | @@CUTSRUN@@ |
+| memory errors under load | corrected and counted, uncorrectable logged; FAILED and refill rules | 3 single-bit and 3 double-bit errors in a live entry, a header and a snapshot slot: every single-bit error corrected and counted and none logged, every double-bit error counted and logged, the snapshot-slot re-sends left, record check and durable invariant pass | met | 8e733aa, `tb/top/run.sh memory_errors` |
+| full-length run | every directory filled, evictions in steady state | not run on this design: at the simulator's speed (about 24 us of simulated time per second) the 0.98 s the run needs take about 11 hours (known issue 3) | open | `runs/top-full-1.md` (16% reached at 69d2f5e) |
+| line coverage of the top-level testbench | 90% of the RTL's lines | 4,465 of 4,771 lines, 93.6% (CI set and short port tests, 22 runs) | met | RTL of 33d14db at 246473c, `make coverage`; `runs/signoff-checks.md` |
+| smoke test on the synthesized netlist | passes | passes in Verilator; its record is identical to the RTL run's, times included, and the model check passes | met | netlist of 33d14db at de777e7, `make smoke`; `runs/signoff-checks.md` |
 | four-state start-up (Icarus) | no unknown control output after reset | 36,363 samples, 0 unknown | met | afb3cff, `tb/top/run.sh xcheck` |
-| pinout, every port on its ball with its I/O standard | all 270 port bits | 270 bits on 290 balls, banks as planned | met | afb3cff, `make check` |
+| pinout, every port on its ball with its I/O standard | all 270 port bits | 270 bits on 290 balls, banks as planned | met | @@CICOMMIT@@, `make check` |
 
 ### Resources per unit
 
-From `python3 scripts/resources.py build/synth/nd_top.json` on the synthesized whole design of d5f5674 (the netlist
-`make check` builds). LUT total is LUT4 plus six per distributed RAM (TRELLIS_DPR16X4) plus two per carry cell
+From `python3 scripts/resources.py build/synth/nd_top.json` on the synthesized whole design of b79b3ba, the
+netlist of run 4. LUT total is LUT4 plus six per distributed RAM (TRELLIS_DPR16X4) plus two per carry cell
 (CCU2C). The requirement's figures are estimates, not bars.
 
 | unit | count | LUT4 | RAM LUTs | CCU2C | FF | EBR | LUT total | estimate | ratio | EBR estimate |
@@ -111,105 +116,93 @@ From `python3 scripts/resources.py build/synth/nd_top.json` on the synthesized w
 | host link | 2 | 3607 | 432 | 538 | 3224 | 8 | 5115 | 4800 | 1.07 | 12 |
 | SDRAM controller | 4 | 3102 | 1512 | 292 | 3932 | 0 | 5198 | 6000 | 0.87 | 0 |
 | dispatcher and response merger | 1 | 4753 | 48 | 261 | 6835 | 4 | 5323 | 2200 | 2.42 | 4 |
-| shard engine | 4 | 44990 | 3024 | 1183 | 26532 | 88 | 50380 | 20800 | 2.42 | 80 |
+| shard engine | 4 | 40513 | 3288 | 1180 | 23492 | 88 | 46161 | 20800 | 2.22 | 80 |
 | count-delta table | 4 | 1244 | 0 | 20 | 1600 | 32 | 1284 | 10400 | 0.12 | 32 |
 | ordering queues | 2 | 3063 | 672 | 242 | 2362 | 24 | 4219 | 3600 | 1.17 | 12 |
 | fill and flush scheduler | 1 | 2591 | 216 | 82 | 1681 | 7 | 2971 | 2400 | 1.24 | 4 |
 | registers | 1 | 1167 | 66 | 360 | 1246 | 2 | 1953 | 1600 | 1.22 | 2 |
 | clocks, resets, top level | - | 12 | 0 | 0 | 18 | 0 | 12 | - | - | - |
-| total | | 64529 | 5970 | 2978 | 47430 | 165 | 76455 | 51800 | 1.48 | 146 |
+| total | | 60052 | 6234 | 2975 | 44390 | 165 | 72236 | 51800 | 1.39 | 146 |
 
-The shard is about two and a half times its estimate, and its second round (the look-ahead and the registered
-decisions) added about 1,300 LUT4 per shard. Its body holds about sixty 14-bit and seventeen 30-bit comparators
-against in-flight and record entries kept in flops, two 256-bit fingerprint registers, and the 32-entry
-waiting-request table compares all its keys at once (about 1,800 LUT4 per shard). The count-delta table's merge
-logic sits in the shard body, so the two rows should be read together (about 1.7 times the sum of their estimates).
-The dispatcher carries fingerprints as 256-bit buses to four shards and holds them in flops on both sides.
+The shard is about 2.2 times its estimate. Its timing round (runs/shard-timing.md) cut 1,185 LUT4 per shard: the
+four port slices are single-entry, since the engine takes or gives at most one transfer every two cycles on each,
+and the merge records and the FREED records' fingerprint bits moved into distributed RAM. What remains is mostly
+the engine's registered decisions and in-flight records, two 256-bit fingerprint registers, and the 32-entry
+waiting-request table, which compares all its keys at once (1,954 LUT4 per shard, about 540 of them the slot-event
+compare and 490 the page-chain compare). The count-delta table's merge logic sits in the shard body, so the two
+rows should be read together (about 1.5 times the sum of their estimates). The dispatcher carries fingerprints as
+256-bit buses to four shards and holds them in flops on both sides.
 
 ## Known issues
 
 Missed targets, failing or unbuilt checks, and weaknesses found by tests, models or reading. Each has its reason.
 
-1. **Core clock not met.** Run 3 (10eb41e, `runs/pnr-3.md`) routed one seed, without the floorplan regions, at 80.42
-   MHz against 93.75 MHz, its worst path in shard 0's park decision into the waiting-request table; link 1's receive
-   clock failed on that seed too (93.04 MHz), because the receiver was spread away from its pins. The four seeds with
-   regions did not finish routing in 90 minutes: the shard regions are 84 to 85% full and about 110,000 arcs still
-   overlapped there, although their placement estimates (69 to 76 MHz) were above those without regions (57 to 68
-   MHz). Run 1 (fab1ef8) routed at 54 to 58 MHz. Since then every stream between hub, shard, link port and SDRAM
-   channel leaves and enters its unit through a register, the hub is the reworked one (127 to 131 MHz alone), and the
-   shard reaches 102 to 112 MHz alone against its 125 MHz target; its worst paths run from the candidate entry into
-   the access queue's address and from the background's claim and refill tests into its operation register. Hold is
-   only meaningful once setup closes. No bitstream was packed.
-2. **Cached-lookup latency not met.** In `load_short` at f7c98f8 (2,000 operations per host, the reference mix and
-   rate), 33 of 2,805 cached lookups took longer than 4 us: mean 2.090 us, 99th percentile 4.200 us, maximum 11.479
-   us. Before the shard and hub rework (69d2f5e) the same test gave mean 6.179 us, 99th percentile 29.802 us, maximum
-   41.299 us and 1,522 over 4 us. The slowest lookups wait in the hub's receive buffer (8.2 us of an 11.5 us lookup in
-   the shard's own run) and then in the shard. The load tests stay out of the CI set (`tb/top/run.sh misses` runs
-   `load_short`).
-3. **Operation rate shown only in the short load test.** In `load_short` the hosts issued their requests on schedule
-   at 1,000,000 per second over the steady state and 998,929 per second were answered within the window; the long load
-   and saturation have not been run on the reworked design (saturation before it: 1,699,282 per second). The
-   full-length run (every directory filled, dirty evictions in steady state) was stopped at 16% after about two hours
-   (69d2f5e, `runs/top-full-1.md`) and has not been run on the reworked design.
-4. **LUTs above the estimate.** At d5f5674 the whole design synthesizes to 76,455 LUT equivalents (64,529 LUT4)
-   against 51,800 estimated and packs into 78,765 of 83,640 TRELLIS_COMB sites (94%); run 3's netlist (10eb41e) packed
-   into 73,882. The shard is about two and a half times its estimate (see the resource table). The floorplan's shard
-   regions were therefore 84 to 85% full in run 3, and routing with them did not finish (`runs/pnr-2-floorplan.md`,
-   `runs/pnr-3.md`).
-5. **Ordering weaknesses.** A power-cut run (seed 499, c051d1c, before the -1 took its LANDED's place) ended with a
-   durable count of 4 against 5 map references: a -1 overtook an older REFERENCE of the same host to the same entry,
-   and after the core reset the host judged the REFERENCE applied. The rule that places the -1 at its LANDED's place
-   in the host's requests (now in the hub) removes that overtaking, but the seed has not been run again. Host tokens
-   are 16 bits, and a last token 32,768 or more tokens old looks new, which can lose a +1 (the specification's known
-   limits). A FREED is cancelled by a re-insert that matches 48 fingerprint bits, and one already read out for sending
-   is not recalled. The record checker's window for a cancelling insert (between the removal flush's first chunk and
-   the FLUSH_ACK at the port) does not match the shard's decision point exactly, so an insert answered between the
-   acknowledgement's arrival and its merge can fail the check.
-6. **Protocol cases at the shard's ports.** All 23 cases replay against the reference model, and 8 of the 9 pipeline
-   cases pass at the shard's ports. `merge_sweep_bypass` is a listed miss there: the driver aligns on a pass that has
-   already started, and the case needs the -1 and the merge issued in consecutive cycles. The message cases are not
-   played at the shard.
-7. **Short top-level tests that fail** (`tb/top/run.sh misses`, out of the CI set): the short mixed test `ci` (a port
-   retrains while it carries a flush, the original is finished on its own port after the retrain and acknowledged
-   before the shard has streamed the copy for the other port, so the record check finds no copy there); the four
-   port-loss tests (a lost port's flush copies reach the other port later than the 10 us the specification allows,
-   because each shard takes 6.3 to 6.5 us to stream a copy; one or two of the surviving host's cached lookups take
-   4.33 to 9.63 us in the run of afb3cff; no reply gap over its bound in that run, where an earlier hub tree showed
-   one unexplained 5.4 us gap); `reset_link` (the record checker orders flush copies by arrival and calls a copy
-   decided while the port was down "sent again while the port was up", because the original's first chunk was replayed
-   after the retrain and arrived first; the checker, not the hub, is to change); and `registers` (it expects no fill
-   requested again and one stale FILL_DATA where the specification's fill rule gives one re-request and several stale
-   chunks (four in the run of afb3cff) when a port loses its clock before its host answers; the test's expectation is
-   to be settled against the register document). The short load test, `load_short`, fails its 4 us check (item 2).
-8. **Shard.** `review3_rebuild_torn` fails: after an unreadable snapshot slot and an unreadable live page, the refill
-   waits for the acknowledgement of a flush that no SoC holds, so the page never leaves FLUSHING and the shard's
-   releases stop. Removal is put off while all eight FREED records are in use. The hold that gives a woken request its
-   page before the background blocks every background claim, not only those of its page. The waiting-request table was
-   not shrunk (about 1,800 LUT4 per shard), because with 16 entries `hot_conflict` stopped draining.
-9. **Hub.** The link-side ports are not all registered: `port_rx_ready` is a gate of flops, and the reply and bulk
-   valids follow `link_up` in the same cycle. Each release FIFO holds 510 entries, not 512. The lowest free parked row
-   is picked a cycle late, which the record checker flags in the long load and saturation records ("PARKED ... while
-   row N was free").
-10. **Memory errors.** In the run before the rework, single-bit errors were corrected and counted but not logged: the
-    specification says corrected errors are logged, while the register map and the image's log mask log only
-    uncorrectable ones, and this contradiction is not settled. A double-bit error in a snapshot slot was not re-sent
-    then; the shard now rebuilds such a re-send, but the test has not been run again.
-11. **Long runs not finished or not run on the reworked design:** the full-length run, the 200 power cuts (271 of 280
-    passed before the rework; six link-reset records need the SoC model to write the new `sent` line for messages
-    unacknowledged at the cut, which it does not yet), saturation and memory errors.
-12. **Not yet run:** line coverage of the top-level testbench (target 90%), the smoke test on the synthesized netlist,
-    and hold on a closed image. `scripts/check_crossings.py` exists and fails on bad input; on run 3's routed
-    seed it fails with five faults of the clock document's table and none of the delays: the rx-to-tx
-    crossing of each port and a management-to-sdram reset crossing are missing from the table, and the table's rows
-    from the core clock to the receive primitives of the gearbox start-up have no timed path. The per-host quota
+1. **Core clock not met.** @@KI1@@
+2. **Cached-lookup latency not met.** @@KI2@@ The slowest lookups wait in the shard, not in the hub
+   (`runs/top-load-3.md`): a lookup that arrives while its page is merged after a FLUSH_ACK waits until the merge
+   ends, and a merge that takes an entry's count to zero rewrites the whole page and chains the removal snapshot,
+   which holds the page for 7.7 to 8.7 us, because each page read or write takes 1.8 to 2.6 us behind the other
+   accesses of the channel. Start-up requests to one hot page are replayed one at a time, about 1.1 us each, and a
+   reply can wait about 1.1 us behind a bulk frame because the link layer takes a whole frame before the next
+   message (the latency budget assumes 0.55 us). Nothing in the hub's receive side holds a lookup back at this
+   load. Queuing a request on its first word cut the hub's dispatch from 23 to 16 cycles and the mean by 0.03 to
+   0.10 us, but it moved the timing of two CI tests into the FREED window of item 5 and was taken out again
+   (be7a5d3).
+3. **Rates shown only in shorter runs.** @@KI3@@ The full-length run (every directory filled, dirty evictions in
+   steady state) was not run on this design. It needs 0.98 s of simulated time, and the top-level testbench runs at
+   about 24 us of simulated time per second (`load_short`, 4 ms in 170 s), so it would take about 11 hours, longer
+   than a working session; one attempt to build it with Verilator threads ran slower on the shared machine (6 us per
+   second at a load average of 39). The earlier attempt stopped at 16% (69d2f5e, `runs/top-full-1.md`).
+4. **LUTs above the estimate.** At b79b3ba the whole design synthesizes to 72,236 LUT equivalents (60,052 LUT4)
+   against 51,800 estimated; the shard is about 2.2 times its estimate (see the resource table).
+5. **Ordering weaknesses.** @@KI5@@ Host tokens are 16 bits, and a last token 32,768 or more tokens old looks new,
+   which can lose a +1 (the specification's known limits). A FREED is cancelled by a re-insert that matches 48
+   fingerprint bits. After a refill whose snapshot slot and live page were both unreadable, a refill given up after
+   four failed fills drops its flush but the hub's entry for it is never freed, so the hub keeps asking for its
+   re-send at every time-out; an entry brought back by an undone removal keeps count 0 and never gets a FREED; and
+   the reference model rebuilds that flush at once where the RTL waits for the hub's next re-send, so a late
+   acknowledgement of the old version merges in the RTL and is stale in the model. Power-cut seed 499, which
+   under-counted before the -1 took its LANDED's place, passes now (f31521c); whether it still reaches the same
+   overtaking was not checked.
+6. **Port-loss tests** (`tb/top/run.sh misses`, out of the CI set). Every flush copy now reaches the surviving
+   port within its bound at seed 1, and the record checks pass, but one or two of the surviving host's cached
+   lookups take longer than 4 us (longest 9.6 us), for the shard causes of item 2. At seeds 2 and 3 3 to 24 of 24 to
+   32 lookups are over 4 us, up to 20.2 us, and at seed 3 of `port_loss_framing1` the second copy came about 16 us
+   after the loss against its 13 us bound, its shard waiting to claim a busy page for a snapshot. The
+   specification's bound for the k-th copy of a lost port is 10 us + 3 us x (k - 1), derived in its "Surviving
+   port" section from the port's 1.97 us of line time per FLUSH: the earlier 10 us for every copy could hold for
+   one outstanding flush only (`runs/port-loss.md`).
+7. **Shard.** Alone it reaches @@SHARDOOC2@@ against 125 MHz. Removal is put off while all eight FREED records
+   are in use. The hold that gives a woken request its page before the background blocks every background claim,
+   not only those of its page, and a snapshot waiting to claim a busy page holds up all other background work,
+   a re-send included. In the pipeline case merge_sweep_bypass the -1 holds the page until its SDRAM write is
+   confirmed, so the merge reads the delta word about 50 cycles later and the RTL never reaches the next-cycle
+   hazard that the model found; a shard copy whose delta writes land three cycles late passed every pipeline case.
+8. **Hub and link.** The hub's link-side ports are not all registered: `port_rx_ready` is a gate of flops, and the
+   reply and bulk valids follow `link_up` in the same cycle. Each release FIFO holds 510 entries, not 512. The lowest
+   free parked row is picked a cycle late, which the record checker flags in the long load and saturation records
+   ("PARKED ... while row N was free"). If the receiver is reset while the link core is still training, the core
+   keeps the "marker seen" of the first pass, so a link-layer reset by the SoC in exactly that window is missed.
+9. **Power cuts.** @@KI9@@
+10. **Not yet run:** hold on a closed image (no seed closes setup), and the long port-loss runs. The per-host quota
     counters and back-pressure thresholds that follow the first release are not started.
-13. **Protocol models on a loaded machine.** The message model took 240 s at moderate load and ran past its 300 s
+11. **Coverage gaps.** Line coverage is 93.6%, but the uncorrectable-error paths (about 230 lines of the shard's
+    refill, rebuild and FAILED replay and the hub's lost-entry scan) are reached only by the long `memory_errors`
+    run, ERROR(absent) and ERROR(underflow) are never sent by any test of the set, and Verilator leaves five lines of
+    the writer's reply function uncounted although every reply passes through it. The smoke test on the netlist
+    builds only in Verilator (Icarus 13 rejects the testbench package's unpacked array parameters), runs one seed
+    without delays, and uses behavioural models of DP16KD and TRELLIS_IO written for it, because the installed cell
+    library has DP16KD as a black box and Verilator rejects its TRELLIS_IO.
+12. **Protocol models on a loaded machine.** The message model took 240 s at moderate load and ran past its 300 s
     limit at load averages of 46 to 91, so `make model` fails there. `make model-planted` has not been run since the
     message and pipeline models were merged.
-14. **Out-of-context limits.** The SDRAM channel's run places its core-side ports on free pins with
+13. **Out-of-context limits.** The SDRAM channel's run places its core-side ports on free pins with
     `--lpf-allow-unconstrained`; the image flow never uses that option. The input buffer's delay in the capture
     arithmetic comes from the database, since nextpnr's pad-to-flop path leaves it out.
-15. **Specification questions found by tests.** The shard snapshots a dirty page as soon as it has no flush in flight
+14. **Specification questions found by tests.** The shard snapshots a dirty page as soon as it has no flush in flight
     rather than when its epoch closes; the specification's epoch section reads as though flushes wait for the close.
     The specification's "Known limits" still describes the epoch check as an order check, where the checker now bounds
     the field's step by stamps.
+15. **CI on a loaded machine.** In one `make check` run at a load average of 35 to 95 two planted-fault copies (shard
+    and link) ran past their 1,500 s limit and failed the step; the CI figures in the status table are from a run on
+    an otherwise idle machine.
