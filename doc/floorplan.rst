@@ -35,7 +35,7 @@ The demand of each region is the LUT sites of its instances in the netlist: LUT4
 per distributed RAM (two slices of RAM and the slice of its write port). The figure matches the ``TRELLIS_COMB``
 cells that nextpnr counts in the region after packing to within one cell.
 
-* Each region first gets a home sized to its demand at 97% fill. The top shards share a band from the top edge,
+* Each shard and link region first gets a home sized to its demand at 85% fill (``HOME_FILL``). The top shards share a band from the top edge,
   split where their demands balance. The lower shards reach from the lowest pin of their banks (Y 47) to the
   bottom edge, as wide as they need. The links take the rows between, and the hub takes what remains in the
   middle.
@@ -47,9 +47,10 @@ cells that nextpnr counts in the region after packing to within one cell.
   memories fit the fixed rows near their units. The placer then puts the block RAMs itself, next to the logic that
   the regions hold.
 
-We cannot give every unit the usual 20% of spare room. The image needs 72,976 of the 83,640 LUT sites (87%), so a
-home at 80% fill for every unit would need more than the whole device. The overlap gives the shards 15 to 20%
-spare instead, and the hub, which also hosts the unconstrained logic, about a third.
+We cannot give every unit the usual 20% of spare room. The netlist of run 4 needs about 74,000 of the 83,640 LUT
+sites (88%), so a home at 80% fill for every unit leaves the hub no room. At 85% the shard regions are 72 to 76%
+full with the overlap and the hub 71%. Run 3 sized the homes at 97%, which left its shard regions 84 to 85% full
+and its hub 51%, and its four seeds with regions did not finish routing in 90 minutes.
 
 We first constrained each block RAM to its assigned sites as well. With those regions the static placer stalled
 in the annealing that follows legalization on both seeds (no log line for 38 minutes at full load of one core,
@@ -62,9 +63,9 @@ flops are free so that each can sit at its own pad, which matters for channel 1,
 Regions
 -------
 
-Figures from the netlist of commit 3b27b43 (``make synth``, then ``scripts/pnr.sh``). The region sites include the
-overlap. The block RAM sites are the assignment of the fit check, and those outside the rectangle are in a
-neighbouring EBR row.
+Figures from the netlist of commit b79b3ba at 85% home fill (``make synth``, then ``scripts/pnr.sh``). The region
+sites include the overlap. The block RAM sites are the assignment of the fit check, and those outside the
+rectangle are in a neighbouring EBR row.
 
 .. list-table::
    :header-rows: 1
@@ -79,61 +80,61 @@ neighbouring EBR row.
      - Block RAMs
      - Block RAM sites
    * - shard0
-     - X 2-63, Y 2-27
-     - X 2-66, Y 2-30
-     - 11,225
-     - 11,904
-     - 14,040
+     - X 2-63, Y 2-36
+     - X 2-66, Y 2-39
+     - 13,161
+     - 15,872
+     - 18,200
      - 30
      - 33 (6 in row 46)
    * - shard1
-     - X 64-124, Y 2-27
-     - X 61-124, Y 2-30
-     - 11,191
-     - 11,712
-     - 13,824
+     - X 64-124, Y 2-36
+     - X 61-124, Y 2-39
+     - 13,156
+     - 15,616
+     - 17,920
      - 30
      - 33 (8 in row 46)
    * - shard2
-     - X 2-34, Y 47-93
-     - X 2-37, Y 44-93
-     - 11,210
-     - 11,616
-     - 13,248
+     - X 2-45, Y 47-93
+     - X 2-48, Y 44-93
+     - 13,142
+     - 15,488
+     - 17,296
      - 30
      - 33
    * - shard3
-     - X 92-124, Y 47-93
-     - X 89-124, Y 44-93
-     - 11,204
-     - 11,616
-     - 13,248
+     - X 80-124, Y 47-93
+     - X 77-124, Y 44-93
+     - 13,180
+     - 15,840
+     - 17,664
      - 30
      - 33
    * - link0
-     - X 2-20, Y 28-46
-     - X 2-23, Y 25-49
-     - 2,401
-     - 2,584
-     - 4,048
+     - X 2-43, Y 37-46
+     - X 2-46, Y 34-49
+     - 2,560
+     - 3,024
+     - 5,040
      - 4
      - 5
    * - link1
-     - X 106-124, Y 28-46
-     - X 103-124, Y 25-49
-     - 2,401
-     - 2,584
-     - 4,048
+     - X 83-124, Y 37-46
+     - X 80-124, Y 34-49
+     - 2,555
+     - 3,024
+     - 5,040
      - 4
      - 5
    * - hub
-     - X 35-91, Y 28-93
-     - X 32-94, Y 25-93
-     - 21,375
-     - 27,816
-     - 32,256
-     - 34
-     - 38
+     - X 46-79, Y 37-93
+     - X 43-82, Y 34-93
+     - 12,513
+     - 14,416
+     - 17,600
+     - 35
+     - 39
 
 The top shards are the tightest case for block RAM. Each needs 30 and its half of row 22 holds 25 to 27, so each
 must take the rest from row 46 under the hub, 16 rows below its own region. The lower shards find all of theirs in
@@ -158,3 +159,11 @@ Result
 
 The placement of a run with this floorplan is in the record of run 2, with one colour per unit, next to the
 picture of run 1 without it.
+
+The regions have not yet given a routed image. In run 3 (97% homes) the seeds with regions placed with better
+estimates than those without and then did not finish routing. In run 4 (85% homes) the static placer's strict
+legalisation ran for more than an hour on every seed with regions without a further log line, while the same
+netlist without regions went on to annealing within 20 minutes. On the 94%-full netlist before it, constraining
+only the two link regions stalled the same way, and the analytic placer stopped at once, finding no legal site for
+a link cell in a region that the unconstrained logic had filled. We have not found the legaliser's cause. The run
+records give the figures, and the image's routed figures come from seeds placed without regions.
