@@ -313,6 +313,7 @@ class Checker:
         self.acknowledgeable = {}       # (soc, bucket, session, version) -> times written or kept
         self.link_events = []           # (time, port, up)
         self.mgmt_resets = []
+        self.sent_before_reset = []     # eras ended by a core reset that hold 'sent' lines
 
     # FIRST PASS: TIME ORDER
     def walk(self):
@@ -332,10 +333,14 @@ class Checker:
 
         for event in self.events:
             kind, index = event.source
-            is_dump = (kind == "store" and event.event == "page") or (kind == "host" and event.event == "map")
+            is_dump = (kind == "store" and event.event in ("dump", "page")) or (kind == "host" and event.event == "map")
             if is_dump:
+                if dump is not None and event.event == "dump":
+                    fail("a dump starts inside another dump", event)
                 if dump is None:
                     dump = {"event": event, "pages": {}, "maps": [{}, {}], "initial": not seen_other}
+                if event.event == "dump":
+                    continue
                 if kind == "store":
                     bucket = event.keys["bucket"]
                     if bucket in dump["pages"]:
@@ -470,29 +475,39 @@ class Checker:
         if dump is not None:
             self.finish_dump(dump)
         self.check_sent(era, True)
+        self.check_sent_across_reset()
         if self.traffic == 0:
             raise CheckFailure("the record holds no host traffic")
         if self.dumps == 0:
             raise CheckFailure("the record ends without a dump of the durable store and the host maps")
         last = self.events[-1]
-        if not (last.source[0] == "store" and last.event == "page") and \
+        if not (last.source[0] == "store" and last.event in ("dump", "page")) and \
                 not (last.source[0] == "host" and last.event == "map"):
             raise CheckFailure("the record does not end with a dump of the durable store and the host maps")
 
-    @staticmethod
-    def check_sent(era, last):
+    def check_sent(self, era, last):
         """Messages sent but never acknowledged are recorded only where the record stops, at a power cut or at its
         end, once each."""
         if not era.sent:
             return
         if not last:
-            fail("a 'sent' line in an era that a core reset ends", era.sent[0].event)
+            self.sent_before_reset.append(era)
         received = {(m.host, m.type, m.tag, m.sub, tuple(m.words)) for m in era.messages
                     if m.inbound and not m.unacknowledged}
         for message in era.sent:
             if (message.host, message.type, message.tag, message.sub, tuple(message.words)) in received:
                 fail("a message recorded as acknowledged is also recorded as sent without acknowledgement",
                      message.event)
+
+    def check_sent_across_reset(self):
+        """A SoC drops its unacknowledged messages when it sees the link layer restart that a core reset causes,
+        which is in training, before its link is up. One still held at the cut was sent before the reset and may
+        have reached the FPGA then, but only while its port has not come up since."""
+        for era in self.sent_before_reset:
+            for message in era.sent:
+                if any(port == message.host and up and era.end < time for time, port, up in self.link_events):
+                    fail("a 'sent' line in an era that a core reset ends, although its port came up after the reset",
+                         message.event)
 
     def store_event(self, event, era):
         keys = event.keys
@@ -1503,18 +1518,34 @@ class Checker:
                         message.time < m.time < self.era_at(message.time).end for m in messages):
                     continue
                 packets[message.host].append(message)
+        # A core reset restarts the links, so the REG_DATA of a packet taken before it can be lost, the write to
+        # CONTROL that causes it included. The packets after it are still answered in order.
+        core_resets = [era.start for era in self.eras if era.start_kind == "core reset"]
+
+        def reset_between(start, end):
+            return any(start < reset < end for reset in core_resets)
+
         for port in (0, 1):
             answers = [m for m in messages if m.host == port and m.event.event == "tx" and m.type == C.REG_DATA]
-            if len(answers) > len(packets[port]):
-                fail(f"REG_DATA on port {port} without a register packet", answers[len(packets[port])].event)
-            for packet, answer in zip(packets[port], answers):
+            waiting = packets[port]
+            position = 0
+            for answer in answers:
+                while position < len(waiting) and waiting[position].tag != answer.tag and \
+                        reset_between(waiting[position].time, answer.time):
+                    position += 1
+                if position == len(waiting):
+                    fail(f"REG_DATA on port {port} without a register packet", answer.event)
+                packet = waiting[position]
                 if answer.tag != packet.tag or answer.time < packet.time:
                     fail(f"REG_DATA with tag {answer.tag:04x} on port {port} answers the register packet with tag "
                          f"{packet.tag:04x} (line {packet.line}) out of order", answer.event)
                 self.check_register_value(packet, answer, messages, resets)
-            if len(answers) < len(packets[port]) and not self.allow_open:
-                missing = packets[port][len(answers)]
-                if missing.time < self.events[-1].time - RESEND_MARGIN:
+                position += 1
+            if self.allow_open:
+                continue
+            for missing in waiting[position:]:
+                if not reset_between(missing.time, INFINITY) and \
+                        missing.time < self.events[-1].time - RESEND_MARGIN:
                     fail(f"register packet with tag {missing.tag:04x} on port {port} was never answered",
                          missing.event)
 

@@ -64,6 +64,7 @@ SCHEMA = {
     ("store", "keep"): (["soc", "bucket", "session", "version"], []),
     ("store", "discard"): (["soc", "bucket", "session", "version"], []),
     ("store", "page"): (["bucket", "w"], []),
+    ("store", "dump"): ([], []),
     ("core", "reset"): ([], []),
     ("power", "cut"): ([], []),
     ("link", "down"): ([], []),
@@ -153,7 +154,7 @@ def parse_line(number, text):
         raise RecordError(f"line {number}: bits must be 1 or 2")
     if kind == "ecc" and not 0 <= keys["ch"] < 4:
         raise RecordError(f"line {number}: no channel {keys['ch']}")
-    if kind == "store" and event != "page" and keys["soc"] not in (0, 1):
+    if kind == "store" and event not in ("page", "dump") and keys["soc"] not in (0, 1):
         raise RecordError(f"line {number}: no SoC {keys['soc']}")
     return Event(number, time, (kind, index), event, keys, text)
 

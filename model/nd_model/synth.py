@@ -267,6 +267,7 @@ class RecordWriter:
         del self.parked[host][handle]
 
     def dump(self):
+        self.emit("store dump")
         for bucket in sorted(self.model.store.pages):
             self.emit(f"store page bucket={bucket:x} w={words(self.model.store.pages[bucket].words)}")
         for host in range(2):

@@ -82,6 +82,7 @@ module nd_smoke_tb;
   task automatic finish_run();
     soc0.record_acknowledged();
     soc1.record_acknowledged();
+    record(now_ps(), "store dump");
     store_dump(now_ps());
     soc0.map_dump(now_ps());
     soc1.map_dump(now_ps());

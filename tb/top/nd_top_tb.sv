@@ -444,6 +444,7 @@ module nd_top_tb;
     end
     soc0.record_acknowledged();
     soc1.record_acknowledged();
+    record(now_ps(), "store dump");
     store_dump(now_ps());
     soc0.map_dump(now_ps());
     soc1.map_dump(now_ps());

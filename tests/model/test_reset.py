@@ -132,6 +132,9 @@ def cut_with_unacknowledged_reference(applied_by_fpga, end="power cut", duplicat
         record.add("power cut")
     elif end == "core reset":
         record.core_reset()
+    elif end == "core reset, port 1 up":
+        record.core_reset()
+        record.add("link1 up")
     record.dump([[P] + [0] * 127])
     return record
 
@@ -147,8 +150,13 @@ def test_stamp_of_unrecorded_request_fails(tmp_path):
     assert code != 0 and "no recorded request" in output, output
 
 
-def test_unacknowledged_request_before_a_core_reset_fails(tmp_path):
+def test_unacknowledged_request_before_a_core_reset_passes_while_its_port_is_down(tmp_path):
     code, output = check(tmp_path, cut_with_unacknowledged_reference(True, end="core reset"))
+    assert code == 0, output
+
+
+def test_unacknowledged_request_before_a_core_reset_fails_once_its_port_is_up(tmp_path):
+    code, output = check(tmp_path, cut_with_unacknowledged_reference(True, end="core reset, port 1 up"))
     assert code == 1 and "'sent' line in an era that a core reset ends" in output, output
 
 
