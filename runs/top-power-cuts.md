@@ -91,3 +91,45 @@ after a core reset must not rely on the last token alone.
 
 No cut fell while the core itself was held in reset (2.56 us), and a cut in the middle of a refill after an
 uncorrectable error is not attempted.
+
+## Eleven record failures on the merged design, RTL of 8e733aa
+
+The 200-cut run of the merged design (long runs, round 4) failed 11 cuts. We reran each seed alone
+(`CUT_SEEDS="49 79 99 189 199 29 169 106 156 196 180" PARALLEL=4 tb/top/run.sh cuts`) and all eleven failed as
+before. None is an RTL fault. The RTL follows the specification in each case, and the checker or the testbench
+was wrong.
+
+- Seeds 49, 79, 99, 189 and 199 (in recovery). The cut fell after the posted core reset and before the links came
+  up again. The SoC drops its unacknowledged messages only when it sees the link layer restart in training, so at
+  the cut its replay buffer still held messages sent before the reset, the CONTROL write itself among them, and
+  they were written as `sent` in the era that the reset ends. They may have reached the FPGA before the reset, so
+  the line is right. The checker now accepts such a line and fails it once its port has come up after the reset.
+- Seeds 29, 169, 106, 156 and 196. The CONTROL write that resets the core was acknowledged at the link, and its
+  REG_DATA was lost when the reset restarted the link. The specification allows this ("a reply handed to a link
+  before the reset can be lost"). The checker paired the next REG_DATA with the lost one. It now lets a packet go
+  unanswered when a core reset falls between it and the next REG_DATA on its port, and keeps the order check.
+- Seed 180 (anywhere). No flush had been acknowledged and no reference released at the cut, so the store and both
+  maps were empty and the dump wrote nothing. The testbench now starts the final dump with a `store dump` line.
+
+```
+seed 29:  FAIL: line 402 (298435000 ps): REG_DATA with tag e002 on port 1 answers the register packet with tag e001 (line 382) out of order
+seed 49:  FAIL: line 480 (310174000 ps): a 'sent' line in an era that a core reset ends
+seed 180: FAIL: the record ends without a dump of the durable store and the host maps
+```
+
+| seeds | kind | checker of 5ca2309, testbench of 5ca2309 | checker and testbench of 83736e6 |
+|---|---|---|---|
+| 49, 79, 99, 189, 199 | `sent` before a core reset | 0 of 5 | 5 of 5 |
+| 29, 169, 106, 156, 196 | REG_DATA lost to a core reset | 0 of 5 | 5 of 5 |
+| 180 | empty final dump | 0 of 1 | 1 of 1 |
+
+The right-hand column is the checker of 83736e6 run on the records that the rebuilt testbench wrote for the
+eleven seeds. Each changed check still fails a planted fault in a copy of a record: a REG_DATA deleted with no
+core reset near it (seed 49, out of order at the next one), a REG_DATA with a wrong tag after the reset (seed 29),
+a `sent` line of a port that came up after the reset (seed 29), and the `store dump` line removed from seed 180.
+The model tests (`python3 -m pytest -q tests/model`) pass 196 of 196, with a test of the `sent` rule either
+way.
+
+Not run: the full `PARALLEL=4 CUTS=200 tb/top/run.sh cuts` and `tb/top/run.sh ci` on 83736e6. Messages that the
+SoC drops at an ordinary core reset (the `lost` count) still go into no record, although one of them may have
+reached the FPGA before the reset.
