@@ -130,6 +130,9 @@ a `sent` line of a port that came up after the reset (seed 29), and the `store d
 The model tests (`python3 -m pytest -q tests/model`) pass 196 of 196, with a test of the `sent` rule either
 way.
 
-Not run: the full `PARALLEL=4 CUTS=200 tb/top/run.sh cuts` and `tb/top/run.sh ci` on 83736e6. Messages that the
+The full run on 83736e6 (`PARALLEL=4 CUTS=200 tb/top/run.sh cuts`) passed 200 of 200, 20 of 20 for each kind of
+cut, with the core in reset at 5 of the cuts and a link down at 37.
+
+Not run: `tb/top/run.sh ci` on 83736e6. Messages that the
 SoC drops at an ordinary core reset (the `lost` count) still go into no record, although one of them may have
 reached the FPGA before the reset.
