@@ -72,59 +72,59 @@ stand as written; where a figure misses one, it is in the known issues.
 
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
-| CI (`make check`) | every check passes, about 20 minutes | @@CI@@ | @@CISTATE@@ | @@CICOMMIT@@ |
-| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well (shard 13, shard review cases 8, link 10, register slice 2) | met | @@CICOMMIT@@ and the unit runs |
-| top-level CI set against the reference model | every test passes | @@CISET@@ | @@CISETSTATE@@ | @@CISETCOMMIT@@ |
+| CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass in 14 min 41 s on a clean clone with an empty HOME | met | 5ca2309, `.ci/run` |
+| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well (shard 13, shard review cases 8, link 10, register slice 2) | met | 5ca2309, `.ci/run` and the unit runs |
+| top-level CI set against the reference model | every test passes | 19 of 19 pass (`ci`, the six review-finding tests, the short port, reset and register tests) | met | 5ca2309, `make check` |
 | top-level short tests kept out of CI | pass | 0 of 5 pass: the four port-loss tests (one or two of the surviving host's cached lookups over 4 us at seed 1, every flush copy within its bound) and `load_short` (known issues 2 and 6) | open | 675bda7, `tb/top/run.sh misses`; `runs/port-loss.md` |
-| lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | @@CICOMMIT@@ |
+| lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | 5ca2309, `.ci/run` |
 | unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 39/39 (aaf1fec); shard 29/29; shard review cases 18/18 (29ee2d7); protocol cases at the shard's ports 9/9 (50f236a); hub 415/415 (675bda7) | met | commits named, `tb/unit/<unit>/run.sh` |
-| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 60,052 LUT4, 44,390 FF, 165 DP16KD after synthesis; TRELLIS_COMB @@COMB@@ of 83,640 after packing | met | b79b3ba, `make synth`, `scripts/pnr.sh` |
-| reference model unit tests | pass | @@PYTEST@@ passed | met | @@CICOMMIT@@, `make check` |
+| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 60,732 LUT4, 44,495 FF, 165 DP16KD after synthesis; TRELLIS_COMB 75,426 (90%) of 83,640 after packing | met | 5ca2309, `make synth`, `make check` |
+| reference model unit tests | pass | 195 passed | met | 5ca2309, `.ci/run`, `make check` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
 | protocol models (rumur) | no error, no deadlock, under 5 min each | messages 11,179,806 states in 240 s (9849794); pipeline with accesses in flight 1,590,147 states in 93 to 118 s (da53eda); 20 planted bad rules caught (92f7d47) | met, times on a loaded machine | `make model`, `make model-planted`; `runs/model-check.md` |
 | link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 221.39 / 229.41 / 136.11; seed 2: 223.71 / 236.35 / 135.10 MHz | met | 207d2e7, `scripts/ooc.sh link 1 2`; `runs/link-reset.md` |
 | SDRAM channel alone, real pins | sdram 165 MHz, core 125 MHz | seed 1: 182.98 / 171.32; seed 2: 181.65 / 155.40 MHz | met | b60f229, `scripts/ooc.sh sdram 1 2` |
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
 | hub alone | 125 MHz | 130.62 and 127.47 MHz (38076f1); after the flush-copy change 127.39 MHz on seed 1, 10,281 LUT4 (675bda7, seed 2 not run) | met on the seeds run | `scripts/ooc.sh hub 1 2`; `runs/hub-rework.md`, `runs/port-loss.md` |
-| shard alone | 125 MHz | @@SHARDOOC@@ | open | @@SHARDOOCCOMMIT@@ |
-| core clock, whole image routed | 93.75 MHz | @@CORE@@ | open | @@RUN4@@ |
-| SDRAM clock, whole image routed | 125 MHz | @@SDRAM@@ | @@SDRAMSTATE@@ | @@RUN4@@ |
-| link clocks, whole image routed | 150 MHz | @@LINK@@ | @@LINKSTATE@@ | @@RUN4@@ |
-| management clock, whole image routed | 25 MHz | @@REF@@ | @@REFSTATE@@ | @@RUN4@@ |
-| hold, whole image routed | no violation | @@HOLD@@ | @@HOLDSTATE@@ | @@RUN4@@ |
-| clock crossings, routed delays | every pair listed and within its bound | @@XING@@ | @@XINGSTATE@@ | @@XINGRUN@@ |
-| utilization, whole image | fits | @@UTIL@@ | fits | @@RUN4@@ |
-| cached lookup at the reference load | every one within 4 us | @@LOAD@@ | open | @@LOADRUN@@ |
-| operations per second at the reference load | 1,000,000 | @@RATE@@ | @@RATESTATE@@ | @@LOADRUN@@ |
-| saturation | headroom over 1,000,000 | @@SAT@@ | @@SATSTATE@@ | @@SATRUN@@ |
-| power cuts | every cut checked, durable invariant holds | @@CUTS@@ | @@CUTSSTATE@@ | @@CUTSRUN@@ |
+| shard alone | 125 MHz | 109.21 and 111.47 MHz on seeds 1 and 2, 10,302 LUT4 (42df52b); 102.56 and 98.90 MHz, 10,491 LUT4 on 5ca2309 | open | 42df52b, `scripts/ooc.sh shard 1 2`; `runs/shard-timing.md` |
+| core clock, whole image routed | 93.75 MHz | open seeds 1, 2, 4 routed: 91.18, 98.48, 92.50 MHz; seed 2 meets every clock and packs a bitstream; the committed seed with regions does not place | open | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
+| SDRAM clock, whole image routed | 125 MHz | 156.23, 144.86, 165.67 MHz | met | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
+| link clocks, whole image routed | 150 MHz | lowest of the four per seed: 209.64, 206.40, 183.55 MHz | met | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
+| management clock, whole image routed | 25 MHz | 84.61, 91.47, 84.84 MHz | met | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
+| hold, whole image routed | no violation | 0 violations on the three routed seeds | met | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
+| clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on each routed seed, 0 failures | met | 5ca2309, `scripts/check_crossings.py`; `runs/pnr-4.md` |
+| utilization, whole image | fits | TRELLIS_COMB 75,426 of 83,640 (90%), TRELLIS_FF 44,095, DP16KD 165 of 208, 270 of 365 I/O | fits | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
+| cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,335 cached lookups, mean 2.018 us, 99th percentile 3.437 us, maximum 12.550 us, 66 over 4 us; steady state (5,209 to 19,209 us) mean 2.004 us, 99th percentile 3.343 us, 36 over 4 us | open | 8e733aa, `tb/top/run.sh load`; `runs/top-long-4.md` |
+| operations per second at the reference load | 1,000,000 | 1,000,000 per second achieved over the steady state of the 20 ms load, every request answered | met | 8e733aa, `tb/top/run.sh load`; `runs/top-long-4.md` |
+| saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,384,364 per second (238% above 1,000,000); every step has lookups over 4 us; the record check fails on the parked-row fault of known issue 8 | rate met, record check open | 8e733aa, `tb/top/run.sh saturation`; `runs/top-long-4.md` |
+| power cuts | every cut checked, durable invariant holds | 200 of 200 pass (20 of each kind), each checked by the record checker with the durable invariant | met | 83736e6, `PARALLEL=4 CUTS=200 tb/top/run.sh cuts`; `runs/top-power-cuts.md` |
 | memory errors under load | corrected and counted, uncorrectable logged; FAILED and refill rules | 3 single-bit and 3 double-bit errors in a live entry, a header and a snapshot slot: every single-bit error corrected and counted and none logged, every double-bit error counted and logged, the snapshot-slot re-sends left, record check and durable invariant pass | met | 8e733aa, `tb/top/run.sh memory_errors` |
 | full-length run | every directory filled, evictions in steady state | not run on this design: at the simulator's speed (about 24 us of simulated time per second) the 0.98 s the run needs take about 11 hours (known issue 3) | open | `runs/top-full-1.md` (16% reached at 69d2f5e) |
 | line coverage of the top-level testbench | 90% of the RTL's lines | 4,465 of 4,771 lines, 93.6% (CI set and short port tests, 22 runs) | met | RTL of 33d14db at 246473c, `make coverage`; `runs/signoff-checks.md` |
 | smoke test on the synthesized netlist | passes | passes in Verilator; its record is identical to the RTL run's, times included, and the model check passes | met | netlist of 33d14db at de777e7, `make smoke`; `runs/signoff-checks.md` |
 | four-state start-up (Icarus) | no unknown control output after reset | 36,363 samples, 0 unknown | met | afb3cff, `tb/top/run.sh xcheck` |
-| pinout, every port on its ball with its I/O standard | all 270 port bits | 270 bits on 290 balls, banks as planned | met | @@CICOMMIT@@, `make check` |
+| pinout, every port on its ball with its I/O standard | all 270 port bits | 270 bits on 290 balls, banks as planned | met | 5ca2309, `.ci/run`, `make check` |
 
 ### Resources per unit
 
-From `python3 scripts/resources.py build/synth/nd_top.json` on the synthesized whole design of b79b3ba, the
+From `python3 scripts/resources.py build/synth/nd_top.json` on the synthesized whole design of 5ca2309, the
 netlist of run 4. LUT total is LUT4 plus six per distributed RAM (TRELLIS_DPR16X4) plus two per carry cell
 (CCU2C). The requirement's figures are estimates, not bars.
 
 | unit | count | LUT4 | RAM LUTs | CCU2C | FF | EBR | LUT total | estimate | ratio | EBR estimate |
 |---|---|---|---|---|---|---|---|---|---|---|
-| host link | 2 | 3607 | 432 | 538 | 3224 | 8 | 5115 | 4800 | 1.07 | 12 |
+| host link | 2 | 3602 | 432 | 538 | 3232 | 8 | 5110 | 4800 | 1.06 | 12 |
 | SDRAM controller | 4 | 3102 | 1512 | 292 | 3932 | 0 | 5198 | 6000 | 0.87 | 0 |
 | dispatcher and response merger | 1 | 4753 | 48 | 261 | 6835 | 4 | 5323 | 2200 | 2.42 | 4 |
-| shard engine | 4 | 40513 | 3288 | 1180 | 23492 | 88 | 46161 | 20800 | 2.22 | 80 |
+| shard engine | 4 | 41178 | 3480 | 1184 | 23580 | 88 | 47026 | 20800 | 2.26 | 80 |
 | count-delta table | 4 | 1244 | 0 | 20 | 1600 | 32 | 1284 | 10400 | 0.12 | 32 |
 | ordering queues | 2 | 3063 | 672 | 242 | 2362 | 24 | 4219 | 3600 | 1.17 | 12 |
-| fill and flush scheduler | 1 | 2591 | 216 | 82 | 1681 | 7 | 2971 | 2400 | 1.24 | 4 |
+| fill and flush scheduler | 1 | 2611 | 216 | 82 | 1690 | 7 | 2991 | 2400 | 1.25 | 4 |
 | registers | 1 | 1167 | 66 | 360 | 1246 | 2 | 1953 | 1600 | 1.22 | 2 |
 | clocks, resets, top level | - | 12 | 0 | 0 | 18 | 0 | 12 | - | - | - |
-| total | | 60052 | 6234 | 2975 | 44390 | 165 | 72236 | 51800 | 1.39 | 146 |
+| total | | 60732 | 6426 | 2979 | 44495 | 165 | 73116 | 51800 | 1.41 | 146 |
 
-The shard is about 2.2 times its estimate. Its timing round (runs/shard-timing.md) cut 1,185 LUT4 per shard: the
+The shard is about 2.3 times its estimate. Its timing round (runs/shard-timing.md) cut 1,185 LUT4 per shard: the
 four port slices are single-entry, since the engine takes or gives at most one transfer every two cycles on each,
 and the merge records and the FREED records' fingerprint bits moved into distributed RAM. What remains is mostly
 the engine's registered decisions and in-flight records, two 256-bit fingerprint registers, and the 32-entry
@@ -137,8 +137,8 @@ rows should be read together (about 1.5 times the sum of their estimates). The d
 
 Missed targets, failing or unbuilt checks, and weaknesses found by tests, models or reading. Each has its reason.
 
-1. **Core clock not met.** @@KI1@@
-2. **Cached-lookup latency not met.** @@KI2@@ The slowest lookups wait in the shard, not in the hub
+1. **Core clock not met.** Run 4 (5ca2309, `runs/pnr-4.md`) routed three seeds placed without the floorplan regions: 91.18, 98.48 and 92.50 MHz. Seed 2 meets every clock with no hold violation, but the committed seed with regions does not place: the static placer stalls in its strict legalisation and the analytic placer in its main loop (95 and 78 minutes, stopped), so `make seeds` as written does not give the result, and only one seed closes. The worst core paths are inside the shards (in-flight record compares into the FREED record state and the claim logic), with 8 to 9 ns of routing because an unconstrained shard spreads over 30 rows. Alone the shard reaches 102.56 and 98.90 MHz on this RTL.
+2. **Cached-lookup latency not met.** In the 20 ms reference load at 8e733aa (`tb/top/run.sh load`), 66 of 14,335 cached lookups took longer than 4 us: mean 2.018 us, 99th percentile 3.437 us, maximum 12.550 us; in the steady state 36 of 10,077, maximum 8.853 us (`runs/top-long-4.md`). The short load test `load_short` stays among the misses. The slowest lookups wait in the shard, not in the hub
    (`runs/top-load-3.md`): a lookup that arrives while its page is merged after a FLUSH_ACK waits until the merge
    ends, and a merge that takes an entry's count to zero rewrites the whole page and chains the removal snapshot,
    which holds the page for 7.7 to 8.7 us, because each page read or write takes 1.8 to 2.6 us behind the other
@@ -148,14 +148,14 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    load. Queuing a request on its first word cut the hub's dispatch from 23 to 16 cycles and the mean by 0.03 to
    0.10 us, but it moved the timing of two CI tests into the FREED window of item 5 and was taken out again
    (be7a5d3).
-3. **Rates shown only in shorter runs.** @@KI3@@ The full-length run (every directory filled, dirty evictions in
+3. **Rates shown only in shorter runs.** The reference rate of 1,000,000 operations per second is met in the 20 ms load, and saturation reaches 3,384,364 per second (8e733aa). The full-length run (every directory filled, dirty evictions in
    steady state) was not run on this design. It needs 0.98 s of simulated time, and the top-level testbench runs at
    about 24 us of simulated time per second (`load_short`, 4 ms in 170 s), so it would take about 11 hours, longer
    than a working session; one attempt to build it with Verilator threads ran slower on the shared machine (6 us per
    second at a load average of 39). The earlier attempt stopped at 16% (69d2f5e, `runs/top-full-1.md`).
-4. **LUTs above the estimate.** At b79b3ba the whole design synthesizes to 72,236 LUT equivalents (60,052 LUT4)
-   against 51,800 estimated; the shard is about 2.2 times its estimate (see the resource table).
-5. **Ordering weaknesses.** @@KI5@@ Host tokens are 16 bits, and a last token 32,768 or more tokens old looks new,
+4. **LUTs above the estimate.** At 5ca2309 the whole design synthesizes to 73,116 LUT equivalents (60,732 LUT4)
+   against 51,800 estimated; the shard is about 2.3 times its estimate (see the resource table).
+5. **Ordering weaknesses.** The record checker now judges FREED by the removal rule of the specification (bed8557, 84470d6), but its 100 us bound on how late an insert may still cancel a FREED is the checker's own; the specification gives no figure, and nothing shows the shard always reads a FREED out within it. Host tokens are 16 bits, and a last token 32,768 or more tokens old looks new,
    which can lose a +1 (the specification's known limits). A FREED is cancelled by a re-insert that matches 48
    fingerprint bits. After a refill whose snapshot slot and live page were both unreadable, a refill given up after
    four failed fills drops its flush but the hub's entry for it is never freed, so the hub keeps asking for its
@@ -172,7 +172,7 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    specification's bound for the k-th copy of a lost port is 10 us + 3 us x (k - 1), derived in its "Surviving
    port" section from the port's 1.97 us of line time per FLUSH: the earlier 10 us for every copy could hold for
    one outstanding flush only (`runs/port-loss.md`).
-7. **Shard.** Alone it reaches @@SHARDOOC2@@ against 125 MHz. Removal is put off while all eight FREED records
+7. **Shard.** Alone it reaches 109.21 and 111.47 MHz (42df52b) against 125 MHz. Removal is put off while all eight FREED records
    are in use. The hold that gives a woken request its page before the background blocks every background claim,
    not only those of its page, and a snapshot waiting to claim a busy page holds up all other background work,
    a re-send included. In the pipeline case merge_sweep_bypass the -1 holds the page until its SDRAM write is
@@ -183,7 +183,7 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    free parked row is picked a cycle late, which the record checker flags in the long load and saturation records
    ("PARKED ... while row N was free"). If the receiver is reset while the link core is still training, the core
    keeps the "marker seen" of the first pass, so a link-layer reset by the SoC in exactly that window is missed.
-9. **Power cuts.** @@KI9@@
+9. **Power cuts.** The 200 power cuts pass since the checker accepts the `sent` lines and unanswered register packets that a core reset allows and the testbench marks an empty final dump (83736e6). The messages that the SoC drops at a core reset without a power cut are not recorded, so the checker cannot judge them.
 10. **Not yet run:** hold on a closed image (no seed closes setup), and the long port-loss runs. The per-host quota
     counters and back-pressure thresholds that follow the first release are not started.
 11. **Coverage gaps.** Line coverage is 93.6%, but the uncorrectable-error paths (about 230 lines of the shard's
