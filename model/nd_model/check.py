@@ -30,6 +30,11 @@ def fail(text, event=None):
     raise CheckFailure(where + text)
 
 
+def is_dump_line(event):
+    return (event.source[0] == "store" and event.event in ("dump", "page")) or \
+        (event.source[0] == "host" and event.event == "map")
+
+
 def show(message):
     return repr(message)
 
@@ -333,8 +338,7 @@ class Checker:
 
         for event in self.events:
             kind, index = event.source
-            is_dump = (kind == "store" and event.event in ("dump", "page")) or (kind == "host" and event.event == "map")
-            if is_dump:
+            if is_dump_line(event):
                 if dump is not None and event.event == "dump":
                     fail("a dump starts inside another dump", event)
                 if dump is None:
@@ -481,8 +485,7 @@ class Checker:
         if self.dumps == 0:
             raise CheckFailure("the record ends without a dump of the durable store and the host maps")
         last = self.events[-1]
-        if not (last.source[0] == "store" and last.event in ("dump", "page")) and \
-                not (last.source[0] == "host" and last.event == "map"):
+        if not is_dump_line(last):
             raise CheckFailure("the record does not end with a dump of the durable store and the host maps")
 
     def check_sent(self, era, last):
