@@ -519,10 +519,40 @@ module nd_hub_order
   logic        look_action;
   logic        result_state_q;
 
-  assign look_action = look_state == R_NEW || look_state == R_ERRORED || look_state == R_LOST ||
-                       look_state == R_DECREMENTED;
+  assign look_action = look_state == R_ERRORED || look_state == R_LOST || look_state == R_DECREMENTED;
 
   assign message_write = engine == E_WRITE && !parked_msg_valid;
+
+  // NEW ROW QUEUE
+  // PARKED must leave in the order the DEREFERENCEs arrived, so new rows queue here rather than wait for the
+  // walk to reach them. A row leaves the queue when its PARKED is handed on; an attempt that a lost scan cuts
+  // short takes the same head again. The head and its valid flag are registered, and the valid flag is held
+  // low for the cycle after a pop, when the registered head is still the old one.
+  (* ram_style = "distributed" *)
+  logic [7:0] new_queue [256];
+  logic [8:0] new_in, new_out;       // a host has 256 rows, so the queue never holds more
+  logic [7:0] new_head;
+  logic       new_head_valid;
+  logic       new_pop;
+
+  assign new_pop = message_write && engine_write_ok && row_state == R_NEW;
+
+  always_ff @(posedge clk) begin
+    if (rx_new) new_queue[new_in[7:0]] <= rx_new_row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      new_in         <= '0;
+      new_out        <= '0;
+      new_head_valid <= 1'b0;
+    end else begin
+      if (rx_new)  new_in  <= new_in + 9'd1;
+      if (new_pop) new_out <= new_out + 9'd1;
+      new_head_valid <= new_in != new_out && !new_pop;
+    end
+    new_head <= new_queue[new_out[7:0]];
+  end
 
   // state writes: clearing, then the received LANDED and new rows, then the engine, then the writer
   always @* begin
@@ -767,6 +797,13 @@ module nd_hub_order
             end
             claim_wait <= '0;
             engine     <= E_CLAIM;
+          end else if (new_head_valid && !clearing) begin
+            row        <= new_head;
+            row_state  <= R_NEW;
+            reading    <= 1'b1;
+            read_step  <= '0;
+            read_count <= 3'd3;
+            engine     <= E_TOKEN;
           end else if (look_valid && look_action) begin
             // The walk stops at the next row and goes on reading its state, so the row is looked at as soon
             // as this one is done.
