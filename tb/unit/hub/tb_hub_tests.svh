@@ -780,6 +780,224 @@ task automatic test_parked_full();
   check(done == 256, "every parked dereference DONE");
 endtask
 
+// PARKED HANDLES AND REPLY ORDER AFTER OUT-OF-ORDER FREES
+// Each round frees a random part of the host's parked rows in random order, then sends a burst of
+// DEREFERENCEs back to back. Every PARKED must carry the lowest row that was free when its DEREFERENCE
+// arrived, and the PARKED replies must leave in arrival order.
+localparam int PO_ROUNDS = 12;
+localparam int PO_BURST  = 256;
+
+logic        po_held [2][256];
+logic [15:0] po_row_tag [2][256];
+logic [15:0] po_tag [PO_BURST];
+logic [255:0] po_fp [PO_BURST];
+int          po_arrival [PO_BURST];
+int          po_next_tag;
+logic [31:0] po_random;
+logic [7:0]  po_rows [256];
+
+function automatic int po_draw(input int range);
+  po_random = po_random ^ (po_random << 13);
+  po_random = po_random ^ (po_random >> 17);
+  po_random = po_random ^ (po_random << 5);
+  return int'(po_random % 32'(range));
+endfunction
+
+// the DEREFERENCEs follow each other with no idle cycle between them
+task automatic po_send_burst(input int p, input int n);
+  for (int k = 0; k < n; k++) begin
+    set_fp(p, po_fp[k]);
+    for (int i = 0; i < 8; i++) begin
+      @(negedge clk);
+      port_rx_valid[p]         = 1'b1;
+      port_rx_type[8*p +: 8]   = MSG_DEREFERENCE;
+      port_rx_tag[16*p +: 16]  = po_tag[k];
+      port_rx_sub[2*p +: 2]    = 2'd0;
+      port_rx_len[6*p +: 6]    = 6'd8;
+      port_rx_data[32*p +: 32] = tx_words[p][i];
+      port_rx_last[p]          = i == 7;
+      #1;
+      while (port_rx_ready[p] !== 1'b1) begin
+        @(negedge clk);
+        #1;
+      end
+      if (i == 0) po_arrival[k] = cycle;
+    end
+  end
+  @(negedge clk);
+  port_rx_valid[p] = 1'b0;
+  port_rx_last[p]  = 1'b0;
+endtask
+
+// LANDED for every held row picked, in the order given, then wait until each has its DONE or ERROR
+task automatic po_free(input int p, input int n, input string label);
+  int base = rsp_count[p];
+  int answered;
+  for (int k = 0; k < n; k++) send_landed(p, po_row_tag[p][po_rows[k]], po_rows[k]);
+  answered = 0;
+  for (int t = 0; t < 40 && answered < n; t++) begin
+    idle(500);
+    answered = 0;
+    for (int k = 0; k < n; k++)
+      if (find_rsp(p, base, MSG_DONE, po_row_tag[p][po_rows[k]]) >= 0 ||
+          find_rsp(p, base, MSG_ERROR, po_row_tag[p][po_rows[k]]) >= 0) answered++;
+  end
+  check(answered == n, $sformatf("%s: %0d of %0d landed rows of host %0d answered DONE or ERROR",
+                                 label, answered, n, p));
+  for (int k = 0; k < n; k++) po_held[p][po_rows[k]] = 1'b0;
+endtask
+
+task automatic test_parked_order();
+  int held;
+  int n;
+  int pick;
+  int base;
+  int replied [PO_BURST];
+  int handle [PO_BURST];
+  int expected [PO_BURST];
+  int missing;
+  int wrong;
+  int inversions;
+  int first_wrong;
+  int first_late;
+  int overtaken;
+  int latest;
+  int freed_percent;
+  string label;
+  logic taken [256];
+  logic [7:0] swap;
+
+  // rows still held from earlier tests, from the replies seen so far
+  for (int p = 0; p < 2; p++) begin
+    for (int h = 0; h < 256; h++) po_held[p][h] = 1'b0;
+    for (int i = 0; i < rsp_count[p]; i++) begin
+      if (rsp_type[p][i] == MSG_PARKED) begin
+        po_held[p][rsp_word[p][i][0][7:0]]    = 1'b1;
+        po_row_tag[p][rsp_word[p][i][0][7:0]] = rsp_tag[p][i];
+      end else if (rsp_type[p][i] == MSG_DONE || rsp_type[p][i] == MSG_ERROR) begin
+        for (int h = 0; h < 256; h++)
+          if (po_held[p][h] && po_row_tag[p][h] == rsp_tag[p][i]) po_held[p][h] = 1'b0;
+      end
+    end
+  end
+  for (int s = 0; s < 4; s++) durable[s] = shard_epoch[s];
+  po_next_tag = 0;
+
+  for (int round = 0; round < PO_ROUNDS; round++) begin
+    int p = round % 2;
+    po_random = 32'h2545F491 + 32'(round) * 32'h9E3779B9;
+    label = $sformatf("parked order round %0d", round);
+
+    // Free a random part of the held rows, in random order. Sparse frees leave long runs of held rows
+    // between the free ones, which is where a reply order that follows the rows shows.
+    freed_percent = (round < 2) ? 0 : (round % 4 == 0) ? 6 : (round % 4 == 1) ? 12 : (round % 4 == 2) ? 25 : 50;
+    n = 0;
+    for (int h = 0; h < 256; h++) begin
+      if (po_held[p][h] && po_draw(100) < freed_percent) begin
+        po_rows[n] = 8'(h);
+        n++;
+      end
+    end
+    for (int k = n - 1; k > 0; k--) begin
+      pick = po_draw(k + 1);
+      swap = po_rows[k];
+      po_rows[k] = po_rows[pick];
+      po_rows[pick] = swap;
+    end
+    if (n > 0) po_free(p, n, label);
+    // The rows are free well before the burst, so the late pick of a just-freed row plays no part here. The
+    // random wait moves the burst against the engine's walk of the rows.
+    idle(100 + po_draw(256));
+
+    // burst, and the reference handle of each DEREFERENCE from the rows free at its arrival
+    held = 0;
+    for (int h = 0; h < 256; h++) begin
+      taken[h] = po_held[p][h];
+      if (po_held[p][h]) held++;
+    end
+    // mostly every free row, so the next round frees rows of a full table
+    n = 256 - held;
+    if (round >= 2 && n > 16 && po_draw(3) == 0) n = 16 + po_draw(n - 16);
+    for (int k = 0; k < n; k++) begin
+      po_tag[k] = 16'hC000 + 16'(po_next_tag);
+      po_next_tag++;
+      po_fp[k]  = make_fp(2'(po_draw(4)), 32'hC000_0000 + 32'(po_tag[k]), (po_draw(6) == 0) ? 8'h02 : 8'h00);
+      expected[k] = -1;
+      for (int h = 255; h >= 0; h--) if (!taken[h]) expected[k] = h;
+      if (expected[k] >= 0) taken[expected[k]] = 1'b1;
+    end
+    $display("%s: host %0d, %0d rows held, burst of %0d", label, p, held, n);
+    base = rsp_count[p];
+    po_send_burst(p, n);
+    missing = n;
+    for (int t = 0; t < 40 && missing > 0; t++) begin
+      idle(200);
+      missing = 0;
+      for (int k = 0; k < n; k++) if (find_rsp(p, base, MSG_PARKED, po_tag[k]) < 0) missing++;
+    end
+
+    // handles and order
+    wrong = 0;
+    inversions = 0;
+    first_wrong = -1;
+    first_late = -1;
+    overtaken = -1;
+    latest = -1;
+    for (int k = 0; k < n; k++) begin
+      replied[k] = find_rsp(p, base, MSG_PARKED, po_tag[k]);
+      handle[k]  = (replied[k] >= 0) ? int'(rsp_word[p][replied[k]][0]) : -1;
+      if (replied[k] >= 0 && handle[k] != expected[k]) begin
+        wrong++;
+        if (first_wrong < 0) first_wrong = k;
+      end
+      // a reply that leaves before the reply of an earlier DEREFERENCE
+      if (replied[k] >= 0 && latest >= 0 && replied[k] < replied[latest]) begin
+        inversions++;
+        if (first_late < 0) begin
+          first_late = k;
+          overtaken  = latest;
+        end
+      end
+      if (replied[k] >= 0 && (latest < 0 || replied[k] > replied[latest])) latest = k;
+    end
+    check(missing == 0, $sformatf("%s: %0d of %0d DEREFERENCEs of host %0d answered PARKED", label, n - missing, n, p));
+    if (first_wrong < 0)
+      check(wrong == 0, $sformatf("%s: every handle is the lowest row free at arrival", label));
+    else
+      check(wrong == 0, $sformatf("%s: %0d of %0d handles not the lowest row free at arrival, first tag %04x at cycle %0d got %0d, expected %0d",
+                            label, wrong, n, po_tag[first_wrong], po_arrival[first_wrong], handle[first_wrong],
+                            expected[first_wrong]));
+    if (first_late < 0)
+      check(inversions == 0, $sformatf("%s: PARKED replies in arrival order", label));
+    else
+      check(inversions == 0, $sformatf("%s: %0d of %0d PARKED replies overtake an earlier DEREFERENCE's, first tag %04x (row %0d, in at cycle %0d) out at cycle %0d before tag %04x (row %0d, in at cycle %0d) out at cycle %0d",
+                            label, inversions, n, po_tag[first_late], handle[first_late], po_arrival[first_late],
+                            rsp_cycle[p][replied[first_late]], po_tag[overtaken], handle[overtaken],
+                            po_arrival[overtaken], rsp_cycle[p][replied[overtaken]]));
+
+    // the reference follows the handles actually given, so one wrong handle is reported only once
+    for (int k = 0; k < n; k++) begin
+      if (handle[k] >= 0 && handle[k] < 256) begin
+        po_held[p][handle[k]]    = 1'b1;
+        po_row_tag[p][handle[k]] = po_tag[k];
+      end
+    end
+    if (missing != 0) break;
+  end
+
+  // leave both tables empty for the tests that follow
+  for (int p = 0; p < 2; p++) begin
+    n = 0;
+    for (int h = 0; h < 256; h++) begin
+      if (po_held[p][h]) begin
+        po_rows[n] = 8'(h);
+        n++;
+      end
+    end
+    if (n > 0) po_free(p, n, "parked order, last free");
+  end
+endtask
+
 // REGISTER PACKETS
 task automatic test_registers();
   int index;
@@ -906,6 +1124,11 @@ task automatic run_tests();
     test_stress();
     return;
   end
+  if (only == "parked_order") begin
+    test_session();
+    test_parked_order();
+    return;
+  end
   test_session();
   test_notice();
   test_routing();
@@ -922,6 +1145,7 @@ task automatic run_tests();
   test_dereference();
   test_landed_order();
   test_parked_full();
+  test_parked_order();
   test_registers();
   test_lost();
   test_freed();
