@@ -184,8 +184,8 @@ answered FULL and a -1 answered ERROR(underflow) or ERROR(absent) take one.
 
 Replaying one shard's stamped requests in stamp order against the rules below gives every reply and every page
 image exactly. The order between shards and between hosts is free. The immediate replies of one shard to one host
-(HIT, ABSENT, APPLIED, FULL) leave the FPGA in stamp order. RELEASE, FAILED, DONE and the ERRORs of a -1 come
-from the ordering queues and follow their own rules below.
+(HIT, ABSENT, APPLIED, FULL) leave the FPGA in stamp order. PARKED, RELEASE, FAILED, DONE and the ERRORs of a -1
+come from the ordering queues and follow their own rules below.
 
 Entry match, change and insert
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,11 +308,12 @@ order is free.
 Parked dereferences
 ~~~~~~~~~~~~~~~~~~~
 
-Each host has 256 parked rows. A DEREFERENCE takes the lowest free row and PARKED returns its index as the
-handle. DEREFERENCE has its own credit pool of 256 per host, so the table never overflows and a host with 256
-parked rows keeps sending its other requests. The row holds the fingerprint, the DEREFERENCE token, the shard
-and, once applied, the epoch of the -1. From the LANDED until the -1 is issued, the ordering queue also keeps the
-LANDED token and the place of the LANDED among the host's requests to that shard.
+Each host has 256 parked rows. A DEREFERENCE takes the lowest free row when it arrives, and PARKED returns its
+index as the handle. The PARKED replies of one host leave in the order its DEREFERENCEs arrived. DEREFERENCE has
+its own credit pool of 256 per host, so the table never overflows and a host with 256 parked rows keeps sending
+its other requests. The row holds the fingerprint, the DEREFERENCE token, the shard and, once applied, the epoch
+of the -1. From the LANDED until the -1 is issued, the ordering queue also keeps the LANDED token and the place of
+the LANDED among the host's requests to that shard.
 
 .. list-table::
    :header-rows: 1
