@@ -57,9 +57,9 @@ All on the RTL of df3282d, which the later commits of this change leave as it is
 | `tb/top/run.sh ci` | 19 passed, 0 failed, model check passes on every record |
 | `tb/top/run.sh saturation` | model check passes; 3,362,368 operations per second (236.2% above 1,000,000), 1,211 s |
 
-The saturation record now passes the parked-row rule that failed at 10,186 us before. Its lookup latency is
-unchanged in kind: every step has cached lookups over 4 us (6 in the first step, 417 in the last, maximum
-16.531 us), which is the open latency issue and not part of this change.
+The saturation record now passes the parked-row rule, which its record of 8e733aa failed at 10,186 us. We did
+not run saturation on the RTL just before the fix. Every step still has cached lookups over 4 us (6 in the
+first step, 417 in the last, maximum 16.531 us), which is the open latency issue and not part of this change.
 
 ## Not run
 
