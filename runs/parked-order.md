@@ -56,6 +56,7 @@ All on the RTL of df3282d, which the later commits of this change leave as it is
 | `tb/unit/hub/run.sh` with `test_parked_order` | 511 passed, 0 failed (Icarus 245, Verilator 245, stress seeds 2 and 3 10 each, lint 1) |
 | `tb/top/run.sh ci` | 19 passed, 0 failed, model check passes on every record |
 | `tb/top/run.sh saturation` | model check passes; 3,362,368 operations per second (236.2% above 1,000,000), 1,211 s |
+| `tb/top/run.sh load` | fails its 4 us check, model check passes; 54 of 14,405 cached lookups over 4 us, mean 2.021 us, 99th percentile 3.395 us, maximum 10.123 us (9.045 us of it in the shard) |
 
 The saturation record now passes the parked-row rule, which its record of 8e733aa failed at 10,186 us. We did
 not run saturation on the RTL just before the fix. Every step still has cached lookups over 4 us (6 in the
