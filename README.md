@@ -77,7 +77,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | top-level CI set against the reference model | every test passes | 19 of 19 pass (`ci`, the six review-finding tests, the short port, reset and register tests) | met | 5ca2309, `make check` |
 | top-level short tests kept out of CI | pass | 0 of 5 pass: the four port-loss tests (one or two of the surviving host's cached lookups over 4 us at seed 1, every flush copy within its bound) and `load_short` (known issues 2 and 6) | open | 675bda7, `tb/top/run.sh misses`; `runs/port-loss.md` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | 5ca2309, `.ci/run` |
-| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 39/39 (aaf1fec); shard 29/29; shard review cases 18/18 (29ee2d7); protocol cases at the shard's ports 9/9 (50f236a); hub 415/415 (675bda7) | met | commits named, `tb/unit/<unit>/run.sh` |
+| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 39/39 (aaf1fec); shard 29/29; shard review cases 18/18 (29ee2d7); protocol cases at the shard's ports 9/9 (50f236a); hub 511/511 with the PARKED order test (a8a9065) | met | commits named, `tb/unit/<unit>/run.sh` |
 | whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 60,732 LUT4, 44,495 FF, 165 DP16KD after synthesis; TRELLIS_COMB 75,426 (90%) of 83,640 after packing | met | 5ca2309, `make synth`, `make check` |
 | reference model unit tests | pass | 195 passed | met | 5ca2309, `.ci/run`, `make check` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
@@ -85,7 +85,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 221.39 / 229.41 / 136.11; seed 2: 223.71 / 236.35 / 135.10 MHz | met | 207d2e7, `scripts/ooc.sh link 1 2`; `runs/link-reset.md` |
 | SDRAM channel alone, real pins | sdram 165 MHz, core 125 MHz | seed 1: 182.98 / 171.32; seed 2: 181.65 / 155.40 MHz | met | b60f229, `scripts/ooc.sh sdram 1 2` |
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
-| hub alone | 125 MHz | 130.62 and 127.47 MHz (38076f1); after the flush-copy change 127.39 MHz on seed 1, 10,281 LUT4 (675bda7, seed 2 not run) | met on the seeds run | `scripts/ooc.sh hub 1 2`; `runs/hub-rework.md`, `runs/port-loss.md` |
+| hub alone | 125 MHz | 127.96 and 131.34 MHz on seeds 1 and 2, 10,629 LUT4, with the queue of new parked rows (127.39 and 126.15 MHz before it, 287fd77) | met | df3282d, `scripts/ooc.sh hub 1 2`; `runs/parked-order.md` |
 | shard alone | 125 MHz | 109.21 and 111.47 MHz on seeds 1 and 2, 10,302 LUT4 (42df52b); 102.56 and 98.90 MHz, 10,491 LUT4 on 5ca2309 | open | 42df52b, `scripts/ooc.sh shard 1 2`; `runs/shard-timing.md` |
 | core clock, whole image routed | 93.75 MHz | open seeds 1, 2, 4 routed: 91.18, 98.48, 92.50 MHz; seed 2 meets every clock and packs a bitstream; the committed seed with regions does not place | open | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
 | SDRAM clock, whole image routed | 125 MHz | 156.23, 144.86, 165.67 MHz | met | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
@@ -96,7 +96,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | utilization, whole image | fits | TRELLIS_COMB 75,426 of 83,640 (90%), TRELLIS_FF 44,095, DP16KD 165 of 208, 270 of 365 I/O | fits | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
 | cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,335 cached lookups, mean 2.018 us, 99th percentile 3.437 us, maximum 12.550 us, 66 over 4 us; steady state (5,209 to 19,209 us) mean 2.004 us, 99th percentile 3.343 us, 36 over 4 us | open | 8e733aa, `tb/top/run.sh load`; `runs/top-long-4.md` |
 | operations per second at the reference load | 1,000,000 | 1,000,000 per second achieved over the steady state of the 20 ms load, every request answered | met | 8e733aa, `tb/top/run.sh load`; `runs/top-long-4.md` |
-| saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,384,364 per second (238% above 1,000,000); every step has lookups over 4 us; the record check fails on the parked-row fault of known issue 8 | rate met, record check open | 8e733aa, `tb/top/run.sh saturation`; `runs/top-long-4.md` |
+| saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,362,368 per second (236% above 1,000,000) and the record check passes; every step has cached lookups over 4 us (known issue 2) | rate met | a8a9065, `tb/top/run.sh saturation`; `runs/parked-order.md` (3,384,364 per second at 8e733aa, `runs/top-long-4.md`) |
 | power cuts | every cut checked, durable invariant holds | 200 of 200 pass (20 of each kind), each checked by the record checker with the durable invariant | met | 83736e6, `PARALLEL=4 CUTS=200 tb/top/run.sh cuts`; `runs/top-power-cuts.md` |
 | memory errors under load | corrected and counted, uncorrectable logged; FAILED and refill rules | 3 single-bit and 3 double-bit errors in a live entry, a header and a snapshot slot: every single-bit error corrected and counted and none logged, every double-bit error counted and logged, the snapshot-slot re-sends left, record check and durable invariant pass | met | 8e733aa, `tb/top/run.sh memory_errors` |
 | full-length run | every directory filled, evictions in steady state | not run on this design: at the simulator's speed (about 24 us of simulated time per second) the 0.98 s the run needs take about 11 hours (known issue 3) | open | `runs/top-full-1.md` (16% reached at 69d2f5e) |
@@ -179,9 +179,10 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    confirmed, so the merge reads the delta word about 50 cycles later and the RTL never reaches the next-cycle
    hazard that the model found; a shard copy whose delta writes land three cycles late passed every pipeline case.
 8. **Hub and link.** The hub's link-side ports are not all registered: `port_rx_ready` is a gate of flops, and the
-   reply and bulk valids follow `link_up` in the same cycle. Each release FIFO holds 510 entries, not 512. The lowest
-   free parked row is picked a cycle late, which the record checker flags in the long load and saturation records
-   ("PARKED ... while row N was free"). If the receiver is reset while the link core is still training, the core
+   reply and bulk valids follow `link_up` in the same cycle. Each release FIFO holds 510 entries, not 512. The PARKED
+   order fault that the record checker flagged in the long load and saturation records ("PARKED ... while row N was
+   free") is fixed (df3282d, `runs/parked-order.md`), but the hub test that shows it catches it in 2 of 14 rounds,
+   depending on where the row walk stands when a burst arrives. If the receiver is reset while the link core is still training, the core
    keeps the "marker seen" of the first pass, so a link-layer reset by the SoC in exactly that window is missed.
 9. **Power cuts.** The 200 power cuts pass since the checker accepts the `sent` lines and unanswered register packets that a core reset allows and the testbench marks an empty final dump (83736e6). The messages that the SoC drops at a core reset without a power cut are not recorded, so the checker cannot judge them.
 10. **Not yet run:** hold on a closed image (no seed closes setup), and the long port-loss runs. The per-host quota
