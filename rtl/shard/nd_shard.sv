@@ -1841,7 +1841,7 @@ module nd_shard_core #(
     B_MRG_HDR, B_MRG_MAP_RD, B_MRG_MAP_WAIT, B_MRG_MAP, B_MRG_ENT, B_MRG_ENT_REQ, B_MRG_ENT_W1, B_MRG_ENT_W2,
     B_MRG_ENT_MOD, B_MRG_CNT, B_MRG_ADD, B_MRG_ADD_RD, B_MRG_ADD_WAIT, B_MRG_ADD_SUM, B_MRG_ADD_WR,
     B_MRG_VERSION, B_MRG_WRITE, B_MRG_COMMIT,
-    B_PAGE_RD, B_HDR_RD1, B_HDR_RD2, B_HDR_CAP,
+    B_PAGE_RD, B_HDR_RD1, B_HDR_RD2, B_HDR_CAP, B_HDR_LAND,
     B_ENT_NEXT, B_ENT_REQ, B_ENT_W1, B_ENT_W2, B_ENT_MOD, B_CNT_RD, B_CNT_WAIT, B_CNT_ADD, B_CNT_WR,
     B_RM_TAG_RD, B_RM_TAG_WAIT, B_RM_TAG_WR, B_RM_COPY_RD, B_RM_COPY_WR,
     B_TOK_RD, B_TOK_WAIT, B_TOK_WR, B_HDR_WR1, B_HDR_WR2, B_PAGE_WR,
@@ -2294,6 +2294,11 @@ module nd_shard_core #(
 
   assign bg_keep = bg_map_word[5'(bg_entry)] && !token_bad[bg_entry] && !refill_lose_all;
 
+  // Keep decision from a register. Its inputs are set in B_HDR_LAND, B_ENT_NEXT and earlier, and hold from
+  // B_ENT_REQ to B_ENT_MOD, where it is used.
+  logic bg_keep_q;
+  always_ff @(posedge clk) bg_keep_q <= bg_keep;
+
   always_comb begin
     bg_delta_amount   = 13'sd0;
     bg_delta_pend_new = delta_pending;
@@ -2312,8 +2317,8 @@ module nd_shard_core #(
       end
       OP_MERGE: bg_delta_amount = delta_in_flight;
       OP_RESTORE: begin
-        bg_delta_pend_new = bg_keep ? delta_pending : 13'sd0;
-        bg_delta_write    = bg_state == B_ENT_MOD && delta_hit && (!bg_keep || refill_landed);
+        bg_delta_pend_new = bg_keep_q ? delta_pending : 13'sd0;
+        bg_delta_write    = bg_state == B_ENT_MOD && delta_hit && (!bg_keep_q || refill_landed);
       end
       default: ;
     endcase
@@ -2448,7 +2453,7 @@ module nd_shard_core #(
     end
 
     // A key of a refill whose store held the unsent flush loses only a pending part, as after a drop.
-    lost_push      = bg_state == B_ENT_MOD && bg_op == OP_RESTORE && delta_hit && !bg_keep &&
+    lost_push      = bg_state == B_ENT_MOD && bg_op == OP_RESTORE && delta_hit && !bg_keep_q &&
                      !(refill_landed && delta_pending == 13'sd0);
     lost_push_data = {bg_slot, bg_entry};
   end
@@ -2494,9 +2499,13 @@ module nd_shard_core #(
   logic fill_done_refill;
   assign fill_done_refill = refill_active && refill_phase == REFILL_WAIT && fill_done_slot == refill_slot;
 
-  // Word 1 of the refilled page against the version of the flush that could not be sent, in B_HDR_CAP.
-  logic restore_landed;
-  assign restore_landed = buffer_word == infl_version_read;
+  // Word 1 of the refilled page against the version of the flush that could not be sent, in B_HDR_CAP. Its
+  // result is registered in refill_landed and acted on in B_HDR_LAND. The version is read a cycle early, since
+  // bg_infl and its record do not change during the header read.
+  logic        restore_landed;
+  logic [31:0] restore_version;
+  always_ff @(posedge clk) restore_version <= infl_version_read;
+  assign restore_landed = buffer_word == restore_version;
 
   // Background state
   always_ff @(posedge clk) begin
@@ -2979,18 +2988,23 @@ module nd_shard_core #(
         end
         B_HDR_CAP: begin
           if (bg_op == OP_SNAPSHOT) bg_version <= bg_version + 1'b1;
-          // A refilled page older than a removal that the lost flush carried may hold the removed entry where a
-          // new insert now sits. No change can be matched to its entry, so all are lost, as with unreadable tokens.
-          if (bg_op == OP_RESTORE) begin
-            refill_landed <= restore_landed;
-            if (!restore_landed && infl_removal[bg_infl]) token_bad <= '1;
-            if (!restore_landed)
-              for (int r = 0; r < RECORDS; r++)
-                if (record_state[r] == RECORD_ACK && record_infl[r] == bg_infl) record_state[r] <= RECORD_FREE;
-          end
           bg_map_word <= buf_rdata_a;
           bg_entry    <= '0;
-          bg_state    <= B_ENT_NEXT;
+          if (bg_op == OP_RESTORE) begin
+            refill_landed <= restore_landed;
+            bg_state      <= B_HDR_LAND;
+          end else begin
+            bg_state <= B_ENT_NEXT;
+          end
+        end
+        // A refilled page older than a removal that the lost flush carried may hold the removed entry where a
+        // new insert now sits. No change can be matched to its entry, so all are lost, as with unreadable tokens.
+        B_HDR_LAND: begin
+          if (!refill_landed && infl_removal[bg_infl]) token_bad <= '1;
+          if (!refill_landed)
+            for (int r = 0; r < RECORDS; r++)
+              if (record_state[r] == RECORD_ACK && record_infl[r] == bg_infl) record_state[r] <= RECORD_FREE;
+          bg_state <= B_ENT_NEXT;
         end
 
         // entries of the page
@@ -3022,7 +3036,7 @@ module nd_shard_core #(
           else if ((bg_op == OP_SNAPSHOT || bg_op == OP_CHAIN || bg_op == OP_REBUILD) && delta_hit &&
                    (delta_pending != 13'sd0 || (bg_op == OP_REBUILD && delta_in_flight != 13'sd0)))
             bg_state <= B_CNT_RD;
-          else if (bg_op == OP_RESTORE && delta_hit && bg_keep)
+          else if (bg_op == OP_RESTORE && delta_hit && bg_keep_q)
             bg_state <= B_TOK_RD;
           else begin
             bg_entry <= bg_entry + 1'b1;
@@ -3212,6 +3226,14 @@ module nd_shard_core #(
       for (int r = 0; r < RECORDS; r++) if (record_cancel[r]) record_state[r] <= RECORD_FREE;
     end
   end
+
+`ifndef SYNTHESIS
+  // REGISTERED DECISIONS
+  always @(posedge clk) begin
+    if (rst === 1'b0 && bg_state == B_ENT_MOD && bg_keep_q !== bg_keep)
+      $fatal(1, "%m: bg_keep_q differs from the keep decision in B_ENT_MOD");
+  end
+`endif
 
   // EVENTS
   always_ff @(posedge clk) begin

@@ -5,7 +5,7 @@ module nd_shard_wait #(
   input  logic        clk,
   input  logic        rst,
 
-  // Both choices below are registered. The user takes at most one of them per request and spends longer
+  // Both choices below are picked from registers. The user takes at most one of them per request and spends longer
   // than a cycle on it, so a choice one cycle old is never taken twice.
   output logic        free_available,
   output logic [4:0]  free_index,
@@ -61,15 +61,32 @@ module nd_shard_wait #(
   logic [4:0]         next     [ENTRIES];
 
   // FREE ENTRY
+  // The search runs in four groups of eight, each with its own registered result, and the first group with a
+  // free entry is picked from those registers. The choice is the lowest free index of the cycle before, as it was
+  // with one registered search over all 32.
+  localparam int GROUPS = ENTRIES / 8;
+
+  logic [GROUPS-1:0] free_group_any;
+  logic [2:0]        free_group_index [GROUPS];
+
   always_ff @(posedge clk) begin
-    free_available <= 1'b0;
-    free_index     <= '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (!valid[i]) begin
-        free_available <= 1'b1;
-        free_index     <= 5'(i);
+    for (int g = 0; g < GROUPS; g++) begin
+      free_group_any[g]   <= 1'b0;
+      free_group_index[g] <= '0;
+      for (int i = 7; i >= 0; i--) begin
+        if (!valid[8*g + i]) begin
+          free_group_any[g]   <= 1'b1;
+          free_group_index[g] <= 3'(i);
+        end
       end
     end
+  end
+
+  always_comb begin
+    free_available = |free_group_any;
+    free_index     = '0;
+    for (int g = GROUPS - 1; g >= 0; g--)
+      if (free_group_any[g]) free_index = {2'(g), free_group_index[g]};
   end
 
   // CHAIN TAIL
@@ -105,15 +122,28 @@ module nd_shard_wait #(
   assign eligible   = valid & loaded & head & ready;
   assign replay_due = |eligible;
 
+  // Grouped like the free search, lowest index first
+  logic [GROUPS-1:0] replay_group_any;
+  logic [2:0]        replay_group_index [GROUPS];
+
   always_ff @(posedge clk) begin
-    replay_valid <= 1'b0;
-    replay_index <= '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (eligible[i]) begin
-        replay_valid <= 1'b1;
-        replay_index <= 5'(i);
+    for (int g = 0; g < GROUPS; g++) begin
+      replay_group_any[g]   <= 1'b0;
+      replay_group_index[g] <= '0;
+      for (int i = 7; i >= 0; i--) begin
+        if (eligible[8*g + i]) begin
+          replay_group_any[g]   <= 1'b1;
+          replay_group_index[g] <= 3'(i);
+        end
       end
     end
+  end
+
+  always_comb begin
+    replay_valid = |replay_group_any;
+    replay_index = '0;
+    for (int g = GROUPS - 1; g >= 0; g--)
+      if (replay_group_any[g]) replay_index = {2'(g), replay_group_index[g]};
   end
 
   // ENTRY UPDATES
