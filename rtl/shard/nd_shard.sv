@@ -1237,18 +1237,16 @@ module nd_shard_core #(
   assign fg_new_pend = op_kind == SREQ_DECREMENT ? fg_pend - 13'sd1 : fg_pend + 13'sd1;
 
   // In-flight entry of the foreground page and its flags, registered, since the page cannot change hands while it
-  // is held
-  logic       fg_infl_found, fg_infl_pend, fg_infl_counted;
-  logic [3:0] fg_infl_index;
+  // is held. The slot compare and the index are taken in two cycles. fg_slot is set at the decision or the
+  // handover, and the flags are first used in F_DIRTY_MOD, after the request's SDRAM accesses.
+  logic                fg_infl_found, fg_infl_pend, fg_infl_counted;
+  logic [3:0]          fg_infl_index;
+  logic [INFLIGHT-1:0] fg_infl_hits;
   always_ff @(posedge clk) begin
-    fg_infl_found <= 1'b0;
+    for (int i = 0; i < INFLIGHT; i++) fg_infl_hits[i] <= infl_valid[i] && infl_slot[i] == fg_slot;
+    fg_infl_found <= |fg_infl_hits;
     fg_infl_index <= '0;
-    for (int i = 0; i < INFLIGHT; i++) begin
-      if (infl_valid[i] && infl_slot[i] == fg_slot) begin
-        fg_infl_found <= 1'b1;
-        fg_infl_index <= 4'(i);
-      end
-    end
+    for (int i = 0; i < INFLIGHT; i++) if (fg_infl_hits[i]) fg_infl_index <= 4'(i);
     fg_infl_pend    <= infl_pend_valid[fg_infl_index];
     fg_infl_counted <= infl_counted[fg_infl_index];
   end
@@ -2160,6 +2158,11 @@ module nd_shard_core #(
   always_ff @(posedge clk)
     if (bg_state == B_CNT_ADD || bg_state == B_MRG_ADD_SUM) counted_word <= buffer_word + 32'(bg_amount);
 
+  // Buffer address of the current entry's word 0, registered. Every state that uses it is entered at least a
+  // cycle after bg_entry was last set.
+  logic [8:0] entry_base;
+  always_ff @(posedge clk) entry_base <= bg_base + 9'(entry_word(bg_entry, 4'd0));
+
   always_comb begin
     bg_we    = 1'b0;
     bg_addr  = bg_base;
@@ -2172,12 +2175,12 @@ module nd_shard_core #(
       B_CHK_RD: bg_addr = chk_address;
       B_HDR_RD1: bg_addr = bg_base + 9'd1;
       B_HDR_RD2: bg_addr = bg_base + 9'd2;
-      B_CNT_RD: bg_addr = bg_base + 9'(entry_word(bg_entry, 4'd10));
+      B_CNT_RD: bg_addr = entry_base + 9'd10;
       B_MRG_MAP_RD: bg_addr = bg_base + 9'd2;
-      B_MRG_ADD_RD: bg_addr = bg_base + 9'(entry_word(bg_entry, 4'd10));
+      B_MRG_ADD_RD: bg_addr = entry_base + 9'd10;
       B_MRG_ADD_WR: begin
         bg_we    = 1'b1;
-        bg_addr  = bg_base + 9'(entry_word(bg_entry, 4'd10));
+        bg_addr  = entry_base + 9'd10;
         bg_wdata = counted_word;
       end
       B_MRG_VERSION: begin
@@ -2187,7 +2190,7 @@ module nd_shard_core #(
       end
       B_CNT_WR: begin
         bg_we    = 1'b1;
-        bg_addr  = bg_base + 9'(entry_word(bg_entry, 4'd10));
+        bg_addr  = entry_base + 9'd10;
         bg_wdata = counted_word;
       end
       B_RM_TAG_RD, B_RM_TAG_WAIT: bg_addr = bg_base + 9'd3 + 9'(bg_entry[3:1]);
@@ -2196,7 +2199,7 @@ module nd_shard_core #(
         bg_addr  = bg_base + 9'd3 + 9'(bg_entry[3:1]);
         bg_wdata = cleared_tags;
       end
-      B_RM_COPY_RD: bg_addr = bg_base + 9'(entry_word(bg_entry, bg_copy));
+      B_RM_COPY_RD: bg_addr = entry_base + 9'(bg_copy);
       B_RM_COPY_WR: begin
         bg_we    = 1'b1;
         bg_addr  = record_base + 9'(bg_copy);
@@ -2205,7 +2208,7 @@ module nd_shard_core #(
       B_TOK_RD, B_TOK_WAIT: bg_addr = TOKEN_AREA + 9'(bg_entry);
       B_TOK_WR: begin
         bg_we    = 1'b1;
-        bg_addr  = bg_base + 9'(entry_word(bg_entry, 4'd11));
+        bg_addr  = entry_base + 9'd11;
         bg_wdata = buf_rdata_a;
       end
       B_HDR_WR1: begin
@@ -2507,6 +2510,18 @@ module nd_shard_core #(
   always_ff @(posedge clk) restore_version <= infl_version_read;
   assign restore_landed = buffer_word == restore_version;
 
+  // Head of the dirty FIFO against the abandoned and the refilled slot, registered for B_SNAP_HEAD. The abandon
+  // record changes only in other background states. A refill can start in any cycle, so its compare follows
+  // fg_refill as refill_slot does.
+  logic        head_abandon_q, head_refill_q;
+  logic [13:0] head_slot_next;
+  assign head_slot_next = bg_state == B_SNAP_HEAD_Q ? dirty_head[21:8] : head_q[21:8];
+
+  always_ff @(posedge clk) begin
+    head_abandon_q <= abandon_valid && head_slot_next == abandon_slot;
+    head_refill_q  <= fg_refill ? fg_slot == head_slot_next : refill_active && refill_slot == head_slot_next;
+  end
+
   // Background state
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -2723,12 +2738,12 @@ module nd_shard_core #(
           bg_state <= B_SNAP_HEAD;
         end
         B_SNAP_HEAD: begin
-          if (abandon_valid && head_q[21:8] == abandon_slot) begin
+          if (head_abandon_q) begin
             bg_epoch           <= head_q[7:0];
             abandon_valid      <= 1'b0;
             dirty_read_pointer <= dirty_read_pointer + 1'b1;
             bg_state           <= B_ABANDON;
-          end else if (refill_active && head_q[21:8] == refill_slot) begin
+          end else if (head_refill_q) begin
             bg_slot            <= head_q[21:8];
             bg_epoch           <= head_q[7:0];
             dirty_read_pointer <= dirty_read_pointer + 1'b1;
@@ -3229,9 +3244,25 @@ module nd_shard_core #(
 
 `ifndef SYNTHESIS
   // REGISTERED DECISIONS
+  logic [INFLIGHT-1:0] fresh_infl_hits;
+  always_comb for (int i = 0; i < INFLIGHT; i++) fresh_infl_hits[i] = infl_valid[i] && infl_slot[i] == fg_slot;
+
   always @(posedge clk) begin
     if (rst === 1'b0 && bg_state == B_ENT_MOD && bg_keep_q !== bg_keep)
       $fatal(1, "%m: bg_keep_q differs from the keep decision in B_ENT_MOD");
+    if (rst === 1'b0 && fg_state == F_DIRTY_MOD && fg_page_state == WAY_FLUSHING &&
+        (fg_infl_found !== |fresh_infl_hits ||
+         (fg_infl_found && (!fresh_infl_hits[fg_infl_index] || fg_infl_pend !== infl_pend_valid[fg_infl_index] ||
+                            fg_infl_counted !== infl_counted[fg_infl_index]))))
+      $fatal(1, "%m: registered in-flight entry of the page differs from the table in F_DIRTY_MOD");
+    if (rst === 1'b0 && (bg_state == B_CNT_RD || bg_state == B_CNT_WR || bg_state == B_MRG_ADD_RD ||
+                         bg_state == B_MRG_ADD_WR || bg_state == B_RM_COPY_RD || bg_state == B_TOK_WR) &&
+        entry_base !== bg_base + 9'(entry_word(bg_entry, 4'd0)))
+      $fatal(1, "%m: registered entry address differs from bg_entry in a count, copy or token state");
+    if (rst === 1'b0 && bg_state == B_SNAP_HEAD &&
+        (head_abandon_q !== (abandon_valid && head_q[21:8] == abandon_slot) ||
+         head_refill_q !== (refill_active && head_q[21:8] == refill_slot)))
+      $fatal(1, "%m: registered head compare differs from the page state in B_SNAP_HEAD");
   end
 `endif
 

@@ -66,6 +66,8 @@ EOF
   timeout 900 "$dir/obj/sim" +requests=1500 +seed=11 +ecc=1 +review=1 "$@" > "$dir/run.log" 2>&1
   if grep -q '^RESULT FAIL' "$dir/run.log"; then
     echo "pass mutant $name caught: $(grep -m1 ' FAIL ' "$dir/run.log" | sed 's/^[0-9]* FAIL //')" > "$dir/result"
+  elif grep -q 'nd_shard.*: .* differs' "$dir/run.log"; then
+    echo "pass mutant $name caught by the RTL check: $(grep -m1 'differs' "$dir/run.log" | sed 's/.*: //')" > "$dir/result"
   else
     echo "fail mutant $name not caught" > "$dir/result"
   fi
@@ -149,11 +151,15 @@ run_mutant background_ignores_replay rtl/shard/nd_shard.sv \
   "!replay_near && " "" +parked=1 &
 run_mutant reinsert_keeps_freed rtl/shard/nd_shard.sv \
   "      for (int r = 0; r < RECORDS; r++) if (record_cancel[r]) record_state[r] <= RECORD_FREE;" "" +reinsert=1 &
+# The registered keep decision is checked in the RTL against the decision it replaces.
+run_mutant keep_decision_stale rtl/shard/nd_shard.sv \
+  "  always_ff @(posedge clk) bg_keep_q <= bg_keep;" "  always_ff @(posedge clk) if (rst) bg_keep_q <= 1'b0;" &
 
 wait
 for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \
             fill_check_ignores_tags removal_without_flush resend_not_rebuilt refill_unbounded \
-            lookup_waits_for_snapshot ahead_ignores_request_claim background_ignores_replay reinsert_keeps_freed; do
+            lookup_waits_for_snapshot ahead_ignores_request_claim background_ignores_replay reinsert_keeps_freed \
+            keep_decision_stale; do
   verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
   result "${verdict#* }" "${verdict%% *}"
 done
