@@ -1409,7 +1409,9 @@ module nd_shard_core #(
 
   assign fg_underflow   = fg_underflow_q;
   assign fg_delta_way   = fg_way_q;
-  assign fg_delta_valid = fg_new_pend != 13'sd0 || fg_infl != 13'sd0;
+  // The new pending part is 0 exactly when the old one is -1 before an increment or 1 before a decrement, which
+  // keeps the adder off the delta event.
+  assign fg_delta_valid = fg_pend != (op_kind == SREQ_DECREMENT ? 13'sd1 : -13'sd1) || fg_infl != 13'sd0;
   assign fg_delta_write = fg_state == F_DELTA_MOD && op_kind != SREQ_LOOKUP && !fg_underflow &&
                           fg_delta_room && !fg_delta_limit;
   assign fg_park_next   = fg_state == F_DELTA_MOD && op_kind != SREQ_LOOKUP && !fg_underflow &&
@@ -1834,7 +1836,8 @@ module nd_shard_core #(
   typedef enum logic [6:0] {
     B_IDLE, B_FILL_RECV, B_FILL_WRITE,
     B_CHK_DIR_REQ, B_CHK_DIR_W1, B_CHK_DIR, B_CHK_RD, B_CHK_WAIT, B_CHK_WORD, B_CHK_END_REQ, B_CHK_END_W1, B_CHK_END_MOD,
-    B_REFETCH, B_SNAP_HEAD_RD, B_SNAP_HEAD_Q, B_SNAP_HEAD, B_SNAP_DIR_REQ, B_SNAP_DIR_W1, B_SNAP_DIR, B_REPUSH,
+    B_REFETCH, B_SNAP_HEAD_RD, B_SNAP_HEAD_Q, B_SNAP_HEAD_CMP, B_SNAP_HEAD, B_SNAP_DIR_REQ, B_SNAP_DIR_W1, B_SNAP_DIR,
+    B_REPUSH,
     B_MRG_START, B_MRG_CLAIM, B_RSD_START,
     B_MRG_HDR, B_MRG_MAP_RD, B_MRG_MAP_WAIT, B_MRG_MAP, B_MRG_ENT, B_MRG_ENT_REQ, B_MRG_ENT_W1, B_MRG_ENT_W2,
     B_MRG_ENT_MOD, B_MRG_CNT, B_MRG_ADD, B_MRG_ADD_RD, B_MRG_ADD_WAIT, B_MRG_ADD_SUM, B_MRG_ADD_WR,
@@ -2154,9 +2157,16 @@ module nd_shard_core #(
   always_ff @(posedge clk) buffer_word <= buf_rdata_a;
 
   // The count read from the buffer is added and registered before it is written back and tested for zero.
-  logic [31:0] counted_word;
+  // The zero test is registered with the sum. a + b is 0 exactly when a ^ b equals (a | b) shifted left by one,
+  // which needs no carry chain.
+  logic [31:0] counted_word, counted_amount;
+  logic        counted_zero;
+  assign counted_amount = 32'(bg_amount);
   always_ff @(posedge clk)
-    if (bg_state == B_CNT_ADD || bg_state == B_MRG_ADD_SUM) counted_word <= buffer_word + 32'(bg_amount);
+    if (bg_state == B_CNT_ADD || bg_state == B_MRG_ADD_SUM) begin
+      counted_word <= buffer_word + counted_amount;
+      counted_zero <= (buffer_word ^ counted_amount) == {buffer_word[30:0] | counted_amount[30:0], 1'b0};
+    end
 
   // Buffer address of the current entry's word 0, registered. Every state that uses it is entered at least a
   // cycle after bg_entry was last set.
@@ -2510,16 +2520,13 @@ module nd_shard_core #(
   always_ff @(posedge clk) restore_version <= infl_version_read;
   assign restore_landed = buffer_word == restore_version;
 
-  // Head of the dirty FIFO against the abandoned and the refilled slot, registered for B_SNAP_HEAD. The abandon
-  // record changes only in other background states. A refill can start in any cycle, so its compare follows
-  // fg_refill as refill_slot does.
-  logic        head_abandon_q, head_refill_q;
-  logic [13:0] head_slot_next;
-  assign head_slot_next = bg_state == B_SNAP_HEAD_Q ? dirty_head[21:8] : head_q[21:8];
-
+  // Head of the dirty FIFO against the abandoned and the refilled slot, taken in B_SNAP_HEAD_CMP and registered
+  // for B_SNAP_HEAD. The abandon record changes only in other background states. A refill can start in any
+  // cycle, so its compare follows fg_refill as refill_slot does.
+  logic head_abandon_q, head_refill_q;
   always_ff @(posedge clk) begin
-    head_abandon_q <= abandon_valid && head_slot_next == abandon_slot;
-    head_refill_q  <= fg_refill ? fg_slot == head_slot_next : refill_active && refill_slot == head_slot_next;
+    head_abandon_q <= abandon_valid && head_q[21:8] == abandon_slot;
+    head_refill_q  <= fg_refill ? fg_slot == head_q[21:8] : refill_active && refill_slot == head_q[21:8];
   end
 
   // Background state
@@ -2735,8 +2742,9 @@ module nd_shard_core #(
         B_SNAP_HEAD_RD: bg_state <= B_SNAP_HEAD_Q;
         B_SNAP_HEAD_Q: begin
           head_q   <= dirty_head;
-          bg_state <= B_SNAP_HEAD;
+          bg_state <= B_SNAP_HEAD_CMP;
         end
+        B_SNAP_HEAD_CMP: bg_state <= B_SNAP_HEAD;
         B_SNAP_HEAD: begin
           if (head_abandon_q) begin
             bg_epoch           <= head_q[7:0];
@@ -2854,7 +2862,7 @@ module nd_shard_core #(
         B_MRG_ADD_SUM:  bg_state <= B_MRG_ADD_WR;
         B_MRG_ADD_WR: begin
           // A count that reaches zero may remove its entry, which the whole-page merge does.
-          if (counted_word == 32'd0 && mrg_pend == 13'sd0) mrg_whole <= 1'b1;
+          if (counted_zero && mrg_pend == 13'sd0) mrg_whole <= 1'b1;
           bg_entry <= bg_entry + 1'b1;
           bg_state <= B_MRG_ADD;
         end
@@ -3063,7 +3071,7 @@ module nd_shard_core #(
         B_CNT_ADD:  bg_state <= B_CNT_WR;
         B_CNT_WR: begin
           // zero-count removal: the entry leaves the map and its fingerprint and extent are kept for FREED
-          if (bg_op == OP_MERGE && counted_word == 32'd0 && bg_entry_pend == 13'sd0 && record_free_available) begin
+          if (bg_op == OP_MERGE && counted_zero && bg_entry_pend == 13'sd0 && record_free_available) begin
             bg_record <= record_free_index;
             bg_state  <= B_RM_TAG_RD;
           end else begin
@@ -3259,6 +3267,8 @@ module nd_shard_core #(
                          bg_state == B_MRG_ADD_WR || bg_state == B_RM_COPY_RD || bg_state == B_TOK_WR) &&
         entry_base !== bg_base + 9'(entry_word(bg_entry, 4'd0)))
       $fatal(1, "%m: registered entry address differs from bg_entry in a count, copy or token state");
+    if (rst === 1'b0 && (bg_state == B_CNT_WR || bg_state == B_MRG_ADD_WR) && counted_zero !== (counted_word == 32'd0))
+      $fatal(1, "%m: registered zero test differs from the count word");
     if (rst === 1'b0 && bg_state == B_SNAP_HEAD &&
         (head_abandon_q !== (abandon_valid && head_q[21:8] == abandon_slot) ||
          head_refill_q !== (refill_active && head_q[21:8] == refill_slot)))

@@ -62,14 +62,15 @@ module nd_shard_wait #(
 
   // FREE ENTRY
   // The search runs in four groups of eight, each with its own registered result, and the first group with a
-  // free entry is picked from those registers. The choice is the lowest free index of the cycle before, as it was
-  // with one registered search over all 32.
+  // free entry is picked from those registers. Whether any entry is free is registered on its own. The choice is
+  // the lowest free index of the cycle before, as it was with one registered search over all 32.
   localparam int GROUPS = ENTRIES / 8;
 
   logic [GROUPS-1:0] free_group_any;
   logic [2:0]        free_group_index [GROUPS];
 
   always_ff @(posedge clk) begin
+    free_available <= !(&valid);
     for (int g = 0; g < GROUPS; g++) begin
       free_group_any[g]   <= 1'b0;
       free_group_index[g] <= '0;
@@ -83,8 +84,7 @@ module nd_shard_wait #(
   end
 
   always_comb begin
-    free_available = |free_group_any;
-    free_index     = '0;
+    free_index = '0;
     for (int g = GROUPS - 1; g >= 0; g--)
       if (free_group_any[g]) free_index = {2'(g), free_group_index[g]};
   end
@@ -127,6 +127,7 @@ module nd_shard_wait #(
   logic [2:0]        replay_group_index [GROUPS];
 
   always_ff @(posedge clk) begin
+    replay_valid <= |eligible;
     for (int g = 0; g < GROUPS; g++) begin
       replay_group_any[g]   <= 1'b0;
       replay_group_index[g] <= '0;
@@ -140,7 +141,6 @@ module nd_shard_wait #(
   end
 
   always_comb begin
-    replay_valid = |replay_group_any;
     replay_index = '0;
     for (int g = GROUPS - 1; g >= 0; g--)
       if (replay_group_any[g]) replay_index = {2'(g), replay_group_index[g]};
