@@ -1056,7 +1056,7 @@ module nd_shard_core #(
   // FOREGROUND SEQUENCER
   typedef enum logic [5:0] {
     F_IDLE, F_LOAD, F_DIR_REQ, F_DIR_W1, F_EVAL, F_ACT, F_RETRY, F_STORE,
-    F_HDR, F_HDR_WAIT, F_TAGS, F_CAND, F_ENT_WAIT, F_ABSENT,
+    F_HDR, F_HDR_WAIT, F_TAGS, F_FIRST, F_CAND, F_ENT_WAIT, F_ABSENT,
     F_DELTA_REQ, F_DELTA_W1, F_DELTA_W2, F_DELTA_W3, F_DELTA_MOD, F_DELTA_PARK,
     F_TOKEN, F_TOKEN_WAIT, F_INS_ENTRY, F_INS_ENTRY_WAIT, F_INS_HDR, F_INS_HDR_WAIT,
     F_DIRTY_REQ, F_DIRTY_W1, F_DIRTY_MOD, F_ECC_REQ, F_ECC_W1, F_ECC_MOD, F_REPLY
@@ -1093,9 +1093,10 @@ module nd_shard_core #(
   logic [3:0]  first_candidate, first_free;
   logic        map_full;
 
-  // The candidate to read next is registered with the candidate set, so F_CAND asks for its access from flops.
+  // The tag compare is registered in F_TAGS and the first candidate is taken from it in F_FIRST. The candidate to
+  // read next is registered with the candidate set, so F_CAND asks for its access from flops.
   // While an entry is read, the next candidate behind it is prepared from the set without that entry.
-  logic [3:0]  first_hit, next_candidate;
+  logic [3:0]  next_candidate;
   logic        candidate_any, next_candidate_any;
   logic [9:0]  candidates_rest;
 
@@ -1121,7 +1122,6 @@ module nd_shard_core #(
       tag_hits[k] = entry_map[k] &&
                     (k[0] ? hdr_word[3 + k/2][31:16] : hdr_word[3 + k/2][15:0]) == op_fp[15:0];
     end
-    first_hit  = lowest(tag_hits);
     first_free = '0;
     for (int k = 9; k >= 0; k--) if (!entry_map[k]) first_free = 4'(k);
   end
@@ -1319,7 +1319,7 @@ module nd_shard_core #(
                    fg_state == F_ECC_REQ || fg_state == F_ECC_W1 || fg_state == F_ECC_MOD;
     fg_delta_req = fg_state == F_DELTA_REQ || fg_state == F_DELTA_W1 || fg_state == F_DELTA_W2 ||
                    fg_state == F_DELTA_W3 || fg_state == F_DELTA_MOD;
-    fg_reserve     = fg_state == F_HDR_WAIT || fg_state == F_TAGS || fg_state == F_CAND;
+    fg_reserve     = fg_state == F_HDR_WAIT || fg_state == F_TAGS || fg_state == F_FIRST || fg_state == F_CAND;
     main_acc_req     = 1'b0;
     fg_acc_write     = 1'b0;
     main_acc_address = page_address(fg_slot, 1'b0, 7'd2);
@@ -1591,11 +1591,14 @@ module nd_shard_core #(
         end
 
         F_TAGS: begin
-          candidates      <= tag_hits;
-          first_candidate <= first_hit;
-          candidate_any   <= tag_hits != '0;
+          candidates   <= tag_hits;
           fg_inserting <= 1'b0;
-          fg_state     <= F_CAND;
+          fg_state     <= F_FIRST;
+        end
+        F_FIRST: begin
+          first_candidate <= lowest(candidates);
+          candidate_any   <= candidates != '0;
+          fg_state        <= F_CAND;
         end
 
         F_CAND: begin
@@ -1844,7 +1847,7 @@ module nd_shard_core #(
     B_MRG_VERSION, B_MRG_WRITE, B_MRG_COMMIT,
     B_PAGE_RD, B_HDR_RD1, B_HDR_RD2, B_HDR_CAP, B_HDR_LAND,
     B_ENT_NEXT, B_ENT_REQ, B_ENT_W1, B_ENT_W2, B_ENT_MOD, B_CNT_RD, B_CNT_WAIT, B_CNT_ADD, B_CNT_WR,
-    B_RM_TAG_RD, B_RM_TAG_WAIT, B_RM_TAG_WR, B_RM_COPY_RD, B_RM_COPY_WR,
+    B_RM_TAG_RD, B_RM_TAG_WAIT, B_RM_TAG_WR, B_RM_COPY_RD, B_RM_COPY_WAIT, B_RM_COPY_WR,
     B_TOK_RD, B_TOK_WAIT, B_TOK_WR, B_HDR_WR1, B_HDR_WR2, B_PAGE_WR,
     B_EPOCH_UP, B_EPOCH_DOWN, B_DROP_END, B_CHAIN_UP, B_CHAIN_DOWN, B_CHAIN_END,
     B_END_DIR_REQ, B_END_DIR_W1, B_END_DIR_MOD, B_ABORT_REQ, B_ABORT_W1, B_ABORT_MOD,
@@ -2145,16 +2148,18 @@ module nd_shard_core #(
     endcase
   end
 
-  logic [31:0] cleared_tags;
-  always_comb begin
-    cleared_tags = buf_rdata_a;
-    if (bg_entry[0]) cleared_tags[31:16] = 16'd0;
-    else             cleared_tags[15:0]  = 16'd0;
-  end
-
   // Buffer words that feed compares or adds are registered first, since the block RAM output is slow.
   logic [31:0] buffer_word;
   always_ff @(posedge clk) buffer_word <= buf_rdata_a;
+
+  // Words copied within the buffer are written from buffer_word, a cycle after they leave the block RAM, to keep
+  // its slow output off the write data. Each copy holds the read address for two cycles first.
+  logic [31:0] cleared_tags;
+  always_comb begin
+    cleared_tags = buffer_word;
+    if (bg_entry[0]) cleared_tags[31:16] = 16'd0;
+    else             cleared_tags[15:0]  = 16'd0;
+  end
 
   // The count read from the buffer is added and registered before it is written back and tested for zero.
   // The zero test is registered with the sum. a + b is 0 exactly when a ^ b equals (a | b) shifted left by one,
@@ -2209,17 +2214,17 @@ module nd_shard_core #(
         bg_addr  = bg_base + 9'd3 + 9'(bg_entry[3:1]);
         bg_wdata = cleared_tags;
       end
-      B_RM_COPY_RD: bg_addr = entry_base + 9'(bg_copy);
+      B_RM_COPY_RD, B_RM_COPY_WAIT: bg_addr = entry_base + 9'(bg_copy);
       B_RM_COPY_WR: begin
         bg_we    = 1'b1;
         bg_addr  = record_base + 9'(bg_copy);
-        bg_wdata = buf_rdata_a;
+        bg_wdata = buffer_word;
       end
       B_TOK_RD, B_TOK_WAIT: bg_addr = TOKEN_AREA + 9'(bg_entry);
       B_TOK_WR: begin
         bg_we    = 1'b1;
         bg_addr  = entry_base + 9'd11;
-        bg_wdata = buf_rdata_a;
+        bg_wdata = buffer_word;
       end
       B_HDR_WR1: begin
         bg_we    = 1'b1;
@@ -3089,7 +3094,8 @@ module nd_shard_core #(
           record_slot[bg_record]  <= bg_slot;
           bg_state   <= B_RM_COPY_RD;
         end
-        B_RM_COPY_RD: bg_state <= B_RM_COPY_WR;
+        B_RM_COPY_RD:   bg_state <= B_RM_COPY_WAIT;
+        B_RM_COPY_WAIT: bg_state <= B_RM_COPY_WR;
         B_RM_COPY_WR: begin
           bg_copy <= bg_copy + 1'b1;
           if (bg_copy == 4'd9) begin
@@ -3264,11 +3270,15 @@ module nd_shard_core #(
                             fg_infl_counted !== infl_counted[fg_infl_index]))))
       $fatal(1, "%m: registered in-flight entry of the page differs from the table in F_DIRTY_MOD");
     if (rst === 1'b0 && (bg_state == B_CNT_RD || bg_state == B_CNT_WR || bg_state == B_MRG_ADD_RD ||
-                         bg_state == B_MRG_ADD_WR || bg_state == B_RM_COPY_RD || bg_state == B_TOK_WR) &&
+                         bg_state == B_MRG_ADD_WR || bg_state == B_RM_COPY_RD || bg_state == B_RM_COPY_WAIT ||
+                         bg_state == B_TOK_WR) &&
         entry_base !== bg_base + 9'(entry_word(bg_entry, 4'd0)))
       $fatal(1, "%m: registered entry address differs from bg_entry in a count, copy or token state");
     if (rst === 1'b0 && (bg_state == B_CNT_WR || bg_state == B_MRG_ADD_WR) && counted_zero !== (counted_word == 32'd0))
       $fatal(1, "%m: registered zero test differs from the count word");
+    if (rst === 1'b0 && (bg_state == B_RM_TAG_WR || bg_state == B_RM_COPY_WR || bg_state == B_TOK_WR) &&
+        buffer_word !== buf_rdata_a)
+      $fatal(1, "%m: buffer word written back differs from the word read");
     if (rst === 1'b0 && bg_state == B_SNAP_HEAD &&
         (head_abandon_q !== (abandon_valid && head_q[21:8] == abandon_slot) ||
          head_refill_q !== (refill_active && head_q[21:8] == refill_slot)))
