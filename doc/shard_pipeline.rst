@@ -240,6 +240,49 @@ arrived, so these decisions are now taken from registers:
    * - count update of a rebuilt entry
      - Tested on the parts being nonzero instead of their sum. A rebuild whose parts cancel rewrites its count
        unchanged.
+   * - restore compare of a refill
+     - Word 1 of the refilled page is compared with a registered copy of the in-flight version in B_HDR_CAP, and
+       the result (``refill_landed``) is acted on in its own state, B_HDR_LAND, which only a restore passes.
+   * - keep decision of a restored key
+     - ``bg_keep_q`` is registered from the entry map, the token marks and the lose-all flag, which do not change
+       from B_ENT_REQ to B_ENT_MOD.
+   * - free entry and replay choice of the wait table
+     - Searched in four groups of eight with a registered result each, and the lowest group picked from those
+       registers. The choice is the lowest index of the cycle before, as with the single search it replaces.
+   * - dirty head against the abandoned and refilled slot
+     - Compared from ``head_q`` in B_SNAP_HEAD_CMP, a state added after the dirty FIFO read, and used from
+       registers in B_SNAP_HEAD. A refill that starts meanwhile updates the refill compare as it sets
+       ``refill_slot``.
+   * - in-flight entry of the foreground page
+     - The slot compares are registered, and the index a cycle later. The flags are first used in F_DIRTY_MOD,
+       after the request's SDRAM accesses.
+   * - buffer address of the current entry
+     - ``entry_base`` (page base plus the entry's word 0) is registered. Every state that uses it is entered at
+       least a cycle after ``bg_entry`` was last set.
+   * - zero test of a new count
+     - Registered with the sum. The sum is zero exactly when the XOR of the operands equals their OR shifted left
+       by one, which needs no carry chain.
+   * - delta event of a foreground change
+     - The new pending part is zero exactly when the old one is -1 before an increment or 1 before a decrement,
+       so the adder is not on the event.
+   * - first candidate of a lookup
+     - The tag compare is registered in F_TAGS, and the first candidate is taken from it in F_FIRST, a state
+       added before F_CAND.
+   * - words copied within the page buffer
+     - The last-token word of a restore, the cleared tag word and the ten words of a removal record are written
+       from ``buffer_word`` instead of the block RAM output. A removal copy holds the read address for two cycles
+       (B_RM_COPY_WAIT).
+
+   * - acknowledgement match
+     - The bucket hits of the acknowledgement are kept one-hot for the second stage, so the entry's flags and the
+       write of its acknowledged flag are selected by them in parallel with the version read by index. An
+       assertion checks that at most one entry matches.
+
+Where a registered value is used a cycle or more after its inputs were taken, an assertion in the RTL (not
+synthesized) stops the simulation if the register differs from the value the logic it replaces would give in the
+state that uses it. This covers ``bg_keep_q``, the dirty head compares, the foreground in-flight entry,
+``entry_base``, the count zero test and the copied words. The planted fault ``keep_decision_stale`` of the unit
+run (``bg_keep_q`` never loaded) is caught by the first of them.
 
 Lookup latency
 --------------
@@ -272,10 +315,18 @@ The timing and area round that followed adds cycles only at the port slices:
 * Reply slice, single entry: a reply waits for the one before it to leave the slice. With the hub taking replies
   as they come, which is the normal case, no cycle is added, since the sequencer gives at most one reply in about
   60 cycles.
-* The registered park fields, candidate choice, access fields and entry compare add none. The entry compare ends
-  while the entry's last four words still arrive.
+* The registered park fields, access fields and entry compare add none. The entry compare ends while the entry's
+  last four words still arrive.
 * A background claim that falls in the cycle the request sequencer takes the directory lock waits one cycle. This
   is not on the lookup path.
+
+The round that followed, which registered the restore compare and the decisions after it in the table above, adds
+these cycles:
+
+* F_FIRST adds one cycle to every request that reads its header, between the header read and the first entry read.
+* B_HDR_LAND adds one cycle to a restore, B_SNAP_HEAD_CMP one to a snapshot and B_RM_COPY_WAIT ten to a removal.
+  None of them is on the lookup path.
+* The other registered decisions are used a cycle or more after their inputs settle, so they add none.
 
 Weaknesses fixed
 ----------------

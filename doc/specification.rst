@@ -989,9 +989,9 @@ From the last request bit in to the first response bit out, at full load, for a 
        4 to 6 core cycles each way, 6 taken, plus the shard's port register each way
      - 28 core
      - 0.30
-   * - tag compare, entry match, delta read
-     - 12 core
-     - 0.13
+   * - tag compare, first candidate, entry match, delta read
+     - 13 core
+     - 0.14
    * - reply queue, response merger, transmit FIFO
      - 12 core
      - 0.13
@@ -1003,7 +1003,7 @@ From the last request bit in to the first response bit out, at full load, for a 
      - 0.03
    * - Total
      -
-     - 2.06
+     - 2.07
 
 The lookup needs two SDRAM accesses in turn, because the candidate entry is known only after the header tags
 have come back, so it pays the controller's clock crossings twice. Each way is the front's command register or

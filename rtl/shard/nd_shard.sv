@@ -656,12 +656,12 @@ module nd_shard_core #(
 
   // Flush acknowledgements: the bucket is matched one cycle after the acknowledgement is taken, the
   // session and version of that entry one cycle later.
-  logic        ack_a_valid, ack_b_valid, ack_b_hit;
+  logic        ack_a_valid, ack_b_valid;
   logic [29:0] ack_a_bucket;
   logic [15:0] ack_a_session, ack_b_session;
   logic [31:0] ack_a_version, ack_b_version;
   logic [3:0]  ack_b_index;
-  logic [INFLIGHT-1:0] ack_hits;
+  logic [INFLIGHT-1:0] ack_hits, ack_b_select;   // ack_b_select: ack_hits one stage on, one-hot or zero
   logic [3:0]  ack_hit_index;
   logic        ack_match;
 
@@ -680,8 +680,8 @@ module nd_shard_core #(
     ack_a_version <= ack_version;
     ack_b_session <= ack_a_session;
     ack_b_version <= ack_a_version;
-    ack_b_hit     <= |ack_hits;
     ack_b_index   <= ack_hit_index;
+    ack_b_select  <= ack_hits;
   end
 
   // A page has at most one flush in flight, so at most one entry matches and its index is an OR.
@@ -744,9 +744,11 @@ module nd_shard_core #(
   logic       rebuild_hold;
   logic [3:0] rebuild_index;
 
-  assign ack_match = ack_b_valid && ack_b_hit && infl_valid[ack_b_index] && !infl_acked[ack_b_index] &&
+  // The entry's flags are selected by the one-hot hit rather than by the index, which keeps them and the
+  // acknowledged-flag write parallel to the version read.
+  assign ack_match = ack_b_valid && |(ack_b_select & infl_valid & ~infl_acked) &&
                      ack_version_read == ack_b_version && ack_b_session == session &&
-                     !(rebuild_hold && rebuild_index == ack_b_index);
+                     !(rebuild_hold && ack_b_select[rebuild_index]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -2565,7 +2567,7 @@ module nd_shard_core #(
       claim_armed <= 1'b0;
 
       // table updates from outside the sequencer
-      if (ack_match) infl_acked[ack_b_index] <= 1'b1;
+      for (int i = 0; i < INFLIGHT; i++) if (ack_match && ack_b_select[i]) infl_acked[i] <= 1'b1;
       if (fg_first_pending) begin
         infl_pend_valid[fg_infl_index] <= 1'b1;
         infl_pend_counted[fg_infl_index] <= !infl_counted[fg_infl_index];
@@ -3279,6 +3281,8 @@ module nd_shard_core #(
     if (rst === 1'b0 && (bg_state == B_RM_TAG_WR || bg_state == B_RM_COPY_WR || bg_state == B_TOK_WR) &&
         buffer_word !== buf_rdata_a)
       $fatal(1, "%m: buffer word written back differs from the word read");
+    if (rst === 1'b0 && ack_b_valid === 1'b1 && (ack_b_select & (ack_b_select - 1'b1)) != '0)
+      $fatal(1, "%m: acknowledgement matches more than one flush in flight");
     if (rst === 1'b0 && bg_state == B_SNAP_HEAD &&
         (head_abandon_q !== (abandon_valid && head_q[21:8] == abandon_slot) ||
          head_refill_q !== (refill_active && head_q[21:8] == refill_slot)))
