@@ -272,7 +272,6 @@ arrived, so these decisions are now taken from registers:
      - The last-token word of a restore, the cleared tag word and the ten words of a removal record are written
        from ``buffer_word`` instead of the block RAM output. A removal copy holds the read address for two cycles
        (B_RM_COPY_WAIT).
-
    * - acknowledgement match
      - The bucket hits of the acknowledgement are kept one-hot for the second stage, so the entry's flags and the
        write of its acknowledged flag are selected by them in parallel with the version read by index. An
