@@ -656,12 +656,12 @@ module nd_shard_core #(
 
   // Flush acknowledgements: the bucket is matched one cycle after the acknowledgement is taken, the
   // session and version of that entry one cycle later.
-  logic        ack_a_valid, ack_b_valid, ack_b_hit;
+  logic        ack_a_valid, ack_b_valid;
   logic [29:0] ack_a_bucket;
   logic [15:0] ack_a_session, ack_b_session;
   logic [31:0] ack_a_version, ack_b_version;
   logic [3:0]  ack_b_index;
-  logic [INFLIGHT-1:0] ack_hits;
+  logic [INFLIGHT-1:0] ack_hits, ack_b_select;   // ack_b_select: ack_hits one stage on, one-hot or zero
   logic [3:0]  ack_hit_index;
   logic        ack_match;
 
@@ -680,8 +680,8 @@ module nd_shard_core #(
     ack_a_version <= ack_version;
     ack_b_session <= ack_a_session;
     ack_b_version <= ack_a_version;
-    ack_b_hit     <= |ack_hits;
     ack_b_index   <= ack_hit_index;
+    ack_b_select  <= ack_hits;
   end
 
   // A page has at most one flush in flight, so at most one entry matches and its index is an OR.
@@ -744,9 +744,11 @@ module nd_shard_core #(
   logic       rebuild_hold;
   logic [3:0] rebuild_index;
 
-  assign ack_match = ack_b_valid && ack_b_hit && infl_valid[ack_b_index] && !infl_acked[ack_b_index] &&
+  // The entry's flags are selected by the one-hot hit rather than by the index, which keeps them and the
+  // acknowledged-flag write parallel to the version read.
+  assign ack_match = ack_b_valid && |(ack_b_select & infl_valid & ~infl_acked) &&
                      ack_version_read == ack_b_version && ack_b_session == session &&
-                     !(rebuild_hold && rebuild_index == ack_b_index);
+                     !(rebuild_hold && ack_b_select[rebuild_index]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1056,7 +1058,7 @@ module nd_shard_core #(
   // FOREGROUND SEQUENCER
   typedef enum logic [5:0] {
     F_IDLE, F_LOAD, F_DIR_REQ, F_DIR_W1, F_EVAL, F_ACT, F_RETRY, F_STORE,
-    F_HDR, F_HDR_WAIT, F_TAGS, F_CAND, F_ENT_WAIT, F_ABSENT,
+    F_HDR, F_HDR_WAIT, F_TAGS, F_FIRST, F_CAND, F_ENT_WAIT, F_ABSENT,
     F_DELTA_REQ, F_DELTA_W1, F_DELTA_W2, F_DELTA_W3, F_DELTA_MOD, F_DELTA_PARK,
     F_TOKEN, F_TOKEN_WAIT, F_INS_ENTRY, F_INS_ENTRY_WAIT, F_INS_HDR, F_INS_HDR_WAIT,
     F_DIRTY_REQ, F_DIRTY_W1, F_DIRTY_MOD, F_ECC_REQ, F_ECC_W1, F_ECC_MOD, F_REPLY
@@ -1093,9 +1095,10 @@ module nd_shard_core #(
   logic [3:0]  first_candidate, first_free;
   logic        map_full;
 
-  // The candidate to read next is registered with the candidate set, so F_CAND asks for its access from flops.
+  // The tag compare is registered in F_TAGS and the first candidate is taken from it in F_FIRST. The candidate to
+  // read next is registered with the candidate set, so F_CAND asks for its access from flops.
   // While an entry is read, the next candidate behind it is prepared from the set without that entry.
-  logic [3:0]  first_hit, next_candidate;
+  logic [3:0]  next_candidate;
   logic        candidate_any, next_candidate_any;
   logic [9:0]  candidates_rest;
 
@@ -1121,7 +1124,6 @@ module nd_shard_core #(
       tag_hits[k] = entry_map[k] &&
                     (k[0] ? hdr_word[3 + k/2][31:16] : hdr_word[3 + k/2][15:0]) == op_fp[15:0];
     end
-    first_hit  = lowest(tag_hits);
     first_free = '0;
     for (int k = 9; k >= 0; k--) if (!entry_map[k]) first_free = 4'(k);
   end
@@ -1237,18 +1239,16 @@ module nd_shard_core #(
   assign fg_new_pend = op_kind == SREQ_DECREMENT ? fg_pend - 13'sd1 : fg_pend + 13'sd1;
 
   // In-flight entry of the foreground page and its flags, registered, since the page cannot change hands while it
-  // is held
-  logic       fg_infl_found, fg_infl_pend, fg_infl_counted;
-  logic [3:0] fg_infl_index;
+  // is held. The slot compare and the index are taken in two cycles. fg_slot is set at the decision or the
+  // handover, and the flags are first used in F_DIRTY_MOD, after the request's SDRAM accesses.
+  logic                fg_infl_found, fg_infl_pend, fg_infl_counted;
+  logic [3:0]          fg_infl_index;
+  logic [INFLIGHT-1:0] fg_infl_hits;
   always_ff @(posedge clk) begin
-    fg_infl_found <= 1'b0;
+    for (int i = 0; i < INFLIGHT; i++) fg_infl_hits[i] <= infl_valid[i] && infl_slot[i] == fg_slot;
+    fg_infl_found <= |fg_infl_hits;
     fg_infl_index <= '0;
-    for (int i = 0; i < INFLIGHT; i++) begin
-      if (infl_valid[i] && infl_slot[i] == fg_slot) begin
-        fg_infl_found <= 1'b1;
-        fg_infl_index <= 4'(i);
-      end
-    end
+    for (int i = 0; i < INFLIGHT; i++) if (fg_infl_hits[i]) fg_infl_index <= 4'(i);
     fg_infl_pend    <= infl_pend_valid[fg_infl_index];
     fg_infl_counted <= infl_counted[fg_infl_index];
   end
@@ -1321,7 +1321,7 @@ module nd_shard_core #(
                    fg_state == F_ECC_REQ || fg_state == F_ECC_W1 || fg_state == F_ECC_MOD;
     fg_delta_req = fg_state == F_DELTA_REQ || fg_state == F_DELTA_W1 || fg_state == F_DELTA_W2 ||
                    fg_state == F_DELTA_W3 || fg_state == F_DELTA_MOD;
-    fg_reserve     = fg_state == F_HDR_WAIT || fg_state == F_TAGS || fg_state == F_CAND;
+    fg_reserve     = fg_state == F_HDR_WAIT || fg_state == F_TAGS || fg_state == F_FIRST || fg_state == F_CAND;
     main_acc_req     = 1'b0;
     fg_acc_write     = 1'b0;
     main_acc_address = page_address(fg_slot, 1'b0, 7'd2);
@@ -1411,7 +1411,9 @@ module nd_shard_core #(
 
   assign fg_underflow   = fg_underflow_q;
   assign fg_delta_way   = fg_way_q;
-  assign fg_delta_valid = fg_new_pend != 13'sd0 || fg_infl != 13'sd0;
+  // The new pending part is 0 exactly when the old one is -1 before an increment or 1 before a decrement, which
+  // keeps the adder off the delta event.
+  assign fg_delta_valid = fg_pend != (op_kind == SREQ_DECREMENT ? 13'sd1 : -13'sd1) || fg_infl != 13'sd0;
   assign fg_delta_write = fg_state == F_DELTA_MOD && op_kind != SREQ_LOOKUP && !fg_underflow &&
                           fg_delta_room && !fg_delta_limit;
   assign fg_park_next   = fg_state == F_DELTA_MOD && op_kind != SREQ_LOOKUP && !fg_underflow &&
@@ -1591,11 +1593,14 @@ module nd_shard_core #(
         end
 
         F_TAGS: begin
-          candidates      <= tag_hits;
-          first_candidate <= first_hit;
-          candidate_any   <= tag_hits != '0;
+          candidates   <= tag_hits;
           fg_inserting <= 1'b0;
-          fg_state     <= F_CAND;
+          fg_state     <= F_FIRST;
+        end
+        F_FIRST: begin
+          first_candidate <= lowest(candidates);
+          candidate_any   <= candidates != '0;
+          fg_state        <= F_CAND;
         end
 
         F_CAND: begin
@@ -1836,14 +1841,15 @@ module nd_shard_core #(
   typedef enum logic [6:0] {
     B_IDLE, B_FILL_RECV, B_FILL_WRITE,
     B_CHK_DIR_REQ, B_CHK_DIR_W1, B_CHK_DIR, B_CHK_RD, B_CHK_WAIT, B_CHK_WORD, B_CHK_END_REQ, B_CHK_END_W1, B_CHK_END_MOD,
-    B_REFETCH, B_SNAP_HEAD_RD, B_SNAP_HEAD_Q, B_SNAP_HEAD, B_SNAP_DIR_REQ, B_SNAP_DIR_W1, B_SNAP_DIR, B_REPUSH,
+    B_REFETCH, B_SNAP_HEAD_RD, B_SNAP_HEAD_Q, B_SNAP_HEAD_CMP, B_SNAP_HEAD, B_SNAP_DIR_REQ, B_SNAP_DIR_W1, B_SNAP_DIR,
+    B_REPUSH,
     B_MRG_START, B_MRG_CLAIM, B_RSD_START,
     B_MRG_HDR, B_MRG_MAP_RD, B_MRG_MAP_WAIT, B_MRG_MAP, B_MRG_ENT, B_MRG_ENT_REQ, B_MRG_ENT_W1, B_MRG_ENT_W2,
     B_MRG_ENT_MOD, B_MRG_CNT, B_MRG_ADD, B_MRG_ADD_RD, B_MRG_ADD_WAIT, B_MRG_ADD_SUM, B_MRG_ADD_WR,
     B_MRG_VERSION, B_MRG_WRITE, B_MRG_COMMIT,
-    B_PAGE_RD, B_HDR_RD1, B_HDR_RD2, B_HDR_CAP,
+    B_PAGE_RD, B_HDR_RD1, B_HDR_RD2, B_HDR_CAP, B_HDR_LAND,
     B_ENT_NEXT, B_ENT_REQ, B_ENT_W1, B_ENT_W2, B_ENT_MOD, B_CNT_RD, B_CNT_WAIT, B_CNT_ADD, B_CNT_WR,
-    B_RM_TAG_RD, B_RM_TAG_WAIT, B_RM_TAG_WR, B_RM_COPY_RD, B_RM_COPY_WR,
+    B_RM_TAG_RD, B_RM_TAG_WAIT, B_RM_TAG_WR, B_RM_COPY_RD, B_RM_COPY_WAIT, B_RM_COPY_WR,
     B_TOK_RD, B_TOK_WAIT, B_TOK_WR, B_HDR_WR1, B_HDR_WR2, B_PAGE_WR,
     B_EPOCH_UP, B_EPOCH_DOWN, B_DROP_END, B_CHAIN_UP, B_CHAIN_DOWN, B_CHAIN_END,
     B_END_DIR_REQ, B_END_DIR_W1, B_END_DIR_MOD, B_ABORT_REQ, B_ABORT_W1, B_ABORT_MOD,
@@ -2144,21 +2150,35 @@ module nd_shard_core #(
     endcase
   end
 
-  logic [31:0] cleared_tags;
-  always_comb begin
-    cleared_tags = buf_rdata_a;
-    if (bg_entry[0]) cleared_tags[31:16] = 16'd0;
-    else             cleared_tags[15:0]  = 16'd0;
-  end
-
   // Buffer words that feed compares or adds are registered first, since the block RAM output is slow.
   logic [31:0] buffer_word;
   always_ff @(posedge clk) buffer_word <= buf_rdata_a;
 
+  // Words copied within the buffer are written from buffer_word, a cycle after they leave the block RAM, to keep
+  // its slow output off the write data. Each copy holds the read address for two cycles first.
+  logic [31:0] cleared_tags;
+  always_comb begin
+    cleared_tags = buffer_word;
+    if (bg_entry[0]) cleared_tags[31:16] = 16'd0;
+    else             cleared_tags[15:0]  = 16'd0;
+  end
+
   // The count read from the buffer is added and registered before it is written back and tested for zero.
-  logic [31:0] counted_word;
+  // The zero test is registered with the sum. a + b is 0 exactly when a ^ b equals (a | b) shifted left by one,
+  // which needs no carry chain.
+  logic [31:0] counted_word, counted_amount;
+  logic        counted_zero;
+  assign counted_amount = 32'(bg_amount);
   always_ff @(posedge clk)
-    if (bg_state == B_CNT_ADD || bg_state == B_MRG_ADD_SUM) counted_word <= buffer_word + 32'(bg_amount);
+    if (bg_state == B_CNT_ADD || bg_state == B_MRG_ADD_SUM) begin
+      counted_word <= buffer_word + counted_amount;
+      counted_zero <= (buffer_word ^ counted_amount) == {buffer_word[30:0] | counted_amount[30:0], 1'b0};
+    end
+
+  // Buffer address of the current entry's word 0, registered. Every state that uses it is entered at least a
+  // cycle after bg_entry was last set.
+  logic [8:0] entry_base;
+  always_ff @(posedge clk) entry_base <= bg_base + 9'(entry_word(bg_entry, 4'd0));
 
   always_comb begin
     bg_we    = 1'b0;
@@ -2172,12 +2192,12 @@ module nd_shard_core #(
       B_CHK_RD: bg_addr = chk_address;
       B_HDR_RD1: bg_addr = bg_base + 9'd1;
       B_HDR_RD2: bg_addr = bg_base + 9'd2;
-      B_CNT_RD: bg_addr = bg_base + 9'(entry_word(bg_entry, 4'd10));
+      B_CNT_RD: bg_addr = entry_base + 9'd10;
       B_MRG_MAP_RD: bg_addr = bg_base + 9'd2;
-      B_MRG_ADD_RD: bg_addr = bg_base + 9'(entry_word(bg_entry, 4'd10));
+      B_MRG_ADD_RD: bg_addr = entry_base + 9'd10;
       B_MRG_ADD_WR: begin
         bg_we    = 1'b1;
-        bg_addr  = bg_base + 9'(entry_word(bg_entry, 4'd10));
+        bg_addr  = entry_base + 9'd10;
         bg_wdata = counted_word;
       end
       B_MRG_VERSION: begin
@@ -2187,7 +2207,7 @@ module nd_shard_core #(
       end
       B_CNT_WR: begin
         bg_we    = 1'b1;
-        bg_addr  = bg_base + 9'(entry_word(bg_entry, 4'd10));
+        bg_addr  = entry_base + 9'd10;
         bg_wdata = counted_word;
       end
       B_RM_TAG_RD, B_RM_TAG_WAIT: bg_addr = bg_base + 9'd3 + 9'(bg_entry[3:1]);
@@ -2196,17 +2216,17 @@ module nd_shard_core #(
         bg_addr  = bg_base + 9'd3 + 9'(bg_entry[3:1]);
         bg_wdata = cleared_tags;
       end
-      B_RM_COPY_RD: bg_addr = bg_base + 9'(entry_word(bg_entry, bg_copy));
+      B_RM_COPY_RD, B_RM_COPY_WAIT: bg_addr = entry_base + 9'(bg_copy);
       B_RM_COPY_WR: begin
         bg_we    = 1'b1;
         bg_addr  = record_base + 9'(bg_copy);
-        bg_wdata = buf_rdata_a;
+        bg_wdata = buffer_word;
       end
       B_TOK_RD, B_TOK_WAIT: bg_addr = TOKEN_AREA + 9'(bg_entry);
       B_TOK_WR: begin
         bg_we    = 1'b1;
-        bg_addr  = bg_base + 9'(entry_word(bg_entry, 4'd11));
-        bg_wdata = buf_rdata_a;
+        bg_addr  = entry_base + 9'd11;
+        bg_wdata = buffer_word;
       end
       B_HDR_WR1: begin
         bg_we    = 1'b1;
@@ -2294,6 +2314,11 @@ module nd_shard_core #(
 
   assign bg_keep = bg_map_word[5'(bg_entry)] && !token_bad[bg_entry] && !refill_lose_all;
 
+  // Keep decision from a register. Its inputs are set in B_HDR_LAND, B_ENT_NEXT and earlier, and hold from
+  // B_ENT_REQ to B_ENT_MOD, where it is used.
+  logic bg_keep_q;
+  always_ff @(posedge clk) bg_keep_q <= bg_keep;
+
   always_comb begin
     bg_delta_amount   = 13'sd0;
     bg_delta_pend_new = delta_pending;
@@ -2312,8 +2337,8 @@ module nd_shard_core #(
       end
       OP_MERGE: bg_delta_amount = delta_in_flight;
       OP_RESTORE: begin
-        bg_delta_pend_new = bg_keep ? delta_pending : 13'sd0;
-        bg_delta_write    = bg_state == B_ENT_MOD && delta_hit && (!bg_keep || refill_landed);
+        bg_delta_pend_new = bg_keep_q ? delta_pending : 13'sd0;
+        bg_delta_write    = bg_state == B_ENT_MOD && delta_hit && (!bg_keep_q || refill_landed);
       end
       default: ;
     endcase
@@ -2448,7 +2473,7 @@ module nd_shard_core #(
     end
 
     // A key of a refill whose store held the unsent flush loses only a pending part, as after a drop.
-    lost_push      = bg_state == B_ENT_MOD && bg_op == OP_RESTORE && delta_hit && !bg_keep &&
+    lost_push      = bg_state == B_ENT_MOD && bg_op == OP_RESTORE && delta_hit && !bg_keep_q &&
                      !(refill_landed && delta_pending == 13'sd0);
     lost_push_data = {bg_slot, bg_entry};
   end
@@ -2494,9 +2519,22 @@ module nd_shard_core #(
   logic fill_done_refill;
   assign fill_done_refill = refill_active && refill_phase == REFILL_WAIT && fill_done_slot == refill_slot;
 
-  // Word 1 of the refilled page against the version of the flush that could not be sent, in B_HDR_CAP.
-  logic restore_landed;
-  assign restore_landed = buffer_word == infl_version_read;
+  // Word 1 of the refilled page against the version of the flush that could not be sent, in B_HDR_CAP. Its
+  // result is registered in refill_landed and acted on in B_HDR_LAND. The version is read a cycle early, since
+  // bg_infl and its record do not change during the header read.
+  logic        restore_landed;
+  logic [31:0] restore_version;
+  always_ff @(posedge clk) restore_version <= infl_version_read;
+  assign restore_landed = buffer_word == restore_version;
+
+  // Head of the dirty FIFO against the abandoned and the refilled slot, taken in B_SNAP_HEAD_CMP and registered
+  // for B_SNAP_HEAD. The abandon record changes only in other background states. A refill can start in any
+  // cycle, so its compare follows fg_refill as refill_slot does.
+  logic head_abandon_q, head_refill_q;
+  always_ff @(posedge clk) begin
+    head_abandon_q <= abandon_valid && head_q[21:8] == abandon_slot;
+    head_refill_q  <= fg_refill ? fg_slot == head_q[21:8] : refill_active && refill_slot == head_q[21:8];
+  end
 
   // Background state
   always_ff @(posedge clk) begin
@@ -2529,7 +2567,7 @@ module nd_shard_core #(
       claim_armed <= 1'b0;
 
       // table updates from outside the sequencer
-      if (ack_match) infl_acked[ack_b_index] <= 1'b1;
+      for (int i = 0; i < INFLIGHT; i++) if (ack_match && ack_b_select[i]) infl_acked[i] <= 1'b1;
       if (fg_first_pending) begin
         infl_pend_valid[fg_infl_index] <= 1'b1;
         infl_pend_counted[fg_infl_index] <= !infl_counted[fg_infl_index];
@@ -2711,15 +2749,16 @@ module nd_shard_core #(
         B_SNAP_HEAD_RD: bg_state <= B_SNAP_HEAD_Q;
         B_SNAP_HEAD_Q: begin
           head_q   <= dirty_head;
-          bg_state <= B_SNAP_HEAD;
+          bg_state <= B_SNAP_HEAD_CMP;
         end
+        B_SNAP_HEAD_CMP: bg_state <= B_SNAP_HEAD;
         B_SNAP_HEAD: begin
-          if (abandon_valid && head_q[21:8] == abandon_slot) begin
+          if (head_abandon_q) begin
             bg_epoch           <= head_q[7:0];
             abandon_valid      <= 1'b0;
             dirty_read_pointer <= dirty_read_pointer + 1'b1;
             bg_state           <= B_ABANDON;
-          end else if (refill_active && head_q[21:8] == refill_slot) begin
+          end else if (head_refill_q) begin
             bg_slot            <= head_q[21:8];
             bg_epoch           <= head_q[7:0];
             dirty_read_pointer <= dirty_read_pointer + 1'b1;
@@ -2830,7 +2869,7 @@ module nd_shard_core #(
         B_MRG_ADD_SUM:  bg_state <= B_MRG_ADD_WR;
         B_MRG_ADD_WR: begin
           // A count that reaches zero may remove its entry, which the whole-page merge does.
-          if (counted_word == 32'd0 && mrg_pend == 13'sd0) mrg_whole <= 1'b1;
+          if (counted_zero && mrg_pend == 13'sd0) mrg_whole <= 1'b1;
           bg_entry <= bg_entry + 1'b1;
           bg_state <= B_MRG_ADD;
         end
@@ -2979,18 +3018,23 @@ module nd_shard_core #(
         end
         B_HDR_CAP: begin
           if (bg_op == OP_SNAPSHOT) bg_version <= bg_version + 1'b1;
-          // A refilled page older than a removal that the lost flush carried may hold the removed entry where a
-          // new insert now sits. No change can be matched to its entry, so all are lost, as with unreadable tokens.
-          if (bg_op == OP_RESTORE) begin
-            refill_landed <= restore_landed;
-            if (!restore_landed && infl_removal[bg_infl]) token_bad <= '1;
-            if (!restore_landed)
-              for (int r = 0; r < RECORDS; r++)
-                if (record_state[r] == RECORD_ACK && record_infl[r] == bg_infl) record_state[r] <= RECORD_FREE;
-          end
           bg_map_word <= buf_rdata_a;
           bg_entry    <= '0;
-          bg_state    <= B_ENT_NEXT;
+          if (bg_op == OP_RESTORE) begin
+            refill_landed <= restore_landed;
+            bg_state      <= B_HDR_LAND;
+          end else begin
+            bg_state <= B_ENT_NEXT;
+          end
+        end
+        // A refilled page older than a removal that the lost flush carried may hold the removed entry where a
+        // new insert now sits. No change can be matched to its entry, so all are lost, as with unreadable tokens.
+        B_HDR_LAND: begin
+          if (!refill_landed && infl_removal[bg_infl]) token_bad <= '1;
+          if (!refill_landed)
+            for (int r = 0; r < RECORDS; r++)
+              if (record_state[r] == RECORD_ACK && record_infl[r] == bg_infl) record_state[r] <= RECORD_FREE;
+          bg_state <= B_ENT_NEXT;
         end
 
         // entries of the page
@@ -3022,7 +3066,7 @@ module nd_shard_core #(
           else if ((bg_op == OP_SNAPSHOT || bg_op == OP_CHAIN || bg_op == OP_REBUILD) && delta_hit &&
                    (delta_pending != 13'sd0 || (bg_op == OP_REBUILD && delta_in_flight != 13'sd0)))
             bg_state <= B_CNT_RD;
-          else if (bg_op == OP_RESTORE && delta_hit && bg_keep)
+          else if (bg_op == OP_RESTORE && delta_hit && bg_keep_q)
             bg_state <= B_TOK_RD;
           else begin
             bg_entry <= bg_entry + 1'b1;
@@ -3034,7 +3078,7 @@ module nd_shard_core #(
         B_CNT_ADD:  bg_state <= B_CNT_WR;
         B_CNT_WR: begin
           // zero-count removal: the entry leaves the map and its fingerprint and extent are kept for FREED
-          if (bg_op == OP_MERGE && counted_word == 32'd0 && bg_entry_pend == 13'sd0 && record_free_available) begin
+          if (bg_op == OP_MERGE && counted_zero && bg_entry_pend == 13'sd0 && record_free_available) begin
             bg_record <= record_free_index;
             bg_state  <= B_RM_TAG_RD;
           end else begin
@@ -3052,7 +3096,8 @@ module nd_shard_core #(
           record_slot[bg_record]  <= bg_slot;
           bg_state   <= B_RM_COPY_RD;
         end
-        B_RM_COPY_RD: bg_state <= B_RM_COPY_WR;
+        B_RM_COPY_RD:   bg_state <= B_RM_COPY_WAIT;
+        B_RM_COPY_WAIT: bg_state <= B_RM_COPY_WR;
         B_RM_COPY_WR: begin
           bg_copy <= bg_copy + 1'b1;
           if (bg_copy == 4'd9) begin
@@ -3212,6 +3257,38 @@ module nd_shard_core #(
       for (int r = 0; r < RECORDS; r++) if (record_cancel[r]) record_state[r] <= RECORD_FREE;
     end
   end
+
+`ifndef SYNTHESIS
+  // REGISTERED DECISIONS
+  logic [INFLIGHT-1:0] fresh_infl_hits;
+  always_comb for (int i = 0; i < INFLIGHT; i++) fresh_infl_hits[i] = infl_valid[i] && infl_slot[i] == fg_slot;
+
+  always @(posedge clk) begin
+    if (rst === 1'b0 && bg_state == B_ENT_MOD && bg_keep_q !== bg_keep)
+      $fatal(1, "%m: bg_keep_q differs from the keep decision in B_ENT_MOD");
+    if (rst === 1'b0 && fg_state == F_DIRTY_MOD && fg_page_state == WAY_FLUSHING &&
+        (fg_infl_found !== |fresh_infl_hits ||
+         (fg_infl_found && (!fresh_infl_hits[fg_infl_index] || fg_infl_pend !== infl_pend_valid[fg_infl_index] ||
+                            fg_infl_counted !== infl_counted[fg_infl_index]))))
+      $fatal(1, "%m: registered in-flight entry of the page differs from the table in F_DIRTY_MOD");
+    if (rst === 1'b0 && (bg_state == B_CNT_RD || bg_state == B_CNT_WR || bg_state == B_MRG_ADD_RD ||
+                         bg_state == B_MRG_ADD_WR || bg_state == B_RM_COPY_RD || bg_state == B_RM_COPY_WAIT ||
+                         bg_state == B_TOK_WR) &&
+        entry_base !== bg_base + 9'(entry_word(bg_entry, 4'd0)))
+      $fatal(1, "%m: registered entry address differs from bg_entry in a count, copy or token state");
+    if (rst === 1'b0 && (bg_state == B_CNT_WR || bg_state == B_MRG_ADD_WR) && counted_zero !== (counted_word == 32'd0))
+      $fatal(1, "%m: registered zero test differs from the count word");
+    if (rst === 1'b0 && (bg_state == B_RM_TAG_WR || bg_state == B_RM_COPY_WR || bg_state == B_TOK_WR) &&
+        buffer_word !== buf_rdata_a)
+      $fatal(1, "%m: buffer word written back differs from the word read");
+    if (rst === 1'b0 && ack_b_valid === 1'b1 && (ack_b_select & (ack_b_select - 1'b1)) != '0)
+      $fatal(1, "%m: acknowledgement matches more than one flush in flight");
+    if (rst === 1'b0 && bg_state == B_SNAP_HEAD &&
+        (head_abandon_q !== (abandon_valid && head_q[21:8] == abandon_slot) ||
+         head_refill_q !== (refill_active && head_q[21:8] == refill_slot)))
+      $fatal(1, "%m: registered head compare differs from the page state in B_SNAP_HEAD");
+  end
+`endif
 
   // EVENTS
   always_ff @(posedge clk) begin
