@@ -77,7 +77,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | top-level CI set against the reference model | every test passes | 19 of 19 pass (`ci`, the six review-finding tests, the short port, reset and register tests) | met | 5ca2309, `make check` |
 | top-level short tests kept out of CI | pass | 0 of 5 pass: the four port-loss tests (one or two of the surviving host's cached lookups over 4 us at seed 1, every flush copy within its bound) and `load_short` (known issues 2 and 6) | open | 675bda7, `tb/top/run.sh misses`; `runs/port-loss.md` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | 5ca2309, `.ci/run` |
-| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 39/39 (aaf1fec); shard 29/29; shard review cases 18/18 (29ee2d7); protocol cases at the shard's ports 9/9 (50f236a); hub 511/511 with the PARKED order test (a8a9065) | met | commits named, `tb/unit/<unit>/run.sh` |
+| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 39/39 (aaf1fec); shard 30/30 with 14 planted faults (bff0a62); shard review cases 18/18 (7f640c1); protocol cases at the shard's ports 9/9 (21f5f3a); hub 511/511 with the PARKED order test (a8a9065) | met | commits named, `tb/unit/<unit>/run.sh` |
 | whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 60,732 LUT4, 44,495 FF, 165 DP16KD after synthesis; TRELLIS_COMB 75,426 (90%) of 83,640 after packing | met | 5ca2309, `make synth`, `make check` |
 | reference model unit tests | pass | 195 passed | met | 5ca2309, `.ci/run`, `make check` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
@@ -86,7 +86,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | SDRAM channel alone, real pins | sdram 165 MHz, core 125 MHz | seed 1: 182.98 / 171.32; seed 2: 181.65 / 155.40 MHz | met | b60f229, `scripts/ooc.sh sdram 1 2` |
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
 | hub alone | 125 MHz | 127.96 and 131.34 MHz on seeds 1 and 2, 10,629 LUT4, with the queue of new parked rows (127.39 and 126.15 MHz before it, 287fd77) | met | df3282d, `scripts/ooc.sh hub 1 2`; `runs/parked-order.md` |
-| shard alone | 125 MHz | 109.21 and 111.47 MHz on seeds 1 and 2, 10,302 LUT4 (42df52b); 102.56 and 98.90 MHz, 10,491 LUT4 on 5ca2309 | open | 42df52b, `scripts/ooc.sh shard 1 2`; `runs/shard-timing.md` |
+| shard alone | 125 MHz | 115.04 and 113.62 MHz on seeds 1 and 2, 10,600 LUT4 (102.56 and 98.90 MHz, 10,491 LUT4 before, 287fd77) | open | bff0a62, `scripts/ooc.sh shard 1 2`; `runs/shard-timing-2.md` |
 | core clock, whole image routed | 93.75 MHz | open seeds 1, 2, 4 routed: 91.18, 98.48, 92.50 MHz; seed 2 meets every clock and packs a bitstream; the committed seed with regions does not place | open | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
 | SDRAM clock, whole image routed | 125 MHz | 156.23, 144.86, 165.67 MHz | met | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
 | link clocks, whole image routed | 150 MHz | lowest of the four per seed: 209.64, 206.40, 183.55 MHz | met | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
@@ -172,7 +172,7 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    specification's bound for the k-th copy of a lost port is 10 us + 3 us x (k - 1), derived in its "Surviving
    port" section from the port's 1.97 us of line time per FLUSH: the earlier 10 us for every copy could hold for
    one outstanding flush only (`runs/port-loss.md`).
-7. **Shard.** Alone it reaches 109.21 and 111.47 MHz (42df52b) against 125 MHz. Removal is put off while all eight FREED records
+7. **Shard.** Alone it reaches 115.04 and 113.62 MHz (bff0a62) against 125 MHz. The worst path on both seeds runs from `bg_entry` through two carry chains into the page buffer's port A address (8.69 and 8.80 ns against 8 ns), and the request-take enable drives about 400 flops (`runs/shard-timing-2.md`). Removal is put off while all eight FREED records
    are in use. The hold that gives a woken request its page before the background blocks every background claim,
    not only those of its page, and a snapshot waiting to claim a busy page holds up all other background work,
    a re-send included. In the pipeline case merge_sweep_bypass the -1 holds the page until its SDRAM write is
