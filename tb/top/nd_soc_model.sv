@@ -69,6 +69,14 @@ module nd_soc_model #(
   int         completed, lookups_done, references_released, dereferences_done;
   int         errors_seen, fulls_seen, failed_seen, freed_seen, notices_seen, resent_errors;
 
+  // EXPECTED ERRORS
+  // A test that sends a -1 the entry cannot take names the code it expects, keyed by issue order. Any other
+  // ERROR, or a DONE for one of these, fails.
+  bit [7:0]   error_expected [int];
+  int         errors_as_expected;
+  bit [31:0]  hit_count [bit [255:0]];    // count of the latest HIT of each fingerprint
+  int         max_handle = -1;
+
   // BLOCK MAP
   bit [63:0]  map_extent [bit [255:0]];
   int         map_refs [bit [255:0]];
@@ -154,6 +162,16 @@ module nd_soc_model #(
   task automatic issue_dereference(input bit [255:0] fp);
     map_dropping[fp]++;
     issue(DEREFERENCE, fp, 64'd0, take_token());
+  endtask
+
+  // A DEREFERENCE the map does not hold, which must be answered ERROR(code). It is landed as usual, and the map
+  // is left alone.
+  task automatic issue_bad_dereference(input bit [255:0] fp, input bit [7:0] code);
+    int serial;
+    serial = next_serial;
+    issue(DEREFERENCE, fp, 64'd0, take_token());
+    ops[serial].dropped = 1'b1;
+    error_expected[serial] = code;
   endtask
 
   // LANDED takes a fresh token, which the -1 leaves in the entry. A DEREFERENCE sent again after a core reset is
@@ -416,6 +434,7 @@ module nd_soc_model #(
         if (serial >= 0) begin
           int counted;
           counted = latency_count;
+          if (kind == HIT) hit_count[ops[serial].fp] = payload[2*32 +: 32];
           note_lookup_latency(lookup_key(HOST, tag), ops[serial].sent_ps, ops[serial].replayed, arrival);
           if (latency_count != counted) begin
             cached_sent.push_back(ops[serial].sent_ps);
@@ -469,6 +488,7 @@ module nd_soc_model #(
         serial = operation_of(tag, kind);
         if (serial >= 0) begin
           ops[serial].handle = payload[7:0];
+          if (int'(payload[7:0]) > max_handle) max_handle = int'(payload[7:0]);
           ops[serial].state  = WAIT_DROP;
           if (ops[serial].transmitted) begin
             parked_sent.push_back(ops[serial].sent_ps);
@@ -486,6 +506,9 @@ module nd_soc_model #(
       DONE: begin
         serial = operation_of(tag, kind);
         if (serial >= 0) begin
+          if (error_expected.exists(serial))
+            fail(arrival, $sformatf("%s: DONE with count %0d for DEREFERENCE %04x, expected ERROR code %0d",
+                                    host_name(), payload[31:0], tag, error_expected[serial]));
           dereferences_done++;
           finish_operation(serial);
         end
@@ -496,8 +519,12 @@ module nd_soc_model #(
       ERROR: begin
         errors_seen++;
         serial = operation_of(tag, kind);
-        if (serial < 0 || !(ops[serial].resent && ops[serial].kind == DEREFERENCE &&
-                            (payload[7:0] == 8'd1 || payload[7:0] == 8'd2)))
+        if (serial >= 0 && error_expected.exists(serial)) begin
+          if (payload[7:0] == error_expected[serial]) errors_as_expected++;
+          else fail(arrival, $sformatf("%s: ERROR code %0d for tag %04x, expected code %0d", host_name(),
+                                       payload[7:0], tag, error_expected[serial]));
+        end else if (serial < 0 || !(ops[serial].resent && ops[serial].kind == DEREFERENCE &&
+                                     (payload[7:0] == 8'd1 || payload[7:0] == 8'd2)))
           fail(arrival, $sformatf("%s: ERROR code %0d for tag %04x", host_name(), payload[7:0], tag));
         else
           resent_errors++;

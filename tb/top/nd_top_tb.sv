@@ -727,6 +727,7 @@ module nd_top_tb;
   endtask
 
   `include "tests_ports.svh"
+  `include "tests_errors.svh"
   `include "tests_load.svh"
 
   initial begin
@@ -749,7 +750,8 @@ module nd_top_tb;
         test_go = 1'b1;
       "port_loss_clock1", "port_loss_framing1", "port_loss_clock0", "port_loss_framing0", "reset_core",
       "reset_mgmt", "reset_sdram", "reset_link", "parked_full", "delta_full", "credit_exhaust", "registers",
-      "order_reference_between", "order_zero_race", "order_reset_flushed", "reference_burst":
+      "order_reference_between", "order_zero_race", "order_reset_flushed", "reference_burst", "error_absent",
+      "error_underflow":
         run_ports_test();
       default: begin
         $display("tb: unknown test %s", test_name);
