@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Build the top-level testbench with Verilator, run tests, and check each record against the reference model.
-# Usage: tb/top/run.sh [ci | misses | long | all | ports | ports_long | order | load | load_short | saturation |
-#                       full | memory_errors | cuts | regs | xcheck | TEST...]
+# Usage: tb/top/run.sh [ci | misses | long | all | ports | ports_long | order | errors | load | load_short |
+#                       saturation | full | memory_errors | cuts | regs | xcheck | TEST...]
 # SEED, OPS, JOBS (also the cap on tests run at once), CUTS or CUT_SEEDS, PARALLEL and TOP_BUILD (build folder)
 # override the defaults.
 set -uo pipefail
@@ -98,7 +98,8 @@ if [ "${1:-}" = coverage ]; then
     port_loss_clock1:150:3000 port_loss_framing1:150:3000 port_loss_clock0:150:3000 port_loss_framing0:150:3000
     reset_core:150:3000 reset_mgmt:150:3000 reset_sdram:150:3000 reset_link:150:3000 parked_full:100:6000
     delta_full:100:3000 credit_exhaust:100:3000 registers:100:6000 order_reference_between:0:3000
-    order_zero_race:0:3000 order_reset_flushed:0:3000 reference_burst:0:3000"
+    order_zero_race:0:3000 order_reset_flushed:0:3000 reference_burst:0:3000 error_absent:150:3000
+    error_underflow:150:3000"
   seed=${SEED:-1}
   for spec in $specs; do
     IFS=: read -r name ops limit <<< "$spec"
@@ -233,12 +234,12 @@ fi
 seed=${SEED:-1}
 tests=${*:-ci}
 
-# Port loss, resets, full tables, registers and the ordering cases, short and long.
+# Port loss, resets, full tables, registers and the ordering cases, short and long, and the ERROR replies of a -1.
 ports_short="port_loss_clock1:${OPS:-150}:3000 port_loss_framing1:${OPS:-150}:3000 port_loss_clock0:${OPS:-150}:3000
   port_loss_framing0:${OPS:-150}:3000 reset_core:${OPS:-150}:3000 reset_mgmt:${OPS:-150}:3000
   reset_sdram:${OPS:-150}:3000 reset_link:${OPS:-150}:3000 parked_full:${OPS:-100}:6000 delta_full:${OPS:-100}:3000
   credit_exhaust:${OPS:-100}:3000 registers:${OPS:-100}:6000 order_reference_between:0:3000 order_zero_race:0:3000
-  order_reset_flushed:0:3000 reference_burst:0:3000"
+  order_reset_flushed:0:3000 reference_burst:0:3000 error_absent:${OPS:-150}:3000 error_underflow:${OPS:-150}:3000"
 ports_long="port_loss_clock1:${OPS:-2000}:20000 port_loss_framing1:${OPS:-2000}:20000 port_loss_clock0:${OPS:-2000}:20000
   port_loss_framing0:${OPS:-2000}:20000 reset_core:${OPS:-2000}:20000 reset_mgmt:${OPS:-2000}:20000
   reset_sdram:${OPS:-2000}:20000 reset_link:${OPS:-2000}:20000 parked_full:${OPS:-1500}:20000
@@ -267,6 +268,7 @@ case "$tests" in
   all)  set -- "ci:${OPS:-300}:3000" "load:${OPS:-1000}:6000" "same_page_merge:${OPS:-300}:6000" "same_page_snapshot:${OPS:-300}:6000" \
               "epoch_inflight_cut:0:3000" "full_bucket:0:3000" "hot_conflict:${OPS:-200}:6000" "power_cut:0:3000" \
               $ports_short ;;
+  errors)     set -- "error_absent:${OPS:-150}:3000" "error_underflow:${OPS:-150}:3000" ;;
   order)      set -- "order_reference_between:0:3000" "order_zero_race:0:3000" "order_reset_flushed:0:3000" \
                      "power_cut:0:3000" ;;
   load)       set -- "load:${OPS:-10000}:40000:3600" ;;
