@@ -124,6 +124,11 @@ class Request:
             return self.reply.time
         return INFINITY
 
+    def applied_by(self):
+        """Time by which the request had been applied, from any stamped reply, the DONE or ERROR of a -1 too."""
+        reply = self.stamped_reply()
+        return reply.time if reply is not None else INFINITY
+
 
 class ChangeRecord:
     __slots__ = ("request", "host", "token", "delta", "entry", "stamp", "lost", "image_key", "claimed_lost",
@@ -1001,7 +1006,7 @@ class Checker:
             # the replay removes the entry first and keeps the other order (defer) as a choice to go back to.
             merged = self.ack_time.get((run.bucket, run.previous_image.session, run.previous_image.version),
                                        INFINITY)
-            if request is not None and request.answered_by() < merged:
+            if request is not None and request.applied_by() < merged:
                 return False
             if request is not None and image.time >= request.apply_time():
                 if defer:
@@ -1052,7 +1057,7 @@ class Checker:
         if not removal:
             return
         merged = self.ack_time.get((run.bucket, run.previous_image.session, run.previous_image.version))
-        if merged is None or request.answered_by() < merged or defer:
+        if merged is None or request.applied_by() < merged or defer:
             return
         self.deferrable = True
         for k in removal:

@@ -1,5 +1,6 @@
-from expected import (ABSENT_CODE, MASK32, absent, applied, as_tuple, as_tuples, build_page, done, entry_words, error,
-                      freed, hit, host_replies, make_fp, no_second_flush, parked, persist, release)
+from expected import (ABSENT_CODE, MASK32, UNDERFLOW, absent, applied, as_tuple, as_tuples, build_page, done,
+                      entry_words, error, freed, hit, host_replies, make_fp, no_second_flush, parked, persist,
+                      release)
 from records import Record, check
 
 P = 0x00001233                  # shard 3
@@ -181,3 +182,45 @@ def test_cut_before_removal_snapshot_accepts_either_answer(tmp_path):
 def test_absent_before_the_merge_fails(tmp_path):
     code, output = check(tmp_path, cut_before_removal_snapshot(False, ZERO_ABSENT))
     assert code != 0 and "ABSENT" in output, output
+
+
+# RECORD CHECK: A SECOND -1 ANSWERED BEFORE THE MERGE THAT LEAVES ZERO
+# The entry is still in the page with count 0 until the FLUSH_ACK of the image that carries the zero arrives, so
+# a -1 answered before that finds the count at 0 and never the entry absent.
+def extra_decrement_before_merge(code):
+    bucket = 0x00001230
+    fp = make_fp(bucket, 0xA001, middle=1)
+    record = Record()
+    record.session(1)
+    record.reference(0, 0x0002, fp, EXTENT_A)
+    record.fill(0, 0x0000, [bucket] + [0] * 127)
+    record.tx(0, "APPLIED", 0x0002, [EXTENT_A >> 32, EXTENT_A & MASK32, 1, 0, 1])
+    first = build_page(bucket, version=1, session=1, entries={0: (fp, EXTENT_A, 1, 0x0002, 0)})
+    record.flush(0, 0x0100, first)
+    record.tx(0, "RELEASE", 0x0002, [0])
+    record.map_add(0, 0x0002, fp, EXTENT_A)
+
+    record.dereference(0, 0x0003, fp)
+    record.tx(0, "PARKED", 0x0003, [0])
+    record.map_drop(0, 0x0003, fp)
+    record.landed(0, 0x0004, 0)
+    record.dereference(0, 0x0005, fp)
+    record.tx(0, "PARKED", 0x0005, [1])
+    record.landed(0, 0x0006, 1)
+    record.tx(0, "ERROR", 0x0005, [code, 2])
+    second = build_page(bucket, version=2, session=1, entries={0: (fp, EXTENT_A, 0, 0x0004, 0)})
+    record.flush(0, 0x0101, second)
+    record.tx(0, "DONE", 0x0003, [0, 1])
+    record.add("power cut")
+    record.dump([second])
+    return record
+
+
+def test_underflow_before_the_merge_passes(tmp_path):
+    code, output = check(tmp_path, extra_decrement_before_merge(UNDERFLOW))
+    assert code == 0, output
+
+
+def test_absent_decrement_before_the_merge_fails(tmp_path):
+    code, output = check(tmp_path, extra_decrement_before_merge(ABSENT_CODE))
+    assert code != 0 and "ERROR" in output, output
