@@ -189,11 +189,13 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
     counters and back-pressure thresholds that follow the first release are not started.
 11. **Coverage gaps.** Line coverage is 93.6%, but the uncorrectable-error paths (about 230 lines of the shard's
     refill, rebuild and FAILED replay and the hub's lost-entry scan) are reached only by the long `memory_errors`
-    run, ERROR(absent) and ERROR(underflow) are never sent by any test of the set, and Verilator leaves five lines of
+    run, and Verilator leaves five lines of
     the writer's reply function uncounted although every reply passes through it. The smoke test on the netlist
     builds only in Verilator (Icarus 13 rejects the testbench package's unpacked array parameters), runs one seed
     without delays, and uses behavioural models of DP16KD and TRELLIS_IO written for it, because the installed cell
-    library has DP16KD as a black box and Verilator rejects its TRELLIS_IO.
+    library has DP16KD as a black box and Verilator rejects its TRELLIS_IO. The coverage figure is from before the
+    `error_absent` and `error_underflow` tests joined the set, and the wait for an ERROR is bounded at the
+    testbench's own 100 us, since the specification gives no figure.
 12. **Protocol models on a loaded machine.** The message model took 240 s at moderate load and ran past its 300 s
     limit at load averages of 46 to 91, so `make model` fails there. `make model-planted` has not been run since the
     message and pipeline models were merged.
