@@ -199,6 +199,57 @@ task automatic test_full_retires();
   check(r[0] < 0 && r[3] < 0, "no RELEASE for the FULL or failed REFERENCE");
 endtask
 
+// RELEASE FIFO DEPTH
+// With the epoch held open no entry can leave, so every REFERENCE stays in the release FIFO of host 0 for
+// shard 2. All 512 must be taken and answered, the next one must wait in its port queue without being
+// dropped, and once the epoch is durable every token is released once and in order.
+localparam int RELEASE_DEPTH = 512;
+
+task automatic test_release_depth();
+  int base = rsp_count[0];
+  int dropped = events[7];
+  int applied = 0;
+  int released = 0;
+  int in_order = 1;
+  int last = -1;
+  int index;
+  int returned = credits[0][POOL_REQUEST];
+  shard_epoch[2] = 8'd20;
+  durable[2]     = 8'd19;
+  // the host keeps within its 32 request credits
+  for (int i = 0; i < RELEASE_DEPTH; i++) begin
+    for (int t = 0; t < 2000 && i - (credits[0][POOL_REQUEST] - returned) >= 32; t++) idle(1);
+    send_reference(0, 16'hD000 + 16'(i), make_fp(2'd2, 32'hD000 + 32'(i), 8'h00), 64'(i));
+  end
+  idle(1000);
+  for (int i = 0; i < RELEASE_DEPTH; i++) if (find_rsp(0, base, MSG_APPLIED, 16'hD000 + 16'(i)) >= 0) applied++;
+  check(applied == RELEASE_DEPTH, $sformatf("%0d of %0d REFERENCEs taken with the release FIFO filling",
+                                            applied, RELEASE_DEPTH));
+  check(events[7] == dropped, "no REFERENCE dropped while the release FIFO fills");
+
+  send_reference(0, 16'hD400, make_fp(2'd2, 32'hD400, 8'h00), 64'h400);
+  idle(600);
+  check(find_rsp(0, base, MSG_APPLIED, 16'hD400) < 0 && events[7] == dropped,
+        "a REFERENCE beyond the full FIFO waits in its queue");
+  check(find_rsp(0, base, MSG_RELEASE, 16'hD000) < 0, "nothing released while the epoch is open");
+
+  durable[2] = 8'd20;
+  wait_rsp(0, base, MSG_APPLIED, 16'hD400, 3000, index);
+  check(index >= 0, "the waiting REFERENCE is taken once the FIFO drains");
+  wait_rsp(0, base, MSG_RELEASE, 16'hD400, 20000, index);
+  for (int i = 0; i < RELEASE_DEPTH; i++) begin
+    index = find_rsp(0, base, MSG_RELEASE, 16'hD000 + 16'(i));
+    if (index >= 0 && count_rsp(0, base, MSG_RELEASE, 16'hD000 + 16'(i)) == 1) released++;
+    if (index <= last) in_order = 0;
+    last = index;
+  end
+  check(released == RELEASE_DEPTH && in_order == 1,
+        $sformatf("%0d of %0d tokens released once and in order", released, RELEASE_DEPTH));
+  check(count_rsp(0, base, MSG_RELEASE, 16'hD400) == 1 &&
+        find_rsp(0, base, MSG_RELEASE, 16'hD400) > find_rsp(0, base, MSG_RELEASE, 16'hD000 + 16'(RELEASE_DEPTH - 1)),
+        "the waiting REFERENCE released after the full FIFO");
+endtask
+
 // FILL RE-SEND AND STALE DATA
 task automatic test_fill();
   int index;
@@ -1129,11 +1180,17 @@ task automatic run_tests();
     test_parked_order();
     return;
   end
+  if (only == "release_depth") begin
+    test_session();
+    test_release_depth();
+    return;
+  end
   test_session();
   test_notice();
   test_routing();
   test_release();
   test_full_retires();
+  test_release_depth();
   test_fill();
   test_fill_busy_shard();
   test_flush();
