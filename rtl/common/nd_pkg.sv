@@ -51,6 +51,13 @@ package nd_pkg;
   localparam logic [2:0] SREQ_REFERENCE   = 3'd2;
   localparam logic [2:0] SREQ_DECREMENT   = 3'd3;  // the -1 of a landed dereference
 
+  // REQUEST CLASSES
+  // The shard echoes qidx and handle. Every qidx value is a release FIFO position, so the class travels in
+  // the handle field and the -1 of a parked row carries its row in qidx.
+  localparam logic [7:0] CLASS_LOOKUP     = 8'd0;
+  localparam logic [7:0] CLASS_REFERENCE  = 8'd1;
+  localparam logic [7:0] CLASS_DECREMENT  = 8'd2;
+
   // SHARD REPLY KINDS
   localparam logic [3:0] SRSP_HIT         = 4'd1;
   localparam logic [3:0] SRSP_ABSENT      = 4'd2;
@@ -73,8 +80,8 @@ package nd_pkg;
   localparam int CHUNK_WORDS    = 32;
   localparam int EPOCH_BITS     = 8;
   localparam int STAMP_BITS     = 32;
-  localparam int QIDX_BITS      = 9;    // position in a host's release FIFO for one shard
-  localparam int HANDLE_BITS    = 8;    // parked-dereference row
+  localparam int QIDX_BITS      = 9;    // release FIFO position, or the parked row of a -1
+  localparam int HANDLE_BITS    = 8;    // request class
   localparam int SDRAM_ADDR_BITS = 22;  // {bank[1:0], row[11:0], column[7:0]}
   localparam int SDRAM_ID_BITS  = 4;
 

@@ -135,8 +135,6 @@ module nd_hub
 );
 
   localparam logic [15:0] SESSION_ADDRESS = 16'h0008;
-  localparam logic [8:0] QIDX_LOOKUP    = 9'd510;
-  localparam logic [8:0] QIDX_DECREMENT = 9'd511;
 
   // MICROSECOND TIMER
   // 93.75 cycles per microsecond: three periods of 94 cycles and one of 93.
@@ -533,12 +531,12 @@ module nd_hub
   always @* begin
     if (picked_source[1]) begin
       pick_kind   = SREQ_DECREMENT;
-      pick_qidx   = QIDX_DECREMENT;
-      pick_handle = picked_row;
+      pick_qidx   = {1'b0, picked_row};
+      pick_handle = CLASS_DECREMENT;
     end else begin
       pick_kind   = picked_reference ? SREQ_REFERENCE : SREQ_LOOKUP;
-      pick_qidx   = picked_reference ? release_tail[picked_source[0]][9*picked_shard +: 9] : QIDX_LOOKUP;
-      pick_handle = 8'd0;
+      pick_qidx   = picked_reference ? release_tail[picked_source[0]][9*picked_shard +: 9] : 9'd0;
+      pick_handle = picked_reference ? CLASS_REFERENCE : CLASS_LOOKUP;
     end
   end
 

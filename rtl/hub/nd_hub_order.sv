@@ -79,7 +79,7 @@ module nd_hub_order
   output logic         event_done
 );
 
-  localparam int RING = 510;             // qidx 510 and 511 mark lookups and decrements
+  localparam int DEPTH = 512;            // entries per release FIFO
 
   localparam logic [1:0] MARK_NONE    = 2'd0;
   localparam logic [1:0] MARK_APPLIED = 2'd1;
@@ -100,11 +100,13 @@ module nd_hub_order
   // RELEASE FIFOS
   // Four rings in one block RAM at {shard, position}. A push clears its entry, a reply marks it with the
   // token, epoch, slot and entry of the change, and the head leaves once retired, failed or durable. Marks
-  // always have the write port, so a push clears its entry in the next free cycle and the entry counts only
-  // from then; the reply that marks it comes much later.
+  // always have the write port, so a push clears its entry in the next free cycle and the entry counts for
+  // the head engine only from then; the reply that marks it comes much later. The room check counts the push
+  // itself, so every one of the 512 entries can be taken.
   logic [8:0]  head  [4];
   logic [8:0]  tail  [4];
-  logic [8:0]  count [4];
+  logic [9:0]  count [4];
+  logic [9:0]  taken [4];
   logic        mark_q;
   logic [10:0] mark_addr_q;
   logic [43:0] mark_data_q;
@@ -130,7 +132,7 @@ module nd_hub_order
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) release_ok[s] <= !rst && count[s] < 9'(RING - 2);
+    for (int s = 0; s < 4; s++) release_ok[s] <= !rst && taken[s] < 10'(DEPTH);
   end
 
   always_ff @(posedge clk) begin
@@ -147,7 +149,7 @@ module nd_hub_order
   logic [13:0] scan_slot;
   logic [3:0]  scan_entry;
   logic [8:0]  scan_pos;
-  logic [8:0]  scan_left;
+  logic [9:0]  scan_left;
   logic        scan_hit;
   logic        scan_write;
 
@@ -178,9 +180,9 @@ module nd_hub_order
         ring_phase <= ring_phase + 2'd1;
       end else if (!scan_hit || scan_write) begin
         ring_phase <= '0;
-        scan_pos   <= (scan_pos == 9'(RING - 1)) ? 9'd0 : scan_pos + 9'd1;
-        scan_left  <= scan_left - 9'd1;
-        if (scan_left == 9'd1) ring_scan <= 1'b0;
+        scan_pos   <= scan_pos + 9'd1;
+        scan_left  <= scan_left - 10'd1;
+        if (scan_left == 10'd1) ring_scan <= 1'b0;
       end
     end
   end
@@ -228,6 +230,7 @@ module nd_hub_order
         head[s]  <= '0;
         tail[s]  <= '0;
         count[s] <= '0;
+        taken[s] <= '0;
       end
       head_turn         <= '0;
       h1_valid          <= 1'b0;
@@ -252,9 +255,10 @@ module nd_hub_order
         clear_addr    <= {push_shard, tail[push_shard]};
       end
       for (int s = 0; s < 4; s++) begin
-        if (push_valid && push_shard == 2'(s)) tail[s] <= (tail[s] == 9'(RING - 1)) ? 9'd0 : tail[s] + 9'd1;
-        if (act_pop && e_shard == 2'(s))       head[s] <= (head[s] == 9'(RING - 1)) ? 9'd0 : head[s] + 9'd1;
-        count[s] <= count[s] + 9'(clear_write && clear_addr[10:9] == 2'(s)) - 9'(act_pop && e_shard == 2'(s));
+        if (push_valid && push_shard == 2'(s)) tail[s] <= tail[s] + 9'd1;
+        if (act_pop && e_shard == 2'(s))       head[s] <= head[s] + 9'd1;
+        count[s] <= count[s] + 10'(clear_write && clear_addr[10:9] == 2'(s)) - 10'(act_pop && e_shard == 2'(s));
+        taken[s] <= taken[s] + 10'(push_valid && push_shard == 2'(s)) - 10'(act_pop && e_shard == 2'(s));
       end
 
       if (release_msg_valid && release_msg_ready) release_msg_valid <= 1'b0;

@@ -74,8 +74,6 @@ module nd_hub_writer
   output logic [7:0]     result_row
 );
 
-  localparam logic [8:0] QIDX_LOOKUP    = 9'd510;
-  localparam logic [8:0] QIDX_DECREMENT = 9'd511;
 
   // JOBS
   localparam logic [2:0] J_REPLY   = 3'd0;
@@ -127,8 +125,8 @@ module nd_hub_writer
   logic [7:0]  ctl_type;
   logic [5:0]  ctl_len;
 
-  function automatic logic [3:0] reply_recipe(input logic [3:0] kind, input logic [8:0] qidx);
-    if (kind == SRSP_DECREMENTED || (kind == SRSP_ERROR && qidx == QIDX_DECREMENT)) return Q_RESULT;
+  function automatic logic [3:0] reply_recipe(input logic [3:0] kind, input logic [7:0] request_class);
+    if (kind == SRSP_DECREMENTED || (kind == SRSP_ERROR && request_class == CLASS_DECREMENT)) return Q_RESULT;
     case (kind)
       SRSP_HIT:     return Q_HIT;
       SRSP_APPLIED: return Q_APPLIED;
@@ -138,8 +136,8 @@ module nd_hub_writer
     endcase
   endfunction
 
-  assign ctl_to_order  = ctl_kind == SRSP_DECREMENTED || (ctl_kind == SRSP_ERROR && ctl_qidx == QIDX_DECREMENT);
-  assign ctl_reference = !ctl_to_order && ctl_qidx < QIDX_LOOKUP;
+  assign ctl_to_order  = ctl_kind == SRSP_DECREMENTED || (ctl_kind == SRSP_ERROR && ctl_handle == CLASS_DECREMENT);
+  assign ctl_reference = !ctl_to_order && ctl_handle == CLASS_REFERENCE;
   assign ctl_stamped   = ctl_code == ERR_UNDERFLOW || ctl_code == ERR_ABSENT || ctl_code == ERR_LOST;
 
   always @* begin
@@ -402,7 +400,7 @@ module nd_hub_writer
         I_RECIPE: begin
           issue_phase <= I_ISSUE;
           job_ports   <= 2'b01 << ctl_host;
-          recipe      <= reply_recipe(ctl_kind, ctl_qidx);
+          recipe      <= reply_recipe(ctl_kind, ctl_handle);
         end
 
         I_ISSUE: begin
@@ -503,7 +501,7 @@ module nd_hub_writer
     mark_qidx       = ctl_qidx;
     mark_data       = {(ctl_kind == SRSP_APPLIED) ? 2'd1 : 2'd2, w_bus[25:18], ctl_token, w_bus[17:0]};
     result_write    = '0;
-    result_addr     = {ctl_handle, w_step[2:0]};
+    result_addr     = {ctl_qidx[7:0], w_step[2:0]};
     result_data     = {4'd0, w_bus};
     if (w_step == 4'd2) result_data = {2'd0, job_source, w_bus[25:18], ctl_token, ctl_code};
     if (w_step == 4'd3) result_data = {18'd0, w_bus[17:0]};
@@ -522,7 +520,7 @@ module nd_hub_writer
     result_state = '0;
     result_state[ctl_host] = issue_phase == I_STATE;
     result_error = ctl_kind == SRSP_ERROR;
-    result_row   = ctl_handle;
+    result_row   = ctl_qidx[7:0];
   end
 
   // SOURCE HANDSHAKES
