@@ -720,8 +720,9 @@ task automatic test_dereference();
   port_rsp_ready[0] = 1'b1;
   idle(800);
   check(req_count[2] == first_request + 1 && req_kind[2][first_request] == SREQ_DECREMENT &&
-        req_handle[2][first_request] == handle && req_token[2][first_request] == 16'h6000 &&
-        req_fp[2][first_request] == fp, "decrement issued with handle, token and fingerprint");
+        req_qidx[2][first_request] == {1'b0, handle} && req_handle[2][first_request] == CLASS_DECREMENT &&
+        req_token[2][first_request] == 16'h6000 && req_fp[2][first_request] == fp,
+        "decrement issued with its row, token and fingerprint");
   check(events[1] >= 1, "LANDED for a row not parked counted and dropped");
   check(find_rsp(0, base, MSG_DONE, 16'h6000) < 0, "no DONE before the durable epoch");
   port_rsp_ready[0] = 1'b0;
@@ -780,7 +781,8 @@ task automatic test_landed_order();
         req_token[1][first_request + 4] == 16'h6305,
         "the -1 reaches the shard after the requests sent before its LANDED and before those sent after");
   check(req_kind[1][first_request + 2] == SREQ_DECREMENT && req_token[1][first_request + 2] == 16'h6303 &&
-        req_handle[1][first_request + 2] == handle, "the -1 carries the LANDED's token and the handle");
+        req_qidx[1][first_request + 2] == {1'b0, handle} && req_handle[1][first_request + 2] == CLASS_DECREMENT,
+        "the -1 carries the LANDED's token and its row");
   check(index >= 0, "DONE carries the DEREFERENCE token");
 endtask
 
