@@ -125,10 +125,20 @@ module nd_hub_port_in
   logic [BEAT_BITS-1:0] skid;
   logic [BEAT_BITS-1:0] arriving;
   logic                 accept;
+  logic                 skid_next;
 
-  assign rx_ready = !skid_valid && !hold && !rst;
-  assign accept   = rx_valid && rx_ready;
-  assign arriving = {decode(rx_type, rx_len), rx_tag, rx_sub, rx_data, rx_last};
+  assign accept    = rx_valid && rx_ready;
+  assign arriving  = {decode(rx_type, rx_len), rx_tag, rx_sub, rx_data, rx_last};
+  assign skid_next = (in_valid && !in_ready) && (skid_valid || accept);
+
+  // rx_ready is one flop, cleared by the reset itself so it is low from the first reset cycle. The hold
+  // rises only in reset and is seen a cycle late when it falls, which only delays the first beat.
+  // verilator lint_off SYNCASYNCNET
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) rx_ready <= 1'b0;
+    else     rx_ready <= !skid_next && !hold;
+  end
+  // verilator lint_on SYNCASYNCNET
 
   always_ff @(posedge clk) begin
     if (rst) begin
