@@ -90,8 +90,8 @@ module nd_hub_fill
   logic        s1_expired;
   logic        s1_complete;
   logic        s1_arrived;          // every chunk of the latest tag is in, delivered or still buffered
-  logic [3:0]  s1_mask;
-  logic [3:0]  s1_stored;
+  logic [1:0]  s1_gen_match;         // per port: the held first beat's generation matches the entry
+  logic [1:0]  s1_chunk_open;        // and its chunk is neither delivered nor stored
   logic [3:0]  stored [16];        // chunks in the buffer, not yet delivered
 
   // The address is registered, then the read.
@@ -133,10 +133,14 @@ module nd_hub_fill
     s1_expired    <= (now_us - time_ram[a_entry]) >= timeout_us;
     // A chunk marked meanwhile is seen on the next visit; a fill found incomplete and expired is at worst
     // requested once more.
-    s1_mask       <= mask[a_entry];
-    s1_stored     <= stored[a_entry];
     s1_complete   <= mask[a_entry] == 4'b1111;
     s1_arrived    <= (mask[a_entry] | stored[a_entry]) == 4'b1111;
+    // A first beat is held from its look-up until it is judged, so its tag and chunk are compared here, a cycle
+    // ahead of the judge, to keep the compare off the forwarder's decision path.
+    for (int p = 0; p < 2; p++) begin
+      s1_gen_match[p]  <= gen_ram[a_entry] == data_tag[16*p + 4 +: 12];
+      s1_chunk_open[p] <= !mask[a_entry][data_chunk[2*p +: 2]] && !stored[a_entry][data_chunk[2*p +: 2]];
+    end
   end
 
   // FORWARDERS
@@ -160,7 +164,6 @@ module nd_hub_fill
   logic        judge_sent;
   logic [1:0]  judge_shard;
   logic [1:0]  judge_chunk;
-  logic [11:0] judge_gen;
 
   always @* begin
     for (int p = 0; p < 2; p++) begin
@@ -170,12 +173,11 @@ module nd_hub_fill
     if (look_request[0]) look_request[1] = 1'b0;
     judge_shard   = s1_entry[3:2];
     judge_chunk   = data_chunk[2*s1_port +: 2];
-    judge_gen     = data_tag[16*s1_port + 4 +: 12];
     // An entry the scanner wrote while it was read is read again. A delivered chunk is marked a cycle before
     // its stored bit clears, and both are read in the same cycle, so the judge always sees one of the two.
     judge_stale   = scan_wrote && scan_wrote_entry == s1_entry;
-    judge_sent    = (s1_state == S_OFFERED || s1_state == S_SENT) && s1_gen == judge_gen;
-    judge_current = judge_sent && !s1_mask[judge_chunk] && !s1_stored[judge_chunk];
+    judge_sent    = (s1_state == S_OFFERED || s1_state == S_SENT) && s1_gen_match[s1_port];
+    judge_current = judge_sent && s1_chunk_open[s1_port];
   end
 
   // Chunks are written into their shard's buffer at the port's pace, so a shard that is busy or in reset
