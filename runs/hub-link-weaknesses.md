@@ -78,7 +78,7 @@ Info: 1.84 ns logic, 6.03 ns routing
 | check | commit | result |
 |---|---|---|
 | `scripts/lint.sh` | a5fdb04 | clean |
-| `tb/unit/hub/run.sh` | 49e1c87 (test only) | `test_release_depth` fails, 508 of 512 taken |
+| hub testbench in Icarus, `+only=release_depth` | 49e1c87 (test on the old RTL) | 11 passed, 1 failed: 508 of 512 taken |
 | `tb/unit/hub/run.sh` | a5fdb04 | 525 passed, 0 failed (Icarus 252, Verilator 252, stress seeds 2 and 3 10 each, lint) |
 | `tb/top/run.sh ci` | a5fdb04 | 19 passed, 0 failed |
 | `scripts/ooc.sh hub 1 2` | 52704bd (before) | 127.96 / 131.34 MHz, 10,629 LUT4 (from the parked-order record) |
