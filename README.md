@@ -77,7 +77,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | top-level CI set against the reference model | every test passes | 19 of 19 pass (`ci`, the six review-finding tests, the short port, reset and register tests) | met | 5ca2309, `make check` |
 | top-level short tests kept out of CI | pass | 0 of 5 pass: the four port-loss tests (one or two of the surviving host's cached lookups over 4 us at seed 1, every flush copy within its bound) and `load_short` (known issues 2 and 6) | open | 675bda7, `tb/top/run.sh misses`; `runs/port-loss.md` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | 5ca2309, `.ci/run` |
-| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 39/39 (aaf1fec); shard 30/30 with 14 planted faults (bff0a62); shard review cases 18/18 (7f640c1); protocol cases at the shard's ports 9/9 (21f5f3a); hub 511/511 with the PARKED order test (a8a9065) | met | commits named, `tb/unit/<unit>/run.sh` |
+| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 39/39 (aaf1fec); shard 30/30 with 14 planted faults (bff0a62); shard review cases 18/18 (7f640c1); protocol cases at the shard's ports 9/9 (21f5f3a); hub 525/525 with the PARKED order and release depth tests (a5fdb04) | met | commits named, `tb/unit/<unit>/run.sh` |
 | whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 60,732 LUT4, 44,495 FF, 165 DP16KD after synthesis; TRELLIS_COMB 75,426 (90%) of 83,640 after packing | met | 5ca2309, `make synth`, `make check` |
 | reference model unit tests | pass | 195 passed | met | 5ca2309, `.ci/run`, `make check` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
@@ -85,7 +85,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 221.39 / 229.41 / 136.11; seed 2: 223.71 / 236.35 / 135.10 MHz | met | 207d2e7, `scripts/ooc.sh link 1 2`; `runs/link-reset.md` |
 | SDRAM channel alone, real pins | sdram 165 MHz, core 125 MHz | seed 1: 182.98 / 171.32; seed 2: 181.65 / 155.40 MHz | met | b60f229, `scripts/ooc.sh sdram 1 2` |
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
-| hub alone | 125 MHz | 127.96 and 131.34 MHz on seeds 1 and 2, 10,629 LUT4, with the queue of new parked rows (127.39 and 126.15 MHz before it, 287fd77) | met | df3282d, `scripts/ooc.sh hub 1 2`; `runs/parked-order.md` |
+| hub alone | 125 MHz | 127.10 and 128.25 MHz on seeds 1 and 2, 10,631 LUT4, with the queue of new parked rows and the 512-entry release FIFOs (127.39 and 126.15 MHz at 287fd77) | met | a5fdb04, `scripts/ooc.sh hub 1 2`; `runs/hub-link-weaknesses.md`, `runs/parked-order.md` |
 | shard alone | 125 MHz | 115.04 and 113.62 MHz on seeds 1 and 2, 10,600 LUT4 (102.56 and 98.90 MHz, 10,491 LUT4 before, 287fd77) | open | bff0a62, `scripts/ooc.sh shard 1 2`; `runs/shard-timing-2.md` |
 | core clock, whole image routed | 93.75 MHz | open seeds 1, 2, 4 routed: 91.18, 98.48, 92.50 MHz; seed 2 meets every clock and packs a bitstream; the committed seed with regions does not place | open | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
 | SDRAM clock, whole image routed | 125 MHz | 156.23, 144.86, 165.67 MHz | met | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
@@ -178,12 +178,16 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    a re-send included. In the pipeline case merge_sweep_bypass the -1 holds the page until its SDRAM write is
    confirmed, so the merge reads the delta word about 50 cycles later and the RTL never reaches the next-cycle
    hazard that the model found; a shard copy whose delta writes land three cycles late passed every pipeline case.
-8. **Hub and link.** The hub's link-side ports are not all registered: `port_rx_ready` is a gate of flops, and the
-   reply and bulk valids follow `link_up` in the same cycle. Each release FIFO holds 510 entries, not 512. The PARKED
-   order fault that the record checker flagged in the long load and saturation records ("PARKED ... while row N was
-   free") is fixed (df3282d, `runs/parked-order.md`), but the hub test that shows it catches it in 2 of 14 rounds,
-   depending on where the row walk stands when a burst arrives. If the receiver is reset while the link core is still training, the core
-   keeps the "marker seen" of the first pass, so a link-layer reset by the SoC in exactly that window is missed.
+8. **Hub and link.** The reply and bulk valids on the hub's link side still follow `link_up` in the same cycle
+   rather than leave a register (`port_rx_ready` is one flop since 53e35ad, `runs/hub-link-weaknesses.md`). The
+   PARKED order fault that the record checker flagged in the long load and saturation records ("PARKED ... while
+   row N was free") is fixed (df3282d, `runs/parked-order.md`), but the hub test that shows it catches it in 2 of
+   14 rounds, depending on where the row walk stands when a burst arrives. The hub alone has 2 to 3 MHz of margin
+   at 125 MHz, and its worst paths are mostly routing. We had suspected that a link-layer reset by the SoC while the
+   link core is still training is missed because the core keeps the "marker seen" of the first pass. A link test of
+   that window passed on the unchanged link and also with the marker removed from the up condition, so it could not
+   fail and was not committed. The transmit side restarts its training tail when the receiver goes down, and in
+   every run the new marker was read before the tail ended, so the case is neither shown nor ruled out.
 9. **Power cuts.** The 200 power cuts pass since the checker accepts the `sent` lines and unanswered register packets that a core reset allows and the testbench marks an empty final dump (83736e6). The messages that the SoC drops at a core reset without a power cut are not recorded, so the checker cannot judge them.
 10. **Not yet run:** hold on a closed image (no seed closes setup), and the long port-loss runs. The per-host quota
     counters and back-pressure thresholds that follow the first release are not started.
