@@ -81,7 +81,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 60,732 LUT4, 44,495 FF, 165 DP16KD after synthesis; TRELLIS_COMB 75,426 (90%) of 83,640 after packing | met | 5ca2309, `make synth`, `make check` |
 | reference model unit tests | pass | 195 passed | met | 5ca2309, `.ci/run`, `make check` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
-| protocol models (rumur) | no error, no deadlock, under 5 min each | messages 11,179,806 states in 240 s (9849794); pipeline with accesses in flight 1,590,147 states in 93 to 118 s (da53eda); 20 planted bad rules caught (92f7d47) | met, times on a loaded machine | `make model`, `make model-planted`; `runs/model-check.md` |
+| protocol models (rumur) | no error, no deadlock, under 5 min each | messages 11,179,806 states in 152 s; pipeline with accesses in flight 1,590,147 states in 26 s; 24 planted bad rules caught and the one planted change that must pass passes | met, times on a shared machine (load average about 12) | models of a4540bc at da7219b, `make model`, `make model-planted`; `runs/model-check.md` |
 | link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 221.39 / 229.41 / 136.11; seed 2: 223.71 / 236.35 / 135.10 MHz | met | 207d2e7, `scripts/ooc.sh link 1 2`; `runs/link-reset.md` |
 | SDRAM channel alone, real pins | sdram 165 MHz, core 125 MHz | seed 1: 182.98 / 171.32; seed 2: 181.65 / 155.40 MHz | met | b60f229, `scripts/ooc.sh sdram 1 2` |
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
@@ -200,9 +200,8 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
     library has DP16KD as a black box and Verilator rejects its TRELLIS_IO. The coverage figure is from before the
     `error_absent` and `error_underflow` tests joined the set, and the wait for an ERROR is bounded at the
     testbench's own 100 us, since the specification gives no figure.
-12. **Protocol models on a loaded machine.** The message model took 240 s at moderate load and ran past its 300 s
-    limit at load averages of 46 to 91, so `make model` fails there. `make model-planted` has not been run since the
-    message and pipeline models were merged.
+12. **Protocol models on a loaded machine.** The message model took 152 s at a load average of about 12 and
+    240 s at moderate load, and ran past its 300 s limit at load averages of 46 to 91, so `make model` fails there.
 13. **Out-of-context limits.** The SDRAM channel's run places its core-side ports on free pins with
     `--lpf-allow-unconstrained`; the image flow never uses that option. The input buffer's delay in the capture
     arithmetic comes from the database, since nextpnr's pad-to-flop path leaves it out.
