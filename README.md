@@ -36,8 +36,9 @@ The design is SystemVerilog. The documents are in `doc/`:
 ## Build and test
 
 The tools are Yosys with `read_slang`, nextpnr-ecp5, Project Trellis, Verilator 5, Icarus Verilog 13, Python 3 with
-pytest, and rumur for the protocol models. `.ci/run` installs what is missing from the package registries and stops
-if an FPGA tool is absent.
+pytest, and rumur for the protocol models. `.ci/run` installs what CI needs and is missing from the package
+registries and stops if an FPGA tool is absent. The protocol models are outside CI, and rumur comes from Debian's
+package of that name.
 
 The test command is `make check`. It runs, side by side: the lint in slang, Verilator and Icarus, the model unit
 tests, the unit testbenches (register slice, SDRAM channel, link port, shard, the shard's review-case tests, the
