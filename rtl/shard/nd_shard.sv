@@ -435,8 +435,22 @@ module nd_shard_core #(
 
   typedef enum logic [1:0] {OWN_NONE, OWN_FG, OWN_BG, OWN_AHEAD} owner_t;
 
+  // Word offsets are tables of constants rather than adders, to keep carry chains off the buffer and access
+  // addresses. The offset of entry 10 wraps to 0 in seven bits, as the adder did.
   function automatic logic [6:0] entry_word(input logic [3:0] entry, input logic [3:0] word);
-    return 7'({entry, 3'b000}) + 7'({entry, 2'b00}) + 7'd8 + 7'(word);
+    logic [6:0] offset;
+    offset = '0;
+    for (int e = 0; e < 16; e++)
+      if (entry == 4'(e)) offset = 7'(12 * e + 8 + int'(word));
+    return offset;
+  endfunction
+
+  function automatic logic [6:0] tag_word(input logic [3:0] entry);
+    logic [6:0] offset;
+    offset = '0;
+    for (int e = 0; e < 16; e++)
+      if (entry == 4'(e)) offset = 7'(3 + e / 2);
+    return offset;
   endfunction
 
   function automatic logic [31:0] fp_word(input logic [255:0] fp, input logic [2:0] index);
@@ -1466,13 +1480,14 @@ module nd_shard_core #(
   // Request registers
   // They are loaded from the port register, or word by word from the payload store on a replay. The fingerprint
   // goes out to the store word by word, rotating back into place, so a shift serves both directions.
-  logic op_take, op_shift;
-  assign op_take  = fg_state == F_IDLE && (ahead_swap || (!wait_replay_take && req_valid && req_ready));
+  // They follow the port register in every idle cycle rather than only on the take, to keep the take decision off
+  // the enables of about 400 flops. Nothing reads them while the sequencer is idle, and a replay loads every field.
+  logic op_shift;
   assign op_shift = (fg_state == F_LOAD && fg_step != 4'd0 && load_word < 4'd8) ||
                     (fg_state == F_STORE && fg_step < 4'd8);
 
   always_ff @(posedge clk) begin
-    if (!rst && op_take) begin
+    if (!rst && fg_state == F_IDLE) begin
       op_kind   <= req_kind;
       op_host   <= req_host;
       op_token  <= req_token;
@@ -1870,7 +1885,9 @@ module nd_shard_core #(
 
   logic [2:0]  bg_burst;                       // bursts confirmed
   logic [3:0]  bg_issued;                      // bursts queued
+  logic [1:0]  bg_area;                        // page's buffer area, 128 words each
   logic [8:0]  bg_base;
+  assign bg_base = {bg_area, 7'd0};
   logic [31:0] bg_version;
   logic [31:0] bg_map_word;
   logic [3:0]  bg_entry;
@@ -2071,7 +2088,7 @@ module nd_shard_core #(
     bg_acc_write   = 1'b0;
     bg_acc_address = page_address(bg_slot, 1'b0, {bg_issued[2:0], 4'd0});
     bg_acc_length  = 6'd16;
-    bg_acc_tag     = bg_base + {2'b0, bg_issued[2:0], 4'd0};
+    bg_acc_tag     = {bg_area, bg_issued[2:0], 4'd0};
     case (bg_state)
       B_FILL_WRITE: begin
         bg_acc_req     = bg_issued != 4'd2;
@@ -2099,20 +2116,20 @@ module nd_shard_core #(
         bg_acc_req     = bg_issued != 4'd10 && mrg_need[bg_issued];
         bg_acc_address = page_address(bg_slot, 1'b0, entry_word(bg_issued, 4'd10));
         bg_acc_length  = 6'd1;
-        bg_acc_tag     = bg_base + 9'(entry_word(bg_issued, 4'd10));
+        bg_acc_tag     = {bg_area, entry_word(bg_issued, 4'd10)};
       end
       B_MRG_WRITE: begin
         bg_acc_req     = bg_issued == 4'd10 || (bg_issued < 4'd10 && mrg_need[bg_issued]);
         bg_acc_write   = 1'b1;
         bg_acc_address = page_address(bg_slot, 1'b0, bg_issued == 4'd10 ? 7'd1 : entry_word(bg_issued, 4'd10));
         bg_acc_length  = 6'd1;
-        bg_acc_tag     = bg_base + (bg_issued == 4'd10 ? 9'd1 : 9'(entry_word(bg_issued, 4'd10)));
+        bg_acc_tag     = {bg_area, bg_issued == 4'd10 ? 7'd1 : entry_word(bg_issued, 4'd10)};
       end
       B_RF_SAVE: begin
         bg_acc_req     = 1'b1;
         bg_acc_address = page_address(refill_slot, 1'b0, entry_word(bg_entry, 4'd11));
         bg_acc_length  = 6'd1;
-        bg_acc_tag     = TOKEN_AREA + 9'(bg_entry);
+        bg_acc_tag     = {TOKEN_AREA[8:4], bg_entry};
       end
       default: ;
     endcase
@@ -2137,16 +2154,20 @@ module nd_shard_core #(
   end
 
   logic [8:0] record_base;
-  assign record_base = RECORD_AREA + 9'({bg_record, 3'b000}) + 9'({bg_record, 1'b0});
+  always_comb begin
+    record_base = RECORD_AREA;
+    for (int r = 0; r < RECORDS; r++)
+      if (bg_record == 3'(r)) record_base = RECORD_AREA + 9'(10 * r);
+  end
 
   logic [8:0] chk_address;
   always_comb begin
     case (chk_sub)
       3'd0:    chk_address = WORK_AREA;
       3'd1:    chk_address = WORK_AREA + 9'd2;
-      3'd2:    chk_address = WORK_AREA + 9'd3 + 9'(bg_entry[3:1]);
-      3'd3:    chk_address = WORK_AREA + 9'(entry_word(bg_entry, 4'd0));
-      default: chk_address = WORK_AREA + 9'(entry_word(bg_entry, 4'd7));
+      3'd2:    chk_address = {WORK_AREA[8:7], tag_word(bg_entry)};
+      3'd3:    chk_address = {WORK_AREA[8:7], entry_word(bg_entry, 4'd0)};
+      default: chk_address = {WORK_AREA[8:7], entry_word(bg_entry, 4'd7)};
     endcase
   end
 
@@ -2178,7 +2199,7 @@ module nd_shard_core #(
   // Buffer address of the current entry's word 0, registered. Every state that uses it is entered at least a
   // cycle after bg_entry was last set.
   logic [8:0] entry_base;
-  always_ff @(posedge clk) entry_base <= bg_base + 9'(entry_word(bg_entry, 4'd0));
+  always_ff @(posedge clk) entry_base <= {bg_area, entry_word(bg_entry, 4'd0)};
 
   always_comb begin
     bg_we    = 1'b0;
@@ -2187,13 +2208,13 @@ module nd_shard_core #(
     case (bg_state)
       B_FILL_RECV: begin
         bg_we   = fill_data_valid;
-        bg_addr = FILL_AREA + 9'(fill_count);
+        bg_addr = {FILL_AREA[8:5], fill_count};
       end
       B_CHK_RD: bg_addr = chk_address;
-      B_HDR_RD1: bg_addr = bg_base + 9'd1;
-      B_HDR_RD2: bg_addr = bg_base + 9'd2;
+      B_HDR_RD1: bg_addr = {bg_area, 7'd1};
+      B_HDR_RD2: bg_addr = {bg_area, 7'd2};
       B_CNT_RD: bg_addr = entry_base + 9'd10;
-      B_MRG_MAP_RD: bg_addr = bg_base + 9'd2;
+      B_MRG_MAP_RD: bg_addr = {bg_area, 7'd2};
       B_MRG_ADD_RD: bg_addr = entry_base + 9'd10;
       B_MRG_ADD_WR: begin
         bg_we    = 1'b1;
@@ -2202,7 +2223,7 @@ module nd_shard_core #(
       end
       B_MRG_VERSION: begin
         bg_we    = 1'b1;
-        bg_addr  = bg_base + 9'd1;
+        bg_addr  = {bg_area, 7'd1};
         bg_wdata = bg_version;
       end
       B_CNT_WR: begin
@@ -2210,10 +2231,10 @@ module nd_shard_core #(
         bg_addr  = entry_base + 9'd10;
         bg_wdata = counted_word;
       end
-      B_RM_TAG_RD, B_RM_TAG_WAIT: bg_addr = bg_base + 9'd3 + 9'(bg_entry[3:1]);
+      B_RM_TAG_RD, B_RM_TAG_WAIT: bg_addr = {bg_area, tag_word(bg_entry)};
       B_RM_TAG_WR: begin
         bg_we    = 1'b1;
-        bg_addr  = bg_base + 9'd3 + 9'(bg_entry[3:1]);
+        bg_addr  = {bg_area, tag_word(bg_entry)};
         bg_wdata = cleared_tags;
       end
       B_RM_COPY_RD, B_RM_COPY_WAIT: bg_addr = entry_base + 9'(bg_copy);
@@ -2222,7 +2243,7 @@ module nd_shard_core #(
         bg_addr  = record_base + 9'(bg_copy);
         bg_wdata = buffer_word;
       end
-      B_TOK_RD, B_TOK_WAIT: bg_addr = TOKEN_AREA + 9'(bg_entry);
+      B_TOK_RD, B_TOK_WAIT: bg_addr = {TOKEN_AREA[8:4], bg_entry};
       B_TOK_WR: begin
         bg_we    = 1'b1;
         bg_addr  = entry_base + 9'd11;
@@ -2230,12 +2251,12 @@ module nd_shard_core #(
       end
       B_HDR_WR1: begin
         bg_we    = 1'b1;
-        bg_addr  = bg_base + 9'd1;
+        bg_addr  = {bg_area, 7'd1};
         bg_wdata = bg_version;
       end
       B_HDR_WR2: begin
         bg_we    = 1'b1;
-        bg_addr  = bg_base + 9'd2;
+        bg_addr  = {bg_area, 7'd2};
         bg_wdata = bg_op == OP_MERGE ? bg_map_word : {session, bg_epoch[5:0], bg_map_word[9:0]};
       end
       B_FREED_RD: bg_addr = record_base + 9'(bg_copy);
@@ -2609,7 +2630,7 @@ module nd_shard_core #(
                 chk_refill  <= fill_done_refill;
                 bg_slot     <= fill_done_slot;
                 bg_op       <= OP_CHECK;
-                bg_base     <= WORK_AREA;
+                bg_area     <= WORK_AREA[8:7];
                 bg_state    <= B_CHK_DIR_REQ;
               end
               C_SAVE: begin
@@ -2772,7 +2793,7 @@ module nd_shard_core #(
             bg_infl            <= infl_free_index_q;
             bg_image           <= image_pick_q;
             image_busy[image_pick_q] <= 1'b1;
-            bg_base            <= {1'b0, image_pick_q, 7'd0};
+            bg_area            <= {1'b0, image_pick_q};
             dirty_read_pointer <= dirty_read_pointer + 1'b1;
             bg_state           <= B_SNAP_DIR_REQ;
           end else claim_armed <= 1'b1;
@@ -2800,7 +2821,7 @@ module nd_shard_core #(
           bg_claim_slot  <= bg_slot;
           bg_image       <= image_pick_q;
           image_busy[image_pick_q] <= 1'b1;
-          bg_base        <= {1'b0, image_pick_q, 7'd0};
+          bg_area        <= {1'b0, image_pick_q};
           for (int r = 0; r < RECORDS; r++)
             if (record_state[r] == RECORD_ACK && record_infl[r] == bg_infl) record_state[r] <= RECORD_SEND;
           mrg_hit   <= '0;
@@ -2905,7 +2926,7 @@ module nd_shard_core #(
             bg_version <= infl_version_resend;
             bg_image   <= image_pick_q;
             image_busy[image_pick_q] <= 1'b1;
-            bg_base    <= {1'b0, image_pick_q, 7'd0};
+            bg_area    <= {1'b0, image_pick_q};
             resend_pending <= 1'b0;
             bg_state   <= B_PAGE_RD;
           end else begin
