@@ -445,6 +445,14 @@ module nd_shard_core #(
     return offset;
   endfunction
 
+  function automatic logic [8:0] record_word(input logic [2:0] record);
+    logic [8:0] address;
+    address = RECORD_AREA;
+    for (int r = 0; r < RECORDS; r++)
+      if (record == 3'(r)) address = RECORD_AREA + 9'(10 * r);
+    return address;
+  endfunction
+
   function automatic logic [6:0] tag_word(input logic [3:0] entry);
     logic [6:0] offset;
     offset = '0;
@@ -605,8 +613,15 @@ module nd_shard_core #(
   assign ahead_acc_finish = acc_read_finish && !acc_read_finish_owner && acc_read_tag[0];
   assign fg_acc_finish    = (acc_read_finish && !acc_read_finish_owner && !acc_read_tag[0]) ||
                             (acc_write_finish && !acc_write_finish_owner);
-  assign bg_acc_finish = (acc_read_finish && acc_read_finish_owner) ||
-                         (acc_write_finish && acc_write_finish_owner);
+
+  // The background acts on its finishes a cycle late, to keep the access queue's return logic off its states and
+  // enables. Its count in flight drops with the registered finish, so a finish always finds its access counted.
+  logic bg_finish_bad;
+  always_ff @(posedge clk) begin
+    if (rst) bg_acc_finish <= 1'b0;
+    else     bg_acc_finish <= (acc_read_finish && acc_read_finish_owner) || (acc_write_finish && acc_write_finish_owner);
+    bg_finish_bad <= acc_finish_bad;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) bg_in_flight <= '0;
@@ -668,14 +683,15 @@ module nd_shard_core #(
     end
   end
 
-  // Flush acknowledgements: the bucket is matched one cycle after the acknowledgement is taken, the
-  // session and version of that entry one cycle later.
-  logic        ack_a_valid, ack_b_valid;
-  logic [29:0] ack_a_bucket;
-  logic [15:0] ack_a_session, ack_b_session;
-  logic [31:0] ack_a_version, ack_b_version;
-  logic [3:0]  ack_b_index;
-  logic [INFLIGHT-1:0] ack_hits, ack_b_select;   // ack_b_select: ack_hits one stage on, one-hot or zero
+  // Flush acknowledgements: the bucket is matched one cycle after the acknowledgement is taken, the version of
+  // that entry is compared one cycle later, and the flags and session are tested in the cycle after that.
+  logic        ack_a_valid, ack_b_valid, ack_c_valid;
+  logic [29:0] ack_a_bucket, ack_b_bucket, ack_c_bucket;
+  logic [15:0] ack_a_session, ack_b_session, ack_c_session;
+  logic [31:0] ack_a_version, ack_b_version, ack_c_version;
+  logic [3:0]  ack_b_index, ack_c_index;
+  logic [INFLIGHT-1:0] ack_hits, ack_b_select, ack_c_select;   // ack_hits one and two stages on, one-hot or zero
+  logic        ack_c_equal;
   logic [3:0]  ack_hit_index;
   logic        ack_match;
 
@@ -685,17 +701,25 @@ module nd_shard_core #(
     if (rst) begin
       ack_a_valid <= 1'b0;
       ack_b_valid <= 1'b0;
+      ack_c_valid <= 1'b0;
     end else begin
       ack_a_valid <= ack_valid;
       ack_b_valid <= ack_a_valid;
+      ack_c_valid <= ack_b_valid;
     end
     ack_a_bucket  <= ack_bucket;
     ack_a_session <= ack_session;
     ack_a_version <= ack_version;
+    ack_b_bucket  <= ack_a_bucket;
     ack_b_session <= ack_a_session;
     ack_b_version <= ack_a_version;
     ack_b_index   <= ack_hit_index;
     ack_b_select  <= ack_hits;
+    ack_c_bucket  <= ack_b_bucket;
+    ack_c_session <= ack_b_session;
+    ack_c_version <= ack_b_version;
+    ack_c_index   <= ack_b_index;
+    ack_c_select  <= ack_b_select;
   end
 
   // A page has at most one flush in flight, so at most one entry matches and its index is an OR.
@@ -758,18 +782,26 @@ module nd_shard_core #(
   logic       rebuild_hold;
   logic [3:0] rebuild_index;
 
-  // The entry's flags are selected by the one-hot hit rather than by the index, which keeps them and the
-  // acknowledged-flag write parallel to the version read.
-  assign ack_match = ack_b_valid && |(ack_b_select & infl_valid & ~infl_acked) &&
-                     ack_version_read == ack_b_version && ack_b_session == session &&
-                     !(rebuild_hold && ack_b_select[rebuild_index]);
+  // The version compare is registered, so it must give what the table holds a cycle later. A chained or rebuilt
+  // snapshot that writes the entry's version in the compare cycle also clears its acknowledged flag, and a
+  // compare against the old version would set the flag again for a flush the SoC has not seen. The written
+  // version is therefore compared instead of the table in that cycle.
+  always_ff @(posedge clk)
+    ack_c_equal <= (infl_write_new || infl_write_chain) && infl_write_index == ack_b_index ?
+                     infl_write_version == ack_b_version : ack_version_read == ack_b_version;
+
+  // The entry's flags are selected by the one-hot hit rather than by the index, and read in the cycle of the
+  // match, so a clear by the background one cycle earlier is seen.
+  assign ack_match = ack_c_valid && |(ack_c_select & infl_valid & ~infl_acked) &&
+                     ack_c_equal && ack_c_session == session &&
+                     !(rebuild_hold && ack_c_select[rebuild_index]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ack_result_valid <= 1'b0;
       ack_merged       <= 1'b0;
     end else begin
-      ack_result_valid <= ack_b_valid;
+      ack_result_valid <= ack_c_valid;
       ack_merged       <= ack_match;
     end
   end
@@ -1897,6 +1929,7 @@ module nd_shard_core #(
   logic signed [12:0] bg_amount, bg_entry_pend;
   logic [2:0]  bg_record;
   logic [3:0]  bg_copy;
+  logic [8:0]  copy_source, copy_target;       // buffer addresses of word bg_copy, stepped with it
   logic [4:0]  fill_count;
   logic [13:0] fill_slot_q;
   logic [1:0]  fill_chunk_q;
@@ -2154,11 +2187,7 @@ module nd_shard_core #(
   end
 
   logic [8:0] record_base;
-  always_comb begin
-    record_base = RECORD_AREA;
-    for (int r = 0; r < RECORDS; r++)
-      if (bg_record == 3'(r)) record_base = RECORD_AREA + 9'(10 * r);
-  end
+  assign record_base = record_word(bg_record);
 
   logic [8:0] chk_address;
   always_comb begin
@@ -2237,10 +2266,10 @@ module nd_shard_core #(
         bg_addr  = {bg_area, tag_word(bg_entry)};
         bg_wdata = cleared_tags;
       end
-      B_RM_COPY_RD, B_RM_COPY_WAIT: bg_addr = entry_base + 9'(bg_copy);
+      B_RM_COPY_RD, B_RM_COPY_WAIT: bg_addr = copy_source;
       B_RM_COPY_WR: begin
         bg_we    = 1'b1;
-        bg_addr  = record_base + 9'(bg_copy);
+        bg_addr  = copy_target;
         bg_wdata = buffer_word;
       end
       B_TOK_RD, B_TOK_WAIT: bg_addr = {TOKEN_AREA[8:4], bg_entry};
@@ -2259,7 +2288,7 @@ module nd_shard_core #(
         bg_addr  = {bg_area, 7'd2};
         bg_wdata = bg_op == OP_MERGE ? bg_map_word : {session, bg_epoch[5:0], bg_map_word[9:0]};
       end
-      B_FREED_RD: bg_addr = record_base + 9'(bg_copy);
+      B_FREED_RD: bg_addr = copy_target;
       default: ;
     endcase
   end
@@ -2510,7 +2539,7 @@ module nd_shard_core #(
   assign stream_push         = (bg_state == B_END_DIR_MOD && bg_op == OP_SNAPSHOT) ||
                                (bg_state == B_CHAIN_END) || (bg_state == B_RBD_END) ||
                                (bg_state == B_PAGE_RD && bg_acc_finish && bg_burst == 3'd7 &&
-                                bg_op == OP_RESEND && !bg_read_bad && !acc_finish_bad);
+                                bg_op == OP_RESEND && !bg_read_bad && !bg_finish_bad);
 
   assign infl_write_new        = bg_state == B_END_DIR_MOD && bg_op == OP_SNAPSHOT;
   assign infl_write_chain      = bg_state == B_CHAIN_END || bg_state == B_RBD_END;
@@ -2588,7 +2617,7 @@ module nd_shard_core #(
       claim_armed <= 1'b0;
 
       // table updates from outside the sequencer
-      for (int i = 0; i < INFLIGHT; i++) if (ack_match && ack_b_select[i]) infl_acked[i] <= 1'b1;
+      for (int i = 0; i < INFLIGHT; i++) if (ack_match && ack_c_select[i]) infl_acked[i] <= 1'b1;
       if (fg_first_pending) begin
         infl_pend_valid[fg_infl_index] <= 1'b1;
         infl_pend_counted[fg_infl_index] <= !infl_counted[fg_infl_index];
@@ -2649,6 +2678,7 @@ module nd_shard_core #(
               C_FREED: begin
                 bg_copy         <= '0;
                 bg_record       <= record_send_index_q;
+                copy_target     <= record_word(record_send_index_q);
                 freed_cancelled <= record_state[record_send_index_q] != RECORD_SEND;
                 bg_state        <= B_FREED_RD;
               end
@@ -2835,7 +2865,7 @@ module nd_shard_core #(
           if (bg_acc_grant) bg_issued <= bg_issued + 1'b1;
           if (bg_acc_finish) begin
             bg_issued <= '0;
-            if (acc_finish_bad) bg_state <= B_ABORT_REQ;
+            if (bg_finish_bad) bg_state <= B_ABORT_REQ;
             else                bg_state <= B_MRG_MAP_RD;
           end
         end
@@ -2868,7 +2898,7 @@ module nd_shard_core #(
         // one-word reads of the count words that change
         B_MRG_CNT: begin
           if (bg_issued != 4'd10 && (bg_acc_grant || !mrg_need[bg_issued])) bg_issued <= bg_issued + 1'b1;
-          if (bg_acc_finish && acc_finish_bad) bg_read_bad <= 1'b1;
+          if (bg_acc_finish && bg_finish_bad) bg_read_bad <= 1'b1;
           if (bg_issued == 4'd10 && bg_in_flight == 2'd0 && !bg_acc_finish) begin
             bg_entry <= '0;
             if (bg_read_bad) bg_state <= B_ABORT_REQ;
@@ -2939,23 +2969,23 @@ module nd_shard_core #(
           if (bg_acc_grant) bg_issued <= bg_issued + 1'b1;
           if (bg_acc_finish) begin
             bg_burst <= bg_burst + 1'b1;
-            if (acc_finish_bad) bg_read_bad <= 1'b1;
+            if (bg_finish_bad) bg_read_bad <= 1'b1;
             if (bg_burst == 3'd7) begin
               bg_issued <= '0;
               case (bg_op)
                 OP_RESEND: begin
-                  if (bg_read_bad || acc_finish_bad) bg_state <= B_RBD_CLAIM;
+                  if (bg_read_bad || bg_finish_bad) bg_state <= B_RBD_CLAIM;
                   else                               bg_state <= B_IDLE;
                 end
                 OP_CHECK: begin
                   chk_ok   <= 1'b1;
                   chk_sub  <= 3'd0;
                   bg_entry <= '0;
-                  if (bg_read_bad || acc_finish_bad) bg_state <= B_CHK_END_REQ;
+                  if (bg_read_bad || bg_finish_bad) bg_state <= B_CHK_END_REQ;
                   else                               bg_state <= B_CHK_RD;
                 end
                 default: begin
-                  if (bg_read_bad || acc_finish_bad) bg_state <= B_ABORT_REQ;
+                  if (bg_read_bad || bg_finish_bad) bg_state <= B_ABORT_REQ;
                   else                               bg_state <= B_HDR_RD1;
                 end
               endcase
@@ -3113,6 +3143,8 @@ module nd_shard_core #(
           bg_map_word[5'(bg_entry)] <= 1'b0;
           bg_removed <= 1'b1;
           bg_copy    <= '0;
+          copy_source <= entry_base;
+          copy_target <= record_base;
           record_state[bg_record] <= RECORD_SNAP;
           record_slot[bg_record]  <= bg_slot;
           bg_state   <= B_RM_COPY_RD;
@@ -3120,7 +3152,9 @@ module nd_shard_core #(
         B_RM_COPY_RD:   bg_state <= B_RM_COPY_WAIT;
         B_RM_COPY_WAIT: bg_state <= B_RM_COPY_WR;
         B_RM_COPY_WR: begin
-          bg_copy <= bg_copy + 1'b1;
+          bg_copy     <= bg_copy + 1'b1;
+          copy_source <= copy_source + 1'b1;
+          copy_target <= copy_target + 1'b1;
           if (bg_copy == 4'd9) begin
             bg_entry <= bg_entry + 1'b1;
             bg_state <= B_ENT_NEXT;
@@ -3239,7 +3273,7 @@ module nd_shard_core #(
         // refill: save the last-token words, then request the fill
         B_RF_SAVE: if (bg_acc_grant) bg_state <= B_RF_SAVE_WAIT;
         B_RF_SAVE_WAIT: if (bg_acc_finish) begin
-          token_bad[bg_entry] <= acc_finish_bad;
+          token_bad[bg_entry] <= bg_finish_bad;
           bg_entry <= bg_entry + 1'b1;
           if (bg_entry != 4'd9) bg_state <= B_RF_SAVE;
           else begin
@@ -3256,7 +3290,8 @@ module nd_shard_core #(
         // FREED of an acknowledged removal
         B_FREED_RD: begin
           if (record_cancel[bg_record]) freed_cancelled <= 1'b1;
-          bg_copy <= bg_copy + 1'b1;
+          bg_copy     <= bg_copy + 1'b1;
+          copy_target <= copy_target + 1'b1;
           if (bg_copy != 4'd0) begin
             if (bg_copy <= 4'd8) freed_fp_q <= {freed_fp_q[223:0], buf_rdata_a};
             if (bg_copy == 4'd9)  freed_extent_q[63:32] <= buf_rdata_a;
@@ -3297,13 +3332,24 @@ module nd_shard_core #(
                          bg_state == B_TOK_WR) &&
         entry_base !== bg_base + 9'(entry_word(bg_entry, 4'd0)))
       $fatal(1, "%m: registered entry address differs from bg_entry in a count, copy or token state");
+    if (rst === 1'b0 && (((bg_state == B_RM_COPY_RD || bg_state == B_RM_COPY_WAIT) &&
+                          copy_source !== entry_base + 9'(bg_copy)) ||
+                         ((bg_state == B_RM_COPY_WR || bg_state == B_FREED_RD) &&
+                          copy_target !== record_base + 9'(bg_copy))))
+      $fatal(1, "%m: stepped copy address differs from bg_copy in a copy or FREED state");
     if (rst === 1'b0 && (bg_state == B_CNT_WR || bg_state == B_MRG_ADD_WR) && counted_zero !== (counted_word == 32'd0))
       $fatal(1, "%m: registered zero test differs from the count word");
     if (rst === 1'b0 && (bg_state == B_RM_TAG_WR || bg_state == B_RM_COPY_WR || bg_state == B_TOK_WR) &&
         buffer_word !== buf_rdata_a)
       $fatal(1, "%m: buffer word written back differs from the word read");
+    if (rst === 1'b0 && bg_acc_finish === 1'b1 && bg_in_flight == 2'd0)
+      $fatal(1, "%m: registered background finish differs from the count in flight, which holds no access");
     if (rst === 1'b0 && ack_b_valid === 1'b1 && (ack_b_select & (ack_b_select - 1'b1)) != '0)
       $fatal(1, "%m: acknowledgement matches more than one flush in flight");
+    if (rst === 1'b0 && ack_c_valid === 1'b1 && |(ack_c_select & infl_valid) &&
+        (ack_c_equal !== (infl_version_ram[ack_c_index] == ack_c_version) ||
+         {infl_tag[ack_c_index], infl_slot[ack_c_index][13:1], SHARD_BITS} !== ack_c_bucket))
+      $fatal(1, "%m: registered acknowledgement compare differs from the in-flight table in its match cycle");
     if (rst === 1'b0 && bg_state == B_SNAP_HEAD &&
         (head_abandon_q !== (abandon_valid && head_q[21:8] == abandon_slot) ||
          head_refill_q !== (refill_active && head_q[21:8] == refill_slot)))
@@ -3320,7 +3366,7 @@ module nd_shard_core #(
       event_pulse[2] <= fg_state == F_INS_HDR_WAIT && fg_acc_finish;
       event_pulse[3] <= fg_state == F_ABSENT && op_kind == SREQ_REFERENCE && map_full;
       event_pulse[4] <= stream_push && !stream_push_resend;
-      event_pulse[5] <= ack_b_valid && !ack_match;
+      event_pulse[5] <= ack_c_valid && !ack_match;
       event_pulse[6] <= acc_corrected;
       event_pulse[7] <= acc_uncorrectable || giveup_pulse;
     end

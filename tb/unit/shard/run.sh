@@ -119,6 +119,8 @@ run_test verilator_parked_before_background "$build/obj/tb_verilator" +requests=
 run_test verilator_reinsert_before_freed "$build/obj/tb_verilator" +requests=300 +seed=3 +reinsert=1
 # A channel reset re-sends every unconfirmed access, which would hide a lost confirmation, so this run has none.
 run_test verilator_confirm_before_read "$build/obj/tb_verilator" +requests=2000 +seed=7 +late=40
+# Copies of the acknowledgement of each flush being merged, so that some meet a chained version write.
+run_test verilator_ack_copy_at_version_write "$build/obj/tb_verilator" +requests=2000 +seed=8 +ackcopy=1
 
 # PLANTED FAULTS
 # Each fault builds and runs in its own folder, side by side, and leaves its verdict in a file.
@@ -154,12 +156,17 @@ run_mutant reinsert_keeps_freed rtl/shard/nd_shard.sv \
 # The registered keep decision is checked in the RTL against the decision it replaces.
 run_mutant keep_decision_stale rtl/shard/nd_shard.sv \
   "  always_ff @(posedge clk) bg_keep_q <= bg_keep;" "  always_ff @(posedge clk) if (rst) bg_keep_q <= 1'b0;" &
+# The stepped copy address and the registered acknowledgement compare are checked the same way.
+run_mutant copy_address_stale rtl/shard/nd_shard.sv "          copy_source <= entry_base;" "" &
+run_mutant ack_compare_stale rtl/shard/nd_shard.sv \
+  "    ack_c_equal <= (infl_write_new || infl_write_chain) && infl_write_index == ack_b_index ?" \
+  "    ack_c_equal <= 1'b0 ?" +ackcopy=1 &
 
 wait
 for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \
             fill_check_ignores_tags removal_without_flush resend_not_rebuilt refill_unbounded \
             lookup_waits_for_snapshot ahead_ignores_request_claim background_ignores_replay reinsert_keeps_freed \
-            keep_decision_stale; do
+            keep_decision_stale copy_address_stale ack_compare_stale; do
   verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
   result "${verdict#* }" "${verdict%% *}"
 done

@@ -691,11 +691,14 @@ module tb_shard;
 
   // acknowledgements, resends and stale copies
   task automatic serve_acks();
-    int due_index, b;
+    int due_index, b, target;
     logic [31:0] v;
-    bit merge;
+    bit merge, copy_sent;
+    copy_sent = 1'b0;
     forever begin
       @(negedge clk);
+      if (copy_sent) ack_valid <= 1'b0;
+      copy_sent = 1'b0;
       if (pending_resend.size() != 0 && below(50) == 0) begin
         resend_valid <= 1'b1;
         resend_slot  <= pending_resend[0];
@@ -742,6 +745,23 @@ module tb_shard;
         pending_ack_store.delete(due_index);
         `HANDSHAKE(ack_ready)
         ack_valid <= 1'b0;
+      end else if (ack_copy_test != 0 && !hold_acks && dut.core.infl_valid[dut.core.bg_infl] &&
+                   dut.core.infl_acked[dut.core.bg_infl]) begin
+        // A copy of the acknowledgement of the flush being merged in every cycle of the merge, so that one meets
+        // the version write of a chained removal snapshot in the version compare.
+        target = dut.core.bg_infl;
+        b = bucket_index({dut.core.infl_tag[target], dut.core.infl_slot[target][13:1], 2'(SHARD)});
+        v = dut.core.infl_version_ram[target];
+        check(b >= 0, "flush being merged has no bucket of the test");
+        if (b >= 0) begin
+          expect_merged.push_back(image_outstanding[b] && v == flush_version_of[b]);
+          ack_valid   <= 1'b1;
+          ack_bucket  <= bucket[b];
+          ack_session <= SESSION;
+          ack_version <= v;
+          copy_sent   = 1'b1;
+          cover_ack_copy++;
+        end
       end
     end
   endtask
@@ -1272,7 +1292,13 @@ module tb_shard;
 
   // MAIN
   int requests, drop_rate, seed, delta_wait_test, memory_error_test, memory_latency, review_test, late_percent;
-  int parked_test, reinsert_test;
+  int parked_test, reinsert_test, ack_copy_test, cover_ack_copy, cover_ack_version_write;
+
+  // an acknowledgement in its version compare while the version of its flush is written
+  always @(posedge clk)
+    if (!rst && dut.core.ack_b_valid && (dut.core.infl_write_new || dut.core.infl_write_chain) &&
+        dut.core.ack_b_select[dut.core.infl_write_index])
+      cover_ack_version_write++;
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("requests=%d", requests)) requests = 3000;
@@ -1284,6 +1310,9 @@ module tb_shard;
     if (!$value$plusargs("late=%d", late_percent)) late_percent = 0;
     if (!$value$plusargs("parked=%d", parked_test)) parked_test = 0;
     if (!$value$plusargs("reinsert=%d", reinsert_test)) reinsert_test = 0;
+    if (!$value$plusargs("ackcopy=%d", ack_copy_test)) ack_copy_test = 0;
+    cover_ack_copy = 0;
+    cover_ack_version_write = 0;
     hold_acks = 1'b0;
     cover_delta_wait = 0;
     resend_percent = 10;
@@ -1481,6 +1510,9 @@ module tb_shard;
     if (late_percent != 0) $display("late read words %0d, confirmations ahead of them %0d", memory.late_words,
                                     memory.overtakes);
     if (delta_wait_test != 0) check(cover_delta_wait > 0, "delta set never filled");
+    if (ack_copy_test != 0) check(cover_ack_version_write > 0, "no acknowledgement met a version write in its compare");
+    if (ack_copy_test != 0) $display("acknowledgement copies %0d, in the compare at a version write %0d", cover_ack_copy,
+                                     cover_ack_version_write);
     if (memory_error_test != 0) check(cover_memory_errors > 0, "memory error cases did not finish");
     repeat (2000) @(negedge clk);
     check(expected_freed.size() == 0, $sformatf("%0d FREED notices never sent", expected_freed.size()));
