@@ -273,15 +273,51 @@ arrived, so these decisions are now taken from registers:
        from ``buffer_word`` instead of the block RAM output. A removal copy holds the read address for two cycles
        (B_RM_COPY_WAIT).
    * - acknowledgement match
-     - The bucket hits of the acknowledgement are kept one-hot for the second stage, so the entry's flags and the
-       write of its acknowledged flag are selected by them in parallel with the version read by index. An
+     - Three stages. The bucket hits are registered one-hot, the version read by index is compared and the result
+       registered, and the entry's flags, the session and the rebuild hold are tested in the third cycle, where
+       the acknowledged flag is set. A chained or rebuilt snapshot that writes the entry's version in the compare
+       cycle also clears its acknowledged flag, and a compare against the old version would set the flag again
+       for a flush the SoC has not seen. In that cycle the written version is compared instead of the table. An
        assertion checks that at most one entry matches.
+   * - page-buffer address of the background
+     - Word offsets of an entry and of a tag word are tables of constants, and a page area starts on a multiple
+       of 128 words, so the area and the offset are joined rather than added. The copy of a removal record and
+       the read-out of a FREED step their buffer addresses (``copy_source``, ``copy_target``) with ``bg_copy``.
+   * - request take
+     - The request registers follow the port register in every idle cycle of the request sequencer, so the take
+       decision no longer enables about 400 flops. Nothing reads them while the sequencer is idle, and a replay
+       loads every field from the payload store.
+   * - background access finish
+     - Registered, with its uncorrectable flag. The background's count of accesses in flight drops with the
+       registered finish, so no state that waits for an empty count leaves before its last finish is seen.
 
 Where a registered value is used a cycle or more after its inputs were taken, an assertion in the RTL (not
 synthesized) stops the simulation if the register differs from the value the logic it replaces would give in the
 state that uses it. This covers ``bg_keep_q``, the dirty head compares, the foreground in-flight entry,
-``entry_base``, the count zero test and the copied words. The planted fault ``keep_decision_stale`` of the unit
-run (``bg_keep_q`` never loaded) is caught by the first of them.
+``entry_base``, the count zero test, the copied words, the stepped copy addresses, the registered version compare
+of an acknowledgement (against the table and the entry's bucket in the match cycle) and the background finish
+(never seen with no access counted). The unit run plants these faults, and each is caught by its assertion:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Planted fault
+     - Change
+   * - ``keep_decision_stale``
+     - ``bg_keep_q`` never loaded
+   * - ``copy_address_stale``
+     - ``copy_source`` not loaded at the start of a removal copy
+   * - ``ack_compare_stale``
+     - the table compared in a version-write cycle, run with copies of the acknowledgement (below)
+   * - ``finish_count_early``
+     - the count in flight dropped by the unregistered finish
+
+The version write meets an acknowledgement in its compare only when the SoC repeats the acknowledgement of a
+flush that is being merged into a chained removal. The unit run ``verilator_ack_copy_at_version_write``
+(``+ackcopy=1``) sends a copy of the acknowledgement of the flush being merged in every free cycle of the merge,
+and checks that some copy meets the version write (about 50 in 2,000 requests). Each copy must come back not
+merged.
 
 Lookup latency
 --------------
@@ -326,6 +362,13 @@ these cycles:
 * B_HDR_LAND adds one cycle to a restore, B_SNAP_HEAD_CMP one to a snapshot and B_RM_COPY_WAIT ten to a removal.
   None of them is on the lookup path.
 * The other registered decisions are used a cycle or more after their inputs settle, so they add none.
+
+The third timing round adds these cycles, none of them on the lookup path:
+
+* The third acknowledgement stage gives the acknowledgement result one cycle later. The hub waits for the result.
+* The registered finish adds one cycle to each background access, between its finish and the next step of the
+  background. A request access still waits behind at most two background accesses.
+* The table offsets, the stepped copy addresses and the request registers add none.
 
 Weaknesses fixed
 ----------------

@@ -113,7 +113,7 @@ if [ "${1:-}" = planted ]; then
     "        for (int i = 0; i < 4; i++) if (issued[i] && entry_write[i]) confirmed[i] <= 1'b1;
         issued    <= '0;"
   plant review3_ecc_in_flight rtl/shard/nd_shard.sv \
-    "if (bg_acc_finish && acc_finish_bad) bg_read_bad <= 1'b1;" "if (1'b0) bg_read_bad <= 1'b1;"
+    "if (bg_acc_finish && bg_finish_bad) bg_read_bad <= 1'b1;" "if (1'b0) bg_read_bad <= 1'b1;"
   plant review3_merge_after_decrement rtl/shard/nd_shard.sv \
     "(op_kind == SREQ_LOOKUP && bg_op == OP_SNAPSHOT)" \
     "((op_kind == SREQ_LOOKUP && bg_op == OP_SNAPSHOT) || op_kind == SREQ_DECREMENT)"

@@ -141,7 +141,7 @@ run_mutant fill_check_ignores_tags rtl/shard/nd_shard.sv \
 run_mutant removal_without_flush rtl/shard/nd_shard.sv \
   "                if (bg_removed) begin" "                if (1'b0) begin" &
 run_mutant resend_not_rebuilt rtl/shard/nd_shard.sv \
-  "                  if (bg_read_bad || acc_finish_bad) bg_state <= B_RBD_CLAIM;" \
+  "                  if (bg_read_bad || bg_finish_bad) bg_state <= B_RBD_CLAIM;" \
   "                  if (1'b0) bg_state <= B_RBD_CLAIM;" &
 run_mutant refill_unbounded rtl/shard/nd_shard.sv \
   "            if (refill_attempts == 2'd3) begin" "            if (1'b0) begin" &
@@ -161,12 +161,15 @@ run_mutant copy_address_stale rtl/shard/nd_shard.sv "          copy_source <= en
 run_mutant ack_compare_stale rtl/shard/nd_shard.sv \
   "    ack_c_equal <= (infl_write_new || infl_write_chain) && infl_write_index == ack_b_index ?" \
   "    ack_c_equal <= 1'b0 ?" +ackcopy=1 &
+run_mutant finish_count_early rtl/shard/nd_shard.sv \
+  "    else     bg_in_flight <= bg_in_flight + 2'(bg_acc_grant) - 2'(bg_acc_finish);" \
+  "    else     bg_in_flight <= bg_in_flight + 2'(bg_acc_grant) - 2'((acc_read_finish && acc_read_finish_owner) || (acc_write_finish && acc_write_finish_owner));" &
 
 wait
 for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \
             fill_check_ignores_tags removal_without_flush resend_not_rebuilt refill_unbounded \
             lookup_waits_for_snapshot ahead_ignores_request_claim background_ignores_replay reinsert_keeps_freed \
-            keep_decision_stale copy_address_stale ack_compare_stale; do
+            keep_decision_stale copy_address_stale ack_compare_stale finish_count_early; do
   verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
   result "${verdict#* }" "${verdict%% *}"
 done
