@@ -689,6 +689,13 @@ module tb_shard;
     pending_ack_store.push_back(store);
   endtask
 
+  // an acknowledgement in its version compare while the version of its flush is written
+  int ack_copy_test, cover_ack_copy, cover_ack_version_write;
+  always @(posedge clk)
+    if (!rst && dut.core.ack_b_valid && (dut.core.infl_write_new || dut.core.infl_write_chain) &&
+        dut.core.ack_b_select[dut.core.infl_write_index])
+      cover_ack_version_write++;
+
   // acknowledgements, resends and stale copies
   task automatic serve_acks();
     int due_index, b, target;
@@ -1292,13 +1299,7 @@ module tb_shard;
 
   // MAIN
   int requests, drop_rate, seed, delta_wait_test, memory_error_test, memory_latency, review_test, late_percent;
-  int parked_test, reinsert_test, ack_copy_test, cover_ack_copy, cover_ack_version_write;
-
-  // an acknowledgement in its version compare while the version of its flush is written
-  always @(posedge clk)
-    if (!rst && dut.core.ack_b_valid && (dut.core.infl_write_new || dut.core.infl_write_chain) &&
-        dut.core.ack_b_select[dut.core.infl_write_index])
-      cover_ack_version_write++;
+  int parked_test, reinsert_test;
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("requests=%d", requests)) requests = 3000;
