@@ -147,8 +147,10 @@ run_mutant refill_unbounded rtl/shard/nd_shard.sv \
   "            if (refill_attempts == 2'd3) begin" "            if (1'b0) begin" &
 run_mutant lookup_waits_for_snapshot rtl/shard/nd_shard.sv \
   "(op_kind == SREQ_LOOKUP && bg_op == OP_SNAPSHOT)" "1'b0" &
+# The look-ahead fault shows only when a request meets the page at the right cycle, and with the registered
+# background finish that happens in the parked phase.
 run_mutant ahead_ignores_request_claim rtl/shard/nd_shard.sv \
-  "!(fg_claim_valid && fg_claim_slot == {ahead_set, ahead_way}) &&" "" &
+  "!(fg_claim_valid && fg_claim_slot == {ahead_set, ahead_way}) &&" "" +parked=1 &
 run_mutant background_ignores_replay rtl/shard/nd_shard.sv \
   "!replay_near && " "" +parked=1 &
 run_mutant reinsert_keeps_freed rtl/shard/nd_shard.sv \
