@@ -65,6 +65,22 @@ assertion in the RTL, and the unit run plants one fault for each (`copy_address_
 cycle of the merge. It met the version write 53 times in 2,000 requests (seed 8), and each copy came back not
 merged. With the written-version compare taken out, the acknowledgement assertion stops the run.
 
+## Checks
+
+| check | result |
+|---|---|
+| `scripts/lint.sh` | clean (slang, Verilator, Icarus) |
+| `tb/unit/shard/run.sh` | 34 passed, 0 failed (3 lint, 2 Icarus and 12 Verilator runs, 17 planted faults) |
+| `JOBS=2 tb/unit/shard/review.sh` | 18 passed, 0 failed |
+| `OFFSETS="0 5 10 15" JOBS=2 tb/unit/shard_cases/run.sh` | 9 passed, 0 failed |
+| `JOBS=2 tb/top/run.sh ci` | 19 passed, 0 failed |
+
+The first unit run on these changes gave 33 passed and 1 failed: the planted fault `ahead_ignores_request_claim`
+(the look-ahead ignores the request sequencer's claim) was no longer caught in its run (1,500 requests, seed 11).
+It is caught on 8040de5, so the registered finish or the third acknowledgement stage moved the timing away from
+the collision it needs. With the parked phase added (`+parked=1`) the same run catches it ("insert count"), and
+the clean RTL passes that run, so the fault now runs with it.
+
 ## Not done
 
 - The wait-table match (`match_key_q` to `match_any` and `match_tail`, about seven LUT levels over 32 entries)
