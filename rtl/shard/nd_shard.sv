@@ -435,8 +435,30 @@ module nd_shard_core #(
 
   typedef enum logic [1:0] {OWN_NONE, OWN_FG, OWN_BG, OWN_AHEAD} owner_t;
 
+  // Word offsets are tables of constants rather than adders, to keep carry chains off the buffer and access
+  // addresses. The offset of entry 10 wraps to 0 in seven bits, as the adder did.
   function automatic logic [6:0] entry_word(input logic [3:0] entry, input logic [3:0] word);
-    return 7'({entry, 3'b000}) + 7'({entry, 2'b00}) + 7'd8 + 7'(word);
+    logic [6:0] offset;
+    offset = '0;
+    for (int e = 0; e < 16; e++)
+      if (entry == 4'(e)) offset = 7'(12 * e + 8 + int'(word));
+    return offset;
+  endfunction
+
+  function automatic logic [8:0] record_word(input logic [2:0] record);
+    logic [8:0] address;
+    address = RECORD_AREA;
+    for (int r = 0; r < RECORDS; r++)
+      if (record == 3'(r)) address = RECORD_AREA + 9'(10 * r);
+    return address;
+  endfunction
+
+  function automatic logic [6:0] tag_word(input logic [3:0] entry);
+    logic [6:0] offset;
+    offset = '0;
+    for (int e = 0; e < 16; e++)
+      if (entry == 4'(e)) offset = 7'(3 + e / 2);
+    return offset;
   endfunction
 
   function automatic logic [31:0] fp_word(input logic [255:0] fp, input logic [2:0] index);
@@ -591,8 +613,15 @@ module nd_shard_core #(
   assign ahead_acc_finish = acc_read_finish && !acc_read_finish_owner && acc_read_tag[0];
   assign fg_acc_finish    = (acc_read_finish && !acc_read_finish_owner && !acc_read_tag[0]) ||
                             (acc_write_finish && !acc_write_finish_owner);
-  assign bg_acc_finish = (acc_read_finish && acc_read_finish_owner) ||
-                         (acc_write_finish && acc_write_finish_owner);
+
+  // The background acts on its finishes a cycle late, to keep the access queue's return logic off its states and
+  // enables. Its count in flight drops with the registered finish, so a finish always finds its access counted.
+  logic bg_finish_bad;
+  always_ff @(posedge clk) begin
+    if (rst) bg_acc_finish <= 1'b0;
+    else     bg_acc_finish <= (acc_read_finish && acc_read_finish_owner) || (acc_write_finish && acc_write_finish_owner);
+    bg_finish_bad <= acc_finish_bad;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) bg_in_flight <= '0;
@@ -654,14 +683,15 @@ module nd_shard_core #(
     end
   end
 
-  // Flush acknowledgements: the bucket is matched one cycle after the acknowledgement is taken, the
-  // session and version of that entry one cycle later.
-  logic        ack_a_valid, ack_b_valid;
-  logic [29:0] ack_a_bucket;
-  logic [15:0] ack_a_session, ack_b_session;
-  logic [31:0] ack_a_version, ack_b_version;
-  logic [3:0]  ack_b_index;
-  logic [INFLIGHT-1:0] ack_hits, ack_b_select;   // ack_b_select: ack_hits one stage on, one-hot or zero
+  // Flush acknowledgements: the bucket is matched one cycle after the acknowledgement is taken, the version of
+  // that entry is compared one cycle later, and the flags and session are tested in the cycle after that.
+  logic        ack_a_valid, ack_b_valid, ack_c_valid;
+  logic [29:0] ack_a_bucket, ack_b_bucket, ack_c_bucket;
+  logic [15:0] ack_a_session, ack_b_session, ack_c_session;
+  logic [31:0] ack_a_version, ack_b_version, ack_c_version;
+  logic [3:0]  ack_b_index, ack_c_index;
+  logic [INFLIGHT-1:0] ack_hits, ack_b_select, ack_c_select;   // ack_hits one and two stages on, one-hot or zero
+  logic        ack_c_equal;
   logic [3:0]  ack_hit_index;
   logic        ack_match;
 
@@ -671,17 +701,25 @@ module nd_shard_core #(
     if (rst) begin
       ack_a_valid <= 1'b0;
       ack_b_valid <= 1'b0;
+      ack_c_valid <= 1'b0;
     end else begin
       ack_a_valid <= ack_valid;
       ack_b_valid <= ack_a_valid;
+      ack_c_valid <= ack_b_valid;
     end
     ack_a_bucket  <= ack_bucket;
     ack_a_session <= ack_session;
     ack_a_version <= ack_version;
+    ack_b_bucket  <= ack_a_bucket;
     ack_b_session <= ack_a_session;
     ack_b_version <= ack_a_version;
     ack_b_index   <= ack_hit_index;
     ack_b_select  <= ack_hits;
+    ack_c_bucket  <= ack_b_bucket;
+    ack_c_session <= ack_b_session;
+    ack_c_version <= ack_b_version;
+    ack_c_index   <= ack_b_index;
+    ack_c_select  <= ack_b_select;
   end
 
   // A page has at most one flush in flight, so at most one entry matches and its index is an OR.
@@ -744,18 +782,26 @@ module nd_shard_core #(
   logic       rebuild_hold;
   logic [3:0] rebuild_index;
 
-  // The entry's flags are selected by the one-hot hit rather than by the index, which keeps them and the
-  // acknowledged-flag write parallel to the version read.
-  assign ack_match = ack_b_valid && |(ack_b_select & infl_valid & ~infl_acked) &&
-                     ack_version_read == ack_b_version && ack_b_session == session &&
-                     !(rebuild_hold && ack_b_select[rebuild_index]);
+  // The version compare is registered, so it must give what the table holds a cycle later. A chained or rebuilt
+  // snapshot that writes the entry's version in the compare cycle also clears its acknowledged flag, and a
+  // compare against the old version would set the flag again for a flush the SoC has not seen. The written
+  // version is therefore compared instead of the table in that cycle.
+  always_ff @(posedge clk)
+    ack_c_equal <= (infl_write_new || infl_write_chain) && infl_write_index == ack_b_index ?
+                     infl_write_version == ack_b_version : ack_version_read == ack_b_version;
+
+  // The entry's flags are selected by the one-hot hit rather than by the index, and read in the cycle of the
+  // match, so a clear by the background one cycle earlier is seen.
+  assign ack_match = ack_c_valid && |(ack_c_select & infl_valid & ~infl_acked) &&
+                     ack_c_equal && ack_c_session == session &&
+                     !(rebuild_hold && ack_c_select[rebuild_index]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ack_result_valid <= 1'b0;
       ack_merged       <= 1'b0;
     end else begin
-      ack_result_valid <= ack_b_valid;
+      ack_result_valid <= ack_c_valid;
       ack_merged       <= ack_match;
     end
   end
@@ -1466,13 +1512,14 @@ module nd_shard_core #(
   // Request registers
   // They are loaded from the port register, or word by word from the payload store on a replay. The fingerprint
   // goes out to the store word by word, rotating back into place, so a shift serves both directions.
-  logic op_take, op_shift;
-  assign op_take  = fg_state == F_IDLE && (ahead_swap || (!wait_replay_take && req_valid && req_ready));
+  // They follow the port register in every idle cycle rather than only on the take, to keep the take decision off
+  // the enables of about 400 flops. Nothing reads them while the sequencer is idle, and a replay loads every field.
+  logic op_shift;
   assign op_shift = (fg_state == F_LOAD && fg_step != 4'd0 && load_word < 4'd8) ||
                     (fg_state == F_STORE && fg_step < 4'd8);
 
   always_ff @(posedge clk) begin
-    if (!rst && op_take) begin
+    if (!rst && fg_state == F_IDLE) begin
       op_kind   <= req_kind;
       op_host   <= req_host;
       op_token  <= req_token;
@@ -1870,7 +1917,9 @@ module nd_shard_core #(
 
   logic [2:0]  bg_burst;                       // bursts confirmed
   logic [3:0]  bg_issued;                      // bursts queued
+  logic [1:0]  bg_area;                        // page's buffer area, 128 words each
   logic [8:0]  bg_base;
+  assign bg_base = {bg_area, 7'd0};
   logic [31:0] bg_version;
   logic [31:0] bg_map_word;
   logic [3:0]  bg_entry;
@@ -1880,6 +1929,7 @@ module nd_shard_core #(
   logic signed [12:0] bg_amount, bg_entry_pend;
   logic [2:0]  bg_record;
   logic [3:0]  bg_copy;
+  logic [8:0]  copy_source, copy_target;       // buffer addresses of word bg_copy, stepped with it
   logic [4:0]  fill_count;
   logic [13:0] fill_slot_q;
   logic [1:0]  fill_chunk_q;
@@ -2071,7 +2121,7 @@ module nd_shard_core #(
     bg_acc_write   = 1'b0;
     bg_acc_address = page_address(bg_slot, 1'b0, {bg_issued[2:0], 4'd0});
     bg_acc_length  = 6'd16;
-    bg_acc_tag     = bg_base + {2'b0, bg_issued[2:0], 4'd0};
+    bg_acc_tag     = {bg_area, bg_issued[2:0], 4'd0};
     case (bg_state)
       B_FILL_WRITE: begin
         bg_acc_req     = bg_issued != 4'd2;
@@ -2099,20 +2149,20 @@ module nd_shard_core #(
         bg_acc_req     = bg_issued != 4'd10 && mrg_need[bg_issued];
         bg_acc_address = page_address(bg_slot, 1'b0, entry_word(bg_issued, 4'd10));
         bg_acc_length  = 6'd1;
-        bg_acc_tag     = bg_base + 9'(entry_word(bg_issued, 4'd10));
+        bg_acc_tag     = {bg_area, entry_word(bg_issued, 4'd10)};
       end
       B_MRG_WRITE: begin
         bg_acc_req     = bg_issued == 4'd10 || (bg_issued < 4'd10 && mrg_need[bg_issued]);
         bg_acc_write   = 1'b1;
         bg_acc_address = page_address(bg_slot, 1'b0, bg_issued == 4'd10 ? 7'd1 : entry_word(bg_issued, 4'd10));
         bg_acc_length  = 6'd1;
-        bg_acc_tag     = bg_base + (bg_issued == 4'd10 ? 9'd1 : 9'(entry_word(bg_issued, 4'd10)));
+        bg_acc_tag     = {bg_area, bg_issued == 4'd10 ? 7'd1 : entry_word(bg_issued, 4'd10)};
       end
       B_RF_SAVE: begin
         bg_acc_req     = 1'b1;
         bg_acc_address = page_address(refill_slot, 1'b0, entry_word(bg_entry, 4'd11));
         bg_acc_length  = 6'd1;
-        bg_acc_tag     = TOKEN_AREA + 9'(bg_entry);
+        bg_acc_tag     = {TOKEN_AREA[8:4], bg_entry};
       end
       default: ;
     endcase
@@ -2137,16 +2187,16 @@ module nd_shard_core #(
   end
 
   logic [8:0] record_base;
-  assign record_base = RECORD_AREA + 9'({bg_record, 3'b000}) + 9'({bg_record, 1'b0});
+  assign record_base = record_word(bg_record);
 
   logic [8:0] chk_address;
   always_comb begin
     case (chk_sub)
       3'd0:    chk_address = WORK_AREA;
       3'd1:    chk_address = WORK_AREA + 9'd2;
-      3'd2:    chk_address = WORK_AREA + 9'd3 + 9'(bg_entry[3:1]);
-      3'd3:    chk_address = WORK_AREA + 9'(entry_word(bg_entry, 4'd0));
-      default: chk_address = WORK_AREA + 9'(entry_word(bg_entry, 4'd7));
+      3'd2:    chk_address = {WORK_AREA[8:7], tag_word(bg_entry)};
+      3'd3:    chk_address = {WORK_AREA[8:7], entry_word(bg_entry, 4'd0)};
+      default: chk_address = {WORK_AREA[8:7], entry_word(bg_entry, 4'd7)};
     endcase
   end
 
@@ -2178,7 +2228,7 @@ module nd_shard_core #(
   // Buffer address of the current entry's word 0, registered. Every state that uses it is entered at least a
   // cycle after bg_entry was last set.
   logic [8:0] entry_base;
-  always_ff @(posedge clk) entry_base <= bg_base + 9'(entry_word(bg_entry, 4'd0));
+  always_ff @(posedge clk) entry_base <= {bg_area, entry_word(bg_entry, 4'd0)};
 
   always_comb begin
     bg_we    = 1'b0;
@@ -2187,13 +2237,13 @@ module nd_shard_core #(
     case (bg_state)
       B_FILL_RECV: begin
         bg_we   = fill_data_valid;
-        bg_addr = FILL_AREA + 9'(fill_count);
+        bg_addr = {FILL_AREA[8:5], fill_count};
       end
       B_CHK_RD: bg_addr = chk_address;
-      B_HDR_RD1: bg_addr = bg_base + 9'd1;
-      B_HDR_RD2: bg_addr = bg_base + 9'd2;
+      B_HDR_RD1: bg_addr = {bg_area, 7'd1};
+      B_HDR_RD2: bg_addr = {bg_area, 7'd2};
       B_CNT_RD: bg_addr = entry_base + 9'd10;
-      B_MRG_MAP_RD: bg_addr = bg_base + 9'd2;
+      B_MRG_MAP_RD: bg_addr = {bg_area, 7'd2};
       B_MRG_ADD_RD: bg_addr = entry_base + 9'd10;
       B_MRG_ADD_WR: begin
         bg_we    = 1'b1;
@@ -2202,7 +2252,7 @@ module nd_shard_core #(
       end
       B_MRG_VERSION: begin
         bg_we    = 1'b1;
-        bg_addr  = bg_base + 9'd1;
+        bg_addr  = {bg_area, 7'd1};
         bg_wdata = bg_version;
       end
       B_CNT_WR: begin
@@ -2210,19 +2260,19 @@ module nd_shard_core #(
         bg_addr  = entry_base + 9'd10;
         bg_wdata = counted_word;
       end
-      B_RM_TAG_RD, B_RM_TAG_WAIT: bg_addr = bg_base + 9'd3 + 9'(bg_entry[3:1]);
+      B_RM_TAG_RD, B_RM_TAG_WAIT: bg_addr = {bg_area, tag_word(bg_entry)};
       B_RM_TAG_WR: begin
         bg_we    = 1'b1;
-        bg_addr  = bg_base + 9'd3 + 9'(bg_entry[3:1]);
+        bg_addr  = {bg_area, tag_word(bg_entry)};
         bg_wdata = cleared_tags;
       end
-      B_RM_COPY_RD, B_RM_COPY_WAIT: bg_addr = entry_base + 9'(bg_copy);
+      B_RM_COPY_RD, B_RM_COPY_WAIT: bg_addr = copy_source;
       B_RM_COPY_WR: begin
         bg_we    = 1'b1;
-        bg_addr  = record_base + 9'(bg_copy);
+        bg_addr  = copy_target;
         bg_wdata = buffer_word;
       end
-      B_TOK_RD, B_TOK_WAIT: bg_addr = TOKEN_AREA + 9'(bg_entry);
+      B_TOK_RD, B_TOK_WAIT: bg_addr = {TOKEN_AREA[8:4], bg_entry};
       B_TOK_WR: begin
         bg_we    = 1'b1;
         bg_addr  = entry_base + 9'd11;
@@ -2230,15 +2280,15 @@ module nd_shard_core #(
       end
       B_HDR_WR1: begin
         bg_we    = 1'b1;
-        bg_addr  = bg_base + 9'd1;
+        bg_addr  = {bg_area, 7'd1};
         bg_wdata = bg_version;
       end
       B_HDR_WR2: begin
         bg_we    = 1'b1;
-        bg_addr  = bg_base + 9'd2;
+        bg_addr  = {bg_area, 7'd2};
         bg_wdata = bg_op == OP_MERGE ? bg_map_word : {session, bg_epoch[5:0], bg_map_word[9:0]};
       end
-      B_FREED_RD: bg_addr = record_base + 9'(bg_copy);
+      B_FREED_RD: bg_addr = copy_target;
       default: ;
     endcase
   end
@@ -2489,7 +2539,7 @@ module nd_shard_core #(
   assign stream_push         = (bg_state == B_END_DIR_MOD && bg_op == OP_SNAPSHOT) ||
                                (bg_state == B_CHAIN_END) || (bg_state == B_RBD_END) ||
                                (bg_state == B_PAGE_RD && bg_acc_finish && bg_burst == 3'd7 &&
-                                bg_op == OP_RESEND && !bg_read_bad && !acc_finish_bad);
+                                bg_op == OP_RESEND && !bg_read_bad && !bg_finish_bad);
 
   assign infl_write_new        = bg_state == B_END_DIR_MOD && bg_op == OP_SNAPSHOT;
   assign infl_write_chain      = bg_state == B_CHAIN_END || bg_state == B_RBD_END;
@@ -2567,7 +2617,7 @@ module nd_shard_core #(
       claim_armed <= 1'b0;
 
       // table updates from outside the sequencer
-      for (int i = 0; i < INFLIGHT; i++) if (ack_match && ack_b_select[i]) infl_acked[i] <= 1'b1;
+      for (int i = 0; i < INFLIGHT; i++) if (ack_match && ack_c_select[i]) infl_acked[i] <= 1'b1;
       if (fg_first_pending) begin
         infl_pend_valid[fg_infl_index] <= 1'b1;
         infl_pend_counted[fg_infl_index] <= !infl_counted[fg_infl_index];
@@ -2609,7 +2659,7 @@ module nd_shard_core #(
                 chk_refill  <= fill_done_refill;
                 bg_slot     <= fill_done_slot;
                 bg_op       <= OP_CHECK;
-                bg_base     <= WORK_AREA;
+                bg_area     <= WORK_AREA[8:7];
                 bg_state    <= B_CHK_DIR_REQ;
               end
               C_SAVE: begin
@@ -2628,6 +2678,7 @@ module nd_shard_core #(
               C_FREED: begin
                 bg_copy         <= '0;
                 bg_record       <= record_send_index_q;
+                copy_target     <= record_word(record_send_index_q);
                 freed_cancelled <= record_state[record_send_index_q] != RECORD_SEND;
                 bg_state        <= B_FREED_RD;
               end
@@ -2772,7 +2823,7 @@ module nd_shard_core #(
             bg_infl            <= infl_free_index_q;
             bg_image           <= image_pick_q;
             image_busy[image_pick_q] <= 1'b1;
-            bg_base            <= {1'b0, image_pick_q, 7'd0};
+            bg_area            <= {1'b0, image_pick_q};
             dirty_read_pointer <= dirty_read_pointer + 1'b1;
             bg_state           <= B_SNAP_DIR_REQ;
           end else claim_armed <= 1'b1;
@@ -2800,7 +2851,7 @@ module nd_shard_core #(
           bg_claim_slot  <= bg_slot;
           bg_image       <= image_pick_q;
           image_busy[image_pick_q] <= 1'b1;
-          bg_base        <= {1'b0, image_pick_q, 7'd0};
+          bg_area        <= {1'b0, image_pick_q};
           for (int r = 0; r < RECORDS; r++)
             if (record_state[r] == RECORD_ACK && record_infl[r] == bg_infl) record_state[r] <= RECORD_SEND;
           mrg_hit   <= '0;
@@ -2814,7 +2865,7 @@ module nd_shard_core #(
           if (bg_acc_grant) bg_issued <= bg_issued + 1'b1;
           if (bg_acc_finish) begin
             bg_issued <= '0;
-            if (acc_finish_bad) bg_state <= B_ABORT_REQ;
+            if (bg_finish_bad) bg_state <= B_ABORT_REQ;
             else                bg_state <= B_MRG_MAP_RD;
           end
         end
@@ -2847,7 +2898,7 @@ module nd_shard_core #(
         // one-word reads of the count words that change
         B_MRG_CNT: begin
           if (bg_issued != 4'd10 && (bg_acc_grant || !mrg_need[bg_issued])) bg_issued <= bg_issued + 1'b1;
-          if (bg_acc_finish && acc_finish_bad) bg_read_bad <= 1'b1;
+          if (bg_acc_finish && bg_finish_bad) bg_read_bad <= 1'b1;
           if (bg_issued == 4'd10 && bg_in_flight == 2'd0 && !bg_acc_finish) begin
             bg_entry <= '0;
             if (bg_read_bad) bg_state <= B_ABORT_REQ;
@@ -2905,7 +2956,7 @@ module nd_shard_core #(
             bg_version <= infl_version_resend;
             bg_image   <= image_pick_q;
             image_busy[image_pick_q] <= 1'b1;
-            bg_base    <= {1'b0, image_pick_q, 7'd0};
+            bg_area    <= {1'b0, image_pick_q};
             resend_pending <= 1'b0;
             bg_state   <= B_PAGE_RD;
           end else begin
@@ -2918,23 +2969,23 @@ module nd_shard_core #(
           if (bg_acc_grant) bg_issued <= bg_issued + 1'b1;
           if (bg_acc_finish) begin
             bg_burst <= bg_burst + 1'b1;
-            if (acc_finish_bad) bg_read_bad <= 1'b1;
+            if (bg_finish_bad) bg_read_bad <= 1'b1;
             if (bg_burst == 3'd7) begin
               bg_issued <= '0;
               case (bg_op)
                 OP_RESEND: begin
-                  if (bg_read_bad || acc_finish_bad) bg_state <= B_RBD_CLAIM;
+                  if (bg_read_bad || bg_finish_bad) bg_state <= B_RBD_CLAIM;
                   else                               bg_state <= B_IDLE;
                 end
                 OP_CHECK: begin
                   chk_ok   <= 1'b1;
                   chk_sub  <= 3'd0;
                   bg_entry <= '0;
-                  if (bg_read_bad || acc_finish_bad) bg_state <= B_CHK_END_REQ;
+                  if (bg_read_bad || bg_finish_bad) bg_state <= B_CHK_END_REQ;
                   else                               bg_state <= B_CHK_RD;
                 end
                 default: begin
-                  if (bg_read_bad || acc_finish_bad) bg_state <= B_ABORT_REQ;
+                  if (bg_read_bad || bg_finish_bad) bg_state <= B_ABORT_REQ;
                   else                               bg_state <= B_HDR_RD1;
                 end
               endcase
@@ -3092,6 +3143,8 @@ module nd_shard_core #(
           bg_map_word[5'(bg_entry)] <= 1'b0;
           bg_removed <= 1'b1;
           bg_copy    <= '0;
+          copy_source <= entry_base;
+          copy_target <= record_base;
           record_state[bg_record] <= RECORD_SNAP;
           record_slot[bg_record]  <= bg_slot;
           bg_state   <= B_RM_COPY_RD;
@@ -3099,7 +3152,9 @@ module nd_shard_core #(
         B_RM_COPY_RD:   bg_state <= B_RM_COPY_WAIT;
         B_RM_COPY_WAIT: bg_state <= B_RM_COPY_WR;
         B_RM_COPY_WR: begin
-          bg_copy <= bg_copy + 1'b1;
+          bg_copy     <= bg_copy + 1'b1;
+          copy_source <= copy_source + 1'b1;
+          copy_target <= copy_target + 1'b1;
           if (bg_copy == 4'd9) begin
             bg_entry <= bg_entry + 1'b1;
             bg_state <= B_ENT_NEXT;
@@ -3218,7 +3273,7 @@ module nd_shard_core #(
         // refill: save the last-token words, then request the fill
         B_RF_SAVE: if (bg_acc_grant) bg_state <= B_RF_SAVE_WAIT;
         B_RF_SAVE_WAIT: if (bg_acc_finish) begin
-          token_bad[bg_entry] <= acc_finish_bad;
+          token_bad[bg_entry] <= bg_finish_bad;
           bg_entry <= bg_entry + 1'b1;
           if (bg_entry != 4'd9) bg_state <= B_RF_SAVE;
           else begin
@@ -3235,7 +3290,8 @@ module nd_shard_core #(
         // FREED of an acknowledged removal
         B_FREED_RD: begin
           if (record_cancel[bg_record]) freed_cancelled <= 1'b1;
-          bg_copy <= bg_copy + 1'b1;
+          bg_copy     <= bg_copy + 1'b1;
+          copy_target <= copy_target + 1'b1;
           if (bg_copy != 4'd0) begin
             if (bg_copy <= 4'd8) freed_fp_q <= {freed_fp_q[223:0], buf_rdata_a};
             if (bg_copy == 4'd9)  freed_extent_q[63:32] <= buf_rdata_a;
@@ -3276,13 +3332,24 @@ module nd_shard_core #(
                          bg_state == B_TOK_WR) &&
         entry_base !== bg_base + 9'(entry_word(bg_entry, 4'd0)))
       $fatal(1, "%m: registered entry address differs from bg_entry in a count, copy or token state");
+    if (rst === 1'b0 && (((bg_state == B_RM_COPY_RD || bg_state == B_RM_COPY_WAIT) &&
+                          copy_source !== entry_base + 9'(bg_copy)) ||
+                         ((bg_state == B_RM_COPY_WR || bg_state == B_FREED_RD) &&
+                          copy_target !== record_base + 9'(bg_copy))))
+      $fatal(1, "%m: stepped copy address differs from bg_copy in a copy or FREED state");
     if (rst === 1'b0 && (bg_state == B_CNT_WR || bg_state == B_MRG_ADD_WR) && counted_zero !== (counted_word == 32'd0))
       $fatal(1, "%m: registered zero test differs from the count word");
     if (rst === 1'b0 && (bg_state == B_RM_TAG_WR || bg_state == B_RM_COPY_WR || bg_state == B_TOK_WR) &&
         buffer_word !== buf_rdata_a)
       $fatal(1, "%m: buffer word written back differs from the word read");
+    if (rst === 1'b0 && bg_acc_finish === 1'b1 && bg_in_flight == 2'd0)
+      $fatal(1, "%m: registered background finish differs from the count in flight, which holds no access");
     if (rst === 1'b0 && ack_b_valid === 1'b1 && (ack_b_select & (ack_b_select - 1'b1)) != '0)
       $fatal(1, "%m: acknowledgement matches more than one flush in flight");
+    if (rst === 1'b0 && ack_c_valid === 1'b1 && |(ack_c_select & infl_valid) &&
+        (ack_c_equal !== (infl_version_ram[ack_c_index] == ack_c_version) ||
+         {infl_tag[ack_c_index], infl_slot[ack_c_index][13:1], SHARD_BITS} !== ack_c_bucket))
+      $fatal(1, "%m: registered acknowledgement compare differs from the in-flight table in its match cycle");
     if (rst === 1'b0 && bg_state == B_SNAP_HEAD &&
         (head_abandon_q !== (abandon_valid && head_q[21:8] == abandon_slot) ||
          head_refill_q !== (refill_active && head_q[21:8] == refill_slot)))
@@ -3299,7 +3366,7 @@ module nd_shard_core #(
       event_pulse[2] <= fg_state == F_INS_HDR_WAIT && fg_acc_finish;
       event_pulse[3] <= fg_state == F_ABSENT && op_kind == SREQ_REFERENCE && map_full;
       event_pulse[4] <= stream_push && !stream_push_resend;
-      event_pulse[5] <= ack_b_valid && !ack_match;
+      event_pulse[5] <= ack_c_valid && !ack_match;
       event_pulse[6] <= acc_corrected;
       event_pulse[7] <= acc_uncorrectable || giveup_pulse;
     end

@@ -119,6 +119,8 @@ run_test verilator_parked_before_background "$build/obj/tb_verilator" +requests=
 run_test verilator_reinsert_before_freed "$build/obj/tb_verilator" +requests=300 +seed=3 +reinsert=1
 # A channel reset re-sends every unconfirmed access, which would hide a lost confirmation, so this run has none.
 run_test verilator_confirm_before_read "$build/obj/tb_verilator" +requests=2000 +seed=7 +late=40
+# Copies of the acknowledgement of each flush being merged, so that some meet a chained version write.
+run_test verilator_ack_copy_at_version_write "$build/obj/tb_verilator" +requests=2000 +seed=8 +ackcopy=1
 
 # PLANTED FAULTS
 # Each fault builds and runs in its own folder, side by side, and leaves its verdict in a file.
@@ -139,14 +141,16 @@ run_mutant fill_check_ignores_tags rtl/shard/nd_shard.sv \
 run_mutant removal_without_flush rtl/shard/nd_shard.sv \
   "                if (bg_removed) begin" "                if (1'b0) begin" &
 run_mutant resend_not_rebuilt rtl/shard/nd_shard.sv \
-  "                  if (bg_read_bad || acc_finish_bad) bg_state <= B_RBD_CLAIM;" \
+  "                  if (bg_read_bad || bg_finish_bad) bg_state <= B_RBD_CLAIM;" \
   "                  if (1'b0) bg_state <= B_RBD_CLAIM;" &
 run_mutant refill_unbounded rtl/shard/nd_shard.sv \
   "            if (refill_attempts == 2'd3) begin" "            if (1'b0) begin" &
 run_mutant lookup_waits_for_snapshot rtl/shard/nd_shard.sv \
   "(op_kind == SREQ_LOOKUP && bg_op == OP_SNAPSHOT)" "1'b0" &
+# The look-ahead fault shows only when a request meets the page at the right cycle, and with the registered
+# background finish that happens in the parked phase.
 run_mutant ahead_ignores_request_claim rtl/shard/nd_shard.sv \
-  "!(fg_claim_valid && fg_claim_slot == {ahead_set, ahead_way}) &&" "" &
+  "!(fg_claim_valid && fg_claim_slot == {ahead_set, ahead_way}) &&" "" +parked=1 &
 run_mutant background_ignores_replay rtl/shard/nd_shard.sv \
   "!replay_near && " "" +parked=1 &
 run_mutant reinsert_keeps_freed rtl/shard/nd_shard.sv \
@@ -154,12 +158,20 @@ run_mutant reinsert_keeps_freed rtl/shard/nd_shard.sv \
 # The registered keep decision is checked in the RTL against the decision it replaces.
 run_mutant keep_decision_stale rtl/shard/nd_shard.sv \
   "  always_ff @(posedge clk) bg_keep_q <= bg_keep;" "  always_ff @(posedge clk) if (rst) bg_keep_q <= 1'b0;" &
+# The stepped copy address and the registered acknowledgement compare are checked the same way.
+run_mutant copy_address_stale rtl/shard/nd_shard.sv "          copy_source <= entry_base;" "" &
+run_mutant ack_compare_stale rtl/shard/nd_shard.sv \
+  "    ack_c_equal <= (infl_write_new || infl_write_chain) && infl_write_index == ack_b_index ?" \
+  "    ack_c_equal <= 1'b0 ?" +ackcopy=1 &
+run_mutant finish_count_early rtl/shard/nd_shard.sv \
+  "    else     bg_in_flight <= bg_in_flight + 2'(bg_acc_grant) - 2'(bg_acc_finish);" \
+  "    else     bg_in_flight <= bg_in_flight + 2'(bg_acc_grant) - 2'((acc_read_finish && acc_read_finish_owner) || (acc_write_finish && acc_write_finish_owner));" &
 
 wait
 for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \
             fill_check_ignores_tags removal_without_flush resend_not_rebuilt refill_unbounded \
             lookup_waits_for_snapshot ahead_ignores_request_claim background_ignores_replay reinsert_keeps_freed \
-            keep_decision_stale; do
+            keep_decision_stale copy_address_stale ack_compare_stale finish_count_early; do
   verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
   result "${verdict#* }" "${verdict%% *}"
 done
