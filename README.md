@@ -78,7 +78,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | top-level CI set against the reference model | every test passes | 19 of 19 pass (`ci`, the six review-finding tests, the short port, reset and register tests) | met | 5ca2309, `make check` |
 | top-level short tests kept out of CI | pass | 0 of 5 pass: the four port-loss tests (one or two of the surviving host's cached lookups over 4 us at seed 1, every flush copy within its bound) and `load_short` (known issues 2 and 6) | open | 675bda7, `tb/top/run.sh misses`; `runs/port-loss.md` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | 5ca2309, `.ci/run` |
-| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 39/39 (aaf1fec); shard 30/30 with 14 planted faults (bff0a62); shard review cases 18/18 (7f640c1); protocol cases at the shard's ports 9/9 (21f5f3a); hub 525/525 with the PARKED order and release depth tests (a5fdb04) | met | commits named, `tb/unit/<unit>/run.sh` |
+| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 39/39 (aaf1fec); shard 34/34 with 17 planted faults (e3ec992 and 973219c); shard review cases 18/18 and protocol cases at the shard's ports 9/9 (e3ec992); hub 525/525 with the PARKED order and release depth tests (a5fdb04) | met | commits named, `tb/unit/<unit>/run.sh` |
 | whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 60,732 LUT4, 44,495 FF, 165 DP16KD after synthesis; TRELLIS_COMB 75,426 (90%) of 83,640 after packing | met | 5ca2309, `make synth`, `make check` |
 | reference model unit tests | pass | 195 passed | met | 5ca2309, `.ci/run`, `make check` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
@@ -87,7 +87,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | SDRAM channel alone, real pins | sdram 165 MHz, core 125 MHz | seed 1: 182.98 / 171.32; seed 2: 181.65 / 155.40 MHz | met | b60f229, `scripts/ooc.sh sdram 1 2` |
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
 | hub alone | 125 MHz | 127.10 and 128.25 MHz on seeds 1 and 2, 10,631 LUT4, with the queue of new parked rows and the 512-entry release FIFOs (127.39 and 126.15 MHz at 287fd77) | met | a5fdb04, `scripts/ooc.sh hub 1 2`; `runs/hub-link-weaknesses.md`, `runs/parked-order.md` |
-| shard alone | 125 MHz | 115.04 and 113.62 MHz on seeds 1 and 2, 10,600 LUT4 (102.56 and 98.90 MHz, 10,491 LUT4 before, 287fd77) | open | bff0a62, `scripts/ooc.sh shard 1 2`; `runs/shard-timing-2.md` |
+| shard alone | 125 MHz | 123.73 and 120.54 MHz on seeds 1 and 2, 10,605 LUT4 (102.56 and 98.90 MHz at 287fd77, 115.04 and 113.62 MHz at bff0a62) | open | 7311451, `scripts/ooc.sh shard 1 2`; `runs/shard-timing-3.md`, `runs/shard-timing-2.md` |
 | core clock, whole image routed | 93.75 MHz | open seeds 1, 2, 4 routed: 91.18, 98.48, 92.50 MHz; seed 2 meets every clock and packs a bitstream; the committed seed with regions does not place | open | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
 | SDRAM clock, whole image routed | 125 MHz | 156.23, 144.86, 165.67 MHz | met | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
 | link clocks, whole image routed | 150 MHz | lowest of the four per seed: 209.64, 206.40, 183.55 MHz | met | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
@@ -173,7 +173,7 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    specification's bound for the k-th copy of a lost port is 10 us + 3 us x (k - 1), derived in its "Surviving
    port" section from the port's 1.97 us of line time per FLUSH: the earlier 10 us for every copy could hold for
    one outstanding flush only (`runs/port-loss.md`).
-7. **Shard.** Alone it reaches 115.04 and 113.62 MHz (bff0a62) against 125 MHz. The worst path on both seeds runs from `bg_entry` through two carry chains into the page buffer's port A address (8.69 and 8.80 ns against 8 ns), and the request-take enable drives about 400 flops (`runs/shard-timing-2.md`). Removal is put off while all eight FREED records
+7. **Shard.** Alone it reaches 123.73 and 120.54 MHz (7311451) against 125 MHz. The worst paths are the waiting-request table's 32-entry key match into `match_tail` (8.30 ns, seed 2) and the rebuild claim test from `infl_acked[bg_infl]` into `bg_version` (8.08 ns, seed 1), and the same logic moves a seed by up to 12 MHz between runs that do not touch the worst path (`runs/shard-timing-3.md`). The request registers are loaded in every idle cycle on the reading that nothing uses them while the sequencer is idle, which no assertion checks, and the acknowledgement's version-write race is reached only by the directed `+ackcopy=1` unit run. Removal is put off while all eight FREED records
    are in use. The hold that gives a woken request its page before the background blocks every background claim,
    not only those of its page, and a snapshot waiting to claim a busy page holds up all other background work,
    a re-send included. In the pipeline case merge_sweep_bypass the -1 holds the page until its SDRAM write is
