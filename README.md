@@ -73,14 +73,14 @@ stand as written; where a figure misses one, it is in the known issues.
 
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
-| CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass in 14 min 41 s on a clean clone with an empty HOME | met | 5ca2309, `.ci/run` |
+| CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass in 22 min 41 s on a clean clone with an empty HOME, beside five place-and-route runs (load average about 30); 14 min 41 s on an idle machine at 5ca2309 | met | 0e54126, `.ci/run` |
 | planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well (shard 13, shard review cases 8, link 10, register slice 2) | met | 5ca2309, `.ci/run` and the unit runs |
-| top-level CI set against the reference model | every test passes | 19 of 19 pass (`ci`, the six review-finding tests, the short port, reset and register tests) | met | 5ca2309, `make check` |
+| top-level CI set against the reference model | every test passes | 21 of 21 pass (`ci`, the six review-finding tests, the short port, reset, register and ERROR tests) | met | 0e54126, `.ci/run` |
 | top-level short tests kept out of CI | pass | 0 of 5 pass: the four port-loss tests (one or two of the surviving host's cached lookups over 4 us at seed 1, every flush copy within its bound) and `load_short` (known issues 2 and 6) | open | 675bda7, `tb/top/run.sh misses`; `runs/port-loss.md` |
-| lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | 5ca2309, `.ci/run` |
+| lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | 0e54126, `.ci/run` |
 | unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 39/39 (aaf1fec); shard 34/34 with 17 planted faults (e3ec992 and 973219c); shard review cases 18/18 and protocol cases at the shard's ports 9/9 (e3ec992); hub 525/525 with the PARKED order and release depth tests (a5fdb04) | met | commits named, `tb/unit/<unit>/run.sh` |
-| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 60,732 LUT4, 44,495 FF, 165 DP16KD after synthesis; TRELLIS_COMB 75,426 (90%) of 83,640 after packing | met | 5ca2309, `make synth`, `make check` |
-| reference model unit tests | pass | 195 passed | met | 5ca2309, `.ci/run`, `make check` |
+| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 61,547 LUT4, 45,229 FF, 165 DP16KD after synthesis, 270 of 365 I/O (0e54126); TRELLIS_COMB 75,426 (90%) of 83,640 after packing the netlist of 287fd77 (runs 4 and 5) | met | 0e54126, `.ci/run`; `runs/pnr-5.md` |
+| reference model unit tests | pass | 198 passed | met | 0e54126, `.ci/run` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
 | protocol models (rumur) | no error, no deadlock, under 5 min each | messages 11,179,806 states in 152 s; pipeline with accesses in flight 1,590,147 states in 26 s; 24 planted bad rules caught and the one planted change that must pass passes | met, times on a shared machine (load average about 12) | models of a4540bc at da7219b, `make model`, `make model-planted`; `runs/model-check.md` |
 | link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 221.39 / 229.41 / 136.11; seed 2: 223.71 / 236.35 / 135.10 MHz | met | 207d2e7, `scripts/ooc.sh link 1 2`; `runs/link-reset.md` |
@@ -104,27 +104,28 @@ stand as written; where a figure misses one, it is in the known issues.
 | line coverage of the top-level testbench | 90% of the RTL's lines | 4,465 of 4,771 lines, 93.6% (CI set and short port tests, 22 runs) | met | RTL of 33d14db at 246473c, `make coverage`; `runs/signoff-checks.md` |
 | smoke test on the synthesized netlist | passes | passes in Verilator; its record is identical to the RTL run's, times included, and the model check passes | met | netlist of 33d14db at de777e7, `make smoke`; `runs/signoff-checks.md` |
 | four-state start-up (Icarus) | no unknown control output after reset | 36,363 samples, 0 unknown | met | afb3cff, `tb/top/run.sh xcheck` |
-| pinout, every port on its ball with its I/O standard | all 270 port bits | 270 bits on 290 balls, banks as planned | met | 5ca2309, `.ci/run`, `make check` |
+| pinout, every port on its ball with its I/O standard | all 270 port bits | 270 bits on 290 balls, banks as planned | met | 0e54126, `.ci/run` |
 
 ### Resources per unit
 
-From `python3 scripts/resources.py build/synth/nd_top.json` on the synthesized whole design of 5ca2309, the
-netlist of run 4. LUT total is LUT4 plus six per distributed RAM (TRELLIS_DPR16X4) plus two per carry cell
+From `python3 scripts/resources.py build/synth/nd_top.json` on the synthesized whole design of 0e54126 (the CI
+run's synthesis). LUT total is LUT4 plus six per distributed RAM (TRELLIS_DPR16X4) plus two per carry cell
 (CCU2C). The requirement's figures are estimates, not bars.
 
 | unit | count | LUT4 | RAM LUTs | CCU2C | FF | EBR | LUT total | estimate | ratio | EBR estimate |
 |---|---|---|---|---|---|---|---|---|---|---|
-| host link | 2 | 3602 | 432 | 538 | 3232 | 8 | 5110 | 4800 | 1.06 | 12 |
-| SDRAM controller | 4 | 3102 | 1512 | 292 | 3932 | 0 | 5198 | 6000 | 0.87 | 0 |
-| dispatcher and response merger | 1 | 4753 | 48 | 261 | 6835 | 4 | 5323 | 2200 | 2.42 | 4 |
-| shard engine | 4 | 41178 | 3480 | 1184 | 23580 | 88 | 47026 | 20800 | 2.26 | 80 |
+| host link | 2 | 3625 | 432 | 538 | 3232 | 8 | 5133 | 4800 | 1.07 | 12 |
+| SDRAM controller | 4 | 3119 | 1512 | 292 | 3932 | 0 | 5215 | 6000 | 0.87 | 0 |
+| dispatcher and response merger | 1 | 4754 | 48 | 257 | 6813 | 4 | 5316 | 2200 | 2.42 | 4 |
+| shard engine | 4 | 41603 | 3480 | 1084 | 24196 | 88 | 47251 | 20800 | 2.27 | 80 |
 | count-delta table | 4 | 1244 | 0 | 20 | 1600 | 32 | 1284 | 10400 | 0.12 | 32 |
-| ordering queues | 2 | 3063 | 672 | 242 | 2362 | 24 | 4219 | 3600 | 1.17 | 12 |
-| fill and flush scheduler | 1 | 2611 | 216 | 82 | 1690 | 7 | 2991 | 2400 | 1.25 | 4 |
+| ordering queues | 2 | 3348 | 1056 | 278 | 2506 | 24 | 4960 | 3600 | 1.38 | 12 |
+| fill and flush scheduler | 1 | 2675 | 216 | 82 | 1686 | 7 | 3055 | 2400 | 1.27 | 4 |
 | registers | 1 | 1167 | 66 | 360 | 1246 | 2 | 1953 | 1600 | 1.22 | 2 |
 | clocks, resets, top level | - | 12 | 0 | 0 | 18 | 0 | 12 | - | - | - |
-| total | | 60732 | 6426 | 2979 | 44495 | 165 | 73116 | 51800 | 1.41 | 146 |
+| total | | 61547 | 6810 | 2911 | 45229 | 165 | 74179 | 51800 | 1.43 | 146 |
 
+The ordering queues grew by 741 LUTs over 287fd77 with the queue of new parked rows (32 distributed RAMs a host).
 The shard is about 2.3 times its estimate. Its timing round (runs/shard-timing.md) cut 1,185 LUT4 per shard: the
 four port slices are single-entry, since the engine takes or gives at most one transfer every two cycles on each,
 and the merge records and the FREED records' fingerprint bits moved into distributed RAM. What remains is mostly
@@ -154,7 +155,7 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    about 24 us of simulated time per second (`load_short`, 4 ms in 170 s), so it would take about 11 hours, longer
    than a working session; one attempt to build it with Verilator threads ran slower on the shared machine (6 us per
    second at a load average of 39). The earlier attempt stopped at 16% (69d2f5e, `runs/top-full-1.md`).
-4. **LUTs above the estimate.** At 5ca2309 the whole design synthesizes to 73,116 LUT equivalents (60,732 LUT4)
+4. **LUTs above the estimate.** At 0e54126 the whole design synthesizes to 74,179 LUT equivalents (61,547 LUT4)
    against 51,800 estimated; the shard is about 2.3 times its estimate (see the resource table).
 5. **Ordering weaknesses.** The record checker now judges FREED by the removal rule of the specification (bed8557, 84470d6), but its 100 us bound on how late an insert may still cancel a FREED is the checker's own; the specification gives no figure, and nothing shows the shard always reads a FREED out within it. Host tokens are 16 bits, and a last token 32,768 or more tokens old looks new,
    which can lose a +1 (the specification's known limits). A FREED is cancelled by a re-insert that matches 48
