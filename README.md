@@ -95,8 +95,8 @@ stand as written; where a figure misses one, it is in the known issues.
 | hold, whole image routed | no violation | 0 violations on the three routed seeds | met | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
 | clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on each routed seed, 0 failures | met | 5ca2309, `scripts/check_crossings.py`; `runs/pnr-4.md` |
 | utilization, whole image | fits | TRELLIS_COMB 75,426 of 83,640 (90%), TRELLIS_FF 44,095, DP16KD 165 of 208, 270 of 365 I/O | fits | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
-| cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,335 cached lookups, mean 2.018 us, 99th percentile 3.437 us, maximum 12.550 us, 66 over 4 us; steady state (5,209 to 19,209 us) mean 2.004 us, 99th percentile 3.343 us, 36 over 4 us | open | 8e733aa, `tb/top/run.sh load`; `runs/top-long-4.md` |
-| operations per second at the reference load | 1,000,000 | 1,000,000 per second achieved over the steady state of the 20 ms load, every request answered | met | 8e733aa, `tb/top/run.sh load`; `runs/top-long-4.md` |
+| cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,294 cached lookups, mean 2.049 us, 99th percentile 3.467 us, maximum 10.694 us, 64 over 4 us; steady state (5,209 to 19,209 us) 10,024, mean 2.035 us, 99th percentile 3.396 us, maximum 10.437 us, 21 over 4 us; model check passes | open | 0e54126, `tb/top/run.sh load` (8e733aa: 66 over 4 us, `runs/top-long-4.md`) |
+| operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load; 13,999 of 14,000 requests in the window answered by its end | met | 0e54126, `tb/top/run.sh load` |
 | saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,362,368 per second (236% above 1,000,000) and the record check passes; every step has cached lookups over 4 us (known issue 2) | rate met | a8a9065, `tb/top/run.sh saturation`; `runs/parked-order.md` (3,384,364 per second at 8e733aa, `runs/top-long-4.md`) |
 | power cuts | every cut checked, durable invariant holds | 200 of 200 pass (20 of each kind), each checked by the record checker with the durable invariant | met | 83736e6, `PARALLEL=4 CUTS=200 tb/top/run.sh cuts`; `runs/top-power-cuts.md` |
 | memory errors under load | corrected and counted, uncorrectable logged; FAILED and refill rules | 3 single-bit and 3 double-bit errors in a live entry, a header and a snapshot slot: every single-bit error corrected and counted and none logged, every double-bit error counted and logged, the snapshot-slot re-sends left, record check and durable invariant pass | met | 8e733aa, `tb/top/run.sh memory_errors` |
@@ -140,7 +140,7 @@ rows should be read together (about 1.5 times the sum of their estimates). The d
 Missed targets, failing or unbuilt checks, and weaknesses found by tests, models or reading. Each has its reason.
 
 1. **Core clock not met.** Run 4 (5ca2309, `runs/pnr-4.md`) routed three seeds placed without the floorplan regions: 91.18, 98.48 and 92.50 MHz. Seed 2 meets every clock with no hold violation, but the committed seed with regions does not place: the static placer stalls in its strict legalisation and the analytic placer in its main loop (95 and 78 minutes, stopped), so `make seeds` as written does not give the result, and only one seed closes. The worst core paths are inside the shards (in-flight record compares into the FREED record state and the claim logic), with 8 to 9 ns of routing because an unconstrained shard spreads over 30 rows. Alone the shard reaches 102.56 and 98.90 MHz on this RTL.
-2. **Cached-lookup latency not met.** In the 20 ms reference load at 8e733aa (`tb/top/run.sh load`), 66 of 14,335 cached lookups took longer than 4 us: mean 2.018 us, 99th percentile 3.437 us, maximum 12.550 us; in the steady state 36 of 10,077, maximum 8.853 us (`runs/top-long-4.md`). The short load test `load_short` stays among the misses. The slowest lookups wait in the shard, not in the hub
+2. **Cached-lookup latency not met.** In the 20 ms reference load at 0e54126 (`tb/top/run.sh load`), 64 of 14,294 cached lookups took longer than 4 us: mean 2.049 us, 99th percentile 3.467 us, maximum 10.694 us; in the steady state 21 of 10,024, maximum 10.437 us (66 of 14,335 at 8e733aa, `runs/top-long-4.md`). The short load test `load_short` stays among the misses. The slowest lookups wait in the shard, not in the hub
    (`runs/top-load-3.md`): a lookup that arrives while its page is merged after a FLUSH_ACK waits until the merge
    ends, and a merge that takes an entry's count to zero rewrites the whole page and chains the removal snapshot,
    which holds the page for 7.7 to 8.7 us, because each page read or write takes 1.8 to 2.6 us behind the other
