@@ -23,6 +23,7 @@ REGIONS = {
     "link1": [r"g_link\[1\]\."],
     "hub": [r"hub\."],
 }
+SHARDS = ["shard0", "shard1", "shard2", "shard3"]
 # The SDRAM pin flops stay free to sit at their own pads, which for channel 1 are on two edges
 EXCLUDED = [r"channel\d\.phy\."]
 PIN_GROUPS = {
@@ -246,7 +247,8 @@ def main():
     parser.add_argument("--table", help="write the region table (Markdown) here")
     parser.add_argument("--home-fill", type=float, default=HOME_FILL,
                         help="share of a shard's or link's home that its logic may fill")
-    parser.add_argument("--only", help="constrain only these regions (comma-separated); the others are free")
+    parser.add_argument("--only", default="shards",
+                        help="regions to constrain, comma-separated, or 'shards' (the default) or 'all'")
     args = parser.parse_args()
 
     database = pathlib.Path(args.database)
@@ -264,6 +266,10 @@ def main():
     if not 0.5 <= args.home_fill <= 1.0:
         sys.exit(f"floorplan: home fill {args.home_fill} is outside 0.5 to 1.0")
     homes, device = layout(logic, pins, need, args.home_fill)
+    kept = {"all": list(REGIONS), "shards": SHARDS}.get(args.only, args.only.split(","))
+    unknown = [name for name in kept if name not in REGIONS]
+    if unknown:
+        sys.exit(f"floorplan: no region named {', '.join(unknown)}")
 
     # FIT
     errors = []
@@ -272,7 +278,7 @@ def main():
         errors.append(f"the design needs {total_need} LUT sites and the device has {len(logic) * 8}")
     regions = {name: home.grown(OVERLAP, device) for name, home in homes.items()}
     for name, home in homes.items():
-        if home.x0 > home.x1 or home.y0 > home.y1:
+        if name in kept and (home.x0 > home.x1 or home.y0 > home.y1):
             errors.append(f"{name} has no room left ({home})")
     ebr_sites = assign_ebr(ebr, regions, {name: math.ceil(total["ebr"] * EBR_MARGIN) for name, total in totals.items()})
     if sum(total["ebr"] for total in totals.values()) > len(ebr):
@@ -283,7 +289,7 @@ def main():
     for name in REGIONS:
         home_sites = homes[name].tiles(logic) * 8
         region_sites = regions[name].tiles(logic) * 8
-        if region_sites < need[name]:
+        if name in kept and region_sites < need[name]:
             errors.append(f"{name} needs {need[name]} LUT sites and its region holds {region_sites}")
         outside = sum(1 for site in ebr_sites[name] if not regions[name].holds(*site))
         lines.append(f"| {name} | {homes[name]} | {regions[name]} | {need[name]} | {home_sites} | {region_sites} | "
@@ -300,10 +306,6 @@ def main():
             print(f"floorplan: {error}", file=sys.stderr)
         return 1
 
-    kept = args.only.split(",") if args.only else list(REGIONS)
-    unknown = [name for name in kept if name not in REGIONS]
-    if unknown:
-        sys.exit(f"floorplan: no region named {', '.join(unknown)}")
     script = SCRIPT.format(
         regions={n: (b.x0, b.y0, b.x1, b.y1) for n, b in regions.items() if n in kept},
         members={n: REGIONS[n] for n in kept}, types=PLACED_TYPES,

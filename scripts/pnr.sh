@@ -7,12 +7,13 @@ seed=${1:?usage: pnr.sh SEED}
 netlist=build/synth/nd_top.json
 lpf=constraints/nd_top.lpf
 out=build/pnr/seed$seed
-# REGIONS=0 places without the floorplan regions, to measure what they cost or gain, and REGIONS=link0,link1 keeps
-# only the regions named. HOME_FILL sizes the shard and link homes. Sign-off runs keep every region at the default.
-regions=${REGIONS:-1}
+# Sign-off runs constrain the four shards to their homes and leave the links and the hub free. REGIONS=all adds
+# the link and hub regions, REGIONS=0 places without any, and REGIONS=link0,link1 keeps only the regions named.
+# HOME_FILL sizes the shard and link homes.
+regions=${REGIONS:-shards}
 fill=${HOME_FILL:-0.85}
 variant=""
-[ "$regions" = 1 ] || variant="${regions//,/-}-"
+[ "$regions" = shards ] || variant="${regions//,/-}-"
 [ "$fill" = 0.85 ] || variant="${variant}fill${fill#0.}-"
 [ "$regions" = 0 ] && variant="open-"
 # ROUTER=router2 tries the second router, PLACER=heap the analytic placer
@@ -26,8 +27,8 @@ mkdir -p "$out"
 
 # Placement regions from the pin plan and the unit sizes, written once when seeds start together
 floorplan=build/floorplan/${variant}regions.py
-only=""
-[ "$regions" = 1 ] || [ "$regions" = 0 ] || only="--only $regions"
+only="--only $regions"
+[ "$regions" = 0 ] && only="--only all"
 mkdir -p build/floorplan
 flock build/floorplan/lock scripts/stage.py "build/floorplan/${variant}stamp" "$floorplan" "$netlist" "$lpf" \
     scripts/floorplan.py scripts/resources.py -- \
