@@ -1,17 +1,20 @@
 Floorplan
 =========
 
-Each shard is placed with its SDRAM channel controller beside that channel's pins, each link port beside its bank,
-and the dispatcher, ordering queues and scheduler (the hub) in the middle between them. Two shards share the top
+Each shard is placed with its SDRAM channel controller beside that channel's pins. Two shards share the top
 edge, where channels 0 and 1 have their pins, and the other two take the lower left and lower right corners
-beside banks 6 and 3. The links sit between them on the upper left and upper right, beside banks 7 and 2. The hub
-then takes the centre column from under the top shards to the bottom edge, so every shard and both links border
-it.
+beside banks 6 and 3. The link ports and the dispatcher, ordering queues and scheduler (the hub) are left to the
+placer, which puts each link beside its bank on the left and right edges and the hub in the middle between the
+shards. The shards hold four fifths of the logic and the worst core paths, so they are the units that gain from a
+home of their own, and the device is too full to give the other three units hard regions as well (see Result).
+
+The script still lays out homes for the links (upper left and upper right, beside banks 7 and 2) and the hub (the
+centre column from under the top shards to the bottom edge). ``REGIONS=all scripts/pnr.sh`` constrains all seven.
 
 The regions are written by ``scripts/floorplan.py`` from the synthesized netlist, the LPF and the Trellis database
 of the LFE5U-85F. Its output is a Python script that ``scripts/pnr.sh`` passes to nextpnr-ecp5 as ``--pre-place``.
-The script creates the regions, constrains every cell of each unit to its region, and stops nextpnr with an error
-if a region has fewer sites of any kind than its cells need.
+The script creates the regions, constrains every cell of each shard and its channel controller to the shard's
+region, and stops nextpnr with an error if a region has fewer sites of any kind than its cells need.
 
 Device
 ------
@@ -144,8 +147,8 @@ Checks
 ------
 
 ``scripts/floorplan.py`` fails, and writes no script, when an input is missing, when the LPF lacks a pin group that
-a region is placed by, when a region's instances are not found in the netlist, when a region holds fewer LUT sites
-than its demand, when the design needs more LUT sites than the device has, or when the block RAM sites cannot be
+a region is placed by, when a region's instances are not found in the netlist, when a constrained region holds fewer LUT
+sites than its demand, when the design needs more LUT sites than the device has, or when the block RAM sites cannot be
 assigned. The pre-place script fails the run when the packed cells of a region outnumber its bels of any type
 (``TRELLIS_COMB``, ``TRELLIS_FF``, ``TRELLIS_RAMW``). Its per-region counts are printed at the start of
 every run, in ``stdout.txt`` of the run folder.
@@ -157,13 +160,18 @@ after the global step is therefore moved a long way, which the annealing then ha
 Result
 ------
 
-The placement of a run with this floorplan is in the record of run 2, with one colour per unit, next to the
-picture of run 1 without it.
-
-The regions have not yet given a routed image. In run 3 (97% homes) the seeds with regions placed with better
+With all seven regions the placer did not finish. In run 3 (97% homes) the seeds with regions placed with better
 estimates than those without and then did not finish routing. In run 4 (85% homes) the static placer's strict
 legalisation ran for more than an hour on every seed with regions without a further log line, while the same
 netlist without regions went on to annealing within 20 minutes. On the 94%-full netlist before it, constraining
 only the two link regions stalled the same way, and the analytic placer stopped at once, finding no legal site for
-a link cell in a region that the unconstrained logic had filled. We have not found the legaliser's cause. The run
-records give the figures, and the image's routed figures come from seeds placed without regions.
+a link cell in a region that the unconstrained logic had filled. We have not found the legaliser's cause.
+
+With only the four shards constrained (run 5), every seed passed strict legalisation and finished its annealing
+in 764 to 1,049 s, as the open seed did in 904 s. The solver left a COMB overlap of 13.2 to 13.4% for the legaliser, between the 10.0% of the open
+seed and the 15.8% of the seven regions. `runs/pnr-5/placement-shards-seed1.png` shows the result: each shard
+fills its home, and the placer puts the hub in the middle column and each link beside its bank without being told.
+The first of those seeds to finish routing, seed 3, reached 87.85 MHz on the core clock and met every other
+clock, with its worst path in the hub, which spread over 31 rows of the middle column. The other seeds had not
+finished routing when run 5 was recorded, so whether the floorplan closes timing on two seeds is not yet known.
+The routed figures that meet every clock are still those of open seed 2 in run 4.
