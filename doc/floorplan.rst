@@ -171,7 +171,7 @@ With only the four shards constrained (run 5), every seed passed strict legalisa
 in 764 to 1,049 s, as the open seed did in 904 s. The solver left a COMB overlap of 13.2 to 13.4% for the legaliser, between the 10.0% of the open
 seed and the 15.8% of the seven regions. `runs/pnr-5/placement-shards-seed1.png` shows the result: each shard
 fills its home, and the placer puts the hub in the middle column and each link beside its bank without being told.
-The first of those seeds to finish routing, seed 3, reached 87.85 MHz on the core clock and met every other
-clock, with its worst path in the hub, which spread over 31 rows of the middle column. The other seeds had not
-finished routing when run 5 was recorded, so whether the floorplan closes timing on two seeds is not yet known.
+Seeds 1 and 3 routed at 88.50 and 87.85 MHz on the core clock and met every other clock, with the worst path of
+both in the hub's fill logic, which spread over about 30 rows of the middle column. Seeds 2 and 4 had not
+finished routing when run 5 was recorded.
 The routed figures that meet every clock are still those of open seed 2 in run 4.

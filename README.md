@@ -88,11 +88,11 @@ stand as written; where a figure misses one, it is in the known issues.
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
 | hub alone | 125 MHz | 127.10 and 128.25 MHz on seeds 1 and 2, 10,631 LUT4, with the queue of new parked rows and the 512-entry release FIFOs (127.39 and 126.15 MHz at 287fd77) | met | a5fdb04, `scripts/ooc.sh hub 1 2`; `runs/hub-link-weaknesses.md`, `runs/parked-order.md` |
 | shard alone | 125 MHz | 123.73 and 120.54 MHz on seeds 1 and 2, 10,605 LUT4 (102.56 and 98.90 MHz at 287fd77, 115.04 and 113.62 MHz at bff0a62) | open | 7311451, `scripts/ooc.sh shard 1 2`; `runs/shard-timing-3.md`, `runs/shard-timing-2.md` |
-| core clock, whole image routed | 93.75 MHz | with the shard regions (now the default) seed 3 routed at 87.85 MHz, seeds 1, 2 and 4 not finished (run 5, 287fd77); without regions open seeds 1, 2, 4 routed at 91.18, 98.48, 92.50 MHz, and seed 2 meets every clock and packs a bitstream (run 4) | open | 287fd77, `REGIONS=shard0,shard1,shard2,shard3 scripts/pnr.sh 1` to `4`; 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-5.md`, `runs/pnr-4.md` |
-| SDRAM clock, whole image routed | 125 MHz | run 4 open seeds 1, 2, 4: 156.23, 144.86, 165.67 MHz; run 5 shard-region seed 3: 139.49 MHz | met | 5ca2309 and 287fd77; `runs/pnr-4.md`, `runs/pnr-5.md` |
-| link clocks, whole image routed | 150 MHz | lowest of the four per seed: run 4 209.64, 206.40, 183.55 MHz; run 5 seed 3 194.36 MHz | met | 5ca2309 and 287fd77; `runs/pnr-4.md`, `runs/pnr-5.md` |
-| management clock, whole image routed | 25 MHz | run 4 84.61, 91.47, 84.84 MHz; run 5 seed 3 89.65 MHz | met | 5ca2309 and 287fd77; `runs/pnr-4.md`, `runs/pnr-5.md` |
-| hold, whole image routed | no violation | 0 violations on the four routed seeds (run 4 seeds 1, 2, 4, run 5 seed 3) | met | 5ca2309 and 287fd77; `runs/pnr-4.md`, `runs/pnr-5.md` |
+| core clock, whole image routed | 93.75 MHz | with the shard regions (now the default) committed seed 1 and seed 3 routed at 88.50 and 87.85 MHz, seeds 2 and 4 not finished (run 5, 287fd77); without regions open seeds 1, 2, 4 routed at 91.18, 98.48, 92.50 MHz, and seed 2 meets every clock and packs a bitstream (run 4) | open | 287fd77, `REGIONS=shard0,shard1,shard2,shard3 scripts/pnr.sh 1` to `4`; 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-5.md`, `runs/pnr-4.md` |
+| SDRAM clock, whole image routed | 125 MHz | run 4 open seeds 1, 2, 4: 156.23, 144.86, 165.67 MHz; run 5 shard-region seeds 1 and 3: 152.00, 139.49 MHz | met | 5ca2309 and 287fd77; `runs/pnr-4.md`, `runs/pnr-5.md` |
+| link clocks, whole image routed | 150 MHz | lowest of the four per seed: run 4 209.64, 206.40, 183.55 MHz; run 5 seeds 1 and 3 197.55, 194.36 MHz | met | 5ca2309 and 287fd77; `runs/pnr-4.md`, `runs/pnr-5.md` |
+| management clock, whole image routed | 25 MHz | run 4 84.61, 91.47, 84.84 MHz; run 5 seeds 1 and 3 93.50, 89.65 MHz | met | 5ca2309 and 287fd77; `runs/pnr-4.md`, `runs/pnr-5.md` |
+| hold, whole image routed | no violation | 0 violations on the five routed seeds (run 4 seeds 1, 2, 4, run 5 seeds 1 and 3) | met | 5ca2309 and 287fd77; `runs/pnr-4.md`, `runs/pnr-5.md` |
 | clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on each routed seed, 0 failures | met | 5ca2309 and 287fd77, `scripts/check_crossings.py`; `runs/pnr-4.md`, `runs/pnr-5.md` |
 | utilization, whole image | fits | TRELLIS_COMB 75,426 of 83,640 (90%), TRELLIS_FF 44,095, DP16KD 165 of 208, 270 of 365 I/O | fits | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
 | cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,294 cached lookups, mean 2.049 us, 99th percentile 3.467 us, maximum 10.694 us, 64 over 4 us; steady state (5,209 to 19,209 us) 10,024, mean 2.035 us, 99th percentile 3.396 us, maximum 10.437 us, 21 over 4 us; model check passes | open | 0e54126, `tb/top/run.sh load` (8e733aa: 66 over 4 us, `runs/top-long-4.md`) |
@@ -139,7 +139,7 @@ rows should be read together (about 1.5 times the sum of their estimates). The d
 
 Missed targets, failing or unbuilt checks, and weaknesses found by tests, models or reading. Each has its reason.
 
-1. **Core clock not met.** Run 4 (5ca2309, `runs/pnr-4.md`) routed three seeds placed without the floorplan regions: 91.18, 98.48 and 92.50 MHz. Seed 2 meets every clock with no hold violation, but only one seed closes, and with all seven regions neither placer finished (95 and 78 minutes, stopped). The worst core paths there were inside the shards, with 8 to 9 ns of routing because an unconstrained shard spread over 30 rows. `make seeds` now constrains only the four shards, and run 5 (287fd77, `runs/pnr-5.md`) placed all four seeds that way. Seed 3 routed at 87.85 MHz with its worst path in the free hub, which spread over 31 rows (`session_open` through the port and fill logic into `fill.stored`, 9.01 ns of routing). Seeds 1, 2 and 4 had not finished routing after about 4.6 hours (1,781 to 20,741 arcs left) and end with this session, so the four-seed figure of the default is not known. The merged RTL (shard alone 123.73 and 120.54 MHz, against 102.56 and 98.90 MHz on the netlist of runs 4 and 5, and a hub fill compare moved a cycle earlier) has not been placed. Router2 on the same placement did not converge (overuse rising again after the ninth iteration, stopped after 50 minutes).
+1. **Core clock not met.** Run 4 (5ca2309, `runs/pnr-4.md`) routed three seeds placed without the floorplan regions: 91.18, 98.48 and 92.50 MHz. Seed 2 meets every clock with no hold violation, but only one seed closes, and with all seven regions neither placer finished (95 and 78 minutes, stopped). The worst core paths there were inside the shards, with 8 to 9 ns of routing because an unconstrained shard spread over 30 rows. `make seeds` now constrains only the four shards, and run 5 (287fd77, `runs/pnr-5.md`) placed all four seeds that way. The committed seed 1 and seed 3 routed at 88.50 and 87.85 MHz with their worst paths in the free hub, which spread over about 30 rows (`session_open` through the port and fill logic into `fill.stored`, 8.9 to 9.0 ns of routing). Seeds 2 and 4 had not finished routing after about 5 hours (about 6,000 and 21,000 arcs left) and end with this session. The merged RTL (shard alone 123.73 and 120.54 MHz, against 102.56 and 98.90 MHz on the netlist of runs 4 and 5, and a hub fill compare moved a cycle earlier) has not been placed. Router2 on the same placement did not converge (overuse rising again after the ninth iteration, stopped after 50 minutes).
 2. **Cached-lookup latency not met.** In the 20 ms reference load at 0e54126 (`tb/top/run.sh load`), 64 of 14,294 cached lookups took longer than 4 us: mean 2.049 us, 99th percentile 3.467 us, maximum 10.694 us; in the steady state 21 of 10,024, maximum 10.437 us (66 of 14,335 at 8e733aa, `runs/top-long-4.md`). The short load test `load_short` stays among the misses. The slowest lookups wait in the shard, not in the hub
    (`runs/top-load-3.md`): a lookup that arrives while its page is merged after a FLUSH_ACK waits until the merge
    ends, and a merge that takes an entry's count to zero rewrites the whole page and chains the removal snapshot,

@@ -31,20 +31,21 @@ band under the top shards, and the links sit at the left and right ends of that 
 
 ## Routing
 
-Seed 3 with the shard regions finished routing after 14,345 s (router1). nextpnr exits 1 because the core clock
-fails, so no bitstream was packed.
+Seeds 3 and 1 with the shard regions finished routing after 14,345 s and 18,304 s (router1). nextpnr exits 1 on
+both because the core clock fails, so no bitstream was packed.
 
-| clock | target MHz | shards seed 3, routed | run 4, open seeds 1, 2, 4 |
-|---|---|---|---|
-| clk_core | 93.75 | 87.85 FAIL | 91.18, 98.48, 92.50 |
-| clk_sdram | 125 | 139.49 | 156.23, 144.86, 165.67 |
-| link 0 rx, tx | 150 | 225.23, 216.68 | 221.09 to 232.13, 208.55 to 221.93 |
-| link 1 rx, tx | 150 | 234.91, 194.36 | 217.77 to 223.66, 183.55 to 215.98 |
-| clk_ref | 25 | 89.65 | 84.61 to 91.47 |
-| hold violations | 0 | 0 | 0 |
-| crossings (`scripts/check_crossings.py`) | 0 failures | 16 pairs, 0 | 16 pairs, 0 |
+| clock | target MHz | shards seed 1 (committed) | shards seed 3 | run 4, open seeds 1, 2, 4 |
+|---|---|---|---|---|
+| clk_core | 93.75 | 88.50 FAIL | 87.85 FAIL | 91.18, 98.48, 92.50 |
+| clk_sdram | 125 | 152.00 | 139.49 | 156.23, 144.86, 165.67 |
+| link 0 rx, tx | 150 | 238.61, 197.55 | 225.23, 216.68 | 221.09 to 232.13, 208.55 to 221.93 |
+| link 1 rx, tx | 150 | 213.49, 218.63 | 234.91, 194.36 | 217.77 to 223.66, 183.55 to 215.98 |
+| clk_ref | 25 | 93.50 | 89.65 | 84.61 to 91.47 |
+| hold violations | 0 | 0 | 0 | 0 |
+| crossings (`scripts/check_crossings.py`) | 0 failures | 16 pairs, 0 | 16 pairs, 0 | 16 pairs, 0 |
 
-Routing gained 23 MHz over the estimate after placement. The worst core path no longer runs in a shard. It runs
+Routing gained 16 and 23 MHz over the estimates after placement. On both seeds the worst core path no longer runs
+in a shard. On seed 3 it runs
 in the hub, which the regions leave free, from `session_open` through the port's slot and mode logic and
 `fill_valid` into the fill unit's `forward_void` and the clock enable of `fill.stored` (11.38 ns, 2.38 ns logic and
 9.01 ns routing), across 31 rows of the hub's column:
@@ -56,6 +57,9 @@ route    hub.fill.forward_void_LUT4_C_Z[1] (64,60) -> (62,51)                   
 route    hub.fill.forward_void_LUT4_C_Z_LUT4_C_Z[3] (62,51) -> (61,37)              1.14
 setup    hub.fill.stored[1]_TRELLIS_FF_Q.CE
 ```
+
+Seed 1 fails on the same path into `fill.stored[4]` (11.30 ns, 8.93 ns routing, one route of 1.82 ns from row 51
+to row 38).
 
 The RTL merged after this netlist compares a held FILL_DATA beat a cycle before it is judged (a5fdb04), which
 takes this compare off the path into `fill.stored`; the hub alone then has its worst path from the ordering
@@ -71,6 +75,7 @@ Arcs still to route, read from the logs:
 | 21:12 | 30,259 | 39,200 | 38,675 | 51,105 | 39,836 |
 | 22:25 | 16,451 | 21,033 | 8,593 | 28,286 | 29,447 |
 | 23:05 | 2,198 | 9,665 | routed | 20,889 | 21,953 |
+| 23:35 | routed | about 6,000 | routed | about 21,000 | about 21,500 |
 
 
 ## Router2
@@ -81,7 +86,7 @@ after 50 minutes. We stopped it.
 
 ## Not checked
 
-The other three seeds with regions and the open seed 3 had not finished routing when this record was written,
+Seeds 2 and 4 with regions and the open seed 3 had not finished routing when this record was written,
 and they end with the session, so the four-seed figure that `make seeds` gives is not known. The netlist is
 that of 287fd77, which is older than the merged RTL (PARKED order queue, release FIFO depth, hub port and fill
 changes, the second and third shard timing rounds), and that RTL has not been placed. No bitstream was packed.
