@@ -73,7 +73,7 @@ stand as written; where a figure misses one, it is in the known issues.
 
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
-| CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass in 22 min 41 s on a clean clone with an empty HOME, beside five place-and-route runs (load average about 30); 14 min 41 s on an idle machine at 5ca2309 | met | 0e54126, `.ci/run` |
+| CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass in 19 min 23 s on a clean clone with an empty HOME, beside four place-and-route runs; 14 min 41 s on an idle machine at 5ca2309 | met | a366a03, `.ci/run` (0e54126: 14 of 14 in 22 min 41 s) |
 | planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well (shard 17, shard review cases 8, link 10, register slice 2) | met | 0e54126, `.ci/run` and the unit runs |
 | top-level CI set against the reference model | every test passes | 21 of 21 pass (`ci`, the six review-finding tests, the short port, reset, register and ERROR tests) | met | 0e54126, `.ci/run` |
 | top-level short tests kept out of CI | pass | 0 of 5 pass: the four port-loss tests (one or two of the surviving host's cached lookups over 4 us at seed 1, every flush copy within its bound) and `load_short` (known issues 2 and 6) | open | 675bda7, `tb/top/run.sh misses`; `runs/port-loss.md` |
