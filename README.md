@@ -139,7 +139,7 @@ rows should be read together (about 1.5 times the sum of their estimates). The d
 
 Missed targets, failing or unbuilt checks, and weaknesses found by tests, models or reading. Each has its reason.
 
-1. **Core clock not met.** Run 4 (5ca2309, `runs/pnr-4.md`) routed three seeds placed without the floorplan regions: 91.18, 98.48 and 92.50 MHz. Seed 2 meets every clock with no hold violation, but only one seed closes, and with all seven regions neither placer finished (95 and 78 minutes, stopped). The worst core paths there were inside the shards, with 8 to 9 ns of routing because an unconstrained shard spread over 30 rows. `make seeds` now constrains only the four shards, and run 5 (287fd77, `runs/pnr-5.md`) placed all four seeds that way. The committed seed 1 and seed 3 routed at 88.50 and 87.85 MHz with their worst paths in the free hub, which spread over about 30 rows (`session_open` through the port and fill logic into `fill.stored`, 8.9 to 9.0 ns of routing). Seeds 2 and 4 had not finished routing after about 5 hours (about 6,000 and 21,000 arcs left) and end with this session. The merged RTL (shard alone 123.73 and 120.54 MHz, against 102.56 and 98.90 MHz on the netlist of runs 4 and 5, and a hub fill compare moved a cycle earlier) has not been placed. Router2 on the same placement did not converge (overuse rising again after the ninth iteration, stopped after 50 minutes).
+1. **Core clock not met.** Run 4 (5ca2309, `runs/pnr-4.md`) routed three seeds placed without the floorplan regions: 91.18, 98.48 and 92.50 MHz. Seed 2 meets every clock with no hold violation, but only one seed closes, and with all seven regions neither placer finished (95 and 78 minutes, stopped). The worst core paths there were inside the shards, with 8 to 9 ns of routing because an unconstrained shard spread over 30 rows. `make seeds` now constrains only the four shards, and run 5 (287fd77, `runs/pnr-5.md`) placed all four seeds that way. The committed seed 1 and seed 3 routed at 88.50 and 87.85 MHz with their worst paths in the free hub, which spread over about 30 rows (`session_open` through the port and fill logic into `fill.stored`, 8.9 to 9.0 ns of routing). Seeds 2 and 4 had not finished routing after about 5 hours (3,936 and 18,103 arcs left) and end with this session. The merged RTL (shard alone 123.73 and 120.54 MHz, against 102.56 and 98.90 MHz on the netlist of runs 4 and 5, and a hub fill compare moved a cycle earlier) has not been placed. Router2 on the same placement did not converge (overuse rising again after the ninth iteration, stopped after 50 minutes).
 2. **Cached-lookup latency not met.** In the 20 ms reference load at 0e54126 (`tb/top/run.sh load`), 64 of 14,294 cached lookups took longer than 4 us: mean 2.049 us, 99th percentile 3.467 us, maximum 10.694 us; in the steady state 21 of 10,024, maximum 10.437 us (66 of 14,335 at 8e733aa, `runs/top-long-4.md`). The short load test `load_short` stays among the misses. The slowest lookups wait in the shard, not in the hub
    (`runs/top-load-3.md`): a lookup that arrives while its page is merged after a FLUSH_ACK waits until the merge
    ends, and a merge that takes an entry's count to zero rewrites the whole page and chains the removal snapshot,
