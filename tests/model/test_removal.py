@@ -138,8 +138,8 @@ def test_insert_after_removal_merge_waits_for_next_snapshot(nd):
     assert host_replies(model) == [(1, release(0x0005))]
 
 
-# RECORD CHECK: POWER CUT BETWEEN THE MERGE THAT LEAVES ZERO AND THE REMOVAL SNAPSHOT
-def cut_before_removal_snapshot(answer_after_merge, answer):
+# RECORD CHECK: ONE DURABLE REFERENCE, THEN ITS -1 LANDED
+def landed_last_decrement():
     bucket = 0x00001230
     fp = make_fp(bucket, 0xA001, middle=1)
     record = Record()
@@ -156,6 +156,12 @@ def cut_before_removal_snapshot(answer_after_merge, answer):
     record.tx(0, "PARKED", 0x0003, [0])
     record.map_drop(0, 0x0003, fp)
     record.landed(0, 0x0004, 0)
+    return record, bucket, fp
+
+
+# RECORD CHECK: POWER CUT BETWEEN THE MERGE THAT LEAVES ZERO AND THE REMOVAL SNAPSHOT
+def cut_before_removal_snapshot(answer_after_merge, answer):
+    record, bucket, fp = landed_last_decrement()
     second = build_page(bucket, version=2, session=1, entries={0: (fp, EXTENT_A, 0, 0x0004, 0)})
     record.lookup(1, 0x0001, fp)
     if not answer_after_merge:
@@ -188,22 +194,7 @@ def test_absent_before_the_merge_fails(tmp_path):
 # The entry is still in the page with count 0 until the FLUSH_ACK of the image that carries the zero arrives, so
 # a -1 answered before that finds the count at 0 and never the entry absent.
 def extra_decrement_before_merge(code):
-    bucket = 0x00001230
-    fp = make_fp(bucket, 0xA001, middle=1)
-    record = Record()
-    record.session(1)
-    record.reference(0, 0x0002, fp, EXTENT_A)
-    record.fill(0, 0x0000, [bucket] + [0] * 127)
-    record.tx(0, "APPLIED", 0x0002, [EXTENT_A >> 32, EXTENT_A & MASK32, 1, 0, 1])
-    first = build_page(bucket, version=1, session=1, entries={0: (fp, EXTENT_A, 1, 0x0002, 0)})
-    record.flush(0, 0x0100, first)
-    record.tx(0, "RELEASE", 0x0002, [0])
-    record.map_add(0, 0x0002, fp, EXTENT_A)
-
-    record.dereference(0, 0x0003, fp)
-    record.tx(0, "PARKED", 0x0003, [0])
-    record.map_drop(0, 0x0003, fp)
-    record.landed(0, 0x0004, 0)
+    record, bucket, fp = landed_last_decrement()
     record.dereference(0, 0x0005, fp)
     record.tx(0, "PARKED", 0x0005, [1])
     record.landed(0, 0x0006, 1)
