@@ -153,9 +153,11 @@ start=$SECONDS
 echo "== build (verilator)"
 # Large always blocks are split into functions of at most 1,000 statements, because one 11,000-line function of
 # the design's core-clock logic took gcc about half an hour; split, the whole build takes under two minutes.
+# The model and the Verilator runtime are compiled with -O2 instead of the default -Os, because most of the run
+# goes to the event scheduling of the clock, link and memory models, which -O2 makes about a third faster.
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --output-split-cfuncs 1000 $defines \
       --top-module nd_top_tb -Mdir "$build/$obj" -j "${JOBS:-8}" -O2 -Itb/top \
-      $models $rtl $bench > "$build/build.log" 2>&1; then
+      -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" $models $rtl $bench > "$build/build.log" 2>&1; then
   grep -E "^%Error" "$build/build.log" | head -30
   echo "run.sh: build failed, see $build/build.log"
   exit 1
