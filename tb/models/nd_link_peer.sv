@@ -712,7 +712,8 @@ module nd_link_peer #(
   task automatic receive(output logic [7:0] mtype, output logic [1:0] sub, output logic [15:0] tag,
                          output logic [5:0] len, output logic [1023:0] payload, output longint arrival);
     logic [MSG_BITS-1:0] message;
-    wait (received_available > 0);
+    // An event control, not wait(), so Verilator leaves the caller asleep until a message arrives
+    while (received_available <= 0) @(received_available);
     received_available--;
     message = received_queue.pop_front();
     arrival = received_time.pop_front();

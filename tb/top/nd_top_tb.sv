@@ -763,29 +763,30 @@ module nd_top_tb;
   end
 
   // Each test runs from an initial block of its own, because Verilator inlines a task at every call site and one
-  // block calling every test becomes a single function that takes many minutes to compile.
-  initial begin wait (test_go); if (test_name == "ci") test_ci(); end
-  initial begin wait (test_go); if (test_name == "load" || test_name == "load_short") test_load(); end
+  // block calling every test becomes a single function that takes many minutes to compile. The blocks wait on an
+  // event control rather than wait(), because Verilator resumes a process blocked in wait() at every evaluation.
+  initial begin while (!test_go) @(test_go); if (test_name == "ci") test_ci(); end
+  initial begin while (!test_go) @(test_go); if (test_name == "load" || test_name == "load_short") test_load(); end
 `ifdef ND_LONG_TESTS
-  initial begin wait (test_go); if (test_name == "saturation") test_saturation(); end
-  initial begin wait (test_go); if (test_name == "full") test_full(); end
-  initial begin wait (test_go); if (test_name == "cut_mix") test_cut_mix(); end
-  initial begin wait (test_go); if (test_name == "memory_errors") test_memory_errors(); end
+  initial begin while (!test_go) @(test_go); if (test_name == "saturation") test_saturation(); end
+  initial begin while (!test_go) @(test_go); if (test_name == "full") test_full(); end
+  initial begin while (!test_go) @(test_go); if (test_name == "cut_mix") test_cut_mix(); end
+  initial begin while (!test_go) @(test_go); if (test_name == "memory_errors") test_memory_errors(); end
 `else
   initial begin
-    wait (test_go);
+    while (!test_go) @(test_go);
     if (test_name inside {"saturation", "full", "cut_mix", "memory_errors"}) begin
       fail(now_ps(), $sformatf("test %s is built only with ND_LONG_TESTS (tb/top/run.sh %s)", test_name, test_name));
       finish_run(1'b0);
     end
   end
 `endif
-  initial begin wait (test_go); if (test_name == "same_page_merge") test_same_page(1'b1); end
-  initial begin wait (test_go); if (test_name == "same_page_snapshot") test_same_page(1'b0); end
-  initial begin wait (test_go); if (test_name == "epoch_inflight_cut") test_epoch_inflight_cut(); end
-  initial begin wait (test_go); if (test_name == "full_bucket") test_full_bucket(); end
-  initial begin wait (test_go); if (test_name == "hot_conflict") test_hot_conflict(); end
-  initial begin wait (test_go); if (test_name == "power_cut") test_power_cut(); end
+  initial begin while (!test_go) @(test_go); if (test_name == "same_page_merge") test_same_page(1'b1); end
+  initial begin while (!test_go) @(test_go); if (test_name == "same_page_snapshot") test_same_page(1'b0); end
+  initial begin while (!test_go) @(test_go); if (test_name == "epoch_inflight_cut") test_epoch_inflight_cut(); end
+  initial begin while (!test_go) @(test_go); if (test_name == "full_bucket") test_full_bucket(); end
+  initial begin while (!test_go) @(test_go); if (test_name == "hot_conflict") test_hot_conflict(); end
+  initial begin while (!test_go) @(test_go); if (test_name == "power_cut") test_power_cut(); end
 
   // Whole-run guard: a hung run fails rather than running on.
   initial begin

@@ -238,8 +238,8 @@
     end
   endtask
 
-  initial begin wait (ports_test_start); if (test_name == "error_absent") begin test_error_absent(); ports_test_done = 1'b1; end end
+  initial begin @(posedge ports_test_start); if (test_name == "error_absent") begin test_error_absent(); ports_test_done = 1'b1; end end
   initial begin
-    wait (ports_test_start);
+    @(posedge ports_test_start);
     if (test_name == "error_underflow") begin test_error_underflow(); ports_test_done = 1'b1; end
   end

@@ -1643,7 +1643,9 @@
   endtask
 
   // DISPATCH
-  // Each test runs in its own initial block, so each becomes its own function in the Verilator model.
+  // Each test runs in its own initial block, so each becomes its own function in the Verilator model. The start is
+  // set long after time zero, so an edge is never missed, and Verilator leaves a block at an edge asleep where it
+  // would resume a block in wait() at every evaluation.
   bit ports_test_start, ports_test_done;
 
   task automatic run_ports_test();
@@ -1654,7 +1656,7 @@
   endtask
 
   initial begin
-    wait (ports_test_start);
+    @(posedge ports_test_start);
     if (test_name.len() > 10 && test_name.substr(0, 9) == "port_loss_") begin
       test_port_loss(test_name.substr(test_name.len() - 1, test_name.len() - 1) == "0" ? 0 : 1,
                      test_name.substr(10, 14) == "clock");
@@ -1662,21 +1664,21 @@
     end
   end
 
-  initial begin wait (ports_test_start); if (test_name == "reset_core")  begin test_reset_core();  ports_test_done = 1'b1; end end
-  initial begin wait (ports_test_start); if (test_name == "reset_mgmt")  begin test_reset_mgmt();  ports_test_done = 1'b1; end end
-  initial begin wait (ports_test_start); if (test_name == "reset_sdram") begin test_reset_sdram(); ports_test_done = 1'b1; end end
-  initial begin wait (ports_test_start); if (test_name == "reset_link")  begin test_reset_link();  ports_test_done = 1'b1; end end
-  initial begin wait (ports_test_start); if (test_name == "parked_full") begin test_parked_full(); ports_test_done = 1'b1; end end
-  initial begin wait (ports_test_start); if (test_name == "reference_burst") begin test_reference_burst(); ports_test_done = 1'b1; end end
-  initial begin wait (ports_test_start); if (test_name == "delta_full")  begin test_delta_full();  ports_test_done = 1'b1; end end
-  initial begin wait (ports_test_start); if (test_name == "credit_exhaust") begin test_credit_exhaust(); ports_test_done = 1'b1; end end
-  initial begin wait (ports_test_start); if (test_name == "registers")   begin test_registers();   ports_test_done = 1'b1; end end
+  initial begin @(posedge ports_test_start); if (test_name == "reset_core")  begin test_reset_core();  ports_test_done = 1'b1; end end
+  initial begin @(posedge ports_test_start); if (test_name == "reset_mgmt")  begin test_reset_mgmt();  ports_test_done = 1'b1; end end
+  initial begin @(posedge ports_test_start); if (test_name == "reset_sdram") begin test_reset_sdram(); ports_test_done = 1'b1; end end
+  initial begin @(posedge ports_test_start); if (test_name == "reset_link")  begin test_reset_link();  ports_test_done = 1'b1; end end
+  initial begin @(posedge ports_test_start); if (test_name == "parked_full") begin test_parked_full(); ports_test_done = 1'b1; end end
+  initial begin @(posedge ports_test_start); if (test_name == "reference_burst") begin test_reference_burst(); ports_test_done = 1'b1; end end
+  initial begin @(posedge ports_test_start); if (test_name == "delta_full")  begin test_delta_full();  ports_test_done = 1'b1; end end
+  initial begin @(posedge ports_test_start); if (test_name == "credit_exhaust") begin test_credit_exhaust(); ports_test_done = 1'b1; end end
+  initial begin @(posedge ports_test_start); if (test_name == "registers")   begin test_registers();   ports_test_done = 1'b1; end end
   initial begin
-    wait (ports_test_start);
+    @(posedge ports_test_start);
     if (test_name == "order_reference_between") begin test_order_reference_between(); ports_test_done = 1'b1; end
   end
-  initial begin wait (ports_test_start); if (test_name == "order_zero_race") begin test_order_zero_race(); ports_test_done = 1'b1; end end
+  initial begin @(posedge ports_test_start); if (test_name == "order_zero_race") begin test_order_zero_race(); ports_test_done = 1'b1; end end
   initial begin
-    wait (ports_test_start);
+    @(posedge ports_test_start);
     if (test_name == "order_reset_flushed") begin test_order_reset_flushed(); ports_test_done = 1'b1; end
   end
