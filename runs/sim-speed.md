@@ -137,8 +137,13 @@ at 478a77c took 474 s in all, of which the tests took 197 s.
 
 - The SoC models, SDRAM models and clock models were not changed, so the number of time steps is the same. A
   four-hour run needs about 1.75 times the present speed again. The remaining options either change what the
-  design sees (a word-level link model on the parallel side of the PHY) or were not tried here (gcc
-  profile-guided optimization of the model).
+  design sees (a word-level link model on the parallel side of the PHY) or give less than that (gcc
+  profile-guided optimization, below, about 15%).
+- gcc profile-guided optimization was tried once and is not in `run.sh`. The model was built with
+  `-CFLAGS -fprofile-generate -LDFLAGS -fprofile-generate`, trained on the first 1,500 us of `load_short`, and
+  built again with `-CFLAGS "-fprofile-use -fprofile-partial-training -Wno-missing-profile"`. Beside the build of
+  478a77c it ran `load_short` in 95 s (95 s CPU) against 112 s (112 s CPU), 45 us per second, with the same
+  record. It costs a second build and a training run, and it was not tried on the long tests.
 - An existing build folder keeps its `-Os` objects after this change, because make does not rebuild objects
   whose source is unchanged. The figures above come from fresh folders, and the full-length run should use one.
 - The coverage build in `run.sh coverage` keeps the default `-Os`.
