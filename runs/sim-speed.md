@@ -28,7 +28,7 @@ Each run fails its own 4 us latency check (largest cached lookup 10.694 us) exac
 in the README's known issues.
 
 `JOBS=3 tb/top/run.sh ci` passes at 478a77c (21 passed, 0 failed, 474 s including the build). We ran the same
-21 tests with the binary built from main and compared the records. All 21 are the same, line for line.
+21 tests with the binary built from main and compared the records. All 21 are the same, line for line. `scripts/smoke.sh rtl`, which uses the same SoC models, passes at 478a77c.
 
 ## Where the time goes
 
