@@ -120,6 +120,7 @@ Second review
        that flush is acknowledged.
      - Shard unit test (removal and FREED), model tests ``test_removal``, protocol model ``messages`` (case
        ``removal_waits_for_done``, which adds a rule that is still open).
+       Shard unit test ``removal_page_words`` (live page, image and lookups around the removal, passes).
    * - A change stalled on a full delta set holds the page busy, so the FLUSH_ACK that would free the set waits
        behind it and the shard hangs.
      - high
@@ -160,6 +161,7 @@ model, and all but ``merge_sweep_bypass`` also play at the shard's ports (``tb/u
        a page gets the page before the background claims it again.
      - Shard unit tests ``review3_lookup_in_snapshot`` and ``parked_before_background`` (both pass). Protocol model ``pipeline`` (cases ``lookup_during_snapshot`` and
        ``merge_waits_for_lookup``) for the shared lookup only.
+       Shard unit test ``lookup_during_removal`` (a known miss: the snapshot chained to a removal holds the page).
    * - The request sequencer serves one request at a time, 0.84 to 1.20 us each. Three hits to one shard within
        0.1 us during a snapshot of another page answer the third after 4.45 us, and four hits without any
        background work after 4.23 us. A queue model of the plan's figures puts 0.28% of cached lookups above 4 us.

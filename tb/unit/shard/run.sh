@@ -16,6 +16,7 @@ verilator_flags="--binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno
 
 passed=0
 failed=0
+missed=0
 
 result() {
   if [ "$2" = pass ]; then
@@ -33,6 +34,25 @@ run_test() {
   local log=$build/$name.log
   if timeout 900 "$@" > "$log" 2>&1 && grep -q '^RESULT PASS' "$log"; then
     result "$name" pass
+  else
+    result "$name" fail
+    grep -E 'FAIL|RESULT' "$log" | head -5
+  fi
+}
+
+# A run listed as a known miss fails on the RTL for the reason given, and with that check alone. Once it passes, or
+# fails on another check, the run fails until it leaves the list.
+run_known_miss() {
+  local name=$1 reason=$2
+  shift 2
+  local log=$build/$name.log
+  timeout 900 "$@" > "$log" 2>&1
+  if grep -q '^RESULT PASS' "$log"; then
+    result "$name passes but is listed as a known miss" fail
+  elif grep -q '^RESULT FAIL' "$log" && grep -Eq "^[0-9]+ FAIL $reason" "$log" &&
+       ! grep -E '^[0-9]+ FAIL ' "$log" | grep -Evq "^[0-9]+ FAIL $reason"; then
+    missed=$((missed + 1))
+    echo "KNOWN MISS $name: $(grep -Em1 "^[0-9]+ FAIL $reason" "$log" | sed 's/^[0-9]* FAIL //')"
   else
     result "$name" fail
     grep -E 'FAIL|RESULT' "$log" | head -5
@@ -121,6 +141,14 @@ run_test verilator_reinsert_before_freed "$build/obj/tb_verilator" +requests=300
 run_test verilator_confirm_before_read "$build/obj/tb_verilator" +requests=2000 +seed=7 +late=40
 # Copies of the acknowledgement of each flush being merged, so that some meet a chained version write.
 run_test verilator_ack_copy_at_version_write "$build/obj/tb_verilator" +requests=2000 +seed=8 +ackcopy=1
+run_test icarus_removal_page_words vvp -n "$build/tb_icarus" +requests=20 +seed=2 +removal=2
+run_test verilator_removal_page_words "$build/obj/tb_verilator" +requests=300 +seed=3 +removal=2
+
+# KNOWN MISSES
+# The snapshot chained to a zero-count removal holds its page, so a lookup of another entry waits for all of it.
+lookup_late="lookup taken after slot write [0-9]+ of the removal snapshot answered [0-9]+ cycles after the last"
+run_known_miss icarus_lookup_during_removal "$lookup_late" vvp -n "$build/tb_icarus" +requests=20 +seed=2 +removal=1
+run_known_miss verilator_lookup_during_removal "$lookup_late" "$build/obj/tb_verilator" +requests=300 +seed=3 +removal=1
 
 # PLANTED FAULTS
 # Each fault builds and runs in its own folder, side by side, and leaves its verdict in a file.
@@ -166,15 +194,22 @@ run_mutant ack_compare_stale rtl/shard/nd_shard.sv \
 run_mutant finish_count_early rtl/shard/nd_shard.sv \
   "    else     bg_in_flight <= bg_in_flight + 2'(bg_acc_grant) - 2'(bg_acc_finish);" \
   "    else     bg_in_flight <= bg_in_flight + 2'(bg_acc_grant) - 2'((acc_read_finish && acc_read_finish_owner) || (acc_write_finish && acc_write_finish_owner));" &
+# The removal leaves the tag of entry 0, or writes the snapshot's session and epoch into the live page's map word.
+run_mutant removal_keeps_tag rtl/shard/nd_shard.sv \
+  "    else             cleared_tags[15:0]  = 16'd0;" "    else             cleared_tags[15:0]  = buffer_word[15:0];" +removal=2 &
+run_mutant removal_rewrites_session rtl/shard/nd_shard.sv \
+  "bg_wdata = bg_op == OP_MERGE ? bg_map_word : {session, bg_epoch[5:0], bg_map_word[9:0]};" \
+  "bg_wdata = {session, bg_epoch[5:0], bg_map_word[9:0]};" +removal=2 &
 
 wait
 for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \
             fill_check_ignores_tags removal_without_flush resend_not_rebuilt refill_unbounded \
             lookup_waits_for_snapshot ahead_ignores_request_claim background_ignores_replay reinsert_keeps_freed \
-            keep_decision_stale copy_address_stale ack_compare_stale finish_count_early; do
+            keep_decision_stale copy_address_stale ack_compare_stale finish_count_early removal_keeps_tag \
+            removal_rewrites_session; do
   verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
   result "${verdict#* }" "${verdict%% *}"
 done
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $missed known misses"
 [ "$failed" -eq 0 ]

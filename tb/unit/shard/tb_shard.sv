@@ -1297,9 +1297,247 @@ module tb_shard;
     check(cover_reinsert > 0, "no removed fingerprint was inserted again before its acknowledgement");
   endtask
 
+  // ZERO-COUNT REMOVAL
+  // Snapshot-slot writes of one page and the reply to one request, timed at the shard's ports.
+  bit          watch_on;
+  logic [21:0] watch_base;
+  int          slot_writes, slot_words;
+  longint      last_slot_write;
+  bit          watch_host;
+  logic [15:0] watch_token;
+  bit          watch_taken, watch_replied;
+  longint      watch_take_cycle, watch_reply_cycle;
+  logic [3:0]  watch_kind;
+  logic [31:0] watch_count;
+
+  always @(posedge clk) begin
+    if (!rst && watch_on && mem_cmd_valid && mem_cmd_ready && mem_cmd_write &&
+        mem_cmd_addr[21:7] == watch_base[21:7]) begin
+      slot_writes++;
+      slot_words += mem_cmd_len;
+      last_slot_write = cycle;
+    end
+    if (!rst && req_valid && req_ready && req_host == watch_host && req_token == watch_token) begin
+      watch_taken      = 1'b1;
+      watch_take_cycle = cycle;
+    end
+    if (!rst && rsp_valid && rsp_ready && rsp_host == watch_host && rsp_token == watch_token) begin
+      watch_replied     = 1'b1;
+      watch_reply_cycle = cycle;
+      watch_kind        = rsp_kind;
+      watch_count       = rsp_count;
+    end
+  end
+
+  task automatic start_watch(input int b);
+    watch_base      = page_address(14'(slot_of[b]), 1'b1, 7'd0);
+    slot_writes     = 0;
+    slot_words      = 0;
+    last_slot_write = -1;
+    watch_on        = 1'b1;
+  endtask
+
+  task automatic issue_watched(input int host, input logic [2:0] kind, input int b, input int f);
+    watch_host    = host[0];
+    watch_token   = next_token[host];
+    watch_taken   = 1'b0;
+    watch_replied = 1'b0;
+    issue(host, kind, b, f);
+  endtask
+
+  // One lookup whose answer is checked here, not only against the scoreboard.
+  task automatic lookup_answer(input int b, input int f, input logic [3:0] kind, input logic [31:0] count,
+                               input string when);
+    issue_watched(1, SREQ_LOOKUP, b, f);
+    wait_quiet(100000);
+    check(watch_replied && watch_kind == kind && (kind != SRSP_HIT || watch_count == count),
+          $sformatf("lookup of b%0d f%0d %s the removal: kind %0d count %0d, expected kind %0d count %0d", b, f,
+                    when, watch_kind, watch_count, kind, count));
+  endtask
+
+  // A lookup of another entry issued after slot write k of a snapshot of its page. A lookup may share any
+  // snapshot, the one a zero-count removal chains included, so it must be answered before the last slot write.
+  task automatic lookup_in_slot_writes(input int b, input int position, input int f, input bit removal);
+    int n;
+    string snapshot, side;
+    if (removal) snapshot = "removal";
+    else         snapshot = "plain";
+    n = 0;
+    while (slot_writes < position && n < 100000) begin
+      @(negedge clk);
+      n++;
+    end
+    check(slot_writes >= position, $sformatf("no slot write %0d of the %s snapshot", position, snapshot));
+    issue_watched(1, SREQ_LOOKUP, b, f);
+    wait_quiet(100000);
+    n = 0;
+    while (slot_words < 128 && n < 100000) begin
+      @(negedge clk);
+      n++;
+    end
+    // A further write of the slot would show in the word count.
+    repeat (1000) @(negedge clk);
+    watch_on = 1'b0;
+    check(slot_words == 128, $sformatf("%s snapshot wrote %0d slot words in %0d writes", snapshot, slot_words,
+                                       slot_writes));
+    check(watch_taken && watch_take_cycle < last_slot_write,
+          $sformatf("lookup taken at cycle %0d, not before the last slot write at %0d", watch_take_cycle,
+                    last_slot_write));
+    if (watch_reply_cycle < last_slot_write) side = "before";
+    else                                     side = "after";
+    $display("%s snapshot: lookup taken after slot write %0d of %0d, answered %0d cycles later, %0d cycles %s the last",
+             snapshot, position, slot_writes, watch_reply_cycle - watch_take_cycle,
+             watch_reply_cycle < last_slot_write ? last_slot_write - watch_reply_cycle
+                                                 : watch_reply_cycle - last_slot_write, side);
+    check(watch_replied && watch_reply_cycle < last_slot_write,
+          $sformatf("lookup taken after slot write %0d of the %s snapshot answered %0d cycles after the last slot write",
+                    position, snapshot, watch_reply_cycle - last_slot_write));
+  endtask
+
+  // Entries 0 to 2 of a page. Each round takes a plain snapshot of the page and then removes entry 1, and a
+  // lookup of entry 0 or 2 meets each snapshot early, midway or late in its slot writes.
+  task automatic lookup_during_removal(input int b, input int rounds);
+    int position [3] = '{1, 3, 5};
+    for (int f = 2; f < 5; f++) issue(0, SREQ_REFERENCE, b, f);
+    wait_quiet(100000);
+    wait_durable(400000);
+    repeat (2000) @(negedge clk);
+    for (int r = 0; r < rounds; r++) begin
+      start_watch(b);
+      issue(0, SREQ_REFERENCE, b, 2);
+      lookup_in_slot_writes(b, position[r % 3], r % 2 == 0 ? 4 : 2, 1'b0);
+      wait_durable(400000);
+      repeat (2000) @(negedge clk);
+
+      // The flush that carries the -1 is held until the watch is set, so its merge removes entry 1 after that.
+      hold_acks = 1'b1;
+      issue(1, SREQ_DECREMENT, b, 3);
+      wait_quiet(100000);
+      wait_image(b);
+      repeat (2000) @(negedge clk);
+      start_watch(b);
+      hold_acks = 1'b0;
+      lookup_in_slot_writes(b, position[r % 3], r % 2 == 0 ? 2 : 4, 1'b1);
+      check(!model_page[b][2][1], "entry 1 was not removed");
+      wait_durable(400000);
+      repeat (2000) @(negedge clk);
+
+      issue(1, SREQ_REFERENCE, b, 3);
+      wait_quiet(100000);
+      wait_durable(400000);
+      repeat (2000) @(negedge clk);
+    end
+  endtask
+
+  // Words of the live page in the SDRAM model, and how a page differs from the one expected.
+  function automatic logic [31:0] live_word(input int b, input int w);
+    return memory.storage[page_address(14'(slot_of[b]), 1'b0, 7'(w))];
+  endfunction
+
+  function automatic logic [31:0] slot_word(input int b, input int w);
+    return memory.storage[page_address(14'(slot_of[b]), 1'b1, 7'(w))];
+  endfunction
+
+  logic [31:0] seen [128];
+  logic [31:0] expected [128];
+
+  task automatic compare_page(input string what);
+    int differing;
+    differing = 0;
+    for (int w = 0; w < 128; w++)
+      if (seen[w] !== expected[w]) begin
+        if (differing < 4) $display("  %s word %0d: %h, expected %h", what, w, seen[w], expected[w]);
+        differing++;
+      end
+    check(differing == 0, $sformatf("%s differs from the page before the merge in %0d words", what, differing));
+  endtask
+
+  // The merge that takes entry 0 of a page to zero. Against the live page before the merge, the live page after
+  // it may differ only in the version word, the count words the merge changed, map bit 0 and tag 0, and the
+  // removal's image also in its own version, session and epoch and in the counts of the pending parts it carries.
+  task automatic removal_page_words(input int b);
+    logic [31:0] old_page [128];
+    logic [31:0] merged_version;
+    int n, freed_before;
+    freed_before = cover_freed;
+    issue(0, SREQ_LOOKUP, b, 5);
+    wait_quiet(100000);
+    check(model_page[b][2][0] && model_page[b][8 + 10] == 1, "entry 0 of the page does not start at count 1");
+
+    // the -1 that leaves entry 0 at zero, and a +1 on entry 2 in the same flush or the next
+    hold_acks = 1'b1;
+    issue(1, SREQ_DECREMENT, b, 4);
+    issue(0, SREQ_REFERENCE, b, 6);
+    wait_quiet(100000);
+    wait_image(b);
+    repeat (2000) @(negedge clk);
+    lookup_answer(b, 4, SRSP_HIT, 32'd0, "before");
+    lookup_answer(b, 5, SRSP_HIT, model_page[b][8 + 12 + 10], "before");
+    lookup_answer(b, 6, SRSP_HIT, model_page[b][8 + 24 + 10], "before");
+    for (int w = 0; w < 128; w++) old_page[w] = live_word(b, w);
+    merged_version = flush_version_of[b];
+
+    // live page after the merge: the flush in flight held every count the merge writes
+    for (int w = 0; w < 128; w++) expected[w] = old_page[w];
+    expected[1] = merged_version;
+    for (int k = 0; k < 10; k++)
+      if (old_page[2][k]) expected[8 + 12 * k + 10] = last_image[b][8 + 12 * k + 10];
+    expected[2][0] = 1'b0;
+    expected[3][15:0] = 16'd0;
+
+    // The removal's own acknowledgement is held, so no later merge writes the live page.
+    start_watch(b);
+    hold_acks = 1'b0;
+    n = 0;
+    while (acked_version[b] != merged_version && n < 100000) begin
+      @(negedge clk);
+      n++;
+    end
+    hold_acks = 1'b1;
+    check(acked_version[b] == merged_version, "flush carrying the -1 was not acknowledged");
+    n = 0;
+    while (slot_writes == 0 && n < 100000) begin
+      @(negedge clk);
+      n++;
+    end
+    check(slot_writes > 0, "no snapshot chained to the removal");
+    for (int w = 0; w < 128; w++) seen[w] = live_word(b, w);
+    compare_page("live page at the removal's first slot write");
+
+    n = 0;
+    while (flush_version_of[b] != merged_version + 1 && n < 100000) begin
+      @(negedge clk);
+      n++;
+    end
+    check(flush_version_of[b] == merged_version + 1, "removal snapshot not sent");
+    repeat (1000) @(negedge clk);
+    watch_on = 1'b0;
+    for (int w = 0; w < 128; w++) seen[w] = live_word(b, w);
+    compare_page("live page after the removal");
+
+    // removal image: the logical counts, version one up, session and epoch of the snapshot
+    for (int k = 0; k < 10; k++)
+      if (expected[2][k]) expected[8 + 12 * k + 10] = model_page[b][8 + 12 * k + 10];
+    expected[1] = merged_version + 1;
+    expected[2][31:16] = SESSION;
+    for (int w = 0; w < 128; w++) seen[w] = last_image[b][w];
+    expected[2][15:10] = seen[2][15:10];
+    compare_page("removal image");
+    for (int w = 0; w < 128; w++) seen[w] = slot_word(b, w);
+    compare_page("snapshot slot of the removal");
+
+    lookup_answer(b, 4, SRSP_ABSENT, 32'd0, "after");
+    lookup_answer(b, 5, SRSP_HIT, expected[8 + 12 + 10], "after");
+    lookup_answer(b, 6, SRSP_HIT, expected[8 + 24 + 10], "after");
+    hold_acks = 1'b0;
+    wait_durable(400000);
+    repeat (2000) @(negedge clk);
+    check(cover_freed == freed_before + 1, "no FREED for the removed entry");
+  endtask
+
   // MAIN
   int requests, drop_rate, seed, delta_wait_test, memory_error_test, memory_latency, review_test, late_percent;
-  int parked_test, reinsert_test;
+  int parked_test, reinsert_test, removal_test;
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("requests=%d", requests)) requests = 3000;
@@ -1312,6 +1550,8 @@ module tb_shard;
     if (!$value$plusargs("parked=%d", parked_test)) parked_test = 0;
     if (!$value$plusargs("reinsert=%d", reinsert_test)) reinsert_test = 0;
     if (!$value$plusargs("ackcopy=%d", ack_copy_test)) ack_copy_test = 0;
+    if (!$value$plusargs("removal=%d", removal_test)) removal_test = 0;
+    watch_on = 1'b0;
     cover_ack_copy = 0;
     cover_ack_version_write = 0;
     hold_acks = 1'b0;
@@ -1459,6 +1699,14 @@ module tb_shard;
     if (reinsert_test) begin
       $display("fingerprint inserted again before its removal is acknowledged");
       reinsert_before_freed(14, 9, 4);
+    end
+    if (removal_test == 1) begin
+      $display("lookups during the snapshot chained to a zero-count removal");
+      lookup_during_removal(15, 6);
+    end
+    if (removal_test == 2) begin
+      $display("page words and answers around a zero-count removal");
+      removal_page_words(2);
     end
 
     $display("random traffic, %0d requests", requests);
