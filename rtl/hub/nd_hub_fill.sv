@@ -205,20 +205,30 @@ module nd_hub_fill
   logic [1:0] offer_busy;
   logic [1:0] offer_sent;
 
+  // The scanner and the offers see link_up a cycle late, from a register beside them, because the link ports
+  // are placed at the edges. An offer is shown only while the registered view is up, so the scanner never
+  // takes back an offer in the cycle it is taken.
+  logic [1:0] port_up;
+
+  always_ff @(posedge clk) begin
+    if (rst) port_up <= '0;
+    else     port_up <= link_up;
+  end
+
   assign scan_act    = s1_valid && !s1_forwarder && !clearing && !rst;
   assign scan_shard  = s1_entry[3:2];
-  assign chosen_port = (link_up == 2'b11) ? next_port : (link_up == 2'b10);
+  assign chosen_port = (port_up == 2'b11) ? next_port : (port_up == 2'b10);
 
   always @* begin
     allocate     = scan_act && s1_state == S_FREE && req_valid[scan_shard];
-    to_offer     = scan_act && s1_state == S_WAIT && link_up[s1_port_field] && !offer_busy[s1_port_field];
+    to_offer     = scan_act && s1_state == S_WAIT && port_up[s1_port_field] && !offer_busy[s1_port_field];
     offered_sent = scan_act && s1_state == S_OFFERED && offer_sent[s1_port_field];
-    offered_lost = scan_act && s1_state == S_OFFERED && !offer_sent[s1_port_field] && !link_up[s1_port_field];
+    offered_lost = scan_act && s1_state == S_OFFERED && !offer_sent[s1_port_field] && !port_up[s1_port_field];
     complete     = scan_act && s1_state == S_SENT && s1_complete && !fill_done_valid[scan_shard];
     // A fill whose four chunks are all in the hub is complete, although the shard may not have taken them yet,
     // so neither a time-out nor a lost port requests it again.
     resend       = scan_act && s1_state == S_SENT && !s1_arrived &&
-                   (!link_up[s1_port_field] || s1_expired);
+                   (!port_up[s1_port_field] || s1_expired);
     req_ready = '0;
     req_ready[scan_shard] = allocate;
   end
@@ -234,8 +244,8 @@ module nd_hub_fill
     else if (offered_sent) status_value = {S_SENT, s1_port_field};
     else if (offered_lost) status_value = {S_WAIT, s1_port_field};
     else if (complete)     status_value = {S_FREE, s1_port_field};
-    else if (resend)       status_value = {S_WAIT, link_up[!s1_port_field] ? !s1_port_field : s1_port_field};
-    else if (scan_act && s1_state == S_WAIT && !link_up[s1_port_field] && link_up[!s1_port_field])
+    else if (resend)       status_value = {S_WAIT, port_up[!s1_port_field] ? !s1_port_field : s1_port_field};
+    else if (scan_act && s1_state == S_WAIT && !port_up[s1_port_field] && port_up[!s1_port_field])
                            status_value = {S_WAIT, !s1_port_field};
     else                   status_write = 1'b0;
   end
@@ -261,7 +271,7 @@ module nd_hub_fill
 
   always @* begin
     for (int p = 0; p < 2; p++) begin
-      offer_valid[p]           = offer_busy[p] && !offer_sent[p] && link_up[p];
+      offer_valid[p]           = offer_busy[p] && !offer_sent[p] && port_up[p];
       offer_tag[16*p +: 16]    = offer_tag_held[p];
       offer_bucket[30*p +: 30] = offer_bucket_held[p];
     end
@@ -469,5 +479,18 @@ module nd_hub_fill
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // REGISTERED PORT VIEW
+  logic [1:0] link_up_before;
+
+  always @(posedge clk) begin
+    if (rst === 1'b0 && port_up !== link_up_before)
+      $fatal(1, "%m: registered port view differs from link_up of the cycle before");
+    if (rst === 1'b0 && (offer_taken & offer_valid & ~link_up) != 2'b00)
+      $fatal(1, "%m: FILL_REQUEST offer taken while its link is down");
+    link_up_before <= rst ? 2'b00 : link_up;
+  end
+`endif
 
 endmodule

@@ -563,6 +563,15 @@ module nd_hub_flush
   logic [1:0]  peer_restarted;     // since this image started
   logic [1:0]  chunk_loaded;       // the next chunk of the image is in its buffer
 
+  // The senders see link_up a cycle late, from a register, so that blk_valid can be a flop. The link grants
+  // no message in its last up cycle, so a first word shown in the cycle after link_up falls is never taken.
+  logic [1:0]  port_up;
+
+  always_ff @(posedge clk) begin
+    if (rst) port_up <= '0;
+    else     port_up <= link_up;
+  end
+
   // A buffer waits for its port, or for either port once its own is down. The pick is registered and
   // checked again when it is taken. The two ports never pick one buffer: a port picks only while its own
   // link is up, and the other port picks the buffer only while that link is down. A copy goes first, and may
@@ -594,12 +603,12 @@ module nd_hub_flush
       queued_any[p]   = queued_any_q[p] && !(free_event && free_event_buffer == start_pick[p]) &&
                         (bstate[start_pick[p]] == B_QUEUED || bstate[start_pick[p]] == B_LOADING);
       chunk_loaded[p] = !(stream_active && stream_buffer == image_buffer[p]) || stream_index[6:5] > image_chunk[p];
-      abort[p]       = image_active[p] && !link_up[p] && !frame_started[p] &&
+      abort[p]       = image_active[p] && !port_up[p] && !frame_started[p] &&
                        (image_chunk[p] == 2'd0 || peer_restarted[p]);
       offer_taken[p] = send_state[p] == SEND_IDLE && !abort[p] && port_enable[p] && offer_valid[p];
       image_start[p] = send_state[p] == SEND_IDLE && port_enable[p] && !offer_valid[p] && !image_active[p] &&
                        queued_any[p];
-      fetch_want[p]  = send_state[p] == SEND_FRAME && (link_up[p] || frame_started[p]) && !fetch_done[p] &&
+      fetch_want[p]  = send_state[p] == SEND_FRAME && (port_up[p] || frame_started[p]) && !fetch_done[p] &&
                        2'(out_valid[p] && !take[p]) + 2'(spare_word_valid[p]) + 2'(read_valid_q[p]) < 2'd2;
       arriving[p]    = read_valid_q[p] && send_state[p] == SEND_FRAME;
     end
@@ -615,7 +624,6 @@ module nd_hub_flush
 
   always @* begin
     for (int p = 0; p < 2; p++) begin
-      blk_valid[p]         = out_valid[p] && (link_up[p] || (send_state[p] == SEND_FRAME && frame_started[p]));
       blk_type[8*p +: 8]   = (send_state[p] == SEND_FILL) ? MSG_FILL_REQUEST : MSG_FLUSH;
       blk_sub[2*p +: 2]    = (send_state[p] == SEND_FILL) ? 2'd0 : image_chunk[p];
       blk_tag[16*p +: 16]  = (send_state[p] == SEND_FILL) ? fill_tag[p] : {10'd0, image_tag[p]};
@@ -624,6 +632,52 @@ module nd_hub_flush
       blk_last[p]          = send_state[p] == SEND_FILL || send_left[p] == 6'd1;
       take[p]      = blk_valid[p] && blk_ready[p];
       image_end[p] = send_state[p] == SEND_FRAME && take[p] && blk_last[p] && image_chunk[p] == 2'd3;
+    end
+  end
+
+  // NEXT SENDER STATE
+  // blk_valid is registered from the output word, sender state and link_up that the next cycle will have.
+  logic [1:0] send_state_next [2];
+  logic [1:0] out_valid_next;
+  logic [1:0] frame_started_next;
+
+  always @* begin
+    for (int p = 0; p < 2; p++) begin
+      out_valid_next[p] = out_valid[p];
+      if (take[p] || !out_valid[p]) out_valid_next[p] = spare_word_valid[p] || arriving[p];
+      send_state_next[p] = send_state[p];
+      case (send_state[p])
+        SEND_IDLE: begin
+          if (offer_taken[p]) begin
+            send_state_next[p] = SEND_FILL;
+            out_valid_next[p]  = 1'b1;
+          end else if (!image_start[p] && image_active[p] && port_enable[p] && !abort[p] && chunk_loaded[p]) begin
+            send_state_next[p] = SEND_FRAME;
+          end
+        end
+        SEND_FILL: begin
+          if (take[p] || !port_up[p]) begin
+            send_state_next[p] = SEND_IDLE;
+            out_valid_next[p]  = 1'b0;
+          end
+        end
+        default: if (take[p] && blk_last[p]) send_state_next[p] = SEND_IDLE;
+      endcase
+      if (abort[p]) begin
+        send_state_next[p] = SEND_IDLE;
+        out_valid_next[p]  = 1'b0;
+      end
+      frame_started_next[p] = (send_state[p] == SEND_FRAME && take[p]) ? !blk_last[p] : frame_started[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) blk_valid <= '0;
+    else begin
+      for (int p = 0; p < 2; p++) begin
+        blk_valid[p] <= out_valid_next[p] &&
+                        (link_up[p] || (send_state_next[p] == SEND_FRAME && frame_started_next[p]));
+      end
     end
   end
 
@@ -738,7 +792,7 @@ module nd_hub_flush
             end
           end
           SEND_FILL: begin
-            if (take[p] || !link_up[p]) begin
+            if (take[p] || !port_up[p]) begin
               send_state[p] <= SEND_IDLE;
               out_valid[p]  <= 1'b0;
             end
@@ -893,5 +947,19 @@ module nd_hub_flush
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // REGISTERED VALID
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (rst === 1'b0 &&
+          blk_valid[p] !== (out_valid[p] && (port_up[p] || (send_state[p] == SEND_FRAME && frame_started[p]))))
+        $fatal(1, "%m: registered blk_valid of port %0d differs from the sender state", p);
+      if (rst === 1'b0 && take[p] === 1'b1 && !(send_state[p] == SEND_FRAME && frame_started[p]) &&
+          link_up[p] !== 1'b1)
+        $fatal(1, "%m: first word of a block message taken on port %0d while link_up is low", p);
+    end
+  end
+`endif
 
 endmodule

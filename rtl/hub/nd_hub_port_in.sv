@@ -131,12 +131,21 @@ module nd_hub_port_in
   assign arriving  = {decode(rx_type, rx_len), rx_tag, rx_sub, rx_data, rx_last};
   assign skid_next = (in_valid && !in_ready) && (skid_valid || accept);
 
-  // rx_ready is one flop, cleared by the reset itself so it is low from the first reset cycle. The hold
-  // rises only in reset and is seen a cycle late when it falls, which only delays the first beat.
+  // The hold comes from the ordering queues, which are placed apart from the port, so it is registered
+  // here and set by the reset. It rises only in reset, so seeing it a cycle late when it falls only delays
+  // the first beat.
+  logic hold_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) hold_q <= 1'b1;
+    else     hold_q <= hold;
+  end
+
+  // rx_ready is one flop, cleared by the reset itself so it is low from the first reset cycle.
   // verilator lint_off SYNCASYNCNET
   always_ff @(posedge clk or posedge rst) begin
     if (rst) rx_ready <= 1'b0;
-    else     rx_ready <= !skid_next && !hold;
+    else     rx_ready <= !skid_next && !hold_q;
   end
   // verilator lint_on SYNCASYNCNET
 
@@ -200,7 +209,7 @@ module nd_hub_port_in
   logic [2:0] act_mode;
 
   always @* begin
-    if (rst || hold) in_ready = 1'b0;
+    if (rst || hold_q) in_ready = 1'b0;
     else begin
       case (mode)
         MODE_FILL: in_ready = fill_ready;
@@ -225,9 +234,28 @@ module nd_hub_port_in
     end
   end
 
+  // The beat in the input register belongs to a FILL_DATA message. It is set as the beat is loaded, so the
+  // fill valid leaves flops only.
+  logic       in_fill;
+  logic       load_first;
+  logic [2:0] load_mode;
+  logic [BEAT_BITS-1:0] loading_beat;
+
+  always @* begin
+    loading_beat = skid_valid ? skid : arriving;
+    load_first   = in_valid ? in_last : first;
+    load_mode    = (in_valid && first) ? mode : mode_held;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!in_valid || in_ready) begin
+      in_fill <= load_first ? loading_beat[BEAT_BITS-1] && loading_beat[BEAT_BITS-5 -: 3] == MODE_FILL
+                            : load_mode == MODE_FILL;
+    end
+  end
+
   // FILL DATA goes on at once, since its shard's ready is part of the handshake
-  assign fill_valid = in_valid && (first ? in_length_ok && in_class == MODE_FILL : mode_held == MODE_FILL) &&
-                      !hold && !rst;
+  assign fill_valid = in_valid && in_fill && !hold_q && !rst;
   assign fill_first = first;
   assign fill_last  = in_last;
   assign fill_tag   = in_tag;
@@ -488,5 +516,16 @@ module nd_hub_port_in
 
   assign event_malformed = act_valid && act_malformed;
   assign event_overrun   = act_valid && act_overrun;
+
+`ifndef SYNTHESIS
+  // REGISTERED DECISIONS
+  always @(posedge clk) begin
+    if (rst === 1'b0 && hold === 1'b1 && hold_q === 1'b0)
+      $fatal(1, "%m: hold rose outside reset, but the registered hold is a cycle late");
+    if (rst === 1'b0 && in_valid === 1'b1 &&
+        in_fill !== (first ? in_length_ok && in_class == MODE_FILL : mode_held == MODE_FILL))
+      $fatal(1, "%m: registered fill flag differs from the message mode of the beat");
+  end
+`endif
 
 endmodule

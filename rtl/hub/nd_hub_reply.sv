@@ -108,7 +108,16 @@ module nd_hub_reply
   assign row_release        = out_state == OUT_BODY && take && rsp_last && out_frees;
   assign row_release_handle = {word[35:32], out_handle_low};
 
-  assign sending = started || link_up;
+  // The output sees link_up a cycle late, from a register, so that rsp_valid can be a flop. The link grants
+  // no message in its last up cycle, so a first word shown in the cycle after link_up falls is never taken.
+  logic port_up;
+
+  always_ff @(posedge clk) begin
+    if (rst) port_up <= 1'b0;
+    else     port_up <= link_up;
+  end
+
+  assign sending = started || port_up;
   assign take    = rsp_valid && rsp_ready;
   assign fetch   = out_state == OUT_BODY && sending && fetch_left != '0 &&
                    2'(word_valid && !take) + 2'(spare_valid) + 2'(fetch_pending) < 2'd2;
@@ -117,17 +126,42 @@ module nd_hub_reply
   assign queue_read_addr = (out_state == OUT_IDLE) ? commit_pointer[8:0] : fetch_pointer[8:0];
 
   always @* begin
-    rsp_valid = 1'b0;
     rsp_data  = word[31:0];
     rsp_last  = send_left == 6'd1;
-    if (out_state == OUT_BODY) begin
-      rsp_valid = sending && word_valid;
-    end else if (out_state == OUT_NOTICE) begin
-      rsp_valid = sending;
+    if (out_state == OUT_NOTICE) begin
       rsp_data  = !notice_word ? {24'd0, notice_up ? NOTICE_PORT_UP : NOTICE_CORE_RESET} :
                   notice_up ? {31'd0, notice_port} : {16'd0, session};
       rsp_last  = notice_word;
     end
+  end
+
+  // NEXT OUTPUT STATE
+  // rsp_valid is registered from the state, word and link_up that the next cycle will have.
+  logic [1:0] state_next;
+  logic       started_next;
+  logic       word_valid_next;
+
+  always @* begin
+    state_next = out_state;
+    case (out_state)
+      OUT_IDLE: begin
+        if (port_up && (notice_owed || port_up_owed != 2'b00)) state_next = OUT_NOTICE;
+        else if (port_up && publish_pointer != commit_pointer) state_next = OUT_HEADER;
+      end
+      OUT_HEADER: state_next = port_up ? OUT_BODY : OUT_IDLE;
+      OUT_BODY:   if (!sending || (take && rsp_last)) state_next = OUT_IDLE;
+      default:    if (!sending || (take && notice_word)) state_next = OUT_IDLE;
+    endcase
+    started_next    = take ? !rsp_last : started;
+    word_valid_next = word_valid;
+    if (out_state == OUT_IDLE) word_valid_next = 1'b0;
+    else if (out_state == OUT_BODY && (take || !word_valid)) word_valid_next = spare_valid || fetch_pending;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) rsp_valid <= 1'b0;
+    else     rsp_valid <= (started_next || link_up) &&
+                          ((state_next == OUT_BODY && word_valid_next) || state_next == OUT_NOTICE);
   end
 
   always_ff @(posedge clk) begin
@@ -160,7 +194,7 @@ module nd_hub_reply
         OUT_IDLE: begin
           word_valid  <= 1'b0;
           spare_valid <= 1'b0;
-          if (link_up && (notice_owed || port_up_owed != 2'b00)) begin
+          if (port_up && (notice_owed || port_up_owed != 2'b00)) begin
             out_state   <= OUT_NOTICE;
             rsp_type    <= MSG_NOTICE;
             rsp_sub     <= 2'd0;
@@ -169,7 +203,7 @@ module nd_hub_reply
             notice_word <= 1'b0;
             notice_up   <= !notice_owed;
             notice_port <= !port_up_owed[0];
-          end else if (link_up && publish_pointer != commit_pointer) begin
+          end else if (port_up && publish_pointer != commit_pointer) begin
             out_state <= OUT_HEADER;
           end
         end
@@ -183,7 +217,7 @@ module nd_hub_reply
           fetch_left    <= queue_read_data[21:16];
           send_left     <= queue_read_data[21:16];
           fetch_pointer <= commit_pointer + 10'd1;
-          out_state     <= link_up ? OUT_BODY : OUT_IDLE;
+          out_state     <= port_up ? OUT_BODY : OUT_IDLE;
         end
 
         OUT_BODY: begin
@@ -216,5 +250,16 @@ module nd_hub_reply
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // REGISTERED VALID
+  always @(posedge clk) begin
+    if (rst === 1'b0 &&
+        rsp_valid !== ((out_state == OUT_BODY && sending && word_valid) || (out_state == OUT_NOTICE && sending)))
+      $fatal(1, "%m: registered rsp_valid differs from the output state");
+    if (rst === 1'b0 && take === 1'b1 && !started && link_up !== 1'b1)
+      $fatal(1, "%m: first word of a reply taken while link_up is low");
+  end
+`endif
 
 endmodule

@@ -108,7 +108,17 @@ module tb_hub;
   logic [1:0]       notice_core_reset, notice_sent;
   logic [15:0]      event_pulse;
 
-  nd_hub dut (.*);
+  // LINK SIDE
+  // Like the link port, the ready is low while the link is down, except to finish a message whose first
+  // word was taken. The tests set port_rsp_ready and port_blk_ready as the link's willingness.
+  logic [1:0] rsp_mid, blk_mid;
+  logic [1:0] link_rsp_ready, link_blk_ready;
+  logic [1:0] link_up_before;
+
+  assign link_rsp_ready = port_rsp_ready & (link_up | rsp_mid);
+  assign link_blk_ready = port_blk_ready & (link_up | blk_mid);
+
+  nd_hub dut (.*, .port_rsp_ready(link_rsp_ready), .port_blk_ready(link_blk_ready));
 
   // HOST SIDE: SENDING
   logic [31:0] tx_words [2][32];
@@ -235,7 +245,7 @@ module tb_hub;
 
   always @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (port_rsp_valid[p] && port_rsp_ready[p]) begin
+      if (port_rsp_valid[p] && link_rsp_ready[p]) begin
         rsp_word[p][rsp_count[p]][rsp_index[p]] = port_rsp_data[32*p +: 32];
         rsp_index[p] = rsp_index[p] + 1;
         if (port_rsp_last[p]) begin
@@ -251,7 +261,7 @@ module tb_hub;
           rsp_index[p] = 0;
         end
       end
-      if (port_blk_valid[p] && port_blk_ready[p]) begin
+      if (port_blk_valid[p] && link_blk_ready[p]) begin
         blk_word[p][blk_count[p]][blk_index[p]] = port_blk_data[32*p +: 32];
         blk_index[p] = blk_index[p] + 1;
         if (port_blk_last[p]) begin
@@ -317,13 +327,20 @@ module tb_hub;
   logic [63:0] rsp_hold_data, blk_hold_data;
   logic [15:0] rsp_hold_type, blk_hold_type;
   logic [3:0]  req_hold_valid;
-  logic [1:0]  rsp_mid, blk_mid;
   logic [1023:0] req_hold_fp;
 
   always @(posedge clk) begin
     if (!rst) begin
       for (int p = 0; p < 2; p++) begin
-        if (!link_up[p] && ((port_rsp_valid[p] && !rsp_mid[p]) || (port_blk_valid[p] && !blk_mid[p]))) begin
+        // The hub sees link_up through a register, so a message not yet started may still be shown in the
+        // first cycle after link_up falls, but never later, and its first word is never taken while down.
+        if (!link_up[p] && !link_up_before[p] &&
+            ((port_rsp_valid[p] && !rsp_mid[p]) || (port_blk_valid[p] && !blk_mid[p]))) begin
+          violations++;
+          $display("VIOLATION %0d: port %0d offers a message while down", cycle, p);
+        end
+        if (!link_up[p] && ((port_rsp_valid[p] && link_rsp_ready[p] && !rsp_mid[p]) ||
+                            (port_blk_valid[p] && link_blk_ready[p] && !blk_mid[p]))) begin
           violations++;
           $display("VIOLATION %0d: port %0d starts a message while down", cycle, p);
         end
@@ -339,10 +356,10 @@ module tb_hub;
           violations++;
           $display("VIOLATION %0d: port %0d block beat changed before it was taken", cycle, p);
         end
-        if (port_rsp_valid[p] && port_rsp_ready[p]) rsp_mid[p] <= !port_rsp_last[p];
-        if (port_blk_valid[p] && port_blk_ready[p]) blk_mid[p] <= !port_blk_last[p];
-        rsp_hold_valid[p] <= port_rsp_valid[p] && !port_rsp_ready[p];
-        blk_hold_valid[p] <= port_blk_valid[p] && !port_blk_ready[p];
+        if (port_rsp_valid[p] && link_rsp_ready[p]) rsp_mid[p] <= !port_rsp_last[p];
+        if (port_blk_valid[p] && link_blk_ready[p]) blk_mid[p] <= !port_blk_last[p];
+        rsp_hold_valid[p] <= port_rsp_valid[p] && !link_rsp_ready[p];
+        blk_hold_valid[p] <= port_blk_valid[p] && !link_blk_ready[p];
       end
       for (int s = 0; s < 4; s++) begin
         if (req_hold_valid[s] && (!shard_req_valid[s] || shard_req_fp[256*s +: 256] != req_hold_fp[256*s +: 256])) begin
@@ -356,7 +373,9 @@ module tb_hub;
       blk_hold_data <= port_blk_data;
       blk_hold_type <= port_blk_type;
       req_hold_fp   <= shard_req_fp;
+      link_up_before <= link_up;
     end else begin
+      link_up_before <= link_up;
       rsp_hold_valid <= '0;
       blk_hold_valid <= '0;
       rsp_mid        <= '0;
