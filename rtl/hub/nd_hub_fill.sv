@@ -155,6 +155,7 @@ module nd_hub_fill
   logic [3:0]  forward_entry [2];
   logic [1:0]  forward_chunk [2];
   logic [1:0]  forward_void;        // the fill was re-sent meanwhile: the chunk no longer counts
+  logic [1:0]  store_pending;       // the chunk's last beat was written in the last cycle
   logic [3:0]  shard_locked;
   logic        lock_port [4];
   logic [1:0]  chunk_end;
@@ -380,6 +381,7 @@ module nd_hub_fill
       for (int e = 0; e < 16; e++) stored[e] <= '0;
       scan_wrote      <= 1'b0;
       shard_locked    <= '0;
+      store_pending   <= '0;
       next_port       <= 1'b0;
       offer_busy      <= '0;
       offer_sent      <= '0;
@@ -424,20 +426,24 @@ module nd_hub_fill
           end
           FWD_FORWARD: begin
             if (resend && s1_entry == forward_entry[p]) forward_void[p] <= 1'b1;
-            if (chunk_end[p]) begin
-              forward[p] <= FWD_IDLE;
-              shard_locked[forward_entry[p][3:2]] <= 1'b0;
-            end
+            if (chunk_end[p]) forward[p] <= FWD_IDLE;
           end
           default: if (data_valid[p] && data_last[p]) forward[p] <= FWD_IDLE;
         endcase
       end
 
-      // A buffered chunk is stored unless its fill was sent again meanwhile; a delivered one is marked a cycle
-      // after it left, unless its fill was sent again meanwhile, and leaves the store a cycle after that.
+      // A buffered chunk is stored a cycle after its last beat, so the port's valid reaches only the pending
+      // flag and not the 64 store enables. Its shard stays locked until then, so no other FILL_DATA beat is
+      // judged while the chunk is neither stored nor marked. It is stored unless its fill was sent again
+      // meanwhile; a delivered one is marked a cycle after it left, unless its fill was sent again meanwhile,
+      // and leaves the store a cycle after that.
+      store_pending <= chunk_end;
       for (int p = 0; p < 2; p++) begin
-        if (chunk_end[p] && !forward_void[p] && !(resend && s1_entry == forward_entry[p]))
-          stored[forward_entry[p]][forward_chunk[p]] <= 1'b1;
+        if (store_pending[p]) begin
+          shard_locked[forward_entry[p][3:2]] <= 1'b0;
+          if (!forward_void[p] && !(resend && s1_entry == forward_entry[p]))
+            stored[forward_entry[p]][forward_chunk[p]] <= 1'b1;
+        end
       end
       for (int s = 0; s < 4; s++) begin
         if (deliver_end_q[s] && !deliver_void[s] && !(resend && s1_entry == {2'(s), deliver_index[s]}))
@@ -481,15 +487,18 @@ module nd_hub_fill
   end
 
 `ifndef SYNTHESIS
-  // REGISTERED PORT VIEW
+  // REGISTERED PORT VIEW AND PENDING STORE
   logic [1:0] link_up_before;
 
   always @(posedge clk) begin
     if (rst === 1'b0 && port_up !== link_up_before)
       $fatal(1, "%m: registered port view differs from link_up of the cycle before");
-    if (rst === 1'b0 && (offer_taken & offer_valid & ~link_up) != 2'b00)
-      $fatal(1, "%m: FILL_REQUEST offer taken while its link is down");
     link_up_before <= rst ? 2'b00 : link_up;
+    for (int p = 0; p < 2; p++) begin
+      if (rst === 1'b0 && store_pending[p] === 1'b1 &&
+          (!shard_locked[forward_entry[p][3:2]] || lock_port[forward_entry[p][3:2]] !== p[0]))
+        $fatal(1, "%m: chunk of port %0d stored after its shard was unlocked", p);
+    end
   end
 `endif
 

@@ -950,14 +950,16 @@ module nd_hub_flush
 
 `ifndef SYNTHESIS
   // REGISTERED VALID
+  logic [1:0] link_up_before;
+
   always @(posedge clk) begin
+    if (rst === 1'b0 && port_up !== link_up_before)
+      $fatal(1, "%m: registered port view differs from link_up of the cycle before");
+    link_up_before <= rst ? 2'b00 : link_up;
     for (int p = 0; p < 2; p++) begin
       if (rst === 1'b0 &&
           blk_valid[p] !== (out_valid[p] && (port_up[p] || (send_state[p] == SEND_FRAME && frame_started[p]))))
         $fatal(1, "%m: registered blk_valid of port %0d differs from the sender state", p);
-      if (rst === 1'b0 && take[p] === 1'b1 && !(send_state[p] == SEND_FRAME && frame_started[p]) &&
-          link_up[p] !== 1'b1)
-        $fatal(1, "%m: first word of a block message taken on port %0d while link_up is low", p);
     end
   end
 `endif

@@ -126,6 +126,7 @@ module nd_hub_port_in
   logic [BEAT_BITS-1:0] arriving;
   logic                 accept;
   logic                 skid_next;
+  logic                 in_fill;       // the beat belongs to a FILL_DATA message
 
   assign accept    = rx_valid && rx_ready;
   assign arriving  = {decode(rx_type, rx_len), rx_tag, rx_sub, rx_data, rx_last};
@@ -208,16 +209,14 @@ module nd_hub_port_in
   logic act_valid;
   logic [2:0] act_mode;
 
+  // The ready leaves the room and session checks out, because a request or dereference is taken whether it
+  // is kept or dropped.
   always @* begin
-    if (rst || hold_q) in_ready = 1'b0;
-    else begin
-      case (mode)
-        MODE_FILL: in_ready = fill_ready;
-        MODE_ACK:  in_ready = !(first && (ack_valid || (act_valid && act_mode == MODE_ACK)));
-        MODE_REG:  in_ready = !(first && (reg_valid || (act_valid && act_mode == MODE_REG)));
-        default:   in_ready = 1'b1;
-      endcase
-    end
+    if (rst || hold_q)                                          in_ready = 1'b0;
+    else if (in_fill)                                           in_ready = fill_ready;
+    else if (first && in_length_ok && in_class == MODE_ACK)     in_ready = !(ack_valid || (act_valid && act_mode == MODE_ACK));
+    else if (first && in_length_ok && in_class == MODE_REG)     in_ready = !(reg_valid || (act_valid && act_mode == MODE_REG));
+    else                                                        in_ready = 1'b1;
   end
 
   assign beat = in_valid && in_ready;
@@ -236,7 +235,6 @@ module nd_hub_port_in
 
   // The beat in the input register belongs to a FILL_DATA message. It is set as the beat is loaded, so the
   // fill valid leaves flops only.
-  logic       in_fill;
   logic       load_first;
   logic [2:0] load_mode;
   logic [BEAT_BITS-1:0] loading_beat;

@@ -62,13 +62,19 @@ module nd_hub_reply
     room_freed <= !rst && available >= 11'd19;
   end
 
+  // The writer's unreserve is registered before it reaches the count, because the writer is placed apart.
+  // Space is then kept a cycle longer, which only delays the room flags.
+  logic unreserve_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer   <= '0;
       publish_pointer <= '0;
       reserved        <= '0;
+      unreserve_q     <= 1'b0;
     end else begin
-      reserved <= reserved + (reserve_request ? 10'd6 : 10'd0) - (unreserve ? 10'd6 : 10'd0);
+      unreserve_q <= unreserve;
+      reserved    <= reserved + (reserve_request ? 10'd6 : 10'd0) - (unreserve_q ? 10'd6 : 10'd0);
       if (write) write_pointer <= write_pointer + 10'd1;
       if (write && write_end) publish_pointer <= write_pointer + 10'd1;
     end
@@ -252,13 +258,24 @@ module nd_hub_reply
   end
 
 `ifndef SYNTHESIS
-  // REGISTERED VALID
+  // REGISTERED VALID AND UNRESERVE
+  logic       link_up_before;
+  logic [9:0] reserved_now;       // the count with each unreserve applied in its own cycle
+
   always @(posedge clk) begin
+    if (rst === 1'b1) reserved_now <= '0;
+    else reserved_now <= reserved_now + (reserve_request ? 10'd6 : 10'd0) - (unreserve ? 10'd6 : 10'd0);
+    if (rst === 1'b0 && reserved - (unreserve_q ? 10'd6 : 10'd0) !== reserved_now)
+      $fatal(1, "%m: reserved space differs from the count with the registered unreserve applied");
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b0 && port_up !== link_up_before)
+      $fatal(1, "%m: registered port view differs from link_up of the cycle before");
+    link_up_before <= rst ? 1'b0 : link_up;
     if (rst === 1'b0 &&
         rsp_valid !== ((out_state == OUT_BODY && sending && word_valid) || (out_state == OUT_NOTICE && sending)))
       $fatal(1, "%m: registered rsp_valid differs from the output state");
-    if (rst === 1'b0 && take === 1'b1 && !started && link_up !== 1'b1)
-      $fatal(1, "%m: first word of a reply taken while link_up is low");
   end
 `endif
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Hub unit test under Icarus and Verilator, then lint of the hub with slang, Verilator and Icarus.
+# Hub unit test under Icarus and Verilator, planted faults, then lint of the hub with slang, Verilator and Icarus.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 export TMPDIR=/tmp
@@ -56,6 +56,72 @@ for sim in $simulators; do
       done ;;
   esac
 done
+
+# PLANTED FAULTS
+# Each registered decision is checked in the RTL against the value it replaces, and each fault below must stop
+# the run with the message given. The faults build in their own folders, three at a time.
+run_fault() {
+  local name=$1 file=$2 from=$3 to=$4 expect=$5
+  local dir=$out/fault_$name
+  rm -rf "$dir"
+  mkdir -p "$dir/rtl" "$dir/tb/unit"
+  cp -r rtl/common rtl/hub "$dir/rtl/"
+  cp -r tb/unit/hub "$dir/tb/unit/"
+  if ! grep -qF -- "$from" "$dir/$file"; then
+    echo "fail fault $name (line not found)" > "$dir/result"
+    return
+  fi
+  python3 - "$dir/$file" "$from" "$to" <<'EOF'
+import sys
+path, old, new = sys.argv[1:4]
+text = open(path).read()
+open(path, "w").write(text.replace(old, new, 1))
+EOF
+  if ! (cd "$dir" && verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style -O2 -Itb/unit/hub \
+          --top-module tb_hub -Mdir obj $rtl $tb) > "$dir/build.log" 2>&1; then
+    echo "fail fault $name (does not build)" > "$dir/result"
+    return
+  fi
+  timeout 900 "$dir/obj/Vtb_hub" > "$dir/run.log" 2>&1
+  if grep -qF -- "$expect" "$dir/run.log"; then
+    echo "pass fault $name caught: $expect" > "$dir/result"
+  else
+    echo "fail fault $name not caught" > "$dir/result"
+  fi
+}
+
+if [ "${FAULTS:-1}" = 1 ]; then
+  run_fault hold_reset_value rtl/hub/nd_hub_port_in.sv \
+    "    if (rst) hold_q <= 1'b1;" "    if (rst) hold_q <= 1'b0;" "hold rose outside reset" &
+  run_fault fill_flag_mode rtl/hub/nd_hub_port_in.sv \
+    "    load_mode    = (in_valid && first) ? mode : mode_held;" "    load_mode    = mode_held;" \
+    "registered fill flag differs" &
+  run_fault fill_port_view rtl/hub/nd_hub_fill.sv \
+    "    else     port_up <= link_up;" "    else     port_up <= 2'b11;" "registered port view differs" &
+  wait
+  run_fault reply_valid_fetch rtl/hub/nd_hub_reply.sv \
+    "word_valid_next = spare_valid || fetch_pending;" "word_valid_next = spare_valid;" \
+    "registered rsp_valid differs" &
+  run_fault reply_port_view rtl/hub/nd_hub_reply.sv \
+    "    else     port_up <= link_up;" "    else     port_up <= 1'b1;" "registered port view differs" &
+  run_fault store_after_unlock rtl/hub/nd_hub_fill.sv \
+    "            if (chunk_end[p]) forward[p] <= FWD_IDLE;" \
+    "            if (chunk_end[p]) begin forward[p] <= FWD_IDLE; shard_locked[forward_entry[p][3:2]] <= 1'b0; end" \
+    "stored after its shard was unlocked" &
+  wait
+  run_fault unreserve_dropped rtl/hub/nd_hub_reply.sv \
+    "      unreserve_q <= unreserve;" "      unreserve_q <= 1'b0;" "reserved space differs" &
+  run_fault block_valid_fetch rtl/hub/nd_hub_flush.sv \
+    "out_valid_next[p] = spare_word_valid[p] || arriving[p];" "out_valid_next[p] = spare_word_valid[p];" \
+    "registered blk_valid" &
+  wait
+  for name in hold_reset_value fill_flag_mode fill_port_view reply_valid_fetch reply_port_view \
+              store_after_unlock unreserve_dropped block_valid_fetch; do
+    verdict=$(cat "$out/fault_$name/result" 2>/dev/null || echo "fail fault $name (no verdict)")
+    echo "$verdict"
+    if [ "${verdict%% *}" = pass ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+  done
+fi
 
 # LINT
 lint_ok=1

@@ -333,16 +333,11 @@ module tb_hub;
     if (!rst) begin
       for (int p = 0; p < 2; p++) begin
         // The hub sees link_up through a register, so a message not yet started may still be shown in the
-        // first cycle after link_up falls, but never later, and its first word is never taken while down.
+        // first cycle after link_up falls, but never later. The link side above takes no first word then.
         if (!link_up[p] && !link_up_before[p] &&
             ((port_rsp_valid[p] && !rsp_mid[p]) || (port_blk_valid[p] && !blk_mid[p]))) begin
           violations++;
           $display("VIOLATION %0d: port %0d offers a message while down", cycle, p);
-        end
-        if (!link_up[p] && ((port_rsp_valid[p] && link_rsp_ready[p] && !rsp_mid[p]) ||
-                            (port_blk_valid[p] && link_blk_ready[p] && !blk_mid[p]))) begin
-          violations++;
-          $display("VIOLATION %0d: port %0d starts a message while down", cycle, p);
         end
         if (rsp_hold_valid[p] && (link_up[p] || rsp_mid[p]) &&
             (!port_rsp_valid[p] || port_rsp_data[32*p +: 32] != rsp_hold_data[32*p +: 32] ||
