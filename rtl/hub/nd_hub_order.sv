@@ -691,7 +691,15 @@ module nd_hub_order
   assign row_read_addr = {row, reading ? read_step : 3'd0};
   // The claim is withdrawn a cycle before the engine gives up, because a pick made while it is still
   // offered is granted one cycle later and must find the engine waiting for it.
-  assign issue_want    = engine == E_CLAIM && claim_wait != 4'd15;
+  // The loader that reads issue_want sits apart from the queue, so it is a flop set from the engine's next
+  // state: a claim starts, goes on while it is not granted, and gives way at the sixteenth cycle.
+  always_ff @(posedge clk) begin
+    if (rst)                    issue_want <= 1'b0;
+    else if (engine == E_LOOK)  issue_want <= !(parked_scan && !lost_start && !clearing) && marker_due_q != '0;
+    else if (engine == E_CLAIM) issue_want <= !issue_grant && claim_wait < 4'd14;
+    else                        issue_want <= 1'b0;
+  end
+
   assign issue_row     = row;
   // The -1 carries the token of its LANDED in the token nibbles of words 0 to 3. Both tokens of the row are
   // read and then registered again, because synthesis puts the token tables in block RAM without an output
@@ -939,5 +947,13 @@ module nd_hub_order
     end
     word_data <= row_read_data;
   end
+
+`ifndef SYNTHESIS
+  // REGISTERED CLAIM
+  always @(posedge clk) begin
+    if (rst === 1'b0 && issue_want !== (engine == E_CLAIM && claim_wait != 4'd15))
+      $fatal(1, "%m: registered issue_want differs from the claim state");
+  end
+`endif
 
 endmodule

@@ -109,6 +109,10 @@ if [ "${FAULTS:-1}" = 1 ]; then
     "            if (chunk_end[p]) begin forward[p] <= FWD_IDLE; shard_locked[forward_entry[p][3:2]] <= 1'b0; end" \
     "stored after its shard was unlocked" &
   wait
+  run_fault claim_after_grant rtl/hub/nd_hub_order.sv \
+    "issue_want <= !issue_grant && claim_wait < 4'd14;" "issue_want <= claim_wait < 4'd14;" \
+    "registered issue_want differs" &
+  wait
   run_fault unreserve_dropped rtl/hub/nd_hub_reply.sv \
     "      unreserve_q <= unreserve;" "      unreserve_q <= 1'b0;" "reserved space differs" &
   run_fault block_valid_fetch rtl/hub/nd_hub_flush.sv \
@@ -116,7 +120,7 @@ if [ "${FAULTS:-1}" = 1 ]; then
     "registered blk_valid" &
   wait
   for name in hold_reset_value fill_flag_mode fill_port_view reply_valid_fetch reply_port_view \
-              store_after_unlock unreserve_dropped block_valid_fetch; do
+              store_after_unlock claim_after_grant unreserve_dropped block_valid_fetch; do
     verdict=$(cat "$out/fault_$name/result" 2>/dev/null || echo "fail fault $name (no verdict)")
     echo "$verdict"
     if [ "${verdict%% *}" = pass ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
