@@ -522,6 +522,7 @@ module nd_hub_order
   logic        scan_row_hit;
   logic        look_action;
   logic        result_state_q;
+  logic        result_state_take;   // the writer's state request is written in this cycle
 
   assign look_action = look_state == R_ERRORED || look_state == R_LOST || look_state == R_DECREMENTED;
 
@@ -564,7 +565,7 @@ module nd_hub_order
     state_write_row    = row;
     state_write_value  = message_write ? ((row_state == R_NEW) ? R_PARKED : R_IDLE) : engine_value;
     engine_write_ok    = 1'b0;
-    result_state_ready = 1'b0;
+    result_state_take  = 1'b0;
     if (clearing) begin
       state_write_row   = clear_row;
       state_write_value = R_IDLE;
@@ -577,7 +578,7 @@ module nd_hub_order
     end else if (engine_write || message_write) begin
       engine_write_ok   = 1'b1;
     end else if (result_state_q) begin
-      result_state_ready = 1'b1;
+      result_state_take  = 1'b1;
       state_write_row    = result_row;
       state_write_value  = result_error ? R_ERRORED : R_DECREMENTED;
     end else begin
@@ -585,11 +586,16 @@ module nd_hub_order
     end
   end
 
-  // The writer's state request is registered; a request taken is not repeated in the cycle after, when the
-  // writer is still leaving its state phase.
+  // The writer's state request is registered, and so is the answer, because the writer is placed apart. A
+  // request taken is not repeated in the two cycles after, while the writer is still leaving its state phase.
   always_ff @(posedge clk) begin
-    if (rst) result_state_q <= 1'b0;
-    else     result_state_q <= result_state && !(result_state_q && result_state_ready);
+    if (rst) begin
+      result_state_q     <= 1'b0;
+      result_state_ready <= 1'b0;
+    end else begin
+      result_state_q     <= result_state && !(result_state_q && result_state_take) && !result_state_ready;
+      result_state_ready <= result_state_take;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -949,8 +955,13 @@ module nd_hub_order
   end
 
 `ifndef SYNTHESIS
-  // REGISTERED CLAIM
+  // REGISTERED CLAIM AND STATE ANSWER
+  logic [1:0] state_taken_before;
+
   always @(posedge clk) begin
+    state_taken_before <= rst ? 2'b00 : {state_taken_before[0], result_state_take};
+    if (rst === 1'b0 && result_state_take === 1'b1 && state_taken_before != 2'b00)
+      $fatal(1, "%m: the writer's state request was written twice");
     if (rst === 1'b0 && issue_want !== (engine == E_CLAIM && claim_wait != 4'd15))
       $fatal(1, "%m: registered issue_want differs from the claim state");
   end

@@ -9,6 +9,7 @@ rtl="rtl/common/nd_pkg.sv rtl/common/nd_skid.sv rtl/hub/nd_hub_ram.sv rtl/hub/nd
      rtl/hub/nd_hub_writer.sv rtl/hub/nd_hub_reply.sv rtl/hub/nd_hub_fill.sv rtl/hub/nd_hub_flush.sv rtl/hub/nd_hub.sv"
 tb="tb/unit/hub/tb_hub.sv"
 simulators=${SIMULATORS:-"icarus verilator"}
+jobs=${JOBS:-4}
 passed=0
 failed=0
 
@@ -37,7 +38,7 @@ for sim in $simulators; do
       fi
       tally "$out/icarus.log" icarus ;;
     verilator)
-      if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -O2 -Itb/unit/hub --top-module tb_hub \
+      if verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -O2 -Itb/unit/hub --top-module tb_hub \
            -Mdir "$out/verilator" $rtl $tb > "$out/verilator_build.log" 2>&1; then
         timeout 900 "$out/verilator/Vtb_hub" > "$out/verilator.log" 2>&1
       else
@@ -59,7 +60,7 @@ done
 
 # PLANTED FAULTS
 # Each registered decision is checked in the RTL against the value it replaces, and each fault below must stop
-# the run with the message given. The faults build in their own folders, three at a time.
+# the run with the message given. The faults build in their own folders, JOBS at a time.
 run_fault() {
   local name=$1 file=$2 from=$3 to=$4 expect=$5
   local dir=$out/fault_$name
@@ -91,36 +92,47 @@ EOF
 }
 
 if [ "${FAULTS:-1}" = 1 ]; then
+  throttle() { while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do sleep 1; done; }
+  throttle
   run_fault hold_reset_value rtl/hub/nd_hub_port_in.sv \
     "    if (rst) hold_q <= 1'b1;" "    if (rst) hold_q <= 1'b0;" "hold rose outside reset" &
+  throttle
   run_fault fill_flag_mode rtl/hub/nd_hub_port_in.sv \
     "    load_mode    = (in_valid && first) ? mode : mode_held;" "    load_mode    = mode_held;" \
     "registered fill flag differs" &
+  throttle
   run_fault fill_port_view rtl/hub/nd_hub_fill.sv \
     "    else     port_up <= link_up;" "    else     port_up <= 2'b11;" "registered port view differs" &
-  wait
+  throttle
   run_fault reply_valid_fetch rtl/hub/nd_hub_reply.sv \
     "word_valid_next = spare_valid || fetch_pending;" "word_valid_next = spare_valid;" \
     "registered rsp_valid differs" &
+  throttle
   run_fault reply_port_view rtl/hub/nd_hub_reply.sv \
     "    else     port_up <= link_up;" "    else     port_up <= 1'b1;" "registered port view differs" &
+  throttle
   run_fault store_after_unlock rtl/hub/nd_hub_fill.sv \
     "            if (chunk_end[p]) forward[p] <= FWD_IDLE;" \
     "            if (chunk_end[p]) begin forward[p] <= FWD_IDLE; shard_locked[forward_entry[p][3:2]] <= 1'b0; end" \
     "stored after its shard was unlocked" &
-  wait
+  throttle
   run_fault claim_after_grant rtl/hub/nd_hub_order.sv \
     "issue_want <= !issue_grant && claim_wait < 4'd14;" "issue_want <= claim_wait < 4'd14;" \
     "registered issue_want differs" &
-  wait
+  throttle
+  run_fault state_answer_late rtl/hub/nd_hub_order.sv \
+    "&& !(result_state_q && result_state_take) && !result_state_ready;" "&& !(result_state_q && result_state_take);" \
+    "state request was written twice" &
+  throttle
   run_fault unreserve_dropped rtl/hub/nd_hub_reply.sv \
     "      unreserve_q <= unreserve;" "      unreserve_q <= 1'b0;" "reserved space differs" &
+  throttle
   run_fault block_valid_fetch rtl/hub/nd_hub_flush.sv \
     "out_valid_next[p] = spare_word_valid[p] || arriving[p];" "out_valid_next[p] = spare_word_valid[p];" \
     "registered blk_valid" &
   wait
   for name in hold_reset_value fill_flag_mode fill_port_view reply_valid_fetch reply_port_view \
-              store_after_unlock claim_after_grant unreserve_dropped block_valid_fetch; do
+              store_after_unlock claim_after_grant state_answer_late unreserve_dropped block_valid_fetch; do
     verdict=$(cat "$out/fault_$name/result" 2>/dev/null || echo "fail fault $name (no verdict)")
     echo "$verdict"
     if [ "${verdict%% *}" = pass ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
