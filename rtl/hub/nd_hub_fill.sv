@@ -208,10 +208,11 @@ module nd_hub_fill
 
   // The scanner and the offers see link_up a cycle late, from a register beside them, because the link ports
   // are placed at the edges. An offer is shown only while the registered view is up, so the scanner never
-  // takes back an offer in the cycle it is taken.
+  // takes back an offer in the cycle it is taken. The reply queues and the flush senders keep copies of the
+  // same register, and keep stops synthesis from merging them into one far from some of its loads.
   logic [1:0] port_up;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (rst) port_up <= '0;
     else     port_up <= link_up;
   end

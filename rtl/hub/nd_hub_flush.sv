@@ -567,7 +567,7 @@ module nd_hub_flush
   // no message in its last up cycle, so a first word shown in the cycle after link_up falls is never taken.
   logic [1:0]  port_up;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (rst) port_up <= '0;
     else     port_up <= link_up;
   end

@@ -137,7 +137,7 @@ module nd_hub_port_in
   // the first beat.
   logic hold_q;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (rst) hold_q <= 1'b1;
     else     hold_q <= hold;
   end

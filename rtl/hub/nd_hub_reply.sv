@@ -118,7 +118,7 @@ module nd_hub_reply
   // no message in its last up cycle, so a first word shown in the cycle after link_up falls is never taken.
   logic port_up;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (rst) port_up <= 1'b0;
     else     port_up <= link_up;
   end
