@@ -280,7 +280,7 @@ module nd_hub_writer
   // PIPELINE REGISTERS
   logic        i_valid;
   logic [4:0]  i_field;
-  logic [20:0] i_field_select;      // one bit per field
+  logic [20:0] i_field_select;      // one bit per field, decoded from the registered field
   logic [1:0]  i_op;
   logic [35:0] i_local;
   logic        i_end;
@@ -444,13 +444,16 @@ module nd_hub_writer
   // ISSUE REGISTERS, then the select stage
   always_ff @(posedge clk) begin
     i_field        <= issue_field;
-    i_field_select <= 21'd1 << issue_field;
     i_op           <= issue_op;
     i_local        <= issue_local;
     i_end          <= issue_end;
     i_last         <= issue_last;
     i_step         <= step;
   end
+
+  // The field is decoded after its register, because the recipe and control fields already take most of
+  // the issue cycle.
+  assign i_field_select = 21'd1 << i_field;
 
   always_ff @(posedge clk) begin
     if (rst) b_valid <= 1'b0;

@@ -127,12 +127,16 @@ if [ "${FAULTS:-1}" = 1 ]; then
   run_fault unreserve_dropped rtl/hub/nd_hub_reply.sv \
     "      unreserve_q <= unreserve;" "      unreserve_q <= 1'b0;" "reserved space differs" &
   throttle
+  run_fault block_port_view rtl/hub/nd_hub_flush.sv \
+    "    else     port_up <= link_up;" "    else     port_up <= 2'b11;" "registered port view differs" &
+  throttle
   run_fault block_valid_fetch rtl/hub/nd_hub_flush.sv \
     "out_valid_next[p] = spare_word_valid[p] || arriving[p];" "out_valid_next[p] = spare_word_valid[p];" \
     "registered blk_valid" &
   wait
   for name in hold_reset_value fill_flag_mode fill_port_view reply_valid_fetch reply_port_view \
-              store_after_unlock claim_after_grant state_answer_late unreserve_dropped block_valid_fetch; do
+              store_after_unlock claim_after_grant state_answer_late unreserve_dropped block_port_view \
+              block_valid_fetch; do
     verdict=$(cat "$out/fault_$name/result" 2>/dev/null || echo "fail fault $name (no verdict)")
     echo "$verdict"
     if [ "${verdict%% *}" = pass ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
