@@ -155,6 +155,7 @@ module nd_hub_fill
   logic [3:0]  forward_entry [2];
   logic [1:0]  forward_chunk [2];
   logic [1:0]  forward_void;        // the fill was re-sent meanwhile: the chunk no longer counts
+  logic [1:0]  store_pending;       // the chunk's last beat was written in the last cycle
   logic [3:0]  shard_locked;
   logic        lock_port [4];
   logic [1:0]  chunk_end;
@@ -205,20 +206,31 @@ module nd_hub_fill
   logic [1:0] offer_busy;
   logic [1:0] offer_sent;
 
+  // The scanner and the offers see link_up a cycle late, from a register beside them, because the link ports
+  // are placed at the edges. An offer is shown only while the registered view is up, so the scanner never
+  // takes back an offer in the cycle it is taken. The reply queues and the flush senders keep copies of the
+  // same register, and keep stops synthesis from merging them into one far from some of its loads.
+  logic [1:0] port_up;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst) port_up <= '0;
+    else     port_up <= link_up;
+  end
+
   assign scan_act    = s1_valid && !s1_forwarder && !clearing && !rst;
   assign scan_shard  = s1_entry[3:2];
-  assign chosen_port = (link_up == 2'b11) ? next_port : (link_up == 2'b10);
+  assign chosen_port = (port_up == 2'b11) ? next_port : (port_up == 2'b10);
 
   always @* begin
     allocate     = scan_act && s1_state == S_FREE && req_valid[scan_shard];
-    to_offer     = scan_act && s1_state == S_WAIT && link_up[s1_port_field] && !offer_busy[s1_port_field];
+    to_offer     = scan_act && s1_state == S_WAIT && port_up[s1_port_field] && !offer_busy[s1_port_field];
     offered_sent = scan_act && s1_state == S_OFFERED && offer_sent[s1_port_field];
-    offered_lost = scan_act && s1_state == S_OFFERED && !offer_sent[s1_port_field] && !link_up[s1_port_field];
+    offered_lost = scan_act && s1_state == S_OFFERED && !offer_sent[s1_port_field] && !port_up[s1_port_field];
     complete     = scan_act && s1_state == S_SENT && s1_complete && !fill_done_valid[scan_shard];
     // A fill whose four chunks are all in the hub is complete, although the shard may not have taken them yet,
     // so neither a time-out nor a lost port requests it again.
     resend       = scan_act && s1_state == S_SENT && !s1_arrived &&
-                   (!link_up[s1_port_field] || s1_expired);
+                   (!port_up[s1_port_field] || s1_expired);
     req_ready = '0;
     req_ready[scan_shard] = allocate;
   end
@@ -234,8 +246,8 @@ module nd_hub_fill
     else if (offered_sent) status_value = {S_SENT, s1_port_field};
     else if (offered_lost) status_value = {S_WAIT, s1_port_field};
     else if (complete)     status_value = {S_FREE, s1_port_field};
-    else if (resend)       status_value = {S_WAIT, link_up[!s1_port_field] ? !s1_port_field : s1_port_field};
-    else if (scan_act && s1_state == S_WAIT && !link_up[s1_port_field] && link_up[!s1_port_field])
+    else if (resend)       status_value = {S_WAIT, port_up[!s1_port_field] ? !s1_port_field : s1_port_field};
+    else if (scan_act && s1_state == S_WAIT && !port_up[s1_port_field] && port_up[!s1_port_field])
                            status_value = {S_WAIT, !s1_port_field};
     else                   status_write = 1'b0;
   end
@@ -261,7 +273,7 @@ module nd_hub_fill
 
   always @* begin
     for (int p = 0; p < 2; p++) begin
-      offer_valid[p]           = offer_busy[p] && !offer_sent[p] && link_up[p];
+      offer_valid[p]           = offer_busy[p] && !offer_sent[p] && port_up[p];
       offer_tag[16*p +: 16]    = offer_tag_held[p];
       offer_bucket[30*p +: 30] = offer_bucket_held[p];
     end
@@ -370,6 +382,7 @@ module nd_hub_fill
       for (int e = 0; e < 16; e++) stored[e] <= '0;
       scan_wrote      <= 1'b0;
       shard_locked    <= '0;
+      store_pending   <= '0;
       next_port       <= 1'b0;
       offer_busy      <= '0;
       offer_sent      <= '0;
@@ -414,20 +427,24 @@ module nd_hub_fill
           end
           FWD_FORWARD: begin
             if (resend && s1_entry == forward_entry[p]) forward_void[p] <= 1'b1;
-            if (chunk_end[p]) begin
-              forward[p] <= FWD_IDLE;
-              shard_locked[forward_entry[p][3:2]] <= 1'b0;
-            end
+            if (chunk_end[p]) forward[p] <= FWD_IDLE;
           end
           default: if (data_valid[p] && data_last[p]) forward[p] <= FWD_IDLE;
         endcase
       end
 
-      // A buffered chunk is stored unless its fill was sent again meanwhile; a delivered one is marked a cycle
-      // after it left, unless its fill was sent again meanwhile, and leaves the store a cycle after that.
+      // A buffered chunk is stored a cycle after its last beat, so the port's valid reaches only the pending
+      // flag and not the 64 store enables. Its shard stays locked until then, so no other FILL_DATA beat is
+      // judged while the chunk is neither stored nor marked. It is stored unless its fill was sent again
+      // meanwhile; a delivered one is marked a cycle after it left, unless its fill was sent again meanwhile,
+      // and leaves the store a cycle after that.
+      store_pending <= chunk_end;
       for (int p = 0; p < 2; p++) begin
-        if (chunk_end[p] && !forward_void[p] && !(resend && s1_entry == forward_entry[p]))
-          stored[forward_entry[p]][forward_chunk[p]] <= 1'b1;
+        if (store_pending[p]) begin
+          shard_locked[forward_entry[p][3:2]] <= 1'b0;
+          if (!forward_void[p] && !(resend && s1_entry == forward_entry[p]))
+            stored[forward_entry[p]][forward_chunk[p]] <= 1'b1;
+        end
       end
       for (int s = 0; s < 4; s++) begin
         if (deliver_end_q[s] && !deliver_void[s] && !(resend && s1_entry == {2'(s), deliver_index[s]}))
@@ -469,5 +486,21 @@ module nd_hub_fill
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // REGISTERED PORT VIEW AND PENDING STORE
+  logic [1:0] link_up_before;
+
+  always @(posedge clk) begin
+    if (rst === 1'b0 && port_up !== link_up_before)
+      $fatal(1, "%m: registered port view differs from link_up of the cycle before");
+    link_up_before <= rst ? 2'b00 : link_up;
+    for (int p = 0; p < 2; p++) begin
+      if (rst === 1'b0 && store_pending[p] === 1'b1 &&
+          (!shard_locked[forward_entry[p][3:2]] || lock_port[forward_entry[p][3:2]] !== p[0]))
+        $fatal(1, "%m: chunk of port %0d stored after its shard was unlocked", p);
+    end
+  end
+`endif
 
 endmodule
