@@ -490,6 +490,7 @@ module nd_shard_core #(
 
   logic        acc_start, acc_start_owner, acc_write, acc_room, acc_finish_bad;
   logic        acc_read_finish, acc_read_finish_owner, acc_write_finish, acc_write_finish_owner;
+  logic        acc_request_finish, acc_request_tag_finish;
   logic [8:0]  acc_start_tag, acc_fetch_tag, acc_read_tag;   // page buffer address of word 0
   logic [21:0] acc_address;
   logic [5:0]  acc_length;
@@ -531,6 +532,7 @@ module nd_shard_core #(
     .read_finish(acc_read_finish), .read_finish_owner(acc_read_finish_owner),
     .read_finish_uncorrectable(acc_finish_bad),
     .write_finish(acc_write_finish), .write_finish_owner(acc_write_finish_owner),
+    .request_finish(acc_request_finish), .request_tag_finish(acc_request_tag_finish),
     .fetch_active(acc_fetch_active), .fetch_valid(acc_fetch_valid), .fetch_owner(acc_fetch_owner),
     .fetch_tag(acc_fetch_tag),
     .fetch_index(acc_fetch_index), .fetch_data(acc_fetch_data),
@@ -610,9 +612,8 @@ module nd_shard_core #(
 
   // One sequencer never has a read and a write finishing in the same cycle, and only reads report errors.
   assign ahead_word       = acc_read_valid && !acc_read_owner && acc_read_tag[0];
-  assign ahead_acc_finish = acc_read_finish && !acc_read_finish_owner && acc_read_tag[0];
-  assign fg_acc_finish    = (acc_read_finish && !acc_read_finish_owner && !acc_read_tag[0]) ||
-                            (acc_write_finish && !acc_write_finish_owner);
+  assign ahead_acc_finish = acc_request_tag_finish;
+  assign fg_acc_finish    = acc_request_finish;
 
   // The background acts on its finishes a cycle late, to keep the access queue's return logic off its states and
   // enables. Its count in flight drops with the registered finish, so a finish always finds its access counted.
@@ -1029,16 +1030,16 @@ module nd_shard_core #(
     event_slot_q <= fg_slot_event ? fg_event_slot : bg_event_slot;
   end
 
-  // The wait-table key is registered, so its match arrives two cycles after the key is set. Both sequencers set
-  // their key in the directory request state, two cycles ahead of their decision.
-  logic [15:0] match_key_q;
-  always_ff @(posedge clk)
-    match_key_q <= ahead_state == A_DIR_REQ || ahead_state == A_DIR_W1 || ahead_state == A_EVAL ? ahead_key : op_key;
+  // The wait table registers its key compares, so its match arrives two cycles after the key is set. Both
+  // sequencers set their key in the directory request state, two cycles ahead of their decision.
+  logic [15:0] match_key_next;
+  assign match_key_next =
+    ahead_state == A_DIR_REQ || ahead_state == A_DIR_W1 || ahead_state == A_EVAL ? ahead_key : op_key;
 
   nd_shard_wait waits (
     .clk, .rst,
     .free_available(wait_free_available), .free_index(wait_free_index),
-    .match_key(match_key_q), .match_any(wait_match_any), .match_tail(wait_match_tail),
+    .match_key_next, .match_any(wait_match_any), .match_tail(wait_match_tail),
     .query_exclude_valid(op_replay), .query_exclude(op_index),
     .query_waiters_0(wait_waiters_0), .query_waiters_1(wait_waiters_1),
     .park_valid, .park_index, .park_new, .park_chain, .park_after(wait_match_tail),
@@ -1969,15 +1970,19 @@ module nd_shard_core #(
     for (int r = 0; r < RECORDS; r++) record_on_page_q[r] <= record_slot[r] == bg_slot;
 
   // Fingerprint bits 47:0 of each record, in distributed RAM, and their compare with the request, one record a
-  // cycle: read and registered, then compared. A match is at most ten cycles old when an insert uses it, and the
-  // request's page and fingerprint were set long before. Only another page's removal can reuse a record while the
-  // request holds its own, so a record taken for a removal drops its match, also the one still being compared.
+  // cycle: read and compared in four parts, which are registered and joined in the next cycle. A match is at most
+  // ten cycles old when an insert uses it, and the request's page and fingerprint were set long before. Only
+  // another page's removal can reuse a record while the request holds its own, so a record taken for a removal
+  // drops its match, also the one still being compared.
   logic [15:0]         record_print_high [RECORDS];
   logic [31:0]         record_print_low  [RECORDS];
   logic [2:0]          record_sweep, sweep_index;
   logic [47:0]         sweep_print;
+  logic [3:0]          sweep_equal;
   logic                sweep_slot_match, taken_q;
   logic [2:0]          taken_record_q;
+
+  assign sweep_print = {record_print_high[record_sweep], record_print_low[record_sweep]};
 
   always_ff @(posedge clk) begin
     if (bg_state == B_RM_COPY_WR && bg_copy == 4'd6) record_print_high[bg_record] <= buf_rdata_a[15:0];
@@ -1990,7 +1995,7 @@ module nd_shard_core #(
       record_match_q <= '0;
     end else begin
       record_sweep <= record_sweep + 1'b1;
-      record_match_q[sweep_index] <= sweep_slot_match && sweep_print == op_fp[47:0];
+      record_match_q[sweep_index] <= sweep_slot_match && &sweep_equal;
       if (taken_q) record_match_q[taken_record_q] <= 1'b0;
       if (bg_state == B_RM_TAG_WR) record_match_q[bg_record] <= 1'b0;
     end
@@ -1998,7 +2003,7 @@ module nd_shard_core #(
 
   always_ff @(posedge clk) begin
     sweep_index      <= record_sweep;
-    sweep_print      <= {record_print_high[record_sweep], record_print_low[record_sweep]};
+    for (int k = 0; k < 4; k++) sweep_equal[k] <= sweep_print[12 * k +: 12] == op_fp[12 * k +: 12];
     sweep_slot_match <= record_slot[record_sweep] == fg_slot;
     taken_q          <= !rst && bg_state == B_RM_TAG_WR;
     taken_record_q   <= bg_record;
@@ -2009,17 +2014,15 @@ module nd_shard_core #(
   assign image_free = image_busy != 2'b11;
   assign image_pick = image_busy[0] ? 1'b1 : 1'b0;
 
-  logic       rsd_found;
-  logic [3:0] rsd_index;
+  // A page has at most one unacknowledged flush, so at most one entry matches and its index is an OR of the hits.
+  logic [INFLIGHT-1:0] rsd_hits;
+  logic                rsd_found;
+  logic [3:0]          rsd_index;
   always_comb begin
-    rsd_found = 1'b0;
+    for (int i = 0; i < INFLIGHT; i++) rsd_hits[i] = infl_valid[i] && !infl_acked[i] && infl_slot[i] == resend_slot_q;
+    rsd_found = |rsd_hits;
     rsd_index = '0;
-    for (int i = 0; i < INFLIGHT; i++) begin
-      if (infl_valid[i] && !infl_acked[i] && infl_slot[i] == resend_slot_q) begin
-        rsd_found = 1'b1;
-        rsd_index = 4'(i);
-      end
-    end
+    for (int i = 0; i < INFLIGHT; i++) if (rsd_hits[i]) rsd_index = rsd_index | 4'(i);
   end
 
   // Choices of the idle sequencer come from registered copies of the table searches.
@@ -2172,17 +2175,19 @@ module nd_shard_core #(
   // Every background access carries the buffer address of its word 0 as its tag. The fetch address is put on the
   // port for the whole of a background write, not only when a word is wanted, to keep the fetch decision off the
   // address path. The background only waits for its writes, so it needs the port for nothing else meanwhile.
+  // A background tag is aligned to its access (a burst of 16 on a multiple of 16, a header on its page area, a
+  // single word at index 0), so the word index is ORed into the tag instead of added.
   always_comb begin
     buf_we     = bg_we;
     buf_addr_a = bg_addr;
     buf_wdata  = bg_wdata;
     if (acc_read_valid && acc_read_owner) begin
       buf_we     = 1'b1;
-      buf_addr_a = acc_read_tag + 9'(acc_read_index);
+      buf_addr_a = acc_read_tag | 9'(acc_read_index);
       buf_wdata  = acc_read_data;
     end else if (acc_fetch_active && acc_fetch_owner) begin
       buf_we     = 1'b0;
-      buf_addr_a = acc_fetch_tag + 9'(acc_fetch_index);
+      buf_addr_a = acc_fetch_tag | 9'(acc_fetch_index);
     end
   end
 
@@ -2585,6 +2590,14 @@ module nd_shard_core #(
     head_abandon_q <= abandon_valid && head_q[21:8] == abandon_slot;
     head_refill_q  <= fg_refill ? fg_slot == head_q[21:8] : refill_active && refill_slot == head_q[21:8];
   end
+
+  // Skip test of a rebuild claim, registered for B_RBD_CLAIM from the next values of its inputs. Between the re-send's
+  // page read and the claim, bg_infl and bg_slot hold still and infl_valid changes only in other background states.
+  // The acknowledged flag is set by a match and cleared only by the background, and a refill can start in any cycle.
+  logic rebuild_skip_q;
+  always_ff @(posedge clk)
+    rebuild_skip_q <= infl_acked[bg_infl] || (ack_match && ack_c_select[bg_infl]) || !infl_valid[bg_infl] ||
+                      (fg_refill ? fg_slot == bg_slot : refill_active && refill_slot == bg_slot);
 
   // Background state
   always_ff @(posedge clk) begin
@@ -2997,7 +3010,7 @@ module nd_shard_core #(
         // together, one version up, so an image never carries a last token without its count. A page being
         // refilled, or a flush acknowledged meanwhile, needs none.
         B_RBD_CLAIM: begin
-          if (infl_acked[bg_infl] || !infl_valid[bg_infl] || (refill_active && refill_slot == bg_slot)) begin
+          if (rebuild_skip_q) begin
             if (refill_active && refill_slot == bg_slot && infl_valid[bg_infl] && !infl_acked[bg_infl] &&
                 !refill_unsent && (refill_phase == REFILL_SAVE || refill_phase == REFILL_DROP)) begin
               refill_unsent <= 1'b1;
@@ -3319,6 +3332,12 @@ module nd_shard_core #(
   logic [INFLIGHT-1:0] fresh_infl_hits;
   always_comb for (int i = 0; i < INFLIGHT; i++) fresh_infl_hits[i] = infl_valid[i] && infl_slot[i] == fg_slot;
 
+  logic [3:0] rsd_index_search;
+  always_comb begin
+    rsd_index_search = '0;
+    for (int i = 0; i < INFLIGHT; i++) if (rsd_hits[i]) rsd_index_search = 4'(i);
+  end
+
   always @(posedge clk) begin
     if (rst === 1'b0 && bg_state == B_ENT_MOD && bg_keep_q !== bg_keep)
       $fatal(1, "%m: bg_keep_q differs from the keep decision in B_ENT_MOD");
@@ -3350,6 +3369,20 @@ module nd_shard_core #(
         (ack_c_equal !== (infl_version_ram[ack_c_index] == ack_c_version) ||
          {infl_tag[ack_c_index], infl_slot[ack_c_index][13:1], SHARD_BITS} !== ack_c_bucket))
       $fatal(1, "%m: registered acknowledgement compare differs from the in-flight table in its match cycle");
+    if (rst === 1'b0 && rsd_index !== rsd_index_search)
+      $fatal(1, "%m: re-send index from the OR of the hits differs from the search, two flushes of the slot open");
+    if (rst === 1'b0 && ((acc_read_valid && acc_read_owner && (acc_read_tag & 9'(acc_read_index)) != '0) ||
+                         (acc_fetch_valid && acc_fetch_owner && (acc_fetch_tag & 9'(acc_fetch_index)) != '0)))
+      $fatal(1, "%m: background buffer address from the OR of tag and index differs from their sum");
+    if (rst === 1'b0 && fg_state == F_INS_HDR_WAIT && fg_acc_finish)
+      for (int r = 0; r < RECORDS; r++)
+        if (record_state[r] != RECORD_FREE &&
+            record_match_q[r] !== (record_slot[r] == fg_slot &&
+                                   {record_print_high[r], record_print_low[r]} == op_fp[47:0]))
+          $fatal(1, "%m: registered match of record %0d differs from its page and fingerprint at the insert", r);
+    if (rst === 1'b0 && bg_state == B_RBD_CLAIM &&
+        rebuild_skip_q !== (infl_acked[bg_infl] || !infl_valid[bg_infl] || (refill_active && refill_slot == bg_slot)))
+      $fatal(1, "%m: registered rebuild skip differs from the in-flight table and the refill in B_RBD_CLAIM");
     if (rst === 1'b0 && bg_state == B_SNAP_HEAD &&
         (head_abandon_q !== (abandon_valid && head_q[21:8] == abandon_slot) ||
          head_refill_q !== (refill_active && head_q[21:8] == refill_slot)))

@@ -16,6 +16,8 @@ module nd_shard_access (
   output logic        read_finish_uncorrectable,
   output logic        write_finish,       // pulse, a write confirmed
   output logic        write_finish_owner,
+  output logic        request_finish,     // pulse, an access of owner 0 with tag bit 0 clear confirmed
+  output logic        request_tag_finish, // pulse, a read of owner 0 with tag bit 0 set confirmed
 
   output logic        fetch_active,       // a write is fetching its words, from flops
   output logic        fetch_valid,        // write data wanted on fetch_data the next cycle
@@ -178,6 +180,28 @@ module nd_shard_access (
     read_data  <= mem_rdata;
   end
 
+  // OWNER 0 FINISHES
+  // The finishes of owner 0 are also decoded from the next values of the finish, owner and tag, so the request
+  // sequencer acts on a flop.
+  logic read_last_ours, write_hit_owner;
+  assign read_last_ours = word_ours && mem_rdata_last;
+
+  always_comb begin
+    write_hit_owner = 1'b0;
+    for (int i = 0; i < 4; i++) if (done_hits[i]) write_hit_owner = entry_owner[i];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_finish     <= 1'b0;
+      request_tag_finish <= 1'b0;
+    end else begin
+      request_finish     <= (read_last_ours && !entry_owner[reading] && !entry_tag[reading][0]) ||
+                            (|done_hits && !write_hit_owner);
+      request_tag_finish <= read_last_ours && !entry_owner[reading] && entry_tag[reading][0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     read_finish  <= 1'b0;
     write_finish <= 1'b0;
@@ -272,5 +296,15 @@ module nd_shard_access (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // REGISTERED FINISHES
+  always @(posedge clk)
+    if (rst === 1'b0 &&
+        (request_finish !== ((read_finish && !read_finish_owner && !read_tag[0]) ||
+                             (write_finish && !write_finish_owner)) ||
+         request_tag_finish !== (read_finish && !read_finish_owner && read_tag[0])))
+      $fatal(1, "%m: registered finish of owner 0 differs from the finish, owner and tag");
+`endif
 
 endmodule

@@ -13,8 +13,8 @@ module nd_shard_wait #(
   // Page chain of a new request, and the waiters of the two slots of its set. The key is the set and the
   // low tag bits, so two buckets can share a chain, which only costs waiting. A request only ever waits
   // on a slot of its own set, so an entry keeps just the way of that slot.
-  input  logic [15:0] match_key,
-  output logic        match_any,          // registered, one cycle after match_key
+  input  logic [15:0] match_key_next,     // the key of the next cycle
+  output logic        match_any,          // registered, two cycles after match_key_next
   output logic [4:0]  match_tail,
 
   input  logic        query_exclude_valid,
@@ -89,14 +89,38 @@ module nd_shard_wait #(
       if (free_group_any[g]) free_index = {2'(g), free_group_index[g]};
   end
 
+  // KEY COMPARE
+  // Every entry compares its key with the next match key and registers the result, so the match below starts
+  // from flops instead of a key that fans out to all 32 compares. A key written in the same cycle is compared
+  // once, as park_key, and its entry takes that result.
+  logic [ENTRIES-1:0] set_equal_q, low_equal_q, parked_q, set_equal, low_equal;
+  logic               park_set_equal_q, park_low_equal_q;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      set_equal_q[i] <= key[i][15:3] == match_key_next[15:3];
+      low_equal_q[i] <= key[i][2:0] == match_key_next[2:0];
+      parked_q[i]    <= !rst && park_valid && park_new && park_index == 5'(i);
+    end
+    park_set_equal_q <= park_key[15:3] == match_key_next[15:3];
+    park_low_equal_q <= park_key[2:0] == match_key_next[2:0];
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      set_equal[i] = parked_q[i] ? park_set_equal_q : set_equal_q[i];
+      low_equal[i] = parked_q[i] ? park_low_equal_q : low_equal_q[i];
+    end
+  end
+
   // CHAIN TAIL
   // A key has one chain, so at most one tail matches and its index is an OR of the matching bits.
   logic [ENTRIES-1:0] tail_hit, set_hit, way_one, excluded;
   logic [4:0]         tail_index;
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      set_hit[i]  = valid[i] && key[i][15:3] == match_key[15:3];
-      tail_hit[i] = set_hit[i] && !has_next[i] && key[i][2:0] == match_key[2:0];
+      set_hit[i]  = valid[i] && set_equal[i];
+      tail_hit[i] = set_hit[i] && !has_next[i] && low_equal[i];
       way_one[i]  = way[i];
       // Misses waiting for a victim do not hold a page, or two of them could keep each other from a clean way.
       excluded[i] = kind[i] == WAIT_CHAIN || kind[i] == WAIT_VICTIM ||
@@ -198,5 +222,18 @@ module nd_shard_wait #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // REGISTERED KEY COMPARE
+  logic [15:0] match_key;
+  always_ff @(posedge clk) match_key <= match_key_next;
+
+  always @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++)
+      if (rst === 1'b0 && valid[i] &&
+          (set_equal[i] !== (key[i][15:3] == match_key[15:3]) || low_equal[i] !== (key[i][2:0] == match_key[2:0])))
+        $fatal(1, "%m: registered key compare of entry %0d differs from the key", i);
+  end
+`endif
 
 endmodule

@@ -121,6 +121,8 @@ run_test verilator_reinsert_before_freed "$build/obj/tb_verilator" +requests=300
 run_test verilator_confirm_before_read "$build/obj/tb_verilator" +requests=2000 +seed=7 +late=40
 # Copies of the acknowledgement of each flush being merged, so that some meet a chained version write.
 run_test verilator_ack_copy_at_version_write "$build/obj/tb_verilator" +requests=2000 +seed=8 +ackcopy=1
+# Acknowledgements let through while a re-send reads an unreadable snapshot slot, so the rebuild is skipped.
+run_test verilator_rebuild_skip_after_ack "$build/obj/tb_verilator" +requests=300 +seed=3 +rbdskip=1
 
 # PLANTED FAULTS
 # Each fault builds and runs in its own folder, side by side, and leaves its verdict in a file.
@@ -167,11 +169,33 @@ run_mutant finish_count_early rtl/shard/nd_shard.sv \
   "    else     bg_in_flight <= bg_in_flight + 2'(bg_acc_grant) - 2'(bg_acc_finish);" \
   "    else     bg_in_flight <= bg_in_flight + 2'(bg_acc_grant) - 2'((acc_read_finish && acc_read_finish_owner) || (acc_write_finish && acc_write_finish_owner));" &
 
+# Registered key compares of the wait table, registered finishes of the request sequencer, the registered rebuild
+# skip, the OR-joined re-send index and background buffer address, and the record compare in parts, each checked
+# by its assertion.
+run_mutant wait_key_compare_stale rtl/shard/nd_shard_wait.sv \
+  "      parked_q[i]    <= !rst && park_valid && park_new && park_index == 5'(i);" "      parked_q[i]    <= 1'b0;" &
+run_mutant request_finish_ignores_tag rtl/shard/nd_shard_access.sv \
+  "      request_finish     <= (read_last_ours && !entry_owner[reading] && !entry_tag[reading][0]) ||" \
+  "      request_finish     <= (read_last_ours && !entry_owner[reading]) ||" &
+run_mutant rebuild_skip_stale rtl/shard/nd_shard.sv \
+  "    rebuild_skip_q <= infl_acked[bg_infl] ||" "    rebuild_skip_q <= 1'b0 && infl_acked[bg_infl] ||" +rbdskip=1 &
+run_mutant resend_match_invalid rtl/shard/nd_shard.sv \
+  "rsd_hits[i] = infl_valid[i] && !infl_acked[i] && infl_slot[i] == resend_slot_q;" \
+  "rsd_hits[i] = !infl_acked[i] && infl_slot[i] == resend_slot_q;" &
+run_mutant sweep_compare_inverted rtl/shard/nd_shard.sv \
+  "sweep_equal[k] <= sweep_print[12 * k +: 12] == op_fp[12 * k +: 12];" \
+  "sweep_equal[k] <= sweep_print[12 * k +: 12] == ~op_fp[12 * k +: 12];" +reinsert=1 &
+run_mutant fill_tag_unaligned rtl/shard/nd_shard.sv \
+  "        bg_acc_tag     = FILL_AREA + {4'd0, bg_issued[0], 4'd0};" \
+  "        bg_acc_tag     = FILL_AREA + {4'd0, bg_issued[0], 4'd1};" &
+
 wait
 for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \
             fill_check_ignores_tags removal_without_flush resend_not_rebuilt refill_unbounded \
             lookup_waits_for_snapshot ahead_ignores_request_claim background_ignores_replay reinsert_keeps_freed \
-            keep_decision_stale copy_address_stale ack_compare_stale finish_count_early; do
+            keep_decision_stale copy_address_stale ack_compare_stale finish_count_early \
+            wait_key_compare_stale request_finish_ignores_tag rebuild_skip_stale resend_match_invalid \
+            fill_tag_unaligned sweep_compare_inverted; do
   verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
   result "${verdict#* }" "${verdict%% *}"
 done

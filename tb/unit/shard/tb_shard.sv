@@ -952,6 +952,54 @@ module tb_shard;
     check(!image_outstanding[b], "rebuilt flush never acknowledged");
   endtask
 
+  // REBUILD SKIPPED
+  // A re-send that finds its snapshot slot unreadable skips the rebuild when the flush was acknowledged during the
+  // slot read. The acknowledgement is let through once the re-send has started reading.
+  localparam logic [3:0] BG_RESEND = 4'd3;
+  int rebuild_skip_test, cover_rebuild_skip;
+
+  always @(posedge clk)
+    if (!rst && dut.core.rebuild_hold && !dut.core.bg_claim_valid &&
+        (dut.core.infl_acked[dut.core.bg_infl] || !dut.core.infl_valid[dut.core.bg_infl] ||
+         (dut.core.refill_active && dut.core.refill_slot == dut.core.bg_slot)))
+      cover_rebuild_skip++;
+
+  task automatic rebuild_skip_after_ack(input int b, input int rounds);
+    int rebuilt_before, skipped_before, n, resend_percent_before;
+    resend_percent_before = resend_percent;
+    resend_percent = 0;
+    for (int r = 0; r < rounds; r++) begin
+      issue(r % 2, SREQ_REFERENCE, b, 2);
+      wait_quiet(100000);
+      wait_durable(200000);
+      hold_acks = 1'b1;
+      issue(r % 2, SREQ_REFERENCE, b, 2);
+      wait_quiet(100000);
+      wait_image(b);
+      repeat (200) @(negedge clk);
+      rebuilt_before = cover_rebuilt;
+      skipped_before = cover_rebuild_skip;
+      memory.inject(int'(page_address(14'(slot_of[b]), 1'b1, 7'(5 + r))));
+      pending_resend.push_back(14'(slot_of[b]));
+      n = 0;
+      while (!(dut.core.bg_op == BG_RESEND && dut.core.bg_slot == 14'(slot_of[b]) && dut.core.bg_burst != 3'd0) &&
+             n < 20000) begin
+        @(negedge clk);
+        n++;
+      end
+      check(n < 20000, "re-send of the slot never started");
+      for (int i = 0; i < pending_ack_due.size(); i++) if (pending_ack_bucket[i] == b) pending_ack_due[i] = cycle;
+      hold_acks = 1'b0;
+      wait_quiet(100000);
+      wait_durable(400000);
+      repeat (3000) @(negedge clk);
+      check(cover_rebuild_skip == skipped_before + 1, "rebuild claim not skipped after the acknowledgement");
+      check(cover_rebuilt == rebuilt_before, "flush rebuilt after its acknowledgement");
+      check(!image_outstanding[b], "acknowledged flush still outstanding");
+    end
+    resend_percent = resend_percent_before;
+  endtask
+
   task automatic wait_image(input int b);
     int n;
     n = 0;
@@ -1312,6 +1360,8 @@ module tb_shard;
     if (!$value$plusargs("parked=%d", parked_test)) parked_test = 0;
     if (!$value$plusargs("reinsert=%d", reinsert_test)) reinsert_test = 0;
     if (!$value$plusargs("ackcopy=%d", ack_copy_test)) ack_copy_test = 0;
+    if (!$value$plusargs("rbdskip=%d", rebuild_skip_test)) rebuild_skip_test = 0;
+    cover_rebuild_skip = 0;
     cover_ack_copy = 0;
     cover_ack_version_write = 0;
     hold_acks = 1'b0;
@@ -1477,6 +1527,12 @@ module tb_shard;
     random_traffic(requests / 3, 12);
     wait_quiet(400000);
     wait_durable(400000);
+
+    // after the random phases, so that they run as without it
+    if (rebuild_skip_test) begin
+      $display("re-send from an unreadable snapshot slot after the flush was acknowledged");
+      rebuild_skip_after_ack(27, 4);
+    end
 
     // lookup latency with nothing else in the shard
     quiet_hit_best = 1000000;
