@@ -206,7 +206,9 @@ arrived, so these decisions are now taken from registers:
      - The test against the request sequencer's and the look-ahead's claims is registered. A claim state waits at
        least one cycle, and the test also excludes F_DIR_W1 (and A_DIR_W1), the cycle before a decision.
    * - wait-table key
-     - Registered, so the match comes two cycles after the directory request, which is when the decision uses it.
+     - Each entry compares its key with the key of the next cycle and registers the result, so the match comes two
+       cycles after the directory request, which is when the decision uses it. A key parked in the same cycle is
+       compared once as ``park_key``, and its entry takes that result in the next cycle.
    * - page-buffer port A during a background write
      - The fetch address is on the port for the whole write, not only in the cycles a word is wanted.
    * - entry compare and insert write
@@ -290,13 +292,36 @@ arrived, so these decisions are now taken from registers:
    * - background access finish
      - Registered, with its uncorrectable flag. The background's count of accesses in flight drops with the
        registered finish, so no state that waits for an empty count leaves before its last finish is seen.
+   * - request sequencer's access finish
+     - The access queue decodes the finishes of owner 0 (tag bit 0 clear for the sequencer, set for the
+       look-ahead's header read) from the next values of the finish, owner and tag, so both are flops. No cycle
+       is added.
+   * - rebuild claim skip
+     - ``rebuild_skip_q`` is registered for B_RBD_CLAIM from the next values of the acknowledged flag (set by a
+       match in that cycle), the valid flag and the refill compare (following ``fg_refill``). ``bg_infl`` and
+       ``bg_slot`` hold still from the re-send's page read to the claim.
+   * - re-send search
+     - A page has at most one unacknowledged flush, so the index of the matching in-flight entry is an OR of the
+       hits instead of a priority chain.
+   * - buffer address of a background access
+     - A background tag is aligned to its access (a burst of 16 on a multiple of 16, a header on its page area, a
+       single word at index 0), so the word index of a read or a write fetch is ORed into the tag instead of
+       added.
+   * - FREED record compare
+     - Bits 47:0 of the record read in a cycle are compared with the request in four parts of 12 bits, which are
+       registered and joined in the next cycle, when the match was set before. The request's fingerprint is
+       therefore taken a cycle earlier, which changes nothing at an insert, since it was set long before.
 
 Where a registered value is used a cycle or more after its inputs were taken, an assertion in the RTL (not
 synthesized) stops the simulation if the register differs from the value the logic it replaces would give in the
 state that uses it. This covers ``bg_keep_q``, the dirty head compares, the foreground in-flight entry,
 ``entry_base``, the count zero test, the copied words, the stepped copy addresses, the registered version compare
 of an acknowledgement (against the table and the entry's bucket in the match cycle) and the background finish
-(never seen with no access counted). The unit run plants these faults, and each is caught by its assertion:
+(never seen with no access counted). The fourth timing round adds assertions on the wait table's registered key
+compares, the request sequencer's registered finishes, the registered rebuild skip in B_RBD_CLAIM, the re-send index
+against the search it replaces, the background buffer address against the sum of tag and index, and every
+record's registered match against its page and fingerprint at an insert. The unit run plants these faults, and
+each is caught by its assertion:
 
 .. list-table::
    :header-rows: 1
@@ -312,12 +337,31 @@ of an acknowledgement (against the table and the entry's bucket in the match cyc
      - the table compared in a version-write cycle, run with copies of the acknowledgement (below)
    * - ``finish_count_early``
      - the count in flight dropped by the unregistered finish
+   * - ``wait_key_compare_stale``
+     - an entry parked in the cycle before keeps the compare of its old key
+   * - ``request_finish_ignores_tag``
+     - the look-ahead's header read also counts as a finish of the request sequencer
+   * - ``rebuild_skip_stale``
+     - ``rebuild_skip_q`` never set, run with the skipped rebuild (below)
+   * - ``resend_match_invalid``
+     - the re-send search also matches in-flight entries that are not valid
+   * - ``fill_tag_unaligned``
+     - the tag of a fill write one word off its burst boundary
+   * - ``sweep_compare_inverted``
+     - the record compare takes the request's fingerprint inverted, run with the re-insert (``+reinsert=1``)
 
 The version write meets an acknowledgement in its compare only when the SoC repeats the acknowledgement of a
 flush that is being merged into a chained removal. The unit run ``verilator_ack_copy_at_version_write``
 (``+ackcopy=1``) sends a copy of the acknowledgement of the flush being merged in every free cycle of the merge,
 and checks that some copy meets the version write (about 50 in 2,000 requests). Each copy must come back not
 merged.
+
+No random phase enters B_RBD_CLAIM with the claim skipped. The unit run ``verilator_rebuild_skip_after_ack``
+(``+rbdskip=1``) does so four times. It holds the acknowledgements, injects an uncorrectable word into the snapshot
+slot of a flush in flight, asks for its re-send, and lets the acknowledgement through once the slot read has begun.
+It checks that each claim is skipped, that no rebuilt flush follows and that the flush is merged. The fault
+``rebuild_skip_stale`` passes the unit run without ``+rbdskip=1``. A refill that starts, or an acknowledgement that
+matches, in the very cycle before the test is read is not reached by any run.
 
 Lookup latency
 --------------
@@ -337,7 +381,7 @@ The latency table of the specification gets no new cycle from this work:
 * The look-ahead hands a prepared request over in the sequencer's idle cycle, where a new request was taken
   before, so a lookup that waits behind another one gains its directory read, decision and tag compare, and a
   lookup on an idle shard does not use the look-ahead.
-* The wait-table key is registered, so its match comes two cycles after the directory request instead of one. The
+* The wait-table match is registered, so it comes two cycles after the directory request instead of one. The
   decision is two cycles after the directory request anyway, so no cycle is added.
 * The epoch and directory flags that were registered for timing are read a cycle earlier than before, from a
   record that does not change while the page is held.
@@ -370,6 +414,9 @@ The third timing round adds these cycles, none of them on the lookup path:
   background. A request access still waits behind at most two background accesses.
 * The table offsets, the stepped copy addresses and the request registers add none.
 
+The fourth timing round adds no cycle. Each registered value above is taken from the next values of its inputs,
+or joined a cycle later in place of the register it replaces.
+
 Weaknesses fixed
 ----------------
 
@@ -379,7 +426,7 @@ Fingerprint inserted again before its FREED
 A FREED record now keeps bits 47:0 of the removed fingerprint. When a REFERENCE inserts into a page, its
 fingerprint is compared with every record of that page, and a match frees the record, so no FREED is sent for a
 fingerprint that is in use again. The records' fingerprint bits sit in distributed RAM. One record per cycle is
-read into registers and compared with the request in the next cycle, so each match is at most ten cycles old when
+read and compared with the request in four parts, which are joined in the next cycle, so each match is at most ten cycles old when
 the insert's header write is confirmed, which is when it takes effect. The request's page and fingerprint are set
 long before, and a record taken for another page's removal drops its match, including the one being compared. A
 record whose FREED is being read out is checked again at its end. A FREED already handed to the port is not
