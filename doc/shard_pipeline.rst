@@ -343,8 +343,8 @@ each is caught by its assertion:
      - the look-ahead's header read also counts as a finish of the request sequencer
    * - ``rebuild_skip_stale``
      - ``rebuild_skip_q`` never set, run with the skipped rebuild (below)
-   * - ``resend_match_invalid``
-     - the re-send search also matches in-flight entries that are not valid
+   * - ``resend_index_off``
+     - the OR of the re-send hits one index too high
    * - ``fill_tag_unaligned``
      - the tag of a fill write one word off its burst boundary
    * - ``sweep_compare_inverted``

@@ -179,9 +179,9 @@ run_mutant request_finish_ignores_tag rtl/shard/nd_shard_access.sv \
   "      request_finish     <= (read_last_ours && !entry_owner[reading]) ||" &
 run_mutant rebuild_skip_stale rtl/shard/nd_shard.sv \
   "    rebuild_skip_q <= infl_acked[bg_infl] ||" "    rebuild_skip_q <= 1'b0 && infl_acked[bg_infl] ||" +rbdskip=1 &
-run_mutant resend_match_invalid rtl/shard/nd_shard.sv \
-  "rsd_hits[i] = infl_valid[i] && !infl_acked[i] && infl_slot[i] == resend_slot_q;" \
-  "rsd_hits[i] = !infl_acked[i] && infl_slot[i] == resend_slot_q;" &
+run_mutant resend_index_off rtl/shard/nd_shard.sv \
+  "    for (int i = 0; i < INFLIGHT; i++) if (rsd_hits[i]) rsd_index = rsd_index | 4'(i);" \
+  "    for (int i = 0; i < INFLIGHT; i++) if (rsd_hits[i]) rsd_index = rsd_index | 4'(i + 1);" &
 run_mutant sweep_compare_inverted rtl/shard/nd_shard.sv \
   "sweep_equal[k] <= sweep_print[12 * k +: 12] == op_fp[12 * k +: 12];" \
   "sweep_equal[k] <= sweep_print[12 * k +: 12] == ~op_fp[12 * k +: 12];" +reinsert=1 &
@@ -194,7 +194,7 @@ for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_
             fill_check_ignores_tags removal_without_flush resend_not_rebuilt refill_unbounded \
             lookup_waits_for_snapshot ahead_ignores_request_claim background_ignores_replay reinsert_keeps_freed \
             keep_decision_stale copy_address_stale ack_compare_stale finish_count_early \
-            wait_key_compare_stale request_finish_ignores_tag rebuild_skip_stale resend_match_invalid \
+            wait_key_compare_stale request_finish_ignores_tag rebuild_skip_stale resend_index_off \
             fill_tag_unaligned sweep_compare_inverted; do
   verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
   result "${verdict#* }" "${verdict%% *}"
