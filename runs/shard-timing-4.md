@@ -82,7 +82,7 @@ unit run's script that of 052bc57.
 | check | result |
 |---|---|
 | `scripts/lint.sh` | clean (slang, Verilator, Icarus) |
-| `tb/unit/shard/run.sh` | third run: 18 tests passed (lint, 2 Icarus, 13 Verilator), planted faults not finished when this was written |
+| `tb/unit/shard/run.sh` | 41 passed, 0 failed (3 lint, 2 Icarus and 13 Verilator runs, 23 planted faults), third run |
 | `JOBS=2 tb/unit/shard/review.sh` | 18 passed, 0 failed |
 | `OFFSETS="0 5 10 15" JOBS=2 tb/unit/shard_cases/run.sh` | 9 passed, 0 failed |
 | `JOBS=2 tb/top/run.sh ci` | 21 passed, 0 failed |
