@@ -143,6 +143,8 @@ run_test verilator_confirm_before_read "$build/obj/tb_verilator" +requests=2000 
 run_test verilator_ack_copy_at_version_write "$build/obj/tb_verilator" +requests=2000 +seed=8 +ackcopy=1
 run_test icarus_removal_page_words vvp -n "$build/tb_icarus" +requests=20 +seed=2 +removal=2
 run_test verilator_removal_page_words "$build/obj/tb_verilator" +requests=300 +seed=3 +removal=2
+# Acknowledgements let through while a re-send reads an unreadable snapshot slot, so the rebuild is skipped.
+run_test verilator_rebuild_skip_after_ack "$build/obj/tb_verilator" +requests=300 +seed=3 +rbdskip=1
 
 # KNOWN MISSES
 # The snapshot chained to a zero-count removal holds its page, so a lookup of another entry waits for all of it.
@@ -201,12 +203,33 @@ run_mutant removal_rewrites_session rtl/shard/nd_shard.sv \
   "bg_wdata = bg_op == OP_MERGE ? bg_map_word : {session, bg_epoch[5:0], bg_map_word[9:0]};" \
   "bg_wdata = {session, bg_epoch[5:0], bg_map_word[9:0]};" +removal=2 &
 
+# Registered key compares of the wait table, registered finishes of the request sequencer, the registered rebuild
+# skip, the OR-joined re-send index and background buffer address, and the record compare in parts, each checked
+# by its assertion.
+run_mutant wait_key_compare_stale rtl/shard/nd_shard_wait.sv \
+  "      parked_q[i]    <= !rst && park_valid && park_new && park_index == 5'(i);" "      parked_q[i]    <= 1'b0;" &
+run_mutant request_finish_ignores_tag rtl/shard/nd_shard_access.sv \
+  "      request_finish     <= (read_last_ours && !entry_owner[reading] && !entry_tag[reading][0]) ||" \
+  "      request_finish     <= (read_last_ours && !entry_owner[reading]) ||" &
+run_mutant rebuild_skip_stale rtl/shard/nd_shard.sv \
+  "    rebuild_skip_q <= infl_acked[bg_infl] ||" "    rebuild_skip_q <= 1'b0 && infl_acked[bg_infl] ||" +rbdskip=1 &
+run_mutant resend_index_off rtl/shard/nd_shard.sv \
+  "    for (int i = 0; i < INFLIGHT; i++) if (rsd_hits[i]) rsd_index = rsd_index | 4'(i);" \
+  "    for (int i = 0; i < INFLIGHT; i++) if (rsd_hits[i]) rsd_index = rsd_index | 4'(i + 1);" &
+run_mutant sweep_compare_inverted rtl/shard/nd_shard.sv \
+  "sweep_equal[k] <= sweep_print[12 * k +: 12] == op_fp[12 * k +: 12];" \
+  "sweep_equal[k] <= sweep_print[12 * k +: 12] == ~op_fp[12 * k +: 12];" +reinsert=1 &
+run_mutant fill_tag_unaligned rtl/shard/nd_shard.sv \
+  "        bg_acc_tag     = FILL_AREA + {4'd0, bg_issued[0], 4'd0};" \
+  "        bg_acc_tag     = FILL_AREA + {4'd0, bg_issued[0], 4'd1};" &
+
 wait
 for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \
             fill_check_ignores_tags removal_without_flush resend_not_rebuilt refill_unbounded \
             lookup_waits_for_snapshot ahead_ignores_request_claim background_ignores_replay reinsert_keeps_freed \
             keep_decision_stale copy_address_stale ack_compare_stale finish_count_early removal_keeps_tag \
-            removal_rewrites_session; do
+            removal_rewrites_session wait_key_compare_stale request_finish_ignores_tag rebuild_skip_stale \
+            resend_index_off fill_tag_unaligned sweep_compare_inverted; do
   verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
   result "${verdict#* }" "${verdict%% *}"
 done
