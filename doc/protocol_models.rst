@@ -124,7 +124,9 @@ order.
      - scheduler
      - busy taken and the delta words swept, then after the count read and write per entry the swept
        word written back with the in-flight part cleared, or freed when the pending part is zero, then
-       busy released, and an evicting way with nothing pending replaced
+       busy released, and an evicting way with nothing pending replaced. A merge that changes the count
+       of A keeps the page busy instead and chains a snapshot of it (count words read, then
+       SNAPSHOT_MOVE), which a LOOKUP may share as it shares any snapshot
    * - FILL_DONE
      - filler
      - after the fill write is confirmed, a filling way becomes clean
@@ -154,10 +156,16 @@ properties can see:
 
 The model also leaves out versions, sessions, re-sent flushes, the rebuild of an unreadable snapshot
 slot and fill tags (the message model has the first four), the links and the per-host order of
-releases, SDRAM timing and the lookup's channel reservation, inserts and zero-count removal, the entry
+releases, SDRAM timing and the lookup's channel reservation, inserts, the entry map and FREED, the entry
 match against the header tags, ECC, more than one directory set, and two requests overlapping in the
 engine. The scheduler and the filler may overlap, which the RTL never does, so the model checks more
 orders than the RTL can take.
+
+Zero-count removal is modelled only as far as it holds the page: a merge that changes the count of A stands for
+one that takes a count to zero, and it chains a snapshot under its claim once its count writes are confirmed.
+The chained snapshot reads the merged counts from the live page, where the RTL takes them from the page it read
+for the merge, which holds the same words by then. With the -1 on A, the count of A never reaches zero in this
+script, so the stand-in is needed. The chain is left out on an evicting way.
 
 Properties
 ----------
@@ -212,8 +220,8 @@ includes. Cover statements make a run fail unless it reaches the cases that matt
 acknowledgement and a stale fill on their way, a replayed frame, a change sent again after a core
 reset, FREED, a change added while a flush is in flight, a closed epoch held back by a pending
 change, a full delta set, an evicting page, a lookup that finds its page busy, a bypassed delta
-word, two background accesses in flight, a lookup that shares its page with a snapshot, and a merge
-write carried out but not confirmed.
+word, two background accesses in flight, a lookup that shares its page with a snapshot, a lookup
+that shares its page with a chained snapshot, and a merge write carried out but not confirmed.
 
 Liveness (every state can reach the end of the run) was tried on the message model. After exploring
 the states in 77 s, rumur proved about 4,000 liveness states per second against 8.4 million, so we
@@ -360,6 +368,11 @@ of two errors.
      - a merge claims a page that a LOOKUP shares with its snapshot
      - lookup answered a wrong count
      - merge_waits_for_lookup
+   * - chain_shared_from_merge_claim
+     - a LOOKUP shares a merge that will chain a snapshot from the merge's claim on, not from the chain's
+       start
+     - lookup answered a wrong count
+     - none yet
 
 Rules for the specification
 ---------------------------

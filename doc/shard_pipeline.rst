@@ -119,6 +119,29 @@ so the live page and the sum of every key's parts are the same before, during an
 uncorrectable word on such a page leaves the refill to the snapshot, which reads the same words, and is replayed
 after it.
 
+The snapshot chained to a removal (``OP_CHAIN``) is shared the same way (``bg_shareable``). We checked in the RTL
+that nothing in it touches the live page or a key's sum:
+
+* The merge's live writes end in B_RM_WRITE, which moves on to the chain only when the background has no access
+  in flight and no finish waiting, so every live word is confirmed before ``bg_op`` becomes ``OP_CHAIN``.
+* In the chain, B_ENT_MOD writes each key with the pending part moved into the in-flight part (the same
+  ``bg_delta_pend_new`` and ``bg_delta_infl_new`` as a snapshot), B_CNT_RD to B_CNT_WR and B_HDR_WR1 and B_HDR_WR2
+  change only the image area, and B_PAGE_WR addresses the snapshot slot for ``OP_CHAIN``.
+* B_CHAIN_UP, B_CHAIN_DOWN and B_CHAIN_END change epoch counts, the in-flight record and the FREED records, none
+  of which a lookup reads.
+
+A chained snapshot has read its page before it starts, so a lookup that meets an uncorrectable word during the
+chain does not start a refill, since the background holds the page. It parks, is woken when the chain ends and
+starts the refill on its replay. The chain may end between the lookup's registered refill test and its
+directory write, because the chain ends without the directory lock. The lookup then parks in the cycle of the
+chain's wake-up or earlier, and the wait table matches that event too.
+
+The requests that parked on the page during the merge are woken as the chain starts (B_CHAIN_WAKE raises the slot
+event that B_EVENT raises at the end). The wait table replays only the head of a page's chain of waiters. A
+lookup at the head shares the page, and when it retires the next request becomes the head. The first change
+replayed finds the page held by the background, parks again at the head and waits for the end of the chain
+together with everything behind it. No request therefore overtakes an earlier one of its page.
+
 * Same page, two requests. They are applied one at a time in arrival order, because the request sequencer serves
   one request at a time, a request to a page with waiters queues behind them, and the look-ahead never takes a
   page that the current request holds or that has waiters.
@@ -181,13 +204,26 @@ A merge writes only what it changes:
    distributed RAM, and nothing is written.
 3. One-word reads of the count word of every entry with a nonzero in-flight part.
 4. New counts are formed in the image area. When a count becomes 0 with a pending part of 0, the merge starts
-   again as the whole-page merge, which removes the entry and chains the removal snapshot. Nothing was written yet.
+   again as the whole-page merge below. Nothing was written yet.
 5. One-word writes of the changed count words and of word 1 (the acknowledged version).
 6. Commit: every entry found in step 2 is written with its in-flight part cleared (freed when its pending part is
    also 0), then epochs, directory state and the in-flight record as before.
 
 A merge after a single change therefore moves 11 words (8 header, one count read, one count write, the version)
-instead of 256. A removal deferred because every FREED record was in use now waits for a merge that changes the
+instead of 256.
+
+The whole-page merge reads the page into the image area, clears each in-flight part as it adds it to the count
+there, and removes every entry at count 0 with nothing pending (map bit and tag cleared in the image, ten words
+copied to a FREED record). It then writes to the live page only what changed, in B_MRG_WRITE and B_RM_WRITE:
+
+* the count words of the entries with a nonzero in-flight part (``mrg_need``, one word each),
+* word 1, and word 2 with it as one two-word write when an entry was removed,
+* the tag word of each removed entry, once for two removed entries that share it (``mrg_removed``).
+
+When every one of these writes is confirmed, the merge becomes the chained snapshot (``OP_CHAIN``), which builds
+the removal's flush from the image area and writes it to the snapshot slot. A removal of one entry after one
+change writes 4 live words where it wrote 128, and the page is held from the claim to the end of the chain as
+before, but lookups may read it from the start of the chain. A removal deferred because every FREED record was in use now waits for a merge that changes the
 entry's count, since the partial merge does not look at counts it does not change.
 
 Registered decisions
@@ -312,6 +348,22 @@ of an acknowledgement (against the table and the entry's bucket in the match cyc
      - the table compared in a version-write cycle, run with copies of the acknowledgement (below)
    * - ``finish_count_early``
      - the count in flight dropped by the unregistered finish
+   * - ``removed_tag_unrecorded``
+     - ``mrg_removed`` never set, so no tag word is written
+   * - ``removal_header_one_word``
+     - word 1 written alone, without word 2
+   * - ``removal_tag_misplaced``
+     - B_RM_WRITE addresses the tag word of the wrong entry pair
+   * - ``chain_before_live_writes``
+     - the chain and its wake-up start before the last tag write is confirmed
+   * - ``lookup_shares_merge``
+     - a lookup may share a merge as well (run with ``+parked=1``)
+
+The last five are caught by three assertions added with the removal's one-word writes. When a whole-page merge
+leaves B_MRG_WRITE or B_RM_WRITE, every word of the image area that differs from the page read must have been
+written to the live page (a simulation shadow of the image area and of the live words written). While the
+background and a request hold one page, nothing may write that live page, the background operation must be a
+snapshot or chain and the request a lookup. B_CHAIN_WAKE must find no background access in flight.
 
 The version write meets an acknowledgement in its compare only when the SoC repeats the acknowledgement of a
 flush that is being merged into a chained removal. The unit run ``verilator_ack_copy_at_version_write``

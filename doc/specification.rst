@@ -142,8 +142,21 @@ page's directory way into the busy state for its whole duration, bursts included
 arrival order behind the access in progress, so each access sees the page and its deltas either before or after
 another access, never in between. Accesses to different pages interleave freely, burst by burst.
 
-A LOOKUP is the one exception: it may read a page while the page's snapshot is taken. The snapshot writes neither
-the live page nor the sum of any entry's delta parts, so the lookup sees the same count at every point of it.
+A LOOKUP is the one exception: it may read a page while the page's snapshot is taken, and also while the snapshot
+that a zero-count removal chains to its merge is taken. Neither writes the live page or the sum of any entry's
+delta parts, so the lookup sees the same count at every point of it:
+
+* A snapshot reads the live page, builds its image in the shard and writes it to the snapshot slot. For every key
+  it moves the pending part into the in-flight part in one write of the count-delta table, under the table's lock,
+  so the sum of the two parts is the same before and after.
+* A chained snapshot starts only after every live-page write of its merge has been confirmed by the controller.
+  It builds its image from the page that the merge read, writes only the snapshot slot and moves the parts as a
+  snapshot does. A lookup that reads the page during the chain therefore sees the merged page and the merged
+  deltas, which is what it would see after the chain.
+
+The requests that waited for the page during the merge are replayed when the chain starts. Only the oldest
+waiting request of a page is replayed, so lookups take the page in arrival order, and the first waiting request
+that is not a LOOKUP waits again until the chain ends, together with every request behind it.
 
 When the background finishes with a page, the requests that waited for it get it before the background may take
 any page again. A lookup therefore waits for at most one background operation of its page.
@@ -164,8 +177,8 @@ leaves it in the input register, and it is then served from the start as before.
 because it never takes a page that a request ahead of it holds or waits for.
 
 After an SDRAM channel reset the shard sends every unconfirmed access again, in the original order. A merge writes
-only the count words it changes and word 1, unless it removes an entry, in which case it rewrites the page. The
-shard pipeline note gives the details and the cases it was checked against.
+only the words it changes: the count words, word 1 and, when it removes an entry, word 2 and the entry's tag word.
+The shard pipeline note gives the details and the cases it was checked against.
 
 A shard applies the requests of one page in the order it accepted them. For one host and one shard that is the
 order in which the host's messages crossed the link, because the dispatcher keeps one queue per port and shard.
@@ -432,7 +445,9 @@ Zero-count removal
 
 When a merge leaves an entry in use with live count 0 and both delta parts 0, the merge removes it (entry map bit
 and tag cleared, other words left as they are) and, in the same page access, takes a snapshot and sends it as a
-flush. After that flush is acknowledged the FPGA sends FREED(fp, extent) on every live port, once per removal.
+flush. The merge reads the whole page for that snapshot, but it writes to the live page only the words it
+changes (word 1, word 2, the changed count words and the removed entry's tag word). A LOOKUP may read the page
+while the snapshot is written (serialization). After that flush is acknowledged the FPGA sends FREED(fp, extent) on every live port, once per removal.
 A later REFERENCE to the fingerprint inserts a new entry. A REFERENCE that inserts the fingerprint again before
 the removal flush is acknowledged cancels the FREED, so FREED is sent only while the entry is still absent. Once
 sent, FREED can still cross such a REFERENCE on the other link (SoC obligations).
@@ -633,9 +648,9 @@ after 19 us.
 
 The shard's background takes a re-send after incoming fill data, a fill's check, a refill step, a FREED read and
 a merge, so more work than one snapshot ahead of it delays the copy of its shard by the difference. So does a
-merge that removes an entry, which writes the whole page and then snapshots it again under the same claim, and a
+merge that removes an entry, which reads the whole page and then snapshots it again under the same claim, and a
 snapshot that waits to claim a page that requests keep busy. In the port-loss tests such a merge held the
-background for 9.1 us and such a claim for more than 7 us. These are known limits of the shard.
+background for 9.1 us, when it still wrote the whole page back, and such a claim for more than 7 us. These are known limits of the shard.
 
 The surviving port's reply stream (every message in the host's pool 2) is bounded as follows. A lookup of a
 cached page is answered within 4 us, and PARKED needs no shard access, so it is never later than that. We call
@@ -940,6 +955,11 @@ change there are 50,000 flushes and 50,000 merges per second.
      - 18
      - 3.6
      - 1.8 (35 each)
+   * - removal, on top of its merge: page read, word 2 and tag word written, chained snapshot write
+     - 12,500
+     - 258
+     - 12.9
+     - 4.1 (330 each)
    * - refresh
      - 64,100
      - 0
@@ -948,11 +968,16 @@ change there are 50,000 flushes and 50,000 merges per second.
    * - Total
      -
      -
-     - 89.7
-     - 31.6
+     - 102.6
+     - 35.7
 
-The channel is busy 31.6 million of 125 million cycles, 25%. The requirement's budget is about 170 MB/s per
-channel against 350 MB/s usable at 70% efficiency, and we keep it as the requirement. Our 89.7 MB/s is lower
+A removal follows at most one in four merges, because only the -1 of a DEREFERENCE (12,500 per second) can take a
+count to zero. Its page read and snapshot write take what a flush takes, and word 2 and the tag word add about
+six cycles to its merge's writes. It used to write back all 128 words of the page as well, which would add 6.4
+MB/s and 2.0 million cycles.
+
+The channel is busy 35.7 million of 125 million cycles, 29%. The requirement's budget is about 170 MB/s per
+channel against 350 MB/s usable at 70% efficiency, and we keep it as the requirement. Our 102.6 MB/s is lower
 because a lookup reads the header and one candidate entry (20 words) where the requirement's figure assumes whole
 pages: 250,000 page reads of 512 bytes are 128 MB/s, plus 12.8 MB/s of fills and the flush traffic, which comes
 to roughly the requirement's 170 MB/s. Either figure is within the 350 MB/s usable.

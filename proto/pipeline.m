@@ -121,6 +121,7 @@ var
   kept: array[Entry] of Kept;             -- merge sweep registers
   image: array[Entry] of Count;           -- snapshot being built
   merged: array[Entry] of Count;          -- count words read by a merge
+  chained: boolean;                       -- the merge chains a snapshot, undefined when no merge or chain runs
 
   -- fills
   fill_page: Page;
@@ -700,6 +701,7 @@ begin
     d[w].busy := false;
     dir_written := true;
     drop_busy(w, SCHEDULER);
+    undefine chained;
     undefine job;
     undefine job_page;
     undefine job_way;
@@ -718,6 +720,9 @@ begin
     dir_written := true;
     job_way := w;
     sweep_page(w, x.page, t);
+    -- The model has no entry map, so a merge that changes the count of the first entry of P stands for one that
+    -- takes a count to zero and removes the entry.
+    chained := x.page = 0 & kept[0].way < DWAYS & kept[0].inflight != 0;
 
   -- count words are written by now, the in-flight parts are cleared from the kept words
   case MERGE_COMMIT:
@@ -751,6 +756,18 @@ begin
     undefine merged;
     d[w].flushing := false;
     undefine d[w].inflight_epoch;
+
+    -- A removal snapshots the merged page under the same claim, and a LOOKUP may read the page from here on.
+    if chained & !d[w].evicting then
+      dir_written := true;
+      job := SNAPSHOT_START;
+      undefine job_next;
+      undefine job_entry;
+      job_sdram := READS_DUE;
+      queue_job_access();
+      return;
+    end;
+    undefine chained;
     d[w].busy := false;
     drop_busy(w, SCHEDULER);
     if d[w].evicting & !d[w].dirty then
@@ -1245,6 +1262,7 @@ begin
   undefine kept;
   undefine image;
   undefine merged;
+  undefine chained;
 
   undefine fill_page;
   undefine fill_way;
@@ -1403,6 +1421,15 @@ cover "two background accesses in flight"
 
 cover "lookup reads a page during its snapshot"
   !isundefined(shared_way);
+
+function chain_shared(): boolean;
+begin
+  if isundefined(shared_way) | isundefined(chained) then return false; end;
+  return chained;
+end;
+
+cover "lookup reads a page during the snapshot chained to a merge"
+  chain_shared();
 
 cover "merge write carried out but not confirmed"
   executed > 0 & queue[0].owner = SCHEDULER & queue[0].write;

@@ -32,6 +32,7 @@ merge_drops_busy@pipeline@live counts and delta parts hold every applied change 
 reset_takes_write_as_done@pipeline@live counts and delta parts hold every applied change once@/^rule "SDRAM channel resets"$/,/^end;$/{s/^  executed > 0$/  executed < queued \& queue[executed].write \& queue[executed].owner = SCHEDULER/;s/^  executed := 0;$/  executed := executed + 1;/}
 lookup_shares_merge@pipeline@lookup answered a wrong count@s/^          if is_lookup(x.req) \& snapshot_holds(w) then$/          if is_lookup(x.req) \& owner[w] = SCHEDULER then/
 merge_ignores_lookup@pipeline@lookup answered a wrong count@s/^    if d\[w\].busy | shared(w) then$/    if d[w].busy then/
+chain_shared_from_merge_claim@pipeline@lookup answered a wrong count@s/^          if is_lookup(x.req) \& snapshot_holds(w) then$/          if is_lookup(x.req) \& (snapshot_holds(w) | (owner[w] = SCHEDULER \& !isundefined(chained))) then/
 EOF
 
 # BUILD

@@ -1059,7 +1059,7 @@ module nd_shard_core #(
 
   // CLAIMS
   // A page belongs to at most one of the request sequencer and the background sequencer at a time, except
-  // that a lookup may share it with a snapshot.
+  // that a lookup may share it with a snapshot or the snapshot chained to a removal.
   typedef enum logic [3:0] {
     OP_SNAPSHOT, OP_MERGE, OP_CHAIN, OP_RESEND, OP_CHECK, OP_DROP, OP_RESTORE, OP_SAVE, OP_REBUILD
   } bg_op_t;
@@ -1067,6 +1067,9 @@ module nd_shard_core #(
   logic        fg_claim_valid, bg_claim_valid;
   logic [13:0] fg_claim_slot, bg_claim_slot;
   bg_op_t      bg_op;
+  logic        bg_shareable;
+
+  assign bg_shareable = bg_op == OP_SNAPSHOT || bg_op == OP_CHAIN;
 
   // REFILL AFTER AN UNCORRECTABLE ERROR
   localparam logic [2:0] REFILL_SAVE = 3'd0;   // save the old last-token words
@@ -1230,10 +1233,10 @@ module nd_shard_core #(
     end else if (op_replay && failed_same) begin
       decision = D_FAIL;
     end else if (hit_any) begin
-      // A snapshot writes neither the live page nor the sum of a key's parts, so a lookup may read the page
-      // while it runs.
+      // A snapshot, chained or not, writes neither the live page nor the sum of a key's parts, so a lookup may
+      // read the page while it runs.
       if ((hit_state == WAY_CLEAN || hit_state == WAY_DIRTY || hit_state == WAY_FLUSHING) &&
-          (!(hit_way ? bg_on_1 : bg_on_0) || (op_kind == SREQ_LOOKUP && bg_op == OP_SNAPSHOT)))
+          (!(hit_way ? bg_on_1 : bg_on_0) || (op_kind == SREQ_LOOKUP && bg_shareable)))
         decision = D_CLAIM;
     end else begin
       // victim: an invalid way, then a clean one, then the named way if it only has to be flushed
@@ -1414,7 +1417,8 @@ module nd_shard_core #(
                             !fg_infl_pend;
   // A lookup that shares its page with a snapshot leaves the refill to the snapshot, which reads the same words.
   // The test is registered in F_ECC_W1. Both refill starts hold the directory lock and a shared snapshot ends
-  // under it too, so neither input changes before F_ECC_MOD.
+  // under it too, so neither input changes before F_ECC_MOD. A chained snapshot has read its page already and
+  // may end in between. The lookup then parks, is woken by that end and starts the refill when replayed.
   logic fg_refill_q;
   always_ff @(posedge clk) fg_refill_q <= !refill_active && !(bg_claim_valid && bg_claim_slot == fg_slot);
   assign fg_refill        = fg_state == F_ECC_MOD && fg_refill_q;
@@ -1819,7 +1823,7 @@ module nd_shard_core #(
                             ahead_hit_state == WAY_FLUSHING) &&
                            !(fg_claim_valid && fg_claim_slot == {ahead_set, ahead_way}) &&
                            (!(bg_claim_valid && bg_claim_slot == {ahead_set, ahead_way}) ||
-                            (req_kind == SREQ_LOOKUP && bg_op == OP_SNAPSHOT));
+                            (req_kind == SREQ_LOOKUP && bg_shareable));
   assign ahead_take      = ahead_state == A_ACT && ahead_claim_q && !wait_match_any;
   assign ahead_dir_req   = ahead_state == A_DIR_REQ || ahead_state == A_DIR_W1 || ahead_state == A_EVAL ||
                            ahead_state == A_ACT;
@@ -1893,12 +1897,12 @@ module nd_shard_core #(
     B_MRG_START, B_MRG_CLAIM, B_RSD_START,
     B_MRG_HDR, B_MRG_MAP_RD, B_MRG_MAP_WAIT, B_MRG_MAP, B_MRG_ENT, B_MRG_ENT_REQ, B_MRG_ENT_W1, B_MRG_ENT_W2,
     B_MRG_ENT_MOD, B_MRG_CNT, B_MRG_ADD, B_MRG_ADD_RD, B_MRG_ADD_WAIT, B_MRG_ADD_SUM, B_MRG_ADD_WR,
-    B_MRG_VERSION, B_MRG_WRITE, B_MRG_COMMIT,
+    B_MRG_VERSION, B_MRG_WRITE, B_RM_WRITE, B_MRG_COMMIT,
     B_PAGE_RD, B_HDR_RD1, B_HDR_RD2, B_HDR_CAP, B_HDR_LAND,
     B_ENT_NEXT, B_ENT_REQ, B_ENT_W1, B_ENT_W2, B_ENT_MOD, B_CNT_RD, B_CNT_WAIT, B_CNT_ADD, B_CNT_WR,
     B_RM_TAG_RD, B_RM_TAG_WAIT, B_RM_TAG_WR, B_RM_COPY_RD, B_RM_COPY_WAIT, B_RM_COPY_WR,
     B_TOK_RD, B_TOK_WAIT, B_TOK_WR, B_HDR_WR1, B_HDR_WR2, B_PAGE_WR,
-    B_EPOCH_UP, B_EPOCH_DOWN, B_DROP_END, B_CHAIN_UP, B_CHAIN_DOWN, B_CHAIN_END,
+    B_EPOCH_UP, B_EPOCH_DOWN, B_DROP_END, B_CHAIN_WAKE, B_CHAIN_UP, B_CHAIN_DOWN, B_CHAIN_END,
     B_END_DIR_REQ, B_END_DIR_W1, B_END_DIR_MOD, B_ABORT_REQ, B_ABORT_W1, B_ABORT_MOD,
     B_RF_SAVE, B_RF_SAVE_WAIT, B_RF_FILL, B_FREED_RD, B_EVENT, B_RBD_CLAIM, B_RBD_END, B_GIVE_UP, B_ABANDON
   } bg_state_t;
@@ -1914,6 +1918,8 @@ module nd_shard_core #(
   // A merge looks its entries up first and writes only the count words that change, then the delta entries.
   logic [9:0]         mrg_hit, mrg_need;
   logic               mrg_whole;                 // a count reaches zero, so the whole-page merge runs
+  logic [9:0]         mrg_removed;               // entries removed, whose tag words go to the live page
+  logic               removed_word;
 
   logic [2:0]  bg_burst;                       // bursts confirmed
   logic [3:0]  bg_issued;                      // bursts queued
@@ -1957,6 +1963,10 @@ module nd_shard_core #(
     if (bg_state == B_MRG_ENT_MOD) mrg_record[bg_entry] <= {delta_hit_way, delta_pending, delta_in_flight};
 
   assign {mrg_way, mrg_pend, mrg_amount} = mrg_record[bg_entry];
+
+  // Two entries share a tag word, which is written once.
+  assign removed_word = bg_issued < 4'd10 && mrg_removed[bg_issued] &&
+                        !(bg_issued[0] && mrg_removed[bg_issued - 1'b1]);
 
   assign resend_ready = !resend_pending;
   assign chk_bucket   = {bg_tag, bg_slot[13:1], SHARD_BITS};
@@ -2155,8 +2165,15 @@ module nd_shard_core #(
         bg_acc_req     = bg_issued == 4'd10 || (bg_issued < 4'd10 && mrg_need[bg_issued]);
         bg_acc_write   = 1'b1;
         bg_acc_address = page_address(bg_slot, 1'b0, bg_issued == 4'd10 ? 7'd1 : entry_word(bg_issued, 4'd10));
-        bg_acc_length  = 6'd1;
+        bg_acc_length  = bg_issued == 4'd10 && bg_removed ? 6'd2 : 6'd1;
         bg_acc_tag     = {bg_area, bg_issued == 4'd10 ? 7'd1 : entry_word(bg_issued, 4'd10)};
+      end
+      B_RM_WRITE: begin
+        bg_acc_req     = bg_issued != 4'd10 && removed_word;
+        bg_acc_write   = 1'b1;
+        bg_acc_address = page_address(bg_slot, 1'b0, tag_word(bg_issued));
+        bg_acc_length  = 6'd1;
+        bg_acc_tag     = {bg_area, tag_word(bg_issued)};
       end
       B_RF_SAVE: begin
         bg_acc_req     = 1'b1;
@@ -2554,7 +2571,7 @@ module nd_shard_core #(
   assign infl_read_index       = bg_infl;
   assign infl_resend_index     = rsd_index_q;
 
-  assign bg_slot_event = bg_state == B_EVENT && !fg_slot_event;
+  assign bg_slot_event = (bg_state == B_EVENT || bg_state == B_CHAIN_WAKE) && !fg_slot_event;
   assign rebuild_hold  = bg_state == B_RBD_CLAIM || (bg_op == OP_REBUILD && bg_claim_valid);
   assign rebuild_index = bg_infl;
   // Registered. The refetch record and the fill slot do not change between the check's directory read and its write.
@@ -2857,6 +2874,7 @@ module nd_shard_core #(
           mrg_hit   <= '0;
           mrg_need  <= '0;
           mrg_whole <= 1'b0;
+          mrg_removed <= '0;
           bg_state  <= B_MRG_HDR;
         end
 
@@ -2933,9 +2951,31 @@ module nd_shard_core #(
           if (bg_issued == 4'd11 && bg_in_flight == 2'd0 && !bg_acc_finish) begin
             bg_issued <= '0;
             bg_entry  <= '0;
-            bg_state  <= B_MRG_COMMIT;
+            // The whole-page merge cleared its in-flight parts as it went.
+            if (!mrg_whole)      bg_state <= B_MRG_COMMIT;
+            else if (bg_removed) bg_state <= B_RM_WRITE;
+            else                 bg_state <= B_EPOCH_UP;
           end
         end
+
+        // tag words of the removed entries, then the chained snapshot
+        // Every live word is confirmed before the chain starts, because a lookup may read the page during it.
+        B_RM_WRITE: begin
+          if (bg_issued != 4'd10 && (bg_acc_grant || !removed_word)) bg_issued <= bg_issued + 1'b1;
+          if (bg_issued == 4'd10 && !bg_acc_finish && bg_in_flight == 2'd0) begin
+            bg_issued <= '0;
+            bg_op      <= OP_CHAIN;
+            bg_version <= bg_version + 1'b1;
+            bg_epoch   <= bg_pend ? infl_pend_epoch_read : open_epoch;
+            bg_counted <= bg_pend;
+            bg_state   <= B_CHAIN_WAKE;
+          end
+        end
+
+        // The requests parked on the page during the merge are woken as the chain starts. Only the head of the
+        // page's wait chain is replayed, so lookups share the page in arrival order up to the first change, which
+        // parks again until the chain ends.
+        B_CHAIN_WAKE: if (!fg_slot_event) bg_state <= B_ENT_NEXT;
 
         // the in-flight parts are cleared, and an entry with nothing pending is freed
         B_MRG_COMMIT: if (delta_owner == OWN_BG) begin
@@ -3141,6 +3181,7 @@ module nd_shard_core #(
         B_RM_TAG_WAIT: bg_state <= B_RM_TAG_WR;
         B_RM_TAG_WR: begin
           bg_map_word[5'(bg_entry)] <= 1'b0;
+          mrg_removed[bg_entry] <= 1'b1;
           bg_removed <= 1'b1;
           bg_copy    <= '0;
           copy_source <= entry_base;
@@ -3167,11 +3208,12 @@ module nd_shard_core #(
           bg_state <= B_ENT_NEXT;
         end
 
+        // The merge writes only the words it changed to the live page, one by one.
         B_HDR_WR1: begin
-          if (bg_op == OP_MERGE && !bg_removed) bg_state <= B_PAGE_WR;
+          if (bg_op == OP_MERGE && !bg_removed) bg_state <= B_MRG_WRITE;
           else                                  bg_state <= B_HDR_WR2;
         end
-        B_HDR_WR2: bg_state <= B_PAGE_WR;
+        B_HDR_WR2: bg_state <= bg_op == OP_MERGE ? B_MRG_WRITE : B_PAGE_WR;
 
         // page write in bursts
         B_PAGE_WR: begin
@@ -3181,17 +3223,6 @@ module nd_shard_core #(
             if (bg_burst == 3'd7) begin
               bg_issued <= '0;
               case (bg_op)
-                OP_MERGE: begin
-                  if (bg_removed) begin
-                    // The removal goes out at once as a new snapshot, taken in the same page access.
-                    bg_op      <= OP_CHAIN;
-                    bg_version <= bg_version + 1'b1;
-                    bg_epoch   <= bg_pend ? infl_pend_epoch_read : open_epoch;
-                    bg_counted <= bg_pend;
-                    bg_entry   <= '0;
-                    bg_state   <= B_ENT_NEXT;
-                  end else bg_state <= B_EPOCH_UP;
-                end
                 OP_CHAIN:   bg_state <= B_CHAIN_UP;
                 OP_REBUILD: bg_state <= B_RBD_END;
                 OP_RESTORE: bg_state <= B_END_DIR_REQ;
@@ -3354,6 +3385,52 @@ module nd_shard_core #(
         (head_abandon_q !== (abandon_valid && head_q[21:8] == abandon_slot) ||
          head_refill_q !== (refill_active && head_q[21:8] == refill_slot)))
       $fatal(1, "%m: registered head compare differs from the page state in B_SNAP_HEAD");
+  end
+
+  // LIVE WRITES OF A WHOLE-PAGE MERGE
+  // The image area is shadowed from the page read on. When the merge's one-word writes end, every word of the
+  // image that differs from the page read must have been written to the live page.
+  logic [31:0]  merge_read  [128];
+  logic [31:0]  merge_image [128];
+  logic [127:0] merge_written;
+  bg_state_t    bg_state_last;
+  logic [6:0]   merge_read_word;
+
+  assign merge_read_word = acc_read_tag[6:0] + 7'(acc_read_index);
+
+  always @(posedge clk) begin
+    bg_state_last <= bg_state;
+    if (bg_op == OP_MERGE && buf_we && buf_addr_a[8:7] == bg_area) merge_image[buf_addr_a[6:0]] <= buf_wdata;
+    if (bg_op == OP_MERGE && bg_state == B_PAGE_RD && acc_read_valid && acc_read_owner)
+      merge_read[merge_read_word] <= acc_read_data;
+    if (bg_op == OP_MERGE && bg_state == B_HDR_RD1) merge_written <= '0;
+    if (bg_acc_grant && bg_acc_write && !bg_acc_address[21])
+      for (int w = 0; w < 32; w++) if (w < int'(bg_acc_length)) merge_written[bg_acc_address[6:0] + 7'(w)] <= 1'b1;
+    if (rst === 1'b0 && mrg_whole && bg_state != bg_state_last && bg_state != B_RM_WRITE &&
+        (bg_state_last == B_MRG_WRITE || bg_state_last == B_RM_WRITE))
+      for (int w = 0; w < 128; w++)
+        if (merge_image[w] !== merge_read[w] && !merge_written[w])
+          $fatal(1, "%m: live word %0d differs from the merged image after the merge's writes", w);
+  end
+
+  // SHARED PAGE
+  // A lookup shares its page only with a snapshot or a chained snapshot, and nothing writes the live page then.
+  logic        shared_page;
+  logic [14:0] shared_page_base;
+
+  assign shared_page = bg_claim_valid && ((fg_claim_valid && fg_claim_slot == bg_claim_slot) ||
+                                          (ahead_claim_valid && ahead_slot == bg_claim_slot));
+  assign shared_page_base = 15'(page_address(bg_claim_slot, 1'b0, 7'd0) >> 7);
+
+  always @(posedge clk) begin
+    if (rst === 1'b0 && shared_page && acc_start && acc_write && acc_address[21:7] == shared_page_base)
+      $fatal(1, "%m: live page written while a lookup shares it with the background");
+    if (rst === 1'b0 && shared_page && !bg_shareable)
+      $fatal(1, "%m: page shared with a background operation that is not a snapshot");
+    if (rst === 1'b0 && bg_claim_valid && fg_claim_valid && fg_claim_slot == bg_claim_slot && op_kind != SREQ_LOOKUP)
+      $fatal(1, "%m: page shared with a request that is not a lookup");
+    if (rst === 1'b0 && bg_state == B_CHAIN_WAKE && (bg_op != OP_CHAIN || bg_in_flight != 2'd0 || bg_acc_finish))
+      $fatal(1, "%m: requests woken for a chained snapshot before the live writes of its merge were confirmed");
   end
 `endif
 

@@ -66,8 +66,8 @@ EOF
   timeout 900 "$dir/obj/sim" +requests=1500 +seed=11 +ecc=1 +review=1 "$@" > "$dir/run.log" 2>&1
   if grep -q '^RESULT FAIL' "$dir/run.log"; then
     echo "pass mutant $name caught: $(grep -m1 ' FAIL ' "$dir/run.log" | sed 's/^[0-9]* FAIL //')" > "$dir/result"
-  elif grep -q 'nd_shard.*: .* differs' "$dir/run.log"; then
-    echo "pass mutant $name caught by the RTL check: $(grep -m1 'differs' "$dir/run.log" | sed 's/.*: //')" > "$dir/result"
+  elif grep -qE '%Fatal: nd_shard[a-z_]*\.sv:[0-9]+: Assertion failed' "$dir/run.log"; then
+    echo "pass mutant $name caught by the RTL check: $(grep -m1 -E '%Fatal: nd_shard' "$dir/run.log" | sed 's/.*: //')" > "$dir/result"
   else
     echo "fail mutant $name not caught" > "$dir/result"
   fi
@@ -139,14 +139,14 @@ run_mutant bad_token_kept rtl/shard/nd_shard.sv \
 run_mutant fill_check_ignores_tags rtl/shard/nd_shard.sv \
   "              if (buffer_word[15:0] != chk_tag) chk_ok <= 1'b0;" "" &
 run_mutant removal_without_flush rtl/shard/nd_shard.sv \
-  "                if (bg_removed) begin" "                if (1'b0) begin" &
+  "            else if (bg_removed) bg_state <= B_RM_WRITE;" "            else if (1'b0) bg_state <= B_RM_WRITE;" &
 run_mutant resend_not_rebuilt rtl/shard/nd_shard.sv \
   "                  if (bg_read_bad || bg_finish_bad) bg_state <= B_RBD_CLAIM;" \
   "                  if (1'b0) bg_state <= B_RBD_CLAIM;" &
 run_mutant refill_unbounded rtl/shard/nd_shard.sv \
   "            if (refill_attempts == 2'd3) begin" "            if (1'b0) begin" &
 run_mutant lookup_waits_for_snapshot rtl/shard/nd_shard.sv \
-  "(op_kind == SREQ_LOOKUP && bg_op == OP_SNAPSHOT)" "1'b0" &
+  "(op_kind == SREQ_LOOKUP && bg_shareable)" "1'b0" &
 # The look-ahead fault shows only when a request meets the page at the right cycle, and with the registered
 # background finish that happens in the parked phase.
 run_mutant ahead_ignores_request_claim rtl/shard/nd_shard.sv \
@@ -166,12 +166,26 @@ run_mutant ack_compare_stale rtl/shard/nd_shard.sv \
 run_mutant finish_count_early rtl/shard/nd_shard.sv \
   "    else     bg_in_flight <= bg_in_flight + 2'(bg_acc_grant) - 2'(bg_acc_finish);" \
   "    else     bg_in_flight <= bg_in_flight + 2'(bg_acc_grant) - 2'((acc_read_finish && acc_read_finish_owner) || (acc_write_finish && acc_write_finish_owner));" &
+# The live words of a whole-page merge and the live page shared with a lookup are checked in the RTL.
+run_mutant removed_tag_unrecorded rtl/shard/nd_shard.sv "          mrg_removed[bg_entry] <= 1'b1;" "" &
+run_mutant removal_header_one_word rtl/shard/nd_shard.sv \
+  "        bg_acc_length  = bg_issued == 4'd10 && bg_removed ? 6'd2 : 6'd1;" "        bg_acc_length  = 6'd1;" &
+run_mutant removal_tag_misplaced rtl/shard/nd_shard.sv \
+  "        bg_acc_address = page_address(bg_slot, 1'b0, tag_word(bg_issued));" \
+  "        bg_acc_address = page_address(bg_slot, 1'b0, tag_word(bg_issued + 4'd2));" &
+run_mutant lookup_shares_merge rtl/shard/nd_shard.sv \
+  "  assign bg_shareable = bg_op == OP_SNAPSHOT || bg_op == OP_CHAIN;" \
+  "  assign bg_shareable = bg_op == OP_SNAPSHOT || bg_op == OP_CHAIN || bg_op == OP_MERGE;" +parked=1 &
+run_mutant chain_before_live_writes rtl/shard/nd_shard.sv \
+  "          if (bg_issued == 4'd10 && !bg_acc_finish && bg_in_flight == 2'd0) begin" \
+  "          if (bg_issued == 4'd10) begin" &
 
 wait
 for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \
             fill_check_ignores_tags removal_without_flush resend_not_rebuilt refill_unbounded \
             lookup_waits_for_snapshot ahead_ignores_request_claim background_ignores_replay reinsert_keeps_freed \
-            keep_decision_stale copy_address_stale ack_compare_stale finish_count_early; do
+            keep_decision_stale copy_address_stale ack_compare_stale finish_count_early removed_tag_unrecorded \
+            removal_header_one_word removal_tag_misplaced lookup_shares_merge chain_before_live_writes; do
   verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
   result "${verdict#* }" "${verdict%% *}"
 done
