@@ -3213,7 +3213,10 @@ module nd_shard_core #(
           if (bg_op == OP_MERGE && !bg_removed) bg_state <= B_MRG_WRITE;
           else                                  bg_state <= B_HDR_WR2;
         end
-        B_HDR_WR2: bg_state <= bg_op == OP_MERGE ? B_MRG_WRITE : B_PAGE_WR;
+        B_HDR_WR2: begin
+          if (bg_op == OP_MERGE) bg_state <= B_MRG_WRITE;
+          else                   bg_state <= B_PAGE_WR;
+        end
 
         // page write in bursts
         B_PAGE_WR: begin

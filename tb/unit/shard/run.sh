@@ -119,8 +119,9 @@ run_test verilator_parked_before_background "$build/obj/tb_verilator" +requests=
 run_test verilator_reinsert_before_freed "$build/obj/tb_verilator" +requests=300 +seed=3 +reinsert=1
 # A channel reset re-sends every unconfirmed access, which would hide a lost confirmation, so this run has none.
 run_test verilator_confirm_before_read "$build/obj/tb_verilator" +requests=2000 +seed=7 +late=40
-# Copies of the acknowledgement of each flush being merged, so that some meet a chained version write.
-run_test verilator_ack_copy_at_version_write "$build/obj/tb_verilator" +requests=2000 +seed=8 +ackcopy=1
+# Copies of the acknowledgement of each flush being merged, so that some meet a chained version write. Seed 8 no
+# longer reaches an underflow, which the coverage check asks for, since removal merges take less time.
+run_test verilator_ack_copy_at_version_write "$build/obj/tb_verilator" +requests=2000 +seed=10 +ackcopy=1
 
 # PLANTED FAULTS
 # Each fault builds and runs in its own folder, side by side, and leaves its verdict in a file.
