@@ -447,8 +447,8 @@ When a merge leaves an entry in use with live count 0 and both delta parts 0, th
 and tag cleared, other words left as they are) and, in the same page access, takes a snapshot and sends it as a
 flush. The merge reads the whole page for that snapshot, but it writes to the live page only the words it
 changes (word 1, word 2, the changed count words and the removed entry's tag word). A LOOKUP may read the page
-while the snapshot is written (serialization). After that flush is acknowledged the FPGA sends FREED(fp, extent) on every live port, once per removal.
-A later REFERENCE to the fingerprint inserts a new entry. A REFERENCE that inserts the fingerprint again before
+while the snapshot is written (serialization). After that flush is acknowledged the FPGA sends FREED(fp,
+extent) on every live port, once per removal. A later REFERENCE to the fingerprint inserts a new entry. A REFERENCE that inserts the fingerprint again before
 the removal flush is acknowledged cancels the FREED, so FREED is sent only while the entry is still absent. Once
 sent, FREED can still cross such a REFERENCE on the other link (SoC obligations).
 
@@ -650,7 +650,8 @@ The shard's background takes a re-send after incoming fill data, a fill's check,
 a merge, so more work than one snapshot ahead of it delays the copy of its shard by the difference. So does a
 merge that removes an entry, which reads the whole page and then snapshots it again under the same claim, and a
 snapshot that waits to claim a page that requests keep busy. In the port-loss tests such a merge held the
-background for 9.1 us, when it still wrote the whole page back, and such a claim for more than 7 us. These are known limits of the shard.
+background for 9.1 us, when it still wrote the whole page back, and such a claim for more than 7 us. These are
+known limits of the shard.
 
 The surviving port's reply stream (every message in the host's pool 2) is bounded as follows. A lookup of a
 cached page is answered within 4 us, and PARKED needs no shard access, so it is never later than that. We call
