@@ -1902,7 +1902,7 @@ module nd_shard_core #(
     B_ENT_NEXT, B_ENT_REQ, B_ENT_W1, B_ENT_W2, B_ENT_MOD, B_CNT_RD, B_CNT_WAIT, B_CNT_ADD, B_CNT_WR,
     B_RM_TAG_RD, B_RM_TAG_WAIT, B_RM_TAG_WR, B_RM_COPY_RD, B_RM_COPY_WAIT, B_RM_COPY_WR,
     B_TOK_RD, B_TOK_WAIT, B_TOK_WR, B_HDR_WR1, B_HDR_WR2, B_PAGE_WR,
-    B_EPOCH_UP, B_EPOCH_DOWN, B_DROP_END, B_CHAIN_WAKE, B_CHAIN_UP, B_CHAIN_DOWN, B_CHAIN_END,
+    B_EPOCH_UP, B_EPOCH_DOWN, B_DROP_END, B_CHAIN_UP, B_CHAIN_DOWN, B_CHAIN_END,
     B_END_DIR_REQ, B_END_DIR_W1, B_END_DIR_MOD, B_ABORT_REQ, B_ABORT_W1, B_ABORT_MOD,
     B_RF_SAVE, B_RF_SAVE_WAIT, B_RF_FILL, B_FREED_RD, B_EVENT, B_RBD_CLAIM, B_RBD_END, B_GIVE_UP, B_ABANDON
   } bg_state_t;
@@ -2571,7 +2571,7 @@ module nd_shard_core #(
   assign infl_read_index       = bg_infl;
   assign infl_resend_index     = rsd_index_q;
 
-  assign bg_slot_event = (bg_state == B_EVENT || bg_state == B_CHAIN_WAKE) && !fg_slot_event;
+  assign bg_slot_event = bg_state == B_EVENT && !fg_slot_event;
   assign rebuild_hold  = bg_state == B_RBD_CLAIM || (bg_op == OP_REBUILD && bg_claim_valid);
   assign rebuild_index = bg_infl;
   // Registered. The refetch record and the fill slot do not change between the check's directory read and its write.
@@ -2968,14 +2968,9 @@ module nd_shard_core #(
             bg_version <= bg_version + 1'b1;
             bg_epoch   <= bg_pend ? infl_pend_epoch_read : open_epoch;
             bg_counted <= bg_pend;
-            bg_state   <= B_CHAIN_WAKE;
+            bg_state   <= B_ENT_NEXT;
           end
         end
-
-        // The requests parked on the page during the merge are woken as the chain starts. Only the head of the
-        // page's wait chain is replayed, so lookups share the page in arrival order up to the first change, which
-        // parks again until the chain ends.
-        B_CHAIN_WAKE: if (!fg_slot_event) bg_state <= B_ENT_NEXT;
 
         // the in-flight parts are cleared, and an entry with nothing pending is freed
         B_MRG_COMMIT: if (delta_owner == OWN_BG) begin
@@ -3420,20 +3415,22 @@ module nd_shard_core #(
   // A lookup shares its page only with a snapshot or a chained snapshot, and nothing writes the live page then.
   logic        shared_page;
   logic [14:0] shared_page_base;
+  bg_op_t      bg_op_last;
 
   assign shared_page = bg_claim_valid && ((fg_claim_valid && fg_claim_slot == bg_claim_slot) ||
                                           (ahead_claim_valid && ahead_slot == bg_claim_slot));
   assign shared_page_base = 15'(page_address(bg_claim_slot, 1'b0, 7'd0) >> 7);
 
   always @(posedge clk) begin
+    bg_op_last <= bg_op;
     if (rst === 1'b0 && shared_page && acc_start && acc_write && acc_address[21:7] == shared_page_base)
       $fatal(1, "%m: live page written while a lookup shares it with the background");
     if (rst === 1'b0 && shared_page && !bg_shareable)
       $fatal(1, "%m: page shared with a background operation that is not a snapshot");
     if (rst === 1'b0 && bg_claim_valid && fg_claim_valid && fg_claim_slot == bg_claim_slot && op_kind != SREQ_LOOKUP)
       $fatal(1, "%m: page shared with a request that is not a lookup");
-    if (rst === 1'b0 && bg_state == B_CHAIN_WAKE && (bg_op != OP_CHAIN || bg_in_flight != 2'd0 || bg_acc_finish))
-      $fatal(1, "%m: requests woken for a chained snapshot before the live writes of its merge were confirmed");
+    if (rst === 1'b0 && bg_op == OP_CHAIN && bg_op_last != OP_CHAIN && (bg_in_flight != 2'd0 || bg_acc_finish))
+      $fatal(1, "%m: chained snapshot started before the live writes of its merge were confirmed");
   end
 `endif
 
