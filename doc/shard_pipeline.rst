@@ -134,13 +134,14 @@ A chained snapshot has read its page before it starts, so a lookup that meets an
 chain does not start a refill, since the background holds the page. It parks, is woken when the chain ends and
 starts the refill on its replay. The chain may end between the lookup's registered refill test and its
 directory write, because the chain ends without the directory lock. The lookup then parks in the cycle of the
-chain's wake-up or earlier, and the wait table matches that event too.
+chain's slot event or earlier, and the wait table matches that event too.
 
-The requests that parked on the page during the merge are woken as the chain starts (B_CHAIN_WAKE raises the slot
-event that B_EVENT raises at the end). The wait table replays only the head of a page's chain of waiters. A
-lookup at the head shares the page, and when it retires the next request becomes the head. The first change
-replayed finds the page held by the background, parks again at the head and waits for the end of the chain
-together with everything behind it. No request therefore overtakes an earlier one of its page.
+Only a lookup that reaches its decision during the chain shares the page. Requests that parked during the merge
+are woken when the chain ends, as after any background operation. We tried waking them as the chain starts, so
+that lookups at the head of the page's waiters would share it too. It did not lower the count of slow lookups in
+``load_short`` (21 against 20), and the top-level ``ci`` test then failed its record check, a flush copy for a
+lost port missing its 10 us bound, which it meets without the wake-up. We took it out again without tracing the
+cause.
 
 * Same page, two requests. They are applied one at a time in arrival order, because the request sequencer serves
   one request at a time, a request to a page with waiters queues behind them, and the look-ahead never takes a
@@ -355,7 +356,7 @@ of an acknowledgement (against the table and the entry's bucket in the match cyc
    * - ``removal_tag_misplaced``
      - B_RM_WRITE addresses the tag word of the wrong entry pair
    * - ``chain_before_live_writes``
-     - the chain and its wake-up start before the last tag write is confirmed
+     - the chain starts before the last tag write is confirmed
    * - ``lookup_shares_merge``
      - a lookup may share a merge as well (run with ``+parked=1``)
 
@@ -363,7 +364,8 @@ The last five are caught by three assertions added with the removal's one-word w
 leaves B_MRG_WRITE or B_RM_WRITE, every word of the image area that differs from the page read must have been
 written to the live page (a simulation shadow of the image area and of the live words written). While the
 background and a request hold one page, nothing may write that live page, the background operation must be a
-snapshot or chain and the request a lookup. B_CHAIN_WAKE must find no background access in flight.
+snapshot or chain and the request a lookup. In the first cycle of ``OP_CHAIN`` no background access may be in
+flight.
 
 The version write meets an acknowledgement in its compare only when the SoC repeats the acknowledgement of a
 flush that is being merged into a chained removal. The unit run ``verilator_ack_copy_at_version_write``

@@ -154,9 +154,7 @@ delta parts, so the lookup sees the same count at every point of it:
   snapshot does. A lookup that reads the page during the chain therefore sees the merged page and the merged
   deltas, which is what it would see after the chain.
 
-The requests that waited for the page during the merge are replayed when the chain starts. Only the oldest
-waiting request of a page is replayed, so lookups take the page in arrival order, and the first waiting request
-that is not a LOOKUP waits again until the chain ends, together with every request behind it.
+A request that waits for the page during the merge, a LOOKUP included, still waits until the chain has ended.
 
 When the background finishes with a page, the requests that waited for it get it before the background may take
 any page again. A lookup therefore waits for at most one background operation of its page.
