@@ -125,8 +125,9 @@ run_test verilator_ack_copy_at_version_write "$build/obj/tb_verilator" +requests
 
 # PLANTED FAULTS
 # Each fault builds and runs in its own folder, side by side, and leaves its verdict in a file.
+# With the shorter removal merge the default run no longer meets this fault, and the parked phase does.
 run_mutant merge_keeps_in_flight rtl/shard/nd_shard.sv \
-  "      delta_write_in_flight = 13'sd0;" "      delta_write_in_flight = mrg_amount[bg_entry];" &
+  "      delta_write_in_flight = 13'sd0;" "      delta_write_in_flight = mrg_amount[bg_entry];" +parked=1 &
 run_mutant whole_merge_keeps_in_flight rtl/shard/nd_shard.sv \
   "      OP_MERGE: bg_delta_amount = delta_in_flight;" "      OP_MERGE: begin bg_delta_amount = delta_in_flight; bg_delta_infl_new = delta_in_flight; end" &
 run_mutant lookup_ignores_in_flight rtl/shard/nd_shard.sv \
