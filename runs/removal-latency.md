@@ -118,8 +118,8 @@ On the final RTL (abca30a; the later commits change documents and `run.sh`):
 | `tb/unit/shard/run.sh` | 38 passed, 1 failed at abca30a: 3 lint, 14 tests in both simulators, 21 of 22 planted faults. `merge_keeps_in_flight` was not caught by the seed-11 run. Its mutant binary run with `+parked=1` catches it ("reference b13 f2 count 5 expected 4"), and ccd3156 runs it that way. The whole unit run was not repeated after that change |
 | planted faults of this round | `removed_tag_unrecorded`, `removal_header_one_word`, `removal_tag_misplaced` ("live word 4 / 2 differs from the merged image"), `lookup_shares_merge` ("live page written while a lookup shares it"), `chain_before_live_writes` ("chained snapshot started before the live writes of its merge were confirmed"), all caught. `removal_without_flush` is now caught by the merged-image assertion, where the testbench caught it before |
 | `tb/top/run.sh load_short` | 0 passed, 1 failed (the 4 us check, as before), model check passes |
-| `JOBS=2 tb/top/run.sh ci` | CI_RESULT |
-| `OFFSETS="0 5 10 15" tb/unit/shard_cases/run.sh` | CASES_RESULT |
+| `JOBS=2 tb/top/run.sh ci` | 21 passed, 0 failed (at ccd3156, RTL of abca30a); with the wake-up (a9e803b) 20 passed, `ci` failed |
+| `OFFSETS="0 5 10 15" JOBS=1 tb/unit/shard_cases/run.sh` | 9 passed, 0 failed, 0 known misses |
 | pipeline model | no error, every cover hit, 2,677,499 states, 10,907,196 rules, 125 s on 3 threads at a load average of 38 (`build/proto_dev/pipeline -t 3`, the C compiled as `make model` does). The planted rule `chain_shared_from_merge_claim` is caught ("lookup answered a wrong count", 4,612 states). The model files have not changed since |
 | `scripts/ooc.sh shard 1 2` | at a9e803b, with the wake-up: 116.39 and 120.45 MHz, 10,685 LUT4, 6,456 FF (123.73 and 120.54 MHz, 10,605 LUT4, 6,444 FF at 7311451). Both worst paths are in the waiting-request table (`match_key_q` through `tail_hit` into `query_waiters_0`, 6.76 ns of routing, and `free_group_any` through `park_index` into the key enables) |
 
