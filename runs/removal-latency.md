@@ -117,6 +117,7 @@ On the final RTL (abca30a; the later commits change documents and `run.sh`):
 | `scripts/lint.sh` | clean (slang, Verilator, Icarus) |
 | `tb/unit/shard/run.sh` | 38 passed, 1 failed at abca30a: 3 lint, 14 tests in both simulators, 21 of 22 planted faults. `merge_keeps_in_flight` was not caught by the seed-11 run. Its mutant binary run with `+parked=1` catches it ("reference b13 f2 count 5 expected 4"), and ccd3156 runs it that way. The whole unit run was not repeated after that change |
 | planted faults of this round | `removed_tag_unrecorded`, `removal_header_one_word`, `removal_tag_misplaced` ("live word 4 / 2 differs from the merged image"), `lookup_shares_merge` ("live page written while a lookup shares it"), `chain_before_live_writes` ("chained snapshot started before the live writes of its merge were confirmed"), all caught. `removal_without_flush` is now caught by the merged-image assertion, where the testbench caught it before |
+| `JOBS=2 tb/unit/shard/review.sh` | 18 passed, 0 failed, 0 known misses |
 | `tb/top/run.sh load_short` | 0 passed, 1 failed (the 4 us check, as before), model check passes |
 | `JOBS=2 tb/top/run.sh ci` | 21 passed, 0 failed (at ccd3156, RTL of abca30a); with the wake-up (a9e803b) 20 passed, `ci` failed |
 | `OFFSETS="0 5 10 15" JOBS=1 tb/unit/shard_cases/run.sh` | 9 passed, 0 failed, 0 known misses |
@@ -132,7 +133,6 @@ and moved the run to seed 10 (underflow 11, 68 copies at a version write), after
 
 - `make model` was not run as a target. The pipeline model was run directly on 3 threads as above, and the
   message model, which this round does not change, was not run.
-- `JOBS=2 tb/unit/shard/review.sh` on the final RTL: REVIEW_RESULT
 - `scripts/ooc.sh shard 1 2` was not repeated on abca30a, which lacks the wake-up state of a9e803b.
 - The shard cases ran with one job at a time, not two, to stay within three cores beside the `ci` run.
 - The full-length run, saturation, the port-loss tests and the power cuts were not run.
