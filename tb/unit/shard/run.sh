@@ -86,8 +86,8 @@ EOF
   timeout 900 "$dir/obj/sim" +requests=1500 +seed=11 +ecc=1 +review=1 "$@" > "$dir/run.log" 2>&1
   if grep -q '^RESULT FAIL' "$dir/run.log"; then
     echo "pass mutant $name caught: $(grep -m1 ' FAIL ' "$dir/run.log" | sed 's/^[0-9]* FAIL //')" > "$dir/result"
-  elif grep -q 'nd_shard.*: .* differs' "$dir/run.log"; then
-    echo "pass mutant $name caught by the RTL check: $(grep -m1 'differs' "$dir/run.log" | sed 's/.*: //')" > "$dir/result"
+  elif grep -qE '%Fatal: nd_shard[a-z_]*\.sv:[0-9]+: Assertion failed' "$dir/run.log"; then
+    echo "pass mutant $name caught by the RTL check: $(grep -m1 -E '%Fatal: nd_shard' "$dir/run.log" | sed 's/.*: //')" > "$dir/result"
   else
     echo "fail mutant $name not caught" > "$dir/result"
   fi
@@ -139,8 +139,9 @@ run_test verilator_parked_before_background "$build/obj/tb_verilator" +requests=
 run_test verilator_reinsert_before_freed "$build/obj/tb_verilator" +requests=300 +seed=3 +reinsert=1
 # A channel reset re-sends every unconfirmed access, which would hide a lost confirmation, so this run has none.
 run_test verilator_confirm_before_read "$build/obj/tb_verilator" +requests=2000 +seed=7 +late=40
-# Copies of the acknowledgement of each flush being merged, so that some meet a chained version write.
-run_test verilator_ack_copy_at_version_write "$build/obj/tb_verilator" +requests=2000 +seed=8 +ackcopy=1
+# Copies of the acknowledgement of each flush being merged, so that some meet a chained version write. Seed 8 no
+# longer reaches an underflow, which the coverage check asks for, since removal merges take less time.
+run_test verilator_ack_copy_at_version_write "$build/obj/tb_verilator" +requests=2000 +seed=10 +ackcopy=1
 run_test icarus_removal_page_words vvp -n "$build/tb_icarus" +requests=20 +seed=2 +removal=2
 run_test verilator_removal_page_words "$build/obj/tb_verilator" +requests=300 +seed=3 +removal=2
 # Acknowledgements let through while a re-send reads an unreadable snapshot slot, so the rebuild is skipped.
@@ -154,8 +155,9 @@ run_known_miss verilator_lookup_during_removal "$lookup_late" "$build/obj/tb_ver
 
 # PLANTED FAULTS
 # Each fault builds and runs in its own folder, side by side, and leaves its verdict in a file.
+# With the shorter removal merge the default run no longer meets this fault, and the parked phase does.
 run_mutant merge_keeps_in_flight rtl/shard/nd_shard.sv \
-  "      delta_write_in_flight = 13'sd0;" "      delta_write_in_flight = mrg_amount[bg_entry];" &
+  "      delta_write_in_flight = 13'sd0;" "      delta_write_in_flight = mrg_amount[bg_entry];" +parked=1 &
 run_mutant whole_merge_keeps_in_flight rtl/shard/nd_shard.sv \
   "      OP_MERGE: bg_delta_amount = delta_in_flight;" "      OP_MERGE: begin bg_delta_amount = delta_in_flight; bg_delta_infl_new = delta_in_flight; end" &
 run_mutant lookup_ignores_in_flight rtl/shard/nd_shard.sv \
@@ -169,14 +171,14 @@ run_mutant bad_token_kept rtl/shard/nd_shard.sv \
 run_mutant fill_check_ignores_tags rtl/shard/nd_shard.sv \
   "              if (buffer_word[15:0] != chk_tag) chk_ok <= 1'b0;" "" &
 run_mutant removal_without_flush rtl/shard/nd_shard.sv \
-  "                if (bg_removed) begin" "                if (1'b0) begin" &
+  "            else if (bg_removed) bg_state <= B_RM_WRITE;" "            else if (1'b0) bg_state <= B_RM_WRITE;" &
 run_mutant resend_not_rebuilt rtl/shard/nd_shard.sv \
   "                  if (bg_read_bad || bg_finish_bad) bg_state <= B_RBD_CLAIM;" \
   "                  if (1'b0) bg_state <= B_RBD_CLAIM;" &
 run_mutant refill_unbounded rtl/shard/nd_shard.sv \
   "            if (refill_attempts == 2'd3) begin" "            if (1'b0) begin" &
 run_mutant lookup_waits_for_snapshot rtl/shard/nd_shard.sv \
-  "(op_kind == SREQ_LOOKUP && bg_op == OP_SNAPSHOT)" "1'b0" &
+  "(op_kind == SREQ_LOOKUP && bg_shareable)" "1'b0" &
 # The look-ahead fault shows only when a request meets the page at the right cycle, and with the registered
 # background finish that happens in the parked phase.
 run_mutant ahead_ignores_request_claim rtl/shard/nd_shard.sv \
@@ -223,13 +225,28 @@ run_mutant fill_tag_unaligned rtl/shard/nd_shard.sv \
   "        bg_acc_tag     = FILL_AREA + {4'd0, bg_issued[0], 4'd0};" \
   "        bg_acc_tag     = FILL_AREA + {4'd0, bg_issued[0], 4'd1};" &
 
+# The live words of a whole-page merge and the live page shared with a lookup are checked in the RTL.
+run_mutant removed_tag_unrecorded rtl/shard/nd_shard.sv "          mrg_removed[bg_entry] <= 1'b1;" "" &
+run_mutant removal_header_one_word rtl/shard/nd_shard.sv \
+  "        bg_acc_length  = bg_issued == 4'd10 && bg_removed ? 6'd2 : 6'd1;" "        bg_acc_length  = 6'd1;" &
+run_mutant removal_tag_misplaced rtl/shard/nd_shard.sv \
+  "        bg_acc_address = page_address(bg_slot, 1'b0, tag_word(bg_issued));" \
+  "        bg_acc_address = page_address(bg_slot, 1'b0, tag_word(bg_issued + 4'd2));" &
+run_mutant lookup_shares_merge rtl/shard/nd_shard.sv \
+  "  assign bg_shareable = bg_op == OP_SNAPSHOT || bg_op == OP_CHAIN;" \
+  "  assign bg_shareable = bg_op == OP_SNAPSHOT || bg_op == OP_CHAIN || bg_op == OP_MERGE;" +parked=1 &
+run_mutant chain_before_live_writes rtl/shard/nd_shard.sv \
+  "          if (bg_issued == 4'd10 && !bg_acc_finish && bg_in_flight == 2'd0) begin" \
+  "          if (bg_issued == 4'd10) begin" &
+
 wait
 for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \
             fill_check_ignores_tags removal_without_flush resend_not_rebuilt refill_unbounded \
             lookup_waits_for_snapshot ahead_ignores_request_claim background_ignores_replay reinsert_keeps_freed \
             keep_decision_stale copy_address_stale ack_compare_stale finish_count_early removal_keeps_tag \
             removal_rewrites_session wait_key_compare_stale request_finish_ignores_tag rebuild_skip_stale \
-            resend_index_off fill_tag_unaligned sweep_compare_inverted; do
+            resend_index_off fill_tag_unaligned sweep_compare_inverted removed_tag_unrecorded \
+            removal_header_one_word removal_tag_misplaced lookup_shares_merge chain_before_live_writes; do
   verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
   result "${verdict#* }" "${verdict%% *}"
 done
