@@ -218,12 +218,13 @@ there, and removes every entry at count 0 with nothing pending (map bit and tag 
 copied to a FREED record). It then writes to the live page only what changed, in B_MRG_WRITE and B_RM_WRITE:
 
 * the count words of the entries with a nonzero in-flight part (``mrg_need``, one word each),
-* word 1, and word 2 with it as one two-word write when an entry was removed,
+* word 1 alone, or words 0 to 3 as one aligned burst when an entry was removed, since the page buffer address
+  ORs the word index into an aligned tag (words 0 and 3 go out as the image holds them),
 * the tag word of each removed entry, once for two removed entries that share it (``mrg_removed``).
 
 When every one of these writes is confirmed, the merge becomes the chained snapshot (``OP_CHAIN``), which builds
 the removal's flush from the image area and writes it to the snapshot slot. A removal of one entry after one
-change writes 4 live words where it wrote 128, and the page is held from the claim to the end of the chain as
+change writes 6 live words where it wrote 128, and the page is held from the claim to the end of the chain as
 before, but lookups may read it from the start of the chain. A removal deferred because every FREED record was in use now waits for a merge that changes the
 entry's count, since the partial merge does not look at counts it does not change.
 
@@ -389,7 +390,7 @@ each is caught by its assertion:
    * - ``removed_tag_unrecorded``
      - ``mrg_removed`` never set, so no tag word is written
    * - ``removal_header_one_word``
-     - word 1 written alone, without word 2
+     - word 1 written alone, without words 0, 2 and 3
    * - ``removal_tag_misplaced``
      - B_RM_WRITE addresses the tag word of the wrong entry pair
    * - ``chain_before_live_writes``

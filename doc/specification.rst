@@ -444,7 +444,8 @@ Zero-count removal
 When a merge leaves an entry in use with live count 0 and both delta parts 0, the merge removes it (entry map bit
 and tag cleared, other words left as they are) and, in the same page access, takes a snapshot and sends it as a
 flush. The merge reads the whole page for that snapshot, but it writes to the live page only the words it
-changes (word 1, word 2, the changed count words and the removed entry's tag word). A LOOKUP may read the page
+changes (word 1, word 2, the changed count words and the removed entry's tag word), with words 0 and 3
+rewritten unchanged in the burst that carries words 1 and 2. A LOOKUP may read the page
 while the snapshot is written (serialization). After that flush is acknowledged the FPGA sends FREED(fp,
 extent) on every live port, once per removal. A later REFERENCE to the fingerprint inserts a new entry. A REFERENCE that inserts the fingerprint again before
 the removal flush is acknowledged cancels the FREED, so FREED is sent only while the entry is still absent. Once
@@ -971,8 +972,8 @@ change there are 50,000 flushes and 50,000 merges per second.
      - 35.7
 
 A removal follows at most one in four merges, because only the -1 of a DEREFERENCE (12,500 per second) can take a
-count to zero. Its page read and snapshot write take what a flush takes, and word 2 and the tag word add about
-six cycles to its merge's writes. It used to write back all 128 words of the page as well, which would add 6.4
+count to zero. Its page read and snapshot write take what a flush takes, and words 0, 2 and 3 and the tag word add about
+eight cycles to its merge's writes. It used to write back all 128 words of the page as well, which would add 6.4
 MB/s and 2.0 million cycles.
 
 The channel is busy 35.7 million of 125 million cycles, 29%. The requirement's budget is about 170 MB/s per

@@ -2129,6 +2129,11 @@ module nd_shard_core #(
   assign fill_done_ready = bg_state == B_IDLE && bg_settled && bg_choice == C_FILL_DONE;
 
   // Background access parameters
+  // A removal writes words 1 and 2 as the aligned burst of words 0 to 3, because the buffer address ORs the word
+  // index into the tag. Words 0 and 3 go out as the image holds them, which is the live page's own or its new tag.
+  logic [6:0] header_first;
+  assign header_first = bg_removed ? 7'd0 : 7'd1;
+
   always_comb begin
     bg_acc_req     = 1'b0;
     bg_acc_write   = 1'b0;
@@ -2167,9 +2172,9 @@ module nd_shard_core #(
       B_MRG_WRITE: begin
         bg_acc_req     = bg_issued == 4'd10 || (bg_issued < 4'd10 && mrg_need[bg_issued]);
         bg_acc_write   = 1'b1;
-        bg_acc_address = page_address(bg_slot, 1'b0, bg_issued == 4'd10 ? 7'd1 : entry_word(bg_issued, 4'd10));
-        bg_acc_length  = bg_issued == 4'd10 && bg_removed ? 6'd2 : 6'd1;
-        bg_acc_tag     = {bg_area, bg_issued == 4'd10 ? 7'd1 : entry_word(bg_issued, 4'd10)};
+        bg_acc_address = page_address(bg_slot, 1'b0, bg_issued == 4'd10 ? header_first : entry_word(bg_issued, 4'd10));
+        bg_acc_length  = bg_issued == 4'd10 && bg_removed ? 6'd4 : 6'd1;
+        bg_acc_tag     = {bg_area, bg_issued == 4'd10 ? header_first : entry_word(bg_issued, 4'd10)};
       end
       B_RM_WRITE: begin
         bg_acc_req     = bg_issued != 4'd10 && removed_word;

@@ -147,11 +147,9 @@ run_test verilator_removal_page_words "$build/obj/tb_verilator" +requests=300 +s
 # Acknowledgements let through while a re-send reads an unreadable snapshot slot, so the rebuild is skipped.
 run_test verilator_rebuild_skip_after_ack "$build/obj/tb_verilator" +requests=300 +seed=3 +rbdskip=1
 
-# KNOWN MISSES
-# The snapshot chained to a zero-count removal holds its page, so a lookup of another entry waits for all of it.
-lookup_late="lookup taken after slot write [0-9]+ of the removal snapshot answered [0-9]+ cycles after the last"
-run_known_miss icarus_lookup_during_removal "$lookup_late" vvp -n "$build/tb_icarus" +requests=20 +seed=2 +removal=1
-run_known_miss verilator_lookup_during_removal "$lookup_late" "$build/obj/tb_verilator" +requests=300 +seed=3 +removal=1
+# A lookup of another entry shares the snapshot chained to a zero-count removal and is answered before it ends.
+run_test icarus_lookup_during_removal vvp -n "$build/tb_icarus" +requests=20 +seed=2 +removal=1
+run_test verilator_lookup_during_removal "$build/obj/tb_verilator" +requests=300 +seed=3 +removal=1
 
 # PLANTED FAULTS
 # Each fault builds and runs in its own folder, side by side, and leaves its verdict in a file.
@@ -228,7 +226,7 @@ run_mutant fill_tag_unaligned rtl/shard/nd_shard.sv \
 # The live words of a whole-page merge and the live page shared with a lookup are checked in the RTL.
 run_mutant removed_tag_unrecorded rtl/shard/nd_shard.sv "          mrg_removed[bg_entry] <= 1'b1;" "" &
 run_mutant removal_header_one_word rtl/shard/nd_shard.sv \
-  "        bg_acc_length  = bg_issued == 4'd10 && bg_removed ? 6'd2 : 6'd1;" "        bg_acc_length  = 6'd1;" &
+  "        bg_acc_length  = bg_issued == 4'd10 && bg_removed ? 6'd4 : 6'd1;" "        bg_acc_length  = 6'd1;" &
 run_mutant removal_tag_misplaced rtl/shard/nd_shard.sv \
   "        bg_acc_address = page_address(bg_slot, 1'b0, tag_word(bg_issued));" \
   "        bg_acc_address = page_address(bg_slot, 1'b0, tag_word(bg_issued + 4'd2));" &
