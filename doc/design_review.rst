@@ -157,7 +157,8 @@ model, and all but ``merge_sweep_bypass`` also play at the shard's ports (``tb/u
        replay, the lookup waits for both. Hot pages are the ones snapshotted most often.
      - high
      - A lookup may read a page during its snapshot, because the snapshot changes nothing a lookup reads and its
-       commit keeps pending plus in-flight of every key. Merges and refills still exclude it. A request parked on
+       commit keeps pending plus in-flight of every key. The snapshot chained to a removal is shared the same
+       way once its live-page writes are confirmed. Merges and refills still exclude it. A request parked on
        a page gets the page before the background claims it again.
      - Shard unit tests ``review3_lookup_in_snapshot`` and ``parked_before_background`` (both pass). Protocol model ``pipeline`` (cases ``lookup_during_snapshot`` and
        ``merge_waits_for_lookup``) for the shared lookup only.
