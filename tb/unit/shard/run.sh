@@ -31,6 +31,8 @@ result() {
 # A run passes only if the simulator exits cleanly and the testbench printed its pass line.
 run_test() {
   local name=$1; shift
+  # A planted-fault copy run with PLANTED=0 stops at its first failing run, which is all its check needs
+  if [ "${PLANTED:-1}" = 0 ] && [ "$failed" -gt 0 ]; then return; fi
   local log=$build/$name.log
   if timeout 900 "$@" > "$log" 2>&1 && grep -q '^RESULT PASS' "$log"; then
     result "$name" pass
@@ -153,6 +155,14 @@ run_test verilator_rebuild_skip_after_ack "$build/obj/tb_verilator" +requests=30
 # A lookup of another entry shares the snapshot chained to a zero-count removal and is answered before it ends.
 run_test icarus_lookup_during_removal vvp -n "$build/tb_icarus" +requests=20 +seed=2 +removal=1
 run_test verilator_lookup_during_removal "$build/obj/tb_verilator" +requests=300 +seed=3 +removal=1
+
+# The CI planted-fault check plants its fault in a copy of the tree and needs only the tests above, so it skips
+# the faults below with PLANTED=0
+if [ "${PLANTED:-1}" = 0 ]; then
+  echo "$passed passed, $failed failed, $missed known misses, planted faults not run"
+  [ "$failed" -eq 0 ]
+  exit
+fi
 
 # PLANTED FAULTS
 # Each fault builds and runs in its own folder, side by side, and leaves its verdict in a file.

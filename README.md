@@ -74,11 +74,11 @@ stand as written; where a figure misses one, it is in the known issues.
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
 | CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass in 19 min 23 s on a clean clone with an empty HOME, beside four place-and-route runs; 14 min 41 s on an idle machine at 5ca2309 | met | a366a03, `.ci/run` (0e54126: 14 of 14 in 22 min 41 s) |
-| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well (shard 17, shard review cases 8, link 10, register slice 2) | met | 0e54126, `.ci/run` and the unit runs |
-| top-level CI set against the reference model | every test passes | 21 of 21 pass (`ci`, the six review-finding tests, the short port, reset, register and ERROR tests) | met | 0e54126, `.ci/run` |
+| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well (shard 30, shard review cases 8, hub 11, link 10, register slice 2) | met | 0e54126, `.ci/run`; shard 517e74a and hub fee3334, their unit runs |
+| top-level CI set against the reference model | every test passes | 21 of 21 pass (`ci`, the six review-finding tests, the short port, reset, register and ERROR tests) | met | b2ed561, `JOBS=3 tb/top/run.sh ci` |
 | top-level short tests kept out of CI | pass | 0 of 5 pass: the four port-loss tests (one or two of the surviving host's cached lookups over 4 us at seed 1, every flush copy within its bound) and `load_short` (known issues 2 and 6) | open | 675bda7, `tb/top/run.sh misses`; `runs/port-loss.md` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | 0e54126, `.ci/run` |
-| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 39/39 (aaf1fec); shard 34/34 with 17 planted faults (e3ec992 and 973219c); shard review cases 18/18 and protocol cases at the shard's ports 9/9 (e3ec992); hub 525/525 with the PARKED order and release depth tests (a5fdb04) | met | commits named, `tb/unit/<unit>/run.sh` |
+| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 39/39 (aaf1fec); shard 52/52 with 30 planted faults, the lookups during a removal's chained snapshot and the page words around a removal among them (517e74a); shard review cases 18/18 and protocol cases at the shard's ports 9/9 (b2ed561); hub 536/536 with 11 planted faults (fee3334) | met | commits named, `tb/unit/<unit>/run.sh` |
 | whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 61,547 LUT4, 45,229 FF, 165 DP16KD after synthesis, 270 of 365 I/O (0e54126); TRELLIS_COMB 75,426 (90%) of 83,640 after packing the netlist of 287fd77 (runs 4 and 5) | met | 0e54126, `.ci/run`; `runs/pnr-5.md` |
 | reference model unit tests | pass | 198 passed | met | 0e54126, `.ci/run` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
@@ -86,8 +86,8 @@ stand as written; where a figure misses one, it is in the known issues.
 | link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 221.39 / 229.41 / 136.11; seed 2: 223.71 / 236.35 / 135.10 MHz | met | 207d2e7, `scripts/ooc.sh link 1 2`; `runs/link-reset.md` |
 | SDRAM channel alone, real pins | sdram 165 MHz, core 125 MHz | seed 1: 182.98 / 171.32; seed 2: 181.65 / 155.40 MHz | met | b60f229, `scripts/ooc.sh sdram 1 2` |
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
-| hub alone | 125 MHz | 127.10 and 128.25 MHz on seeds 1 and 2, 10,631 LUT4, with the queue of new parked rows and the 512-entry release FIFOs (127.39 and 126.15 MHz at 287fd77) | met | a5fdb04, `scripts/ooc.sh hub 1 2`; `runs/hub-link-weaknesses.md`, `runs/parked-order.md` |
-| shard alone | 125 MHz | 123.73 and 120.54 MHz on seeds 1 and 2, 10,605 LUT4 (102.56 and 98.90 MHz at 287fd77, 115.04 and 113.62 MHz at bff0a62) | open | 7311451, `scripts/ooc.sh shard 1 2`; `runs/shard-timing-3.md`, `runs/shard-timing-2.md` |
+| hub alone | 125 MHz | 134.63 and 136.44 MHz on seeds 1 and 2, 10,644 LUT4, with registered fill, hold and link-side valids (127.10 and 128.25 MHz at a5fdb04) | met | fee3334, `scripts/ooc.sh hub 1 2`; `runs/hub-timing.md` |
+| shard alone | 125 MHz | 127.29 and 127.00 MHz on seeds 1 and 2, 10,650 LUT4, with the removal rework (129.43 and 127.62 MHz at cc3bb94 without it; 123.73 and 120.54 MHz at 7311451; 102.56 and 98.90 MHz at 287fd77) | met | RTL of bab2e69 at b2ed561, `scripts/ooc.sh shard 1 2`; `runs/shard-timing-4.md`, `runs/removal-latency.md` |
 | core clock, whole image routed | 93.75 MHz | with the shard regions (now the default) committed seed 1 and seed 3 routed at 88.50 and 87.85 MHz, seeds 2 and 4 not finished (run 5, 287fd77); without regions open seeds 1, 2, 4 routed at 91.18, 98.48, 92.50 MHz, and seed 2 meets every clock and packs a bitstream (run 4) | open | 287fd77, `REGIONS=shard0,shard1,shard2,shard3 scripts/pnr.sh 1` to `4`; 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-5.md`, `runs/pnr-4.md` |
 | SDRAM clock, whole image routed | 125 MHz | run 4 open seeds 1, 2, 4: 156.23, 144.86, 165.67 MHz; run 5 shard-region seeds 1 and 3: 152.00, 139.49 MHz | met | 5ca2309 and 287fd77; `runs/pnr-4.md`, `runs/pnr-5.md` |
 | link clocks, whole image routed | 150 MHz | lowest of the four per seed: run 4 209.64, 206.40, 183.55 MHz; run 5 seeds 1 and 3 197.55, 194.36 MHz | met | 5ca2309 and 287fd77; `runs/pnr-4.md`, `runs/pnr-5.md` |
@@ -95,12 +95,12 @@ stand as written; where a figure misses one, it is in the known issues.
 | hold, whole image routed | no violation | 0 violations on the five routed seeds (run 4 seeds 1, 2, 4, run 5 seeds 1 and 3) | met | 5ca2309 and 287fd77; `runs/pnr-4.md`, `runs/pnr-5.md` |
 | clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on each routed seed, 0 failures | met | 5ca2309 and 287fd77, `scripts/check_crossings.py`; `runs/pnr-4.md`, `runs/pnr-5.md` |
 | utilization, whole image | fits | TRELLIS_COMB 75,426 of 83,640 (90%), TRELLIS_FF 44,095, DP16KD 165 of 208, 270 of 365 I/O | fits | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
-| cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,294 cached lookups, mean 2.049 us, 99th percentile 3.467 us, maximum 10.694 us, 64 over 4 us; steady state (5,209 to 19,209 us) 10,024, mean 2.035 us, 99th percentile 3.396 us, maximum 10.437 us, 21 over 4 us; model check passes | open | 0e54126, `tb/top/run.sh load` (8e733aa: 66 over 4 us, `runs/top-long-4.md`) |
-| operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load; 13,999 of 14,000 requests in the window answered by its end | met | 0e54126, `tb/top/run.sh load` |
+| cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,371 cached lookups, mean 2.022 us, 99th percentile 3.474 us, maximum 10.459 us, 52 over 4 us; steady state (5,209 to 19,209 us) 10,101, mean 2.012 us, 99th percentile 3.371 us, maximum 9.103 us, 21 over 4 us; model check passes | open | b2ed561, `tb/top/run.sh load`; `runs/removal-latency.md` (0e54126: 64 over 4 us) |
+| operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load; 13,998 of 14,000 requests in the window answered by its end | met | b2ed561, `tb/top/run.sh load` |
 | saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,362,368 per second (236% above 1,000,000) and the record check passes; every step has cached lookups over 4 us (known issue 2) | rate met | a8a9065, `tb/top/run.sh saturation`; `runs/parked-order.md` (3,384,364 per second at 8e733aa, `runs/top-long-4.md`) |
 | power cuts | every cut checked, durable invariant holds | 200 of 200 pass (20 of each kind), each checked by the record checker with the durable invariant | met | 83736e6, `PARALLEL=4 CUTS=200 tb/top/run.sh cuts`; `runs/top-power-cuts.md` |
 | memory errors under load | corrected and counted, uncorrectable logged; FAILED and refill rules | 3 single-bit and 3 double-bit errors in a live entry, a header and a snapshot slot: every single-bit error corrected and counted and none logged, every double-bit error counted and logged, the snapshot-slot re-sends left, record check and durable invariant pass | met | 8e733aa, `tb/top/run.sh memory_errors` |
-| full-length run | every directory filled, evictions in steady state | not run on this design: at the simulator's speed (about 24 us of simulated time per second) the 0.98 s the run needs take about 11 hours (known issue 3) | open | `runs/top-full-1.md` (16% reached at 69d2f5e) |
+| full-length run | every directory filled, evictions in steady state | not run on this design: at the simulator's speed (35.5 us of simulated time per second in its first 5 ms) the 0.98 s the run needs take about 7.7 hours (known issue 3) | open | 478a77c, `runs/sim-speed.md`; `runs/top-full-1.md` (16% reached at 69d2f5e) |
 | line coverage of the top-level testbench | 90% of the RTL's lines | 4,465 of 4,771 lines, 93.6% (CI set and short port tests, 22 runs) | met | RTL of 33d14db at 246473c, `make coverage`; `runs/signoff-checks.md` |
 | smoke test on the synthesized netlist | passes | passes in Verilator; its record is identical to the RTL run's, times included, and the model check passes | met | netlist of 33d14db at de777e7, `make smoke`; `runs/signoff-checks.md` |
 | four-state start-up (Icarus) | no unknown control output after reset | 36,363 samples, 0 unknown | met | afb3cff, `tb/top/run.sh xcheck` |
@@ -140,21 +140,24 @@ rows should be read together (about 1.5 times the sum of their estimates). The d
 Missed targets, failing or unbuilt checks, and weaknesses found by tests, models or reading. Each has its reason.
 
 1. **Core clock not met.** Run 4 (5ca2309, `runs/pnr-4.md`) routed three seeds placed without the floorplan regions: 91.18, 98.48 and 92.50 MHz. Seed 2 meets every clock with no hold violation, but only one seed closes, and with all seven regions neither placer finished (95 and 78 minutes, stopped). The worst core paths there were inside the shards, with 8 to 9 ns of routing because an unconstrained shard spread over 30 rows. `make seeds` now constrains only the four shards, and run 5 (287fd77, `runs/pnr-5.md`) placed all four seeds that way. The committed seed 1 and seed 3 routed at 88.50 and 87.85 MHz with their worst paths in the free hub, which spread over about 30 rows (`session_open` through the port and fill logic into `fill.stored`, 8.9 to 9.0 ns of routing). Seeds 2 and 4 had not finished routing after about 5 hours (3,936 and 18,103 arcs left) and end with this session. The merged RTL (shard alone 123.73 and 120.54 MHz, against 102.56 and 98.90 MHz on the netlist of runs 4 and 5, and a hub fill compare moved a cycle earlier) has not been placed. Router2 on the same placement did not converge (overuse rising again after the ninth iteration, stopped after 50 minutes).
-2. **Cached-lookup latency not met.** In the 20 ms reference load at 0e54126 (`tb/top/run.sh load`), 64 of 14,294 cached lookups took longer than 4 us: mean 2.049 us, 99th percentile 3.467 us, maximum 10.694 us; in the steady state 21 of 10,024, maximum 10.437 us (66 of 14,335 at 8e733aa, `runs/top-long-4.md`). The short load test `load_short` stays among the misses. The slowest lookups wait in the shard, not in the hub
-   (`runs/top-load-3.md`): a lookup that arrives while its page is merged after a FLUSH_ACK waits until the merge
-   ends, and a merge that takes an entry's count to zero rewrites the whole page and chains the removal snapshot,
-   which holds the page for 7.7 to 8.7 us, because each page read or write takes 1.8 to 2.6 us behind the other
-   accesses of the channel. Start-up requests to one hot page are replayed one at a time, about 1.1 us each, and a
+2. **Cached-lookup latency not met.** In the 20 ms reference load on the merged RTL (b2ed561, `tb/top/run.sh load`), 52 of 14,371 cached lookups took longer than 4 us: mean 2.022 us, 99th percentile 3.474 us, maximum 10.459 us; in the steady state 21 of 10,101, maximum 9.103 us (64 of 14,294 at 0e54126). The short load test `load_short` stays among the misses. The slowest lookups wait in the shard, not in the hub
+   (`runs/top-load-3.md`, `runs/removal-latency.md`): a lookup that arrives while its page is merged after a
+   FLUSH_ACK waits until the merge ends. A merge that takes an entry's count to zero now writes only its changed
+   live words and lets lookups share its chained snapshot, but it still reads the whole page first (2 to 3 us),
+   and a lookup that parked during the merge waits to the end of the chain. Waking those lookups at the chain's
+   start was tried and dropped, since it delayed a surviving-port flush copy past its bound in the `ci` test. Start-up requests to one hot page are replayed one at a time, about 1.1 us each, and a
    reply can wait about 1.1 us behind a bulk frame because the link layer takes a whole frame before the next
    message (the latency budget assumes 0.55 us). Nothing in the hub's receive side holds a lookup back at this
    load. Queuing a request on its first word cut the hub's dispatch from 23 to 16 cycles and the mean by 0.03 to
    0.10 us, but it moved the timing of two CI tests into the FREED window of item 5 and was taken out again
    (be7a5d3).
 3. **Rates shown only in shorter runs.** The reference rate of 1,000,000 operations per second is met in the 20 ms load, and saturation reaches 3,384,364 per second (8e733aa). The full-length run (every directory filled, dirty evictions in
-   steady state) was not run on this design. It needs 0.98 s of simulated time, and the top-level testbench runs at
-   about 24 us of simulated time per second (`load_short`, 4 ms in 170 s), so it would take about 11 hours, longer
-   than a working session; one attempt to build it with Verilator threads ran slower on the shared machine (6 us per
-   second at a load average of 39). The earlier attempt stopped at 16% (69d2f5e, `runs/top-full-1.md`).
+   steady state) was not run on this design. It needs 0.98 s of simulated time. The -O2 build and event controls in
+   place of `wait()` (478a77c, `runs/sim-speed.md`) raised the testbench from about 25 to 38 to 40 us of simulated
+   time per second with the same records, and the full run's first 5 ms ran at 35.5 us per second, so it would
+   take about 7.7 hours, longer than a working session. About 80% of the time is the simulator's event scheduling
+   of the bit-level link, SDRAM and clock models; a word-level link model would change what the design sees, and
+   gcc profile-guided optimization gave a further 15% in one trial, not adopted. The earlier attempt stopped at 16% (69d2f5e, `runs/top-full-1.md`).
 4. **LUTs above the estimate.** At 0e54126 the whole design synthesizes to 74,179 LUT equivalents (61,547 LUT4)
    against 51,800 estimated; the shard is about 2.3 times its estimate (see the resource table).
 5. **Ordering weaknesses.** The record checker now judges FREED by the removal rule of the specification (bed8557, 84470d6), but its 100 us bound on how late an insert may still cancel a FREED is the checker's own; the specification gives no figure, and nothing shows the shard always reads a FREED out within it. Host tokens are 16 bits, and a last token 32,768 or more tokens old looks new,
@@ -174,18 +177,19 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    specification's bound for the k-th copy of a lost port is 10 us + 3 us x (k - 1), derived in its "Surviving
    port" section from the port's 1.97 us of line time per FLUSH: the earlier 10 us for every copy could hold for
    one outstanding flush only (`runs/port-loss.md`).
-7. **Shard.** Alone it reaches 123.73 and 120.54 MHz (7311451) against 125 MHz. The worst paths are the waiting-request table's 32-entry key match into `match_tail` (8.30 ns, seed 2) and the rebuild claim test from `infl_acked[bg_infl]` into `bg_version` (8.08 ns, seed 1), and the same logic moves a seed by up to 12 MHz between runs that do not touch the worst path (`runs/shard-timing-3.md`). The request registers are loaded in every idle cycle on the reading that nothing uses them while the sequencer is idle, which no assertion checks, and the acknowledgement's version-write race is reached only by the directed `+ackcopy=1` unit run. Removal is put off while all eight FREED records
+7. **Shard.** Alone it reaches 127.29 and 127.00 MHz on the merged RTL (bab2e69) against 125 MHz, with 0.2 to 0.3 ns of margin, and seeds move by up to 8 MHz between runs that do not touch the worst path (`runs/shard-timing-4.md`). Two inputs of the registered rebuild skip (a refill starting, or an acknowledgement matching, in the cycle before it is read) are reached by no run, and the OR-joined re-send index and buffer address rest on rules that only simulation assertions check. Which random seed meets the planted look-ahead fault moves with the shard's timing: seed 11 stopped catching it after the removal rework, so it runs at seed 2. A word corrected by SEC-DED in a live page is no longer rewritten by a removal merge. The request registers are loaded in every idle cycle on the reading that nothing uses them while the sequencer is idle, which no assertion checks, and the acknowledgement's version-write race is reached only by the directed `+ackcopy=1` unit run. Removal is put off while all eight FREED records
    are in use. The hold that gives a woken request its page before the background blocks every background claim,
    not only those of its page, and a snapshot waiting to claim a busy page holds up all other background work,
    a re-send included. In the pipeline case merge_sweep_bypass the -1 holds the page until its SDRAM write is
    confirmed, so the merge reads the delta word about 50 cycles later and the RTL never reaches the next-cycle
    hazard that the model found; a shard copy whose delta writes land three cycles late passed every pipeline case.
-8. **Hub and link.** The reply and bulk valids on the hub's link side still follow `link_up` in the same cycle
-   rather than leave a register (`port_rx_ready` is one flop since 53e35ad, `runs/hub-link-weaknesses.md`). The
+8. **Hub and link.** The reply and bulk valids on the hub's link side now leave flops (fee3334, `runs/hub-timing.md`);
+   two paths into the flush sender's buffer-state flops are still 7 to 8 LUT levels, and the hub testbench may
+   show a message for one cycle after `link_up` falls, which the real link never takes. The
    PARKED order fault that the record checker flagged in the long load and saturation records ("PARKED ... while
    row N was free") is fixed (df3282d, `runs/parked-order.md`), but the hub test that shows it catches it in 2 of
-   14 rounds, depending on where the row walk stands when a burst arrives. The hub alone has 2 to 3 MHz of margin
-   at 125 MHz, and its worst paths are mostly routing. We had suspected that a link-layer reset by the SoC while the
+   14 rounds, depending on where the row walk stands when a burst arrives. The hub alone has 9.6 to 11.4 MHz of
+   margin at 125 MHz. We had suspected that a link-layer reset by the SoC while the
    link core is still training is missed because the core keeps the "marker seen" of the first pass. A link test of
    that window passed on the unchanged link and also with the marker removed from the up condition, so it could not
    fail and was not committed. The transmit side restarts its training tail when the receiver goes down, and in
@@ -212,5 +216,8 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
     The specification's "Known limits" still describes the epoch check as an order check, where the checker now bounds
     the field's step by stamps.
 15. **CI on a loaded machine.** In one `make check` run at a load average of 35 to 95 two planted-fault copies (shard
-    and link) ran past their 1,500 s limit and failed the step; the CI figures in the status table are from a run on
+    and link) ran past their 1,500 s limit and failed the step. In a clean-clone `.ci/run` of 517e74a beside six
+    place-and-route runs and a second shard unit run (load average 35 to 92), the hub's Icarus run passed its 900 s
+    limit and the shard planted-fault copy its 1,500 s limit, and the run took 56 minutes; that copy now skips the
+    shard run's own planted faults; the CI figures in the status table are from a run on
     an otherwise idle machine.

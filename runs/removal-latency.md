@@ -142,3 +142,29 @@ and moved the run to seed 10 (underflow 11, 68 copies at a version write), after
   wake-up the unit runs may therefore never show a lookup that shares a chain, and that was not counted.
 - A word corrected by SEC-DED in the live page is no longer rewritten by a removal merge, since only changed
   words are written.
+
+## After the merge with the fourth timing round
+
+The fourth shard timing round ORs the word index into an aligned tag for the background's buffer address. The
+removal's two-word header write at word 1 was not aligned, so once both changes met, the burst fetched word 1
+twice, and the OR assertion stopped `lookup_during_removal` at its first removal. The removal now writes words 0
+to 3 as one aligned burst. Words 0 and 3 go out as the image holds them, which is the live page's own bucket word
+and its tag word, cleared where an entry was removed.
+
+On the merged RTL (517e74a, RTL of bab2e69):
+
+| command | result |
+|---|---|
+| `tb/top/run.sh load` | 14,371 cached lookups, mean 2.022 us, p99 3.474 us, max 10.459 us, 52 over 4 us; steady state 10,101, mean 2.012 us, p99 3.371 us, max 9.103 us, 21 over 4 us; 1,000,000 operations per second over the steady state; model check passes |
+| `JOBS=3 tb/top/run.sh ci` | 21 passed, 0 failed |
+| `JOBS=2 tb/unit/shard/review.sh` | 18 passed, 0 failed |
+| `OFFSETS="0 5 10 15" JOBS=2 tb/unit/shard_cases/run.sh` | 9 passed, 0 failed |
+| `scripts/ooc.sh shard 1 2` | 127.29 and 127.00 MHz, 10,650 LUT4, 6,496 FF |
+
+The first unit run of the merged RTL gave 51 passed and 1 failed: the planted fault
+`ahead_ignores_request_claim` was not caught at seed 11. Its mutant caught the fault at seeds 2, 4, 5, 6 and 7
+and missed it at 1, 3 and 11, and the clean RTL passes seed 2 with the same arguments, so the fault now runs at
+seed 2. Which seeds meet this fault moves with any change of the shard's timing.
+
+The long load gains less on the merged RTL than on the removal branch alone (41 over 4 us there, 52 here, against
+64 before either). The slow lookups of this run were not traced.
