@@ -97,7 +97,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | utilization, whole image | fits | TRELLIS_COMB 75,426 of 83,640 (90%), TRELLIS_FF 44,095, DP16KD 165 of 208, 270 of 365 I/O | fits | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
 | cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,371 cached lookups, mean 2.022 us, 99th percentile 3.474 us, maximum 10.459 us, 52 over 4 us; steady state (5,209 to 19,209 us) 10,101, mean 2.012 us, 99th percentile 3.371 us, maximum 9.103 us, 21 over 4 us; model check passes | open | b2ed561, `tb/top/run.sh load`; `runs/removal-latency.md` (0e54126: 64 over 4 us) |
 | operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load; 13,998 of 14,000 requests in the window answered by its end | met | b2ed561, `tb/top/run.sh load` |
-| saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,362,368 per second (236% above 1,000,000) and the record check passes; every step has cached lookups over 4 us (known issue 2) | rate met | a8a9065, `tb/top/run.sh saturation`; `runs/parked-order.md` (3,384,364 per second at 8e733aa, `runs/top-long-4.md`) |
+| saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,376,365 per second (237.6% above 1,000,000) and the record check passes; every step has cached lookups over 4 us (9 at 1,000,000, 1 at 1,200,480 per second; known issue 2) | rate met | RTL of bab2e69 at 517e74a, `tb/top/run.sh saturation`; `runs/removal-latency.md` (3,362,368 per second at a8a9065) |
 | power cuts | every cut checked, durable invariant holds | 200 of 200 pass (20 of each kind), each checked by the record checker with the durable invariant | met | 83736e6, `PARALLEL=4 CUTS=200 tb/top/run.sh cuts`; `runs/top-power-cuts.md` |
 | memory errors under load | corrected and counted, uncorrectable logged; FAILED and refill rules | 3 single-bit and 3 double-bit errors in a live entry, a header and a snapshot slot: every single-bit error corrected and counted and none logged, every double-bit error counted and logged, the snapshot-slot re-sends left, record check and durable invariant pass | met | 8e733aa, `tb/top/run.sh memory_errors` |
 | full-length run | every directory filled, evictions in steady state | not run on this design: at the simulator's speed (35.5 us of simulated time per second in its first 5 ms) the 0.98 s the run needs take about 7.7 hours (known issue 3) | open | 478a77c, `runs/sim-speed.md`; `runs/top-full-1.md` (16% reached at 69d2f5e) |
@@ -151,7 +151,7 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    load. Queuing a request on its first word cut the hub's dispatch from 23 to 16 cycles and the mean by 0.03 to
    0.10 us, but it moved the timing of two CI tests into the FREED window of item 5 and was taken out again
    (be7a5d3).
-3. **Rates shown only in shorter runs.** The reference rate of 1,000,000 operations per second is met in the 20 ms load, and saturation reaches 3,384,364 per second (8e733aa). The full-length run (every directory filled, dirty evictions in
+3. **Rates shown only in shorter runs.** The reference rate of 1,000,000 operations per second is met in the 20 ms load, and saturation reaches 3,376,365 per second on the merged RTL. The full-length run (every directory filled, dirty evictions in
    steady state) was not run on this design. It needs 0.98 s of simulated time. The -O2 build and event controls in
    place of `wait()` (478a77c, `runs/sim-speed.md`) raised the testbench from about 25 to 38 to 40 us of simulated
    time per second with the same records, and the full run's first 5 ms ran at 35.5 us per second, so it would

@@ -166,5 +166,9 @@ The first unit run of the merged RTL gave 51 passed and 1 failed: the planted fa
 and missed it at 1, 3 and 11, and the clean RTL passes seed 2 with the same arguments, so the fault now runs at
 seed 2. Which seeds meet this fault moves with any change of the shard's timing.
 
+`tb/top/run.sh saturation` on the same RTL (at 517e74a) follows the offered rate to 3,376,365 operations per
+second, 237.6% above the reference rate, and its record check passes. Its first steps at 1,000,000 and 1,200,480
+per second have 9 and 1 cached lookups over 4 us.
+
 The long load gains less on the merged RTL than on the removal branch alone (41 over 4 us there, 52 here, against
 64 before either). The slow lookups of this run were not traced.
