@@ -9,6 +9,7 @@ rtl="rtl/common/nd_pkg.sv rtl/common/nd_skid.sv rtl/hub/nd_hub_ram.sv rtl/hub/nd
      rtl/hub/nd_hub_writer.sv rtl/hub/nd_hub_reply.sv rtl/hub/nd_hub_fill.sv rtl/hub/nd_hub_flush.sv rtl/hub/nd_hub.sv"
 tb="tb/unit/hub/tb_hub.sv"
 simulators=${SIMULATORS:-"icarus verilator"}
+icarus_pid=""
 jobs=${JOBS:-4}
 passed=0
 failed=0
@@ -30,13 +31,17 @@ tally() {
 for sim in $simulators; do
   case $sim in
     icarus)
-      if iverilog -g2012 -I tb/unit/hub -o "$out/tb_hub.vvp" -s tb_hub $rtl $tb > "$out/icarus_build.log" 2>&1; then
-        # the stress test is cut short under Icarus, which is about a hundred times slower
-        timeout 900 vvp -n "$out/tb_hub.vvp" +stress_ops=60 > "$out/icarus.log" 2>&1
-      else
-        cat "$out/icarus_build.log" > "$out/icarus.log"
-      fi
-      tally "$out/icarus.log" icarus ;;
+      # The Icarus run goes on beside the Verilator half and the planted faults and is tallied after them, since
+      # it takes 6 minutes on a quiet machine and over 15 beside the rest of CI.
+      (
+        if iverilog -g2012 -I tb/unit/hub -o "$out/tb_hub.vvp" -s tb_hub $rtl $tb > "$out/icarus_build.log" 2>&1; then
+          # the stress test is cut short under Icarus, which is about a hundred times slower
+          timeout 1800 vvp -n "$out/tb_hub.vvp" +stress_ops=60 > "$out/icarus.log" 2>&1
+        else
+          cat "$out/icarus_build.log" > "$out/icarus.log"
+        fi
+      ) &
+      icarus_pid=$! ;;
     verilator)
       if verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -O2 -Itb/unit/hub --top-module tb_hub \
            -Mdir "$out/verilator" $rtl $tb > "$out/verilator_build.log" 2>&1; then
@@ -141,6 +146,11 @@ if [ "${FAULTS:-1}" = 1 ]; then
     echo "$verdict"
     if [ "${verdict%% *}" = pass ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
   done
+fi
+
+if [ -n "$icarus_pid" ]; then
+  wait "$icarus_pid" 2>/dev/null
+  tally "$out/icarus.log" icarus
 fi
 
 # LINT

@@ -73,12 +73,12 @@ stand as written; where a figure misses one, it is in the known issues.
 
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
-| CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass in 19 min 23 s on a clean clone with an empty HOME, beside four place-and-route runs; 14 min 41 s on an idle machine at 5ca2309 | met | a366a03, `.ci/run` (0e54126: 14 of 14 in 22 min 41 s) |
+| CI (`make check`) | every check passes, about 20 minutes | 13 of 14 checks pass in 32 min 25 s on a clean clone of 6dd7ac0 with an empty HOME, beside six place-and-route runs and a saturation run: the hub's Icarus half ran past its 900 s limit. Since the next commit it runs beside the hub's Verilator half and planted faults with an 1,800 s limit, and `tb/unit/hub/run.sh` passes 536 of 536 in 9 min 54 s on the loaded machine; `.ci/run` was not repeated on the final commit. 14 of 14 in 19 min 23 s at a366a03 | open until CI reruns | 6dd7ac0, `.ci/run`; final commit, `tb/unit/hub/run.sh` |
 | planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well (shard 30, shard review cases 8, hub 11, link 10, register slice 2) | met | 0e54126, `.ci/run`; shard 517e74a and hub fee3334, their unit runs |
 | top-level CI set against the reference model | every test passes | 21 of 21 pass (`ci`, the six review-finding tests, the short port, reset, register and ERROR tests) | met | b2ed561, `JOBS=3 tb/top/run.sh ci` |
 | top-level short tests kept out of CI | pass | 0 of 5 pass: the four port-loss tests (one or two of the surviving host's cached lookups over 4 us at seed 1, every flush copy within its bound) and `load_short` (known issues 2 and 6) | open | 675bda7, `tb/top/run.sh misses`; `runs/port-loss.md` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | 0e54126, `.ci/run` |
-| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 39/39 (aaf1fec); shard 52/52 with 30 planted faults, the lookups during a removal's chained snapshot and the page words around a removal among them (517e74a); shard review cases 18/18 and protocol cases at the shard's ports 9/9 (b2ed561); hub 536/536 with 11 planted faults (fee3334) | met | commits named, `tb/unit/<unit>/run.sh` |
+| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 39/39 (aaf1fec); shard 52/52 with 30 planted faults (22 of 22 with `PLANTED=0`, the form the CI planted-fault copy runs), the lookups during a removal's chained snapshot and the page words around a removal among them (517e74a); shard review cases 18/18 and protocol cases at the shard's ports 9/9 (b2ed561); hub 536/536 with 11 planted faults (fee3334, and on the final commit with the Icarus half run beside the rest) | met | commits named, `tb/unit/<unit>/run.sh` |
 | whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 61,547 LUT4, 45,229 FF, 165 DP16KD after synthesis, 270 of 365 I/O (0e54126); TRELLIS_COMB 75,426 (90%) of 83,640 after packing the netlist of 287fd77 (runs 4 and 5) | met | 0e54126, `.ci/run`; `runs/pnr-5.md` |
 | reference model unit tests | pass | 198 passed | met | 0e54126, `.ci/run` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
@@ -88,7 +88,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
 | hub alone | 125 MHz | 134.63 and 136.44 MHz on seeds 1 and 2, 10,644 LUT4, with registered fill, hold and link-side valids (127.10 and 128.25 MHz at a5fdb04) | met | fee3334, `scripts/ooc.sh hub 1 2`; `runs/hub-timing.md` |
 | shard alone | 125 MHz | 127.29 and 127.00 MHz on seeds 1 and 2, 10,650 LUT4, with the removal rework (129.43 and 127.62 MHz at cc3bb94 without it; 123.73 and 120.54 MHz at 7311451; 102.56 and 98.90 MHz at 287fd77) | met | RTL of bab2e69 at b2ed561, `scripts/ooc.sh shard 1 2`; `runs/shard-timing-4.md`, `runs/removal-latency.md` |
-| core clock, whole image routed | 93.75 MHz | with the shard regions (now the default) committed seed 1 and seed 3 routed at 88.50 and 87.85 MHz, seeds 2 and 4 not finished (run 5, 287fd77); without regions open seeds 1, 2, 4 routed at 91.18, 98.48, 92.50 MHz, and seed 2 meets every clock and packs a bitstream (run 4) | open | 287fd77, `REGIONS=shard0,shard1,shard2,shard3 scripts/pnr.sh 1` to `4`; 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-5.md`, `runs/pnr-4.md` |
+| core clock, whole image routed | 93.75 MHz | run 6 (718778a, shard regions): estimates after placement 77.15, 74.99, 78.03, 81.10 MHz, 5 to 16 MHz above run 5, but no seed finished routing in 4.9 hours (5,787 to 53,906 arcs left); earlier, with the shard regions (now the default) committed seed 1 and seed 3 routed at 88.50 and 87.85 MHz, seeds 2 and 4 not finished (run 5, 287fd77); without regions open seeds 1, 2, 4 routed at 91.18, 98.48, 92.50 MHz, and seed 2 meets every clock and packs a bitstream (run 4) | open | 287fd77, `REGIONS=shard0,shard1,shard2,shard3 scripts/pnr.sh 1` to `4`; 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-6.md`, `runs/pnr-5.md`, `runs/pnr-4.md` |
 | SDRAM clock, whole image routed | 125 MHz | run 4 open seeds 1, 2, 4: 156.23, 144.86, 165.67 MHz; run 5 shard-region seeds 1 and 3: 152.00, 139.49 MHz | met | 5ca2309 and 287fd77; `runs/pnr-4.md`, `runs/pnr-5.md` |
 | link clocks, whole image routed | 150 MHz | lowest of the four per seed: run 4 209.64, 206.40, 183.55 MHz; run 5 seeds 1 and 3 197.55, 194.36 MHz | met | 5ca2309 and 287fd77; `runs/pnr-4.md`, `runs/pnr-5.md` |
 | management clock, whole image routed | 25 MHz | run 4 84.61, 91.47, 84.84 MHz; run 5 seeds 1 and 3 93.50, 89.65 MHz | met | 5ca2309 and 287fd77; `runs/pnr-4.md`, `runs/pnr-5.md` |
@@ -139,7 +139,7 @@ rows should be read together (about 1.5 times the sum of their estimates). The d
 
 Missed targets, failing or unbuilt checks, and weaknesses found by tests, models or reading. Each has its reason.
 
-1. **Core clock not met.** Run 4 (5ca2309, `runs/pnr-4.md`) routed three seeds placed without the floorplan regions: 91.18, 98.48 and 92.50 MHz. Seed 2 meets every clock with no hold violation, but only one seed closes, and with all seven regions neither placer finished (95 and 78 minutes, stopped). The worst core paths there were inside the shards, with 8 to 9 ns of routing because an unconstrained shard spread over 30 rows. `make seeds` now constrains only the four shards, and run 5 (287fd77, `runs/pnr-5.md`) placed all four seeds that way. The committed seed 1 and seed 3 routed at 88.50 and 87.85 MHz with their worst paths in the free hub, which spread over about 30 rows (`session_open` through the port and fill logic into `fill.stored`, 8.9 to 9.0 ns of routing). Seeds 2 and 4 had not finished routing after about 5 hours (3,936 and 18,103 arcs left) and end with this session. The merged RTL (shard alone 123.73 and 120.54 MHz, against 102.56 and 98.90 MHz on the netlist of runs 4 and 5, and a hub fill compare moved a cycle earlier) has not been placed. Router2 on the same placement did not converge (overuse rising again after the ninth iteration, stopped after 50 minutes).
+1. **Core clock not met.** Run 4 (5ca2309, `runs/pnr-4.md`) routed three seeds placed without the floorplan regions: 91.18, 98.48 and 92.50 MHz. Seed 2 meets every clock with no hold violation, but only one seed closes, and with all seven regions neither placer finished (95 and 78 minutes, stopped). The worst core paths there were inside the shards, with 8 to 9 ns of routing because an unconstrained shard spread over 30 rows. `make seeds` now constrains only the four shards, and run 5 (287fd77, `runs/pnr-5.md`) placed all four seeds that way. The committed seed 1 and seed 3 routed at 88.50 and 87.85 MHz with their worst paths in the free hub, which spread over about 30 rows (`session_open` through the port and fill logic into `fill.stored`, 8.9 to 9.0 ns of routing). Seeds 2 and 4 had not finished routing after about 5 hours (3,936 and 18,103 arcs left) and end with this session. Run 6 (718778a, `runs/pnr-6.md`) placed the merged RTL of the last round on four seeds with core estimates of 75 to 81 MHz after placement, 5 to 16 MHz above run 5, but no seed finished routing in 4.9 hours (seed 2 held at about 5,700 arcs for 40 minutes). Runs 7 and 8 placed the later netlists with the hub timing round (fdd7eb4) and the fourth shard round and removal rework (b2ed561) and were stopped while routing. The current RTL (hub alone 134.63 and 136.44 MHz, shard alone 127.29 and 127.00 MHz) has therefore not been routed. Router2 on the same placement did not converge (overuse rising again after the ninth iteration, stopped after 50 minutes).
 2. **Cached-lookup latency not met.** In the 20 ms reference load on the merged RTL (b2ed561, `tb/top/run.sh load`), 52 of 14,371 cached lookups took longer than 4 us: mean 2.022 us, 99th percentile 3.474 us, maximum 10.459 us; in the steady state 21 of 10,101, maximum 9.103 us (64 of 14,294 at 0e54126). The short load test `load_short` stays among the misses. The slowest lookups wait in the shard, not in the hub
    (`runs/top-load-3.md`, `runs/removal-latency.md`): a lookup that arrives while its page is merged after a
    FLUSH_ACK waits until the merge ends. A merge that takes an entry's count to zero now writes only its changed
@@ -195,7 +195,7 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    fail and was not committed. The transmit side restarts its training tail when the receiver goes down, and in
    every run the new marker was read before the tail ended, so the case is neither shown nor ruled out.
 9. **Power cuts.** The 200 power cuts pass since the checker accepts the `sent` lines and unanswered register packets that a core reset allows and the testbench marks an empty final dump (83736e6). The messages that the SoC drops at a core reset without a power cut are not recorded, so the checker cannot judge them.
-10. **Not yet run:** place and route of the merged RTL, four seeds of the shard-region default to the end, and the long port-loss runs. The per-host quota
+10. **Not yet run:** place and route of the current RTL to the end on any seed, and the long port-loss runs. The port-loss tests were not rerun after the removal rework. The per-host quota
     counters and back-pressure thresholds that follow the first release are not started.
 11. **Coverage gaps.** Line coverage is 93.6%, but the uncorrectable-error paths (about 230 lines of the shard's
     refill, rebuild and FAILED replay and the hub's lost-entry scan) are reached only by the long `memory_errors`

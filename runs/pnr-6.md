@@ -36,17 +36,22 @@ Router1 slowed down as in run 5. Arcs still to route, read from the logs at the 
 | 2 h | 79,635 | 35,354 | 75,572 | 44,582 |
 | 3 h | 68,906 | 21,316 | 61,528 | 36,477 |
 | about 3.9 h | 62,408 | 14,888 | 56,303 | 30,473 |
+| about 4.9 h | 53,906 | 5,787 | 49,771 | 21,217 |
 
-The routed figures are not known yet, and no worst path has been read from this run.
+Seed 2 held between 5,500 and 5,800 arcs for the last 40 minutes, ripping up and rerouting the same congested
+wires. The runs end with this session, so the routed figures are not known and no worst path was read from this run.
 
 ## Later netlists
 
 Run 7 placed the netlist of fdd7eb4, which adds the hub timing round, on seeds 1 and 2 (core estimates 77.63 and
 80.74 MHz after placement). It was stopped after 1.6 and 1.5 hours of routing with 89,876 and 117,467 arcs left,
-to free the machine for run 8. Run 8 places the netlist of b2ed561, which adds the fourth shard timing round and
-the removal merge rework, on seeds 1 and 3.
+to free the machine for run 8. Run 8 placed the netlist of b2ed561, which adds the fourth shard timing round and
+the removal merge rework, on seeds 1 and 3: core estimates 75.09 and 75.44 MHz after placement, and 86,820 and
+86,990 arcs left after 1.7 and 1.8 hours of routing, when the session ended.
 
 ## Not checked
 
-No seed of runs 6 to 8 has finished routing, so neither timing nor hold nor the clock crossings are known for
-these netlists, and no bitstream was packed.
+No seed of runs 6 to 8 finished routing, so neither timing nor hold nor the clock crossings are known for these
+netlists, and no bitstream was packed. Router1 spends its last hours on a few thousand arcs at 90% of the device's
+LUTs; at this fill, a run that is to finish within a working session needs fewer LUTs (known issue 4) more than
+another seed.
