@@ -39,7 +39,7 @@ Router1 slowed down as in run 5. Arcs still to route, read from the logs at the 
 | about 4.9 h | 53,906 | 5,787 | 49,771 | 21,217 |
 
 Seed 2 held between 5,500 and 5,800 arcs for the last 40 minutes, ripping up and rerouting the same congested
-wires. The runs end with this session, so the routed figures are not known and no worst path was read from this run.
+wires. All four were stopped at that point to free the machine for CI, so the routed figures are not known and no worst path was read from this run.
 
 ## Later netlists
 
@@ -47,7 +47,7 @@ Run 7 placed the netlist of fdd7eb4, which adds the hub timing round, on seeds 1
 80.74 MHz after placement). It was stopped after 1.6 and 1.5 hours of routing with 89,876 and 117,467 arcs left,
 to free the machine for run 8. Run 8 placed the netlist of b2ed561, which adds the fourth shard timing round and
 the removal merge rework, on seeds 1 and 3: core estimates 75.09 and 75.44 MHz after placement, and 86,820 and
-86,990 arcs left after 1.7 and 1.8 hours of routing, when the session ended.
+86,990 arcs left after 1.7 and 1.8 hours of routing, when they were stopped with run 6.
 
 ## Not checked
 
