@@ -73,7 +73,7 @@ stand as written; where a figure misses one, it is in the known issues.
 
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
-| CI (`make check`) | every check passes, about 20 minutes | 13 of 14 checks pass in 32 min 25 s on a clean clone of 6dd7ac0 with an empty HOME, beside six place-and-route runs and a saturation run: the hub's Icarus half ran past its 900 s limit. Since the next commit it runs beside the hub's Verilator half and planted faults with an 1,800 s limit, and `tb/unit/hub/run.sh` passes 536 of 536 in 9 min 54 s on the loaded machine; `.ci/run` was not repeated on the final commit. 14 of 14 in 19 min 23 s at a366a03 | open until CI reruns | 6dd7ac0, `.ci/run`; final commit, `tb/unit/hub/run.sh` |
+| CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass in 20 min 44 s on a clean clone with an empty HOME (load average 10 to 21, no other runs); at 6dd7ac0, beside six place-and-route runs, 13 of 14 in 32 min 25 s, the hub's Icarus half past its then 900 s limit | met | 345c9f4, `.ci/run` |
 | planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well (shard 30, shard review cases 8, hub 11, link 10, register slice 2) | met | 0e54126, `.ci/run`; shard 517e74a and hub fee3334, their unit runs |
 | top-level CI set against the reference model | every test passes | 21 of 21 pass (`ci`, the six review-finding tests, the short port, reset, register and ERROR tests) | met | b2ed561, `JOBS=3 tb/top/run.sh ci` |
 | top-level short tests kept out of CI | pass | 0 of 5 pass: the four port-loss tests (one or two of the surviving host's cached lookups over 4 us at seed 1, every flush copy within its bound) and `load_short` (known issues 2 and 6) | open | 675bda7, `tb/top/run.sh misses`; `runs/port-loss.md` |
