@@ -217,7 +217,8 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
     the field's step by stamps.
 15. **CI on a loaded machine.** In one `make check` run at a load average of 35 to 95 two planted-fault copies (shard
     and link) ran past their 1,500 s limit and failed the step. In a clean-clone `.ci/run` of 517e74a beside six
-    place-and-route runs and a second shard unit run (load average 35 to 92), the hub's Icarus run passed its 900 s
-    limit and the shard planted-fault copy its 1,500 s limit, and the run took 56 minutes; that copy now skips the
-    shard run's own planted faults; the CI figures in the status table are from a run on
-    an otherwise idle machine.
+    place-and-route runs and a second shard unit run (load average 35 to 92), the hub's Icarus run ran past its
+    900 s limit and the shard planted-fault copy past its 1,500 s limit, and the run took 56 minutes. That copy now
+    skips the shard run's own planted faults and stops at its first failing run, and the hub's Icarus half runs
+    beside the rest of the hub run with an 1,800 s limit. The CI figure in the status table is from a run with no
+    place-and-route beside it (load average 10 to 21).
