@@ -625,7 +625,9 @@ module nd_link_peer #(
   // TRANSMIT BITS
   initial begin
     logic [15:0] word;
-    real         edge_time, bit_ns;
+    logic [3:0]  lanes;
+    real         edge_time, bit_ns, now_ns;
+    longint      now_ps, data_ps, clock_ps;
     line_out       = 4'd0;
     clock_out      = 1'b0;
     expected_seq   = 0;
@@ -646,8 +648,24 @@ module nd_link_peer #(
       next_word(word);
       for (int b = 0; b < 4; b++) begin
         bit_ns = BIT_NS * (1.0 + ppm * 1.0e-6);
+        for (int l = 0; l < 4; l++) lanes[l] = word[4*l + 3 - b];
+
+        // A bit that changes no lane and ends no message gets no time step of its own, because the simulator's
+        // work per time step costs more than the model. Its clock edge is timed from the picosecond that the
+        // data edge would have fallen on, with the rounding of a delay control, so every edge keeps its time.
+        if (lanes == line_out && !(b == 3 && (word_ends_message || word_ends_replay))) begin
+          now_ns   = $realtime;
+          now_ps   = longint'(now_ns * 1000.0);
+          data_ps  = (edge_time > now_ns) ? now_ps + longint'(1000.0 * (edge_time - now_ns)) : now_ps;
+          clock_ps = data_ps + longint'(1000.0 * (edge_time + bit_ns / 2.0 - real'(data_ps) / 1000.0));
+          #(real'(clock_ps - now_ps) / 1000.0);
+          clock_out = clock_stopped ? 1'b0 : ~clock_out;
+          edge_time = edge_time + bit_ns;
+          continue;
+        end
+
         if (edge_time > $realtime) #(edge_time - $realtime);
-        for (int l = 0; l < 4; l++) line_out[l] = word[4*l + 3 - b];
+        line_out = lanes;
         if (b == 3 && word_ends_message) begin
           sent_log.push_back(replay_message[word_slot]);
           sent_log_time.push_back(longint'($realtime * 1000.0));

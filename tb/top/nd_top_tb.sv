@@ -51,9 +51,15 @@ module nd_top_tb;
   localparam int BOARD_CLOCK  = 3000;     // ps
   localparam int RETURN_DELAY = 2000;     // ps
 
-  wire [3:0] part_clk;
+  logic [3:0] part_clk = 4'd0;
 
-  assign #(BOARD_CLOCK) part_clk = sd_clk;
+  // Only the rising edge is delayed, and the falling edge follows sd_clk at once. The parts use the rising edge
+  // alone, and a delayed falling edge would cost a time step of its own every clock. BOARD_CLOCK must stay below
+  // half a clock period (4 ns).
+  for (genvar c = 0; c < 4; c++) begin : g_part_clock
+    always @(posedge sd_clk[c]) part_clk[c] <= #(BOARD_CLOCK) 1'b1;
+    always @(negedge sd_clk[c]) part_clk[c] = 1'b0;
+  end
 
   nd_sdram_model #(.SEED(11), .T_AC(5400 + RETURN_DELAY), .T_OH(2700 + RETURN_DELAY), .T_HZ(5400 + RETURN_DELAY),
                    .T_LZ(1000 + RETURN_DELAY)) sdram0 (
