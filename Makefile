@@ -75,7 +75,8 @@ smoke: synth
 
 # Every result from committed files: models, long runs, place and route on four seeds, sign-off checks
 full: model ooc seeds
-	status=0; for mode in long load saturation memory_errors cuts full coverage; do tb/top/run.sh $$mode || status=1; done; \
+	status=0; for mode in long load saturation memory_errors cuts; do tb/top/run.sh $$mode || status=1; done; \
+	PGO=1 tb/top/run.sh full || status=1; tb/top/run.sh coverage || status=1; \
 	scripts/smoke.sh netlist || status=1; exit $$status
 
 clean:

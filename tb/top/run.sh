@@ -3,7 +3,8 @@
 # Usage: tb/top/run.sh [ci | misses | long | all | ports | ports_long | order | errors | load | load_short |
 #                       saturation | full | memory_errors | cuts | regs | xcheck | TEST...]
 # SEED, OPS, JOBS (also the cap on tests run at once), CUTS or CUT_SEEDS, PARALLEL and TOP_BUILD (build folder)
-# override the defaults.
+# override the defaults. PGO=1 builds the model with gcc profile-guided optimization, and BUILD_ONLY=1 stops
+# after the build.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 root=$PWD
@@ -149,20 +150,41 @@ for word in "$@"; do
     saturation | full | memory_errors | cuts | cut_mix) obj=obj_long; defines="+define+ND_LONG_TESTS" ;;
   esac
 done
-start=$SECONDS
-echo "== build (verilator)"
+
 # Large always blocks are split into functions of at most 1,000 statements, because one 11,000-line function of
 # the design's core-clock logic took gcc about half an hour; split, the whole build takes under two minutes.
 # The model and the Verilator runtime are compiled with -O2 instead of the default -Os, because most of the run
 # goes to the event scheduling of the clock, link and memory models, which -O2 makes about a third faster.
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --output-split-cfuncs 1000 $defines \
-      --top-module nd_top_tb -Mdir "$build/$obj" -j "${JOBS:-8}" -O2 -Itb/top \
-      -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" $models $rtl $bench > "$build/build.log" 2>&1; then
-  grep -E "^%Error" "$build/build.log" | head -30
-  echo "run.sh: build failed, see $build/build.log"
-  exit 1
+# The hierarchy is flattened, because the port copies of the link, channel and hub instances otherwise add
+# triggers and active-region work to every time step.
+build_model() {
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --output-split-cfuncs 1000 \
+        --flatten $defines --top-module nd_top_tb -Mdir "$build/$obj" -j "${JOBS:-8}" -O2 -Itb/top \
+        -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" "$@" $models $rtl $bench > "$build/build.log" 2>&1; then
+    grep -E "^%Error" "$build/build.log" | head -30
+    echo "run.sh: build failed, see $build/build.log"
+    exit 1
+  fi
+}
+
+start=$SECONDS
+echo "== build (verilator)"
+if [ "${PGO:-0}" = 1 ]; then
+  # Profile-guided build: an instrumented model runs the first 1,500 us of load_short, and the objects are
+  # compiled again from its profile. The old objects are removed, because make would keep them.
+  rm -rf "$build/$obj" "$build/pgo-training"
+  build_model -CFLAGS -fprofile-generate -LDFLAGS -fprofile-generate
+  mkdir -p "$build/pgo-training"
+  ( cd "$build/pgo-training" && "$build/$obj/Vnd_top_tb" +test=load_short +seed=1 +ops=2000 +limit_us=1500 \
+      +record=record_raw.txt +verilator+seed+1 > sim.log 2>&1 )
+  ls "$build/$obj"/*.gcda > /dev/null 2>&1 || { echo "run.sh: the training run wrote no profile"; exit 1; }
+  rm -f "$build/$obj"/*.o "$build/$obj"/*.gch "$build/$obj/Vnd_top_tb"
+  build_model -CFLAGS "-fprofile-use -fprofile-partial-training -Wno-missing-profile"
+else
+  build_model
 fi
 echo "   built in $((SECONDS - start)) s"
+[ "${BUILD_ONLY:-0}" = 1 ] && exit 0
 
 # RUN ONE TEST
 # Each test writes its verdict to its own folder, so tests can run side by side.
