@@ -153,3 +153,134 @@ at 478a77c took 474 s in all, of which the tests took 197 s.
   and fails without it only on the requests left open when the run was stopped.
 - The rates of the full-length run are projections from 4 ms of its start, before any directory is full. The
   steady state, with evictions, may run at another rate.
+
+## Second round: fewer time steps, a flat model and a profile-guided build
+
+A four-hour full-length run needs about 70 us of simulated time per second, about 1.8 times the rate above. We
+counted what the simulator does per simulated nanosecond, removed the time steps that no pin needs, flattened
+the model and added a profile-guided build. Side by side with 226fd02 the testbench now runs 1.2 to 1.4 times as
+fast, and 1.55 times as fast with profile-guided optimization. The full-length run would take about 6 hours. The
+four-hour target is not met.
+
+### Where the time goes
+
+We put uprobes on the generated evaluation functions (`perf probe -x Vnd_top_tb -a 'e=Vnd_top_tb___024root___eval'`,
+the same for `_eval_phase__act`) and counted them with `perf stat` over the first 1,500 us of `load_short` at
+seed 1:
+
+| build | time steps | active-region passes | passes per time step |
+|---|---|---|---|
+| 226fd02 | 6,571,495 | 28,654,309 | 4.4 |
+| 8e826ab, flattened | 4,820,447 | 23,551,060 | 4.9 |
+
+At 226fd02 the run takes about 4,400 time steps per simulated microsecond, and each costs 4 to 5 passes of the
+active region. Every pass evaluates about 180 trigger expressions, checks the guard of every active-region
+function and calls the resume functions of every process that waits on an event (22 at 226fd02: the DELAYF
+models, the SDRAM part models, the PLL lock waits and the SoC receive waits), whether or not anything woke. The flat profile of
+the new build shows this work on top, and the non-blocking region, where most of the design's logic runs, takes
+about a quarter of the samples:
+
+```
+11.45%  Vnd_top_tb___024root___eval_triggers_vec__act__0
+ 4.16%  VlTriggerScheduler::resume
+ 3.70%  Vnd_top_tb___024root___eval_act__2      (four such parts, 3.5 to 3.7% each)
+ 3.16%  VlTriggerScheduler::moveToResumeQueue
+ 3.08%  Vnd_top_tb___024root___eval_triggers_vec__act__1
+ 2.96%  Vnd_top_tb___024root___eval_nba__0
+```
+
+The time steps per simulated microsecond come from these sources:
+
+| source | time steps | needed by a pin or a model |
+|---|---|---|
+| SoC link models, a data edge and a clock edge per bit on each port (250 and -180 ppm, so never together) | 2,400 | clock edges, and data edges that change a lane |
+| image transmit edge clocks, both ports together | 600 | yes |
+| forwarded transmit clocks, 825 ps after the edge clock | 600 | yes |
+| core, sdram and capture clocks | about 600 | yes |
+| SDRAM part clocks, 3 ns after both edges of sd_clk | 250 | rising edges only |
+| pollers of the testbench and the SoC models on a 10 ns grid, PLL lock watch | about 100 | see below |
+| SDRAM read data (tLZ, tAC, tOH, tHZ) | varies with traffic | yes |
+
+### What changed
+
+- The SoC link model no longer waits for a bit edge that changes no lane and ends no message (8e826ab). It
+  sleeps through to the clock edge, which it times from the picosecond that the skipped data edge would have
+  fallen on, with the rounding of the delay control (the generated code rounds the same expression with
+  `VL_RTOIROUND_Q_D`), so every pin keeps its time. While a port is idle this removes half of its time steps.
+- The SDRAM part clocks delay only their rising edge by BOARD_CLOCK, and their falling edge follows sd_clk at
+  once (8e826ab). The part models use the rising edge alone and see the same edges, and 125 time steps per
+  microsecond go. The part clock is now high for 1 ns instead of 4 ns, which nothing reads. Its four processes
+  add four event waits to every pass (26 in all).
+- `run.sh` builds with `--flatten` (17de986). The unflattened model copies the ports of the link, channel and
+  hub instances in the active region on every pass. Over the first 600 us of `load_short` the flat build took
+  17.4 s against 19.1 s side by side.
+- `PGO=1 tb/top/run.sh ...` builds the model instrumented, runs the first 1,500 us of `load_short`, and compiles
+  it again from that profile. `make full` uses it for the full-length run. `BUILD_ONLY=1` stops after the build.
+
+Together the two testbench changes and flattening cut the time steps by 27% and the active-region passes by 18%
+over the first 1,500 us.
+
+### Results
+
+Every run is `load_short` at seed 1 with the plusargs of `run.sh`. The runs of a row were started together on
+the shared machine.
+
+| row | 226fd02 (`run.sh`, -O2) | 17de986 (`run.sh`, flat) | 17de986, `PGO=1` |
+|---|---|---|---|
+| 1, load average 12 | 134.6 s (133.9 s CPU) | 110.9 s (110.1 s CPU), same sources built with `-j 2` | |
+| 2, load average 13 to 35 | 118.5 s (118.1 s CPU) | 99.6 s (99.3 s CPU) | |
+| 3, load average 15 to 22, beside the 5 ms `full` run below | 140.6 s (140.1 s CPU) | 101.9 s (101.4 s CPU) | 90.9 s (90.4 s CPU) |
+| simulated us per wall second | 30 to 36 | 38 to 43 | 47 |
+
+The record of every run is the same as that of 226fd02 line for line (17,941 lines, last event at
+4,237,000,000 ps), the model check passes, and the `RESULT` lines are identical. Each run fails its own 4 us
+latency check (largest cached lookup 10.459 us) exactly as 226fd02 does. The profile-guided binary is the one
+built for the long tests, which also runs `load_short`.
+
+`JOBS=2 tb/top/run.sh ci` passes at 17de986 (21 passed, 0 failed, 683 s including a 462 s build). The same
+21 tests run one at a time with the binary of 226fd02 give the same records, line for line, and took 475 s of
+CPU time against 393 s for the two at a time of 17de986. `tb/unit/link/run.sh`, which runs the SoC link model under Icarus and Verilator, passes (39 passed,
+0 failed).
+
+### Projection of the full-length run
+
+The long tests were built with `PGO=1 BUILD_ONLY=1 JOBS=3 TOP_BUILD=full-pgo tb/top/run.sh full` (1,752 s at a
+load average of 13 to 35, of which the training run took 54 s), and `full` was run with its own plusargs and
+`+limit_us=5000` beside `load_short` of the same binary:
+
+```
+PROGRESS 1208 us issued 1000 done 987 misses 115 held 29 29 29 28 dirty_evictions 0 clean_evictions 0 snapshots 186 acks 185 latency_max_us 5.223
+PROGRESS 4208 us issued 4000 done 3981 misses 407 held 102 101 101 101 dirty_evictions 0 clean_evictions 0 snapshots 869 acks 866 latency_max_us 6.541
+- Verilator: $finish at 5ms; walltime 111.889 s; speed 44.736 us/s
+```
+
+From 1,208 us to the end it ran 3,792 us in 84.7 s (time stamps of the output lines), or 44.8 us per second,
+and 48.1 us per second between the lines at 2,208 and 4,208 us. The 0.99 s of the whole run then take 5.7 to
+6.1 hours. The record of the 5 ms passes the model check with `--allow-open` (21,466 events). It should be
+started from a clean checkout, in a fresh build folder and in the background:
+
+```
+cd <checkout> && mkdir -p build && PGO=1 JOBS=3 TOP_BUILD=full-2 nohup tb/top/run.sh full > build/full-2.log 2>&1 &
+```
+
+### What was left
+
+- The pollers on the 10 ns grid (`watch_up_silence`, the message log of each SoC model, the register job queues,
+  the PLL lock watch) were kept. They add about 100 time steps per microsecond, but a poller that woke only on a
+  change could not tell whether a change at exactly its tick came before or after it, so the link up and down
+  lines of the record could move by 10 ns.
+- The DELAYF models keep their delay controls, so their ten processes still wait on events in every pass. The
+  PLL outputs keep one process each, because merging them saves no time step.
+- Threads, `-O3` and clang (not installed) were not tried.
+
+### Not checked
+
+- The build with `--flatten` takes about the same time as before (462 s at `JOBS=2`, against 394 s for 226fd02
+  at `JOBS=3`). The profile-guided build of the long tests takes about twice the plain build.
+- Only seed 1 was compared, for `load_short` and the 21 tests of the CI set, and `JOBS=3` was not used for the CI
+  run. `scripts/smoke.sh`, the other modes of `run.sh` and the coverage build (which keeps its own options and
+  is not flattened) were not run.
+- The full-length rate is projected from 4 ms of its start, before any directory is full.
+- Verilator 5.046 compiles `longint'($realtime * 1000.0)` in the SoC link model as whole nanoseconds times 1000,
+  so the sent and received times in the record are whole nanoseconds. The new code takes `$realtime` into a
+  real variable first. The record was left as it is.
