@@ -235,9 +235,13 @@ the shared machine.
 The record of every run is the same as that of 226fd02 line for line (17,941 lines, last event at
 4,237,000,000 ps), the model check passes, and the `RESULT` lines are identical. Each run fails its own 4 us
 latency check (largest cached lookup 10.459 us) exactly as 226fd02 does. The profile-guided binary is the one
-built for the long tests, which also runs `load_short`.
+built for the long tests, which also runs `load_short`. The comparison does catch a shifted edge. A first form
+of the link model change took `$realtime * 1000.0` directly (see the last point below), woke up to 1 ns late on
+a skipped edge, and changed the record from its 13th line (a REG_READ sent at 9,078,000 ps instead of
+9,085,000 ps).
 
-`JOBS=2 tb/top/run.sh ci` passes at 17de986 (21 passed, 0 failed, 683 s including a 462 s build). The same
+`JOBS=3 tb/top/run.sh ci` passes at 17de986 (21 passed, 0 failed, 510 s including a 374 s build, and 683 s
+including a 462 s build at `JOBS=2` beside the profile-guided build). The same
 21 tests run one at a time with the binary of 226fd02 give the same records, line for line, and took 475 s of
 CPU time against 393 s for the two at a time of 17de986. `tb/unit/link/run.sh`, which runs the SoC link model under Icarus and Verilator, passes (39 passed,
 0 failed).
@@ -275,11 +279,10 @@ cd <checkout> && mkdir -p build && PGO=1 JOBS=3 TOP_BUILD=full-2 nohup tb/top/ru
 
 ### Not checked
 
-- The build with `--flatten` takes about the same time as before (462 s at `JOBS=2`, against 394 s for 226fd02
-  at `JOBS=3`). The profile-guided build of the long tests takes about twice the plain build.
-- Only seed 1 was compared, for `load_short` and the 21 tests of the CI set, and `JOBS=3` was not used for the CI
-  run. `scripts/smoke.sh`, the other modes of `run.sh` and the coverage build (which keeps its own options and
-  is not flattened) were not run.
+- The build with `--flatten` takes about the same time as before (374 s at `JOBS=3`, against 394 s for 226fd02).
+  The profile-guided build of the long tests takes about twice the plain build.
+- Only seed 1 was compared, for `load_short` and the 21 tests of the CI set. `scripts/smoke.sh`, the other modes
+  of `run.sh` and the coverage build (which keeps its own options and is not flattened) were not run.
 - The full-length rate is projected from 4 ms of its start, before any directory is full.
 - Verilator 5.046 compiles `longint'($realtime * 1000.0)` in the SoC link model as whole nanoseconds times 1000,
   so the sent and received times in the record are whole nanoseconds. The new code takes `$realtime` into a
