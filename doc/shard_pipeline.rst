@@ -145,7 +145,8 @@ cause.
 
 * Same page, two requests. They are applied one at a time in arrival order, because the request sequencer serves
   one request at a time, a request to a page with waiters queues behind them, and the look-ahead never takes a
-  page that the current request holds or that has waiters.
+  page that the current request holds or that has waiters. Two LOOKUPs in a row of one page's waiters pass the
+  page from one to the next (hand-on, below), which keeps this order.
 * Same page, change or insert during a snapshot, or any request during a merge or rebuild. The request waits until
   the background operation has written its directory state, so it sees the page and its deltas entirely before or
   entirely after it.
@@ -162,6 +163,41 @@ and only a snapshot can make room.
 The delta table keeps one lock from lookup to write, so a read-add-write of one sequencer never overlaps one of the
 other. The table registers its write before the block RAMs. A caller never looks a key up in the cycle after
 writing it, because the lock changes hands in two cycles at best.
+
+Hand-on between lookups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Requests parked on one page form a chain in the waiting-request table, and the release of the page wakes only its
+head. Before this change every waiter was replayed from the start once the one ahead of it had replied: payload
+load, directory read and decision, claim, header read, tag compare, entry read, delta read and reply, about 1 us
+each at the reference load. The start-up requests to a hot page, parked behind its fill check, and the lookups
+parked behind a merge therefore queued for several microseconds.
+
+A LOOKUP writes nothing, so the page need not be released between two LOOKUPs of the chain:
+
+* Every wait-table entry keeps whether its request is a LOOKUP. The table registers, for the entry being served,
+  whether it has a successor in its chain and whether that successor is a LOOKUP (``successor_lookup``), and the
+  successor's index.
+* When a replayed LOOKUP that holds its page hands its reply to the reply slice and its successor is a LOOKUP, the
+  sequencer keeps the claim and the header words and loads the successor's payload at once (F_LOAD), instead of
+  going to F_IDLE. The successor becomes the head of the chain but is not woken, so the replay choice never takes
+  it a second time.
+* After the load, F_FOLLOW compares the successor's bucket tag with the page's. The chain key is the set and three
+  tag bits, so a successor of another bucket can share the chain. An equal tag goes straight to F_TAGS with the
+  held header words. A different tag releases the claim and goes on as an ordinary replay from F_DIR_REQ.
+* The hand-on stops at the first successor that is not a LOOKUP. That request is woken by the retire as before and
+  replayed from the start after the page has been released.
+
+The background cannot claim the page during a hand-on, because the claim is never dropped, so the held header words
+still match the live page. A snapshot or chained snapshot that shares the page with the first LOOKUP goes on sharing
+it with the next, which is allowed since both are LOOKUPs. Stamps are taken at the reply as before, so they follow
+the chain order.
+
+A handed-on LOOKUP saves the replay choice, the directory read and decision and the header read with its
+crossings. It still loads its payload (12 cycles) and reads its entry and delta words, about 55 cycles on an idle
+channel against about 90 for a replay from the start. Its entry read is not reserved with a header read, so it may
+wait behind two background accesses, which bounds the gap between two replies at 100 cycles when the first
+candidate matches and the reply slice is free.
 
 Look-ahead
 ----------

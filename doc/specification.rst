@@ -159,6 +159,23 @@ A request that waits for the page during the merge, a LOOKUP included, still wai
 When the background finishes with a page, the requests that waited for it get it before the background may take
 any page again. A lookup therefore waits for at most one background operation of its page.
 
+Requests that wait for one page are replayed one at a time in the order the shard accepted them. A LOOKUP changes
+neither the page nor its deltas, so when a LOOKUP that holds its page has replied and the next request waiting for
+that page is also a LOOKUP, the page is handed on to it without being released. The second LOOKUP is not read
+through the directory again and uses the header words that the first one read, so only its entry read and its
+delta read remain. The hand-on goes along the waiting requests of the page and stops at the first one that is not
+a LOOKUP, which is replayed as before once the page has been released. No request is applied before an earlier
+request of its page, no background operation takes the page between two LOOKUPs handed on, and the replies and
+their stamps keep the order of the requests.
+
+A testbench sees this at the shard's ports as follows. When several LOOKUPs of one cached page are parked
+together, for example behind the page's fill check or behind a merge of the page, their replies leave the shard
+in the order the requests were accepted, with consecutive stamps, and every reply after the first comes at most
+100 core cycles after the one before it, provided each lookup finds its entry at the first candidate and the reply
+port takes every reply at once. On an idle channel the gap is about 55 cycles, where a replay from the start took
+about 90. A REFERENCE or -1 parked among them is answered in its place, and the LOOKUPs behind it wait for it as
+before.
+
 Access pipeline
 ~~~~~~~~~~~~~~~
 
