@@ -971,6 +971,8 @@ module nd_shard_core #(
   logic [1:0]  park_kind;
   logic        park_way;
   logic        wait_loaded_valid, wait_retire_valid, wait_replay_valid, wait_replay_take, wait_replay_due;
+  logic        wait_successor_lookup, hand_on, op_lookup;
+  logic [4:0]  wait_successor_index;
   logic [4:0]  wait_replay_index;
   logic        fg_slot_event, bg_slot_event, delta_event;
   logic [13:0] fg_event_slot, bg_event_slot;
@@ -1014,6 +1016,7 @@ module nd_shard_core #(
   assign op_set    = op_bucket[14:2];
   assign op_tag    = op_bucket[29:15];
   assign op_key    = {op_set, op_tag[2:0]};
+  assign op_lookup = op_kind == SREQ_LOOKUP;
 
   // Wake-ups reach the table one cycle late. A request parks in the cycle after its decision at the
   // earliest, and the table also matches a parking request against the event of that cycle, so none is missed.
@@ -1043,9 +1046,10 @@ module nd_shard_core #(
     .query_exclude_valid(op_replay), .query_exclude(op_index),
     .query_waiters_0(wait_waiters_0), .query_waiters_1(wait_waiters_1),
     .park_valid, .park_index, .park_new, .park_chain, .park_after(wait_match_tail),
-    .park_key(op_key), .park_kind, .park_way, .park_ready_now,
+    .park_key(op_key), .park_kind, .park_way, .park_ready_now, .park_lookup(op_lookup),
     .loaded_valid(wait_loaded_valid), .loaded_index(op_index),
-    .retire_valid(wait_retire_valid), .retire_index(op_index),
+    .retire_valid(wait_retire_valid), .retire_index(op_index), .retire_hand_on(hand_on),
+    .successor_lookup(wait_successor_lookup), .successor_index(wait_successor_index),
     .slot_event_valid(slot_event_q), .slot_event(event_slot_q), .delta_event(delta_event_q),
     .replay_due(wait_replay_due), .replay_valid(wait_replay_valid), .replay_index(wait_replay_index),
     .replay_take(wait_replay_take));
@@ -1111,7 +1115,7 @@ module nd_shard_core #(
     F_HDR, F_HDR_WAIT, F_TAGS, F_FIRST, F_CAND, F_ENT_WAIT, F_ABSENT,
     F_DELTA_REQ, F_DELTA_W1, F_DELTA_W2, F_DELTA_W3, F_DELTA_MOD, F_DELTA_PARK,
     F_TOKEN, F_TOKEN_WAIT, F_INS_ENTRY, F_INS_ENTRY_WAIT, F_INS_HDR, F_INS_HDR_WAIT,
-    F_DIRTY_REQ, F_DIRTY_W1, F_DIRTY_MOD, F_ECC_REQ, F_ECC_W1, F_ECC_MOD, F_REPLY
+    F_DIRTY_REQ, F_DIRTY_W1, F_DIRTY_MOD, F_ECC_REQ, F_ECC_W1, F_ECC_MOD, F_REPLY, F_FOLLOW
   } fg_state_t;
 
   typedef enum logic [1:0] {W_TOKEN, W_ENTRY, W_HEADER} write_mode_t;
@@ -1131,6 +1135,8 @@ module nd_shard_core #(
   logic        delta_freed_since;
   logic [3:0]  load_word;
   logic        fg_stamped;
+  logic        fg_handed_on;                   // the payload being loaded is a LOOKUP handed the page
+  logic [14:0] hand_on_tag;                    // bucket tag of the page handed on
 
   logic [3:0]  r_kind;
   logic [63:0] r_extent;
@@ -1495,6 +1501,8 @@ module nd_shard_core #(
 
   assign wait_loaded_valid = fg_state == F_STORE && fg_step == 4'd10;
   assign wait_retire_valid = fg_state == F_REPLY && rsp_ready && op_replay;
+  // A replayed LOOKUP that holds its page passes it, with its header words, to the next LOOKUP of its chain.
+  assign hand_on           = wait_retire_valid && op_kind == SREQ_LOOKUP && fg_claim_valid && wait_successor_lookup;
   assign fg_slot_event     = fg_state == F_REPLY && rsp_ready;
   assign fg_event_slot     = fg_slot;
 
@@ -1551,6 +1559,7 @@ module nd_shard_core #(
     if (rst) begin
       fg_state          <= F_IDLE;
       fg_claim_valid    <= 1'b0;
+      fg_handed_on      <= 1'b0;
       op_replay         <= 1'b0;
       stamp             <= '0;
       delta_freed_since <= 1'b0;
@@ -1580,7 +1589,20 @@ module nd_shard_core #(
 
         F_LOAD: begin
           fg_step <= fg_step + 1'b1;
-          if (fg_step == 4'd11) fg_state <= F_DIR_REQ;
+          if (fg_step == 4'd11) begin
+            if (fg_handed_on) fg_state <= F_FOLLOW;
+            else              fg_state <= F_DIR_REQ;
+          end
+        end
+
+        // Two buckets can share a chain, so a successor of another bucket lets the page go and is replayed as usual.
+        F_FOLLOW: begin
+          fg_handed_on <= 1'b0;
+          if (op_tag == hand_on_tag) fg_state <= F_TAGS;
+          else begin
+            fg_claim_valid <= 1'b0;
+            fg_state       <= F_DIR_REQ;
+          end
         end
 
         F_DIR_REQ: if (dir_owner == OWN_FG) fg_state <= F_DIR_W1;
@@ -1783,8 +1805,16 @@ module nd_shard_core #(
 
         F_REPLY: if (rsp_ready) begin
           if (fg_stamped) stamp <= stamp + 1'b1;
-          fg_claim_valid <= 1'b0;
-          fg_state       <= F_IDLE;
+          if (hand_on) begin
+            op_index     <= wait_successor_index;
+            fg_step      <= '0;
+            fg_handed_on <= 1'b1;
+            hand_on_tag  <= op_tag;
+            fg_state     <= F_LOAD;
+          end else begin
+            fg_claim_valid <= 1'b0;
+            fg_state       <= F_IDLE;
+          end
         end
 
         default: fg_state <= F_IDLE;
@@ -2102,12 +2132,14 @@ module nd_shard_core #(
   // from a register, a cycle early.
   // The background also waits while a woken request is on its way to its directory read, so a request parked on
   // a page gets the page before the background claims it again. The wait is dropped while the dirty FIFO is
-  // nearly full, since the sequencer then takes no replay and only a snapshot makes room.
+  // nearly full, since the sequencer then takes no replay and only a snapshot makes room. A LOOKUP handed its page
+  // holds it already, so only its tag check and what follows a mismatch are waited for.
   logic        bg_can_claim, claim_armed, claim_clear_q, replay_near;
   logic [13:0] bg_want_slot;
 
   assign replay_near = fifo_room && (wait_replay_due || wait_replay_valid ||
-                                     (op_replay && (fg_state == F_LOAD || fg_state == F_DIR_REQ)));
+                                     (op_replay && ((fg_state == F_LOAD && !fg_handed_on) ||
+                                                    fg_state == F_FOLLOW || fg_state == F_DIR_REQ)));
 
   always_ff @(posedge clk)
     claim_clear_q <= !(fg_claim_valid && fg_claim_slot == bg_want_slot) &&
@@ -3447,6 +3479,28 @@ module nd_shard_core #(
       for (int w = 0; w < 128; w++)
         if (merge_image[w] !== merge_read[w] && !merge_written[w])
           $fatal(1, "%m: live word %0d differs from the merged image after the merge's writes", w);
+  end
+
+  // HAND-ON
+  // The tag of the page the request sequencer claimed, kept from the claim, and the check that a LOOKUP handed the
+  // page compares its tags against the header of its own bucket.
+  logic [14:0] claim_tag_shadow;
+
+  always @(posedge clk) begin
+    if (fg_state == F_ACT && decision_q == D_CLAIM) claim_tag_shadow <= op_tag;
+    if (fg_state == F_IDLE && ahead_swap) claim_tag_shadow <= req_fp[255:241];
+    if (rst === 1'b0 && fg_state == F_FOLLOW &&
+        (!fg_claim_valid || fg_claim_slot != fg_slot || op_set != fg_slot[13:1] || op_kind != SREQ_LOOKUP))
+      $fatal(1, "%m: page handed on without its claim or to a request that is not a LOOKUP of its set");
+    if (rst === 1'b0 && fg_state == F_FOLLOW && (op_tag == hand_on_tag) !== (op_tag == claim_tag_shadow))
+      $fatal(1, "%m: registered tag of the page handed on differs from the claimed page");
+    if (rst === 1'b0 && fg_state == F_TAGS && (op_tag != claim_tag_shadow || op_set != fg_slot[13:1]))
+      $fatal(1, "%m: tag compare against the header of another bucket");
+    if (rst === 1'b0 && fg_handed_on && fg_state != F_LOAD && fg_state != F_FOLLOW)
+      $fatal(1, "%m: hand-on flag set outside the payload load and tag check");
+    if (rst === 1'b0 && fg_claim_valid && (op_kind == SREQ_LOOKUP || fg_handed_on) && acc_start && acc_write &&
+        acc_address[21:7] == 15'(page_address(fg_claim_slot, 1'b0, 7'd0) >> 7))
+      $fatal(1, "%m: live page written while a LOOKUP holds it");
   end
 
   // SHARED PAGE

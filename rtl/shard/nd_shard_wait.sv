@@ -32,12 +32,16 @@ module nd_shard_wait #(
   input  logic [1:0]  park_kind,          // WAIT_SLOT, WAIT_DELTA, WAIT_CHAIN, WAIT_VICTIM
   input  logic        park_way,
   input  logic        park_ready_now,
+  input  logic        park_lookup,        // the request is a LOOKUP
 
   input  logic        loaded_valid,
   input  logic [4:0]  loaded_index,
 
   input  logic        retire_valid,
   input  logic [4:0]  retire_index,
+  input  logic        retire_hand_on,     // the successor takes the page at once and is not woken
+  output logic        successor_lookup,   // registered, for retire_index: its successor is a LOOKUP
+  output logic [4:0]  successor_index,
 
   input  logic        slot_event_valid,
   input  logic [13:0] slot_event,
@@ -54,7 +58,7 @@ module nd_shard_wait #(
   localparam logic [1:0] WAIT_CHAIN = 2'd2;
   localparam logic [1:0] WAIT_VICTIM = 2'd3;   // a miss waiting for a way of its set, not for the page in it
 
-  logic [ENTRIES-1:0] valid, loaded, head, ready, has_next;
+  logic [ENTRIES-1:0] valid, loaded, head, ready, has_next, lookup;
   logic [1:0]         kind     [ENTRIES];
   logic               way      [ENTRIES];
   logic [15:0]        key      [ENTRIES];
@@ -170,6 +174,13 @@ module nd_shard_wait #(
       if (replay_group_any[g]) replay_index = {2'(g), replay_group_index[g]};
   end
 
+  // SUCCESSOR OF THE SERVED ENTRY
+  // Registered, since the entry being served gets no new successor while the sequencer serves it.
+  always_ff @(posedge clk) begin
+    successor_lookup <= valid[retire_index] && has_next[retire_index] && lookup[next[retire_index]];
+    successor_index  <= next[retire_index];
+  end
+
   // ENTRY UPDATES
   logic [ENTRIES-1:0] woken;
   always_comb begin
@@ -203,6 +214,7 @@ module nd_shard_wait #(
         if (park_new) begin
           valid[park_index]    <= 1'b1;
           loaded[park_index]   <= 1'b0;
+          lookup[park_index]   <= park_lookup;
           has_next[park_index] <= 1'b0;
           key[park_index]      <= park_key;
           head[park_index]     <= !park_chain;
@@ -217,7 +229,7 @@ module nd_shard_wait #(
         valid[retire_index] <= 1'b0;
         if (has_next[retire_index]) begin
           head[next[retire_index]]  <= 1'b1;
-          ready[next[retire_index]] <= 1'b1;
+          ready[next[retire_index]] <= !retire_hand_on;
         end
       end
     end
@@ -233,6 +245,20 @@ module nd_shard_wait #(
       if (rst === 1'b0 && valid[i] &&
           (set_equal[i] !== (key[i][15:3] == match_key[15:3]) || low_equal[i] !== (key[i][2:0] == match_key[2:0])))
         $fatal(1, "%m: registered key compare of entry %0d differs from the key", i);
+  end
+
+  // HAND-ON
+  always @(posedge clk) begin
+    if (rst === 1'b0 && retire_valid &&
+        (successor_lookup !== (valid[retire_index] && has_next[retire_index] && lookup[next[retire_index]]) ||
+         (has_next[retire_index] && successor_index !== next[retire_index])))
+      $fatal(1, "%m: registered successor of entry %0d differs from its chain at the retire", retire_index);
+    if (rst === 1'b0 && retire_valid && retire_hand_on &&
+        (!successor_lookup || !loaded[next[retire_index]] || head[next[retire_index]] || ready[next[retire_index]]))
+      $fatal(1, "%m: page handed on to entry %0d, which is not a parked LOOKUP behind entry %0d",
+             next[retire_index], retire_index);
+    if (rst === 1'b0 && replay_take && !valid[replay_index])
+      $fatal(1, "%m: replay of entry %0d, which is no longer parked", replay_index);
   end
 `endif
 

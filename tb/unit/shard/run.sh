@@ -251,6 +251,19 @@ run_mutant chain_before_live_writes rtl/shard/nd_shard.sv \
   "          if (bg_issued == 4'd10 && !bg_acc_finish && bg_in_flight == 2'd0) begin" \
   "          if (bg_issued == 4'd10) begin" &
 
+# A LOOKUP hands its page on to the next LOOKUP of its chain. The successor's kind, the registered successor, the
+# kept claim, the successor left unwoken, the registered page tag and the hand-on flag are each checked in the RTL.
+run_mutant hand_on_to_change rtl/shard/nd_shard_wait.sv \
+  "          lookup[park_index]   <= park_lookup;" "          lookup[park_index]   <= 1'b1;" &
+run_mutant successor_index_stale rtl/shard/nd_shard_wait.sv \
+  "    successor_index  <= next[retire_index];" "    if (rst) successor_index <= '0;" &
+run_mutant hand_on_drops_claim rtl/shard/nd_shard.sv \
+  "            fg_handed_on <= 1'b1;" "            fg_handed_on <= 1'b1; fg_claim_valid <= 1'b0;" &
+run_mutant hand_on_wakes_successor rtl/shard/nd_shard_wait.sv \
+  "          ready[next[retire_index]] <= !retire_hand_on;" "          ready[next[retire_index]] <= 1'b1;" &
+run_mutant hand_on_tag_stale rtl/shard/nd_shard.sv "            hand_on_tag  <= op_tag;" "" &
+run_mutant hand_on_flag_kept rtl/shard/nd_shard.sv "          fg_handed_on <= 1'b0;" "" &
+
 wait
 for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \
             fill_check_ignores_tags removal_without_flush resend_not_rebuilt refill_unbounded \
@@ -258,7 +271,9 @@ for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_
             keep_decision_stale copy_address_stale ack_compare_stale finish_count_early removal_keeps_tag \
             removal_rewrites_session wait_key_compare_stale request_finish_ignores_tag rebuild_skip_stale \
             resend_index_off fill_tag_unaligned sweep_compare_inverted removed_tag_unrecorded \
-            removal_header_one_word removal_tag_misplaced lookup_shares_merge chain_before_live_writes; do
+            removal_header_one_word removal_tag_misplaced lookup_shares_merge chain_before_live_writes \
+            hand_on_to_change successor_index_stale hand_on_drops_claim hand_on_wakes_successor hand_on_tag_stale \
+            hand_on_flag_kept; do
   verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
   result "${verdict#* }" "${verdict%% *}"
 done
