@@ -136,12 +136,17 @@ starts the refill on its replay. The chain may end between the lookup's register
 directory write, because the chain ends without the directory lock. The lookup then parks in the cycle of the
 chain's slot event or earlier, and the wait table matches that event too.
 
-Only a lookup that reaches its decision during the chain shares the page. Requests that parked during the merge
-are woken when the chain ends, as after any background operation. We tried waking them as the chain starts, so
-that lookups at the head of the page's waiters would share it too. It did not lower the count of slow lookups in
-``load_short`` (21 against 20), and the top-level ``ci`` test then failed its record check, a flush copy for a
-lost port missing its 10 us bound, which it meets without the wake-up. We took it out again without tracing the
-cause.
+A lookup that reaches its decision during the chain shares the page. Of the requests that parked during the
+merge, only the LOOKUPs at the head of a page's waiters are woken as the chain starts (``share_event``, registered
+as ``share_event_q`` with ``share_slot_q``), and the LOOKUPs behind them in the chain follow by hand-on. Every
+wait-table entry keeps whether its request is a LOOKUP, and the share event wakes only WAIT_SLOT entries with that
+bit on the chain's slot. Other requests are woken when the chain ends, as after any background operation.
+
+An earlier version woke every request parked on the page as the chain started. It did not lower the count of slow
+lookups in ``load_short`` (21 against 20), and the top-level ``ci`` test failed its record check, a flush copy for
+a lost port missing its 10 us bound. The cause was not traced. A change woken then replays, finds the page held
+and parks again, and each such replay holds the background off its claims (``replay_near``). Waking only LOOKUPs,
+which share the chain and reply, avoids those replays.
 
 * Same page, two requests. They are applied one at a time in arrival order, because the request sequencer serves
   one request at a time, a request to a page with waiters queues behind them, and the look-ahead never takes a
@@ -194,10 +199,13 @@ it with the next, which is allowed since both are LOOKUPs. Stamps are taken at t
 the chain order.
 
 A handed-on LOOKUP saves the replay choice, the directory read and decision and the header read with its
-crossings. It still loads its payload (12 cycles) and reads its entry and delta words, about 55 cycles on an idle
-channel against about 90 for a replay from the start. Its entry read is not reserved with a header read, so it may
-wait behind two background accesses, which bounds the gap between two replies at 100 cycles when the first
-candidate matches and the reply slice is free.
+crossings. It still loads its payload (12 cycles) and reads its entry and delta words. In the unit testbench
+(channel latency up to 26 cycles, 85% of read cycles carrying a word) the gap between two replies of a hit at the
+first candidate was at most 74 cycles with no background access in the channel and at most 148 cycles with one
+(seeds 1 and 2, 4,000 requests each). A replay from the start takes the 61 to 75 cycles of a new request on an idle
+shard plus the payload load and the replay choice, about 90. A LOOKUP that finds no candidate answers ABSENT 18
+cycles after the one before it. The entry read of a handed-on LOOKUP is not reserved with a header read, so it may
+wait behind two background accesses.
 
 Look-ahead
 ----------

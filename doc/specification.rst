@@ -154,7 +154,9 @@ delta parts, so the lookup sees the same count at every point of it:
   snapshot does. A lookup that reads the page during the chain therefore sees the merged page and the merged
   deltas, which is what it would see after the chain.
 
-A request that waits for the page during the merge, a LOOKUP included, still waits until the chain has ended.
+A request that waits for the page during the merge waits until the chain has ended, with one exception. When
+the chain starts, a LOOKUP at the head of the requests waiting for the page is woken and shares the chain, and the
+LOOKUPs right behind it follow by the hand-on below.
 
 When the background finishes with a page, the requests that waited for it get it before the background may take
 any page again. A lookup therefore waits for at most one background operation of its page.
@@ -170,11 +172,11 @@ their stamps keep the order of the requests.
 
 A testbench sees this at the shard's ports as follows. When several LOOKUPs of one cached page are parked
 together, for example behind the page's fill check or behind a merge of the page, their replies leave the shard
-in the order the requests were accepted, with consecutive stamps, and every reply after the first comes at most
-100 core cycles after the one before it, provided each lookup finds its entry at the first candidate and the reply
-port takes every reply at once. On an idle channel the gap is about 55 cycles, where a replay from the start took
-about 90. A REFERENCE or -1 parked among them is answered in its place, and the LOOKUPs behind it wait for it as
-before.
+in the order the requests were accepted, with consecutive stamps. A LOOKUP that finds its entry at the first
+candidate replies at most 80 core cycles after the one before it when no background access is in the channel,
+the channel's read latency is at most 26 cycles and the reply port takes every reply at once. One that finds no
+candidate replies 18 cycles after the one before it. A replay from the start took about 90 cycles for a hit. A
+REFERENCE or -1 parked among them is answered in its place, and the LOOKUPs behind it wait for it as before.
 
 Access pipeline
 ~~~~~~~~~~~~~~~

@@ -46,6 +46,8 @@ module nd_shard_wait #(
   input  logic        slot_event_valid,
   input  logic [13:0] slot_event,
   input  logic        delta_event,
+  input  logic        share_event_valid,  // a page may be shared by lookups from now on, which wakes only them
+  input  logic [13:0] share_event,
 
   output logic        replay_due,         // a waiter is woken, one cycle ahead of replay_valid
   output logic        replay_valid,
@@ -187,6 +189,7 @@ module nd_shard_wait #(
     for (int i = 0; i < ENTRIES; i++)
       woken[i] = (slot_event_valid && (kind[i] == WAIT_SLOT || kind[i] == WAIT_VICTIM) &&
                   {key[i][15:3], way[i]} == slot_event) ||
+                 (share_event_valid && kind[i] == WAIT_SLOT && lookup[i] && {key[i][15:3], way[i]} == share_event) ||
                  (delta_event && kind[i] == WAIT_DELTA);
   end
 
@@ -210,6 +213,8 @@ module nd_shard_wait #(
         ready[park_index] <= park_ready_now ||
                              ((park_kind == WAIT_SLOT || park_kind == WAIT_VICTIM) && slot_event_valid &&
                               slot_event == {park_key[15:3], park_way}) ||
+                             (park_kind == WAIT_SLOT && park_lookup && share_event_valid &&
+                              share_event == {park_key[15:3], park_way}) ||
                              (park_kind == WAIT_DELTA && delta_event);
         if (park_new) begin
           valid[park_index]    <= 1'b1;
