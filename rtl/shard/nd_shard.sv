@@ -974,8 +974,7 @@ module nd_shard_core #(
   logic        wait_successor_lookup, hand_on, op_lookup;
   logic [4:0]  wait_successor_index;
   logic [4:0]  wait_replay_index;
-  logic        fg_slot_event, bg_slot_event, delta_event, share_event, share_event_q;
-  logic [13:0] share_slot_q;
+  logic        fg_slot_event, bg_slot_event, delta_event, share_event, share_pending, share_issue, slot_event_lookups_q;
   logic [13:0] fg_event_slot, bg_event_slot;
 
   // LOOK-AHEAD
@@ -1028,9 +1027,10 @@ module nd_shard_core #(
       slot_event_q  <= 1'b0;
       delta_event_q <= 1'b0;
     end else begin
-      slot_event_q  <= fg_slot_event || bg_slot_event;
+      slot_event_q  <= fg_slot_event || bg_slot_event || share_issue;
       delta_event_q <= delta_event;
     end
+    slot_event_lookups_q <= !fg_slot_event && !bg_slot_event;
     event_slot_q <= fg_slot_event ? fg_event_slot : bg_event_slot;
   end
 
@@ -1052,7 +1052,7 @@ module nd_shard_core #(
     .retire_valid(wait_retire_valid), .retire_index(op_index), .retire_hand_on(hand_on),
     .successor_lookup(wait_successor_lookup), .successor_index(wait_successor_index),
     .slot_event_valid(slot_event_q), .slot_event(event_slot_q), .delta_event(delta_event_q),
-    .share_event_valid(share_event_q), .share_event(share_slot_q),
+    .slot_event_lookups(slot_event_lookups_q),
     .replay_due(wait_replay_due), .replay_valid(wait_replay_valid), .replay_index(wait_replay_index),
     .replay_take(wait_replay_take));
 
@@ -2618,12 +2618,14 @@ module nd_shard_core #(
   assign bg_slot_event = bg_state == B_EVENT && !fg_slot_event;
   // A LOOKUP may share the chained snapshot, so the LOOKUPs parked on the page during its merge are woken as the
   // chain starts. Other requests still wait for the chain to end.
+  // The wake-up goes out as a slot event of bg_slot marked for lookups only, in the first cycle that carries no other
+  // slot event. The chain holds bg_slot for far longer than that.
   assign share_event   = bg_state == B_RM_WRITE && bg_issued == 4'd10 && !bg_acc_finish && bg_in_flight == 2'd0;
+  assign share_issue   = share_pending && !fg_slot_event && !bg_slot_event;
 
   always_ff @(posedge clk) begin
-    if (rst) share_event_q <= 1'b0;
-    else     share_event_q <= share_event;
-    share_slot_q <= bg_slot;
+    if (rst) share_pending <= 1'b0;
+    else     share_pending <= share_event || (share_pending && !share_issue);
   end
   assign rebuild_hold  = bg_state == B_RBD_CLAIM || (bg_op == OP_REBUILD && bg_claim_valid);
   assign rebuild_index = bg_infl;
@@ -3496,8 +3498,10 @@ module nd_shard_core #(
   // The tag of the page the request sequencer claimed, kept from the claim, and the check that a LOOKUP handed the
   // page compares its tags against the header of its own bucket.
   logic [14:0] claim_tag_shadow;
+  logic        share_issue_q;
 
   always @(posedge clk) begin
+    share_issue_q <= share_issue;
     if (fg_state == F_ACT && decision_q == D_CLAIM) claim_tag_shadow <= op_tag;
     if (fg_state == F_IDLE && ahead_swap) claim_tag_shadow <= req_fp[255:241];
     if (rst === 1'b0 && fg_state == F_FOLLOW &&
@@ -3509,8 +3513,10 @@ module nd_shard_core #(
       $fatal(1, "%m: tag compare against the header of another bucket");
     if (rst === 1'b0 && fg_handed_on && fg_state != F_LOAD && fg_state != F_FOLLOW)
       $fatal(1, "%m: hand-on flag set outside the payload load and tag check");
-    if (rst === 1'b0 && share_event_q && (bg_op != OP_CHAIN || bg_slot != share_slot_q))
+    if (rst === 1'b0 && share_issue && bg_op != OP_CHAIN)
       $fatal(1, "%m: lookups woken for a page that no chained snapshot holds");
+    if (rst === 1'b0 && slot_event_q && slot_event_lookups_q && !share_issue_q)
+      $fatal(1, "%m: slot event marked for lookups without a wake-up of a chained snapshot");
     if (rst === 1'b0 && fg_claim_valid && (op_kind == SREQ_LOOKUP || fg_handed_on) && acc_start && acc_write &&
         acc_address[21:7] == 15'(page_address(fg_claim_slot, 1'b0, 7'd0) >> 7))
       $fatal(1, "%m: live page written while a LOOKUP holds it");

@@ -45,9 +45,8 @@ module nd_shard_wait #(
 
   input  logic        slot_event_valid,
   input  logic [13:0] slot_event,
+  input  logic        slot_event_lookups, // the page may be shared by lookups from now on, which wakes only them
   input  logic        delta_event,
-  input  logic        share_event_valid,  // a page may be shared by lookups from now on, which wakes only them
-  input  logic [13:0] share_event,
 
   output logic        replay_due,         // a waiter is woken, one cycle ahead of replay_valid
   output logic        replay_valid,
@@ -60,7 +59,7 @@ module nd_shard_wait #(
   localparam logic [1:0] WAIT_CHAIN = 2'd2;
   localparam logic [1:0] WAIT_VICTIM = 2'd3;   // a miss waiting for a way of its set, not for the page in it
 
-  logic [ENTRIES-1:0] valid, loaded, head, ready, has_next, lookup;
+  logic [ENTRIES-1:0] valid, loaded, head, ready, has_next, lookup, next_lookup;
   logic [1:0]         kind     [ENTRIES];
   logic               way      [ENTRIES];
   logic [15:0]        key      [ENTRIES];
@@ -179,7 +178,7 @@ module nd_shard_wait #(
   // SUCCESSOR OF THE SERVED ENTRY
   // Registered, since the entry being served gets no new successor while the sequencer serves it.
   always_ff @(posedge clk) begin
-    successor_lookup <= valid[retire_index] && has_next[retire_index] && lookup[next[retire_index]];
+    successor_lookup <= valid[retire_index] && has_next[retire_index] && next_lookup[retire_index];
     successor_index  <= next[retire_index];
   end
 
@@ -187,9 +186,9 @@ module nd_shard_wait #(
   logic [ENTRIES-1:0] woken;
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
-      woken[i] = (slot_event_valid && (kind[i] == WAIT_SLOT || kind[i] == WAIT_VICTIM) &&
-                  {key[i][15:3], way[i]} == slot_event) ||
-                 (share_event_valid && kind[i] == WAIT_SLOT && lookup[i] && {key[i][15:3], way[i]} == share_event) ||
+      woken[i] = (slot_event_valid && {key[i][15:3], way[i]} == slot_event &&
+                  (slot_event_lookups ? kind[i] == WAIT_SLOT && lookup[i] :
+                                        kind[i] == WAIT_SLOT || kind[i] == WAIT_VICTIM)) ||
                  (delta_event && kind[i] == WAIT_DELTA);
   end
 
@@ -211,10 +210,9 @@ module nd_shard_wait #(
         kind[park_index] <= park_kind;
         way[park_index]  <= park_way;
         ready[park_index] <= park_ready_now ||
-                             ((park_kind == WAIT_SLOT || park_kind == WAIT_VICTIM) && slot_event_valid &&
-                              slot_event == {park_key[15:3], park_way}) ||
-                             (park_kind == WAIT_SLOT && park_lookup && share_event_valid &&
-                              share_event == {park_key[15:3], park_way}) ||
+                             (slot_event_valid && slot_event == {park_key[15:3], park_way} &&
+                              (slot_event_lookups ? park_kind == WAIT_SLOT && park_lookup :
+                                                    park_kind == WAIT_SLOT || park_kind == WAIT_VICTIM)) ||
                              (park_kind == WAIT_DELTA && delta_event);
         if (park_new) begin
           valid[park_index]    <= 1'b1;
@@ -224,8 +222,9 @@ module nd_shard_wait #(
           key[park_index]      <= park_key;
           head[park_index]     <= !park_chain;
           if (park_chain) begin
-            has_next[park_after] <= 1'b1;
-            next[park_after]     <= park_index;
+            has_next[park_after]    <= 1'b1;
+            next_lookup[park_after] <= park_lookup;
+            next[park_after]        <= park_index;
           end
         end
       end
@@ -256,6 +255,7 @@ module nd_shard_wait #(
   always @(posedge clk) begin
     if (rst === 1'b0 && retire_valid &&
         (successor_lookup !== (valid[retire_index] && has_next[retire_index] && lookup[next[retire_index]]) ||
+         (has_next[retire_index] && next_lookup[retire_index] !== lookup[next[retire_index]]) ||
          (has_next[retire_index] && successor_index !== next[retire_index])))
       $fatal(1, "%m: registered successor of entry %0d differs from its chain at the retire", retire_index);
     if (rst === 1'b0 && retire_valid && retire_hand_on &&

@@ -264,7 +264,11 @@ run_mutant hand_on_wakes_successor rtl/shard/nd_shard_wait.sv \
 run_mutant hand_on_tag_stale rtl/shard/nd_shard.sv "            hand_on_tag  <= op_tag;" "" &
 run_mutant hand_on_flag_kept rtl/shard/nd_shard.sv "          fg_handed_on <= 1'b0;" "" &
 # LOOKUPs parked on a page during its removal merge are woken as the chained snapshot starts, checked in the RTL.
-run_mutant share_slot_stale rtl/shard/nd_shard.sv "    share_slot_q <= bg_slot;" "" +removal=1 &
+run_mutant share_never_cleared rtl/shard/nd_shard.sv \
+  "    else     share_pending <= share_event || (share_pending && !share_issue);" \
+  "    else     share_pending <= share_event || share_pending;" +removal=1 &
+run_mutant lookups_mark_stale rtl/shard/nd_shard.sv "    slot_event_lookups_q <= !fg_slot_event && !bg_slot_event;" \
+  "    slot_event_lookups_q <= 1'b1;" +removal=1 &
 run_mutant share_during_live_writes rtl/shard/nd_shard.sv \
   "  assign share_event   = bg_state == B_RM_WRITE && bg_issued == 4'd10 && !bg_acc_finish && bg_in_flight == 2'd0;" \
   "  assign share_event   = bg_state == B_RM_WRITE;" +removal=1 &
@@ -278,7 +282,7 @@ for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_
             resend_index_off fill_tag_unaligned sweep_compare_inverted removed_tag_unrecorded \
             removal_header_one_word removal_tag_misplaced lookup_shares_merge chain_before_live_writes \
             hand_on_to_change successor_index_stale hand_on_drops_claim hand_on_wakes_successor hand_on_tag_stale \
-            hand_on_flag_kept share_slot_stale share_during_live_writes; do
+            hand_on_flag_kept share_never_cleared lookups_mark_stale share_during_live_writes; do
   verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
   result "${verdict#* }" "${verdict%% *}"
 done
