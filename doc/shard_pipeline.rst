@@ -137,10 +137,12 @@ directory write, because the chain ends without the directory lock. The lookup t
 chain's slot event or earlier, and the wait table matches that event too.
 
 A lookup that reaches its decision during the chain shares the page. Of the requests that parked during the
-merge, only the LOOKUPs at the head of a page's waiters are woken as the chain starts (``share_event``, registered
-as ``share_event_q`` with ``share_slot_q``), and the LOOKUPs behind them in the chain follow by hand-on. Every
-wait-table entry keeps whether its request is a LOOKUP, and the share event wakes only WAIT_SLOT entries with that
-bit on the chain's slot. Other requests are woken when the chain ends, as after any background operation.
+merge, only the LOOKUPs at the head of a page's waiters are woken as the chain starts, and the LOOKUPs behind them
+in the chain follow by hand-on. The wake-up (``share_event``) waits in ``share_pending`` for a cycle without
+another slot event and then goes out as a slot event of ``bg_slot`` marked for lookups
+(``slot_event_lookups_q``). Every wait-table entry keeps whether its request is a LOOKUP, and a marked event wakes
+only WAIT_SLOT entries with that bit. Other requests are woken when the chain ends, as after any background
+operation.
 
 An earlier version woke every request parked on the page as the chain started. It did not lower the count of slow
 lookups in ``load_short`` (21 against 20), and the top-level ``ci`` test failed its record check, a flush copy for
@@ -180,9 +182,9 @@ parked behind a merge therefore queued for several microseconds.
 
 A LOOKUP writes nothing, so the page need not be released between two LOOKUPs of the chain:
 
-* Every wait-table entry keeps whether its request is a LOOKUP. The table registers, for the entry being served,
-  whether it has a successor in its chain and whether that successor is a LOOKUP (``successor_lookup``), and the
-  successor's index.
+* Every wait-table entry keeps whether its request is a LOOKUP, and whether the request chained behind it is one.
+  The table registers, for the entry being served, whether it has a successor that is a LOOKUP
+  (``successor_lookup``), and the successor's index.
 * When a replayed LOOKUP that holds its page hands its reply to the reply slice and its successor is a LOOKUP, the
   sequencer keeps the claim and the header words and loads the successor's payload at once (F_LOAD), instead of
   going to F_IDLE. The successor becomes the head of the chain but is not woken, so the replay choice never takes
@@ -441,13 +443,38 @@ each is caught by its assertion:
      - the chain starts before the last tag write is confirmed
    * - ``lookup_shares_merge``
      - a lookup may share a merge as well (run with ``+parked=1``)
+   * - ``hand_on_to_change``
+     - every wait-table entry marked as a LOOKUP, so the page is handed on to a change
+   * - ``successor_index_stale``
+     - the registered successor index never loaded
+   * - ``hand_on_drops_claim``
+     - the claim dropped at the hand-on
+   * - ``hand_on_wakes_successor``
+     - the successor woken at the hand-on, so the replay choice takes it a second time
+   * - ``hand_on_tag_stale``
+     - the registered tag of the page handed on never loaded
+   * - ``hand_on_flag_kept``
+     - the hand-on flag never cleared
+   * - ``share_never_cleared``
+     - the pending wake-up of a chained snapshot never cleared (run with ``+removal=1``)
+   * - ``lookups_mark_stale``
+     - every slot event marked for lookups (run with ``+removal=1``)
+   * - ``share_during_live_writes``
+     - the wake-up sent from the first cycle of the removal's live writes (run with ``+removal=1``)
 
-The last five are caught by three assertions added with the removal's one-word writes. When a whole-page merge
+The five before the hand-on faults are caught by three assertions added with the removal's one-word writes. When a whole-page merge
 leaves B_MRG_WRITE or B_RM_WRITE, every word of the image area that differs from the page read must have been
 written to the live page (a simulation shadow of the image area and of the live words written). While the
 background and a request hold one page, nothing may write that live page, the background operation must be a
 snapshot or chain and the request a lookup. In the first cycle of ``OP_CHAIN`` no background access may be in
 flight.
+
+The hand-on and wake-up faults are caught by assertions that compare the registered successor with the chain at
+every retire, check that a page is handed on only with its claim to an unwoken LOOKUP of its set, that a tag
+compare uses the header of the request's own bucket (from a simulation copy of the claimed page's tag), that the
+hand-on flag is set only in F_LOAD and F_FOLLOW, that no live page is written while a LOOKUP holds it, that no
+replay takes an entry that is no longer parked, and that a wake-up marked for lookups goes out only while a
+chained snapshot holds the page.
 
 The version write meets an acknowledgement in its compare only when the SoC repeats the acknowledgement of a
 flush that is being merged into a chained removal. The unit run ``verilator_ack_copy_at_version_write``
