@@ -136,16 +136,24 @@ starts the refill on its replay. The chain may end between the lookup's register
 directory write, because the chain ends without the directory lock. The lookup then parks in the cycle of the
 chain's slot event or earlier, and the wait table matches that event too.
 
-Only a lookup that reaches its decision during the chain shares the page. Requests that parked during the merge
-are woken when the chain ends, as after any background operation. We tried waking them as the chain starts, so
-that lookups at the head of the page's waiters would share it too. It did not lower the count of slow lookups in
-``load_short`` (21 against 20), and the top-level ``ci`` test then failed its record check, a flush copy for a
-lost port missing its 10 us bound, which it meets without the wake-up. We took it out again without tracing the
-cause.
+A lookup that reaches its decision during the chain shares the page. Of the requests that parked during the
+merge, only the LOOKUPs at the head of a page's waiters are woken as the chain starts, and the LOOKUPs behind them
+in the chain follow by hand-on. The wake-up (``share_event``) waits in ``share_pending`` for a cycle without
+another slot event and then goes out as a slot event of ``bg_slot`` marked for lookups
+(``slot_event_lookups_q``). Every wait-table entry keeps whether its request is a LOOKUP, and a marked event wakes
+only WAIT_SLOT entries with that bit. Other requests are woken when the chain ends, as after any background
+operation.
+
+An earlier version woke every request parked on the page as the chain started. It did not lower the count of slow
+lookups in ``load_short`` (21 against 20), and the top-level ``ci`` test failed its record check, a flush copy for
+a lost port missing its 10 us bound. The cause was not traced. A change woken then replays, finds the page held
+and parks again, and each such replay holds the background off its claims (``replay_near``). Waking only LOOKUPs,
+which share the chain and reply, avoids those replays.
 
 * Same page, two requests. They are applied one at a time in arrival order, because the request sequencer serves
   one request at a time, a request to a page with waiters queues behind them, and the look-ahead never takes a
-  page that the current request holds or that has waiters.
+  page that the current request holds or that has waiters. Two LOOKUPs in a row of one page's waiters pass the
+  page from one to the next (hand-on, below), which keeps this order.
 * Same page, change or insert during a snapshot, or any request during a merge or rebuild. The request waits until
   the background operation has written its directory state, so it sees the page and its deltas entirely before or
   entirely after it.
@@ -162,6 +170,44 @@ and only a snapshot can make room.
 The delta table keeps one lock from lookup to write, so a read-add-write of one sequencer never overlaps one of the
 other. The table registers its write before the block RAMs. A caller never looks a key up in the cycle after
 writing it, because the lock changes hands in two cycles at best.
+
+Hand-on between lookups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Requests parked on one page form a chain in the waiting-request table, and the release of the page wakes only its
+head. Before this change every waiter was replayed from the start once the one ahead of it had replied: payload
+load, directory read and decision, claim, header read, tag compare, entry read, delta read and reply, about 1 us
+each at the reference load. The start-up requests to a hot page, parked behind its fill check, and the lookups
+parked behind a merge therefore queued for several microseconds.
+
+A LOOKUP writes nothing, so the page need not be released between two LOOKUPs of the chain:
+
+* Every wait-table entry keeps whether its request is a LOOKUP, and whether the request chained behind it is one.
+  The table registers, for the entry being served, whether it has a successor that is a LOOKUP
+  (``successor_lookup``), and the successor's index.
+* When a replayed LOOKUP that holds its page hands its reply to the reply slice and its successor is a LOOKUP, the
+  sequencer keeps the claim and the header words and loads the successor's payload at once (F_LOAD), instead of
+  going to F_IDLE. The successor becomes the head of the chain but is not woken, so the replay choice never takes
+  it a second time.
+* After the load, F_FOLLOW compares the successor's bucket tag with the page's. The chain key is the set and three
+  tag bits, so a successor of another bucket can share the chain. An equal tag goes straight to F_TAGS with the
+  held header words. A different tag releases the claim and goes on as an ordinary replay from F_DIR_REQ.
+* The hand-on stops at the first successor that is not a LOOKUP. That request is woken by the retire as before and
+  replayed from the start after the page has been released.
+
+The background cannot claim the page during a hand-on, because the claim is never dropped, so the held header words
+still match the live page. A snapshot or chained snapshot that shares the page with the first LOOKUP goes on sharing
+it with the next, which is allowed since both are LOOKUPs. Stamps are taken at the reply as before, so they follow
+the chain order.
+
+A handed-on LOOKUP saves the replay choice, the directory read and decision and the header read with its
+crossings. It still loads its payload (12 cycles) and reads its entry and delta words. In the unit testbench
+(channel latency up to 26 cycles, 85% of read cycles carrying a word) the gap between two replies of a hit at the
+first candidate was at most 74 cycles with no background access in the channel and at most 148 cycles with one
+(seeds 1 and 2, 4,000 requests each). A replay from the start takes the 61 to 75 cycles of a new request on an idle
+shard plus the payload load and the replay choice, about 90. A LOOKUP that finds no candidate answers ABSENT 18
+cycles after the one before it. The entry read of a handed-on LOOKUP is not reserved with a header read, so it may
+wait behind two background accesses.
 
 Look-ahead
 ----------
@@ -397,13 +443,38 @@ each is caught by its assertion:
      - the chain starts before the last tag write is confirmed
    * - ``lookup_shares_merge``
      - a lookup may share a merge as well (run with ``+parked=1``)
+   * - ``hand_on_to_change``
+     - every wait-table entry marked as a LOOKUP, so the page is handed on to a change
+   * - ``successor_index_stale``
+     - the registered successor index never loaded
+   * - ``hand_on_drops_claim``
+     - the claim dropped at the hand-on
+   * - ``hand_on_wakes_successor``
+     - the successor woken at the hand-on, so the replay choice takes it a second time
+   * - ``hand_on_tag_stale``
+     - the registered tag of the page handed on never loaded
+   * - ``hand_on_flag_kept``
+     - the hand-on flag never cleared
+   * - ``share_never_cleared``
+     - the pending wake-up of a chained snapshot never cleared (run with ``+removal=1``)
+   * - ``lookups_mark_stale``
+     - every slot event marked for lookups (run with ``+removal=1``)
+   * - ``share_during_live_writes``
+     - the wake-up sent from the first cycle of the removal's live writes (run with ``+removal=1``)
 
-The last five are caught by three assertions added with the removal's one-word writes. When a whole-page merge
+The five before the hand-on faults are caught by three assertions added with the removal's one-word writes. When a whole-page merge
 leaves B_MRG_WRITE or B_RM_WRITE, every word of the image area that differs from the page read must have been
 written to the live page (a simulation shadow of the image area and of the live words written). While the
 background and a request hold one page, nothing may write that live page, the background operation must be a
 snapshot or chain and the request a lookup. In the first cycle of ``OP_CHAIN`` no background access may be in
 flight.
+
+The hand-on and wake-up faults are caught by assertions that compare the registered successor with the chain at
+every retire, check that a page is handed on only with its claim to an unwoken LOOKUP of its set, that a tag
+compare uses the header of the request's own bucket (from a simulation copy of the claimed page's tag), that the
+hand-on flag is set only in F_LOAD and F_FOLLOW, that no live page is written while a LOOKUP holds it, that no
+replay takes an entry that is no longer parked, and that a wake-up marked for lookups goes out only while a
+chained snapshot holds the page.
 
 The version write meets an acknowledgement in its compare only when the SoC repeats the acknowledgement of a
 flush that is being merged into a chained removal. The unit run ``verilator_ack_copy_at_version_write``
