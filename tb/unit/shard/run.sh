@@ -156,6 +156,12 @@ run_test verilator_rebuild_skip_after_ack "$build/obj/tb_verilator" +requests=30
 run_test icarus_lookup_during_removal vvp -n "$build/tb_icarus" +requests=20 +seed=2 +removal=1
 run_test verilator_lookup_during_removal "$build/obj/tb_verilator" +requests=300 +seed=3 +removal=1
 
+# Lookups of one page parked behind its fill or a merge are handed on from one to the next within 100 cycles, and
+# a change parked among them is answered in its place.
+run_test verilator_lookups_handed_on "$build/obj/tb_verilator" +requests=300 +seed=3 +handon=1
+run_test icarus_changes_among_lookups vvp -n "$build/tb_icarus" +requests=20 +seed=2 +handon=2
+run_test verilator_changes_among_lookups "$build/obj/tb_verilator" +requests=300 +seed=3 +handon=2
+
 # The CI planted-fault check plants its fault in a copy of the tree and needs only the tests above, so it skips
 # the faults below with PLANTED=0
 if [ "${PLANTED:-1}" = 0 ]; then

@@ -412,6 +412,7 @@ module tb_shard;
   logic [29:0] fill_queue_bucket [$];
   logic [13:0] fill_queue_slot [$];
   int          fill_requests [NB];
+  bit          hold_fills;
 
   always @(posedge clk) begin
     fill_req_ready <= below(100) < 70;
@@ -434,7 +435,7 @@ module tb_shard;
   task automatic serve_fills();
     forever begin
       @(negedge clk);
-      if (fill_queue_bucket.size() != 0) begin
+      if (fill_queue_bucket.size() != 0 && !hold_fills) begin
         int b, order [4];
         logic [13:0] slot;
         b = bucket_index(fill_queue_bucket[0]);
@@ -490,6 +491,7 @@ module tb_shard;
   bit          expect_merged [$];
   int          ack_delay_max;
   bit          hold_acks;
+  bit          replies_at_once;
   logic [319:0] image_freed [NB][10];
   int           image_freed_count [NB];
   logic [319:0] expected_freed [$];
@@ -1583,9 +1585,217 @@ module tb_shard;
     check(cover_freed == freed_before + 1, "no FREED for the removed entry");
   endtask
 
+  // LOOKUPS PARKED TOGETHER
+  // The replies to a group of requests of one page, and every SDRAM command while the group is answered, judged
+  // once the page's slot is known.
+  localparam int HANDON_GAP = 100;        // core cycles from one reply to the next between lookups handed on
+  bit          group_on;
+  int          group_bucket;
+  bit          group_host [$];
+  logic [15:0] group_token [$];
+  logic [2:0]  group_kind [$];
+  bit          reply_host [$];
+  logic [15:0] reply_token [$];
+  logic [31:0] reply_stamp [$];
+  longint      reply_cycle [$];
+  longint      command_cycle [$];
+  logic [21:0] command_address [$];
+  bit          command_write [$];
+
+  always @(posedge clk) begin
+    if (!rst && group_on && rsp_valid && rsp_ready && record_bucket[rsp_host][rsp_token[11:0]] == group_bucket) begin
+      reply_host.push_back(rsp_host);
+      reply_token.push_back(rsp_token);
+      reply_stamp.push_back(rsp_stamp);
+      reply_cycle.push_back(cycle);
+    end
+    if (!rst && group_on && mem_cmd_valid && mem_cmd_ready) begin
+      command_cycle.push_back(cycle);
+      command_address.push_back(mem_cmd_addr);
+      command_write.push_back(mem_cmd_write);
+    end
+  end
+
+  task automatic start_group(input int b);
+    group_bucket = b;
+    group_host.delete();
+    group_token.delete();
+    group_kind.delete();
+    reply_host.delete();
+    reply_token.delete();
+    reply_stamp.delete();
+    reply_cycle.delete();
+    command_cycle.delete();
+    command_address.delete();
+    command_write.delete();
+    replies_at_once = 1'b1;
+    group_on = 1'b1;
+  endtask
+
+  // A lookup of the group must find its entry at the first candidate, or the reply bound does not apply.
+  task automatic issue_group(input int host, input logic [2:0] kind, input int b, input int f);
+    if (kind == SREQ_LOOKUP)
+      check(!tag_collision(b, fps[b][f], find_entry(b, fps[b][f])),
+            $sformatf("lookup of b%0d f%0d meets another candidate first", b, f));
+    group_host.push_back(host[0]);
+    group_token.push_back(next_token[host]);
+    group_kind.push_back(kind);
+    issue(host, kind, b, f);
+  endtask
+
+  // Replies in the order the requests were taken, with consecutive stamps. Between two lookups handed on, the
+  // second reply comes within the bound and the page is neither read through its header words nor touched by the
+  // background. A request next to a change is replayed from the start, so its page header is read again.
+  task automatic judge_group(input string what);
+    int count, header_reads, page_accesses;
+    logic [21:0] live, snapshot, address;
+    string gaps;
+    group_on = 1'b0;
+    replies_at_once = 1'b0;
+    count = group_token.size();
+    check(reply_token.size() == count, $sformatf("%s: %0d replies to %0d requests", what, reply_token.size(), count));
+    if (reply_token.size() < count) count = reply_token.size();
+    live     = page_address(14'(slot_of[group_bucket]), 1'b0, 7'd0);
+    snapshot = page_address(14'(slot_of[group_bucket]), 1'b1, 7'd0);
+    gaps = "";
+    for (int i = 0; i < count; i++) begin
+      check(reply_host[i] == group_host[i] && reply_token[i] == group_token[i],
+            $sformatf("%s: reply %0d is to host %0d token %h, request %0d was host %0d token %h", what, i,
+                      reply_host[i], reply_token[i], i, group_host[i], group_token[i]));
+      check(reply_stamp[i] == reply_stamp[0] + 32'(i),
+            $sformatf("%s: reply %0d has stamp %0d after first stamp %0d", what, i, reply_stamp[i], reply_stamp[0]));
+      if (i > 0) begin
+        header_reads  = 0;
+        page_accesses = 0;
+        for (int c = 0; c < command_cycle.size(); c++) begin
+          address = command_address[c];
+          if (command_cycle[c] > reply_cycle[i - 1] && command_cycle[c] < reply_cycle[i]) begin
+            if (address[21:7] == live[21:7] && !command_write[c] && address[6:0] < 7'd8) header_reads++;
+            if ((address[21:7] == live[21:7] && command_write[c]) || address[21:7] == snapshot[21:7])
+              page_accesses++;
+          end
+        end
+        gaps = {gaps, $sformatf(" %0d", reply_cycle[i] - reply_cycle[i - 1])};
+        if (group_kind[i - 1] == SREQ_LOOKUP && group_kind[i] == SREQ_LOOKUP) begin
+          check(reply_cycle[i] - reply_cycle[i - 1] <= HANDON_GAP,
+                $sformatf("%s: lookup %0d answered %0d cycles after lookup %0d", what, i,
+                          reply_cycle[i] - reply_cycle[i - 1], i - 1));
+          check(header_reads == 0,
+                $sformatf("%s: page header read %0d times between the replies to lookups %0d and %0d", what,
+                          header_reads, i - 1, i));
+          check(page_accesses == 0,
+                $sformatf("%s: page written or snapshotted %0d times between the replies to lookups %0d and %0d",
+                          what, page_accesses, i - 1, i));
+        end else begin
+          check(header_reads > 0,
+                $sformatf("%s: request %0d next to a change answered without reading the page header", what, i));
+        end
+      end
+    end
+    $display("%s: %0d replies, cycles between them:%s", what, reply_token.size(), gaps);
+  endtask
+
+  // The group's requests, in the order they are issued.
+  int         plan_size;
+  int         plan_host [16];
+  logic [2:0] plan_kind [16];
+  int         plan_finger [16];
+
+  task automatic issue_plan(input int b);
+    start_group(b);
+    for (int i = 0; i < plan_size; i++) issue_group(plan_host[i], plan_kind[i], b, plan_finger[i]);
+  endtask
+
+  // Requests of an uncached page issued while its fill is held, so that they all park behind it.
+  task automatic group_behind_fill(input int b, input string what);
+    int fills_before, replies_before;
+    check(slot_of[b] < 0, $sformatf("%s: page already cached", what));
+    hold_fills = 1'b1;
+    fills_before   = fill_requests[b];
+    replies_before = replies;
+    issue_plan(b);
+    repeat (300) @(negedge clk);
+    check(fill_requests[b] == fills_before + 1 && replies == replies_before,
+          $sformatf("%s: %0d fill requests, %0d replies before the fill", what, fill_requests[b] - fills_before,
+                    replies - replies_before));
+    hold_fills = 1'b0;
+    wait_quiet(100000);
+    judge_group(what);
+  endtask
+
+  // Requests issued while a merge of their page runs. With a pending part left after the merge the page is dirty
+  // again and its snapshot is due at once, which must wait until the group has been answered.
+  task automatic group_behind_merge(input int b, input bit dirty, input string what);
+    int n;
+    bit merging;
+    wait_durable(400000);
+    repeat (2000) @(negedge clk);
+    hold_acks = 1'b1;
+    issue(0, SREQ_REFERENCE, b, 5);
+    wait_quiet(100000);
+    wait_image(b);
+    if (dirty) begin
+      issue(1, SREQ_REFERENCE, b, 5);
+      wait_quiet(100000);
+    end
+    hold_acks = 1'b0;
+    n = 0;
+    while (!(dut.core.bg_claim_valid && dut.core.bg_claim_slot == 14'(slot_of[b]) && dut.core.bg_op == BG_MERGE) &&
+           n < 100000) begin
+      @(negedge clk);
+      n++;
+    end
+    check(n < 100000, $sformatf("%s: no merge of the page", what));
+    issue_plan(b);
+    merging = dut.core.bg_claim_valid && dut.core.bg_claim_slot == 14'(slot_of[b]) && dut.core.bg_op == BG_MERGE;
+    check(merging, $sformatf("%s: merge ended before the last request was taken", what));
+    wait_quiet(100000);
+    judge_group(what);
+    if (dirty) wait_image(b);
+  endtask
+
+  // Eight lookups of three entries of one page from both hosts, parked behind the page's fill and then behind
+  // merges.
+  task automatic lookups_handed_on(input int b, input int rounds);
+    int fingers [8] = '{4, 5, 6, 4, 5, 6, 6, 4};
+    plan_size = 8;
+    for (int i = 0; i < plan_size; i++) begin
+      plan_host[i]   = i % 2;
+      plan_kind[i]   = SREQ_LOOKUP;
+      plan_finger[i] = fingers[i];
+    end
+    group_behind_fill(b, "lookups behind a fill");
+    for (int r = 0; r < rounds; r++) group_behind_merge(b, r % 2 == 1, $sformatf("lookups behind merge %0d", r));
+  endtask
+
+  // Changes among lookups of one page: an insert followed by lookups of it, a -1 and a +1 on an entry that lookups
+  // before them read.
+  task automatic changes_among_lookups(input int b, input int rounds);
+    int fingers [10] = '{4, 5, 7, 7, 7, 6, 6, 6, 4, 6};
+    plan_size = 10;
+    for (int i = 0; i < plan_size; i++) begin
+      plan_host[i]   = i % 2;
+      plan_kind[i]   = SREQ_LOOKUP;
+      plan_finger[i] = fingers[i];
+    end
+    plan_kind[2] = SREQ_REFERENCE;
+    plan_kind[6] = SREQ_DECREMENT;
+    plan_kind[9] = SREQ_REFERENCE;
+    group_behind_fill(b, "changes among lookups behind a fill");
+    check(find_entry(b, fps[b][7]) == 3, "insert among lookups did not take entry 3");
+    // each round inserts the next fingerprint, and the lookup behind them reads the one inserted before
+    for (int r = 0; r < rounds; r++) begin
+      plan_finger[2] = 8 + r;
+      plan_finger[3] = 8 + r;
+      plan_finger[4] = 7 + r;
+      group_behind_merge(b, r % 2 == 0, $sformatf("changes among lookups behind merge %0d", r));
+      check(find_entry(b, fps[b][8 + r]) == 4 + r, $sformatf("insert among lookups behind merge %0d", r));
+    end
+  endtask
+
   // MAIN
   int requests, drop_rate, seed, delta_wait_test, memory_error_test, memory_latency, review_test, late_percent;
-  int parked_test, reinsert_test, removal_test;
+  int parked_test, reinsert_test, removal_test, handon_test;
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("requests=%d", requests)) requests = 3000;
@@ -1599,6 +1809,10 @@ module tb_shard;
     if (!$value$plusargs("reinsert=%d", reinsert_test)) reinsert_test = 0;
     if (!$value$plusargs("ackcopy=%d", ack_copy_test)) ack_copy_test = 0;
     if (!$value$plusargs("removal=%d", removal_test)) removal_test = 0;
+    if (!$value$plusargs("handon=%d", handon_test)) handon_test = 0;
+    hold_fills      = 1'b0;
+    replies_at_once = 1'b0;
+    group_on        = 1'b0;
     watch_on = 1'b0;
     if (!$value$plusargs("rbdskip=%d", rebuild_skip_test)) rebuild_skip_test = 0;
     cover_rebuild_skip = 0;
@@ -1698,7 +1912,7 @@ module tb_shard;
       serve_acks();
       forever begin
         @(negedge clk);
-        rsp_ready <= below(100) < 85;
+        rsp_ready <= below(100) < 85 || replies_at_once;
       end
     join_none
 
@@ -1757,6 +1971,15 @@ module tb_shard;
     if (removal_test == 2) begin
       $display("page words and answers around a zero-count removal");
       removal_page_words(2);
+    end
+
+    if (handon_test == 1) begin
+      $display("lookups of one page parked together");
+      lookups_handed_on(10, 4);
+    end
+    if (handon_test == 2) begin
+      $display("changes among lookups of one page parked together");
+      changes_among_lookups(14, 3);
     end
 
     $display("random traffic, %0d requests", requests);
