@@ -9,9 +9,11 @@ module tb_shard;
   import nd_pkg::*;
 
   localparam int SHARD = 1;
-  localparam int NB = 31;                 // buckets used
+  localparam int NB = 33;                 // buckets used
   localparam int NB_DELTA = 25;           // buckets 16 to 24 share one delta set, 25 to 27 take memory errors
   localparam int NB_REPLACE = 28;         // buckets 28 to 30 share a set for the replacement case
+  localparam int NB_FAILING = 30;         // its first fill fails the check
+  localparam int NB_SHARED = 31;          // buckets 31 and 32 share a set and the low three tag bits
   localparam int NB_RANDOM = 16;          // buckets of the random phases; the rest share one delta set
   localparam int NF = 12;                 // fingerprints per bucket
   localparam logic [15:0] SESSION = 16'h5a01;
@@ -1755,7 +1757,7 @@ module tb_shard;
   endtask
 
   // Eight lookups of three entries of one page from both hosts, parked behind the page's fill and then behind
-  // merges.
+  // merges, after the lookups of two pages that share a wait chain.
   task automatic lookups_handed_on(input int b, input int rounds);
     int fingers [8] = '{4, 5, 6, 4, 5, 6, 6, 4};
     plan_size = 8;
@@ -1764,8 +1766,52 @@ module tb_shard;
       plan_kind[i]   = SREQ_LOOKUP;
       plan_finger[i] = fingers[i];
     end
+    lookups_of_two_pages(NB_SHARED, NB_SHARED + 1, 2);
     group_behind_fill(b, "lookups behind a fill");
     for (int r = 0; r < rounds; r++) group_behind_merge(b, r % 2 == 1, $sformatf("lookups behind merge %0d", r));
+  endtask
+
+  // Lookups of two pages whose wait chain has the same key, issued while one of them is merged. A lookup of the
+  // other page that parks among them must not be handed the merged page.
+  int parks_seen;
+  always @(posedge clk) if (!rst && group_on && dut.core.park_valid && dut.core.park_new) parks_seen++;
+
+  task automatic lookups_of_two_pages(input int b, input int other, input int rounds);
+    int fingers [8] = '{4, 4, 5, 5, 6, 6, 4, 5};
+    int n, hits_before;
+    for (int f = 4; f < 7; f++) begin
+      issue(0, SREQ_LOOKUP, b, f);
+      issue(1, SREQ_LOOKUP, other, f);
+    end
+    wait_quiet(100000);
+    check(slot_of[b] >= 0 && slot_of[other] >= 0 && slot_of[b] / 2 == slot_of[other] / 2,
+          "pages sharing a wait chain not cached in one set");
+    for (int r = 0; r < rounds; r++) begin
+      wait_durable(400000);
+      repeat (2000) @(negedge clk);
+      hold_acks = 1'b1;
+      issue(0, SREQ_REFERENCE, b, 5);
+      wait_quiet(100000);
+      wait_image(b);
+      hold_acks = 1'b0;
+      n = 0;
+      while (!(dut.core.bg_claim_valid && dut.core.bg_claim_slot == 14'(slot_of[b]) && dut.core.bg_op == BG_MERGE) &&
+             n < 100000) begin
+        @(negedge clk);
+        n++;
+      end
+      check(n < 100000, "no merge of the page sharing a wait chain");
+      hits_before = cover_hit;
+      parks_seen = 0;
+      start_group(b);
+      for (int i = 0; i < 8; i++) issue(i % 2, SREQ_LOOKUP, i % 2 == 0 ? b : other, fingers[i]);
+      wait_quiet(100000);
+      group_on = 1'b0;
+      replies_at_once = 1'b0;
+      check(parks_seen == 8, $sformatf("%0d of 8 lookups of two pages sharing a wait chain parked", parks_seen));
+      check(cover_hit == hits_before + 8, "lookups of two pages sharing a wait chain did not all hit");
+      $display("lookups of two pages sharing a wait chain, round %0d: %0d parked", r, parks_seen);
+    end
   endtask
 
   // Changes among lookups of one page: an insert followed by lookups of it, a -1 and a +1 on an entry that lookups
@@ -1796,6 +1842,7 @@ module tb_shard;
   // MAIN
   int requests, drop_rate, seed, delta_wait_test, memory_error_test, memory_latency, review_test, late_percent;
   int parked_test, reinsert_test, removal_test, handon_test;
+  logic [31:0] spare_rng;
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("requests=%d", requests)) requests = 3000;
@@ -1850,12 +1897,24 @@ module tb_shard;
       // Buckets 16 to 24 have their first entry keyed into delta set 0: set = {t, 00000, t}.
       high = 4'(b - 15);
       set = b < 12 ? 13'h0100 + 13'(b / 3) : (b < NB_RANDOM ? 13'h0800 + 13'(37 * b) :
-            (b < NB_DELTA ? {high, 5'd0, high} : (b < NB_REPLACE ? 13'h1500 + 13'(b) : 13'h1600)));
-      tag = 15'h0100 + 15'(13 * b);
+            (b < NB_DELTA ? {high, 5'd0, high} : (b < NB_REPLACE ? 13'h1500 + 13'(b) :
+            (b < NB_SHARED ? 13'h1600 : 13'h1700))));
+      tag = b < NB_SHARED ? 15'h0100 + 15'(13 * b) : 15'h0208 + 15'(8 * (b - NB_SHARED));
       bucket[b] = {tag, set, 2'(SHARD)};
+      // The later buckets take their fingerprints from a generator of their own, so that the random sequence
+      // of every phase stays as it was before they were added.
+      spare_rng = 32'h6a09_e667 ^ 32'(b);
       for (int f = 0; f < NF; f++) begin
         logic [255:0] fp;
-        for (int w = 0; w < 8; w++) fp[32 * w +: 32] = random32();
+        for (int w = 0; w < 8; w++) begin
+          if (b < NB_SHARED) fp[32 * w +: 32] = random32();
+          else begin
+            spare_rng = spare_rng ^ (spare_rng << 13);
+            spare_rng = spare_rng ^ (spare_rng >> 17);
+            spare_rng = spare_rng ^ (spare_rng << 5);
+            fp[32 * w +: 32] = spare_rng;
+          end
+        end
         fp[255:226] = bucket[b];
         if (f == 1) fp[15:0] = fps[b][0][15:0];
         fps[b][f] = fp;
@@ -1864,7 +1923,7 @@ module tb_shard;
       store_page[b][0] = {2'b00, bucket[b]};
       store_version[b] = 32'd0;
       // every fourth bucket starts with three durable entries
-      if (b % 4 == 2 && b < NB_RANDOM) begin
+      if ((b % 4 == 2 && b < NB_RANDOM) || b >= NB_SHARED) begin
         store_version[b] = 32'd5;
         store_page[b][1] = 32'd5;
         for (int k = 0; k < 3; k++) begin
@@ -1921,19 +1980,19 @@ module tb_shard;
 
     // a fill that fails its check answers its waiting requests ERROR(memory), and the next one succeeds
     $display("fill failing its check");
-    store_page[NB - 1][2][0] = 1'b1;
-    store_page[NB - 1][3][15:0] = fps[NB - 1][0][15:0];
-    for (int w = 0; w < 8; w++) store_page[NB - 1][8 + w] = fps[NB - 1][0][(7 - w) * 32 +: 32];
-    store_page[NB - 1][8 + 10] = 32'd3;
-    for (int w = 0; w < 128; w++) model_page[NB - 1][w] = store_page[NB - 1][w];
-    corrupt_fill[NB - 1] = 1'b1;
-    issue(0, SREQ_LOOKUP, NB - 1, 0);
-    issue(1, SREQ_REFERENCE, NB - 1, 0);
+    store_page[NB_FAILING][2][0] = 1'b1;
+    store_page[NB_FAILING][3][15:0] = fps[NB_FAILING][0][15:0];
+    for (int w = 0; w < 8; w++) store_page[NB_FAILING][8 + w] = fps[NB_FAILING][0][(7 - w) * 32 +: 32];
+    store_page[NB_FAILING][8 + 10] = 32'd3;
+    for (int w = 0; w < 128; w++) model_page[NB_FAILING][w] = store_page[NB_FAILING][w];
+    corrupt_fill[NB_FAILING] = 1'b1;
+    issue(0, SREQ_LOOKUP, NB_FAILING, 0);
+    issue(1, SREQ_REFERENCE, NB_FAILING, 0);
     wait_quiet(100000);
     check(cover_fill_failed == 2, "requests waiting for a failed fill were not answered ERROR(memory)");
-    issue(0, SREQ_LOOKUP, NB - 1, 0);
+    issue(0, SREQ_LOOKUP, NB_FAILING, 0);
     wait_quiet(100000);
-    check(!fill_failed[NB - 1], "page was not filled again");
+    check(!fill_failed[NB_FAILING], "page was not filled again");
 
     if (memory_error_test) begin
       $display("uncorrectable errors in live pages");
