@@ -269,6 +269,14 @@ run_mutant hand_on_wakes_successor rtl/shard/nd_shard_wait.sv \
   "          ready[next[retire_index]] <= !retire_hand_on;" "          ready[next[retire_index]] <= 1'b1;" &
 run_mutant hand_on_tag_stale rtl/shard/nd_shard.sv "            hand_on_tag  <= op_tag;" "" &
 run_mutant hand_on_flag_kept rtl/shard/nd_shard.sv "          fg_handed_on <= 1'b0;" "" &
+# Lookups never handed on are answered right but replayed from the start, which only the reply gaps and header
+# reads at the ports show. A change that hands its page on gives the lookup behind an insert the header words
+# read before the insert, and no RTL check looks at a change's successor.
+run_mutant hand_on_never rtl/shard/nd_shard.sv \
+  "fg_claim_valid && wait_successor_lookup;" "fg_claim_valid && wait_successor_lookup && 1'b0;" +handon=1 &
+run_mutant hand_on_after_change rtl/shard/nd_shard.sv \
+  "assign hand_on           = wait_retire_valid && op_kind == SREQ_LOOKUP && fg_claim_valid" \
+  "assign hand_on           = wait_retire_valid && fg_claim_valid" +handon=2 &
 
 wait
 for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \
@@ -279,7 +287,7 @@ for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_
             resend_index_off fill_tag_unaligned sweep_compare_inverted removed_tag_unrecorded \
             removal_header_one_word removal_tag_misplaced lookup_shares_merge chain_before_live_writes \
             hand_on_to_change successor_index_stale hand_on_drops_claim hand_on_wakes_successor hand_on_tag_stale \
-            hand_on_flag_kept; do
+            hand_on_flag_kept hand_on_never hand_on_after_change; do
   verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
   result "${verdict#* }" "${verdict%% *}"
 done
