@@ -199,6 +199,23 @@ channel against about 90 for a replay from the start. Its entry read is not rese
 wait behind two background accesses, which bounds the gap between two replies at 100 cycles when the first
 candidate matches and the reply slice is free.
 
+Two unit runs check the hand-on at the shard's ports, with the reply port ready in every cycle:
+
+* ``verilator_lookups_handed_on``: eight lookups of one page from both hosts park behind the page's fill and then
+  behind four merges, two of which leave the page dirty, so its snapshot is due as soon as the merge ends. Before
+  that, lookups of two buckets that share a set and the low three tag bits park in one chain behind a merge of
+  one of them, and each must get the answer of its own page.
+* ``verilator_changes_among_lookups`` and ``icarus_changes_among_lookups``: an insert, a -1 and a +1 park among
+  the lookups, and the lookups behind the insert look up the new entry.
+
+The replies must leave in the order the requests were taken, with consecutive stamps. Between the replies to two
+lookups in a row the gap must be at most 100 cycles, and the page's header words must not be read and the page must
+not be written or snapshotted. A request next to a change must have read the header words again. On the RTL before the
+hand-on both runs fail on a header read between every two lookups, and the gaps there are 69 to 120 cycles, so the
+bound alone fails only some of them. With the hand-on the gaps are 46 to 72 cycles. The planted faults
+``hand_on_never`` and ``hand_on_after_change`` trip no RTL assertion. The first is caught by the gaps and header
+reads, and in the second the lookup behind an insert answers ABSENT from the header words read before it.
+
 Look-ahead
 ----------
 
