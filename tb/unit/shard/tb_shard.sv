@@ -1588,21 +1588,36 @@ module tb_shard;
   endtask
 
   // LOOKUPS PARKED TOGETHER
-  // The replies to a group of requests of one page, and every SDRAM command while the group is answered, judged
-  // once the page's slot is known.
-  localparam int HANDON_GAP = 100;        // core cycles from one reply to the next between lookups handed on
+  // The replies to a group of requests of one page, and every SDRAM access while the group is answered with the
+  // cycles it entered and left the channel, judged once the page's slot is known.
+  localparam int HANDON_GAP = 80;         // core cycles from one reply to the next of lookups handed on
+  localparam int ABSENT_GAP = 18;         // the same for a lookup that finds no candidate
   bit          group_on;
   int          group_bucket;
   bit          group_host [$];
   logic [15:0] group_token [$];
   logic [2:0]  group_kind [$];
+  bit          group_absent [$];          // a lookup that finds no candidate
+  int          group_changes;
+  int          parks_seen;
   bit          reply_host [$];
   logic [15:0] reply_token [$];
   logic [31:0] reply_stamp [$];
   longint      reply_cycle [$];
   longint      command_cycle [$];
+  longint      command_end [$];           // last read word or write done, -1 while in the channel
   logic [21:0] command_address [$];
+  logic [5:0]  command_length [$];
+  logic [3:0]  command_id [$];
   bit          command_write [$];
+
+  task automatic command_left(input logic [3:0] id, input bit write);
+    int found;
+    found = -1;
+    for (int c = command_cycle.size() - 1; c >= 0; c--)
+      if (command_end[c] < 0 && command_id[c] == id && command_write[c] == write) found = c;
+    if (found >= 0) command_end[found] = cycle;
+  endtask
 
   always @(posedge clk) begin
     if (!rst && group_on && rsp_valid && rsp_ready && record_bucket[rsp_host][rsp_token[11:0]] == group_bucket) begin
@@ -1611,9 +1626,15 @@ module tb_shard;
       reply_stamp.push_back(rsp_stamp);
       reply_cycle.push_back(cycle);
     end
+    if (!rst && group_on && mem_rdata_valid && mem_rdata_last) command_left(mem_rdata_id, 1'b0);
+    if (!rst && group_on && mem_done_valid) command_left(mem_done_id, 1'b1);
+    if (!rst && group_on && dut.core.park_valid && dut.core.park_new) parks_seen++;
     if (!rst && group_on && mem_cmd_valid && mem_cmd_ready) begin
       command_cycle.push_back(cycle);
+      command_end.push_back(-1);
       command_address.push_back(mem_cmd_addr);
+      command_length.push_back(mem_cmd_len);
+      command_id.push_back(mem_cmd_id);
       command_write.push_back(mem_cmd_write);
     end
   end
@@ -1623,33 +1644,45 @@ module tb_shard;
     group_host.delete();
     group_token.delete();
     group_kind.delete();
+    group_absent.delete();
+    group_changes = 0;
+    parks_seen = 0;
     reply_host.delete();
     reply_token.delete();
     reply_stamp.delete();
     reply_cycle.delete();
     command_cycle.delete();
+    command_end.delete();
     command_address.delete();
+    command_length.delete();
+    command_id.delete();
     command_write.delete();
     replies_at_once = 1'b1;
     group_on = 1'b1;
   endtask
 
-  // A lookup of the group must find its entry at the first candidate, or the reply bound does not apply.
+  // A lookup of the group must find its entry at the first candidate, or find no candidate, for the bounds to
+  // apply.
   task automatic issue_group(input int host, input logic [2:0] kind, input int b, input int f);
+    int k;
+    k = find_entry(b, fps[b][f]);
     if (kind == SREQ_LOOKUP)
-      check(!tag_collision(b, fps[b][f], find_entry(b, fps[b][f])),
-            $sformatf("lookup of b%0d f%0d meets another candidate first", b, f));
+      check(!tag_collision(b, fps[b][f], k), $sformatf("lookup of b%0d f%0d meets another candidate first", b, f));
     group_host.push_back(host[0]);
     group_token.push_back(next_token[host]);
     group_kind.push_back(kind);
+    group_changes += kind != SREQ_LOOKUP;
+    group_absent.push_back(kind == SREQ_LOOKUP && k < 0 && !tag_collision(b, fps[b][f], k) && group_changes == 0);
     issue(host, kind, b, f);
   endtask
 
-  // Replies in the order the requests were taken, with consecutive stamps. Between two lookups handed on, the
-  // second reply comes within the bound and the page is neither read through its header words nor touched by the
-  // background. A request next to a change is replayed from the start, so its page header is read again.
+  // Replies in the order the requests were taken, with consecutive stamps. Between two lookups handed on, the page
+  // is neither read through its header words nor touched by the background, and the second reply comes within
+  // its bound. The bound of a hit holds only while the channel carries no access other than entry reads of the
+  // page. A request next to a change is replayed from the start, so its page header is read again.
   task automatic judge_group(input string what);
-    int count, header_reads, page_accesses;
+    int count, header_reads, page_accesses, other_accesses;
+    longint gap;
     logic [21:0] live, snapshot, address;
     string gaps;
     group_on = 1'b0;
@@ -1667,8 +1700,9 @@ module tb_shard;
       check(reply_stamp[i] == reply_stamp[0] + 32'(i),
             $sformatf("%s: reply %0d has stamp %0d after first stamp %0d", what, i, reply_stamp[i], reply_stamp[0]));
       if (i > 0) begin
-        header_reads  = 0;
-        page_accesses = 0;
+        header_reads   = 0;
+        page_accesses  = 0;
+        other_accesses = 0;
         for (int c = 0; c < command_cycle.size(); c++) begin
           address = command_address[c];
           if (command_cycle[c] > reply_cycle[i - 1] && command_cycle[c] < reply_cycle[i]) begin
@@ -1676,12 +1710,20 @@ module tb_shard;
             if ((address[21:7] == live[21:7] && command_write[c]) || address[21:7] == snapshot[21:7])
               page_accesses++;
           end
+          if (command_cycle[c] < reply_cycle[i] && (command_end[c] < 0 || command_end[c] > reply_cycle[i - 1]) &&
+              !(address[21:7] == live[21:7] && !command_write[c] && command_length[c] == 6'd12 &&
+                address[6:0] >= 7'd8 && (address[6:0] - 7'd8) % 12 == 0))
+            other_accesses++;
         end
-        gaps = {gaps, $sformatf(" %0d", reply_cycle[i] - reply_cycle[i - 1])};
+        gap = reply_cycle[i] - reply_cycle[i - 1];
+        gaps = {gaps, $sformatf(" %0d%s", gap, other_accesses > 0 ? "*" : "")};
         if (group_kind[i - 1] == SREQ_LOOKUP && group_kind[i] == SREQ_LOOKUP) begin
-          check(reply_cycle[i] - reply_cycle[i - 1] <= HANDON_GAP,
-                $sformatf("%s: lookup %0d answered %0d cycles after lookup %0d", what, i,
-                          reply_cycle[i] - reply_cycle[i - 1], i - 1));
+          if (group_absent[i])
+            check(gap == ABSENT_GAP, $sformatf("%s: lookup %0d without a candidate answered %0d cycles after lookup %0d",
+                                               what, i, gap, i - 1));
+          else if (other_accesses == 0)
+            check(gap <= HANDON_GAP, $sformatf("%s: lookup %0d answered %0d cycles after lookup %0d", what, i, gap,
+                                               i - 1));
           check(header_reads == 0,
                 $sformatf("%s: page header read %0d times between the replies to lookups %0d and %0d", what,
                           header_reads, i - 1, i));
@@ -1694,7 +1736,8 @@ module tb_shard;
         end
       end
     end
-    $display("%s: %0d replies, cycles between them:%s", what, reply_token.size(), gaps);
+    $display("%s: %0d replies, cycles between them (* with other accesses in the channel):%s", what,
+             reply_token.size(), gaps);
   endtask
 
   // The group's requests, in the order they are issued.
@@ -1717,6 +1760,7 @@ module tb_shard;
     replies_before = replies;
     issue_plan(b);
     repeat (300) @(negedge clk);
+    check(parks_seen == plan_size, $sformatf("%s: %0d of %0d requests parked", what, parks_seen, plan_size));
     check(fill_requests[b] == fills_before + 1 && replies == replies_before,
           $sformatf("%s: %0d fill requests, %0d replies before the fill", what, fill_requests[b] - fills_before,
                     replies - replies_before));
@@ -1749,18 +1793,22 @@ module tb_shard;
     end
     check(n < 100000, $sformatf("%s: no merge of the page", what));
     issue_plan(b);
-    merging = dut.core.bg_claim_valid && dut.core.bg_claim_slot == 14'(slot_of[b]) && dut.core.bg_op == BG_MERGE;
-    check(merging, $sformatf("%s: merge ended before the last request was taken", what));
+    merging = 1'b1;
+    while (parks_seen < plan_size && merging) begin
+      @(negedge clk);
+      merging = dut.core.bg_claim_valid && dut.core.bg_claim_slot == 14'(slot_of[b]) && dut.core.bg_op == BG_MERGE;
+    end
+    check(merging, $sformatf("%s: merge ended when %0d of %0d requests had parked", what, parks_seen, plan_size));
     wait_quiet(100000);
     judge_group(what);
     if (dirty) wait_image(b);
   endtask
 
-  // Eight lookups of three entries of one page from both hosts, parked behind the page's fill and then behind
-  // merges, after the lookups of two pages that share a wait chain.
+  // Lookups of one page from both hosts, of its three entries and of fingerprints with no candidate, parked
+  // behind the page's fill and then behind merges, after the lookups of two pages that share a wait chain.
   task automatic lookups_handed_on(input int b, input int rounds);
-    int fingers [8] = '{4, 5, 6, 4, 5, 6, 6, 4};
-    plan_size = 8;
+    int fingers [10] = '{4, 5, 9, 6, 4, 10, 11, 5, 6, 4};
+    plan_size = 10;
     for (int i = 0; i < plan_size; i++) begin
       plan_host[i]   = i % 2;
       plan_kind[i]   = SREQ_LOOKUP;
@@ -1768,13 +1816,13 @@ module tb_shard;
     end
     lookups_of_two_pages(NB_SHARED, NB_SHARED + 1, 2);
     group_behind_fill(b, "lookups behind a fill");
+    // a merge lasts long enough for eight requests to park
+    plan_size = 8;
     for (int r = 0; r < rounds; r++) group_behind_merge(b, r % 2 == 1, $sformatf("lookups behind merge %0d", r));
   endtask
 
   // Lookups of two pages whose wait chain has the same key, issued while one of them is merged. A lookup of the
   // other page that parks among them must not be handed the merged page.
-  int parks_seen;
-  always @(posedge clk) if (!rst && group_on && dut.core.park_valid && dut.core.park_new) parks_seen++;
 
   task automatic lookups_of_two_pages(input int b, input int other, input int rounds);
     int fingers [8] = '{4, 4, 5, 5, 6, 6, 4, 5};
@@ -1802,7 +1850,6 @@ module tb_shard;
       end
       check(n < 100000, "no merge of the page sharing a wait chain");
       hits_before = cover_hit;
-      parks_seen = 0;
       start_group(b);
       for (int i = 0; i < 8; i++) issue(i % 2, SREQ_LOOKUP, i % 2 == 0 ? b : other, fingers[i]);
       wait_quiet(100000);
