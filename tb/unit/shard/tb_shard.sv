@@ -1680,7 +1680,7 @@ module tb_shard;
   // is neither read through its header words nor touched by the background, and the second reply comes within
   // its bound. The bound of a hit holds only while the channel carries no access other than entry reads of the
   // page. A request next to a change is replayed from the start, so its page header is read again.
-  task automatic judge_group(input string what);
+  task automatic judge_group(input string what, input bit chain_shared);
     int count, header_reads, page_accesses, other_accesses;
     longint gap;
     logic [21:0] live, snapshot, address;
@@ -1707,7 +1707,8 @@ module tb_shard;
           address = command_address[c];
           if (command_cycle[c] > reply_cycle[i - 1] && command_cycle[c] < reply_cycle[i]) begin
             if (address[21:7] == live[21:7] && !command_write[c] && address[6:0] < 7'd8) header_reads++;
-            if ((address[21:7] == live[21:7] && command_write[c]) || address[21:7] == snapshot[21:7])
+            if ((address[21:7] == live[21:7] && command_write[c]) ||
+                (address[21:7] == snapshot[21:7] && !chain_shared))
               page_accesses++;
           end
           if (command_cycle[c] < reply_cycle[i] && (command_end[c] < 0 || command_end[c] > reply_cycle[i - 1]) &&
@@ -1766,7 +1767,7 @@ module tb_shard;
                     replies - replies_before));
     hold_fills = 1'b0;
     wait_quiet(100000);
-    judge_group(what);
+    judge_group(what, 1'b0);
   endtask
 
   // Requests issued while a merge of their page runs. With a pending part left after the merge the page is dirty
@@ -1800,7 +1801,7 @@ module tb_shard;
     end
     check(merging, $sformatf("%s: merge ended when %0d of %0d requests had parked", what, parks_seen, plan_size));
     wait_quiet(100000);
-    judge_group(what);
+    judge_group(what, 1'b0);
     if (dirty) wait_image(b);
   endtask
 
@@ -1861,6 +1862,77 @@ module tb_shard;
     end
   endtask
 
+  // Lookups and a +1 issued while a merge removes an entry of their page. The lookups at the head of the page's
+  // waiters share the snapshot chained to the removal and are answered before its last slot write, and the +1
+  // and the lookups behind it wait for the chain to end.
+  // The page may be snapshotted again once the +1 has been applied, so the chain's end is its 128th slot word.
+  longint chain_end;
+  int     chain_words;
+  always @(posedge clk)
+    if (!rst && watch_on && mem_cmd_valid && mem_cmd_ready && mem_cmd_write && mem_cmd_addr[21:7] == watch_base[21:7])
+    begin
+      if (chain_words < 128) chain_end = cycle;
+      chain_words += mem_cmd_len;
+    end
+
+  task automatic lookups_on_removal(input int b, input int rounds);
+    int fingers [5] = '{2, 4, 4, 2, 4};
+    int n, shared;
+    bit merging;
+    for (int f = 2; f < 5; f++) issue(0, SREQ_REFERENCE, b, f);
+    wait_quiet(100000);
+    plan_size = 5;
+    for (int i = 0; i < plan_size; i++) begin
+      plan_host[i]   = i % 2;
+      plan_kind[i]   = i == 2 ? SREQ_REFERENCE : SREQ_LOOKUP;
+      plan_finger[i] = fingers[i];
+    end
+    for (int r = 0; r < rounds; r++) begin
+      wait_durable(400000);
+      repeat (2000) @(negedge clk);
+      hold_acks = 1'b1;
+      issue(1, SREQ_DECREMENT, b, 3);
+      wait_quiet(100000);
+      wait_image(b);
+      repeat (2000) @(negedge clk);
+      hold_acks = 1'b0;
+      n = 0;
+      while (!(dut.core.bg_claim_valid && dut.core.bg_claim_slot == 14'(slot_of[b]) && dut.core.bg_op == BG_MERGE &&
+               dut.core.bg_removed) && n < 100000) begin
+        @(negedge clk);
+        n++;
+      end
+      check(n < 100000, "no merge removing an entry");
+      chain_words = 0;
+      start_watch(b);
+      issue_plan(b);
+      merging = 1'b1;
+      while (parks_seen < plan_size && merging) begin
+        @(negedge clk);
+        merging = dut.core.bg_claim_valid && dut.core.bg_claim_slot == 14'(slot_of[b]) && dut.core.bg_op == BG_MERGE;
+      end
+      check(merging, $sformatf("removal merge %0d ended when %0d of %0d requests had parked", r, parks_seen,
+                               plan_size));
+      wait_quiet(100000);
+      n = 0;
+      while (chain_words < 128 && n < 100000) begin
+        @(negedge clk);
+        n++;
+      end
+      watch_on = 1'b0;
+      check(chain_words >= 128, $sformatf("removal snapshot wrote %0d slot words", chain_words));
+      check(!model_page[b][2][1], "entry 1 was not removed");
+      shared = 0;
+      for (int i = 0; i < reply_cycle.size(); i++) if (reply_cycle[i] < chain_end) shared++;
+      $display("removal merge %0d: %0d of %0d replies before the last slot write", r, shared, reply_cycle.size());
+      check(shared == 2, $sformatf("removal merge %0d: %0d replies before the chained snapshot's last slot write, %s",
+                                   r, shared, "expected the two lookups ahead of the +1"));
+      judge_group($sformatf("lookups and a +1 on removal merge %0d", r), 1'b1);
+      issue(0, SREQ_REFERENCE, b, 3);
+      wait_quiet(100000);
+    end
+  endtask
+
   // Changes among lookups of one page: an insert followed by lookups of it, a -1 and a +1 on an entry that lookups
   // before them read.
   task automatic changes_among_lookups(input int b, input int rounds);
@@ -1884,6 +1956,7 @@ module tb_shard;
       group_behind_merge(b, r % 2 == 0, $sformatf("changes among lookups behind merge %0d", r));
       check(find_entry(b, fps[b][8 + r]) == 4 + r, $sformatf("insert among lookups behind merge %0d", r));
     end
+    lookups_on_removal(15, 2);
   endtask
 
   // MAIN
