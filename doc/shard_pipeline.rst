@@ -209,20 +209,29 @@ wait behind two background accesses.
 
 Two unit runs check the hand-on at the shard's ports, with the reply port ready in every cycle:
 
-* ``verilator_lookups_handed_on``: eight lookups of one page from both hosts park behind the page's fill and then
-  behind four merges, two of which leave the page dirty, so its snapshot is due as soon as the merge ends. Before
-  that, lookups of two buckets that share a set and the low three tag bits park in one chain behind a merge of
-  one of them, and each must get the answer of its own page.
+* ``verilator_lookups_handed_on``: lookups of one page from both hosts, seven of its entries and three of
+  fingerprints with no candidate, park behind the page's fill, and eight of them behind each of four merges. Two of
+  the merges leave the page dirty, so its snapshot is due as soon as the merge ends. Before that, lookups of two
+  buckets that share a set and the low three tag bits park in one chain behind a merge of one of them, and each
+  must get the answer of its own page.
 * ``verilator_changes_among_lookups`` and ``icarus_changes_among_lookups``: an insert, a -1 and a +1 park among
-  the lookups, and the lookups behind the insert look up the new entry.
+  the lookups behind a fill and behind merges, and the lookups behind the insert look up the new entry. Then two
+  lookups, a +1 and two more lookups park on a merge that removes an entry. The first two must be answered before
+  the last slot write of the chained snapshot, and the other three after it.
 
-The replies must leave in the order the requests were taken, with consecutive stamps. Between the replies to two
-lookups in a row the gap must be at most 100 cycles, and the page's header words must not be read and the page must
-not be written or snapshotted. A request next to a change must have read the header words again. On the RTL before the
-hand-on both runs fail on a header read between every two lookups, and the gaps there are 69 to 120 cycles, so the
-bound alone fails only some of them. With the hand-on the gaps are 46 to 72 cycles. The planted faults
-``hand_on_never`` and ``hand_on_after_change`` trip no RTL assertion. The first is caught by the gaps and header
-reads, and in the second the lookup behind an insert answers ABSENT from the header words read before it.
+Every request of a group must have parked before the fill or merge ends. The replies must leave in the order the
+requests were taken, with consecutive stamps. Between the replies to two lookups in a row the page's header words
+must not be read and the page must not be written, nor its snapshot slot accessed unless the lookups share a
+chained snapshot. A hit must follow within 80 cycles while the channel carries nothing but entry reads of the
+page, and a lookup with no candidate exactly 18 cycles after the reply before it. A request next to a change must
+have read the header words again.
+
+On the RTL before the hand-on both runs fail on a header read between every two lookups, and the lookups without
+a candidate come 43 to 61 cycles after the reply before. The removal case fails there too, since no reply comes
+before the chain ends. With the hand-on the hits come 45 to 71 cycles apart when nothing else is in the channel.
+The planted faults ``hand_on_never`` and ``hand_on_after_change`` trip no RTL assertion. The first is caught by
+the header reads and gaps, and in the second the lookup behind an insert answers ABSENT from the header words read
+before it.
 
 Look-ahead
 ----------
