@@ -228,7 +228,7 @@ have read the header words again.
 
 On the RTL before the hand-on both runs fail on a header read between every two lookups, and the lookups without
 a candidate come 43 to 61 cycles after the reply before. The removal case fails there too, since no reply comes
-before the chain ends. With the hand-on the hits come 45 to 71 cycles apart when nothing else is in the channel.
+before the chain ends. With the hand-on the hits come 44 to 71 cycles apart when nothing else is in the channel.
 The planted faults ``hand_on_never`` and ``hand_on_after_change`` trip no RTL assertion. The first is caught by
 the header reads and gaps, and in the second the lookup behind an insert answers ABSENT from the header words read
 before it.
