@@ -156,6 +156,12 @@ run_test verilator_rebuild_skip_after_ack "$build/obj/tb_verilator" +requests=30
 run_test icarus_lookup_during_removal vvp -n "$build/tb_icarus" +requests=20 +seed=2 +removal=1
 run_test verilator_lookup_during_removal "$build/obj/tb_verilator" +requests=300 +seed=3 +removal=1
 
+# Lookups of one page parked behind its fill or a merge are handed on from one to the next within 100 cycles, and
+# a change parked among them is answered in its place.
+run_test verilator_lookups_handed_on "$build/obj/tb_verilator" +requests=300 +seed=3 +handon=1
+run_test icarus_changes_among_lookups vvp -n "$build/tb_icarus" +requests=20 +seed=2 +handon=2
+run_test verilator_changes_among_lookups "$build/obj/tb_verilator" +requests=300 +seed=3 +handon=2
+
 # The CI planted-fault check plants its fault in a copy of the tree and needs only the tests above, so it skips
 # the faults below with PLANTED=0
 if [ "${PLANTED:-1}" = 0 ]; then
@@ -273,6 +279,15 @@ run_mutant share_during_live_writes rtl/shard/nd_shard.sv \
   "  assign share_event   = bg_state == B_RM_WRITE && bg_issued == 4'd10 && !bg_acc_finish && bg_in_flight == 2'd0;" \
   "  assign share_event   = bg_state == B_RM_WRITE;" +removal=1 &
 
+# Lookups never handed on are answered right but replayed from the start, which only the reply gaps and header
+# reads at the ports show. A change that hands its page on gives the lookup behind an insert the header words
+# read before the insert, and no RTL check looks at a change's successor.
+run_mutant hand_on_never rtl/shard/nd_shard.sv \
+  "fg_claim_valid && wait_successor_lookup;" "fg_claim_valid && wait_successor_lookup && 1'b0;" +handon=1 &
+run_mutant hand_on_after_change rtl/shard/nd_shard.sv \
+  "assign hand_on           = wait_retire_valid && op_kind == SREQ_LOOKUP && fg_claim_valid" \
+  "assign hand_on           = wait_retire_valid && fg_claim_valid" +handon=2 &
+
 wait
 for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \
             fill_check_ignores_tags removal_without_flush resend_not_rebuilt refill_unbounded \
@@ -282,7 +297,8 @@ for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_
             resend_index_off fill_tag_unaligned sweep_compare_inverted removed_tag_unrecorded \
             removal_header_one_word removal_tag_misplaced lookup_shares_merge chain_before_live_writes \
             hand_on_to_change successor_index_stale hand_on_drops_claim hand_on_wakes_successor hand_on_tag_stale \
-            hand_on_flag_kept share_never_cleared lookups_mark_stale share_during_live_writes; do
+            hand_on_flag_kept share_never_cleared lookups_mark_stale share_during_live_writes hand_on_never \
+            hand_on_after_change; do
   verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
   result "${verdict#* }" "${verdict%% *}"
 done

@@ -9,9 +9,11 @@ module tb_shard;
   import nd_pkg::*;
 
   localparam int SHARD = 1;
-  localparam int NB = 31;                 // buckets used
+  localparam int NB = 33;                 // buckets used
   localparam int NB_DELTA = 25;           // buckets 16 to 24 share one delta set, 25 to 27 take memory errors
   localparam int NB_REPLACE = 28;         // buckets 28 to 30 share a set for the replacement case
+  localparam int NB_FAILING = 30;         // its first fill fails the check
+  localparam int NB_SHARED = 31;          // buckets 31 and 32 share a set and the low three tag bits
   localparam int NB_RANDOM = 16;          // buckets of the random phases; the rest share one delta set
   localparam int NF = 12;                 // fingerprints per bucket
   localparam logic [15:0] SESSION = 16'h5a01;
@@ -412,6 +414,7 @@ module tb_shard;
   logic [29:0] fill_queue_bucket [$];
   logic [13:0] fill_queue_slot [$];
   int          fill_requests [NB];
+  bit          hold_fills;
 
   always @(posedge clk) begin
     fill_req_ready <= below(100) < 70;
@@ -434,7 +437,7 @@ module tb_shard;
   task automatic serve_fills();
     forever begin
       @(negedge clk);
-      if (fill_queue_bucket.size() != 0) begin
+      if (fill_queue_bucket.size() != 0 && !hold_fills) begin
         int b, order [4];
         logic [13:0] slot;
         b = bucket_index(fill_queue_bucket[0]);
@@ -490,6 +493,7 @@ module tb_shard;
   bit          expect_merged [$];
   int          ack_delay_max;
   bit          hold_acks;
+  bit          replies_at_once;
   logic [319:0] image_freed [NB][10];
   int           image_freed_count [NB];
   logic [319:0] expected_freed [$];
@@ -1583,9 +1587,382 @@ module tb_shard;
     check(cover_freed == freed_before + 1, "no FREED for the removed entry");
   endtask
 
+  // LOOKUPS PARKED TOGETHER
+  // The replies to a group of requests of one page, and every SDRAM access while the group is answered with the
+  // cycles it entered and left the channel, judged once the page's slot is known.
+  localparam int HANDON_GAP = 80;         // core cycles from one reply to the next of lookups handed on
+  localparam int ABSENT_GAP = 18;         // the same for a lookup that finds no candidate
+  bit          group_on;
+  int          group_bucket;
+  bit          group_host [$];
+  logic [15:0] group_token [$];
+  logic [2:0]  group_kind [$];
+  bit          group_absent [$];          // a lookup that finds no candidate
+  int          group_changes;
+  int          parks_seen;
+  bit          reply_host [$];
+  logic [15:0] reply_token [$];
+  logic [31:0] reply_stamp [$];
+  longint      reply_cycle [$];
+  longint      command_cycle [$];
+  longint      command_end [$];           // last read word or write done, -1 while in the channel
+  logic [21:0] command_address [$];
+  logic [5:0]  command_length [$];
+  logic [3:0]  command_id [$];
+  bit          command_write [$];
+
+  task automatic command_left(input logic [3:0] id, input bit write);
+    int found;
+    found = -1;
+    for (int c = command_cycle.size() - 1; c >= 0; c--)
+      if (command_end[c] < 0 && command_id[c] == id && command_write[c] == write) found = c;
+    if (found >= 0) command_end[found] = cycle;
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst && group_on && rsp_valid && rsp_ready && record_bucket[rsp_host][rsp_token[11:0]] == group_bucket) begin
+      reply_host.push_back(rsp_host);
+      reply_token.push_back(rsp_token);
+      reply_stamp.push_back(rsp_stamp);
+      reply_cycle.push_back(cycle);
+    end
+    if (!rst && group_on && mem_rdata_valid && mem_rdata_last) command_left(mem_rdata_id, 1'b0);
+    if (!rst && group_on && mem_done_valid) command_left(mem_done_id, 1'b1);
+    if (!rst && group_on && dut.core.park_valid && dut.core.park_new) parks_seen++;
+    if (!rst && group_on && mem_cmd_valid && mem_cmd_ready) begin
+      command_cycle.push_back(cycle);
+      command_end.push_back(-1);
+      command_address.push_back(mem_cmd_addr);
+      command_length.push_back(mem_cmd_len);
+      command_id.push_back(mem_cmd_id);
+      command_write.push_back(mem_cmd_write);
+    end
+  end
+
+  task automatic start_group(input int b);
+    group_bucket = b;
+    group_host.delete();
+    group_token.delete();
+    group_kind.delete();
+    group_absent.delete();
+    group_changes = 0;
+    parks_seen = 0;
+    reply_host.delete();
+    reply_token.delete();
+    reply_stamp.delete();
+    reply_cycle.delete();
+    command_cycle.delete();
+    command_end.delete();
+    command_address.delete();
+    command_length.delete();
+    command_id.delete();
+    command_write.delete();
+    replies_at_once = 1'b1;
+    group_on = 1'b1;
+  endtask
+
+  // A lookup of the group must find its entry at the first candidate, or find no candidate, for the bounds to
+  // apply.
+  task automatic issue_group(input int host, input logic [2:0] kind, input int b, input int f);
+    int k;
+    k = find_entry(b, fps[b][f]);
+    if (kind == SREQ_LOOKUP)
+      check(!tag_collision(b, fps[b][f], k), $sformatf("lookup of b%0d f%0d meets another candidate first", b, f));
+    group_host.push_back(host[0]);
+    group_token.push_back(next_token[host]);
+    group_kind.push_back(kind);
+    group_changes += kind != SREQ_LOOKUP;
+    group_absent.push_back(kind == SREQ_LOOKUP && k < 0 && !tag_collision(b, fps[b][f], k) && group_changes == 0);
+    issue(host, kind, b, f);
+  endtask
+
+  // Replies in the order the requests were taken, with consecutive stamps. Between two lookups handed on, the page
+  // is neither read through its header words nor touched by the background, and the second reply comes within
+  // its bound. The bound of a hit holds only while the channel carries no access other than entry reads of the
+  // page. A request next to a change is replayed from the start, so its page header is read again.
+  task automatic judge_group(input string what, input bit chain_shared);
+    int count, header_reads, page_accesses, other_accesses;
+    longint gap;
+    logic [21:0] live, snapshot, address;
+    string gaps;
+    group_on = 1'b0;
+    replies_at_once = 1'b0;
+    count = group_token.size();
+    check(reply_token.size() == count, $sformatf("%s: %0d replies to %0d requests", what, reply_token.size(), count));
+    if (reply_token.size() < count) count = reply_token.size();
+    live     = page_address(14'(slot_of[group_bucket]), 1'b0, 7'd0);
+    snapshot = page_address(14'(slot_of[group_bucket]), 1'b1, 7'd0);
+    gaps = "";
+    for (int i = 0; i < count; i++) begin
+      check(reply_host[i] == group_host[i] && reply_token[i] == group_token[i],
+            $sformatf("%s: reply %0d is to host %0d token %h, request %0d was host %0d token %h", what, i,
+                      reply_host[i], reply_token[i], i, group_host[i], group_token[i]));
+      check(reply_stamp[i] == reply_stamp[0] + 32'(i),
+            $sformatf("%s: reply %0d has stamp %0d after first stamp %0d", what, i, reply_stamp[i], reply_stamp[0]));
+      if (i > 0) begin
+        header_reads   = 0;
+        page_accesses  = 0;
+        other_accesses = 0;
+        for (int c = 0; c < command_cycle.size(); c++) begin
+          address = command_address[c];
+          if (command_cycle[c] > reply_cycle[i - 1] && command_cycle[c] < reply_cycle[i]) begin
+            if (address[21:7] == live[21:7] && !command_write[c] && address[6:0] < 7'd8) header_reads++;
+            if ((address[21:7] == live[21:7] && command_write[c]) ||
+                (address[21:7] == snapshot[21:7] && !chain_shared))
+              page_accesses++;
+          end
+          if (command_cycle[c] < reply_cycle[i] && (command_end[c] < 0 || command_end[c] > reply_cycle[i - 1]) &&
+              !(address[21:7] == live[21:7] && !command_write[c] && command_length[c] == 6'd12 &&
+                address[6:0] >= 7'd8 && (address[6:0] - 7'd8) % 12 == 0))
+            other_accesses++;
+        end
+        gap = reply_cycle[i] - reply_cycle[i - 1];
+        gaps = {gaps, $sformatf(" %0d%s", gap, other_accesses > 0 ? "*" : "")};
+        if (group_kind[i - 1] == SREQ_LOOKUP && group_kind[i] == SREQ_LOOKUP) begin
+          if (group_absent[i])
+            check(gap == ABSENT_GAP, $sformatf("%s: lookup %0d without a candidate answered %0d cycles after lookup %0d",
+                                               what, i, gap, i - 1));
+          else if (other_accesses == 0)
+            check(gap <= HANDON_GAP, $sformatf("%s: lookup %0d answered %0d cycles after lookup %0d", what, i, gap,
+                                               i - 1));
+          check(header_reads == 0,
+                $sformatf("%s: page header read %0d times between the replies to lookups %0d and %0d", what,
+                          header_reads, i - 1, i));
+          check(page_accesses == 0,
+                $sformatf("%s: page written or snapshotted %0d times between the replies to lookups %0d and %0d",
+                          what, page_accesses, i - 1, i));
+        end else begin
+          check(header_reads > 0,
+                $sformatf("%s: request %0d next to a change answered without reading the page header", what, i));
+        end
+      end
+    end
+    $display("%s: %0d replies, cycles between them (* with other accesses in the channel):%s", what,
+             reply_token.size(), gaps);
+  endtask
+
+  // The group's requests, in the order they are issued.
+  int         plan_size;
+  int         plan_host [16];
+  logic [2:0] plan_kind [16];
+  int         plan_finger [16];
+
+  task automatic issue_plan(input int b);
+    start_group(b);
+    for (int i = 0; i < plan_size; i++) issue_group(plan_host[i], plan_kind[i], b, plan_finger[i]);
+  endtask
+
+  // Requests of an uncached page issued while its fill is held, so that they all park behind it.
+  task automatic group_behind_fill(input int b, input string what);
+    int fills_before, replies_before;
+    check(slot_of[b] < 0, $sformatf("%s: page already cached", what));
+    hold_fills = 1'b1;
+    fills_before   = fill_requests[b];
+    replies_before = replies;
+    issue_plan(b);
+    repeat (300) @(negedge clk);
+    check(parks_seen == plan_size, $sformatf("%s: %0d of %0d requests parked", what, parks_seen, plan_size));
+    check(fill_requests[b] == fills_before + 1 && replies == replies_before,
+          $sformatf("%s: %0d fill requests, %0d replies before the fill", what, fill_requests[b] - fills_before,
+                    replies - replies_before));
+    hold_fills = 1'b0;
+    wait_quiet(100000);
+    judge_group(what, 1'b0);
+  endtask
+
+  // Requests issued while a merge of their page runs. With a pending part left after the merge the page is dirty
+  // again and its snapshot is due at once, which must wait until the group has been answered.
+  task automatic group_behind_merge(input int b, input bit dirty, input string what);
+    int n;
+    bit merging;
+    wait_durable(400000);
+    repeat (2000) @(negedge clk);
+    hold_acks = 1'b1;
+    issue(0, SREQ_REFERENCE, b, 5);
+    wait_quiet(100000);
+    wait_image(b);
+    if (dirty) begin
+      issue(1, SREQ_REFERENCE, b, 5);
+      wait_quiet(100000);
+    end
+    hold_acks = 1'b0;
+    n = 0;
+    while (!(dut.core.bg_claim_valid && dut.core.bg_claim_slot == 14'(slot_of[b]) && dut.core.bg_op == BG_MERGE) &&
+           n < 100000) begin
+      @(negedge clk);
+      n++;
+    end
+    check(n < 100000, $sformatf("%s: no merge of the page", what));
+    issue_plan(b);
+    merging = 1'b1;
+    while (parks_seen < plan_size && merging) begin
+      @(negedge clk);
+      merging = dut.core.bg_claim_valid && dut.core.bg_claim_slot == 14'(slot_of[b]) && dut.core.bg_op == BG_MERGE;
+    end
+    check(merging, $sformatf("%s: merge ended when %0d of %0d requests had parked", what, parks_seen, plan_size));
+    wait_quiet(100000);
+    judge_group(what, 1'b0);
+    if (dirty) wait_image(b);
+  endtask
+
+  // Lookups of one page from both hosts, of its three entries and of fingerprints with no candidate, parked
+  // behind the page's fill and then behind merges, after the lookups of two pages that share a wait chain.
+  task automatic lookups_handed_on(input int b, input int rounds);
+    int fingers [10] = '{4, 5, 9, 6, 4, 10, 11, 5, 6, 4};
+    plan_size = 10;
+    for (int i = 0; i < plan_size; i++) begin
+      plan_host[i]   = i % 2;
+      plan_kind[i]   = SREQ_LOOKUP;
+      plan_finger[i] = fingers[i];
+    end
+    lookups_of_two_pages(NB_SHARED, NB_SHARED + 1, 2);
+    group_behind_fill(b, "lookups behind a fill");
+    // a merge lasts long enough for eight requests to park
+    plan_size = 8;
+    for (int r = 0; r < rounds; r++) group_behind_merge(b, r % 2 == 1, $sformatf("lookups behind merge %0d", r));
+  endtask
+
+  // Lookups of two pages whose wait chain has the same key, issued while one of them is merged. A lookup of the
+  // other page that parks among them must not be handed the merged page.
+
+  task automatic lookups_of_two_pages(input int b, input int other, input int rounds);
+    int fingers [8] = '{4, 4, 5, 5, 6, 6, 4, 5};
+    int n, hits_before;
+    for (int f = 4; f < 7; f++) begin
+      issue(0, SREQ_LOOKUP, b, f);
+      issue(1, SREQ_LOOKUP, other, f);
+    end
+    wait_quiet(100000);
+    check(slot_of[b] >= 0 && slot_of[other] >= 0 && slot_of[b] / 2 == slot_of[other] / 2,
+          "pages sharing a wait chain not cached in one set");
+    for (int r = 0; r < rounds; r++) begin
+      wait_durable(400000);
+      repeat (2000) @(negedge clk);
+      hold_acks = 1'b1;
+      issue(0, SREQ_REFERENCE, b, 5);
+      wait_quiet(100000);
+      wait_image(b);
+      hold_acks = 1'b0;
+      n = 0;
+      while (!(dut.core.bg_claim_valid && dut.core.bg_claim_slot == 14'(slot_of[b]) && dut.core.bg_op == BG_MERGE) &&
+             n < 100000) begin
+        @(negedge clk);
+        n++;
+      end
+      check(n < 100000, "no merge of the page sharing a wait chain");
+      hits_before = cover_hit;
+      start_group(b);
+      for (int i = 0; i < 8; i++) issue(i % 2, SREQ_LOOKUP, i % 2 == 0 ? b : other, fingers[i]);
+      wait_quiet(100000);
+      group_on = 1'b0;
+      replies_at_once = 1'b0;
+      check(parks_seen == 8, $sformatf("%0d of 8 lookups of two pages sharing a wait chain parked", parks_seen));
+      check(cover_hit == hits_before + 8, "lookups of two pages sharing a wait chain did not all hit");
+      $display("lookups of two pages sharing a wait chain, round %0d: %0d parked", r, parks_seen);
+    end
+  endtask
+
+  // Lookups and a +1 issued while a merge removes an entry of their page. The lookups at the head of the page's
+  // waiters share the snapshot chained to the removal and are answered before its last slot write, and the +1
+  // and the lookups behind it wait for the chain to end.
+  // The page may be snapshotted again once the +1 has been applied, so the chain's end is its 128th slot word.
+  longint chain_end;
+  int     chain_words;
+  always @(posedge clk)
+    if (!rst && watch_on && mem_cmd_valid && mem_cmd_ready && mem_cmd_write && mem_cmd_addr[21:7] == watch_base[21:7])
+    begin
+      if (chain_words < 128) chain_end = cycle;
+      chain_words += mem_cmd_len;
+    end
+
+  task automatic lookups_on_removal(input int b, input int rounds);
+    int fingers [5] = '{2, 4, 4, 2, 4};
+    int n, shared;
+    bit merging;
+    for (int f = 2; f < 5; f++) issue(0, SREQ_REFERENCE, b, f);
+    wait_quiet(100000);
+    plan_size = 5;
+    for (int i = 0; i < plan_size; i++) begin
+      plan_host[i]   = i % 2;
+      plan_kind[i]   = i == 2 ? SREQ_REFERENCE : SREQ_LOOKUP;
+      plan_finger[i] = fingers[i];
+    end
+    for (int r = 0; r < rounds; r++) begin
+      wait_durable(400000);
+      repeat (2000) @(negedge clk);
+      hold_acks = 1'b1;
+      issue(1, SREQ_DECREMENT, b, 3);
+      wait_quiet(100000);
+      wait_image(b);
+      repeat (2000) @(negedge clk);
+      hold_acks = 1'b0;
+      n = 0;
+      while (!(dut.core.bg_claim_valid && dut.core.bg_claim_slot == 14'(slot_of[b]) && dut.core.bg_op == BG_MERGE &&
+               dut.core.bg_removed) && n < 100000) begin
+        @(negedge clk);
+        n++;
+      end
+      check(n < 100000, "no merge removing an entry");
+      chain_words = 0;
+      start_watch(b);
+      issue_plan(b);
+      merging = 1'b1;
+      while (parks_seen < plan_size && merging) begin
+        @(negedge clk);
+        merging = dut.core.bg_claim_valid && dut.core.bg_claim_slot == 14'(slot_of[b]) && dut.core.bg_op == BG_MERGE;
+      end
+      check(merging, $sformatf("removal merge %0d ended when %0d of %0d requests had parked", r, parks_seen,
+                               plan_size));
+      wait_quiet(100000);
+      n = 0;
+      while (chain_words < 128 && n < 100000) begin
+        @(negedge clk);
+        n++;
+      end
+      watch_on = 1'b0;
+      check(chain_words >= 128, $sformatf("removal snapshot wrote %0d slot words", chain_words));
+      check(!model_page[b][2][1], "entry 1 was not removed");
+      shared = 0;
+      for (int i = 0; i < reply_cycle.size(); i++) if (reply_cycle[i] < chain_end) shared++;
+      $display("removal merge %0d: %0d of %0d replies before the last slot write", r, shared, reply_cycle.size());
+      check(shared == 2, $sformatf("removal merge %0d: %0d replies before the chained snapshot's last slot write, %s",
+                                   r, shared, "expected the two lookups ahead of the +1"));
+      judge_group($sformatf("lookups and a +1 on removal merge %0d", r), 1'b1);
+      issue(0, SREQ_REFERENCE, b, 3);
+      wait_quiet(100000);
+    end
+  endtask
+
+  // Changes among lookups of one page: an insert followed by lookups of it, a -1 and a +1 on an entry that lookups
+  // before them read.
+  task automatic changes_among_lookups(input int b, input int rounds);
+    int fingers [10] = '{4, 5, 7, 7, 7, 6, 6, 6, 4, 6};
+    plan_size = 10;
+    for (int i = 0; i < plan_size; i++) begin
+      plan_host[i]   = i % 2;
+      plan_kind[i]   = SREQ_LOOKUP;
+      plan_finger[i] = fingers[i];
+    end
+    plan_kind[2] = SREQ_REFERENCE;
+    plan_kind[6] = SREQ_DECREMENT;
+    plan_kind[9] = SREQ_REFERENCE;
+    group_behind_fill(b, "changes among lookups behind a fill");
+    check(find_entry(b, fps[b][7]) == 3, "insert among lookups did not take entry 3");
+    // each round inserts the next fingerprint, and the lookup behind them reads the one inserted before
+    for (int r = 0; r < rounds; r++) begin
+      plan_finger[2] = 8 + r;
+      plan_finger[3] = 8 + r;
+      plan_finger[4] = 7 + r;
+      group_behind_merge(b, r % 2 == 0, $sformatf("changes among lookups behind merge %0d", r));
+      check(find_entry(b, fps[b][8 + r]) == 4 + r, $sformatf("insert among lookups behind merge %0d", r));
+    end
+    lookups_on_removal(15, 2);
+  endtask
+
   // MAIN
   int requests, drop_rate, seed, delta_wait_test, memory_error_test, memory_latency, review_test, late_percent;
-  int parked_test, reinsert_test, removal_test;
+  int parked_test, reinsert_test, removal_test, handon_test;
+  logic [31:0] spare_rng;
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("requests=%d", requests)) requests = 3000;
@@ -1599,6 +1976,10 @@ module tb_shard;
     if (!$value$plusargs("reinsert=%d", reinsert_test)) reinsert_test = 0;
     if (!$value$plusargs("ackcopy=%d", ack_copy_test)) ack_copy_test = 0;
     if (!$value$plusargs("removal=%d", removal_test)) removal_test = 0;
+    if (!$value$plusargs("handon=%d", handon_test)) handon_test = 0;
+    hold_fills      = 1'b0;
+    replies_at_once = 1'b0;
+    group_on        = 1'b0;
     watch_on = 1'b0;
     if (!$value$plusargs("rbdskip=%d", rebuild_skip_test)) rebuild_skip_test = 0;
     cover_rebuild_skip = 0;
@@ -1636,12 +2017,24 @@ module tb_shard;
       // Buckets 16 to 24 have their first entry keyed into delta set 0: set = {t, 00000, t}.
       high = 4'(b - 15);
       set = b < 12 ? 13'h0100 + 13'(b / 3) : (b < NB_RANDOM ? 13'h0800 + 13'(37 * b) :
-            (b < NB_DELTA ? {high, 5'd0, high} : (b < NB_REPLACE ? 13'h1500 + 13'(b) : 13'h1600)));
-      tag = 15'h0100 + 15'(13 * b);
+            (b < NB_DELTA ? {high, 5'd0, high} : (b < NB_REPLACE ? 13'h1500 + 13'(b) :
+            (b < NB_SHARED ? 13'h1600 : 13'h1700))));
+      tag = b < NB_SHARED ? 15'h0100 + 15'(13 * b) : 15'h0208 + 15'(8 * (b - NB_SHARED));
       bucket[b] = {tag, set, 2'(SHARD)};
+      // The later buckets take their fingerprints from a generator of their own, so that the random sequence
+      // of every phase stays as it was before they were added.
+      spare_rng = 32'h6a09_e667 ^ 32'(b);
       for (int f = 0; f < NF; f++) begin
         logic [255:0] fp;
-        for (int w = 0; w < 8; w++) fp[32 * w +: 32] = random32();
+        for (int w = 0; w < 8; w++) begin
+          if (b < NB_SHARED) fp[32 * w +: 32] = random32();
+          else begin
+            spare_rng = spare_rng ^ (spare_rng << 13);
+            spare_rng = spare_rng ^ (spare_rng >> 17);
+            spare_rng = spare_rng ^ (spare_rng << 5);
+            fp[32 * w +: 32] = spare_rng;
+          end
+        end
         fp[255:226] = bucket[b];
         if (f == 1) fp[15:0] = fps[b][0][15:0];
         fps[b][f] = fp;
@@ -1650,7 +2043,7 @@ module tb_shard;
       store_page[b][0] = {2'b00, bucket[b]};
       store_version[b] = 32'd0;
       // every fourth bucket starts with three durable entries
-      if (b % 4 == 2 && b < NB_RANDOM) begin
+      if ((b % 4 == 2 && b < NB_RANDOM) || b >= NB_SHARED) begin
         store_version[b] = 32'd5;
         store_page[b][1] = 32'd5;
         for (int k = 0; k < 3; k++) begin
@@ -1698,7 +2091,7 @@ module tb_shard;
       serve_acks();
       forever begin
         @(negedge clk);
-        rsp_ready <= below(100) < 85;
+        rsp_ready <= below(100) < 85 || replies_at_once;
       end
     join_none
 
@@ -1707,19 +2100,19 @@ module tb_shard;
 
     // a fill that fails its check answers its waiting requests ERROR(memory), and the next one succeeds
     $display("fill failing its check");
-    store_page[NB - 1][2][0] = 1'b1;
-    store_page[NB - 1][3][15:0] = fps[NB - 1][0][15:0];
-    for (int w = 0; w < 8; w++) store_page[NB - 1][8 + w] = fps[NB - 1][0][(7 - w) * 32 +: 32];
-    store_page[NB - 1][8 + 10] = 32'd3;
-    for (int w = 0; w < 128; w++) model_page[NB - 1][w] = store_page[NB - 1][w];
-    corrupt_fill[NB - 1] = 1'b1;
-    issue(0, SREQ_LOOKUP, NB - 1, 0);
-    issue(1, SREQ_REFERENCE, NB - 1, 0);
+    store_page[NB_FAILING][2][0] = 1'b1;
+    store_page[NB_FAILING][3][15:0] = fps[NB_FAILING][0][15:0];
+    for (int w = 0; w < 8; w++) store_page[NB_FAILING][8 + w] = fps[NB_FAILING][0][(7 - w) * 32 +: 32];
+    store_page[NB_FAILING][8 + 10] = 32'd3;
+    for (int w = 0; w < 128; w++) model_page[NB_FAILING][w] = store_page[NB_FAILING][w];
+    corrupt_fill[NB_FAILING] = 1'b1;
+    issue(0, SREQ_LOOKUP, NB_FAILING, 0);
+    issue(1, SREQ_REFERENCE, NB_FAILING, 0);
     wait_quiet(100000);
     check(cover_fill_failed == 2, "requests waiting for a failed fill were not answered ERROR(memory)");
-    issue(0, SREQ_LOOKUP, NB - 1, 0);
+    issue(0, SREQ_LOOKUP, NB_FAILING, 0);
     wait_quiet(100000);
-    check(!fill_failed[NB - 1], "page was not filled again");
+    check(!fill_failed[NB_FAILING], "page was not filled again");
 
     if (memory_error_test) begin
       $display("uncorrectable errors in live pages");
@@ -1757,6 +2150,15 @@ module tb_shard;
     if (removal_test == 2) begin
       $display("page words and answers around a zero-count removal");
       removal_page_words(2);
+    end
+
+    if (handon_test == 1) begin
+      $display("lookups of one page parked together");
+      lookups_handed_on(10, 4);
+    end
+    if (handon_test == 2) begin
+      $display("changes among lookups of one page parked together");
+      changes_among_lookups(14, 3);
     end
 
     $display("random traffic, %0d requests", requests);
