@@ -2024,15 +2024,32 @@ module nd_shard_core #(
   assign image_free = image_busy != 2'b11;
   assign image_pick = image_busy[0] ? 1'b1 : 1'b0;
 
-  // A page has at most one unacknowledged flush, so at most one entry matches and its index is an OR of the hits.
-  logic [INFLIGHT-1:0] rsd_hits;
-  logic                rsd_found;
-  logic [3:0]          rsd_index;
-  always_comb begin
-    for (int i = 0; i < INFLIGHT; i++) rsd_hits[i] = infl_valid[i] && !infl_acked[i] && infl_slot[i] == resend_slot_q;
-    rsd_found = |rsd_hits;
-    rsd_index = '0;
-    for (int i = 0; i < INFLIGHT; i++) if (rsd_hits[i]) rsd_index = rsd_index | 4'(i);
+  // RE-SEND SEARCH
+  // The entry of a re-send is searched one a cycle through the re-send port of the slot RAM instead of by sixteen
+  // compares, and the search stops at its first hit. The entry found is tested again in every later cycle, which
+  // drops it after an acknowledgement or a free as the parallel search did.
+  logic       rsd_scan;
+  logic       rsd_hit, rsd_held;
+  logic       rsd_found;
+  logic [3:0] rsd_index;
+
+  assign rsd_hit   = infl_valid[rsd_index] && !infl_acked[rsd_index] && infl_slot_resend == resend_slot_q;
+  assign rsd_found = !rsd_scan && rsd_held && rsd_hit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsd_scan  <= 1'b0;
+      rsd_held  <= 1'b0;
+      rsd_index <= '0;
+    end else if (resend_valid && resend_ready) begin
+      rsd_scan  <= 1'b1;
+      rsd_held  <= 1'b0;
+      rsd_index <= '0;
+    end else if (rsd_scan) begin
+      if (rsd_hit)                    rsd_held  <= 1'b1;
+      if (rsd_hit || &rsd_index)      rsd_scan  <= 1'b0;
+      if (!rsd_hit && !(&rsd_index))  rsd_index <= rsd_index + 1'b1;
+    end
   end
 
   // Choices of the idle sequencer come from registered copies of the table searches.
@@ -2090,7 +2107,7 @@ module nd_shard_core #(
       else if (refill_active && refill_phase == REFILL_FILL)           bg_choice <= C_RF_FILL;
       else if (record_seen && !freed_valid_q)                          bg_choice <= C_FREED;
       else if (merge_seen)                                             bg_choice <= C_MERGE;
-      else if (resend_pending)                                         bg_choice <= C_RESEND;
+      else if (resend_pending && !rsd_scan)                            bg_choice <= C_RESEND;
       else if (snapshot_seen)                                          bg_choice <= C_SNAPSHOT;
       else                                                             bg_choice <= C_NONE;
     end
@@ -2579,7 +2596,7 @@ module nd_shard_core #(
   assign infl_pend_index       = fg_infl_index;
   assign infl_pend_epoch_value = open_epoch;
   assign infl_read_index       = bg_infl;
-  assign infl_resend_index     = rsd_index_q;
+  assign infl_resend_index     = rsd_index;
 
   assign bg_slot_event = bg_state == B_EVENT && !fg_slot_event;
   assign rebuild_hold  = bg_state == B_RBD_CLAIM || (bg_op == OP_REBUILD && bg_claim_valid);
@@ -3366,10 +3383,15 @@ module nd_shard_core #(
   logic [INFLIGHT-1:0] fresh_infl_hits;
   always_comb for (int i = 0; i < INFLIGHT; i++) fresh_infl_hits[i] = infl_valid[i] && infl_slot[i] == fg_slot;
 
-  logic [3:0] rsd_index_search;
-  always_comb begin
-    rsd_index_search = '0;
-    for (int i = 0; i < INFLIGHT; i++) if (rsd_hits[i]) rsd_index_search = 4'(i);
+  // The re-send search against all entries at once, registered as the search result is. An entry opened for the
+  // slot after the search passed it is the one case in which they may differ.
+  logic [INFLIGHT-1:0] rsd_hits, rsd_hits_q, rsd_opened;
+  always_comb
+    for (int i = 0; i < INFLIGHT; i++) rsd_hits[i] = infl_valid[i] && !infl_acked[i] && infl_slot[i] == resend_slot_q;
+  always @(posedge clk) begin
+    rsd_hits_q <= rsd_hits;
+    if (resend_valid && resend_ready) rsd_opened <= '0;
+    else if (infl_write_new) rsd_opened[infl_write_index] <= 1'b1;
   end
 
   always @(posedge clk) begin
@@ -3403,8 +3425,11 @@ module nd_shard_core #(
         (ack_c_equal !== (infl_version_ram[ack_c_index] == ack_c_version) ||
          {infl_tag[ack_c_index], infl_slot[ack_c_index][13:1], SHARD_BITS} !== ack_c_bucket))
       $fatal(1, "%m: registered acknowledgement compare differs from the in-flight table in its match cycle");
-    if (rst === 1'b0 && rsd_index !== rsd_index_search)
-      $fatal(1, "%m: re-send index from the OR of the hits differs from the search, two flushes of the slot open");
+    if (rst === 1'b0 && bg_state == B_RSD_START && (rsd_hits_q & ~rsd_opened) != '0 &&
+        (!rsd_found_q || rsd_hits_q !== {{(INFLIGHT - 1){1'b0}}, 1'b1} << rsd_index_q))
+      $fatal(1, "%m: re-send entry from the search differs from the in-flight table in B_RSD_START");
+    if (rst === 1'b0 && bg_state == B_RSD_START && rsd_found_q && !rsd_hits_q[rsd_index_q])
+      $fatal(1, "%m: re-send search found an entry that the in-flight table does not hold in B_RSD_START");
     if (rst === 1'b0 && ((acc_read_valid && acc_read_owner && (acc_read_tag & 9'(acc_read_index)) != '0) ||
                          (acc_fetch_valid && acc_fetch_owner && (acc_fetch_tag & 9'(acc_fetch_index)) != '0)))
       $fatal(1, "%m: background buffer address from the OR of tag and index differs from their sum");

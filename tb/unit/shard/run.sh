@@ -228,8 +228,8 @@ run_mutant request_finish_ignores_tag rtl/shard/nd_shard_access.sv \
 run_mutant rebuild_skip_stale rtl/shard/nd_shard.sv \
   "    rebuild_skip_q <= infl_acked[bg_infl] ||" "    rebuild_skip_q <= 1'b0 && infl_acked[bg_infl] ||" +rbdskip=1 &
 run_mutant resend_index_off rtl/shard/nd_shard.sv \
-  "    for (int i = 0; i < INFLIGHT; i++) if (rsd_hits[i]) rsd_index = rsd_index | 4'(i);" \
-  "    for (int i = 0; i < INFLIGHT; i++) if (rsd_hits[i]) rsd_index = rsd_index | 4'(i + 1);" &
+  "      if (!rsd_hit && !(&rsd_index))  rsd_index <= rsd_index + 1'b1;" \
+  "      if (!(&rsd_index))  rsd_index <= rsd_index + 1'b1;" &
 run_mutant sweep_compare_inverted rtl/shard/nd_shard.sv \
   "sweep_equal[k] <= sweep_print[12 * k +: 12] == op_fp[12 * k +: 12];" \
   "sweep_equal[k] <= sweep_print[12 * k +: 12] == ~op_fp[12 * k +: 12];" +reinsert=1 &
