@@ -637,7 +637,6 @@ module nd_shard_core #(
   logic [INFLIGHT-1:0] infl_pend_counted;   // the pending part holds the page's count, the flush holds none
   logic [INFLIGHT-1:0] infl_removal;        // the flush carries a zero-count removal
   logic [13:0]         infl_slot        [INFLIGHT];
-  logic [14:0]         infl_tag         [INFLIGHT];
 
 
   logic        infl_free_available;
@@ -684,54 +683,64 @@ module nd_shard_core #(
     end
   end
 
-  // Flush acknowledgements: the bucket is matched one cycle after the acknowledgement is taken, the version of
-  // that entry is compared one cycle later, and the flags and session are tested in the cycle after that.
-  logic        ack_a_valid, ack_b_valid, ack_c_valid;
+  // Flush acknowledgements: the bucket is searched one entry a cycle from the cycle after the acknowledgement is
+  // taken, the version of the entry found is compared one cycle later, and the flags and session are tested in the
+  // cycle after that. The hub waits for each result before it sends the next acknowledgement, so the search costs
+  // no throughput, and a page has at most one flush in flight, so the search stops at its first hit.
+  logic        ack_busy, ack_scan, ack_scan_hit;
+  logic [3:0]  ack_scan_index;
+  logic        ack_b_valid, ack_c_valid;
   logic [29:0] ack_a_bucket, ack_b_bucket, ack_c_bucket;
   logic [15:0] ack_a_session, ack_b_session, ack_c_session;
   logic [31:0] ack_a_version, ack_b_version, ack_c_version;
   logic [3:0]  ack_b_index, ack_c_index;
-  logic [INFLIGHT-1:0] ack_hits, ack_b_select, ack_c_select;   // ack_hits one and two stages on, one-hot or zero
+  logic [INFLIGHT-1:0] ack_b_select, ack_c_select;   // the entry found, one-hot or zero
   logic        ack_c_equal;
-  logic [3:0]  ack_hit_index;
   logic        ack_match;
+  logic [12:0] infl_set_scan;
+  logic [14:0] infl_tag_scan;
 
-  assign ack_ready = 1'b1;
+  assign ack_ready    = !ack_busy;
+  assign ack_scan_hit = infl_valid[ack_scan_index] &&
+                        {infl_tag_scan, infl_set_scan, SHARD_BITS} == ack_a_bucket;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ack_a_valid <= 1'b0;
+      ack_busy    <= 1'b0;
+      ack_scan    <= 1'b0;
       ack_b_valid <= 1'b0;
       ack_c_valid <= 1'b0;
     end else begin
-      ack_a_valid <= ack_valid;
-      ack_b_valid <= ack_a_valid;
+      ack_b_valid <= ack_scan && (ack_scan_hit || &ack_scan_index);
       ack_c_valid <= ack_b_valid;
+      if (ack_valid && ack_ready) begin
+        ack_busy <= 1'b1;
+        ack_scan <= 1'b1;
+      end else begin
+        if (ack_scan && (ack_scan_hit || &ack_scan_index)) ack_scan <= 1'b0;
+        if (ack_c_valid) ack_busy <= 1'b0;
+      end
     end
-    ack_a_bucket  <= ack_bucket;
-    ack_a_session <= ack_session;
-    ack_a_version <= ack_version;
+    if (ack_valid && ack_ready) begin
+      ack_a_bucket   <= ack_bucket;
+      ack_a_session  <= ack_session;
+      ack_a_version  <= ack_version;
+      ack_scan_index <= '0;
+    end else if (ack_scan && !ack_scan_hit) begin
+      ack_scan_index <= ack_scan_index + 1'b1;
+    end
     ack_b_bucket  <= ack_a_bucket;
     ack_b_session <= ack_a_session;
     ack_b_version <= ack_a_version;
-    ack_b_index   <= ack_hit_index;
-    ack_b_select  <= ack_hits;
+    ack_b_index   <= ack_scan_index;
+    ack_b_select  <= '0;
+    if (ack_scan && ack_scan_hit) ack_b_select[ack_scan_index] <= 1'b1;
     ack_c_bucket  <= ack_b_bucket;
     ack_c_session <= ack_b_session;
     ack_c_version <= ack_b_version;
     ack_c_index   <= ack_b_index;
     ack_c_select  <= ack_b_select;
   end
-
-  // A page has at most one flush in flight, so at most one entry matches and its index is an OR.
-  always_comb begin
-    ack_hit_index = '0;
-    for (int i = 0; i < INFLIGHT; i++) begin
-      ack_hits[i] = infl_valid[i] && {infl_tag[i], infl_slot[i][13:1], SHARD_BITS} == ack_a_bucket;
-      if (ack_hits[i]) ack_hit_index = ack_hit_index | 4'(i);
-    end
-  end
-
 
   // Fields read by index sit in distributed RAM: slot and tag again for those reads, version, the epoch of
   // the snapshot and the epoch of the oldest change that arrived while it was in flight.
@@ -775,6 +784,8 @@ module nd_shard_core #(
   assign infl_epoch_read      = infl_epoch_ram[infl_read_index][5:0];
   assign infl_pend_epoch_read = infl_pend_epoch_ram[infl_read_index];
   assign infl_slot_resend     = infl_slot_ram[infl_resend_index];
+  assign infl_set_scan        = infl_slot_ram[ack_scan_index][13:1];
+  assign infl_tag_scan        = infl_tag_ram[ack_scan_index];
   assign infl_tag_resend      = infl_tag_ram[infl_resend_index];
   assign infl_version_resend  = infl_version_ram[infl_resend_index];
   assign ack_version_read     = infl_version_ram[ack_b_index];
@@ -3318,7 +3329,6 @@ module nd_shard_core #(
               infl_pend_counted[bg_infl] <= 1'b0;
               infl_removal[bg_infl]    <= 1'b0;
               infl_slot[bg_infl]       <= bg_slot;
-              infl_tag[bg_infl]        <= bg_tag;
             end
             OP_MERGE: begin
               infl_valid[bg_infl]  <= 1'b0;
@@ -3383,15 +3393,27 @@ module nd_shard_core #(
   logic [INFLIGHT-1:0] fresh_infl_hits;
   always_comb for (int i = 0; i < INFLIGHT; i++) fresh_infl_hits[i] = infl_valid[i] && infl_slot[i] == fg_slot;
 
-  // The re-send search against all entries at once, registered as the search result is. An entry opened for the
-  // slot after the search passed it is the one case in which they may differ.
+  // The re-send search against all entries at once, registered as the search result is. They may differ only on an
+  // entry that opened a flush after the search passed it, a new snapshot or a chained or rebuilt one, whose
+  // re-send the search leaves to the hub's next time-out.
   logic [INFLIGHT-1:0] rsd_hits, rsd_hits_q, rsd_opened;
   always_comb
     for (int i = 0; i < INFLIGHT; i++) rsd_hits[i] = infl_valid[i] && !infl_acked[i] && infl_slot[i] == resend_slot_q;
+  // The acknowledgement search against all entries at once, with the slots from flops. An entry opened after the
+  // search passed it may be missed, since its flush was not sent when the acknowledgement came.
+  logic [INFLIGHT-1:0] ack_hits_all, ack_opened;
+  always_comb
+    for (int i = 0; i < INFLIGHT; i++)
+      ack_hits_all[i] = infl_valid[i] && {infl_tag_ram[i], infl_slot[i][13:1], SHARD_BITS} == ack_a_bucket;
+  always @(posedge clk) begin
+    if (ack_valid && ack_ready) ack_opened <= '0;
+    else if (infl_write_new) ack_opened[infl_write_index] <= 1'b1;
+  end
+
   always @(posedge clk) begin
     rsd_hits_q <= rsd_hits;
     if (resend_valid && resend_ready) rsd_opened <= '0;
-    else if (infl_write_new) rsd_opened[infl_write_index] <= 1'b1;
+    else if (infl_write_new || infl_write_chain) rsd_opened[infl_write_index] <= 1'b1;
   end
 
   always @(posedge clk) begin
@@ -3419,11 +3441,13 @@ module nd_shard_core #(
       $fatal(1, "%m: buffer word written back differs from the word read");
     if (rst === 1'b0 && bg_acc_finish === 1'b1 && bg_in_flight == 2'd0)
       $fatal(1, "%m: registered background finish differs from the count in flight, which holds no access");
-    if (rst === 1'b0 && ack_b_valid === 1'b1 && (ack_b_select & (ack_b_select - 1'b1)) != '0)
-      $fatal(1, "%m: acknowledgement matches more than one flush in flight");
+    if (rst === 1'b0 && ack_scan && (ack_scan_hit || &ack_scan_index) &&
+        (ack_scan_hit ? ack_hits_all !== {{(INFLIGHT - 1){1'b0}}, 1'b1} << ack_scan_index
+                      : (ack_hits_all & ~ack_opened) != '0))
+      $fatal(1, "%m: acknowledgement search differs from the in-flight table at its end");
     if (rst === 1'b0 && ack_c_valid === 1'b1 && |(ack_c_select & infl_valid) &&
         (ack_c_equal !== (infl_version_ram[ack_c_index] == ack_c_version) ||
-         {infl_tag[ack_c_index], infl_slot[ack_c_index][13:1], SHARD_BITS} !== ack_c_bucket))
+         {infl_tag_ram[ack_c_index], infl_slot[ack_c_index][13:1], SHARD_BITS} !== ack_c_bucket))
       $fatal(1, "%m: registered acknowledgement compare differs from the in-flight table in its match cycle");
     if (rst === 1'b0 && bg_state == B_RSD_START && (rsd_hits_q & ~rsd_opened) != '0 &&
         (!rsd_found_q || rsd_hits_q !== {{(INFLIGHT - 1){1'b0}}, 1'b1} << rsd_index_q))

@@ -752,12 +752,12 @@ module tb_shard;
         pending_ack_store.delete(due_index);
         `HANDSHAKE(ack_ready)
         ack_valid <= 1'b0;
-      end else if (ack_copy_test != 0 && !hold_acks && dut.core.infl_valid[dut.core.bg_infl] &&
+      end else if (ack_copy_test != 0 && !hold_acks && ack_ready && dut.core.infl_valid[dut.core.bg_infl] &&
                    dut.core.infl_acked[dut.core.bg_infl]) begin
-        // A copy of the acknowledgement of the flush being merged in every cycle of the merge, so that one meets
-        // the version write of a chained removal snapshot in the version compare.
+        // A copy of the acknowledgement of the flush being merged whenever the shard can take one during the
+        // merge, so that some meet the version write of a chained removal snapshot in the version compare.
         target = dut.core.bg_infl;
-        b = bucket_index({dut.core.infl_tag[target], dut.core.infl_slot[target][13:1], 2'(SHARD)});
+        b = bucket_index({dut.core.infl_tag_ram[target], dut.core.infl_slot[target][13:1], 2'(SHARD)});
         v = dut.core.infl_version_ram[target];
         check(b >= 0, "flush being merged has no bucket of the test");
         if (b >= 0) begin
