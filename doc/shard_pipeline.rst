@@ -31,14 +31,14 @@ inputs feed only flops.
      - two-entry slice (``nd_skid``), ready registered
    * - FLUSH_ACK
      - in
-     - a flop stage inside the engine, ready tied high
+     - a flop stage inside the engine, ready low from the take to the result
    * - reply
      - out
      - single-entry slice
    * - lost change, fill request, flush words
      - out
      - two-entry slice
-   * - FREED, acknowledgement result, durable epoch, events
+   * - FREED words, acknowledgement result, durable epoch, events
      - out
      - flops inside the engine
    * - command, write words
@@ -313,12 +313,13 @@ arrived, so these decisions are now taken from registers:
        from ``buffer_word`` instead of the block RAM output. A removal copy holds the read address for two cycles
        (B_RM_COPY_WAIT).
    * - acknowledgement match
-     - Three stages. The bucket hits are registered one-hot, the version read by index is compared and the result
-       registered, and the entry's flags, the session and the rebuild hold are tested in the third cycle, where
-       the acknowledged flag is set. A chained or rebuilt snapshot that writes the entry's version in the compare
-       cycle also clears its acknowledged flag, and a compare against the old version would set the flag again
-       for a flush the SoC has not seen. In that cycle the written version is compared instead of the table. An
-       assertion checks that at most one entry matches.
+     - A search and two stages. The bucket is compared with one entry a cycle, read from the in-flight RAM, and
+       the search stops at its hit or after entry 15. The version of the entry found is read by index and
+       compared and the result registered, and the entry's flags, the session and the rebuild hold are tested in
+       the next cycle, where the acknowledged flag is set. A chained or rebuilt snapshot that writes the entry's
+       version in the compare cycle also clears its acknowledged flag, and a compare against the old version
+       would set the flag again for a flush the SoC has not seen. In that cycle the written version is compared
+       instead of the table. An assertion checks the search against all entries at its end.
    * - page-buffer address of the background
      - Word offsets of an entry and of a tag word are tables of constants, and a page area starts on a multiple
        of 128 words, so the area and the offset are joined rather than added. The copy of a removal record and
@@ -339,8 +340,9 @@ arrived, so these decisions are now taken from registers:
        match in that cycle), the valid flag and the refill compare (following ``fg_refill``). ``bg_infl`` and
        ``bg_slot`` hold still from the re-send's page read to the claim.
    * - re-send search
-     - A page has at most one unacknowledged flush, so the index of the matching in-flight entry is an OR of the
-       hits instead of a priority chain.
+     - One entry a cycle through the re-send port of the slot RAM, from the re-send's take, stopping at its hit.
+       The entry found is tested again in every later cycle, and the choice of the re-send waits for the end of
+       the search.
    * - buffer address of a background access
      - A background tag is aligned to its access (a burst of 16 on a multiple of 16, a header on its page area, a
        single word at index 0), so the word index of a read or a write fetch is ORed into the tag instead of
@@ -358,7 +360,8 @@ of an acknowledgement (against the table and the entry's bucket in the match cyc
 (never seen with no access counted). The fourth timing round adds assertions on the wait table's registered key
 compares, the request sequencer's registered finishes, the registered rebuild skip in B_RBD_CLAIM, the re-send index
 against the search it replaces, the background buffer address against the sum of tag and index, and every
-record's registered match against its page and fingerprint at an insert. The unit run plants these faults, and
+record's registered match against its page and fingerprint at an insert. The area round adds the acknowledgement
+and re-send searches against all entries at once. The unit run plants these faults, and
 each is caught by its assertion:
 
 .. list-table::
@@ -382,7 +385,9 @@ each is caught by its assertion:
    * - ``rebuild_skip_stale``
      - ``rebuild_skip_q`` never set, run with the skipped rebuild (below)
    * - ``resend_index_off``
-     - the OR of the re-send hits one index too high
+     - the re-send search steps on past its hit
+   * - ``ack_search_from_last``
+     - the acknowledgement search starts where the last one stopped
    * - ``fill_tag_unaligned``
      - the tag of a fill write one word off its burst boundary
    * - ``sweep_compare_inverted``
@@ -471,6 +476,14 @@ The third timing round adds these cycles, none of them on the lookup path:
 
 The fourth timing round adds no cycle. Each registered value above is taken from the next values of its inputs,
 or joined a cycle later in place of the register it replaces.
+
+The area round adds none on the lookup path:
+
+* The acknowledgement search adds up to 15 cycles to the acknowledgement result, when the entry found is the
+  last. The hub sends the next acknowledgement only after the result.
+* A re-send waits for its search, 16 cycles at most, before the background may choose it.
+* A FREED goes to the hub as ten words of a stream, one a cycle, from the shift register that the record is
+  read into, instead of 320 wires. The hub's writer takes each word as it passes its word bus.
 
 Weaknesses fixed
 ----------------

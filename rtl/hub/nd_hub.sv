@@ -70,8 +70,7 @@ module nd_hub
   input  logic [4*4-1:0]    shard_lost_entry,
   input  logic [3:0]        shard_freed_valid,
   output logic [3:0]        shard_freed_ready,
-  input  logic [4*256-1:0]  shard_freed_fp,
-  input  logic [4*64-1:0]   shard_freed_extent,
+  input  logic [4*32-1:0]   shard_freed_word,
 
   // SHARD FILLS
   input  logic [3:0]        shard_fill_req_valid,
@@ -205,8 +204,8 @@ module nd_hub
 
   // SHARD-SIDE INPUT REGISTERS
   // Every stream from a shard enters through a register slice, so no shard output reaches the hub's logic
-  // in the same cycle. Replies, lost changes, freed extents and fill requests are slow and take a one-entry
-  // slice; flush images stream at one word per cycle and take two entries.
+  // in the same cycle. Replies, lost changes and fill requests are slow and take a one-entry slice. Flush images
+  // and freed extents stream at one word per cycle and take two entries.
   localparam int RSP_BITS = 201;
 
   logic [3:0]    rsp_valid, rsp_ready;
@@ -226,8 +225,7 @@ module nd_hub
   logic [55:0]   lost_slot_in;
   logic [15:0]   lost_entry_in;
   logic [3:0]    freed_valid, freed_ready;
-  logic [1023:0] freed_fp;
-  logic [255:0]  freed_extent;
+  logic [127:0]  freed_word;
   logic [3:0]    fill_req_valid, fill_req_ready;
   logic [119:0]  fill_req_bucket;
   logic [55:0]   fill_req_slot;
@@ -260,12 +258,10 @@ module nd_hub
       .out_valid(lost_valid[s]), .out_ready(lost_ready[s]),
       .out_data({lost_slot_in[14*s +: 14], lost_entry_in[4*s +: 4]}));
 
-    nd_skid #(.WIDTH(320), .SPARE(1'b0)) freed_slice (
+    nd_skid #(.WIDTH(32)) freed_slice (
       .clk(clk), .rst(rst),
-      .in_valid(shard_freed_valid[s]), .in_ready(shard_freed_ready[s]),
-      .in_data({shard_freed_fp[256*s +: 256], shard_freed_extent[64*s +: 64]}),
-      .out_valid(freed_valid[s]), .out_ready(freed_ready[s]),
-      .out_data({freed_fp[256*s +: 256], freed_extent[64*s +: 64]}));
+      .in_valid(shard_freed_valid[s]), .in_ready(shard_freed_ready[s]), .in_data(shard_freed_word[32*s +: 32]),
+      .out_valid(freed_valid[s]), .out_ready(freed_ready[s]), .out_data(freed_word[32*s +: 32]));
 
     nd_skid #(.WIDTH(44), .SPARE(1'b0)) fill_request_slice (
       .clk(clk), .rst(rst),
@@ -724,8 +720,7 @@ module nd_hub
     .rsp_handle(rsp_handle), .rsp_extent(rsp_extent), .rsp_count(rsp_count),
     .rsp_stamp(rsp_stamp), .rsp_inserted(rsp_inserted), .rsp_code(rsp_code),
     .rsp_epoch(rsp_epoch), .rsp_slot(rsp_slot), .rsp_entry(rsp_entry), .rsp_busy(rsp_busy),
-    .freed_valid(freed_valid), .freed_ready(freed_ready), .freed_fp(freed_fp),
-    .freed_extent(freed_extent), .freed_sent(freed_sent),
+    .freed_valid(freed_valid), .freed_ready(freed_ready), .freed_word(freed_word), .freed_sent(freed_sent),
     .release_valid(release_msg_valid), .release_ready(release_msg_ready), .release_failed(release_msg_failed),
     .release_token(release_msg_token),
     .parked_valid(parked_msg_valid), .parked_ready(parked_msg_ready), .parked_kind(parked_msg_kind),

@@ -26,11 +26,10 @@ module nd_hub_writer
   output logic [3:0]     rsp_busy,          // a reply of this shard is being written
 
   // FREED EXTENTS, sent on every port that is up
-  input  logic [3:0]     freed_valid,
+  input  logic [3:0]     freed_valid,       // first word of a FREED
   output logic [3:0]     freed_ready,
   output logic [1:0]     freed_sent,        // a FREED was written for these ports
-  input  logic [1023:0]  freed_fp,
-  input  logic [255:0]   freed_extent,
+  input  logic [127:0]   freed_word,        // fingerprint words from the top, then extent high and low
 
   // ORDERING QUEUE MESSAGES, per host
   input  logic [1:0]     release_valid,
@@ -95,16 +94,16 @@ module nd_hub_writer
   localparam logic [3:0] Q_REG     = 4'd9;
 
   // FIELDS
-  localparam logic [4:0] F_EXT_HI  = 5'd0;
-  localparam logic [4:0] F_EXT_LO  = 5'd1;
-  localparam logic [4:0] F_COUNT   = 5'd2;
-  localparam logic [4:0] F_STAMP   = 5'd3;
-  localparam logic [4:0] F_MISC    = 5'd4;
-  localparam logic [4:0] F_FP0     = 5'd5;   // to F_FP0 + 7, then the freed extent high and low
-  localparam logic [4:0] F_WORD0   = 5'd17;
-  localparam logic [4:0] F_WORD1   = 5'd18;
-  localparam logic [4:0] F_REG     = 5'd19;
-  localparam logic [4:0] F_LOCAL   = 5'd20;
+  localparam logic [3:0] F_EXT_HI  = 4'd0;
+  localparam logic [3:0] F_EXT_LO  = 4'd1;
+  localparam logic [3:0] F_COUNT   = 4'd2;
+  localparam logic [3:0] F_STAMP   = 4'd3;
+  localparam logic [3:0] F_MISC    = 4'd4;
+  localparam logic [3:0] F_FREED   = 4'd5;   // the next word of the shard's FREED stream
+  localparam logic [3:0] F_WORD0   = 4'd6;
+  localparam logic [3:0] F_WORD1   = 4'd7;
+  localparam logic [3:0] F_REG     = 4'd8;
+  localparam logic [3:0] F_LOCAL   = 4'd9;
 
   // OPERATIONS AT THE WRITE STAGE
   localparam logic [1:0] O_QUEUE  = 2'd0;
@@ -166,7 +165,7 @@ module nd_hub_writer
   logic [3:0]  rewind_step;
   logic        finished;            // the last step reached the write stage
 
-  logic [4:0]  issue_field;
+  logic [3:0]  issue_field;
   logic [1:0]  issue_op;
   logic [35:0] issue_local;
   logic        issue_end;           // last word of a message
@@ -205,7 +204,7 @@ module nd_hub_writer
         issue_last  = step == 4'd3;
       end
       Q_FREED: begin
-        issue_field = (step == 4'd0) ? F_LOCAL : 5'(F_FP0 + 5'(step) - 5'd1);
+        issue_field = (step == 4'd0) ? F_LOCAL : F_FREED;
         issue_local = {4'd0, MSG_FREED, 2'd0, 6'd10, 16'd0};
         issue_end   = step == 4'd10;
         issue_last  = issue_end;
@@ -279,21 +278,21 @@ module nd_hub_writer
 
   // PIPELINE REGISTERS
   logic        i_valid;
-  logic [4:0]  i_field;
-  logic [20:0] i_field_select;      // one bit per field, decoded from the registered field
+  logic [3:0]  i_field;
+  logic [9:0]  i_field_select;      // one bit per field, decoded from the registered field
   logic [1:0]  i_op;
   logic [35:0] i_local;
   logic        i_end;
   logic        i_last;
   logic [3:0]  i_step;
   logic        b_valid;
-  logic [4:0]  b_field;
+  logic [3:0]  b_field;
   logic [1:0]  b_op;
   logic [35:0] b_local;
   logic        b_end;
   logic        b_last;
   logic [3:0]  b_step;
-  logic [59:0] b_reply_select;      // shard s, field f at 15s + f
+  logic [23:0] b_reply_select;      // shard s, field f at 6s + f
   logic [5:0]  b_other_select;      // word 0, word 1 of host 0, 1, then register data of port 0, 1
 
   logic        w_valid;
@@ -307,24 +306,22 @@ module nd_hub_writer
 
   // WORD BUS
   // Every source word is gated by its own select bit and the results are ORed, so the wide shard ports feed
-  // one 32-bit path.
-  logic [31:0] source_word [60];
+  // one 32-bit path. A FREED comes as a stream of words, each taken as it passes the bus.
+  logic [31:0] source_word [24];
   logic [31:0] reply_bus;
   logic [31:0] other_bus;
 
   always @* begin
     for (int s = 0; s < 4; s++) begin
-      source_word[15*s + 0]  = rsp_extent[64*s + 32 +: 32];
-      source_word[15*s + 1]  = rsp_extent[64*s +: 32];
-      source_word[15*s + 2]  = rsp_count[32*s +: 32];
-      source_word[15*s + 3]  = rsp_stamp[32*s +: 32];
-      source_word[15*s + 4]  = {6'd0, rsp_epoch[8*s +: 8], rsp_slot[14*s +: 14], rsp_entry[4*s +: 4]};
-      for (int k = 0; k < 8; k++) source_word[15*s + 5 + k] = freed_fp[256*s + 224 - 32*k +: 32];
-      source_word[15*s + 13] = freed_extent[64*s + 32 +: 32];
-      source_word[15*s + 14] = freed_extent[64*s +: 32];
+      source_word[6*s + 0] = rsp_extent[64*s + 32 +: 32];
+      source_word[6*s + 1] = rsp_extent[64*s +: 32];
+      source_word[6*s + 2] = rsp_count[32*s +: 32];
+      source_word[6*s + 3] = rsp_stamp[32*s +: 32];
+      source_word[6*s + 4] = {6'd0, rsp_epoch[8*s +: 8], rsp_slot[14*s +: 14], rsp_entry[4*s +: 4]};
+      source_word[6*s + 5] = freed_word[32*s +: 32];
     end
     reply_bus = '0;
-    for (int i = 0; i < 60; i++) reply_bus = reply_bus | (source_word[i] & {32{b_reply_select[i]}});
+    for (int i = 0; i < 24; i++) reply_bus = reply_bus | (source_word[i] & {32{b_reply_select[i]}});
     other_bus = (parked_word0[31:0]  & {32{b_other_select[0]}}) | (parked_word1[31:0]  & {32{b_other_select[1]}}) |
                 (parked_word0[63:32] & {32{b_other_select[2]}}) | (parked_word1[63:32] & {32{b_other_select[3]}}) |
                 (reg_data[31:0]      & {32{b_other_select[4]}}) | (reg_data[63:32]     & {32{b_other_select[5]}});
@@ -453,7 +450,7 @@ module nd_hub_writer
 
   // The field is decoded after its register, because the recipe and control fields already take most of
   // the issue cycle.
-  assign i_field_select = 21'd1 << i_field;
+  assign i_field_select = 10'd1 << i_field;
 
   always_ff @(posedge clk) begin
     if (rst) b_valid <= 1'b0;
@@ -465,8 +462,8 @@ module nd_hub_writer
     b_last  <= i_last;
     b_step  <= i_step;
     for (int s = 0; s < 4; s++)
-      for (int f = 0; f < 15; f++)
-        b_reply_select[15*s + f] <= i_valid && !rewind && i_field_select[f] && job_source == 2'(s);
+      for (int f = 0; f < 6; f++)
+        b_reply_select[6*s + f] <= i_valid && !rewind && i_field_select[f] && job_source == 2'(s);
     b_other_select <= {i_field_select[F_REG] && job_source[0], i_field_select[F_REG] && !job_source[0],
                        i_field_select[F_WORD1] && job_source[0], i_field_select[F_WORD0] && job_source[0],
                        i_field_select[F_WORD1] && !job_source[0], i_field_select[F_WORD0] && !job_source[0]} &
@@ -528,7 +525,15 @@ module nd_hub_writer
 
   // SOURCE HANDSHAKES
   // A source is taken once its last word passed the bus, a decrement result only once its state is written.
-  // The ready pulses leave from a register.
+  // The ready pulses leave from a register. A FREED word is taken as it passes the bus, where no rewind can
+  // meet it, since a job issues only after the one before has finished.
+  always @* for (int s = 0; s < 4; s++) freed_ready[s] = b_reply_select[6*s + 5];
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst === 1'b0 && rewind === 1'b1 && freed_ready != '0)
+      $fatal(1, "%m: a FREED word was taken in a cycle that rewinds");
+`endif
   assign job_done = (issue_phase == I_DRAIN && finished && recipe != Q_RESULT) ||
                     (issue_phase == I_STATE && result_state_ready[state_host]);
 
@@ -546,7 +551,6 @@ module nd_hub_writer
 
   always @* begin
     rsp_ready     = '0;
-    freed_ready   = '0;
     release_ready = '0;
     parked_ready  = '0;
     reg_ready     = '0;
@@ -559,10 +563,7 @@ module nd_hub_writer
           rsp_ready[done_source] = 1'b1;
           rsp_busy[done_source]  = 1'b1;
         end
-        J_FREED: begin
-          freed_ready[done_source] = 1'b1;
-          freed_sent               = done_ports;
-        end
+        J_FREED:   freed_sent = done_ports;
         J_RELEASE: release_ready[done_source[0]] = 1'b1;
         J_PARKED:  parked_ready[done_source[0]]  = 1'b1;
         default:   reg_ready[done_source[0]]     = 1'b1;

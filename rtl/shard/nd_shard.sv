@@ -40,8 +40,7 @@ module nd_shard #(
 
   output logic         freed_valid,
   input  logic         freed_ready,
-  output logic [255:0] freed_fp,
-  output logic [63:0]  freed_extent,
+  output logic [31:0]  freed_word,         // ten words: the fingerprint from its top word, extent high and low
 
   output logic         fill_req_valid,
   input  logic         fill_req_ready,
@@ -276,7 +275,7 @@ module nd_shard #(
     .durable_epoch,
     .lost_valid(core_lost_valid), .lost_ready(core_lost_ready), .lost_slot(core_lost_slot),
     .lost_entry(core_lost_entry), .lost_held(lost_valid),
-    .freed_valid, .freed_ready, .freed_fp, .freed_extent,
+    .freed_valid, .freed_ready, .freed_word,
     .fill_req_valid(core_fill_req_valid), .fill_req_ready(core_fill_req_ready),
     .fill_req_bucket(core_fill_req_bucket), .fill_req_slot(core_fill_req_slot),
     .fill_data_valid(core_fill_data_valid), .fill_data_ready(core_fill_data_ready),
@@ -345,8 +344,7 @@ module nd_shard_core #(
 
   output logic         freed_valid,
   input  logic         freed_ready,
-  output logic [255:0] freed_fp,
-  output logic [63:0]  freed_extent,
+  output logic [31:0]  freed_word,         // ten words: the fingerprint from its top word, extent high and low
 
   output logic         fill_req_valid,
   input  logic         fill_req_ready,
@@ -1958,9 +1956,9 @@ module nd_shard_core #(
   logic [15:0] chk_tag;
   logic        chk_refill;
   logic [29:0] chk_bucket;
-  logic [255:0] freed_fp_q;
-  logic [63:0] freed_extent_q;
-  logic        freed_valid_q;
+  logic [319:0] freed_words_q;                  // shifted in from the record and out to the hub
+  logic [3:0]   freed_left;
+  logic         freed_valid_q;
 
   logic        bg_we;
   logic [8:0]  bg_addr;
@@ -2617,9 +2615,14 @@ module nd_shard_core #(
   assign giveup_pulse  = (bg_state == B_GIVE_UP) || (bg_state == B_CHK_END_MOD && !chk_refill && bg_read_bad && fill_give_up);
   assign bg_event_slot = bg_slot;
 
-  assign freed_valid  = freed_valid_q;
-  assign freed_fp     = freed_fp_q;
-  assign freed_extent = freed_extent_q;
+  assign freed_valid = freed_valid_q;
+  assign freed_word  = freed_words_q[319:288];
+
+  // The record's words are shifted in as they are read and out as the hub takes them, both at the bottom, so they
+  // leave from the top in the order read. The sequencer reads a record only while none is offered.
+  always_ff @(posedge clk)
+    if ((bg_state == B_FREED_RD && bg_copy != 4'd0) || (freed_valid_q && freed_ready))
+      freed_words_q <= {freed_words_q[287:0], buf_rdata_a};
 
   logic fill_done_refill;
   assign fill_done_refill = refill_active && refill_phase == REFILL_WAIT && fill_done_slot == refill_slot;
@@ -2690,7 +2693,10 @@ module nd_shard_core #(
         resend_pending <= 1'b1;
         resend_slot_q  <= resend_slot;
       end
-      if (freed_valid_q && freed_ready) freed_valid_q <= 1'b0;
+      if (freed_valid_q && freed_ready) begin
+        freed_left <= freed_left - 1'b1;
+        if (freed_left == 4'd1) freed_valid_q <= 1'b0;
+      end
       if (fill_push && fg_state == F_ACT && failed_same) failed_valid <= 1'b0;
       if (fg_refill) begin
         refill_active <= 1'b1;
@@ -3366,13 +3372,9 @@ module nd_shard_core #(
           if (record_cancel[bg_record]) freed_cancelled <= 1'b1;
           bg_copy     <= bg_copy + 1'b1;
           copy_target <= copy_target + 1'b1;
-          if (bg_copy != 4'd0) begin
-            if (bg_copy <= 4'd8) freed_fp_q <= {freed_fp_q[223:0], buf_rdata_a};
-            if (bg_copy == 4'd9)  freed_extent_q[63:32] <= buf_rdata_a;
-            if (bg_copy == 4'd10) freed_extent_q[31:0]  <= buf_rdata_a;
-          end
           if (bg_copy == 4'd10) begin
             freed_valid_q <= !freed_cancelled && !record_cancel[bg_record];
+            freed_left    <= 4'd10;
             record_state[bg_record] <= RECORD_FREE;
             bg_state <= B_IDLE;
           end

@@ -241,8 +241,7 @@ module nd_top (
   logic [4*4-1:0]          shard_lost_entry;
   logic [3:0]              shard_freed_valid;
   logic [3:0]              shard_freed_ready;
-  logic [4*256-1:0]        shard_freed_fp;
-  logic [4*64-1:0]         shard_freed_extent;
+  logic [4*32-1:0]         shard_freed_word;
   logic [3:0]              shard_fill_req_valid;
   logic [3:0]              shard_fill_req_ready;
   logic [4*30-1:0]         shard_fill_req_bucket;
@@ -337,8 +336,7 @@ module nd_top (
     .shard_lost_entry(shard_lost_entry),
     .shard_freed_valid(shard_freed_valid),
     .shard_freed_ready(shard_freed_ready),
-    .shard_freed_fp(shard_freed_fp),
-    .shard_freed_extent(shard_freed_extent),
+    .shard_freed_word(shard_freed_word),
     .shard_fill_req_valid(shard_fill_req_valid),
     .shard_fill_req_ready(shard_fill_req_ready),
     .shard_fill_req_bucket(shard_fill_req_bucket),
@@ -439,8 +437,7 @@ module nd_top (
       .lost_entry(shard_lost_entry[s*4 +: 4]),
       .freed_valid(shard_freed_valid[s]),
       .freed_ready(shard_freed_ready[s]),
-      .freed_fp(shard_freed_fp[s*256 +: 256]),
-      .freed_extent(shard_freed_extent[s*64 +: 64]),
+      .freed_word(shard_freed_word[s*32 +: 32]),
       .fill_req_valid(shard_fill_req_valid[s]),
       .fill_req_ready(shard_fill_req_ready[s]),
       .fill_req_bucket(shard_fill_req_bucket[s*30 +: 30]),

@@ -138,10 +138,15 @@ if [ "${FAULTS:-1}" = 1 ]; then
   run_fault block_valid_fetch rtl/hub/nd_hub_flush.sv \
     "out_valid_next[p] = spare_word_valid[p] || arriving[p];" "out_valid_next[p] = spare_word_valid[p];" \
     "registered blk_valid" &
+  # A FREED word taken on the wrong field leaves the stream in place, so the message repeats its first word.
+  throttle
+  run_fault freed_word_kept rtl/hub/nd_hub_writer.sv \
+    "freed_ready[s] = b_reply_select[6*s + 5];" "freed_ready[s] = b_reply_select[6*s + 4];" \
+    "FREED carries fp and extent" &
   wait
   for name in hold_reset_value fill_flag_mode fill_port_view reply_valid_fetch reply_port_view \
               store_after_unlock claim_after_grant state_answer_late unreserve_dropped block_port_view \
-              block_valid_fetch; do
+              block_valid_fetch freed_word_kept; do
     verdict=$(cat "$out/fault_$name/result" 2>/dev/null || echo "fail fault $name (no verdict)")
     echo "$verdict"
     if [ "${verdict%% *}" = pass ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi

@@ -74,8 +74,7 @@ module tb_hub;
   logic [55:0]      shard_lost_slot;
   logic [15:0]      shard_lost_entry;
   logic [3:0]       shard_freed_valid, shard_freed_ready;
-  logic [1023:0]    shard_freed_fp;
-  logic [255:0]     shard_freed_extent;
+  logic [127:0]     shard_freed_word;
   logic [3:0]       shard_fill_req_valid, shard_fill_req_ready;
   logic [119:0]     shard_fill_req_bucket;
   logic [55:0]      shard_fill_req_slot;
@@ -497,21 +496,31 @@ module tb_hub;
     end
   end
 
-  // lost changes and freed extents, raised by the tests
+  // lost changes and freed extents, raised by the tests. A FREED is ten words, the fingerprint from its top word,
+  // then the extent high and low.
   int lost_accepted [4];
   int freed_taken [4];
+  logic [319:0] shard_freed_record [4];
+  int           shard_freed_left [4];
   initial begin
     shard_lost_valid  = '0;
     shard_freed_valid = '0;
     shard_lost_slot   = '0;
     shard_lost_entry  = '0;
-    shard_freed_fp    = '0;
-    shard_freed_extent = '0;
+    shard_freed_word  = '0;
     for (int s = 0; s < 4; s++) begin
-      lost_accepted[s] = 0;
-      freed_taken[s]   = 0;
+      lost_accepted[s]    = 0;
+      freed_taken[s]      = 0;
+      shard_freed_left[s] = 0;
     end
   end
+
+  task automatic raise_freed(input int s, input logic [255:0] fp, input logic [63:0] extent);
+    shard_freed_record[s]       = {fp, extent};
+    shard_freed_left[s]         = 10;
+    shard_freed_word[32*s +: 32] = fp[255:224];
+    shard_freed_valid[s]        = 1'b1;
+  endtask
 
   always @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
@@ -520,8 +529,13 @@ module tb_hub;
         lost_accepted[s] = lost_accepted[s] + 1;
       end
       if (shard_freed_valid[s] && shard_freed_ready[s]) begin
-        shard_freed_valid[s] <= 1'b0;
-        freed_taken[s] = freed_taken[s] + 1;
+        shard_freed_record[s] = shard_freed_record[s] << 32;
+        shard_freed_left[s]   = shard_freed_left[s] - 1;
+        shard_freed_word[32*s +: 32] <= shard_freed_record[s][319:288];
+        if (shard_freed_left[s] == 0) begin
+          shard_freed_valid[s] <= 1'b0;
+          freed_taken[s] = freed_taken[s] + 1;
+        end
       end
     end
   end

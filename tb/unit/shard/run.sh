@@ -251,6 +251,12 @@ run_mutant chain_before_live_writes rtl/shard/nd_shard.sv \
   "          if (bg_issued == 4'd10 && !bg_acc_finish && bg_in_flight == 2'd0) begin" \
   "          if (bg_issued == 4'd10) begin" &
 
+# The acknowledgement search reads the bucket from the in-flight RAM and is checked against the table at its end.
+# Started where the last one stopped, it misses the entries below. A FREED one word short shifts every later one.
+run_mutant ack_search_from_last rtl/shard/nd_shard.sv "      ack_scan_index <= '0;" "" &
+run_mutant freed_word_short rtl/shard/nd_shard.sv \
+  "            freed_left    <= 4'd10;" "            freed_left    <= 4'd9;" &
+
 wait
 for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \
             fill_check_ignores_tags removal_without_flush resend_not_rebuilt refill_unbounded \
@@ -258,7 +264,8 @@ for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_
             keep_decision_stale copy_address_stale ack_compare_stale finish_count_early removal_keeps_tag \
             removal_rewrites_session wait_key_compare_stale request_finish_ignores_tag rebuild_skip_stale \
             resend_index_off fill_tag_unaligned sweep_compare_inverted removed_tag_unrecorded \
-            removal_header_one_word removal_tag_misplaced lookup_shares_merge chain_before_live_writes; do
+            removal_header_one_word removal_tag_misplaced lookup_shares_merge chain_before_live_writes \
+            ack_search_from_last freed_word_short; do
   verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
   result "${verdict#* }" "${verdict%% *}"
 done

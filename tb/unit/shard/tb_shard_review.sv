@@ -274,8 +274,7 @@ module tb_shard_review;
   logic [13:0]  lost_slot;
   logic [3:0]   lost_entry;
   logic         freed_valid, freed_ready;
-  logic [255:0] freed_fp;
-  logic [63:0]  freed_extent;
+  logic [31:0]  freed_word;
   logic         fill_req_valid, fill_req_ready;
   logic [29:0]  fill_req_bucket;
   logic [13:0]  fill_req_slot;
@@ -744,6 +743,25 @@ module tb_shard_review;
     resend_valid <= 1'b0;
   endtask
 
+  // FREED words, gathered into the fingerprint and extent of the tenth
+  logic [287:0] freed_head;
+  int           freed_words;
+  logic         freed_done;
+  logic [255:0] freed_fp;
+  logic [63:0]  freed_extent;
+
+  assign freed_done = !rst && freed_valid && freed_ready && freed_words == 9;
+  assign {freed_fp, freed_extent} = {freed_head, freed_word};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      freed_words <= 0;
+    end else if (freed_valid && freed_ready) begin
+      freed_head  <= {freed_head[255:0], freed_word};
+      freed_words <= freed_words == 9 ? 0 : freed_words + 1;
+    end
+  end
+
   // LOST CHANGES AND FREED
   int           lost_count;
   logic [255:0] freed_seen [$];
@@ -754,7 +772,7 @@ module tb_shard_review;
       lost_count++;
       $display("%0t lost change slot %h entry %0d", $time, lost_slot, lost_entry);
     end
-    if (!rst && freed_valid && freed_ready) begin
+    if (freed_done) begin
       freed_seen.push_back(freed_fp);
       freed_at.push_back(cycle);
     end

@@ -40,8 +40,7 @@ module tb_shard_cases;
   logic [13:0]  lost_slot;
   logic [3:0]   lost_entry;
   logic         freed_valid, freed_ready;
-  logic [255:0] freed_fp;
-  logic [63:0]  freed_extent;
+  logic [31:0]  freed_word;
   logic         fill_req_valid, fill_req_ready;
   logic [29:0]  fill_req_bucket;
   logic [13:0]  fill_req_slot;
@@ -224,11 +223,30 @@ module tb_shard_cases;
     return got_reply[h][t] && (ahead == 8'd0 || ahead > 8'd64);
   endfunction
 
+  // FREED words, gathered into the fingerprint and extent of the tenth
+  logic [287:0] freed_head;
+  int           freed_words;
+  logic         freed_done;
+  logic [255:0] freed_fp;
+  logic [63:0]  freed_extent;
+
+  assign freed_done = !rst && freed_valid && freed_ready && freed_words == 9;
+  assign {freed_fp, freed_extent} = {freed_head, freed_word};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      freed_words <= 0;
+    end else if (freed_valid && freed_ready) begin
+      freed_head  <= {freed_head[255:0], freed_word};
+      freed_words <= freed_words == 9 ? 0 : freed_words + 1;
+    end
+  end
+
   // FREED
   logic [255:0] freed_seen [16];
   int           freeds;
   always @(posedge clk) begin
-    if (!rst && freed_valid && freed_ready) begin
+    if (freed_done) begin
       freed_seen[freeds] = freed_fp;
       freeds++;
     end
