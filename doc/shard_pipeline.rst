@@ -305,6 +305,9 @@ arrived, so these decisions are now taken from registers:
    * - delta event of a foreground change
      - The new pending part is zero exactly when the old one is -1 before an increment or 1 before a decrement,
        so the adder is not on the event.
+   * - delta event of a background write
+     - The new in-flight part of a snapshot or rebuild is zero exactly when the XOR of the two parts equals their
+       OR shifted left by one, so the adder is not on the event either.
    * - first candidate of a lookup
      - The tag compare is registered in F_TAGS, and the first candidate is taken from it in F_FIRST, a state
        added before F_CAND.
@@ -313,8 +316,9 @@ arrived, so these decisions are now taken from registers:
        from ``buffer_word`` instead of the block RAM output. A removal copy holds the read address for two cycles
        (B_RM_COPY_WAIT).
    * - acknowledgement match
-     - A search and two stages. The bucket is compared with one entry a cycle, read from the in-flight RAM, and
-       the search stops at its hit or after entry 15. The version of the entry found is read by index and
+     - A search and two stages. The bucket is compared with one entry a cycle, read from the in-flight RAM a
+       cycle before, and the search stops at its hit or after entry 15. An entry opened in the cycle of its read
+       is skipped, since the RAM still gives its old bucket. The version of the entry found is read by index and
        compared and the result registered, and the entry's flags, the session and the rebuild hold are tested in
        the next cycle, where the acknowledged flag is set. A chained or rebuilt snapshot that writes the entry's
        version in the compare cycle also clears its acknowledged flag, and a compare against the old version
@@ -361,7 +365,7 @@ of an acknowledgement (against the table and the entry's bucket in the match cyc
 compares, the request sequencer's registered finishes, the registered rebuild skip in B_RBD_CLAIM, the re-send index
 against the search it replaces, the background buffer address against the sum of tag and index, and every
 record's registered match against its page and fingerprint at an insert. The area round adds the acknowledgement
-and re-send searches against all entries at once. The unit run plants these faults, and
+and re-send searches against all entries at once, and the background's delta valid against its new parts. The unit run plants these faults, and
 each is caught by its assertion:
 
 .. list-table::
@@ -388,6 +392,8 @@ each is caught by its assertion:
      - the re-send search steps on past its hit
    * - ``ack_search_from_last``
      - the acknowledgement search starts where the last one stopped
+   * - ``parts_cancel_inverted``
+     - the background's zero test of the summed parts inverted
    * - ``fill_tag_unaligned``
      - the tag of a fill write one word off its burst boundary
    * - ``sweep_compare_inverted``
@@ -479,7 +485,7 @@ or joined a cycle later in place of the register it replaces.
 
 The area round adds none on the lookup path:
 
-* The acknowledgement search adds up to 15 cycles to the acknowledgement result, when the entry found is the
+* The acknowledgement search adds up to 16 cycles to the acknowledgement result, when the entry found is the
   last. The hub sends the next acknowledgement only after the result.
 * A re-send waits for its search, 16 cycles at most, before the background may choose it.
 * A FREED goes to the hub as ten words of a stream, one a cycle, from the shift register that the record is

@@ -161,7 +161,7 @@ module nd_hub_fill
   logic [1:0]  chunk_end;
   logic [4:0]  forward_word [2];
   logic        judge_current;
-  logic        judge_stale;
+  logic        judge_stale, judge_stale_q;
   logic        judge_sent;
   logic [1:0]  judge_shard;
   logic [1:0]  judge_chunk;
@@ -176,7 +176,8 @@ module nd_hub_fill
     judge_chunk   = data_chunk[2*s1_port +: 2];
     // An entry the scanner wrote while it was read is read again. A delivered chunk is marked a cycle before
     // its stored bit clears, and both are read in the same cycle, so the judge always sees one of the two.
-    judge_stale   = scan_wrote && scan_wrote_entry == s1_entry;
+    // The test is registered from the scanner's write and the entry being read in the cycle before.
+    judge_stale   = judge_stale_q;
     judge_sent    = (s1_state == S_OFFERED || s1_state == S_SENT) && s1_gen_match[s1_port];
     judge_current = judge_sent && s1_chunk_open[s1_port];
   end
@@ -381,6 +382,7 @@ module nd_hub_fill
       forward[1]      <= FWD_IDLE;
       for (int e = 0; e < 16; e++) stored[e] <= '0;
       scan_wrote      <= 1'b0;
+      judge_stale_q   <= 1'b0;
       shard_locked    <= '0;
       store_pending   <= '0;
       next_port       <= 1'b0;
@@ -397,6 +399,7 @@ module nd_hub_fill
       event_resend    <= resend;
       event_request   <= |(offer_taken & offer_valid);
       scan_wrote      <= status_write || allocate || resend;
+      judge_stale_q   <= (status_write || allocate || resend) && a_entry == s1_entry;
       if (clearing) begin
         clear_index <= clear_index + 4'd1;
         if (clear_index == 4'd15) clearing <= 1'b0;
@@ -492,6 +495,8 @@ module nd_hub_fill
   logic [1:0] link_up_before;
 
   always @(posedge clk) begin
+    if (rst === 1'b0 && judge_stale_q !== (scan_wrote && scan_wrote_entry == s1_entry))
+      $fatal(1, "%m: registered stale test differs from the scanner's last write");
     if (rst === 1'b0 && port_up !== link_up_before)
       $fatal(1, "%m: registered port view differs from link_up of the cycle before");
     link_up_before <= rst ? 2'b00 : link_up;

@@ -681,12 +681,17 @@ module nd_shard_core #(
     end
   end
 
-  // Flush acknowledgements: the bucket is searched one entry a cycle from the cycle after the acknowledgement is
-  // taken, the version of the entry found is compared one cycle later, and the flags and session are tested in the
-  // cycle after that. The hub waits for each result before it sends the next acknowledgement, so the search costs
+  // Flush acknowledgements: the bucket is searched one entry a cycle, each read from RAM and compared a cycle
+  // later, the version of the entry found is compared one cycle after that, and the flags and session are tested
+  // in the next cycle. The hub waits for each result before it sends the next acknowledgement, so the search costs
   // no throughput, and a page has at most one flush in flight, so the search stops at its first hit.
-  logic        ack_busy, ack_scan, ack_scan_hit;
-  logic [3:0]  ack_scan_index;
+  logic        infl_write_new, infl_write_chain;
+  logic [3:0]  infl_write_index;
+  logic        ack_busy, ack_scan, ack_read_valid, ack_hit, ack_end;
+  logic [4:0]  ack_scan_index;             // next entry to read, 16 once all were read
+  logic [3:0]  ack_read_index;
+  logic [12:0] ack_read_set;
+  logic [14:0] ack_read_tag;
   logic        ack_b_valid, ack_c_valid;
   logic [29:0] ack_a_bucket, ack_b_bucket, ack_c_bucket;
   logic [15:0] ack_a_session, ack_b_session, ack_c_session;
@@ -698,24 +703,30 @@ module nd_shard_core #(
   logic [12:0] infl_set_scan;
   logic [14:0] infl_tag_scan;
 
-  assign ack_ready    = !ack_busy;
-  assign ack_scan_hit = infl_valid[ack_scan_index] &&
-                        {infl_tag_scan, infl_set_scan, SHARD_BITS} == ack_a_bucket;
+  assign ack_ready = !ack_busy;
+  assign ack_hit   = ack_read_valid && infl_valid[ack_read_index] &&
+                     {ack_read_tag, ack_read_set, SHARD_BITS} == ack_a_bucket;
+  assign ack_end   = ack_scan && (ack_hit || (ack_read_valid ? ack_read_index == 4'd15 : ack_scan_index[4]));
 
+  // An entry opened in the cycle of its read is skipped, because the RAM still gives its old bucket. Its flush
+  // was not yet sent when the acknowledgement came.
   always_ff @(posedge clk) begin
     if (rst) begin
-      ack_busy    <= 1'b0;
-      ack_scan    <= 1'b0;
-      ack_b_valid <= 1'b0;
-      ack_c_valid <= 1'b0;
+      ack_busy       <= 1'b0;
+      ack_scan       <= 1'b0;
+      ack_read_valid <= 1'b0;
+      ack_b_valid    <= 1'b0;
+      ack_c_valid    <= 1'b0;
     end else begin
-      ack_b_valid <= ack_scan && (ack_scan_hit || &ack_scan_index);
-      ack_c_valid <= ack_b_valid;
+      ack_read_valid <= ack_scan && !ack_end && !ack_scan_index[4] &&
+                        !(infl_write_new && infl_write_index == ack_scan_index[3:0]);
+      ack_b_valid    <= ack_end;
+      ack_c_valid    <= ack_b_valid;
       if (ack_valid && ack_ready) begin
         ack_busy <= 1'b1;
         ack_scan <= 1'b1;
       end else begin
-        if (ack_scan && (ack_scan_hit || &ack_scan_index)) ack_scan <= 1'b0;
+        if (ack_end)     ack_scan <= 1'b0;
         if (ack_c_valid) ack_busy <= 1'b0;
       end
     end
@@ -724,15 +735,18 @@ module nd_shard_core #(
       ack_a_session  <= ack_session;
       ack_a_version  <= ack_version;
       ack_scan_index <= '0;
-    end else if (ack_scan && !ack_scan_hit) begin
+    end else if (ack_scan && !ack_scan_index[4]) begin
       ack_scan_index <= ack_scan_index + 1'b1;
     end
+    ack_read_index <= ack_scan_index[3:0];
+    ack_read_set   <= infl_set_scan;
+    ack_read_tag   <= infl_tag_scan;
     ack_b_bucket  <= ack_a_bucket;
     ack_b_session <= ack_a_session;
     ack_b_version <= ack_a_version;
-    ack_b_index   <= ack_scan_index;
+    ack_b_index   <= ack_read_index;
     ack_b_select  <= '0;
-    if (ack_scan && ack_scan_hit) ack_b_select[ack_scan_index] <= 1'b1;
+    if (ack_hit) ack_b_select[ack_read_index] <= 1'b1;
     ack_c_bucket  <= ack_b_bucket;
     ack_c_session <= ack_b_session;
     ack_c_version <= ack_b_version;
@@ -747,8 +761,6 @@ module nd_shard_core #(
   logic [31:0] infl_version_ram    [INFLIGHT];
   logic [7:0]  infl_epoch_ram      [INFLIGHT];
   logic [7:0]  infl_pend_epoch_ram [INFLIGHT];
-  logic        infl_write_new, infl_write_chain;
-  logic [3:0]  infl_write_index;
   logic [31:0] infl_write_version;
   logic [7:0]  infl_write_epoch;
   logic [13:0] infl_write_slot;
@@ -782,8 +794,8 @@ module nd_shard_core #(
   assign infl_epoch_read      = infl_epoch_ram[infl_read_index][5:0];
   assign infl_pend_epoch_read = infl_pend_epoch_ram[infl_read_index];
   assign infl_slot_resend     = infl_slot_ram[infl_resend_index];
-  assign infl_set_scan        = infl_slot_ram[ack_scan_index][13:1];
-  assign infl_tag_scan        = infl_tag_ram[ack_scan_index];
+  assign infl_set_scan        = infl_slot_ram[ack_scan_index[3:0]][13:1];
+  assign infl_tag_scan        = infl_tag_ram[ack_scan_index[3:0]];
   assign infl_tag_resend      = infl_tag_ram[infl_resend_index];
   assign infl_version_resend  = infl_version_ram[infl_resend_index];
   assign ack_version_read     = infl_version_ram[ack_b_index];
@@ -2422,30 +2434,38 @@ module nd_shard_core #(
   logic bg_keep_q;
   always_ff @(posedge clk) bg_keep_q <= bg_keep;
 
+  // The sum of both parts is zero exactly when their XOR equals their OR shifted left by one, which keeps the
+  // adder off the delta event.
+  logic bg_parts_cancel;
+  assign bg_parts_cancel = (delta_in_flight ^ delta_pending) == ((delta_in_flight | delta_pending) << 1);
+
   always_comb begin
     bg_delta_amount   = 13'sd0;
     bg_delta_pend_new = delta_pending;
     bg_delta_infl_new = 13'sd0;
     bg_delta_write    = bg_state == B_ENT_MOD && delta_hit;
+    bg_delta_valid    = delta_pending != 13'sd0;
     case (bg_op)
       OP_SNAPSHOT, OP_CHAIN: begin
         bg_delta_amount   = delta_pending;
         bg_delta_pend_new = 13'sd0;
         bg_delta_infl_new = delta_in_flight + delta_pending;
+        bg_delta_valid    = !bg_parts_cancel;
       end
       OP_REBUILD: begin
         bg_delta_amount   = delta_in_flight + delta_pending;
         bg_delta_pend_new = 13'sd0;
         bg_delta_infl_new = delta_in_flight + delta_pending;
+        bg_delta_valid    = !bg_parts_cancel;
       end
       OP_MERGE: bg_delta_amount = delta_in_flight;
       OP_RESTORE: begin
         bg_delta_pend_new = bg_keep_q ? delta_pending : 13'sd0;
         bg_delta_write    = bg_state == B_ENT_MOD && delta_hit && (!bg_keep_q || refill_landed);
+        bg_delta_valid    = bg_keep_q && delta_pending != 13'sd0;
       end
       default: ;
     endcase
-    bg_delta_valid = bg_delta_pend_new != 13'sd0 || bg_delta_infl_new != 13'sd0;
   end
 
   logic bg_shared_busy;
@@ -3441,11 +3461,13 @@ module nd_shard_core #(
     if (rst === 1'b0 && (bg_state == B_RM_TAG_WR || bg_state == B_RM_COPY_WR || bg_state == B_TOK_WR) &&
         buffer_word !== buf_rdata_a)
       $fatal(1, "%m: buffer word written back differs from the word read");
+    if (rst === 1'b0 && bg_delta_write && bg_delta_valid !== (bg_delta_pend_new != 13'sd0 || bg_delta_infl_new != 13'sd0))
+      $fatal(1, "%m: delta valid of the background differs from its new parts");
     if (rst === 1'b0 && bg_acc_finish === 1'b1 && bg_in_flight == 2'd0)
       $fatal(1, "%m: registered background finish differs from the count in flight, which holds no access");
-    if (rst === 1'b0 && ack_scan && (ack_scan_hit || &ack_scan_index) &&
-        (ack_scan_hit ? ack_hits_all !== {{(INFLIGHT - 1){1'b0}}, 1'b1} << ack_scan_index
-                      : (ack_hits_all & ~ack_opened) != '0))
+    if (rst === 1'b0 && ack_end &&
+        (ack_hit ? ack_hits_all !== {{(INFLIGHT - 1){1'b0}}, 1'b1} << ack_read_index
+                 : (ack_hits_all & ~ack_opened) != '0))
       $fatal(1, "%m: acknowledgement search differs from the in-flight table at its end");
     if (rst === 1'b0 && ack_c_valid === 1'b1 && |(ack_c_select & infl_valid) &&
         (ack_c_equal !== (infl_version_ram[ack_c_index] == ack_c_version) ||

@@ -138,6 +138,11 @@ if [ "${FAULTS:-1}" = 1 ]; then
   run_fault block_valid_fetch rtl/hub/nd_hub_flush.sv \
     "out_valid_next[p] = spare_word_valid[p] || arriving[p];" "out_valid_next[p] = spare_word_valid[p];" \
     "registered blk_valid" &
+  # The forwarder's stale test is registered from the scanner's write a cycle early.
+  throttle
+  run_fault stale_test_any_entry rtl/hub/nd_hub_fill.sv \
+    "judge_stale_q   <= (status_write || allocate || resend) && a_entry == s1_entry;" \
+    "judge_stale_q   <= (status_write || allocate || resend);" "registered stale test differs" &
   # A FREED word taken on the wrong field leaves the stream in place, so the message repeats its first word.
   throttle
   run_fault freed_word_kept rtl/hub/nd_hub_writer.sv \
@@ -146,7 +151,7 @@ if [ "${FAULTS:-1}" = 1 ]; then
   wait
   for name in hold_reset_value fill_flag_mode fill_port_view reply_valid_fetch reply_port_view \
               store_after_unlock claim_after_grant state_answer_late unreserve_dropped block_port_view \
-              block_valid_fetch freed_word_kept; do
+              block_valid_fetch freed_word_kept stale_test_any_entry; do
     verdict=$(cat "$out/fault_$name/result" 2>/dev/null || echo "fail fault $name (no verdict)")
     echo "$verdict"
     if [ "${verdict%% *}" = pass ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi

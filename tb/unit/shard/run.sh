@@ -256,6 +256,9 @@ run_mutant chain_before_live_writes rtl/shard/nd_shard.sv \
 run_mutant ack_search_from_last rtl/shard/nd_shard.sv "      ack_scan_index <= '0;" "" &
 run_mutant freed_word_short rtl/shard/nd_shard.sv \
   "            freed_left    <= 4'd10;" "            freed_left    <= 4'd9;" &
+# The background's zero test of the summed parts is checked against the sum.
+run_mutant parts_cancel_inverted rtl/shard/nd_shard.sv \
+  "(delta_in_flight ^ delta_pending) == ((delta_in_flight" "(delta_in_flight ^ delta_pending) != ((delta_in_flight" &
 
 wait
 for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \
@@ -265,7 +268,7 @@ for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_
             removal_rewrites_session wait_key_compare_stale request_finish_ignores_tag rebuild_skip_stale \
             resend_index_off fill_tag_unaligned sweep_compare_inverted removed_tag_unrecorded \
             removal_header_one_word removal_tag_misplaced lookup_shares_merge chain_before_live_writes \
-            ack_search_from_last freed_word_short; do
+            ack_search_from_last freed_word_short parts_cancel_inverted; do
   verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
   result "${verdict#* }" "${verdict%% *}"
 done
