@@ -140,12 +140,34 @@ Whole design (`make synth`, `python3 scripts/resources.py build/synth/nd_top.jso
 | fill and flush scheduler | 2,681 | 216 | 82 | 1,690 | 3,061 | 1.28 |
 | total | 58,235 | 7,002 | 2,880 | 43,627 | 70,997 | 1.37 |
 
-BASEROW
+Against the README's table of 0e54126 (an earlier commit, 74,179 LUT total and 61,547 LUT4) that is 3,182 LUT
+total and 3,312 LUT4 less, most of it from the shards (2,617 LUT4) and the dispatcher (738 LUT4). The same
+synthesis of 226fd02 was queued after the other checks and had not finished when this record was written.
 
 Simulation on the final RTL:
 
-CHECKROWS
+| check | commit | result |
+|---|---|---|
+| `scripts/lint.sh` | 8c2b9d4 | clean (slang, Verilator, Icarus) |
+| `tb/unit/hub/run.sh` (JOBS=2), both simulators, 13 planted faults | 8c2b9d4 | 538 passed, 0 failed, every fault caught |
+| `PLANTED=0 tb/unit/shard/run.sh`, both simulators | 8c2b9d4 | 22 passed, 0 failed (acknowledgement copies at a version write: 17) |
+| shard planted faults `ack_search_from_last`, `freed_word_short`, `parts_cancel_inverted`, `resend_index_off`, `ack_compare_stale`, with the run's own `run_mutant` | 8c2b9d4 | 5 of 5 caught, each by its assertion or the FREED check |
+| `JOBS=2 tb/top/run.sh ci` | 8c2b9d4 | 21 passed, 0 failed |
+| `JOBS=2 tb/unit/shard/review.sh` | 8c2b9d4 | 18 passed, 0 failed |
+| `OFFSETS="0 5 10 15" JOBS=2 tb/unit/shard_cases/run.sh` | 8c2b9d4 | 9 passed, 0 failed |
 
 ## Not done
 
-NOTDONE
+- The shard alone misses 125 MHz on both seeds (124.58 and 118.46 MHz), on the access queue's port A select, as
+  above. It is not fixed in this round.
+- The other 30 planted faults of the shard run were started once with the full run on 8c2b9d4 and stopped
+  unfinished: the 33 builds side by side on three cores, at a machine load of about 86, would not have ended
+  within the session. Their lines and the logic they plant into are unchanged by this round, except
+  `ack_compare_stale` and `resend_index_off`, which were run.
+- The before figures of the shard and hub alone are taken from the earlier records and were not run again.
+- The image was not placed or routed with these netlists.
+- The unit testbench's acknowledgement copies now meet a version write 7 to 17 times in 2,000 requests, against
+  about 50 before, because each copy waits for `ack_ready`.
+- A re-send whose flush was reopened after its search passed the entry is left to the hub's next time-out,
+  where the parallel search re-sent the new flush at once. Nothing in the tests depends on it, and the SoC takes
+  either.
