@@ -130,19 +130,18 @@ that the last timing round left, and each of our three placements put a differen
 step is to register the port A select of a background write from the access queue's next state, which moves
 into logic outside this round.
 
-Whole design (`make synth`, `python3 scripts/resources.py build/synth/nd_top.json`) on 8c2b9d4:
+Whole design (`make synth`, `python3 scripts/resources.py build/synth/nd_top.json`), 226fd02 against 8c2b9d4:
 
-| unit | LUT4 | RAM LUTs | CCU2C | FF | LUT total | ratio to estimate |
-|---|---|---|---|---|---|---|
-| dispatcher and response merger | 4,016 | 48 | 254 | 5,743 | 4,572 | 2.08 |
-| shard engine (4) | 38,986 | 3,672 | 1,056 | 23,656 | 44,770 | 2.15 |
-| ordering queues (2) | 3,388 | 1,056 | 278 | 2,510 | 5,000 | 1.39 |
-| fill and flush scheduler | 2,681 | 216 | 82 | 1,690 | 3,061 | 1.28 |
-| total | 58,235 | 7,002 | 2,880 | 43,627 | 70,997 | 1.37 |
+| unit | LUT4 before | LUT4 after | flops before | flops after | LUT total before | LUT total after | ratio after |
+|---|---|---|---|---|---|---|---|
+| dispatcher and response merger | 4,770 | 4,016 | 6,801 | 5,743 | 5,332 | 4,572 | 2.08 |
+| shard engine (4) | 41,585 | 38,986 | 24,404 | 23,656 | 47,153 | 44,770 | 2.15 |
+| ordering queues (2) | 3,388 | 3,388 | 2,510 | 2,510 | 5,000 | 5,000 | 1.39 |
+| fill and flush scheduler | 2,679 | 2,681 | 1,694 | 1,690 | 3,059 | 3,061 | 1.28 |
+| total | 61,586 | 58,235 | 45,437 | 43,627 | 74,138 | 70,997 | 1.37 |
 
-Against the README's table of 0e54126 (an earlier commit, 74,179 LUT total and 61,547 LUT4) that is 3,182 LUT
-total and 3,312 LUT4 less, most of it from the shards (2,617 LUT4) and the dispatcher (738 LUT4). The same
-synthesis of 226fd02 was queued after the other checks and had not finished when this record was written.
+The whole design loses 3,351 LUT4 and 3,141 LUT equivalents (the shards gain 32 distributed RAMs for the search
+ports), and 1,810 flops.
 
 Simulation on the final RTL:
 
