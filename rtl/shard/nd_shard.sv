@@ -40,8 +40,7 @@ module nd_shard #(
 
   output logic         freed_valid,
   input  logic         freed_ready,
-  output logic [255:0] freed_fp,
-  output logic [63:0]  freed_extent,
+  output logic [31:0]  freed_word,         // ten words: the fingerprint from its top word, extent high and low
 
   output logic         fill_req_valid,
   input  logic         fill_req_ready,
@@ -276,7 +275,7 @@ module nd_shard #(
     .durable_epoch,
     .lost_valid(core_lost_valid), .lost_ready(core_lost_ready), .lost_slot(core_lost_slot),
     .lost_entry(core_lost_entry), .lost_held(lost_valid),
-    .freed_valid, .freed_ready, .freed_fp, .freed_extent,
+    .freed_valid, .freed_ready, .freed_word,
     .fill_req_valid(core_fill_req_valid), .fill_req_ready(core_fill_req_ready),
     .fill_req_bucket(core_fill_req_bucket), .fill_req_slot(core_fill_req_slot),
     .fill_data_valid(core_fill_data_valid), .fill_data_ready(core_fill_data_ready),
@@ -345,8 +344,7 @@ module nd_shard_core #(
 
   output logic         freed_valid,
   input  logic         freed_ready,
-  output logic [255:0] freed_fp,
-  output logic [63:0]  freed_extent,
+  output logic [31:0]  freed_word,         // ten words: the fingerprint from its top word, extent high and low
 
   output logic         fill_req_valid,
   input  logic         fill_req_ready,
@@ -637,7 +635,6 @@ module nd_shard_core #(
   logic [INFLIGHT-1:0] infl_pend_counted;   // the pending part holds the page's count, the flush holds none
   logic [INFLIGHT-1:0] infl_removal;        // the flush carries a zero-count removal
   logic [13:0]         infl_slot        [INFLIGHT];
-  logic [14:0]         infl_tag         [INFLIGHT];
 
 
   logic        infl_free_available;
@@ -684,54 +681,78 @@ module nd_shard_core #(
     end
   end
 
-  // Flush acknowledgements: the bucket is matched one cycle after the acknowledgement is taken, the version of
-  // that entry is compared one cycle later, and the flags and session are tested in the cycle after that.
-  logic        ack_a_valid, ack_b_valid, ack_c_valid;
+  // Flush acknowledgements: the bucket is searched one entry a cycle, each read from RAM and compared a cycle
+  // later, the version of the entry found is compared one cycle after that, and the flags and session are tested
+  // in the next cycle. The hub waits for each result before it sends the next acknowledgement, so the search costs
+  // no throughput, and a page has at most one flush in flight, so the search stops at its first hit.
+  logic        infl_write_new, infl_write_chain;
+  logic [3:0]  infl_write_index;
+  logic        ack_busy, ack_scan, ack_read_valid, ack_hit, ack_end;
+  logic [4:0]  ack_scan_index;             // next entry to read, 16 once all were read
+  logic [3:0]  ack_read_index;
+  logic [12:0] ack_read_set;
+  logic [14:0] ack_read_tag;
+  logic        ack_b_valid, ack_c_valid;
   logic [29:0] ack_a_bucket, ack_b_bucket, ack_c_bucket;
   logic [15:0] ack_a_session, ack_b_session, ack_c_session;
   logic [31:0] ack_a_version, ack_b_version, ack_c_version;
   logic [3:0]  ack_b_index, ack_c_index;
-  logic [INFLIGHT-1:0] ack_hits, ack_b_select, ack_c_select;   // ack_hits one and two stages on, one-hot or zero
+  logic [INFLIGHT-1:0] ack_b_select, ack_c_select;   // the entry found, one-hot or zero
   logic        ack_c_equal;
-  logic [3:0]  ack_hit_index;
   logic        ack_match;
+  logic [12:0] infl_set_scan;
+  logic [14:0] infl_tag_scan;
 
-  assign ack_ready = 1'b1;
+  assign ack_ready = !ack_busy;
+  assign ack_hit   = ack_read_valid && infl_valid[ack_read_index] &&
+                     {ack_read_tag, ack_read_set, SHARD_BITS} == ack_a_bucket;
+  assign ack_end   = ack_scan && (ack_hit || (ack_read_valid ? ack_read_index == 4'd15 : ack_scan_index[4]));
 
+  // An entry opened in the cycle of its read is skipped, because the RAM still gives its old bucket. Its flush
+  // was not yet sent when the acknowledgement came.
   always_ff @(posedge clk) begin
     if (rst) begin
-      ack_a_valid <= 1'b0;
-      ack_b_valid <= 1'b0;
-      ack_c_valid <= 1'b0;
+      ack_busy       <= 1'b0;
+      ack_scan       <= 1'b0;
+      ack_read_valid <= 1'b0;
+      ack_b_valid    <= 1'b0;
+      ack_c_valid    <= 1'b0;
     end else begin
-      ack_a_valid <= ack_valid;
-      ack_b_valid <= ack_a_valid;
-      ack_c_valid <= ack_b_valid;
+      ack_read_valid <= ack_scan && !ack_end && !ack_scan_index[4] &&
+                        !(infl_write_new && infl_write_index == ack_scan_index[3:0]);
+      ack_b_valid    <= ack_end;
+      ack_c_valid    <= ack_b_valid;
+      if (ack_valid && ack_ready) begin
+        ack_busy <= 1'b1;
+        ack_scan <= 1'b1;
+      end else begin
+        if (ack_end)     ack_scan <= 1'b0;
+        if (ack_c_valid) ack_busy <= 1'b0;
+      end
     end
-    ack_a_bucket  <= ack_bucket;
-    ack_a_session <= ack_session;
-    ack_a_version <= ack_version;
+    if (ack_valid && ack_ready) begin
+      ack_a_bucket   <= ack_bucket;
+      ack_a_session  <= ack_session;
+      ack_a_version  <= ack_version;
+      ack_scan_index <= '0;
+    end else if (ack_scan && !ack_scan_index[4]) begin
+      ack_scan_index <= ack_scan_index + 1'b1;
+    end
+    ack_read_index <= ack_scan_index[3:0];
+    ack_read_set   <= infl_set_scan;
+    ack_read_tag   <= infl_tag_scan;
     ack_b_bucket  <= ack_a_bucket;
     ack_b_session <= ack_a_session;
     ack_b_version <= ack_a_version;
-    ack_b_index   <= ack_hit_index;
-    ack_b_select  <= ack_hits;
+    ack_b_index   <= ack_read_index;
+    ack_b_select  <= '0;
+    if (ack_hit) ack_b_select[ack_read_index] <= 1'b1;
     ack_c_bucket  <= ack_b_bucket;
     ack_c_session <= ack_b_session;
     ack_c_version <= ack_b_version;
     ack_c_index   <= ack_b_index;
     ack_c_select  <= ack_b_select;
   end
-
-  // A page has at most one flush in flight, so at most one entry matches and its index is an OR.
-  always_comb begin
-    ack_hit_index = '0;
-    for (int i = 0; i < INFLIGHT; i++) begin
-      ack_hits[i] = infl_valid[i] && {infl_tag[i], infl_slot[i][13:1], SHARD_BITS} == ack_a_bucket;
-      if (ack_hits[i]) ack_hit_index = ack_hit_index | 4'(i);
-    end
-  end
-
 
   // Fields read by index sit in distributed RAM: slot and tag again for those reads, version, the epoch of
   // the snapshot and the epoch of the oldest change that arrived while it was in flight.
@@ -740,8 +761,6 @@ module nd_shard_core #(
   logic [31:0] infl_version_ram    [INFLIGHT];
   logic [7:0]  infl_epoch_ram      [INFLIGHT];
   logic [7:0]  infl_pend_epoch_ram [INFLIGHT];
-  logic        infl_write_new, infl_write_chain;
-  logic [3:0]  infl_write_index;
   logic [31:0] infl_write_version;
   logic [7:0]  infl_write_epoch;
   logic [13:0] infl_write_slot;
@@ -775,6 +794,8 @@ module nd_shard_core #(
   assign infl_epoch_read      = infl_epoch_ram[infl_read_index][5:0];
   assign infl_pend_epoch_read = infl_pend_epoch_ram[infl_read_index];
   assign infl_slot_resend     = infl_slot_ram[infl_resend_index];
+  assign infl_set_scan        = infl_slot_ram[ack_scan_index[3:0]][13:1];
+  assign infl_tag_scan        = infl_tag_ram[ack_scan_index[3:0]];
   assign infl_tag_resend      = infl_tag_ram[infl_resend_index];
   assign infl_version_resend  = infl_version_ram[infl_resend_index];
   assign ack_version_read     = infl_version_ram[ack_b_index];
@@ -1979,9 +2000,9 @@ module nd_shard_core #(
   logic [15:0] chk_tag;
   logic        chk_refill;
   logic [29:0] chk_bucket;
-  logic [255:0] freed_fp_q;
-  logic [63:0] freed_extent_q;
-  logic        freed_valid_q;
+  logic [319:0] freed_words_q;                  // shifted in from the record and out to the hub
+  logic [3:0]   freed_left;
+  logic         freed_valid_q;
 
   logic        bg_we;
   logic [8:0]  bg_addr;
@@ -2056,15 +2077,32 @@ module nd_shard_core #(
   assign image_free = image_busy != 2'b11;
   assign image_pick = image_busy[0] ? 1'b1 : 1'b0;
 
-  // A page has at most one unacknowledged flush, so at most one entry matches and its index is an OR of the hits.
-  logic [INFLIGHT-1:0] rsd_hits;
-  logic                rsd_found;
-  logic [3:0]          rsd_index;
-  always_comb begin
-    for (int i = 0; i < INFLIGHT; i++) rsd_hits[i] = infl_valid[i] && !infl_acked[i] && infl_slot[i] == resend_slot_q;
-    rsd_found = |rsd_hits;
-    rsd_index = '0;
-    for (int i = 0; i < INFLIGHT; i++) if (rsd_hits[i]) rsd_index = rsd_index | 4'(i);
+  // RE-SEND SEARCH
+  // The entry of a re-send is searched one a cycle through the re-send port of the slot RAM instead of by sixteen
+  // compares, and the search stops at its first hit. The entry found is tested again in every later cycle, which
+  // drops it after an acknowledgement or a free as the parallel search did.
+  logic       rsd_scan;
+  logic       rsd_hit, rsd_held;
+  logic       rsd_found;
+  logic [3:0] rsd_index;
+
+  assign rsd_hit   = infl_valid[rsd_index] && !infl_acked[rsd_index] && infl_slot_resend == resend_slot_q;
+  assign rsd_found = !rsd_scan && rsd_held && rsd_hit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsd_scan  <= 1'b0;
+      rsd_held  <= 1'b0;
+      rsd_index <= '0;
+    end else if (resend_valid && resend_ready) begin
+      rsd_scan  <= 1'b1;
+      rsd_held  <= 1'b0;
+      rsd_index <= '0;
+    end else if (rsd_scan) begin
+      if (rsd_hit)                    rsd_held  <= 1'b1;
+      if (rsd_hit || &rsd_index)      rsd_scan  <= 1'b0;
+      if (!rsd_hit && !(&rsd_index))  rsd_index <= rsd_index + 1'b1;
+    end
   end
 
   // Choices of the idle sequencer come from registered copies of the table searches.
@@ -2122,7 +2160,7 @@ module nd_shard_core #(
       else if (refill_active && refill_phase == REFILL_FILL)           bg_choice <= C_RF_FILL;
       else if (record_seen && !freed_valid_q)                          bg_choice <= C_FREED;
       else if (merge_seen)                                             bg_choice <= C_MERGE;
-      else if (resend_pending)                                         bg_choice <= C_RESEND;
+      else if (resend_pending && !rsd_scan)                            bg_choice <= C_RESEND;
       else if (snapshot_seen)                                          bg_choice <= C_SNAPSHOT;
       else                                                             bg_choice <= C_NONE;
     end
@@ -2430,30 +2468,38 @@ module nd_shard_core #(
   logic bg_keep_q;
   always_ff @(posedge clk) bg_keep_q <= bg_keep;
 
+  // The sum of both parts is zero exactly when their XOR equals their OR shifted left by one, which keeps the
+  // adder off the delta event.
+  logic bg_parts_cancel;
+  assign bg_parts_cancel = (delta_in_flight ^ delta_pending) == ((delta_in_flight | delta_pending) << 1);
+
   always_comb begin
     bg_delta_amount   = 13'sd0;
     bg_delta_pend_new = delta_pending;
     bg_delta_infl_new = 13'sd0;
     bg_delta_write    = bg_state == B_ENT_MOD && delta_hit;
+    bg_delta_valid    = delta_pending != 13'sd0;
     case (bg_op)
       OP_SNAPSHOT, OP_CHAIN: begin
         bg_delta_amount   = delta_pending;
         bg_delta_pend_new = 13'sd0;
         bg_delta_infl_new = delta_in_flight + delta_pending;
+        bg_delta_valid    = !bg_parts_cancel;
       end
       OP_REBUILD: begin
         bg_delta_amount   = delta_in_flight + delta_pending;
         bg_delta_pend_new = 13'sd0;
         bg_delta_infl_new = delta_in_flight + delta_pending;
+        bg_delta_valid    = !bg_parts_cancel;
       end
       OP_MERGE: bg_delta_amount = delta_in_flight;
       OP_RESTORE: begin
         bg_delta_pend_new = bg_keep_q ? delta_pending : 13'sd0;
         bg_delta_write    = bg_state == B_ENT_MOD && delta_hit && (!bg_keep_q || refill_landed);
+        bg_delta_valid    = bg_keep_q && delta_pending != 13'sd0;
       end
       default: ;
     endcase
-    bg_delta_valid = bg_delta_pend_new != 13'sd0 || bg_delta_infl_new != 13'sd0;
   end
 
   logic bg_shared_busy;
@@ -2613,7 +2659,7 @@ module nd_shard_core #(
   assign infl_pend_index       = fg_infl_index;
   assign infl_pend_epoch_value = open_epoch;
   assign infl_read_index       = bg_infl;
-  assign infl_resend_index     = rsd_index_q;
+  assign infl_resend_index     = rsd_index;
 
   assign bg_slot_event = bg_state == B_EVENT && !fg_slot_event;
   // A LOOKUP may share the chained snapshot, so the LOOKUPs parked on the page during its merge are woken as the
@@ -2634,9 +2680,14 @@ module nd_shard_core #(
   assign giveup_pulse  = (bg_state == B_GIVE_UP) || (bg_state == B_CHK_END_MOD && !chk_refill && bg_read_bad && fill_give_up);
   assign bg_event_slot = bg_slot;
 
-  assign freed_valid  = freed_valid_q;
-  assign freed_fp     = freed_fp_q;
-  assign freed_extent = freed_extent_q;
+  assign freed_valid = freed_valid_q;
+  assign freed_word  = freed_words_q[319:288];
+
+  // The record's words are shifted in as they are read and out as the hub takes them, both at the bottom, so they
+  // leave from the top in the order read. The sequencer reads a record only while none is offered.
+  always_ff @(posedge clk)
+    if ((bg_state == B_FREED_RD && bg_copy != 4'd0) || (freed_valid_q && freed_ready))
+      freed_words_q <= {freed_words_q[287:0], buf_rdata_a};
 
   logic fill_done_refill;
   assign fill_done_refill = refill_active && refill_phase == REFILL_WAIT && fill_done_slot == refill_slot;
@@ -2707,7 +2758,10 @@ module nd_shard_core #(
         resend_pending <= 1'b1;
         resend_slot_q  <= resend_slot;
       end
-      if (freed_valid_q && freed_ready) freed_valid_q <= 1'b0;
+      if (freed_valid_q && freed_ready) begin
+        freed_left <= freed_left - 1'b1;
+        if (freed_left == 4'd1) freed_valid_q <= 1'b0;
+      end
       if (fill_push && fg_state == F_ACT && failed_same) failed_valid <= 1'b0;
       if (fg_refill) begin
         refill_active <= 1'b1;
@@ -3346,7 +3400,6 @@ module nd_shard_core #(
               infl_pend_counted[bg_infl] <= 1'b0;
               infl_removal[bg_infl]    <= 1'b0;
               infl_slot[bg_infl]       <= bg_slot;
-              infl_tag[bg_infl]        <= bg_tag;
             end
             OP_MERGE: begin
               infl_valid[bg_infl]  <= 1'b0;
@@ -3384,13 +3437,9 @@ module nd_shard_core #(
           if (record_cancel[bg_record]) freed_cancelled <= 1'b1;
           bg_copy     <= bg_copy + 1'b1;
           copy_target <= copy_target + 1'b1;
-          if (bg_copy != 4'd0) begin
-            if (bg_copy <= 4'd8) freed_fp_q <= {freed_fp_q[223:0], buf_rdata_a};
-            if (bg_copy == 4'd9)  freed_extent_q[63:32] <= buf_rdata_a;
-            if (bg_copy == 4'd10) freed_extent_q[31:0]  <= buf_rdata_a;
-          end
           if (bg_copy == 4'd10) begin
             freed_valid_q <= !freed_cancelled && !record_cancel[bg_record];
+            freed_left    <= 4'd10;
             record_state[bg_record] <= RECORD_FREE;
             bg_state <= B_IDLE;
           end
@@ -3411,10 +3460,27 @@ module nd_shard_core #(
   logic [INFLIGHT-1:0] fresh_infl_hits;
   always_comb for (int i = 0; i < INFLIGHT; i++) fresh_infl_hits[i] = infl_valid[i] && infl_slot[i] == fg_slot;
 
-  logic [3:0] rsd_index_search;
-  always_comb begin
-    rsd_index_search = '0;
-    for (int i = 0; i < INFLIGHT; i++) if (rsd_hits[i]) rsd_index_search = 4'(i);
+  // The re-send search against all entries at once, registered as the search result is. They may differ only on an
+  // entry that opened a flush after the search passed it, a new snapshot or a chained or rebuilt one, whose
+  // re-send the search leaves to the hub's next time-out.
+  logic [INFLIGHT-1:0] rsd_hits, rsd_hits_q, rsd_opened;
+  always_comb
+    for (int i = 0; i < INFLIGHT; i++) rsd_hits[i] = infl_valid[i] && !infl_acked[i] && infl_slot[i] == resend_slot_q;
+  // The acknowledgement search against all entries at once, with the slots from flops. An entry opened after the
+  // search passed it may be missed, since its flush was not sent when the acknowledgement came.
+  logic [INFLIGHT-1:0] ack_hits_all, ack_opened;
+  always_comb
+    for (int i = 0; i < INFLIGHT; i++)
+      ack_hits_all[i] = infl_valid[i] && {infl_tag_ram[i], infl_slot[i][13:1], SHARD_BITS} == ack_a_bucket;
+  always @(posedge clk) begin
+    if (ack_valid && ack_ready) ack_opened <= '0;
+    else if (infl_write_new) ack_opened[infl_write_index] <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    rsd_hits_q <= rsd_hits;
+    if (resend_valid && resend_ready) rsd_opened <= '0;
+    else if (infl_write_new || infl_write_chain) rsd_opened[infl_write_index] <= 1'b1;
   end
 
   always @(posedge clk) begin
@@ -3440,16 +3506,23 @@ module nd_shard_core #(
     if (rst === 1'b0 && (bg_state == B_RM_TAG_WR || bg_state == B_RM_COPY_WR || bg_state == B_TOK_WR) &&
         buffer_word !== buf_rdata_a)
       $fatal(1, "%m: buffer word written back differs from the word read");
+    if (rst === 1'b0 && bg_delta_write && bg_delta_valid !== (bg_delta_pend_new != 13'sd0 || bg_delta_infl_new != 13'sd0))
+      $fatal(1, "%m: delta valid of the background differs from its new parts");
     if (rst === 1'b0 && bg_acc_finish === 1'b1 && bg_in_flight == 2'd0)
       $fatal(1, "%m: registered background finish differs from the count in flight, which holds no access");
-    if (rst === 1'b0 && ack_b_valid === 1'b1 && (ack_b_select & (ack_b_select - 1'b1)) != '0)
-      $fatal(1, "%m: acknowledgement matches more than one flush in flight");
+    if (rst === 1'b0 && ack_end &&
+        (ack_hit ? ack_hits_all !== {{(INFLIGHT - 1){1'b0}}, 1'b1} << ack_read_index
+                 : (ack_hits_all & ~ack_opened) != '0))
+      $fatal(1, "%m: acknowledgement search differs from the in-flight table at its end");
     if (rst === 1'b0 && ack_c_valid === 1'b1 && |(ack_c_select & infl_valid) &&
         (ack_c_equal !== (infl_version_ram[ack_c_index] == ack_c_version) ||
-         {infl_tag[ack_c_index], infl_slot[ack_c_index][13:1], SHARD_BITS} !== ack_c_bucket))
+         {infl_tag_ram[ack_c_index], infl_slot[ack_c_index][13:1], SHARD_BITS} !== ack_c_bucket))
       $fatal(1, "%m: registered acknowledgement compare differs from the in-flight table in its match cycle");
-    if (rst === 1'b0 && rsd_index !== rsd_index_search)
-      $fatal(1, "%m: re-send index from the OR of the hits differs from the search, two flushes of the slot open");
+    if (rst === 1'b0 && bg_state == B_RSD_START && (rsd_hits_q & ~rsd_opened) != '0 &&
+        (!rsd_found_q || rsd_hits_q !== {{(INFLIGHT - 1){1'b0}}, 1'b1} << rsd_index_q))
+      $fatal(1, "%m: re-send entry from the search differs from the in-flight table in B_RSD_START");
+    if (rst === 1'b0 && bg_state == B_RSD_START && rsd_found_q && !rsd_hits_q[rsd_index_q])
+      $fatal(1, "%m: re-send search found an entry that the in-flight table does not hold in B_RSD_START");
     if (rst === 1'b0 && ((acc_read_valid && acc_read_owner && (acc_read_tag & 9'(acc_read_index)) != '0) ||
                          (acc_fetch_valid && acc_fetch_owner && (acc_fetch_tag & 9'(acc_fetch_index)) != '0)))
       $fatal(1, "%m: background buffer address from the OR of tag and index differs from their sum");

@@ -234,8 +234,8 @@ run_mutant request_finish_ignores_tag rtl/shard/nd_shard_access.sv \
 run_mutant rebuild_skip_stale rtl/shard/nd_shard.sv \
   "    rebuild_skip_q <= infl_acked[bg_infl] ||" "    rebuild_skip_q <= 1'b0 && infl_acked[bg_infl] ||" +rbdskip=1 &
 run_mutant resend_index_off rtl/shard/nd_shard.sv \
-  "    for (int i = 0; i < INFLIGHT; i++) if (rsd_hits[i]) rsd_index = rsd_index | 4'(i);" \
-  "    for (int i = 0; i < INFLIGHT; i++) if (rsd_hits[i]) rsd_index = rsd_index | 4'(i + 1);" &
+  "      if (!rsd_hit && !(&rsd_index))  rsd_index <= rsd_index + 1'b1;" \
+  "      if (!(&rsd_index))  rsd_index <= rsd_index + 1'b1;" &
 run_mutant sweep_compare_inverted rtl/shard/nd_shard.sv \
   "sweep_equal[k] <= sweep_print[12 * k +: 12] == op_fp[12 * k +: 12];" \
   "sweep_equal[k] <= sweep_print[12 * k +: 12] == ~op_fp[12 * k +: 12];" +reinsert=1 &
@@ -288,6 +288,15 @@ run_mutant hand_on_after_change rtl/shard/nd_shard.sv \
   "assign hand_on           = wait_retire_valid && op_kind == SREQ_LOOKUP && fg_claim_valid" \
   "assign hand_on           = wait_retire_valid && fg_claim_valid" +handon=2 &
 
+# The acknowledgement search reads the bucket from the in-flight RAM and is checked against the table at its end.
+# Started where the last one stopped, it misses the entries below. A FREED one word short shifts every later one.
+run_mutant ack_search_from_last rtl/shard/nd_shard.sv "      ack_scan_index <= '0;" "" &
+run_mutant freed_word_short rtl/shard/nd_shard.sv \
+  "            freed_left    <= 4'd10;" "            freed_left    <= 4'd9;" &
+# The background's zero test of the summed parts is checked against the sum.
+run_mutant parts_cancel_inverted rtl/shard/nd_shard.sv \
+  "(delta_in_flight ^ delta_pending) == ((delta_in_flight" "(delta_in_flight ^ delta_pending) != ((delta_in_flight" &
+
 wait
 for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \
             fill_check_ignores_tags removal_without_flush resend_not_rebuilt refill_unbounded \
@@ -298,7 +307,7 @@ for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_
             removal_header_one_word removal_tag_misplaced lookup_shares_merge chain_before_live_writes \
             hand_on_to_change successor_index_stale hand_on_drops_claim hand_on_wakes_successor hand_on_tag_stale \
             hand_on_flag_kept share_never_cleared lookups_mark_stale share_during_live_writes hand_on_never \
-            hand_on_after_change; do
+            hand_on_after_change ack_search_from_last freed_word_short parts_cancel_inverted; do
   verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
   result "${verdict#* }" "${verdict%% *}"
 done

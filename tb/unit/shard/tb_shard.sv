@@ -50,8 +50,7 @@ module tb_shard;
   logic [13:0]  lost_slot;
   logic [3:0]   lost_entry;
   logic         freed_valid, freed_ready;
-  logic [255:0] freed_fp;
-  logic [63:0]  freed_extent;
+  logic [31:0]  freed_word;
   logic         fill_req_valid, fill_req_ready;
   logic [29:0]  fill_req_bucket;
   logic [13:0]  fill_req_slot;
@@ -756,12 +755,12 @@ module tb_shard;
         pending_ack_store.delete(due_index);
         `HANDSHAKE(ack_ready)
         ack_valid <= 1'b0;
-      end else if (ack_copy_test != 0 && !hold_acks && dut.core.infl_valid[dut.core.bg_infl] &&
+      end else if (ack_copy_test != 0 && !hold_acks && ack_ready && dut.core.infl_valid[dut.core.bg_infl] &&
                    dut.core.infl_acked[dut.core.bg_infl]) begin
-        // A copy of the acknowledgement of the flush being merged in every cycle of the merge, so that one meets
-        // the version write of a chained removal snapshot in the version compare.
+        // A copy of the acknowledgement of the flush being merged whenever the shard can take one during the
+        // merge, so that some meet the version write of a chained removal snapshot in the version compare.
         target = dut.core.bg_infl;
-        b = bucket_index({dut.core.infl_tag[target], dut.core.infl_slot[target][13:1], 2'(SHARD)});
+        b = bucket_index({dut.core.infl_tag_ram[target], dut.core.infl_slot[target][13:1], 2'(SHARD)});
         v = dut.core.infl_version_ram[target];
         check(b >= 0, "flush being merged has no bucket of the test");
         if (b >= 0) begin
@@ -1014,11 +1013,30 @@ module tb_shard;
     check(image_outstanding[b], "page was not flushed");
   endtask
 
+  // FREED words, gathered into the fingerprint and extent of the tenth
+  logic [287:0] freed_head;
+  int           freed_words;
+  logic         freed_done;
+  logic [255:0] freed_fp;
+  logic [63:0]  freed_extent;
+
+  assign freed_done = !rst && freed_valid && freed_ready && freed_words == 9;
+  assign {freed_fp, freed_extent} = {freed_head, freed_word};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      freed_words <= 0;
+    end else if (freed_valid && freed_ready) begin
+      freed_head  <= {freed_head[255:0], freed_word};
+      freed_words <= freed_words == 9 ? 0 : freed_words + 1;
+    end
+  end
+
   // FREED NOTICES
   always @(negedge clk) freed_ready <= below(100) < 60;
 
   always @(posedge clk) begin
-    if (!rst && freed_valid && freed_ready) take_freed();
+    if (freed_done) take_freed();
   end
 
   task automatic take_freed();
