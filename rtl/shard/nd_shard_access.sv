@@ -93,12 +93,32 @@ module nd_shard_access (
   logic        buffer_pop;
   logic        prefetch_on;
 
-  assign prefetch_on = entry_write[current] && (state == S_CMD || state == S_DATA) && mem_channel_up;
-  assign fetch_valid = prefetch_on && fetched != entry_length[current] &&
+  // CURRENT ACCESS
+  // The access being sent is copied into flops as the sender leaves S_IDLE, so the fetch select into the page
+  // buffer starts from flops instead of the queue's read mux. The entry under send cannot change meanwhile,
+  // because a new access is written at the tail, which equals send only while the queue is full.
+  logic        current_write, current_owner, sending;
+  logic [8:0]  current_tag;
+  logic [5:0]  current_length;
+  logic [21:0] current_address;
+
+  always_ff @(posedge clk) begin
+    if (state == S_IDLE) begin
+      current_write   <= entry_write[current];
+      current_owner   <= entry_owner[current];
+      current_tag     <= entry_tag[current];
+      current_length  <= entry_length[current];
+      current_address <= entry_address[current];
+    end
+  end
+
+  assign sending     = state == S_CMD || state == S_DATA;
+  assign prefetch_on = current_write && sending && mem_channel_up;
+  assign fetch_valid = prefetch_on && fetched != current_length &&
                        (2'(buffer_count) + 2'(fetch_pending)) < 2'(2'd2 + 2'(buffer_pop));
   assign fetch_active = prefetch_on;
-  assign fetch_owner  = entry_owner[current];
-  assign fetch_tag   = entry_tag[current];
+  assign fetch_owner  = current_owner;
+  assign fetch_tag   = current_tag;
   assign fetch_index = fetched[4:0];
 
   assign mem_wdata_valid = state == S_DATA && buffer_count != 2'd0 && mem_channel_up;
@@ -133,9 +153,9 @@ module nd_shard_access (
   end
 
   assign mem_cmd_valid = state == S_CMD && mem_channel_up;
-  assign mem_cmd_write = entry_write[current];
-  assign mem_cmd_addr  = entry_address[current];
-  assign mem_cmd_len   = entry_length[current];
+  assign mem_cmd_write = current_write;
+  assign mem_cmd_addr  = current_address;
+  assign mem_cmd_len   = current_length;
   assign mem_cmd_id    = next_id;
 
   // RETURN
@@ -268,7 +288,7 @@ module nd_shard_access (
           entry_id[current] <= next_id;
           next_id <= next_id + 1'b1;
           issued[current] <= 1'b1;
-          if (entry_write[current]) state <= S_DATA;
+          if (current_write) state <= S_DATA;
           else begin
             read_order[read_tail[1:0]] <= current;
             read_tail <= read_tail + 1'b1;
@@ -276,7 +296,7 @@ module nd_shard_access (
             state     <= S_IDLE;
           end
         end
-        S_DATA: if (buffer_pop && sent == entry_length[current] - 1'b1) begin
+        S_DATA: if (buffer_pop && sent == current_length - 1'b1) begin
           send  <= send + 1'b1;
           state <= S_IDLE;
         end
@@ -298,6 +318,14 @@ module nd_shard_access (
   end
 
 `ifndef SYNTHESIS
+  // CURRENT ACCESS COPY
+  always @(posedge clk)
+    if (rst === 1'b0 && sending &&
+        (current_write !== entry_write[current] || current_owner !== entry_owner[current] ||
+         current_tag !== entry_tag[current] || current_length !== entry_length[current] ||
+         current_address !== entry_address[current]))
+      $fatal(1, "%m: copy of the access being sent differs from its queue entry");
+
   // REGISTERED FINISHES
   always @(posedge clk)
     if (rst === 1'b0 &&

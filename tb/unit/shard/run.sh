@@ -296,6 +296,10 @@ run_mutant freed_word_short rtl/shard/nd_shard.sv \
 # The background's zero test of the summed parts is checked against the sum.
 run_mutant parts_cancel_inverted rtl/shard/nd_shard.sv \
   "(delta_in_flight ^ delta_pending) == ((delta_in_flight" "(delta_in_flight ^ delta_pending) != ((delta_in_flight" &
+# The copy of the access being sent is checked against its queue entry. Loaded only with nothing unconfirmed, it
+# keeps the previous access while the queue holds several.
+run_mutant current_copy_stale rtl/shard/nd_shard_access.sv \
+  "    if (state == S_IDLE) begin" "    if (state == S_IDLE && head == send) begin" &
 
 wait
 for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \
@@ -307,7 +311,8 @@ for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_
             removal_header_one_word removal_tag_misplaced lookup_shares_merge chain_before_live_writes \
             hand_on_to_change successor_index_stale hand_on_drops_claim hand_on_wakes_successor hand_on_tag_stale \
             hand_on_flag_kept share_never_cleared lookups_mark_stale share_during_live_writes hand_on_never \
-            hand_on_after_change ack_search_from_last freed_word_short parts_cancel_inverted; do
+            hand_on_after_change ack_search_from_last freed_word_short parts_cancel_inverted \
+            current_copy_stale; do
   verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
   result "${verdict#* }" "${verdict%% *}"
 done
