@@ -480,6 +480,7 @@ module nd_shard_core #(
   logic        dir_read_enable, dir_write_enable, dir_read_victim, dir_write_victim;
   logic [12:0] dir_read_set, dir_write_set;
   logic [35:0] dir_read_word, dir_write_word;
+  logic [5:0]  dir_states_early;
 
   logic               delta_lookup, delta_hit, delta_free_available, delta_write, delta_write_valid;
   logic [17:0]        delta_lookup_key, delta_write_key;
@@ -492,7 +493,7 @@ module nd_shard_core #(
   logic [8:0]  acc_start_tag, acc_fetch_tag, acc_read_tag;   // page buffer address of word 0
   logic [21:0] acc_address;
   logic [5:0]  acc_length;
-  logic        acc_fetch_active, acc_fetch_valid, acc_fetch_owner, acc_read_valid, acc_read_owner;
+  logic        acc_fetch_background, acc_fetch_valid, acc_fetch_owner, acc_read_valid, acc_read_owner;
   logic        acc_corrected, acc_uncorrectable;
   logic [4:0]  acc_fetch_index, acc_read_index;
   logic [31:0] acc_fetch_data, acc_read_data;
@@ -510,7 +511,7 @@ module nd_shard_core #(
   nd_shard_directory directory (
     .clk, .rst, .ready(directory_ready),
     .read_enable(dir_read_enable), .read_set(dir_read_set),
-    .read_word(dir_read_word), .read_victim(dir_read_victim),
+    .read_word(dir_read_word), .read_states_early(dir_states_early), .read_victim(dir_read_victim),
     .write_enable(dir_write_enable), .write_set(dir_write_set),
     .write_word(dir_write_word), .write_victim(dir_write_victim));
 
@@ -531,7 +532,8 @@ module nd_shard_core #(
     .read_finish_uncorrectable(acc_finish_bad),
     .write_finish(acc_write_finish), .write_finish_owner(acc_write_finish_owner),
     .request_finish(acc_request_finish), .request_tag_finish(acc_request_tag_finish),
-    .fetch_active(acc_fetch_active), .fetch_valid(acc_fetch_valid), .fetch_owner(acc_fetch_owner),
+    .fetch_background(acc_fetch_background),
+    .fetch_valid(acc_fetch_valid), .fetch_owner(acc_fetch_owner),
     .fetch_tag(acc_fetch_tag),
     .fetch_index(acc_fetch_index), .fetch_data(acc_fetch_data),
     .read_valid(acc_read_valid), .read_owner(acc_read_owner), .read_tag(acc_read_tag),
@@ -1442,8 +1444,13 @@ module nd_shard_core #(
   logic [2:0]  fg_page_state;
 
   assign fg_page_state    = way_state[fg_slot[0]];
-  assign fg_became_dirty  = fg_state == F_DIRTY_MOD && fg_page_state == WAY_CLEAN;
-  assign fg_first_pending = fg_state == F_DIRTY_MOD && fg_page_state == WAY_FLUSHING && fg_infl_found &&
+
+  // The page's way state is selected from the block RAM output a cycle ahead of the directory's output register,
+  // because the dirty FIFO's write data and the count update were too deep behind that register.
+  logic [2:0] fg_page_state_q;
+  always_ff @(posedge clk) fg_page_state_q <= fg_slot[0] ? dir_states_early[5:3] : dir_states_early[2:0];
+  assign fg_became_dirty  = fg_state == F_DIRTY_MOD && fg_page_state_q == WAY_CLEAN;
+  assign fg_first_pending = fg_state == F_DIRTY_MOD && fg_page_state_q == WAY_FLUSHING && fg_infl_found &&
                             !fg_infl_pend;
   // A lookup that shares its page with a snapshot leaves the refill to the snapshot, which reads the same words.
   // The test is registered in F_ECC_W1. Both refill starts hold the directory lock and a shared snapshot ends
@@ -2279,7 +2286,7 @@ module nd_shard_core #(
       buf_we     = 1'b1;
       buf_addr_a = acc_read_tag | 9'(acc_read_index);
       buf_wdata  = acc_read_data;
-    end else if (acc_fetch_active && acc_fetch_owner) begin
+    end else if (acc_fetch_background) begin
       buf_we     = 1'b0;
       buf_addr_a = acc_fetch_tag | 9'(acc_fetch_index);
     end
@@ -2418,9 +2425,10 @@ module nd_shard_core #(
   always_comb begin
     case (bg_op)
       OP_SNAPSHOT: bg_end_state = bg_way_state == WAY_EVICTING ? WAY_EVICT_FLUSH : WAY_FLUSHING;
+      // The registered pending flag is the one of B_END_DIR_W1, when nothing writes the record.
       OP_MERGE: begin
-        if (bg_way_state == WAY_EVICT_FLUSH) bg_end_state = bg_pend ? WAY_EVICTING : WAY_INVALID;
-        else                                 bg_end_state = bg_pend ? WAY_DIRTY : WAY_CLEAN;
+        if (bg_way_state == WAY_EVICT_FLUSH) bg_end_state = bg_pend_q ? WAY_EVICTING : WAY_INVALID;
+        else                                 bg_end_state = bg_pend_q ? WAY_DIRTY : WAY_CLEAN;
       end
       default: bg_end_state = refill_state;
     endcase
@@ -2591,7 +2599,6 @@ module nd_shard_core #(
     epoch_update_value = open_epoch[5:0];
     epoch_up           = 1'b1;
     dirty_push         = 1'b0;
-    dirty_push_data    = {fg_slot, open_epoch};
     if (fg_count_page) begin
       epoch_update = 1'b1;
       dirty_push   = fg_became_dirty;
@@ -2599,7 +2606,6 @@ module nd_shard_core #(
       epoch_update       = !bg_pend_counted_q;
       epoch_update_value = bg_pend_epoch_q[5:0];
       dirty_push         = 1'b1;
-      dirty_push_data    = {bg_slot, bg_pend_epoch_q};
     end else if (bg_state == B_EPOCH_DOWN && bg_infl_counted_q) begin
       epoch_update       = 1'b1;
       epoch_update_value = bg_infl_epoch_q;
@@ -2613,7 +2619,6 @@ module nd_shard_core #(
       epoch_up           = 1'b0;
     end else if (bg_state == B_REPUSH) begin
       dirty_push         = 1'b1;
-      dirty_push_data    = {bg_slot, bg_epoch};
     end else if (bg_state == B_ABANDON) begin
       epoch_update       = 1'b1;
       epoch_update_value = bg_epoch[5:0];
@@ -2647,6 +2652,10 @@ module nd_shard_core #(
                                (bg_state == B_CHAIN_END) || (bg_state == B_RBD_END) ||
                                (bg_state == B_PAGE_RD && bg_acc_finish && bg_burst == 3'd7 &&
                                 bg_op == OP_RESEND && !bg_read_bad && !bg_finish_bad);
+
+  // Dirty FIFO entry. A request pushes only as its page turns dirty, so the count update stays off the select.
+  assign dirty_push_data = fg_became_dirty ? {fg_slot, open_epoch}
+                                           : {bg_slot, bg_state == B_REPUSH ? bg_epoch : bg_pend_epoch_q};
 
   assign infl_write_new        = bg_state == B_END_DIR_MOD && bg_op == OP_SNAPSHOT;
   assign infl_write_chain      = bg_state == B_CHAIN_END || bg_state == B_RBD_END;
@@ -3486,6 +3495,14 @@ module nd_shard_core #(
   always @(posedge clk) begin
     if (rst === 1'b0 && bg_state == B_ENT_MOD && bg_keep_q !== bg_keep)
       $fatal(1, "%m: bg_keep_q differs from the keep decision in B_ENT_MOD");
+    if (rst === 1'b0 && fg_state == F_DIRTY_MOD && fg_page_state_q !== fg_page_state)
+      $fatal(1, "%m: registered way state of the page differs from the directory word in F_DIRTY_MOD");
+    if (rst === 1'b0 && dirty_push &&
+        dirty_push_data !== (fg_count_page ? {fg_slot, open_epoch} :
+                             bg_state == B_EPOCH_UP ? {bg_slot, bg_pend_epoch_q} : {bg_slot, bg_epoch}))
+      $fatal(1, "%m: dirty FIFO entry differs from the pushing sequencer's slot and epoch");
+    if (rst === 1'b0 && bg_state == B_END_DIR_MOD && bg_op == OP_MERGE && bg_pend_q !== bg_pend)
+      $fatal(1, "%m: registered pending flag differs from the in-flight record in B_END_DIR_MOD");
     if (rst === 1'b0 && fg_state == F_DIRTY_MOD && fg_page_state == WAY_FLUSHING &&
         (fg_infl_found !== |fresh_infl_hits ||
          (fg_infl_found && (!fresh_infl_hits[fg_infl_index] || fg_infl_pend !== infl_pend_valid[fg_infl_index] ||

@@ -19,7 +19,7 @@ module nd_shard_access (
   output logic        request_finish,     // pulse, an access of owner 0 with tag bit 0 clear confirmed
   output logic        request_tag_finish, // pulse, a read of owner 0 with tag bit 0 set confirmed
 
-  output logic        fetch_active,       // a write is fetching its words, from flops
+  output logic        fetch_background,   // an owner 1 write is fetching its words, from flops
   output logic        fetch_valid,        // write data wanted on fetch_data the next cycle
   output logic        fetch_owner,
   output logic [8:0]  fetch_tag,
@@ -98,6 +98,7 @@ module nd_shard_access (
   // buffer starts from flops instead of the queue's read mux. The entry under send cannot change meanwhile,
   // because a new access is written at the tail, which equals send only while the queue is full.
   logic        current_write, current_owner, sending;
+  logic        sending_background;          // an owner 1 write in S_CMD or S_DATA, set with the sender's state
   logic [8:0]  current_tag;
   logic [5:0]  current_length;
   logic [21:0] current_address;
@@ -116,7 +117,7 @@ module nd_shard_access (
   assign prefetch_on = current_write && sending && mem_channel_up;
   assign fetch_valid = prefetch_on && fetched != current_length &&
                        (2'(buffer_count) + 2'(fetch_pending)) < 2'(2'd2 + 2'(buffer_pop));
-  assign fetch_active = prefetch_on;
+  assign fetch_background = sending_background && mem_channel_up;
   assign fetch_owner  = current_owner;
   assign fetch_tag   = current_tag;
   assign fetch_index = fetched[4:0];
@@ -227,6 +228,7 @@ module nd_shard_access (
     write_finish <= 1'b0;
     if (rst) begin
       state     <= S_IDLE;
+      sending_background <= 1'b0;
       head      <= '0;
       send      <= '0;
       tail      <= '0;
@@ -282,6 +284,7 @@ module nd_shard_access (
             fetched <= '0;
             sent    <= '0;
             state   <= S_CMD;
+            sending_background <= entry_write[current] && entry_owner[current];
           end
         end
         S_CMD: if (mem_cmd_ready && mem_cmd_valid) begin
@@ -299,6 +302,7 @@ module nd_shard_access (
         S_DATA: if (buffer_pop && sent == current_length - 1'b1) begin
           send  <= send + 1'b1;
           state <= S_IDLE;
+          sending_background <= 1'b0;
         end
         S_DOWN: if (mem_channel_up) state <= S_IDLE;
         default: state <= S_IDLE;
@@ -307,6 +311,7 @@ module nd_shard_access (
       // A channel reset drops every access it had taken, so all unconfirmed ones are sent again in order.
       if (!mem_channel_up) begin
         state     <= S_DOWN;
+        sending_background <= 1'b0;
         send      <= head;
         issued    <= '0;
         read_head <= '0;
@@ -325,6 +330,9 @@ module nd_shard_access (
          current_tag !== entry_tag[current] || current_length !== entry_length[current] ||
          current_address !== entry_address[current]))
       $fatal(1, "%m: copy of the access being sent differs from its queue entry");
+  always @(posedge clk)
+    if (rst === 1'b0 && fetch_background !== (prefetch_on && current_owner))
+      $fatal(1, "%m: registered background send differs from the copy of the access");
 
   // REGISTERED FINISHES
   always @(posedge clk)

@@ -7,6 +7,7 @@ module nd_shard_directory (
   input  logic        read_enable,
   input  logic [12:0] read_set,
   output logic [35:0] read_word,         // two cycles after read_enable
+  output logic [5:0]  read_states_early, // way states at the block RAM output, a cycle ahead of read_word
   output logic        read_victim,
 
   input  logic        write_enable,
@@ -67,6 +68,8 @@ module nd_shard_directory (
   nd_shard_ram #(.WIDTH(1), .DEPTH(8192)) victims (
     .clk, .write_enable(ram_write), .write_address(ram_set), .write_data(ram_victim),
     .read_enable, .read_address(read_set), .read_data(victim_raw));
+
+  assign read_states_early = {word_raw[35:33], word_raw[17:15]};
 
   // Output register after the block select, so the tag compare starts from a flop.
   always_ff @(posedge clk) begin
