@@ -300,6 +300,16 @@ run_mutant parts_cancel_inverted rtl/shard/nd_shard.sv \
 # keeps the previous access while the queue holds several.
 run_mutant current_copy_stale rtl/shard/nd_shard_access.sv \
   "    if (state == S_IDLE) begin" "    if (state == S_IDLE && head == send) begin" &
+# The dirty mark's way state taken from the block RAM output, the merge end's registered pending flag and the
+# registered background send of the access queue, each checked by its assertion.
+run_mutant page_state_other_way rtl/shard/nd_shard.sv \
+  "fg_page_state_q <= fg_slot[0] ? dir_states_early[5:3] : dir_states_early[2:0];" \
+  "fg_page_state_q <= fg_slot[0] ? dir_states_early[2:0] : dir_states_early[5:3];" &
+run_mutant merge_end_pending_dropped rtl/shard/nd_shard.sv \
+  "    bg_pend_q         <= bg_pend;" "    bg_pend_q         <= bg_pend && bg_state != B_END_DIR_W1;" &
+run_mutant background_send_any_owner rtl/shard/nd_shard_access.sv \
+  "sending_background <= entry_write[current] && entry_owner[current];" \
+  "sending_background <= entry_write[current];" &
 
 wait
 for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \
@@ -312,7 +322,7 @@ for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_
             hand_on_to_change successor_index_stale hand_on_drops_claim hand_on_wakes_successor hand_on_tag_stale \
             hand_on_flag_kept share_never_cleared lookups_mark_stale share_during_live_writes hand_on_never \
             hand_on_after_change ack_search_from_last freed_word_short parts_cancel_inverted \
-            current_copy_stale; do
+            current_copy_stale page_state_other_way merge_end_pending_dropped background_send_any_owner; do
   verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
   result "${verdict#* }" "${verdict%% *}"
 done

@@ -107,3 +107,47 @@ entry 15 is among the hits.
 - The re-send assertion does not show a second hit when entry 15 is among the hits.
 - Seeds 3 and 4 were not run, and the out-of-context run was not repeated on the final commit, whose RTL is the
   one timed in the last step.
+
+## After the lookup hand-on, the area round and the access copy
+
+The merge of the lookup hand-on and the area round gave 124.91 and 122.97 MHz, and with the copy of the access
+being sent (38857ab) the shard fell to 114.74 and 113.15 MHz. We cut four paths without moving any action by a
+cycle.
+
+- Seed 1 before the copy ran from the directory's output register through the page state test, the first-pending
+  test and the count update's priority chain into the dirty FIFO's write data (8.01 ns). The page's way state is
+  now selected from the block RAM output in F_DIRTY_W1 and registered (`fg_page_state_q`), and the FIFO entry is
+  selected by `fg_became_dirty` alone, since only a page turning dirty pushes from the request side.
+- Seed 2 ran from `bg_infl` through the 16-way `infl_pend_valid` select into the merge's end state and the
+  directory write word (8.13 ns). The end state now uses `bg_pend_q`, registered in B_END_DIR_W1, when nothing
+  writes the record.
+- With the access copy, both seeds ran from `current_write` through `prefetch_on` and the port A select into the
+  page buffer address (8.72 and 8.84 ns). The access queue now keeps `sending_background` as a flop, set as the
+  sender leaves S_IDLE with an owner 1 write and cleared as the write ends or the channel drops.
+
+| figure | merge without copy | 38857ab | 2c68694 |
+|---|---|---|---|
+| shard alone, seed 1 | 124.91 MHz | 114.74 MHz | 127.76 MHz |
+| shard alone, seed 2 | 122.97 MHz | 113.15 MHz | 130.28 MHz |
+| LUT4 | | 10,090 | 10,084 |
+| TRELLIS_FF | | 6,435 | 6,441 |
+
+```
+seed 1: Info: Max frequency for clock 'clk': 127.76 MHz (PASS at 125.00 MHz)
+seed 2: Info: Max frequency for clock 'clk': 130.28 MHz (PASS at 125.00 MHz)
+```
+
+The worst paths left are `waits.head` into `claim_clear_q` (7.83 ns, seed 1) and `bg_issued` into the write
+enable of the access queue's tag RAM (7.68 ns, seed 2). A first form that registered the two page state tests,
+decoded with F_DIRTY_W1, put two LUTs behind the block RAM's 4.26 ns output and gave 120.19 MHz on seed 1.
+
+Each new register has an assertion, and the planted faults `page_state_other_way`, `merge_end_pending_dropped`
+and `background_send_any_owner` stop the run at that assertion. The dirty FIFO entry has an assertion against the
+previous select too.
+
+The seed-11 run that every planted fault uses fails on 38857ab without any fault, on its coverage check
+("decrement cases", 1 of 114,948 checks), so a planted fault that reaches no assertion is still counted as caught.
+The three new faults were read from their logs, which end at their own assertion.
+
+Not run: `tb/unit/shard/review.sh`, `tb/unit/shard_cases/run.sh`, the other planted faults, seeds 3 and 4, and
+the top-level run. `PLANTED=0 tb/unit/shard/run.sh` gave 25 passed, 0 failed.
