@@ -221,6 +221,18 @@ module nd_link_ctrl
   assign replay_timer_expired = replay_timer == REPLAY_TIMER_BITS'(REPLAY_CYCLES);
   assign replay_now           = link_state == LINK_UP && (nak_received || replay_timer_expired);
 
+  // PUSH STATE
+  localparam logic [2:0] PUSH_IDLE  = 3'd0;
+  localparam logic [2:0] PUSH_HEAD0 = 3'd1;
+  localparam logic [2:0] PUSH_HEAD1 = 3'd2;
+  localparam logic [2:0] PUSH_HEAD2 = 3'd3;
+  localparam logic [2:0] PUSH_DATA  = 3'd4;
+
+  logic [2:0]  push_state;
+  logic        push_space;
+
+  assign push_space = tf_free >= 7'(64 - PUSH_THRESHOLD);
+
   // ACCEPTANCE INTO THE REPLAY BUFFER
   localparam logic [1:0] ACCEPT_IDLE = 2'd0;
   localparam logic [1:0] ACCEPT_RSP  = 2'd1;
@@ -242,8 +254,10 @@ module nd_link_ctrl
   // No grant in the last up cycle, so the first word of every granted message is taken while
   // link_up is still high. A core that withdraws rsp_valid or blk_valid on link_up low would
   // otherwise leave acceptance waiting, and with it the training marker.
+  // A message is granted only when it can be pushed to the line as it is taken. A bulk frame taken
+  // early would wait in the replay buffer, and a reply offered after it would wait for two frames.
   assign accept_open = link_state == LINK_UP && !go_down && accept_idle && send_seq == next_seq &&
-                       outstanding < 8'(REPLAY_SLOTS) && !replay_now;
+                       outstanding < 8'(REPLAY_SLOTS) && !replay_now && push_state == PUSH_IDLE && push_space;
   assign grant_rsp   = accept_open && rsp_offered && credit_open(peer_limit_completion, sent_completion);
   assign grant_blk   = accept_open && !grant_rsp && blk_offered && credit_open(peer_limit_request, sent_request);
   assign stalled     = link_state == LINK_UP &&
@@ -328,31 +342,36 @@ module nd_link_ctrl
   end
 
   // PUSH TO THE LINE
-  localparam logic [2:0] PUSH_IDLE  = 3'd0;
-  localparam logic [2:0] PUSH_HEAD0 = 3'd1;
-  localparam logic [2:0] PUSH_HEAD1 = 3'd2;
-  localparam logic [2:0] PUSH_HEAD2 = 3'd3;
-  localparam logic [2:0] PUSH_DATA  = 3'd4;
-
-  logic [2:0]  push_state;
   logic        push_null;
   logic [7:0]  push_seq;
   logic [21:0] push_header;         // {len, tag}
   logic [31:0] null_header;
   logic [31:0] head_word;
   logic [5:0]  push_word;
-  logic        push_space;
+  logic        chasing;             // the message being pushed is still being taken
+  logic        word_ready;          // the word at push_word is in the replay buffer
+  logic        word_read;           // replay_word holds the next payload word
+  logic [7:0]  queued_messages;
+  logic        message_waiting, chase_ready;
   logic        ack_due, credit_due, up_null;
   logic [SHORT_TIMER_BITS-1:0] ack_timer;
   logic [SHORT_TIMER_BITS-1:0] keepalive_timer;
   logic        null_needed, start_null, start_message;
 
-  assign push_space    = tf_free >= 7'(64 - PUSH_THRESHOLD);
   assign null_needed   = nak_request || up_null || keepalive_timer == SHORT_TIMER_BITS'(KEEPALIVE_CYCLES) ||
                          ((ack_due || credit_due) && ack_timer == SHORT_TIMER_BITS'(ACK_CYCLES));
   assign start_null    = push_state == PUSH_IDLE && link_state == LINK_UP && push_space && null_needed;
   assign start_message = push_state == PUSH_IDLE && link_state == LINK_UP && push_space && !null_needed &&
-                         send_seq != next_seq && !replay_now;
+                         (message_waiting || chase_ready) && !replay_now;
+
+  // CUT-THROUGH
+  // A message may be pushed once its header and first word are in the replay buffer, and the push then
+  // waits for each word it reaches. send_seq runs one ahead of next_seq until the message is taken.
+  assign queued_messages = next_seq - send_seq;
+  assign message_waiting = queued_messages != '0 && !queued_messages[7];
+  assign chase_ready     = !accept_idle && send_seq == next_seq && accept_beat != '0;
+  assign chasing         = !accept_idle && !push_null && push_seq == next_seq;
+  assign word_ready      = !chasing || push_word < {1'b0, accept_beat};
 
   assign replay_read         = start_message || push_state == PUSH_HEAD2 || push_state == PUSH_DATA;
   assign replay_read_address = start_message ? {send_seq[4:0], 5'd0} : {push_seq[4:0], push_word[4:0]};
@@ -380,12 +399,40 @@ module nd_link_ctrl
         tf_data  <= {ENTRY_HEADER2, advertised[1], advertised[2]};
       end
       PUSH_DATA: begin
-        tf_write <= !rst;
+        tf_write <= !rst && word_read;
         tf_data  <= {ENTRY_DATA, replay_word};
       end
       default: ;
     endcase
   end
+
+`ifndef SYNTHESIS
+  // CUT-THROUGH ASSERTIONS
+  // Each replay slot counts the words written since its message was granted, apart from the acceptance
+  // counter, and no payload word is read for the line before it is there. Every frame in the transmit FIFO
+  // carries exactly its payload length, so a push that waits for a word neither repeats nor drops one.
+  logic [5:0] slot_words [32];
+  logic [5:0] frame_left;
+
+  always @(posedge clk) begin
+    if (grant_rsp || grant_blk) slot_words[next_seq[4:0]] <= '0;
+    else if (beat_valid)        slot_words[next_seq[4:0]] <= slot_words[next_seq[4:0]] + 1'b1;
+
+    if (rst === 1'b0 && (push_state == PUSH_HEAD2 || push_state == PUSH_DATA) && !push_null && word_ready &&
+        push_word < push_header[21:16] && (push_word >= slot_words[push_seq[4:0]]) === 1'b1)
+      $fatal(1, "%m: word %0d of message %0d read for the line before it was taken", push_word, push_seq);
+
+    if (rst === 1'b1) begin
+      frame_left <= '0;
+    end else if (tf_write === 1'b1 && tf_data[35:32] == ENTRY_HEADER0) begin
+      if (frame_left != '0) $fatal(1, "%m: frame pushed with %0d words of the frame before missing", frame_left);
+      frame_left <= tf_data[21:16];
+    end else if (tf_write === 1'b1 && tf_data[35:32] == ENTRY_DATA) begin
+      if (frame_left == '0) $fatal(1, "%m: word pushed beyond the length of its frame");
+      frame_left <= frame_left - 1'b1;
+    end
+  end
+`endif
 
   // MAIN STATE
   always_ff @(posedge clk) begin
@@ -508,11 +555,13 @@ module nd_link_ctrl
         end
         PUSH_HEAD2: begin
           push_state <= (push_null || push_header[21:16] == '0) ? PUSH_IDLE : PUSH_DATA;
-          push_word  <= push_word + 1'b1;
+          if (word_ready) push_word <= push_word + 1'b1;
+          word_read  <= word_ready;
         end
         PUSH_DATA: begin
-          push_word <= push_word + 1'b1;
           if (push_word == push_header[21:16]) push_state <= PUSH_IDLE;
+          else if (word_ready) push_word <= push_word + 1'b1;
+          word_read <= word_ready;
         end
         default: push_state <= PUSH_IDLE;
       endcase

@@ -7,7 +7,7 @@ root=$(cd "$here/../../.." && pwd)
 out=${LINK_SIM_DIR:-$root/build/link/sim}
 mkdir -p "$out"
 
-tests=${LINK_TESTS:-"startup basic crc header credit clockstop rst_rx rst_tx rst_core peer_restart force_retrain withdraw rx_stall bulk_rate drift_fast drift_slow drift_sweep"}
+tests=${LINK_TESTS:-"startup basic crc header credit clockstop rst_rx rst_tx rst_core peer_restart force_retrain withdraw rx_stall bulk_rate reply_wait stream_gaps drift_fast drift_slow drift_sweep"}
 simulators=${LINK_SIMULATORS:-"icarus verilator"}
 
 packages="$root/rtl/common/nd_pkg.sv $root/rtl/link/nd_link_pkg.sv"
@@ -46,6 +46,9 @@ if [ "${1:-}" = planted ]; then
     if (rst) begin
       aligned <= 1'b0;"
     "tail_ignores_receiver%rst_rx%nd_link_tx.sv%      if ((state == TX_TAIL || state == TX_UP) && !rx_up) begin%      if (1'b0) begin"
+    "push_ahead_of_take%stream_gaps%nd_link_ctrl.sv%assign word_ready      = !chasing || push_word < {1'b0, accept_beat};%assign word_ready      = 1'b1;"
+    "push_repeats_waiting_word%stream_gaps%nd_link_ctrl.sv%        tf_write <= !rst && word_read;%        tf_write <= !rst;"
+    "bulk_taken_early%reply_wait%nd_link_ctrl.sv%outstanding < 8'(REPLAY_SLOTS) && !replay_now && push_state == PUSH_IDLE && push_space;%outstanding < 8'(REPLAY_SLOTS) && !replay_now;"
   )
   for fault in "${faults[@]}"; do
     IFS='%' read -r -d '' name test file before after <<< "$fault"

@@ -291,7 +291,14 @@ module tb_nd_link_port;
   // LATENCY AT THE PINS
   // Receive: last bit of a request frame at the pins to its first word at rx_valid.
   // Transmit: first reply word taken at rsp to the first bit of its frame at the pins.
+  // Reply wait: first cycle a reply is offered at rsp to the first bit of its frame at the pins.
   longint rsp_taken_time [$];
+  // A bulk frame granted just before the reply (74 line words, 493 ns), the last 8 entries of the frame before it
+  // (107 ns) and the reply's own way from offer to pins (about 200 ns).
+  localparam real REPLY_WAIT_LIMIT_NS = 850.0;
+  longint rsp_offer_time [$];
+  longint offer_time;
+  real    wait_max;
   int     rsp_taken_serial [$];
   real    receive_sum, receive_max, transmit_sum, transmit_max;
   real    receive_min = 1.0e9, transmit_min = 1.0e9;
@@ -323,7 +330,9 @@ module tb_nd_link_port;
     while (rsp_taken_serial.size() != 0) begin
       taken        = rsp_taken_time.pop_front();
       taken_serial = rsp_taken_serial.pop_front();
+      offer_time   = rsp_offer_time.pop_front();
       if (taken_serial == serial) begin
+        if ((arrival - offer_time) / 1000.0 > wait_max) wait_max = (arrival - offer_time) / 1000.0;
         latency = (arrival - taken) / 1000.0;
         transmit_sum = transmit_sum + latency;
         if (latency > transmit_max) transmit_max = latency;
@@ -340,6 +349,15 @@ module tb_nd_link_port;
   int rx_ready_percent;
   bit credits_withheld, rx_blocked;
   bit withdraw_on_down;            // offers drop while the link is down, until their first word is taken
+  int gap_percent;                 // chance that a started message shows no word in a cycle
+  bit rsp_hole, blk_hole;
+  bit rsp_offered_before;
+  longint rsp_first_offer;
+
+  always @(posedge clk_core) begin
+    rsp_hole <= gap_percent != 0 && $urandom_range(99) < gap_percent;
+    blk_hole <= gap_percent != 0 && $urandom_range(99) < gap_percent;
+  end
 
   // REPLY AND BULK DRIVERS
   logic [MSG_BITS-1:0] rsp_message, blk_message;
@@ -349,7 +367,7 @@ module tb_nd_link_port;
   localparam logic [12*8-1:0] REPLY_TYPES = {8'h4C, 8'h4B, 8'h4A, 8'h49, 8'h48, 8'h47,
                                               8'h46, 8'h45, 8'h44, 8'h43, 8'h42, 8'h41};
 
-  assign rsp_valid = rsp_busy && (!withdraw_on_down || link_up || rsp_beat != 0);
+  assign rsp_valid = rsp_busy && (!withdraw_on_down || link_up || rsp_beat != 0) && !(rsp_hole && rsp_beat != 0);
   assign rsp_type  = rsp_message[1055:1048];
   assign rsp_sub   = rsp_message[1047:1046];
   assign rsp_tag   = rsp_message[1045:1030];
@@ -357,7 +375,7 @@ module tb_nd_link_port;
   assign rsp_data  = rsp_message[32*rsp_beat +: 32];
   assign rsp_last  = rsp_beat == int'(rsp_len) - 1;
 
-  assign blk_valid = blk_busy && (!withdraw_on_down || link_up || blk_beat != 0);
+  assign blk_valid = blk_busy && (!withdraw_on_down || link_up || blk_beat != 0) && !(blk_hole && blk_beat != 0);
   assign blk_type  = blk_message[1055:1048];
   assign blk_sub   = blk_message[1047:1046];
   assign blk_tag   = blk_message[1045:1030];
@@ -384,11 +402,14 @@ module tb_nd_link_port;
       end
     end else begin
       // replies
-      if (rsp_busy && rsp_ready) begin
+      if (rsp_valid && rsp_beat == 0 && !rsp_offered_before) rsp_first_offer = longint'($realtime * 1000.0);
+      rsp_offered_before = rsp_valid && rsp_beat == 0 && !rsp_ready;
+      if (rsp_busy && rsp_ready && !(rsp_hole && rsp_beat != 0)) begin
         if (rsp_beat == 0 && !link_up && !link_up_before) fail("reply accepted while the link is down");
         if (rsp_beat == 0) begin
           rsp_taken_time.push_back(longint'($realtime * 1000.0));
           rsp_taken_serial.push_back(rsp_message[31:0]);
+          rsp_offer_time.push_back(rsp_first_offer);
         end
         if (rsp_last) begin
           expect_rsp.push_back(rsp_message);
@@ -412,7 +433,7 @@ module tb_nd_link_port;
       end
 
       // fill requests and flushes
-      if (blk_busy && blk_ready) begin
+      if (blk_busy && blk_ready && !(blk_hole && blk_beat != 0)) begin
         if (blk_beat == 0 && !link_up && !link_up_before) fail("bulk message accepted while the link is down");
         if (blk_last) begin
           expect_blk.push_back(blk_message);
@@ -834,6 +855,18 @@ module tb_nd_link_port;
       $display("bulk_rate: %0.1f MB/s of FLUSH and FILL_REQUEST payload",
                (bulk_words - words_before) * 4.0 * 1000.0 / ($realtime - start));
       blk_gap = 400;
+    end else if (test_name == "reply_wait") begin
+      // Replies among back-to-back bulk frames wait for at most the frame granted before them.
+      blk_gap = 0;
+      wait_us(run_us);
+      blk_gap = 400;
+      if (wait_max > REPLY_WAIT_LIMIT_NS)
+        fail($sformatf("a reply waited %0.0f ns from its offer to its first bit, the limit is %0.0f ns", wait_max,
+                       REPLY_WAIT_LIMIT_NS));
+    end else if (test_name == "stream_gaps") begin
+      gap_percent = 25;
+      wait_us(run_us);
+      gap_percent = 0;
     end else if (test_name == "rx_stall") begin
       wait_us(20.0);
       rx_blocked = 1;
@@ -883,9 +916,9 @@ module tb_nd_link_port;
     $display("%s: peer went up %0d times, longest wait for the first frame %0.0f ns", test_name, peer_ups,
              longest_up_silence);
     if (receive_count != 0 && transmit_count != 0)
-      $display("%s: latency ns, receive min %0.1f mean %0.1f max %0.1f (%0d), transmit min %0.1f mean %0.1f max %0.1f (%0d)",
+      $display("%s: latency ns, receive min %0.1f mean %0.1f max %0.1f (%0d), transmit min %0.1f mean %0.1f max %0.1f (%0d), reply wait max %0.1f",
                test_name, receive_min, receive_sum / receive_count, receive_max, receive_count,
-               transmit_min, transmit_sum / transmit_count, transmit_max, transmit_count);
+               transmit_min, transmit_sum / transmit_count, transmit_max, transmit_count, wait_max);
     if (failed) $display("FAIL %s", test_name);
     else        $display("PASS %s", test_name);
     $finish;
