@@ -11,7 +11,9 @@ module nd_link_ctrl
   parameter int DEREF_CREDITS      = 0,
   parameter int COMPLETION_CREDITS = 64,
   parameter int CYCLES_PER_US      = 94,
-  parameter int PUSH_THRESHOLD     = 8      // transmit FIFO entries still queued when the next frame may go in
+  parameter int PUSH_THRESHOLD     = 8,     // transmit FIFO entries still queued when the next frame may go in
+  parameter int GRANT_THRESHOLD    = 20,    // transmit FIFO entries still queued when the next message may be taken
+  parameter int BULK_LEAD          = 12     // bulk words taken before the push of their message may start
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -229,9 +231,10 @@ module nd_link_ctrl
   localparam logic [2:0] PUSH_DATA  = 3'd4;
 
   logic [2:0]  push_state;
-  logic        push_space;
+  logic        push_space, grant_space;
 
-  assign push_space = tf_free >= 7'(64 - PUSH_THRESHOLD);
+  assign push_space  = tf_free >= 7'(64 - PUSH_THRESHOLD);
+  assign grant_space = tf_free >= 7'(64 - GRANT_THRESHOLD);
 
   // ACCEPTANCE INTO THE REPLAY BUFFER
   localparam logic [1:0] ACCEPT_IDLE = 2'd0;
@@ -254,10 +257,11 @@ module nd_link_ctrl
   // No grant in the last up cycle, so the first word of every granted message is taken while
   // link_up is still high. A core that withdraws rsp_valid or blk_valid on link_up low would
   // otherwise leave acceptance waiting, and with it the training marker.
-  // A message is granted only when it can be pushed to the line as it is taken. A bulk frame taken
-  // early would wait in the replay buffer, and a reply offered after it would wait for two frames.
+  // A message is granted only when the push is idle and the frame on the line is nearly out, so a bulk
+  // frame never waits in the replay buffer while a reply is offered behind it. The 20 entries left at
+  // the grant cover the bulk lead below, which keeps the line busy between bulk frames.
   assign accept_open = link_state == LINK_UP && !go_down && accept_idle && send_seq == next_seq &&
-                       outstanding < 8'(REPLAY_SLOTS) && !replay_now && push_state == PUSH_IDLE && push_space;
+                       outstanding < 8'(REPLAY_SLOTS) && !replay_now && push_state == PUSH_IDLE && grant_space;
   assign grant_rsp   = accept_open && rsp_offered && credit_open(peer_limit_completion, sent_completion);
   assign grant_blk   = accept_open && !grant_rsp && blk_offered && credit_open(peer_limit_request, sent_request);
   assign stalled     = link_state == LINK_UP &&
@@ -365,11 +369,15 @@ module nd_link_ctrl
                          (message_waiting || chase_ready) && !replay_now;
 
   // CUT-THROUGH
-  // A message may be pushed once its header and first word are in the replay buffer, and the push then
+  // A reply may be pushed once its header and first word are in the replay buffer, and the push then
   // waits for each word it reaches. send_seq runs one ahead of next_seq until the message is taken.
+  // A bulk message waits for 12 of its words, because the hub's flush sender feeds both ports from one
+  // buffer and then gives each a word every other cycle, slower than the line. With that lead the rest
+  // still arrives ahead of the line.
   assign queued_messages = next_seq - send_seq;
   assign message_waiting = queued_messages != '0 && !queued_messages[7];
-  assign chase_ready     = !accept_idle && send_seq == next_seq && accept_beat != '0;
+  assign chase_ready     = !accept_idle && send_seq == next_seq &&
+                           (accept_state == ACCEPT_RSP ? accept_beat != '0 : accept_beat >= 5'(BULK_LEAD));
   assign chasing         = !accept_idle && !push_null && push_seq == next_seq;
   assign word_ready      = !chasing || push_word < {1'b0, accept_beat};
 

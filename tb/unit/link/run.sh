@@ -48,7 +48,8 @@ if [ "${1:-}" = planted ]; then
     "tail_ignores_receiver%rst_rx%nd_link_tx.sv%      if ((state == TX_TAIL || state == TX_UP) && !rx_up) begin%      if (1'b0) begin"
     "push_ahead_of_take%stream_gaps%nd_link_ctrl.sv%assign word_ready      = !chasing || push_word < {1'b0, accept_beat};%assign word_ready      = 1'b1;"
     "push_repeats_waiting_word%stream_gaps%nd_link_ctrl.sv%        tf_write <= !rst && word_read;%        tf_write <= !rst;"
-    "bulk_taken_early%reply_wait%nd_link_ctrl.sv%outstanding < 8'(REPLAY_SLOTS) && !replay_now && push_state == PUSH_IDLE && push_space;%outstanding < 8'(REPLAY_SLOTS) && !replay_now;"
+    "bulk_without_lead%stream_gaps%nd_link_ctrl.sv%(accept_state == ACCEPT_RSP ? accept_beat != '0 : accept_beat >= 5'(BULK_LEAD));%accept_beat != '0;"
+    "bulk_taken_early%reply_wait%nd_link_ctrl.sv%outstanding < 8'(REPLAY_SLOTS) && !replay_now && push_state == PUSH_IDLE && grant_space;%outstanding < 8'(REPLAY_SLOTS) && !replay_now;"
   )
   for fault in "${faults[@]}"; do
     IFS='%' read -r -d '' name test file before after <<< "$fault"

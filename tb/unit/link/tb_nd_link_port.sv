@@ -293,9 +293,10 @@ module tb_nd_link_port;
   // Transmit: first reply word taken at rsp to the first bit of its frame at the pins.
   // Reply wait: first cycle a reply is offered at rsp to the first bit of its frame at the pins.
   longint rsp_taken_time [$];
-  // A bulk frame granted just before the reply (74 line words, 493 ns), the last 8 entries of the frame before it
-  // (107 ns) and the reply's own way from offer to pins (about 200 ns).
-  localparam real REPLY_WAIT_LIMIT_NS = 850.0;
+  // The bulk frame granted just before the reply: its 12-word lead (140 ns), its header and 8 entries before the
+  // line starts it (150 ns) and the frame itself (74 line words, 493 ns); the last 8 entries of the frame before
+  // it (107 ns) and the reply's own way to the pins (about 100 ns).
+  localparam real REPLY_WAIT_LIMIT_NS = 1000.0;
   longint rsp_offer_time [$];
   longint offer_time;
   real    wait_max;
@@ -349,14 +350,14 @@ module tb_nd_link_port;
   int rx_ready_percent;
   bit credits_withheld, rx_blocked;
   bit withdraw_on_down;            // offers drop while the link is down, until their first word is taken
-  int gap_percent;                 // chance that a started message shows no word in a cycle
+  int gap_percent;                 // chance that a started reply shows no word in a cycle; bulk then every other
   bit rsp_hole, blk_hole;
   bit rsp_offered_before;
   longint rsp_first_offer;
 
   always @(posedge clk_core) begin
     rsp_hole <= gap_percent != 0 && $urandom_range(99) < gap_percent;
-    blk_hole <= gap_percent != 0 && $urandom_range(99) < gap_percent;
+    blk_hole <= gap_percent != 0 && !blk_hole;
   end
 
   // REPLY AND BULK DRIVERS
@@ -864,9 +865,14 @@ module tb_nd_link_port;
         fail($sformatf("a reply waited %0.0f ns from its offer to its first bit, the limit is %0.0f ns", wait_max,
                        REPLY_WAIT_LIMIT_NS));
     end else if (test_name == "stream_gaps") begin
+      // Bulk words every other cycle, as the hub's flush sender gives them with both ports busy.
       gap_percent = 25;
+      blk_gap = 0;
       wait_us(run_us);
       gap_percent = 0;
+      blk_gap = 400;
+      if (peer.stat_crc_errors != 0)
+        fail($sformatf("%0d frames ran dry on the line and were sent with a bad CRC", peer.stat_crc_errors));
     end else if (test_name == "rx_stall") begin
       wait_us(20.0);
       rx_blocked = 1;
