@@ -223,7 +223,13 @@ module tb_nd_link_port;
   int                  expect_rsp_gen [$], expect_blk_gen [$];
   int                  delivered_to_fpga, delivered_to_host;
 
-  // The peer keeps order within each FPGA pool, so the oldest entry of the same pool must match.
+  // The peer keeps order within each FPGA pool, so the oldest entry of the same pool must match. A change
+  // (REFERENCE or LANDED) held behind an older change in a pool without credit may be passed by any other
+  // message of its pool, as the peer model allows, but never by another change.
+  function automatic bit is_change(input logic [7:0] mtype);
+    return mtype == 8'h02 || mtype == 8'h04;
+  endfunction
+
   task automatic check_host_to_fpga(input logic [MSG_BITS-1:0] got);
     logic [MSG_BITS-1:0] candidate;
     int pool, index;
@@ -235,7 +241,8 @@ module tb_nd_link_port;
       candidate = '0;
       while (index < expect_host.size()) begin
         candidate = expect_host[index];
-        if (fpga_pool(candidate[1055:1048]) == pool) break;
+        if (fpga_pool(candidate[1055:1048]) == pool &&
+            !(is_change(candidate[1055:1048]) && !is_change(got[1055:1048]))) break;
         index++;
       end
       if (index >= expect_host.size()) begin
@@ -247,8 +254,8 @@ module tb_nd_link_port;
       end else if (expect_host_gen[index] < generation) begin
         lost_seen++;
       end else begin
-        fail($sformatf("FPGA received type %h serial %0d, expected serial %0d", got[1055:1048],
-                       got[31:0], candidate[31:0]));
+        fail($sformatf("FPGA received type %h serial %0d, expected type %h serial %0d", got[1055:1048],
+                       got[31:0], candidate[1055:1048], candidate[31:0]));
         return;
       end
       expect_host.delete(index);
