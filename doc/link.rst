@@ -168,11 +168,19 @@ Sending
 
 Messages are taken from the reply stream (``rsp``) and the bulk stream (``blk``) into a replay
 buffer of 32 messages of up to 32 words. The sequence number is assigned when a message is
-taken. A message is taken only when every message taken before it has started transmission, so
-messages never queue in the replay buffer ahead of the line. Between messages a waiting reply
-always goes first. A message is pushed into the 64-entry transmit FIFO when at most 8 entries of
-earlier frames are still queued there. A reply therefore waits for at most the frame on the
-line and one bulk frame. NULL frames go before messages.
+taken. A message is granted only when every message taken before it has been pushed, the push is
+idle and at most 20 entries of earlier frames are still queued in the 64-entry transmit FIFO.
+Between messages a waiting reply always goes first. A message is pushed into the transmit FIFO
+while it is still being taken, once at most 8 entries of earlier frames are queued there. A reply
+is pushed from its first word, and a bulk message from its twelfth, because the hub feeds two
+busy ports from one flush buffer at one word every other cycle each, slower than the line. The
+push waits for every word that has not been taken yet. NULL frames go before messages.
+
+A reply therefore never waits behind a bulk frame in the replay buffer. At worst it is offered
+just after a bulk frame was granted and waits for the tail of the frame before (20 entries at
+most, 0.27 us), the bulk frame (74 line words, 0.49 us) and its own way to the pins (about
+0.15 us). The ``reply_wait`` test bounds it at 1 us, where the earlier order, which took the next
+bulk frame while the one before was still on the line, let a reply wait for two frames (1.33 us).
 
 The transmitter replays from the oldest unacknowledged message:
 
@@ -186,9 +194,10 @@ replayed after a retrain that had already arrived is dropped as a duplicate. The
 ``rst_core`` and by a TRAIN2R from the peer.
 
 The line side starts a frame once its header and up to 8 payload entries are in the transmit
-FIFO. The core writes one entry every core cycle without a gap, which is faster than the line
-takes them (one every two line words) while the core clock is above 75 MHz. Should the FIFO
-still run dry during a frame, the frame is sent with an inverted CRC-32 and gets replayed.
+FIFO. A stream that gives a word every core cycle is faster than the line takes them (one every
+two line words) while the core clock is above 75 MHz. A bulk stream at half that rate keeps ahead
+of the line with its 12-word lead. Should the FIFO still run dry during a frame, the frame is sent
+with an inverted CRC-32 and gets replayed.
 
 Credits
 -------
@@ -516,6 +525,10 @@ withdraw            the core drops its offers while ``link_up`` is low, and four
                     in cycles that would grant a message: the link comes up each time, four retrains
 rx_stall            ``rx_ready`` low for 40 us: receive buffer overflow, NAKs, duplicates
 bulk_rate           bulk stream alone, payload rate printed
+reply_wait          bulk messages back to back with random replies: no reply waits over 1 us from
+                    its first offer to the first bit of its frame
+stream_gaps         replies miss a word in 25% of the cycles and bulk messages give a word every
+                    other cycle: no frame runs dry on the line
 drift_fast,         the model's clock 300 ppm fast, 300 ppm slow, and swept from -300 to +300 ppm
 drift_slow,         in steps of 50 ppm
 drift_sweep

@@ -1021,15 +1021,16 @@ From the last request bit in to the first response bit out, at full load, for a 
    * - reply queue, response merger, transmit FIFO
      - 12 core
      - 0.13
-   * - wait behind one frame in transmission (20 + 128 bytes at 2 bytes per cycle)
-     - 74 tx
-     - 0.49
+   * - wait behind the bulk frame granted just before the reply (20 + 128 bytes at 2 bytes per cycle) and
+       the last 20 transmit FIFO entries of the frame before it
+     - 114 tx
+     - 0.76
    * - serialize first word
      - 5 tx
      - 0.03
    * - Total
      -
-     - 2.07
+     - 2.34
 
 The lookup needs two SDRAM accesses in turn, because the candidate entry is known only after the header tags
 have come back, so it pays the controller's clock crossings twice. Each way is the front's command register or
@@ -1040,7 +1041,12 @@ The table is for a lookup that finds no other request in its shard. Each request
 adds its own two reads and their crossings, about 60 core cycles (0.65 us), because the overlap of requests hides
 the directory work and the tag compare but not the SDRAM time. The shard pipeline note gives the measured figures.
 
-The 4 us figure is a requirement at full load, not an estimate. The 1.94 us left must cover queueing in the
+A reply never waits behind a bulk frame that has not been granted, but one can be granted just before the
+reply is offered. It is granted while up to 20 entries of the frame before it are still queued, so that the line
+stays busy between bulk frames, and the reply then waits for both. One frame in transmission alone (74 tx, 0.49
+us) would leave the line idle for the grant and the 12-word lead of every bulk frame.
+
+The 4 us figure is a requirement at full load, not an estimate. The 1.66 us left must cover queueing in the
 shard at 25% channel load and behind other replies on the port, where a reply queue of about 10 short replies at
 0.16 us each already takes 1.6 us, and a tag collision adds one entry read with its crossings. The table shows
 that the path fits, not that the requirement is met. The measured figure is in the status table of the README.
