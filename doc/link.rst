@@ -408,26 +408,28 @@ Latency and rate
 ----------------
 
 Measured at the pins in the ``basic`` test at about half load each way, with the registered core
-ports (commit ae98757, ``tb/unit/link/run.sh``). The two figures are from the Icarus and the
-Verilator run, whose random traffic differs.
+ports and the transmit rules above (commit 1ad8d9d, ``tb/unit/link/run.sh``). The two figures are
+from the Icarus and the Verilator run, whose random traffic differs.
 
 ===================================================  ==========  ==============  ==============
 Path                                                 Minimum     Mean            Maximum
 ===================================================  ==========  ==============  ==============
-last request bit in to first word at ``rx_valid``    139 ns      197, 186 ns     533, 509 ns
-first reply word taken to first reply bit out        141 ns      252, 249 ns     765, 766 ns
+last request bit in to first word at ``rx_valid``    139 ns      198, 196 ns     531, 529 ns
+first reply word taken to first reply bit out        141 ns      180, 179 ns     350, 349 ns
+first reply offer to first reply bit out                                         922, 923 ns
 ===================================================  ==========  ==============  ==============
 
-Before the core ports were registered the minima were 128 ns and 130 ns.
-
 The receive maximum includes waits for ``rx_ready`` (held low 15 % of the cycles in the
-test) behind 32-word FILL_DATA messages. The transmit maximum is a reply waiting behind a bulk
-frame of 74 words (493 ns on the line), as allowed above.
+test) behind 32-word FILL_DATA messages. A reply is taken only when it can go to the line, so
+its wait behind a bulk frame is now in the offer row. When a message was taken whole before its
+push (commit ae98757), the taken row read 252 and 249 ns mean and 765 and 766 ns at most. On the
+RTL of 47d4537 the ``reply_wait`` test measured 1,330 ns from offer to first bit in Icarus, and
+926 and 899 ns now.
 
 A full frame is 74 line words for 128 payload bytes, 259 MB/s of the 300 MB/s line. A stream of
-bulk messages (three FLUSH frames to one FILL_REQUEST) reaches 187 and 196 MB/s of payload,
-because the replay buffer is store-and-forward and the next frame is pushed only near the end
-of the current one.
+bulk messages (three FLUSH frames to one FILL_REQUEST) reaches 204 and 202 MB/s of payload. The
+line idles between two bulk frames only for the start of the second, whose lead of 12 words is
+taken while the 20 entries of the first drain. Store-and-forward reached 187 and 196 MB/s.
 
 Implementation
 --------------
