@@ -113,6 +113,7 @@ module nd_soc_model #(
   bit         recovering;
   bit         reset_pending;              // the FPGA's link layer restarted, a NOTICE will follow
   int         core_resets;
+  int         withdrawals;                 // times the queued messages were withdrawn
 
   function automatic longint now_ps();
     return longint'($time);
@@ -191,14 +192,16 @@ module nd_soc_model #(
   endtask
 
   // A register packet is lost legitimately only when the FPGA's link layer restarts, which drops everything
-  // unacknowledged. It is then sent again with a new tag. Any other missing reply is a failure.
+  // unacknowledged, or when the queue is withdrawn after that restart. A packet sent again at the restart can
+  // still be queued when the withdrawal comes. It is then sent again with a new tag. Any other missing reply is
+  // a failure.
   localparam int REGISTER_TIMEOUT_US = 400;
 
   task automatic register_access(input bit write, input bit [15:0] address, input bit [31:0] data,
                                  output bit [31:0] result);
     bit [15:0]     tag;
     logic [1023:0] payload;
-    int            resets;
+    int            resets, withdrawn;
     longint        deadline;
     payload = '0;
     payload[15:0]  = address;
@@ -207,16 +210,18 @@ module nd_soc_model #(
     forever begin
       tag = next_register_tag;
       next_register_tag = next_register_tag == 16'hEFFF ? 16'hE000 : next_register_tag + 16'd1;
-      resets   = link.stat_fpga_resets;
-      deadline = now_ps() + longint'(REGISTER_TIMEOUT_US) * 1000000;
+      resets    = link.stat_fpga_resets;
+      withdrawn = withdrawals;
+      deadline  = now_ps() + longint'(REGISTER_TIMEOUT_US) * 1000000;
       link.send(write ? REG_WRITE : REG_READ, 2'd0, tag, write ? 6'd2 : 6'd1, payload);
-      while (!register_reply.exists(tag) && link.stat_fpga_resets == resets && now_ps() < deadline) #10000;
+      while (!register_reply.exists(tag) && link.stat_fpga_resets == resets && withdrawals == withdrawn &&
+             now_ps() < deadline) #10000;
       if (register_reply.exists(tag)) begin
         result = register_reply[tag];
         register_reply.delete(tag);
         return;
       end
-      if (link.stat_fpga_resets == resets) begin
+      if (link.stat_fpga_resets == resets && withdrawals == withdrawn) begin
         fail(now_ps(), $sformatf("%s: no REG_DATA for %s %04x (tag %04x) within %0d us", host_name(),
                                  message_name(write ? REG_WRITE : REG_READ), address, tag, REGISTER_TIMEOUT_US));
         return;
@@ -695,6 +700,7 @@ module nd_soc_model #(
     link.send_order1.delete();
     link.send_order2.delete();
     flush_next_chunk.delete();
+    withdrawals++;
     recovering    = 1'b1;
     reset_pending = 1'b1;
   endfunction
