@@ -599,7 +599,8 @@ Surviving port
 
 Nothing on the surviving port waits for the lost one. Its replies leave from its own reply queue, the dispatcher
 reserves the reply slot on the requesting port before it takes a request, and the fills and flushes moved over
-from the lost port travel in the bulk stream, behind which a reply waits for at most one frame.
+from the lost port travel in the bulk stream, behind which a reply waits for at most the one bulk frame granted
+before it.
 
 The lost port's outstanding fills are requested again on the surviving port within 10 us of the port going down
 (``link_up`` low). Its outstanding flushes are copied to the surviving port one after another, and copies go ahead
