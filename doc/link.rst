@@ -168,11 +168,19 @@ Sending
 
 Messages are taken from the reply stream (``rsp``) and the bulk stream (``blk``) into a replay
 buffer of 32 messages of up to 32 words. The sequence number is assigned when a message is
-taken. A message is taken only when every message taken before it has started transmission, so
-messages never queue in the replay buffer ahead of the line. Between messages a waiting reply
-always goes first. A message is pushed into the 64-entry transmit FIFO when at most 8 entries of
-earlier frames are still queued there. A reply therefore waits for at most the frame on the
-line and one bulk frame. NULL frames go before messages.
+taken. A message is granted only when every message taken before it has been pushed, the push is
+idle and at most 20 entries of earlier frames are still queued in the 64-entry transmit FIFO.
+Between messages a waiting reply always goes first. A message is pushed into the transmit FIFO
+while it is still being taken, once at most 8 entries of earlier frames are queued there. A reply
+is pushed from its first word, and a bulk message from its twelfth, because the hub feeds two
+busy ports from one flush buffer at one word every other cycle each, slower than the line. The
+push waits for every word that has not been taken yet. NULL frames go before messages.
+
+A reply therefore never waits behind a bulk frame in the replay buffer. At worst it is offered
+just after a bulk frame was granted and waits for the tail of the frame before (20 entries at
+most, 0.27 us), the bulk frame (74 line words, 0.49 us) and its own way to the pins (about
+0.15 us). The ``reply_wait`` test bounds it at 1 us, where the earlier order, which took the next
+bulk frame while the one before was still on the line, let a reply wait for two frames (1.33 us).
 
 The transmitter replays from the oldest unacknowledged message:
 
@@ -186,9 +194,10 @@ replayed after a retrain that had already arrived is dropped as a duplicate. The
 ``rst_core`` and by a TRAIN2R from the peer.
 
 The line side starts a frame once its header and up to 8 payload entries are in the transmit
-FIFO. The core writes one entry every core cycle without a gap, which is faster than the line
-takes them (one every two line words) while the core clock is above 75 MHz. Should the FIFO
-still run dry during a frame, the frame is sent with an inverted CRC-32 and gets replayed.
+FIFO. A stream that gives a word every core cycle is faster than the line takes them (one every
+two line words) while the core clock is above 75 MHz. A bulk stream at half that rate keeps ahead
+of the line with its 12-word lead. Should the FIFO still run dry during a frame, the frame is sent
+with an inverted CRC-32 and gets replayed.
 
 Credits
 -------
@@ -399,26 +408,28 @@ Latency and rate
 ----------------
 
 Measured at the pins in the ``basic`` test at about half load each way, with the registered core
-ports (commit ae98757, ``tb/unit/link/run.sh``). The two figures are from the Icarus and the
-Verilator run, whose random traffic differs.
+ports and the transmit rules above (commit 1ad8d9d, ``tb/unit/link/run.sh``). The two figures are
+from the Icarus and the Verilator run, whose random traffic differs.
 
 ===================================================  ==========  ==============  ==============
 Path                                                 Minimum     Mean            Maximum
 ===================================================  ==========  ==============  ==============
-last request bit in to first word at ``rx_valid``    139 ns      197, 186 ns     533, 509 ns
-first reply word taken to first reply bit out        141 ns      252, 249 ns     765, 766 ns
+last request bit in to first word at ``rx_valid``    139 ns      198, 196 ns     531, 529 ns
+first reply word taken to first reply bit out        141 ns      180, 179 ns     350, 349 ns
+first reply offer to first reply bit out                                         922, 923 ns
 ===================================================  ==========  ==============  ==============
 
-Before the core ports were registered the minima were 128 ns and 130 ns.
-
 The receive maximum includes waits for ``rx_ready`` (held low 15 % of the cycles in the
-test) behind 32-word FILL_DATA messages. The transmit maximum is a reply waiting behind a bulk
-frame of 74 words (493 ns on the line), as allowed above.
+test) behind 32-word FILL_DATA messages. A reply is taken only when it can go to the line, so
+its wait behind a bulk frame is now in the offer row. When a message was taken whole before its
+push (commit ae98757), the taken row read 252 and 249 ns mean and 765 and 766 ns at most. On the
+RTL of 47d4537 the ``reply_wait`` test measured 1,330 ns from offer to first bit in Icarus, and
+926 and 899 ns now.
 
 A full frame is 74 line words for 128 payload bytes, 259 MB/s of the 300 MB/s line. A stream of
-bulk messages (three FLUSH frames to one FILL_REQUEST) reaches 187 and 196 MB/s of payload,
-because the replay buffer is store-and-forward and the next frame is pushed only near the end
-of the current one.
+bulk messages (three FLUSH frames to one FILL_REQUEST) reaches 204 and 202 MB/s of payload. The
+line idles between two bulk frames only for the start of the second, whose lead of 12 words is
+taken while the 20 entries of the first drain. Store-and-forward reached 187 and 196 MB/s.
 
 Implementation
 --------------
@@ -516,6 +527,10 @@ withdraw            the core drops its offers while ``link_up`` is low, and four
                     in cycles that would grant a message: the link comes up each time, four retrains
 rx_stall            ``rx_ready`` low for 40 us: receive buffer overflow, NAKs, duplicates
 bulk_rate           bulk stream alone, payload rate printed
+reply_wait          bulk messages back to back with random replies: no reply waits over 1 us from
+                    its first offer to the first bit of its frame
+stream_gaps         replies miss a word in 25% of the cycles and bulk messages give a word every
+                    other cycle: no frame runs dry on the line
 drift_fast,         the model's clock 300 ppm fast, 300 ppm slow, and swept from -300 to +300 ppm
 drift_slow,         in steps of 50 ppm
 drift_sweep
