@@ -61,38 +61,89 @@ run_known_miss() {
   fi
 }
 
-# A planted fault passes only if the testbench reports a failure. Extra arguments go to the simulation.
+# The planted-fault runs use these arguments, and a fault names its own seed first where it needs one.
+mutant_args="+requests=1500 +ecc=1 +review=1"
+mutant_seed=${PLANTED_SEED:-+seed=14}
+
+# The argument set of a planted-fault run, as a folder name
+args_key() {
+  local key="$*"
+  key=${key//+/}
+  key=${key//=/}
+  echo "${key// /_}"
+}
+
+# The folder of an argument set's baseline: the default seed unless the set names one
+baseline_key() {
+  local seed=$mutant_seed
+  case "${1:-}" in +seed=*) seed=$1; shift ;; esac
+  args_key $seed "$@"
+}
+
+# Each argument set that a planted fault runs with is first run on the RTL as it stands, and must pass there, so that a
+# fault is never credited with a failure the RTL has without it.
+run_baseline() {
+  local seed=$mutant_seed
+  case "${1:-}" in +seed=*) seed=$1; shift ;; esac
+  local dir
+  dir=$build/baseline_$(baseline_key $seed "$@")
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  timeout 900 "$build/obj/tb_verilator" $mutant_args $seed "$@" > "$dir/run.log" 2>&1
+  if grep -q '^RESULT PASS' "$dir/run.log"; then
+    echo "pass planted-fault baseline $seed $*" > "$dir/result"
+  else
+    echo "fail planted-fault baseline $seed $*: $(grep -m1 -E ' FAIL |RESULT' "$dir/run.log")" > "$dir/result"
+  fi
+}
+
+# A planted fault passes only if the testbench reports a failure of a check on the RTL's behaviour, or an RTL assertion
+# fires. A coverage check alone does not count, and neither does a run whose argument set failed without the fault.
 run_mutant() {
+  while [ "$(jobs -rp | wc -l)" -ge "${PLANTED_JOBS:-12}" ]; do wait -n; done
+  mutant_job "$@" &
+}
+
+mutant_job() {
   local name=$1 file=$2 from=$3 to=$4
   shift 4
   local dir=$build/mutant_$name
   rm -rf "$dir"
   mkdir -p "$dir/rtl/shard" "$dir/rtl/common"
+  local seed=$mutant_seed
+  case "${1:-}" in +seed=*) seed=$1; shift ;; esac
+  if ! grep -q "^pass" "$build/baseline_$(baseline_key $seed "$@")/result" 2>/dev/null; then
+    echo "fail mutant $name (no passing baseline for $seed $*)" > "$dir/result"
+    return
+  fi
   cp rtl/shard/*.sv "$dir/rtl/shard/"
   cp rtl/common/nd_pkg.sv rtl/common/nd_queue.sv rtl/common/nd_skid.sv "$dir/rtl/common/"
   if ! grep -qF -- "$from" "$dir/$file"; then
     echo "fail mutant $name (fault line not found)" > "$dir/result"
     return
   fi
-  python3 - "$dir/$file" "$from" "$to" <<'EOF'
+  python3 - "$dir/$file" "$from" "$to" <<'EOF2'
 import sys
 path, old, new = sys.argv[1:4]
 text = open(path).read()
 open(path, "w").write(text.replace(old, new, 1))
-EOF
+EOF2
   local mrtl=${rtl//rtl\//$dir/rtl/}
   if ! verilator ${verilator_flags/-j 4/-j 2} -Mdir "$dir/obj" -o sim $mrtl $bench > "$dir/build.log" 2>&1; then
     echo "fail mutant $name (does not build)" > "$dir/result"
     return
   fi
-  # A fault that only one random sequence meets names its seed first
-  local seed=+seed=11
-  case "${1:-}" in +seed=*) seed=$1; shift ;; esac
-  timeout 900 "$dir/obj/sim" +requests=1500 $seed +ecc=1 +review=1 "$@" > "$dir/run.log" 2>&1
-  if grep -q '^RESULT FAIL' "$dir/run.log"; then
-    echo "pass mutant $name caught: $(grep -m1 ' FAIL ' "$dir/run.log" | sed 's/^[0-9]* FAIL //')" > "$dir/result"
+  timeout 900 "$dir/obj/sim" $mutant_args $seed "$@" > "$dir/run.log" 2>&1
+  local caught
+  caught=$(grep -E '^[0-9]+ FAIL ' "$dir/run.log" | grep -Ev '^[0-9]+ FAIL coverage: ' | head -1 | sed 's/^[0-9]* FAIL //')
+  # A run that stops making progress or runs out of time fails on the RTL's behaviour too
+  [ -z "$caught" ] && caught=$(grep -m1 -E '^RESULT FAIL (stalled|time limit)' "$dir/run.log" | sed 's/^RESULT FAIL //')
+  if grep -q '^RESULT FAIL' "$dir/run.log" && [ -n "$caught" ]; then
+    echo "pass mutant $name caught: $caught" > "$dir/result"
   elif grep -qE '%Fatal: nd_shard[a-z_]*\.sv:[0-9]+: Assertion failed' "$dir/run.log"; then
     echo "pass mutant $name caught by the RTL check: $(grep -m1 -E '%Fatal: nd_shard' "$dir/run.log" | sed 's/.*: //')" > "$dir/result"
+  elif grep -q '^RESULT FAIL' "$dir/run.log"; then
+    echo "fail mutant $name not caught (coverage alone: $(grep -m1 ' FAIL coverage: ' "$dir/run.log" | sed 's/^[0-9]* FAIL //'))" > "$dir/result"
   else
     echo "fail mutant $name not caught" > "$dir/result"
   fi
@@ -171,145 +222,157 @@ if [ "${PLANTED:-1}" = 0 ]; then
 fi
 
 # PLANTED FAULTS
-# Each fault builds and runs in its own folder, side by side, and leaves its verdict in a file.
+# Each fault builds and runs in its own folder, up to PLANTED_JOBS side by side, and leaves its verdict in a file.
+# The argument sets are run without a fault first.
+baselines=("" "+ackcopy=1" "+handon=1" "+handon=2" "+parked=1" "+rbdskip=1" "+reinsert=1" "+removal=1" "+removal=2")
+for args in "${baselines[@]}"; do
+  run_baseline $args &
+done
+wait
+for args in "${baselines[@]}"; do
+  verdict=$(cat "$build/baseline_$(baseline_key $args)/result" 2>/dev/null ||
+            echo "fail planted-fault baseline $args (no verdict)")
+  result "${verdict#* }" "${verdict%% *}"
+done
+
 # With the shorter removal merge the default run no longer meets this fault, and the parked phase does.
 run_mutant merge_keeps_in_flight rtl/shard/nd_shard.sv \
-  "      delta_write_in_flight = 13'sd0;" "      delta_write_in_flight = mrg_amount[bg_entry];" +parked=1 &
+  "      delta_write_in_flight = 13'sd0;" "      delta_write_in_flight = mrg_amount[bg_entry];" +parked=1
 run_mutant whole_merge_keeps_in_flight rtl/shard/nd_shard.sv \
-  "      OP_MERGE: bg_delta_amount = delta_in_flight;" "      OP_MERGE: begin bg_delta_amount = delta_in_flight; bg_delta_infl_new = delta_in_flight; end" &
+  "      OP_MERGE: bg_delta_amount = delta_in_flight;" "      OP_MERGE: begin bg_delta_amount = delta_in_flight; bg_delta_infl_new = delta_in_flight; end"
 run_mutant lookup_ignores_in_flight rtl/shard/nd_shard.sv \
   "      fg_total       <= entry_count + 32'(delta_hit ? delta_pending : 13'sd0) +" \
-  "      fg_total       <= entry_count + 32'(delta_hit ? delta_pending : 13'sd0) + 32'd0 * " &
+  "      fg_total       <= entry_count + 32'(delta_hit ? delta_pending : 13'sd0) + 32'd0 * "
 run_mutant epoch_released_first rtl/shard/nd_shard_epoch.sv \
-  "next_pages == '0)" "next_pages <= 15'd1)" &
+  "next_pages == '0)" "next_pages <= 15'd1)"
 run_mutant bad_token_kept rtl/shard/nd_shard.sv \
   "assign bg_keep = bg_map_word[5'(bg_entry)] && !token_bad[bg_entry] && !refill_lose_all;" \
-  "assign bg_keep = bg_map_word[5'(bg_entry)] && !refill_lose_all;" &
+  "assign bg_keep = bg_map_word[5'(bg_entry)] && !refill_lose_all;"
 run_mutant fill_check_ignores_tags rtl/shard/nd_shard.sv \
-  "              if (buffer_word[15:0] != chk_tag) chk_ok <= 1'b0;" "" &
+  "              if (buffer_word[15:0] != chk_tag) chk_ok <= 1'b0;" ""
 run_mutant removal_without_flush rtl/shard/nd_shard.sv \
-  "            else if (bg_removed) bg_state <= B_RM_WRITE;" "            else if (1'b0) bg_state <= B_RM_WRITE;" &
+  "            else if (bg_removed) bg_state <= B_RM_WRITE;" "            else if (1'b0) bg_state <= B_RM_WRITE;"
 run_mutant resend_not_rebuilt rtl/shard/nd_shard.sv \
   "                  if (bg_read_bad || bg_finish_bad) bg_state <= B_RBD_CLAIM;" \
-  "                  if (1'b0) bg_state <= B_RBD_CLAIM;" &
+  "                  if (1'b0) bg_state <= B_RBD_CLAIM;"
 run_mutant refill_unbounded rtl/shard/nd_shard.sv \
-  "            if (refill_attempts == 2'd3) begin" "            if (1'b0) begin" &
+  "            if (refill_attempts == 2'd3) begin" "            if (1'b0) begin"
 run_mutant lookup_waits_for_snapshot rtl/shard/nd_shard.sv \
-  "(op_kind == SREQ_LOOKUP && bg_shareable)" "1'b0" &
+  "(op_kind == SREQ_LOOKUP && bg_shareable)" "1'b0"
 # The look-ahead fault shows only when a request meets the page at the right cycle. With the registered background
-# finish that happens in the parked phase, and since the shorter removal merge only with some random sequences
-# (seeds 2, 4, 5, 6 and 7 of 1 to 7 and 11 catch it).
+# finish that happens in the parked phase, and only with some random sequences: with the hand-on, seeds 1, 3 to 6,
+# 10, 11, 13, 14 and 15 of 1 to 15 catch it, and seeds 2, 7, 8, 9 and 12 do not.
 run_mutant ahead_ignores_request_claim rtl/shard/nd_shard.sv \
-  "!(fg_claim_valid && fg_claim_slot == {ahead_set, ahead_way}) &&" "" +seed=2 +parked=1 &
+  "!(fg_claim_valid && fg_claim_slot == {ahead_set, ahead_way}) &&" "" +parked=1
 run_mutant background_ignores_replay rtl/shard/nd_shard.sv \
-  "!replay_near && " "" +parked=1 &
+  "!replay_near && " "" +parked=1
 run_mutant reinsert_keeps_freed rtl/shard/nd_shard.sv \
-  "      for (int r = 0; r < RECORDS; r++) if (record_cancel[r]) record_state[r] <= RECORD_FREE;" "" +reinsert=1 &
+  "      for (int r = 0; r < RECORDS; r++) if (record_cancel[r]) record_state[r] <= RECORD_FREE;" "" +reinsert=1
 # The registered keep decision is checked in the RTL against the decision it replaces.
 run_mutant keep_decision_stale rtl/shard/nd_shard.sv \
-  "  always_ff @(posedge clk) bg_keep_q <= bg_keep;" "  always_ff @(posedge clk) if (rst) bg_keep_q <= 1'b0;" &
+  "  always_ff @(posedge clk) bg_keep_q <= bg_keep;" "  always_ff @(posedge clk) if (rst) bg_keep_q <= 1'b0;"
 # The stepped copy address and the registered acknowledgement compare are checked the same way.
-run_mutant copy_address_stale rtl/shard/nd_shard.sv "          copy_source <= entry_base;" "" &
+run_mutant copy_address_stale rtl/shard/nd_shard.sv "          copy_source <= entry_base;" ""
 run_mutant ack_compare_stale rtl/shard/nd_shard.sv \
   "    ack_c_equal <= (infl_write_new || infl_write_chain) && infl_write_index == ack_b_index ?" \
-  "    ack_c_equal <= 1'b0 ?" +ackcopy=1 &
+  "    ack_c_equal <= 1'b0 ?" +ackcopy=1
 run_mutant finish_count_early rtl/shard/nd_shard.sv \
   "    else     bg_in_flight <= bg_in_flight + 2'(bg_acc_grant) - 2'(bg_acc_finish);" \
-  "    else     bg_in_flight <= bg_in_flight + 2'(bg_acc_grant) - 2'((acc_read_finish && acc_read_finish_owner) || (acc_write_finish && acc_write_finish_owner));" &
+  "    else     bg_in_flight <= bg_in_flight + 2'(bg_acc_grant) - 2'((acc_read_finish && acc_read_finish_owner) || (acc_write_finish && acc_write_finish_owner));"
 # The removal leaves the tag of entry 0, or writes the snapshot's session and epoch into the live page's map word.
 run_mutant removal_keeps_tag rtl/shard/nd_shard.sv \
-  "    else             cleared_tags[15:0]  = 16'd0;" "    else             cleared_tags[15:0]  = buffer_word[15:0];" +removal=2 &
+  "    else             cleared_tags[15:0]  = 16'd0;" "    else             cleared_tags[15:0]  = buffer_word[15:0];" +removal=2
 run_mutant removal_rewrites_session rtl/shard/nd_shard.sv \
   "bg_wdata = bg_op == OP_MERGE ? bg_map_word : {session, bg_epoch[5:0], bg_map_word[9:0]};" \
-  "bg_wdata = {session, bg_epoch[5:0], bg_map_word[9:0]};" +removal=2 &
+  "bg_wdata = {session, bg_epoch[5:0], bg_map_word[9:0]};" +removal=2
 
 # Registered key compares of the wait table, registered finishes of the request sequencer, the registered rebuild
 # skip, the OR-joined re-send index and background buffer address, and the record compare in parts, each checked
 # by its assertion.
 run_mutant wait_key_compare_stale rtl/shard/nd_shard_wait.sv \
-  "      parked_q[i]    <= !rst && park_valid && park_new && park_index == 5'(i);" "      parked_q[i]    <= 1'b0;" &
+  "      parked_q[i]    <= !rst && park_valid && park_new && park_index == 5'(i);" "      parked_q[i]    <= 1'b0;"
 run_mutant request_finish_ignores_tag rtl/shard/nd_shard_access.sv \
   "      request_finish     <= (read_last_ours && !entry_owner[reading] && !entry_tag[reading][0]) ||" \
-  "      request_finish     <= (read_last_ours && !entry_owner[reading]) ||" &
+  "      request_finish     <= (read_last_ours && !entry_owner[reading]) ||"
 run_mutant rebuild_skip_stale rtl/shard/nd_shard.sv \
-  "    rebuild_skip_q <= infl_acked[bg_infl] ||" "    rebuild_skip_q <= 1'b0 && infl_acked[bg_infl] ||" +rbdskip=1 &
+  "    rebuild_skip_q <= infl_acked[bg_infl] ||" "    rebuild_skip_q <= 1'b0 && infl_acked[bg_infl] ||" +rbdskip=1
 run_mutant resend_index_off rtl/shard/nd_shard.sv \
   "      if (!rsd_hit && !(&rsd_index))  rsd_index <= rsd_index + 1'b1;" \
-  "      if (!(&rsd_index))  rsd_index <= rsd_index + 1'b1;" &
+  "      if (!(&rsd_index))  rsd_index <= rsd_index + 1'b1;"
 run_mutant sweep_compare_inverted rtl/shard/nd_shard.sv \
   "sweep_equal[k] <= sweep_print[12 * k +: 12] == op_fp[12 * k +: 12];" \
-  "sweep_equal[k] <= sweep_print[12 * k +: 12] == ~op_fp[12 * k +: 12];" +reinsert=1 &
+  "sweep_equal[k] <= sweep_print[12 * k +: 12] == ~op_fp[12 * k +: 12];" +reinsert=1
 run_mutant fill_tag_unaligned rtl/shard/nd_shard.sv \
   "        bg_acc_tag     = FILL_AREA + {4'd0, bg_issued[0], 4'd0};" \
-  "        bg_acc_tag     = FILL_AREA + {4'd0, bg_issued[0], 4'd1};" &
+  "        bg_acc_tag     = FILL_AREA + {4'd0, bg_issued[0], 4'd1};"
 
 # The live words of a whole-page merge and the live page shared with a lookup are checked in the RTL.
-run_mutant removed_tag_unrecorded rtl/shard/nd_shard.sv "          mrg_removed[bg_entry] <= 1'b1;" "" &
+run_mutant removed_tag_unrecorded rtl/shard/nd_shard.sv "          mrg_removed[bg_entry] <= 1'b1;" ""
 run_mutant removal_header_one_word rtl/shard/nd_shard.sv \
-  "        bg_acc_length  = bg_issued == 4'd10 && bg_removed ? 6'd4 : 6'd1;" "        bg_acc_length  = 6'd1;" &
+  "        bg_acc_length  = bg_issued == 4'd10 && bg_removed ? 6'd4 : 6'd1;" "        bg_acc_length  = 6'd1;"
 run_mutant removal_tag_misplaced rtl/shard/nd_shard.sv \
   "        bg_acc_address = page_address(bg_slot, 1'b0, tag_word(bg_issued));" \
-  "        bg_acc_address = page_address(bg_slot, 1'b0, tag_word(bg_issued + 4'd2));" &
+  "        bg_acc_address = page_address(bg_slot, 1'b0, tag_word(bg_issued + 4'd2));"
 run_mutant lookup_shares_merge rtl/shard/nd_shard.sv \
   "  assign bg_shareable = bg_op == OP_SNAPSHOT || bg_op == OP_CHAIN;" \
-  "  assign bg_shareable = bg_op == OP_SNAPSHOT || bg_op == OP_CHAIN || bg_op == OP_MERGE;" +parked=1 &
+  "  assign bg_shareable = bg_op == OP_SNAPSHOT || bg_op == OP_CHAIN || bg_op == OP_MERGE;" +parked=1
 run_mutant chain_before_live_writes rtl/shard/nd_shard.sv \
   "          if (bg_issued == 4'd10 && !bg_acc_finish && bg_in_flight == 2'd0) begin" \
-  "          if (bg_issued == 4'd10) begin" &
+  "          if (bg_issued == 4'd10) begin"
 
 # A LOOKUP hands its page on to the next LOOKUP of its chain. The successor's kind, the registered successor, the
 # kept claim, the successor left unwoken, the registered page tag and the hand-on flag are each checked in the RTL.
 run_mutant hand_on_to_change rtl/shard/nd_shard_wait.sv \
-  "          lookup[park_index]   <= park_lookup;" "          lookup[park_index]   <= 1'b1;" &
+  "          lookup[park_index]   <= park_lookup;" "          lookup[park_index]   <= 1'b1;"
 run_mutant successor_index_stale rtl/shard/nd_shard_wait.sv \
-  "    successor_index  <= next[retire_index];" "    if (rst) successor_index <= '0;" &
+  "    successor_index  <= next[retire_index];" "    if (rst) successor_index <= '0;"
 run_mutant hand_on_drops_claim rtl/shard/nd_shard.sv \
-  "            fg_handed_on <= 1'b1;" "            fg_handed_on <= 1'b1; fg_claim_valid <= 1'b0;" &
+  "            fg_handed_on <= 1'b1;" "            fg_handed_on <= 1'b1; fg_claim_valid <= 1'b0;"
 run_mutant hand_on_wakes_successor rtl/shard/nd_shard_wait.sv \
-  "          ready[next[retire_index]] <= !retire_hand_on;" "          ready[next[retire_index]] <= 1'b1;" &
-run_mutant hand_on_tag_stale rtl/shard/nd_shard.sv "            hand_on_tag  <= op_tag;" "" &
-run_mutant hand_on_flag_kept rtl/shard/nd_shard.sv "          fg_handed_on <= 1'b0;" "" &
+  "          ready[next[retire_index]] <= !retire_hand_on;" "          ready[next[retire_index]] <= 1'b1;"
+run_mutant hand_on_tag_stale rtl/shard/nd_shard.sv "            hand_on_tag  <= op_tag;" ""
+run_mutant hand_on_flag_kept rtl/shard/nd_shard.sv "          fg_handed_on <= 1'b0;" ""
 # LOOKUPs parked on a page during its removal merge are woken as the chained snapshot starts, checked in the RTL.
 run_mutant share_never_cleared rtl/shard/nd_shard.sv \
   "    else     share_pending <= share_event || (share_pending && !share_issue);" \
-  "    else     share_pending <= share_event || share_pending;" +removal=1 &
+  "    else     share_pending <= share_event || share_pending;" +removal=1
 run_mutant lookups_mark_stale rtl/shard/nd_shard.sv "    slot_event_lookups_q <= !fg_slot_event && !bg_slot_event;" \
-  "    slot_event_lookups_q <= 1'b1;" +removal=1 &
+  "    slot_event_lookups_q <= 1'b1;" +removal=1
 run_mutant share_during_live_writes rtl/shard/nd_shard.sv \
   "  assign share_event   = bg_state == B_RM_WRITE && bg_issued == 4'd10 && !bg_acc_finish && bg_in_flight == 2'd0;" \
-  "  assign share_event   = bg_state == B_RM_WRITE;" +removal=1 &
+  "  assign share_event   = bg_state == B_RM_WRITE;" +removal=1
 
 # Lookups never handed on are answered right but replayed from the start, which only the reply gaps and header
 # reads at the ports show. A change that hands its page on gives the lookup behind an insert the header words
 # read before the insert, and no RTL check looks at a change's successor.
 run_mutant hand_on_never rtl/shard/nd_shard.sv \
-  "fg_claim_valid && wait_successor_lookup;" "fg_claim_valid && wait_successor_lookup && 1'b0;" +handon=1 &
+  "fg_claim_valid && wait_successor_lookup;" "fg_claim_valid && wait_successor_lookup && 1'b0;" +handon=1
 run_mutant hand_on_after_change rtl/shard/nd_shard.sv \
   "assign hand_on           = wait_retire_valid && op_kind == SREQ_LOOKUP && fg_claim_valid" \
-  "assign hand_on           = wait_retire_valid && fg_claim_valid" +handon=2 &
+  "assign hand_on           = wait_retire_valid && fg_claim_valid" +handon=2
 
 # The acknowledgement search reads the bucket from the in-flight RAM and is checked against the table at its end.
 # Started where the last one stopped, it misses the entries below. A FREED one word short shifts every later one.
-run_mutant ack_search_from_last rtl/shard/nd_shard.sv "      ack_scan_index <= '0;" "" &
+run_mutant ack_search_from_last rtl/shard/nd_shard.sv "      ack_scan_index <= '0;" ""
 run_mutant freed_word_short rtl/shard/nd_shard.sv \
-  "            freed_left    <= 4'd10;" "            freed_left    <= 4'd9;" &
+  "            freed_left    <= 4'd10;" "            freed_left    <= 4'd9;"
 # The background's zero test of the summed parts is checked against the sum.
 run_mutant parts_cancel_inverted rtl/shard/nd_shard.sv \
-  "(delta_in_flight ^ delta_pending) == ((delta_in_flight" "(delta_in_flight ^ delta_pending) != ((delta_in_flight" &
+  "(delta_in_flight ^ delta_pending) == ((delta_in_flight" "(delta_in_flight ^ delta_pending) != ((delta_in_flight"
 # The copy of the access being sent is checked against its queue entry. Loaded only with nothing unconfirmed, it
 # keeps the previous access while the queue holds several.
 run_mutant current_copy_stale rtl/shard/nd_shard_access.sv \
-  "    if (state == S_IDLE) begin" "    if (state == S_IDLE && head == send) begin" &
+  "    if (state == S_IDLE) begin" "    if (state == S_IDLE && head == send) begin"
 # The dirty mark's way state taken from the block RAM output, the merge end's registered pending flag and the
 # registered background send of the access queue, each checked by its assertion.
 run_mutant page_state_other_way rtl/shard/nd_shard.sv \
   "fg_page_state_q <= fg_slot[0] ? dir_states_early[5:3] : dir_states_early[2:0];" \
-  "fg_page_state_q <= fg_slot[0] ? dir_states_early[2:0] : dir_states_early[5:3];" &
+  "fg_page_state_q <= fg_slot[0] ? dir_states_early[2:0] : dir_states_early[5:3];"
 run_mutant merge_end_pending_dropped rtl/shard/nd_shard.sv \
-  "    bg_pend_q         <= bg_pend;" "    bg_pend_q         <= bg_pend && bg_state != B_END_DIR_W1;" &
+  "    bg_pend_q         <= bg_pend;" "    bg_pend_q         <= bg_pend && bg_state != B_END_DIR_W1;"
 run_mutant background_send_any_owner rtl/shard/nd_shard_access.sv \
   "sending_background <= entry_write[current] && entry_owner[current];" \
-  "sending_background <= entry_write[current];" &
+  "sending_background <= entry_write[current];"
 
 wait
 for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \

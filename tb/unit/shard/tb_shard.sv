@@ -122,6 +122,12 @@ module tb_shard;
     end
   endtask
 
+  // A case the run has to reach. Its failure says the run proves too little, not that the RTL is wrong, so a planted
+  // fault is never counted as caught by it alone.
+  task automatic cover_check(input bit condition, input string what);
+    check(condition, {"coverage: ", what});
+  endtask
+
   // BUCKETS AND FINGERPRINTS
   logic [29:0]  bucket [NB];
   logic [255:0] fps [NB][NF];
@@ -2218,27 +2224,27 @@ module tb_shard;
 
     // coverage of the cases that the run has to reach
     if (requests >= 1000) begin
-      check(cover_hit > 0 && cover_absent > 0, "lookups did not both hit and miss");
-      check(cover_insert > 0 && cover_existing > 0, "references did not both insert and add");
-      check(cover_full > 0, "no reference reached a full bucket");
-      check(cover_decrement > 0 && cover_underflow > 0 && cover_error_absent > 0, "decrement cases");
-      check(cover_collision > 0, "no tag collision");
-      check(cover_merged > 0 && cover_stale > 0, "acknowledgements did not both merge and go stale");
-      check(cover_resend > 0, "no flush was sent again");
-      check(cover_evict > 0, "no dirty page was evicted");
-      check(cover_snapshot_overlap > 0 && cover_merge_overlap > 0, "no request met a snapshot and a merge of its page");
-      check(cover_insert_overlap > 0, "no insert met a background operation on its page");
-      check(cover_freed > 0, "no zero-count removal reached FREED");
+      cover_check(cover_hit > 0 && cover_absent > 0, "lookups did not both hit and miss");
+      cover_check(cover_insert > 0 && cover_existing > 0, "references did not both insert and add");
+      cover_check(cover_full > 0, "no reference reached a full bucket");
+      cover_check(cover_decrement > 0 && cover_underflow > 0 && cover_error_absent > 0, "decrement cases");
+      cover_check(cover_collision > 0, "no tag collision");
+      cover_check(cover_merged > 0 && cover_stale > 0, "acknowledgements did not both merge and go stale");
+      cover_check(cover_resend > 0, "no flush was sent again");
+      cover_check(cover_evict > 0, "no dirty page was evicted");
+      cover_check(cover_snapshot_overlap > 0 && cover_merge_overlap > 0, "no request met a snapshot and a merge of its page");
+      cover_check(cover_insert_overlap > 0, "no insert met a background operation on its page");
+      cover_check(cover_freed > 0, "no zero-count removal reached FREED");
     end
-    if (drop_rate != 0) check(memory.drops_mid_access > 0, "no channel reset hit an access");
-    if (late_percent != 0) check(memory.overtakes > 0, "no confirmation overtook the last word of a read");
+    if (drop_rate != 0) cover_check(memory.drops_mid_access > 0, "no channel reset hit an access");
+    if (late_percent != 0) cover_check(memory.overtakes > 0, "no confirmation overtook the last word of a read");
     if (late_percent != 0) $display("late read words %0d, confirmations ahead of them %0d", memory.late_words,
                                     memory.overtakes);
-    if (delta_wait_test != 0) check(cover_delta_wait > 0, "delta set never filled");
-    if (ack_copy_test != 0) check(cover_ack_version_write > 0, "no acknowledgement met a version write in its compare");
+    if (delta_wait_test != 0) cover_check(cover_delta_wait > 0, "delta set never filled");
+    if (ack_copy_test != 0) cover_check(cover_ack_version_write > 0, "no acknowledgement met a version write in its compare");
     if (ack_copy_test != 0) $display("acknowledgement copies %0d, in the compare at a version write %0d", cover_ack_copy,
                                      cover_ack_version_write);
-    if (memory_error_test != 0) check(cover_memory_errors > 0, "memory error cases did not finish");
+    if (memory_error_test != 0) cover_check(cover_memory_errors > 0, "memory error cases did not finish");
     repeat (2000) @(negedge clk);
     check(expected_freed.size() == 0, $sformatf("%0d FREED notices never sent", expected_freed.size()));
 `ifdef TRACE
