@@ -105,9 +105,13 @@ if [ "${1:-}" = planted ]; then
   plant review3_cancel_frees rtl/shard/nd_shard_delta.sv \
     "write_entry_q <= {write_valid, write_key[17:9]" "write_entry_q <= {1'b1, write_key[17:9]"
   plant review3_merge_lookup rtl/shard/nd_shard.sv \
-    "(op_kind == SREQ_LOOKUP && bg_op == OP_SNAPSHOT)" "(op_kind == SREQ_LOOKUP)"
+    "(op_kind == SREQ_LOOKUP && bg_shareable)" "(op_kind == SREQ_LOOKUP)"
+  fault_into review3_merge_lookup rtl/shard/nd_shard.sv \
+    "(req_kind == SREQ_LOOKUP && bg_shareable)" "(req_kind == SREQ_LOOKUP)"
   plant review3_snapshot_insert rtl/shard/nd_shard.sv \
-    "(op_kind == SREQ_LOOKUP && bg_op == OP_SNAPSHOT)" "(bg_op == OP_SNAPSHOT)"
+    "(op_kind == SREQ_LOOKUP && bg_shareable)" "(bg_shareable)"
+  fault_into review3_snapshot_insert rtl/shard/nd_shard.sv \
+    "(req_kind == SREQ_LOOKUP && bg_shareable)" "(bg_shareable)"
   plant review3_reset_in_flight rtl/shard/nd_shard_access.sv \
     "        issued    <= '0;" \
     "        for (int i = 0; i < 4; i++) if (issued[i] && entry_write[i]) confirmed[i] <= 1'b1;
@@ -115,8 +119,11 @@ if [ "${1:-}" = planted ]; then
   plant review3_ecc_in_flight rtl/shard/nd_shard.sv \
     "if (bg_acc_finish && bg_finish_bad) bg_read_bad <= 1'b1;" "if (1'b0) bg_read_bad <= 1'b1;"
   plant review3_merge_after_decrement rtl/shard/nd_shard.sv \
-    "(op_kind == SREQ_LOOKUP && bg_op == OP_SNAPSHOT)" \
-    "((op_kind == SREQ_LOOKUP && bg_op == OP_SNAPSHOT) || op_kind == SREQ_DECREMENT)"
+    "(op_kind == SREQ_LOOKUP && bg_shareable)" \
+    "((op_kind == SREQ_LOOKUP && bg_shareable) || op_kind == SREQ_DECREMENT)"
+  fault_into review3_merge_after_decrement rtl/shard/nd_shard.sv \
+    "(req_kind == SREQ_LOOKUP && bg_shareable)" \
+    "((req_kind == SREQ_LOOKUP && bg_shareable) || req_kind == SREQ_DECREMENT)"
   run_all < "$build/planted.queue"
 
   for test in review3_rebuild_range review3_rebuild_epoch review3_cancel_frees review3_merge_lookup \
@@ -126,6 +133,8 @@ if [ "${1:-}" = planted ]; then
       result "planted $test ($(cat "$dir/verdict"))" fail
     elif grep -q '^RESULT FAIL' "$dir/run.log" 2>/dev/null; then
       result "planted $test caught: $(grep -m1 ' FAIL ' "$dir/run.log" | sed 's/^[0-9]* FAIL //')" pass
+    elif grep -qE '^FATAL: .*/rtl/shard/nd_shard[a-z_]*\.sv:[0-9]+: ' "$dir/run.log" 2>/dev/null; then
+      result "planted $test caught by the RTL check: $(grep -m1 '^FATAL: ' "$dir/run.log" | sed 's/.*: //')" pass
     else
       result "planted $test not caught" fail
     fi

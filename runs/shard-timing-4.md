@@ -151,3 +151,36 @@ The three new faults were read from their logs, which end at their own assertion
 
 Not run: `tb/unit/shard/review.sh`, `tb/unit/shard_cases/run.sh`, the other planted faults, seeds 3 and 4, and
 the top-level run. `PLANTED=0 tb/unit/shard/run.sh` gave 25 passed, 0 failed.
+
+## Planted-fault runs with a baseline
+
+The planted-fault run at seed 11 reaches no underflow on the hand-on RTL (`underflow 0` among 189 decrements), and
+its coverage check alone failed the run, so any fault counted as caught. Seeds 12 to 16 all reach it (2 to 9
+underflows). The unit run now:
+
+- runs each argument set of the planted faults on the RTL as it stands first, and a fault whose set did not pass
+  there fails with "no passing baseline";
+- counts a fault as caught only by a failed check that is not a coverage check (these now print `coverage:`), an
+  RTL assertion, or a stalled or timed-out run;
+- uses seed 14, at which every one of the nine argument sets passes;
+- runs at most 12 faults side by side (`PLANTED_JOBS`).
+
+Under the new rule two faults were not caught at first. `refill_unbounded` ended in `RESULT FAIL stalled`, which
+now counts. `ahead_ignores_request_claim` passed at seed 2 with the parked phase. With the hand-on, seeds 1, 3 to 6,
+10, 11, 13, 14 and 15 of 1 to 15 catch it and seeds 2, 7, 8, 9 and 12 do not, so it runs at seed 14.
+
+| run on 703f201 | result |
+|---|---|
+| `tb/unit/shard/run.sh` | 82 passed, 0 failed (25 runs, 9 baselines, 48 faults caught) |
+| `PLANTED_SEED=+seed=11 tb/unit/shard/run.sh` | 46 passed, 36 failed: baselines `""` and `+rbdskip=1` fail on "coverage: decrement cases", and 34 faults report no passing baseline |
+| `tb/unit/shard/review.sh` | 18 passed, 0 failed |
+| `tb/unit/shard_cases/run.sh` | 9 passed, 0 failed |
+
+Three faults of `tb/unit/shard/review.sh planted` (`review3_merge_lookup`, `review3_snapshot_insert`,
+`review3_merge_after_decrement`) had not been planted since the removal rework of ab20d93, whose sharing test
+reads `bg_shareable` where the faults looked for `bg_op == OP_SNAPSHOT`. That form of the run is outside CI and
+reported "fault text not found once" for each. They now plant into both `bg_shareable` tests, the request
+decision and the look-ahead. Each then stops at the RTL's sharing assertion ("page shared with a background
+operation that is not a snapshot", "page shared with a request that is not a lookup") before a testbench check
+fails, and the run counts an RTL assertion as a catch, as the unit run does. `tb/unit/shard/review.sh planted`:
+8 passed, 0 failed.
