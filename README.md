@@ -88,7 +88,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
 | hub alone | 125 MHz | 134.63 and 136.44 MHz on seeds 1 and 2, 10,644 LUT4, with registered fill, hold and link-side valids (127.10 and 128.25 MHz at a5fdb04) | met | fee3334, `scripts/ooc.sh hub 1 2`; `runs/hub-timing.md` |
 | shard alone | 125 MHz | 127.29 and 127.00 MHz on seeds 1 and 2, 10,650 LUT4, with the removal rework (129.43 and 127.62 MHz at cc3bb94 without it; 123.73 and 120.54 MHz at 7311451; 102.56 and 98.90 MHz at 287fd77) | met | RTL of bab2e69 at b2ed561, `scripts/ooc.sh shard 1 2`; `runs/shard-timing-4.md`, `runs/removal-latency.md` |
-| core clock, whole image routed | 93.75 MHz | run 6 (718778a, shard regions): estimates after placement 77.15, 74.99, 78.03, 81.10 MHz, 5 to 16 MHz above run 5, but no seed finished routing in 4.9 hours (5,787 to 53,906 arcs left); earlier, with the shard regions (now the default) committed seed 1 and seed 3 routed at 88.50 and 87.85 MHz, seeds 2 and 4 not finished (run 5, 287fd77); without regions open seeds 1, 2, 4 routed at 91.18, 98.48, 92.50 MHz, and seed 2 meets every clock and packs a bitstream (run 4) | open | 287fd77, `REGIONS=shard0,shard1,shard2,shard3 scripts/pnr.sh 1` to `4`; 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-6.md`, `runs/pnr-5.md`, `runs/pnr-4.md` |
+| core clock, whole image routed | 93.75 MHz | run 9 (netlist of 226fd02, no regions): open seeds 1 and 4 routed at 90.56 and 91.68 MHz, hold met, 16 crossing pairs with 0 failures; seed 4's worst path runs from the shard's access queue through the fetch select into the page buffer (10.91 ns against 10.67 ns); seed 1 also misses link 0 rx at 98.00 MHz; run 6 (718778a, shard regions): estimates after placement 77.15, 74.99, 78.03, 81.10 MHz, 5 to 16 MHz above run 5, but no seed finished routing in 4.9 hours (5,787 to 53,906 arcs left); earlier, with the shard regions (now the default) committed seed 1 and seed 3 routed at 88.50 and 87.85 MHz, seeds 2 and 4 not finished (run 5, 287fd77); without regions open seeds 1, 2, 4 routed at 91.18, 98.48, 92.50 MHz, and seed 2 meets every clock and packs a bitstream (run 4) | open | 226fd02, `REGIONS=0 scripts/pnr.sh 1` to `4`, `runs/pnr-9.md`; 287fd77, `REGIONS=shard0,shard1,shard2,shard3 scripts/pnr.sh 1` to `4`; 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-6.md`, `runs/pnr-5.md`, `runs/pnr-4.md` |
 | SDRAM clock, whole image routed | 125 MHz | run 4 open seeds 1, 2, 4: 156.23, 144.86, 165.67 MHz; run 5 shard-region seeds 1 and 3: 152.00, 139.49 MHz | met | 5ca2309 and 287fd77; `runs/pnr-4.md`, `runs/pnr-5.md` |
 | link clocks, whole image routed | 150 MHz | lowest of the four per seed: run 4 209.64, 206.40, 183.55 MHz; run 5 seeds 1 and 3 197.55, 194.36 MHz | met | 5ca2309 and 287fd77; `runs/pnr-4.md`, `runs/pnr-5.md` |
 | management clock, whole image routed | 25 MHz | run 4 84.61, 91.47, 84.84 MHz; run 5 seeds 1 and 3 93.50, 89.65 MHz | met | 5ca2309 and 287fd77; `runs/pnr-4.md`, `runs/pnr-5.md` |
@@ -100,7 +100,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,376,365 per second (237.6% above 1,000,000) and the record check passes; every step has cached lookups over 4 us (9 at 1,000,000, 1 at 1,200,480 per second; known issue 2) | rate met | RTL of bab2e69 at 517e74a, `tb/top/run.sh saturation`; `runs/removal-latency.md` (3,362,368 per second at a8a9065) |
 | power cuts | every cut checked, durable invariant holds | 200 of 200 pass (20 of each kind), each checked by the record checker with the durable invariant | met | 83736e6, `PARALLEL=4 CUTS=200 tb/top/run.sh cuts`; `runs/top-power-cuts.md` |
 | memory errors under load | corrected and counted, uncorrectable logged; FAILED and refill rules | 3 single-bit and 3 double-bit errors in a live entry, a header and a snapshot slot: every single-bit error corrected and counted and none logged, every double-bit error counted and logged, the snapshot-slot re-sends left, record check and durable invariant pass | met | 8e733aa, `tb/top/run.sh memory_errors` |
-| full-length run | every directory filled, evictions in steady state | not run on this design: at the simulator's speed (35.5 us of simulated time per second in its first 5 ms) the 0.98 s the run needs take about 7.7 hours (known issue 3) | open | 478a77c, `runs/sim-speed.md`; `runs/top-full-1.md` (16% reached at 69d2f5e) |
+| full-length run | every directory filled, evictions in steady state | not run on this design: with the flattened, profile-guided build (44.8 to 48.1 us of simulated time per second in its first 5 ms) the 0.98 s the run needs take about 5.7 to 6.1 hours (known issue 3) | open | 47d4537, `runs/sim-speed.md`; `runs/top-full-1.md` (16% reached at 69d2f5e) |
 | line coverage of the top-level testbench | 90% of the RTL's lines | 4,465 of 4,771 lines, 93.6% (CI set and short port tests, 22 runs) | met | RTL of 33d14db at 246473c, `make coverage`; `runs/signoff-checks.md` |
 | smoke test on the synthesized netlist | passes | passes in Verilator; its record is identical to the RTL run's, times included, and the model check passes | met | netlist of 33d14db at de777e7, `make smoke`; `runs/signoff-checks.md` |
 | four-state start-up (Icarus) | no unknown control output after reset | 36,363 samples, 0 unknown | met | afb3cff, `tb/top/run.sh xcheck` |
@@ -151,7 +151,7 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    load. Queuing a request on its first word cut the hub's dispatch from 23 to 16 cycles and the mean by 0.03 to
    0.10 us, but it moved the timing of two CI tests into the FREED window of item 5 and was taken out again
    (be7a5d3).
-3. **Rates shown only in shorter runs.** The reference rate of 1,000,000 operations per second is met in the 20 ms load, and saturation reaches 3,376,365 per second on the merged RTL. The full-length run (every directory filled, dirty evictions in
+3. **Rates shown only in shorter runs.** The second speed round (47d4537) takes idle link bits and the falling edges of the SDRAM part clocks off the time steps, flattens the model and adds a profile-guided build (`PGO=1`, used by `make full`); records are unchanged and the full-length run is projected at 5.7 to 6.1 hours, still longer than a working session. The reference rate of 1,000,000 operations per second is met in the 20 ms load, and saturation reaches 3,376,365 per second on the merged RTL. The full-length run (every directory filled, dirty evictions in
    steady state) was not run on this design. It needs 0.98 s of simulated time. The -O2 build and event controls in
    place of `wait()` (478a77c, `runs/sim-speed.md`) raised the testbench from about 25 to 38 to 40 us of simulated
    time per second with the same records, and the full run's first 5 ms ran at 35.5 us per second, so it would
