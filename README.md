@@ -73,7 +73,7 @@ stand as written; where a figure misses one, it is in the known issues.
 
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
-| CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass in 20 min 44 s on a clean clone with an empty HOME (load average 10 to 21, no other runs); at 6dd7ac0, beside six place-and-route runs, 13 of 14 in 32 min 25 s, the hub's Icarus half past its then 900 s limit | met | 345c9f4, `.ci/run` |
+| CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass in about 18 minutes on a clean clone of 47d4537 with an empty HOME, beside two place-and-route runs (load average up to 44); at 345c9f4 14 of 14 in 20 min 44 s with no other runs; at 6dd7ac0, beside six place-and-route runs, 13 of 14 in 32 min 25 s, the hub's Icarus half past its then 900 s limit | met | 47d4537 and 345c9f4, `.ci/run` |
 | planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well (shard 30, shard review cases 8, hub 11, link 10, register slice 2) | met | 0e54126, `.ci/run`; shard 517e74a and hub fee3334, their unit runs |
 | top-level CI set against the reference model | every test passes | 21 of 21 pass (`ci`, the six review-finding tests, the short port, reset, register and ERROR tests) | met | b2ed561, `JOBS=3 tb/top/run.sh ci` |
 | top-level short tests kept out of CI | pass | 0 of 5 pass: the four port-loss tests (one or two of the surviving host's cached lookups over 4 us at seed 1, every flush copy within its bound) and `load_short` (known issues 2 and 6) | open | 675bda7, `tb/top/run.sh misses`; `runs/port-loss.md` |
@@ -89,12 +89,12 @@ stand as written; where a figure misses one, it is in the known issues.
 | hub alone | 125 MHz | 134.63 and 136.44 MHz on seeds 1 and 2, 10,644 LUT4, with registered fill, hold and link-side valids (127.10 and 128.25 MHz at a5fdb04) | met | fee3334, `scripts/ooc.sh hub 1 2`; `runs/hub-timing.md` |
 | shard alone | 125 MHz | 127.29 and 127.00 MHz on seeds 1 and 2, 10,650 LUT4, with the removal rework (129.43 and 127.62 MHz at cc3bb94 without it; 123.73 and 120.54 MHz at 7311451; 102.56 and 98.90 MHz at 287fd77) | met | RTL of bab2e69 at b2ed561, `scripts/ooc.sh shard 1 2`; `runs/shard-timing-4.md`, `runs/removal-latency.md` |
 | core clock, whole image routed | 93.75 MHz | run 9 (netlist of 226fd02, no regions): open seeds 1 and 4 routed at 90.56 and 91.68 MHz, hold met, 16 crossing pairs with 0 failures; seed 4's worst path runs from the shard's access queue through the fetch select into the page buffer (10.91 ns against 10.67 ns); seed 1 also misses link 0 rx at 98.00 MHz; run 6 (718778a, shard regions): estimates after placement 77.15, 74.99, 78.03, 81.10 MHz, 5 to 16 MHz above run 5, but no seed finished routing in 4.9 hours (5,787 to 53,906 arcs left); earlier, with the shard regions (now the default) committed seed 1 and seed 3 routed at 88.50 and 87.85 MHz, seeds 2 and 4 not finished (run 5, 287fd77); without regions open seeds 1, 2, 4 routed at 91.18, 98.48, 92.50 MHz, and seed 2 meets every clock and packs a bitstream (run 4) | open | 226fd02, `REGIONS=0 scripts/pnr.sh 1` to `4`, `runs/pnr-9.md`; 287fd77, `REGIONS=shard0,shard1,shard2,shard3 scripts/pnr.sh 1` to `4`; 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-6.md`, `runs/pnr-5.md`, `runs/pnr-4.md` |
-| SDRAM clock, whole image routed | 125 MHz | run 4 open seeds 1, 2, 4: 156.23, 144.86, 165.67 MHz; run 5 shard-region seeds 1 and 3: 152.00, 139.49 MHz | met | 5ca2309 and 287fd77; `runs/pnr-4.md`, `runs/pnr-5.md` |
-| link clocks, whole image routed | 150 MHz | lowest of the four per seed: run 4 209.64, 206.40, 183.55 MHz; run 5 seeds 1 and 3 197.55, 194.36 MHz | met | 5ca2309 and 287fd77; `runs/pnr-4.md`, `runs/pnr-5.md` |
-| management clock, whole image routed | 25 MHz | run 4 84.61, 91.47, 84.84 MHz; run 5 seeds 1 and 3 93.50, 89.65 MHz | met | 5ca2309 and 287fd77; `runs/pnr-4.md`, `runs/pnr-5.md` |
-| hold, whole image routed | no violation | 0 violations on the five routed seeds (run 4 seeds 1, 2, 4, run 5 seeds 1 and 3) | met | 5ca2309 and 287fd77; `runs/pnr-4.md`, `runs/pnr-5.md` |
-| clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on each routed seed, 0 failures | met | 5ca2309 and 287fd77, `scripts/check_crossings.py`; `runs/pnr-4.md`, `runs/pnr-5.md` |
-| utilization, whole image | fits | TRELLIS_COMB 75,426 of 83,640 (90%), TRELLIS_FF 44,095, DP16KD 165 of 208, 270 of 365 I/O | fits | 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-4.md` |
+| SDRAM clock, whole image routed | 125 MHz | run 4 open seeds 1, 2, 4: 156.23, 144.86, 165.67 MHz; run 5 shard-region seeds 1 and 3: 152.00, 139.49 MHz; run 9 open seeds 1 and 4: 145.16, 134.32 MHz | met | 5ca2309, 287fd77 and 226fd02; `runs/pnr-4.md`, `runs/pnr-5.md`, `runs/pnr-9.md` |
+| link clocks, whole image routed | 150 MHz | lowest of the four per seed: run 4 209.64, 206.40, 183.55 MHz; run 5 seeds 1 and 3 197.55, 194.36 MHz; run 9 open seed 4 168.86 MHz, open seed 1 98.00 MHz (link 0 rx, FAIL) | met on 6 of 7 routed seeds | 5ca2309, 287fd77 and 226fd02; `runs/pnr-4.md`, `runs/pnr-5.md`, `runs/pnr-9.md` |
+| management clock, whole image routed | 25 MHz | run 4 84.61, 91.47, 84.84 MHz; run 5 seeds 1 and 3 93.50, 89.65 MHz; run 9 open seeds 1 and 4 84.70, 92.34 MHz | met | 5ca2309, 287fd77 and 226fd02; `runs/pnr-4.md`, `runs/pnr-5.md`, `runs/pnr-9.md` |
+| hold, whole image routed | no violation | 0 violations on the seven routed seeds (run 4 seeds 1, 2, 4, run 5 seeds 1 and 3, run 9 open seeds 1 and 4) | met | 5ca2309, 287fd77 and 226fd02; `runs/pnr-4.md`, `runs/pnr-5.md`, `runs/pnr-9.md` |
+| clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on each routed seed, 0 failures | met | 5ca2309, 287fd77 and 226fd02, `scripts/check_crossings.py`; `runs/pnr-4.md`, `runs/pnr-5.md`, `runs/pnr-9.md` |
+| utilization, whole image | fits | TRELLIS_COMB 76,316 of 83,640 (91%), TRELLIS_FF 45,037, DP16KD 165 of 208, 270 of 365 I/O | fits | 226fd02, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-9.md` |
 | cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,371 cached lookups, mean 2.022 us, 99th percentile 3.474 us, maximum 10.459 us, 52 over 4 us; steady state (5,209 to 19,209 us) 10,101, mean 2.012 us, 99th percentile 3.371 us, maximum 9.103 us, 21 over 4 us; model check passes | open | b2ed561, `tb/top/run.sh load`; `runs/removal-latency.md` (0e54126: 64 over 4 us) |
 | operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load; 13,998 of 14,000 requests in the window answered by its end | met | b2ed561, `tb/top/run.sh load` |
 | saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,376,365 per second (237.6% above 1,000,000) and the record check passes; every step has cached lookups over 4 us (9 at 1,000,000, 1 at 1,200,480 per second; known issue 2) | rate met | RTL of bab2e69 at 517e74a, `tb/top/run.sh saturation`; `runs/removal-latency.md` (3,362,368 per second at a8a9065) |
@@ -139,7 +139,7 @@ rows should be read together (about 1.5 times the sum of their estimates). The d
 
 Missed targets, failing or unbuilt checks, and weaknesses found by tests, models or reading. Each has its reason.
 
-1. **Core clock not met.** Run 4 (5ca2309, `runs/pnr-4.md`) routed three seeds placed without the floorplan regions: 91.18, 98.48 and 92.50 MHz. Seed 2 meets every clock with no hold violation, but only one seed closes, and with all seven regions neither placer finished (95 and 78 minutes, stopped). The worst core paths there were inside the shards, with 8 to 9 ns of routing because an unconstrained shard spread over 30 rows. `make seeds` now constrains only the four shards, and run 5 (287fd77, `runs/pnr-5.md`) placed all four seeds that way. The committed seed 1 and seed 3 routed at 88.50 and 87.85 MHz with their worst paths in the free hub, which spread over about 30 rows (`session_open` through the port and fill logic into `fill.stored`, 8.9 to 9.0 ns of routing). Seeds 2 and 4 had not finished routing after about 5 hours (3,936 and 18,103 arcs left) and end with this session. Run 6 (718778a, `runs/pnr-6.md`) placed the merged RTL of the last round on four seeds with core estimates of 75 to 81 MHz after placement, 5 to 16 MHz above run 5, but no seed finished routing in 4.9 hours (seed 2 held at about 5,700 arcs for 40 minutes). Runs 7 and 8 placed the later netlists with the hub timing round (fdd7eb4) and the fourth shard round and removal rework (b2ed561) and were stopped while routing. The current RTL (hub alone 134.63 and 136.44 MHz, shard alone 127.29 and 127.00 MHz) has therefore not been routed. Router2 on the same placement did not converge (overuse rising again after the ninth iteration, stopped after 50 minutes).
+1. **Core clock not met.** Run 4 (5ca2309, `runs/pnr-4.md`) routed three seeds placed without the floorplan regions: 91.18, 98.48 and 92.50 MHz. Seed 2 meets every clock with no hold violation, but only one seed closes, and with all seven regions neither placer finished (95 and 78 minutes, stopped). The worst core paths there were inside the shards, with 8 to 9 ns of routing because an unconstrained shard spread over 30 rows. `make seeds` now constrains only the four shards, and run 5 (287fd77, `runs/pnr-5.md`) placed all four seeds that way. The committed seed 1 and seed 3 routed at 88.50 and 87.85 MHz with their worst paths in the free hub, which spread over about 30 rows (`session_open` through the port and fill logic into `fill.stored`, 8.9 to 9.0 ns of routing). Seeds 2 and 4 had not finished routing after about 5 hours (3,936 and 18,103 arcs left) and end with this session. Run 6 (718778a, `runs/pnr-6.md`) placed the merged RTL of the last round on four seeds with core estimates of 75 to 81 MHz after placement, 5 to 16 MHz above run 5, but no seed finished routing in 4.9 hours (seed 2 held at about 5,700 arcs for 40 minutes). Runs 7 and 8 placed the later netlists with the hub timing round (fdd7eb4) and the fourth shard round and removal rework (b2ed561) and were stopped while routing. Run 9 (226fd02, the current RTL, `runs/pnr-9.md`) placed it without regions: open seeds 1 and 4 routed at 90.56 and 91.68 MHz with hold met, and seed 1 also missed link 0's receive clock at 98.00 MHz; the other seeds were stopped unfinished. Seed 4's worst path runs from the shard's access queue through the fetch select into port A of the page buffer, 10.91 ns against 10.67 ns. Router2 on the same placement did not converge (overuse rising again after the ninth iteration, stopped after 50 minutes).
 2. **Cached-lookup latency not met.** In the 20 ms reference load on the merged RTL (b2ed561, `tb/top/run.sh load`), 52 of 14,371 cached lookups took longer than 4 us: mean 2.022 us, 99th percentile 3.474 us, maximum 10.459 us; in the steady state 21 of 10,101, maximum 9.103 us (64 of 14,294 at 0e54126). The short load test `load_short` stays among the misses. The slowest lookups wait in the shard, not in the hub
    (`runs/top-load-3.md`, `runs/removal-latency.md`): a lookup that arrives while its page is merged after a
    FLUSH_ACK waits until the merge ends. A merge that takes an entry's count to zero now writes only its changed
@@ -151,13 +151,15 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    load. Queuing a request on its first word cut the hub's dispatch from 23 to 16 cycles and the mean by 0.03 to
    0.10 us, but it moved the timing of two CI tests into the FREED window of item 5 and was taken out again
    (be7a5d3).
-3. **Rates shown only in shorter runs.** The second speed round (47d4537) takes idle link bits and the falling edges of the SDRAM part clocks off the time steps, flattens the model and adds a profile-guided build (`PGO=1`, used by `make full`); records are unchanged and the full-length run is projected at 5.7 to 6.1 hours, still longer than a working session. The reference rate of 1,000,000 operations per second is met in the 20 ms load, and saturation reaches 3,376,365 per second on the merged RTL. The full-length run (every directory filled, dirty evictions in
+3. **Rates shown only in shorter runs.** The reference rate of 1,000,000 operations per second is met in the 20 ms load, and saturation reaches 3,376,365 per second on the merged RTL. The full-length run (every directory filled, dirty evictions in
    steady state) was not run on this design. It needs 0.98 s of simulated time. The -O2 build and event controls in
-   place of `wait()` (478a77c, `runs/sim-speed.md`) raised the testbench from about 25 to 38 to 40 us of simulated
-   time per second with the same records, and the full run's first 5 ms ran at 35.5 us per second, so it would
-   take about 7.7 hours, longer than a working session. About 80% of the time is the simulator's event scheduling
-   of the bit-level link, SDRAM and clock models; a word-level link model would change what the design sees, and
-   gcc profile-guided optimization gave a further 15% in one trial, not adopted. The earlier attempt stopped at 16% (69d2f5e, `runs/top-full-1.md`).
+   place of `wait()` (478a77c) raised the testbench from about 25 to 38 to 40 us of simulated time per second with
+   the same records (7.7 hours for the full run). The second round (47d4537) gives idle link bits and the falling
+   edges of the SDRAM part clocks no time step of their own, flattens the model and adds a profile-guided build
+   (`PGO=1`, used by `make full`). The records are unchanged, and the full run's first 5 ms ran at 44.8 to 48.1 us
+   per second, so it would take about 5.7 to 6.1 hours, still longer than a working session (`runs/sim-speed.md`).
+   Most of the time is the simulator's event scheduling of the bit-level link, SDRAM and clock models; a word-level
+   link model would change what the design sees. The earlier attempt stopped at 16% (69d2f5e, `runs/top-full-1.md`).
 4. **LUTs above the estimate.** At 0e54126 the whole design synthesizes to 74,179 LUT equivalents (61,547 LUT4)
    against 51,800 estimated; the shard is about 2.3 times its estimate (see the resource table).
 5. **Ordering weaknesses.** The record checker now judges FREED by the removal rule of the specification (bed8557, 84470d6), but its 100 us bound on how late an insert may still cancel a FREED is the checker's own; the specification gives no figure, and nothing shows the shard always reads a FREED out within it. Host tokens are 16 bits, and a last token 32,768 or more tokens old looks new,
@@ -195,7 +197,7 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    fail and was not committed. The transmit side restarts its training tail when the receiver goes down, and in
    every run the new marker was read before the tail ended, so the case is neither shown nor ruled out.
 9. **Power cuts.** The 200 power cuts pass since the checker accepts the `sent` lines and unanswered register packets that a core reset allows and the testbench marks an empty final dump (83736e6). The messages that the SoC drops at a core reset without a power cut are not recorded, so the checker cannot judge them.
-10. **Not yet run:** place and route of the current RTL to the end on any seed, and the long port-loss runs. The port-loss tests were not rerun after the removal rework. The per-host quota
+10. **Not yet run:** place and route of the current RTL with the shard regions to the end on any seed, and the long port-loss runs. The port-loss tests were not rerun after the removal rework. The per-host quota
     counters and back-pressure thresholds that follow the first release are not started.
 11. **Coverage gaps.** Line coverage is 93.6%, but the uncorrectable-error paths (about 230 lines of the shard's
     refill, rebuild and FAILED replay and the hub's lost-entry scan) are reached only by the long `memory_errors`

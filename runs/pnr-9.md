@@ -14,7 +14,7 @@ The netlist is that of 226fd02 (`make synth`, 9 min; TRELLIS_COMB 76,316 of 83,6
 | hold violations | 0 | 0 | 0 |
 | crossings | 0 failures | 16 pairs, 0 | 16 pairs, 0 |
 
-Open seed 4 finished routing after about 3.3 hours and open seed 1 after about 5.3 hours. Open seeds 2 and 3
+Open seed 4 ended about 3.4 hours after its start and open seed 1 between 5.0 and 5.5 hours after it. Open seeds 2 and 3
 and shard-region seed 1 were stopped with 30,868, 67,111 and 50,927 arcs left. The core estimates after placement
 were 63.58 to 75.09 MHz.
 
@@ -28,11 +28,11 @@ setup    g_shard[0].shard.core.page_buffer.storage.0.0.ADA6
 ```
 
 On open seed 1 the core path starts at shard 1's directory read word (11.04 ns, 9.39 ns routing), and link 0's
-receive clock misses at 98.00 MHz, since without regions its receiver spreads.
+receive clock misses at 98.00 MHz. We did not read that path.
 
 `runs/pnr-9/placement-open-seed4.png` shows open seed 4.
 
 ## Not checked
 
-Neither seed met the core clock, so no bitstream was packed. The later RTL with the registered page-buffer select
-was not placed.
+Neither seed met the core clock, so no bitstream was packed. The worst path of seed 4 is not yet mended on this
+RTL, and the shard-region seed did not finish.
