@@ -4,7 +4,7 @@ PRIMS   := flow/ecp5_blackboxes.sv
 RTL     := $(shell grep -v '^\s*\#' rtl/files.f | grep -v '^\s*$$')
 LPF     := constraints/nd_top.lpf
 DEVICE  := --85k --package CABGA756 --speed 8
-SEED    ?= 1
+SEED    ?= 2
 SEEDS   ?= 1 2 3 4
 
 .PHONY: check lint model model-planted ooc synth ports pins constraints pack pnr seeds coverage smoke full clean
@@ -50,15 +50,19 @@ pack: synth
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/nd_top.json --lpf $(LPF) --pack-only --log $(BUILD)/pack/nextpnr.log
 
 # PLACE AND ROUTE, one seed
+# The image is placed without regions: with the shard regions no seed has finished routing since the design
+# passed 90% of the LUTs (runs 6 to 9), and without them runs 4, 9 and 10 routed.
 pnr: synth
-	scripts/pnr.sh $(SEED)
+	REGIONS=0 scripts/pnr.sh $(SEED)
 
-# Four seeds side by side, then the timing summary and the routed delays of the clock crossings
+# Four seeds side by side, then the timing summary, the committed seed first, and the routed delays of the clock
+# crossings
+RUNS := $(foreach s,$(SEED) $(filter-out $(SEED),$(SEEDS)),$(BUILD)/pnr/open-seed$(s))
 seeds: synth
-	for s in $(SEEDS); do scripts/pnr.sh $$s & done; wait
-	status=0; python3 scripts/timing_summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) || status=1; \
-	for s in $(SEEDS); do python3 scripts/check_crossings.py $(BUILD)/pnr/seed$$s/report.json \
-	  > $(BUILD)/pnr/seed$$s/crossings.txt || status=1; tail -1 $(BUILD)/pnr/seed$$s/crossings.txt; done; exit $$status
+	for s in $(SEEDS); do REGIONS=0 scripts/pnr.sh $$s & done; wait
+	status=0; python3 scripts/timing_summary.py $(RUNS) || status=1; \
+	for run in $(RUNS); do python3 scripts/check_crossings.py $$run/report.json > $$run/crossings.txt || status=1; \
+	  tail -1 $$run/crossings.txt; done; exit $$status
 
 # Units alone, out of context, seeds 1 and 2
 ooc:

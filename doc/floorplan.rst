@@ -174,4 +174,9 @@ fills its home, and the placer puts the hub in the middle column and each link b
 Seeds 1 and 3 routed at 88.50 and 87.85 MHz on the core clock and met every other clock, with the worst path of
 both in the hub's fill logic, which spread over about 30 rows of the middle column. Seeds 2 and 4 had not
 finished routing when run 5 was recorded.
-The routed figures that meet every clock are still those of open seed 2 in run 4.
+Runs 6 to 9 placed later netlists at 90 to 94% of the LUTs with the shard regions, and no seed finished routing
+in five hours. Run 10 (88%) placed without regions routed three of its seeds in 1.7 to 2.2 hours and met every
+clock on all three (``runs/pnr-10.md``), so ``make pnr`` and ``make seeds`` place the image without regions and
+the regions stay available as ``REGIONS=shards``. The placer then puts each link beside its bank and the hub in the
+middle column by itself, but it may split a shard (shard 0 of run 10 seed 2 has its wait table at the bottom edge
+and its engine at the top), and that split gives the worst core path of the seed.

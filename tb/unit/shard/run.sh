@@ -100,7 +100,7 @@ run_baseline() {
 # A planted fault passes only if the testbench reports a failure of a check on the RTL's behaviour, or an RTL assertion
 # fires. A coverage check alone does not count, and neither does a run whose argument set failed without the fault.
 run_mutant() {
-  while [ "$(jobs -rp | wc -l)" -ge "${PLANTED_JOBS:-12}" ]; do wait -n; done
+  while [ "$(jobs -rp | wc -l)" -ge "${PLANTED_JOBS:-16}" ]; do wait -n; done
   mutant_job "$@" &
 }
 
@@ -112,10 +112,7 @@ mutant_job() {
   mkdir -p "$dir/rtl/shard" "$dir/rtl/common"
   local seed=$mutant_seed
   case "${1:-}" in +seed=*) seed=$1; shift ;; esac
-  if ! grep -q "^pass" "$build/baseline_$(baseline_key $seed "$@")/result" 2>/dev/null; then
-    echo "fail mutant $name (no passing baseline for $seed $*)" > "$dir/result"
-    return
-  fi
+  echo "$build/baseline_$(baseline_key $seed "$@")" > "$dir/baseline"
   cp rtl/shard/*.sv "$dir/rtl/shard/"
   cp rtl/common/nd_pkg.sv rtl/common/nd_queue.sv rtl/common/nd_skid.sv "$dir/rtl/common/"
   if ! grep -qF -- "$from" "$dir/$file"; then
@@ -222,17 +219,11 @@ if [ "${PLANTED:-1}" = 0 ]; then
 fi
 
 # PLANTED FAULTS
-# Each fault builds and runs in its own folder, up to PLANTED_JOBS side by side, and leaves its verdict in a file.
-# The argument sets are run without a fault first.
+# Each fault builds and runs in its own folder, at most PLANTED_JOBS side by side, and leaves its verdict in a file.
+# Every build takes about 0.8 GB, and 48 at once beside other runs filled the 48 GB of memory. Each argument set also runs without a fault, and a fault counts only where its set passed.
 baselines=("" "+ackcopy=1" "+handon=1" "+handon=2" "+parked=1" "+rbdskip=1" "+reinsert=1" "+removal=1" "+removal=2")
 for args in "${baselines[@]}"; do
   run_baseline $args &
-done
-wait
-for args in "${baselines[@]}"; do
-  verdict=$(cat "$build/baseline_$(baseline_key $args)/result" 2>/dev/null ||
-            echo "fail planted-fault baseline $args (no verdict)")
-  result "${verdict#* }" "${verdict%% *}"
 done
 
 # With the shorter removal merge the default run no longer meets this fault, and the parked phase does.
@@ -375,6 +366,11 @@ run_mutant background_send_any_owner rtl/shard/nd_shard_access.sv \
   "sending_background <= entry_write[current];"
 
 wait
+for args in "${baselines[@]}"; do
+  verdict=$(cat "$build/baseline_$(baseline_key $args)/result" 2>/dev/null ||
+            echo "fail planted-fault baseline $args (no verdict)")
+  result "${verdict#* }" "${verdict%% *}"
+done
 for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \
             fill_check_ignores_tags removal_without_flush resend_not_rebuilt refill_unbounded \
             lookup_waits_for_snapshot ahead_ignores_request_claim background_ignores_replay reinsert_keeps_freed \
@@ -387,6 +383,10 @@ for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_
             hand_on_after_change ack_search_from_last freed_word_short parts_cancel_inverted \
             current_copy_stale page_state_other_way merge_end_pending_dropped background_send_any_owner; do
   verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
+  baseline=$(cat "$build/mutant_$name/baseline" 2>/dev/null)
+  if [ "${verdict%% *}" = pass ] && ! grep -q "^pass" "$baseline/result" 2>/dev/null; then
+    verdict="fail mutant $name (no passing baseline for ${baseline##*/baseline_})"
+  fi
   result "${verdict#* }" "${verdict%% *}"
 done
 

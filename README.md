@@ -53,15 +53,15 @@ starts to pass, so the list cannot go stale.
 | `make model` | the two Murphi models with rumur, outside CI |
 | `make model-planted` | the planted bad rules in copies of the models, each must be caught |
 | `make ooc` | the shard, hub, link port, SDRAM channel and register block alone, out of context, on two seeds |
-| `make pnr SEED=n` | place and route of the whole image on one seed, placement picture and bitstream if timing closes |
-| `make seeds` | seeds 1 to 4 side by side, then the timing summary and the routed delays of the clock crossings |
+| `make pnr SEED=n` | place and route of the whole image on one seed without regions (committed seed 2), placement picture and bitstream if timing closes |
+| `make seeds` | seeds 1 to 4 side by side without regions, then the timing summary (committed seed 2 first) and the routed delays of the clock crossings |
 | `make full` | every result from committed files: models, units alone, all seeds, the long top-level runs, coverage and the smoke test |
 | `tb/top/run.sh misses` | the short top-level tests that fail today (known issues), kept out of the CI set |
 | `tb/top/run.sh load`, `load_short`, `saturation` | the reference load, a short version, and a rising offered rate |
 | `tb/top/run.sh full`, `cuts`, `memory_errors` | the full-length run, the power-cut runs, and memory errors under load |
 | `tb/top/run.sh xcheck` | the four-state start-up run in Icarus |
 | `make coverage`, `make smoke` | line coverage of the top-level testbench, and the smoke test on the synthesized netlist |
-| `REGIONS=0 scripts/pnr.sh n` | one seed without the floorplan regions (the default constrains the four shards); `REGIONS=all` adds the link and hub regions, `REGIONS=link0,link1` keeps only those, `HOME_FILL`, `PLACER` and `ROUTER` try other sizes and tools, each in its own run folder |
+| `scripts/pnr.sh n` | one seed with the four shard regions; `REGIONS=0` places without regions as `make pnr` and `make seeds` do, `REGIONS=all` adds the link and hub regions, `REGIONS=link0,link1` keeps only those, `HOME_FILL`, `PLACER` and `ROUTER` try other sizes and tools, each in its own run folder |
 
 `build/` holds every generated file and is not committed. A stage reruns only when the content of its inputs
 changes.
@@ -74,29 +74,29 @@ stand as written; where a figure misses one, it is in the known issues.
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
 | CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass in about 18 minutes on a clean clone of 47d4537 with an empty HOME, beside two place-and-route runs (load average up to 44); at 345c9f4 14 of 14 in 20 min 44 s with no other runs; at 6dd7ac0, beside six place-and-route runs, 13 of 14 in 32 min 25 s, the hub's Icarus half past its then 900 s limit | met | 47d4537 and 345c9f4, `.ci/run` |
-| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well (shard 30, shard review cases 8, hub 11, link 10, register slice 2) | met | 0e54126, `.ci/run`; shard 517e74a and hub fee3334, their unit runs |
-| top-level CI set against the reference model | every test passes | 21 of 21 pass (`ci`, the six review-finding tests, the short port, reset, register and ERROR tests) | met | b2ed561, `JOBS=3 tb/top/run.sh ci` |
-| top-level short tests kept out of CI | pass | 0 of 5 pass: the four port-loss tests (one or two of the surviving host's cached lookups over 4 us at seed 1, every flush copy within its bound) and `load_short` (known issues 2 and 6) | open | 675bda7, `tb/top/run.sh misses`; `runs/port-loss.md` |
+| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well: shard 48, each argument set first run without a fault and required to pass, a coverage check alone not counted (703f201); shard review cases 8 (9e5d7b5, `review.sh planted`); hub 13 (8c2b9d4); link 14 (63a1eb6); register slice 2 | met | 0e54126, `.ci/run`; the unit runs at the commits named |
+| top-level CI set against the reference model | every test passes | 21 of 21 pass (`ci`, the six review-finding tests, the short port, reset, register and ERROR tests) | met | 703f201, `JOBS=3 tb/top/run.sh ci` |
+| top-level short tests kept out of CI | pass | 0 of 5 pass on 703f201: `port_loss_clock1` leaves the second of two flushes outstanding on the lost port uncopied (it passes on 68d90c6, known issue 6); `port_loss_framing1`, `port_loss_clock0` and `port_loss_framing0` have 1, 1 and 4 of the surviving host's cached lookups over 4 us (5.636, 4.745 and 6.140 us); `load_short` has 11 of 2,861 over 4 us, maximum 6.815 us (known issue 2) | open | 703f201, `JOBS=3 tb/top/run.sh misses`; 68d90c6, `OPS=150 tb/top/run.sh port_loss_clock1` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | 0e54126, `.ci/run` |
-| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 39/39 (aaf1fec); shard 52/52 with 30 planted faults (22 of 22 with `PLANTED=0`, the form the CI planted-fault copy runs), the lookups during a removal's chained snapshot and the page words around a removal among them (517e74a); shard review cases 18/18 and protocol cases at the shard's ports 9/9 (b2ed561); hub 536/536 with 11 planted faults (fee3334, and on the final commit with the Icarus half run beside the rest) | met | commits named, `tb/unit/<unit>/run.sh` |
-| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 61,547 LUT4, 45,229 FF, 165 DP16KD after synthesis, 270 of 365 I/O (0e54126); TRELLIS_COMB 75,426 (90%) of 83,640 after packing the netlist of 287fd77 (runs 4 and 5) | met | 0e54126, `.ci/run`; `runs/pnr-5.md` |
+| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 43/43 (63a1eb6); shard 82/82: 25 runs, 9 planted-fault baselines and 48 planted faults (703f201); shard review cases 18/18 and protocol cases at the shard's ports 9/9 (703f201); hub 538/538 with 13 planted faults (8c2b9d4, hub RTL unchanged since) | met | commits named, `tb/unit/<unit>/run.sh` |
+| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 59,187 LUT4, 44,157 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 74,199 (88%) of 83,640 after packing | met | 8ad3448, `make synth`; run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` |
 | reference model unit tests | pass | 198 passed | met | 0e54126, `.ci/run` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
 | protocol models (rumur) | no error, no deadlock, under 5 min each | messages 11,179,806 states in 152 s; pipeline with accesses in flight 1,590,147 states in 26 s; 24 planted bad rules caught and the one planted change that must pass passes | met, times on a shared machine (load average about 12) | models of a4540bc at da7219b, `make model`, `make model-planted`; `runs/model-check.md` |
-| link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 221.39 / 229.41 / 136.11; seed 2: 223.71 / 236.35 / 135.10 MHz | met | 207d2e7, `scripts/ooc.sh link 1 2`; `runs/link-reset.md` |
+| link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 219.15 / 219.35 / 128.88; seed 2: 226.45 / 223.81 / 130.77 MHz, with the grant and push rules of the reply path (136.11 and 135.10 MHz core at 207d2e7) | met | 63a1eb6, `scripts/ooc.sh link 1 2`; `runs/reply-path.md` |
 | SDRAM channel alone, real pins | sdram 165 MHz, core 125 MHz | seed 1: 182.98 / 171.32; seed 2: 181.65 / 155.40 MHz | met | b60f229, `scripts/ooc.sh sdram 1 2` |
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
-| hub alone | 125 MHz | 134.63 and 136.44 MHz on seeds 1 and 2, 10,644 LUT4, with registered fill, hold and link-side valids (127.10 and 128.25 MHz at a5fdb04) | met | fee3334, `scripts/ooc.sh hub 1 2`; `runs/hub-timing.md` |
-| shard alone | 125 MHz | 127.29 and 127.00 MHz on seeds 1 and 2, 10,650 LUT4, with the removal rework (129.43 and 127.62 MHz at cc3bb94 without it; 123.73 and 120.54 MHz at 7311451; 102.56 and 98.90 MHz at 287fd77) | met | RTL of bab2e69 at b2ed561, `scripts/ooc.sh shard 1 2`; `runs/shard-timing-4.md`, `runs/removal-latency.md` |
-| core clock, whole image routed | 93.75 MHz | run 9 (netlist of 226fd02, no regions): open seeds 1 and 4 routed at 90.56 and 91.68 MHz, hold met, 16 crossing pairs with 0 failures; seed 4's worst path runs from the shard's access queue through the fetch select into the page buffer (10.91 ns against 10.67 ns); seed 1 also misses link 0 rx at 98.00 MHz; run 6 (718778a, shard regions): estimates after placement 77.15, 74.99, 78.03, 81.10 MHz, 5 to 16 MHz above run 5, but no seed finished routing in 4.9 hours (5,787 to 53,906 arcs left); earlier, with the shard regions (now the default) committed seed 1 and seed 3 routed at 88.50 and 87.85 MHz, seeds 2 and 4 not finished (run 5, 287fd77); without regions open seeds 1, 2, 4 routed at 91.18, 98.48, 92.50 MHz, and seed 2 meets every clock and packs a bitstream (run 4) | open | 226fd02, `REGIONS=0 scripts/pnr.sh 1` to `4`, `runs/pnr-9.md`; 287fd77, `REGIONS=shard0,shard1,shard2,shard3 scripts/pnr.sh 1` to `4`; 5ca2309, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-6.md`, `runs/pnr-5.md`, `runs/pnr-4.md` |
-| SDRAM clock, whole image routed | 125 MHz | run 4 open seeds 1, 2, 4: 156.23, 144.86, 165.67 MHz; run 5 shard-region seeds 1 and 3: 152.00, 139.49 MHz; run 9 open seeds 1 and 4: 145.16, 134.32 MHz | met | 5ca2309, 287fd77 and 226fd02; `runs/pnr-4.md`, `runs/pnr-5.md`, `runs/pnr-9.md` |
-| link clocks, whole image routed | 150 MHz | lowest of the four per seed: run 4 209.64, 206.40, 183.55 MHz; run 5 seeds 1 and 3 197.55, 194.36 MHz; run 9 open seed 4 168.86 MHz, open seed 1 98.00 MHz (link 0 rx, FAIL) | met on 6 of 7 routed seeds | 5ca2309, 287fd77 and 226fd02; `runs/pnr-4.md`, `runs/pnr-5.md`, `runs/pnr-9.md` |
-| management clock, whole image routed | 25 MHz | run 4 84.61, 91.47, 84.84 MHz; run 5 seeds 1 and 3 93.50, 89.65 MHz; run 9 open seeds 1 and 4 84.70, 92.34 MHz | met | 5ca2309, 287fd77 and 226fd02; `runs/pnr-4.md`, `runs/pnr-5.md`, `runs/pnr-9.md` |
-| hold, whole image routed | no violation | 0 violations on the seven routed seeds (run 4 seeds 1, 2, 4, run 5 seeds 1 and 3, run 9 open seeds 1 and 4) | met | 5ca2309, 287fd77 and 226fd02; `runs/pnr-4.md`, `runs/pnr-5.md`, `runs/pnr-9.md` |
-| clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on each routed seed, 0 failures | met | 5ca2309, 287fd77 and 226fd02, `scripts/check_crossings.py`; `runs/pnr-4.md`, `runs/pnr-5.md`, `runs/pnr-9.md` |
-| utilization, whole image | fits | TRELLIS_COMB 76,316 of 83,640 (91%), TRELLIS_FF 45,037, DP16KD 165 of 208, 270 of 365 I/O | fits | 226fd02, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-9.md` |
-| cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,371 cached lookups, mean 2.022 us, 99th percentile 3.474 us, maximum 10.459 us, 52 over 4 us; steady state (5,209 to 19,209 us) 10,101, mean 2.012 us, 99th percentile 3.371 us, maximum 9.103 us, 21 over 4 us; model check passes | open | b2ed561, `tb/top/run.sh load`; `runs/removal-latency.md` (0e54126: 64 over 4 us) |
-| operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load; 13,998 of 14,000 requests in the window answered by its end | met | b2ed561, `tb/top/run.sh load` |
+| hub alone | 125 MHz | 139.82 and 136.54 MHz on seeds 1 and 2, 9,927 LUT4, with FREED taken as a ten-word stream (134.63 and 136.44 MHz, 10,644 LUT4 at fee3334) | met | 8c2b9d4, hub RTL unchanged since, `scripts/ooc.sh hub 1 2`; `runs/area-1.md` |
+| shard alone | 125 MHz | 127.76 and 130.28 MHz on seeds 1 and 2, 10,084 LUT4, with the lookup hand-on, the RAM searches of the area round, the access copy and the registered port-A select (114.74 and 113.15 MHz with the access copy alone; 127.29 and 127.00 MHz at bab2e69) | met | 2c68694, shard RTL unchanged since, `scripts/ooc.sh shard 1 2`; `runs/shard-timing-4.md` |
+| core clock, whole image routed | 93.75 MHz | run 10 (netlist of 8ad3448, no regions): committed seed 2 97.16 MHz, seeds 3 and 4 100.11 and 93.85 MHz, every other clock met, hold met, 16 crossing pairs with 0 failures, bitstreams packed; seed 1 had not finished when this was written; worst paths: the wait table's replay choice across a split shard 0 (seed 2, 10.29 ns) and the core reset net to a shard (seeds 3 and 4, 9.99 and 10.65 ns). Before: run 9 (226fd02) open seeds 1 and 4 at 90.56 and 91.68 MHz; the shard regions never finished routing above 90% fill (runs 6 to 9) | met on the committed seed and two others | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md`; `runs/pnr-9.md` to `runs/pnr-4.md` for the earlier runs |
+| SDRAM clock, whole image routed | 125 MHz | run 10 seeds 2, 3, 4: 167.90, 149.08, 159.26 MHz; run 9 open seeds 1 and 4: 145.16, 134.32 MHz | met | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md`; `runs/pnr-9.md` |
+| link clocks, whole image routed | 150 MHz | lowest of the four per seed: run 10 seeds 2, 3, 4: 172.59, 173.64, 163.00 MHz; run 9 open seed 4 168.86 MHz, open seed 1 98.00 MHz (link 0 rx, FAIL) | met on run 10 | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md`; `runs/pnr-9.md` |
+| management clock, whole image routed | 25 MHz | run 10 seeds 2, 3, 4: 91.39, 91.76, 90.46 MHz | met | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md` |
+| hold, whole image routed | no violation | 0 violations on run 10 seeds 2, 3 and 4, and on the seven routed seeds of runs 4, 5 and 9 | met | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md` |
+| clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on each of run 10 seeds 2, 3 and 4, 0 failures | met | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md`, `scripts/check_crossings.py` |
+| utilization, whole image | fits | TRELLIS_COMB 74,199 of 83,640 (88%), TRELLIS_FF 43,757, DP16KD 165 of 208, 270 of 365 I/O | fits | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-10.md` |
+| cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,395 cached lookups, mean 1.877 us, 99th percentile 3.010 us, maximum 9.710 us, 16 over 4 us; steady state (5,209 to 19,209 us) 10,104, mean 1.867 us, 99th percentile 2.941 us, maximum 9.710 us, 4 over 4 us; model check passes | open | 703f201, `tb/top/run.sh load`; `runs/lookup-replay.md`, `runs/reply-path.md` (b2ed561: 52 over 4 us, maximum 10.459 us) |
+| operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load; 14,000 of 14,000 requests in the window answered | met | 703f201, `tb/top/run.sh load` |
 | saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,376,365 per second (237.6% above 1,000,000) and the record check passes; every step has cached lookups over 4 us (9 at 1,000,000, 1 at 1,200,480 per second; known issue 2) | rate met | RTL of bab2e69 at 517e74a, `tb/top/run.sh saturation`; `runs/removal-latency.md` (3,362,368 per second at a8a9065) |
 | power cuts | every cut checked, durable invariant holds | 200 of 200 pass (20 of each kind), each checked by the record checker with the durable invariant | met | 83736e6, `PARALLEL=4 CUTS=200 tb/top/run.sh cuts`; `runs/top-power-cuts.md` |
 | memory errors under load | corrected and counted, uncorrectable logged; FAILED and refill rules | 3 single-bit and 3 double-bit errors in a live entry, a header and a snapshot slot: every single-bit error corrected and counted and none logged, every double-bit error counted and logged, the snapshot-slot re-sends left, record check and durable invariant pass | met | 8e733aa, `tb/top/run.sh memory_errors` |
@@ -108,38 +108,50 @@ stand as written; where a figure misses one, it is in the known issues.
 
 ### Resources per unit
 
-From `python3 scripts/resources.py build/synth/nd_top.json` on the synthesized whole design of 0e54126 (the CI
-run's synthesis). LUT total is LUT4 plus six per distributed RAM (TRELLIS_DPR16X4) plus two per carry cell
-(CCU2C). The requirement's figures are estimates, not bars.
+From `python3 scripts/resources.py build/synth/nd_top.json` on the synthesized whole design of 8ad3448 (`make
+synth`, the netlist of run 10; the RTL is unchanged to 6813b64). LUT total is LUT4 plus six per distributed RAM
+(TRELLIS_DPR16X4) plus two per carry cell (CCU2C). The requirement's figures are estimates, not bars.
 
 | unit | count | LUT4 | RAM LUTs | CCU2C | FF | EBR | LUT total | estimate | ratio | EBR estimate |
 |---|---|---|---|---|---|---|---|---|---|---|
-| host link | 2 | 3625 | 432 | 538 | 3232 | 8 | 5133 | 4800 | 1.07 | 12 |
-| SDRAM controller | 4 | 3119 | 1512 | 292 | 3932 | 0 | 5215 | 6000 | 0.87 | 0 |
-| dispatcher and response merger | 1 | 4754 | 48 | 257 | 6813 | 4 | 5316 | 2200 | 2.42 | 4 |
-| shard engine | 4 | 41603 | 3480 | 1084 | 24196 | 88 | 47251 | 20800 | 2.27 | 80 |
+| host link | 2 | 3656 | 432 | 556 | 3234 | 8 | 5200 | 4800 | 1.08 | 12 |
+| SDRAM controller | 4 | 3117 | 1512 | 292 | 3932 | 0 | 5213 | 6000 | 0.87 | 0 |
+| dispatcher and response merger | 1 | 4016 | 48 | 254 | 5743 | 4 | 4572 | 2200 | 2.08 | 4 |
+| shard engine | 4 | 39906 | 3672 | 1056 | 24184 | 88 | 45690 | 20800 | 2.20 | 80 |
 | count-delta table | 4 | 1244 | 0 | 20 | 1600 | 32 | 1284 | 10400 | 0.12 | 32 |
-| ordering queues | 2 | 3348 | 1056 | 278 | 2506 | 24 | 4960 | 3600 | 1.38 | 12 |
-| fill and flush scheduler | 1 | 2675 | 216 | 82 | 1686 | 7 | 3055 | 2400 | 1.27 | 4 |
+| ordering queues | 2 | 3388 | 1056 | 278 | 2510 | 24 | 5000 | 3600 | 1.39 | 12 |
+| fill and flush scheduler | 1 | 2681 | 216 | 82 | 1690 | 7 | 3061 | 2400 | 1.28 | 4 |
 | registers | 1 | 1167 | 66 | 360 | 1246 | 2 | 1953 | 1600 | 1.22 | 2 |
 | clocks, resets, top level | - | 12 | 0 | 0 | 18 | 0 | 12 | - | - | - |
-| total | | 61547 | 6810 | 2911 | 45229 | 165 | 74179 | 51800 | 1.43 | 146 |
+| total | | 59187 | 7002 | 2898 | 44157 | 165 | 71985 | 51800 | 1.39 | 146 |
 
-The ordering queues grew by 741 LUTs over 287fd77 with the queue of new parked rows (32 distributed RAMs a host).
-The shard is about 2.3 times its estimate. Its timing round (runs/shard-timing.md) cut 1,185 LUT4 per shard: the
-four port slices are single-entry, since the engine takes or gives at most one transfer every two cycles on each,
-and the merge records and the FREED records' fingerprint bits moved into distributed RAM. What remains is mostly
-the engine's registered decisions and in-flight records, two 256-bit fingerprint registers, and the 32-entry
-waiting-request table, which compares all its keys at once (1,954 LUT4 per shard, about 540 of them the slot-event
-compare and 490 the page-chain compare). The count-delta table's merge logic sits in the shard body, so the two
-rows should be read together (about 1.5 times the sum of their estimates). The dispatcher carries fingerprints as
-256-bit buses to four shards and holds them in flops on both sides.
+Against 0e54126 (61,547 LUT4, 74,179 LUT total) the design is 2,360 LUT4 smaller. The area round
+(`runs/area-1.md`) moved the re-send and FLUSH_ACK searches of the shard into one in-flight entry a cycle from its
+RAMs, in place of sixteen compares each, and FREED now leaves the shard as ten words that the hub's writer takes as
+they pass its word bus, so the dispatcher no longer holds 320 wires of it again (4,754 to 4,016 LUT4 and 6,813 to
+5,743 flops). The shard is still about 2.2 times its estimate. What remains is mostly the engine's registered
+decisions and in-flight records, two 256-bit fingerprint registers, and the 32-entry waiting-request table, which
+compares all its keys at once. `scripts/lut_sources.py` charges each LUT to the registers it feeds. The count-delta
+table's merge logic sits in the shard body, so the two rows should be read together (about 1.5 times the sum of
+their estimates). The dispatcher carries fingerprints as 256-bit buses to four shards and holds them in flops on
+both sides.
 
 ## Known issues
 
 Missed targets, failing or unbuilt checks, and weaknesses found by tests, models or reading. Each has its reason.
 
-1. **Core clock not met.** Run 4 (5ca2309, `runs/pnr-4.md`) routed three seeds placed without the floorplan regions: 91.18, 98.48 and 92.50 MHz. Seed 2 meets every clock with no hold violation, but only one seed closes, and with all seven regions neither placer finished (95 and 78 minutes, stopped). The worst core paths there were inside the shards, with 8 to 9 ns of routing because an unconstrained shard spread over 30 rows. `make seeds` now constrains only the four shards, and run 5 (287fd77, `runs/pnr-5.md`) placed all four seeds that way. The committed seed 1 and seed 3 routed at 88.50 and 87.85 MHz with their worst paths in the free hub, which spread over about 30 rows (`session_open` through the port and fill logic into `fill.stored`, 8.9 to 9.0 ns of routing). Seeds 2 and 4 had not finished routing after about 5 hours (3,936 and 18,103 arcs left) and end with this session. Run 6 (718778a, `runs/pnr-6.md`) placed the merged RTL of the last round on four seeds with core estimates of 75 to 81 MHz after placement, 5 to 16 MHz above run 5, but no seed finished routing in 4.9 hours (seed 2 held at about 5,700 arcs for 40 minutes). Runs 7 and 8 placed the later netlists with the hub timing round (fdd7eb4) and the fourth shard round and removal rework (b2ed561) and were stopped while routing. Run 9 (226fd02, the current RTL, `runs/pnr-9.md`) placed it without regions: open seeds 1 and 4 routed at 90.56 and 91.68 MHz with hold met, and seed 1 also missed link 0's receive clock at 98.00 MHz; the other seeds were stopped unfinished. Seed 4's worst path runs from the shard's access queue through the fetch select into port A of the page buffer, 10.91 ns against 10.67 ns. Router2 on the same placement did not converge (overuse rising again after the ninth iteration, stopped after 50 minutes).
+1. **Core clock: closed with little margin, floorplan not used.** Run 10 (8ad3448, `runs/pnr-10.md`) meets every
+   clock on the committed seed 2 and on seeds 3 and 4, placed without regions, but seed 4 has 0.01 ns of slack on
+   the core clock and the whole image has not been placed from a clean checkout by `make seeds` in one command
+   (the four seeds were started by hand with the same commands). Seed 1 had not finished when this was written.
+   The worst paths are a shard placed in two parts (its wait table's replay choice crosses 56 rows, 3.30 ns) and
+   the unregistered core reset fanning out to every shard (4.3 to 4.8 ns of routing); a reset flop per shard and a
+   registered replay choice are the next fixes. The shard regions of `doc/floorplan.rst` keep each shard beside its
+   channel's pins, but with them no seed finished routing once the design passed 90% of the LUTs (runs 6 to 9), so
+   the image is placed without them. Earlier runs: 91.18, 98.48 and 92.50 MHz without regions (run 4), 88.50 and
+   87.85 MHz with the shard regions (run 5), and 90.56 and 91.68 MHz without regions on 226fd02 (run 9, its worst
+   path from the access queue into page-buffer port A, since registered). Router2 did not converge on run 9's
+   placement.
 2. **Cached-lookup latency not met.** In the 20 ms reference load on the merged RTL (b2ed561, `tb/top/run.sh load`), 52 of 14,371 cached lookups took longer than 4 us: mean 2.022 us, 99th percentile 3.474 us, maximum 10.459 us; in the steady state 21 of 10,101, maximum 9.103 us (64 of 14,294 at 0e54126). The short load test `load_short` stays among the misses. The slowest lookups wait in the shard, not in the hub
    (`runs/top-load-3.md`, `runs/removal-latency.md`): a lookup that arrives while its page is merged after a
    FLUSH_ACK waits until the merge ends. A merge that takes an entry's count to zero now writes only its changed
@@ -160,8 +172,8 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    per second, so it would take about 5.7 to 6.1 hours, still longer than a working session (`runs/sim-speed.md`).
    Most of the time is the simulator's event scheduling of the bit-level link, SDRAM and clock models; a word-level
    link model would change what the design sees. The earlier attempt stopped at 16% (69d2f5e, `runs/top-full-1.md`).
-4. **LUTs above the estimate.** At 0e54126 the whole design synthesizes to 74,179 LUT equivalents (61,547 LUT4)
-   against 51,800 estimated; the shard is about 2.3 times its estimate (see the resource table).
+4. **LUTs above the estimate.** At 8ad3448 the whole design synthesizes to 71,985 LUT equivalents (59,187 LUT4)
+   against 51,800 estimated; the shard is about 2.2 times its estimate (see the resource table).
 5. **Ordering weaknesses.** The record checker now judges FREED by the removal rule of the specification (bed8557, 84470d6), but its 100 us bound on how late an insert may still cancel a FREED is the checker's own; the specification gives no figure, and nothing shows the shard always reads a FREED out within it. Host tokens are 16 bits, and a last token 32,768 or more tokens old looks new,
    which can lose a +1 (the specification's known limits). A FREED is cancelled by a re-insert that matches 48
    fingerprint bits. After a refill whose snapshot slot and live page were both unreadable, a refill given up after
@@ -179,7 +191,7 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    specification's bound for the k-th copy of a lost port is 10 us + 3 us x (k - 1), derived in its "Surviving
    port" section from the port's 1.97 us of line time per FLUSH: the earlier 10 us for every copy could hold for
    one outstanding flush only (`runs/port-loss.md`).
-7. **Shard.** Alone it reaches 127.29 and 127.00 MHz on the merged RTL (bab2e69) against 125 MHz, with 0.2 to 0.3 ns of margin, and seeds move by up to 8 MHz between runs that do not touch the worst path (`runs/shard-timing-4.md`). Two inputs of the registered rebuild skip (a refill starting, or an acknowledgement matching, in the cycle before it is read) are reached by no run, and the OR-joined re-send index and buffer address rest on rules that only simulation assertions check. Which random seed meets the planted look-ahead fault moves with the shard's timing: seed 11 stopped catching it after the removal rework, so it runs at seed 2. A word corrected by SEC-DED in a live page is no longer rewritten by a removal merge. The request registers are loaded in every idle cycle on the reading that nothing uses them while the sequencer is idle, which no assertion checks, and the acknowledgement's version-write race is reached only by the directed `+ackcopy=1` unit run. Removal is put off while all eight FREED records
+7. **Shard.** Alone it reaches 127.76 and 130.28 MHz (2c68694) against 125 MHz, with 0.17 to 0.32 ns of margin, and seeds move by up to 8 MHz between runs that do not touch the worst path (`runs/shard-timing-4.md`). Two inputs of the registered rebuild skip (a refill starting, or an acknowledgement matching, in the cycle before it is read) are reached by no run, and the OR-joined re-send index and buffer address rest on rules that only simulation assertions check. Which random seed meets a planted fault moves with the shard's timing. The look-ahead fault is caught at 10 of 15 seeds with the hand-on, and seed 11 of the planted-fault runs stopped reaching an underflow, which let every fault pass on a coverage failure until each argument set got a baseline run (703f201). The planted faults now run at seed 14. A word corrected by SEC-DED in a live page is no longer rewritten by a removal merge. The request registers are loaded in every idle cycle on the reading that nothing uses them while the sequencer is idle, which no assertion checks, and the acknowledgement's version-write race is reached only by the directed `+ackcopy=1` unit run. Removal is put off while all eight FREED records
    are in use. The hold that gives a woken request its page before the background blocks every background claim,
    not only those of its page, and a snapshot waiting to claim a busy page holds up all other background work,
    a re-send included. In the pipeline case merge_sweep_bypass the -1 holds the page until its SDRAM write is
