@@ -152,17 +152,17 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    87.85 MHz with the shard regions (run 5), and 90.56 and 91.68 MHz without regions on 226fd02 (run 9, its worst
    path from the access queue into page-buffer port A, since registered). Router2 did not converge on run 9's
    placement.
-2. **Cached-lookup latency not met.** In the 20 ms reference load on the merged RTL (b2ed561, `tb/top/run.sh load`), 52 of 14,371 cached lookups took longer than 4 us: mean 2.022 us, 99th percentile 3.474 us, maximum 10.459 us; in the steady state 21 of 10,101, maximum 9.103 us (64 of 14,294 at 0e54126). The short load test `load_short` stays among the misses. The slowest lookups wait in the shard, not in the hub
-   (`runs/top-load-3.md`, `runs/removal-latency.md`): a lookup that arrives while its page is merged after a
-   FLUSH_ACK waits until the merge ends. A merge that takes an entry's count to zero now writes only its changed
-   live words and lets lookups share its chained snapshot, but it still reads the whole page first (2 to 3 us),
-   and a lookup that parked during the merge waits to the end of the chain. Waking those lookups at the chain's
-   start was tried and dropped, since it delayed a surviving-port flush copy past its bound in the `ci` test. Start-up requests to one hot page are replayed one at a time, about 1.1 us each, and a
-   reply can wait about 1.1 us behind a bulk frame because the link layer takes a whole frame before the next
-   message (the latency budget assumes 0.55 us). Nothing in the hub's receive side holds a lookup back at this
-   load. Queuing a request on its first word cut the hub's dispatch from 23 to 16 cycles and the mean by 0.03 to
-   0.10 us, but it moved the timing of two CI tests into the FREED window of item 5 and was taken out again
-   (be7a5d3).
+2. **Cached-lookup latency not met.** In the 20 ms reference load (703f201, `tb/top/run.sh load`) 16 of 14,395
+   cached lookups took longer than 4 us: mean 1.877 us, 99th percentile 3.010 us, maximum 9.710 us; in the steady
+   state 4 of 10,104 (52 of 14,371 at b2ed561). The lookup hand-on (`runs/lookup-replay.md`) and the link's grant
+   and push rules (`runs/reply-path.md`, a reply now waits at most for the bulk frame granted before it, 0.76 us
+   in the budget) made most of that gain. Of the 16, five are start-up requests behind a hot page's fill check,
+   eight arrived while their page was merged (six of them behind a removal merge up to its chained snapshot), one
+   shared a wait chain with another bucket's miss (the 9.710 us maximum), and two waited outside any page (the
+   shard's input register, the dispatch and the link). A change that lets a LOOKUP read its page while a merge of
+   it is still reading brought the count to 12 (maximum 6.815 us, steady state 3 of 10,075) but took the shard
+   alone to 124.08 and 123.95 MHz, below its 125 MHz, and its full planted-fault run was not finished, so it is
+   not in this RTL. `load_short` stays among the misses (11 of 2,861 over 4 us at 703f201).
 3. **Rates shown only in shorter runs.** The reference rate of 1,000,000 operations per second is met in the 20 ms load, and saturation reaches 3,376,365 per second on the merged RTL. The full-length run (every directory filled, dirty evictions in
    steady state) was not run on this design. It needs 0.98 s of simulated time. The -O2 build and event controls in
    place of `wait()` (478a77c) raised the testbench from about 25 to 38 to 40 us of simulated time per second with
@@ -183,14 +183,18 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    acknowledgement of the old version merges in the RTL and is stale in the model. Power-cut seed 499, which
    under-counted before the -1 took its LANDED's place, passes now (f31521c); whether it still reaches the same
    overtaking was not checked.
-6. **Port-loss tests** (`tb/top/run.sh misses`, out of the CI set). Every flush copy now reaches the surviving
-   port within its bound at seed 1, and the record checks pass, but one or two of the surviving host's cached
-   lookups take longer than 4 us (longest 9.6 us), for the shard causes of item 2. At seeds 2 and 3 3 to 24 of 24 to
-   32 lookups are over 4 us, up to 20.2 us, and at seed 3 of `port_loss_framing1` the second copy came about 16 us
-   after the loss against its 13 us bound, its shard waiting to claim a busy page for a snapshot. The
-   specification's bound for the k-th copy of a lost port is 10 us + 3 us x (k - 1), derived in its "Surviving
-   port" section from the port's 1.97 us of line time per FLUSH: the earlier 10 us for every copy could hold for
-   one outstanding flush only (`runs/port-loss.md`).
+6. **Port-loss tests** (`tb/top/run.sh misses`, out of the CI set). At seed 1 on 703f201 `port_loss_clock1` leaves
+   the second of its two outstanding flushes uncopied: the shard's re-send waits behind the fill data of three
+   fills (one chunk every 0.49 us, 1.1 us to write each), since the background takes a re-send only when nothing
+   else waits, and the original is acknowledged on the returned port 17 us after the loss, before the re-send
+   has started. The same test passed on
+   68d90c6 only because other pages were in flight, and the shard rounds alone were late on two copies (10.717 and
+   13.064 us against 10 and 13). A fix that puts a found re-send ahead of other background work, one operation at
+   a time, passes this test and the CI set, but at seed 3 two port-loss tests still never send a second copy, and
+   its shard timing and planted faults were not finished, so it is not in this RTL. The other three port-loss
+   tests fail only on the surviving host's cached lookups (1, 1 and 4 over 4 us, longest 6.140 us), every copy in
+   bound. The specification's bound for the k-th copy of a lost port is 10 us + 3 us x (k - 1), derived in its
+   "Surviving port" section from the port's 1.97 us of line time per FLUSH (`runs/port-loss.md`).
 7. **Shard.** Alone it reaches 127.76 and 130.28 MHz (2c68694) against 125 MHz, with 0.17 to 0.32 ns of margin, and seeds move by up to 8 MHz between runs that do not touch the worst path (`runs/shard-timing-4.md`). Two inputs of the registered rebuild skip (a refill starting, or an acknowledgement matching, in the cycle before it is read) are reached by no run, and the OR-joined re-send index and buffer address rest on rules that only simulation assertions check. Which random seed meets a planted fault moves with the shard's timing. The look-ahead fault is caught at 10 of 15 seeds with the hand-on, and seed 11 of the planted-fault runs stopped reaching an underflow, which let every fault pass on a coverage failure until each argument set got a baseline run (703f201). The planted faults now run at seed 14. A word corrected by SEC-DED in a live page is no longer rewritten by a removal merge. The request registers are loaded in every idle cycle on the reading that nothing uses them while the sequencer is idle, which no assertion checks, and the acknowledgement's version-write race is reached only by the directed `+ackcopy=1` unit run. Removal is put off while all eight FREED records
    are in use. The hold that gives a woken request its page before the background blocks every background claim,
    not only those of its page, and a snapshot waiting to claim a busy page holds up all other background work,
