@@ -73,7 +73,7 @@ stand as written; where a figure misses one, it is in the known issues.
 
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
-| CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass in about 18 minutes on a clean clone of 47d4537 with an empty HOME, beside two place-and-route runs (load average up to 44); at 345c9f4 14 of 14 in 20 min 44 s with no other runs; at 6dd7ac0, beside six place-and-route runs, 13 of 14 in 32 min 25 s, the hub's Icarus half past its then 900 s limit | met | 47d4537 and 345c9f4, `.ci/run` |
+| CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass in 25 minutes on a clean clone of 119803e with an empty HOME, beside one place-and-route run; the longest step is the shard unit run with its 48 planted faults and their 9 baselines (1,501 s); at 47d4537 14 of 14 in about 18 minutes | checks met, time 5 minutes over (known issue 15) | 119803e and 47d4537, `.ci/run` |
 | planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well: shard 48, each argument set first run without a fault and required to pass, a coverage check alone not counted (703f201); shard review cases 8 (9e5d7b5, `review.sh planted`); hub 13 (8c2b9d4); link 14 (63a1eb6); register slice 2 | met | 0e54126, `.ci/run`; the unit runs at the commits named |
 | top-level CI set against the reference model | every test passes | 21 of 21 pass (`ci`, the six review-finding tests, the short port, reset, register and ERROR tests) | met | 703f201, `JOBS=3 tb/top/run.sh ci` |
 | top-level short tests kept out of CI | pass | 0 of 5 pass on 703f201: `port_loss_clock1` leaves the second of two flushes outstanding on the lost port uncopied (it passes on 68d90c6, known issue 6); `port_loss_framing1`, `port_loss_clock0` and `port_loss_framing0` have 1, 1 and 4 of the surviving host's cached lookups over 4 us (5.636, 4.745 and 6.140 us); `load_short` has 11 of 2,861 over 4 us, maximum 6.815 us (known issue 2) | open | 703f201, `JOBS=3 tb/top/run.sh misses`; 68d90c6, `OPS=150 tb/top/run.sh port_loss_clock1` |
@@ -239,4 +239,6 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
     900 s limit and the shard planted-fault copy past its 1,500 s limit, and the run took 56 minutes. That copy now
     skips the shard run's own planted faults and stops at its first failing run, and the hub's Icarus half runs
     beside the rest of the hub run with an 1,800 s limit. The CI figure in the status table is from a run with no
-    place-and-route beside it (load average 10 to 21).
+    place-and-route beside it (load average 10 to 21). Since the shard's planted faults each run a baseline first
+    and build at most 16 at a time, CI takes about 25 minutes (119803e), 5 more than its target: all 48 faults built
+    at once, beside two other runs, filled the machine's 48 GB of memory and stalled it.
