@@ -88,7 +88,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
 | hub alone | 125 MHz | 139.82 and 136.54 MHz on seeds 1 and 2, 9,927 LUT4, with FREED taken as a ten-word stream (134.63 and 136.44 MHz, 10,644 LUT4 at fee3334) | met | 8c2b9d4, hub RTL unchanged since, `scripts/ooc.sh hub 1 2`; `runs/area-1.md` |
 | shard alone | 125 MHz | 127.76 and 130.28 MHz on seeds 1 and 2, 10,084 LUT4, with the lookup hand-on, the RAM searches of the area round, the access copy and the registered port-A select (114.74 and 113.15 MHz with the access copy alone; 127.29 and 127.00 MHz at bab2e69) | met | 2c68694, shard RTL unchanged since, `scripts/ooc.sh shard 1 2`; `runs/shard-timing-4.md` |
-| core clock, whole image routed | 93.75 MHz | run 10 (netlist of 8ad3448, no regions): committed seed 2 97.16 MHz, seeds 3 and 4 100.11 and 93.85 MHz, every other clock met, hold met, 16 crossing pairs with 0 failures, bitstreams packed; seed 1 had not finished when this was written; worst paths: the wait table's replay choice across a split shard 0 (seed 2, 10.29 ns) and the core reset net to a shard (seeds 3 and 4, 9.99 and 10.65 ns). Before: run 9 (226fd02) open seeds 1 and 4 at 90.56 and 91.68 MHz; the shard regions never finished routing above 90% fill (runs 6 to 9) | met on the committed seed and two others | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md`; `runs/pnr-9.md` to `runs/pnr-4.md` for the earlier runs |
+| core clock, whole image routed | 93.75 MHz | run 10 (netlist of 8ad3448, no regions): committed seed 2 97.16 MHz, seeds 3 and 4 100.11 and 93.85 MHz, every other clock met, hold met, 16 crossing pairs with 0 failures, bitstreams packed; seed 1 stopped unfinished (42,442 arcs left after 4 h 50 min); worst paths: the wait table's replay choice across a split shard 0 (seed 2, 10.29 ns) and the core reset net to a shard (seeds 3 and 4, 9.99 and 10.65 ns). Before: run 9 (226fd02) open seeds 1 and 4 at 90.56 and 91.68 MHz; the shard regions never finished routing above 90% fill (runs 6 to 9) | met on the committed seed and two others | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md`; `runs/pnr-9.md` to `runs/pnr-4.md` for the earlier runs |
 | SDRAM clock, whole image routed | 125 MHz | run 10 seeds 2, 3, 4: 167.90, 149.08, 159.26 MHz; run 9 open seeds 1 and 4: 145.16, 134.32 MHz | met | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md`; `runs/pnr-9.md` |
 | link clocks, whole image routed | 150 MHz | lowest of the four per seed: run 10 seeds 2, 3, 4: 172.59, 173.64, 163.00 MHz; run 9 open seed 4 168.86 MHz, open seed 1 98.00 MHz (link 0 rx, FAIL) | met on run 10 | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md`; `runs/pnr-9.md` |
 | management clock, whole image routed | 25 MHz | run 10 seeds 2, 3, 4: 91.39, 91.76, 90.46 MHz | met | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md` |
@@ -143,7 +143,7 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
 1. **Core clock: closed with little margin, floorplan not used.** Run 10 (8ad3448, `runs/pnr-10.md`) meets every
    clock on the committed seed 2 and on seeds 3 and 4, placed without regions, but seed 4 has 0.01 ns of slack on
    the core clock and the whole image has not been placed from a clean checkout by `make seeds` in one command
-   (the four seeds were started by hand with the same commands). Seed 1 had not finished when this was written.
+   (the four seeds were started by hand with the same commands). Seed 1 was stopped unfinished with 42,442 arcs left after 4 h 50 min.
    The worst paths are a shard placed in two parts (its wait table's replay choice crosses 56 rows, 3.30 ns) and
    the unregistered core reset fanning out to every shard (4.3 to 4.8 ns of routing); a reset flop per shard and a
    registered replay choice are the next fixes. The shard regions of `doc/floorplan.rst` keep each shard beside its

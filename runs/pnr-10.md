@@ -18,13 +18,14 @@ machine shared with unit and top-level simulations and a CI run (load average 10
 | bitstream | packs | packed | packed | packed |
 
 Seeds 2 and 3 ended 1 h 42 min and 1 h 41 min after their start, seed 4 after 2 h 12 min. Seed 1 was still routing
-at the time of this record (see below). The core estimates after placement were 66.13 to 73.35 MHz, as low as in
+after 4 h 50 min with 42,442 arcs left and ends unfinished with this record, as open seed 1 of run 9 took 5 to 5.5
+hours. The core estimates after placement were 66.13 to 73.35 MHz, as low as in
 run 9, and the router made up the rest.
 
 | core clock | run 9 (226fd02) | run 10 (8ad3448) |
 |---|---|---|
 | TRELLIS_COMB | 76,316 (91%) | 74,199 (88%) |
-| open seed 1 | 90.56 | see below |
+| open seed 1 | 90.56 | not finished, 42,442 arcs left at 4 h 50 min |
 | open seed 2 | stopped, 30,868 arcs left | 97.16 |
 | open seed 3 | stopped, 67,111 arcs left | 100.11 |
 | open seed 4 | 91.68 | 93.85 |
@@ -64,4 +65,4 @@ seed has finished routing since the design passed 90% of the LUTs (runs 6 to 9),
 ## Not checked
 
 Seed 4 closes the core clock with 0.01 ns of slack, so it says little about margin. The bitstreams were packed but
-never loaded into a device. The record of seed 1 is added when it ends.
+never loaded into a device. Seed 1 did not finish.
