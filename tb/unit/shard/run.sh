@@ -220,7 +220,8 @@ fi
 
 # PLANTED FAULTS
 # Each fault builds and runs in its own folder, at most PLANTED_JOBS side by side, and leaves its verdict in a file.
-# Every build takes about 0.8 GB, and 48 at once beside other runs filled the 48 GB of memory. Each argument set also runs without a fault, and a fault counts only where its set passed.
+# Every build takes about 0.8 GB, and 48 at once beside other runs filled the 48 GB of memory. Each argument set
+# also runs without a fault, and a fault counts only where its set passed.
 baselines=("" "+ackcopy=1" "+handon=1" "+handon=2" "+parked=1" "+rbdskip=1" "+reinsert=1" "+removal=1" "+removal=2")
 for args in "${baselines[@]}"; do
   run_baseline $args &

@@ -158,12 +158,13 @@ The planted-fault run at seed 11 reaches no underflow on the hand-on RTL (`under
 its coverage check alone failed the run, so any fault counted as caught. Seeds 12 to 16 all reach it (2 to 9
 underflows). The unit run now:
 
-- runs each argument set of the planted faults on the RTL as it stands first, and a fault whose set did not pass
-  there fails with "no passing baseline";
+- runs each argument set of the planted faults on the RTL as it stands, beside the faults, and a fault whose set
+  did not pass there fails with "no passing baseline";
 - counts a fault as caught only by a failed check that is not a coverage check (these now print `coverage:`), an
   RTL assertion, or a stalled or timed-out run;
 - uses seed 14, at which every one of the nine argument sets passes;
-- runs at most 12 faults side by side (`PLANTED_JOBS`).
+- runs at most 16 faults side by side (`PLANTED_JOBS`), since 48 builds at once beside other runs filled the
+  machine's 48 GB of memory.
 
 Under the new rule two faults were not caught at first. `refill_unbounded` ended in `RESULT FAIL stalled`, which
 now counts. `ahead_ignores_request_claim` passed at seed 2 with the parked phase. With the hand-on, seeds 1, 3 to 6,
@@ -175,6 +176,10 @@ now counts. `ahead_ignores_request_claim` passed at seed 2 with the parked phase
 | `PLANTED_SEED=+seed=11 tb/unit/shard/run.sh` | 46 passed, 36 failed: baselines `""` and `+rbdskip=1` fail on "coverage: decrement cases", and 34 faults report no passing baseline |
 | `tb/unit/shard/review.sh` | 18 passed, 0 failed |
 | `tb/unit/shard_cases/run.sh` | 9 passed, 0 failed |
+
+With the baselines beside the faults and their verdicts read at the end, the CI run of 119803e gave 82 passed,
+0 failed, and `PLANTED_SEED=+seed=11 tb/unit/shard/run.sh` on eb605a9 again gave 46 passed, 36 failed (the same
+two baselines, 34 faults without a passing baseline).
 
 Three faults of `tb/unit/shard/review.sh planted` (`review3_merge_lookup`, `review3_snapshot_insert`,
 `review3_merge_after_decrement`) had not been planted since the removal rework of ab20d93, whose sharing test
