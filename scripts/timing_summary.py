@@ -55,6 +55,10 @@ def main():
             continue
         util = ", ".join(f"{k} {u}/{a}" for k, (u, a) in sorted(run["util"].items()))
         print(f"nextpnr exit {run['exit']}, routed {run['routed']}, hold violations {run['hold']}")
+        if run["exit"] == "124":
+            print("stopped at the time limit (PNR_LIMIT)")
+        if not run["routed"]:
+            print("not routed: the clock figures below are the placer's estimates")
         print(f"utilization: {util}")
         print("| clock | achieved MHz | target MHz | result |")
         print("|---|---|---|---|")
