@@ -103,6 +103,14 @@ module nd_shard #(
   output logic [7:0]   event_pulse
 );
 
+  // RESET
+  // Each shard takes the core reset through a flop of its own, kept apart by synthesis, so the reset reaches the
+  // shard's logic from a flop placed among it and not from the central synchronizer. The shard enters and leaves
+  // reset one cycle after the hub and the channel, whose boundary slices hold ready low throughout their reset.
+  logic reset_local;
+
+  (* keep *) always_ff @(posedge clk) reset_local <= rst;
+
   // HUB SIDE SLICES
   logic         core_req_valid, core_req_ready;
   logic [2:0]   core_req_kind;
@@ -117,7 +125,7 @@ module nd_shard #(
   // request sequencer out of its idle state, a reply is handed over once per request, and a fill completion and
   // a re-send are each taken by a background operation of several cycles. Those slices lose no throughput.
   nd_skid #(.WIDTH(357), .SPARE(1'b0)) request_slice (
-    .clk, .rst,
+    .clk, .rst(reset_local),
     .in_valid(req_valid), .in_ready(req_ready),
     .in_data({req_kind, req_host, req_token, req_qidx, req_handle, req_fp, req_extent}),
     .out_valid(core_req_valid), .out_ready(core_req_ready),
@@ -138,7 +146,7 @@ module nd_shard #(
   logic [3:0]   core_rsp_entry;
 
   nd_skid #(.WIDTH(201), .SPARE(1'b0)) reply_slice (
-    .clk, .rst,
+    .clk, .rst(reset_local),
     .in_valid(core_rsp_valid), .in_ready(core_rsp_ready),
     .in_data({core_rsp_kind, core_rsp_host, core_rsp_token, core_rsp_qidx, core_rsp_handle, core_rsp_extent,
               core_rsp_count, core_rsp_stamp, core_rsp_inserted, core_rsp_code, core_rsp_epoch, core_rsp_slot,
@@ -152,7 +160,7 @@ module nd_shard #(
   logic [3:0]  core_lost_entry;
 
   nd_skid #(.WIDTH(18)) lost_slice (
-    .clk, .rst,
+    .clk, .rst(reset_local),
     .in_valid(core_lost_valid), .in_ready(core_lost_ready), .in_data({core_lost_slot, core_lost_entry}),
     .out_valid(lost_valid), .out_ready(lost_ready), .out_data({lost_slot, lost_entry}));
 
@@ -161,7 +169,7 @@ module nd_shard #(
   logic [13:0] core_fill_req_slot;
 
   nd_skid #(.WIDTH(44)) fill_request_slice (
-    .clk, .rst,
+    .clk, .rst(reset_local),
     .in_valid(core_fill_req_valid), .in_ready(core_fill_req_ready),
     .in_data({core_fill_req_bucket, core_fill_req_slot}),
     .out_valid(fill_req_valid), .out_ready(fill_req_ready), .out_data({fill_req_bucket, fill_req_slot}));
@@ -173,7 +181,7 @@ module nd_shard #(
   logic        core_fill_data_last;
 
   nd_skid #(.WIDTH(49)) fill_data_slice (
-    .clk, .rst,
+    .clk, .rst(reset_local),
     .in_valid(fill_data_valid), .in_ready(fill_data_ready),
     .in_data({fill_data_slot, fill_data_chunk, fill_data_word, fill_data_last}),
     .out_valid(core_fill_data_valid), .out_ready(core_fill_data_ready),
@@ -183,7 +191,7 @@ module nd_shard #(
   logic [13:0] core_fill_done_slot;
 
   nd_skid #(.WIDTH(14), .SPARE(1'b0)) fill_done_slice (
-    .clk, .rst,
+    .clk, .rst(reset_local),
     .in_valid(fill_done_valid), .in_ready(fill_done_ready), .in_data(fill_done_slot),
     .out_valid(core_fill_done_valid), .out_ready(core_fill_done_ready), .out_data(core_fill_done_slot));
 
@@ -193,7 +201,7 @@ module nd_shard #(
   logic [31:0] core_flush_version, core_flush_word;
 
   nd_skid #(.WIDTH(111)) flush_slice (
-    .clk, .rst,
+    .clk, .rst(reset_local),
     .in_valid(core_flush_valid), .in_ready(core_flush_ready),
     .in_data({core_flush_first, core_flush_last, core_flush_resend, core_flush_slot, core_flush_bucket,
               core_flush_version, core_flush_word}),
@@ -204,7 +212,7 @@ module nd_shard #(
   logic [13:0] core_resend_slot;
 
   nd_skid #(.WIDTH(14), .SPARE(1'b0)) resend_slice (
-    .clk, .rst,
+    .clk, .rst(reset_local),
     .in_valid(resend_valid), .in_ready(resend_ready), .in_data(resend_slot),
     .out_valid(core_resend_valid), .out_ready(core_resend_ready), .out_data(core_resend_slot));
 
@@ -215,11 +223,11 @@ module nd_shard #(
   logic        slice_flush;
 
   always_ff @(posedge clk) begin
-    if (rst) channel_up_q <= 1'b0;
+    if (reset_local) channel_up_q <= 1'b0;
     else     channel_up_q <= mem_channel_up;
   end
 
-  assign slice_flush = rst || !channel_up_q;
+  assign slice_flush = reset_local || !channel_up_q;
 
   logic        core_cmd_valid, core_cmd_ready, core_cmd_write;
   logic [21:0] core_cmd_addr;
@@ -246,7 +254,7 @@ module nd_shard #(
   logic [3:0]  rdata_id_q, done_id_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       rdata_valid_q <= 1'b0;
       done_valid_q  <= 1'b0;
     end else begin
@@ -263,7 +271,7 @@ module nd_shard #(
 
   // ENGINE
   nd_shard_core #(.SHARD(SHARD)) core (
-    .clk, .rst,
+    .clk, .rst(reset_local),
     .req_valid(core_req_valid), .req_ready(core_req_ready), .req_kind(core_req_kind), .req_host(core_req_host),
     .req_token(core_req_token), .req_qidx(core_req_qidx), .req_handle(core_req_handle), .req_fp(core_req_fp),
     .req_extent(core_req_extent),
@@ -2184,18 +2192,36 @@ module nd_shard_core #(
   logic        bg_can_claim, claim_armed, claim_clear_q, replay_near;
   logic [13:0] bg_want_slot;
 
-  assign replay_near = fifo_room && (wait_replay_due || wait_replay_valid ||
+  // A waiter woken in the cycle before is seen as the wait table's registered replay_valid, which is its
+  // replay_due of that cycle. It is joined after the claim register with the dirty FIFO's room of the same cycle,
+  // so the wait table's wake-up no longer reaches claim_clear_q in one cycle.
+  logic        replay_room_q;
+
+  assign replay_near = fifo_room && (wait_replay_valid ||
                                      (op_replay && ((fg_state == F_LOAD && !fg_handed_on) ||
                                                     fg_state == F_FOLLOW || fg_state == F_DIR_REQ)));
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     claim_clear_q <= !(fg_claim_valid && fg_claim_slot == bg_want_slot) &&
                      !(ahead_claim_valid && ahead_slot == bg_want_slot) &&
                      !replay_near && !(fg_state == F_DIR_REQ && dir_owner == OWN_FG) &&
                      fg_state != F_DIR_W1 && fg_state != F_EVAL && fg_state != F_ACT &&
                      ahead_state != A_DIR_W1 && ahead_state != A_EVAL && ahead_state != A_ACT;
+    replay_room_q <= fifo_room;
+  end
 
-  assign bg_can_claim = claim_armed && claim_clear_q;
+  assign bg_can_claim = claim_armed && claim_clear_q && !(replay_room_q && wait_replay_valid);
+
+`ifndef SYNTHESIS
+  // CLAIM TEST AGAINST ITS ONE-REGISTER FORM
+  logic replay_due_room_q;
+  always_ff @(posedge clk) replay_due_room_q <= fifo_room && wait_replay_due;
+
+  always @(posedge clk)
+    if (rst === 1'b0 && claim_armed === 1'b1 &&
+        bg_can_claim !== (claim_clear_q && !replay_due_room_q))
+      $fatal(1, "%m: background claim test differs from the wake-up of the cycle before");
+`endif
 
   always_comb begin
     case (bg_state)

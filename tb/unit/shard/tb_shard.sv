@@ -1797,7 +1797,7 @@ module tb_shard;
   // Requests issued while a merge of their page runs. With a pending part left after the merge the page is dirty
   // again and its snapshot is due at once, which must wait until the group has been answered.
   task automatic group_behind_merge(input int b, input bit dirty, input string what);
-    int n;
+    int n, latency_before;
     bit merging;
     wait_durable(400000);
     repeat (2000) @(negedge clk);
@@ -1817,12 +1817,16 @@ module tb_shard;
       n++;
     end
     check(n < 100000, $sformatf("%s: no merge of the page", what));
+    // Slower memory keeps the merge on its page while the whole group parks, whatever the random latencies drawn.
+    latency_before = memory.max_latency;
+    memory.max_latency = 4 * latency_before;
     issue_plan(b);
     merging = 1'b1;
     while (parks_seen < plan_size && merging) begin
       @(negedge clk);
       merging = dut.core.bg_claim_valid && dut.core.bg_claim_slot == 14'(slot_of[b]) && dut.core.bg_op == BG_MERGE;
     end
+    memory.max_latency = latency_before;
     check(merging, $sformatf("%s: merge ended when %0d of %0d requests had parked", what, parks_seen, plan_size));
     wait_quiet(100000);
     judge_group(what, 1'b0);
