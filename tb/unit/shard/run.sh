@@ -258,6 +258,9 @@ run_mutant ahead_ignores_request_claim rtl/shard/nd_shard.sv \
   "!(fg_claim_valid && fg_claim_slot == {ahead_set, ahead_way}) &&" "" +parked=1
 run_mutant background_ignores_replay rtl/shard/nd_shard.sv \
   "!replay_near && " "" +parked=1
+# The wake-up of the cycle before is joined after the claim register and checked against the one-register form.
+run_mutant claim_ignores_wakeup rtl/shard/nd_shard.sv \
+  "claim_clear_q && !(replay_room_q && wait_replay_valid);" "claim_clear_q;"
 run_mutant reinsert_keeps_freed rtl/shard/nd_shard.sv \
   "      for (int r = 0; r < RECORDS; r++) if (record_cancel[r]) record_state[r] <= RECORD_FREE;" "" +reinsert=1
 # The registered keep decision is checked in the RTL against the decision it replaces.
@@ -374,7 +377,8 @@ for args in "${baselines[@]}"; do
 done
 for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \
             fill_check_ignores_tags removal_without_flush resend_not_rebuilt refill_unbounded \
-            lookup_waits_for_snapshot ahead_ignores_request_claim background_ignores_replay reinsert_keeps_freed \
+            lookup_waits_for_snapshot ahead_ignores_request_claim background_ignores_replay claim_ignores_wakeup \
+            reinsert_keeps_freed \
             keep_decision_stale copy_address_stale ack_compare_stale finish_count_early removal_keeps_tag \
             removal_rewrites_session wait_key_compare_stale request_finish_ignores_tag rebuild_skip_stale \
             resend_index_off fill_tag_unaligned sweep_compare_inverted removed_tag_unrecorded \

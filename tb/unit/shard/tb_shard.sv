@@ -1987,6 +1987,20 @@ module tb_shard;
     lookups_on_removal(15, 2);
   endtask
 
+  // Two -1 back to back on one entry, after a +1, until the second finds the count at zero. The random phases
+  // reach an underflow only with some timings, since an entry at zero is soon removed.
+  task automatic decrements_below_zero(input int b, input int f);
+    int underflows_before;
+    underflows_before = cover_underflow;
+    for (int i = 0; i < 64 && cover_underflow == underflows_before; i++) begin
+      issue(0, SREQ_REFERENCE, b, f);
+      wait_quiet(100000);
+      issue(0, SREQ_DECREMENT, b, f);
+      issue(1, SREQ_DECREMENT, b, f);
+      wait_quiet(100000);
+    end
+  endtask
+
   // MAIN
   int requests, drop_rate, seed, delta_wait_test, memory_error_test, memory_latency, review_test, late_percent;
   int parked_test, reinsert_test, removal_test, handon_test;
@@ -2207,6 +2221,10 @@ module tb_shard;
     wait_durable(400000);
 
     // after the random phases, so that they run as without it
+    $display("decrements below zero");
+    decrements_below_zero(5, 0);
+    wait_durable(400000);
+
     if (rebuild_skip_test) begin
       $display("re-send from an unreadable snapshot slot after the flush was acknowledged");
       rebuild_skip_after_ack(27, 4);
