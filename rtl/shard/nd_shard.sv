@@ -2139,7 +2139,8 @@ module nd_shard_core #(
   // The table searches are registered once more before the choice, so the sequencer waits two idle cycles.
   // Outside the sequencer the tables only gain work, so a choice two cycles old still names a valid one.
   choice_t    bg_choice;
-  logic       bg_settled;
+  logic       bg_settled, bg_start;
+  logic       resend_turn, resend_yield;
   logic [1:0] bg_idle_age;
   logic       merge_seen, drop_seen, record_seen, snapshot_seen;
 
@@ -2151,6 +2152,16 @@ module nd_shard_core #(
   end
 
   assign bg_settled = bg_idle_age == 2'd2;
+  assign bg_start   = bg_state == B_IDLE && bg_settled && bg_choice != C_NONE;
+
+  // A snapshot or merge that waits to claim its page has changed nothing yet, so it steps back for a found
+  // re-send and is chosen again after it. Requests can hold a page for many microseconds.
+  assign resend_yield = resend_pending && rsd_found_q && image_free_q;
+
+  // A re-send takes the next turn after the operation that runs while it waits, so fill data and merges hold a
+  // copy for a lost port back by one operation only.
+  always_ff @(posedge clk)
+    resend_turn <= !rst && resend_pending && (resend_turn || bg_state != B_IDLE);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -2160,6 +2171,7 @@ module nd_shard_core #(
       if (bg_state != B_IDLE || (bg_settled && bg_choice != C_NONE)) bg_idle_age <= '0;
       else if (!bg_settled)                                          bg_idle_age <= bg_idle_age + 1'b1;
       if (!tables_ready)                                               bg_choice <= C_NONE;
+      else if (resend_turn && resend_yield)                            bg_choice <= C_RESEND;
       else if (fill_data_valid)                                        bg_choice <= C_FILL_DATA;
       else if (fill_done_valid)                                        bg_choice <= C_FILL_DONE;
       else if (refill_active && refill_phase == REFILL_SAVE)           bg_choice <= C_SAVE;
@@ -2969,6 +2981,8 @@ module nd_shard_core #(
             bg_area            <= {1'b0, image_pick_q};
             dirty_read_pointer <= dirty_read_pointer + 1'b1;
             bg_state           <= B_SNAP_DIR_REQ;
+          end else if (resend_yield) begin
+            bg_state           <= B_IDLE;
           end else claim_armed <= 1'b1;
         end
         B_SNAP_DIR_REQ: if (dir_owner == OWN_BG) bg_state <= B_SNAP_DIR_W1;
@@ -2988,8 +3002,10 @@ module nd_shard_core #(
           if (refill_active && infl_slot_read == refill_slot) bg_state <= B_IDLE;
           else                                                bg_state <= B_MRG_CLAIM;
         end
-        B_MRG_CLAIM: if (!bg_can_claim) claim_armed <= 1'b1;
-        else begin
+        B_MRG_CLAIM: if (!bg_can_claim) begin
+          if (resend_yield) bg_state <= B_IDLE;
+          else              claim_armed <= 1'b1;
+        end else begin
           bg_claim_valid <= 1'b1;
           bg_claim_slot  <= bg_slot;
           bg_image       <= image_pick_q;
@@ -3486,6 +3502,15 @@ module nd_shard_core #(
     else if (infl_write_new) ack_opened[infl_write_index] <= 1'b1;
   end
 
+  // Other background operations started while a found re-send had a free image, counted from the choice's inputs
+  logic       resend_waiting_q;
+  logic [1:0] resend_passed;
+  always @(posedge clk) begin
+    resend_waiting_q <= resend_pending && rsd_found_q && image_free_q;
+    if (rst !== 1'b0 || !resend_pending) resend_passed <= '0;
+    else if (bg_start && bg_choice != C_RESEND && resend_waiting_q) resend_passed <= resend_passed + 1'b1;
+  end
+
   always @(posedge clk) begin
     rsd_hits_q <= rsd_hits;
     if (resend_valid && resend_ready) rsd_opened <= '0;
@@ -3538,6 +3563,8 @@ module nd_shard_core #(
     if (rst === 1'b0 && bg_state == B_RSD_START && (rsd_hits_q & ~rsd_opened) != '0 &&
         (!rsd_found_q || rsd_hits_q !== {{(INFLIGHT - 1){1'b0}}, 1'b1} << rsd_index_q))
       $fatal(1, "%m: re-send entry from the search differs from the in-flight table in B_RSD_START");
+    if (rst === 1'b0 && resend_passed == 2'd2)
+      $fatal(1, "%m: a found re-send waited behind two other background operations");
     if (rst === 1'b0 && bg_state == B_RSD_START && rsd_found_q && !rsd_hits_q[rsd_index_q])
       $fatal(1, "%m: re-send search found an entry that the in-flight table does not hold in B_RSD_START");
     if (rst === 1'b0 && ((acc_read_valid && acc_read_owner && (acc_read_tag & 9'(acc_read_index)) != '0) ||
