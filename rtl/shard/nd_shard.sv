@@ -3511,6 +3511,15 @@ module nd_shard_core #(
     else if (bg_start && bg_choice != C_RESEND && resend_waiting_q) resend_passed <= resend_passed + 1'b1;
   end
 
+  // Cycles a found re-send has spent behind a snapshot or merge waiting to claim its page
+  logic [2:0] resend_claim_wait;
+  always @(posedge clk) begin
+    if (rst !== 1'b0 || !resend_waiting_q || (bg_state != B_SNAP_HEAD && bg_state != B_MRG_CLAIM))
+      resend_claim_wait <= '0;
+    else if (resend_claim_wait != 3'd7)
+      resend_claim_wait <= resend_claim_wait + 1'b1;
+  end
+
   always @(posedge clk) begin
     rsd_hits_q <= rsd_hits;
     if (resend_valid && resend_ready) rsd_opened <= '0;
@@ -3565,6 +3574,8 @@ module nd_shard_core #(
       $fatal(1, "%m: re-send entry from the search differs from the in-flight table in B_RSD_START");
     if (rst === 1'b0 && resend_passed == 2'd2)
       $fatal(1, "%m: a found re-send waited behind two other background operations");
+    if (rst === 1'b0 && resend_claim_wait == 3'd4)
+      $fatal(1, "%m: a found re-send waited behind a claim that could not be made");
     if (rst === 1'b0 && bg_state == B_RSD_START && rsd_found_q && !rsd_hits_q[rsd_index_q])
       $fatal(1, "%m: re-send search found an entry that the in-flight table does not hold in B_RSD_START");
     if (rst === 1'b0 && ((acc_read_valid && acc_read_owner && (acc_read_tag & 9'(acc_read_index)) != '0) ||

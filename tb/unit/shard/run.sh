@@ -291,6 +291,14 @@ run_mutant rebuild_skip_stale rtl/shard/nd_shard.sv \
 run_mutant resend_index_off rtl/shard/nd_shard.sv \
   "      if (!rsd_hit && !(&rsd_index))  rsd_index <= rsd_index + 1'b1;" \
   "      if (!(&rsd_index))  rsd_index <= rsd_index + 1'b1;"
+# A found re-send back behind fill data and every other background operation, caught by the RTL's count of the
+# operations that pass it.
+run_mutant resend_behind_fills rtl/shard/nd_shard.sv \
+  "      else if (resend_turn && resend_yield)                            bg_choice <= C_RESEND;" ""
+# A snapshot that keeps waiting to claim its page ahead of a found re-send, caught by the RTL's count of the
+# cycles the re-send spends behind it. The parked phase keeps pages busy long enough.
+run_mutant resend_waits_for_claim rtl/shard/nd_shard.sv \
+  "          end else if (resend_yield) begin" "          end else if (1'b0) begin" +parked=1
 run_mutant sweep_compare_inverted rtl/shard/nd_shard.sv \
   "sweep_equal[k] <= sweep_print[12 * k +: 12] == op_fp[12 * k +: 12];" \
   "sweep_equal[k] <= sweep_print[12 * k +: 12] == ~op_fp[12 * k +: 12];" +reinsert=1
@@ -377,8 +385,9 @@ for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_
             lookup_waits_for_snapshot ahead_ignores_request_claim background_ignores_replay reinsert_keeps_freed \
             keep_decision_stale copy_address_stale ack_compare_stale finish_count_early removal_keeps_tag \
             removal_rewrites_session wait_key_compare_stale request_finish_ignores_tag rebuild_skip_stale \
-            resend_index_off fill_tag_unaligned sweep_compare_inverted removed_tag_unrecorded \
-            removal_header_one_word removal_tag_misplaced lookup_shares_merge chain_before_live_writes \
+            resend_index_off resend_behind_fills resend_waits_for_claim fill_tag_unaligned sweep_compare_inverted \
+            removed_tag_unrecorded removal_header_one_word removal_tag_misplaced lookup_shares_merge \
+            chain_before_live_writes \
             hand_on_to_change successor_index_stale hand_on_drops_claim hand_on_wakes_successor hand_on_tag_stale \
             hand_on_flag_kept share_never_cleared lookups_mark_stale share_during_live_writes hand_on_never \
             hand_on_after_change ack_search_from_last freed_word_short parts_cancel_inverted \
