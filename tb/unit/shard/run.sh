@@ -222,7 +222,8 @@ fi
 # Each fault builds and runs in its own folder, at most PLANTED_JOBS side by side, and leaves its verdict in a file.
 # Every build takes about 0.8 GB, and 48 at once beside other runs filled the 48 GB of memory. Each argument set
 # also runs without a fault, and a fault counts only where its set passed.
-baselines=("" "+ackcopy=1" "+handon=1" "+handon=2" "+parked=1" "+rbdskip=1" "+reinsert=1" "+removal=1" "+removal=2")
+baselines=("" "+ackcopy=1" "+handon=1" "+handon=2" "+parked=1" "+rbdskip=1" "+reinsert=1" "+removal=1" "+removal=2"
+           "+seed=6 +parked=1")
 for args in "${baselines[@]}"; do
   run_baseline $args &
 done
@@ -252,10 +253,10 @@ run_mutant refill_unbounded rtl/shard/nd_shard.sv \
 run_mutant lookup_waits_for_snapshot rtl/shard/nd_shard.sv \
   "(op_kind == SREQ_LOOKUP && bg_shareable)" "1'b0"
 # The look-ahead fault shows only when a request meets the page at the right cycle. With the registered background
-# finish that happens in the parked phase, and only with some random sequences: with the hand-on, seeds 1, 3 to 6,
-# 10, 11, 13, 14 and 15 of 1 to 15 catch it, and seeds 2, 7, 8, 9 and 12 do not.
+# finish that happens in the parked phase, and only with some random sequences: with the re-send turn, seeds 2, 5
+# to 8, 10, 11, 13 and 15 of 1 to 15 catch it, and seeds 1, 3, 4, 9, 12 and 14 do not, so it runs at seed 6.
 run_mutant ahead_ignores_request_claim rtl/shard/nd_shard.sv \
-  "!(fg_claim_valid && fg_claim_slot == {ahead_set, ahead_way}) &&" "" +parked=1
+  "!(fg_claim_valid && fg_claim_slot == {ahead_set, ahead_way}) &&" "" +seed=6 +parked=1
 run_mutant background_ignores_replay rtl/shard/nd_shard.sv \
   "!replay_near && " "" +parked=1
 run_mutant reinsert_keeps_freed rtl/shard/nd_shard.sv \
