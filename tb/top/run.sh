@@ -272,7 +272,7 @@ ports_long="port_loss_clock1:${OPS:-2000}:20000 port_loss_framing1:${OPS:-2000}:
 
 # Short tests that fail on the design as it stands, each for the reason in the README's known issues. They run in
 # the misses mode and stay out of the CI set until they pass.
-misses="port_loss_clock1 port_loss_framing1 port_loss_clock0 port_loss_framing0"
+misses="port_loss_framing1 port_loss_clock0 port_loss_framing0"
 ports_ci=""
 ports_missed=""
 for spec in $ports_short; do
