@@ -239,11 +239,13 @@ The cases below broke the rules as written.
      - medium
      - Copies go ahead of new images at the hub's stream, its page buffers and the port, a new image leaves one
        buffer free while a copy is asked for, and a copy starts one chunk behind its load. The specification
-       gives the k-th copy 10 us + 3 us x (k - 1), with the arithmetic in its surviving-port section. A shard
-       whose background is busy for longer than one snapshot still delays its copy (known limit).
+       gives the k-th copy 10 us + 3 us x (k - 1), with the arithmetic in its surviving-port section. A found
+       re-send takes the shard's next background turn, and a snapshot or merge waiting to claim its page steps
+       back for it. One background operation longer than a snapshot still delays the copy (known limit).
      - Top-level tests ``port_loss_clock0``, ``port_loss_clock1``, ``port_loss_framing0`` and
-       ``port_loss_framing1`` (each copy against its place; the tests still fail their 4 us lookup check), hub
-       unit test ``test_copy_first``.
+       ``port_loss_framing1`` (each copy against its place), hub unit test ``test_copy_first``, shard assertions
+       on the operations and claim waits ahead of a found re-send with the planted faults
+       ``resend_behind_fills`` and ``resend_waits_for_claim``.
    * - Port 0 is down for 5 us while it carries a flush. After the retrain the original image is finished on
        port 0 and acknowledged before the shard has streamed the copy for port 1. The rule "the copy goes to the
        other port even when the lost port is back" asked for a copy that the hub rightly dropped, while dropping

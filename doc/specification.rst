@@ -665,12 +665,13 @@ one needs its 3 us, so a fixed 10 us for every copy cannot hold even at the refe
 acknowledgements lets the number grow, for example to four in the port-loss tests, whose last copy is then due
 after 19 us.
 
-The shard's background takes a re-send after incoming fill data, a fill's check, a refill step, a FREED read and
-a merge, so more work than one snapshot ahead of it delays the copy of its shard by the difference. So does a
-merge that removes an entry, which reads the whole page and then snapshots it again under the same claim, and a
-snapshot that waits to claim a page that requests keep busy. In the port-loss tests such a merge held the
-background for 9.1 us, when it still wrote the whole page back, and such a claim for more than 7 us. These are
-known limits of the shard.
+Once the shard has found the re-send's entry in its in-flight table and a page image is free, the re-send takes
+the background's next turn. It waits only for the operation that was running when it came, and a snapshot or
+merge that is still waiting to claim its page steps back for it and is chosen again afterwards, because it has
+changed nothing yet. Fill data, fill checks, refill steps, FREED reads and merges therefore hold a copy back by
+one operation at most. That operation can still be longer than a snapshot. A fill's check took 3.2 us in the
+port-loss tests, and a merge that removes an entry reads the whole page and then snapshots it again under the same
+claim (9.1 us when it still wrote the whole page back). These are known limits of the shard.
 
 The surviving port's reply stream (every message in the host's pool 2) is bounded as follows. A lookup of a
 cached page is answered within 4 us, and PARKED needs no shard access, so it is never later than that. We call

@@ -74,11 +74,11 @@ stand as written; where a figure misses one, it is in the known issues.
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
 | CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass in 25 minutes on a clean clone of 119803e with an empty HOME, beside one place-and-route run; the longest step is the shard unit run with its 48 planted faults and their 9 baselines (1,501 s); at 47d4537 14 of 14 in about 18 minutes | checks met, time 5 minutes over (known issue 15) | 119803e and 47d4537, `.ci/run` |
-| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well: shard 48, each argument set first run without a fault and required to pass, a coverage check alone not counted (703f201); shard review cases 8 (9e5d7b5, `review.sh planted`); hub 13 (8c2b9d4); link 14 (63a1eb6); register slice 2 | met | 0e54126, `.ci/run`; the unit runs at the commits named |
-| top-level CI set against the reference model | every test passes | 21 of 21 pass (`ci`, the six review-finding tests, the short port, reset, register and ERROR tests) | met | 703f201, `JOBS=3 tb/top/run.sh ci` |
-| top-level short tests kept out of CI | pass | 0 of 5 pass on 703f201: `port_loss_clock1` leaves the second of two flushes outstanding on the lost port uncopied (it passes on 68d90c6, known issue 6); `port_loss_framing1`, `port_loss_clock0` and `port_loss_framing0` have 1, 1 and 4 of the surviving host's cached lookups over 4 us (5.636, 4.745 and 6.140 us); `load_short` has 11 of 2,861 over 4 us, maximum 6.815 us (known issue 2) | open | 703f201, `JOBS=3 tb/top/run.sh misses`; 68d90c6, `OPS=150 tb/top/run.sh port_loss_clock1` |
+| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well: shard 50, each argument set first run without a fault and required to pass, a coverage check alone not counted (3bf9efb); shard review cases 8 (9e5d7b5, `review.sh planted`); hub 13 (8c2b9d4); link 14 (63a1eb6); register slice 2 | met | 0e54126, `.ci/run`; the unit runs at the commits named |
+| top-level CI set against the reference model | every test passes | 22 of 22 pass (`ci`, the six review-finding tests, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests) | met | 3bf9efb, `JOBS=2 tb/top/run.sh ci` (21 of 21 on 3d0b5ce with `JOBS=3`) |
+| top-level short tests kept out of CI | pass | 0 of 4 pass at seeds 1, 2 and 3 on 3bf9efb. Every copy is in bound except the one counted copy of `port_loss_framing0` at seed 3 (12.240 us against 10 us, known issue 6). `port_loss_framing1`, `port_loss_clock0` and `port_loss_framing0` have 1, 1 and 4 of the surviving host's cached lookups over 4 us at seed 1 (5.636, 4.745 and 6.140 us), 2, 2 and 1 at seed 2, and 17, 11 and 10 at seed 3 (up to 13.416 us). `load_short` has 11, 33 and 46 of about 2,870 over 4 us at seeds 1, 2 and 3, maximum 6.815, 10.167 and 12.928 us, the same as on 18a85e3 (known issue 2) | open | 3bf9efb, `SEED=n JOBS=1 tb/top/run.sh misses`; `runs/port-loss-2.md` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | 0e54126, `.ci/run` |
-| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 43/43 (63a1eb6); shard 82/82: 25 runs, 9 planted-fault baselines and 48 planted faults (703f201); shard review cases 18/18 and protocol cases at the shard's ports 9/9 (703f201); hub 538/538 with 13 planted faults (8c2b9d4, hub RTL unchanged since) | met | commits named, `tb/unit/<unit>/run.sh` |
+| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 43/43 (63a1eb6); shard 85/85: 25 runs, 10 planted-fault baselines and 50 planted faults (3bf9efb, `PLANTED_JOBS=4`); shard review cases 18/18 and protocol cases at the shard's ports 9/9 (703f201); hub 538/538 with 13 planted faults (8c2b9d4, hub RTL unchanged since) | met | commits named, `tb/unit/<unit>/run.sh` |
 | whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 59,187 LUT4, 44,157 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 74,199 (88%) of 83,640 after packing | met | 8ad3448, `make synth`; run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` |
 | reference model unit tests | pass | 198 passed | met | 0e54126, `.ci/run` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
@@ -87,7 +87,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | SDRAM channel alone, real pins | sdram 165 MHz, core 125 MHz | seed 1: 182.98 / 171.32; seed 2: 181.65 / 155.40 MHz | met | b60f229, `scripts/ooc.sh sdram 1 2` |
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
 | hub alone | 125 MHz | 139.82 and 136.54 MHz on seeds 1 and 2, 9,927 LUT4, with FREED taken as a ten-word stream (134.63 and 136.44 MHz, 10,644 LUT4 at fee3334) | met | 8c2b9d4, hub RTL unchanged since, `scripts/ooc.sh hub 1 2`; `runs/area-1.md` |
-| shard alone | 125 MHz | 127.76 and 130.28 MHz on seeds 1 and 2, 10,084 LUT4, with the lookup hand-on, the RAM searches of the area round, the access copy and the registered port-A select (114.74 and 113.15 MHz with the access copy alone; 127.29 and 127.00 MHz at bab2e69) | met | 2c68694, shard RTL unchanged since, `scripts/ooc.sh shard 1 2`; `runs/shard-timing-4.md` |
+| shard alone | 125 MHz | 124.64 and 125.83 MHz on seeds 1 and 2, 10,129 LUT4, with the re-send turn and the claim step back; 127.76 and 130.28 MHz and 10,084 LUT4 before them (2c68694, and 18a85e3 again on this machine). Five variants of the same logic gave 119.19 to 130.94 MHz, none meeting both seeds | seed 1 missed by 0.02 ns (known issue 7) | 3d0b5ce and 3bf9efb (same figures), `scripts/ooc.sh shard 1 2`; `runs/port-loss-2.md` |
 | core clock, whole image routed | 93.75 MHz | run 10 (netlist of 8ad3448, no regions): committed seed 2 97.16 MHz, seeds 3 and 4 100.11 and 93.85 MHz, every other clock met, hold met, 16 crossing pairs with 0 failures, bitstreams packed; seed 1 stopped unfinished (42,442 arcs left after 4 h 50 min); worst paths: the wait table's replay choice across a split shard 0 (seed 2, 10.29 ns) and the core reset net to a shard (seeds 3 and 4, 9.99 and 10.65 ns). Before: run 9 (226fd02) open seeds 1 and 4 at 90.56 and 91.68 MHz; the shard regions never finished routing above 90% fill (runs 6 to 9) | met on the committed seed and two others | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md`; `runs/pnr-9.md` to `runs/pnr-4.md` for the earlier runs |
 | SDRAM clock, whole image routed | 125 MHz | run 10 seeds 2, 3, 4: 167.90, 149.08, 159.26 MHz; run 9 open seeds 1 and 4: 145.16, 134.32 MHz | met | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md`; `runs/pnr-9.md` |
 | link clocks, whole image routed | 150 MHz | lowest of the four per seed: run 10 seeds 2, 3, 4: 172.59, 173.64, 163.00 MHz; run 9 open seed 4 168.86 MHz, open seed 1 98.00 MHz (link 0 rx, FAIL) | met on run 10 | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md`; `runs/pnr-9.md` |
@@ -183,22 +183,25 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    acknowledgement of the old version merges in the RTL and is stale in the model. Power-cut seed 499, which
    under-counted before the -1 took its LANDED's place, passes now (f31521c); whether it still reaches the same
    overtaking was not checked.
-6. **Port-loss tests** (`tb/top/run.sh misses`, out of the CI set). At seed 1 on 703f201 `port_loss_clock1` leaves
-   the second of its two outstanding flushes uncopied: the shard's re-send waits behind the fill data of three
-   fills (one chunk every 0.49 us, 1.1 us to write each), since the background takes a re-send only when nothing
-   else waits, and the original is acknowledged on the returned port 17 us after the loss, before the re-send
-   has started. The same test passed on
-   68d90c6 only because other pages were in flight, and the shard rounds alone were late on two copies (10.717 and
-   13.064 us against 10 and 13). A fix that puts a found re-send ahead of other background work, one operation at
-   a time, passes this test and the CI set, but at seed 3 two port-loss tests still never send a second copy, and
-   its shard timing and planted faults were not finished, so it is not in this RTL. The other three port-loss
-   tests fail only on the surviving host's cached lookups (1, 1 and 4 over 4 us, longest 6.140 us), every copy in
-   bound. The specification's bound for the k-th copy of a lost port is 10 us + 3 us x (k - 1), derived in its
-   "Surviving port" section from the port's 1.97 us of line time per FLUSH (`runs/port-loss.md`).
-7. **Shard.** Alone it reaches 127.76 and 130.28 MHz (2c68694) against 125 MHz, with 0.17 to 0.32 ns of margin, and seeds move by up to 8 MHz between runs that do not touch the worst path (`runs/shard-timing-4.md`). Two inputs of the registered rebuild skip (a refill starting, or an acknowledgement matching, in the cycle before it is read) are reached by no run, and the OR-joined re-send index and buffer address rest on rules that only simulation assertions check. Which random seed meets a planted fault moves with the shard's timing. The look-ahead fault is caught at 10 of 15 seeds with the hand-on, and seed 11 of the planted-fault runs stopped reaching an underflow, which let every fault pass on a coverage failure until each argument set got a baseline run (703f201). The planted faults now run at seed 14. A word corrected by SEC-DED in a live page is no longer rewritten by a removal merge. The request registers are loaded in every idle cycle on the reading that nothing uses them while the sequencer is idle, which no assertion checks, and the acknowledgement's version-write race is reached only by the directed `+ackcopy=1` unit run. Removal is put off while all eight FREED records
+6. **Port-loss tests** (`tb/top/run.sh misses`, out of the CI set). A re-send that the shard has found now takes
+   its background's next turn, and a snapshot or merge still waiting to claim its page steps back for it (3d0b5ce,
+   `runs/port-loss-2.md`). Before that, a re-send waited behind fill data, and at seed 3 behind a snapshot that
+   waited 9.6 us to claim a page that requests kept busy, so `port_loss_clock1` never copied its second flush at
+   seeds 1, 2 and 3, and three more tests lost a copy at seed 3. Now `port_loss_clock1` passes at seeds 1 and 2 and
+   is in the CI set. At seed 3 it fails only its lookup check (14 over 4 us, as before the fix). The other three
+   tests fail their lookup check at every seed (1 to 17 over 4 us, longest 13.416 us, known issue 2). At seed 3
+   `port_loss_framing0` also has its one counted copy at 12.240 us against 10 us. Shard 0 was in a 3.2 us fill
+   check when the re-send came, and the surviving port first carried a copy of another flush and then a new image
+   that started before shard 0's copy reached a page buffer. That other flush had its first frame taken on the lost
+   port, which SoC 0 never received, so the testbench does not count its copy and gives shard 0's copy the first
+   place rather than the second (13 us) that the specification's count by arrival gives. Neither the testbench's
+   count nor the hub's port order was changed. The specification's bound for the k-th copy of a lost port is
+   10 us + 3 us x (k - 1), derived in its "Surviving port" section from the port's 1.97 us of line time per FLUSH
+   (`runs/port-loss.md`).
+7. **Shard.** Alone it reaches 124.64 and 125.83 MHz (3d0b5ce) against 125 MHz, so seed 1 misses by 0.02 ns. It reached 127.76 and 130.28 MHz before the re-send turn (2c68694), and five variants of the turn gave 119.19 to 130.94 MHz with none meeting both seeds, their worst paths in logic the change does not touch (`runs/port-loss-2.md`). Seeds moved by up to 8 MHz between earlier runs that did not touch the worst path (`runs/shard-timing-4.md`) and by up to 11 MHz between these variants, so the shard needs a timing round of its own. Two inputs of the registered rebuild skip (a refill starting, or an acknowledgement matching, in the cycle before it is read) are reached by no run, and the OR-joined re-send index and buffer address rest on rules that only simulation assertions check. Which random seed meets a planted fault moves with the shard's timing. The look-ahead fault is caught at 10 of 15 seeds with the hand-on, and seed 11 of the planted-fault runs stopped reaching an underflow, which let every fault pass on a coverage failure until each argument set got a baseline run (703f201). The planted faults now run at seed 14. A word corrected by SEC-DED in a live page is no longer rewritten by a removal merge. The request registers are loaded in every idle cycle on the reading that nothing uses them while the sequencer is idle, which no assertion checks, and the acknowledgement's version-write race is reached only by the directed `+ackcopy=1` unit run. Removal is put off while all eight FREED records
    are in use. The hold that gives a woken request its page before the background blocks every background claim,
-   not only those of its page, and a snapshot waiting to claim a busy page holds up all other background work,
-   a re-send included. In the pipeline case merge_sweep_bypass the -1 holds the page until its SDRAM write is
+   not only those of its page, and a snapshot waiting to claim a busy page holds up all other background work
+   except a found re-send. In the pipeline case merge_sweep_bypass the -1 holds the page until its SDRAM write is
    confirmed, so the merge reads the delta word about 50 cycles later and the RTL never reaches the next-cycle
    hazard that the model found; a shard copy whose delta writes land three cycles late passed every pipeline case.
 8. **Hub and link.** The reply and bulk valids on the hub's link side now leave flops (fee3334, `runs/hub-timing.md`);
