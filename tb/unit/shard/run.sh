@@ -222,7 +222,8 @@ fi
 # Each fault builds and runs in its own folder, at most PLANTED_JOBS side by side, and leaves its verdict in a file.
 # Every build takes about 0.8 GB, and 48 at once beside other runs filled the 48 GB of memory. Each argument set
 # also runs without a fault, and a fault counts only where its set passed.
-baselines=("" "+ackcopy=1" "+handon=1" "+handon=2" "+parked=1" "+rbdskip=1" "+reinsert=1" "+removal=1" "+removal=2")
+baselines=("" "+ackcopy=1" "+handon=1" "+handon=2" "+parked=1" "+rbdskip=1" "+reinsert=1" "+removal=1" "+removal=2"
+           "+seed=6 +parked=1")
 for args in "${baselines[@]}"; do
   run_baseline $args &
 done
@@ -252,10 +253,10 @@ run_mutant refill_unbounded rtl/shard/nd_shard.sv \
 run_mutant lookup_waits_for_snapshot rtl/shard/nd_shard.sv \
   "(op_kind == SREQ_LOOKUP && bg_shareable)" "1'b0"
 # The look-ahead fault shows only when a request meets the page at the right cycle. With the registered background
-# finish that happens in the parked phase, and only with some random sequences: with the hand-on, seeds 1, 3 to 6,
-# 10, 11, 13, 14 and 15 of 1 to 15 catch it, and seeds 2, 7, 8, 9 and 12 do not.
+# finish that happens in the parked phase, and only with some random sequences: with the re-send turn, seeds 2, 5
+# to 8, 10, 11, 13 and 15 of 1 to 15 catch it, and seeds 1, 3, 4, 9, 12 and 14 do not, so it runs at seed 6.
 run_mutant ahead_ignores_request_claim rtl/shard/nd_shard.sv \
-  "!(fg_claim_valid && fg_claim_slot == {ahead_set, ahead_way}) &&" "" +parked=1
+  "!(fg_claim_valid && fg_claim_slot == {ahead_set, ahead_way}) &&" "" +seed=6 +parked=1
 run_mutant background_ignores_replay rtl/shard/nd_shard.sv \
   "!replay_near && " "" +parked=1
 # The wake-up of the cycle before is joined after the claim register and checked against the one-register form.
@@ -294,6 +295,14 @@ run_mutant rebuild_skip_stale rtl/shard/nd_shard.sv \
 run_mutant resend_index_off rtl/shard/nd_shard.sv \
   "      if (!rsd_hit && !(&rsd_index))  rsd_index <= rsd_index + 1'b1;" \
   "      if (!(&rsd_index))  rsd_index <= rsd_index + 1'b1;"
+# A found re-send back behind fill data and every other background operation, caught by the RTL's count of the
+# operations that pass it.
+run_mutant resend_behind_fills rtl/shard/nd_shard.sv \
+  "      else if (resend_turn && resend_yield)                            bg_choice <= C_RESEND;" ""
+# A snapshot that keeps waiting to claim its page ahead of a found re-send, caught by the RTL's count of the
+# cycles the re-send spends behind it. The parked phase keeps pages busy long enough.
+run_mutant resend_waits_for_claim rtl/shard/nd_shard.sv \
+  "          end else if (resend_yield) begin" "          end else if (1'b0) begin" +parked=1
 run_mutant sweep_compare_inverted rtl/shard/nd_shard.sv \
   "sweep_equal[k] <= sweep_print[12 * k +: 12] == op_fp[12 * k +: 12];" \
   "sweep_equal[k] <= sweep_print[12 * k +: 12] == ~op_fp[12 * k +: 12];" +reinsert=1
@@ -381,8 +390,9 @@ for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_
             reinsert_keeps_freed \
             keep_decision_stale copy_address_stale ack_compare_stale finish_count_early removal_keeps_tag \
             removal_rewrites_session wait_key_compare_stale request_finish_ignores_tag rebuild_skip_stale \
-            resend_index_off fill_tag_unaligned sweep_compare_inverted removed_tag_unrecorded \
-            removal_header_one_word removal_tag_misplaced lookup_shares_merge chain_before_live_writes \
+            resend_index_off resend_behind_fills resend_waits_for_claim fill_tag_unaligned sweep_compare_inverted \
+            removed_tag_unrecorded removal_header_one_word removal_tag_misplaced lookup_shares_merge \
+            chain_before_live_writes \
             hand_on_to_change successor_index_stale hand_on_drops_claim hand_on_wakes_successor hand_on_tag_stale \
             hand_on_flag_kept share_never_cleared lookups_mark_stale share_during_live_writes hand_on_never \
             hand_on_after_change ack_search_from_last freed_word_short parts_cancel_inverted \
