@@ -223,7 +223,7 @@ fi
 # Every build takes about 0.8 GB, and 48 at once beside other runs filled the 48 GB of memory. Each argument set
 # also runs without a fault, and a fault counts only where its set passed.
 baselines=("" "+ackcopy=1" "+handon=1" "+handon=2" "+parked=1" "+rbdskip=1" "+reinsert=1" "+removal=1" "+removal=2"
-           "+seed=6 +parked=1")
+           "+seed=10 +parked=1")
 for args in "${baselines[@]}"; do
   run_baseline $args &
 done
@@ -253,10 +253,10 @@ run_mutant refill_unbounded rtl/shard/nd_shard.sv \
 run_mutant lookup_waits_for_snapshot rtl/shard/nd_shard.sv \
   "(op_kind == SREQ_LOOKUP && bg_shareable)" "1'b0"
 # The look-ahead fault shows only when a request meets the page at the right cycle. With the registered background
-# finish that happens in the parked phase, and only with some random sequences: with the re-send turn, seeds 2, 5
-# to 8, 10, 11, 13 and 15 of 1 to 15 catch it, and seeds 1, 3, 4, 9, 12 and 14 do not, so it runs at seed 6.
+# finish that happens in the parked phase, and only with some random sequences: with the re-send turn and the
+# per-shard reset flop, seeds 7, 8, 10 to 13 and 15 of 1 to 15 catch it, so it runs at seed 10.
 run_mutant ahead_ignores_request_claim rtl/shard/nd_shard.sv \
-  "!(fg_claim_valid && fg_claim_slot == {ahead_set, ahead_way}) &&" "" +seed=6 +parked=1
+  "!(fg_claim_valid && fg_claim_slot == {ahead_set, ahead_way}) &&" "" +seed=10 +parked=1
 run_mutant background_ignores_replay rtl/shard/nd_shard.sv \
   "!replay_near && " "" +parked=1
 # The wake-up of the cycle before is joined after the claim register and checked against the one-register form.
@@ -300,9 +300,10 @@ run_mutant resend_index_off rtl/shard/nd_shard.sv \
 run_mutant resend_behind_fills rtl/shard/nd_shard.sv \
   "      else if (resend_turn && resend_yield)                            bg_choice <= C_RESEND;" ""
 # A snapshot that keeps waiting to claim its page ahead of a found re-send, caught by the RTL's count of the
-# cycles the re-send spends behind it. The parked phase keeps pages busy long enough.
+# cycles the re-send spends behind it. The parked phase keeps pages busy long enough, and of seeds 1 to 15 only
+# 9, 10, 13 and 15 meet a re-send there, so it runs at seed 10.
 run_mutant resend_waits_for_claim rtl/shard/nd_shard.sv \
-  "          end else if (resend_yield) begin" "          end else if (1'b0) begin" +parked=1
+  "          end else if (resend_yield) begin" "          end else if (1'b0) begin" +seed=10 +parked=1
 run_mutant sweep_compare_inverted rtl/shard/nd_shard.sv \
   "sweep_equal[k] <= sweep_print[12 * k +: 12] == op_fp[12 * k +: 12];" \
   "sweep_equal[k] <= sweep_print[12 * k +: 12] == ~op_fp[12 * k +: 12];" +reinsert=1
