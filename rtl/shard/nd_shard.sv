@@ -1013,11 +1013,11 @@ module nd_shard_core #(
   logic [31:0]  ahead_hdr [2:7];
   logic [12:0]  ahead_set;
   logic [14:0]  ahead_tag;
-  logic [15:0]  ahead_key;
+  logic [27:0]  ahead_key;
 
   assign ahead_set    = req_fp[240:228];   // bucket bits 14:2
   assign ahead_tag    = req_fp[255:241];   // bucket bits 29:15
-  assign ahead_key    = {ahead_set, ahead_tag[2:0]};
+  assign ahead_key    = {ahead_set, ahead_tag};
   assign ahead_open   = ahead_state == A_IDLE || ahead_state == A_HOLD;
 
   // FOREGROUND REQUEST REGISTERS
@@ -1033,12 +1033,12 @@ module nd_shard_core #(
   logic [29:0]  op_bucket;
   logic [12:0]  op_set;
   logic [14:0]  op_tag;
-  logic [15:0]  op_key;
+  logic [27:0]  op_key;
 
   assign op_bucket = op_fp[255:226];
   assign op_set    = op_bucket[14:2];
   assign op_tag    = op_bucket[29:15];
-  assign op_key    = {op_set, op_tag[2:0]};
+  assign op_key    = {op_set, op_tag};
   assign op_lookup = op_kind == SREQ_LOOKUP;
 
   // Wake-ups reach the table one cycle late. A request parks in the cycle after its decision at the
@@ -1059,7 +1059,7 @@ module nd_shard_core #(
 
   // The wait table registers its key compares, so its match arrives two cycles after the key is set. Both
   // sequencers set their key in the directory request state, two cycles ahead of their decision.
-  logic [15:0] match_key_next;
+  logic [27:0] match_key_next;
   assign match_key_next =
     ahead_state == A_DIR_REQ || ahead_state == A_DIR_W1 || ahead_state == A_EVAL ? ahead_key : op_key;
 
@@ -1089,7 +1089,8 @@ module nd_shard_core #(
 
   // CLAIMS
   // A page belongs to at most one of the request sequencer and the background sequencer at a time, except
-  // that a lookup may share it with a snapshot or the snapshot chained to a removal.
+  // that a lookup may share it with a snapshot, the snapshot chained to a removal, or a merge until the merge
+  // writes its first count or delta part.
   typedef enum logic [3:0] {
     OP_SNAPSHOT, OP_MERGE, OP_CHAIN, OP_RESEND, OP_CHECK, OP_DROP, OP_RESTORE, OP_SAVE, OP_REBUILD
   } bg_op_t;
@@ -1097,9 +1098,8 @@ module nd_shard_core #(
   logic        fg_claim_valid, bg_claim_valid;
   logic [13:0] fg_claim_slot, bg_claim_slot;
   bg_op_t      bg_op;
-  logic        bg_shareable;
-
-  assign bg_shareable = bg_op == OP_SNAPSHOT || bg_op == OP_CHAIN;
+  logic        bg_shareable;                   // a lookup may take the background's page
+  logic        share_clear_q;                  // no lookup holds or is about to take the background's page
 
   // REFILL AFTER AN UNCORRECTABLE ERROR
   localparam logic [2:0] REFILL_SAVE = 3'd0;   // save the old last-token words
@@ -1161,7 +1161,6 @@ module nd_shard_core #(
   logic [3:0]  load_word;
   logic        fg_stamped;
   logic        fg_handed_on;                   // the payload being loaded is a LOOKUP handed the page
-  logic [14:0] hand_on_tag;                    // bucket tag of the page handed on
 
   logic [3:0]  r_kind;
   logic [63:0] r_extent;
@@ -1266,7 +1265,7 @@ module nd_shard_core #(
       decision = D_FAIL;
     end else if (hit_any) begin
       // A snapshot, chained or not, writes neither the live page nor the sum of a key's parts, so a lookup may
-      // read the page while it runs.
+      // read the page while it runs, and so may a merge until it closes the page for its writes.
       if ((hit_state == WAY_CLEAN || hit_state == WAY_DIRTY || hit_state == WAY_FLUSHING) &&
           (!(hit_way ? bg_on_1 : bg_on_0) || (op_kind == SREQ_LOOKUP && bg_shareable)))
         decision = D_CLAIM;
@@ -1452,9 +1451,10 @@ module nd_shard_core #(
   assign fg_became_dirty  = fg_state == F_DIRTY_MOD && fg_page_state_q == WAY_CLEAN;
   assign fg_first_pending = fg_state == F_DIRTY_MOD && fg_page_state_q == WAY_FLUSHING && fg_infl_found &&
                             !fg_infl_pend;
-  // A lookup that shares its page with a snapshot leaves the refill to the snapshot, which reads the same words.
-  // The test is registered in F_ECC_W1. Both refill starts hold the directory lock and a shared snapshot ends
-  // under it too, so neither input changes before F_ECC_MOD. A chained snapshot has read its page already and
+  // A lookup that shares its page with a snapshot leaves the refill to the snapshot, which reads the same words. One
+  // that shares a merge parks until the merge ends and starts the refill when replayed.
+  // The test is registered in F_ECC_W1. Both refill starts hold the directory lock and a shared snapshot or merge
+  // ends under it too, so neither input changes before F_ECC_MOD. A chained snapshot has read its page already and
   // may end in between. The lookup then parks, is woken by that end and starts the refill when replayed.
   logic fg_refill_q;
   always_ff @(posedge clk) fg_refill_q <= !refill_active && !(bg_claim_valid && bg_claim_slot == fg_slot);
@@ -1519,9 +1519,11 @@ module nd_shard_core #(
     park_ready_now <= fg_state == F_DELTA_MOD && (delta_freed_since || delta_event);
     if (fg_state == F_EVAL)
       park_kind <= decision == D_CHAIN ? WAIT_CHAIN : decision == D_PARK && !hit_any ? WAIT_VICTIM : WAIT_SLOT;
-    // A page that cannot start its refill yet waits for any refill to end, which raises a delta event.
+    // A page that cannot start its refill yet waits for any refill to end, which raises a delta event. A merge that
+    // holds the page may never read the bad word, so its lookup waits for the merge to end instead.
     else if (fg_state == F_ECC_W1)
-      park_kind <= !refill_active && !(bg_claim_valid && bg_claim_slot == fg_slot) ? WAIT_SLOT : WAIT_DELTA;
+      park_kind <= !refill_active && !(bg_claim_valid && bg_claim_slot == fg_slot && bg_op != OP_MERGE) ?
+                   WAIT_SLOT : WAIT_DELTA;
     else
       park_kind <= WAIT_DELTA;
   end
@@ -1625,14 +1627,10 @@ module nd_shard_core #(
           end
         end
 
-        // Two buckets can share a chain, so a successor of another bucket lets the page go and is replayed as usual.
+        // A chain holds requests of one bucket, so the successor goes on with the header words of the page.
         F_FOLLOW: begin
           fg_handed_on <= 1'b0;
-          if (op_tag == hand_on_tag) fg_state <= F_TAGS;
-          else begin
-            fg_claim_valid <= 1'b0;
-            fg_state       <= F_DIR_REQ;
-          end
+          fg_state     <= F_TAGS;
         end
 
         F_DIR_REQ: if (dir_owner == OWN_FG) fg_state <= F_DIR_W1;
@@ -1839,7 +1837,6 @@ module nd_shard_core #(
             op_index     <= wait_successor_index;
             fg_step      <= '0;
             fg_handed_on <= 1'b1;
-            hand_on_tag  <= op_tag;
             fg_state     <= F_LOAD;
           end else begin
             fg_claim_valid <= 1'b0;
@@ -1958,7 +1955,7 @@ module nd_shard_core #(
     B_MRG_START, B_MRG_CLAIM, B_RSD_START,
     B_MRG_HDR, B_MRG_MAP_RD, B_MRG_MAP_WAIT, B_MRG_MAP, B_MRG_ENT, B_MRG_ENT_REQ, B_MRG_ENT_W1, B_MRG_ENT_W2,
     B_MRG_ENT_MOD, B_MRG_CNT, B_MRG_ADD, B_MRG_ADD_RD, B_MRG_ADD_WAIT, B_MRG_ADD_SUM, B_MRG_ADD_WR,
-    B_MRG_VERSION, B_MRG_WRITE, B_RM_WRITE, B_MRG_COMMIT,
+    B_MRG_CLOSE, B_MRG_VERSION, B_MRG_WRITE, B_RM_WRITE, B_MRG_COMMIT,
     B_PAGE_RD, B_HDR_RD1, B_HDR_RD2, B_HDR_CAP, B_HDR_LAND,
     B_ENT_NEXT, B_ENT_REQ, B_ENT_W1, B_ENT_W2, B_ENT_MOD, B_CNT_RD, B_CNT_WAIT, B_CNT_ADD, B_CNT_WR,
     B_RM_TAG_RD, B_RM_TAG_WAIT, B_RM_TAG_WR, B_RM_COPY_RD, B_RM_COPY_WAIT, B_RM_COPY_WR,
@@ -2196,6 +2193,12 @@ module nd_shard_core #(
                      ahead_state != A_DIR_W1 && ahead_state != A_EVAL && ahead_state != A_ACT;
 
   assign bg_can_claim = claim_armed && claim_clear_q;
+
+  // A merge closes its page to lookups before it writes. Like the claim test, the sharing test is registered and
+  // leaves out the cycles of a decision, which still sees the page open.
+  always_ff @(posedge clk)
+    share_clear_q <= !(fg_claim_valid && fg_claim_slot == bg_slot) && !(ahead_claim_valid && ahead_slot == bg_slot) &&
+                     fg_state != F_EVAL && fg_state != F_ACT && ahead_state != A_EVAL && ahead_state != A_ACT;
 
   always_comb begin
     case (bg_state)
@@ -2732,6 +2735,7 @@ module nd_shard_core #(
       bg_state           <= B_IDLE;
       bg_op              <= OP_SNAPSHOT;
       bg_claim_valid     <= 1'b0;
+      bg_shareable       <= 1'b0;
       dirty_read_pointer <= '0;
       image_busy         <= '0;
       infl_valid         <= '0;
@@ -2959,6 +2963,7 @@ module nd_shard_core #(
             bg_state           <= B_REPUSH;
           end else if (bg_can_claim) begin
             bg_op              <= OP_SNAPSHOT;
+            bg_shareable       <= 1'b1;
             bg_slot            <= head_q[21:8];
             bg_epoch           <= head_q[7:0];
             bg_claim_valid     <= 1'b1;
@@ -2992,6 +2997,7 @@ module nd_shard_core #(
         else begin
           bg_claim_valid <= 1'b1;
           bg_claim_slot  <= bg_slot;
+          bg_shareable   <= 1'b1;
           bg_image       <= image_pick_q;
           image_busy[image_pick_q] <= 1'b1;
           bg_area        <= {1'b0, image_pick_q};
@@ -3053,7 +3059,10 @@ module nd_shard_core #(
           if (bg_entry == 4'd10) begin
             bg_issued <= '0;
             if (mrg_whole) bg_state <= B_PAGE_RD;
-            else           bg_state <= B_MRG_VERSION;
+            else begin
+              bg_shareable <= 1'b0;
+              bg_state     <= B_MRG_CLOSE;
+            end
           end else if (mrg_need[bg_entry]) begin
             bg_amount <= mrg_amount;
             bg_state  <= B_MRG_ADD_RD;
@@ -3067,6 +3076,13 @@ module nd_shard_core #(
           if (counted_zero && mrg_pend == 13'sd0) mrg_whole <= 1'b1;
           bg_entry <= bg_entry + 1'b1;
           bg_state <= B_MRG_ADD;
+        end
+
+        // Lookups may read the page until the merge writes a count word or clears an in-flight part. The page is
+        // closed to new ones first, and the merge goes on once none holds it or is about to take it.
+        B_MRG_CLOSE: if (share_clear_q) begin
+          if (mrg_whole) bg_state <= B_ENT_NEXT;
+          else           bg_state <= B_MRG_VERSION;
         end
         B_MRG_VERSION: bg_state <= B_MRG_WRITE;
 
@@ -3090,8 +3106,9 @@ module nd_shard_core #(
           if (bg_issued != 4'd10 && (bg_acc_grant || !removed_word)) bg_issued <= bg_issued + 1'b1;
           if (bg_issued == 4'd10 && !bg_acc_finish && bg_in_flight == 2'd0) begin
             bg_issued <= '0;
-            bg_op      <= OP_CHAIN;
-            bg_version <= bg_version + 1'b1;
+            bg_op        <= OP_CHAIN;
+            bg_shareable <= 1'b1;
+            bg_version   <= bg_version + 1'b1;
             bg_epoch   <= bg_pend ? infl_pend_epoch_read : open_epoch;
             bg_counted <= bg_pend;
             bg_state   <= B_ENT_NEXT;
@@ -3169,6 +3186,7 @@ module nd_shard_core #(
             bg_state <= B_IDLE;
           end else if (bg_can_claim) begin
             bg_op          <= OP_REBUILD;
+            bg_shareable   <= 1'b0;
             bg_claim_valid <= 1'b1;
             bg_claim_slot  <= bg_slot;
             bg_version     <= bg_version + 1'b1;
@@ -3235,6 +3253,9 @@ module nd_shard_core #(
           if (bg_op == OP_RESTORE) begin
             refill_landed <= restore_landed;
             bg_state      <= B_HDR_LAND;
+          end else if (bg_op == OP_MERGE) begin
+            bg_shareable <= 1'b0;
+            bg_state     <= B_MRG_CLOSE;
           end else begin
             bg_state <= B_ENT_NEXT;
           end
@@ -3595,10 +3616,9 @@ module nd_shard_core #(
     if (fg_state == F_ACT && decision_q == D_CLAIM) claim_tag_shadow <= op_tag;
     if (fg_state == F_IDLE && ahead_swap) claim_tag_shadow <= req_fp[255:241];
     if (rst === 1'b0 && fg_state == F_FOLLOW &&
-        (!fg_claim_valid || fg_claim_slot != fg_slot || op_set != fg_slot[13:1] || op_kind != SREQ_LOOKUP))
-      $fatal(1, "%m: page handed on without its claim or to a request that is not a LOOKUP of its set");
-    if (rst === 1'b0 && fg_state == F_FOLLOW && (op_tag == hand_on_tag) !== (op_tag == claim_tag_shadow))
-      $fatal(1, "%m: registered tag of the page handed on differs from the claimed page");
+        (!fg_claim_valid || fg_claim_slot != fg_slot || op_set != fg_slot[13:1] || op_tag != claim_tag_shadow ||
+         op_kind != SREQ_LOOKUP))
+      $fatal(1, "%m: page handed on without its claim or to a request that is not a LOOKUP of its bucket");
     if (rst === 1'b0 && fg_state == F_TAGS && (op_tag != claim_tag_shadow || op_set != fg_slot[13:1]))
       $fatal(1, "%m: tag compare against the header of another bucket");
     if (rst === 1'b0 && fg_handed_on && fg_state != F_LOAD && fg_state != F_FOLLOW)
@@ -3613,21 +3633,35 @@ module nd_shard_core #(
   end
 
   // SHARED PAGE
-  // A lookup shares its page only with a snapshot or a chained snapshot, and nothing writes the live page then.
-  logic        shared_page;
+  // A lookup shares its page only with a snapshot, a chained snapshot or a merge that has not left its reads, and
+  // nothing writes the live page or a delta part of its keys other than a snapshot's move then.
+  logic        shared_page, merge_reading;
   logic [14:0] shared_page_base;
   bg_op_t      bg_op_last;
 
   assign shared_page = bg_claim_valid && ((fg_claim_valid && fg_claim_slot == bg_claim_slot) ||
                                           (ahead_claim_valid && ahead_slot == bg_claim_slot));
   assign shared_page_base = 15'(page_address(bg_claim_slot, 1'b0, 7'd0) >> 7);
+  assign merge_reading = bg_op == OP_MERGE &&
+                         (bg_state == B_MRG_HDR || bg_state == B_MRG_MAP_RD || bg_state == B_MRG_MAP_WAIT ||
+                          bg_state == B_MRG_MAP || bg_state == B_MRG_ENT || bg_state == B_MRG_ENT_REQ ||
+                          bg_state == B_MRG_ENT_W1 || bg_state == B_MRG_ENT_W2 || bg_state == B_MRG_ENT_MOD ||
+                          bg_state == B_MRG_CNT || bg_state == B_MRG_ADD || bg_state == B_MRG_ADD_RD ||
+                          bg_state == B_MRG_ADD_WAIT || bg_state == B_MRG_ADD_SUM || bg_state == B_MRG_ADD_WR ||
+                          bg_state == B_PAGE_RD || bg_state == B_HDR_RD1 || bg_state == B_HDR_RD2 ||
+                          bg_state == B_HDR_CAP || bg_state == B_MRG_CLOSE || bg_state == B_ABORT_REQ ||
+                          bg_state == B_ABORT_W1 || bg_state == B_ABORT_MOD);
 
   always @(posedge clk) begin
     bg_op_last <= bg_op;
     if (rst === 1'b0 && shared_page && acc_start && acc_write && acc_address[21:7] == shared_page_base)
       $fatal(1, "%m: live page written while a lookup shares it with the background");
-    if (rst === 1'b0 && shared_page && !bg_shareable)
-      $fatal(1, "%m: page shared with a background operation that is not a snapshot");
+    if (rst === 1'b0 && shared_page && !(bg_op == OP_SNAPSHOT || bg_op == OP_CHAIN || merge_reading))
+      $fatal(1, "%m: page shared with a background operation that is neither a snapshot nor a merge still reading");
+    if (rst === 1'b0 && shared_page && bg_op == OP_MERGE && delta_write && delta_write_key[17:4] == bg_claim_slot)
+      $fatal(1, "%m: delta part of a page written by its merge while a lookup shares the page");
+    if (rst === 1'b0 && bg_claim_valid && bg_op == OP_MERGE && bg_shareable && !merge_reading)
+      $fatal(1, "%m: merge left its reads with its page still open to lookups");
     if (rst === 1'b0 && bg_claim_valid && fg_claim_valid && fg_claim_slot == bg_claim_slot && op_kind != SREQ_LOOKUP)
       $fatal(1, "%m: page shared with a request that is not a lookup");
     if (rst === 1'b0 && bg_op == OP_CHAIN && bg_op_last != OP_CHAIN && (bg_in_flight != 2'd0 || bg_acc_finish))

@@ -10,10 +10,10 @@ module nd_shard_wait #(
   output logic        free_available,
   output logic [4:0]  free_index,
 
-  // Page chain of a new request, and the waiters of the two slots of its set. The key is the set and the
-  // low tag bits, so two buckets can share a chain, which only costs waiting. A request only ever waits
-  // on a slot of its own set, so an entry keeps just the way of that slot.
-  input  logic [15:0] match_key_next,     // the key of the next cycle
+  // Page chain of a new request, and the waiters of the two slots of its set. The key is the whole bucket, set
+  // and tag, so each chain holds requests of one page only. A request only ever waits on a slot of its own set, so
+  // an entry keeps just the way of that slot.
+  input  logic [27:0] match_key_next,     // the key of the next cycle, set above tag
   output logic        match_any,          // registered, two cycles after match_key_next
   output logic [4:0]  match_tail,
 
@@ -28,7 +28,7 @@ module nd_shard_wait #(
   input  logic        park_new,
   input  logic        park_chain,         // new request behind park_after
   input  logic [4:0]  park_after,
-  input  logic [15:0] park_key,
+  input  logic [27:0] park_key,
   input  logic [1:0]  park_kind,          // WAIT_SLOT, WAIT_DELTA, WAIT_CHAIN, WAIT_VICTIM
   input  logic        park_way,
   input  logic        park_ready_now,
@@ -62,7 +62,7 @@ module nd_shard_wait #(
   logic [ENTRIES-1:0] valid, loaded, head, ready, has_next, lookup, next_lookup;
   logic [1:0]         kind     [ENTRIES];
   logic               way      [ENTRIES];
-  logic [15:0]        key      [ENTRIES];
+  logic [27:0]        key      [ENTRIES];
   logic [4:0]         next     [ENTRIES];
 
   // FREE ENTRY
@@ -98,23 +98,23 @@ module nd_shard_wait #(
   // Every entry compares its key with the next match key and registers the result, so the match below starts
   // from flops instead of a key that fans out to all 32 compares. A key written in the same cycle is compared
   // once, as park_key, and its entry takes that result.
-  logic [ENTRIES-1:0] set_equal_q, low_equal_q, parked_q, set_equal, low_equal;
-  logic               park_set_equal_q, park_low_equal_q;
+  logic [ENTRIES-1:0] set_equal_q, tag_equal_q, parked_q, set_equal, tag_equal;
+  logic               park_set_equal_q, park_tag_equal_q;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      set_equal_q[i] <= key[i][15:3] == match_key_next[15:3];
-      low_equal_q[i] <= key[i][2:0] == match_key_next[2:0];
+      set_equal_q[i] <= key[i][27:15] == match_key_next[27:15];
+      tag_equal_q[i] <= key[i][14:0] == match_key_next[14:0];
       parked_q[i]    <= !rst && park_valid && park_new && park_index == 5'(i);
     end
-    park_set_equal_q <= park_key[15:3] == match_key_next[15:3];
-    park_low_equal_q <= park_key[2:0] == match_key_next[2:0];
+    park_set_equal_q <= park_key[27:15] == match_key_next[27:15];
+    park_tag_equal_q <= park_key[14:0] == match_key_next[14:0];
   end
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       set_equal[i] = parked_q[i] ? park_set_equal_q : set_equal_q[i];
-      low_equal[i] = parked_q[i] ? park_low_equal_q : low_equal_q[i];
+      tag_equal[i] = parked_q[i] ? park_tag_equal_q : tag_equal_q[i];
     end
   end
 
@@ -125,7 +125,7 @@ module nd_shard_wait #(
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       set_hit[i]  = valid[i] && set_equal[i];
-      tail_hit[i] = set_hit[i] && !has_next[i] && low_equal[i];
+      tail_hit[i] = set_hit[i] && !has_next[i] && tag_equal[i];
       way_one[i]  = way[i];
       // Misses waiting for a victim do not hold a page, or two of them could keep each other from a clean way.
       excluded[i] = kind[i] == WAIT_CHAIN || kind[i] == WAIT_VICTIM ||
@@ -186,7 +186,7 @@ module nd_shard_wait #(
   logic [ENTRIES-1:0] woken;
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
-      woken[i] = (slot_event_valid && {key[i][15:3], way[i]} == slot_event &&
+      woken[i] = (slot_event_valid && {key[i][27:15], way[i]} == slot_event &&
                   (slot_event_lookups ? kind[i] == WAIT_SLOT && lookup[i] :
                                         kind[i] == WAIT_SLOT || kind[i] == WAIT_VICTIM)) ||
                  (delta_event && kind[i] == WAIT_DELTA);
@@ -210,7 +210,7 @@ module nd_shard_wait #(
         kind[park_index] <= park_kind;
         way[park_index]  <= park_way;
         ready[park_index] <= park_ready_now ||
-                             (slot_event_valid && slot_event == {park_key[15:3], park_way} &&
+                             (slot_event_valid && slot_event == {park_key[27:15], park_way} &&
                               (slot_event_lookups ? park_kind == WAIT_SLOT && park_lookup :
                                                     park_kind == WAIT_SLOT || park_kind == WAIT_VICTIM)) ||
                              (park_kind == WAIT_DELTA && delta_event);
@@ -241,13 +241,13 @@ module nd_shard_wait #(
 
 `ifndef SYNTHESIS
   // REGISTERED KEY COMPARE
-  logic [15:0] match_key;
+  logic [27:0] match_key;
   always_ff @(posedge clk) match_key <= match_key_next;
 
   always @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++)
       if (rst === 1'b0 && valid[i] &&
-          (set_equal[i] !== (key[i][15:3] == match_key[15:3]) || low_equal[i] !== (key[i][2:0] == match_key[2:0])))
+          (set_equal[i] !== (key[i][27:15] == match_key[27:15]) || tag_equal[i] !== (key[i][14:0] == match_key[14:0])))
         $fatal(1, "%m: registered key compare of entry %0d differs from the key", i);
   end
 

@@ -306,14 +306,21 @@ run_mutant removal_tag_misplaced rtl/shard/nd_shard.sv \
   "        bg_acc_address = page_address(bg_slot, 1'b0, tag_word(bg_issued));" \
   "        bg_acc_address = page_address(bg_slot, 1'b0, tag_word(bg_issued + 4'd2));"
 run_mutant lookup_shares_merge rtl/shard/nd_shard.sv \
-  "  assign bg_shareable = bg_op == OP_SNAPSHOT || bg_op == OP_CHAIN;" \
-  "  assign bg_shareable = bg_op == OP_SNAPSHOT || bg_op == OP_CHAIN || bg_op == OP_MERGE;" +parked=1
+  "              bg_shareable <= 1'b0;
+              bg_state     <= B_MRG_CLOSE;" "              bg_state     <= B_MRG_CLOSE;" +parked=1
 run_mutant chain_before_live_writes rtl/shard/nd_shard.sv \
   "          if (bg_issued == 4'd10 && !bg_acc_finish && bg_in_flight == 2'd0) begin" \
   "          if (bg_issued == 4'd10) begin"
+# A merge closes its page to lookups before it writes and waits for the lookup that still reads it, checked in the
+# RTL. A wait-table key without the high tag bits chains a lookup behind a miss of another page of its set.
+run_mutant merge_close_ignores_lookup rtl/shard/nd_shard.sv \
+  "    share_clear_q <= !(fg_claim_valid && fg_claim_slot == bg_slot) && " "    share_clear_q <= " +handon=1
+run_mutant wait_key_narrow rtl/shard/nd_shard_wait.sv \
+  "      tag_equal_q[i] <= key[i][14:0] == match_key_next[14:0];" \
+  "      tag_equal_q[i] <= key[i][2:0] == match_key_next[2:0];" +handon=1
 
 # A LOOKUP hands its page on to the next LOOKUP of its chain. The successor's kind, the registered successor, the
-# kept claim, the successor left unwoken, the registered page tag and the hand-on flag are each checked in the RTL.
+# kept claim, the successor left unwoken and the hand-on flag are each checked in the RTL.
 run_mutant hand_on_to_change rtl/shard/nd_shard_wait.sv \
   "          lookup[park_index]   <= park_lookup;" "          lookup[park_index]   <= 1'b1;"
 run_mutant successor_index_stale rtl/shard/nd_shard_wait.sv \
@@ -322,7 +329,6 @@ run_mutant hand_on_drops_claim rtl/shard/nd_shard.sv \
   "            fg_handed_on <= 1'b1;" "            fg_handed_on <= 1'b1; fg_claim_valid <= 1'b0;"
 run_mutant hand_on_wakes_successor rtl/shard/nd_shard_wait.sv \
   "          ready[next[retire_index]] <= !retire_hand_on;" "          ready[next[retire_index]] <= 1'b1;"
-run_mutant hand_on_tag_stale rtl/shard/nd_shard.sv "            hand_on_tag  <= op_tag;" ""
 run_mutant hand_on_flag_kept rtl/shard/nd_shard.sv "          fg_handed_on <= 1'b0;" ""
 # LOOKUPs parked on a page during its removal merge are woken as the chained snapshot starts, checked in the RTL.
 run_mutant share_never_cleared rtl/shard/nd_shard.sv \
@@ -379,7 +385,8 @@ for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_
             removal_rewrites_session wait_key_compare_stale request_finish_ignores_tag rebuild_skip_stale \
             resend_index_off fill_tag_unaligned sweep_compare_inverted removed_tag_unrecorded \
             removal_header_one_word removal_tag_misplaced lookup_shares_merge chain_before_live_writes \
-            hand_on_to_change successor_index_stale hand_on_drops_claim hand_on_wakes_successor hand_on_tag_stale \
+            merge_close_ignores_lookup wait_key_narrow \
+            hand_on_to_change successor_index_stale hand_on_drops_claim hand_on_wakes_successor \
             hand_on_flag_kept share_never_cleared lookups_mark_stale share_during_live_writes hand_on_never \
             hand_on_after_change ack_search_from_last freed_word_short parts_cancel_inverted \
             current_copy_stale page_state_other_way merge_end_pending_dropped background_send_any_owner; do

@@ -1794,10 +1794,12 @@ module tb_shard;
     judge_group(what, 1'b0);
   endtask
 
-  // Requests issued while a merge of their page runs. With a pending part left after the merge the page is dirty
-  // again and its snapshot is due at once, which must wait until the group has been answered.
+  // Requests issued while a merge of their page writes it. Lookups may read the page while the merge reads it, so
+  // the group is issued once the merge has closed the page, and the channel takes no command until the group has
+  // parked. With a pending part left after the merge the page is dirty again and its snapshot is due at once, which
+  // must wait until the group has been answered.
   task automatic group_behind_merge(input int b, input bit dirty, input string what);
-    int n;
+    int n, ready_before;
     bit merging;
     wait_durable(400000);
     repeat (2000) @(negedge clk);
@@ -1817,53 +1819,37 @@ module tb_shard;
       n++;
     end
     check(n < 100000, $sformatf("%s: no merge of the page", what));
+    n = 0;
+    while (dut.core.bg_shareable && n < 100000) begin
+      @(negedge clk);
+      n++;
+    end
+    ready_before = memory.ready_percent;
+    memory.ready_percent = 0;
     issue_plan(b);
     merging = 1'b1;
     while (parks_seen < plan_size && merging) begin
       @(negedge clk);
       merging = dut.core.bg_claim_valid && dut.core.bg_claim_slot == 14'(slot_of[b]) && dut.core.bg_op == BG_MERGE;
     end
+    memory.ready_percent = ready_before;
     check(merging, $sformatf("%s: merge ended when %0d of %0d requests had parked", what, parks_seen, plan_size));
     wait_quiet(100000);
     judge_group(what, 1'b0);
     if (dirty) wait_image(b);
   endtask
 
-  // Lookups of one page from both hosts, of its three entries and of fingerprints with no candidate, parked
-  // behind the page's fill and then behind merges, after the lookups of two pages that share a wait chain.
-  task automatic lookups_handed_on(input int b, input int rounds);
-    int fingers [10] = '{4, 5, 9, 6, 4, 10, 11, 5, 6, 4};
-    plan_size = 10;
-    for (int i = 0; i < plan_size; i++) begin
-      plan_host[i]   = i % 2;
-      plan_kind[i]   = SREQ_LOOKUP;
-      plan_finger[i] = fingers[i];
-    end
-    lookups_of_two_pages(NB_SHARED, NB_SHARED + 1, 2);
-    group_behind_fill(b, "lookups behind a fill");
-    // a merge lasts long enough for eight requests to park
-    plan_size = 8;
-    for (int r = 0; r < rounds; r++) group_behind_merge(b, r % 2 == 1, $sformatf("lookups behind merge %0d", r));
-  endtask
-
-  // Lookups of two pages whose wait chain has the same key, issued while one of them is merged. A lookup of the
-  // other page that parks among them must not be handed the merged page.
-
-  task automatic lookups_of_two_pages(input int b, input int other, input int rounds);
-    int fingers [8] = '{4, 4, 5, 5, 6, 6, 4, 5};
-    int n, hits_before;
-    for (int f = 4; f < 7; f++) begin
-      issue(0, SREQ_LOOKUP, b, f);
-      issue(1, SREQ_LOOKUP, other, f);
-    end
-    wait_quiet(100000);
-    check(slot_of[b] >= 0 && slot_of[other] >= 0 && slot_of[b] / 2 == slot_of[other] / 2,
-          "pages sharing a wait chain not cached in one set");
+  // A lookup issued as a merge of its page claims it. It is answered while the merge still reads the page, without
+  // parking, and the merge writes the page only after the answer.
+  task automatic lookups_during_merge(input int b, input int rounds);
+    int n;
+    longint write_cycle;
+    bit merging;
     for (int r = 0; r < rounds; r++) begin
       wait_durable(400000);
       repeat (2000) @(negedge clk);
       hold_acks = 1'b1;
-      issue(0, SREQ_REFERENCE, b, 5);
+      issue(r % 2, SREQ_REFERENCE, b, 5);
       wait_quiet(100000);
       wait_image(b);
       hold_acks = 1'b0;
@@ -1873,17 +1859,75 @@ module tb_shard;
         @(negedge clk);
         n++;
       end
-      check(n < 100000, "no merge of the page sharing a wait chain");
-      hits_before = cover_hit;
+      check(n < 100000, $sformatf("lookups during merge %0d: no merge of the page", r));
       start_group(b);
-      for (int i = 0; i < 8; i++) issue(i % 2, SREQ_LOOKUP, i % 2 == 0 ? b : other, fingers[i]);
+      issue_group(r % 2, SREQ_LOOKUP, b, 4 + r % 3);
+      write_cycle = -1;
+      merging = 1'b1;
+      n = 0;
+      while (merging && n < 100000) begin
+        @(negedge clk);
+        n++;
+        if (write_cycle < 0 && mem_cmd_valid && mem_cmd_ready && mem_cmd_write &&
+            mem_cmd_addr[21:7] == page_address(14'(slot_of[b]), 1'b0, 7'd0) >> 7)
+          write_cycle = cycle;
+        merging = dut.core.bg_claim_valid && dut.core.bg_claim_slot == 14'(slot_of[b]) && dut.core.bg_op == BG_MERGE;
+      end
       wait_quiet(100000);
       group_on = 1'b0;
       replies_at_once = 1'b0;
-      check(parks_seen == 8, $sformatf("%0d of 8 lookups of two pages sharing a wait chain parked", parks_seen));
-      check(cover_hit == hits_before + 8, "lookups of two pages sharing a wait chain did not all hit");
-      $display("lookups of two pages sharing a wait chain, round %0d: %0d parked", r, parks_seen);
+      check(parks_seen == 0, $sformatf("lookup during merge %0d parked", r));
+      check(reply_cycle.size() == 1 && write_cycle >= 0 && reply_cycle[0] < write_cycle,
+            $sformatf("lookup during merge %0d: %0d replies, at cycle %0d, first live write of the merge at %0d", r,
+                      reply_cycle.size(), reply_cycle.size() > 0 ? reply_cycle[0] : -1, write_cycle));
+      $display("lookup during merge %0d: answered %0d cycles before the merge's first live write", r,
+               reply_cycle.size() > 0 ? write_cycle - reply_cycle[0] : 0);
     end
+  endtask
+
+  // Lookups of one page from both hosts, of its three entries and of fingerprints with no candidate, parked
+  // behind the page's fill and then behind merges, after the lookups of two pages of one set. Last, lookups read
+  // the page while merges read it.
+  task automatic lookups_handed_on(input int b, input int rounds);
+    int fingers [10] = '{4, 5, 9, 6, 4, 10, 11, 5, 6, 4};
+    plan_size = 10;
+    for (int i = 0; i < plan_size; i++) begin
+      plan_host[i]   = i % 2;
+      plan_kind[i]   = SREQ_LOOKUP;
+      plan_finger[i] = fingers[i];
+    end
+    lookups_of_two_pages(NB_SHARED, NB_SHARED + 1);
+    group_behind_fill(b, "lookups behind a fill");
+    plan_size = 8;
+    for (int r = 0; r < rounds; r++) group_behind_merge(b, r % 2 == 1, $sformatf("lookups behind merge %0d", r));
+    lookups_during_merge(b, rounds);
+  endtask
+
+  // Lookups of two pages of one set whose tags agree in their low bits, issued while the fill of one of them is
+  // held. The lookups of the cached page must be answered at once, and only those of the page being filled park.
+
+  task automatic lookups_of_two_pages(input int b, input int other);
+    int fingers [8] = '{4, 4, 5, 5, 6, 6, 4, 5};
+    int hits_before;
+    for (int f = 4; f < 7; f++) issue(1, SREQ_LOOKUP, other, f);
+    wait_quiet(100000);
+    check(slot_of[b] < 0 && slot_of[other] >= 0, "pages of one set: the first is cached or the second is not");
+    hits_before = cover_hit;
+    hold_fills = 1'b1;
+    start_group(b);
+    for (int i = 0; i < 8; i++) issue(i % 2, SREQ_LOOKUP, i % 2 == 0 ? b : other, fingers[i]);
+    repeat (3000) @(negedge clk);
+    check(parks_seen == 4, $sformatf("%0d of the 4 lookups of the page being filled parked", parks_seen));
+    check(cover_hit == hits_before + 4,
+          $sformatf("%0d of the 4 lookups of the cached page answered while the other page's fill was held",
+                    cover_hit - hits_before));
+    hold_fills = 1'b0;
+    wait_quiet(100000);
+    group_on = 1'b0;
+    replies_at_once = 1'b0;
+    check(slot_of[b] >= 0 && slot_of[b] / 2 == slot_of[other] / 2, "pages of one set not cached in one set");
+    check(cover_hit == hits_before + 8, "lookups of two pages of one set did not all hit");
+    $display("lookups of two pages of one set: %0d parked behind the fill", parks_seen);
   endtask
 
   // Lookups and a +1 issued while a merge removes an entry of their page. The lookups at the head of the page's
