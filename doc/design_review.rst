@@ -158,11 +158,15 @@ model, and all but ``merge_sweep_bypass`` also play at the shard's ports (``tb/u
      - high
      - A lookup may read a page during its snapshot, because the snapshot changes nothing a lookup reads and its
        commit keeps pending plus in-flight of every key. The snapshot chained to a removal is shared the same
-       way once its live-page writes are confirmed. Merges and refills still exclude it. A request parked on
-       a page gets the page before the background claims it again.
+       way once its live-page writes are confirmed. A merge is shared until it closes the page before its first
+       write, and refills exclude it. A request parked on a page gets the page before the background claims it
+       again.
      - Shard unit tests ``review3_lookup_in_snapshot`` and ``parked_before_background`` (both pass). Protocol model ``pipeline`` (cases ``lookup_during_snapshot`` and
        ``merge_waits_for_lookup``) for the shared lookup only.
        Shard unit test ``lookup_during_removal`` (a known miss: the snapshot chained to a removal holds the page).
+       Shard unit test ``lookups_handed_on`` (a lookup issued as a merge claims its page answers before the
+       merge's first live write) and review test ``review3_merge_lookup``. Protocol model ``pipeline`` shares a
+       merge until its close (planted rules ``merge_close_ignores_lookup`` and ``merge_writes_while_open``).
    * - The request sequencer serves one request at a time, 0.84 to 1.20 us each. Three hits to one shard within
        0.1 us during a snapshot of another page answer the third after 4.45 us, and four hits without any
        background work after 4.23 us. A queue model of the plan's figures puts 0.28% of cached lookups above 4 us.

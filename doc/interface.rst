@@ -381,9 +381,10 @@ because it replays each shard in stamp order.
    * - Two requests of one host to one page
      - Applied in the order they crossed the link.
    * - LOOKUP during a merge or a snapshot of its page
-     - During a merge the lookup waits for the busy state to clear. During a snapshot, including the one chained
-       to a zero-count removal, it may read the page at once. Since a merge and a snapshot leave every logical
-       count unchanged, the answer is the same either way.
+     - During a snapshot, including the one chained to a zero-count removal, and while a merge still reads the
+       page, the lookup may read the page at once. During a merge's writes it waits for the busy state to clear.
+       Since a merge and a snapshot leave every logical count unchanged, the answer is the same either way, except
+       that an entry the merge removes may answer HIT with count 0 before the removal and ABSENT after it.
    * - REFERENCE to a page whose flush is in flight
      - The +1 goes to the pending part and the page stays dirty. It is in the next snapshot, taken after the
        merge, and its RELEASE waits for that snapshot's acknowledgement.

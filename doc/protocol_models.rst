@@ -106,8 +106,8 @@ order.
    * - LOOKUP
      - request engine
      - directory: hit takes the page busy, a miss takes a way (invalid, then clean) or marks a dirty
-       way evicting. A LOOKUP that finds its page held by a snapshot shares it instead and queues its
-       read
+       way evicting. A LOOKUP that finds its page held by a snapshot, or by a merge that has not closed
+       the page, shares it instead and queues its read
    * - UPDATE
      - request engine
      - count-delta word: pending part plus the change, or the change waits when the set is full;
@@ -126,7 +126,10 @@ order.
        word written back with the in-flight part cleared, or freed when the pending part is zero, then
        busy released, and an evicting way with nothing pending replaced. A merge that changes the count
        of A keeps the page busy instead and chains a snapshot of it (count words read, then
-       SNAPSHOT_MOVE), which a LOOKUP may share as it shares any snapshot
+       SNAPSHOT_MOVE), which a LOOKUP may share as it shares any snapshot. From its claim until its count
+       reads are done a merge leaves the page open to a LOOKUP. A separate rule then closes the page,
+       and only when no LOOKUP shares it, before the count writes. A merge without count words has no
+       in-flight part, so its commit changes no sum, and the model leaves its page open to the end
    * - FILL_DONE
      - filler
      - after the fill write is confirmed, a filling way becomes clean
@@ -159,7 +162,9 @@ slot and fill tags (the message model has the first four), the links and the per
 releases, SDRAM timing and the lookup's channel reservation, inserts, the entry map and FREED, the entry
 match against the header tags, ECC, more than one directory set, and two requests overlapping in the
 engine. The scheduler and the filler may overlap, which the RTL never does, so the model checks more
-orders than the RTL can take.
+orders than the RTL can take. The close of a merge's page is one step against a LOOKUP's pass, where the
+RTL registers its test and leaves out the cycles of a decision, so the model checks the rule and not that
+handshake.
 
 Zero-count removal is modelled only as far as it holds the page: a merge that changes the count of A stands for
 one that takes a count to zero, and it chains a snapshot under its claim once its count writes are confirmed.
@@ -221,7 +226,8 @@ acknowledgement and a stale fill on their way, a replayed frame, a change sent a
 reset, FREED, a change added while a flush is in flight, a closed epoch held back by a pending
 change, a full delta set, an evicting page, a lookup that finds its page busy, a bypassed delta
 word, two background accesses in flight, a lookup that shares its page with a snapshot, a lookup
-that shares its page with a chained snapshot, and a merge write carried out but not confirmed.
+that shares its page with a chained snapshot, a lookup that shares its page with a merge that still
+reads, and a merge write carried out but not confirmed.
 
 Liveness (every state can reach the end of the run) was tried on the message model. After exploring
 the states in 77 s, rumur proved about 4,000 liveness states per second against 8.4 million, so we
@@ -244,12 +250,13 @@ Results
      - 240 s
      - no error, no deadlock, every cover hit
    * - pipeline
-     - 1,590,147
-     - 6,223,917
-     - 93 to 118 s at a load average of 50 to 110
+     - 2,896,877
+     - 11,818,623
+     - 250 s on one thread (checker built with ``--threads 1``)
      - no error, no deadlock, every cover hit
 
-The spread in time comes from other jobs on the machine. At load averages of 46 to 91 on 15 cores,
+The pipeline row is the model with merges shared until their close. Before that it explored 1,590,147 states in
+93 to 118 s on 15 threads at a load average of 50 to 110. The spread in time comes from other jobs on the machine. At load averages of 46 to 91 on 15 cores,
 both models ran past the 300 s limit (the run record of the model check has the details). Compiling
 the generated C takes about 35 s for the message model.
 
@@ -257,7 +264,10 @@ Planted rules
 -------------
 
 Each row is one rule broken in a copy. Every copy is caught, and its counterexample is a test case,
-except check_after_session, which must pass because it shows that a rule is not needed. The search
+except check_after_session, which must pass because it shows that a rule is not needed, and
+merge_ignores_lookup, which became equivalent when merges were shared: a merge that claimed a page under a
+LOOKUP would now wait for it at its close. It stays listed and must pass, and merge_writes_while_open was drawn
+in its place. In the RTL a merge still claims no page that a lookup holds (the registered claim test). The search
 runs on 15 threads, so the error found first can differ between runs, and some copies show either
 of two errors.
 
@@ -361,16 +371,24 @@ of two errors.
      - live counts and delta parts hold every applied change once (invariant)
      - reset_repeats_write
    * - lookup_shares_merge
-     - a LOOKUP shares its page with a merge as well as with a snapshot
+     - a LOOKUP shares its page with any background operation, a merge's writes and commit included
      - lookup answered a wrong count
      - lookup_during_snapshot
    * - merge_ignores_lookup
      - a merge claims a page that a LOOKUP shares with its snapshot
-     - lookup answered a wrong count
+     - none, the copy must pass: the merge's close now waits for that LOOKUP as for one that shares the merge
      - merge_waits_for_lookup
    * - chain_shared_from_merge_claim
      - a LOOKUP shares a merge that will chain a snapshot from the merge's claim on, not from the chain's
        start
+     - lookup answered a wrong count
+     - none yet
+   * - merge_close_ignores_lookup
+     - a merge closes its page and goes on to its writes while a LOOKUP still shares it
+     - lookup answered a wrong count
+     - none yet
+   * - merge_writes_while_open
+     - a merge queues its count writes before it has closed its page
      - lookup answered a wrong count
      - none yet
 

@@ -119,6 +119,44 @@ so the live page and the sum of every key's parts are the same before, during an
 uncorrectable word on such a page leaves the refill to the snapshot, which reads the same words, and is replayed
 after it.
 
+Whether a lookup may take the background's page is a register, ``bg_shareable``. It is set when a snapshot or a
+merge claims a page and when a removal's chained snapshot starts, and cleared when a rebuild claims one and when a
+merge closes its page (below). The decision and the look-ahead read it directly, as they read the old decode of
+``bg_op``.
+
+Merge reads
+~~~~~~~~~~~
+
+A LOOKUP may also read a page while a merge of it still reads. Until its first write, a merge reads the header, the
+delta parts of the entries in use and the count words that change, and a whole-page merge then reads all 128 words
+into its image area. All of it goes to the page buffer and to the merge's own records, so the live page and every
+key's parts are as they were before the merge, and a lookup answers what it would have answered just before it.
+The merge's first write is a count or version word (B_MRG_WRITE) or, in a whole-page merge, the clear of an
+in-flight part (B_ENT_MOD), and the page is closed to lookups before either:
+
+* The merge claims the page with ``bg_shareable`` set. A lookup that finds the page claimed by it decides D_CLAIM,
+  and the look-ahead takes such a page too.
+* When the reads are done (after B_MRG_ADD in a partial merge, after B_HDR_CAP in a whole-page merge), the merge
+  clears ``bg_shareable`` and enters B_MRG_CLOSE. A lookup decided from then on parks on the page.
+* B_MRG_CLOSE waits for ``share_clear_q``. It is registered like the claim test and is set only when in the cycle
+  before no request holds the page (``fg_claim_valid``, which a lookup handed on keeps), the look-ahead holds none
+  of it, and neither sequencer is in a decision or claim cycle (F_EVAL, F_ACT, A_EVAL, A_ACT), which may still have
+  seen the page open.
+* The merge then writes as before. A removal opens the page again at the start of its chained snapshot, and the
+  lookups that parked during the writes are woken as described below.
+
+A lookup that shares a merge and meets an uncorrectable word does not start the refill, because the background holds
+the page. Unlike a snapshot, a partial merge may never read that word, so the lookup parks as WAIT_SLOT, is woken
+when the merge ends (or when the refill that a failed merge read starts ends) and starts the refill on its replay.
+Merges and FLUSH_ACKs take no stamp, and the reference model accepts a lookup of an entry that a merge removes
+either before or after the removal (the specification's removal section), so a HIT with count 0 during the reads
+of a removal merge is legal.
+
+In the reference load every slow lookup that waited for a merge had parked while the merge still read
+(``runs/lookup-latency-2.md``). A lookup that arrives after the close still waits for the writes and the commit.
+In the traced loads that was about 0.5 us for a partial merge, from B_MRG_VERSION to the release, and 1.2 to
+1.9 us for a removal, from its entry pass to the start of its chain.
+
 The snapshot chained to a removal (``OP_CHAIN``) is shared the same way (``bg_shareable``). We checked in the RTL
 that nothing in it touches the live page or a key's sum:
 
@@ -189,9 +227,10 @@ A LOOKUP writes nothing, so the page need not be released between two LOOKUPs of
   sequencer keeps the claim and the header words and loads the successor's payload at once (F_LOAD), instead of
   going to F_IDLE. The successor becomes the head of the chain but is not woken, so the replay choice never takes
   it a second time.
-* After the load, F_FOLLOW compares the successor's bucket tag with the page's. The chain key is the set and three
-  tag bits, so a successor of another bucket can share the chain. An equal tag goes straight to F_TAGS with the
-  held header words. A different tag releases the claim and goes on as an ordinary replay from F_DIR_REQ.
+* After the load, F_FOLLOW clears the hand-on flag and goes to F_TAGS with the held header words. The chain key is
+  the whole bucket (set and tag, 28 bits), so the successor is always of the page handed on. With the earlier key of
+  the set and three tag bits, a successor of another bucket could share the chain, and a lookup of a cached page
+  could wait behind another page's miss and fill (9.7 us in the reference load).
 * The hand-on stops at the first successor that is not a LOOKUP. That request is woken by the retire as before and
   replayed from the start after the page has been released.
 
@@ -213,9 +252,12 @@ Two unit runs check the hand-on at the shard's ports, with the reply port ready 
 
 * ``verilator_lookups_handed_on``: lookups of one page from both hosts, seven of its entries and three of
   fingerprints with no candidate, park behind the page's fill, and eight of them behind each of four merges. Two of
-  the merges leave the page dirty, so its snapshot is due as soon as the merge ends. Before that, lookups of two
-  buckets that share a set and the low three tag bits park in one chain behind a merge of one of them, and each
-  must get the answer of its own page.
+  the merges leave the page dirty, so its snapshot is due as soon as the merge ends. The group is issued once the
+  merge has closed its page, and the channel model takes no command until all of it has parked. Before that,
+  lookups of two buckets that share a set and the low three tag bits are issued while the fill of one of them is
+  held. The four lookups of the cached one must be answered while the fill is held, and only the four of the other
+  may park. Last, one lookup is issued as each of four merges claims the page, and it must be answered without
+  parking before the merge's first live write.
 * ``verilator_changes_among_lookups`` and ``icarus_changes_among_lookups``: an insert, a -1 and a +1 park among
   the lookups behind a fill and behind merges, and the lookups behind the insert look up the new entry. Then two
   lookups, a +1 and two more lookups park on a merge that removes an entry. The first two must be answered before
@@ -234,6 +276,11 @@ before the chain ends. With the hand-on the hits come 44 to 71 cycles apart when
 The planted faults ``hand_on_never`` and ``hand_on_after_change`` trip no RTL assertion. The first is caught by
 the header reads and gaps, and in the second the lookup behind an insert answers ABSENT from the header words read
 before it.
+
+On the RTL before the merge reads were shared and the chain key widened (18a85e3), ``verilator_lookups_handed_on``
+fails on both new parts. All eight lookups of the two pages park behind the held fill, none of the cached page is
+answered, and the lookup issued at each merge's claim parks and is answered 136 to 184 cycles after the merge's
+first live write. The lookups behind the merges pass there as well, since the merge never shared its page.
 
 Look-ahead
 ----------
@@ -427,6 +474,10 @@ arrived, so these decisions are now taken from registers:
      - Bits 47:0 of the record read in a cycle are compared with the request in four parts of 12 bits, which are
        registered and joined in the next cycle, when the match was set before. The request's fingerprint is
        therefore taken a cycle earlier, which changes nothing at an insert, since it was set long before.
+   * - lookups sharing the background's page
+     - ``bg_shareable`` is a register set and cleared with the claims and the merge's close, in place of a decode of
+       ``bg_op``. The merge's test that no lookup holds its page (``share_clear_q``) is registered like the claim
+       test.
 
 Where a registered value is used a cycle or more after its inputs were taken, an assertion in the RTL (not
 synthesized) stops the simulation if the register differs from the value the logic it replaces would give in the
@@ -479,7 +530,11 @@ each is caught by its assertion:
    * - ``chain_before_live_writes``
      - the chain starts before the last tag write is confirmed
    * - ``lookup_shares_merge``
-     - a lookup may share a merge as well (run with ``+parked=1``)
+     - a partial merge leaves its page open to lookups through its writes (run with ``+parked=1``)
+   * - ``merge_close_ignores_lookup``
+     - the merge's close does not wait for a lookup that holds the page (run with ``+handon=1``)
+   * - ``wait_key_narrow``
+     - the wait table compares only the low three tag bits of its key (run with ``+handon=1``)
    * - ``hand_on_to_change``
      - every wait-table entry marked as a LOOKUP, so the page is handed on to a change
    * - ``successor_index_stale``
@@ -488,8 +543,6 @@ each is caught by its assertion:
      - the claim dropped at the hand-on
    * - ``hand_on_wakes_successor``
      - the successor woken at the hand-on, so the replay choice takes it a second time
-   * - ``hand_on_tag_stale``
-     - the registered tag of the page handed on never loaded
    * - ``hand_on_flag_kept``
      - the hand-on flag never cleared
    * - ``share_never_cleared``
@@ -499,15 +552,20 @@ each is caught by its assertion:
    * - ``share_during_live_writes``
      - the wake-up sent from the first cycle of the removal's live writes (run with ``+removal=1``)
 
-The five before the hand-on faults are caught by three assertions added with the removal's one-word writes. When a whole-page merge
-leaves B_MRG_WRITE or B_RM_WRITE, every word of the image area that differs from the page read must have been
-written to the live page (a simulation shadow of the image area and of the live words written). While the
-background and a request hold one page, nothing may write that live page, the background operation must be a
-snapshot or chain and the request a lookup. In the first cycle of ``OP_CHAIN`` no background access may be in
-flight.
+The five from ``removed_tag_unrecorded`` to ``chain_before_live_writes`` are caught by three assertions added with
+the removal's one-word writes. When a whole-page merge leaves B_MRG_WRITE or B_RM_WRITE, every word of the image
+area that differs from the page read must have been written to the live page (a simulation shadow of the image
+area and of the live words written). While the background and a request hold one page, nothing may write that
+live page, the background operation must be a snapshot, a chain or a merge that still reads, and the request a
+lookup. In the first cycle of ``OP_CHAIN`` no background access may be in flight.
+
+The merge's reads are checked by two more. While a lookup shares a page with a merge, the merge may not write a
+delta part of the page, and a merge may not leave its reads (B_MRG_HDR to B_MRG_CLOSE, or aborting) with
+``bg_shareable`` still set. ``wait_key_narrow`` is caught by the check of the wait table's
+registered key compares. The narrow key of the earlier RTL also fails the unit run itself, as described above.
 
 The hand-on and wake-up faults are caught by assertions that compare the registered successor with the chain at
-every retire, check that a page is handed on only with its claim to an unwoken LOOKUP of its set, that a tag
+every retire, check that a page is handed on only with its claim to an unwoken LOOKUP of its bucket, that a tag
 compare uses the header of the request's own bucket (from a simulation copy of the claimed page's tag), that the
 hand-on flag is set only in F_LOAD and F_FOLLOW, that no live page is written while a LOOKUP holds it, that no
 replay takes an entry that is no longer parked, and that a wake-up marked for lookups goes out only while a

@@ -142,9 +142,10 @@ page's directory way into the busy state for its whole duration, bursts included
 arrival order behind the access in progress, so each access sees the page and its deltas either before or after
 another access, never in between. Accesses to different pages interleave freely, burst by burst.
 
-A LOOKUP is the one exception: it may read a page while the page's snapshot is taken, and also while the snapshot
-that a zero-count removal chains to its merge is taken. Neither writes the live page or the sum of any entry's
-delta parts, so the lookup sees the same count at every point of it:
+A LOOKUP is the one exception: it may read a page while the page's snapshot is taken, while the snapshot that a
+zero-count removal chains to its merge is taken, and while a merge of the page has not yet written anything. None
+of these writes the live page or the sum of any entry's delta parts while the lookup reads, so the lookup sees the
+same count at every point of it:
 
 * A snapshot reads the live page, builds its image in the shard and writes it to the snapshot slot. For every key
   it moves the pending part into the in-flight part in one write of the count-delta table, under the table's lock,
@@ -153,10 +154,15 @@ delta parts, so the lookup sees the same count at every point of it:
   It builds its image from the page that the merge read, writes only the snapshot slot and moves the parts as a
   snapshot does. A lookup that reads the page during the chain therefore sees the merged page and the merged
   deltas, which is what it would see after the chain.
+* A merge first only reads: the page header, the delta parts of the entries in use and the count words that
+  change, and for a removal the whole page. Before its first write, a count or version word or the clear of an
+  in-flight part, it closes the page to new lookups and waits until no lookup reads it any more. A lookup that read the page
+  during the merge therefore sees the page and the deltas from before the merge, which is what it would see if it
+  had been applied before the FLUSH_ACK.
 
-A request that waits for the page during the merge waits until the chain has ended, with one exception. When
-the chain starts, a LOOKUP at the head of the requests waiting for the page is woken and shares the chain, and the
-LOOKUPs right behind it follow by the hand-on below.
+A request that waits for the page during the merge's writes waits until the merge, or its chain, has ended, with
+one exception. When the chain starts, a LOOKUP at the head of the requests waiting for the page is woken and
+shares the chain, and the LOOKUPs right behind it follow by the hand-on below.
 
 When the background finishes with a page, the requests that waited for it get it before the background may take
 any page again. A lookup therefore waits for at most one background operation of its page.
@@ -170,13 +176,18 @@ a LOOKUP, which is replayed as before once the page has been released. No reques
 request of its page, no background operation takes the page between two LOOKUPs handed on, and the replies and
 their stamps keep the order of the requests.
 
+Requests wait for a page in a chain of their own bucket. A request of another page of the same set never waits
+behind them.
+
 A testbench sees this at the shard's ports as follows. When several LOOKUPs of one cached page are parked
-together, for example behind the page's fill check or behind a merge of the page, their replies leave the shard
-in the order the requests were accepted, with consecutive stamps. A LOOKUP that finds its entry at the first
-candidate replies at most 80 core cycles after the one before it when no background access is in the channel,
-the channel's read latency is at most 26 cycles and the reply port takes every reply at once. One that finds no
-candidate replies 18 cycles after the one before it. A replay from the start took about 90 cycles for a hit. A
-REFERENCE or -1 parked among them is answered in its place, and the LOOKUPs behind it wait for it as before.
+together, for example behind the page's fill check or behind the writes of a merge of the page, their replies
+leave the shard in the order the requests were accepted, with consecutive stamps. A LOOKUP that finds its entry
+at the first candidate replies at most 80 core cycles after the one before it when no background access is in the
+channel, the channel's read latency is at most 26 cycles and the reply port takes every reply at once. One that
+finds no candidate replies 18 cycles after the one before it. A replay from the start took about 90 cycles for a
+hit. A REFERENCE or -1 parked among them is answered in its place, and the LOOKUPs behind it wait for it as
+before. A LOOKUP issued as a merge of its page claims the page is answered without parking, before the merge's
+first write to the live page.
 
 Access pipeline
 ~~~~~~~~~~~~~~~

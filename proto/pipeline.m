@@ -122,6 +122,7 @@ var
   image: array[Entry] of Count;           -- snapshot being built
   merged: array[Entry] of Count;          -- count words read by a merge
   chained: boolean;                       -- the merge chains a snapshot, undefined when no merge or chain runs
+  merge_open: boolean;                    -- a LOOKUP may still read the merged page, undefined when no merge runs
 
   -- fills
   fill_page: Page;
@@ -289,6 +290,14 @@ function snapshot_holds(w: Way): boolean;
 begin
   if isundefined(job) | isundefined(job_way) then return false; end;
   return job = SNAPSHOT_START & job_way = w;
+end;
+
+-- A merge reads the page before it writes anything, and a LOOKUP may read the page with it until the merge
+-- closes the page for its writes.
+function merge_open_on(w: Way): boolean;
+begin
+  if isundefined(merge_open) | isundefined(job_way) then return false; end;
+  return merge_open & job_way = w;
 end;
 
 function clean_way(x: DirEntry): boolean;
@@ -494,6 +503,13 @@ begin
         if d[w].busy then
           -- a LOOKUP reads a page during its snapshot, which changes neither the live page nor any key's sum
           if is_lookup(x.req) & snapshot_holds(w) then
+            shared_way := w;
+            current_way := w;
+            current_next := ANSWER;
+            push(REQUESTER, false, x.page);
+            return;
+          end;
+          if is_lookup(x.req) & merge_open_on(w) then
             shared_way := w;
             current_way := w;
             current_next := ANSWER;
@@ -719,6 +735,7 @@ begin
     d[w].busy := true;
     dir_written := true;
     job_way := w;
+    merge_open := true;
     sweep_page(w, x.page, t);
     -- The model has no entry map, so a merge that changes the count of the first entry of P stands for one that
     -- takes a count to zero and removes the entry.
@@ -758,6 +775,7 @@ begin
     undefine d[w].inflight_epoch;
 
     -- A removal snapshots the merged page under the same claim, and a LOOKUP may read the page from here on.
+    undefine merge_open;
     if chained & !d[w].evicting then
       dir_written := true;
       job := SNAPSHOT_START;
@@ -1114,11 +1132,22 @@ end;
 -- SDRAM CHANNEL
 
 rule "scheduler queues its SDRAM access when there is room"
-  !isundefined(job_sdram) & (job_sdram = READS_DUE | job_sdram = WRITES_DUE) &
+  !isundefined(job_sdram) & (job_sdram = READS_DUE | (job_sdram = WRITES_DUE & !merge_open_on(job_way))) &
   background_room()
 ==>
 begin
   queue_job_access();
+  normalise();
+end;
+
+-- Once its count reads are done, and before its count writes, a merge closes its page to lookups. It goes on only
+-- when no LOOKUP reads the page. A merge without count words has no in-flight part, so its commit changes no sum
+-- and the model lets a LOOKUP share it to the end, where the RTL closes the page before its version write.
+rule "merge closes its page to lookups"
+  !isundefined(merge_open) & merge_open & !shared(job_way) & !isundefined(job_sdram) & job_sdram = WRITES_DUE
+==>
+begin
+  merge_open := false;
   normalise();
 end;
 
@@ -1143,7 +1172,6 @@ begin
     if unconfirmed(SCHEDULER) = 0 then
       if job_sdram = READS_OUT & job = MERGE_START then
         job_sdram := WRITES_DUE;
-        queue_job_access();
       else
         undefine job_sdram;
         job_entry := 0;
@@ -1263,6 +1291,7 @@ begin
   undefine image;
   undefine merged;
   undefine chained;
+  undefine merge_open;
 
   undefine fill_page;
   undefine fill_way;
@@ -1430,6 +1459,15 @@ end;
 
 cover "lookup reads a page during the snapshot chained to a merge"
   chain_shared();
+
+function merge_shared(): boolean;
+begin
+  if isundefined(shared_way) then return false; end;
+  return merge_open_on(shared_way);
+end;
+
+cover "lookup reads a page while its merge reads"
+  merge_shared();
 
 cover "merge write carried out but not confirmed"
   executed > 0 & queue[0].owner = SCHEDULER & queue[0].write;

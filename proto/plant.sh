@@ -31,8 +31,10 @@ retry_as_pulse@pipeline@deadlock@s/^    read_delta := delta;$/&\n    retry_wait 
 merge_drops_busy@pipeline@live counts and delta parts hold every applied change once|lookup answered a wrong count@s/^    sweep_page(w, x.page, t);$/&\n    d[w].busy := false;\n    drop_busy(w, SCHEDULER);/;s/^    i := kept\[x.entry\].way;$/&\n    if x.entry = 0 then\n      if d[w].busy | shared(w) then return; end;\n      take_busy(w, SCHEDULER);\n      d[w].busy := true;\n      dir_written := true;\n    end;/
 reset_takes_write_as_done@pipeline@live counts and delta parts hold every applied change once@/^rule "SDRAM channel resets"$/,/^end;$/{s/^  executed > 0$/  executed < queued \& queue[executed].write \& queue[executed].owner = SCHEDULER/;s/^  executed := 0;$/  executed := executed + 1;/}
 lookup_shares_merge@pipeline@lookup answered a wrong count@s/^          if is_lookup(x.req) \& snapshot_holds(w) then$/          if is_lookup(x.req) \& owner[w] = SCHEDULER then/
-merge_ignores_lookup@pipeline@lookup answered a wrong count@s/^    if d\[w\].busy | shared(w) then$/    if d[w].busy then/
+merge_ignores_lookup@pipeline@pass@s/^    if d\[w\].busy | shared(w) then$/    if d[w].busy then/
 chain_shared_from_merge_claim@pipeline@lookup answered a wrong count@s/^          if is_lookup(x.req) \& snapshot_holds(w) then$/          if is_lookup(x.req) \& (snapshot_holds(w) | (owner[w] = SCHEDULER \& !isundefined(chained))) then/
+merge_close_ignores_lookup@pipeline@lookup answered a wrong count@s/^  !isundefined(merge_open) \& merge_open \& !shared(job_way) \& /  !isundefined(merge_open) \& merge_open \& /
+merge_writes_while_open@pipeline@lookup answered a wrong count@s/^  !isundefined(job_sdram) \& (job_sdram = READS_DUE | (job_sdram = WRITES_DUE \& !merge_open_on(job_way))) \&$/  !isundefined(job_sdram) \& (job_sdram = READS_DUE | job_sdram = WRITES_DUE) \&/
 EOF
 
 # BUILD

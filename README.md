@@ -76,18 +76,18 @@ stand as written; where a figure misses one, it is in the known issues.
 | CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass in 25 minutes on a clean clone of 119803e with an empty HOME, beside one place-and-route run; the longest step is the shard unit run with its 48 planted faults and their 9 baselines (1,501 s); at 47d4537 14 of 14 in about 18 minutes | checks met, time 5 minutes over (known issue 15) | 119803e and 47d4537, `.ci/run` |
 | planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well: shard 48, each argument set first run without a fault and required to pass, a coverage check alone not counted (703f201); shard review cases 8 (9e5d7b5, `review.sh planted`); hub 13 (8c2b9d4); link 14 (63a1eb6); register slice 2 | met | 0e54126, `.ci/run`; the unit runs at the commits named |
 | top-level CI set against the reference model | every test passes | 21 of 21 pass (`ci`, the six review-finding tests, the short port, reset, register and ERROR tests) | met | 703f201, `JOBS=3 tb/top/run.sh ci` |
-| top-level short tests kept out of CI | pass | 0 of 5 pass on 703f201: `port_loss_clock1` leaves the second of two flushes outstanding on the lost port uncopied (it passes on 68d90c6, known issue 6); `port_loss_framing1`, `port_loss_clock0` and `port_loss_framing0` have 1, 1 and 4 of the surviving host's cached lookups over 4 us (5.636, 4.745 and 6.140 us); `load_short` has 11 of 2,861 over 4 us, maximum 6.815 us (known issue 2) | open | 703f201, `JOBS=3 tb/top/run.sh misses`; 68d90c6, `OPS=150 tb/top/run.sh port_loss_clock1` |
+| top-level short tests kept out of CI | pass | 0 of 5 pass on 703f201: `port_loss_clock1` leaves the second of two flushes outstanding on the lost port uncopied (it passes on 68d90c6, known issue 6); `port_loss_framing1`, `port_loss_clock0` and `port_loss_framing0` have 1, 1 and 4 of the surviving host's cached lookups over 4 us (5.636, 4.745 and 6.140 us); `load_short` has 11 of 2,861 over 4 us, maximum 6.815 us (known issue 2); at 8c65dbd `load_short` has 8 of 2,851 over 4 us, none in its steady state, maximum 6.815 us | open | 703f201, `JOBS=3 tb/top/run.sh misses`; 68d90c6, `OPS=150 tb/top/run.sh port_loss_clock1`; 8c65dbd, `tb/top/run.sh load_short` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | 0e54126, `.ci/run` |
 | unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 43/43 (63a1eb6); shard 82/82: 25 runs, 9 planted-fault baselines and 48 planted faults (703f201); shard review cases 18/18 and protocol cases at the shard's ports 9/9 (703f201); hub 538/538 with 13 planted faults (8c2b9d4, hub RTL unchanged since) | met | commits named, `tb/unit/<unit>/run.sh` |
 | whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 59,187 LUT4, 44,157 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 74,199 (88%) of 83,640 after packing | met | 8ad3448, `make synth`; run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` |
 | reference model unit tests | pass | 198 passed | met | 0e54126, `.ci/run` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
-| protocol models (rumur) | no error, no deadlock, under 5 min each | messages 11,179,806 states in 152 s; pipeline with accesses in flight 1,590,147 states in 26 s; 24 planted bad rules caught and the one planted change that must pass passes | met, times on a shared machine (load average about 12) | models of a4540bc at da7219b, `make model`, `make model-planted`; `runs/model-check.md` |
+| protocol models (rumur) | no error, no deadlock, under 5 min each | messages 11,179,806 states in 152 s; pipeline with accesses in flight 1,590,147 states in 26 s; 24 planted bad rules caught and the one planted change that must pass passes. The pipeline model with merges shared until their close: 2,896,877 states in 250 s on one thread, every cover hit; its 12 planted copies give their verdicts (11 caught, `merge_ignores_lookup` now equivalent and passing); the message copies were not run again | met, times on a shared machine (load average about 12) | models of a4540bc at da7219b, `make model`, `make model-planted`; `runs/model-check.md`; pipeline of this round, `runs/lookup-latency-2.md` |
 | link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 219.15 / 219.35 / 128.88; seed 2: 226.45 / 223.81 / 130.77 MHz, with the grant and push rules of the reply path (136.11 and 135.10 MHz core at 207d2e7) | met | 63a1eb6, `scripts/ooc.sh link 1 2`; `runs/reply-path.md` |
 | SDRAM channel alone, real pins | sdram 165 MHz, core 125 MHz | seed 1: 182.98 / 171.32; seed 2: 181.65 / 155.40 MHz | met | b60f229, `scripts/ooc.sh sdram 1 2` |
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
 | hub alone | 125 MHz | 139.82 and 136.54 MHz on seeds 1 and 2, 9,927 LUT4, with FREED taken as a ten-word stream (134.63 and 136.44 MHz, 10,644 LUT4 at fee3334) | met | 8c2b9d4, hub RTL unchanged since, `scripts/ooc.sh hub 1 2`; `runs/area-1.md` |
-| shard alone | 125 MHz | 127.76 and 130.28 MHz on seeds 1 and 2, 10,084 LUT4, with the lookup hand-on, the RAM searches of the area round, the access copy and the registered port-A select (114.74 and 113.15 MHz with the access copy alone; 127.29 and 127.00 MHz at bab2e69) | met | 2c68694, shard RTL unchanged since, `scripts/ooc.sh shard 1 2`; `runs/shard-timing-4.md` |
+| shard alone | 125 MHz | 126.63 and 125.39 MHz on seeds 1 and 2, 10,454 LUT4, 6,814 FF, with lookups sharing a merge's reads and wait chains per bucket (127.76 and 130.28 MHz, 10,084 LUT4 at 2c68694) | met, 0.02 to 0.10 ns of margin | 8c65dbd, `scripts/ooc.sh shard 1 2`; `runs/lookup-latency-2.md` |
 | core clock, whole image routed | 93.75 MHz | run 10 (netlist of 8ad3448, no regions): committed seed 2 97.16 MHz, seeds 3 and 4 100.11 and 93.85 MHz, every other clock met, hold met, 16 crossing pairs with 0 failures, bitstreams packed; seed 1 stopped unfinished (42,442 arcs left after 4 h 50 min); worst paths: the wait table's replay choice across a split shard 0 (seed 2, 10.29 ns) and the core reset net to a shard (seeds 3 and 4, 9.99 and 10.65 ns). Before: run 9 (226fd02) open seeds 1 and 4 at 90.56 and 91.68 MHz; the shard regions never finished routing above 90% fill (runs 6 to 9) | met on the committed seed and two others | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md`; `runs/pnr-9.md` to `runs/pnr-4.md` for the earlier runs |
 | SDRAM clock, whole image routed | 125 MHz | run 10 seeds 2, 3, 4: 167.90, 149.08, 159.26 MHz; run 9 open seeds 1 and 4: 145.16, 134.32 MHz | met | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md`; `runs/pnr-9.md` |
 | link clocks, whole image routed | 150 MHz | lowest of the four per seed: run 10 seeds 2, 3, 4: 172.59, 173.64, 163.00 MHz; run 9 open seed 4 168.86 MHz, open seed 1 98.00 MHz (link 0 rx, FAIL) | met on run 10 | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md`; `runs/pnr-9.md` |
@@ -95,7 +95,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | hold, whole image routed | no violation | 0 violations on run 10 seeds 2, 3 and 4, and on the seven routed seeds of runs 4, 5 and 9 | met | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md` |
 | clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on each of run 10 seeds 2, 3 and 4, 0 failures | met | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md`, `scripts/check_crossings.py` |
 | utilization, whole image | fits | TRELLIS_COMB 74,199 of 83,640 (88%), TRELLIS_FF 43,757, DP16KD 165 of 208, 270 of 365 I/O | fits | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-10.md` |
-| cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,395 cached lookups, mean 1.877 us, 99th percentile 3.010 us, maximum 9.710 us, 16 over 4 us; steady state (5,209 to 19,209 us) 10,104, mean 1.867 us, 99th percentile 2.941 us, maximum 9.710 us, 4 over 4 us; model check passes | open | 703f201, `tb/top/run.sh load`; `runs/lookup-replay.md`, `runs/reply-path.md` (b2ed561: 52 over 4 us, maximum 10.459 us) |
+| cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,448 cached lookups, mean 1.859 us, 99th percentile 2.945 us, maximum 6.815 us, 11 over 4 us; steady state (5,209 to 19,209 us) 10,141, mean 1.857 us, 99th percentile 2.919 us, maximum 4.257 us, 3 over 4 us; model check passes | open | 8c65dbd, `tb/top/run.sh load`; `runs/lookup-latency-2.md` (703f201: 16 over 4 us, maximum 9.710 us, steady state 4); `runs/lookup-replay.md`, `runs/reply-path.md` (b2ed561: 52 over 4 us, maximum 10.459 us) |
 | operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load; 14,000 of 14,000 requests in the window answered | met | 703f201, `tb/top/run.sh load` |
 | saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,376,365 per second (237.6% above 1,000,000) and the record check passes; every step has cached lookups over 4 us (9 at 1,000,000, 1 at 1,200,480 per second; known issue 2) | rate met | RTL of bab2e69 at 517e74a, `tb/top/run.sh saturation`; `runs/removal-latency.md` (3,362,368 per second at a8a9065) |
 | power cuts | every cut checked, durable invariant holds | 200 of 200 pass (20 of each kind), each checked by the record checker with the durable invariant | met | 83736e6, `PARALLEL=4 CUTS=200 tb/top/run.sh cuts`; `runs/top-power-cuts.md` |
@@ -152,17 +152,19 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    87.85 MHz with the shard regions (run 5), and 90.56 and 91.68 MHz without regions on 226fd02 (run 9, its worst
    path from the access queue into page-buffer port A, since registered). Router2 did not converge on run 9's
    placement.
-2. **Cached-lookup latency not met.** In the 20 ms reference load (703f201, `tb/top/run.sh load`) 16 of 14,395
-   cached lookups took longer than 4 us: mean 1.877 us, 99th percentile 3.010 us, maximum 9.710 us; in the steady
-   state 4 of 10,104 (52 of 14,371 at b2ed561). The lookup hand-on (`runs/lookup-replay.md`) and the link's grant
-   and push rules (`runs/reply-path.md`, a reply now waits at most for the bulk frame granted before it, 0.76 us
-   in the budget) made most of that gain. Of the 16, five are start-up requests behind a hot page's fill check,
-   eight arrived while their page was merged (six of them behind a removal merge up to its chained snapshot), one
-   shared a wait chain with another bucket's miss (the 9.710 us maximum), and two waited outside any page (the
-   shard's input register, the dispatch and the link). A change that lets a LOOKUP read its page while a merge of
-   it is still reading brought the count to 12 (maximum 6.815 us, steady state 3 of 10,075) but took the shard
-   alone to 124.08 and 123.95 MHz, below its 125 MHz, and its full planted-fault run was not finished, so it is
-   not in this RTL. `load_short` stays among the misses (11 of 2,861 over 4 us at 703f201).
+2. **Cached-lookup latency not met.** In the 20 ms reference load (8c65dbd, `tb/top/run.sh load`) 11 of 14,448
+   cached lookups took longer than 4 us: mean 1.859 us, 99th percentile 2.945 us, maximum 6.815 us; in the steady
+   state 3 of 10,141 (16 of 14,395 at 703f201, 52 of 14,371 at b2ed561). The lookup hand-on
+   (`runs/lookup-replay.md`), the link's grant and push rules (`runs/reply-path.md`, a reply now waits at most for
+   the bulk frame granted before it, 0.76 us in the budget), lookups that read a page while its merge still reads
+   and wait chains keyed by the whole bucket (`runs/lookup-latency-2.md`) made most of that gain. Of the 11, eight
+   are start-up requests: chains of REFERENCEs and lookups on a freshly filled hot page, where each inserting
+   REFERENCE takes 1.4 to 1.7 us, a REFERENCE parked on a snapshot of its page with the lookup behind it, and a
+   request held in the shard's input register while its page's chain was replayed. The three in the steady state
+   waited in the shard's input register behind a REFERENCE and a lookup of other pages, and 0.8 us in the link as
+   well. A hand-on from a change that did not insert to the LOOKUP behind it gave 10 over 4 us but a maximum of
+   8.131 us, so it is not in this RTL. `load_short` stays among the misses (8 of 2,851 over 4 us, none in the
+   steady state, at 8c65dbd).
 3. **Rates shown only in shorter runs.** The reference rate of 1,000,000 operations per second is met in the 20 ms load, and saturation reaches 3,376,365 per second on the merged RTL. The full-length run (every directory filled, dirty evictions in
    steady state) was not run on this design. It needs 0.98 s of simulated time. The -O2 build and event controls in
    place of `wait()` (478a77c) raised the testbench from about 25 to 38 to 40 us of simulated time per second with
@@ -195,7 +197,7 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    tests fail only on the surviving host's cached lookups (1, 1 and 4 over 4 us, longest 6.140 us), every copy in
    bound. The specification's bound for the k-th copy of a lost port is 10 us + 3 us x (k - 1), derived in its
    "Surviving port" section from the port's 1.97 us of line time per FLUSH (`runs/port-loss.md`).
-7. **Shard.** Alone it reaches 127.76 and 130.28 MHz (2c68694) against 125 MHz, with 0.17 to 0.32 ns of margin, and seeds move by up to 8 MHz between runs that do not touch the worst path (`runs/shard-timing-4.md`). Two inputs of the registered rebuild skip (a refill starting, or an acknowledgement matching, in the cycle before it is read) are reached by no run, and the OR-joined re-send index and buffer address rest on rules that only simulation assertions check. Which random seed meets a planted fault moves with the shard's timing. The look-ahead fault is caught at 10 of 15 seeds with the hand-on, and seed 11 of the planted-fault runs stopped reaching an underflow, which let every fault pass on a coverage failure until each argument set got a baseline run (703f201). The planted faults now run at seed 14. A word corrected by SEC-DED in a live page is no longer rewritten by a removal merge. The request registers are loaded in every idle cycle on the reading that nothing uses them while the sequencer is idle, which no assertion checks, and the acknowledgement's version-write race is reached only by the directed `+ackcopy=1` unit run. Removal is put off while all eight FREED records
+7. **Shard.** Alone it reaches 126.63 and 125.39 MHz (8c65dbd) against 125 MHz, with 0.10 and 0.02 ns of margin (127.76 and 130.28 MHz at 2c68694), and seeds move by up to 8 MHz between runs that do not touch the worst path (`runs/shard-timing-4.md`). Two repairs of the worst path of seed 2 moved the seeds to 123.82 and 131.34 MHz and to 121.33 and 124.61 MHz with other paths worst, so they are not in this RTL (`runs/lookup-latency-2.md`). A merge's close to lookups rests on a registered test that leaves out the decision cycles, which the protocol model takes as one step and only simulation assertions check. Two inputs of the registered rebuild skip (a refill starting, or an acknowledgement matching, in the cycle before it is read) are reached by no run, and the OR-joined re-send index and buffer address rest on rules that only simulation assertions check. Which random seed meets a planted fault moves with the shard's timing. The look-ahead fault is caught at 10 of 15 seeds with the hand-on, and seed 11 of the planted-fault runs stopped reaching an underflow, which let every fault pass on a coverage failure until each argument set got a baseline run (703f201). The planted faults now run at seed 14. A word corrected by SEC-DED in a live page is no longer rewritten by a removal merge. The request registers are loaded in every idle cycle on the reading that nothing uses them while the sequencer is idle, which no assertion checks, and the acknowledgement's version-write race is reached only by the directed `+ackcopy=1` unit run. Removal is put off while all eight FREED records
    are in use. The hold that gives a woken request its page before the background blocks every background claim,
    not only those of its page, and a snapshot waiting to claim a busy page holds up all other background work,
    a re-send included. In the pipeline case merge_sweep_bypass the -1 holds the page until its SDRAM write is
