@@ -48,7 +48,7 @@ planted into.
 The unit run `verilator_lookups_handed_on` checks both rules at the shard's ports. Lookups of two buckets of one
 set whose tags agree in the low three bits are issued while the fill of one of them is held, and the four of the
 cached page must be answered at once. One lookup is issued as each of four merges claims the page and must be
-answered without parking before the merge's first live write (27 to 37 cycles before it). The groups behind
+answered without parking before the merge's first live write (27 to 37 cycles before it at seed 3). The groups behind
 merges are now issued once the merge has closed its page, with the channel model taking no command until they
 have parked. On 18a85e3 the new parts fail: all eight lookups of the two pages park, and each lookup at a merge's
 claim parks and is answered 136 to 184 cycles after the merge's first live write.
@@ -86,6 +86,21 @@ model check: pass
 
 The maximum of 6.815 us is now a start-up lookup (host 0, token 0006, shard 3), the same one that was the maximum
 of `load_short` before.
+
+`load_short` at seeds 2 and 3, run from the binaries of the same two builds with the arguments of `run.sh`:
+
+| figure | seed 2 before | seed 2 after | seed 3 before | seed 3 after |
+|---|---|---|---|---|
+| cached lookups | 2,869 | 2,913 | 2,881 | 2,846 |
+| mean | 1.943 | 1.885 | 1.992 | 1.948 |
+| 99th percentile | 4.376 | 3.249 | 4.935 | 3.897 |
+| maximum | 10.167 | 10.167 | 12.928 | 12.928 |
+| over 4 us | 33 | 21 | 46 | 27 |
+| steady state: maximum | 5.205 | 3.343 | 5.422 | 4.451 |
+| steady state: over 4 us | 2 | 0 | 7 | 3 |
+| model check | pass | pass | pass | pass |
+
+The maxima are start-up lookups that neither change reaches.
 
 ## What is still over 4 us
 
@@ -151,6 +166,7 @@ On 8c65dbd with this round's documents (the RTL and testbenches are those of 8c6
 | `JOBS=3 tb/top/run.sh ci` | 21 passed, 0 failed, every record check passes |
 | `PLANTED_JOBS=4 tb/unit/shard/run.sh` | 83 passed, 0 failed, 0 known misses: 3 lint, 22 runs, 9 planted-fault baselines, 49 planted faults |
 | planted faults of this round | `lookup_shares_merge` ("merge left its reads with its page still open to lookups"), `merge_close_ignores_lookup` ("page shared with a background operation that is neither a snapshot nor a merge still reading"), `wait_key_narrow` ("registered key compare of entry 0 differs from the key"), each caught by its RTL check at seed 14 |
+| `+handon=1` and `+handon=2` unit runs at seeds 1, 2, 5 and 7 (`build/shard/obj/tb_verilator`, `+requests=300`) | all pass; the lookup at a merge's claim is answered 22 to 44 cycles before the merge's first live write |
 | `JOBS=3 tb/unit/shard/review.sh` | 18 passed, 0 failed, 0 known misses |
 | `JOBS=3 tb/unit/shard/review.sh planted` | 8 passed, 0 failed. `review3_merge_lookup` (a lookup shares any background operation) is now caught by the RTL check "page shared with a background operation that is neither a snapshot nor a merge still reading" |
 | `JOBS=3 tb/unit/shard_cases/run.sh` | 9 passed, 0 failed, 0 known misses (offsets 0 to 15) |
