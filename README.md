@@ -82,7 +82,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 59,187 LUT4, 44,157 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 74,199 (88%) of 83,640 after packing | met | 8ad3448, `make synth`; run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` |
 | reference model unit tests | pass | 198 passed | met | 0e54126, `.ci/run` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
-| protocol models (rumur) | no error, no deadlock, under 5 min each | messages 11,179,806 states in 152 s; pipeline with accesses in flight 1,590,147 states in 26 s; 24 planted bad rules caught and the one planted change that must pass passes | met, times on a shared machine (load average about 12) | models of a4540bc at da7219b, `make model`, `make model-planted`; `runs/model-check.md` |
+| protocol models (rumur) | no error, no deadlock, under 5 min each | messages 11,179,806 states in 152 s; pipeline with accesses in flight 1,590,147 states in 26 s; 24 planted bad rules caught and the one planted change that must pass passes. The pipeline model with merges shared until their close: 2,896,877 states in 250 s on one thread, every cover hit; its 12 planted copies give their verdicts (11 caught, `merge_ignores_lookup` now equivalent and passing); the message copies were not run again | met, times on a shared machine (load average about 12) | models of a4540bc at da7219b, `make model`, `make model-planted`; `runs/model-check.md`; pipeline of this round, `runs/lookup-latency-2.md` |
 | link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 219.15 / 219.35 / 128.88; seed 2: 226.45 / 223.81 / 130.77 MHz, with the grant and push rules of the reply path (136.11 and 135.10 MHz core at 207d2e7) | met | 63a1eb6, `scripts/ooc.sh link 1 2`; `runs/reply-path.md` |
 | SDRAM channel alone, real pins | sdram 165 MHz, core 125 MHz | seed 1: 182.98 / 171.32; seed 2: 181.65 / 155.40 MHz | met | b60f229, `scripts/ooc.sh sdram 1 2` |
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
@@ -95,7 +95,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | hold, whole image routed | no violation | 0 violations on run 10 seeds 2, 3 and 4, and on the seven routed seeds of runs 4, 5 and 9 | met | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md` |
 | clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on each of run 10 seeds 2, 3 and 4, 0 failures | met | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md`, `scripts/check_crossings.py` |
 | utilization, whole image | fits | TRELLIS_COMB 74,199 of 83,640 (88%), TRELLIS_FF 43,757, DP16KD 165 of 208, 270 of 365 I/O | fits | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-10.md` |
-| cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,395 cached lookups, mean 1.877 us, 99th percentile 3.010 us, maximum 9.710 us, 16 over 4 us; steady state (5,209 to 19,209 us) 10,104, mean 1.867 us, 99th percentile 2.941 us, maximum 9.710 us, 4 over 4 us; model check passes | open | 703f201, `tb/top/run.sh load`; `runs/lookup-replay.md`, `runs/reply-path.md` (b2ed561: 52 over 4 us, maximum 10.459 us) |
+| cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,448 cached lookups, mean 1.859 us, 99th percentile 2.945 us, maximum 6.815 us, 11 over 4 us; steady state (5,209 to 19,209 us) 10,141, mean 1.857 us, 99th percentile 2.919 us, maximum 4.257 us, 3 over 4 us; model check passes | open | 8c65dbd, `tb/top/run.sh load`; `runs/lookup-latency-2.md` (703f201: 16 over 4 us, maximum 9.710 us, steady state 4); `runs/lookup-replay.md`, `runs/reply-path.md` (b2ed561: 52 over 4 us, maximum 10.459 us) |
 | operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load; 14,000 of 14,000 requests in the window answered | met | 703f201, `tb/top/run.sh load` |
 | saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,376,365 per second (237.6% above 1,000,000) and the record check passes; every step has cached lookups over 4 us (9 at 1,000,000, 1 at 1,200,480 per second; known issue 2) | rate met | RTL of bab2e69 at 517e74a, `tb/top/run.sh saturation`; `runs/removal-latency.md` (3,362,368 per second at a8a9065) |
 | power cuts | every cut checked, durable invariant holds | 200 of 200 pass (20 of each kind), each checked by the record checker with the durable invariant | met | 83736e6, `PARALLEL=4 CUTS=200 tb/top/run.sh cuts`; `runs/top-power-cuts.md` |
@@ -152,17 +152,19 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    87.85 MHz with the shard regions (run 5), and 90.56 and 91.68 MHz without regions on 226fd02 (run 9, its worst
    path from the access queue into page-buffer port A, since registered). Router2 did not converge on run 9's
    placement.
-2. **Cached-lookup latency not met.** In the 20 ms reference load (703f201, `tb/top/run.sh load`) 16 of 14,395
-   cached lookups took longer than 4 us: mean 1.877 us, 99th percentile 3.010 us, maximum 9.710 us; in the steady
-   state 4 of 10,104 (52 of 14,371 at b2ed561). The lookup hand-on (`runs/lookup-replay.md`) and the link's grant
-   and push rules (`runs/reply-path.md`, a reply now waits at most for the bulk frame granted before it, 0.76 us
-   in the budget) made most of that gain. Of the 16, five are start-up requests behind a hot page's fill check,
-   eight arrived while their page was merged (six of them behind a removal merge up to its chained snapshot), one
-   shared a wait chain with another bucket's miss (the 9.710 us maximum), and two waited outside any page (the
-   shard's input register, the dispatch and the link). A change that lets a LOOKUP read its page while a merge of
-   it is still reading brought the count to 12 (maximum 6.815 us, steady state 3 of 10,075) but took the shard
-   alone to 124.08 and 123.95 MHz, below its 125 MHz, and its full planted-fault run was not finished, so it is
-   not in this RTL. `load_short` stays among the misses (11 of 2,861 over 4 us at 703f201).
+2. **Cached-lookup latency not met.** In the 20 ms reference load (8c65dbd, `tb/top/run.sh load`) 11 of 14,448
+   cached lookups took longer than 4 us: mean 1.859 us, 99th percentile 2.945 us, maximum 6.815 us; in the steady
+   state 3 of 10,141 (16 of 14,395 at 703f201, 52 of 14,371 at b2ed561). The lookup hand-on
+   (`runs/lookup-replay.md`), the link's grant and push rules (`runs/reply-path.md`, a reply now waits at most for
+   the bulk frame granted before it, 0.76 us in the budget), lookups that read a page while its merge still reads
+   and wait chains keyed by the whole bucket (`runs/lookup-latency-2.md`) made most of that gain. Of the 11, eight
+   are start-up requests: chains of REFERENCEs and lookups on a freshly filled hot page, where each inserting
+   REFERENCE takes 1.4 to 1.7 us, a REFERENCE parked on a snapshot of its page with the lookup behind it, and a
+   request held in the shard's input register while its page's chain was replayed. The three in the steady state
+   waited in the shard's input register behind a REFERENCE and a lookup of other pages, and 0.8 us in the link as
+   well. A hand-on from a change that did not insert to the LOOKUP behind it gave 10 over 4 us but a maximum of
+   8.131 us, so it is not in this RTL. `load_short` stays among the misses (8 of 2,851 over 4 us, none in the
+   steady state, at 8c65dbd).
 3. **Rates shown only in shorter runs.** The reference rate of 1,000,000 operations per second is met in the 20 ms load, and saturation reaches 3,376,365 per second on the merged RTL. The full-length run (every directory filled, dirty evictions in
    steady state) was not run on this design. It needs 0.98 s of simulated time. The -O2 build and event controls in
    place of `wait()` (478a77c) raised the testbench from about 25 to 38 to 40 us of simulated time per second with
