@@ -2197,7 +2197,7 @@ module nd_shard_core #(
   // The background also waits while a woken request is on its way to its directory read, so a request parked on
   // a page gets the page before the background claims it again. The wait is dropped while the dirty FIFO is
   // nearly full, since the sequencer then takes no replay and only a snapshot makes room. A LOOKUP handed its page
-  // holds it already, so only its tag check and what follows a mismatch are waited for.
+  // holds it already, so only its way to the header words in F_FOLLOW is waited for.
   logic        bg_can_claim, claim_armed, claim_clear_q, replay_near;
   logic [13:0] bg_want_slot;
 
