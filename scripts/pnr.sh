@@ -48,7 +48,8 @@ scripts/stage.py "$out/stamp" "$out/result" "$netlist" "$lpf" "$floorplan" scrip
 status=$(cat "$out/result")
 outlines="--regions $floorplan"
 [ "$regions" = 0 ] && outlines=""
-python3 scripts/placement_png.py "$out/placement.txt" "$out/placement.png" $outlines > "$out/placement_units.txt"
+[ -f "$out/placement.txt" ] &&
+  python3 scripts/placement_png.py "$out/placement.txt" "$out/placement.png" $outlines > "$out/placement_units.txt"
 
 if [ "$status" = 0 ] && [ -f "$out/nd_top.config" ]; then
   ecppack --compress "$out/nd_top.config" --bit "$out/nd_top.bit" > "$out/ecppack.log" 2>&1 \

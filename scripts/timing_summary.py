@@ -50,13 +50,13 @@ def main():
     runs = [read_run(f) for f in folders]
     for run in runs:
         print(f"## {run['folder']}")
+        if run.get("exit") == "124":
+            print("stopped at the time limit (PNR_LIMIT)")
         if run["error"]:
             print(f"error: {run['error']}")
             continue
         util = ", ".join(f"{k} {u}/{a}" for k, (u, a) in sorted(run["util"].items()))
         print(f"nextpnr exit {run['exit']}, routed {run['routed']}, hold violations {run['hold']}")
-        if run["exit"] == "124":
-            print("stopped at the time limit (PNR_LIMIT)")
         if not run["routed"]:
             print("not routed: the clock figures below are the placer's estimates")
         print(f"utilization: {util}")
