@@ -54,7 +54,7 @@ starts to pass, so the list cannot go stale.
 | `make model-planted` | the planted bad rules in copies of the models, each must be caught |
 | `make ooc` | the shard, hub, link port, SDRAM channel and register block alone, out of context, on two seeds |
 | `make pnr SEED=n` | place and route of the whole image on one seed without regions (committed seed 2), placement picture and bitstream if timing closes |
-| `make seeds` | seeds 1 to 4 side by side without regions, then the timing summary (committed seed 2 first) and the routed delays of the clock crossings |
+| `make seeds` | seeds 1 to 4 side by side without regions, then the timing summary (committed seed 2 first) and the routed delays of the clock crossings, a seed still routing after `PNR_LIMIT` seconds (4 hours unless set) stopped and reported as not routed |
 | `make full` | every result from committed files: models, units alone, all seeds, the long top-level runs, coverage and the smoke test |
 | `tb/top/run.sh misses` | the short top-level tests that fail today (known issues), kept out of the CI set |
 | `tb/top/run.sh load`, `load_short`, `saturation` | the reference load, a short version, and a rising offered rate |
@@ -73,34 +73,34 @@ stand as written; where a figure misses one, it is in the known issues.
 
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
-| CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass in 25 minutes on a clean clone of 119803e with an empty HOME, beside one place-and-route run; the longest step is the shard unit run with its 48 planted faults and their 9 baselines (1,501 s); at 47d4537 14 of 14 in about 18 minutes | checks met, time 5 minutes over (known issue 15) | 119803e and 47d4537, `.ci/run` |
-| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well: shard 50, each argument set first run without a fault and required to pass, a coverage check alone not counted (3bf9efb); shard review cases 8 (9e5d7b5, `review.sh planted`); hub 13 (8c2b9d4); link 14 (63a1eb6); register slice 2 | met | 0e54126, `.ci/run`; the unit runs at the commits named |
-| top-level CI set against the reference model | every test passes | 22 of 22 pass (`ci`, the six review-finding tests, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests) | met | 3bf9efb, `JOBS=2 tb/top/run.sh ci` (21 of 21 on 3d0b5ce with `JOBS=3`) |
-| top-level short tests kept out of CI | pass | 0 of 4 pass at seeds 1, 2 and 3 on 3bf9efb. Every copy is in bound except the one counted copy of `port_loss_framing0` at seed 3 (12.240 us against 10 us, known issue 6). `port_loss_framing1`, `port_loss_clock0` and `port_loss_framing0` have 1, 1 and 4 of the surviving host's cached lookups over 4 us at seed 1 (5.636, 4.745 and 6.140 us), 2, 2 and 1 at seed 2, and 17, 11 and 10 at seed 3 (up to 13.416 us). `load_short` has 11, 33 and 46 of about 2,870 over 4 us at seeds 1, 2 and 3, maximum 6.815, 10.167 and 12.928 us, the same as on 18a85e3 (known issue 2) | open | 3bf9efb, `SEED=n JOBS=1 tb/top/run.sh misses`; `runs/port-loss-2.md` |
-| lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | 0e54126, `.ci/run` |
-| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 43/43 (63a1eb6); shard 85/85: 25 runs, 10 planted-fault baselines and 50 planted faults (3bf9efb, `PLANTED_JOBS=4`); shard review cases 18/18 and protocol cases at the shard's ports 9/9 (703f201); hub 538/538 with 13 planted faults (8c2b9d4, hub RTL unchanged since) | met | commits named, `tb/unit/<unit>/run.sh` |
-| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 59,187 LUT4, 44,157 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 74,199 (88%) of 83,640 after packing | met | 8ad3448, `make synth`; run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` |
-| reference model unit tests | pass | 198 passed | met | 0e54126, `.ci/run` |
+| CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass in 12 min 30 s on a clean clone of 8f01974 (the RTL of c244133) with an empty HOME, beside three place-and-route runs and the full-length run's record check; the longest step is the shard unit run with its 52 planted faults and 10 baselines (747 s). 119803e took 25 minutes on the earlier machine | met | 8f01974, `.ci/run`; 119803e |
+| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well: shard 52, each argument set first run without a fault and required to pass, a coverage check alone not counted (c244133); shard review cases 8 (9e5d7b5, `review.sh planted`); hub 13 (8c2b9d4); link 14 (63a1eb6); register slice 2 | met | 0e54126, `.ci/run`; the unit runs at the commits named |
+| top-level CI set against the reference model | every test passes | 22 of 22 pass (`ci`, the six review-finding tests, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests) | met | c244133, `JOBS=3 tb/top/run.sh ci` |
+| top-level short tests kept out of CI | pass | 0 of 4 pass at seed 1 on c244133, every copy in bound: `port_loss_framing1`, `port_loss_clock0` and `port_loss_framing0` have 1, 1 and 4 of the surviving host's cached lookups over 4 us (5.636, 4.745 and 6.126 us, known issue 2); `load_short` has 8 of 2,865 over 4 us, none in its steady state, maximum 6.815 us. At seeds 2 and 3 on 3bf9efb the three failed their lookup check too, and `port_loss_framing0` had one copy late at seed 3 (12.240 us against 10 us, known issue 6) | open | c244133, `JOBS=3 tb/top/run.sh misses`; 3bf9efb, `SEED=n JOBS=1 tb/top/run.sh misses`; `runs/port-loss-2.md` |
+| lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | 8f01974, `.ci/run` |
+| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 43/43 (63a1eb6); shard 87/87: 25 runs, 10 planted-fault baselines and 52 planted faults; shard review cases 18/18 and protocol cases at the shard's ports 9/9 (c244133); hub 538/538 with 13 planted faults (8c2b9d4, hub RTL unchanged since) | met | commits named, `tb/unit/<unit>/run.sh` |
+| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 60,738 LUT4, 45,661 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 75,750 (90%) of 83,640 after packing | met | c244133, `make synth`; run 13, `make seeds` |
+| reference model unit tests | pass | 198 passed | met | 8f01974, `.ci/run` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
 | protocol models (rumur) | no error, no deadlock, under 5 min each | messages 11,179,806 states in 152 s; pipeline with accesses in flight 1,590,147 states in 26 s; 24 planted bad rules caught and the one planted change that must pass passes. The pipeline model with merges shared until their close: 2,896,877 states in 250 s on one thread, every cover hit; its 12 planted copies give their verdicts (11 caught, `merge_ignores_lookup` now equivalent and passing); the message copies were not run again | met, times on a shared machine (load average about 12) | models of a4540bc at da7219b, `make model`, `make model-planted`; `runs/model-check.md`; pipeline of this round, `runs/lookup-latency-2.md` |
 | link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 219.15 / 219.35 / 128.88; seed 2: 226.45 / 223.81 / 130.77 MHz, with the grant and push rules of the reply path (136.11 and 135.10 MHz core at 207d2e7) | met | 63a1eb6, `scripts/ooc.sh link 1 2`; `runs/reply-path.md` |
 | SDRAM channel alone, real pins | sdram 165 MHz, core 125 MHz | seed 1: 182.98 / 171.32; seed 2: 181.65 / 155.40 MHz | met | b60f229, `scripts/ooc.sh sdram 1 2` |
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
 | hub alone | 125 MHz | 139.82 and 136.54 MHz on seeds 1 and 2, 9,927 LUT4, with FREED taken as a ten-word stream (134.63 and 136.44 MHz, 10,644 LUT4 at fee3334) | met | 8c2b9d4, hub RTL unchanged since, `scripts/ooc.sh hub 1 2`; `runs/area-1.md` |
-| shard alone | 125 MHz | 124.64 and 125.83 MHz on seeds 1 and 2, 10,129 LUT4, with the re-send turn and the claim step back; 127.76 and 130.28 MHz and 10,084 LUT4 before them (2c68694, and 18a85e3 again on this machine). Five variants of the same logic gave 119.19 to 130.94 MHz, none meeting both seeds | seed 1 missed by 0.02 ns (known issue 7) | 3d0b5ce and 3bf9efb (same figures), `scripts/ooc.sh shard 1 2`; `runs/port-loss-2.md` |
-| core clock, whole image routed | 93.75 MHz | run 10 (netlist of 8ad3448, no regions): committed seed 2 97.16 MHz, seeds 3 and 4 100.11 and 93.85 MHz, every other clock met, hold met, 16 crossing pairs with 0 failures, bitstreams packed; seed 1 stopped unfinished (42,442 arcs left after 4 h 50 min); worst paths: the wait table's replay choice across a split shard 0 (seed 2, 10.29 ns) and the core reset net to a shard (seeds 3 and 4, 9.99 and 10.65 ns). Before: run 9 (226fd02) open seeds 1 and 4 at 90.56 and 91.68 MHz; the shard regions never finished routing above 90% fill (runs 6 to 9) | met on the committed seed and two others | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md`; `runs/pnr-9.md` to `runs/pnr-4.md` for the earlier runs |
-| SDRAM clock, whole image routed | 125 MHz | run 10 seeds 2, 3, 4: 167.90, 149.08, 159.26 MHz; run 9 open seeds 1 and 4: 145.16, 134.32 MHz | met | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md`; `runs/pnr-9.md` |
-| link clocks, whole image routed | 150 MHz | lowest of the four per seed: run 10 seeds 2, 3, 4: 172.59, 173.64, 163.00 MHz; run 9 open seed 4 168.86 MHz, open seed 1 98.00 MHz (link 0 rx, FAIL) | met on run 10 | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md`; `runs/pnr-9.md` |
-| management clock, whole image routed | 25 MHz | run 10 seeds 2, 3, 4: 91.39, 91.76, 90.46 MHz | met | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md` |
-| hold, whole image routed | no violation | 0 violations on run 10 seeds 2, 3 and 4, and on the seven routed seeds of runs 4, 5 and 9 | met | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md` |
-| clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on each of run 10 seeds 2, 3 and 4, 0 failures | met | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4` (what `make seeds` now runs); `runs/pnr-10.md`, `scripts/check_crossings.py` |
-| utilization, whole image | fits | TRELLIS_COMB 74,199 of 83,640 (88%), TRELLIS_FF 43,757, DP16KD 165 of 208, 270 of 365 I/O | fits | 8ad3448, run 10, `REGIONS=0 scripts/pnr.sh 1` to `4`; `runs/pnr-10.md` |
-| cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,448 cached lookups, mean 1.859 us, 99th percentile 2.945 us, maximum 6.815 us, 11 over 4 us; steady state (5,209 to 19,209 us) 10,141, mean 1.857 us, 99th percentile 2.919 us, maximum 4.257 us, 3 over 4 us; model check passes | open | 8c65dbd, `tb/top/run.sh load`; `runs/lookup-latency-2.md` (703f201: 16 over 4 us, maximum 9.710 us, steady state 4); `runs/lookup-replay.md`, `runs/reply-path.md` (b2ed561: 52 over 4 us, maximum 10.459 us) |
-| operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load; 14,000 of 14,000 requests in the window answered | met | 703f201, `tb/top/run.sh load` |
+| shard alone | 125 MHz | 130.51, 122.20, 117.25 and 127.08 MHz on seeds 1 to 4, with the per-shard reset flop, the registered claim test, the re-send turn and the lookup latency round; 127.76 and 130.28 MHz on seeds 1 and 2 at 2c68694 | met on seeds 1 and 4, missed on seeds 2 and 3 (known issue 7) | c244133, `scripts/ooc.sh shard 1 2 3 4`; `runs/port-loss-2.md`, `runs/lookup-latency-2.md` |
+| core clock, whole image routed | 93.75 MHz | run 13 (c244133, 90% of the LUTs): seeds 1 and 4 103.02 and 100.72 MHz with every other clock, hold and crossings met; seed 3 101.46 MHz but link 0 receive failed (112.74 MHz, a placement outlier); committed seed 2 still routing at the time of writing. Run 11 (e405f26, before the re-send turn and the latency round), one `make seeds` from a clean clone: 102.47, 101.93, 101.29 and 102.40 MHz on seeds 1 to 4, every clock met on all four. Run 12 (1d90068): committed seed 2 93.92, seeds 3 and 4 99.78 and 101.24 MHz, seed 3 failing link 1 receive. Before: run 10 (8ad3448) 97.16, 100.11 and 93.85 MHz | met on all four seeds for e405f26; for c244133 met on seeds 1 and 4, committed seed not finished (known issue 1) | c244133, run 13, `make seeds`; e405f26, run 11, `make seeds`; `runs/pnr-12.md`, `runs/pnr-11.md`; `runs/pnr-10.md` and earlier |
+| SDRAM clock, whole image routed | 125 MHz | run 13 seeds 1, 3, 4: 129.77, 128.90, 137.67 MHz; run 11 seeds 1 to 4: 145.05, 159.92, 155.59, 145.77 MHz | met | c244133, run 13, `make seeds`; e405f26, run 11, `make seeds`; `runs/pnr-12.md`, `runs/pnr-11.md` |
+| link clocks, whole image routed | 150 MHz | lowest of the four per seed: run 13 seeds 1 and 4: 169.78 and 165.59 MHz, seed 3 112.74 MHz (link 0 rx, FAIL); run 11 seeds 1 to 4: 181.55, 179.28, 151.33, 190.88 MHz; run 12 seed 3 94.64 MHz (link 1 rx, FAIL) | met on run 11 and on run 13 seeds 1 and 4; seed 3 failed on runs 12 and 13 (known issue 1) | c244133, run 13, `make seeds`; e405f26, run 11, `make seeds`; `runs/pnr-12.md`, `runs/pnr-11.md` |
+| management clock, whole image routed | 25 MHz | run 13 seeds 1, 3, 4: 89.39, 90.44, 89.91 MHz; run 11 seeds 1 to 4: 91.37, 92.79, 92.58, 89.84 MHz | met | c244133, run 13, `make seeds`; e405f26, run 11, `make seeds`; `runs/pnr-12.md`, `runs/pnr-11.md` |
+| hold, whole image routed | no violation | 0 violations on the three routed seeds of run 13, the four of run 11 and the three of run 12 | met | c244133, run 13, `make seeds`; e405f26, run 11, `make seeds`; `runs/pnr-12.md`, `runs/pnr-11.md` |
+| clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on each of run 13 seeds 1, 3 and 4 and run 11 seeds 1 to 4, 0 failures | met | c244133, run 13, `make seeds`; e405f26, run 11, `make seeds`; `runs/pnr-12.md`, `runs/pnr-11.md`, `scripts/check_crossings.py` |
+| utilization, whole image | fits | TRELLIS_COMB 75,750 of 83,640 (90%), DP16KD 165 of 208, 270 of 365 I/O (run 13); 74,304 (88%) in run 11 | fits | c244133, run 13; e405f26, run 11; `runs/pnr-12.md` |
+| cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,423 cached lookups, mean 1.860 us, 99th percentile 2.933 us, maximum 6.815 us, 8 over 4 us; steady state (5,209 to 19,209 us) 10,133, mean 1.855 us, 99th percentile 2.861 us, maximum 3.803 us, none over 4 us; model check passes | open | c244133, `tb/top/run.sh load`; `runs/lookup-latency-2.md` (8c65dbd: 11 over, 703f201: 16 over 4 us, maximum 9.710 us); `runs/lookup-replay.md`, `runs/reply-path.md` (b2ed561: 52 over 4 us, maximum 10.459 us) |
+| operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load, 14,000 of 14,000 requests in the window answered; 1,000,000 per second over the 327 ms steady state of the full-length run (18a85e3) | met | c244133, `tb/top/run.sh load`; 18a85e3, `tb/top/run.sh full` |
 | saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,376,365 per second (237.6% above 1,000,000) and the record check passes; every step has cached lookups over 4 us (9 at 1,000,000, 1 at 1,200,480 per second; known issue 2) | rate met | RTL of bab2e69 at 517e74a, `tb/top/run.sh saturation`; `runs/removal-latency.md` (3,362,368 per second at a8a9065) |
 | power cuts | every cut checked, durable invariant holds | 200 of 200 pass (20 of each kind), each checked by the record checker with the durable invariant | met | 83736e6, `PARALLEL=4 CUTS=200 tb/top/run.sh cuts`; `runs/top-power-cuts.md` |
 | memory errors under load | corrected and counted, uncorrectable logged; FAILED and refill rules | 3 single-bit and 3 double-bit errors in a live entry, a header and a snapshot slot: every single-bit error corrected and counted and none logged, every double-bit error counted and logged, the snapshot-slot re-sends left, record check and durable invariant pass | met | 8e733aa, `tb/top/run.sh memory_errors` |
-| full-length run | every directory filled, evictions in steady state | not run on this design: with the flattened, profile-guided build (44.8 to 48.1 us of simulated time per second in its first 5 ms) the 0.98 s the run needs take about 5.7 to 6.1 hours (known issue 3) | open | 47d4537, `runs/sim-speed.md`; `runs/top-full-1.md` (16% reached at 69d2f5e) |
+| full-length run | every directory filled, evictions in steady state | every directory full at 656 ms; steady state 656.0 to 982.9 ms at 1,000,000 operations per second, 32,523 clean and 131 dirty evictions, 224,132 snapshots acknowledged, no re-send; cached lookups mean 1.646 us, 99th percentile 2.681 us, maximum 7.103 us, 43 of 703,323 over 4 us (steady state 1.619, 2.645, 4.443 us, 9 of 233,964); the reference model's check of the 1 GB record had run for two hours without a verdict when this was written; fails only its 4 us check | run, latency open (known issues 2 and 3) | 18a85e3, `PGO=1 tb/top/run.sh full` (2 h 15 min); `runs/top-full-2.md` |
 | line coverage of the top-level testbench | 90% of the RTL's lines | 4,465 of 4,771 lines, 93.6% (CI set and short port tests, 22 runs) | met | RTL of 33d14db at 246473c, `make coverage`; `runs/signoff-checks.md` |
 | smoke test on the synthesized netlist | passes | passes in Verilator; its record is identical to the RTL run's, times included, and the model check passes | met | netlist of 33d14db at de777e7, `make smoke`; `runs/signoff-checks.md` |
 | four-state start-up (Icarus) | no unknown control output after reset | 36,363 samples, 0 unknown | met | afb3cff, `tb/top/run.sh xcheck` |
@@ -108,74 +108,80 @@ stand as written; where a figure misses one, it is in the known issues.
 
 ### Resources per unit
 
-From `python3 scripts/resources.py build/synth/nd_top.json` on the synthesized whole design of 8ad3448 (`make
-synth`, the netlist of run 10; the RTL is unchanged to 6813b64). LUT total is LUT4 plus six per distributed RAM
-(TRELLIS_DPR16X4) plus two per carry cell (CCU2C). The requirement's figures are estimates, not bars.
+From `python3 scripts/resources.py build/synth/nd_top.json` on the synthesized whole design of c244133 (`make
+synth`, the netlist of run 13). LUT total is LUT4 plus six per distributed RAM (TRELLIS_DPR16X4) plus two per carry
+cell (CCU2C). The requirement's figures are estimates, not bars.
 
 | unit | count | LUT4 | RAM LUTs | CCU2C | FF | EBR | LUT total | estimate | ratio | EBR estimate |
 |---|---|---|---|---|---|---|---|---|---|---|
 | host link | 2 | 3656 | 432 | 556 | 3234 | 8 | 5200 | 4800 | 1.08 | 12 |
 | SDRAM controller | 4 | 3117 | 1512 | 292 | 3932 | 0 | 5213 | 6000 | 0.87 | 0 |
 | dispatcher and response merger | 1 | 4016 | 48 | 254 | 5743 | 4 | 4572 | 2200 | 2.08 | 4 |
-| shard engine | 4 | 39906 | 3672 | 1056 | 24184 | 88 | 45690 | 20800 | 2.20 | 80 |
+| shard engine | 4 | 41457 | 3672 | 1056 | 25688 | 88 | 47241 | 20800 | 2.27 | 80 |
 | count-delta table | 4 | 1244 | 0 | 20 | 1600 | 32 | 1284 | 10400 | 0.12 | 32 |
 | ordering queues | 2 | 3388 | 1056 | 278 | 2510 | 24 | 5000 | 3600 | 1.39 | 12 |
 | fill and flush scheduler | 1 | 2681 | 216 | 82 | 1690 | 7 | 3061 | 2400 | 1.28 | 4 |
 | registers | 1 | 1167 | 66 | 360 | 1246 | 2 | 1953 | 1600 | 1.22 | 2 |
 | clocks, resets, top level | - | 12 | 0 | 0 | 18 | 0 | 12 | - | - | - |
-| total | | 59187 | 7002 | 2898 | 44157 | 165 | 71985 | 51800 | 1.39 | 146 |
+| total | | 60738 | 7002 | 2898 | 45661 | 165 | 73536 | 51800 | 1.42 | 146 |
 
-Against 0e54126 (61,547 LUT4, 74,179 LUT total) the design is 2,360 LUT4 smaller. The area round
-(`runs/area-1.md`) moved the re-send and FLUSH_ACK searches of the shard into one in-flight entry a cycle from its
-RAMs, in place of sixteen compares each, and FREED now leaves the shard as ten words that the hub's writer takes as
-they pass its word bus, so the dispatcher no longer holds 320 wires of it again (4,754 to 4,016 LUT4 and 6,813 to
-5,743 flops). The shard is still about 2.2 times its estimate. What remains is mostly the engine's registered
-decisions and in-flight records, two 256-bit fingerprint registers, and the 32-entry waiting-request table, which
-compares all its keys at once. `scripts/lut_sources.py` charges each LUT to the registers it feeds. The count-delta
-table's merge logic sits in the shard body, so the two rows should be read together (about 1.5 times the sum of
-their estimates). The dispatcher carries fingerprints as 256-bit buses to four shards and holds them in flops on
-both sides.
+Against 0e54126 (61,547 LUT4, 74,179 LUT total) the design is 809 LUT4 smaller: the area round took 2,360 off
+(8ad3448), and the per-bucket wait chains of the latency round put about 1,550 back. The area round (`runs/area-1.md`)
+moved the re-send and FLUSH_ACK searches of the shard into one in-flight entry a cycle from its RAMs, in place of
+sixteen compares each, and FREED now leaves the shard as ten words that the hub's writer takes as they pass its word
+bus, so the dispatcher no longer holds 320 wires of it again (4,754 to 4,016 LUT4 and 6,813 to 5,743 flops). The shard
+is still about 2.2 times its estimate. What remains is mostly the engine's registered decisions and in-flight records,
+two 256-bit fingerprint registers, and the 32-entry waiting-request table, which compares all its keys at once.
+`scripts/lut_sources.py` charges each LUT to the registers it feeds. The count-delta table's merge logic sits in the
+shard body, so the two rows should be read together (about 1.5 times the sum of their estimates). The dispatcher
+carries fingerprints as 256-bit buses to four shards and holds them in flops on both sides.
 
 ## Known issues
 
 Missed targets, failing or unbuilt checks, and weaknesses found by tests, models or reading. Each has its reason.
 
-1. **Core clock: closed with little margin, floorplan not used.** Run 10 (8ad3448, `runs/pnr-10.md`) meets every
-   clock on the committed seed 2 and on seeds 3 and 4, placed without regions, but seed 4 has 0.01 ns of slack on
-   the core clock and the whole image has not been placed from a clean checkout by `make seeds` in one command
-   (the four seeds were started by hand with the same commands). Seed 1 was stopped unfinished with 42,442 arcs left after 4 h 50 min.
-   The worst paths are a shard placed in two parts (its wait table's replay choice crosses 56 rows, 3.30 ns) and
-   the unregistered core reset fanning out to every shard (4.3 to 4.8 ns of routing); a reset flop per shard and a
-   registered replay choice are the next fixes. The shard regions of `doc/floorplan.rst` keep each shard beside its
-   channel's pins, but with them no seed finished routing once the design passed 90% of the LUTs (runs 6 to 9), so
-   the image is placed without them. Earlier runs: 91.18, 98.48 and 92.50 MHz without regions (run 4), 88.50 and
-   87.85 MHz with the shard regions (run 5), and 90.56 and 91.68 MHz without regions on 226fd02 (run 9, its worst
-   path from the access queue into page-buffer port A, since registered). Router2 did not converge on run 9's
-   placement.
-2. **Cached-lookup latency not met.** In the 20 ms reference load (8c65dbd, `tb/top/run.sh load`) 11 of 14,448
-   cached lookups took longer than 4 us: mean 1.859 us, 99th percentile 2.945 us, maximum 6.815 us; in the steady
-   state 3 of 10,141 (16 of 14,395 at 703f201, 52 of 14,371 at b2ed561). The lookup hand-on
-   (`runs/lookup-replay.md`), the link's grant and push rules (`runs/reply-path.md`, a reply now waits at most for
-   the bulk frame granted before it, 0.76 us in the budget), lookups that read a page while its merge still reads
-   and wait chains keyed by the whole bucket (`runs/lookup-latency-2.md`) made most of that gain. Of the 11, eight
-   are start-up requests: chains of REFERENCEs and lookups on a freshly filled hot page, where each inserting
-   REFERENCE takes 1.4 to 1.7 us, a REFERENCE parked on a snapshot of its page with the lookup behind it, and a
-   request held in the shard's input register while its page's chain was replayed. The three in the steady state
-   waited in the shard's input register behind a REFERENCE and a lookup of other pages, and 0.8 us in the link as
-   well. A hand-on from a change that did not insert to the LOOKUP behind it gave 10 over 4 us but a maximum of
-   8.131 us, so it is not in this RTL. `load_short` stays among the misses (8 of 2,851 over 4 us, none in the
-   steady state, at 8c65dbd).
-3. **Rates shown only in shorter runs.** The reference rate of 1,000,000 operations per second is met in the 20 ms load, and saturation reaches 3,376,365 per second on the merged RTL. The full-length run (every directory filled, dirty evictions in
-   steady state) was not run on this design. It needs 0.98 s of simulated time. The -O2 build and event controls in
-   place of `wait()` (478a77c) raised the testbench from about 25 to 38 to 40 us of simulated time per second with
-   the same records (7.7 hours for the full run). The second round (47d4537) gives idle link bits and the falling
-   edges of the SDRAM part clocks no time step of their own, flattens the model and adds a profile-guided build
-   (`PGO=1`, used by `make full`). The records are unchanged, and the full run's first 5 ms ran at 44.8 to 48.1 us
-   per second, so it would take about 5.7 to 6.1 hours, still longer than a working session (`runs/sim-speed.md`).
-   Most of the time is the simulator's event scheduling of the bit-level link, SDRAM and clock models; a word-level
-   link model would change what the design sees. The earlier attempt stopped at 16% (69d2f5e, `runs/top-full-1.md`).
-4. **LUTs above the estimate.** At 8ad3448 the whole design synthesizes to 71,985 LUT equivalents (59,187 LUT4)
-   against 51,800 estimated; the shard is about 2.2 times its estimate (see the resource table).
+1. **Core clock: the final RTL at 90% of the LUTs, floorplan not used.** Run 11 (e405f26, `runs/pnr-11.md`) was the
+   first `make seeds` from a clean checkout, one command, that met every clock with hold and crossings on all four
+   seeds (core 102.47, 101.93, 101.29 and 102.40 MHz), with a reset flop per shard and the wait table's wake-up
+   joined after the claim register. The re-send turn (run 12, 1d90068) and the lookup latency round (run 13, c244133,
+   the RTL of this README) followed (`runs/pnr-12.md`). On run 13 seeds 1 and 4 met every clock (core 103.02 and
+   100.72 MHz), but the committed seed 2 was still routing when this README was written (31,177 arcs left two hours
+   after synthesis), so the final RTL has not shown closure on its committed seed. Seed 3 of both runs 12 and 13
+   failed on a link's receive clock (94.64 and 112.74 MHz against 150) because one LUT of the receiver's write logic
+   was placed across the device from the rest of it, a placement outlier whose cause was not found. The latency round
+   took the image from 88% to 90% of the LUTs, where routing slows (seeds took 34 min to more than two hours). The
+   worst core paths now run in a shard's wait table and acknowledgement search and from the directory RAM, and the
+   core reset still reaches the hub from the central flop (run 11 seed 1). The shard regions of `doc/floorplan.rst`
+   keep each shard beside its channel's pins, but with them no seed finished routing once the design passed 90% of
+   the LUTs (runs 6 to 9), so the image is placed without them. Earlier runs: run 10 (8ad3448) 97.16, 100.11 and
+   93.85 MHz with seed 1 unfinished after 4 h 50 min, run 9 (226fd02) 90.56 and 91.68 MHz, run 5 with the shard
+   regions 88.50 and 87.85 MHz. Router2 did not converge on run 9's placement.
+2. **Cached-lookup latency not met.** In the 20 ms reference load (c244133, `tb/top/run.sh load`) 8 of 14,423
+   cached lookups took longer than 4 us: mean 1.860 us, 99th percentile 2.933 us, maximum 6.815 us. None of the
+   10,133 in the steady state did (maximum 3.803 us). Before: 11 at 8c65dbd, 16 of 14,395 at 703f201 and 52 of
+   14,371 at b2ed561. The lookup hand-on (`runs/lookup-replay.md`), the link's grant and push rules
+   (`runs/reply-path.md`, a reply now waits at most for the bulk frame granted before it, 0.76 us in the budget),
+   lookups that read a page while its merge still reads and wait chains keyed by the whole bucket
+   (`runs/lookup-latency-2.md`) made most of that gain. At 8c65dbd eight of the eleven were start-up requests:
+   chains of REFERENCEs and lookups on a freshly filled hot page, where each inserting REFERENCE takes 1.4 to
+   1.7 us, a REFERENCE parked on a snapshot of its page with the lookup behind it, and a request held in the shard's
+   input register while its page's chain was replayed. The eight of c244133 all fall before the steady state and
+   were not traced again. A hand-on from a change that did not insert to the LOOKUP behind it gave 10 over 4 us at
+   8c65dbd but a maximum of 8.131 us, so it is not in this RTL. `load_short` stays among the misses (8 of 2,865
+   over 4 us, none in the steady state, at c244133). The full-length run of 18a85e3, before the latency round, had
+   43 of 703,323 over 4 us, 9 of 233,964 in its steady state (maximum 4.443 us, `runs/top-full-2.md`).
+3. **Full-length run on an earlier RTL.** The full-length run ran to its end on 18a85e3 (`runs/top-full-2.md`,
+   2 h 15 min with the profile-guided build on this machine, where the earlier machine's rate projected 6 hours).
+   Every directory filled at 656 ms, and over the steady state from there to 982.9 ms the image answered
+   1,000,000 operations per second with 32,523 clean and 131 dirty evictions, 224,132 snapshots acknowledged and
+   no re-send. The reference model's check of its 1 GB record had not given a verdict after two hours, when this was written. The test fails only its 4 us check (43 lookups over, maximum 7.103 us, known
+   issue 2). It was not run on c244133, and saturation (3,376,365 per second) is from the RTL of bab2e69. Why only
+   131 of the 32,654 victims were dirty, although the walk changes the pages of a set 40 us before it is missed,
+   was not traced.
+4. **LUTs above the estimate.** At c244133 the whole design synthesizes to 73,536 LUT equivalents (60,738 LUT4)
+   against 51,800 estimated; the shard is about 2.27 times its estimate (see the resource table). The latency round's
+   per-bucket wait chains added about 1,550 LUT4 and 1,500 flops over 8ad3448, most of them in the 28-bit keys of
+   the 32-entry wait tables of the four shards, and took the image from 88% to 90% of the LUTs.
 5. **Ordering weaknesses.** The record checker now judges FREED by the removal rule of the specification (bed8557, 84470d6), but its 100 us bound on how late an insert may still cancel a FREED is the checker's own; the specification gives no figure, and nothing shows the shard always reads a FREED out within it. Host tokens are 16 bits, and a last token 32,768 or more tokens old looks new,
    which can lose a +1 (the specification's known limits). A FREED is cancelled by a re-insert that matches 48
    fingerprint bits. After a refill whose snapshot slot and live page were both unreadable, a refill given up after
@@ -190,17 +196,30 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    `runs/port-loss-2.md`). Before that, a re-send waited behind fill data, and at seed 3 behind a snapshot that
    waited 9.6 us to claim a page that requests kept busy, so `port_loss_clock1` never copied its second flush at
    seeds 1, 2 and 3, and three more tests lost a copy at seed 3. Now `port_loss_clock1` passes at seeds 1 and 2 and
-   is in the CI set. At seed 3 it fails only its lookup check (14 over 4 us, as before the fix). The other three
-   tests fail their lookup check at every seed (1 to 17 over 4 us, longest 13.416 us, known issue 2). At seed 3
-   `port_loss_framing0` also has its one counted copy at 12.240 us against 10 us. Shard 0 was in a 3.2 us fill
-   check when the re-send came, and the surviving port first carried a copy of another flush and then a new image
-   that started before shard 0's copy reached a page buffer. That other flush had its first frame taken on the lost
-   port, which SoC 0 never received, so the testbench does not count its copy and gives shard 0's copy the first
-   place rather than the second (13 us) that the specification's count by arrival gives. Neither the testbench's
-   count nor the hub's port order was changed. The specification's bound for the k-th copy of a lost port is
-   10 us + 3 us x (k - 1), derived in its "Surviving port" section from the port's 1.97 us of line time per FLUSH
-   (`runs/port-loss.md`).
-7. **Shard.** Alone it reaches 124.64 and 125.83 MHz (3d0b5ce) against 125 MHz, so seed 1 misses by 0.02 ns. It reached 127.76 and 130.28 MHz before the re-send turn (2c68694), and five variants of the turn gave 119.19 to 130.94 MHz with none meeting both seeds, their worst paths in logic the change does not touch (`runs/port-loss-2.md`). Seeds moved by up to 8 MHz between earlier runs that did not touch the worst path (`runs/shard-timing-4.md`) and by up to 11 MHz between these variants, so the shard needs a timing round of its own. Two inputs of the registered rebuild skip (a refill starting, or an acknowledgement matching, in the cycle before it is read) are reached by no run, and the OR-joined re-send index and buffer address rest on rules that only simulation assertions check. Which random seed meets a planted fault moves with the shard's timing. The look-ahead fault is caught at 10 of 15 seeds with the hand-on, and seed 11 of the planted-fault runs stopped reaching an underflow, which let every fault pass on a coverage failure until each argument set got a baseline run (703f201). The planted faults now run at seed 14. A word corrected by SEC-DED in a live page is no longer rewritten by a removal merge. The request registers are loaded in every idle cycle on the reading that nothing uses them while the sequencer is idle, which no assertion checks, and the acknowledgement's version-write race is reached only by the directed `+ackcopy=1` unit run. Removal is put off while all eight FREED records
+   is in the CI set. At c244133 and seed 1 the other three tests fail only their lookup check (1, 1 and 4 of the
+   surviving host's cached lookups over 4 us, longest 6.126 us, known issue 2), every copy in bound. At 3bf9efb
+   they failed it at seeds 2 and 3 as well (1 to 17 over 4 us, longest 13.416 us), and at seed 3
+   `port_loss_clock1` failed only its lookup check (14 over 4 us, as before the fix) and `port_loss_framing0` had
+   its one counted copy at 12.240 us against 10 us. Shard 0 was in a 3.2 us fill check when that re-send came, and
+   the surviving port first carried a copy of another flush and then a new image that started before shard 0's
+   copy reached a page buffer. That other flush had its first frame taken on the lost port, which SoC 0 never
+   received, so the testbench does not count its copy and gives shard 0's copy the first place rather than the
+   second (13 us) that the specification's count by arrival gives. Neither the testbench's count nor the hub's port
+   order was changed. Seeds 2 and 3 were not run at c244133. The specification's bound for the k-th copy of a lost
+   port is 10 us + 3 us x (k - 1), derived in its "Surviving port" section from the port's 1.97 us of line time per
+   FLUSH (`runs/port-loss.md`).
+7. **Shard.** Alone it reaches 130.51, 122.20, 117.25 and 127.08 MHz on seeds 1 to 4 (c244133) against 125 MHz,
+   so `make ooc`'s seed 2 misses. The worst path of seed 2 runs from the request's replay flag through the wait
+   table's park index into the wider key registers of the per-bucket chains, and that of seed 3 from the fill
+   check's bucket compare into `chk_ok`, eight LUTs deep. A registered fill-check compare moved the four seeds to
+   122.49, 120.96, 123.05 and 114.48 MHz, with other paths worst, so it is not in this RTL. The shard reached 127.76
+   and 130.28 MHz at 2c68694, 124.64 and 125.83 MHz with the re-send turn alone (3d0b5ce) and 126.63 and 125.39 MHz
+   with the latency round alone (8c65dbd). Two repairs of that round's seed-2 path and five variants of the re-send
+   turn gave 119.19 to 131.34 MHz with other paths worst (`runs/port-loss-2.md`, `runs/lookup-latency-2.md`). Seeds
+   move by up to 11 MHz between runs that do not touch the worst path, so the shard needs a timing round of its own.
+   In the whole image it is not the limit (runs 11 to 13). A merge's close to lookups rests on a registered test
+   that leaves out the decision cycles, which the protocol model takes as one step and only simulation assertions
+   check. Two inputs of the registered rebuild skip (a refill starting, or an acknowledgement matching, in the cycle before it is read) are reached by no run, and the OR-joined re-send index and buffer address rest on rules that only simulation assertions check. Which random seed meets a planted fault moves with the shard's timing. With the per-shard reset flop and the re-send turn, the look-ahead fault is caught at 7 of seeds 1 to 15 and the claim-wait fault of the re-send turn at 4 (9, 10, 13 and 15), so both run at seed 10 beside its own baseline, and the others at seed 14. Seed 11 of the planted-fault runs once stopped reaching an underflow, which let every fault pass on a coverage failure until each argument set got a baseline run (703f201); an underflow is now also reached by a directed pair of -1 after the random phases. A word corrected by SEC-DED in a live page is no longer rewritten by a removal merge. The request registers are loaded in every idle cycle on the reading that nothing uses them while the sequencer is idle, which no assertion checks, and the acknowledgement's version-write race is reached only by the directed `+ackcopy=1` unit run. Removal is put off while all eight FREED records
    are in use. The hold that gives a woken request its page before the background blocks every background claim,
    not only those of its page, and a snapshot waiting to claim a busy page holds up all other background work
    except a found re-send. In the pipeline case merge_sweep_bypass the -1 holds the page until its SDRAM write is
@@ -238,12 +257,9 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
     rather than when its epoch closes; the specification's epoch section reads as though flushes wait for the close.
     The specification's "Known limits" still describes the epoch check as an order check, where the checker now bounds
     the field's step by stamps.
-15. **CI on a loaded machine.** In one `make check` run at a load average of 35 to 95 two planted-fault copies (shard
-    and link) ran past their 1,500 s limit and failed the step. In a clean-clone `.ci/run` of 517e74a beside six
-    place-and-route runs and a second shard unit run (load average 35 to 92), the hub's Icarus run ran past its
-    900 s limit and the shard planted-fault copy past its 1,500 s limit, and the run took 56 minutes. That copy now
-    skips the shard run's own planted faults and stops at its first failing run, and the hub's Icarus half runs
-    beside the rest of the hub run with an 1,800 s limit. The CI figure in the status table is from a run with no
-    place-and-route beside it (load average 10 to 21). Since the shard's planted faults each run a baseline first
-    and build at most 16 at a time, CI takes about 25 minutes (119803e), 5 more than its target: all 48 faults built
-    at once, beside two other runs, filled the machine's 48 GB of memory and stalled it.
+15. **CI on a loaded machine.** A clean-clone `.ci/run` of 8f01974 passed 14 of 14 in 12 min 30 s beside three
+    place-and-route runs (the shard unit run with its planted faults the longest step, 747 s). The earlier machine
+    took 25 minutes for 119803e, and at load averages of 35 to 95 it ran two planted-fault copies and the hub's
+    Icarus run past their time limits (1,500 s and 900 s, the latter now 1,800 s), so a heavily loaded machine can
+    still fail CI on a time-out. The shard's planted faults build at most 16 at a time, since all 48 built at once
+    beside two other runs filled the earlier machine's 48 GB of memory and stalled it.
