@@ -73,7 +73,7 @@ stand as written; where a figure misses one, it is in the known issues.
 
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
-| CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass in 12 min 30 s on a clean clone of 8f01974 (the RTL of c244133) with an empty HOME, beside three place-and-route runs and the full-length run's record check; the longest step is the shard unit run with its 52 planted faults and 10 baselines (747 s). 119803e took 25 minutes on the earlier machine | met | 8f01974, `.ci/run`; 119803e |
+| CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass on clean clones with an empty HOME, in 12 min 30 s for 8f01974 (the RTL of c244133) beside three place-and-route runs and the full-length run's record check, and in 14 min 12 s for 04aeb65 beside one place-and-route run and that check; the longest step is the shard unit run with its 52 planted faults and 10 baselines (747 s). 119803e took 25 minutes on the earlier machine | met | 8f01974 and 04aeb65, `.ci/run`; 119803e |
 | planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well: shard 52, each argument set first run without a fault and required to pass, a coverage check alone not counted (c244133); shard review cases 8 (9e5d7b5, `review.sh planted`); hub 13 (8c2b9d4); link 14 (63a1eb6); register slice 2 | met | 0e54126, `.ci/run`; the unit runs at the commits named |
 | top-level CI set against the reference model | every test passes | 22 of 22 pass (`ci`, the six review-finding tests, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests) | met | c244133, `JOBS=3 tb/top/run.sh ci` |
 | top-level short tests kept out of CI | pass | 0 of 4 pass at seed 1 on c244133, every copy in bound: `port_loss_framing1`, `port_loss_clock0` and `port_loss_framing0` have 1, 1 and 4 of the surviving host's cached lookups over 4 us (5.636, 4.745 and 6.126 us, known issue 2); `load_short` has 8 of 2,865 over 4 us, none in its steady state, maximum 6.815 us. At seeds 2 and 3 on 3bf9efb the three failed their lookup check too, and `port_loss_framing0` had one copy late at seed 3 (12.240 us against 10 us, known issue 6) | open | c244133, `JOBS=3 tb/top/run.sh misses`; 3bf9efb, `SEED=n JOBS=1 tb/top/run.sh misses`; `runs/port-loss-2.md` |
