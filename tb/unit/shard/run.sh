@@ -64,6 +64,7 @@ run_known_miss() {
 # The planted-fault runs use these arguments, and a fault names its own seed first where it needs one.
 mutant_args="+requests=1500 +ecc=1 +review=1"
 mutant_seed=${PLANTED_SEED:-+seed=14}
+mutants=()
 
 # The argument set of a planted-fault run, as a folder name
 args_key() {
@@ -100,6 +101,7 @@ run_baseline() {
 # A planted fault passes only if the testbench reports a failure of a check on the RTL's behaviour, or an RTL assertion
 # fires. A coverage check alone does not count, and neither does a run whose argument set failed without the fault.
 run_mutant() {
+  mutants+=("$1")
   while [ "$(jobs -rp | wc -l)" -ge "${PLANTED_JOBS:-16}" ]; do wait -n; done
   mutant_job "$@" &
 }
@@ -391,19 +393,7 @@ for args in "${baselines[@]}"; do
             echo "fail planted-fault baseline $args (no verdict)")
   result "${verdict#* }" "${verdict%% *}"
 done
-for name in merge_keeps_in_flight whole_merge_keeps_in_flight lookup_ignores_in_flight epoch_released_first bad_token_kept \
-            fill_check_ignores_tags removal_without_flush resend_not_rebuilt refill_unbounded \
-            lookup_waits_for_snapshot ahead_ignores_request_claim background_ignores_replay claim_ignores_wakeup \
-            reinsert_keeps_freed \
-            keep_decision_stale copy_address_stale ack_compare_stale finish_count_early removal_keeps_tag \
-            removal_rewrites_session wait_key_compare_stale request_finish_ignores_tag rebuild_skip_stale \
-            resend_index_off resend_behind_fills resend_waits_for_claim fill_tag_unaligned sweep_compare_inverted \
-            removed_tag_unrecorded removal_header_one_word removal_tag_misplaced lookup_shares_merge \
-            chain_before_live_writes merge_close_ignores_lookup wait_key_narrow \
-            hand_on_to_change successor_index_stale hand_on_drops_claim hand_on_wakes_successor \
-            hand_on_flag_kept share_never_cleared lookups_mark_stale share_during_live_writes hand_on_never \
-            hand_on_after_change ack_search_from_last freed_word_short parts_cancel_inverted \
-            current_copy_stale page_state_other_way merge_end_pending_dropped background_send_any_owner; do
+for name in "${mutants[@]}"; do
   verdict=$(cat "$build/mutant_$name/result" 2>/dev/null || echo "fail mutant $name (no verdict)")
   baseline=$(cat "$build/mutant_$name/baseline" 2>/dev/null)
   if [ "${verdict%% *}" = pass ] && ! grep -q "^pass" "$baseline/result" 2>/dev/null; then
