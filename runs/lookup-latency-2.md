@@ -196,3 +196,26 @@ The second is the free search that the earlier timing round had met, now into 28
   registered close test's exclusion of the decision cycles, since it shows only when a lookup decides in the very
   cycle the page closes.
 - The probe and the scripts that matched its events to the slow lookups were not committed.
+
+## On the merged RTL (c244133)
+
+The round was merged with the per-shard reset flop, the registered claim test and the re-send turn
+(`runs/pnr-11.md`, `runs/port-loss-2.md`). At seed 1, `tb/top/run.sh load` and the `load_short` of
+`JOBS=3 tb/top/run.sh misses` on c244133 gave:
+
+```
+load:       RESULT all cached_lookups 14423 mean_us 1.860 p99_us 2.933 max_us 6.815 over_4us 8
+            RESULT steady cached_lookups 10133 mean_us 1.855 p99_us 2.861 max_us 3.803 over_4us 0
+load_short: RESULT all cached_lookups 2865 mean_us 1.869 p99_us 3.235 max_us 6.815 over_4us 8
+            RESULT steady cached_lookups 2040 mean_us 1.844 p99_us 2.961 max_us 3.504 over_4us 0
+```
+
+| `load`, seed 1 | 18a85e3 | 8c65dbd | c244133 |
+|---|---|---|---|
+| over 4 us | 16 | 11 | 8 |
+| steady state over 4 us | 4 | 3 | 0 |
+| maximum | 9.710 us | 6.815 us | 6.815 us |
+
+The achieved rate over the steady state was 1,000,000 per second and the model check passed. All eight lookups
+over 4 us fall before the steady state; they were not traced on this RTL. The shard alone reaches 130.51, 122.20,
+117.25 and 127.08 MHz on seeds 1 to 4 (`scripts/ooc.sh shard 1 2 3 4`).

@@ -102,3 +102,17 @@ After the fix no test breaks it. An earlier form of the fix without the step bac
   runs start in existing logic each time (the background state into the page-buffer address, the re-send search
   into `rsd_index`, the access queue's write flags, the durable epoch, the FREED records, the wait table's keys).
   The shard has no margin left for a change of any size, so this needs a timing round of its own.
+
+## On the merged RTL (c244133)
+
+With the per-shard reset flop, the registered claim test and the lookup latency round added, `JOBS=3
+tb/top/run.sh misses` at seed 1 gives every copy in bound, and each test fails only its lookup check:
+
+| test | copies after the loss (bound) | surviving host's lookups over 4 us |
+|---|---|---|
+| `port_loss_framing1` | 7.668 us (10), 10.215 us (13) | 1 of 29, 5.636 us |
+| `port_loss_clock0` | 6.260 us (10) | 1 of 25, 4.745 us |
+| `port_loss_framing0` | 5.148 us (10), 7.708 us (13) | 4 of 31, 6.126 us |
+
+`port_loss_clock1` passes in the CI set (22 of 22, `JOBS=3 tb/top/run.sh ci`). Seeds 2 and 3 were not run on
+this RTL.
