@@ -116,3 +116,22 @@ tb/top/run.sh misses` at seed 1 gives every copy in bound, and each test fails o
 
 `port_loss_clock1` passes in the CI set (22 of 22, `JOBS=3 tb/top/run.sh ci`). Seeds 2 and 3 were not run on
 this RTL.
+
+Seeds 2 and 3 on the same RTL (`SEED=n JOBS=2 TOP_BUILD=misses tb/top/run.sh misses` on a worktree of e220ca1).
+Every copy is in bound and every record passes the model check, but the lookup check fails on all six, and at seed
+3 the surviving port also breaks the reply-gap bound: it stayed silent for more than 4 us while it owed a fast
+reply, which no test did on 3bf9efb.
+
+| test, seed | copies after the loss (bound) | surviving host's lookups over 4 us | silent past the bound |
+|---|---|---|---|
+| `port_loss_framing1`, 2 | 7.027 (10), 9.553 (13) | 4 of 29, 9.406 us | no |
+| `port_loss_clock0`, 2 | 5.840 (13), 10.907 (16) | 2 of 37, 5.013 us | no |
+| `port_loss_framing0`, 2 | 5.833 (10), 8.180 (13), 10.527 (16) | 2 of 32, 4.994 us | no |
+| `port_loss_framing1`, 3 | 6.768 (10), 9.115 (13) | 10 of 31, 14.557 us | port 0, 280.58 to 284.83 us |
+| `port_loss_clock0`, 3 | 9.800 (10), 12.613 (13) | 14 of 32, 15.587 us | port 1, 279.35 to 283.87 us |
+| `port_loss_framing0`, 3 | 9.328 (10), 11.881 (13) | 21 of 32, 15.587 us | port 1, three times from 279.35 to 342.63 us |
+
+`port_loss_framing0` at seed 3 now counts two copies, both in bound, where 3bf9efb had one late copy at 12.240 us.
+`load_short` in the same runs has 22 of 2,916 cached lookups over 4 us at seed 2 (maximum 10.167 us, 1 of 2,048 in
+the steady state at 8.221 us) and 26 of 2,850 at seed 3 (maximum 12.928 us, 2 of 1,970 in the steady state,
+4.451 us). The slow lookups at seeds 2 and 3 were not traced on this RTL.
