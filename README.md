@@ -76,7 +76,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass on clean clones with an empty HOME, in 12 min 30 s for 8f01974 (the RTL of c244133) beside three place-and-route runs and the full-length run's record check, and in 14 min 12 s for 04aeb65 beside one place-and-route run and that check; the longest step is the shard unit run with its 52 planted faults and 10 baselines (747 s). 119803e took 25 minutes on the earlier machine | met | 8f01974 and 04aeb65, `.ci/run`; 119803e |
 | planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well: shard 52, each argument set first run without a fault and required to pass, a coverage check alone not counted (c244133); shard review cases 8 (9e5d7b5, `review.sh planted`); hub 13 (8c2b9d4); link 14 (63a1eb6); register slice 2 | met | 0e54126, `.ci/run`; the unit runs at the commits named |
 | top-level CI set against the reference model | every test passes | 22 of 22 pass (`ci`, the six review-finding tests, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests) | met | c244133, `JOBS=3 tb/top/run.sh ci` |
-| top-level short tests kept out of CI | pass | 0 of 4 pass at seed 1 on c244133, every copy in bound: `port_loss_framing1`, `port_loss_clock0` and `port_loss_framing0` have 1, 1 and 4 of the surviving host's cached lookups over 4 us (5.636, 4.745 and 6.126 us, known issue 2); `load_short` has 8 of 2,865 over 4 us, none in its steady state, maximum 6.815 us. At seeds 2 and 3 on 3bf9efb the three failed their lookup check too, and `port_loss_framing0` had one copy late at seed 3 (12.240 us against 10 us, known issue 6) | open | c244133, `JOBS=3 tb/top/run.sh misses`; 3bf9efb, `SEED=n JOBS=1 tb/top/run.sh misses`; `runs/port-loss-2.md` |
+| top-level short tests kept out of CI | pass | 0 of 4 pass at seeds 1, 2 and 3 on c244133, every copy in bound and every record passing the model check. At seed 1 `port_loss_framing1`, `port_loss_clock0` and `port_loss_framing0` have 1, 1 and 4 of the surviving host's cached lookups over 4 us (5.636, 4.745 and 6.126 us, known issue 2), at seed 2 4, 2 and 2 (longest 9.406 us), at seed 3 10, 14 and 21 (longest 15.587 us), and at seed 3 the surviving port also stays silent past the 4 us it owes a fast reply (known issue 6). `load_short` has 8 of 2,865 over 4 us at seed 1 (none in its steady state, maximum 6.815 us), 22 of 2,916 at seed 2 (1 in the steady state, maximum 10.167 us) and 26 of 2,850 at seed 3 (2 in the steady state, maximum 12.928 us) | open | c244133, `JOBS=3 tb/top/run.sh misses` and `SEED=n JOBS=2 tb/top/run.sh misses`; `runs/port-loss-2.md` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | 8f01974, `.ci/run` |
 | unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 43/43 (63a1eb6); shard 87/87: 25 runs, 10 planted-fault baselines and 52 planted faults; shard review cases 18/18 and protocol cases at the shard's ports 9/9 (c244133); hub 538/538 with 13 planted faults (8c2b9d4, hub RTL unchanged since) | met | commits named, `tb/unit/<unit>/run.sh` |
 | whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 60,738 LUT4, 45,661 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 75,750 (90%) of 83,640 after packing | met | c244133, `make synth`; run 13, `make seeds` |
@@ -205,7 +205,11 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    copy reached a page buffer. That other flush had its first frame taken on the lost port, which SoC 0 never
    received, so the testbench does not count its copy and gives shard 0's copy the first place rather than the
    second (13 us) that the specification's count by arrival gives. Neither the testbench's count nor the hub's port
-   order was changed. Seeds 2 and 3 were not run at c244133. The specification's bound for the k-th copy of a lost
+   order was changed. On c244133 every copy is in bound at seeds 1, 2 and 3, and `port_loss_framing0` counts two
+   copies at seed 3, both in bound. The lookup check fails on all nine runs, worst at seed 3 (10 to 21 of about 32
+   over 4 us, longest 15.587 us), where the surviving port also stays silent for 4.2 to 7.7 us while it owes a fast
+   reply in all three tests. No test broke that reply-gap bound on 3bf9efb, so the latency round or the merge with
+   it made seed 3 worse; the cause was not found when this was written. The specification's bound for the k-th copy of a lost
    port is 10 us + 3 us x (k - 1), derived in its "Surviving port" section from the port's 1.97 us of line time per
    FLUSH (`runs/port-loss.md`).
 7. **Shard.** Alone it reaches 130.51, 122.20, 117.25 and 127.08 MHz on seeds 1 to 4 (c244133) against 125 MHz,
