@@ -291,18 +291,92 @@ class PageRun:
         self.removals = []              # (image, fp, extent, inserts before it)
         self.inserts = []               # REFERENCEs that inserted an entry, in replay order
         self.answered = []              # (stamp, time) of the page's immediate replies
+        self.mark = None                # latest mark of the replay when this copy was made
+
+
+class Mark:
+    __slots__ = ("trail", "used", "saved")
+
+    def __init__(self, trail, used):
+        self.trail = trail
+        self.used = used
+        self.saved = set()
 
 
 class ReplayState:
+    """The pages of one shard's replay, with marks to go back to.
+
+    A run is copied only when it is first changed after the latest mark, and the copy it replaced goes on the
+    trail. Going back to a mark puts the replaced runs back, so a mark costs only the pages changed after it.
+    """
+
     def __init__(self):
         self.runs = {}
         self.used = set()               # candidate requests applied in gaps or at the tail
+        self.trail = []                 # (bucket, run replaced)
+        self.used_trail = []
+        self.marks = []
 
-    def clone(self):
-        other = ReplayState()
-        other.runs = {bucket: run.clone() for bucket, run in self.runs.items()}
-        other.used = set(self.used)
+    def run(self, bucket):
+        """The run of a bucket, ready to be changed."""
+        run = self.runs[bucket]
+        if not self.marks:
+            return run
+        mark = self.marks[-1]
+        if run.mark is mark:
+            return run
+        other = run.clone()
+        other.mark = mark
+        self.trail.append((bucket, run))
+        mark.saved.add(bucket)
+        self.runs[bucket] = other
         return other
+
+    def use(self, request):
+        if request in self.used:
+            return
+        self.used.add(request)
+        if self.marks:
+            self.used_trail.append(request)
+
+    def mark(self):
+        mark = Mark(len(self.trail), len(self.used_trail))
+        self.marks.append(mark)
+        return mark
+
+    def commit(self, mark):
+        """Drop the latest mark and keep what followed it."""
+        assert self.marks[-1] is mark
+        self.marks.pop()
+        if not self.marks:
+            self.trail.clear()
+            self.used_trail.clear()
+            return
+        parent = self.marks[-1]
+        kept = []
+        for bucket, run in self.trail[mark.trail:]:
+            self.runs[bucket].mark = parent
+            if bucket not in parent.saved:
+                parent.saved.add(bucket)
+                kept.append((bucket, run))
+        del self.trail[mark.trail:]
+        self.trail.extend(kept)
+
+    def drop(self, mark):
+        """Forget the latest mark, which no choice is left to go back to."""
+        assert self.marks[-1] is mark
+        self.marks.pop()
+
+    def restore(self, mark):
+        """Go back to the state at the latest mark, which stays."""
+        assert self.marks[-1] is mark
+        for bucket, run in reversed(self.trail[mark.trail:]):
+            self.runs[bucket] = run
+        del self.trail[mark.trail:]
+        for request in self.used_trail[mark.used:]:
+            self.used.discard(request)
+        del self.used_trail[mark.used:]
+        mark.saved.clear()
 
 
 class Checker:
@@ -757,14 +831,28 @@ class Checker:
         if not stamped and not candidates and not buckets:
             return
         top = max(stamped) if stamped else -1
+        arrivals = sorted(candidates, key=lambda r: r.apply_time())
+
+        # Group by bucket
+        images = {}
+        for image in era.images:
+            if image.page.bucket & 3 == shard:
+                images.setdefault(image.page.bucket, []).append(image)
+        fills = {}
+        for fill in era.fills:
+            if fill.latest and not fill.problems:
+                fills.setdefault(fill.bucket, []).append(fill)
+        answered = {}
+        for stamp, request in stamped.items():
+            if request.answered_by() < INFINITY:
+                answered.setdefault(request.bucket, []).append((stamp, request.answered_by()))
 
         state = ReplayState()
         for bucket in buckets:
             run = PageRun(bucket)
-            run.images = self.era_images(era, bucket)
-            run.fills = [f for f in era.fills if f.bucket == bucket and f.latest and not f.problems]
-            run.answered = sorted((stamp, request.answered_by()) for stamp, request in stamped.items()
-                                  if request.bucket == bucket and request.answered_by() < INFINITY)
+            run.images = self.era_images(era, bucket, images.get(bucket, []))
+            run.fills = fills.get(bucket, [])
+            run.answered = sorted(answered.get(bucket, []))
             state.runs[bucket] = run
 
         bound = {}
@@ -812,7 +900,7 @@ class Checker:
                     if position in stamped:
                         choices = [(stamped[position], False)]
                     else:
-                        options = self.gap_options(state, candidates, bound[position], answered_after[position])
+                        options = self.gap_options(state, arrivals, bound[position], answered_after[position])
                         if not options:
                             fail(f"stamp {position} of shard {shard} in era {era.index} was taken by no recorded "
                                  f"request")
@@ -821,10 +909,10 @@ class Checker:
                     alternatives = None
                     if len(choices) > 1 or self.may_remove(state, request):
                         alternatives = choices[1:]
-                        stack.append((position, alternatives, state.clone()))
+                        stack.append((position, alternatives, state.mark()))
                     attempt(position, request, False, alternatives)
                     if alternatives == []:
-                        stack.pop()
+                        state.commit(stack.pop()[2])
                     position += 1
                 self.finish_shard(era, state, candidates)
                 break
@@ -833,21 +921,19 @@ class Checker:
                     first_failure = failure
                 attempts += 1
                 while stack and not stack[-1][1]:
-                    stack.pop()
+                    state.drop(stack.pop()[2])
                 if not stack or attempts > 10000:
                     raise first_failure
                 gap, options, saved = stack.pop()
                 stack.append((gap, options[1:], saved))
-                state = saved.clone()
+                state.restore(saved)
                 retry = (options[0], gap)
 
         self.collect_changes(era, shard, state)
 
-    def era_images(self, era, bucket):
+    def era_images(self, era, bucket, images):
         by_version = {}
-        for image in era.images:
-            if image.page.bucket != bucket:
-                continue
+        for image in images:
             version = image.page.version
             if version in by_version:
                 if by_version[version].page != image.page:
@@ -862,7 +948,7 @@ class Checker:
                      f"{era.session:x}", image.chunks[0].event)
         return images
 
-    def gap_options(self, state, candidates, bound, answered_hosts):
+    def gap_options(self, state, arrivals, bound, answered_hosts):
         """Requests that may have taken a missing stamp.
 
         A shard's immediate replies to one host leave in stamp order, so a LOOKUP or REFERENCE of a host that has
@@ -870,7 +956,7 @@ class Checker:
         """
         options = []
         lookup_taken = False
-        for request in sorted(candidates, key=lambda r: r.apply_time()):
+        for request in arrivals:
             if request in state.used or request.apply_time() > bound:
                 continue
             if request.kind != C.DEREFERENCE and request.host in answered_hosts:
@@ -883,7 +969,7 @@ class Checker:
         return options
 
     def apply_option(self, era, state, request, position, defer=False):
-        state.used.add(request)
+        state.use(request)
         if request.kind != C.LOOKUP:
             self.apply_request(era, state, request, position, answered=False, defer=defer)
 
@@ -1064,7 +1150,7 @@ class Checker:
             run.page.remove(k)
 
     def apply_request(self, era, state, request, stamp, answered, defer=False):
-        run = state.runs[request.bucket]
+        run = state.run(request.bucket)
         self.begin_page(era, run, request)
         self.match_images(era, run, -1, request, defer)
         self.refills_before(era, run, request, stamp)
@@ -1108,12 +1194,17 @@ class Checker:
         Requests applied after the last recorded stamp, whose replies were lost at the end of the era, are added
         in arrival order while an image still needs them.
         """
-        for bucket, run in sorted(state.runs.items()):
-            tail = [r for r in candidates if r.bucket == bucket and r not in state.used and r.kind != C.LOOKUP]
+        waiting = {}
+        for request in candidates:
+            if request.kind != C.LOOKUP:
+                waiting.setdefault(request.bucket, []).append(request)
+        for bucket in sorted(state.runs):
+            tail = [r for r in waiting.get(bucket, []) if r not in state.used]
             tail.sort(key=lambda r: r.apply_time())
+            if state.runs[bucket].page is None and not state.runs[bucket].images:
+                continue
+            run = state.run(bucket)
             if run.page is None:
-                if not run.images:
-                    continue
                 if not tail:
                     fail(f"bucket {bucket:x} was flushed but no request touched it in this era")
                 self.begin_page(era, run, tail[0])
@@ -1129,7 +1220,7 @@ class Checker:
                         fail(f"FLUSH of bucket {bucket:x} version {image.page.version:x} matches no prefix of the "
                              f"page's changes: sent {image.page.describe()}, the model has {expected.describe()}",
                              image.chunks[0].event)
-                    state.used.add(usable[0])
+                    state.use(usable[0])
                     self.apply_request(era, state, usable[0], stamp, answered=False)
                     stamp += 1
                     continue
