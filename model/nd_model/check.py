@@ -389,7 +389,10 @@ class Checker:
         self.eras = []
         self.images_by_key = {}
         self.flush_acks = []
+        self.ack_time = {}              # (bucket, session, version) -> first FLUSH_ACK in any era
+        self.era_ack_time = {}          # (era, bucket, session, version) -> first FLUSH_ACK in that era
         self.map_events = []
+        self.map_extents = [{}, {}]     # fp -> extents the host map may hold for it
         self.freed = []
         self.dumps = 0
         self.traffic = 0
@@ -484,15 +487,18 @@ class Checker:
             # host events
             if event.event == "map_add":
                 self.map_events.append(event)
-                self.maps.add(index, event.keys["fp"], event.keys["extent"])
+                self.map_add(index, event.keys["fp"], event.keys["extent"])
                 continue
             if event.event == "map_drop":
                 self.map_events.append(event)
-                held = [e for (f, e), n in self.maps.refs[index].items() if f == event.keys["fp"] and n > 0]
+                held = [e for e in self.map_extents[index].get(event.keys["fp"], ())
+                        if self.maps.refs[index].get((event.keys["fp"], e), 0) > 0]
                 if len(held) != 1:
                     fail(f"host {index} drops a reference to fp {event.keys['fp']:x} but holds "
                          f"{len(held)} extents for it", event)
                 self.maps.drop(index, event.keys["fp"], held[0])
+                if (event.keys["fp"], held[0]) not in self.maps.refs[index]:
+                    self.map_extents[index][event.keys["fp"]].discard(held[0])
                 continue
 
             message = HostMessage(event)
@@ -555,6 +561,12 @@ class Checker:
             elif event.event == "tx" and message.type == C.FREED:
                 self.freed.append((era, message))
 
+        for era_of, message, bucket, session, version in self.flush_acks:
+            key = (bucket, session, version)
+            self.ack_time[key] = min(self.ack_time.get(key, INFINITY), message.time)
+            key = (era_of,) + key
+            self.era_ack_time[key] = min(self.era_ack_time.get(key, INFINITY), message.time)
+
         if dump is not None:
             self.finish_dump(dump)
         self.check_sent(era, True)
@@ -566,6 +578,10 @@ class Checker:
         last = self.events[-1]
         if not is_dump_line(last):
             raise CheckFailure("the record does not end with a dump of the durable store and the host maps")
+
+    def map_add(self, host, fp, extent):
+        self.maps.add(host, fp, extent)
+        self.map_extents[host].setdefault(fp, set()).add(extent)
 
     def check_sent(self, era, last):
         """Messages sent but never acknowledged are recorded only where the record stops, at a power cut or at its
@@ -647,7 +663,7 @@ class Checker:
             for host in range(2):
                 for (fp, extent), refs in dump["maps"][host].items():
                     for _ in range(refs):
-                        self.maps.add(host, fp, extent)
+                        self.map_add(host, fp, extent)
             return
         self.dumps += 1
         held = set(self.store.pages)
@@ -675,10 +691,6 @@ class Checker:
         if not era.messages:
             return
         requests = self.match_replies(era)
-        self.ack_time = {}
-        for era_of, message, bucket, session, version in self.flush_acks:
-            key = (bucket, session, version)
-            self.ack_time[key] = min(self.ack_time.get(key, INFINITY), message.time)
         needs_session = any(m.type in (C.FLUSH, C.FILL_REQUEST) for m in era.messages)
         if needs_session and era.session is None:
             fail(f"era {era.index} (from {era.start} ps) has flushes or fills but no 'session set'")
@@ -1282,17 +1294,19 @@ class Checker:
                             why = f"the store held every change up to this stamp only at {needed[index]} ps"
                         fail(f"{C.NAMES[final.type]} for {request.name()} sent before its change was durable: "
                              f"{why}", final.event)
+        removals = {}
+        for removal in era.removals:
+            removals.setdefault((removal.fp, removal.extent), []).append(removal)
         for era_of, message in self.freed:
             if era_of is not era:
                 continue
             fp = words_fp(message.words[0:8])
             extent = message.words[8] << 32 | message.words[9]
-            owed = [r for r in era.removals if r.fp == fp and r.extent == extent and r.image.time < message.time]
+            owed = [r for r in removals.get((fp, extent), []) if r.image.time < message.time]
             if not owed:
                 fail(f"FREED for fp {fp:x} without a removal of that entry", message.event)
             keys = {r.image.key for r in owed}
-            if not any(e is era and (b, s, v) in keys and m.time <= message.time
-                       for e, m, b, s, v in self.flush_acks):
+            if not any(self.era_ack_time.get((era,) + key, INFINITY) <= message.time for key in keys):
                 fail("FREED sent before the removal flush was acknowledged", message.event)
 
     def check_notices(self, era):
@@ -1347,13 +1361,15 @@ class Checker:
                         retired.append(request.reply.time)
                     else:
                         retired.append(INFINITY)
+                latest = -INFINITY
                 for index, request in enumerate(references):
-                    if request.final is None or request.final.type != C.RELEASE:
-                        continue
-                    for earlier in range(index):
-                        if retired[earlier] > request.final.time:
-                            fail(f"RELEASE of {request.name()} overtakes {references[earlier].name()} in the "
-                                 f"release FIFO of shard {shard}", request.final.event)
+                    if request.final is not None and request.final.type == C.RELEASE and \
+                            latest > request.final.time:
+                        for earlier in range(index):
+                            if retired[earlier] > request.final.time:
+                                fail(f"RELEASE of {request.name()} overtakes {references[earlier].name()} in the "
+                                     f"release FIFO of shard {shard}", request.final.event)
+                    latest = max(latest, retired[index])
 
     def check_one_in_flight(self, era):
         by_bucket = {}
@@ -1361,28 +1377,30 @@ class Checker:
             by_bucket.setdefault(image.page.bucket, []).append(image)
         for bucket, images in by_bucket.items():
             images.sort(key=lambda i: i.time)
+            versions = {i.page.version for i in images}
             for image in images:
                 version = image.page.version
                 previous = version - 1
-                earlier = [i for i in images if i.page.version == previous]
-                if not earlier:
+                if previous not in versions:
                     continue
-                acks = [m.time for e, m, b, s, v in self.flush_acks
-                        if b == bucket and s == era.session and v == previous]
-                if not any(t < image.time for t in acks):
+                if not self.ack_time.get((bucket, era.session, previous), INFINITY) < image.time:
                     fail(f"FLUSH of bucket {bucket:x} version {version:x} sent while version {previous:x} was "
                          f"unacknowledged", image.chunks[0].event)
 
     def check_maps(self):
+        sent = {}
+        for era in self.eras:
+            for request in era.requests:
+                sent.setdefault((request.host, request.kind, request.tag, request.fp), []).append(request)
         for event in self.map_events:
             host = event.source[1]
             token = event.keys["token"]
             fp = event.keys["fp"]
             era = self.era_at(event.time)
             if event.event == "map_add":
-                releases = [r for e in self.eras for r in e.requests
-                            if r.host == host and r.kind == C.REFERENCE and r.tag == token and r.fp == fp
-                            and r.final is not None and r.final.type == C.RELEASE and r.final.time <= event.time]
+                references = sent.get((host, C.REFERENCE, token, fp), [])
+                releases = [r for r in references
+                            if r.final is not None and r.final.type == C.RELEASE and r.final.time <= event.time]
                 if releases:
                     if releases[-1].reply.words[0] << 32 | releases[-1].reply.words[1] != event.keys["extent"]:
                         fail("map_add names another extent than the APPLIED reply", event)
@@ -1391,16 +1409,12 @@ class Checker:
                 page = self.history.page_at(bucket_of(fp), event.time)
                 k = page.find(fp)
                 contained = k is not None and not token_older(page.tokens(k)[host], token)
-                sent = [r for e in self.eras for r in e.requests
-                        if r.host == host and r.kind == C.REFERENCE and r.tag == token and r.fp == fp
-                        and r.time < event.time]
-                cut_off = bool(sent) and sent[-1].era is not era
+                earlier = [r for r in references if r.time < event.time]
+                cut_off = bool(earlier) and earlier[-1].era is not era
                 if not contained or not cut_off:
                     fail(f"host {host} persisted map reference {token:04x} without its RELEASE", event)
             else:
-                lands = [r for e in self.eras for r in e.requests
-                         if r.host == host and r.kind == C.DEREFERENCE and r.fp == fp and r.landed is not None
-                         and token == r.tag]
+                lands = [r for r in sent.get((host, C.DEREFERENCE, token, fp), []) if r.landed is not None]
                 for request in lands:
                     if request.landed.time < event.time:
                         fail(f"LANDED of {request.name()} sent before its map page landed", request.landed.event)
@@ -1514,8 +1528,12 @@ class Checker:
         by_bucket = {}
         for message in requests:
             by_bucket.setdefault(message.words[0] & 0x3FFFFFFF, []).append(message)
+        completed = {}
+        for fill in era.fills:
+            if fill.latest:
+                completed.setdefault(fill.bucket, []).append(fill.time)
         for bucket, sent in by_bucket.items():
-            done = sorted(f.time for f in era.fills if f.bucket == bucket and f.latest)
+            done = sorted(completed.get(bucket, []))
             for first, second in zip(sent, sent[1:]):
                 if any(first.handed < t <= second.time for t in done):
                     continue
@@ -1557,16 +1575,26 @@ class Checker:
         """FREED on every live port once per removal, and none after an insert that cancels it."""
         removals = sorted(era.removals, key=lambda r: r.image.time)
         end = min(era.end, self.events[-1].time)
+
+        # Next removal of the same entry, and the FREED messages of each entry
+        following = [INFINITY] * len(removals)
+        next_time = {}
+        for index in range(len(removals) - 1, -1, -1):
+            key = (removals[index].fp, removals[index].extent)
+            following[index] = next_time.get(key, INFINITY)
+            next_time[key] = removals[index].image.time
+        freed = {}
+        for e, m in self.freed:
+            if e is era:
+                freed.setdefault((words_fp(m.words[0:8]), m.words[8] << 32 | m.words[9]), []).append(m)
+
         for index, removal in enumerate(removals):
             fp, extent = removal.fp, removal.extent
-            acks = [m.time for e, m, b, s, v in self.flush_acks if e is era and (b, s, v) == removal.image.key]
-            if not acks:
+            acked = self.era_ack_time.get((era,) + removal.image.key)
+            if acked is None:
                 continue
-            acked = min(acks)
-            later = [r.image.time for r in removals[index + 1:] if r.fp == fp and r.extent == extent]
-            until = min(later + [INFINITY])
-            sent = [m for e, m in self.freed if e is era and acked <= m.time < until and
-                    words_fp(m.words[0:8]) == fp and (m.words[8] << 32 | m.words[9]) == extent]
+            until = following[index]
+            sent = [m for m in freed.get((fp, extent), []) if acked <= m.time < until]
 
             # Cancel before the acknowledgement
             # An insert answered by the time the acknowledgement reached the port was applied before the merge
@@ -1609,6 +1637,13 @@ class Checker:
         """Register packets against the register map and the counts of the record."""
         messages = sorted((m for era in self.eras for m in era.messages), key=lambda m: (m.time, m.line))
         resets = sorted(self.mgmt_resets)
+        self.register_writes = {}       # address -> REG_WRITE messages in time order
+        self.sent_times = {}            # message type -> times the FPGA sent one, in order
+        for message in messages:
+            if message.type == C.REG_WRITE and message.inbound and message.well_formed():
+                self.register_writes.setdefault(message.words[0] & 0xFFFF, []).append(message)
+            if message.event.event == "tx":
+                self.sent_times.setdefault(message.type, []).append(message.time)
         packets = [[], []]
         for message in messages:
             if message.inbound and message.type in (C.REG_READ, C.REG_WRITE) and message.well_formed():
@@ -1638,7 +1673,7 @@ class Checker:
                 if answer.tag != packet.tag or answer.time < packet.time:
                     fail(f"REG_DATA with tag {answer.tag:04x} on port {port} answers the register packet with tag "
                          f"{packet.tag:04x} (line {packet.line}) out of order", answer.event)
-                self.check_register_value(packet, answer, messages, resets)
+                self.check_register_value(packet, answer, resets)
                 position += 1
             if self.allow_open:
                 continue
@@ -1648,7 +1683,7 @@ class Checker:
                     fail(f"register packet with tag {missing.tag:04x} on port {port} was never answered",
                          missing.event)
 
-    def check_register_value(self, packet, answer, messages, resets):
+    def check_register_value(self, packet, answer, resets):
         address = packet.words[0] & 0xFFFF
         value = answer.words[0]
         if packet.type == C.REG_WRITE:
@@ -1656,8 +1691,7 @@ class Checker:
                 fail(f"REG_WRITE of {address:04x} answered {value:08x}, not 0", answer.event)
             return
         since_reset = max([t for t in resets if t < packet.time] + [-INFINITY])
-        writes = [m for m in messages if m.type == C.REG_WRITE and m.inbound and m.well_formed() and
-                  m.words[0] & 0xFFFF == address and since_reset < m.time < packet.time]
+        writes = [m for m in self.register_writes.get(address, []) if since_reset < m.time < packet.time]
         if address in self.WRITABLE:
             expected = {writes[-1].words[1] & 0xFFFF} if writes else {self.REGISTER_RESET[address]}
             if writes and answer.time - writes[-1].time < COUNTER_LAG:
@@ -1672,9 +1706,10 @@ class Checker:
         elif address in self.COUNTED:
             kind = self.COUNTED[address]
             start = max([since_reset] + [m.time for m in writes])
-            counted = [m.time for m in messages if m.type == kind and m.event.event == "tx" and start < m.time]
-            low = sum(1 for t in counted if t <= packet.time - COUNTER_LAG)
-            high = sum(1 for t in counted if t <= answer.time)
+            times = self.sent_times.get(kind, [])
+            before = bisect.bisect_right(times, start)
+            low = max(0, bisect.bisect_right(times, packet.time - COUNTER_LAG) - before)
+            high = max(0, bisect.bisect_right(times, answer.time) - before)
             if not low <= value <= high:
                 fail(f"counter {address:04x} reads {value}, the record holds between {low} and {high} "
                      f"{C.NAMES[kind]} messages", answer.event)
