@@ -50,6 +50,9 @@ def stamp_of(reply):
 
 # HOST MESSAGES AND REQUESTS
 class HostMessage:
+    __slots__ = ("event", "host", "time", "line", "type", "tag", "sub", "words", "inbound", "unacknowledged",
+                 "handed")
+
     def __init__(self, event):
         self.event = event
         self.host = event.source[1]
@@ -78,6 +81,9 @@ class HostMessage:
 
 class Request:
     """A LOOKUP, REFERENCE or DEREFERENCE and everything that answered it."""
+
+    __slots__ = ("message", "era", "host", "kind", "tag", "time", "fp", "extent", "bucket", "shard", "reply", "final",
+                 "handle", "landed", "stamp", "change", "unstamped_error", "landed_token")
 
     def __init__(self, message, era):
         self.message = message
@@ -156,6 +162,8 @@ class ChangeRecord:
 
 # FLUSH IMAGES AND FILLS
 class FlushImage:
+    __slots__ = ("port", "tag", "chunks", "time", "handed", "line", "page", "done_time", "era")
+
     def __init__(self, port, tag, first):
         self.port = port
         self.tag = tag
@@ -191,6 +199,9 @@ class Removal:
 
 
 class Fill:
+    __slots__ = ("port", "tag", "bucket", "request_time", "chunks", "time", "line", "page", "latest", "problems",
+                 "store_page")
+
     def __init__(self, port, tag, bucket, request_time, first):
         self.port = port
         self.tag = tag

@@ -60,7 +60,10 @@ class Page:
     def __init__(self, words):
         if len(words) != PAGE_WORDS:
             raise ValueError(f"a page has {PAGE_WORDS} words, got {len(words)}")
-        self.words = [w & MASK32 for w in words]
+        if min(words) < 0 or max(words) > MASK32:
+            self.words = [w & MASK32 for w in words]
+        else:
+            self.words = list(words)
 
     @classmethod
     def empty(cls, bucket):
@@ -69,7 +72,7 @@ class Page:
         return cls(words)
 
     def copy(self):
-        return Page(list(self.words))
+        return Page(self.words)
 
     def __eq__(self, other):
         return isinstance(other, Page) and self.words == other.words

@@ -1,4 +1,7 @@
+import functools
+import itertools
 import re
+import sys
 
 from .codes import CODES, TO_FPGA, FROM_FPGA, LENGTH, PAGE_WORDS
 
@@ -8,22 +11,27 @@ class RecordError(Exception):
 
 
 class Event:
-    __slots__ = ("line", "time", "source", "event", "keys", "text")
+    __slots__ = ("line", "time", "source", "event", "keys")
 
-    def __init__(self, line, time, source, event, keys, text):
+    def __init__(self, line, time, source, event, keys):
         self.line = line
         self.time = time
         self.source = source
         self.event = event
         self.keys = keys
-        self.text = text
 
     def __repr__(self):
-        return f"line {self.line}: {self.text}"
+        return f"line {self.line}: {self.time} {self.source[0]}{'' if self.source[1] is None else self.source[1]} " \
+            f"{self.event} {self.keys}"
+
+
+HEX = re.compile(r"(0x)?[0-9a-fA-F]+")
+DECIMAL = re.compile(r"[0-9]+")
+WORDS = re.compile(r"[0-9a-fA-F]{1,8}(,[0-9a-fA-F]{1,8})*")     # 32-bit words without a prefix
 
 
 def _hex(value, what, bits=None):
-    if not re.fullmatch(r"(0x)?[0-9a-fA-F]+", value):
+    if not HEX.fullmatch(value):
         raise ValueError(f"{what} is not hexadecimal: {value!r}")
     number = int(value, 16)
     if bits is not None and number >> bits:
@@ -32,15 +40,21 @@ def _hex(value, what, bits=None):
 
 
 def _dec(value, what):
-    if not re.fullmatch(r"[0-9]+", value):
+    if not DECIMAL.fullmatch(value):
         raise ValueError(f"{what} is not a decimal number: {value!r}")
     return int(value)
 
 
-def _words(value, what):
+def _words(value, what, table=None):
     if value == "":
         return []
-    return [_hex(w, what, 32) for w in value.split(",")]
+    if not WORDS.fullmatch(value):
+        return [_hex(w, what, 32) for w in value.split(",")]
+    words = map(int, value.split(","), itertools.repeat(16))
+    if table is None:
+        return list(words)
+    # One object per distinct value, because a long record repeats its page words many times.
+    return [table.setdefault(w, w) for w in words]
 
 
 # keys of every event: name -> (parser, required)
@@ -86,6 +100,7 @@ PARSERS = {
 }
 
 
+@functools.lru_cache(maxsize=None)
 def _source(word):
     """Split a source word into (kind, index)."""
     match = re.fullmatch(r"(h|link|sdram|rx|tx)([0-9]+)", word)
@@ -97,17 +112,18 @@ def _source(word):
     raise ValueError(f"unknown source {word!r}")
 
 
-def parse_line(number, text):
+def parse_line(number, text, table=None):
     fields = text.split(" ")
-    if len(fields) < 3 or any(f == "" for f in fields):
+    if len(fields) < 3 or "" in fields:
         raise RecordError(f"line {number}: expected '<time_ps> <source> <event> [key=value ...]', got {text!r}")
     time_text, source_text, event = fields[0], fields[1], fields[2]
     try:
         time = _dec(time_text, "time")
-        kind, index = _source(source_text)
+        source = _source(source_text)
     except ValueError as problem:
         raise RecordError(f"line {number}: {problem}") from None
 
+    kind, index = source
     ranges = {"host": 2, "link": 2, "rx": 2, "tx": 2, "sdram": 4}
     if kind in ranges and not 0 <= index < ranges[kind]:
         raise RecordError(f"line {number}: no {source_text}")
@@ -124,13 +140,14 @@ def parse_line(number, text):
             raise RecordError(f"line {number}: key {name} given twice")
         if name not in schema[0]:
             raise RecordError(f"line {number}: key {name!r} does not belong to {source_text} {event}")
+        name = sys.intern(name)
         try:
             if name == "type":
                 if value not in CODES:
                     raise ValueError(f"unknown message type {value!r}")
                 keys[name] = CODES[value]
             elif name == "w":
-                keys[name] = _words(value, "word")
+                keys[name] = _words(value, "word", table)
             else:
                 keys[name] = PARSERS[name](value)
         except ValueError as problem:
@@ -156,15 +173,16 @@ def parse_line(number, text):
         raise RecordError(f"line {number}: no channel {keys['ch']}")
     if kind == "store" and event not in ("page", "dump") and keys["soc"] not in (0, 1):
         raise RecordError(f"line {number}: no SoC {keys['soc']}")
-    return Event(number, time, (kind, index), event, keys, text)
+    return Event(number, time, source, sys.intern(event), keys)
 
 
 def read_record(path):
     events = []
+    table = {}
     with open(path, "r", encoding="ascii", errors="strict") as handle:
         for number, text in enumerate(handle, start=1):
             text = text.rstrip("\n").rstrip("\r")
-            events.append(parse_line(number, text))
+            events.append(parse_line(number, text, table))
     # Stable sort, so events with one time keep the order the testbench wrote them in.
     events.sort(key=lambda e: e.time)
     return events
