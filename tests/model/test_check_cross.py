@@ -1,6 +1,7 @@
 from expected import build_page
 from test_check import (BUCKET, EXTENT, FP, FP_WORDS, IMAGE, chunks, consistent_record, fp_hex, hexes, message,
                         replace, run_checker)
+from test_check_ports import FREED_WORDS, removal_record
 
 
 def second_flush(time):
@@ -65,3 +66,10 @@ def test_word_over_32_bits_fails(tmp_path):
     lines = replace(consistent_record(), "13000 ", "13000 h0 tx type=HIT tag=0003 sub=0 w=10000000a,100,1,2")
     code, output = run_checker(tmp_path, lines)
     assert code != 0 and "word does not fit in 32 bits: 10000000a" in output, output
+
+
+def test_freed_of_another_extent_after_a_removal_fails(tmp_path):
+    other = FREED_WORDS[:9] + [FREED_WORDS[9] ^ 1]
+    lines = removal_record() + [message(19950, port, "tx", "FREED", 0x0000, other) for port in (0, 1)]
+    code, output = run_checker(tmp_path, sorted(lines, key=lambda line: int(line.split()[0])))
+    assert code == 1 and "without a removal of that entry" in output, output
