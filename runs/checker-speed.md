@@ -110,9 +110,8 @@ FAIL: line 4305001 (983330551000 ps): counter 0310 reads 98167, the record holds
 The record holds 98,183 FILL_REQUEST messages (49,092 on port 0, 49,091 on port 1, every line distinct, one
 bucket requested twice), all sent more than 10 us before the read, and the testbench counted 98,182 walk misses.
 The hub counter line of the run's summary also gives 98,167, so the register holds what the RTL counted, and the
-RTL counted 16 fewer FILL_REQUESTs than it sent. This looks like an RTL fault in the fill request counter, but
-the cause was not traced. Only 27 pairs of FILL_REQUESTs leave the two ports at the same time, so a lost
-increment for two requests in one cycle does not explain it alone.
+RTL counted 16 fewer FILL_REQUESTs than it sent. This looks like an RTL fault in the fill request counter, and
+its cause was not traced.
 
 ## Not checked
 
