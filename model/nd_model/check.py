@@ -19,6 +19,7 @@ LINK_MARGIN = 1_000_000         # ps, how far the record's link events may lag t
 COPY_FIRST = 10_000_000         # ps, first flush copy of a lost port complete on the other port
 COPY_NEXT = 3_000_000           # ps, each further copy
 IMMEDIATE = (C.HIT, C.ABSENT, C.APPLIED, C.FULL)
+CHANGE_TOKENS = (C.REFERENCE, C.DEREFERENCE, C.LANDED)
 
 
 class CheckFailure(Exception):
@@ -51,7 +52,7 @@ def stamp_of(reply):
 # HOST MESSAGES AND REQUESTS
 class HostMessage:
     __slots__ = ("event", "host", "time", "line", "type", "tag", "sub", "words", "inbound", "unacknowledged",
-                 "handed")
+                 "handed", "serial")
 
     def __init__(self, event):
         self.event = event
@@ -65,6 +66,7 @@ class HostMessage:
         self.inbound = event.event in ("rx", "sent")
         self.unacknowledged = event.event == "sent"
         self.handed = self.time         # earliest time the FPGA may have handed it to its port
+        self.serial = None              # change token counted without the wrap
 
     def held_over(self, outage):
         """Place a message that may have waited in the replay buffer across the outage starting at `outage`."""
@@ -412,6 +414,8 @@ class Checker:
         self.link_events = []           # (time, port, up)
         self.mgmt_resets = []
         self.sent_before_reset = []     # eras ended by a core reset that hold 'sent' lines
+        self.newest_serial = [None, None]
+        self.map_serial = {}            # line of a map_add or map_drop -> serial of its token
 
     # FIRST PASS: TIME ORDER
     def walk(self):
@@ -498,10 +502,12 @@ class Checker:
             # host events
             if event.event == "map_add":
                 self.map_events.append(event)
+                self.map_serial[event.line] = self.unwrap(index, event.keys["token"], advance=False)
                 self.map_add(index, event.keys["fp"], event.keys["extent"])
                 continue
             if event.event == "map_drop":
                 self.map_events.append(event)
+                self.map_serial[event.line] = self.unwrap(index, event.keys["token"], advance=False)
                 held = [e for e in self.map_extents[index].get(event.keys["fp"], ())
                         if self.maps.refs[index].get((event.keys["fp"], e), 0) > 0]
                 if len(held) != 1:
@@ -517,6 +523,8 @@ class Checker:
             self.traffic += 1
             if message.unacknowledged:
                 era.sent.append(message)
+            if message.inbound and message.type in CHANGE_TOKENS and message.well_formed():
+                message.serial = self.unwrap(index, message.tag, advance=True)
             if event.event == "tx":
                 message.held_over(outage[index])
                 if message.type == C.NOTICE and (message.words[0] == C.NOTICE_CORE_RESET or
@@ -590,6 +598,23 @@ class Checker:
         if not is_dump_line(last):
             raise CheckFailure("the record does not end with a dump of the durable store and the host maps")
 
+    def unwrap(self, host, token, advance):
+        """Place a 16-bit change token in its host's sequence as a count that does not wrap.
+
+        A token within 32,767 after the newest one so far is newer, any other is older, as in the token
+        comparison. Tokens of requests sent again after a reset therefore keep the count of their first copy. A
+        map event names a token already sent, so it does not advance the sequence.
+        """
+        newest = self.newest_serial[host]
+        if newest is None:
+            serial = token
+        else:
+            ahead = (token - newest) & C.MASK16
+            serial = newest + ahead if ahead <= 32767 else newest + ahead - 65536
+        if advance and (newest is None or serial > newest):
+            self.newest_serial[host] = serial
+        return serial
+
     def map_add(self, host, fp, extent):
         self.maps.add(host, fp, extent)
         self.map_extents[host].setdefault(fp, set()).add(extent)
@@ -601,10 +626,11 @@ class Checker:
             return
         if not last:
             self.sent_before_reset.append(era)
-        received = {(m.host, m.type, m.tag, m.sub, tuple(m.words)) for m in era.messages
+        received = {(m.host, m.type, m.tag, m.serial, m.sub, tuple(m.words)) for m in era.messages
                     if m.inbound and not m.unacknowledged}
         for message in era.sent:
-            if (message.host, message.type, message.tag, message.sub, tuple(message.words)) in received:
+            key = (message.host, message.type, message.tag, message.serial, message.sub, tuple(message.words))
+            if key in received:
                 fail("a message recorded as acknowledged is also recorded as sent without acknowledgement",
                      message.event)
 
@@ -1402,14 +1428,15 @@ class Checker:
         sent = {}
         for era in self.eras:
             for request in era.requests:
-                sent.setdefault((request.host, request.kind, request.tag, request.fp), []).append(request)
+                sent.setdefault((request.host, request.kind, request.message.serial, request.fp), []).append(request)
         for event in self.map_events:
             host = event.source[1]
             token = event.keys["token"]
+            serial = self.map_serial[event.line]
             fp = event.keys["fp"]
             era = self.era_at(event.time)
             if event.event == "map_add":
-                references = sent.get((host, C.REFERENCE, token, fp), [])
+                references = sent.get((host, C.REFERENCE, serial, fp), [])
                 releases = [r for r in references
                             if r.final is not None and r.final.type == C.RELEASE and r.final.time <= event.time]
                 if releases:
@@ -1425,18 +1452,24 @@ class Checker:
                 if not contained or not cut_off:
                     fail(f"host {host} persisted map reference {token:04x} without its RELEASE", event)
             else:
-                lands = [r for r in sent.get((host, C.DEREFERENCE, token, fp), []) if r.landed is not None]
+                lands = [r for r in sent.get((host, C.DEREFERENCE, serial, fp), []) if r.landed is not None]
                 for request in lands:
                     if request.landed.time < event.time:
                         fail(f"LANDED of {request.name()} sent before its map page landed", request.landed.event)
 
     def check_repeats(self):
-        """No change is applied twice in one era."""
+        """No change is applied twice in one era.
+
+        A change is known by its host, fingerprint, sign and token, the LANDED's for a -1. Tokens wrap, so two
+        changes are the same only when their tokens also fall at the same count of the host's sequence. A copy is
+        caught while the host's newest token is at most 32,768 past the token of the first one.
+        """
         for era in self.eras:
             seen = set()
             for changes in era.changes.values():
                 for change in changes:
-                    key = (change.host, change.token, change.request.fp, change.delta)
+                    carrier = change.request.message if change.delta > 0 else change.request.landed
+                    key = (change.host, carrier.serial, change.request.fp, change.delta)
                     if key in seen:
                         fail(f"{change.request.name()} applied twice in one era")
                     seen.add(key)
@@ -1453,7 +1486,7 @@ class Checker:
             for request in era.requests:
                 if request.kind == C.LOOKUP:
                     continue
-                key = (request.host, request.kind, request.tag, request.fp)
+                key = (request.host, request.kind, request.message.serial, request.fp)
                 previous = latest.get(key)
                 latest[key] = request
                 request.landed_token = request.landed.tag if request.landed is not None else None
