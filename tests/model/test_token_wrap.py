@@ -53,8 +53,9 @@ class Page:
         if not map_first:
             self.record.map_add(0, token, fp, extent)
 
-    def dereference(self, token, landed, handle=0):
+    def dereference(self, token, landed, handle=0, times=1):
         fp, extent, count, _, _ = self.entries[0]
+        count -= times - 1
         self.entries[0] = (fp, extent, count - 1, landed, 0)
         self.record.dereference(0, token, fp)
         self.record.tx(0, "PARKED", token, [handle])
@@ -110,14 +111,14 @@ def test_map_add_before_release_after_the_wrap_fails(tmp_path):
 
 
 # -1 (DEREFERENCE and LANDED token pairs of host 0 on an entry of A stored with count 6)
-def dereferences_of_a(pairs):
+def dereferences_of_a(pairs, times=1):
     start = build_page(P, version=1, session=1, epoch=0, entries={0: (A, EXTENT_A, 6, 0x0005, 0)})
     record = Record(pages=[start], maps=[(0, A, EXTENT_A, 6)])
     record.session(1)
     page = Page(record, entries={0: (A, EXTENT_A, 6, 0x0005, 0)}, version=1, stored=start)
     image = None
     for token, landed in pairs:
-        image = page.dereference(token, landed)
+        image = page.dereference(token, landed, times=times)
     record.dump([image], [(0, A, EXTENT_A, 6 - len(pairs))])
     return record
 
@@ -126,6 +127,12 @@ def test_decrement_applied_twice_fails(tmp_path):
     # a second row landed with the LANDED token of the first
     code, output = check(tmp_path, dereferences_of_a([(0x0010, 0x0011), (0x0012, 0x0011)]))
     assert code == 1 and "DEREFERENCE tag 0012 of host 0" in output and "applied twice in one era" in output, output
+
+
+def test_decrement_applied_at_dereference_and_again_at_landed_fails(tmp_path):
+    # one request, so the repeat rule sees one change and the stored count gives it away
+    code, output = check(tmp_path, dereferences_of_a([(0x0010, 0x0011)], times=2))
+    assert code == 1 and "durable count 4 below its 5 durable map references" in output, output
 
 
 def test_landed_token_repeated_after_the_wrap_passes(tmp_path):
