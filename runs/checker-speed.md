@@ -122,3 +122,60 @@ its cause was not traced.
   run was not repeated.
 - Peak memory on the full record is 5.73 GB. The parsed record is still kept whole, because the checker sorts it
   and its passes refer back to it.
+
+## Token wrap in the repeat rule
+
+Host tokens are 16 bits, and the testbench's hosts also take their LOOKUP tokens from the change sequence, so each
+host wraps about every 62,000 requests (host 0 reached a count of 516,205 tokens in its 491,520 operations of the
+full-length run). Four rules keyed a change on its bare token over a whole era or the whole record: the repeat
+rule, the look-up of a `map_add` or `map_drop` request, the re-send rule and the check that no `sent` line copies a
+received message. Two changes of one fingerprint 65,536 tokens apart were taken for one, which is what stopped the
+full-length check at line 1333545.
+
+The rule is now stated as follows. Two changes are the same change when they have the same host, fingerprint and
+sign and their tokens, the LANDED's for a -1, fall at the same count of the host's sequence. The checker counts
+each host's REFERENCE, DEREFERENCE and LANDED tokens through the wrap in record order. A token up to 32,767 after
+the newest so far is newer and any other is older, as in the specification's token comparison, and a `map_add` or
+`map_drop` is placed in the count at its time without moving it. A duplicated request or a LANDED token used for a
+second row in one era, and a change sent again after a core reset although its first copy is durable, are
+therefore still caught while the host's newest token is at most 32,768 past the first copy's. Beyond that window
+the check after a core reset could not tell the two apart either. A -1 applied at the DEREFERENCE and again at the
+LANDED is one request and one change in the replay, so the stored count and the DONE count catch it, not this rule.
+
+New model tests (`tests/model/test_token_wrap.py`) cover a +1 and a -1 applied twice, a token reused 0x3fff
+tokens later, a change sent again within its window, a `map_add` before its RELEASE after the wrap, a `sent` copy of
+a received REFERENCE and a -1 applied twice by one request, all of which must fail, and the same tokens used for
+new changes after the wrap, which must pass. The old checker fails the five passing cases with the old faults
+(applied twice, LANDED before its map page, sent again, recorded as sent). We planted faults in copies of the new
+checker and ran every model test on each:
+
+- The repeat, re-send and `sent` rules taken out, and the `map_add` rule taken out or keyed on the bare token
+  again. Each made the new failing cases of its rule pass, so their tests failed.
+- The `sent` rule keyed on the bare token again. The passing `sent` case then failed.
+- A count that never takes a token as older. Three new tests and two older ones failed.
+- The stored-count check taken out. The -1 applied twice by one request still failed, on its DONE count.
+
+| record | old checker | new checker |
+|---|---|---|
+| full-length, 1,049 MB (RTL of 18a85e3) | FAIL at line 1333545, applied twice, 237 s user (4 min 3 s wall), 5.73 GB | FAIL at line 4305001, counter 0310, 215 s user (3 min 42 s wall), 5.75 GB |
+| 21 records of the CI set at `build/top` | 21 pass | the same output, byte for byte with the exit code |
+| 199 earlier top-level records of other branches | 194 pass, 5 fail | the same output, byte for byte with the exit code |
+| model tests | 206 pass, and 6 of the 12 new ones fail | 218 pass |
+
+The full-length record holds 196,920 changes in one era. Keyed on the bare token, two keys repeat (the -1 of LANDED
+token 6e1e of host 0 and the +1 of REFERENCE 2a3a of host 0), and keyed on the count, none do. Host 1 reaches a
+count of 516,089. Every rule up to the register check passes, and the counter read remains the only failure.
+The two full-length times were taken beside one other checker run at a load average of about 13. Another run of
+the new checker beside the record comparison took 272 s.
+
+A second full-length run, on the RTL of the main branch, was at 505 ms of its 983 ms when we stopped, and its
+sorted record did not exist yet. We checked a prefix of its raw record instead (the first 485.6 ms, 2,128,951
+lines, sorted as the run script sorts), with open requests allowed and the passes run one by one, so that the
+missing final dump stopped none of them. The new checker found no failure in 109 s and 2.94 GB. The prefix holds 96,991 changes, one
+bare-token key repeats and no count does. The old checker fails it at `REFERENCE tag 7062 of host 0 (line 789786)
+applied twice in one era`. The final dump and the last register reads of that run were not checked.
+
+The case replays of the protocol models, which use the reference model and not the checker, keep their tokens in
+tables keyed on the bare token. Their traces are a few lines long and never wrap, so they were left alone. The
+matching of replies to requests by tag also keys on the bare token, but it takes the oldest request still waiting
+for that reply, so a wrapped request that was answered cannot take it.
