@@ -182,8 +182,8 @@ behind their own host's REFERENCE.
   The second is hard. Fill data that the shard does not take stops the port's receive stream (the testbench's
   `fill_data` receive stalls, longest 0.395 us in this run), so a completion cannot simply go ahead of it, and the
   check reads all 128 words. Counted by the check's end, seed 2 would have 18 lookups over 4 us, still with a
-  maximum of 10.167 us, and none in the steady state. That lookup would still have taken over 4 us had it arrived just
-  after the check, as the table above shows.
+  maximum of 10.167 us, and none in the steady state. The steady-state lookup would still have taken over 4 us
+  had it arrived just after the check, as its timeline shows.
 - A due replay of a LOOKUP should not lose to the look-ahead's swap or to a lower-numbered entry that became ready
   later. Together they cost 1.54 us in the steady-state case. In lookup 0025 of host 0 a new request entered in
   the one cycle between a reply and the successor's replay becoming valid, which cost 0.18 us.
@@ -195,17 +195,48 @@ behind their own host's REFERENCE.
   model answered the fill request in 2.1 us, the shard then took 4.3 us for four chunks at 1.07 us each and
   2.1 us for the check.
 
+## Seeds 1 and 3
+
+At seeds 1 and 3 the probe build gives 8 and 26 lookups over 4 us (maxima 6.815 and 12.928 us), none and two of
+them in the steady state. These are the figures recorded for c244133 at seed 1 and those of `SEED=3
+tb/top/run.sh load_short` on 202bee5. Their slow lookups were sorted by the same scripts, and only the two
+steady-state ones of seed 3 were read event by event.
+
+| cause | seed 1 | seed 3 |
+|---|---|---|
+| page still in its fill check | 0 | 0 |
+| start-up backlog of one hot page (shard 3 at seed 1, shard 0 at seed 3), including snapshots and merges of it | 4 | 24 |
+| behind a REFERENCE of the page parked on a snapshot of the page | 2 | 1 (steady state) |
+| behind REFERENCEs of the page, or of other pages in the shard's port register | 2 | 1 (steady state) |
+
+The steady-state lookups of seed 3 are lookup 05d4 of host 1 (4.224 us), chained behind REFERENCE 05d0 of host 0
+that had parked on a snapshot of the page, and lookup 0293 of host 0 (4.451 us), which waited 2.6 us in the hub's
+shard register and the port register of shard 1 behind two REFERENCEs of other pages that inserted, in 1.72 and
+1.11 us while fill writes shared the channel.
+
+## The 20 ms load at seed 2
+
+The probe build was also run with the arguments of `tb/top/run.sh load` at seed 2. It gives 24 of 14,405 cached
+lookups over 4 us (maximum 10.167 us) and 2 of 10,055 in the steady state (maximum 4.060 us), at 1,000,000
+operations per second over the steady state. Its first 4 ms are those of `load_short`, and the 22 above are among
+the 24. Lookup 1366 of host 0 (4.009 us) and lookup 0cdc of host 1 (4.060 us) were never parked. Each waited in
+the hub's shard register or the shard's port register while the request sequencer served a REFERENCE of another
+page (0.78 and 1.24 us), which is the steady-state cause that the earlier rounds recorded on `load` at seed 1.
+
 ## Port loss at seed 2
 
 `port_loss_framing1` at seed 2 (`+ops=150 +limit_us=3000`), run from the same probe build, fails its check with 4
-cached lookups of host 0 over 4 us, the longest 9.406 us, as before. All four are on the same hot page of shard 3
-between 280 and 297 us. Lookup 0029 of host 0 (9.406 us) parked behind two REFERENCEs of host 1 (0029 and 002a),
-the first of them parked on a snapshot of the page (279.057 to 284.273 us), each replayed in 1.58 us. The others
-were behind the backlog that followed. They are causes 3 and 4 again. The port went down only at 296.1 us.
+cached lookups of host 0 over 4 us, the longest 9.406 us. All four are on the same hot page of shard 3 between
+280 and 297 us, before the port went down at 296.1 us. Lookup 0029 of host 0 (9.406 us) parked behind two
+REFERENCEs of host 1 (0029 and 002a), the first of them parked on a snapshot of the page (279.057 to 284.273 us),
+each replayed in 1.58 us. The other three were in the backlog that followed, and one of them (0033) was also
+behind a LOOKUP of host 1 that had parked while a merge of the page wrote. They are causes 3 and 4 again.
 
 ## What was not checked
 
-- Only seed 2 was traced. Seeds 1 and 3 were not traced on this RTL.
+- Only seed 2 of `load_short` was traced event by event. At seeds 1 and 3 and in `load` the lookups were sorted
+  by script, and only the steady-state ones were read.
+- The model check was not run on the records of the probe runs. It passed on the `run.sh` runs of seeds 2 and 3.
 - No fix was tried, so the gains named above are taken from the traces and not measured.
 - The link transmit segment (up to 0.77 us for these lookups) and the receive queue segment were not broken down.
 - Whether a LOOKUP may pass a REFERENCE of the other host that waits for a snapshot was not model-checked.
