@@ -214,6 +214,25 @@ that had parked on a snapshot of the page, and lookup 0293 of host 0 (4.451 us),
 shard register and the port register of shard 1 behind two REFERENCEs of other pages that inserted, in 1.72 and
 1.11 us while fill writes shared the channel.
 
+Seeds 4 to 9 were run from the probe build in the same way, to see how often each cause reaches the steady
+state. The fill check column counts the lookups over 4 us, at any time in the run, that entered the shard before their
+page's fill check had ended.
+
+| seed | over 4 us | maximum (us) | in a fill check | steady state over 4 us | what the steady-state ones waited for |
+|---|---|---|---|---|---|
+| 1 | 8 | 6.815 | 0 | 0 | |
+| 2 | 22 | 10.167 | 4 | 1 | fill check, then a REFERENCE that inserted and two requests taken ahead of its replay |
+| 3 | 26 | 12.928 | 0 | 2 | a REFERENCE of the other host parked on a snapshot, and two REFERENCEs of other pages |
+| 4 | 46 | 16.971 | 5 | 1 | a REFERENCE of the other host parked on a snapshot |
+| 5 | 16 | 10.300 | 2 | 0 | |
+| 6 | 46 | 12.352 | 4 | 1 | fill check, then a REFERENCE that inserted and a new LOOKUP of another page taken ahead of its replay |
+| 7 | 15 | 8.529 | 0 | 1 | a REFERENCE of its own host and page (1.24 us), then 1.15 us of service and 0.88 us in the hub's reply path |
+| 8 | 12 | 10.984 | 1 | 0 | |
+| 9 | 23 | 14.176 | 4 | 2 | not traced, spread over the receive queue, hub dispatch, shard accept and reply path, served by the shard in 0.57 and 0.55 us |
+
+Over the nine seeds, 8 of 214 slow lookups fall in the steady state. Two of them (seeds 2 and 6) are lookups
+whose page was still in its fill check, and the same sequence follows the check in both.
+
 ## The 20 ms load at seed 2
 
 The probe build was also run with the arguments of `tb/top/run.sh load` at seed 2. It gives 24 of 14,405 cached
