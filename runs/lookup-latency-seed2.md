@@ -253,8 +253,8 @@ behind a LOOKUP of host 1 that had parked while a merge of the page wrote. They 
 
 ## What was not checked
 
-- Only seed 2 of `load_short` was traced event by event. At seeds 1 and 3 and in `load` the lookups were sorted
-  by script, and only the steady-state ones were read.
+- Only seed 2 of `load_short` was traced event by event. At seeds 1 and 3 to 9 and in `load` the lookups were
+  sorted by script, and only the steady-state ones were read, except the two of seed 9.
 - The model check was not run on the records of the probe runs. It passed on the `run.sh` runs of seeds 2 and 3.
 - No fix was tried, so the gains named above are taken from the traces and not measured.
 - The link transmit segment (up to 0.77 us for these lookups) and the receive queue segment were not broken down.
