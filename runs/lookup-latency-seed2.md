@@ -228,7 +228,7 @@ page's fill check had ended.
 | 6 | 46 | 12.352 | 4 | 1 | fill check, then a REFERENCE that inserted and a new LOOKUP of another page taken ahead of its replay |
 | 7 | 15 | 8.529 | 0 | 1 | a REFERENCE of its own host and page (1.24 us), then 1.15 us of service and 0.88 us in the hub's reply path |
 | 8 | 12 | 10.984 | 1 | 0 | |
-| 9 | 23 | 14.176 | 4 | 2 | not traced, spread over the receive queue, hub dispatch, shard accept and reply path, served by the shard in 0.57 and 0.55 us |
+| 9 | 23 | 14.176 | 4 | 2 | four LOOKUPs of both hosts to one shard within 0.3 us, served one after another, and 0.9 to 1.1 us behind a FILL_DATA chunk on the receive side or a reply on the transmit side |
 
 Over the nine seeds, 8 of 214 slow lookups fall in the steady state. Two of them (seeds 2 and 6) are lookups
 whose page was still in its fill check, and the same sequence follows the check in both.
@@ -254,7 +254,8 @@ behind a LOOKUP of host 1 that had parked while a merge of the page wrote. They 
 ## What was not checked
 
 - Only seed 2 of `load_short` was traced event by event. At seeds 1 and 3 to 9 and in `load` the lookups were
-  sorted by script, and only the steady-state ones were read, except the two of seed 9.
+  sorted by script, and only the steady-state ones were read. Those of seed 9 were read with a second probe that
+  also printed the port messages, the hub's loader picks and the shard replies.
 - The model check was not run on the records of the probe runs. It passed on the `run.sh` runs of seeds 2 and 3.
 - No fix was tried, so the gains named above are taken from the traces and not measured.
 - The link transmit segment (up to 0.77 us for these lookups) and the receive queue segment were not broken down.
