@@ -228,7 +228,7 @@ page's fill check had ended.
 | 6 | 46 | 12.352 | 4 | 1 | fill check, then a REFERENCE that inserted and a new LOOKUP of another page taken ahead of its replay |
 | 7 | 15 | 8.529 | 0 | 1 | a REFERENCE of its own host and page (1.24 us), then 1.15 us of service and 0.88 us in the hub's reply path |
 | 8 | 12 | 10.984 | 1 | 0 | |
-| 9 | 23 | 14.176 | 4 | 2 | four LOOKUPs of both hosts to one shard within 0.3 us, served one after another, and 0.9 to 1.1 us behind a FILL_DATA chunk on the receive side or a reply on the transmit side |
+| 9 | 23 | 14.176 | 4 | 2 | four LOOKUPs of both hosts to one shard within 0.35 us, served one after another, and 0.9 to 1.1 us behind a FILL_DATA chunk on the receive side or a reply on the transmit side |
 
 Over the nine seeds, 8 of 214 slow lookups fall in the steady state. Two of them (seeds 2 and 6) are lookups
 whose page was still in its fill check, and the same sequence follows the check in both.
