@@ -251,6 +251,41 @@ REFERENCEs of host 1 (0029 and 002a), the first of them parked on a snapshot of 
 each replayed in 1.58 us. The other three were in the backlog that followed, and one of them (0033) was also
 behind a LOOKUP of host 1 that had parked while a merge of the page wrote. They are causes 3 and 4 again.
 
+## On aae1cdd
+
+aae1cdd, a later shard change not in this branch, queues an insert's header write right behind its entry write
+and hands a replayed request's page on to the next request of its chain whatever its kind. `SEED=2 JOBS=2
+tb/top/run.sh load_short` on it gives 22 of 2,903 cached lookups over 4 us, maximum 6.420 us, and none in the
+steady state (maximum 3.724 us), model check pass. The same probe built on aae1cdd gives the same figures. The
+test picks pages and request kinds from the directory and the hosts' state, so the two runs issue different
+requests once their timing differs, and the lookups can be compared only by cause. The table sorts both runs by
+script, which puts host 1 000d of c244133 in cause 3 rather than 4.
+
+| cause, seed 2 | c244133 | aae1cdd |
+|---|---|---|
+| page still in its fill check | 4 | 2 |
+| behind a REFERENCE parked on a snapshot of the page | 7 | 10 |
+| behind a REFERENCE parked on a merge of the page | 0 | 2 |
+| backlog of the hot page otherwise | 11 | 8 |
+
+All 22 on aae1cdd are on shard 3's hot page before 830 us. The REFERENCEs in its chains took 0.63 to 1.03 us from
+their directory read or tag compare to their reply, against 0.86 to 1.70 us on c244133, so the maximum fell. The
+count did not, because what starts each backlog is unchanged: the page's fill and check, and snapshots and merges
+of the page with a REFERENCE parked on them.
+
+Over seeds 1 to 9 the probe build of aae1cdd gives 176 lookups over 4 us against 214, and 7 in the steady state
+against 8 (seeds 4, 6 and 7 have 3, 2 and 2). One of these, host 0 03d7 at seed 7 (5.583 us), repeats the sequence
+of seed 2's steady-state lookup on c244133: its page was in its fill check, a new LOOKUP of another page was taken
+ahead of its replay (0.82 us) and a REFERENCE of the page went before it (1.18 us). Host 0 0406 at seed 4 (4.857
+us) was behind a REFERENCE parked on a snapshot, and host 1 05b7 at seed 6 (5.571 us) parked while a merge of its
+page wrote and then waited for a request of another page taken ahead of its replay. The other four waited before
+the shard or in its port register behind other requests, one of them a REFERENCE of the same page, and were not
+read further.
+
+All four causes remain on aae1cdd. The change shortens the chains but does not touch how lookups are counted
+during a fill check, the order in which due replays and the look-ahead's swap are served, or a REFERENCE parked
+on a snapshot or merge holding the lookups behind it.
+
 ## What was not checked
 
 - Only seed 2 of `load_short` was traced event by event. At seeds 1 and 3 to 9 and in `load` the lookups were
