@@ -33,9 +33,9 @@ the events of its shard.
 Nineteen of the 22 are on one page of shard 3 (bucket 2ea6fa47) between 216 and 247 us. At that point the test
 has brought in only a few pages, and all 32 requests to shard 3 between 200 and 250 us went to this one, about 0.9
 per us from both hosts in 210 to 230 us. The shard serves one request of a page at a time. A replayed LOOKUP takes
-0.60 us from its replay to its reply (0.95 us when a background burst shares the channel), and a REFERENCE takes
-1.0 to 1.8 us because its writes are confirmed one after another. Any stall of the page therefore leaves a
-backlog that drains over 10 to 20 us.
+0.60 us from its replay to its reply (0.95 us when a background burst shares the channel). A REFERENCE takes 1.0
+to 1.8 us, since after its reads it writes its token word, or for an insert the entry and then the header, each
+confirmed before the next step. Any stall of the page therefore leaves a backlog that drains over 10 to 20 us.
 
 Per lookup, in microseconds. The port register column is the time between the shard taking the request into its
 port register and the request sequencer taking it, and the parked column runs from that take to the replay that
