@@ -251,40 +251,55 @@ REFERENCEs of host 1 (0029 and 002a), the first of them parked on a snapshot of 
 each replayed in 1.58 us. The other three were in the backlog that followed, and one of them (0033) was also
 behind a LOOKUP of host 1 that had parked while a merge of the page wrote. They are causes 3 and 4 again.
 
-## On aae1cdd
+## On the later shard changes
 
-aae1cdd, a later shard change not in this branch, queues an insert's header write right behind its entry write
-and hands a replayed request's page on to the next request of its chain whatever its kind. `SEED=2 JOBS=2
-tb/top/run.sh load_short` on it gives 22 of 2,903 cached lookups over 4 us, maximum 6.420 us, and none in the
-steady state (maximum 3.724 us), model check pass. The same probe built on aae1cdd gives the same figures. The
-test picks pages and request kinds from the directory and the hosts' state, so the two runs issue different
-requests once their timing differs, and the lookups can be compared only by cause. The table sorts both runs by
-script, which puts host 1 000d of c244133 in cause 3 rather than 4.
+Two later shard commits, not in this branch, were run the same way. aae1cdd queues an insert's header write right
+behind its entry write and hands a replayed request's page on to the next request of its chain whatever its kind.
+014466c makes the request after an insert read the header again and lets a request of another page that the
+look-ahead holds go before the rest of a chain. The test picks pages and request kinds from the directory and the
+hosts' state, so each run issues different requests once its timing differs, and the lookups can be compared only
+by cause. `SEED=2 tb/top/run.sh load_short` gave:
 
-| cause, seed 2 | c244133 | aae1cdd |
-|---|---|---|
-| page still in its fill check | 4 | 2 |
-| behind a REFERENCE parked on a snapshot of the page | 7 | 10 |
-| behind a REFERENCE parked on a merge of the page | 0 | 2 |
-| backlog of the hot page otherwise | 11 | 8 |
+| seed 2 | c244133 | aae1cdd | 014466c |
+|---|---|---|---|
+| cached lookups | 2,916 | 2,903 | 2,886 |
+| over 4 us | 22 | 22 | 20 |
+| maximum | 10.167 | 6.420 | 10.039 |
+| steady state over 4 us | 1 | 0 | 0 |
+| steady state maximum | 8.221 | 3.724 | 3.494 |
+| model check | pass | pass | pass |
 
-All 22 on aae1cdd are on shard 3's hot page before 830 us. The REFERENCEs in its chains took 0.63 to 1.03 us from
-their directory read or tag compare to their reply, against 0.86 to 1.70 us on c244133, so the maximum fell. The
-count did not, because what starts each backlog is unchanged: the page's fill and check, and snapshots and merges
-of the page with a REFERENCE parked on them.
+The same probe, built on each commit, gives the same figures. Sorted by script (which puts host 1 000d of c244133
+in cause 3 rather than 4), the slow lookups of seed 2 and the totals of seeds 1 to 9 are:
 
-Over seeds 1 to 9 the probe build of aae1cdd gives 176 lookups over 4 us against 214, and 7 in the steady state
-against 8 (seeds 4, 6 and 7 have 3, 2 and 2). One of these, host 0 03d7 at seed 7 (5.583 us), repeats the sequence
-of seed 2's steady-state lookup on c244133: its page was in its fill check, a new LOOKUP of another page was taken
-ahead of its replay (0.82 us) and a REFERENCE of the page went before it (1.18 us). Host 0 0406 at seed 4 (4.857
-us) was behind a REFERENCE parked on a snapshot, and host 1 05b7 at seed 6 (5.571 us) parked while a merge of its
-page wrote and then waited for a request of another page taken ahead of its replay. The other four waited before
-the shard or in its port register behind other requests, one of them a REFERENCE of the same page, and were not
-read further.
+| cause | c244133 | aae1cdd | 014466c |
+|---|---|---|---|
+| seed 2, page still in its fill check | 4 | 2 | 3 |
+| seed 2, behind a REFERENCE parked on a snapshot of the page | 7 | 10 | 3 |
+| seed 2, behind a REFERENCE parked on a merge of the page | 0 | 2 | 3 |
+| seed 2, backlog of its page otherwise | 11 | 8 | 11 |
+| seeds 1 to 9, over 4 us | 214 | 176 | 189 |
+| seeds 1 to 9, in a fill check | 20 | 15 | 17 |
+| seeds 1 to 9, steady state over 4 us | 8 | 7 | 9 |
 
-All four causes remain on aae1cdd. The change shortens the chains but does not touch how lookups are counted
-during a fill check, the order in which due replays and the look-ahead's swap are served, or a REFERENCE parked
-on a snapshot or merge holding the lookups behind it.
+On aae1cdd every slow lookup of seed 2 is on shard 3's hot page in the first 830 us. On 014466c 15 of the 20
+are, and all 20 arrive in the first 970 us. The REFERENCEs in the chains of aae1cdd took 0.63 to 1.03 us from
+their directory read or tag compare to their reply, against 0.86 to 1.70 us on c244133, and its maximum fell to
+6.420 us. The count did not fall, because what starts each backlog is
+unchanged: the page's fill and check, and snapshots and merges of the page with a REFERENCE parked on them.
+
+The steady-state lookups of the other seeds show the same causes. The worst on 014466c, host 1 0460 at seed 4
+(8.790 us), repeats the sequence of seed 2's steady-state lookup on c244133. Its page's fill completion reached the
+shard 2.03 us before the lookup, the background took it 4.8 us after that, two new LOOKUPs of other pages were
+served before its replay (0.83 and 0.57 us) and a REFERENCE of the page went before it (1.33 us). Host 0 03d7
+at seed 7 on aae1cdd (5.583 us) and host 1 03ba at seed 6 on 014466c (4.840 us) follow it too. The others were
+behind a REFERENCE of their page, parked on a snapshot or being served while requests of other pages went ahead
+of their replay, parked while a merge of their page wrote, or behind other requests before the shard or in its
+port register.
+
+All four causes remain on both commits. Neither touches how lookups are counted during a fill check, the order in
+which due replays and requests of other pages are served (014466c puts the look-ahead's request first on purpose),
+or a REFERENCE parked on a snapshot or merge holding the lookups behind it.
 
 ## What was not checked
 
