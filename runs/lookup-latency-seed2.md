@@ -306,7 +306,9 @@ or a REFERENCE parked on a snapshot or merge holding the lookups behind it.
 - Only seed 2 of `load_short` was traced event by event. At seeds 1 and 3 to 9 and in `load` the lookups were
   sorted by script, and only the steady-state ones were read. Those of seed 9 were read with a second probe that
   also printed the port messages, the hub's loader picks and the shard replies.
-- The model check was not run on the records of the probe runs. It passed on the `run.sh` runs of seeds 2 and 3.
+- The model check was not run on the records of the probe runs. It passed on the `run.sh` runs of seed 2 on all
+  three commits and of seed 3 on c244133. Seeds other than 2 were run on the later commits only from the probe
+  builds, whose figures were compared with `run.sh` at seed 2 alone.
 - No fix was tried, so the gains named above are taken from the traces and not measured.
 - The link transmit segment (up to 0.77 us for these lookups) and the receive queue segment were not broken down.
 - Whether a LOOKUP may pass a REFERENCE of the other host that waits for a snapshot was not model-checked.
