@@ -270,8 +270,8 @@ by cause. `SEED=2 tb/top/run.sh load_short` gave:
 | model check | pass | pass | pass |
 
 The same probe, built on each commit, gives the same figures. A later commit, e9bd616, changes only the shard's
-unit test script, and `run.sh` on it gives exactly the figures of 014466c. Sorted by script (which puts host 1 000d of c244133
-in cause 3 rather than 4), the slow lookups of seed 2 and the totals of seeds 1 to 9 are:
+unit test script, and `run.sh` on it gives exactly the figures of 014466c. Sorted by script (which puts host 1
+000d of c244133 in cause 3 rather than 4), the slow lookups of seed 2 and the totals of seeds 1 to 9 are:
 
 | cause | c244133 | aae1cdd | 014466c |
 |---|---|---|---|
