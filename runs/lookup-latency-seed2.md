@@ -112,7 +112,8 @@ After its page became usable the lookup still spent 4.38 us in the shard. Three 
 - The wait table replays the lowest eligible entry, not the one that became ready first (0.58 us).
 
 The testbench takes every fill's end from the shard's port. Over the 398 fills of this run the check ended 3.0
-us after the completion reached the shard's port (median), 5.5 us at the 90th percentile and 12.3 us at most, so the 2 us guard (`FILL_GUARD` in `nd_top_tb.sv`) never covered the check. Among the 2,916 cached lookups
+us after the completion reached the shard's port (median), 5.5 us at the 90th percentile and 12.3 us at most,
+so the 2 us guard (`FILL_GUARD` in `nd_top_tb.sv`) never covered the check. Among the 2,916 cached lookups
 exactly four entered the shard before their page's check had ended: host 0 0005 and host 1 0005 of shard 3 (0.62
 and 0.30 us before), host 0 0025 of shard 1 (0.59 us before) and this one (2.55 us before). All four are among the
 22.
