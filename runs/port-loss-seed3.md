@@ -67,8 +67,9 @@ bursts. The shard therefore serves this mix at about one request per us, which i
 between 218 and 370 us, with 41 of 51 requests on shard 0 at 200 to 260 us, for the same causes. In its steady
 window (from 1209 us) 2 lookups were over 4 us, and from 1200 to 1300 us shard 0 had 34% of the requests. The
 port-loss tests at 150 operations end at about 512 us, so they run wholly in the early phase of the traffic. The
-generator in `tb/top/nd_soc_model.sv` adds a copy of a fingerprint to `known_fps` at every REFERENCE of it, so a
-frequently drawn fingerprint is drawn more often after.
+generator (`issue_random` in `tb/top/nd_soc_model.sv`) draws most lookups and half of the REFERENCEs from the
+fingerprints referenced so far (`known_fps`), so early in a run a few pages carry most of the traffic. Each
+REFERENCE of a known fingerprint adds another copy of it to the list, which keeps its page ahead.
 
 ## Examples
 
@@ -131,6 +132,29 @@ us after it. `port_loss_clock1`, traced as well (12 of 27 over 4 us), has two mo
 four requests of its page. Three of them had parked from 287 to 290 us on a fill that the lost port had outstanding,
 whose data was written at 302.7 to 306.3 us and whose check ended at 309.191 us.
 
+## Longer runs
+
+The same three tests at 2,000 operations per host (`+ops=2000 +limit_us=20000`, the counts of `ports_long`) take the
+port down at 433 to 440 us, after a 200 us warm-up. Every copy is in bound there too, and the slow lookups have the
+same two main causes, all on slot 14f2:
+
+| test | over 4 us, longest | hot-shard queue (before the loss) | claim chain (before the loss) | silences |
+|---|---|---|---|---|
+| `port_loss_framing0` | 11 of 168, 7.560 us | 6 (6) | 5 (2) | 2 |
+| `port_loss_clock0` | 13 of 175, 7.217 us | 7 (6) | 6 (2) | 1 |
+| `port_loss_framing1` | 12 of 166, 14.454 us | 4 (3) | 8 (2) | 5 |
+
+The first silence again comes before the loss (415.679 to 419.712 us on port 1, 412.185 to 416.932 us on port 0).
+In `port_loss_framing1` the claim chains go on until the end of the window (834 us), when the hot page still had
+49% of all requests (70 of 142 from 700 to 850 us) and shard 0 was offered 0.59 requests per us. The queue still forms while the test adds its
+references before the loss (0.84 to 0.89 requests per us to shard 0 from 380 us to the loss) and is short after it,
+but the claim chain stays. None of these runs has a fill chain.
+
+These runs end with `not drained within 3000 us` (about 1,830 of 2,000 operations issued per host) and their records
+fail the model check on requests still open. The test drains for 3,000 us after its window, and 2,000 operations at
+one per 2 us need about 4,000 us, so `ports_long` cannot pass as set up. The figures above are from the window,
+which ends long before.
+
 ## Smaller contributions
 
 - The loader's rotation runs over all picks, not per shard. A port whose pick for another shard came last yields
@@ -171,4 +195,5 @@ whose data was written at 302.7 to 306.3 us and whose check ended at 309.191 us.
 - The classification takes the largest share of each lookup. The window start of 267 us was chosen to match the
   testbench's counts, and the fourth silence of `port_loss_framing0` is placed from the hub's reply times, because
   the testbench prints only the first three.
-- Seeds 1 and 2 were run only for the spread of requests. `ports_long` was not run.
+- Seeds 1 and 2 were run only for the spread of requests. The longer runs were classified but their examples were
+  not traced one by one.
