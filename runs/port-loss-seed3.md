@@ -128,8 +128,9 @@ go, so the next change parked 0.03 us after the claim and a new chain started.
 
 This is the one cause that the port loss brings, through the burst of fills moved to the surviving port. The
 testbench counts a lookup as cached 2 us after the fill's end (`FILL_GUARD`), and the page's check here started 2.6
-us after it. `port_loss_clock1`, traced as well (12 of 27 over 4 us), has two more. There, lookup 0037 waited behind
-four requests of its page. Three of them had parked from 287 to 290 us on a fill that the lost port had outstanding,
+us after it. A check alone took 2.1 to 3.4 us in these runs (135 checks), so even an unqueued check outlasts the
+guard. `port_loss_clock1`, traced as well (12 of 27 over 4 us), has two more. There, lookup 0037 waited behind four
+requests of its page. Three of them had parked from 287 to 290 us on a fill that the lost port had outstanding,
 whose data was written at 302.7 to 306.3 us and whose check ended at 309.191 us.
 
 ## Longer runs
