@@ -31,7 +31,7 @@ its shard. The window of the count starts at 267 us, which gives the testbench's
 
 | cause | `port_loss_framing0` | `port_loss_clock0` | `port_loss_framing1` | silences |
 |---|---|---|---|---|
-| hot-shard queue: the lookup waits at the hub behind 3 to 11 requests for shard 0 | 9 (8 before the loss) | 11 (7) | 6 (6) | the first one in each test |
+| hot-shard queue: the lookup waits at the hub and in the shard's input register behind up to 11 requests for shard 0 | 9 (8 before the loss) | 11 (7) | 6 (6) | the first one in each test |
 | claim chain: the lookup waits behind a change parked on a snapshot or merge of its page | 10 (1) | 3 (1) | 4 (3) | three of `port_loss_framing0` |
 | fill chain: the lookup waits behind a change parked on its page's fill, whose check had not run | 2 (0) | 0 | 0 | part of one of `port_loss_framing0` |
 | total over 4 us, longest | 21 of 32, 15.587 us | 14 of 32, 15.587 us | 10 of 31, 14.557 us | 4, 1 and 1 |
