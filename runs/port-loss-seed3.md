@@ -171,6 +171,31 @@ which ends long before.
 - SDRAM accesses have no errors or recoveries in these runs. The channel adds time only through the fill writes
   above.
 
+## On the shard work in progress (014466c)
+
+We ran the same three tests with the same probes on 014466c, the head of the shard latency work three commits past
+e220ca1. It queues an insert's header write right behind its entry write, hands a page on along a chain whatever
+the kinds of request, and lets a request of another page that the look-ahead holds go before the rest of a chain.
+`SEED=3 JOBS=3 tb/top/run.sh` of the three tests there, without probes, gives the figures below, and every record
+passes the model check. The window and the counts of the trace match them:
+
+| test | over 4 us, longest | hot-shard queue (before the loss) | claim chain (before the loss) | fill chain | silences |
+|---|---|---|---|---|---|
+| `port_loss_framing0` | 13 of 29, 8.151 us | 10 (8) | 3 (2) | 0 | 0 |
+| `port_loss_clock0` | 11 of 25, 8.151 us | 7 (6) | 4 (2) | 0 | 0 |
+| `port_loss_framing1` | 9 of 27, 14.332 us | 0 | 9 (7) | 0 | 1 |
+
+Both main causes remain, all on slot 14f2. A chain now drains at about 0.77 us a request (12 replies from 293.351
+to 301.852 us in `port_loss_framing1`) against 1.0 to 2.0 us before, so the queue behind it is shorter (longest
+7.932 us against 15.587 us) and one silence is left. It comes before the loss in `port_loss_framing1` (270.519 to
+275.012 us), from a chain behind a REFERENCE on the snapshot of 269.361 to 275.399 us. The claims are as long as
+before (snapshots of the page 5.5 to 6.7 us, merges 1.7 to 3.6 us). A request of the page that comes after the
+claim has ended now waits in the shard's input register or the look-ahead while the chain is handed on, instead of
+in the wait table. Lookup 0033 of host 0 in `port_loss_framing1` waited 8.5 us there behind 11 requests, and
+REFERENCE 0034 sat 6.4 us in the input register, which held lookup 0035 at the hub for 4.8 us. We counted both
+under the claim chain. No fill chain occurred, but the loss came 0.5 to 0.9 us earlier in the framing tests and the
+traffic's timing changed, so these runs do not show whether it is gone. Every copy was in bound.
+
 ## What a fix would have to do
 
 - **Hot-shard queue.** At 1.03 requests per us on one shard, a lookup stays within 4 us only if the shard serves its
