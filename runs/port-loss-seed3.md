@@ -185,16 +185,16 @@ passes the model check. The window and the counts of the trace match them:
 | `port_loss_clock0` | 11 of 25, 8.151 us | 7 (6) | 4 (2) | 0 | 0 |
 | `port_loss_framing1` | 9 of 27, 14.332 us | 0 | 9 (7) | 0 | 1 |
 
-Both main causes remain, all on slot 14f2. A chain now drains at about 0.77 us a request (12 replies from 293.351
-to 301.852 us in `port_loss_framing1`) against 1.0 to 2.0 us before, so the queue behind it is shorter (longest
-7.932 us against 15.587 us) and one silence is left. It comes before the loss in `port_loss_framing1` (270.519 to
-275.012 us), from a chain behind a REFERENCE on the snapshot of 269.361 to 275.399 us. The claims are as long as
-before (snapshots of the page 5.5 to 6.7 us, merges 1.7 to 3.6 us). A request of the page that comes after the
-claim has ended now waits in the shard's input register or the look-ahead while the chain is handed on, instead of
-in the wait table. Lookup 0033 of host 0 in `port_loss_framing1` waited 8.5 us there behind 11 requests, and
-REFERENCE 0034 sat 6.4 us in the input register, which held lookup 0035 at the hub for 4.8 us. We counted both
-under the claim chain. No fill chain occurred, but the loss came 0.5 to 0.9 us earlier in the framing tests and the
-traffic's timing changed, so these runs do not show whether it is gone. Every copy was in bound.
+Both main causes remain, all on slot 14f2. A chain now drains at about 0.77 us a request (12 replies from 293.351 to
+301.852 us in `port_loss_framing1`) against 1.35 to 1.45 us in the two examples above, so the queue behind it is
+shorter (longest 7.932 us against 15.587 us) and one silence is left. It comes before the loss in
+`port_loss_framing1` (270.519 to 275.012 us), from a chain behind a REFERENCE on the snapshot of 269.361 to 275.399
+us. The claims are as long as before (snapshots of the page 5.5 to 6.7 us, merges 1.7 to 3.6 us). A request of the
+page that comes after the claim has ended now waits in the shard's input register or the look-ahead while the chain
+is handed on, instead of in the wait table. Lookup 0033 of host 0 in `port_loss_framing1` waited 8.5 us there behind
+11 requests, and REFERENCE 0034 sat 6.4 us in the input register, which held lookup 0035 at the hub for 4.8 us. We
+counted both under the claim chain. No fill chain occurred, but the loss came 0.5 to 0.9 us earlier in the framing
+tests and the traffic's timing changed, so these runs do not show whether it is gone. Every copy was in bound.
 
 ## What a fix would have to do
 
@@ -206,7 +206,7 @@ traffic's timing changed, so these runs do not show whether it is gone. Every co
   hosts' requests on one page is a question for the requirement. If it need not, the generator's self-reinforcing
   draw should be capped and the port-loss tests given a warm-up that reaches the spread of the steady window.
 - **Claim chain.** A lookup behind a parked change waits for the rest of the claim and then for every request
-  chained ahead, at 0.7 to 1.8 us each, so the wait must come down to about 1.5 us. One way is to release the
+  chained ahead, at 0.6 to 2.0 us each, so the wait must come down to about 1.5 us. One way is to release the
   snapshot's page claim before the snapshot-slot write, which does not touch the live page. The in-flight and
   directory updates at the end of the snapshot would then need another guard. Another is to let a lookup pass parked
   changes of other keys, which changes the per-page apply order of the specification and the reference model.
