@@ -145,11 +145,11 @@ same two main causes, all on slot 14f2:
 | `port_loss_clock0` | 13 of 175, 7.217 us | 7 (6) | 6 (2) | 1 |
 | `port_loss_framing1` | 12 of 166, 14.454 us | 4 (3) | 8 (2) | 5 |
 
-The first silence again comes before the loss (415.679 to 419.712 us on port 1, 412.185 to 416.932 us on port 0).
-In `port_loss_framing1` the claim chains go on until the end of the window (834 us), when the hot page still had
-49% of all requests (70 of 142 from 700 to 850 us) and shard 0 was offered 0.59 requests per us. The queue still forms while the test adds its
-references before the loss (0.84 to 0.89 requests per us to shard 0 from 380 us to the loss) and is short after it,
-but the claim chain stays. None of these runs has a fill chain.
+The first silence again comes before the loss (415.679 to 419.712 us on port 1, 412.185 to 416.932 us on port 0). In
+`port_loss_framing1` the claim chains go on until the end of the window (834 us), when the hot page still had 49% of
+all requests (70 of 142 from 700 to 850 us) and shard 0 was offered 0.59 requests per us. The queue still forms
+while the test adds its references before the loss (0.84 to 0.89 requests per us to shard 0 from 380 us to the loss)
+and is short after it, but the claim chain stays. None of these runs has a fill chain.
 
 These runs end with `not drained within 3000 us` (about 1,830 of 2,000 operations issued per host) and their records
 fail the model check on requests still open. The test drains for 3,000 us after its window, and 2,000 operations at
