@@ -114,8 +114,20 @@ module tb_hub;
   logic [1:0] link_rsp_ready, link_blk_ready;
   logic [1:0] link_up_before;
 
+  // With pair_ends set, the last beat of an image waits until the other port also shows one, so that both
+  // images end in the same cycle.
+  logic       pair_ends = 1'b0;
+  logic [1:0] at_image_end, end_hold;
+
+  always @* begin
+    for (int p = 0; p < 2; p++)
+      at_image_end[p] = port_blk_valid[p] && port_blk_last[p] && port_blk_type[8*p +: 8] == MSG_FLUSH &&
+                        port_blk_sub[2*p +: 2] == 2'd3;
+    end_hold = {2{pair_ends && at_image_end != 2'b11}} & at_image_end;
+  end
+
   assign link_rsp_ready = port_rsp_ready & (link_up | rsp_mid);
-  assign link_blk_ready = port_blk_ready & (link_up | blk_mid);
+  assign link_blk_ready = port_blk_ready & (link_up | blk_mid) & ~end_hold;
 
   nd_hub dut (.*, .port_rsp_ready(link_rsp_ready), .port_blk_ready(link_blk_ready));
 
@@ -229,6 +241,11 @@ module tb_hub;
   int          blk_index [2];
   int          credits   [2][3];
   int          events    [16];
+  int          fill_requests_taken;
+  int          images_taken;
+  int          paired_requests;           // cycles in which both ports took a fill offer
+  int          paired_ends;               // cycles in which both ports ended an image
+  int          grouped_resends;           // cycles with more than one re-send handshake
 
   initial begin
     for (int p = 0; p < 2; p++) begin
@@ -240,6 +257,11 @@ module tb_hub;
       for (int k = 0; k < 3; k++) credits[p][k] = 0;
     end
     for (int k = 0; k < 16; k++) events[k] = 0;
+    fill_requests_taken = 0;
+    images_taken        = 0;
+    paired_requests     = 0;
+    paired_ends         = 0;
+    grouped_resends     = 0;
   end
 
   always @(posedge clk) begin
@@ -269,12 +291,19 @@ module tb_hub;
           blk_sub[p][blk_count[p]]   = port_blk_sub[2*p +: 2];
           blk_cycle[p][blk_count[p]] = cycle;
           blk_count[p] = blk_count[p] + 1;
+          if (port_blk_type[8*p +: 8] == MSG_FILL_REQUEST) fill_requests_taken++;
+          if (port_blk_type[8*p +: 8] == MSG_FLUSH && port_blk_sub[2*p +: 2] == 2'd3) images_taken++;
           blk_index[p] = 0;
         end
       end
       for (int k = 0; k < 3; k++) if (port_rx_credit_return[3*p + k]) credits[p][k]++;
     end
     for (int k = 0; k < 16; k++) if (event_pulse[k]) events[k]++;
+    if ((dut.offer_valid & dut.offer_taken) == 2'b11) paired_requests++;
+    if (dut.flush.image_end == 2'b11) paired_ends++;
+    if (3'(shard_resend_valid[0] && shard_resend_ready[0]) + 3'(shard_resend_valid[1] && shard_resend_ready[1]) +
+        3'(shard_resend_valid[2] && shard_resend_ready[2]) + 3'(shard_resend_valid[3] && shard_resend_ready[3]) > 3'd1)
+      grouped_resends++;
   end
 
   // first reply of a type and tag at or after index from, or -1
@@ -671,7 +700,8 @@ module tb_hub;
   logic [3:0] ack_result_merged;
   int         ack_result_due [4];
 
-  assign shard_resend_ready = ~stress_resend_stall;
+  logic [3:0] resend_hold = '0;
+  assign shard_resend_ready = ~stress_resend_stall & ~resend_hold;
   assign shard_ack_ready    = ~stress_ack_stall & ~ack_result_pending;
 
   initial ack_result_pending = '0;

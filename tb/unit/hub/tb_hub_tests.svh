@@ -1161,6 +1161,101 @@ task automatic test_port_loss();
   check(count_rsp(0, base, MSG_HIT, 16'hB002) == 1, "started reply not sent again");
 endtask
 
+// EVENTS RAISED BY BOTH PORTS OR SEVERAL SHARDS IN ONE CYCLE
+// Fill offers are taken on both ports at once when both NOTICEs leave together, images end together with
+// pair_ends, and held re-send requests of four shards are taken in one cycle. Every one must be counted.
+task automatic test_event_counts();
+  int b0 [2];
+  int index;
+  int limit;
+  int resends;
+  int acks;
+  int event_before [16];
+  int requests_before = fill_requests_taken;
+  int images_before   = images_taken;
+  int paired_requests_before = paired_requests;
+  int paired_ends_before     = paired_ends;
+  int grouped_resends_before = grouped_resends;
+  int resends_before = 0;
+  int acks_before    = 0;
+  int merged_before [4];
+  int done_before [2];
+  logic [29:0] bucket;
+
+  for (int k = 0; k < 16; k++) event_before[k] = events[k];
+  for (int s = 0; s < 4; s++) begin
+    resends_before += resend_seen[s];
+    acks_before    += acks_seen[s];
+    merged_before[s] = merges[s];
+  end
+
+  // two fills offered, one to each port, while both ports owe a NOTICE that cannot leave yet
+  for (int p = 0; p < 2; p++) b0[p] = blk_count[p];
+  port_rsp_ready  = 2'b00;
+  port_peer_reset = 2'b11;
+  idle(1);
+  port_peer_reset = 2'b00;
+  idle(20);
+  for (int s = 0; s < 2; s++) begin
+    done_before[s] = fill_done_count[s];
+    fill_expect_bucket[s] = 30'h0055500 + 30'(s);
+    shard_fill_req_bucket[30*s +: 30] = fill_expect_bucket[s];
+    shard_fill_req_slot[14*s +: 14]   = 14'h250 + 14'(s);
+    shard_fill_req_valid[s] = 1'b1;
+  end
+  idle(200);
+  port_rsp_ready = 2'b11;
+  idle(300);
+  check(paired_requests > paired_requests_before, "event counts: fill offers taken on both ports in one cycle");
+  for (int p = 0; p < 2; p++) begin
+    index = find_blk(p, b0[p], MSG_FILL_REQUEST);
+    if (index >= 0) begin
+      bucket = blk_word[p][index][0][29:0];
+      for (int c = 0; c < 4; c++) send_fill_data(p, blk_tag[p][index], 2'(c), bucket);
+    end
+  end
+  idle(200);
+  check(fill_done_count[0] == done_before[0] + 1 && fill_done_count[1] == done_before[1] + 1,
+        "event counts: both fills done");
+
+  // four images end in pairs, then all four re-send requests are taken together
+  resend_hold = 4'b1111;
+  pair_ends   = 1'b1;
+  for (int s = 0; s < 4; s++) queue_flush(s, 14'h260 + 14'(s), 30'h0077700 + 30'(s), 32'd40 + 32'(s), 1'b0);
+  limit = cycle + 4000;
+  while (images_taken < images_before + 4 && cycle < limit) idle(10);
+  pair_ends = 1'b0;
+  check(paired_ends > paired_ends_before, "event counts: images ended on both ports in one cycle");
+  limit = cycle + 20000;
+  while (shard_resend_valid != 4'b1111 && cycle < limit) idle(1);
+  check(shard_resend_valid == 4'b1111, "event counts: four re-send requests waiting");
+  resend_hold = 4'b0000;
+  idle(1500);
+  check(grouped_resends > grouped_resends_before, "event counts: re-send requests taken together");
+  for (int s = 0; s < 4; s++) send_flush_ack(s % 2, 16'h0000, 30'h0077700 + 30'(s), session, 32'd40 + 32'(s));
+  idle(300);
+  for (int s = 0; s < 4; s++) check(merges[s] == merged_before[s] + 1, "event counts: image acknowledged");
+
+  // every occurrence counted
+  resends = -resends_before;
+  acks    = -acks_before;
+  for (int s = 0; s < 4; s++) begin
+    resends += resend_seen[s];
+    acks    += acks_seen[s];
+  end
+  if (events[4] - event_before[4] != fill_requests_taken - requests_before)
+    $display("event counts: %0d FILL_REQUEST counted, %0d sent", events[4] - event_before[4],
+             fill_requests_taken - requests_before);
+  check(events[4] - event_before[4] == fill_requests_taken - requests_before, "event counts: every FILL_REQUEST");
+  if (events[5] - event_before[5] != images_taken - images_before)
+    $display("event counts: %0d flushes counted, %0d sent", events[5] - event_before[5], images_taken - images_before);
+  check(events[5] - event_before[5] == images_taken - images_before, "event counts: every flush sent");
+  if (events[3] - event_before[3] != resends)
+    $display("event counts: %0d re-sends counted, %0d asked", events[3] - event_before[3], resends);
+  check(events[3] - event_before[3] == resends, "event counts: every flush sent again");
+  check(events[11] - event_before[11] == acks, "event counts: every FLUSH_ACK passed on");
+endtask
+
 // CREDITS
 int request_messages [2];
 task automatic test_credits();
@@ -1178,6 +1273,11 @@ task automatic run_tests();
   if (only == "parked_order") begin
     test_session();
     test_parked_order();
+    return;
+  end
+  if (only == "event_counts") begin
+    test_session();
+    test_event_counts();
     return;
   end
   if (only == "release_depth") begin
@@ -1213,6 +1313,7 @@ task automatic run_tests();
     for (int i = 0; i < req_count[s]; i++)
       if (req_kind[s][i] != SREQ_DECREMENT) request_messages[req_host[s][i]]++;
   test_credits();
+  test_event_counts();
   test_stress();
 endtask
 
@@ -1355,7 +1456,17 @@ task automatic test_stress();
   int limit;
   int n;
   logic [255:0] fp;
+  int event_before [16];
+  int requests_before = fill_requests_taken;
+  int images_before   = images_taken;
+  int resends_before  = 0;
+  int acks_before     = 0;
 
+  for (int k = 0; k < 16; k++) event_before[k] = events[k];
+  for (int s = 0; s < 4; s++) begin
+    resends_before += resend_seen[s];
+    acks_before    += acks_seen[s];
+  end
   if ($value$plusargs("stress_seed=%d", stress_seed)) ;
   if ($value$plusargs("stress_ops=%d", stress_ops)) ;
   void'($urandom(stress_seed));
@@ -1483,4 +1594,21 @@ task automatic test_stress();
   check(n == 4 * stress_fill_goal, "stress: every fill done");
   check(fill_bad_words[0] + fill_bad_words[1] + fill_bad_words[2] + fill_bad_words[3] == 0,
         "stress: fill words intact");
+
+  // counters against the messages and handshakes seen
+  for (int s = 0; s < 4; s++) begin
+    resends_before -= resend_seen[s];
+    acks_before    -= acks_seen[s];
+  end
+  if (events[4] - event_before[4] != fill_requests_taken - requests_before ||
+      events[5] - event_before[5] != images_taken - images_before ||
+      events[3] - event_before[3] != -resends_before || events[11] - event_before[11] != -acks_before)
+    $display("stress: counted %0d/%0d/%0d/%0d, seen %0d/%0d/%0d/%0d (fill requests, flushes, re-sends, acks)",
+             events[4] - event_before[4], events[5] - event_before[5], events[3] - event_before[3],
+             events[11] - event_before[11], fill_requests_taken - requests_before, images_taken - images_before,
+             -resends_before, -acks_before);
+  check(events[4] - event_before[4] == fill_requests_taken - requests_before &&
+        events[5] - event_before[5] == images_taken - images_before &&
+        events[3] - event_before[3] == -resends_before && events[11] - event_before[11] == -acks_before,
+        "stress: every fill request, flush, re-send and acknowledgement counted");
 endtask
