@@ -755,8 +755,9 @@ module nd_hub
   logic [1:0]  offer_valid, offer_taken;
   logic [31:0] offer_tag;
   logic [59:0] offer_bucket;
-  logic        event_stale, event_duplicate, event_fill_resend, event_fill_request;
-  logic        event_flush_sent, event_flush_resend, event_discard, event_ack;
+  logic        event_stale, event_duplicate, event_fill_resend, event_discard;
+  logic [1:0]  event_fill_request, event_flush_sent;
+  logic [2:0]  event_flush_resend, event_ack;
 
   nd_hub_fill fill (
     .clk(clk), .rst(rst), .link_up(link_up), .now_us(now_us), .timeout_us(fill_timeout_us),
@@ -794,17 +795,36 @@ module nd_hub
     .event_ack(event_ack));
 
   // EVENT PULSES
-  // Both ports can raise the same event in one cycle, so such an event keeps a small count of pulses owed.
-  logic [15:0] event_first, event_second;
-  logic [2:0]  event_owed [16];
+  // Both ports, or up to four shards, can raise the same event in one cycle. Each event keeps a count of the
+  // pulses it still owes, one leaving per cycle, which saturates at 7.
+  function automatic logic [2:0] owed_next(input logic [2:0] owed, input logic [2:0] raised);
+    logic [3:0] total;
+    total = 4'(owed) + 4'(raised);
+    if (total == 4'd0)     return 3'd0;
+    else if (total > 4'd8) return 3'd7;
+    else                   return 3'(total - 4'd1);
+  endfunction
+
+  logic [2:0] event_raised [16];
+  logic [2:0] event_owed   [16];
 
   always_ff @(posedge clk) begin
-    event_first  <= {freed_sent[0], event_discard, event_notice[0], event_duplicate, event_ack,
-                    event_done[0], event_failed[0], event_release[0], event_overrun[0], event_malformed[0],
-                    event_flush_sent, event_fill_request, event_flush_resend, event_fill_resend,
-                    event_landed_drop[0], event_stale};
-    event_second <= {freed_sent[1], 1'b0, event_notice[1], 2'b00, event_done[1], event_failed[1], event_release[1],
-                    event_overrun[1], event_malformed[1], 4'b0000, event_landed_drop[1], 1'b0};
+    event_raised[0]  <= 3'(event_stale);
+    event_raised[1]  <= 3'(event_landed_drop[0]) + 3'(event_landed_drop[1]);
+    event_raised[2]  <= 3'(event_fill_resend);
+    event_raised[3]  <= event_flush_resend;
+    event_raised[4]  <= 3'(event_fill_request);
+    event_raised[5]  <= 3'(event_flush_sent);
+    event_raised[6]  <= 3'(event_malformed[0]) + 3'(event_malformed[1]);
+    event_raised[7]  <= 3'(event_overrun[0]) + 3'(event_overrun[1]);
+    event_raised[8]  <= 3'(event_release[0]) + 3'(event_release[1]);
+    event_raised[9]  <= 3'(event_failed[0]) + 3'(event_failed[1]);
+    event_raised[10] <= 3'(event_done[0]) + 3'(event_done[1]);
+    event_raised[11] <= event_ack;
+    event_raised[12] <= 3'(event_duplicate);
+    event_raised[13] <= 3'(event_notice[0]) + 3'(event_notice[1]);
+    event_raised[14] <= 3'(event_discard);
+    event_raised[15] <= 3'(freed_sent[0]) + 3'(freed_sent[1]);
   end
 
   always_ff @(posedge clk) begin
@@ -813,12 +833,8 @@ module nd_hub
       for (int k = 0; k < 16; k++) event_owed[k] <= '0;
     end else begin
       for (int k = 0; k < 16; k++) begin
-        event_pulse[k] <= event_owed[k] != '0 || event_first[k] || event_second[k];
-        if (event_first[k] && event_second[k]) begin
-          if (event_owed[k] != 3'd7) event_owed[k] <= event_owed[k] + 3'd1;
-        end else if (!event_first[k] && !event_second[k] && event_owed[k] != '0) begin
-          event_owed[k] <= event_owed[k] - 3'd1;
-        end
+        event_pulse[k] <= event_owed[k] != '0 || event_raised[k] != '0;
+        event_owed[k]  <= owed_next(event_owed[k], event_raised[k]);
       end
     end
   end

@@ -43,7 +43,7 @@ module nd_hub_fill
   output logic          event_stale,
   output logic          event_duplicate,
   output logic          event_resend,
-  output logic          event_request
+  output logic [1:0]    event_request      // offers taken this cycle, 0 to 2
 );
 
   // ENTRIES
@@ -392,12 +392,12 @@ module nd_hub_fill
       event_stale     <= 1'b0;
       event_duplicate <= 1'b0;
       event_resend    <= 1'b0;
-      event_request   <= 1'b0;
+      event_request   <= '0;
     end else begin
       event_stale     <= 1'b0;
       event_duplicate <= 1'b0;
       event_resend    <= resend;
-      event_request   <= |(offer_taken & offer_valid);
+      event_request   <= 2'(offer_taken[0] && offer_valid[0]) + 2'(offer_taken[1] && offer_valid[1]);
       scan_wrote      <= status_write || allocate || resend;
       judge_stale_q   <= (status_write || allocate || resend) && a_entry == s1_entry;
       if (clearing) begin

@@ -53,10 +53,10 @@ module nd_hub_flush
   output logic [63:0]   blk_data,
   output logic [1:0]    blk_last,
 
-  output logic          event_sent,
-  output logic          event_resend,
+  output logic [1:0]    event_sent,        // images ended this cycle, 0 to 2
+  output logic [2:0]    event_resend,      // 0 to 4
   output logic          event_discard,
-  output logic          event_ack
+  output logic [2:0]    event_ack          // 0 to 4
 );
 
   // IN-FLIGHT TABLE
@@ -681,6 +681,18 @@ module nd_hub_flush
     end
   end
 
+  // HANDSHAKE COUNTS
+  logic [2:0] resend_taken, ack_taken;
+
+  always @* begin
+    resend_taken = '0;
+    ack_taken    = '0;
+    for (int s = 0; s < 4; s++) begin
+      resend_taken = resend_taken + 3'(resend_valid[s] && resend_ready[s]);
+      ack_taken    = ack_taken + 3'(shard_ack_valid[s] && shard_ack_ready[s]);
+    end
+  end
+
   // STATE UPDATES
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -705,17 +717,17 @@ module nd_hub_flush
       spare_word_valid <= '0;
       read_valid_q     <= '0;
       fetch_rotate     <= 1'b0;
-      event_sent       <= 1'b0;
-      event_resend     <= 1'b0;
+      event_sent       <= '0;
+      event_resend     <= '0;
       event_discard    <= 1'b0;
-      event_ack        <= 1'b0;
+      event_ack        <= '0;
     end else begin
-      event_sent    <= |image_end;
+      event_sent    <= 2'(image_end[0]) + 2'(image_end[1]);
       image_out     <= image_end;
-      event_resend  <= |(resend_valid & resend_ready);
+      event_resend  <= resend_taken;
       event_discard <= stream_end && stream_discard;
       stream_done   <= stream_end;
-      event_ack     <= |(shard_ack_valid & shard_ack_ready);
+      event_ack     <= ack_taken;
       if (clearing) begin
         clear_index <= clear_index + 7'd1;
         if (clear_index == 7'd67) begin

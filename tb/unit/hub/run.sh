@@ -148,10 +148,24 @@ if [ "${FAULTS:-1}" = 1 ]; then
   run_fault freed_word_kept rtl/hub/nd_hub_writer.sv \
     "freed_ready[s] = b_reply_select[6*s + 5];" "freed_ready[s] = b_reply_select[6*s + 4];" \
     "FREED carries fp and extent" &
+  # An event raised on both ports, or by several shards, in one cycle is counted once per occurrence.
+  throttle
+  run_fault request_count_or rtl/hub/nd_hub_fill.sv \
+    "event_request   <= 2'(offer_taken[0] && offer_valid[0]) + 2'(offer_taken[1] && offer_valid[1]);" \
+    "event_request   <= 2'(|(offer_taken & offer_valid));" "event counts: every FILL_REQUEST" &
+  throttle
+  run_fault sent_count_or rtl/hub/nd_hub_flush.sv \
+    "event_sent    <= 2'(image_end[0]) + 2'(image_end[1]);" "event_sent    <= 2'(|image_end);" \
+    "event counts: every flush sent" &
+  throttle
+  run_fault resend_count_or rtl/hub/nd_hub_flush.sv \
+    "event_resend  <= resend_taken;" "event_resend  <= 3'(resend_taken != '0);" \
+    "event counts: every flush sent again" &
   wait
   for name in hold_reset_value fill_flag_mode fill_port_view reply_valid_fetch reply_port_view \
               store_after_unlock claim_after_grant state_answer_late unreserve_dropped block_port_view \
-              block_valid_fetch freed_word_kept stale_test_any_entry; do
+              block_valid_fetch freed_word_kept stale_test_any_entry request_count_or sent_count_or \
+              resend_count_or; do
     verdict=$(cat "$out/fault_$name/result" 2>/dev/null || echo "fail fault $name (no verdict)")
     echo "$verdict"
     if [ "${verdict%% *}" = pass ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
