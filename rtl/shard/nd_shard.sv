@@ -996,7 +996,7 @@ module nd_shard_core #(
 
   // WAIT TABLE
   logic        wait_free_available, wait_match_any, wait_waiters_0, wait_waiters_1;
-  logic [4:0]  wait_free_index, wait_match_tail;
+  logic [4:0]  wait_free_index, wait_free_index_next, wait_match_tail;
   logic        park_valid, park_new, park_chain, park_ready_now;
   logic [4:0]  park_index;
   logic [1:0]  park_kind;
@@ -1073,7 +1073,7 @@ module nd_shard_core #(
 
   nd_shard_wait waits (
     .clk, .rst,
-    .free_available(wait_free_available), .free_index(wait_free_index),
+    .free_available(wait_free_available), .free_index(wait_free_index), .free_index_next(wait_free_index_next),
     .match_key_next, .match_any(wait_match_any), .match_tail(wait_match_tail),
     .query_exclude_valid(op_replay), .query_exclude(op_index),
     .query_waiters_0(wait_waiters_0), .query_waiters_1(wait_waiters_1),
@@ -1523,6 +1523,7 @@ module nd_shard_core #(
     else     park_valid <= (fg_state == F_EVAL && decision != D_CLAIM && decision != D_RETRY && decision != D_FAIL) ||
                            fg_park_next || fg_state == F_ECC_W1;
     park_chain     <= fg_state == F_EVAL && decision == D_CHAIN;
+    park_index     <= op_replay ? op_index : wait_free_index_next;
     park_way       <= fg_state == F_EVAL ? decision_slot[0] : fg_slot[0];
     park_ready_now <= fg_state == F_DELTA_MOD && (delta_freed_since || delta_event);
     if (fg_state == F_EVAL)
@@ -1537,7 +1538,15 @@ module nd_shard_core #(
   end
 
   assign park_new   = !op_replay;
-  assign park_index = op_replay ? op_index : wait_free_index;
+
+`ifndef SYNTHESIS
+  // The park index comes from a register, which holds the table's next free entry or the replayed request's own.
+  // The request and its entry do not change in the cycle before a park.
+  always @(posedge clk)
+    if (rst === 1'b0 && park_valid && park_index !== (op_replay ? op_index : wait_free_index))
+      $fatal(1, "%m: registered park index %0d differs from entry %0d", park_index,
+             op_replay ? op_index : wait_free_index);
+`endif
 
   assign wait_loaded_valid = fg_state == F_STORE && fg_step == 4'd10;
   assign wait_retire_valid = fg_state == F_REPLY && rsp_ready && op_replay;

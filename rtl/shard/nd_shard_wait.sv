@@ -9,6 +9,7 @@ module nd_shard_wait #(
   // than a cycle on it, so a choice one cycle old is never taken twice.
   output logic        free_available,
   output logic [4:0]  free_index,
+  output logic [4:0]  free_index_next,    // free_index of the next cycle, for a park index taken from a register
 
   // Page chain of a new request, and the waiters of the two slots of its set. The key is the whole bucket, set
   // and tag, so each chain holds requests of one page only. A request only ever waits on a slot of its own set, so
@@ -92,6 +93,12 @@ module nd_shard_wait #(
     free_index = '0;
     for (int g = GROUPS - 1; g >= 0; g--)
       if (free_group_any[g]) free_index = {2'(g), free_group_index[g]};
+  end
+
+  always_comb begin
+    free_index_next = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--)
+      if (!valid[i]) free_index_next = 5'(i);
   end
 
   // KEY COMPARE
