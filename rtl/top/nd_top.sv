@@ -70,7 +70,11 @@ module nd_top (
   assign rx_reset_request    = {2{board_reset}} | control_rx_reset;
   assign tx_reset_request    = {2{board_reset}} | ~tx_lock | control_tx_reset;
 
-  nd_reset_sync core_reset (.clk(clk_core), .rst_in(core_reset_request), .rst_out(rst_core));
+  // The hub takes its own copy of the core reset's last stage, so the reset reaches the hub's logic from a flop
+  // placed among it rather than from the one that also feeds the links, the shards and the registers.
+  logic rst_hub;
+
+  nd_reset_sync #(.COPIES(2)) core_reset (.clk(clk_core), .rst_in(core_reset_request), .rst_out({rst_hub, rst_core}));
 
   for (genvar c = 0; c < 4; c++) begin : g_sdram_reset
     nd_reset_sync sdram_reset (.clk(clk_sdram), .rst_in(sdram_reset_request[c]), .rst_out(rst_sdram[c]));
@@ -277,7 +281,7 @@ module nd_top (
 
   nd_hub hub (
     .clk(clk_core),
-    .rst(rst_core),
+    .rst(rst_hub),
     .link_up(link_up),
     .port_rx_valid(port_rx_valid),
     .port_rx_ready(port_rx_ready),
