@@ -28,7 +28,7 @@ model-planted:
 # Stages rerun when the content of their inputs changes, not their dates
 synth:
 	mkdir -p $(BUILD)/synth
-	scripts/stage.py $(BUILD)/synth/stamp $(BUILD)/synth/nd_top.json $(PRIMS) $(RTL) rtl/files.f flow/synth.ys -- \
+	scripts/stage.py $(BUILD)/synth/stamp $(BUILD)/synth/nd_top.json $(PRIMS) $(RTL) rtl/files.f flow/synth.ys flow/map_luts.ys -- \
 	  yosys -q -l $(BUILD)/synth/yosys.log -p \"read_slang $(PRIMS) $(RTL) --top nd_top --keep-hierarchy\; script flow/synth.ys\; write_json $(BUILD)/synth/nd_top.json\"
 
 # Elaborated port list, quicker than synthesis, for the pin check

@@ -12,8 +12,12 @@ mkdir -p "$out"
 files=$(grep -v '^\s*#' rtl/files.f | grep -v '^\s*$' | tr '\n' ' ')
 
 # Targets: core logic at 125 MHz, the link's 150 MHz line clocks at 200 MHz, management at 33.33 MHz
+# The shard is mapped to LUTs by ABC's LUT script in place of abc9, as in the image (flow/synth.ys).
+synth="synth_ecp5 -nowidelut -top"
 case "$unit" in
-  shard) top=nd_shard;      clocks='ctx.addClock("clk", 125)' ;;
+  shard) top=nd_shard;      clocks='ctx.addClock("clk", 125)'
+    luts="check -latchonly -assert; techmap -map +/lattice/latches_map.v; abc -lut 4; clean"
+    synth="synth_ecp5 -nowidelut -run begin:map_luts -top nd_shard; $luts; synth_ecp5 -nowidelut -run map_cells: -top" ;;
   hub)   top=nd_hub;        clocks='ctx.addClock("clk", 125)' ;;
   link)  top=nd_link_layer; clocks='ctx.addClock("rx_clk", 200)
 ctx.addClock("tx_clk", 200)
@@ -64,7 +68,7 @@ sys.exit(len(pads) != 40)' "$out/report_$seed.json" "$seed" "$channel" || status
 esac
 echo "$clocks" > "$out/clocks.py"
 
-yosys -q -l "$out/yosys.log" -p "read_slang flow/ecp5_blackboxes.sv $files --top $top; synth_ecp5 -nowidelut -top $top; tee -o $out/stat.txt stat; write_json $out/$top.json" || exit 1
+yosys -q -l "$out/yosys.log" -p "read_slang flow/ecp5_blackboxes.sv $files --top $top; $synth $top; tee -o $out/stat.txt stat; write_json $out/$top.json" || exit 1
 
 for seed in $seeds; do
   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed "$seed" \
