@@ -595,7 +595,7 @@ module nd_shard_core #(
   // access enters the channel behind at most 32 background words, and none enter while a lookup holds
   // the channel between its header and entry reads.
   logic        fg_acc_req, bg_acc_req, fg_acc_grant, bg_acc_grant, fg_reserve;
-  logic        main_acc_req, ahead_acc_req, ahead_acc_grant;
+  logic        main_acc_req, ahead_acc_req, ahead_acc_grant, fg_header_write;
   logic        fg_acc_write, bg_acc_write;
   logic [21:0] fg_acc_address, bg_acc_address, main_acc_address, ahead_acc_address;
   logic [5:0]  fg_acc_length, bg_acc_length;
@@ -604,6 +604,8 @@ module nd_shard_core #(
   logic [1:0]  bg_in_flight;
 
   // The look-ahead's header read is a request access too, marked by tag 1, and it goes after the current request's.
+  // An insert's header write is marked by tag 2, since it is queued behind the entry write before that has fetched
+  // its words.
   assign fg_acc_req      = main_acc_req || ahead_acc_req;
   assign fg_acc_address  = main_acc_req ? main_acc_address : ahead_acc_address;
   assign fg_acc_grant    = fg_acc_req && acc_room;
@@ -613,7 +615,7 @@ module nd_shard_core #(
   // sequencer asks for nothing, and the fields matter only in a granted cycle.
   assign acc_start       = fg_acc_grant || bg_acc_grant;
   assign acc_start_owner = !fg_acc_req;
-  assign acc_start_tag   = fg_acc_req ? 9'(!main_acc_req) : bg_acc_tag;
+  assign acc_start_tag   = fg_acc_req ? {7'd0, fg_header_write, !main_acc_req} : bg_acc_tag;
   assign acc_write       = fg_acc_req ? fg_acc_write : bg_acc_write;
   assign acc_address     = fg_acc_req ? fg_acc_address : bg_acc_address;
   assign acc_length      = fg_acc_req ? fg_acc_length : bg_acc_length;
@@ -1147,14 +1149,14 @@ module nd_shard_core #(
     F_IDLE, F_LOAD, F_DIR_REQ, F_DIR_W1, F_EVAL, F_ACT, F_RETRY, F_STORE,
     F_HDR, F_HDR_WAIT, F_TAGS, F_FIRST, F_CAND, F_ENT_WAIT, F_ABSENT,
     F_DELTA_REQ, F_DELTA_W1, F_DELTA_W2, F_DELTA_W3, F_DELTA_MOD, F_DELTA_PARK,
-    F_TOKEN, F_TOKEN_WAIT, F_INS_ENTRY, F_INS_ENTRY_WAIT, F_INS_HDR, F_INS_HDR_WAIT,
+    F_TOKEN, F_TOKEN_WAIT, F_INS_ENTRY, F_INS_HDR, F_INS_HDR_WAIT,
     F_DIRTY_REQ, F_DIRTY_W1, F_DIRTY_MOD, F_ECC_REQ, F_ECC_W1, F_ECC_MOD, F_REPLY, F_FOLLOW
   } fg_state_t;
 
-  typedef enum logic [1:0] {W_TOKEN, W_ENTRY, W_HEADER} write_mode_t;
-
   (* fsm_encoding = "one-hot" *) fg_state_t fg_state;
-  write_mode_t fg_write_mode;
+  logic        fg_write_token;                 // the request's write is its token word, else an insert
+  logic        fg_entry_written;               // an insert's entry write is confirmed
+  logic        insert_done;
   logic [3:0]  fg_step;
   logic [13:0] fg_slot;
   logic [31:0] hdr_word [2:7];
@@ -1388,9 +1390,9 @@ module nd_shard_core #(
 
   always_ff @(posedge clk) begin
     if (acc_fetch_valid) begin
-      case (fg_write_mode)
-        W_TOKEN:  fg_fetch_data <= new_tokens;
-        W_HEADER: fg_fetch_data <= new_header;
+      case ({acc_fetch_tag[1], fg_write_token})
+        2'b01:          fg_fetch_data <= new_tokens;
+        2'b10, 2'b11:   fg_fetch_data <= new_header;
         default: begin
           if (acc_fetch_index < 5'd8)        fg_fetch_data <= fp_selected;
           else if (acc_fetch_index == 5'd8)  fg_fetch_data <= op_extent[63:32];
@@ -1412,6 +1414,7 @@ module nd_shard_core #(
     fg_reserve     = fg_state == F_HDR_WAIT || fg_state == F_TAGS || fg_state == F_FIRST || fg_state == F_CAND;
     main_acc_req     = 1'b0;
     fg_acc_write     = 1'b0;
+    fg_header_write  = 1'b0;
     main_acc_address = page_address(fg_slot, 1'b0, 7'd2);
     fg_acc_length    = 6'd6;
     case (fg_state)
@@ -1436,6 +1439,7 @@ module nd_shard_core #(
       F_INS_HDR: begin
         main_acc_req     = 1'b1;
         fg_acc_write     = 1'b1;
+        fg_header_write  = 1'b1;
         main_acc_address = page_address(fg_slot, 1'b0, 7'd2);
         fg_acc_length    = 6'd6;
       end
@@ -1544,6 +1548,7 @@ module nd_shard_core #(
   // A replayed LOOKUP that holds its page passes it, with its header words, to the next LOOKUP of its chain.
   assign hand_on           = wait_retire_valid && op_kind == SREQ_LOOKUP && fg_claim_valid && wait_successor_lookup;
   assign fg_slot_event     = fg_state == F_REPLY && rsp_ready;
+  assign insert_done       = fg_state == F_INS_HDR_WAIT && fg_acc_finish && fg_entry_written;
   assign fg_event_slot     = fg_slot;
 
   // Payload store and load
@@ -1792,12 +1797,13 @@ module nd_shard_core #(
           end else begin
             r_kind  <= op_kind == SREQ_DECREMENT ? SRSP_DECREMENTED : SRSP_APPLIED;
             r_count <= op_kind == SREQ_DECREMENT ? fg_total - 1'b1 : fg_total + 1'b1;
+            fg_entry_written <= 1'b0;
             if (fg_inserting) begin
-              fg_write_mode <= W_ENTRY;
-              fg_state      <= F_INS_ENTRY;
+              fg_write_token <= 1'b0;
+              fg_state       <= F_INS_ENTRY;
             end else begin
-              fg_write_mode <= W_TOKEN;
-              fg_state      <= F_TOKEN;
+              fg_write_token <= 1'b1;
+              fg_state       <= F_TOKEN;
             end
           end
         end
@@ -1813,13 +1819,17 @@ module nd_shard_core #(
         F_TOKEN: if (fg_acc_grant) fg_state <= F_TOKEN_WAIT;
         F_TOKEN_WAIT: if (fg_acc_finish) fg_state <= F_DIRTY_REQ;
 
-        F_INS_ENTRY: if (fg_acc_grant) fg_state <= F_INS_ENTRY_WAIT;
-        F_INS_ENTRY_WAIT: if (fg_acc_finish) begin
-          fg_write_mode <= W_HEADER;
-          fg_state <= F_INS_HDR;
+        // The header write is queued right behind the entry write, and the channel keeps their order. The insert
+        // is done when both are confirmed, the entry write first.
+        F_INS_ENTRY: if (fg_acc_grant) fg_state <= F_INS_HDR;
+        F_INS_HDR: begin
+          if (fg_acc_finish) fg_entry_written <= 1'b1;
+          if (fg_acc_grant)  fg_state <= F_INS_HDR_WAIT;
         end
-        F_INS_HDR: if (fg_acc_grant) fg_state <= F_INS_HDR_WAIT;
-        F_INS_HDR_WAIT: if (fg_acc_finish) fg_state <= F_DIRTY_REQ;
+        F_INS_HDR_WAIT: begin
+          if (fg_acc_finish) fg_entry_written <= 1'b1;
+          if (insert_done)   fg_state <= F_DIRTY_REQ;
+        end
 
         F_DIRTY_REQ: if (dir_owner == OWN_FG) fg_state <= F_DIRTY_W1;
         F_DIRTY_W1:  fg_state <= F_DIRTY_MOD;
@@ -1951,7 +1961,7 @@ module nd_shard_core #(
 
   always_comb
     for (int r = 0; r < RECORDS; r++)
-      record_cancel[r] = fg_state == F_INS_HDR_WAIT && fg_acc_finish && record_match_q[r] &&
+      record_cancel[r] = insert_done && record_match_q[r] &&
                          record_state[r] != RECORD_FREE;
 
   // BACKGROUND SEQUENCER
@@ -3628,7 +3638,7 @@ module nd_shard_core #(
     if (rst === 1'b0 && ((acc_read_valid && acc_read_owner && (acc_read_tag & 9'(acc_read_index)) != '0) ||
                          (acc_fetch_valid && acc_fetch_owner && (acc_fetch_tag & 9'(acc_fetch_index)) != '0)))
       $fatal(1, "%m: background buffer address from the OR of tag and index differs from their sum");
-    if (rst === 1'b0 && fg_state == F_INS_HDR_WAIT && fg_acc_finish)
+    if (rst === 1'b0 && insert_done)
       for (int r = 0; r < RECORDS; r++)
         if (record_state[r] != RECORD_FREE &&
             record_match_q[r] !== (record_slot[r] == fg_slot &&
@@ -3667,6 +3677,21 @@ module nd_shard_core #(
       for (int w = 0; w < 128; w++)
         if (merge_image[w] !== merge_read[w] && !merge_written[w])
           $fatal(1, "%m: live word %0d differs from the merged image after the merge's writes", w);
+  end
+
+  // INSERT WRITES
+  // Both writes of an insert are confirmed before it moves on, because a channel reset fetches their words again.
+  logic [1:0] insert_writes_open;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) insert_writes_open <= '0;
+    else insert_writes_open <= insert_writes_open +
+                               2'((fg_state == F_INS_ENTRY || fg_state == F_INS_HDR) && fg_acc_grant) -
+                               2'((fg_state == F_INS_HDR || fg_state == F_INS_HDR_WAIT) && fg_acc_finish);
+    if (rst === 1'b0 && insert_done && insert_writes_open != 2'd1)
+      $fatal(1, "%m: insert done with %0d of its writes unconfirmed", insert_writes_open - 2'd1);
+    if (rst === 1'b0 && fg_state == F_DIRTY_REQ && insert_writes_open != 2'd0)
+      $fatal(1, "%m: insert left its writes with one unconfirmed");
   end
 
   // HAND-ON
@@ -3739,7 +3764,7 @@ module nd_shard_core #(
     else begin
       event_pulse[0] <= (fg_state == F_ACT && decision_q == D_CLAIM) || ahead_take;
       event_pulse[1] <= fill_push && fg_state == F_ACT;
-      event_pulse[2] <= fg_state == F_INS_HDR_WAIT && fg_acc_finish;
+      event_pulse[2] <= insert_done;
       event_pulse[3] <= fg_state == F_ABSENT && op_kind == SREQ_REFERENCE && map_full;
       event_pulse[4] <= stream_push && !stream_push_resend;
       event_pulse[5] <= ack_c_valid && !ack_match;

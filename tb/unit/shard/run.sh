@@ -364,6 +364,14 @@ run_mutant hand_on_after_change rtl/shard/nd_shard.sv \
   "assign hand_on           = wait_retire_valid && op_kind == SREQ_LOOKUP && fg_claim_valid" \
   "assign hand_on           = wait_retire_valid && fg_claim_valid" +handon=2
 
+# An insert queues its header write right behind its entry write. Done at the first confirmation, it leaves a write
+# whose words a channel reset would fetch from the next request, which the RTL checks. A header write that is not
+# marked fetches the entry's words into the header.
+run_mutant insert_done_at_entry_write rtl/shard/nd_shard.sv \
+  "fg_acc_finish && fg_entry_written;" "fg_acc_finish;"
+run_mutant header_write_unmarked rtl/shard/nd_shard.sv \
+  "        fg_header_write  = 1'b1;" ""
+
 # The acknowledgement search reads the bucket from the in-flight RAM and is checked against the table at its end.
 # Started where the last one stopped, it misses the entries below. A FREED one word short shifts every later one.
 run_mutant ack_search_from_last rtl/shard/nd_shard.sv "      ack_scan_index <= '0;" ""
