@@ -109,6 +109,7 @@ var
   waiting: array[WaitSlot] of Req;        -- delta-wait queue
   waiting_count: WaitFill;
   retry_wait: boolean;                    -- set when a merge frees a delta entry
+  handed_on: boolean;                     -- a request was handed its page, for the cover only
 
   -- fill and flush scheduler
   job: PassKind;                          -- SNAPSHOT_START or MERGE_START, undefined when idle
@@ -426,6 +427,35 @@ begin
   queued := queued + 1;
 end;
 
+-- A request that holds its page hands it on to the next request of the page in arrival order, which then skips
+-- its directory pass. A change is never handed a page that a snapshot or merge still holds with a LOOKUP.
+function hand_on_ready(d: array[Way] of DirEntry; p: Page; w: Way): boolean;
+begin
+  if taken >= arrived then return false; end;
+  if req_page(taken) != p | page_waits(p) then return false; end;
+  return is_lookup(taken) | !shared(w) | !d[w].busy;
+end;
+
+procedure hand_on(var d: array[Way] of DirEntry; w: Way; p: Page; var dir_written: boolean);
+begin
+  current := taken;
+  taken := taken + 1;
+  current_way := w;
+  current_issued := false;
+  if is_lookup(current) then
+    current_next := ANSWER;
+    push(REQUESTER, false, p);
+  else
+    if shared(w) then
+      undefine shared_way;
+      take_busy(w, REQUESTER);
+      d[w].busy := true;
+      dir_written := true;
+    end;
+    current_next := UPDATE;
+  end;
+end;
+
 function merge_reads(e: Entry): boolean;
 begin
   return kept[e].way < DWAYS & kept[e].inflight != 0;
@@ -626,12 +656,17 @@ begin
     if isundefined(d[w].pending_epoch) then
       d[w].pending_epoch := open_epoch;
     end;
-    d[w].busy := false;
     dir_written := true;
-    drop_busy(w, REQUESTER);
     undefine current;
     undefine current_way;
     undefine current_next;
+    if hand_on_ready(d, x.page, w) then
+      hand_on(d, w, x.page, dir_written);
+      handed_on := true;
+    else
+      d[w].busy := false;
+      drop_busy(w, REQUESTER);
+    end;
 
   case ANSWER:
     current_issued := false;
@@ -643,17 +678,20 @@ begin
     end;
     assert answer = logical_count(x.page, x.entry) "lookup answered a wrong count";
     released[x.req] := true;
-    if shared(w) then
+    undefine lookup_live;
+    undefine current;
+    undefine current_way;
+    undefine current_next;
+    if hand_on_ready(d, x.page, w) then
+      hand_on(d, w, x.page, dir_written);
+      handed_on := true;
+    elsif shared(w) then
       undefine shared_way;
     else
       d[w].busy := false;
       dir_written := true;
       drop_busy(w, REQUESTER);
     end;
-    undefine lookup_live;
-    undefine current;
-    undefine current_way;
-    undefine current_next;
 
   case SNAPSHOT_START:
     job_issued := false;
@@ -925,6 +963,7 @@ ruleset a: Agent do
   begin
     read_dir := dir;
     read_delta := delta;
+    handed_on := false;
 
     dir_written := false;
     delta_written := DWAYS;
@@ -1279,6 +1318,7 @@ begin
   undefine waiting;
   waiting_count := 0;
   retry_wait := false;
+  handed_on := false;
 
   undefine job;
   undefine job_page;
@@ -1450,6 +1490,9 @@ cover "two background accesses in flight"
 
 cover "lookup reads a page during its snapshot"
   !isundefined(shared_way);
+
+cover "request handed its page by the one before"
+  handed_on;
 
 function chain_shared(): boolean;
 begin

@@ -35,6 +35,7 @@ merge_ignores_lookup@pipeline@pass@s/^    if d\[w\].busy | shared(w) then$/    i
 chain_shared_from_merge_claim@pipeline@lookup answered a wrong count@s/^          if is_lookup(x.req) \& snapshot_holds(w) then$/          if is_lookup(x.req) \& (snapshot_holds(w) | (owner[w] = SCHEDULER \& !isundefined(chained))) then/
 merge_close_ignores_lookup@pipeline@lookup answered a wrong count@s/^  !isundefined(merge_open) \& merge_open \& !shared(job_way) \& /  !isundefined(merge_open) \& merge_open \& /
 merge_writes_while_open@pipeline@lookup answered a wrong count@s/^  !isundefined(job_sdram) \& (job_sdram = READS_DUE | (job_sdram = WRITES_DUE \& !merge_open_on(job_way))) \&$/  !isundefined(job_sdram) \& (job_sdram = READS_DUE | job_sdram = WRITES_DUE) \&/
+hand_on_change_shared@pipeline@pass@s/^  return is_lookup(taken) | !shared(w) | !d\[w\].busy;$/  return true;/
 EOF
 
 # BUILD

@@ -1004,7 +1004,7 @@ module nd_shard_core #(
   logic [1:0]  park_kind;
   logic        park_way;
   logic        wait_loaded_valid, wait_retire_valid, wait_replay_valid, wait_replay_take, wait_replay_due;
-  logic        wait_successor_lookup, hand_on, op_lookup;
+  logic        wait_successor_valid, wait_successor_lookup, hand_on, op_lookup, fg_shared_q;
   logic [4:0]  wait_successor_index;
   logic [4:0]  wait_replay_index;
   logic        fg_slot_event, bg_slot_event, delta_event, share_event, share_pending, share_issue, slot_event_lookups_q;
@@ -1083,7 +1083,8 @@ module nd_shard_core #(
     .park_key(op_key), .park_kind, .park_way, .park_ready_now, .park_lookup(op_lookup),
     .loaded_valid(wait_loaded_valid), .loaded_index(op_index),
     .retire_valid(wait_retire_valid), .retire_index(op_index), .retire_hand_on(hand_on),
-    .successor_lookup(wait_successor_lookup), .successor_index(wait_successor_index),
+    .successor_valid(wait_successor_valid), .successor_lookup(wait_successor_lookup),
+    .successor_index(wait_successor_index),
     .slot_event_valid(slot_event_q), .slot_event(event_slot_q), .delta_event(delta_event_q),
     .slot_event_lookups(slot_event_lookups_q),
     .replay_due(wait_replay_due), .replay_valid(wait_replay_valid), .replay_index(wait_replay_index),
@@ -1545,8 +1546,13 @@ module nd_shard_core #(
 
   assign wait_loaded_valid = fg_state == F_STORE && fg_step == 4'd10;
   assign wait_retire_valid = fg_state == F_REPLY && rsp_ready && op_replay;
-  // A replayed LOOKUP that holds its page passes it, with its header words, to the next LOOKUP of its chain.
-  assign hand_on           = wait_retire_valid && op_kind == SREQ_LOOKUP && fg_claim_valid && wait_successor_lookup;
+  // A replayed request that holds its page passes it, with its header words, to the next request of its chain.
+  // A change may not share the page, so it is handed the page only when the background did not hold it in the
+  // cycle before. The background never claims a page the sequencer holds, so the register cannot miss a claim.
+  always_ff @(posedge clk) fg_shared_q <= bg_claim_valid && bg_claim_slot == fg_claim_slot;
+
+  assign hand_on = wait_retire_valid && fg_claim_valid &&
+                   (wait_successor_lookup || (wait_successor_valid && !fg_shared_q && fifo_room));
   assign fg_slot_event     = fg_state == F_REPLY && rsp_ready;
   assign insert_done       = fg_state == F_INS_HDR_WAIT && fg_acc_finish && fg_entry_written;
   assign fg_event_slot     = fg_slot;
@@ -1826,9 +1832,15 @@ module nd_shard_core #(
           if (fg_acc_finish) fg_entry_written <= 1'b1;
           if (fg_acc_grant)  fg_state <= F_INS_HDR_WAIT;
         end
+        // The held header words take the insert, for a request handed the page after it.
         F_INS_HDR_WAIT: begin
           if (fg_acc_finish) fg_entry_written <= 1'b1;
-          if (insert_done)   fg_state <= F_DIRTY_REQ;
+          if (insert_done) begin
+            hdr_word[2][5'(fg_entry)] <= 1'b1;
+            if (fg_entry[0]) hdr_word[3'd3 + 3'(fg_entry[3:1])][31:16] <= op_fp[15:0];
+            else             hdr_word[3'd3 + 3'(fg_entry[3:1])][15:0]  <= op_fp[15:0];
+            fg_state <= F_DIRTY_REQ;
+          end
         end
 
         F_DIRTY_REQ: if (dir_owner == OWN_FG) fg_state <= F_DIRTY_W1;
@@ -3695,7 +3707,7 @@ module nd_shard_core #(
   end
 
   // HAND-ON
-  // The tag of the page the request sequencer claimed, kept from the claim, and the check that a LOOKUP handed the
+  // The tag of the page the request sequencer claimed, kept from the claim, and the check that a request handed the
   // page compares its tags against the header of its own bucket.
   logic [14:0] claim_tag_shadow;
   logic        share_issue_q;
@@ -3706,8 +3718,8 @@ module nd_shard_core #(
     if (fg_state == F_IDLE && ahead_swap) claim_tag_shadow <= req_fp[255:241];
     if (rst === 1'b0 && fg_state == F_FOLLOW &&
         (!fg_claim_valid || fg_claim_slot != fg_slot || op_set != fg_slot[13:1] || op_tag != claim_tag_shadow ||
-         op_kind != SREQ_LOOKUP))
-      $fatal(1, "%m: page handed on without its claim or to a request that is not a LOOKUP of its bucket");
+         (op_kind != SREQ_LOOKUP && bg_claim_valid && bg_claim_slot == fg_slot)))
+      $fatal(1, "%m: page handed on without its claim, to another bucket, or to a change the background shares");
     if (rst === 1'b0 && fg_state == F_TAGS && (op_tag != claim_tag_shadow || op_set != fg_slot[13:1]))
       $fatal(1, "%m: tag compare against the header of another bucket");
     if (rst === 1'b0 && fg_handed_on && fg_state != F_LOAD && fg_state != F_FOLLOW)

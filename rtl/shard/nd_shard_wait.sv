@@ -40,6 +40,7 @@ module nd_shard_wait #(
   input  logic        retire_valid,
   input  logic [4:0]  retire_index,
   input  logic        retire_hand_on,     // the successor takes the page at once and is not woken
+  output logic        successor_valid,    // registered, for retire_index: it has a successor
   output logic        successor_lookup,   // registered, for retire_index: its successor is a LOOKUP
   output logic [4:0]  successor_index,
 
@@ -178,6 +179,7 @@ module nd_shard_wait #(
   // SUCCESSOR OF THE SERVED ENTRY
   // Registered, since the entry being served gets no new successor while the sequencer serves it.
   always_ff @(posedge clk) begin
+    successor_valid  <= valid[retire_index] && has_next[retire_index];
     successor_lookup <= valid[retire_index] && has_next[retire_index] && next_lookup[retire_index];
     successor_index  <= next[retire_index];
   end
@@ -254,13 +256,14 @@ module nd_shard_wait #(
   // HAND-ON
   always @(posedge clk) begin
     if (rst === 1'b0 && retire_valid &&
-        (successor_lookup !== (valid[retire_index] && has_next[retire_index] && lookup[next[retire_index]]) ||
+        (successor_valid !== (valid[retire_index] && has_next[retire_index]) ||
+         successor_lookup !== (valid[retire_index] && has_next[retire_index] && lookup[next[retire_index]]) ||
          (has_next[retire_index] && next_lookup[retire_index] !== lookup[next[retire_index]]) ||
          (has_next[retire_index] && successor_index !== next[retire_index])))
       $fatal(1, "%m: registered successor of entry %0d differs from its chain at the retire", retire_index);
     if (rst === 1'b0 && retire_valid && retire_hand_on &&
-        (!successor_lookup || !loaded[next[retire_index]] || head[next[retire_index]] || ready[next[retire_index]]))
-      $fatal(1, "%m: page handed on to entry %0d, which is not a parked LOOKUP behind entry %0d",
+        (!successor_valid || !loaded[next[retire_index]] || head[next[retire_index]] || ready[next[retire_index]]))
+      $fatal(1, "%m: page handed on to entry %0d, which is not a request parked behind entry %0d",
              next[retire_index], retire_index);
     if (rst === 1'b0 && replay_take && !valid[replay_index])
       $fatal(1, "%m: replay of entry %0d, which is no longer parked", replay_index);

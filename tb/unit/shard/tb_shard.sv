@@ -1703,7 +1703,7 @@ module tb_shard;
   // Replies in the order the requests were taken, with consecutive stamps. Between two lookups handed on, the page
   // is neither read through its header words nor touched by the background, and the second reply comes within
   // its bound. The bound of a hit holds only while the channel carries no access other than entry reads of the
-  // page. A request next to a change is replayed from the start, so its page header is read again.
+  // page. A change is handed the page like a lookup, except behind lookups that share a chained snapshot.
   task automatic judge_group(input string what, input bit chain_shared);
     int count, header_reads, page_accesses, other_accesses;
     longint gap;
@@ -1755,9 +1755,14 @@ module tb_shard;
           check(page_accesses == 0,
                 $sformatf("%s: page written or snapshotted %0d times between the replies to lookups %0d and %0d",
                           what, page_accesses, i - 1, i));
-        end else begin
+        end else if (chain_shared && group_kind[i] != SREQ_LOOKUP) begin
+          // A change behind lookups that share the chained snapshot waits for its end and reads the page again.
           check(header_reads > 0,
-                $sformatf("%s: request %0d next to a change answered without reading the page header", what, i));
+                $sformatf("%s: change %0d answered without reading the page header after the chain", what, i));
+        end else begin
+          check(header_reads == 0,
+                $sformatf("%s: page header read %0d times between the replies to requests %0d and %0d, %s", what,
+                          header_reads, i - 1, i, "a change among them"));
         end
       end
     end
