@@ -209,21 +209,21 @@ The delta table keeps one lock from lookup to write, so a read-add-write of one 
 other. The table registers its write before the block RAMs. A caller never looks a key up in the cycle after
 writing it, because the lock changes hands in two cycles at best.
 
-Hand-on between lookups
-~~~~~~~~~~~~~~~~~~~~~~~
+Hand-on along a chain
+~~~~~~~~~~~~~~~~~~~~~
 
 Requests parked on one page form a chain in the waiting-request table, and the release of the page wakes only its
-head. Before this change every waiter was replayed from the start once the one ahead of it had replied: payload
+head. Without a hand-on every waiter is replayed from the start once the one ahead of it has replied: payload
 load, directory read and decision, claim, header read, tag compare, entry read, delta read and reply, about 1 us
-each at the reference load. The start-up requests to a hot page, parked behind its fill check, and the lookups
-parked behind a merge therefore queued for several microseconds.
+each at the reference load. The start-up requests to a hot page, parked behind its fill check, and the requests
+parked behind a snapshot or merge therefore queued for several microseconds.
 
-A LOOKUP writes nothing, so the page need not be released between two LOOKUPs of the chain:
+The page need not be released between two requests of its chain, since nothing else may take it in between:
 
 * Every wait-table entry keeps whether its request is a LOOKUP, and whether the request chained behind it is one.
-  The table registers, for the entry being served, whether it has a successor that is a LOOKUP
-  (``successor_lookup``), and the successor's index.
-* When a replayed LOOKUP that holds its page hands its reply to the reply slice and its successor is a LOOKUP, the
+  The table registers, for the entry being served, whether it has a successor (``successor_valid``), whether that
+  is a LOOKUP (``successor_lookup``), and the successor's index.
+* When a replayed request that holds its page hands its reply to the reply slice and has a successor, the
   sequencer keeps the claim and the header words and loads the successor's payload at once (F_LOAD), instead of
   going to F_IDLE. The successor becomes the head of the chain but is not woken, so the replay choice never takes
   it a second time.
@@ -231,22 +231,49 @@ A LOOKUP writes nothing, so the page need not be released between two LOOKUPs of
   the whole bucket (set and tag, 28 bits), so the successor is always of the page handed on. With the earlier key of
   the set and three tag bits, a successor of another bucket could share the chain, and a lookup of a cached page
   could wait behind another page's miss and fill (9.7 us in the reference load).
-* The hand-on stops at the first successor that is not a LOOKUP. That request is woken by the retire as before and
-  replayed from the start after the page has been released.
+* After an insert the successor reads the header words again (F_FOLLOW to F_HDR, marked by ``fg_header_stale``),
+  so it compares its tags against the header as written. Setting the new map bit and tag in the held words
+  instead put the insert's confirmation and entry decode on the enables of the header registers, and the shard
+  alone fell to 109.97 and 109.00 MHz on seeds 3 and 4 with that path the worst.
+* A request of another page that the look-ahead holds (``ahead_claim_valid``) goes first. The retire then wakes
+  the successor as before, the sequencer takes the look-ahead's request and replays the chain's next request from
+  the start. Without this a long chain held back every other page's request in the input register.
+* A LOOKUP that shares its page with a snapshot, a chained snapshot or a merge still reading hands it on only to a
+  LOOKUP, because a change may not share a page. The test is ``fg_shared_q``, the background's claim on the
+  request's page registered a cycle earlier. The background never claims a page that the request sequencer holds,
+  so a claim cannot appear between the register and the hand-on. A change behind such a LOOKUP is woken by the
+  retire as before and replayed from the start once the background has released the page.
+* A change is handed the page only while the dirty FIFO has room (``fifo_room``), the condition under which a
+  replay is taken.
 
 The background cannot claim the page during a hand-on, because the claim is never dropped, so the held header words
-still match the live page. A snapshot or chained snapshot that shares the page with the first LOOKUP goes on sharing
-it with the next, which is allowed since both are LOOKUPs. Stamps are taken at the reply as before, so they follow
-the chain order.
+still match the live page. Stamps are taken at the reply as before, so they follow the chain order. A change that
+finds its delta set full parks again (F_DELTA_PARK) and releases the page as after a replay, and its successors
+stay behind it.
 
-A handed-on LOOKUP saves the replay choice, the directory read and decision and the header read with its
-crossings. It still loads its payload (12 cycles) and reads its entry and delta words. In the unit testbench
-(channel latency up to 26 cycles, 85% of read cycles carrying a word) the gap between two replies of a hit at the
-first candidate was at most 74 cycles with no background access in the channel and at most 148 cycles with one
-(seeds 1 and 2, 4,000 requests each). A replay from the start takes the 61 to 75 cycles of a new request on an idle
-shard plus the payload load and the replay choice, about 90. A LOOKUP that finds no candidate answers ABSENT 18
-cycles after the one before it. The entry read of a handed-on LOOKUP is not reserved with a header read, so it may
-wait behind two background accesses.
+A handed-on request saves the replay choice, the directory read and decision and, except behind an insert, the
+header read with its crossings, about 0.4 us at the reference load. It still loads its payload (12 cycles) and reads its entry and delta
+words, and a change still writes. In the unit testbench (channel latency up to 26 cycles, 85% of read cycles
+carrying a word) the gap between two replies of a hit at the first candidate was at most 74 cycles with no
+background access in the channel and at most 148 cycles with one (seeds 1 and 2, 4,000 requests each). A replay
+from the start takes the 61 to 75 cycles of a new request on an idle shard plus the payload load and the replay
+choice, about 90. A LOOKUP that finds no candidate answers ABSENT 18 cycles after the one before it. The entry read
+of a handed-on request is not reserved with a header read, so it may wait behind two background accesses.
+
+An earlier trial handed the page from a change that did not insert to the LOOKUP behind it, and stopped there. It
+lowered the count of slow lookups in the reference load by one and raised the maximum (``runs/lookup-latency-2.md``).
+The chain as a whole now goes without a replay, and an insert no longer ends it.
+
+Insert writes
+~~~~~~~~~~~~~
+
+An insert writes the entry (12 words) and then the header words 2 to 7 with the new map bit and tag. The header
+write is queued right behind the entry write, and the insert waits in F_INS_HDR_WAIT until both are confirmed
+(``fg_entry_written`` marks the first). The channel takes and confirms them in queue order, so no read of the page
+sees the header before the entry. The header write carries tag 2 (``fg_header_write``), because its words may be
+fetched while the sequencer already waits for both, and the fetch picks the header words by that tag rather than
+by the sequencer's state. Both writes keep their words in the sequencer's registers until confirmed, since a
+channel reset fetches them again. This saves one write round trip per insert, 0.3 to 0.5 us at the reference load.
 
 Two unit runs check the hand-on at the shard's ports, with the reply port ready in every cycle:
 
@@ -261,21 +288,24 @@ Two unit runs check the hand-on at the shard's ports, with the reply port ready 
 * ``verilator_changes_among_lookups`` and ``icarus_changes_among_lookups``: an insert, a -1 and a +1 park among
   the lookups behind a fill and behind merges, and the lookups behind the insert look up the new entry. Then two
   lookups, a +1 and two more lookups park on a merge that removes an entry. The first two must be answered before
-  the last slot write of the chained snapshot, and the other three after it.
+  the last slot write of the chained snapshot, and the other three after it. The two lookups share the chain, so
+  the +1 is not handed the page and is replayed once the chain has ended.
 
 Every request of a group must have parked before the fill or merge ends. The replies must leave in the order the
 requests were taken, with consecutive stamps. Between the replies to two lookups in a row the page's header words
 must not be read and the page must not be written, nor its snapshot slot accessed unless the lookups share a
 chained snapshot. A hit must follow within 80 cycles while the channel carries nothing but entry reads of the
-page, and a lookup with no candidate exactly 18 cycles after the reply before it. A request next to a change must
-have read the header words again.
+page, and a lookup with no candidate exactly 18 cycles after the reply before it. Between a change and the request
+next to it the header words must not be read either, except once behind an insert and for the change behind
+lookups that share a chained snapshot, which must read them again.
 
 On the RTL before the hand-on both runs fail on a header read between every two lookups, and the lookups without
 a candidate come 43 to 61 cycles after the reply before. The removal case fails there too, since no reply comes
 before the chain ends. With the hand-on the hits come 44 to 71 cycles apart when nothing else is in the channel.
-The planted faults ``hand_on_never`` and ``hand_on_after_change`` trip no RTL assertion. The first is caught by
-the header reads and gaps, and in the second the lookup behind an insert answers ABSENT from the header words read
-before it.
+The planted faults ``hand_on_never`` and ``hand_on_header_stale`` trip no RTL assertion. The first is caught by
+the header reads and gaps. The second never marks the header words stale, so the lookup behind an insert compares
+its tags against the header read before the insert and answers ABSENT. On the RTL that handed pages on only between LOOKUPs (e220ca1) the change pairs fail on their
+header reads, which the sequencer then read again at every change.
 
 On the RTL before the merge reads were shared and the chain key widened (18a85e3), ``verilator_lookups_handed_on``
 fails on both new parts. All eight lookups of the two pages park behind the held fill, none of the cached page is
@@ -536,7 +566,9 @@ each is caught by its assertion:
    * - ``wait_key_narrow``
      - the wait table compares only the low three tag bits of its key (run with ``+handon=1``)
    * - ``hand_on_to_change``
-     - every wait-table entry marked as a LOOKUP, so the page is handed on to a change
+     - every wait-table entry marked as a LOOKUP, so a change behind a shared lookup is handed the page
+   * - ``hand_on_change_shared``
+     - a change handed the page while the background shares it with the lookup before (run with ``+handon=2``)
    * - ``successor_index_stale``
      - the registered successor index never loaded
    * - ``hand_on_drops_claim``
@@ -551,6 +583,8 @@ each is caught by its assertion:
      - every slot event marked for lookups (run with ``+removal=1``)
    * - ``share_during_live_writes``
      - the wake-up sent from the first cycle of the removal's live writes (run with ``+removal=1``)
+   * - ``insert_done_at_entry_write``
+     - an insert moves on at the first confirmation, with its header write still unconfirmed
 
 The five from ``removed_tag_unrecorded`` to ``chain_before_live_writes`` are caught by three assertions added with
 the removal's one-word writes. When a whole-page merge leaves B_MRG_WRITE or B_RM_WRITE, every word of the image
@@ -565,11 +599,15 @@ delta part of the page, and a merge may not leave its reads (B_MRG_HDR to B_MRG_
 registered key compares. The narrow key of the earlier RTL also fails the unit run itself, as described above.
 
 The hand-on and wake-up faults are caught by assertions that compare the registered successor with the chain at
-every retire, check that a page is handed on only with its claim to an unwoken LOOKUP of its bucket, that a tag
+every retire, check that a page is handed on only with its claim to an unwoken request of its bucket, and to a
+change only while the background does not hold the page, that a tag
 compare uses the header of the request's own bucket (from a simulation copy of the claimed page's tag), that the
 hand-on flag is set only in F_LOAD and F_FOLLOW, that no live page is written while a LOOKUP holds it, that no
 replay takes an entry that is no longer parked, and that a wake-up marked for lookups goes out only while a
-chained snapshot holds the page.
+chained snapshot holds the page. ``insert_done_at_entry_write`` is caught by a count of the insert's writes
+granted and confirmed, which must be one at the last confirmation and none when the insert moves on. The unmarked
+header write (``header_write_unmarked``) trips no assertion. It writes entry words into the header, and the unit
+run's flush images no longer match the changes applied.
 
 The version write meets an acknowledgement in its compare only when the SoC repeats the acknowledgement of a
 flush that is being merged into a chained removal. The unit run ``verilator_ack_copy_at_version_write``

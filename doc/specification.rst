@@ -167,13 +167,13 @@ shares the chain, and the LOOKUPs right behind it follow by the hand-on below.
 When the background finishes with a page, the requests that waited for it get it before the background may take
 any page again. A lookup therefore waits for at most one background operation of its page.
 
-Requests that wait for one page are replayed one at a time in the order the shard accepted them. A LOOKUP changes
-neither the page nor its deltas, so when a LOOKUP that holds its page has replied and the next request waiting for
-that page is also a LOOKUP, the page is handed on to it without being released. The second LOOKUP is not read
-through the directory again and uses the header words that the first one read, so only its entry read and its
-delta read remain. The hand-on goes along the waiting requests of the page and stops at the first one that is not
-a LOOKUP, which is replayed as before once the page has been released. No request is applied before an earlier
-request of its page, no background operation takes the page between two LOOKUPs handed on, and the replies and
+Requests that wait for one page are served one at a time in the order the shard accepted them. When a request
+that holds its page has replied and another request waits for that page, the page is handed on to the next one
+without being released. That request is not read through the directory again and uses the header words held for
+the page, or reads them again behind an insert, so only its entry and delta reads and its own writes remain. The hand-on goes along all the waiting requests of the page. It stops before a REFERENCE or -1
+whose page a LOOKUP shares with a snapshot, a chained snapshot or a merge, since a change may not share the page.
+That request is replayed once the background has released the page. No request is applied before an earlier
+request of its page, no background operation takes the page between two requests handed on, and the replies and
 their stamps keep the order of the requests.
 
 Requests wait for a page in a chain of their own bucket. A request of another page of the same set never waits
@@ -185,8 +185,10 @@ leave the shard in the order the requests were accepted, with consecutive stamps
 at the first candidate replies at most 80 core cycles after the one before it when no background access is in the
 channel, the channel's read latency is at most 26 cycles and the reply port takes every reply at once. One that
 finds no candidate replies 18 cycles after the one before it. A replay from the start took about 90 cycles for a
-hit. A REFERENCE or -1 parked among them is answered in its place, and the LOOKUPs behind it wait for it as
-before. A LOOKUP issued as a merge of its page claims the page is answered without parking, before the merge's
+hit. A REFERENCE or -1 parked among them is answered in its place and is handed the page like a LOOKUP, so the
+header words are not read between it and its neighbours, except once behind an insert and for a change behind
+LOOKUPs that share a chained snapshot. While the look-ahead holds a request of another page, that request is
+served first and the next request of the chain is replayed from the start. A LOOKUP issued as a merge of its page claims the page is answered without parking, before the merge's
 first write to the live page.
 
 Access pipeline

@@ -1158,6 +1158,7 @@ module nd_shard_core #(
   logic        fg_write_token;                 // the request's write is its token word, else an insert
   logic        fg_entry_written;               // an insert's entry write is confirmed
   logic        insert_done;
+  logic        fg_header_stale;                // an insert wrote the header words held for the page
   logic [3:0]  fg_step;
   logic [13:0] fg_slot;
   logic [31:0] hdr_word [2:7];
@@ -1549,9 +1550,10 @@ module nd_shard_core #(
   // A replayed request that holds its page passes it, with its header words, to the next request of its chain.
   // A change may not share the page, so it is handed the page only when the background did not hold it in the
   // cycle before. The background never claims a page the sequencer holds, so the register cannot miss a claim.
+  // A request of another page that the look-ahead holds goes first, so a long chain does not hold it back.
   always_ff @(posedge clk) fg_shared_q <= bg_claim_valid && bg_claim_slot == fg_claim_slot;
 
-  assign hand_on = wait_retire_valid && fg_claim_valid &&
+  assign hand_on = wait_retire_valid && fg_claim_valid && !ahead_claim_valid &&
                    (wait_successor_lookup || (wait_successor_valid && !fg_shared_q && fifo_room));
   assign fg_slot_event     = fg_state == F_REPLY && rsp_ready;
   assign insert_done       = fg_state == F_INS_HDR_WAIT && fg_acc_finish && fg_entry_written;
@@ -1611,6 +1613,7 @@ module nd_shard_core #(
       fg_state          <= F_IDLE;
       fg_claim_valid    <= 1'b0;
       fg_handed_on      <= 1'b0;
+      fg_header_stale   <= 1'b0;
       op_replay         <= 1'b0;
       stamp             <= '0;
       delta_freed_since <= 1'b0;
@@ -1646,10 +1649,12 @@ module nd_shard_core #(
           end
         end
 
-        // A chain holds requests of one bucket, so the successor goes on with the header words of the page.
+        // A chain holds requests of one bucket, so the successor goes on with the header words of the page. After an
+        // insert it reads them again, which keeps the held words off the insert's timing.
         F_FOLLOW: begin
           fg_handed_on <= 1'b0;
-          fg_state     <= F_TAGS;
+          if (fg_header_stale) fg_state <= F_HDR;
+          else                 fg_state <= F_TAGS;
         end
 
         F_DIR_REQ: if (dir_owner == OWN_FG) fg_state <= F_DIR_W1;
@@ -1714,9 +1719,10 @@ module nd_shard_core #(
         end
 
         F_TAGS: begin
-          candidates   <= tag_hits;
-          fg_inserting <= 1'b0;
-          fg_state     <= F_FIRST;
+          candidates      <= tag_hits;
+          fg_inserting    <= 1'b0;
+          fg_header_stale <= 1'b0;
+          fg_state        <= F_FIRST;
         end
         F_FIRST: begin
           first_candidate <= lowest(candidates);
@@ -1827,20 +1833,17 @@ module nd_shard_core #(
 
         // The header write is queued right behind the entry write, and the channel keeps their order. The insert
         // is done when both are confirmed, the entry write first.
-        F_INS_ENTRY: if (fg_acc_grant) fg_state <= F_INS_HDR;
+        F_INS_ENTRY: begin
+          fg_header_stale <= 1'b1;
+          if (fg_acc_grant) fg_state <= F_INS_HDR;
+        end
         F_INS_HDR: begin
           if (fg_acc_finish) fg_entry_written <= 1'b1;
           if (fg_acc_grant)  fg_state <= F_INS_HDR_WAIT;
         end
-        // The held header words take the insert, for a request handed the page after it.
         F_INS_HDR_WAIT: begin
           if (fg_acc_finish) fg_entry_written <= 1'b1;
-          if (insert_done) begin
-            hdr_word[2][5'(fg_entry)] <= 1'b1;
-            if (fg_entry[0]) hdr_word[3'd3 + 3'(fg_entry[3:1])][31:16] <= op_fp[15:0];
-            else             hdr_word[3'd3 + 3'(fg_entry[3:1])][15:0]  <= op_fp[15:0];
-            fg_state <= F_DIRTY_REQ;
-          end
+          if (insert_done)   fg_state <= F_DIRTY_REQ;
         end
 
         F_DIRTY_REQ: if (dir_owner == OWN_FG) fg_state <= F_DIRTY_W1;

@@ -356,13 +356,13 @@ run_mutant share_during_live_writes rtl/shard/nd_shard.sv \
   "  assign share_event   = bg_state == B_RM_WRITE;" +removal=1
 
 # Requests never handed on are answered right but replayed from the start, which only the reply gaps and header
-# reads at the ports show. Held header words that miss an insert give the lookup behind it ABSENT, and no RTL
-# check looks at them. A change handed a page that the background shares trips the RTL check of the hand-on.
+# reads at the ports show. Header words held across an insert give the lookup behind it ABSENT, and no RTL check
+# looks at them. A change handed a page that the background shares trips the RTL check of the hand-on.
 run_mutant hand_on_never rtl/shard/nd_shard.sv \
   "  assign hand_on = wait_retire_valid && fg_claim_valid &&" \
   "  assign hand_on = 1'b0 && wait_retire_valid && fg_claim_valid &&" +handon=1
 run_mutant hand_on_header_stale rtl/shard/nd_shard.sv \
-  "            hdr_word[2][5'(fg_entry)] <= 1'b1;" "" +handon=2
+  "          fg_header_stale <= 1'b1;" "" +handon=2
 run_mutant hand_on_change_shared rtl/shard/nd_shard.sv \
   "(wait_successor_valid && !fg_shared_q && fifo_room)" "(wait_successor_valid && fifo_room)" +handon=2
 

@@ -1627,6 +1627,7 @@ module tb_shard;
   bit          reply_host [$];
   logic [15:0] reply_token [$];
   logic [31:0] reply_stamp [$];
+  bit          reply_inserted [$];
   longint      reply_cycle [$];
   longint      command_cycle [$];
   longint      command_end [$];           // last read word or write done, -1 while in the channel
@@ -1648,6 +1649,7 @@ module tb_shard;
       reply_host.push_back(rsp_host);
       reply_token.push_back(rsp_token);
       reply_stamp.push_back(rsp_stamp);
+      reply_inserted.push_back(rsp_inserted);
       reply_cycle.push_back(cycle);
     end
     if (!rst && group_on && mem_rdata_valid && mem_rdata_last) command_left(mem_rdata_id, 1'b0);
@@ -1674,6 +1676,7 @@ module tb_shard;
     reply_host.delete();
     reply_token.delete();
     reply_stamp.delete();
+    reply_inserted.delete();
     reply_cycle.delete();
     command_cycle.delete();
     command_end.delete();
@@ -1703,7 +1706,8 @@ module tb_shard;
   // Replies in the order the requests were taken, with consecutive stamps. Between two lookups handed on, the page
   // is neither read through its header words nor touched by the background, and the second reply comes within
   // its bound. The bound of a hit holds only while the channel carries no access other than entry reads of the
-  // page. A change is handed the page like a lookup, except behind lookups that share a chained snapshot.
+  // page. A change is handed the page like a lookup, except behind lookups that share a chained snapshot, and the
+  // request behind an insert reads the header words again.
   task automatic judge_group(input string what, input bit chain_shared);
     int count, header_reads, page_accesses, other_accesses;
     longint gap;
@@ -1760,9 +1764,10 @@ module tb_shard;
           check(header_reads > 0,
                 $sformatf("%s: change %0d answered without reading the page header after the chain", what, i));
         end else begin
-          check(header_reads == 0,
+          // The request behind an insert is handed the page but reads the header words again.
+          check(header_reads == (reply_inserted[i - 1] ? 1 : 0),
                 $sformatf("%s: page header read %0d times between the replies to requests %0d and %0d, %s", what,
-                          header_reads, i - 1, i, "a change among them"));
+                          header_reads, i - 1, i, reply_inserted[i - 1] ? "once after an insert" : "a change among them"));
         end
       end
     end
