@@ -255,10 +255,10 @@ run_mutant refill_unbounded rtl/shard/nd_shard.sv \
 run_mutant lookup_waits_for_snapshot rtl/shard/nd_shard.sv \
   "(op_kind == SREQ_LOOKUP && bg_shareable)" "1'b0"
 # The look-ahead fault shows only when a request meets the page at the right cycle. With the registered background
-# finish that happens in the parked phase, and only with some random sequences: with the re-send turn and the
-# per-shard reset flop, seeds 7, 8, 10 to 13 and 15 of 1 to 15 catch it, so it runs at seed 10.
+# finish that happens in the parked phase, and only with some random sequences: with the hand-on along a chain,
+# seeds 1 to 3, 5 to 7, 11 and 13 to 15 of 1 to 15 catch it, so it runs at the default seed.
 run_mutant ahead_ignores_request_claim rtl/shard/nd_shard.sv \
-  "!(fg_claim_valid && fg_claim_slot == {ahead_set, ahead_way}) &&" "" +seed=10 +parked=1
+  "!(fg_claim_valid && fg_claim_slot == {ahead_set, ahead_way}) &&" "" +parked=1
 run_mutant background_ignores_replay rtl/shard/nd_shard.sv \
   "!replay_near && " "" +parked=1
 # The wake-up of the cycle before is joined after the claim register and checked against the one-register form.
@@ -327,9 +327,10 @@ run_mutant chain_before_live_writes rtl/shard/nd_shard.sv \
   "          if (bg_issued == 4'd10 && !bg_acc_finish && bg_in_flight == 2'd0) begin" \
   "          if (bg_issued == 4'd10) begin"
 # A merge closes its page to lookups before it writes and waits for the lookup that still reads it, checked in the
-# RTL. A wait-table key without the high tag bits chains a lookup behind a miss of another page of its set.
+# RTL. The default run meets it, the hand-on run at seed 14 no longer does. A wait-table key without the high tag
+# bits chains a lookup behind a miss of another page of its set.
 run_mutant merge_close_ignores_lookup rtl/shard/nd_shard.sv \
-  "    share_clear_q <= !(fg_claim_valid && fg_claim_slot == bg_slot) && " "    share_clear_q <= " +handon=1
+  "    share_clear_q <= !(fg_claim_valid && fg_claim_slot == bg_slot) && " "    share_clear_q <= "
 run_mutant wait_key_narrow rtl/shard/nd_shard_wait.sv \
   "      tag_equal_q[i] <= key[i][14:0] == match_key_next[14:0];" \
   "      tag_equal_q[i] <= key[i][2:0] == match_key_next[2:0];" +handon=1
