@@ -252,10 +252,10 @@ finds its delta set full parks again (F_DELTA_PARK) and releases the page as aft
 stay behind it.
 
 A handed-on request saves the replay choice, the directory read and decision and, except behind an insert, the
-header read with its crossings, about 0.4 us at the reference load. It still loads its payload (12 cycles) and reads its entry and delta
-words, and a change still writes. In the unit testbench (channel latency up to 26 cycles, 85% of read cycles
-carrying a word) the gap between two replies of a hit at the first candidate was at most 74 cycles with no
-background access in the channel and at most 148 cycles with one (seeds 1 and 2, 4,000 requests each). A replay
+header read with its crossings, about 0.4 us at the reference load. It still loads its payload (12 cycles) and reads
+its entry and delta words, and a change still writes. In the unit testbench (channel latency up to 26 cycles, 85% of
+read cycles carrying a word) the gap between two replies of a hit at the first candidate was at most 74 cycles with
+no background access in the channel and at most 148 cycles with one (seeds 1 and 2, 4,000 requests each). A replay
 from the start takes the 61 to 75 cycles of a new request on an idle shard plus the payload load and the replay
 choice, about 90. A LOOKUP that finds no candidate answers ABSENT 18 cycles after the one before it. The entry read
 of a handed-on request is not reserved with a header read, so it may wait behind two background accesses.
@@ -304,8 +304,9 @@ a candidate come 43 to 61 cycles after the reply before. The removal case fails 
 before the chain ends. With the hand-on the hits come 44 to 71 cycles apart when nothing else is in the channel.
 The planted faults ``hand_on_never`` and ``hand_on_header_stale`` trip no RTL assertion. The first is caught by
 the header reads and gaps. The second never marks the header words stale, so the lookup behind an insert compares
-its tags against the header read before the insert and answers ABSENT. On the RTL that handed pages on only between LOOKUPs (e220ca1) the change pairs fail on their
-header reads, which the sequencer then read again at every change.
+its tags against the header read before the insert and answers ABSENT. On the RTL that handed pages on only
+between LOOKUPs (e220ca1) the change pairs fail on their header reads, which the sequencer then read again at every
+change.
 
 On the RTL before the merge reads were shared and the chain key widened (18a85e3), ``verilator_lookups_handed_on``
 fails on both new parts. All eight lookups of the two pages park behind the held fill, none of the cached page is

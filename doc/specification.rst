@@ -167,29 +167,30 @@ shares the chain, and the LOOKUPs right behind it follow by the hand-on below.
 When the background finishes with a page, the requests that waited for it get it before the background may take
 any page again. A lookup therefore waits for at most one background operation of its page.
 
-Requests that wait for one page are served one at a time in the order the shard accepted them. When a request
-that holds its page has replied and another request waits for that page, the page is handed on to the next one
-without being released. That request is not read through the directory again and uses the header words held for
-the page, or reads them again behind an insert, so only its entry and delta reads and its own writes remain. The hand-on goes along all the waiting requests of the page. It stops before a REFERENCE or -1
-whose page a LOOKUP shares with a snapshot, a chained snapshot or a merge, since a change may not share the page.
-That request is replayed once the background has released the page. No request is applied before an earlier
-request of its page, no background operation takes the page between two requests handed on, and the replies and
-their stamps keep the order of the requests.
+Requests that wait for one page are served one at a time in the order the shard accepted them. When a request that
+holds its page has replied and another request waits for that page, the page is handed on to the next one without
+being released. That request is not read through the directory again and uses the header words held for the page, or
+reads them again behind an insert, so only its entry and delta reads and its own writes remain. The hand-on goes
+along all the waiting requests of the page. It stops before a REFERENCE or -1 whose page a LOOKUP shares with a
+snapshot, a chained snapshot or a merge, since a change may not share the page. That request is replayed once the
+background has released the page. No request is applied before an earlier request of its page, no background
+operation takes the page between two requests handed on, and the replies and their stamps keep the order of the
+requests.
 
 Requests wait for a page in a chain of their own bucket. A request of another page of the same set never waits
 behind them.
 
-A testbench sees this at the shard's ports as follows. When several LOOKUPs of one cached page are parked
-together, for example behind the page's fill check or behind the writes of a merge of the page, their replies
-leave the shard in the order the requests were accepted, with consecutive stamps. A LOOKUP that finds its entry
-at the first candidate replies at most 80 core cycles after the one before it when no background access is in the
-channel, the channel's read latency is at most 26 cycles and the reply port takes every reply at once. One that
-finds no candidate replies 18 cycles after the one before it. A replay from the start took about 90 cycles for a
-hit. A REFERENCE or -1 parked among them is answered in its place and is handed the page like a LOOKUP, so the
-header words are not read between it and its neighbours, except once behind an insert and for a change behind
-LOOKUPs that share a chained snapshot. While the look-ahead holds a request of another page, that request is
-served first and the next request of the chain is replayed from the start. A LOOKUP issued as a merge of its page claims the page is answered without parking, before the merge's
-first write to the live page.
+A testbench sees this at the shard's ports as follows. When several LOOKUPs of one cached page are parked together,
+for example behind the page's fill check or behind the writes of a merge of the page, their replies leave the shard
+in the order the requests were accepted, with consecutive stamps. A LOOKUP that finds its entry at the first
+candidate replies at most 80 core cycles after the one before it when no background access is in the channel, the
+channel's read latency is at most 26 cycles and the reply port takes every reply at once. One that finds no
+candidate replies 18 cycles after the one before it. A replay from the start took about 90 cycles for a hit. A
+REFERENCE or -1 parked among them is answered in its place and is handed the page like a LOOKUP, so the header words
+are not read between it and its neighbours, except once behind an insert and for a change behind LOOKUPs that share
+a chained snapshot. While the look-ahead holds a request of another page, that request is served first and the next
+request of the chain is replayed from the start. A LOOKUP issued as a merge of its page claims the page is answered
+without parking, before the merge's first write to the live page.
 
 Access pipeline
 ~~~~~~~~~~~~~~~
@@ -381,12 +382,12 @@ the LANDED among the host's requests to that shard.
      - reply queued
      - the reply being handed to the link, which frees the row
 
-LANDED marks its row and never waits for the shard, the delta table or the reply path. The row keeps the
-LANDED's own token, which the -1 carries to the shard, while DONE and ERROR carry the DEREFERENCE token. What
-waits is the host's later requests to the same shard, which are not handed to the shard before the -1. Requests of
-other shards and of the other host never wait on it. A LANDED for a row that is not in state PARKED is dropped and counted. A -1
-answered ERROR(underflow) or ERROR(absent) goes from ISSUED to ERROR. DONE carries the logical count right after
-the -1 and the -1's stamp. DONEs of one host are sent as their epochs become durable, in any order.
+LANDED marks its row and never waits for the shard, the delta table or the reply path. The row keeps the LANDED's
+own token, which the -1 carries to the shard, while DONE and ERROR carry the DEREFERENCE token. What waits is the
+host's later requests to the same shard, which are not handed to the shard before the -1. Requests of other shards
+and of the other host never wait on it. A LANDED for a row that is not in state PARKED is dropped and counted. A -1
+answered ERROR(underflow) or ERROR(absent) goes from ISSUED to ERROR. DONE carries the logical count right after the
+-1 and the -1's stamp. DONEs of one host are sent as their epochs become durable, in any order.
 
 Durability rule
 ~~~~~~~~~~~~~~~
@@ -475,13 +476,13 @@ Zero-count removal
 
 When a merge leaves an entry in use with live count 0 and both delta parts 0, the merge removes it (entry map bit
 and tag cleared, other words left as they are) and, in the same page access, takes a snapshot and sends it as a
-flush. The merge reads the whole page for that snapshot, but it writes to the live page only the words it
-changes (word 1, word 2, the changed count words and the removed entry's tag word), with words 0 and 3
-rewritten unchanged in the burst that carries words 1 and 2. A LOOKUP may read the page
-while the snapshot is written (serialization). After that flush is acknowledged the FPGA sends FREED(fp,
-extent) on every live port, once per removal. A later REFERENCE to the fingerprint inserts a new entry. A REFERENCE that inserts the fingerprint again before
-the removal flush is acknowledged cancels the FREED, so FREED is sent only while the entry is still absent. Once
-sent, FREED can still cross such a REFERENCE on the other link (SoC obligations).
+flush. The merge reads the whole page for that snapshot, but it writes to the live page only the words it changes
+(word 1, word 2, the changed count words and the removed entry's tag word), with words 0 and 3 rewritten unchanged
+in the burst that carries words 1 and 2. A LOOKUP may read the page while the snapshot is written (serialization).
+After that flush is acknowledged the FPGA sends FREED(fp, extent) on every live port, once per removal. A later
+REFERENCE to the fingerprint inserts a new entry. A REFERENCE that inserts the fingerprint again before the removal
+flush is acknowledged cancels the FREED, so FREED is sent only while the entry is still absent. Once sent, FREED can
+still cross such a REFERENCE on the other link (SoC obligations).
 
 The removal does not wait for the DONE of the -1 that took the count to 0. The host's check after a core reset
 reads an absent entry, or a last token of 0 in an entry inserted again by the other host, as a -1 that was
@@ -505,10 +506,10 @@ Delta-wait queue
 ----------------
 
 A change whose count-delta set is full (all eight ways valid, key not present), or whose pending part or the sum of
-whose pending and in-flight parts would leave the range -4096 to 4095, is moved to the shard's delta-wait queue, and the page's busy state is released, so
-snapshots and merges of that page and others go on. While a change of a page waits, every later request to the
-same page, lookups included, queues behind it. The queue retries in order whenever a merge frees a delta entry.
-A change takes its stamp when it is finally applied.
+whose pending and in-flight parts would leave the range -4096 to 4095, is moved to the shard's delta-wait queue, and
+the page's busy state is released, so snapshots and merges of that page and others go on. While a change of a page
+waits, every later request to the same page, lookups included, queues behind it. The queue retries in order whenever
+a merge frees a delta entry. A change takes its stamp when it is finally applied.
 
 Uncorrectable memory errors
 ---------------------------
