@@ -74,20 +74,20 @@ stand as written; where a figure misses one, it is in the known issues.
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
 | CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass on clean clones with an empty HOME, in 12 min 30 s for 8f01974 (the RTL of c244133) beside three place-and-route runs and the full-length run's record check, and in 14 min 12 s for 04aeb65 beside one place-and-route run and that check; the longest step is the shard unit run with its 52 planted faults and 10 baselines (747 s). 119803e took 25 minutes on the earlier machine | met | 8f01974 and 04aeb65, `.ci/run`; 119803e |
-| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well: shard 52, each argument set first run without a fault and required to pass, a coverage check alone not counted (c244133); shard review cases 8 (9e5d7b5, `review.sh planted`); hub 13 (8c2b9d4); link 14 (63a1eb6); register slice 2 | met | 0e54126, `.ci/run`; the unit runs at the commits named |
+| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well: shard 55, each argument set first run without a fault and required to pass, a coverage check alone not counted (014466c); shard review cases 8 (9e5d7b5, `review.sh planted`); hub 13 (8c2b9d4); link 14 (63a1eb6); register slice 2 | met | 0e54126, `.ci/run`; the unit runs at the commits named |
 | top-level CI set against the reference model | every test passes | 22 of 22 pass (`ci`, the six review-finding tests, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests) | met | c244133, `JOBS=3 tb/top/run.sh ci` |
-| top-level short tests kept out of CI | pass | 0 of 4 pass at seed 1 on c244133, every copy in bound: `port_loss_framing1`, `port_loss_clock0` and `port_loss_framing0` have 1, 1 and 4 of the surviving host's cached lookups over 4 us (5.636, 4.745 and 6.126 us, known issue 2); `load_short` has 8 of 2,865 over 4 us, none in its steady state, maximum 6.815 us. At seeds 2 and 3 on 3bf9efb the three failed their lookup check too, and `port_loss_framing0` had one copy late at seed 3 (12.240 us against 10 us, known issue 6) | open | c244133, `JOBS=3 tb/top/run.sh misses`; 3bf9efb, `SEED=n JOBS=1 tb/top/run.sh misses`; `runs/port-loss-2.md` |
+| top-level short tests kept out of CI | pass | 2 of 4 pass at seed 1 on 014466c, every copy in bound and every record check passing: `port_loss_framing1` and `port_loss_framing0` pass, `port_loss_clock0` has 1 of the surviving host's cached lookups over 4 us (5.166 us, known issue 2), `load_short` 4 of 2,879 (maximum 5.302 us, none in its steady state). On c244133 all four failed: 1, 1 and 4 lookups over 4 us (5.636, 4.745 and 6.126 us) and 8 of 2,865. At seeds 2 and 3 on 3bf9efb the three failed their lookup check too, and `port_loss_framing0` had one copy late at seed 3 (12.240 us against 10 us, known issue 6) | open | 014466c, `JOBS=1 tb/top/run.sh misses`, `runs/lookup-latency-3.md`; c244133, `JOBS=3 tb/top/run.sh misses`; 3bf9efb, `SEED=n JOBS=1 tb/top/run.sh misses`; `runs/port-loss-2.md` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | 8f01974, `.ci/run` |
-| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 43/43 (63a1eb6); shard 87/87: 25 runs, 10 planted-fault baselines and 52 planted faults; shard review cases 18/18 and protocol cases at the shard's ports 9/9 (c244133); hub 538/538 with 13 planted faults (8c2b9d4, hub RTL unchanged since) | met | commits named, `tb/unit/<unit>/run.sh` |
+| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 43/43 (63a1eb6); shard 89/90: 25 runs, 10 planted-fault baselines and 55 planted faults, `claim_ignores_wakeup` not caught at any seed tried (e9bd616, `runs/lookup-latency-3.md`); shard review cases 18/18 and protocol cases at the shard's ports 9/9 (014466c); hub 538/538 with 13 planted faults (8c2b9d4, hub RTL unchanged since) | shard planted fault `claim_ignores_wakeup` not caught (known issue 7), the rest met | commits named, `tb/unit/<unit>/run.sh` |
 | whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 60,738 LUT4, 45,661 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 75,750 (90%) of 83,640 after packing | met | c244133, `make synth`; run 13, `make seeds` |
 | reference model unit tests | pass | 198 passed | met | 8f01974, `.ci/run` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
-| protocol models (rumur) | no error, no deadlock, under 5 min each | messages 11,179,806 states in 152 s; pipeline with accesses in flight 1,590,147 states in 26 s; 24 planted bad rules caught and the one planted change that must pass passes. The pipeline model with merges shared until their close: 2,896,877 states in 250 s on one thread, every cover hit; its 12 planted copies give their verdicts (11 caught, `merge_ignores_lookup` now equivalent and passing); the message copies were not run again | met, times on a shared machine (load average about 12) | models of a4540bc at da7219b, `make model`, `make model-planted`; `runs/model-check.md`; pipeline of this round, `runs/lookup-latency-2.md` |
+| protocol models (rumur) | no error, no deadlock, under 5 min each | messages 11,179,806 states in 152 s; pipeline with accesses in flight 1,590,147 states in 26 s; 24 planted bad rules caught and the one planted change that must pass passes. The pipeline model with the page handed along a chain: 2,910,125 states in 371 s on one thread at a load average of about 15, every cover hit; its 13 planted copies give their verdicts, each on one thread (11 caught, `merge_ignores_lookup` and `hand_on_change_shared` equivalent and passing); the message copies were not run again | met for the earlier runs, times on a shared machine; the pipeline of 014466c was run on one thread only and took longer than 5 min there | models of a4540bc at da7219b, `make model`, `make model-planted`; `runs/model-check.md`; pipeline of 014466c, `runs/lookup-latency-3.md` |
 | link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 219.15 / 219.35 / 128.88; seed 2: 226.45 / 223.81 / 130.77 MHz, with the grant and push rules of the reply path (136.11 and 135.10 MHz core at 207d2e7) | met | 63a1eb6, `scripts/ooc.sh link 1 2`; `runs/reply-path.md` |
 | SDRAM channel alone, real pins | sdram 165 MHz, core 125 MHz | seed 1: 182.98 / 171.32; seed 2: 181.65 / 155.40 MHz | met | b60f229, `scripts/ooc.sh sdram 1 2` |
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
 | hub alone | 125 MHz | 139.82 and 136.54 MHz on seeds 1 and 2, 9,927 LUT4, with FREED taken as a ten-word stream (134.63 and 136.44 MHz, 10,644 LUT4 at fee3334) | met | 8c2b9d4, hub RTL unchanged since, `scripts/ooc.sh hub 1 2`; `runs/area-1.md` |
-| shard alone | 125 MHz | 130.51, 122.20, 117.25 and 127.08 MHz on seeds 1 to 4, with the per-shard reset flop, the registered claim test, the re-send turn and the lookup latency round; 127.76 and 130.28 MHz on seeds 1 and 2 at 2c68694 | met on seeds 1 and 4, missed on seeds 2 and 3 (known issue 7) | c244133, `scripts/ooc.sh shard 1 2 3 4`; `runs/port-loss-2.md`, `runs/lookup-latency-2.md` |
+| shard alone | 125 MHz | 127.58 and 120.79 MHz on seeds 1 and 2 with the hand-on along the chain (014466c); 130.51, 122.20, 117.25 and 127.08 MHz on seeds 1 to 4 at c244133; 127.76 and 130.28 MHz on seeds 1 and 2 at 2c68694 | met on seed 1, missed on seed 2 (known issue 7) | 014466c, `scripts/ooc.sh shard 1 2`; c244133, `scripts/ooc.sh shard 1 2 3 4`; `runs/lookup-latency-3.md`, `runs/port-loss-2.md`, `runs/lookup-latency-2.md` |
 | core clock, whole image routed | 93.75 MHz | run 13 (c244133, 90% of the LUTs): seeds 1 and 4 103.02 and 100.72 MHz with every other clock, hold and crossings met; seed 3 101.46 MHz but link 0 receive failed (112.74 MHz, a placement outlier); committed seed 2 still routing at the time of writing. Run 11 (e405f26, before the re-send turn and the latency round), one `make seeds` from a clean clone: 102.47, 101.93, 101.29 and 102.40 MHz on seeds 1 to 4, every clock met on all four. Run 12 (1d90068): committed seed 2 93.92, seeds 3 and 4 99.78 and 101.24 MHz, seed 3 failing link 1 receive. Before: run 10 (8ad3448) 97.16, 100.11 and 93.85 MHz | met on all four seeds for e405f26; for c244133 met on seeds 1 and 4, committed seed not finished (known issue 1) | c244133, run 13, `make seeds`; e405f26, run 11, `make seeds`; `runs/pnr-12.md`, `runs/pnr-11.md`; `runs/pnr-10.md` and earlier |
 | SDRAM clock, whole image routed | 125 MHz | run 13 seeds 1, 3, 4: 129.77, 128.90, 137.67 MHz; run 11 seeds 1 to 4: 145.05, 159.92, 155.59, 145.77 MHz | met | c244133, run 13, `make seeds`; e405f26, run 11, `make seeds`; `runs/pnr-12.md`, `runs/pnr-11.md` |
 | link clocks, whole image routed | 150 MHz | lowest of the four per seed: run 13 seeds 1 and 4: 169.78 and 165.59 MHz, seed 3 112.74 MHz (link 0 rx, FAIL); run 11 seeds 1 to 4: 181.55, 179.28, 151.33, 190.88 MHz; run 12 seed 3 94.64 MHz (link 1 rx, FAIL) | met on run 11 and on run 13 seeds 1 and 4; seed 3 failed on runs 12 and 13 (known issue 1) | c244133, run 13, `make seeds`; e405f26, run 11, `make seeds`; `runs/pnr-12.md`, `runs/pnr-11.md` |
@@ -95,7 +95,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | hold, whole image routed | no violation | 0 violations on the three routed seeds of run 13, the four of run 11 and the three of run 12 | met | c244133, run 13, `make seeds`; e405f26, run 11, `make seeds`; `runs/pnr-12.md`, `runs/pnr-11.md` |
 | clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on each of run 13 seeds 1, 3 and 4 and run 11 seeds 1 to 4, 0 failures | met | c244133, run 13, `make seeds`; e405f26, run 11, `make seeds`; `runs/pnr-12.md`, `runs/pnr-11.md`, `scripts/check_crossings.py` |
 | utilization, whole image | fits | TRELLIS_COMB 75,750 of 83,640 (90%), DP16KD 165 of 208, 270 of 365 I/O (run 13); 74,304 (88%) in run 11 | fits | c244133, run 13; e405f26, run 11; `runs/pnr-12.md` |
-| cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,423 cached lookups, mean 1.860 us, 99th percentile 2.933 us, maximum 6.815 us, 8 over 4 us; steady state (5,209 to 19,209 us) 10,133, mean 1.855 us, 99th percentile 2.861 us, maximum 3.803 us, none over 4 us; model check passes | open | c244133, `tb/top/run.sh load`; `runs/lookup-latency-2.md` (8c65dbd: 11 over, 703f201: 16 over 4 us, maximum 9.710 us); `runs/lookup-replay.md`, `runs/reply-path.md` (b2ed561: 52 over 4 us, maximum 10.459 us) |
+| cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,403 cached lookups, mean 1.863 us, 99th percentile 2.888 us, maximum 5.302 us, 4 over 4 us; steady state (5,209 to 19,209 us) 10,106, mean 1.857 us, 99th percentile 2.865 us, maximum 3.960 us, none over 4 us; model check passes | open | 014466c, `tb/top/run.sh load`; `runs/lookup-latency-3.md` (c244133: 8 over, maximum 6.815 us); `runs/lookup-latency-2.md` (8c65dbd: 11 over, 703f201: 16 over 4 us, maximum 9.710 us); `runs/lookup-replay.md`, `runs/reply-path.md` (b2ed561: 52 over 4 us, maximum 10.459 us) |
 | operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load, 14,000 of 14,000 requests in the window answered; 1,000,000 per second over the 327 ms steady state of the full-length run (18a85e3) | met | c244133, `tb/top/run.sh load`; 18a85e3, `tb/top/run.sh full` |
 | saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,376,365 per second (237.6% above 1,000,000) and the record check passes; every step has cached lookups over 4 us (9 at 1,000,000, 1 at 1,200,480 per second; known issue 2) | rate met | RTL of bab2e69 at 517e74a, `tb/top/run.sh saturation`; `runs/removal-latency.md` (3,362,368 per second at a8a9065) |
 | power cuts | every cut checked, durable invariant holds | 200 of 200 pass (20 of each kind), each checked by the record checker with the durable invariant | met | 83736e6, `PARALLEL=4 CUTS=200 tb/top/run.sh cuts`; `runs/top-power-cuts.md` |
@@ -156,20 +156,22 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    the LUTs (runs 6 to 9), so the image is placed without them. Earlier runs: run 10 (8ad3448) 97.16, 100.11 and
    93.85 MHz with seed 1 unfinished after 4 h 50 min, run 9 (226fd02) 90.56 and 91.68 MHz, run 5 with the shard
    regions 88.50 and 87.85 MHz. Router2 did not converge on run 9's placement.
-2. **Cached-lookup latency not met.** In the 20 ms reference load (c244133, `tb/top/run.sh load`) 8 of 14,423
-   cached lookups took longer than 4 us: mean 1.860 us, 99th percentile 2.933 us, maximum 6.815 us. None of the
-   10,133 in the steady state did (maximum 3.803 us). Before: 11 at 8c65dbd, 16 of 14,395 at 703f201 and 52 of
-   14,371 at b2ed561. The lookup hand-on (`runs/lookup-replay.md`), the link's grant and push rules
-   (`runs/reply-path.md`, a reply now waits at most for the bulk frame granted before it, 0.76 us in the budget),
-   lookups that read a page while its merge still reads and wait chains keyed by the whole bucket
-   (`runs/lookup-latency-2.md`) made most of that gain. At 8c65dbd eight of the eleven were start-up requests:
-   chains of REFERENCEs and lookups on a freshly filled hot page, where each inserting REFERENCE takes 1.4 to
-   1.7 us, a REFERENCE parked on a snapshot of its page with the lookup behind it, and a request held in the shard's
-   input register while its page's chain was replayed. The eight of c244133 all fall before the steady state and
-   were not traced again. A hand-on from a change that did not insert to the LOOKUP behind it gave 10 over 4 us at
-   8c65dbd but a maximum of 8.131 us, so it is not in this RTL. `load_short` stays among the misses (8 of 2,865
-   over 4 us, none in the steady state, at c244133). The full-length run of 18a85e3, before the latency round, had
-   43 of 703,323 over 4 us, 9 of 233,964 in its steady state (maximum 4.443 us, `runs/top-full-2.md`).
+2. **Cached-lookup latency not met.** In the 20 ms reference load (014466c, `tb/top/run.sh load`) 4 of 14,403 cached
+   lookups took longer than 4 us: mean 1.863 us, 99th percentile 2.888 us, maximum 5.302 us. None of the 10,106 in
+   the steady state did (maximum 3.960 us). Before: 8 of 14,423 at c244133 (maximum 6.815 us), 11 at 8c65dbd, 16 of
+   14,395 at 703f201 and 52 of 14,371 at b2ed561. The lookup hand-on (`runs/lookup-replay.md`), the link's grant and
+   push rules (`runs/reply-path.md`, a reply now waits at most for the bulk frame granted before it, 0.76 us in the
+   budget), lookups that read a page while its merge still reads and wait chains keyed by the whole bucket
+   (`runs/lookup-latency-2.md`) made most of that gain. The eight of c244133 were traced
+   (`runs/lookup-latency-3.md`). Changes in a page's chain were replayed from the start, and so was the request
+   behind each, and inserts confirmed their entry write before queueing their header write. The page is now handed
+   along the whole chain, changes included, and an insert queues its two writes back to back. Over `load_short`
+   seeds 1 to 7 the count fell from 179 to 154, but seeds 3 and 7 got worse and the maxima did not move. What stays
+   over 4 us is start-up: a hot page that both hosts send to faster than the shard serves requests one at a time
+   from its input register, a change parked on a snapshot of its page that waits for the whole slot write, and fills
+   that land 4 to 6 us after the hub's completion. `load_short` stays among the misses (4 of 2,879 over 4 us, none
+   in the steady state, at 014466c). The full-length run of 18a85e3, before the latency rounds, had 43 of 703,323
+   over 4 us, 9 of 233,964 in its steady state (maximum 4.443 us, `runs/top-full-2.md`).
 3. **Full-length run on an earlier RTL.** The full-length run ran to its end on 18a85e3 (`runs/top-full-2.md`,
    2 h 15 min with the profile-guided build on this machine, where the earlier machine's rate projected 6 hours).
    Every directory filled at 656 ms, and over the steady state from there to 982.9 ms the image answered
@@ -207,24 +209,44 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    second (13 us) that the specification's count by arrival gives. Neither the testbench's count nor the hub's port
    order was changed. Seeds 2 and 3 were not run at c244133. The specification's bound for the k-th copy of a lost
    port is 10 us + 3 us x (k - 1), derived in its "Surviving port" section from the port's 1.97 us of line time per
-   FLUSH (`runs/port-loss.md`).
-7. **Shard.** Alone it reaches 130.51, 122.20, 117.25 and 127.08 MHz on seeds 1 to 4 (c244133) against 125 MHz,
-   so `make ooc`'s seed 2 misses. The worst path of seed 2 runs from the request's replay flag through the wait
-   table's park index into the wider key registers of the per-bucket chains, and that of seed 3 from the fill
-   check's bucket compare into `chk_ok`, eight LUTs deep. A registered fill-check compare moved the four seeds to
-   122.49, 120.96, 123.05 and 114.48 MHz, with other paths worst, so it is not in this RTL. The shard reached 127.76
-   and 130.28 MHz at 2c68694, 124.64 and 125.83 MHz with the re-send turn alone (3d0b5ce) and 126.63 and 125.39 MHz
-   with the latency round alone (8c65dbd). Two repairs of that round's seed-2 path and five variants of the re-send
-   turn gave 119.19 to 131.34 MHz with other paths worst (`runs/port-loss-2.md`, `runs/lookup-latency-2.md`). Seeds
-   move by up to 11 MHz between runs that do not touch the worst path, so the shard needs a timing round of its own.
-   In the whole image it is not the limit (runs 11 to 13). A merge's close to lookups rests on a registered test
-   that leaves out the decision cycles, which the protocol model takes as one step and only simulation assertions
-   check. Two inputs of the registered rebuild skip (a refill starting, or an acknowledgement matching, in the cycle before it is read) are reached by no run, and the OR-joined re-send index and buffer address rest on rules that only simulation assertions check. Which random seed meets a planted fault moves with the shard's timing. With the per-shard reset flop and the re-send turn, the look-ahead fault is caught at 7 of seeds 1 to 15 and the claim-wait fault of the re-send turn at 4 (9, 10, 13 and 15), so both run at seed 10 beside its own baseline, and the others at seed 14. Seed 11 of the planted-fault runs once stopped reaching an underflow, which let every fault pass on a coverage failure until each argument set got a baseline run (703f201); an underflow is now also reached by a directed pair of -1 after the random phases. A word corrected by SEC-DED in a live page is no longer rewritten by a removal merge. The request registers are loaded in every idle cycle on the reading that nothing uses them while the sequencer is idle, which no assertion checks, and the acknowledgement's version-write race is reached only by the directed `+ackcopy=1` unit run. Removal is put off while all eight FREED records
-   are in use. The hold that gives a woken request its page before the background blocks every background claim,
-   not only those of its page, and a snapshot waiting to claim a busy page holds up all other background work
-   except a found re-send. In the pipeline case merge_sweep_bypass the -1 holds the page until its SDRAM write is
-   confirmed, so the merge reads the delta word about 50 cycles later and the RTL never reaches the next-cycle
-   hazard that the model found; a shard copy whose delta writes land three cycles late passed every pipeline case.
+   FLUSH (`runs/port-loss.md`). At 014466c and seed 1 `port_loss_framing1` and `port_loss_framing0` pass and
+   `port_loss_clock0` has 1 lookup over 4 us (5.166 us). `port_loss_clock1` fails at seeds 2 and 3 on its lookup
+   check, as it does on c244133 (`runs/lookup-latency-3.md`). The first form of the hand-on, which kept the insert
+   in the held header words (aae1cdd), failed `port_loss_clock1` at seed 1: its second flush copy came 13.284 us
+   after the loss, behind a new flush and another copy on the surviving port.
+7. **Shard.** Alone it reaches 127.58 and 120.79 MHz on seeds 1 and 2 at 014466c, with worst paths from the replay
+   flag through the wait table's park index into its key registers and from the fill check's bucket tag into
+   `chk_ok`, neither in the logic that round changed, and both slower than 130.51 and 122.20 MHz at c244133
+   (`runs/lookup-latency-3.md`). With the hand-on along a chain the planted fault `claim_ignores_wakeup` (the claim
+   test without the wake-up of the cycle before) is caught at none of seeds 1 to 45, so the shard unit run fails on
+   it. A chain handed on wakes no request, and no run now meets a wake-up in the cycle of a claim. At c244133 it
+   reached 130.51, 122.20, 117.25 and 127.08 MHz on seeds 1 to 4 against 125 MHz, so `make ooc`'s seed 2 missed. The
+   worst path of seed 2 ran from the request's replay flag through the wait table's park index into the wider key
+   registers of the per-bucket chains, and that of seed 3 from the fill check's bucket compare into `chk_ok`, eight
+   LUTs deep. A registered fill-check compare moved the four seeds to 122.49, 120.96, 123.05 and 114.48 MHz, with
+   other paths worst, so it is not in this RTL. The shard reached 127.76 and 130.28 MHz at 2c68694, 124.64 and
+   125.83 MHz with the re-send turn alone (3d0b5ce) and 126.63 and 125.39 MHz with the latency round alone
+   (8c65dbd). Two repairs of that round's seed-2 path and five variants of the re-send turn gave 119.19 to 131.34
+   MHz with other paths worst (`runs/port-loss-2.md`, `runs/lookup-latency-2.md`). Seeds move by up to 11 MHz
+   between runs that do not touch the worst path, so the shard needs a timing round of its own. In the whole image
+   it is not the limit (runs 11 to 13). A merge's close to lookups rests on a registered test that leaves out the
+   decision cycles, which the protocol model takes as one step and only simulation assertions check. Two inputs of
+   the registered rebuild skip (a refill starting, or an acknowledgement matching, in the cycle before it is read)
+   are reached by no run, and the OR-joined re-send index and buffer address rest on rules that only simulation
+   assertions check. Which random seed meets a planted fault moves with the shard's timing. With the per-shard reset
+   flop and the re-send turn, the look-ahead fault is caught at 7 of seeds 1 to 15 and the claim-wait fault of the
+   re-send turn at 4 (9, 10, 13 and 15), so both run at seed 10 beside its own baseline, and the others at seed 14.
+   Seed 11 of the planted-fault runs once stopped reaching an underflow, which let every fault pass on a coverage
+   failure until each argument set got a baseline run (703f201); an underflow is now also reached by a directed pair
+   of -1 after the random phases. A word corrected by SEC-DED in a live page is no longer rewritten by a removal
+   merge. The request registers are loaded in every idle cycle on the reading that nothing uses them while the
+   sequencer is idle, which no assertion checks, and the acknowledgement's version-write race is reached only by the
+   directed `+ackcopy=1` unit run. Removal is put off while all eight FREED records are in use. The hold that gives
+   a woken request its page before the background blocks every background claim, not only those of its page, and a
+   snapshot waiting to claim a busy page holds up all other background work except a found re-send. In the pipeline
+   case merge_sweep_bypass the -1 holds the page until its SDRAM write is confirmed, so the merge reads the delta
+   word about 50 cycles later and the RTL never reaches the next-cycle hazard that the model found; a shard copy
+   whose delta writes land three cycles late passed every pipeline case.
 8. **Hub and link.** The reply and bulk valids on the hub's link side now leave flops (fee3334, `runs/hub-timing.md`);
    two paths into the flush sender's buffer-state flops are still 7 to 8 LUT levels, and the hub testbench may
    show a message for one cycle after `link_up` falls, which the real link never takes. The
