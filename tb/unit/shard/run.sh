@@ -255,10 +255,10 @@ run_mutant refill_unbounded rtl/shard/nd_shard.sv \
 run_mutant lookup_waits_for_snapshot rtl/shard/nd_shard.sv \
   "(op_kind == SREQ_LOOKUP && bg_shareable)" "1'b0"
 # The look-ahead fault shows only when a request meets the page at the right cycle. With the registered background
-# finish that happens in the parked phase, and only with some random sequences: with the re-send turn and the
-# per-shard reset flop, seeds 7, 8, 10 to 13 and 15 of 1 to 15 catch it, so it runs at seed 10.
+# finish that happens in the parked phase, and only with some random sequences: with the hand-on along a chain,
+# seeds 1 to 3, 5 to 7, 11 and 13 to 15 of 1 to 15 catch it, so it runs at the default seed.
 run_mutant ahead_ignores_request_claim rtl/shard/nd_shard.sv \
-  "!(fg_claim_valid && fg_claim_slot == {ahead_set, ahead_way}) &&" "" +seed=10 +parked=1
+  "!(fg_claim_valid && fg_claim_slot == {ahead_set, ahead_way}) &&" "" +parked=1
 run_mutant background_ignores_replay rtl/shard/nd_shard.sv \
   "!replay_near && " "" +parked=1
 # The wake-up of the cycle before is joined after the claim register and checked against the one-register form.
@@ -327,9 +327,10 @@ run_mutant chain_before_live_writes rtl/shard/nd_shard.sv \
   "          if (bg_issued == 4'd10 && !bg_acc_finish && bg_in_flight == 2'd0) begin" \
   "          if (bg_issued == 4'd10) begin"
 # A merge closes its page to lookups before it writes and waits for the lookup that still reads it, checked in the
-# RTL. A wait-table key without the high tag bits chains a lookup behind a miss of another page of its set.
+# RTL. The default run meets it, the hand-on run at seed 14 no longer does. A wait-table key without the high tag
+# bits chains a lookup behind a miss of another page of its set.
 run_mutant merge_close_ignores_lookup rtl/shard/nd_shard.sv \
-  "    share_clear_q <= !(fg_claim_valid && fg_claim_slot == bg_slot) && " "    share_clear_q <= " +handon=1
+  "    share_clear_q <= !(fg_claim_valid && fg_claim_slot == bg_slot) && " "    share_clear_q <= "
 run_mutant wait_key_narrow rtl/shard/nd_shard_wait.sv \
   "      tag_equal_q[i] <= key[i][14:0] == match_key_next[14:0];" \
   "      tag_equal_q[i] <= key[i][2:0] == match_key_next[2:0];" +handon=1
@@ -355,14 +356,24 @@ run_mutant share_during_live_writes rtl/shard/nd_shard.sv \
   "  assign share_event   = bg_state == B_RM_WRITE && bg_issued == 4'd10 && !bg_acc_finish && bg_in_flight == 2'd0;" \
   "  assign share_event   = bg_state == B_RM_WRITE;" +removal=1
 
-# Lookups never handed on are answered right but replayed from the start, which only the reply gaps and header
-# reads at the ports show. A change that hands its page on gives the lookup behind an insert the header words
-# read before the insert, and no RTL check looks at a change's successor.
+# Requests never handed on are answered right but replayed from the start, which only the reply gaps and header
+# reads at the ports show. Header words held across an insert give the lookup behind it ABSENT, and no RTL check
+# looks at them. A change handed a page that the background shares trips the RTL check of the hand-on.
 run_mutant hand_on_never rtl/shard/nd_shard.sv \
-  "fg_claim_valid && wait_successor_lookup;" "fg_claim_valid && wait_successor_lookup && 1'b0;" +handon=1
-run_mutant hand_on_after_change rtl/shard/nd_shard.sv \
-  "assign hand_on           = wait_retire_valid && op_kind == SREQ_LOOKUP && fg_claim_valid" \
-  "assign hand_on           = wait_retire_valid && fg_claim_valid" +handon=2
+  "  assign hand_on = wait_retire_valid && fg_claim_valid &&" \
+  "  assign hand_on = 1'b0 && wait_retire_valid && fg_claim_valid &&" +handon=1
+run_mutant hand_on_header_stale rtl/shard/nd_shard.sv \
+  "          fg_header_stale <= 1'b1;" "" +handon=2
+run_mutant hand_on_change_shared rtl/shard/nd_shard.sv \
+  "(wait_successor_valid && !fg_shared_q && fifo_room)" "(wait_successor_valid && fifo_room)" +handon=2
+
+# An insert queues its header write right behind its entry write. Done at the first confirmation, it leaves a write
+# whose words a channel reset would fetch from the next request, which the RTL checks. A header write that is not
+# marked fetches the entry's words into the header.
+run_mutant insert_done_at_entry_write rtl/shard/nd_shard.sv \
+  "fg_acc_finish && fg_entry_written;" "fg_acc_finish;"
+run_mutant header_write_unmarked rtl/shard/nd_shard.sv \
+  "        fg_header_write  = 1'b1;" ""
 
 # The acknowledgement search reads the bucket from the in-flight RAM and is checked against the table at its end.
 # Started where the last one stopped, it misses the entries below. A FREED one word short shifts every later one.
