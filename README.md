@@ -108,33 +108,37 @@ stand as written; where a figure misses one, it is in the known issues.
 
 ### Resources per unit
 
-From `python3 scripts/resources.py build/synth/nd_top.json` on the synthesized whole design of c244133 (`make
-synth`, the netlist of run 13). LUT total is LUT4 plus six per distributed RAM (TRELLIS_DPR16X4) plus two per carry
+From `python3 scripts/resources.py build/synth/nd_top.json` on the synthesized whole design of 7dcbfd2 (`make
+synth`, the netlist of run 15). LUT total is LUT4 plus six per distributed RAM (TRELLIS_DPR16X4) plus two per carry
 cell (CCU2C). The requirement's figures are estimates, not bars.
 
 | unit | count | LUT4 | RAM LUTs | CCU2C | FF | EBR | LUT total | estimate | ratio | EBR estimate |
 |---|---|---|---|---|---|---|---|---|---|---|
-| host link | 2 | 3656 | 432 | 556 | 3234 | 8 | 5200 | 4800 | 1.08 | 12 |
+| host link | 2 | 3657 | 432 | 556 | 3234 | 8 | 5201 | 4800 | 1.08 | 12 |
 | SDRAM controller | 4 | 3117 | 1512 | 292 | 3932 | 0 | 5213 | 6000 | 0.87 | 0 |
-| dispatcher and response merger | 1 | 4016 | 48 | 254 | 5743 | 4 | 4572 | 2200 | 2.08 | 4 |
-| shard engine | 4 | 41457 | 3672 | 1056 | 25688 | 88 | 47241 | 20800 | 2.27 | 80 |
-| count-delta table | 4 | 1244 | 0 | 20 | 1600 | 32 | 1284 | 10400 | 0.12 | 32 |
-| ordering queues | 2 | 3388 | 1056 | 278 | 2510 | 24 | 5000 | 3600 | 1.39 | 12 |
-| fill and flush scheduler | 1 | 2681 | 216 | 82 | 1690 | 7 | 3061 | 2400 | 1.28 | 4 |
+| dispatcher and response merger | 1 | 4039 | 48 | 254 | 5749 | 4 | 4595 | 2200 | 2.09 | 4 |
+| shard engine | 4 | 38009 | 3672 | 1096 | 25716 | 88 | 43873 | 20800 | 2.11 | 80 |
+| count-delta table | 4 | 1104 | 0 | 20 | 1600 | 32 | 1144 | 10400 | 0.11 | 32 |
+| ordering queues | 2 | 3395 | 1056 | 278 | 2510 | 24 | 5007 | 3600 | 1.39 | 12 |
+| fill and flush scheduler | 1 | 2639 | 216 | 82 | 1696 | 7 | 3019 | 2400 | 1.26 | 4 |
 | registers | 1 | 1167 | 66 | 360 | 1246 | 2 | 1953 | 1600 | 1.22 | 2 |
-| clocks, resets, top level | - | 12 | 0 | 0 | 18 | 0 | 12 | - | - | - |
-| total | | 60738 | 7002 | 2898 | 45661 | 165 | 73536 | 51800 | 1.42 | 146 |
+| clocks, resets, top level | - | 12 | 0 | 0 | 19 | 0 | 12 | - | - | - |
+| total | | 57139 | 7002 | 2938 | 45702 | 165 | 70017 | 51800 | 1.35 | 146 |
 
-Against 0e54126 (61,547 LUT4, 74,179 LUT total) the design is 809 LUT4 smaller: the area round took 2,360 off
-(8ad3448), and the per-bucket wait chains of the latency round put about 1,550 back. The area round (`runs/area-1.md`)
-moved the re-send and FLUSH_ACK searches of the shard into one in-flight entry a cycle from its RAMs, in place of
-sixteen compares each, and FREED now leaves the shard as ten words that the hub's writer takes as they pass its word
-bus, so the dispatcher no longer holds 320 wires of it again (4,754 to 4,016 LUT4 and 6,813 to 5,743 flops). The shard
-is still about 2.2 times its estimate. What remains is mostly the engine's registered decisions and in-flight records,
-two 256-bit fingerprint registers, and the 32-entry waiting-request table, which compares all its keys at once.
-`scripts/lut_sources.py` charges each LUT to the registers it feeds. The count-delta table's merge logic sits in the
-shard body, so the two rows should be read together (about 1.5 times the sum of their estimates). The dispatcher
-carries fingerprints as 256-bit buses to four shards and holds them in flops on both sides.
+Against c244133 (60,738 LUT4, 73,536 LUT total) the design is 3,599 LUT4 smaller, and it packs to 72,279
+TRELLIS_COMB (86%) where c244133 packed to 75,750 (90%). Most of that is the shards' LUT mapping
+(`runs/area-2.md`): synth_ecp5 maps with abc9, which maps for delay and duplicates logic, and the wait table's 96
+key compares took 12 to 15 LUTs each where 9 or 10 do. `flow/map_luts.ys` maps the shards' modules with ABC's LUT
+script instead, which the shard alone times as well with (129.07 MHz and more on seeds 1 to 4 at e0f8910). The
+other units keep abc9, because the link's transmit clock alone fell below its 200 MHz target with ABC's script.
+The lookup latency round that followed added about 170 LUT4. The first area round (`runs/area-1.md`) moved the
+re-send and FLUSH_ACK searches of the shard into one in-flight entry a cycle from its RAMs, and FREED leaves the
+shard as ten words that the hub's writer takes as they pass. The shard is still about 2.1 times its estimate. What
+remains is mostly the engine's registered decisions and in-flight records, two 256-bit fingerprint registers, and
+the 32-entry waiting-request table, which compares all its keys at once. `scripts/lut_sources.py` charges each LUT
+to the registers it feeds. The count-delta table's merge logic sits in the shard body, so the two rows should be
+read together (about 1.4 times the sum of their estimates). The dispatcher carries fingerprints as 256-bit buses to
+four shards and holds them in flops on both sides.
 
 ## Known issues
 
@@ -180,10 +184,10 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    issue 2). It was not run on c244133, and saturation (3,376,365 per second) is from the RTL of bab2e69. Why only
    131 of the 32,654 victims were dirty, although the walk changes the pages of a set 40 us before it is missed,
    was not traced.
-4. **LUTs above the estimate.** At c244133 the whole design synthesizes to 73,536 LUT equivalents (60,738 LUT4)
-   against 51,800 estimated; the shard is about 2.27 times its estimate (see the resource table). The latency round's
-   per-bucket wait chains added about 1,550 LUT4 and 1,500 flops over 8ad3448, most of them in the 28-bit keys of
-   the 32-entry wait tables of the four shards, and took the image from 88% to 90% of the LUTs.
+4. **LUTs above the estimate.** At 7dcbfd2 the whole design synthesizes to 70,017 LUT equivalents (57,139 LUT4)
+   against 51,800 estimated, and the shard is about 2.1 times its estimate (see the resource table). The per-bucket
+   wait chains of c244133 took the image to 90% of the LUTs, where router1 stalled on the committed seed; the
+   shards' LUT mapping brought it back to 86% without a change of behaviour (`runs/area-2.md`).
 5. **Ordering weaknesses.** The record checker now judges FREED by the removal rule of the specification (bed8557, 84470d6), but its 100 us bound on how late an insert may still cancel a FREED is the checker's own; the specification gives no figure, and nothing shows the shard always reads a FREED out within it. Host tokens are 16 bits, and a last token 32,768 or more tokens old looks new,
    which can lose a +1 (the specification's known limits). A FREED is cancelled by a re-insert that matches 48
    fingerprint bits. After a refill whose snapshot slot and live page were both unreadable, a refill given up after
