@@ -1083,6 +1083,13 @@ shard at 25% channel load and behind other replies on the port, where a reply qu
 0.16 us each already takes 1.6 us, and a tag collision adds one entry read with its crossings. The table shows
 that the path fits, not that the requirement is met. The measured figure is in the status table of the README.
 
+The requirement covers lookups of cached pages only. The top-level testbench takes a page as uncached from the
+moment its shard's fill request is taken until the shard finishes the fill check of the page (the directory
+write that makes it clean, or invalid after a failed check or a give-up, and for a refill the check that lets
+the restore go on). A lookup counts as cached only if no fill of its page was unfinished at any time between
+its shard taking it and the hub taking its reply. Lookups that wait for a fill check are misses, however long
+ago the fill data reached the shard.
+
 Block RAMs and LUTs
 ~~~~~~~~~~~~~~~~~~~
 

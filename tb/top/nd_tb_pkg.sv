@@ -261,8 +261,8 @@ package nd_tb_pkg;
     latency_histogram[bin]++;
   endfunction
 
-  // A cached LOOKUP: every stage seen, no fill of its page from 2 us before it reached the shard until the shard
-  // answered, and its request frame sent once. The arrival is the first bit of the reply at the pins.
+  // A cached LOOKUP: every stage seen, no unfinished fill of its page while it was in the shard, and its request
+  // frame sent once. The arrival is the first bit of the reply at the pins.
   function automatic void note_lookup_latency(input int key, input longint sent_ps, input bit replayed,
                                               input longint arrival);
     longint segment_ps [SEGMENTS];

@@ -197,13 +197,27 @@ module nd_top_tb;
 
   // LOOKUP PATH THROUGH THE IMAGE
   // Every LOOKUP is stamped where it crosses a unit boundary of nd_top, and the shards' fills are followed, so the
-  // SoC models can split the latency of cached lookups and leave out misses. A lookup counts as cached when no
-  // fill of its page was in progress, or ended less than FILL_GUARD before, while it was in the shard.
-  localparam longint FILL_GUARD = 2000000;  // ps, covers the shard's own work after the last fill word
+  // SoC models can split the latency of cached lookups and leave out misses. A fill starts when the shard's fill
+  // request is taken and ends when the shard finishes the fill check of its page, the first point at which the
+  // page can answer. A lookup counts as cached only if its page had no fill that was unfinished at any time
+  // between the shard taking the lookup and the hub taking its reply.
   bit        rx_in_message [2], tx_in_message [2];
   longint    rx_message_done [2];          // last word of the latest message taken from the port
-  longint    fill_started [bit [29:0]], fill_ended [bit [29:0]];
+  longint    fill_started [bit [29:0]], fill_checked [bit [29:0]];
   bit [29:0] fill_slot_bucket [int];
+
+  // A fill is finished in the cycle its check moves the page out of filling (clean, or invalid after a failed
+  // check or a give-up), or lets a refill go on to its restore. A check that sends for the fill again does not
+  // finish it.
+  for (genvar s = 0; s < 4; s++) begin : g_fill_check
+    always @(posedge dut.clk_core)
+      if (!dut.rst_core && dut.g_shard[s].shard.core.bg_state == dut.g_shard[s].shard.core.B_CHK_END_MOD &&
+          (dut.g_shard[s].shard.core.chk_refill ?
+             (!dut.g_shard[s].shard.core.bg_read_bad && dut.g_shard[s].shard.core.chk_ok) ||
+             dut.g_shard[s].shard.core.refill_attempts == 2'd3 :
+             !dut.g_shard[s].shard.core.bg_read_bad || dut.g_shard[s].shard.core.fill_give_up))
+        fill_checked[dut.g_shard[s].shard.core.chk_bucket] = now_ps();
+  end
 
   always @(posedge dut.clk_core) begin
     longint    t;
@@ -257,8 +271,8 @@ module nd_top_tb;
             note_stage(key, STAGE_REPLY_TAKE, t);
             bucket = lookup_bucket[key];
             lookup_hit[key] = !fill_started.exists(bucket) ||
-                              (fill_ended.exists(bucket) && fill_ended[bucket] > fill_started[bucket] &&
-                               fill_ended[bucket] + FILL_GUARD < stage_time[key * STAGES + STAGE_SHARD_IN]);
+                              (fill_checked.exists(bucket) && fill_checked[bucket] > fill_started[bucket] &&
+                               fill_checked[bucket] < stage_time[key * STAGES + STAGE_SHARD_IN]);
           end
         end
 
@@ -267,9 +281,6 @@ module nd_top_tb;
           fill_started[bucket] = t;
           fill_slot_bucket[s * 16384 + int'(dut.shard_fill_req_slot[s*14 +: 14])] = bucket;
         end
-        if (dut.shard_fill_done_valid[s] && dut.shard_fill_done_ready[s] &&
-            fill_slot_bucket.exists(s * 16384 + int'(dut.shard_fill_done_slot[s*14 +: 14])))
-          fill_ended[fill_slot_bucket[s * 16384 + int'(dut.shard_fill_done_slot[s*14 +: 14])]] = t;
       end
     end
   end
