@@ -3,7 +3,7 @@
 The 4 us requirement covers lookups of cached pages, so the top-level testbench leaves out every lookup whose
 page was being filled while it was in the shard. Until a3e6eaa it took a fill's end from the fill completion
 reaching the shard's port and added a 2 us guard for the shard's own work. The shard cannot answer from the page
-until its fill check has read the page back, and the seed 2 trace found that check ending 3.0 us after the
+until its fill check has read the page back, and `runs/lookup-latency-seed2.md` found that check ending 3.0 us after the
 completion at the median and 12.3 us at most, because the check waits behind other fill data before its own
 2.1 to 3.4 us. The guard therefore never covered it, and lookups that waited for the check were counted as
 cached.
@@ -24,12 +24,12 @@ ended after its latest fill request and before the lookup entered the shard.
 The 2 us guard is gone. With the end taken at the check, there is no shard work left between the fill and the
 page answering that it would cover. Lookups that entered the shard less than 2 us after their page's check are
 rare (2 of 14,423 at seed 1 load, 1 of 2,912 and 3 of 2,850 at seeds 2 and 3 of `load_short`, the closest 0.82
-us after it), and they are slow for the reason given below, not because the page is still filling.
+us after it). Five of these six are over 4 us, for the reason given below, not because the page is still filling.
 
 The check's state is read by hierarchical reference into `nd_shard_core`. A first version bound a probe into
 `nd_shard`, where those names do not exist, so they were taken as new nets and the condition never held. Every
-filled page then stayed uncached and both load tests failed with `only 0 cached lookups measured`, which is the
-failure we expect when the end of the check is not seen.
+filled page then stayed uncached, and seed 1 `load` and seed 2 `load_short` failed with `only 0 cached lookups
+measured`, which is the failure we expect when the end of the check is not seen.
 
 ## Method
 
