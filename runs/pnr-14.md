@@ -36,8 +36,9 @@ receivers. Seed 3 met every clock in 50 minutes. Its worst core path now runs in
 replay timer through the credit and go-down logic to a LUT at (51,21) and back to the replay RAM address at (18,24),
 another LUT placed away from its unit (2.16 and 2.21 ns of routing).
 
-Seed 2 was stopped by `PNR_LIMIT` after 3 hours with 21,678 arcs left. It had 31,177 arcs left at the same point
-of run 13 and stayed above 21,000 for its last hour, so the router stalls on this netlist whatever the RAM's site.
+Seed 2 was stopped by `PNR_LIMIT` after 3 hours with 21,678 arcs left, and it had stayed above 21,000 for its
+last hour. Run 13's seed 2 had 17,943 arcs left after 3 hours, so the router stalls on this netlist whatever the
+RAM's site.
 At 90% of the LUTs that is the limit, which the area round (`runs/area-2.md`) then took to 86%.
 
 ![placement, run 14 seed 3](pnr-14/placement-open-seed3.png)
