@@ -212,6 +212,11 @@ run_test verilator_lookups_handed_on "$build/obj/tb_verilator" +requests=300 +se
 run_test icarus_changes_among_lookups vvp -n "$build/tb_icarus" +requests=20 +seed=2 +handon=2
 run_test verilator_changes_among_lookups "$build/obj/tb_verilator" +requests=300 +seed=3 +handon=2
 
+# A request of a chain woken, not handed the page, because the look-ahead holds another page, in the cycle in which
+# a snapshot waiting for the page may claim it.
+run_test icarus_wakeup_at_claim vvp -n "$build/tb_icarus" +requests=20 +seed=2 +wakeup=1
+run_test verilator_wakeup_at_claim "$build/obj/tb_verilator" +requests=300 +seed=3 +wakeup=1
+
 # The CI planted-fault check plants its fault in a copy of the tree and needs only the tests above, so it skips
 # the faults below with PLANTED=0
 if [ "${PLANTED:-1}" = 0 ]; then
@@ -225,7 +230,7 @@ fi
 # Every build takes about 0.8 GB, and 48 at once beside other runs filled the 48 GB of memory. Each argument set
 # also runs without a fault, and a fault counts only where its set passed.
 baselines=("" "+ackcopy=1" "+handon=1" "+handon=2" "+parked=1" "+rbdskip=1" "+reinsert=1" "+removal=1" "+removal=2"
-           "+seed=10 +parked=1")
+           "+seed=10 +parked=1" "+wakeup=1")
 for args in "${baselines[@]}"; do
   run_baseline $args &
 done
@@ -262,8 +267,10 @@ run_mutant ahead_ignores_request_claim rtl/shard/nd_shard.sv \
 run_mutant background_ignores_replay rtl/shard/nd_shard.sv \
   "!replay_near && " "" +parked=1
 # The wake-up of the cycle before is joined after the claim register and checked against the one-register form.
+# Since a chain hands its page on, no random run meets a wake-up in the cycle of a claim, and the wake-up phase
+# makes one in each of its rounds.
 run_mutant claim_ignores_wakeup rtl/shard/nd_shard.sv \
-  "claim_clear_q && !(replay_room_q && wait_replay_valid);" "claim_clear_q;"
+  "claim_clear_q && !(replay_room_q && wait_replay_valid);" "claim_clear_q;" +wakeup=1
 run_mutant reinsert_keeps_freed rtl/shard/nd_shard.sv \
   "      for (int r = 0; r < RECORDS; r++) if (record_cancel[r]) record_state[r] <= RECORD_FREE;" "" +reinsert=1
 # The registered keep decision is checked in the RTL against the decision it replaces.

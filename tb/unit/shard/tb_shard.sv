@@ -499,6 +499,7 @@ module tb_shard;
   int          ack_delay_max;
   bit          hold_acks;
   bit          replies_at_once;
+  bit          hold_replies;
   logic [319:0] image_freed [NB][10];
   int           image_freed_count [NB];
   logic [319:0] expected_freed [$];
@@ -2051,9 +2052,83 @@ module tb_shard;
     end
   endtask
 
+  // Three +1 of one page parked behind its fill, whose replies are held at the port. The reply register takes the
+  // first, which hands the page on, and the second holds the page in its reply while a snapshot of the page waits
+  // to claim it and the look-ahead holds a hit of another page. The third is then woken instead of handed the page,
+  // since the look-ahead's request goes first, and the wake-up comes in the cycle in which the snapshot's claim
+  // test clears. The woken +1 must still get the page before the snapshot.
+  localparam logic [3:0] AHEAD_READY = 4'd7;   // look-ahead state holding a page with its header words read
+  bit          wakeup_watch;
+  logic [13:0] wakeup_slot;
+  int          cover_wakeup_at_claim;
+
+  always @(posedge clk)
+    if (!rst && wakeup_watch && dut.core.claim_armed && dut.core.claim_clear_q && dut.core.replay_room_q &&
+        dut.core.wait_replay_valid && dut.core.bg_want_slot == wakeup_slot)
+      cover_wakeup_at_claim++;
+
+  task automatic wakeup_at_claim(input int b, input int other, input int f);
+    int n, claims, met_before;
+    bit on, was_on;
+    wait_durable(400000);
+    issue(1, SREQ_LOOKUP, other, 4);
+    wait_quiet(100000);
+    check(slot_of[b] < 0 && slot_of[other] >= 0, $sformatf("wake-up at a claim, b%0d: page cached or other page not", b));
+
+    // parked behind the fill
+    hold_fills = 1'b1;
+    for (int i = 0; i < 3; i++) issue(i % 2, SREQ_REFERENCE, b, f + i);
+    repeat (300) @(negedge clk);
+    check(outstanding == 3, $sformatf("wake-up at a claim, b%0d: %0d requests left before the fill", b, outstanding));
+
+    // a reply held with the page and a successor, and the snapshot of the page waiting for it
+    hold_replies = 1'b1;
+    hold_fills   = 1'b0;
+    n = 0;
+    while (!(dut.core.rsp_valid && !dut.core.rsp_ready && dut.core.wait_successor_valid && dut.core.claim_armed &&
+             dut.core.bg_want_slot == dut.core.rsp_slot) && n < 100000) begin
+      @(negedge clk);
+      n++;
+    end
+    check(n < 100000, $sformatf("wake-up at a claim, b%0d: no snapshot waited for a held reply", b));
+    wakeup_slot  = dut.core.rsp_slot;
+    wakeup_watch = 1'b1;
+    met_before   = cover_wakeup_at_claim;
+
+    // a hit of another page taken by the look-ahead
+    fork
+      issue(0, SREQ_LOOKUP, other, 5);
+    join_none
+    n = 0;
+    while (dut.core.ahead_state != AHEAD_READY && n < 10000) begin
+      @(negedge clk);
+      n++;
+    end
+    check(n < 10000, $sformatf("wake-up at a claim, b%0d: look-ahead did not hold the other page", b));
+
+    // no claim of the page until every request is answered
+    hold_replies = 1'b0;
+    claims = 0;
+    was_on = 1'b1;
+    n = 0;
+    while (outstanding != 0 && n < 100000) begin
+      @(negedge clk);
+      n++;
+      on = dut.core.bg_claim_valid && dut.core.bg_claim_slot == wakeup_slot;
+      if (on && !was_on) claims++;
+      was_on = on;
+    end
+    check(claims == 0, $sformatf("wake-up at a claim, b%0d: background claimed the page %0d times ahead of the woken +1",
+                                 b, claims));
+    wait_quiet(100000);
+    wakeup_watch = 1'b0;
+    cover_check(cover_wakeup_at_claim > met_before, $sformatf("wake-up at a claim, b%0d: no wake-up met the claim test", b));
+    wait_durable(400000);
+  endtask
+
   // MAIN
   int requests, drop_rate, seed, delta_wait_test, memory_error_test, memory_latency, review_test, late_percent;
-  int parked_test, reinsert_test, removal_test, handon_test;
+  int parked_test, reinsert_test, removal_test, handon_test, wakeup_test;
   logic [31:0] spare_rng;
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -2069,8 +2144,12 @@ module tb_shard;
     if (!$value$plusargs("ackcopy=%d", ack_copy_test)) ack_copy_test = 0;
     if (!$value$plusargs("removal=%d", removal_test)) removal_test = 0;
     if (!$value$plusargs("handon=%d", handon_test)) handon_test = 0;
+    if (!$value$plusargs("wakeup=%d", wakeup_test)) wakeup_test = 0;
     hold_fills      = 1'b0;
     replies_at_once = 1'b0;
+    hold_replies    = 1'b0;
+    wakeup_watch    = 1'b0;
+    cover_wakeup_at_claim = 0;
     group_on        = 1'b0;
     watch_on = 1'b0;
     if (!$value$plusargs("rbdskip=%d", rebuild_skip_test)) rebuild_skip_test = 0;
@@ -2183,7 +2262,7 @@ module tb_shard;
       serve_acks();
       forever begin
         @(negedge clk);
-        rsp_ready <= below(100) < 85 || replies_at_once;
+        rsp_ready <= (below(100) < 85 || replies_at_once) && !hold_replies;
       end
     join_none
 
@@ -2251,6 +2330,12 @@ module tb_shard;
     if (handon_test == 2) begin
       $display("changes among lookups of one page parked together");
       changes_among_lookups(14, 3);
+    end
+
+    if (wakeup_test) begin
+      $display("request woken in the cycle a snapshot may claim its page");
+      for (int r = 0; r < 3; r++) wakeup_at_claim(4 * (r + 1), 1, 2 * r);
+      $display("wake-ups at a claim test of their page: %0d", cover_wakeup_at_claim);
     end
 
     $display("random traffic, %0d requests", requests);
