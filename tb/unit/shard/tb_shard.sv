@@ -2060,12 +2060,18 @@ module tb_shard;
   localparam logic [3:0] AHEAD_READY = 4'd7;   // look-ahead state holding a page with its header words read
   bit          wakeup_watch;
   logic [13:0] wakeup_slot;
+  int          wakeup_bucket;
+  int          wakeup_replies;                  // replies to the page's requests leaving the shard's core
   int          cover_wakeup_at_claim;
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     if (!rst && wakeup_watch && dut.core.claim_armed && dut.core.claim_clear_q && dut.core.replay_room_q &&
         dut.core.wait_replay_valid && dut.core.bg_want_slot == wakeup_slot)
       cover_wakeup_at_claim++;
+    if (!rst && dut.core.rsp_valid && dut.core.rsp_ready &&
+        record_bucket[dut.core.rsp_host][dut.core.rsp_token[11:0]] == wakeup_bucket)
+      wakeup_replies++;
+  end
 
   task automatic wakeup_at_claim(input int b, input int other, input int f);
     int n, claims, met_before;
@@ -2076,6 +2082,8 @@ module tb_shard;
     check(slot_of[b] < 0 && slot_of[other] >= 0, $sformatf("wake-up at a claim, b%0d: page cached or other page not", b));
 
     // parked behind the fill
+    wakeup_bucket  = b;
+    wakeup_replies = 0;
     hold_fills = 1'b1;
     for (int i = 0; i < 3; i++) issue(i % 2, SREQ_REFERENCE, b, f + i);
     repeat (300) @(negedge clk);
@@ -2106,12 +2114,12 @@ module tb_shard;
     end
     check(n < 10000, $sformatf("wake-up at a claim, b%0d: look-ahead did not hold the other page", b));
 
-    // no claim of the page until every request is answered
+    // No claim of the page until the core has answered all three. Their replies may wait at the port afterwards.
     hold_replies = 1'b0;
     claims = 0;
     was_on = 1'b1;
     n = 0;
-    while (outstanding != 0 && n < 100000) begin
+    while (wakeup_replies < 3 && n < 100000) begin
       @(negedge clk);
       n++;
       on = dut.core.bg_claim_valid && dut.core.bg_claim_slot == wakeup_slot;
@@ -2121,7 +2129,8 @@ module tb_shard;
     check(claims == 0, $sformatf("wake-up at a claim, b%0d: background claimed the page %0d times ahead of the woken +1",
                                  b, claims));
     wait_quiet(100000);
-    wakeup_watch = 1'b0;
+    wakeup_watch  = 1'b0;
+    wakeup_bucket = -1;
     cover_check(cover_wakeup_at_claim > met_before, $sformatf("wake-up at a claim, b%0d: no wake-up met the claim test", b));
     wait_durable(400000);
   endtask
@@ -2149,6 +2158,7 @@ module tb_shard;
     replies_at_once = 1'b0;
     hold_replies    = 1'b0;
     wakeup_watch    = 1'b0;
+    wakeup_bucket   = -1;
     cover_wakeup_at_claim = 0;
     group_on        = 1'b0;
     watch_on = 1'b0;
