@@ -78,7 +78,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | top-level CI set against the reference model | every test passes | 22 of 22 pass (`ci`, the six review-finding tests, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests) | met | c244133, `JOBS=3 tb/top/run.sh ci` |
 | top-level short tests kept out of CI | pass | 0 of 4 pass at seeds 1, 2 and 3 on c244133, every copy in bound and every record passing the model check. At seed 1 `port_loss_framing1`, `port_loss_clock0` and `port_loss_framing0` have 1, 1 and 4 of the surviving host's cached lookups over 4 us (5.636, 4.745 and 6.126 us, known issue 2), at seed 2 4, 2 and 2 (longest 9.406 us), at seed 3 10, 14 and 21 (longest 15.587 us), and at seed 3 the surviving port also stays silent past the 4 us it owes a fast reply (known issue 6). `load_short` has 8 of 2,865 over 4 us at seed 1 (none in its steady state, maximum 6.815 us), 22 of 2,916 at seed 2 (1 in the steady state, maximum 10.167 us) and 26 of 2,850 at seed 3 (2 in the steady state, maximum 12.928 us) | open | c244133, `JOBS=3 tb/top/run.sh misses` and `SEED=n JOBS=2 tb/top/run.sh misses`; `runs/port-loss-2.md` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | 8f01974, `.ci/run` |
-| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 43/43 (63a1eb6); shard 89/90: 25 runs, 10 planted-fault baselines and 55 planted faults, `claim_ignores_wakeup` not caught at any seed tried (e9bd616, `runs/lookup-latency-3.md`); shard review cases 18/18 and protocol cases at the shard's ports 9/9 (014466c); hub 538/538 with 13 planted faults (8c2b9d4, hub RTL unchanged since) | shard planted fault `claim_ignores_wakeup` not caught (known issue 7), the rest met | commits named, `tb/unit/<unit>/run.sh` |
+| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 43/43 (63a1eb6); shard 93/93: 27 runs, 11 planted-fault baselines and 55 planted faults, `claim_ignores_wakeup` caught by the wake-up phase (4fadb44, `runs/lookup-latency-3.md`); shard review cases 18/18 and protocol cases at the shard's ports 9/9 (014466c); hub 538/538 with 13 planted faults (8c2b9d4, hub RTL unchanged since) | met | commits named, `tb/unit/<unit>/run.sh` |
 | whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 60,738 LUT4, 45,661 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 75,750 (90%) of 83,640 after packing | met | c244133, `make synth`; run 13, `make seeds` |
 | reference model unit tests | pass | 198 passed | met | 8f01974, `.ci/run` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
@@ -221,9 +221,7 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
 7. **Shard.** Alone it reaches 127.58 and 120.79 MHz on seeds 1 and 2 at 014466c, with worst paths from the replay
    flag through the wait table's park index into its key registers and from the fill check's bucket tag into
    `chk_ok`, neither in the logic that round changed, and both slower than 130.51 and 122.20 MHz at c244133
-   (`runs/lookup-latency-3.md`). With the hand-on along a chain the planted fault `claim_ignores_wakeup` (the claim
-   test without the wake-up of the cycle before) is caught at none of seeds 1 to 45, so the shard unit run fails on
-   it. A chain handed on wakes no request, and no run now meets a wake-up in the cycle of a claim. At c244133 it
+   (`runs/lookup-latency-3.md`). At c244133 it
    reached 130.51, 122.20, 117.25 and 127.08 MHz on seeds 1 to 4 against 125 MHz, so `make ooc`'s seed 2 missed. The
    worst path of seed 2 ran from the request's replay flag through the wait table's park index into the wider key
    registers of the per-bucket chains, and that of seed 3 from the fill check's bucket compare into `chk_ok`, eight

@@ -210,6 +210,31 @@ wake-up from the cycle before. A chain handed on wakes no request, so those wake
 one in the cycle of a claim. It stays listed as a planted fault that is not caught, and the unit run fails on it
 until a directed case reaches it.
 
+A directed phase of the unit run (`+wakeup=1`) now reaches it. The hand-on is refused while the look-ahead holds
+another page, and a refused hand-on wakes the next request of the chain, which is the wake-up the phase uses. Three
++1 of an uncached page park behind its fill, and the testbench holds the replies at the port. The reply register
+takes the first, which hands the page on, and the second waits in F_REPLY with the page and the third behind it.
+Its dirty mark starts a snapshot of the page, which waits in B_SNAP_HEAD with its claim armed, and a lookup of
+another cached page is then held by the look-ahead. When the replies are let go, the third request is woken in the
+cycle after the sequencer drops the page, which is the first cycle in which the snapshot's registered claim test is
+clear, so only the wake-up term holds the snapshot back. The testbench checks that the background does not claim
+the page before the shard's core has sent all three replies, and a coverage check asks for the wake-up at the claim
+test in each of the three rounds. The window ends at the core's reply rather than at the port, because a reply may
+wait in the reply register after the snapshot has rightly claimed the page. The fault runs at seed 14 with
+`+wakeup=1`, beside its own baseline.
+
+| run (planted-fault arguments, `+wakeup=1`) | result |
+|---|---|
+| RTL as it stands, seeds 1 to 20 | pass, the wake-up meets the armed claim test in 3 of 3 rounds at every seed |
+| `claim_ignores_wakeup`, seeds 1 to 20 | caught in round 1 by the RTL check "background claim test differs from the wake-up of the cycle before" |
+| the fault with that RTL check removed (scratch copy), seeds 1 to 20 | caught by the testbench in all 3 rounds ("wake-up at a claim, b4: background claimed the page 1 times ahead of the woken +1") |
+| no lookup for the look-ahead (scratch testbench), seed 14 | "look-ahead did not hold the other page" and the coverage check fail in each round, since the page is handed on |
+| replies not held (scratch testbench of cf5352e), seed 14 | "no snapshot waited for a held reply" fails in each round |
+
+With the phase, `PLANTED_JOBS=4 tb/unit/shard/run.sh` gives 93 passed and 0 failed: 3 lint, 24 runs, 11 baselines
+and all 55 planted faults caught (20 min). `JOBS=2 tb/unit/shard/review.sh` gives 18 passed and `make lint` is
+clean. The RTL is unchanged.
+
 The worst paths of the shard alone are not in this round's logic:
 
 ```
