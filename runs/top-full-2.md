@@ -49,6 +49,12 @@ The reference model's check of the record (`python3 -m nd_model.check`, 1,049,30
 started by `run.sh` at the end of the simulation and had run for two hours, at 8.5 GB, without a verdict when this
 record was written. The 20 ms `load` record of 703f201, whose RTL is the same, passes that check.
 
+With the faster checker and the token count through the 16-bit wrap (`runs/checker-speed.md`) the record gets its
+verdict in about 3.7 minutes at 5.75 GB. Every ordering, map, re-send, port and FREED rule passes, and the check
+fails only at the final counter read: `counter 0310 reads 98167, the record holds between 98183 and 98183
+FILL_REQUEST messages`. The dispatcher counted one FILL_REQUEST when both ports took an offer in the same cycle
+(`runs/event-counts.md`), which is fixed since.
+
 ## Not checked
 
 The run is of 18a85e3, before the per-shard reset flop, the claim register, the re-send turn and the lookup
