@@ -73,30 +73,30 @@ stand as written; where a figure misses one, it is in the known issues.
 
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
-| CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass on clean clones with an empty HOME, in 12 min 30 s for 8f01974 (the RTL of c244133) beside three place-and-route runs and the full-length run's record check, and in 14 min 12 s for 04aeb65 beside one place-and-route run and that check; the longest step is the shard unit run with its 52 planted faults and 10 baselines (747 s). 119803e took 25 minutes on the earlier machine | met | 8f01974 and 04aeb65, `.ci/run`; 119803e |
-| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well: shard 55, each argument set first run without a fault and required to pass, a coverage check alone not counted (014466c); shard review cases 8 (9e5d7b5, `review.sh planted`); hub 13 (8c2b9d4); link 14 (63a1eb6); register slice 2 | met | 0e54126, `.ci/run`; the unit runs at the commits named |
-| top-level CI set against the reference model | every test passes | 22 of 22 pass (`ci`, the six review-finding tests, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests) | met | c244133, `JOBS=3 tb/top/run.sh ci` |
-| top-level short tests kept out of CI | pass | 0 of 4 pass at seeds 1, 2 and 3 on c244133, every copy in bound and every record passing the model check. At seed 1 `port_loss_framing1`, `port_loss_clock0` and `port_loss_framing0` have 1, 1 and 4 of the surviving host's cached lookups over 4 us (5.636, 4.745 and 6.126 us, known issue 2), at seed 2 4, 2 and 2 (longest 9.406 us), at seed 3 10, 14 and 21 (longest 15.587 us), and at seed 3 the surviving port also stays silent past the 4 us it owes a fast reply (known issue 6). `load_short` has 8 of 2,865 over 4 us at seed 1 (none in its steady state, maximum 6.815 us), 22 of 2,916 at seed 2 (1 in the steady state, maximum 10.167 us) and 26 of 2,850 at seed 3 (2 in the steady state, maximum 12.928 us) | open | c244133, `JOBS=3 tb/top/run.sh misses` and `SEED=n JOBS=2 tb/top/run.sh misses`; `runs/port-loss-2.md` |
-| lint in slang, Verilator -Wall, Icarus 13 | clean | clean | met | 8f01974, `.ci/run` |
-| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 43/43 (63a1eb6); shard 93/93: 27 runs, 11 planted-fault baselines and 55 planted faults, `claim_ignores_wakeup` caught by the wake-up phase (4fadb44, `runs/lookup-latency-3.md`); shard review cases 18/18 and protocol cases at the shard's ports 9/9 (014466c); hub 538/538 with 13 planted faults (8c2b9d4, hub RTL unchanged since) | met | commits named, `tb/unit/<unit>/run.sh` |
-| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 60,738 LUT4, 45,661 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 75,750 (90%) of 83,640 after packing | met | c244133, `make synth`; run 13, `make seeds` |
-| reference model unit tests | pass | 198 passed | met | 8f01974, `.ci/run` |
+| CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass on a clean clone with an empty HOME in 16 min 22 s for 36a2edd (the RTL of 7dcbfd2), beside four place-and-route runs, the full-length simulation and unit runs; the longest steps are the shard unit run with its 55 planted faults and 11 baselines (982 s) and the hub unit run (863 s). Earlier: 12 min 30 s for 8f01974 | met | 36a2edd, `.ci/run`; 8f01974 |
+| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well: shard 55, each argument set first run without a fault and required to pass, a coverage check alone not counted, `claim_ignores_wakeup` on its own wake-up phase (36a2edd); shard review cases 8 (9e5d7b5, `review.sh planted`); hub 16, three of them the event counts (245c68d); link 14 (63a1eb6); register slice 2; the record checker's rules each removed once in a copy (`runs/checker-speed.md`) | met | 36a2edd, `.ci/run`; the unit runs at the commits named |
+| top-level CI set against the reference model | every test passes | 22 of 22 pass (`ci`, the six review-finding tests, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests), every record passing the model check | met | 36a2edd, `.ci/run` |
+| top-level short tests kept out of CI | pass | at seed 1 2 of 4 pass (`port_loss_framing1`, `port_loss_framing0`); `port_loss_clock0` has 1 of the surviving host's 31 cached lookups over 4 us (5.166 us) and `load_short` 4 of 2,879 (maximum 5.302 us, none in its steady state). At seeds 2 and 3 none pass: the port-loss tests have 2 to 8 and 9 to 13 lookups over 4 us (longest 9.235 and 14.332 us), the surviving port stays silent past the 4 us it owes a fast reply in two tests at seed 2 and one at seed 3, and `load_short` has 17 and 40 over (maximum 6.720 and 12.263 us; 0 and 3 in the steady state). Every copy of a lost port's flush is in bound and every record passes the model check (known issues 2 and 6) | open | e72370d (RTL of 7dcbfd2), `SEED=n JOBS=2 tb/top/run.sh misses`; `runs/port-loss-seed3.md`, `runs/lookup-latency-seed2.md`, `runs/port-loss-2.md` |
+| lint in slang, Verilator -Wall, Icarus 13 | clean | clean on the RTL; the testbench is read by Verilator and Icarus in their builds only, since slang stops on it with an internal assertion | met | 36a2edd, `.ci/run` |
+| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 43/43 (63a1eb6); shard 93/93: 27 runs, 11 planted-fault baselines and 55 planted faults; shard review cases 18/18 and protocol cases at the shard's ports 9/9; hub 571/571 with 16 planted faults and the test of events raised together (36a2edd) | met | 36a2edd, `.ci/run`; 63a1eb6, `tb/unit/link/run.sh` |
+| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 57,139 LUT4, 45,702 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 72,279 (86%) of 83,640 after packing; bitstreams packed on all four seeds | met | 7dcbfd2, `make synth`; run 15, `make seeds` |
+| reference model unit tests | pass | 218 passed, with the token count through the 16-bit wrap | met | 36a2edd, `.ci/run` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
 | protocol models (rumur) | no error, no deadlock, under 5 min each | messages 11,179,806 states in 152 s; pipeline with accesses in flight 1,590,147 states in 26 s; 24 planted bad rules caught and the one planted change that must pass passes. The pipeline model with the page handed along a chain: 2,910,125 states in 371 s on one thread at a load average of about 15, every cover hit; its 13 planted copies give their verdicts, each on one thread (11 caught, `merge_ignores_lookup` and `hand_on_change_shared` equivalent and passing); the message copies were not run again | met for the earlier runs, times on a shared machine; the pipeline of 014466c was run on one thread only and took longer than 5 min there | models of a4540bc at da7219b, `make model`, `make model-planted`; `runs/model-check.md`; pipeline of 014466c, `runs/lookup-latency-3.md` |
 | link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 219.15 / 219.35 / 128.88; seed 2: 226.45 / 223.81 / 130.77 MHz, with the grant and push rules of the reply path (136.11 and 135.10 MHz core at 207d2e7) | met | 63a1eb6, `scripts/ooc.sh link 1 2`; `runs/reply-path.md` |
 | SDRAM channel alone, real pins | sdram 165 MHz, core 125 MHz | seed 1: 182.98 / 171.32; seed 2: 181.65 / 155.40 MHz | met | b60f229, `scripts/ooc.sh sdram 1 2` |
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
-| hub alone | 125 MHz | 139.82 and 136.54 MHz on seeds 1 and 2, 9,927 LUT4, with FREED taken as a ten-word stream (134.63 and 136.44 MHz, 10,644 LUT4 at fee3334) | met | 8c2b9d4, hub RTL unchanged since, `scripts/ooc.sh hub 1 2`; `runs/area-1.md` |
-| shard alone | 125 MHz | 127.58 and 120.79 MHz on seeds 1 and 2 with the hand-on along the chain (014466c); 130.51, 122.20, 117.25 and 127.08 MHz on seeds 1 to 4 at c244133; 127.76 and 130.28 MHz on seeds 1 and 2 at 2c68694 | met on seed 1, missed on seed 2 (known issue 7) | 014466c, `scripts/ooc.sh shard 1 2`; c244133, `scripts/ooc.sh shard 1 2 3 4`; `runs/lookup-latency-3.md`, `runs/port-loss-2.md`, `runs/lookup-latency-2.md` |
-| core clock, whole image routed | 93.75 MHz | run 13 (c244133, 90% of the LUTs): seeds 1 and 4 103.02 and 100.72 MHz with every other clock, hold and crossings met; seed 3 101.46 MHz but link 0 receive failed (112.74 MHz, a placement outlier); committed seed 2 still routing at the time of writing. Run 11 (e405f26, before the re-send turn and the latency round), one `make seeds` from a clean clone: 102.47, 101.93, 101.29 and 102.40 MHz on seeds 1 to 4, every clock met on all four. Run 12 (1d90068): committed seed 2 93.92, seeds 3 and 4 99.78 and 101.24 MHz, seed 3 failing link 1 receive. Before: run 10 (8ad3448) 97.16, 100.11 and 93.85 MHz | met on all four seeds for e405f26; for c244133 met on seeds 1 and 4, committed seed not finished (known issue 1) | c244133, run 13, `make seeds`; e405f26, run 11, `make seeds`; `runs/pnr-12.md`, `runs/pnr-11.md`; `runs/pnr-10.md` and earlier |
-| SDRAM clock, whole image routed | 125 MHz | run 13 seeds 1, 3, 4: 129.77, 128.90, 137.67 MHz; run 11 seeds 1 to 4: 145.05, 159.92, 155.59, 145.77 MHz | met | c244133, run 13, `make seeds`; e405f26, run 11, `make seeds`; `runs/pnr-12.md`, `runs/pnr-11.md` |
-| link clocks, whole image routed | 150 MHz | lowest of the four per seed: run 13 seeds 1 and 4: 169.78 and 165.59 MHz, seed 3 112.74 MHz (link 0 rx, FAIL); run 11 seeds 1 to 4: 181.55, 179.28, 151.33, 190.88 MHz; run 12 seed 3 94.64 MHz (link 1 rx, FAIL) | met on run 11 and on run 13 seeds 1 and 4; seed 3 failed on runs 12 and 13 (known issue 1) | c244133, run 13, `make seeds`; e405f26, run 11, `make seeds`; `runs/pnr-12.md`, `runs/pnr-11.md` |
-| management clock, whole image routed | 25 MHz | run 13 seeds 1, 3, 4: 89.39, 90.44, 89.91 MHz; run 11 seeds 1 to 4: 91.37, 92.79, 92.58, 89.84 MHz | met | c244133, run 13, `make seeds`; e405f26, run 11, `make seeds`; `runs/pnr-12.md`, `runs/pnr-11.md` |
-| hold, whole image routed | no violation | 0 violations on the three routed seeds of run 13, the four of run 11 and the three of run 12 | met | c244133, run 13, `make seeds`; e405f26, run 11, `make seeds`; `runs/pnr-12.md`, `runs/pnr-11.md` |
-| clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on each of run 13 seeds 1, 3 and 4 and run 11 seeds 1 to 4, 0 failures | met | c244133, run 13, `make seeds`; e405f26, run 11, `make seeds`; `runs/pnr-12.md`, `runs/pnr-11.md`, `scripts/check_crossings.py` |
-| utilization, whole image | fits | TRELLIS_COMB 75,750 of 83,640 (90%), DP16KD 165 of 208, 270 of 365 I/O (run 13); 74,304 (88%) in run 11 | fits | c244133, run 13; e405f26, run 11; `runs/pnr-12.md` |
-| cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,403 cached lookups, mean 1.863 us, 99th percentile 2.888 us, maximum 5.302 us, 4 over 4 us; steady state (5,209 to 19,209 us) 10,106, mean 1.857 us, 99th percentile 2.865 us, maximum 3.960 us, none over 4 us; model check passes | open | 014466c, `tb/top/run.sh load`; `runs/lookup-latency-3.md` (c244133: 8 over, maximum 6.815 us); `runs/lookup-latency-2.md` (8c65dbd: 11 over, 703f201: 16 over 4 us, maximum 9.710 us); `runs/lookup-replay.md`, `runs/reply-path.md` (b2ed561: 52 over 4 us, maximum 10.459 us) |
-| operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load, 14,000 of 14,000 requests in the window answered; 1,000,000 per second over the 327 ms steady state of the full-length run (18a85e3) | met | c244133, `tb/top/run.sh load`; 18a85e3, `tb/top/run.sh full` |
+| hub alone | 125 MHz | 132.64 and 133.80 MHz on seeds 1 and 2, 9,906 LUT4, with the event counts (139.82 and 136.54 MHz before them at 8c2b9d4) | met | 245c68d, hub RTL of 7dcbfd2, `scripts/ooc.sh hub 1 2`; `runs/event-counts.md` |
+| shard alone | 125 MHz | 123.47, 124.36, 123.82 and 121.89 MHz on seeds 1 to 4 (7dcbfd2), worst path on every seed from the delta table's pending and in-flight parts through their sum and compare; 132.22, 129.07, 129.08 and 130.72 MHz at e0f8910 before the lookup latency round; 130.51, 122.20, 117.25 and 127.08 MHz at c244133 | missed on all four seeds by 0.04 to 0.21 ns (known issue 7) | 7dcbfd2 at e72370d, `scripts/ooc.sh shard 1 2 3 4`; `runs/area-2.md`, `runs/lookup-latency-3.md` |
+| core clock, whole image routed | 93.75 MHz | run 15 (7dcbfd2, 86% of the LUTs), one `make seeds` from a clean clone: 107.02, 106.84, 105.09 and 96.41 MHz on seeds 1 to 4, every clock met on all four, the committed seed 2 routed in 56 minutes. Run 13 (c244133, 90%): seeds 1 and 4 met, committed seed 2 did not finish; run 14 (run 13's netlist with the receive FIFO sites): seed 3 met at 98.84 MHz, seed 2 stopped after 3 hours. Run 11 (e405f26): 102.47, 101.93, 101.29 and 102.40 MHz | met on all four seeds (run 15) | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md`, `runs/pnr-14.md`, `runs/pnr-12.md`, `runs/pnr-11.md` and earlier |
+| SDRAM clock, whole image routed | 125 MHz | run 15 seeds 1 to 4: 150.44, 139.31, 137.36, 145.37 MHz | met | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md` |
+| link clocks, whole image routed | 150 MHz | lowest of the four per seed, run 15 seeds 1 to 4: 214.22, 213.90, 195.31, 197.24 MHz. Seed 3 of runs 12 and 13 failed a link's receive clock (94.64 and 112.74 MHz) before the receive FIFO RAM was fixed beside its link | met | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md`, `runs/pnr-14.md` |
+| management clock, whole image routed | 25 MHz | run 15 seeds 1 to 4: 89.61, 87.99, 88.27, 86.81 MHz | met | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md` |
+| hold, whole image routed | no violation | 0 violations on all four seeds of run 15 | met | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md` |
+| clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on each of the four seeds of run 15, 0 failures | met | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md`, `scripts/check_crossings.py` |
+| utilization, whole image | fits | TRELLIS_COMB 72,279 of 83,640 (86%), TRELLIS_FF 45,302, DP16KD 165 of 208, 270 of 365 I/O (run 15); 75,750 (90%) in run 13 | fits | 7dcbfd2, run 15; `runs/pnr-15.md` |
+| cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,403 cached lookups, mean 1.863 us, 99th percentile 2.888 us, maximum 5.302 us, 4 over 4 us; steady state (5,209 to 19,209 us) 10,106, mean 1.857 us, 99th percentile 2.865 us, maximum 3.960 us, none over 4 us; model check passes. A lookup counts as cached when its page's fill check had ended before it reached the shard (`runs/cached-rule.md`) | open | e72370d (RTL of 7dcbfd2), `tb/top/run.sh load`; `runs/lookup-latency-3.md` (c244133: 8 over, maximum 6.815 us); `runs/lookup-latency-2.md`, `runs/lookup-replay.md`, `runs/reply-path.md` (b2ed561: 52 over 4 us) |
+| operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load (14,000 requests issued in the window and 13,999 answered in it); 1,000,000 per second over the 329 ms steady state of the full-length run of c244133 | met | e72370d, `tb/top/run.sh load`; c244133, `tb/top/run.sh full`, `runs/top-full-3.md` |
 | saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,376,365 per second (237.6% above 1,000,000) and the record check passes; every step has cached lookups over 4 us (9 at 1,000,000, 1 at 1,200,480 per second; known issue 2) | rate met | RTL of bab2e69 at 517e74a, `tb/top/run.sh saturation`; `runs/removal-latency.md` (3,362,368 per second at a8a9065) |
 | power cuts | every cut checked, durable invariant holds | 200 of 200 pass (20 of each kind), each checked by the record checker with the durable invariant | met | 83736e6, `PARALLEL=4 CUTS=200 tb/top/run.sh cuts`; `runs/top-power-cuts.md` |
 | memory errors under load | corrected and counted, uncorrectable logged; FAILED and refill rules | 3 single-bit and 3 double-bit errors in a live entry, a header and a snapshot slot: every single-bit error corrected and counted and none logged, every double-bit error counted and logged, the snapshot-slot re-sends left, record check and durable invariant pass | met | 8e733aa, `tb/top/run.sh memory_errors` |
@@ -144,88 +144,78 @@ four shards and holds them in flops on both sides.
 
 Missed targets, failing or unbuilt checks, and weaknesses found by tests, models or reading. Each has its reason.
 
-1. **Core clock: the final RTL at 90% of the LUTs, floorplan not used.** Run 11 (e405f26, `runs/pnr-11.md`) was the
-   first `make seeds` from a clean checkout, one command, that met every clock with hold and crossings on all four
-   seeds (core 102.47, 101.93, 101.29 and 102.40 MHz), with a reset flop per shard and the wait table's wake-up
-   joined after the claim register. The re-send turn (run 12, 1d90068) and the lookup latency round (run 13, c244133,
-   the RTL of this README) followed (`runs/pnr-12.md`). On run 13 seeds 1 and 4 met every clock (core 103.02 and
-   100.72 MHz), but the committed seed 2 was still routing when this README was written (31,177 arcs left two hours
-   after synthesis), so the final RTL has not shown closure on its committed seed. Seed 3 of both runs 12 and 13
-   failed on a link's receive clock (94.64 and 112.74 MHz against 150) because one LUT of the receiver's write logic
-   was placed across the device from the rest of it, a placement outlier whose cause was not found. The latency round
-   took the image from 88% to 90% of the LUTs, where routing slows (seeds took 34 min to more than two hours). The
-   worst core paths now run in a shard's wait table and acknowledgement search and from the directory RAM, and the
-   core reset still reaches the hub from the central flop (run 11 seed 1). The shard regions of `doc/floorplan.rst`
-   keep each shard beside its channel's pins, but with them no seed finished routing once the design passed 90% of
-   the LUTs (runs 6 to 9), so the image is placed without them. Earlier runs: run 10 (8ad3448) 97.16, 100.11 and
-   93.85 MHz with seed 1 unfinished after 4 h 50 min, run 9 (226fd02) 90.56 and 91.68 MHz, run 5 with the shard
-   regions 88.50 and 87.85 MHz. Router2 did not converge on run 9's placement.
-2. **Cached-lookup latency not met.** In the 20 ms reference load (014466c, `tb/top/run.sh load`) 4 of 14,403 cached
-   lookups took longer than 4 us: mean 1.863 us, 99th percentile 2.888 us, maximum 5.302 us. None of the 10,106 in
-   the steady state did (maximum 3.960 us). Before: 8 of 14,423 at c244133 (maximum 6.815 us), 11 at 8c65dbd, 16 of
-   14,395 at 703f201 and 52 of 14,371 at b2ed561. The lookup hand-on (`runs/lookup-replay.md`), the link's grant and
-   push rules (`runs/reply-path.md`, a reply now waits at most for the bulk frame granted before it, 0.76 us in the
-   budget), lookups that read a page while its merge still reads and wait chains keyed by the whole bucket
-   (`runs/lookup-latency-2.md`) made most of that gain. The eight of c244133 were traced
-   (`runs/lookup-latency-3.md`). Changes in a page's chain were replayed from the start, and so was the request
-   behind each, and inserts confirmed their entry write before queueing their header write. The page is now handed
-   along the whole chain, changes included, and an insert queues its two writes back to back. Over `load_short`
-   seeds 1 to 7 the count fell from 179 to 154, but seeds 3 and 7 got worse and the maxima did not move. What stays
-   over 4 us is start-up: a hot page that both hosts send to faster than the shard serves requests one at a time
-   from its input register, a change parked on a snapshot of its page that waits for the whole slot write, and fills
-   that land 4 to 6 us after the hub's completion. `load_short` stays among the misses (4 of 2,879 over 4 us, none
-   in the steady state, at 014466c). The full-length run of 18a85e3, before the latency rounds, had 43 of 703,323
-   over 4 us, 9 of 233,964 in its steady state (maximum 4.443 us, `runs/top-full-2.md`).
-3. **Full-length run on an earlier RTL.** The full-length run ran to its end on 18a85e3 (`runs/top-full-2.md`,
-   2 h 15 min with the profile-guided build on this machine, where the earlier machine's rate projected 6 hours).
-   Every directory filled at 656 ms, and over the steady state from there to 982.9 ms the image answered
-   1,000,000 operations per second with 32,523 clean and 131 dirty evictions, 224,132 snapshots acknowledged and
-   no re-send. The reference model's check of its 1 GB record had not given a verdict after two hours, when this was written. The test fails only its 4 us check (43 lookups over, maximum 7.103 us, known
-   issue 2). It was not run on c244133, and saturation (3,376,365 per second) is from the RTL of bab2e69. Why only
-   131 of the 32,654 victims were dirty, although the walk changes the pages of a set 40 us before it is missed,
-   was not traced.
+1. **Core clock: closed by run 15, shard regions not used.** Run 15 (7dcbfd2, `runs/pnr-15.md`), one `make seeds`
+   from a clean clone, met every clock with hold and every crossing on all four seeds (core 107.02, 106.84, 105.09
+   and 96.41 MHz). Before it, the lookup latency round of c244133 took the image to 90% of the LUTs, where the
+   committed seed 2 did not finish routing in three hours (runs 13 and 14), and seed 3 of runs 12 and 13 failed a
+   link's receive clock because the placer pulled the receive FIFO's block RAM toward the hub. The RAM is now fixed
+   beside its link (`runs/pnr-14.md`), and the shards' LUT mapping took the image to 86% (`runs/area-2.md`). The
+   worst core paths of run 15 are the central core reset into the SDRAM channels' write crossings (seed 4, 0.70 ns
+   of margin), link control logic placed near the hub, and a shard's acknowledgement scan. The shard regions of
+   `doc/floorplan.rst` keep each shard beside its channel's pins, but with them no seed finished routing once the
+   design passed 90% of the LUTs (runs 6 to 9), so the image is placed without them, and they were not tried at 86%.
+2. **Cached-lookup latency not met.** In the 20 ms reference load (e72370d, RTL of 7dcbfd2, `tb/top/run.sh load`) 4
+   of 14,403 cached lookups took longer than 4 us: mean 1.863 us, 99th percentile 2.888 us, maximum 5.302 us. None
+   of the 10,106 in the steady state did (maximum 3.960 us). Before: 8 of 14,423 at c244133 (maximum 6.815 us), 16
+   at 703f201 and 52 at b2ed561. `load_short` has 4, 17 and 40 over 4 us at seeds 1, 2 and 3 (3 in the steady state
+   at seed 3, maximum 5.847 us), against 8, 22 and 26 on c244133, so the last round helped seeds 1 and 2 and made
+   seed 3 worse. Over seeds 1 to 9 of `load_short`, 014466c had 189 over against 214 on c244133
+   (`runs/lookup-latency-seed2.md`). Traces of seed 2 and of the port-loss tests at seed 3
+   (`runs/lookup-latency-seed2.md`, `runs/port-loss-seed3.md`) find the same causes every time:
+   - a hot page at start-up: the testbench draws most requests from the fingerprints referenced so far, so early
+     in a run 60 to 76% of both hosts' requests can go to one page, and the shard serves one page's requests one at
+     a time (about one per microsecond), so a queue forms at the hub and the shard's input;
+   - a change parked on a snapshot (4.7 to 5.3 us, 2.3 us of it the snapshot-slot write) or a merge of its page,
+     with the lookups of the page chained behind it and served one at a time after it.
+   Releasing a snapshot's page claim before its slot write, or letting a lookup pass a parked change of another
+   fingerprint, would shorten the second. Neither was tried: both change the page's apply order or the snapshot's
+   bookkeeping, which the protocol model would have to cover first. Whether the 4 us limit must hold with most of
+   the load on one page is not said by the requirement; we keep the test as it is. Since e72370d a lookup counts as
+   cached only once its page's fill check has ended (`runs/cached-rule.md`); the earlier rule counted four lookups
+   of seed 2, the steady-state one among them, that were in fact waiting for their page's check. The full-length run
+   of c244133 had 36 of 703,202 cached lookups over 4 us, 11 of them in the steady state (maximum 4.423 us,
+   `runs/top-full-3.md`).
+3. **Full-length run.** FULL_LENGTH_PLACEHOLDER
 4. **LUTs above the estimate.** At 7dcbfd2 the whole design synthesizes to 70,017 LUT equivalents (57,139 LUT4)
    against 51,800 estimated, and the shard is about 2.1 times its estimate (see the resource table). The per-bucket
    wait chains of c244133 took the image to 90% of the LUTs, where router1 stalled on the committed seed; the
    shards' LUT mapping brought it back to 86% without a change of behaviour (`runs/area-2.md`).
 5. **Ordering weaknesses.** The record checker now judges FREED by the removal rule of the specification (bed8557, 84470d6), but its 100 us bound on how late an insert may still cancel a FREED is the checker's own; the specification gives no figure, and nothing shows the shard always reads a FREED out within it. Host tokens are 16 bits, and a last token 32,768 or more tokens old looks new,
-   which can lose a +1 (the specification's known limits). A FREED is cancelled by a re-insert that matches 48
+   which can lose a +1 (the specification's known limits). The checker counts each host's tokens through the wrap
+   (`runs/checker-speed.md`), so a change is taken as applied twice only within the window of 32,768 tokens that the
+   specification allows; matching replies to requests, the protocol case replays and the `sent` check of messages
+   other than changes still key on the bare 16-bit tag. A FREED is cancelled by a re-insert that matches 48
    fingerprint bits. After a refill whose snapshot slot and live page were both unreadable, a refill given up after
    four failed fills drops its flush but the hub's entry for it is never freed, so the hub keeps asking for its
    re-send at every time-out; an entry brought back by an undone removal keeps count 0 and never gets a FREED; and
    the reference model rebuilds that flush at once where the RTL waits for the hub's next re-send, so a late
    acknowledgement of the old version merges in the RTL and is stale in the model. Power-cut seed 499, which
    under-counted before the -1 took its LANDED's place, passes now (f31521c); whether it still reaches the same
-   overtaking was not checked.
-6. **Port-loss tests** (`tb/top/run.sh misses`, out of the CI set). A re-send that the shard has found now takes
-   its background's next turn, and a snapshot or merge still waiting to claim its page steps back for it (3d0b5ce,
-   `runs/port-loss-2.md`). Before that, a re-send waited behind fill data, and at seed 3 behind a snapshot that
-   waited 9.6 us to claim a page that requests kept busy, so `port_loss_clock1` never copied its second flush at
-   seeds 1, 2 and 3, and three more tests lost a copy at seed 3. Now `port_loss_clock1` passes at seeds 1 and 2 and
-   is in the CI set. At c244133 and seed 1 the other three tests fail only their lookup check (1, 1 and 4 of the
-   surviving host's cached lookups over 4 us, longest 6.126 us, known issue 2), every copy in bound. At 3bf9efb
-   they failed it at seeds 2 and 3 as well (1 to 17 over 4 us, longest 13.416 us), and at seed 3
-   `port_loss_clock1` failed only its lookup check (14 over 4 us, as before the fix) and `port_loss_framing0` had
-   its one counted copy at 12.240 us against 10 us. Shard 0 was in a 3.2 us fill check when that re-send came, and
-   the surviving port first carried a copy of another flush and then a new image that started before shard 0's
-   copy reached a page buffer. That other flush had its first frame taken on the lost port, which SoC 0 never
-   received, so the testbench does not count its copy and gives shard 0's copy the first place rather than the
-   second (13 us) that the specification's count by arrival gives. Neither the testbench's count nor the hub's port
-   order was changed. On c244133 every copy is in bound at seeds 1, 2 and 3, and `port_loss_framing0` counts two
-   copies at seed 3, both in bound. The lookup check fails on all nine runs, worst at seed 3 (10 to 21 of about 32
-   over 4 us, longest 15.587 us), where the surviving port also stays silent for 4.2 to 7.7 us while it owes a fast
-   reply in all three tests. No test broke that reply-gap bound on 3bf9efb, so the latency round or the merge with
-   it made seed 3 worse; the cause was not found when this was written. The specification's bound for the k-th copy of a lost
-   port is 10 us + 3 us x (k - 1), derived in its "Surviving port" section from the port's 1.97 us of line time per
-   FLUSH (`runs/port-loss.md`). At 014466c and seed 1 `port_loss_framing1` and `port_loss_framing0` pass and
-   `port_loss_clock0` has 1 lookup over 4 us (5.166 us). `port_loss_clock1` fails at seeds 2 and 3 on its lookup
-   check, as it does on c244133 (`runs/lookup-latency-3.md`). The first form of the hand-on, which kept the insert
-   in the held header words (aae1cdd), failed `port_loss_clock1` at seed 1: its second flush copy came 13.284 us
-   after the loss, behind a new flush and another copy on the surviving port.
-7. **Shard.** Alone it reaches 127.58 and 120.79 MHz on seeds 1 and 2 at 014466c, with worst paths from the replay
-   flag through the wait table's park index into its key registers and from the fill check's bucket tag into
-   `chk_ok`, neither in the logic that round changed, and both slower than 130.51 and 122.20 MHz at c244133
-   (`runs/lookup-latency-3.md`). At c244133 it
+   overtaking was not checked. The dispatcher counts a FILL_REQUEST when its offer is taken, so a port that goes
+   down before the message leaves can make the counter exceed the messages sent; shard event 7 (an uncorrectable
+   word or a fill given up) would count one where a give-up and a foreground uncorrectable word fall in one cycle.
+   Neither was tested (`runs/event-counts.md`).
+6. **Port-loss tests** (`tb/top/run.sh misses`, out of the CI set). A re-send that the shard has found takes its
+   background's next turn, and a snapshot or merge still waiting to claim its page steps back for it (3d0b5ce,
+   `runs/port-loss-2.md`), so `port_loss_clock1` copies both flushes in bound and is in the CI set. On e72370d (RTL
+   of 7dcbfd2) every copy of the three other tests is in bound at seeds 1, 2 and 3 and every record passes the
+   model check. At seed 1 `port_loss_framing1` and `port_loss_framing0` pass and `port_loss_clock0` has one of the
+   surviving host's lookups over 4 us (5.166 us). At seeds 2 and 3 all three fail their lookup check (2 to 13 over
+   4 us, longest 14.332 us), and the surviving port stays silent past the 4 us it owes a fast reply in two tests at
+   seed 2 and one at seed 3. The trace of seed 3 on c244133 (`runs/port-loss-seed3.md`) puts 43 of its 45 slow
+   lookups on one hot page of shard 0 (the causes of known issue 2), most of them sent before the port went down,
+   and 2 behind the burst of fills that the lost port had outstanding and that moved to the surviving port. The
+   first silence of each test comes 14 to 19 us before the loss. The specification's bound for the k-th copy of a
+   lost port is 10 us + 3 us x (k - 1), derived in its "Surviving port" section from the port's 1.97 us of line
+   time per FLUSH (`runs/port-loss.md`). The testbench counts only the flushes of which the lost SoC saw a frame,
+   where the specification counts by arrival; at 3bf9efb that made one copy of `port_loss_framing0` at seed 3 count
+   as late (12.240 us against 10 us). The long port-loss runs (2,000 operations per host) cannot drain within the
+   test's 3,000 us, so their records fail the model check on open requests whatever the RTL does.
+7. **Shard.** Alone it reaches 123.47, 124.36, 123.82 and 121.89 MHz on seeds 1 to 4 at 7dcbfd2 against 125 MHz,
+   and on every seed the worst path is the foreground's delta limit, which adds the pending and in-flight parts and
+   compares the sum in one cycle (two carry chains). The area round had it at 132.22, 129.07, 129.08 and 130.72 MHz
+   (e0f8910), and the lookup latency round took that back; alone, that round gave 127.58 and 120.79 MHz on seeds 1
+   and 2 (014466c, `runs/lookup-latency-3.md`). At c244133 it
    reached 130.51, 122.20, 117.25 and 127.08 MHz on seeds 1 to 4 against 125 MHz, so `make ooc`'s seed 2 missed. The
    worst path of seed 2 ran from the request's replay flag through the wait table's park index into the wider key
    registers of the per-bucket chains, and that of seed 3 from the fill check's bucket compare into `chk_ok`, eight
@@ -235,7 +225,7 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    (8c65dbd). Two repairs of that round's seed-2 path and five variants of the re-send turn gave 119.19 to 131.34
    MHz with other paths worst (`runs/port-loss-2.md`, `runs/lookup-latency-2.md`). Seeds move by up to 11 MHz
    between runs that do not touch the worst path, so the shard needs a timing round of its own. In the whole image
-   it is not the limit (runs 11 to 13). A merge's close to lookups rests on a registered test that leaves out the
+   it is not the limit (runs 11 to 15). A merge's close to lookups rests on a registered test that leaves out the
    decision cycles, which the protocol model takes as one step and only simulation assertions check. Two inputs of
    the registered rebuild skip (a refill starting, or an acknowledgement matching, in the cycle before it is read)
    are reached by no run, and the OR-joined re-send index and buffer address rest on rules that only simulation
