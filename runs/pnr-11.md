@@ -15,7 +15,7 @@ the background's `claim_clear_q` (3.30 ns on that net). Both are in e405f26:
   alone are identical, line for line, to those of 18a85e3.
 
 We ran `PNR_LIMIT=10800 make seeds` on a clean clone of e405f26 (synthesis 6 min, TRELLIS_COMB 74,304 of 83,640,
-88%), with the full-length simulation, two helpers' unit runs and a second place-and-route run on the machine.
+88%), with the full-length simulation, two other unit runs and a second place-and-route run on the machine.
 
 | clock | target MHz | seed 1 | committed seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|

@@ -2,7 +2,7 @@
 
 `PGO=1 TOP_BUILD=full-3 tb/top/run.sh full` on a worktree of e220ca1 (RTL of c244133), seed 1, 491,520 requests
 per host at the reference mix and rate, the same walk as `runs/top-full-2.md`. It took 10,591 s beside four
-place-and-route runs and six helpers' simulations.
+place-and-route runs and other simulations.
 
 ## Results
 
