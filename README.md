@@ -87,7 +87,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | SDRAM channel alone, real pins | sdram 165 MHz, core 125 MHz | seed 1: 182.98 / 171.32; seed 2: 181.65 / 155.40 MHz | met | b60f229, `scripts/ooc.sh sdram 1 2` |
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
 | hub alone | 125 MHz | 132.64 and 133.80 MHz on seeds 1 and 2, 9,906 LUT4, with the event counts (139.82 and 136.54 MHz before them at 8c2b9d4) | met | 245c68d, hub RTL of 7dcbfd2, `scripts/ooc.sh hub 1 2`; `runs/event-counts.md` |
-| shard alone | 125 MHz | 123.47, 124.36, 123.82 and 121.89 MHz on seeds 1 to 4 (7dcbfd2), worst path on every seed from the delta table's pending and in-flight parts through their sum and compare; 132.22, 129.07, 129.08 and 130.72 MHz at e0f8910 before the lookup latency round; 130.51, 122.20, 117.25 and 127.08 MHz at c244133 | missed on all four seeds by 0.04 to 0.21 ns (known issue 7) | 7dcbfd2 at e72370d, `scripts/ooc.sh shard 1 2 3 4`; `runs/area-2.md`, `runs/lookup-latency-3.md` |
+| shard alone | 125 MHz | 123.47, 124.36, 123.82 and 121.89 MHz on seeds 1 to 4 (7dcbfd2), worst path on every seed from the delta table's pending and in-flight parts through their sum and compare; 132.22, 129.07, 129.08 and 130.72 MHz at e0f8910 before the lookup latency round; 130.51, 122.20, 117.25 and 127.08 MHz at c244133 | missed on all four seeds by 0.04 to 0.21 ns; a registered delta sum met three of four alone but was left out after its image run (known issue 7) | 7dcbfd2 at e72370d, `scripts/ooc.sh shard 1 2 3 4`; `runs/area-2.md`, `runs/lookup-latency-3.md`, `runs/pnr-16.md` |
 | core clock, whole image routed | 93.75 MHz | run 15 (7dcbfd2, 86% of the LUTs), one `make seeds` from a clean clone: 107.02, 106.84, 105.09 and 96.41 MHz on seeds 1 to 4, every clock met on all four, the committed seed 2 routed in 56 minutes. Run 13 (c244133, 90%): seeds 1 and 4 met, committed seed 2 did not finish; run 14 (run 13's netlist with the receive FIFO sites): seed 3 met at 98.84 MHz, seed 2 stopped after 3 hours. Run 11 (e405f26): 102.47, 101.93, 101.29 and 102.40 MHz | met on all four seeds (run 15) | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md`, `runs/pnr-14.md`, `runs/pnr-12.md`, `runs/pnr-11.md` and earlier |
 | SDRAM clock, whole image routed | 125 MHz | run 15 seeds 1 to 4: 150.44, 139.31, 137.36, 145.37 MHz | met | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md` |
 | link clocks, whole image routed | 150 MHz | lowest of the four per seed, run 15 seeds 1 to 4: 214.22, 213.90, 195.31, 197.24 MHz. Seed 3 of runs 12 and 13 failed a link's receive clock (94.64 and 112.74 MHz) before the receive FIFO RAM was fixed beside its link | met | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md`, `runs/pnr-14.md` |
@@ -213,7 +213,9 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    test's 3,000 us, so their records fail the model check on open requests whatever the RTL does.
 7. **Shard.** Alone it reaches 123.47, 124.36, 123.82 and 121.89 MHz on seeds 1 to 4 at 7dcbfd2 against 125 MHz,
    and on every seed the worst path is the foreground's delta limit, which adds the pending and in-flight parts and
-   compares the sum in one cycle (two carry chains). The area round had it at 132.22, 129.07, 129.08 and 130.72 MHz
+   compares the sum in one cycle (two carry chains). A registered sum, cycle-exact, took the shard alone to 130.72,
+   121.40, 129.74 and 126.69 MHz, but the image built with it failed its committed seed (shard 3's acknowledgement
+   scan, 86.94 MHz) and seed 1's SDRAM clock (`runs/pnr-16.md`), so it is not in this RTL. The area round had it at 132.22, 129.07, 129.08 and 130.72 MHz
    (e0f8910), and the lookup latency round took that back; alone, that round gave 127.58 and 120.79 MHz on seeds 1
    and 2 (014466c, `runs/lookup-latency-3.md`). At c244133 it
    reached 130.51, 122.20, 117.25 and 127.08 MHz on seeds 1 to 4 against 125 MHz, so `make ooc`'s seed 2 missed. The
