@@ -257,8 +257,11 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    fail and was not committed. The transmit side restarts its training tail when the receiver goes down, and in
    every run the new marker was read before the tail ended, so the case is neither shown nor ruled out.
 9. **Power cuts.** The 200 power cuts pass since the checker accepts the `sent` lines and unanswered register packets that a core reset allows and the testbench marks an empty final dump (83736e6). The messages that the SoC drops at a core reset without a power cut are not recorded, so the checker cannot judge them.
-10. **Not yet run:** place and route of the current RTL with the shard regions to the end on any seed, and the long port-loss runs. The port-loss tests were not rerun after the removal rework. The per-host quota
-    counters and back-pressure thresholds that follow the first release are not started.
+10. **Not yet run:** place and route of the current RTL with the shard regions on any seed (the image is at 86% of
+    the LUTs now, where they were last tried at 90%), the long port-loss runs to a drain (the test's 3,000 us drain
+    is shorter than 2,000 operations need, `runs/port-loss-seed3.md`), and coverage, the netlist smoke test and the
+    four-state run on the RTL of 7dcbfd2. The per-host quota counters and back-pressure thresholds that follow the
+    first release are not started.
 11. **Coverage gaps.** Line coverage is 93.6%, but the uncorrectable-error paths (about 230 lines of the shard's
     refill, rebuild and FAILED replay and the hub's lost-entry scan) are reached only by the long `memory_errors`
     run, and Verilator leaves five lines of
@@ -277,9 +280,12 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
     rather than when its epoch closes; the specification's epoch section reads as though flushes wait for the close.
     The specification's "Known limits" still describes the epoch check as an order check, where the checker now bounds
     the field's step by stamps.
-15. **CI on a loaded machine.** A clean-clone `.ci/run` of 8f01974 passed 14 of 14 in 12 min 30 s beside three
-    place-and-route runs (the shard unit run with its planted faults the longest step, 747 s). The earlier machine
-    took 25 minutes for 119803e, and at load averages of 35 to 95 it ran two planted-fault copies and the hub's
-    Icarus run past their time limits (1,500 s and 900 s, the latter now 1,800 s), so a heavily loaded machine can
-    still fail CI on a time-out. The shard's planted faults build at most 16 at a time, since all 48 built at once
-    beside two other runs filled the earlier machine's 48 GB of memory and stalled it.
+15. **CI on a loaded machine.** A clean-clone `.ci/run` of 36a2edd passed 14 of 14 in 16 min 22 s beside four
+    place-and-route runs, the full-length simulation and unit runs (the shard unit run with its 55 planted faults the
+    longest step, 982 s), and one of 8f01974 in 12 min 30 s. The earlier machine took 25 minutes for 119803e, and at
+    load averages of 35 to 95 it ran two planted-fault copies and the hub's Icarus run past their time limits (1,500 s
+    and 900 s, the latter now 1,800 s), so a heavily loaded machine can still fail CI on a time-out. The shard's
+    planted faults build at most 16 at a time, since all 48 built at once beside two other runs filled the earlier
+    machine's 48 GB of memory and stalled it. A full disk also breaks runs silently: while this machine's disk was
+    full for a few minutes, one Verilator build wrote an empty makefile and the full-length run of c244133 lost a
+    block of its record (`runs/top-full-3.md`).
