@@ -287,5 +287,5 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
     and 900 s, the latter now 1,800 s), so a heavily loaded machine can still fail CI on a time-out. The shard's
     planted faults build at most 16 at a time, since all 48 built at once beside two other runs filled the earlier
     machine's 48 GB of memory and stalled it. A full disk also breaks runs silently: while this machine's disk was
-    full for a few minutes, one Verilator build wrote an empty makefile and the full-length run of c244133 lost a
-    block of its record (`runs/top-full-3.md`).
+    full for a few minutes, several unit-run builds failed and the full-length run of c244133 lost a block of its
+    record (`runs/top-full-3.md`); the builds were run again and passed.
