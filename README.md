@@ -100,7 +100,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,376,365 per second (237.6% above 1,000,000) and the record check passes; every step has cached lookups over 4 us (9 at 1,000,000, 1 at 1,200,480 per second; known issue 2) | rate met | RTL of bab2e69 at 517e74a, `tb/top/run.sh saturation`; `runs/removal-latency.md` (3,362,368 per second at a8a9065) |
 | power cuts | every cut checked, durable invariant holds | 200 of 200 pass (20 of each kind), each checked by the record checker with the durable invariant | met | 83736e6, `PARALLEL=4 CUTS=200 tb/top/run.sh cuts`; `runs/top-power-cuts.md` |
 | memory errors under load | corrected and counted, uncorrectable logged; FAILED and refill rules | 3 single-bit and 3 double-bit errors in a live entry, a header and a snapshot slot: every single-bit error corrected and counted and none logged, every double-bit error counted and logged, the snapshot-slot re-sends left, record check and durable invariant pass | met | 8e733aa, `tb/top/run.sh memory_errors` |
-| full-length run | every directory filled, evictions in steady state | every directory full at 656 ms; steady state 656.0 to 982.9 ms at 1,000,000 operations per second, 32,523 clean and 131 dirty evictions, 224,132 snapshots acknowledged, no re-send; cached lookups mean 1.646 us, 99th percentile 2.681 us, maximum 7.103 us, 43 of 703,323 over 4 us (steady state 1.619, 2.645, 4.443 us, 9 of 233,964); the reference model's check of the 1 GB record had run for two hours without a verdict when this was written; fails only its 4 us check | run, latency open (known issues 2 and 3) | 18a85e3, `PGO=1 tb/top/run.sh full` (2 h 15 min); `runs/top-full-2.md` |
+| full-length run | every directory filled, evictions in steady state, checked against the model | every directory full at 656.2 ms; steady state 656.2 to 982.9 ms at 1,000,000 operations per second, 32,677 clean and 120 dirty evictions, 224,181 snapshots acknowledged, no re-send; the reference model's check of the 1 GB record passes (4,445,838 events, 983,040 requests); cached lookups mean 1.643 us, 99th percentile 2.648 us, maximum 4.442 us, 15 of 703,408 over 4 us (steady state 1.616, 2.622, 4.442 us, 4 of 233,621); fails only its 4 us check | run and checked, latency open (known issue 2) | 7dcbfd2, `PGO=1 tb/top/run.sh full` (2 h 45 min); `runs/top-full-4.md`, `runs/top-full-3.md`, `runs/top-full-2.md` |
 | line coverage of the top-level testbench | 90% of the RTL's lines | 4,465 of 4,771 lines, 93.6% (CI set and short port tests, 22 runs) | met | RTL of 33d14db at 246473c, `make coverage`; `runs/signoff-checks.md` |
 | smoke test on the synthesized netlist | passes | passes in Verilator; its record is identical to the RTL run's, times included, and the model check passes | met | netlist of 33d14db at de777e7, `make smoke`; `runs/signoff-checks.md` |
 | four-state start-up (Icarus) | no unknown control output after reset | 36,363 samples, 0 unknown | met | afb3cff, `tb/top/run.sh xcheck` |
@@ -175,7 +175,12 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    of seed 2, the steady-state one among them, that were in fact waiting for their page's check. The full-length run
    of c244133 had 36 of 703,202 cached lookups over 4 us, 11 of them in the steady state (maximum 4.423 us,
    `runs/top-full-3.md`).
-3. **Full-length run.** FULL_LENGTH_PLACEHOLDER
+3. **Full-length run.** The full-length run of 7dcbfd2 (`runs/top-full-4.md`) filled every directory at 656.2 ms and
+   answered 1,000,000 operations per second over the steady state to 982.9 ms, and the reference model's check of
+   its 1 GB record passes. It fails only its 4 us check (15 cached lookups over, 4 in the steady state, maximum
+   4.442 us, known issue 2). Only 120 of its 32,797 victims were dirty, although the walk changes the pages of a set
+   40 us before it is missed; why was not traced. Saturation (3,376,365 per second) is from the RTL of bab2e69 and
+   was not run again. Only seed 1 was run.
 4. **LUTs above the estimate.** At 7dcbfd2 the whole design synthesizes to 70,017 LUT equivalents (57,139 LUT4)
    against 51,800 estimated, and the shard is about 2.1 times its estimate (see the resource table). The per-bucket
    wait chains of c244133 took the image to 90% of the LUTs, where router1 stalled on the committed seed; the
