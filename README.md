@@ -96,7 +96,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on each of the four seeds of run 15, 0 failures | met | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md`, `scripts/check_crossings.py` |
 | utilization, whole image | fits | TRELLIS_COMB 72,279 of 83,640 (86%), TRELLIS_FF 45,302, DP16KD 165 of 208, 270 of 365 I/O (run 15); 75,750 (90%) in run 13 | fits | 7dcbfd2, run 15; `runs/pnr-15.md` |
 | cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,403 cached lookups, mean 1.863 us, 99th percentile 2.888 us, maximum 5.302 us, 4 over 4 us; steady state (5,209 to 19,209 us) 10,106, mean 1.857 us, 99th percentile 2.865 us, maximum 3.960 us, none over 4 us; model check passes. A lookup counts as cached when its page's fill check had ended before it reached the shard (`runs/cached-rule.md`) | open | e72370d (RTL of 7dcbfd2), `tb/top/run.sh load`; `runs/lookup-latency-3.md` (c244133: 8 over, maximum 6.815 us); `runs/lookup-latency-2.md`, `runs/lookup-replay.md`, `runs/reply-path.md` (b2ed561: 52 over 4 us) |
-| operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load (14,000 requests issued in the window and 13,999 answered in it); 1,000,000 per second over the 329 ms steady state of the full-length run of c244133 | met | e72370d, `tb/top/run.sh load`; c244133, `tb/top/run.sh full`, `runs/top-full-3.md` |
+| operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load (14,000 requests issued in the window and 13,999 answered in it); 1,000,000 per second over the 327 ms steady state of the full-length run of 7dcbfd2, whose record check passes | met | e72370d, `tb/top/run.sh load`; 7dcbfd2, `tb/top/run.sh full`, `runs/top-full-4.md` |
 | saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,376,365 per second (237.6% above 1,000,000) and the record check passes; every step has cached lookups over 4 us (9 at 1,000,000, 1 at 1,200,480 per second; known issue 2) | rate met | RTL of bab2e69 at 517e74a, `tb/top/run.sh saturation`; `runs/removal-latency.md` (3,362,368 per second at a8a9065) |
 | power cuts | every cut checked, durable invariant holds | 200 of 200 pass (20 of each kind), each checked by the record checker with the durable invariant | met | 83736e6, `PARALLEL=4 CUTS=200 tb/top/run.sh cuts`; `runs/top-power-cuts.md` |
 | memory errors under load | corrected and counted, uncorrectable logged; FAILED and refill rules | 3 single-bit and 3 double-bit errors in a live entry, a header and a snapshot slot: every single-bit error corrected and counted and none logged, every double-bit error counted and logged, the snapshot-slot re-sends left, record check and durable invariant pass | met | 8e733aa, `tb/top/run.sh memory_errors` |
@@ -173,8 +173,8 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    the load on one page is not said by the requirement; we keep the test as it is. Since e72370d a lookup counts as
    cached only once its page's fill check has ended (`runs/cached-rule.md`); the earlier rule counted four lookups
    of seed 2, the steady-state one among them, that were in fact waiting for their page's check. The full-length run
-   of c244133 had 36 of 703,202 cached lookups over 4 us, 11 of them in the steady state (maximum 4.423 us,
-   `runs/top-full-3.md`).
+   of 7dcbfd2 had 15 of 703,408 cached lookups over 4 us, 4 of them in the steady state (maximum 4.442 us,
+   `runs/top-full-4.md`), against 36 and 11 on c244133.
 3. **Full-length run.** The full-length run of 7dcbfd2 (`runs/top-full-4.md`) filled every directory at 656.2 ms and
    answered 1,000,000 operations per second over the steady state to 982.9 ms, and the reference model's check of
    its 1 GB record passes. It fails only its 4 us check (15 cached lookups over, 4 in the steady state, maximum
