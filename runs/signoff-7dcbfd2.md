@@ -2,7 +2,7 @@
 
 The sign-off checks outside CI had last run on older RTL: coverage and the smoke test on 33d14db, the four-state
 run on afb3cff, the protocol models on a4540bc. We ran them again at f2f56e4, whose RTL is that of 7dcbfd2 (run 15,
-the full-length run), on an otherwise idle machine with the helpers' first builds beside them.
+the full-length run), at a load average of about 5.
 
 | check | command | result | time |
 |---|---|---|---|
