@@ -24,54 +24,97 @@ First review
      - high
      - 256 parked rows per host, PARKED returns a handle that LANDED carries, and DEREFERENCE has its own credit
        pool of 256.
-     - Hub unit test ``test_parked_full`` (256 parked dereferences, lookups and releases keep flowing). No top-level test yet.
+     - Hub unit test ``test_parked_full`` (256 parked dereferences, lookups and releases keep flowing). Top-level test
+       ``parked_full`` holds host 0's LANDEDs until 256 rows are parked with distinct handles, then checks that the
+       257th DEREFERENCE is held for credit, that each host still gets at least 10 lookups answered and 2
+       references released, and that no request is dropped. Only host 0's table is filled.
    * - With a count-delta set full, a LANDED's -1 at the head of the completion pool blocks the FLUSH_ACKs that
        would free the set, and both ports stop.
      - high
      - LANDED only marks its parked row. The ordering queue issues the -1 when the shard and the reply path have
        room.
-     - Hub unit test ``test_dereference`` (LANDED never waits), shard unit test ``delta_set_full``, protocol model ``pipeline``. No top-level case with a full delta set yet.
+     - Hub unit test ``test_dereference`` (LANDED never waits), shard unit test ``delta_set_full``, protocol model
+       ``pipeline``. Top-level test ``delta_full`` fills a count-delta set with eight inserts whose flushes are held,
+       and checks that the ninth insert and a lookup of its page wait while other lookups are answered, and that the
+       insert is applied once the flushes are acknowledged. It sends no -1 into the full set. Top-level test
+       ``order_zero_race`` lands a -1 while host 0's reply pool is used up, and the removal flush that follows is
+       acknowledged and its FREED sent. No top-level test puts a landed -1 on a full delta set.
    * - A lookup between the merge's SDRAM write and the clear of the in-flight part answers the count twice. An
        insert between two snapshot bursts reaches the durable page without its tag.
      - high
      - Every access to one page is serialized through the busy state in the directory.
-     - Shard unit test ``overlap_page``, top-level tests ``same_page_merge`` and ``same_page_snapshot``, protocol model
-       ``pipeline``.
+     - Shard unit test ``overlap_page``, top-level tests ``same_page_merge`` and ``same_page_snapshot``, protocol
+       model ``pipeline``. The top-level tests send lookups and inserts of six fingerprints of one page from both
+       hosts while its flushes are merged (SoCs answer at once) or snapshotted (SoCs answer within 3 us), and the
+       model check judges every answer and image. They do not count how many requests met a merge or a snapshot of the
+       page.
    * - Flush v13 of page P is in flight when r2 (epoch 7) lands in the pending part and epoch 7 closes. The v13
        acknowledgement completed epoch 7 and released r2, which a power cut then lost.
      - high
      - An epoch is durable only when no cached page holds an unacknowledged change tagged with it or an earlier
        epoch (oldest unacknowledged epoch per page).
-     - Protocol model ``messages`` (case ``review_epoch_in_flight``), top-level test ``epoch_inflight_cut``.
+     - Protocol model ``messages`` (case ``review_epoch_in_flight``), top-level test ``epoch_inflight_cut``. In it the
+       second change of the page arrives while the first flush is held at the SoCs and its 10 us epoch closes, only
+       the first change may be released once that flush is acknowledged, and the power cut that follows is judged by
+       the durable invariant. One kind of cut in ten of the power-cut runs (``tb/top/run.sh cuts``, outside CI) falls
+       while a SoC holds a flush it has not yet applied.
    * - A REFERENCE answered FULL never leaves the release FIFO, so every later release of that host waits.
      - medium
      - FULL and error replies retire their token when the reply goes out.
-     - Hub unit test ``test_full_retires``, top-level test ``full_bucket``.
+     - Hub unit test ``test_full_retires``, top-level test ``full_bucket`` (three FULL answers per host on a bucket of
+       ten entries, and the 40 REFERENCEs that host 0 queues behind them must all be released within 2 ms).
    * - SoC 0 fails with a FILL_REQUEST outstanding. Requests to that slot wait forever and the surviving port's
        in-order releases stop behind them.
      - high
      - Fill tags, re-send on the other port after a time-out or port loss, stale FILL_DATA dropped.
-     - Hub unit test ``test_fill``, protocol model ``messages`` (case ``fill_tag``). No top-level case with the clock lost mid-fill yet.
+     - Hub unit test ``test_fill``, protocol model ``messages`` (case ``fill_tag``). Top-level tests
+       ``port_loss_clock0``, ``port_loss_clock1``, ``port_loss_framing0`` and ``port_loss_framing1`` leave the lost
+       SoC's fills unanswered, take its port down by a lost clock or by framing errors, and fail unless a fill was
+       outstanding on the lost port and each one is requested again on the other port within 10 us.
+       ``port_loss_clock1`` is in CI, and the other three are listed misses (``tb/top/run.sh misses``) for the
+       surviving port's lookup latency (README, known issue 6). The lost SoC answers its old fills once its port is
+       back, and only the record check judges those late answers. Top-level test ``registers`` counts the fills
+       requested again after a 20 us FILL_TIMEOUT with both SoCs silent, and counts an injected FILL_DATA with an
+       unused tag as stale.
    * - A hot fingerprint keeps its page dirty, so with a direct-mapped directory every miss to that slot waits and
        both hosts stall.
      - high
      - Two-way directory that prefers a clean victim, and an evicting state that gives a dirty victim one last
        flush.
-     - Top-level test ``hot_conflict``, protocol model ``pipeline`` (evicting page).
+     - Top-level test ``hot_conflict`` (a hot fingerprint referenced by the two hosts in turn every 25 us while they
+       miss on six other pages of its directory set, judged by the drain and the model check; it does not count
+       evictions or victim flushes), protocol model ``pipeline`` (evicting page).
    * - Page versions restart after a core reset, so an old v8 still queued at a SoC collides with a new v8.
      - high
      - A session number in the header and FLUSH_ACK, changed at every core reset, and SoC compare-and-write on
        (session, version).
-     - Protocol model ``messages`` (core reset, every state checked as a cut point), top-level test ``power_cut``. A top-level core reset with a flush queued at a SoC is not built yet.
+     - Protocol model ``messages`` (core reset, every state checked as a cut point). Top-level tests ``reset_core``
+       and ``ci`` reset the core in traffic, and ``order_reference_between``, ``order_zero_race`` and
+       ``order_reset_flushed`` reset it with changes of one page unfinished, two of them with a flush of the page
+       stored at the SoCs and its FLUSH_ACK held. Their records pass the model check. ``reset_core`` checks that
+       SESSION reads 0 until it is written, that no credit and no FILL_REQUEST comes before it, and that a page cached
+       before the reset is filled again. The SoC model writes SESSION only after both SoCs have applied every flush of
+       the old session, as the specification requires, so no top-level test applies an old image after a new one of
+       the same page. The power-cut runs (``tb/top/run.sh cuts``, outside CI) cut during a core reset and during its
+       recovery. ``power_cut`` has no core reset.
    * - An SDRAM channel reset drops a queued merge write, so the next flush reuses a version.
      - high
      - The shard keeps every access until the controller confirms it and re-issues the unconfirmed ones after
        initialization.
-     - SDRAM unit test (reset of the SDRAM side alone in mid-traffic, access in the first cycle after), shard unit test with channel resets, top-level ``ci`` (each channel reset alone with an access in the first cycle after).
+     - SDRAM unit test (reset of the SDRAM side alone in mid-traffic, access in the first cycle after), shard unit run
+       with channel resets (``+drops``) and review test ``review3_reset_in_flight``. Top-level tests ``ci`` and
+       ``reset_sdram`` reset each channel alone in traffic, require the access that the shard offers in the channel's
+       first cycle up to be taken, and ``reset_sdram`` also requires the channel to run its initialization again.
+       Neither places a merge write in the channel at the reset, so the re-issue of a dropped write is shown at unit
+       level only.
    * - A double-bit error in an unflushed insert leaves only wrong choices: flush garbage or hold the epoch.
      - medium
      - Refill from the durable copy, re-apply the deltas, FAILED for lost inserts, no epoch waits on them.
-     - Shard unit test ``memory_errors`` (three uncorrectable-error cases). No top-level double-bit injection yet.
+     - Shard unit test ``memory_errors`` (three uncorrectable-error cases). Top-level test ``memory_errors`` (outside
+       CI, ``tb/top/run.sh memory_errors``) puts a double-bit error in the last-token word of an insert just written
+       to a cached page, and the record check and the durable invariant judge the refill and the FAILED answer. It
+       does not check that the insert was still unflushed when the word was read. Top-level test ``registers`` puts a
+       double-bit error in the header of a clean cached page, where no insert can be lost.
    * - The plan said a link in a 64-pin bank leaves 224 pins at 3.3 V. It leaves at most 240, still fewer than 244.
      - low
      - Arithmetic corrected in the pin plan.
@@ -94,39 +137,60 @@ Second review
      - high
      - The oldest-unacknowledged-epoch rule. A page whose changes are all acknowledged holds no epoch, whether it is
        still cached or not.
-     - Shard unit test ``replaced_before_close``, protocol model ``messages``.
+     - Shard unit test ``replaced_before_close``, protocol model ``messages``. No top-level test is aimed at it.
    * - Flush v5 queued at SoC 0 is written after SoC 1 has persisted v6, because each SoC kept only the highest
        version it had seen itself.
      - high
      - Every SoC applies a FLUSH as an atomic compare-and-write on (session, version) against the shared durable
        page. Older is discarded, equal is only acknowledged.
-     - SoC model in the top-level testbench, protocol model ``messages`` (case ``compare_and_write``), model tests ``test_store``.
+     - SoC model in the top-level testbench (``store_apply`` in ``tb/top/nd_tb_pkg.sv``, used by every top-level
+       test), protocol model ``messages`` (case ``compare_and_write``), model tests ``test_store``. Top-level test
+       ``registers`` holds one flush at the SoCs while 5 to 12 copies of it arrive, so the copies after the first
+       write are equal and only acknowledged. No top-level test checks that an older image reached a SoC after a newer
+       one was stored.
    * - After a core reset a host cannot tell whether its unfinished DEREFERENCE was applied, so a re-send can free
        live data and no re-send can lose a decrement.
      - high
      - Each entry records the last token of each host included in the image, DONE follows durability, and hosts
        re-send only changes that the durable entry does not hold.
-     - Protocol model ``messages`` (cases ``decrement_token``, ``check_all_before_resend``), model tests ``test_resend``. The model finds the DEREFERENCE token insufficient; open, see the README.
+     - Protocol model ``messages`` (cases ``decrement_token``, ``check_all_before_resend``), model tests
+       ``test_resend``. The model showed that recording the DEREFERENCE token loses a -1 (planted rule
+       ``decrement_records_dereference_token``), so an applied -1 records its LANDED token, as the specification and
+       the reference model do. Top-level tests ``order_reference_between`` (a REFERENCE between a DEREFERENCE and its
+       LANDED, then a core reset with the -1 not yet flushed, after which host 0 must send the DEREFERENCE alone again
+       and the durable entry must end at count 1 with the LANDED token), ``order_reset_flushed`` (a core reset after
+       the -1 is stored and before its DONE, with no re-send) and ``order_zero_race`` (the entry removed and inserted
+       again by the other host before a core reset, with no re-send). ``reset_core`` and ``ci`` reset the core in
+       traffic, and the record check judges the re-sends.
    * - Refill after an uncorrectable error releases a reference whose insert was lost, and an acknowledgement still
        travelling adds its in-flight part a second time.
      - high
      - Wait for the in-flight flush, clear its parts without merging, refill, answer FAILED to unreleased
        REFERENCEs on missing entries and delete their deltas.
-     - Shard unit test ``memory_errors``, model tests ``test_ecc``. No top-level case yet.
+     - Shard unit test ``memory_errors``, model tests ``test_ecc``. Top-level test ``memory_errors`` (outside CI) puts
+       double-bit errors in the last-token word of a fresh insert, in a header and in a snapshot slot under load, and
+       the record check and the durable invariant judge the FAILED answers and the counts after each refill. None of
+       its errors is timed to meet an acknowledgement in flight, so the second half of the case has no top-level test.
    * - Entries whose count reaches zero are never removed, so a bucket fills for good, and an extent the SoC frees
        can still be handed out by a cached entry.
      - medium
      - A merge that leaves count and both parts at zero removes the entry and flushes the page. FREED is sent after
        that flush is acknowledged.
-     - Shard unit test (removal and FREED), model tests ``test_removal``, protocol model ``messages`` (case
-       ``removal_waits_for_done``, which adds a rule that is still open).
-       Shard unit test ``removal_page_words`` (live page, image and lookups around the removal, passes).
+     - Shard unit test (removal and FREED), model tests ``test_removal``, protocol model ``messages`` (cases
+       ``freed_crossing`` and ``zero_token_after_removal``, the latter showing that holding the removal until every
+       DONE has gone out is neither needed nor enough, so the removal stays at the merge). Shard unit test
+       ``removal_page_words`` (live page, image and lookups around the removal, passes). Top-level test
+       ``order_zero_race`` takes a count to 0 and requires FREED at host 1, the entry gone from the durable page and a
+       new insert by host 1. Top-level test ``error_underflow`` requires an entry that two hosts took to 0 to leave
+       the durable page once its flushes go through, and a later -1 to be answered ERROR(absent).
    * - A change stalled on a full delta set holds the page busy, so the FLUSH_ACK that would free the set waits
        behind it and the shard hangs.
      - high
      - The delta entry is reserved before the page is taken. A change that finds its set full waits in the
        delta-wait queue with the page released.
-     - Shard unit test ``delta_set_full``, protocol model ``pipeline`` (case ``wait_queue_retry``).
+     - Shard unit test ``delta_set_full``, protocol model ``pipeline`` (case ``wait_queue_retry``), top-level test
+       ``delta_full`` (the ninth insert and a lookup of its page wait on a full set while other pages are served, and
+       the insert is applied once the eight held flushes are acknowledged).
 
 Pipelined shard
 ---------------
@@ -161,9 +225,11 @@ model, and all but ``merge_sweep_bypass`` also play at the shard's ports (``tb/u
        way once its live-page writes are confirmed. A merge is shared until it closes the page before its first
        write, and refills exclude it. A request parked on a page gets the page before the background claims it
        again.
-     - Shard unit tests ``review3_lookup_in_snapshot`` and ``parked_before_background`` (both pass). Protocol model ``pipeline`` (cases ``lookup_during_snapshot`` and
-       ``merge_waits_for_lookup``) for the shared lookup only.
-       Shard unit test ``lookup_during_removal`` (a known miss: the snapshot chained to a removal holds the page).
+     - Shard unit tests ``review3_lookup_in_snapshot`` and ``parked_before_background`` (both pass). Protocol
+       model ``pipeline`` (cases ``lookup_during_snapshot`` and ``merge_waits_for_lookup``) for the shared lookup
+       only.
+       Shard unit test ``lookup_during_removal`` (passes: a lookup of another entry shares the snapshot chained to a
+       zero-count removal and is answered before the snapshot ends).
        Shard unit test ``lookups_handed_on`` (a lookup issued as a merge claims its page answers before the
        merge's first live write) and review test ``review3_merge_lookup``. Protocol model ``pipeline`` shares a
        merge until its close (planted rules ``merge_close_ignores_lookup`` and ``merge_writes_while_open``).
@@ -177,7 +243,8 @@ model, and all but ``merge_sweep_bypass`` also play at the shard's ports (``tb/u
        added a look-ahead that takes the next request of another page through its directory read and header
        read while the current one waits.
      - Shard unit test ``review3_lookup_queue`` (passes: the fourth queued lookup within 255 core cycles against
-       294), top-level ``load`` (fails its 4 us check, known issues).
+       294). Top-level ``load`` (outside CI) fails its 4 us check, and so do ``load_short``, a listed miss
+       (``tb/top/run.sh misses``), and the full-length run (known issue 2).
    * - Flush v of P is in flight, its snapshot slot has an uncorrectable word in word 5, and the port goes down.
        The rebuild writes slot words 0 to 15 as v+1 and then meets an uncorrectable word in the live page. The
        torn slot now reads clean, goes out as v+1, is stored by a SoC and acknowledged as stale, so P never leaves
@@ -246,10 +313,12 @@ The cases below broke the rules as written.
        gives the k-th copy 10 us + 3 us x (k - 1), with the arithmetic in its surviving-port section. A found
        re-send takes the shard's next background turn, and a snapshot or merge waiting to claim its page steps
        back for it. One background operation longer than a snapshot still delays the copy (known limit).
-     - Top-level tests ``port_loss_clock0``, ``port_loss_clock1``, ``port_loss_framing0`` and
-       ``port_loss_framing1`` (each copy against its place), hub unit test ``test_copy_first``, shard assertions
-       on the operations and claim waits ahead of a found re-send with the planted faults
-       ``resend_behind_fills`` and ``resend_waits_for_claim``.
+     - Top-level tests ``port_loss_clock0``, ``port_loss_clock1``, ``port_loss_framing0`` and ``port_loss_framing1``
+       (each copy against its place), hub unit test ``test_copy_first``, shard assertions on the operations and claim
+       waits ahead of a found re-send with the planted faults ``resend_behind_fills`` and ``resend_waits_for_claim``.
+       ``port_loss_clock1`` is in CI, and the other three are listed misses (``tb/top/run.sh misses``) for the
+       surviving port's lookup latency and reply gaps, with every copy in bound (README, known issue 6). The number of
+       flushes outstanding at the loss is left to the run, so four are not forced.
    * - Port 0 is down for 5 us while it carries a flush. After the retrain the original image is finished on
        port 0 and acknowledged before the shard has streamed the copy for port 1. The rule "the copy goes to the
        other port even when the lost port is back" asked for a copy that the hub rightly dropped, while dropping
@@ -257,5 +326,9 @@ The cases below broke the rules as written.
      - low
      - A matching FLUSH_ACK that arrives before the copy's first frame is taken cancels the copy. The record
        checker accepts a missing copy only when the acknowledgement came by the time the copy was due.
-     - Top-level test ``ci``. The checker fails on the same record with the acknowledgement moved past the due
-       time.
+     - Model tests in ``tests/model/test_check_ports.py`` pass a record whose acknowledgement comes before the copy is
+       due and fail it with the acknowledgement moved later. Top-level test ``ci`` met the case at seed 1 before
+       copies went ahead of new images, after which its copy left first (``runs/port-loss.md``), and whether ``ci``
+       still meets it is not recorded. Hub unit test ``test_flush_merged_in_hub`` drops an image acknowledged while it
+       waits in the hub with both ports down, which is a first image and not a copy for a lost port. No unit test
+       sends a matching FLUSH_ACK before a copy's first frame.
