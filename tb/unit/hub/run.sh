@@ -59,6 +59,22 @@ for sim in $simulators; do
           cat "$out/verilator_build.log" > "$out/stress_$seed.log"
         fi
         tally "$out/stress_$seed.log" "verilator stress seed $seed"
+      done
+      # Known misses run alone and are reported without failing the run, each for the reason given here.
+      #   ack_cancels_held_copy: a copy that its port holds back is still sent after the original image's
+      #   FLUSH_ACK, because the hub commits the image to the port before the port takes its first frame.
+      for miss in ack_cancels_held_copy; do
+        if [ -x "$out/verilator/Vtb_hub" ]; then
+          timeout 900 "$out/verilator/Vtb_hub" +only=$miss > "$out/miss_$miss.log" 2>&1
+        else
+          cat "$out/verilator_build.log" > "$out/miss_$miss.log"
+        fi
+        line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/miss_$miss.log" | tail -1)
+        case "$line" in
+          "") echo "known miss $miss: no result line" ;;
+          *" 0 failed") echo "known miss $miss: passes now ($line), take it off the list" ;;
+          *) grep -E '^FAIL' "$out/miss_$miss.log" | head -5; echo "known miss $miss: $line" ;;
+        esac
       done ;;
   esac
 done

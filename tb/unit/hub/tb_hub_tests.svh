@@ -559,6 +559,80 @@ task automatic test_flush_port_back();
   check(merges[0] == merged_before + 1, "the copy on the other port acknowledged");
 endtask
 
+// AN ACKNOWLEDGEMENT ON THE ORIGINAL PORT BEFORE THE COPY'S FIRST FRAME CANCELS THE COPY
+// The port is lost with the flush outstanding and comes back, the shard is asked for the copy, and the SoC
+// acknowledges the original image on its own port. With held set, the copy is streamed into the hub first and
+// the other port holds it back until after the acknowledgement. Otherwise the shard streams it after the merge.
+task automatic ack_before_copy(input logic held, input logic [13:0] slot, input logic [29:0] bucket,
+                               input logic [31:0] version);
+  int b0 [2];
+  int frame;
+  int p;
+  int asked, resends_after;
+  int merged_before;
+  int copy_frames [2];
+  logic [15:0] tag;
+  merged_before = merges[0];
+  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
+  queue_flush(0, slot, bucket, version, 1'b0);
+  idle(400);
+  p = (find_flush_frame(0, b0[0], 2'd3, 16'd0, 1'b0) >= 0) ? 0 : 1;
+  frame = find_flush_frame(p, b0[p], 2'd0, 16'd0, 1'b0);
+  check(frame >= 0, "FLUSH sent before its port is lost");
+  if (frame < 0) return;
+  tag = blk_tag[p][frame];
+
+  // port lost and back, copy asked of the shard
+  auto_resend[0] = 1'b0;
+  asked = resend_seen[0];
+  link_up[p] = 1'b0;
+  for (int t = 0; t < 3000 && resend_seen[0] == asked; t++) idle(1);
+  check(resend_seen[0] == asked + 1, "copy asked of the shard when the port is lost");
+  link_up[p] = 1'b1;
+  idle(50);
+  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
+
+  if (held) begin
+    port_blk_ready[1 - p] = 1'b0;
+    queue_flush(0, slot, bucket, version, 1'b1);
+    for (int t = 0; t < 2000 && fq_head[0] != fq_tail[0]; t++) idle(1);
+    check(fq_head[0] == fq_tail[0], "copy streamed into the hub while the other port holds back");
+    send_flush_ack(p, tag, bucket, session, version);
+    idle(50);
+    port_blk_ready[1 - p] = 1'b1;
+  end else begin
+    send_flush_ack(p, tag, bucket, session, version);
+    idle(50);
+    queue_flush(0, slot, bucket, version, 1'b1);
+  end
+  idle(1500);
+
+  copy_frames = '{0, 0};
+  for (int k = 0; k < 2; k++)
+    for (int i = b0[k]; i < blk_count[k]; i++)
+      if (blk_type[k][i] == MSG_FLUSH && (blk_tag[k][i] == tag || blk_word[k][i][0] == {2'b00, bucket}))
+        copy_frames[k]++;
+  check(copy_frames[1 - p] == 0 && copy_frames[p] == 0,
+        $sformatf("copy cancelled by an acknowledgement on the original port (%0d frames on port %0d, %0d on port %0d)",
+                  copy_frames[1 - p], 1 - p, copy_frames[p], p));
+  check(merges[0] == merged_before + 1, "merged exactly once");
+
+  // nothing left in flight: no re-send after the time-out, no second merge
+  auto_resend[0] = 1'b1;
+  resends_after = resend_seen[0];
+  idle(5000);
+  check(resend_seen[0] == resends_after && merges[0] == merged_before + 1,
+        "no re-send and no second merge after the cancelled copy");
+endtask
+
+task automatic test_ack_cancels_copy();
+  ack_before_copy(1'b0, 14'h44, 30'h0001238, 32'd13);
+endtask
+
+task automatic test_ack_cancels_held_copy();
+  ack_before_copy(1'b1, 14'h45, 30'h000123C, 32'd17);
+endtask
+
 // A COPY FOR A LOST PORT OVERTAKES THE NEW IMAGES WAITING FOR THE OTHER PORT
 task automatic test_copy_first();
   int b0 [2];
@@ -1285,6 +1359,11 @@ task automatic run_tests();
     test_release_depth();
     return;
   end
+  if (only == "ack_cancels_held_copy") begin
+    test_session();
+    test_ack_cancels_held_copy();
+    return;
+  end
   test_session();
   test_notice();
   test_routing();
@@ -1296,6 +1375,7 @@ task automatic run_tests();
   test_flush();
   test_flush_cut();
   test_flush_port_back();
+  test_ack_cancels_copy();
   test_copy_first();
   test_flush_limit();
   test_flush_merged_in_hub();
