@@ -746,6 +746,7 @@ module nd_top_tb;
   `include "tests_ports.svh"
   `include "tests_errors.svh"
   `include "tests_load.svh"
+  `include "tests_review.svh"
 
   initial begin
     string record_name;
@@ -768,7 +769,7 @@ module nd_top_tb;
       "port_loss_clock1", "port_loss_framing1", "port_loss_clock0", "port_loss_framing0", "reset_core",
       "reset_mgmt", "reset_sdram", "reset_link", "parked_full", "delta_full", "credit_exhaust", "registers",
       "order_reference_between", "order_zero_race", "order_reset_flushed", "reference_burst", "error_absent",
-      "error_underflow":
+      "error_underflow", "landed_full", "sdram_reset_merge", "refill_ack_held", "old_session_image":
         run_ports_test();
       default: begin
         $display("tb: unknown test %s", test_name);

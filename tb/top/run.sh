@@ -100,7 +100,8 @@ if [ "${1:-}" = coverage ]; then
     reset_core:150:3000 reset_mgmt:150:3000 reset_sdram:150:3000 reset_link:150:3000 parked_full:100:6000
     delta_full:100:3000 credit_exhaust:100:3000 registers:100:6000 order_reference_between:0:3000
     order_zero_race:0:3000 order_reset_flushed:0:3000 reference_burst:0:3000 error_absent:150:3000
-    error_underflow:150:3000"
+    error_underflow:150:3000 landed_full:100:3000 sdram_reset_merge:0:3000 refill_ack_held:0:3000
+    old_session_image:0:3000"
   seed=${SEED:-1}
   for spec in $specs; do
     IFS=: read -r name ops limit <<< "$spec"
@@ -263,16 +264,17 @@ ports_short="port_loss_clock1:${OPS:-150}:3000 port_loss_framing1:${OPS:-150}:30
   port_loss_framing0:${OPS:-150}:3000 reset_core:${OPS:-150}:3000 reset_mgmt:${OPS:-150}:3000
   reset_sdram:${OPS:-150}:3000 reset_link:${OPS:-150}:3000 parked_full:${OPS:-100}:6000 delta_full:${OPS:-100}:3000
   credit_exhaust:${OPS:-100}:3000 registers:${OPS:-100}:6000 order_reference_between:0:3000 order_zero_race:0:3000
-  order_reset_flushed:0:3000 reference_burst:0:3000 error_absent:${OPS:-150}:3000 error_underflow:${OPS:-150}:3000"
+  order_reset_flushed:0:3000 reference_burst:0:3000 error_absent:${OPS:-150}:3000 error_underflow:${OPS:-150}:3000
+  landed_full:${OPS:-100}:3000 sdram_reset_merge:0:3000 refill_ack_held:0:3000 old_session_image:0:3000"
 ports_long="port_loss_clock1:${OPS:-2000}:20000 port_loss_framing1:${OPS:-2000}:20000 port_loss_clock0:${OPS:-2000}:20000
   port_loss_framing0:${OPS:-2000}:20000 reset_core:${OPS:-2000}:20000 reset_mgmt:${OPS:-2000}:20000
   reset_sdram:${OPS:-2000}:20000 reset_link:${OPS:-2000}:20000 parked_full:${OPS:-1500}:20000
   delta_full:${OPS:-1500}:20000 credit_exhaust:${OPS:-1500}:20000 registers:${OPS:-1500}:20000
-  reference_burst:${OPS:-1000}:20000"
+  reference_burst:${OPS:-1000}:20000 landed_full:${OPS:-1500}:20000"
 
 # Short tests that fail on the design as it stands, each for the reason in the README's known issues. They run in
 # the misses mode and stay out of the CI set until they pass.
-misses="port_loss_framing1 port_loss_clock0 port_loss_framing0"
+misses="port_loss_framing1 port_loss_clock0 port_loss_framing0 old_session_image"
 ports_ci=""
 ports_missed=""
 for spec in $ports_short; do
