@@ -38,7 +38,11 @@ First review
        and checks that the ninth insert and a lookup of its page wait while other lookups are answered, and that the
        insert is applied once the flushes are acknowledged. It sends no -1 into the full set. Top-level test
        ``order_zero_race`` lands a -1 while host 0's reply pool is used up, and the removal flush that follows is
-       acknowledged and its FREED sent. No top-level test puts a landed -1 on a full delta set.
+       acknowledged and its FREED sent. Top-level test ``landed_full`` lands a -1 from host 0 on an entry whose
+       count-delta set holds eight inserts with their flushes held. It requires no DONE and no change to the
+       durable count while the set is full, at least 10 lookups answered and 2 references released on each host
+       in that time, and the DONE once the flushes are acknowledged, with the durable entry at count 1 and the
+       LANDED token.
    * - A lookup between the merge's SDRAM write and the clear of the in-flight part answers the count twice. An
        insert between two snapshot bursts reaches the durable page without its tag.
      - high
@@ -94,8 +98,12 @@ First review
        stored at the SoCs and its FLUSH_ACK held. Their records pass the model check. ``reset_core`` checks that
        SESSION reads 0 until it is written, that no credit and no FILL_REQUEST comes before it, and that a page cached
        before the reset is filled again. The SoC model writes SESSION only after both SoCs have applied every flush of
-       the old session, as the specification requires, so no top-level test applies an old image after a new one of
-       the same page. The power-cut runs (``tb/top/run.sh cuts``, outside CI) cut during a core reset and during its
+       the old session, as the specification requires. Top-level test ``old_session_image`` holds a flush at SoC 1,
+       stops port 1's clock and resets the core from host 0, so SoC 0 alone is live and writes SESSION. At seed 1
+       the page is then flushed in the new session with the version of the held image, and SoC 1's old image is
+       discarded without a FLUSH_ACK. The test's own checks pass, but the record check rejects any old-session
+       image applied after SESSION is written, although the specification asks the drain only of live SoCs, so it
+       is a listed miss (``tb/top/run.sh misses``, README known issue 16). The power-cut runs (``tb/top/run.sh cuts``, outside CI) cut during a core reset and during its
        recovery. ``power_cut`` has no core reset.
    * - An SDRAM channel reset drops a queued merge write, so the next flush reuses a version.
      - high
@@ -105,8 +113,10 @@ First review
        with channel resets (``+drops``) and review test ``review3_reset_in_flight``. Top-level tests ``ci`` and
        ``reset_sdram`` reset each channel alone in traffic, require the access that the shard offers in the channel's
        first cycle up to be taken, and ``reset_sdram`` also requires the channel to run its initialization again.
-       Neither places a merge write in the channel at the reset, so the re-issue of a dropped write is shown at unit
-       level only.
+       Top-level test ``sdram_reset_merge`` resets each channel alone 0, 1, 2 and 4 core cycles after the channel
+       takes the first write of a merge of a known page, and requires the next flush of the page to carry the
+       acknowledged version plus 1 and the stored count to be right. In all four rounds of seed 1 no changed word
+       had reached the part when the reset came.
    * - A double-bit error in an unflushed insert leaves only wrong choices: flush garbage or hold the epoch.
      - medium
      - Refill from the durable copy, re-apply the deltas, FAILED for lost inserts, no epoch waits on them.
@@ -146,8 +156,8 @@ Second review
      - SoC model in the top-level testbench (``store_apply`` in ``tb/top/nd_tb_pkg.sv``, used by every top-level
        test), protocol model ``messages`` (case ``compare_and_write``), model tests ``test_store``. Top-level test
        ``registers`` holds one flush at the SoCs while 5 to 12 copies of it arrive, so the copies after the first
-       write are equal and only acknowledged. No top-level test checks that an older image reached a SoC after a newer
-       one was stored.
+       write are equal and only acknowledged. Top-level test ``old_session_image`` (a listed miss, see the
+       core-reset row above) has a SoC discard an image of the old session after the page was stored in the new one.
    * - After a core reset a host cannot tell whether its unfinished DEREFERENCE was applied, so a re-send can free
        live data and no re-send can lose a decrement.
      - high
@@ -169,8 +179,12 @@ Second review
        REFERENCEs on missing entries and delete their deltas.
      - Shard unit test ``memory_errors``, model tests ``test_ecc``. Top-level test ``memory_errors`` (outside CI) puts
        double-bit errors in the last-token word of a fresh insert, in a header and in a snapshot slot under load, and
-       the record check and the durable invariant judge the FAILED answers and the counts after each refill. None of
-       its errors is timed to meet an acknowledgement in flight, so the second half of the case has no top-level test.
+       the record check and the durable invariant judge the FAILED answers and the counts after each refill.
+       Top-level test ``refill_ack_held`` puts a double-bit error in an unflushed insert while a flush of its page is
+       stored and its FLUSH_ACK held at both SoCs. It requires no fill of the page and no answer to the insert or
+       to the lookup that read the word while the acknowledgement is held, then the refill, FAILED for the insert,
+       ABSENT for the lookup, the held change released and counted once, and the next flush stored with the count
+       one higher.
    * - Entries whose count reaches zero are never removed, so a bucket fills for good, and an extent the SoC frees
        can still be handed out by a cached entry.
      - medium
@@ -330,5 +344,9 @@ The cases below broke the rules as written.
        due and fail it with the acknowledgement moved later. Top-level test ``ci`` met the case at seed 1 before
        copies went ahead of new images, after which its copy left first (``runs/port-loss.md``), and whether ``ci``
        still meets it is not recorded. Hub unit test ``test_flush_merged_in_hub`` drops an image acknowledged while it
-       waits in the hub with both ports down, which is a first image and not a copy for a lost port. No unit test
-       sends a matching FLUSH_ACK before a copy's first frame.
+       waits in the hub with both ports down, which is a first image and not a copy for a lost port. Hub unit test
+       ``test_ack_cancels_copy`` acknowledges the original image on its own port after the port is back and before
+       the shard streams the copy, and requires no copy frame on either port, one merge and no later re-send.
+       ``test_ack_cancels_held_copy`` does the same with the copy already in a page buffer and held back by the
+       other port. It fails, since the copy still goes out, and runs as a known miss of ``tb/unit/hub/run.sh``
+       (README known issue 16).
