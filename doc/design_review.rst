@@ -99,8 +99,8 @@ First review
        SESSION reads 0 until it is written, that no credit and no FILL_REQUEST comes before it, and that a page cached
        before the reset is filled again. The SoC model writes SESSION only after both SoCs have applied every flush of
        the old session, as the specification requires. Top-level test ``old_session_image`` holds a flush at SoC 1,
-       stops port 1's clock and resets the core from host 0, so SoC 0 alone is live and writes SESSION. At seed 1
-       the page is then flushed in the new session with the version of the held image, and SoC 1's old image is
+       stops port 1's clock and resets the core from host 0, so SoC 0 alone is live and writes SESSION. At seeds 1 to
+       3 the page is then flushed in the new session with the version of the held image, and SoC 1's old image is
        discarded without a FLUSH_ACK. The test's own checks pass, but the record check rejects any old-session
        image applied after SESSION is written, although the specification asks the drain only of live SoCs, so it
        is a listed miss (``tb/top/run.sh misses``, README known issue 16). The power-cut runs (``tb/top/run.sh cuts``, outside CI) cut during a core reset and during its
@@ -115,8 +115,8 @@ First review
        first cycle up to be taken, and ``reset_sdram`` also requires the channel to run its initialization again.
        Top-level test ``sdram_reset_merge`` resets each channel alone 0, 1, 2 and 4 core cycles after the channel
        takes the first write of a merge of a known page, and requires the next flush of the page to carry the
-       acknowledged version plus 1 and the stored count to be right. In all four rounds of seed 1 no changed word
-       had reached the part when the reset came.
+       acknowledged version plus 1 and the stored count to be right. At seeds 1 to 3 no changed word had reached the
+       part in any round when the reset came.
    * - A double-bit error in an unflushed insert leaves only wrong choices: flush garbage or hold the epoch.
      - medium
      - Refill from the durable copy, re-apply the deltas, FAILED for lost inserts, no epoch waits on them.
