@@ -103,8 +103,8 @@ First review
        3 the page is then flushed in the new session with the version of the held image, and SoC 1's old image is
        discarded without a FLUSH_ACK. The test's own checks pass, but the record check rejects any old-session
        image applied after SESSION is written, although the specification asks the drain only of live SoCs, so it
-       is a listed miss (``tb/top/run.sh misses``, README known issue 16). The power-cut runs (``tb/top/run.sh cuts``, outside CI) cut during a core reset and during its
-       recovery. ``power_cut`` has no core reset.
+       is a listed miss (``tb/top/run.sh misses``, README known issue 16). The power-cut runs (``tb/top/run.sh
+       cuts``, outside CI) cut during a core reset and during its recovery. ``power_cut`` has no core reset.
    * - An SDRAM channel reset drops a queued merge write, so the next flush reuses a version.
      - high
      - The shard keeps every access until the controller confirms it and re-issues the unconfirmed ones after
