@@ -101,9 +101,9 @@ stand as written; where a figure misses one, it is in the known issues.
 | power cuts | every cut checked, durable invariant holds | 200 of 200 pass (20 of each kind), each checked by the record checker with the durable invariant | met | 83736e6, `PARALLEL=4 CUTS=200 tb/top/run.sh cuts`; `runs/top-power-cuts.md` |
 | memory errors under load | corrected and counted, uncorrectable logged; FAILED and refill rules | 3 single-bit and 3 double-bit errors in a live entry, a header and a snapshot slot: every single-bit error corrected and counted and none logged, every double-bit error counted and logged, the snapshot-slot re-sends left, record check and durable invariant pass | met | 8e733aa, `tb/top/run.sh memory_errors` |
 | full-length run | every directory filled, evictions in steady state, checked against the model | every directory full at 656.2 ms; steady state 656.2 to 982.9 ms at 1,000,000 operations per second, 32,677 clean and 120 dirty evictions, 224,181 snapshots acknowledged, no re-send; the reference model's check of the 1 GB record passes (4,445,838 events, 983,040 requests); cached lookups mean 1.643 us, 99th percentile 2.648 us, maximum 4.442 us, 15 of 703,408 over 4 us (steady state 1.616, 2.622, 4.442 us, 4 of 233,621); fails only its 4 us check | run and checked, latency open (known issue 2) | 7dcbfd2, `PGO=1 tb/top/run.sh full` (2 h 45 min); `runs/top-full-4.md`, `runs/top-full-3.md`, `runs/top-full-2.md` |
-| line coverage of the top-level testbench | 90% of the RTL's lines | 4,465 of 4,771 lines, 93.6% (CI set and short port tests, 22 runs) | met | RTL of 33d14db at 246473c, `make coverage`; `runs/signoff-checks.md` |
-| smoke test on the synthesized netlist | passes | passes in Verilator; its record is identical to the RTL run's, times included, and the model check passes | met | netlist of 33d14db at de777e7, `make smoke`; `runs/signoff-checks.md` |
-| four-state start-up (Icarus) | no unknown control output after reset | 36,363 samples, 0 unknown | met | afb3cff, `tb/top/run.sh xcheck` |
+| line coverage of the top-level testbench | 90% of the RTL's lines | 4,978 of 5,297 lines, 94.0% (directed tests of the CI set and short port tests, 24 runs; 4,465 of 4,771, 93.6%, on 33d14db) | met | RTL of 7dcbfd2 at f2f56e4, `JOBS=3 tb/top/run.sh coverage`; `runs/signoff-7dcbfd2.md`, `runs/signoff-checks.md` |
+| smoke test on the synthesized netlist | passes | passes in Verilator and the model check passes (netlist of 7dcbfd2); on 33d14db its record was identical to the RTL run's, times included | met | netlist of 7dcbfd2 at f2f56e4, `make smoke`; `runs/signoff-7dcbfd2.md` |
+| four-state start-up (Icarus) | no unknown control output after reset | 36,363 samples, 0 unknown | met | RTL of 7dcbfd2 at f2f56e4, `tb/top/run.sh xcheck`; `runs/signoff-7dcbfd2.md` |
 | pinout, every port on its ball with its I/O standard | all 270 port bits | 270 bits on 290 balls, banks as planned | met | 0e54126, `.ci/run` |
 
 ### Resources per unit
@@ -264,10 +264,11 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
 9. **Power cuts.** The 200 power cuts pass since the checker accepts the `sent` lines and unanswered register packets that a core reset allows and the testbench marks an empty final dump (83736e6). The messages that the SoC drops at a core reset without a power cut are not recorded, so the checker cannot judge them.
 10. **Not yet run:** place and route of the current RTL with the shard regions on any seed (the image is at 86% of
     the LUTs now, where they were last tried at 90%), the long port-loss runs to a drain (the test's 3,000 us drain
-    is shorter than 2,000 operations need, `runs/port-loss-seed3.md`), and coverage, the netlist smoke test and the
-    four-state run on the RTL of 7dcbfd2. The per-host quota counters and back-pressure thresholds that follow the
-    first release are not started.
-11. **Coverage gaps.** Line coverage is 93.6%, but the uncorrectable-error paths (about 230 lines of the shard's
+    is shorter than 2,000 operations need, `runs/port-loss-seed3.md`), and saturation on the RTL of 7dcbfd2.
+    Coverage, the smoke test, the four-state run and both protocol models were run on it
+    (`runs/signoff-7dcbfd2.md`). The per-host quota counters and back-pressure thresholds that follow the first
+    release are not started.
+11. **Coverage gaps.** Line coverage is 94.0% on the RTL of 7dcbfd2, but the uncorrectable-error paths (about 230 lines of the shard's
     refill, rebuild and FAILED replay and the hub's lost-entry scan) are reached only by the long `memory_errors`
     run, and Verilator leaves five lines of
     the writer's reply function uncounted although every reply passes through it. The smoke test on the netlist
@@ -305,3 +306,23 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
     SESSION is written. The specification asks that drain only of the SoCs that are live, and SoC 1's port is down
     when SoC 0 writes SESSION. The rule of the check or of the specification has to change before the test can join
     CI.
+17. **Work not on main.** Four changes were built and tested on their own branches and are not in this RTL.
+    Their merge with the directed tests, placed as run 17 (`runs/pnr-17.md`), met every clock on seeds 1, 3 and 4
+    (core 110.04, 106.19 and 97.65 MHz) but failed the committed seed on channel 1's SDRAM sequencer (119.76 MHz),
+    whose pins lie on the top and bottom edges.
+    - Timing margin: the acknowledgement search in two stages, a core reset copy per SDRAM channel, the registered
+      delta sum and two cleanups, cycle-exact (the 22 CI records identical).
+    - Event counts: FILL_REQUEST sent and flush sent again count messages that a port took, shard event 7 counts a
+      give-up and an uncorrectable word in one cycle as two, and the long port-loss runs drain by the operations
+      still to issue (`ports_long` 12 of 13 at seed 1, `port_loss_framing1` one lookup over 4 us). This fixes the
+      two untested counts of known issue 5.
+    - A LOOKUP passing waiting requests of the other host: over `load_short` and the three port-loss tests at
+      seeds 1 to 3, lookups over 4 us fell from 109 to 75 and silences from 4 to 2, all three port-loss tests pass
+      at seed 1, `ci` passes 22 of 22, but the shard alone fell to 120.44 MHz on seed 2 and the two-host pipeline
+      model did not finish (31.25 million states without an error when stopped).
+    - A snapshot releasing its page before its slot write: 109 to 76 over 4 us and 4 to 1 silences over the same
+      runs, pipeline model passes (3,404,867 states), but `port_loss_clock1` of the CI set fails at seed 1 (two
+      lookups over 4 us whose reads waited behind slot-write bursts), `load` has one steady-state lookup over 4 us
+      and the shard alone fell to 116.00 MHz on seed 1.
+    Directed unit tests of both latency rules, written from the specification, pass on their branches and fail on
+    this RTL where the rule is new.
