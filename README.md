@@ -75,7 +75,7 @@ stand as written; where a figure misses one, it is in the known issues.
 |---|---|---|---|---|
 | CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass on clean clones with an empty HOME, in 11 min 3 s for 0ac4f50 (the RTL of 7dcbfd2 with the CI set of 25 top-level tests), in 11 min 33 s for 075f47e (the RTL of 7dcbfd2) beside two simulations, and in 16 min 22 s for 36a2edd, beside four place-and-route runs, the full-length simulation and unit runs; the longest steps are the shard unit run with its 55 planted faults and 11 baselines (982 s) and the hub unit run (863 s). Earlier: 12 min 30 s for 8f01974 | met | 0ac4f50, 075f47e and 36a2edd, `.ci/run`; 8f01974 |
 | planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well: shard 55, each argument set first run without a fault and required to pass, a coverage check alone not counted, `claim_ignores_wakeup` on its own wake-up phase (36a2edd); shard review cases 8 (9e5d7b5, `review.sh planted`); hub 16, three of them the event counts (245c68d); link 14 (63a1eb6); register slice 2; the record checker's rules each removed once in a copy (`runs/checker-speed.md`) | met | 36a2edd, `.ci/run`; the unit runs at the commits named |
-| top-level CI set against the reference model | every test passes | 25 of 25 pass at 0ac4f50 (`ci`, the six review-finding tests, `landed_full`, `sdram_reset_merge`, `refill_ack_held`, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests), every record passing the model check | met | 36a2edd, `.ci/run` |
+| top-level CI set against the reference model | every test passes | 25 of 25 pass at 0ac4f50 (`ci`, the six review-finding tests, `landed_full`, `sdram_reset_merge`, `refill_ack_held`, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests), every record passing the model check | met | 0ac4f50, `.ci/run` |
 | top-level short tests kept out of CI | pass | at seed 1 2 of 4 pass (`port_loss_framing1`, `port_loss_framing0`); `port_loss_clock0` has 1 of the surviving host's 31 cached lookups over 4 us (5.166 us) and `load_short` 4 of 2,879 (maximum 5.302 us, none in its steady state). At seeds 2 and 3 none pass: the port-loss tests have 2 to 8 and 9 to 13 lookups over 4 us (longest 9.235 and 14.332 us), the surviving port stays silent past the 4 us it owes a fast reply in two tests at seed 2 and one at seed 3, and `load_short` has 17 and 40 over (maximum 6.720 and 12.263 us; 0 and 3 in the steady state). Every copy of a lost port's flush is in bound and every record passes the model check (known issues 2 and 6). `old_session_image`, added later, fails only the record check (known issue 16) | open | e72370d (RTL of 7dcbfd2), `SEED=n JOBS=2 tb/top/run.sh misses`; `runs/port-loss-seed3.md`, `runs/lookup-latency-seed2.md`, `runs/port-loss-2.md` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean on the RTL; the testbench is read by Verilator and Icarus in their builds only, since slang stops on it with an internal assertion | met | 36a2edd, `.ci/run` |
 | unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 43/43 (63a1eb6); shard 93/93: 27 runs, 11 planted-fault baselines and 55 planted faults; shard review cases 18/18 and protocol cases at the shard's ports 9/9; hub 571/571 with 16 planted faults and the test of events raised together (36a2edd) | met | 36a2edd, `.ci/run`; 63a1eb6, `tb/unit/link/run.sh` |
