@@ -78,7 +78,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | top-level CI set against the reference model | every test passes | 25 of 25 pass at 0ac4f50 (`ci`, the six review-finding tests, `landed_full`, `sdram_reset_merge`, `refill_ack_held`, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests), every record passing the model check | met | 0ac4f50, `.ci/run` |
 | top-level short tests kept out of CI | pass | at seed 1 2 of 4 pass (`port_loss_framing1`, `port_loss_framing0`); `port_loss_clock0` has 1 of the surviving host's 31 cached lookups over 4 us (5.166 us) and `load_short` 4 of 2,879 (maximum 5.302 us, none in its steady state). At seeds 2 and 3 none pass: the port-loss tests have 2 to 8 and 9 to 13 lookups over 4 us (longest 9.235 and 14.332 us), the surviving port stays silent past the 4 us it owes a fast reply in two tests at seed 2 and one at seed 3, and `load_short` has 17 and 40 over (maximum 6.720 and 12.263 us; 0 and 3 in the steady state). Every copy of a lost port's flush is in bound and every record passes the model check (known issues 2 and 6). `old_session_image`, added later, fails only the record check (known issue 16) | open | e72370d (RTL of 7dcbfd2), `SEED=n JOBS=2 tb/top/run.sh misses`; `runs/port-loss-seed3.md`, `runs/lookup-latency-seed2.md`, `runs/port-loss-2.md` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean on the RTL; the testbench is read by Verilator and Icarus in their builds only, since slang stops on it with an internal assertion | met | 36a2edd, `.ci/run` |
-| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 43/43 (63a1eb6); shard 93/93: 27 runs, 11 planted-fault baselines and 55 planted faults; shard review cases 18/18 and protocol cases at the shard's ports 9/9; hub 571/571 with 16 planted faults and the test of events raised together (36a2edd) | met | 36a2edd, `.ci/run`; 63a1eb6, `tb/unit/link/run.sh` |
+| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 43/43 (63a1eb6); shard 93/93: 27 runs, 11 planted-fault baselines and 55 planted faults; shard review cases 18/18 and protocol cases at the shard's ports 9/9; hub 571/571 with 16 planted faults and the test of events raised together (36a2edd); at 0ac4f50 the hub run adds `test_ack_cancels_copy` and runs `test_ack_cancels_held_copy` as a known miss (known issue 16), and every unit check passes in CI | met | 36a2edd and 0ac4f50, `.ci/run`; 63a1eb6, `tb/unit/link/run.sh` |
 | whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 57,139 LUT4, 45,702 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 72,279 (86%) of 83,640 after packing; bitstreams packed on all four seeds | met | 7dcbfd2, `make synth`; run 15, `make seeds` |
 | reference model unit tests | pass | 218 passed, with the token count through the 16-bit wrap | met | 36a2edd, `.ci/run` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
@@ -268,15 +268,16 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
     Coverage, the smoke test, the four-state run and both protocol models were run on it
     (`runs/signoff-7dcbfd2.md`). The per-host quota counters and back-pressure thresholds that follow the first
     release are not started.
-11. **Coverage gaps.** Line coverage is 94.0% on the RTL of 7dcbfd2, but the uncorrectable-error paths (about 230 lines of the shard's
-    refill, rebuild and FAILED replay and the hub's lost-entry scan) are reached only by the long `memory_errors`
-    run, and Verilator leaves five lines of
-    the writer's reply function uncounted although every reply passes through it. The smoke test on the netlist
-    builds only in Verilator (Icarus 13 rejects the testbench package's unpacked array parameters), runs one seed
-    without delays, and uses behavioural models of DP16KD and TRELLIS_IO written for it, because the installed cell
-    library has DP16KD as a black box and Verilator rejects its TRELLIS_IO. The coverage figure is from before the
-    `error_absent` and `error_underflow` tests joined the set, and the wait for an ERROR is bounded at the
-    testbench's own 100 us, since the specification gives no figure.
+11. **Coverage gaps.** Line coverage is 94.0% on the RTL of 7dcbfd2 (`runs/signoff-7dcbfd2.md`), whose unreached
+    lines were not read one by one. On 33d14db (93.6%) the uncorrectable-error paths (about 230 lines of the
+    shard's refill, rebuild and FAILED replay and the hub's lost-entry scan) were reached only by the long
+    `memory_errors` run, and Verilator left five lines of the writer's reply function uncounted although every
+    reply passes through it. The coverage run of 7dcbfd2 includes `error_absent` and `error_underflow` but not the
+    three directed review tests added after it. The smoke test on the netlist builds only in Verilator (Icarus 13
+    rejects the testbench package's unpacked array parameters), runs one seed without delays, and uses behavioural
+    models of DP16KD and TRELLIS_IO written for it, because the installed cell library has DP16KD as a black box
+    and Verilator rejects its TRELLIS_IO. The wait for an ERROR is bounded at the testbench's own 100 us, since the
+    specification gives no figure.
 12. **Protocol models on a loaded machine.** The message model took 152 s at a load average of about 12 and
     240 s at moderate load, and ran past its 300 s limit at load averages of 46 to 91, so `make model` fails there.
 13. **Out-of-context limits.** The SDRAM channel's run places its core-side ports on free pins with
@@ -306,12 +307,13 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
     SESSION is written. The specification asks that drain only of the SoCs that are live, and SoC 1's port is down
     when SoC 0 writes SESSION. The rule of the check or of the specification has to change before the test can join
     CI.
-17. **Work not on main.** Four changes were built and tested on their own branches and are not in this RTL.
-    Their merge with the directed tests, placed as run 17 (`runs/pnr-17.md`), met every clock on seeds 1, 3 and 4
-    (core 110.04, 106.19 and 97.65 MHz) but failed the committed seed on channel 1's SDRAM sequencer (119.76 MHz),
-    whose pins lie on the top and bottom edges.
+17. **Work not on main.** Four changes were built and tested on their own branches and are not in this RTL. The
+    first two, merged with the directed tests, were placed as run 17 (`runs/pnr-17.md`). It met every clock on
+    seeds 1, 3 and 4 (core 110.04, 106.19 and 97.65 MHz) but failed the committed seed on channel 1's SDRAM
+    sequencer (119.76 MHz), whose pins lie on the top and bottom edges. The two latency changes were not placed.
     - Timing margin: the acknowledgement search in two stages, a core reset copy per SDRAM channel, the registered
-      delta sum and two cleanups, cycle-exact (the 22 CI records identical).
+      delta sum and two cleanups, cycle-exact (the 22 CI records identical). Placed alone at 95e11ce it met every
+      clock on seeds 2 and 1, and seed 4 failed the core clock at 92.51 MHz on a shard's acknowledgement match.
     - Event counts: FILL_REQUEST sent and flush sent again count messages that a port took, shard event 7 counts a
       give-up and an uncorrectable word in one cycle as two, and the long port-loss runs drain by the operations
       still to issue (`ports_long` 12 of 13 at seed 1, `port_loss_framing1` one lookup over 4 us). This fixes the

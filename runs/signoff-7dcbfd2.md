@@ -28,9 +28,8 @@ rose from 93.6% to 94.0%.
 | every other file | 2,460 | 2,494 | 98.6% |
 | total | 4,978 | 5,297 | 94.0% |
 
-The shard's unreached lines are still mostly its uncorrectable-error paths (refill, rebuild and FAILED replay),
-which only `memory_errors` reaches, and the hub's ordering queue lines are its full-table and error branches.
-The lines were not read one by one in this run.
+The unreached lines were not read one by one in this run, so we do not know whether they are still mostly the
+shard's uncorrectable-error paths, as they were on 33d14db.
 
 ## Smoke test
 
