@@ -311,6 +311,9 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
     first two, merged with the directed tests, were placed as run 17 (`runs/pnr-17.md`). It met every clock on
     seeds 1, 3 and 4 (core 110.04, 106.19 and 97.65 MHz) but failed the committed seed on channel 1's SDRAM
     sequencer (119.76 MHz), whose pins lie on the top and bottom edges. The two latency changes were not placed.
+    The records of the branches' own runs are `runs/timing-margin.md`, `runs/event-counts-2.md`,
+    `runs/port-loss-long.md`, `runs/lookup-pass.md` and `runs/snapshot-release.md`; the RTL commits they name are
+    not on main.
     - Timing margin: the acknowledgement search in two stages, a core reset copy per SDRAM channel, the registered
       delta sum and two cleanups, cycle-exact (the 22 CI records identical). Placed alone at 95e11ce it met every
       clock on seeds 2 and 1, and seed 4 failed the core clock at 92.51 MHz on a shard's acknowledgement match.
