@@ -115,16 +115,17 @@ left for other uses on banks 7 and 2.
 Transmit: the transmit PLL's 300 MHz CLKOP drives an ECLKSYNCB, whose edge clock feeds the ODDRX2F of the four
 data lanes and the clock lane. A CLKDIVF (DIV 2.0) on the same edge clock gives the 150 MHz tx[p] clock that loads
 the ODDRX2F and runs the transmit framing. The forwarded clock ``lP_tx_clk`` is an ODDRX2F whose four inputs are
-tied to 1, 0, 1, 0, so it is a 300 MHz clock with its edges aligned to the data transitions. The SoC receiver
-is assumed to accept an edge-aligned clock and place its own sampling point.
+tied to 1, 0, 1, 0, so it leaves that gearbox with its edges on the data transitions. A DELAYF of 33 taps
+(``TX_CLOCK_DELAY``) then delays it by half a bit, so it reaches the pin centre-aligned (host link, line
+interface).
 
 Receive: ``lP_rx_clk`` arrives on the bank's PCLKT pin, which has a dedicated path to an ECLKSYNCB. Its edge
 clock drives the ECLK of the four IDDRX2F, and a CLKDIVF (DIV 2.0) gives the 150 MHz rx[p] clock for the IDDRX2F
 outputs and the receive framing. The SoC is assumed to send a centre-aligned clock, with its edges in the middle
 of the 1.667 ns bit (assumed). The edge clock reaches the IDDRX2F through the ECLKSYNCB and the edge clock tree,
 and the data does not. nextpnr models that tree as zero delay, so the tools do not tell us the offset. Each
-receive data lane can therefore pass through a DELAYF before its IDDRX2F. The delay setting (7 bits) is found at
-training by scanning for the open eye, and a port built without DELAYF relies on the SoC's centre alignment alone.
+receive data lane passes through a DELAYF with a static setting (``RX_DATA_DELAY``, 0 by default) before its
+IDDRX2F. There is no eye scan at training.
 
 Gearbox start-up
 ~~~~~~~~~~~~~~~~

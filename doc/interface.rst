@@ -40,7 +40,8 @@ implied by the I/O standard. Every other port is single-ended. Pin and bank assi
      - out
      - LVCMOS25
      - bit p, active low, to SoC p: asserted while the error log holds an entry, and from a core reset until
-       NOTICE(core reset) has been sent on port p
+       NOTICE(core reset) has been sent on port p. Deasserted (high) while ``rst_n`` is low and until the
+       management reset ends
    * - ``l0_rx_data[3:0]``, ``l1_rx_data[3:0]``
      - 4
      - in
@@ -319,7 +320,9 @@ changes nothing.
      - Value and when
    * - 1
      - core reset
-     - the session in force, 0 until SESSION is written. Sent first on every live port after a core reset ends
+     - the session in force, 0 until SESSION is written. Sent first on every live port after a core reset
+       ends, on a port that was down then as soon as it comes up, and on a port whose SoC has reset its link
+       layer. A host that already knows the session in force can therefore tell that no core reset happened
    * - 2
      - port up
      - the port (0 or 1) that finished training. Sent on every live port
@@ -351,8 +354,9 @@ SDRAM
 Each channel is one 4M x 32 part and one 4M x 16 part sharing clock, command and address. The check bits use
 byte lane 4 of the x16 part. The controller uses 4 banks, 4,096 rows and 256 columns, bursts of at most 32 words
 within one row, auto-refresh every 15.6 us (assumed part requirement), CL = 3 and tRCD = tRP = 3 cycles at
-125 MHz (assumed part timing). The pin timing budget (clock to output, input capture, board delays, assumed
-part figures) is in the SDRAM section of the clock document.
+125 MHz. It also keeps tRAS 42 ns, tRC 70 ns, tRRD 14 ns, tWR 14 ns, tRFC 70 ns and tMRD 2 clocks, and waits
+200 us after power-up (assumed part timing). The pin timing budget (clock to output, input capture, board delays,
+assumed part figures) is in the SDRAM section of the clock document.
 
 SEC-DED covers each 40-bit word: the check bits are computed over the 32 data bits and written with them.
 An error injected in one bit is corrected and counted. An error in two bits is detected and handled as in the
@@ -398,8 +402,9 @@ because it replays each shard in stamp order.
    * - REFERENCE to a full page from both hosts
      - Each is answered FULL. Nothing changes.
    * - LANDED and a REFERENCE or LANDED of the same host to one shard
-     - Applied in the order they crossed the link. The -1 of the LANDED is not applied before a request sent ahead
-       of it, nor after one sent behind it.
+     - Handed to the shard in the order they crossed the link, and applied in that order where they reach one
+       page. Between pages the order is free, so a -1 whose page must first be filled can be applied after a
+       later request to a cached page.
    * - Two LANDED for one handle
      - The first moves the row to LANDED. The second finds the row not in PARKED and is dropped and counted.
    * - A handle reused
@@ -411,7 +416,8 @@ because it replays each shard in stamp order.
        port's later messages (a register write, for example) are not held. Two ports sending chunks for one
        shard at the same time wait for each other, for one chunk at most.
    * - LANDED and requests of the same host to the row's shard
-     - The -1 reaches the shard after every request sent before the LANDED and before every one sent after it.
+     - The -1 reaches the shard after every request sent before the LANDED and before every one sent after it. It
+       is applied in that place among the requests to its page.
    * - FILL_DATA with a stale tag
      - Dropped and counted. The slot waits for the data of its latest request.
    * - FILL_DATA chunks of one fill on both ports

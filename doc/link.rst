@@ -307,9 +307,9 @@ FAILED             2     token           reason code
 PARKED             2     token           handle
 DONE               2     token           count, stamp
 ERROR              2     token           code, stamp
-FREED              2     token           fingerprint, 8 words, extent, 2 words
+FREED              2     0               fingerprint, 8 words, extent, 2 words
 REG_DATA           2     id              data
-NOTICE             2     token           code, session
+NOTICE             2     0               code, session
 FILL_REQUEST       0     fill tag        bucket
 FLUSH              0     flush tag       ``sub`` = chunk, 32 page words
 =================  ====  ==============  ===========================================================

@@ -45,13 +45,13 @@ so do addresses not listed. Configuration registers are 16 bits wide.
      - 16
      - RW
      - 100
-     - microseconds after which an open epoch with a change is closed
+     - microseconds after which an open epoch with a change is closed. 0 closes an epoch at its first change
    * - 0x0014
      - DIRTY_THRESHOLD
      - 16
      - RW
      - 64
-     - pages changed in the open epoch that close it
+     - pages changed in the open epoch that close it. 0 turns the threshold off
    * - 0x0018
      - FLUSH_TIMEOUT
      - 16
@@ -184,7 +184,8 @@ clears all of them. An event reaches its counter within 10 us.
    * - i
      - Event
    * - 0
-     - request served from a cached page
+     - a request's directory read claims a cached page (a request replayed from the start counts again, one handed
+       the page by the request before it does not)
    * - 1
      - miss that starts a fill
    * - 2
@@ -198,7 +199,8 @@ clears all of them. An event reaches its counter within 10 us.
    * - 6
      - corrected memory error
    * - 7
-     - uncorrectable memory error
+     - memory error: an uncorrectable word read (a word read twice counts twice), a fill given up, or a fill that
+       fails its check
 
 .. list-table:: Dispatcher events
    :header-rows: 1
@@ -213,11 +215,11 @@ clears all of them. An event reaches its counter within 10 us.
    * - 2
      - fill requested again
    * - 3
-     - flush sent again
+     - flush image sent again that went out to a port (four FLUSH messages)
    * - 4
      - FILL_REQUEST sent
    * - 5
-     - flush sent
+     - flush image sent (four FLUSH messages)
    * - 6
      - malformed message dropped
    * - 7
@@ -233,11 +235,11 @@ clears all of them. An event reaches its counter within 10 us.
    * - 12
      - FILL_DATA chunk received twice dropped
    * - 13
-     - NOTICE sent
+     - NOTICE sent, one for each port it is sent on
    * - 14
      - flush image dropped before sending
    * - 15
-     - FREED sent
+     - FREED sent, one for each port it is sent on
 
 Events of both ports are counted together in the dispatcher counters. Every FILL_DATA message is one event, so
 a fill that is requested again because its port went down before the SoC answered counts once as requested again
@@ -248,8 +250,8 @@ requested again.
 Error log
 ^^^^^^^^^
 
-The log holds up to 16 entries in arrival order. An event selected for logging (by default only the
-uncorrectable memory error of each shard) adds an entry when it is counted, unless the log is full, in which case
+The log holds up to 16 entries in arrival order. An event selected for logging (by default only the memory
+error of each shard, event 7) adds an entry when it is counted, unless the log is full, in which case
 the entry is lost but the counter still counts. An entry is:
 
 .. list-table::

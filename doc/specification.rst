@@ -211,11 +211,13 @@ After an SDRAM channel reset the shard sends every unconfirmed access again, in 
 only the words it changes: the count words, word 1 and, when it removes an entry, word 2 and the entry's tag word.
 The shard pipeline note gives the details and the cases it was checked against.
 
-A shard applies the requests of one page in the order it accepted them. For one host and one shard that is the
-order in which the host's messages crossed the link, because the dispatcher keeps one queue per port and shard.
-The -1 of a landed DEREFERENCE takes the place of its LANDED in that order: it is applied after every request of
-the host to the shard that crossed the link before the LANDED, and before every one that crossed after it. The
-ordering queue issues the -1, and the LANDED itself never waits for it (parked dereferences below).
+A shard applies the requests of one page in the order it accepted them. For one host and one shard it accepts them
+in the order in which the host's messages crossed the link, because the dispatcher keeps one queue per port and
+shard. The -1 of a landed DEREFERENCE is handed to the shard at the place of its LANDED in that order, and it is
+applied in that place among the host's requests to the same page. A -1 whose page must first be filled is applied
+after later requests of the host to other, cached pages of the shard, as any request that misses is. Between
+pages the apply order is free, because the restart rules need the order per entry only. The ordering queue issues
+the -1, and the LANDED itself never waits for it (parked dereferences below).
 
 Stamps
 ~~~~~~
@@ -323,10 +325,10 @@ Closing opens the next epoch. At most 64 epochs are unfinished (closed or open b
 unfinished the open epoch is not closed. Comparisons between epochs are made relative to the oldest unfinished
 one, so the modular numbers never alias.
 
-When an epoch closes, every cached page whose pending part holds a change of a closed epoch is flushed as soon as
-it has no flush in flight. Epoch E is *durable* when E is closed, every earlier epoch is durable, and no page has
-an OUE of E or earlier. A page whose changes are all acknowledged blocks no epoch, so a page flushed and evicted
-before its epoch closes never holds the epoch back.
+A page with pending changes is flushed as soon as it has no flush in flight, whether or not its epoch has closed.
+RELEASE and DONE still wait until the epoch of their change is durable. Epoch E is *durable* when E is closed,
+every earlier epoch is durable, and no page has an OUE of E or earlier. A page whose changes are all acknowledged
+blocks no epoch, so a page flushed and evicted before its epoch closes never holds the epoch back.
 
 A change of epoch E is in an acknowledged snapshot when E is durable, and so is every change applied before it in
 the same shard, because epochs are applied in order. The durable epoch of a shard moves forward only.
@@ -343,8 +345,9 @@ head of the FIFO when the change is applied and its epoch is durable, and the en
 
 * A REFERENCE answered FULL or with an error leaves its FIFO when the reply is sent.
 * A REFERENCE answered FAILED leaves its FIFO when FAILED is sent.
-* A full FIFO stops the dispatcher from accepting REFERENCEs of that host for that shard. Other shards and the
-  other host are not held.
+* A REFERENCE that finds its FIFO full waits in the host's request buffer and keeps its credit. A host that keeps
+  sending such REFERENCEs therefore also holds its own requests to other shards, once its request credits are
+  spent. The other host is not held.
 
 For one host and one shard, RELEASEs are sent in the order the REFERENCEs were accepted. Between shards the
 order is free.
@@ -760,9 +763,9 @@ change's token. For a landed DEREFERENCE that token is the token of its LANDED.
      - applied, persist the reference as if released
      - applied, count it as done
 
-A DEREFERENCE that never landed is sent again as a new DEREFERENCE. The changes sent again go out in the order of
-their tokens, and a landed DEREFERENCE sent again is landed again with its old LANDED token as soon as PARKED
-returns, ahead of any change with a newer token.
+A REFERENCE or landed DEREFERENCE sent again keeps its token. A DEREFERENCE that never landed is sent again as a
+new DEREFERENCE. The changes sent again go out in the order of their tokens, and a landed DEREFERENCE sent again
+is landed again with its old LANDED token as soon as PARKED returns, ahead of any change with a newer token.
 
 Why no -1 is applied twice:
 

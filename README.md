@@ -169,12 +169,13 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
      with the lookups of the page chained behind it and served one at a time after it.
    Releasing a snapshot's page claim before its slot write, or letting a lookup pass a parked change of another
    fingerprint, would shorten the second. Neither was tried: both change the page's apply order or the snapshot's
-   bookkeeping, which the protocol model would have to cover first. Whether the 4 us limit must hold with most of
-   the load on one page is not said by the requirement; we keep the test as it is. Since e72370d a lookup counts as
-   cached only once its page's fill check has ended (`runs/cached-rule.md`); the earlier rule counted four lookups
-   of seed 2, the steady-state one among them, that were in fact waiting for their page's check. The full-length run
-   of 7dcbfd2 had 15 of 703,408 cached lookups over 4 us, 4 of them in the steady state (maximum 4.442 us,
-   `runs/top-full-4.md`), against 36 and 11 on c244133.
+   bookkeeping, which the protocol model would have to cover first. The requirement ("A cached lookup answers
+   within 4 microseconds ... at full load") names no exception, so a lookup of a page that takes most of the load
+   is part of this miss. Since e72370d a lookup counts as cached only once its page's fill check has ended
+   (`runs/cached-rule.md`); the earlier rule counted four lookups of seed 2, the steady-state one among them, that
+   were in fact waiting for their page's check. The full-length run of 7dcbfd2 had 15 of 703,408 cached lookups
+   over 4 us, 4 of them in the steady state (maximum 4.442 us, `runs/top-full-4.md`), against 36 and 11 on
+   c244133.
 3. **Full-length run.** The full-length run of 7dcbfd2 (`runs/top-full-4.md`) filled every directory at 656.2 ms and
    answered 1,000,000 operations per second over the steady state to 982.9 ms, and the reference model's check of
    its 1 GB record passes. It fails only its 4 us check (15 cached lookups over, 4 in the steady state, maximum
