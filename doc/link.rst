@@ -393,8 +393,8 @@ core, transmit  frames to send                               ``nd_link_frame_fif
                                                              RAM, Gray pointers through ``nd_sync``
 core, receive   receive buffer reset                         ``nd_reset_sync`` of ``rst_core``
 and transmit    and transmit FIFO reset
-core, receive   edge clock stop, divider and gearbox resets, asynchronous primitive inputs, domain
-and transmit    domain reset request                         reset through ``nd_reset_sync``
+core, receive   edge clock stop, divider and gearbox         asynchronous primitive inputs, domain
+and transmit    resets, domain reset request                 reset through ``nd_reset_sync``
 receive, core   heartbeat of the divided receive clock       ``nd_sync``
 ==============  ===========================================  =====================================
 
@@ -582,7 +582,7 @@ divider and gearbox reset asserted again after the       startup: reset released
 edge clock restarts                                      flagged by the models as well
 domain reset released with the gearbox resets            startup: two receive starts at power-up
 no gearbox restart at a retrain                          startup: one start each after the retrain
-``rsp_ready`` cleared synchronously by ``rst_core``     rst_core: assertion, transfer during the core reset
+``rsp_ready`` cleared synchronously by ``rst_core``      rst_core: assertion, transfer during the core reset
 receiver writes its buffer while held                    rst_rx: assertion, frame written in reset
 start of frame placed during training and reset          rst_tx: assertion, frame sent in reset
 receiver status flags cleared only on a clock edge       rst_rx: peer up for 2 us without a frame
