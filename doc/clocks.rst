@@ -123,9 +123,9 @@ Receive: ``lP_rx_clk`` arrives on the bank's PCLKT pin, which has a dedicated pa
 clock drives the ECLK of the four IDDRX2F, and a CLKDIVF (DIV 2.0) gives the 150 MHz rx[p] clock for the IDDRX2F
 outputs and the receive framing. The SoC is assumed to send a centre-aligned clock, with its edges in the middle
 of the 1.667 ns bit (assumed). The edge clock reaches the IDDRX2F through the ECLKSYNCB and the edge clock tree,
-and the data does not. nextpnr models that tree as zero delay, so the tools do not tell us the offset. Each
-receive data lane passes through a DELAYF with a static setting (``RX_DATA_DELAY``, 0 by default) before its
-IDDRX2F. There is no eye scan at training.
+and the data does not. nextpnr models that tree as zero delay, so the tools do not tell us the offset, which is
+derived under link pin timing below. Each receive data lane passes through a DELAYF with a static setting
+(``RX_DATA_DELAY``, 0 by default) before its IDDRX2F. There is no eye scan at training.
 
 Gearbox start-up
 ~~~~~~~~~~~~~~~~
@@ -155,6 +155,148 @@ Both directions start again at every retrain, when the port enters the down stat
 side also starts again when its heartbeat has been silent for 1 us, the limit at which the core counts the
 received clock as lost, and it then waits in its check until the clock returns. The heartbeat counter has no
 reset, so a reset never looks like a clock edge to the core.
+
+Link pin timing
+~~~~~~~~~~~~~~~
+
+Both directions of a link run at 600 Mb/s, a bit of 1.667 ns, with one edge of the 300 MHz forwarded clock per
+bit. nextpnr times neither the pad side of the IDDRX2F and ODDRX2F nor the DELAYF, and it models the edge clock
+as zero delay, so the budget below rests on the Trellis speed grade 8 database (marked *database*) and on public
+ECP5 figures and vendor models, which are assumed. The high-speed I/O note quotes its pin-level figures from the
+family data sheet for 400 MHz (800 Mb/s). We take them to hold at 600 Mb/s, since a set-up and hold window at the
+pins does not depend on the rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 20 28
+
+   * - Figure
+     - Value
+     - Source
+   * - bit at 600 Mb/s, half a bit
+     - 1.667 ns, 0.833 ns
+     - design
+   * - LVDS input buffer, pad to IOLOGIC, clock and data pins alike
+     - 0.437 ns
+     - database
+   * - IDDRX2F set-up and hold of D against ECLK
+     - 0.284 ns, 0.098 ns
+     - database
+   * - ODDRX2F ECLK to output, then LVDS output buffer, data and clock lanes alike
+     - 0.973 to 0.977 ns, 0.957 to 0.959 ns
+     - database
+   * - ECLK pulse width, minimum (each half of 300 MHz is 1.667 ns)
+     - 1.250 ns
+     - database
+   * - receive window at the pins, centred clock on a PCLK pin through ECLKSYNCB (generic DDRX2 receive,
+       centred): set-up and hold
+     - 0.320 ns, 0.320 ns
+     - assumed (ECP5 and ECP5-5G High-Speed I/O Interface, timing preferences of generic DDR interfaces)
+   * - data against the forwarded clock at the pins, both from ODDRX2F on one edge clock (generic DDRX2
+       transmit, aligned): before and after each clock edge
+     - within 0.160 ns either side
+     - assumed (same note)
+   * - DELAYF data delay of that centred receive configuration (``DEL_MODE`` ECLK_CENTERED)
+     - 11 taps
+     - assumed (nextpnr's ECP5 packer)
+   * - DELAYF tap
+     - 25 ps nominal, spread not published
+     - assumed (the vendor's ECP5 simulation model of DELAYF)
+   * - DELAYF taps in use: received data lanes (``RX_DATA_DELAY``), forwarded clock (``TX_CLOCK_DELAY``)
+     - 0, 33
+     - design
+   * - SoC: skew of each data lane against each edge of its forwarded clock at its pins, duty-cycle error
+       included
+     - 0.20 ns at most
+     - assumed
+   * - board: flight of each data pair against its clock pair
+     - within 0.05 ns
+     - assumed
+
+The edge clock's insertion delay is not in the database, but the receive window gives it. With the 11 taps of the
+centred configuration the window is centred on the clock edge at the pins, while the IDDRX2F itself needs its
+window centred (0.284 - 0.098) / 2 = 0.093 ns ahead of its edge clock. Of a clock edge and a data edge that enter
+their pins together, the edge clock therefore reaches the IDDRX2F about 0.093 ns after data that has passed 11
+taps, and 0.093 + 11 x 0.025 = 0.37 ns after data that has passed none.
+Of the 0.640 ns window, 0.382 ns is the IDDRX2F's own set-up and hold, and the other 0.258 ns covers the
+variation of the buffers, the delay line and the edge clock tree between pins.
+
+Receive lanes
+^^^^^^^^^^^^^
+
+The SoC centres its clock edge E in the bit, so each received bit is valid at the pins from E - 0.833 ns to
+E + 0.833 ns, less the SoC and board skews. A data lane with ``r`` taps reaches its IDDRX2F (11 - ``r``) taps
+earlier than in the centred configuration, which moves the window that the FPGA needs at the pins later by
+(11 - ``r``) x 0.025 ns:
+
+* FPGA window at the pins: from E - 0.320 + (11 - ``r``) x 0.025 to E + 0.320 + (11 - ``r``) x 0.025 ns,
+* set-up side: 0.833 - 0.320 + (11 - ``r``) x 0.025 - 0.20 - 0.05 ns,
+* hold side: 0.833 - 0.320 - (11 - ``r``) x 0.025 - 0.20 - 0.05 ns.
+
+.. list-table:: Receive margins at the pins
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ``RX_DATA_DELAY``
+     - Left for SoC and board, set-up, hold
+     - Set-up margin
+     - Hold margin
+   * - 0 (current)
+     - 0.788 ns, 0.238 ns
+     - 0.538 ns
+     - -0.012 ns
+   * - 11
+     - 0.513 ns, 0.513 ns
+     - 0.263 ns
+     - 0.263 ns
+
+With the current setting of 0 the hold side fails the assumed SoC and board skews by 0.012 ns, and it depends on
+the tap delay: at 30 ps a tap only 0.183 ns would be left for the SoC and board. With 11 taps the data passes the
+same delay as in the centred configuration, so both sides leave 0.513 ns whatever the tap delay, and 0.263 ns
+after the assumed skews. ``RX_DATA_DELAY`` must therefore be 11. The skew allowed between lanes follows from the
+same figures, because every lane of a port is sampled by one edge clock with one static setting. With 11 taps each
+lane may sit up to 0.513 ns either side of the centre at the pins, SoC and board together.
+
+Transmit lanes
+^^^^^^^^^^^^^^
+
+The data lanes and the undelayed forwarded clock leave their ODDRX2F on the same edge clock, and their transitions
+are within 0.160 ns of each other at the pins. The 33 taps of ``TX_CLOCK_DELAY`` then move each clock edge
+33 x 0.025 = 0.825 ns after the transitions of its bit. At the FPGA's pins the data is therefore valid
+
+* from 0.825 - 0.160 = 0.665 ns before each edge of ``lP_tx_clk``,
+* until 1.667 - 0.160 - 0.825 = 0.682 ns after it.
+
+The board's 0.05 ns leaves 0.615 ns and 0.632 ns at the SoC's pins. The SoC receiver must capture with a set-up
+of at most 0.615 ns and a hold of at most 0.632 ns there, its own skew and clock tree included. 33 taps is the
+nearest setting to half a bit (33.3 taps). Each picosecond that a tap is longer than 25 ps moves 33 ps from the
+hold side to the set-up side, as the table shows for 20 and 30 ps. The DELAYF on an output adds an insertion
+delay at 0 taps that no public figure gives, and it comes off the hold side alone.
+
+.. list-table:: Transmit window at the SoC's pins
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Tap delay
+     - Clock delay
+     - Data valid before the edge
+     - Data valid after the edge
+   * - 25 ps (nominal)
+     - 0.825 ns
+     - 0.615 ns
+     - 0.632 ns
+   * - 20 ps
+     - 0.660 ns
+     - 0.450 ns
+     - 0.797 ns
+   * - 30 ps
+     - 0.990 ns
+     - 0.780 ns
+     - 0.467 ns
+
+Not covered: the spread of the DELAYF tap over process, voltage and temperature, the DELAYF's insertion delay on
+an output, any figure of the SoC itself, and the data sheet's own table, which we read only as the high-speed
+I/O note quotes it.
 
 SDRAM
 -----

@@ -33,8 +33,9 @@ output Q0 is the first bit in time and becomes bit ``4l+3``.
 Transmit side. The 300 MHz PLL output drives an ECLKSYNCB and the edge clock of five ODDRX2F
 gearboxes, and a CLKDIVF makes the 150 MHz transmit clock. ODDRX2F input D0 leaves first. The
 fifth gearbox sends the constant pattern 1, 0, 1, 0 as the forwarded clock, and a DELAYF
-delays it by a quarter of the clock period (half a bit, 833 ps) so the SoC sees it
-centre-aligned. The tap count is parameter ``TX_CLOCK_DELAY``, 33 taps at a nominal 25 ps.
+delays it by 33 taps (parameter ``TX_CLOCK_DELAY``), 825 ps at a nominal 25 ps a tap and the
+nearest setting to half a bit, so the SoC sees it centre-aligned. The pin timing of both
+directions is in the clock document (Clocks and resets, link pin timing).
 
 Each direction starts its edge clock, CLKDIVF and gearboxes in step through a start-up sequence in the core
 clock, at power-up, at every retrain and, on the receive side, when the forwarded clock returns after a loss.
