@@ -219,7 +219,7 @@ clears all of them. An event reaches its counter within 10 us.
    * - 4
      - FILL_REQUEST sent
    * - 5
-     - flush image sent (four FLUSH messages)
+     - flush image sent (four FLUSH messages), images sent again included
    * - 6
      - malformed message dropped
    * - 7
