@@ -1200,7 +1200,7 @@ rule holds where the copy fails (protocol models note, planted rules).
    * - Rule
      - Decision
      - Evidence
-   * - The -1 records its LANDED token and is applied at the LANDED's place in the host's requests
+   * - The -1 records its LANDED token and is applied at the LANDED's place in the host's requests to its page
      - adopted
      - recording the DEREFERENCE token loses a -1 when a REFERENCE goes between DEREFERENCE and LANDED
    * - A zero-count removal waits until every DONE for the entry has gone out
