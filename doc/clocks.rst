@@ -188,12 +188,12 @@ pins does not depend on the rate.
    * - ECLK pulse width, minimum (each half of 300 MHz is 1.667 ns)
      - 1.250 ns
      - database
-   * - receive window at the pins, centred clock on a PCLK pin through ECLKSYNCB (generic DDRX2 receive,
-       centred): set-up and hold
+   * - set-up and hold at the pins, centred clock on a PCLK pin through ECLKSYNCB (generic DDRX2 receive,
+       centred)
      - 0.320 ns, 0.320 ns
      - assumed (ECP5 and ECP5-5G High-Speed I/O Interface, timing preferences of generic DDR interfaces)
-   * - data against the forwarded clock at the pins, both from ODDRX2F on one edge clock (generic DDRX2
-       transmit, aligned): before and after each clock edge
+   * - data transitions against the forwarded clock at the pins, both from ODDRX2F on one edge clock (generic
+       DDRX2 transmit, aligned)
      - within 0.160 ns either side
      - assumed (same note)
    * - DELAYF data delay of that centred receive configuration (``DEL_MODE`` ECLK_CENTERED)
@@ -205,11 +205,11 @@ pins does not depend on the rate.
    * - DELAYF taps in use: received data lanes (``RX_DATA_DELAY``), forwarded clock (``TX_CLOCK_DELAY``)
      - 0, 33
      - design
-   * - SoC: skew of each data lane against each edge of its forwarded clock at its pins, duty-cycle error
+   * - SoC skew of each data lane against each edge of its forwarded clock at its pins, duty-cycle error
        included
      - 0.20 ns at most
      - assumed
-   * - board: flight of each data pair against its clock pair
+   * - board flight of each data pair against its clock pair
      - within 0.05 ns
      - assumed
 
