@@ -1,6 +1,6 @@
 // Line interface of a host link: DDR gearboxes and edge clocks for four lanes each way.
 module nd_link_phy #(
-  parameter int RX_DATA_DELAY  = 0,     // DELAYF taps on every received data lane
+  parameter int RX_DATA_DELAY  = 11,    // DELAYF taps on every received data lane, the centred setting
   parameter int TX_CLOCK_DELAY = 33     // DELAYF taps on the forwarded clock, half a bit at 25 ps a tap
 ) (
   input  logic [3:0]  rx_data_pin,

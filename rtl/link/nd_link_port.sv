@@ -7,7 +7,7 @@ module nd_link_port #(
   parameter int DEREF_CREDITS      = 0,
   parameter int COMPLETION_CREDITS = 64,
   parameter int CYCLES_PER_US      = 94,
-  parameter int RX_DATA_DELAY      = 0,
+  parameter int RX_DATA_DELAY      = 11,
   parameter int TX_CLOCK_DELAY     = 33
 ) (
   input  logic [3:0]  rx_data_pin,
