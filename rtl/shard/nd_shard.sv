@@ -1137,7 +1137,7 @@ module nd_shard_core #(
   logic        refetch_valid;
   logic [13:0] refetch_slot;
   logic [1:0]  refetch_count;
-  logic        fill_give_up, giveup_pulse;
+  logic        fill_give_up, giveup_pulse, check_failed;
   logic        abandon_valid;                  // the given-up page's dirty entry still waits in the FIFO
   logic [13:0] abandon_slot;
 
@@ -2762,6 +2762,7 @@ module nd_shard_core #(
   // Registered. The refetch record and the fill slot do not change between the check's directory read and its write.
   always_ff @(posedge clk) fill_give_up <= refetch_valid && refetch_slot == fill_slot_q && refetch_count == 2'd3;
   assign giveup_pulse  = (bg_state == B_GIVE_UP) || (bg_state == B_CHK_END_MOD && !chk_refill && bg_read_bad && fill_give_up);
+  assign check_failed  = bg_state == B_CHK_END_MOD && !bg_read_bad && !chk_ok;
   assign bg_event_slot = bg_slot;
 
   assign freed_valid = freed_valid_q;
@@ -3793,7 +3794,7 @@ module nd_shard_core #(
       event_pulse[4] <= stream_push && !stream_push_resend;
       event_pulse[5] <= ack_c_valid && !ack_match;
       event_pulse[6] <= acc_corrected;
-      event_pulse[7] <= acc_uncorrectable || giveup_pulse;
+      event_pulse[7] <= acc_uncorrectable || giveup_pulse || check_failed;
     end
   end
 
