@@ -2551,6 +2551,16 @@ module nd_shard_core #(
   logic bg_keep_q;
   always_ff @(posedge clk) bg_keep_q <= bg_keep;
 
+  // A +1 and a -1 that cancel free their delta word and leave only the last token as their trace. An entry whose
+  // token word is unusable is therefore lost, delta word or not, whenever the page held changes that the store
+  // lacks. Registered like the keep decision.
+  logic restore_changes, bg_token_lost_q;
+  assign restore_changes = refill_state == WAY_DIRTY || refill_state == WAY_EVICTING ||
+                           ((refill_state == WAY_FLUSHING || refill_state == WAY_EVICT_FLUSH) &&
+                            (bg_pend || !refill_landed));
+  always_ff @(posedge clk)
+    bg_token_lost_q <= restore_changes && (refill_lose_all || (bg_map_word[5'(bg_entry)] && token_bad[bg_entry]));
+
   // The sum of both parts is zero exactly when their XOR equals their OR shifted left by one, which keeps the
   // adder off the delta event.
   logic bg_parts_cancel;
@@ -2710,8 +2720,8 @@ module nd_shard_core #(
     end
 
     // A key of a refill whose store held the unsent flush loses only a pending part, as after a drop.
-    lost_push      = bg_state == B_ENT_MOD && bg_op == OP_RESTORE && delta_hit && !bg_keep_q &&
-                     !(refill_landed && delta_pending == 13'sd0);
+    lost_push      = bg_state == B_ENT_MOD && bg_op == OP_RESTORE && !bg_keep_q &&
+                     ((delta_hit && !(refill_landed && delta_pending == 13'sd0)) || bg_token_lost_q);
     lost_push_data = {bg_slot, bg_entry};
   end
 
@@ -3376,7 +3386,7 @@ module nd_shard_core #(
           else if ((bg_op == OP_SNAPSHOT || bg_op == OP_CHAIN || bg_op == OP_REBUILD) && delta_hit &&
                    (delta_pending != 13'sd0 || (bg_op == OP_REBUILD && delta_in_flight != 13'sd0)))
             bg_state <= B_CNT_RD;
-          else if (bg_op == OP_RESTORE && delta_hit && bg_keep_q)
+          else if (bg_op == OP_RESTORE && bg_keep_q)
             bg_state <= B_TOK_RD;
           else begin
             bg_entry <= bg_entry + 1'b1;
@@ -3611,6 +3621,9 @@ module nd_shard_core #(
   always @(posedge clk) begin
     if (rst === 1'b0 && bg_state == B_ENT_MOD && bg_keep_q !== bg_keep)
       $fatal(1, "%m: bg_keep_q differs from the keep decision in B_ENT_MOD");
+    if (rst === 1'b0 && bg_state == B_ENT_MOD &&
+        bg_token_lost_q !== (restore_changes && (refill_lose_all || (bg_map_word[5'(bg_entry)] && token_bad[bg_entry]))))
+      $fatal(1, "%m: registered token loss differs from the page and entry in B_ENT_MOD");
     if (rst === 1'b0 && fg_state == F_DIRTY_MOD && fg_page_state_q !== fg_page_state)
       $fatal(1, "%m: registered way state of the page differs from the directory word in F_DIRTY_MOD");
     if (rst === 1'b0 && dirty_push &&
