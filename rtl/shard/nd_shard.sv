@@ -646,6 +646,7 @@ module nd_shard_core #(
   logic [INFLIGHT-1:0] infl_valid, infl_acked, infl_pend_valid, infl_counted;
   logic [INFLIGHT-1:0] infl_pend_counted;   // the pending part holds the page's count, the flush holds none
   logic [INFLIGHT-1:0] infl_removal;        // the flush carries a zero-count removal
+  logic [INFLIGHT-1:0] infl_retry;          // a removal was put off, so the flush's merge reads the whole page
   logic [13:0]         infl_slot        [INFLIGHT];
 
 
@@ -2031,6 +2032,7 @@ module nd_shard_core #(
   logic [3:0]  bg_entry;
   logic        bg_read_bad;
   logic        bg_removed;
+  logic        bg_put_off;                     // a removal waits for a FREED record
   logic        bg_delta_events;
   logic signed [12:0] bg_amount, bg_entry_pend;
   logic [2:0]  bg_record;
@@ -2827,6 +2829,7 @@ module nd_shard_core #(
       infl_counted       <= '0;
       infl_pend_counted  <= '0;
       infl_removal       <= '0;
+      infl_retry         <= '0;
       resend_pending     <= 1'b0;
       fill_count         <= '0;
       refill_active      <= 1'b0;
@@ -2877,6 +2880,7 @@ module nd_shard_core #(
           bg_entry        <= '0;
           bg_read_bad     <= 1'b0;
           bg_removed      <= 1'b0;
+          bg_put_off      <= 1'b0;
           bg_delta_events <= 1'b0;
           if (bg_settled) begin
             case (bg_choice)
@@ -3092,7 +3096,7 @@ module nd_shard_core #(
             if (record_state[r] == RECORD_ACK && record_infl[r] == bg_infl) record_state[r] <= RECORD_SEND;
           mrg_hit   <= '0;
           mrg_need  <= '0;
-          mrg_whole <= 1'b0;
+          mrg_whole <= infl_retry[bg_infl];
           mrg_removed <= '0;
           bg_state  <= B_MRG_HDR;
         end
@@ -3183,6 +3187,9 @@ module nd_shard_core #(
             // The whole-page merge cleared its in-flight parts as it went.
             if (!mrg_whole)      bg_state <= B_MRG_COMMIT;
             else if (bg_removed) bg_state <= B_RM_WRITE;
+            // A removal put off for want of a record chains a snapshot too. The merge of that flush reads the
+            // whole page again and makes the removal once a record is free.
+            else if (bg_put_off) bg_state <= B_RM_WRITE;
             else                 bg_state <= B_EPOCH_UP;
           end
         end
@@ -3402,6 +3409,7 @@ module nd_shard_core #(
             bg_record <= record_free_index;
             bg_state  <= B_RM_TAG_RD;
           end else begin
+            if (bg_op == OP_MERGE && counted_zero && bg_entry_pend == 13'sd0) bg_put_off <= 1'b1;
             bg_entry <= bg_entry + 1'b1;
             bg_state <= B_ENT_NEXT;
           end
@@ -3492,7 +3500,8 @@ module nd_shard_core #(
         B_CHAIN_DOWN: if (!bg_shared_busy) bg_state <= B_CHAIN_END;
         B_CHAIN_END: begin
           infl_acked[bg_infl]      <= 1'b0;
-          infl_removal[bg_infl]    <= 1'b1;
+          infl_removal[bg_infl]    <= bg_removed;
+          infl_retry[bg_infl]      <= bg_put_off;
           infl_pend_valid[bg_infl] <= 1'b0;
           infl_counted[bg_infl]    <= bg_counted;
           infl_pend_counted[bg_infl] <= 1'b0;
@@ -3516,6 +3525,7 @@ module nd_shard_core #(
               infl_counted[bg_infl]    <= 1'b1;
               infl_pend_counted[bg_infl] <= 1'b0;
               infl_removal[bg_infl]    <= 1'b0;
+              infl_retry[bg_infl]      <= 1'b0;
               infl_slot[bg_infl]       <= bg_slot;
             end
             OP_MERGE: begin
