@@ -217,6 +217,10 @@ run_test verilator_changes_among_lookups "$build/obj/tb_verilator" +requests=300
 run_test icarus_wakeup_at_claim vvp -n "$build/tb_icarus" +requests=20 +seed=2 +wakeup=1
 run_test verilator_wakeup_at_claim "$build/obj/tb_verilator" +requests=300 +seed=3 +wakeup=1
 
+# Fills that fail their check, word 0 off by one bit and then a tag, each counted as a memory error.
+run_test icarus_fill_check_counted vvp -n "$build/tb_icarus" +requests=20 +seed=2 +fillcheck=1
+run_test verilator_fill_check_counted "$build/obj/tb_verilator" +requests=300 +seed=3 +fillcheck=1
+
 # The CI planted-fault check plants its fault in a copy of the tree and needs only the tests above, so it skips
 # the faults below with PLANTED=0
 if [ "${PLANTED:-1}" = 0 ]; then

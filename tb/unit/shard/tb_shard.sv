@@ -228,6 +228,8 @@ module tb_shard;
   bit fill_failed [NB];
   bit corrupt_fill [NB];
   bit corrupt_always [NB];
+  int          corrupt_word [NB];        // word of chunk 0 that a corrupt fill changes
+  logic [31:0] corrupt_mask [NB];
 
   // REQUEST RECORDS
   logic [2:0]  record_kind   [2][4096];
@@ -461,8 +463,8 @@ module tb_shard;
             fill_data_valid <= 1'b1;
             fill_data_slot  <= slot;
             fill_data_chunk <= 2'(order[c]);
-            fill_data_word  <= (corrupt_fill[b] && order[c] == 0 && w == 3) ? store_page[b][3] ^ 32'h1
-                                                                            : store_page[b][32 * order[c] + w];
+            fill_data_word  <= (corrupt_fill[b] && order[c] == 0 && w == corrupt_word[b]) ?
+                                 store_page[b][w] ^ corrupt_mask[b] : store_page[b][32 * order[c] + w];
             fill_data_last  <= w == 31;
             `HANDSHAKE(fill_data_ready)
 `ifdef TRACE
@@ -2137,7 +2139,7 @@ module tb_shard;
 
   // MAIN
   int requests, drop_rate, seed, delta_wait_test, memory_error_test, memory_latency, review_test, late_percent;
-  int parked_test, reinsert_test, removal_test, handon_test, wakeup_test;
+  int parked_test, reinsert_test, removal_test, handon_test, wakeup_test, fill_check_test;
   logic [31:0] spare_rng;
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -2154,6 +2156,11 @@ module tb_shard;
     if (!$value$plusargs("removal=%d", removal_test)) removal_test = 0;
     if (!$value$plusargs("handon=%d", handon_test)) handon_test = 0;
     if (!$value$plusargs("wakeup=%d", wakeup_test)) wakeup_test = 0;
+    if (!$value$plusargs("fillcheck=%d", fill_check_test)) fill_check_test = 0;
+    for (int b = 0; b < NB; b++) begin
+      corrupt_word[b] = 3;
+      corrupt_mask[b] = 32'h1;
+    end
     hold_fills      = 1'b0;
     replies_at_once = 1'b0;
     hold_replies    = 1'b0;
@@ -2286,11 +2293,30 @@ module tb_shard;
     for (int w = 0; w < 8; w++) store_page[NB_FAILING][8 + w] = fps[NB_FAILING][0][(7 - w) * 32 +: 32];
     store_page[NB_FAILING][8 + 10] = 32'd3;
     for (int w = 0; w < 128; w++) model_page[NB_FAILING][w] = store_page[NB_FAILING][w];
+
+    // Word 0 off by one bit first, then the tag. Every failed fill must count one memory-error event (event 7),
+    // the one event the default log mask logs.
+    if (fill_check_test) begin
+      corrupt_word[NB_FAILING] = 0;
+      corrupt_mask[NB_FAILING] = 32'h80;
+      corrupt_fill[NB_FAILING] = 1'b1;
+      issue(0, SREQ_LOOKUP, NB_FAILING, 0);
+      wait_quiet(100000);
+      check(cover_fill_failed == 1, "a LOOKUP waiting for a fill whose word 0 is off was not answered ERROR(memory)");
+      check(cover_uncorrectable == 1, $sformatf("a fill whose word 0 is off counted %0d memory-error events, expected 1",
+                                                cover_uncorrectable));
+      corrupt_word[NB_FAILING] = 3;
+      corrupt_mask[NB_FAILING] = 32'h1;
+    end
     corrupt_fill[NB_FAILING] = 1'b1;
     issue(0, SREQ_LOOKUP, NB_FAILING, 0);
     issue(1, SREQ_REFERENCE, NB_FAILING, 0);
     wait_quiet(100000);
-    check(cover_fill_failed == 2, "requests waiting for a failed fill were not answered ERROR(memory)");
+    check(cover_fill_failed == (fill_check_test ? 3 : 2),
+          "requests waiting for a failed fill were not answered ERROR(memory)");
+    if (fill_check_test)
+      check(cover_uncorrectable == 2, $sformatf("two failed fills counted %0d memory-error events, expected 2",
+                                                cover_uncorrectable));
     issue(0, SREQ_LOOKUP, NB_FAILING, 0);
     wait_quiet(100000);
     check(!fill_failed[NB_FAILING], "page was not filled again");
