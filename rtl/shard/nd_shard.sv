@@ -646,6 +646,7 @@ module nd_shard_core #(
   logic [INFLIGHT-1:0] infl_valid, infl_acked, infl_pend_valid, infl_counted;
   logic [INFLIGHT-1:0] infl_pend_counted;   // the pending part holds the page's count, the flush holds none
   logic [INFLIGHT-1:0] infl_removal;        // the flush carries a zero-count removal
+  logic [INFLIGHT-1:0] infl_retry;          // a removal was put off, so the flush's merge reads the whole page
   logic [13:0]         infl_slot        [INFLIGHT];
 
 
@@ -1137,7 +1138,7 @@ module nd_shard_core #(
   logic        refetch_valid;
   logic [13:0] refetch_slot;
   logic [1:0]  refetch_count;
-  logic        fill_give_up, giveup_pulse;
+  logic        fill_give_up, giveup_pulse, check_failed;
   logic        abandon_valid;                  // the given-up page's dirty entry still waits in the FIFO
   logic [13:0] abandon_slot;
 
@@ -2031,6 +2032,7 @@ module nd_shard_core #(
   logic [3:0]  bg_entry;
   logic        bg_read_bad;
   logic        bg_removed;
+  logic        bg_put_off;                     // a removal waits for a FREED record
   logic        bg_delta_events;
   logic signed [12:0] bg_amount, bg_entry_pend;
   logic [2:0]  bg_record;
@@ -2551,6 +2553,16 @@ module nd_shard_core #(
   logic bg_keep_q;
   always_ff @(posedge clk) bg_keep_q <= bg_keep;
 
+  // A +1 and a -1 that cancel free their delta word and leave only the last token as their trace. An entry whose
+  // token word is unusable is therefore lost, delta word or not, whenever the page held changes that the store
+  // lacks. Registered like the keep decision.
+  logic restore_changes, bg_token_lost_q;
+  assign restore_changes = refill_state == WAY_DIRTY || refill_state == WAY_EVICTING ||
+                           ((refill_state == WAY_FLUSHING || refill_state == WAY_EVICT_FLUSH) &&
+                            (bg_pend || !refill_landed));
+  always_ff @(posedge clk)
+    bg_token_lost_q <= restore_changes && (refill_lose_all || (bg_map_word[5'(bg_entry)] && token_bad[bg_entry]));
+
   // The sum of both parts is zero exactly when their XOR equals their OR shifted left by one, which keeps the
   // adder off the delta event.
   logic bg_parts_cancel;
@@ -2710,8 +2722,8 @@ module nd_shard_core #(
     end
 
     // A key of a refill whose store held the unsent flush loses only a pending part, as after a drop.
-    lost_push      = bg_state == B_ENT_MOD && bg_op == OP_RESTORE && delta_hit && !bg_keep_q &&
-                     !(refill_landed && delta_pending == 13'sd0);
+    lost_push      = bg_state == B_ENT_MOD && bg_op == OP_RESTORE && !bg_keep_q &&
+                     ((delta_hit && !(refill_landed && delta_pending == 13'sd0)) || bg_token_lost_q);
     lost_push_data = {bg_slot, bg_entry};
   end
 
@@ -2762,6 +2774,7 @@ module nd_shard_core #(
   // Registered. The refetch record and the fill slot do not change between the check's directory read and its write.
   always_ff @(posedge clk) fill_give_up <= refetch_valid && refetch_slot == fill_slot_q && refetch_count == 2'd3;
   assign giveup_pulse  = (bg_state == B_GIVE_UP) || (bg_state == B_CHK_END_MOD && !chk_refill && bg_read_bad && fill_give_up);
+  assign check_failed  = bg_state == B_CHK_END_MOD && !bg_read_bad && !chk_ok;
   assign bg_event_slot = bg_slot;
 
   assign freed_valid = freed_valid_q;
@@ -2816,6 +2829,7 @@ module nd_shard_core #(
       infl_counted       <= '0;
       infl_pend_counted  <= '0;
       infl_removal       <= '0;
+      infl_retry         <= '0;
       resend_pending     <= 1'b0;
       fill_count         <= '0;
       refill_active      <= 1'b0;
@@ -2866,6 +2880,7 @@ module nd_shard_core #(
           bg_entry        <= '0;
           bg_read_bad     <= 1'b0;
           bg_removed      <= 1'b0;
+          bg_put_off      <= 1'b0;
           bg_delta_events <= 1'b0;
           if (bg_settled) begin
             case (bg_choice)
@@ -3081,7 +3096,7 @@ module nd_shard_core #(
             if (record_state[r] == RECORD_ACK && record_infl[r] == bg_infl) record_state[r] <= RECORD_SEND;
           mrg_hit   <= '0;
           mrg_need  <= '0;
-          mrg_whole <= 1'b0;
+          mrg_whole <= infl_retry[bg_infl];
           mrg_removed <= '0;
           bg_state  <= B_MRG_HDR;
         end
@@ -3172,6 +3187,9 @@ module nd_shard_core #(
             // The whole-page merge cleared its in-flight parts as it went.
             if (!mrg_whole)      bg_state <= B_MRG_COMMIT;
             else if (bg_removed) bg_state <= B_RM_WRITE;
+            // A removal put off for want of a record chains a snapshot too. The merge of that flush reads the
+            // whole page again and makes the removal once a record is free.
+            else if (bg_put_off) bg_state <= B_RM_WRITE;
             else                 bg_state <= B_EPOCH_UP;
           end
         end
@@ -3375,7 +3393,7 @@ module nd_shard_core #(
           else if ((bg_op == OP_SNAPSHOT || bg_op == OP_CHAIN || bg_op == OP_REBUILD) && delta_hit &&
                    (delta_pending != 13'sd0 || (bg_op == OP_REBUILD && delta_in_flight != 13'sd0)))
             bg_state <= B_CNT_RD;
-          else if (bg_op == OP_RESTORE && delta_hit && bg_keep_q)
+          else if (bg_op == OP_RESTORE && bg_keep_q)
             bg_state <= B_TOK_RD;
           else begin
             bg_entry <= bg_entry + 1'b1;
@@ -3391,6 +3409,7 @@ module nd_shard_core #(
             bg_record <= record_free_index;
             bg_state  <= B_RM_TAG_RD;
           end else begin
+            if (bg_op == OP_MERGE && counted_zero && bg_entry_pend == 13'sd0) bg_put_off <= 1'b1;
             bg_entry <= bg_entry + 1'b1;
             bg_state <= B_ENT_NEXT;
           end
@@ -3481,7 +3500,8 @@ module nd_shard_core #(
         B_CHAIN_DOWN: if (!bg_shared_busy) bg_state <= B_CHAIN_END;
         B_CHAIN_END: begin
           infl_acked[bg_infl]      <= 1'b0;
-          infl_removal[bg_infl]    <= 1'b1;
+          infl_removal[bg_infl]    <= bg_removed;
+          infl_retry[bg_infl]      <= bg_put_off;
           infl_pend_valid[bg_infl] <= 1'b0;
           infl_counted[bg_infl]    <= bg_counted;
           infl_pend_counted[bg_infl] <= 1'b0;
@@ -3505,6 +3525,7 @@ module nd_shard_core #(
               infl_counted[bg_infl]    <= 1'b1;
               infl_pend_counted[bg_infl] <= 1'b0;
               infl_removal[bg_infl]    <= 1'b0;
+              infl_retry[bg_infl]      <= 1'b0;
               infl_slot[bg_infl]       <= bg_slot;
             end
             OP_MERGE: begin
@@ -3610,6 +3631,9 @@ module nd_shard_core #(
   always @(posedge clk) begin
     if (rst === 1'b0 && bg_state == B_ENT_MOD && bg_keep_q !== bg_keep)
       $fatal(1, "%m: bg_keep_q differs from the keep decision in B_ENT_MOD");
+    if (rst === 1'b0 && bg_state == B_ENT_MOD &&
+        bg_token_lost_q !== (restore_changes && (refill_lose_all || (bg_map_word[5'(bg_entry)] && token_bad[bg_entry]))))
+      $fatal(1, "%m: registered token loss differs from the page and entry in B_ENT_MOD");
     if (rst === 1'b0 && fg_state == F_DIRTY_MOD && fg_page_state_q !== fg_page_state)
       $fatal(1, "%m: registered way state of the page differs from the directory word in F_DIRTY_MOD");
     if (rst === 1'b0 && dirty_push &&
@@ -3793,7 +3817,7 @@ module nd_shard_core #(
       event_pulse[4] <= stream_push && !stream_push_resend;
       event_pulse[5] <= ack_c_valid && !ack_match;
       event_pulse[6] <= acc_corrected;
-      event_pulse[7] <= acc_uncorrectable || giveup_pulse;
+      event_pulse[7] <= acc_uncorrectable || giveup_pulse || check_failed;
     end
   end
 
