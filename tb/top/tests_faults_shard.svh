@@ -26,7 +26,7 @@
     int         counts [5];
     int         failed_before, failed_first_before, lost_before, released_before;
     bit [15:0]  reference_token, landed_token;
-    bit [31:0]  tokens;
+    bit [31:0]  tokens, stored_tokens;
     longint     read_ps;
     string      round;
     round = $sformatf("page %0h, flush on entry %0d, bad word in entry %0d", bucket, flushed, lose_k ? k : bad);
@@ -64,6 +64,8 @@
       soc1.ack_held_buckets.delete();
       return;
     end
+
+    stored_tokens = {durable_token(fps[k], 1), durable_token(fps[k], 0)};
 
     // +1 AND -1 ON ENTRY K
     reference = soc1.next_serial;
@@ -147,11 +149,22 @@
                                  round, k, durable_token(fps[k], 0), durable_token(fps[k], 1), landed_token,
                                  reference_token));
     end
+    for (int i = 0; i < 5; i++) lookup_count(1, fps[i], 32'(counts[i]), $sformatf("%s: entry %0d", round, i));
+
+    // LATER IMAGE
+    // A REFERENCE of entry 1 flushes the page again, which must carry k as the refill left it.
+    serial = soc0.next_serial;
+    soc0.issue(REFERENCE, fps[1], soc0.extent_for(fps[1]), soc0.take_token());
+    counts[1]++;
+    wait_finished(0, serial, 300, "REFERENCE after the refill");
     for (int i = 0; i < 5; i++)
       if (durable_count(fps[i]) != counts[i])
         fail(now_ps(), $sformatf("%s: stored count of entry %0d is %0d, expected %0d", round, i,
                                  durable_count(fps[i]), counts[i]));
-    for (int i = 0; i < 5; i++) lookup_count(1, fps[i], 32'(counts[i]), $sformatf("%s: entry %0d", round, i));
+    tokens = {durable_token(fps[k], 1), durable_token(fps[k], 0)};
+    if (tokens != (lose_k ? stored_tokens : {reference_token, landed_token}))
+      fail(now_ps(), $sformatf("%s: the later image holds last tokens %08x in entry %0d, expected %08x", round, tokens,
+                               k, lose_k ? stored_tokens : {reference_token, landed_token}));
   endtask
 
   task automatic test_refill_cancel(input bit lose_k);
