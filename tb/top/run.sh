@@ -281,18 +281,18 @@ for spec in $ports_short; do
   if [[ " $(echo $misses) " == *" ${spec%%:*} "* ]]; then ports_missed="$ports_missed $spec"; else ports_ci="$ports_ci $spec"; fi
 done
 
-# Directed shard cases. The fill whose word 0 is off stays a listed miss, because the record check takes no durable
-# page whose word 0 is not its bucket.
-shard_cases="refill_cancel_kept:0:3000 refill_cancel_lost:0:3000 removal_records:0:3000 fill_check_logged:0:3000"
-shard_missed="fill_check_word0:0:3000"
+# Directed shard cases join the CI set. The fill whose word 0 is off stays a listed miss, because the record check
+# takes no durable page whose word 0 is not its bucket.
+ports_ci="$ports_ci refill_cancel_kept:0:3000 refill_cancel_lost:0:3000 removal_records:0:3000 fill_check_logged:0:3000"
+ports_missed="$ports_missed fill_check_word0:0:3000"
 
 # The CI set is the short mixed test, the directed tests of the review findings on the main path and the short
 # port, reset, table and ordering tests that pass.
 case "$tests" in
   ci)   set -- "ci:${OPS:-300}:3000" "same_page_merge:${OPS:-300}:6000" "same_page_snapshot:${OPS:-300}:6000" \
               "epoch_inflight_cut:0:3000" "full_bucket:0:3000" "hot_conflict:${OPS:-200}:6000" "power_cut:0:3000" \
-              $ports_ci $shard_cases ;;
-  misses) set -- $ports_missed $shard_missed "load_short:${OPS:-2000}:12000" ;;
+              $ports_ci ;;
+  misses) set -- $ports_missed "load_short:${OPS:-2000}:12000" ;;
   ports) set -- $ports_short ;;
   ports_long) set -- $ports_long ;;
   long) set -- "ci:${OPS:-8000}:60000" "power_cut:0:3000" "hot_conflict:${OPS:-2000}:20000" $ports_long ;;

@@ -18,7 +18,7 @@
   // a LOOKUP reads it, then the acknowledgement is let go and the page is refilled. With `lose_k` clear the bad
   // word is the count word of entry `bad`, so k is kept and the store must end with host 1's token and host 0's
   // LANDED token in k. With `lose_k` set the bad word is k's last-token word, so k is lost, and host 1's REFERENCE
-  // must be answered FAILED and the -1 ERROR(lost).
+  // must be answered FAILED and the -1 ERROR(lost). A later image of the page must hold k as the refill left it.
   task automatic refill_cancel_round(input bit [29:0] bucket, input int k, input int flushed, input int bad,
                                      input bit lose_k);
     bit [255:0] fps [5];
