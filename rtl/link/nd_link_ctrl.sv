@@ -133,8 +133,6 @@ module nd_link_ctrl
                     (rx_fault || retrain_request || link_timer == LINK_TIMER_BITS'(TRAIN_CYCLES)));
   assign enter_up = link_state == LINK_TRAIN && !go_down && marker_seen && rx_up && tx_up && !clock_lost;
 
-  assign train_request = link_state == LINK_DOWN;
-
   // RECEIVE PROCESSING
   localparam logic [1:0] RECV_HEAD0 = 2'd0;
   localparam logic [1:0] RECV_HEAD1 = 2'd1;
@@ -449,6 +447,7 @@ module nd_link_ctrl
 
     if (rst) begin
       link_state      <= LINK_DOWN;
+      train_request   <= 1'b1;
       link_up         <= 1'b0;
       link_timer      <= '0;
       train_epoch     <= '0;
@@ -504,17 +503,21 @@ module nd_link_ctrl
       end
 
       // LINK STATE
+      // train_request is link_state == LINK_DOWN held in a flop of its own. It feeds synchronizers in the line
+      // clocks, where a decode of both state bits could pulse while LINK_TRAIN turns into LINK_UP.
       link_timer <= link_timer + 1'b1;
       if (go_down) begin
-        link_state  <= LINK_DOWN;
-        link_up     <= 1'b0;
+        link_state    <= LINK_DOWN;
+        train_request <= 1'b1;
+        link_up       <= 1'b0;
         link_timer  <= '0;
         train_epoch <= gray2_next(train_epoch);
         marker_seen <= 1'b0;
         if (link_state == LINK_UP) event_pulse[EVENT_RETRAIN] <= 1'b1;
       end else if (link_state == LINK_DOWN && link_timer == LINK_TIMER_BITS'(DOWN_CYCLES)) begin
-        link_state <= LINK_TRAIN;
-        link_timer <= '0;
+        link_state    <= LINK_TRAIN;
+        train_request <= 1'b0;
+        link_timer    <= '0;
       end else if (enter_up) begin
         link_state   <= LINK_UP;
         link_up      <= 1'b1;
