@@ -79,7 +79,10 @@ module nd_link_layer #(
     .clk(clk_core), .rst(rx_start_rst), .restart(restart), .heartbeat(core_rx_beat),
     .stop(rx_stop), .gearbox_reset(rx_gearbox_reset), .domain_reset(rx_domain_reset));
 
-  nd_link_start #(.PROBE(1'b0), .LOSS_CYCLES(CYCLES_PER_US)) tx_start (
+  // The transmit domain sends TRAIN1 and then IDLE in reset, and its edge clock stops only 16 core cycles after
+  // a restart or reset, between IDLE words. A stop in mid-word joins the bits before it to those after the
+  // restart into one word at the peer, and after TRAIN2 that word could read as TRAIN2R.
+  nd_link_start #(.PROBE(1'b0), .QUIET_CYCLES(16), .LOSS_CYCLES(CYCLES_PER_US)) tx_start (
     .clk(clk_core), .rst(tx_start_rst), .restart(restart), .heartbeat(1'b0),
     .stop(tx_stop), .gearbox_reset(tx_gearbox_reset), .domain_reset(tx_domain_reset));
 

@@ -28,6 +28,24 @@ module nd_link_tx
     else     hold <= train_request;
   end
 
+  // WORDS IN RESET
+  // In reset the transmitter sends TRAIN1 for eight words, enough for a peer that is up to retrain, and IDLE
+  // after them. The gearbox start-up stops the edge clock only after that, so the bits on either side of a stop
+  // are zeros.
+  localparam int RESET_TRAIN1_WORDS = 8;
+
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] reset_words = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic       reset_idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst)                                       reset_words <= '0;
+    else if (reset_words != 4'(RESET_TRAIN1_WORDS)) reset_words <= reset_words + 1'b1;
+  end
+
+  assign reset_idle = rst && reset_words == 4'(RESET_TRAIN1_WORDS);
+
   // TRAINING STATE
   localparam logic [1:0] TX_TRAIN1 = 2'd0;
   localparam logic [1:0] TX_TRAIN2 = 2'd1;
@@ -38,7 +56,9 @@ module nd_link_tx
   logic [8:0]  train_count;
   logic [15:0] train2_word;
 
-  assign train2_word = reset_flag ? WORD_TRAIN2R : WORD_TRAIN2;
+  // A reset sets the synchronized reset_flag at once, a word before the state is back at TRAIN1, so hold keeps
+  // that word from becoming TRAIN2R.
+  assign train2_word = reset_flag && !hold ? WORD_TRAIN2R : WORD_TRAIN2;
 
   // The divided clock is stopped while the gearbox start-up holds this domain in reset, so up is cleared by the
   // reset itself and never reaches the core from a transmitter in reset.
@@ -152,6 +172,7 @@ module nd_link_tx
     placed_kind <= KIND_PLAIN;
     if (state != TX_UP) begin
       placed_word <= (state == TX_TRAIN1) ? WORD_TRAIN1 : train2_word;
+      if (reset_idle) placed_word <= WORD_IDLE;
     end else begin
       placed_word <= WORD_IDLE;
       case (frame_state)
