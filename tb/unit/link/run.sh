@@ -7,7 +7,7 @@ root=$(cd "$here/../../.." && pwd)
 out=${LINK_SIM_DIR:-$root/build/link/sim}
 mkdir -p "$out"
 
-tests=${LINK_TESTS:-"startup basic crc header credit clockstop rst_rx rst_tx rst_core peer_restart force_retrain withdraw rx_stall bulk_rate reply_wait stream_gaps drift_fast drift_slow drift_sweep"}
+tests=${LINK_TESTS:-"startup basic crc header credit clockstop rst_rx rst_tx rst_core peer_restart force_retrain withdraw rx_stall bulk_rate reply_wait stream_gaps drift_fast drift_slow drift_sweep torn_timeout torn_restart"}
 simulators=${LINK_SIMULATORS:-"icarus verilator"}
 
 packages="$root/rtl/common/nd_pkg.sv $root/rtl/link/nd_link_pkg.sv"

@@ -62,11 +62,12 @@ module tb_nd_link_port;
   logic [7:0]  event_pulse;
   logic        force_retrain = 1'b0;
   logic [3:0]  line_noise = 4'd0;
+  logic        lock_drop = 1'b0;
 
   // The core side here stands for the hub after SESSION, so the link starts with the pools the hub would grant.
   nd_link_port #(.REQUEST_CREDITS(32), .DEREF_CREDITS(256)) dut (
     .rx_data_pin(rx_data_pin), .rx_clk_pin(rx_clk_pin), .tx_data_pin(tx_data_pin), .tx_clk_pin(tx_clk_pin),
-    .clk_tx_edge(clk_tx_edge), .tx_pll_lock(tx_pll_lock), .rst_rx(rst_rx), .rst_tx(rst_tx),
+    .clk_tx_edge(clk_tx_edge), .tx_pll_lock(tx_pll_lock && !lock_drop), .rst_rx(rst_rx), .rst_tx(rst_tx),
     .clk_core(clk_core), .rst_core(rst_core),
     .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_type(rx_type), .rx_sub(rx_sub), .rx_tag(rx_tag),
     .rx_len(rx_len), .rx_data(rx_data), .rx_last(rx_last), .rx_credit_return(rx_credit_return),
@@ -78,8 +79,124 @@ module tb_nd_link_port;
 
   assign peer_line_in = tx_data_pin ^ line_noise;
 
+  logic [3:0] peer_line_out;
+
   nd_link_peer #(.VERBOSE(0)) peer (
-    .line_out(rx_data_pin), .clock_out(rx_clk_pin), .line_in(peer_line_in), .clock_in(tx_clk_pin));
+    .line_out(peer_line_out), .clock_out(rx_clk_pin), .line_in(peer_line_in), .clock_in(tx_clk_pin));
+
+  // RECEIVE LANE SOURCE
+  // A test that must hold the port's training in one state drives the port's receive lanes itself, centre-aligned
+  // to the model's forwarded clock, instead of the model's lanes. A new pattern starts on a nibble boundary.
+  localparam int SOURCE_PEER = 0, SOURCE_IDLE = 1, SOURCE_TRAIN1 = 2, SOURCE_TRAIN2 = 3;
+  localparam real HALF_BIT_NS = 0.8;
+
+  int         source_next = SOURCE_PEER;
+  int         source_mode = SOURCE_PEER;
+  int         source_bit;
+  bit         source_on;
+  logic [3:0] source_lanes = 4'd0;
+
+  always @(posedge rx_clk_pin or negedge rx_clk_pin) begin
+    source_bit = (source_bit + 1) % 4;
+    if (source_bit == 0) source_mode = source_next;
+    source_on    <= #(HALF_BIT_NS) source_mode != SOURCE_PEER;
+    source_lanes <= #(HALF_BIT_NS) {4{source_mode == SOURCE_TRAIN1 ? source_bit == 0 :
+                                      source_mode == SOURCE_TRAIN2 ? source_bit < 2 : 1'b0}};
+  end
+
+  assign rx_data_pin = source_on ? source_lanes : peer_line_out;
+
+  // WORDS AT THE PEER
+  // The port's lanes are assembled as a peer's receiver does it: a bit per lane on both edges of the forwarded
+  // clock, a word every fourth edge, and every lane aligned on its own by bit slips on the training nibbles. An
+  // aligned lane stays aligned until the test asks for a new alignment, as a peer's receiver does until its own
+  // retrain. While watched, every word must be TRAIN1 or TRAIN2, because these tests never let the port finish
+  // its training and the port has had no link layer reset since it came up.
+  function automatic bit training_nibble(input logic [3:0] nibble);
+    return nibble == 4'b1000 || nibble == 4'b1100 || nibble == 4'b1110;
+  endfunction
+
+  logic [7:0]  watch_history [4];
+  bit          watch_locked [4];
+  int          watch_offset [4], watch_good [4], watch_settle [4];
+  int          watch_edges;
+  bit          watch_on, watch_aligned;
+  int          watch_train1, watch_train2, watch_bad, watch_bad_window;
+  int          watch_train1_after;   // since the last transmit edge clock stop
+  logic [15:0] watch_last, watch_before;
+
+  task automatic watch_realign();
+    for (int l = 0; l < 4; l++) begin
+      watch_locked[l] = 0;
+      watch_good[l]   = 0;
+      watch_settle[l] = 0;
+    end
+    watch_aligned = 0;
+    watch_train1  = 0;
+    watch_train2  = 0;
+    watch_bad_window = 0;
+    watch_last    = 'x;
+    watch_on      = 1;
+  endtask
+
+  always @(posedge tx_clk_pin or negedge tx_clk_pin) begin
+    logic [15:0] word;
+    for (int l = 0; l < 4; l++) watch_history[l] = {watch_history[l][6:0], tx_data_pin[l]};
+    watch_edges++;
+    if (watch_edges % 4 == 0) begin
+      for (int l = 0; l < 4; l++) word[4*l +: 4] = watch_history[l][watch_offset[l] +: 4];
+      if (watch_on && watch_aligned) begin
+        watch_before = watch_last;
+        watch_last   = word;
+        if (word == 16'h8888) begin
+          watch_train1++;
+          watch_train1_after++;
+        end else if (word == 16'hCCCC) begin
+          watch_train2++;
+        end else begin
+          watch_bad++;
+          watch_bad_window++;
+          if (watch_bad_window > 3)
+            failed = 1;
+          else if (word == 16'hEEEE)
+            fail($sformatf("peer received a TRAIN2R word after %h without a link layer reset of the port",
+                           watch_before));
+          else
+            fail($sformatf("peer received %h after %h while the port trains", word, watch_before));
+        end
+      end
+      watch_aligned = 1;
+      for (int l = 0; l < 4; l++) begin
+        if (!watch_locked[l]) begin
+          if (watch_settle[l] > 0) begin
+            watch_settle[l]--;
+          end else if (training_nibble(word[4*l +: 4])) begin
+            watch_good[l]++;
+            if (watch_good[l] == 8) watch_locked[l] = 1;
+          end else begin
+            watch_good[l]   = 0;
+            watch_offset[l] = (watch_offset[l] + 1) % 4;
+            watch_settle[l] = 6;
+          end
+        end
+        if (!watch_locked[l]) watch_aligned = 0;
+      end
+    end
+  end
+
+  // TRANSMIT EDGE CLOCK STOPS
+  localparam real WORD_NS = 6.6667;
+
+  int      tx_stops;
+  realtime tx_stop_time, tx_word_start;
+
+  always @(posedge dut.phy.tx_clk) tx_word_start = $realtime;
+
+  always @(posedge dut.phy.tx_edge_sync.STOP) begin
+    tx_stops++;
+    tx_stop_time       = $realtime;
+    watch_train1_after = 0;
+  end
 
   // GEARBOX START-UP ORDER
   // At the primitives of each direction: the divider and DDR resets are released only while the edge clock
@@ -645,6 +762,90 @@ module tb_nd_link_port;
     end
   end
 
+  // RESTARTS WITH TRAIN2 ON THE LANES
+  // The time-out comes after the 2 us down state and 40 us of training, counted at 94 core cycles to the
+  // microsecond, from the restart that began the down state.
+  localparam real TIMEOUT_NS = 42.0 * 94.0 * 10.6667;
+  localparam int  KINDS = 5;
+  localparam int  ROUNDS = 5;      // time-out rounds of each transmit start-up length
+
+  int request_positions [KINDS][10];  // restart requests per kind and tenth of the word
+
+  function automatic string kind_name(input int kind);
+    case (kind)
+      0: return "time-out";
+      1: return "forced retrain";
+      2: return "transmit reset";
+      3: return "transmit PLL lock loss";
+      default: return "TRAIN1 in the tail";
+    endcase
+  endfunction
+
+  task automatic wait_stop(input int stops, input real limit_us, input string what);
+    realtime start;
+    start = $realtime;
+    while (tx_stops <= stops && $realtime - start < limit_us * 1000.0) #10;
+    if (tx_stops <= stops) fail($sformatf("%s: transmit edge clock not stopped within %0.1f us", what, limit_us));
+  endtask
+
+  task automatic wait_train2(input int words, input real limit_us, input string what);
+    realtime start;
+    start = $realtime;
+    while (watch_train2 < words && $realtime - start < limit_us * 1000.0) #10;
+    if (watch_train2 < words) fail($sformatf("%s: %0d TRAIN2 words in %0.1f us", what, watch_train2, limit_us));
+  endtask
+
+  // A restart is requested (the retrain request rises, or a transmit reset or lock loss begins) at a phase of the
+  // word in the transmit gearboxes, counted from the divided clock's rising edge where they take a word. TRAIN2
+  // must be the last word at the peer at that moment.
+  task automatic note_request(input int kind, input int round);
+    real phase;
+    phase = ($realtime - tx_word_start) / WORD_NS;
+    phase = phase - $floor(phase);
+    if (!(watch_on && watch_aligned && watch_last == 16'hCCCC && watch_train2 >= 8))
+      fail($sformatf("%s round %0d: the last word at the peer before the restart was %h after %0d TRAIN2, not TRAIN2",
+                     kind_name(kind), round, watch_last, watch_train2));
+    if ($realtime - tx_word_start > 1.5 * WORD_NS)
+      fail($sformatf("%s round %0d: transmit edge clock was not running", kind_name(kind), round));
+    else
+      request_positions[kind][$rtoi(phase * 10.0)]++;
+    $display("%s round %0d: restart %0.2f words into a word, after %0d TRAIN2 words", kind_name(kind), round, phase,
+             watch_train2);
+  endtask
+
+  // A retrain request within limit_us, or a failure.
+  task automatic wait_request(input real limit_us, input string what);
+    realtime start;
+    start = $realtime;
+    while (dut.layer.train_request !== 1'b1 && $realtime - start < limit_us * 1000.0) #0.1;
+    if (dut.layer.train_request !== 1'b1) fail($sformatf("%s: no retrain request within %0.1f us", what, limit_us));
+  endtask
+
+  // Counted once the retrain has started: words that were neither TRAIN1 nor TRAIN2 since the last alignment, and
+  // the TRAIN1 words since the stop, at least one line microsecond's worth less the start-up.
+  task automatic note_words(input int kind, input int round);
+    $display("%s round %0d: %0d words at the peer neither TRAIN1 nor TRAIN2, then %0d TRAIN1", kind_name(kind),
+             round, watch_bad_window, watch_train1_after);
+    if (watch_train1_after < 32)
+      fail($sformatf("%s round %0d: the retrain did not start with TRAIN1 at the peer", kind_name(kind), round));
+  endtask
+
+  // Each kind must have requested its restarts at three tenths of a word at least, in both halves of the word.
+  task automatic check_positions(input int kind);
+    int reached, early, late;
+    reached = 0;
+    early   = 0;
+    late    = 0;
+    for (int tenth = 0; tenth < 10; tenth++) begin
+      if (request_positions[kind][tenth] != 0) reached++;
+      if (tenth < 5) early += request_positions[kind][tenth];
+      else           late  += request_positions[kind][tenth];
+    end
+    if (reached < 3 || early == 0 || late == 0)
+      fail($sformatf("%s: restarts met %0d tenths of the word, %0d in its first half and %0d in its second",
+                     kind_name(kind), reached, early, late));
+  endtask
+
   // TEST SEQUENCES
   logic [MSG_BITS-1:0] leftover;
 
@@ -880,6 +1081,118 @@ module tb_nd_link_port;
       blk_gap = 400;
       if (peer.stat_crc_errors != 0)
         fail($sformatf("%0d frames ran dry on the line and were sent with a bad CRC", peer.stat_crc_errors));
+    end else if (test_name == "torn_timeout") begin
+      // The SoC retrains and its receiver aligns on our TRAIN1. Our receiver is kept from aligning until just before
+      // our training times out, so the time-out comes while we send TRAIN2 and the SoC is aligned and not up.
+      // The core and transmit clocks come from one reference, so the time-out would meet the word at one phase
+      // only. A forced retrain early in each round, one core cycle later each round, and a transmit reset over
+      // the start-up that follows it, one cycle longer in the second five rounds, move it instead.
+      int      resets_before, stops;
+      realtime opened;
+      wait_us(20.0);
+      resets_before = peer.stat_fpga_resets;
+      stops = tx_stops;
+      source_next = SOURCE_TRAIN1;
+      wait_stop(stops, 5.0, "SoC retrain");
+      source_next = SOURCE_IDLE;
+      for (int round = 0; round < 2 * ROUNDS; round++) begin
+        opened = tx_stop_time;
+        stops  = tx_stops;
+        #(opened + 2500.0 - $realtime);
+        if (round > 0) note_words(0, round - 1);
+        watch_on = 0;
+        repeat (round % 5) @(posedge clk_core);
+        @(posedge clk_core) force_retrain <= 1'b1;
+        @(posedge clk_core) force_retrain <= 1'b0;
+        wait_stop(stops, 1.0, "forced retrain");
+        opened = tx_stop_time;
+        stops  = tx_stops;
+        @(negedge clk_core);
+        @(negedge clk_core);
+        if (dut.phy.tx_edge_sync.STOP !== 1'b1) fail("transmit edge clock ran when the transmit reset began");
+        rst_tx = 1'b1;
+        repeat (4 + round / 5) @(negedge clk_core);
+        rst_tx = 1'b0;
+        #(opened + 10000.0 - $realtime);
+        watch_realign();
+        #(opened + TIMEOUT_NS - 450.0 - $realtime);
+        source_next = SOURCE_TRAIN1;
+        wait_request(2.0, "training time-out");
+        note_request(0, round);
+        wait_stop(stops, 2.0, "training time-out");
+        source_next = SOURCE_IDLE;
+      end
+      #(tx_stop_time + 2500.0 - $realtime);
+      note_words(0, 2 * ROUNDS - 1);
+      watch_on = 0;
+      source_next = SOURCE_PEER;
+      wait_link(100.0);
+      wait_us(20.0);
+      check_positions(0);
+      if (peer.stat_fpga_resets != resets_before)
+        fail($sformatf("the SoC took %0d link layer resets of the port that never happened",
+                       peer.stat_fpga_resets - resets_before));
+    end else if (test_name == "torn_restart") begin
+      // Every other restart that stops the transmit edge clock while we send TRAIN2, eight rounds each: a forced
+      // retrain, a transmit reset and a transmit PLL losing lock while our receiver is aligned and not up, and TRAIN1
+      // from the SoC during our training tail. The kinds take turns, so no training runs into its time-out.
+      int      resets_before, stops;
+      realtime opened;
+      wait_us(20.0);
+      resets_before = peer.stat_fpga_resets;
+      stops = tx_stops;
+      source_next = SOURCE_TRAIN1;
+      wait_stop(stops, 5.0, "SoC retrain");
+      for (int round = 0; round < 8; round++) begin
+        for (int kind = 1; kind < KINDS; kind++) begin
+          opened = tx_stop_time;
+          stops  = tx_stops;
+          source_next = (kind == 4) ? SOURCE_TRAIN2 : SOURCE_TRAIN1;
+          #(opened + 1500.0 - $realtime);
+          if (round > 0 || kind > 1) note_words(kind == 1 ? KINDS - 1 : kind - 1, kind == 1 ? round - 1 : round);
+          watch_realign();
+          wait_train2(16, 10.0, kind_name(kind));
+          case (kind)
+            1: begin
+              repeat (round % 5) @(posedge clk_core);
+              @(posedge clk_core) force_retrain <= 1'b1;
+              @(posedge clk_core) force_retrain <= 1'b0;
+              wait_request(1.0, kind_name(kind));
+              note_request(kind, round);
+            end
+            2, 3: begin
+              @(posedge dut.phy.tx_clk);
+              #(0.3 + (round % 4) * WORD_NS / 4.0);
+              note_request(kind, round);
+              if (kind == 2) rst_tx = 1'b1;
+              else           lock_drop = 1'b1;
+              wait_us(0.5);
+              rst_tx    = 1'b0;
+              lock_drop = 1'b0;
+            end
+            default: begin
+              // The SoC's words meet the core clock in a pattern of eight, so eight rounds, a word later each,
+              // end the training at every core cycle of the pattern.
+              @(posedge rx_clk_pin);
+              #(round * WORD_NS);
+              source_next = SOURCE_TRAIN1;
+              wait_request(1.0, kind_name(kind));
+              note_request(kind, round);
+            end
+          endcase
+          wait_stop(stops, 2.0, kind_name(kind));
+        end
+      end
+      #(tx_stop_time + 1500.0 - $realtime);
+      note_words(KINDS - 1, 7);
+      watch_on = 0;
+      source_next = SOURCE_PEER;
+      wait_link(100.0);
+      wait_us(20.0);
+      for (int kind = 1; kind < KINDS; kind++) check_positions(kind);
+      if (peer.stat_fpga_resets != resets_before)
+        fail($sformatf("the SoC took %0d link layer resets of the port that never happened",
+                       peer.stat_fpga_resets - resets_before));
     end else if (test_name == "rx_stall") begin
       wait_us(20.0);
       rx_blocked = 1;
@@ -932,6 +1245,8 @@ module tb_nd_link_port;
       $display("%s: latency ns, receive min %0.1f mean %0.1f max %0.1f (%0d), transmit min %0.1f mean %0.1f max %0.1f (%0d), reply wait max %0.1f",
                test_name, receive_min, receive_sum / receive_count, receive_max, receive_count,
                transmit_min, transmit_sum / transmit_count, transmit_max, transmit_count, wait_max);
+    if (test_name == "torn_timeout" || test_name == "torn_restart")
+      $display("%s: %0d words at the peer neither TRAIN1 nor TRAIN2 while the port trained", test_name, watch_bad);
     if (failed) $display("FAIL %s", test_name);
     else        $display("PASS %s", test_name);
     $finish;
