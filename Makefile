@@ -7,7 +7,7 @@ DEVICE  := --85k --package CABGA756 --speed 8
 SEED    ?= 2
 SEEDS   ?= 1 2 3 4
 
-.PHONY: check lint model model-planted ooc synth ports pins constraints pack pnr seeds coverage smoke full clean
+.PHONY: check lint model model-planted ooc synth elab synchronizers ports pins constraints pack pnr seeds coverage smoke full clean
 
 # CI: lint, model tests, unit and top-level tests, synthesis, pins, pack, planted bugs
 check:
@@ -30,6 +30,16 @@ synth:
 	mkdir -p $(BUILD)/synth
 	scripts/stage.py $(BUILD)/synth/stamp $(BUILD)/synth/nd_top.json $(PRIMS) $(RTL) rtl/files.f flow/synth.ys flow/map_luts.ys -- \
 	  yosys -q -l $(BUILD)/synth/yosys.log -p \"read_slang $(PRIMS) $(RTL) --top nd_top --keep-hierarchy\; script flow/synth.ys\; write_json $(BUILD)/synth/nd_top.json\"
+
+# Elaborated netlist with flops, before synthesis can re-encode a state machine, for the synchronizer check
+elab:
+	mkdir -p $(BUILD)/elab
+	scripts/stage.py $(BUILD)/elab/stamp $(BUILD)/elab/nd_top.json $(PRIMS) $(RTL) rtl/files.f -- \
+	  yosys -q -p \"read_slang $(PRIMS) $(RTL) --top nd_top --keep-hierarchy\; hierarchy -top nd_top\; proc\; write_json $(BUILD)/elab/nd_top.json\"
+
+# Every two-flop synchronizer samples a flop of its source clock, in both netlists
+synchronizers: synth elab
+	python3 scripts/check_synchronizers.py --self-test $(BUILD)/synth/nd_top.json $(BUILD)/elab/nd_top.json
 
 # Elaborated port list, quicker than synthesis, for the pin check
 ports:

@@ -21,7 +21,7 @@ chain_synth() {
   make --no-print-directory synth && make --no-print-directory pack
 }
 
-names=(lint model-tests unit-common unit-sdram unit-link unit-shard unit-shard-review unit-shard-cases unit-hub top-short pins constraints synth-pack planted-faults)
+names=(lint model-tests unit-common unit-sdram unit-link unit-shard unit-shard-review unit-shard-cases unit-hub top-short pins constraints synth-pack planted-faults synchronizers)
 step lint           scripts/lint.sh &
 step model-tests    python3 -m pytest -q tests/model &
 step unit-common    tb/unit/common/run.sh &
@@ -37,6 +37,9 @@ step constraints    make --no-print-directory constraints &
 step synth-pack     chain_synth &
 step planted-faults python3 scripts/mutants.py check --jobs 4 &
 wait
+
+# The synchronizer check reads the netlist of synth-pack, so it runs once that is done.
+step synchronizers  make --no-print-directory synchronizers
 
 passed=0
 failed=0
