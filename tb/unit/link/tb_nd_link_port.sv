@@ -781,6 +781,11 @@ module tb_nd_link_port;
     endcase
   endfunction
 
+  // A time already past, after a step that failed, is not waited for.
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime) #(moment - $realtime);
+  endtask
+
   task automatic wait_stop(input int stops, input real limit_us, input string what);
     realtime start;
     start = $realtime;
@@ -1098,7 +1103,7 @@ module tb_nd_link_port;
       for (int round = 0; round < 2 * ROUNDS; round++) begin
         opened = tx_stop_time;
         stops  = tx_stops;
-        #(opened + 2500.0 - $realtime);
+        wait_until(opened + 2500.0);
         if (round > 0) note_words(0, round - 1);
         watch_on = 0;
         repeat (round % 5) @(posedge clk_core);
@@ -1113,16 +1118,16 @@ module tb_nd_link_port;
         rst_tx = 1'b1;
         repeat (4 + round / 5) @(negedge clk_core);
         rst_tx = 1'b0;
-        #(opened + 10000.0 - $realtime);
+        wait_until(opened + 10000.0);
         watch_realign();
-        #(opened + TIMEOUT_NS - 450.0 - $realtime);
+        wait_until(opened + TIMEOUT_NS - 450.0);
         source_next = SOURCE_TRAIN1;
         wait_request(2.0, "training time-out");
         note_request(0, round);
         wait_stop(stops, 2.0, "training time-out");
         source_next = SOURCE_IDLE;
       end
-      #(tx_stop_time + 2500.0 - $realtime);
+      wait_until(tx_stop_time + 2500.0);
       note_words(0, 2 * ROUNDS - 1);
       watch_on = 0;
       source_next = SOURCE_PEER;
@@ -1148,7 +1153,7 @@ module tb_nd_link_port;
           opened = tx_stop_time;
           stops  = tx_stops;
           source_next = (kind == 4) ? SOURCE_TRAIN2 : SOURCE_TRAIN1;
-          #(opened + 1500.0 - $realtime);
+          wait_until(opened + 1500.0);
           if (round > 0 || kind > 1) note_words(kind == 1 ? KINDS - 1 : kind - 1, kind == 1 ? round - 1 : round);
           watch_realign();
           wait_train2(16, 10.0, kind_name(kind));
@@ -1183,7 +1188,7 @@ module tb_nd_link_port;
           wait_stop(stops, 2.0, kind_name(kind));
         end
       end
-      #(tx_stop_time + 1500.0 - $realtime);
+      wait_until(tx_stop_time + 1500.0);
       note_words(KINDS - 1, 7);
       watch_on = 0;
       source_next = SOURCE_PEER;
