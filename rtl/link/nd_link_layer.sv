@@ -77,14 +77,16 @@ module nd_link_layer #(
 
   nd_link_start #(.PROBE(1'b1), .LOSS_CYCLES(CYCLES_PER_US)) rx_start (
     .clk(clk_core), .rst(rx_start_rst), .restart(restart), .heartbeat(core_rx_beat),
-    .stop(rx_stop), .gearbox_reset(rx_gearbox_reset), .domain_reset(rx_domain_reset));
+    // verilator lint_off PINCONNECTEMPTY
+    .stop(rx_stop), .stop_hold(), .gearbox_reset(rx_gearbox_reset), .domain_reset(rx_domain_reset));
+    // verilator lint_on PINCONNECTEMPTY
 
-  // The transmit domain sends TRAIN1 and then IDLE in reset, and its edge clock stops only 16 core cycles after
-  // a restart or reset, between IDLE words. A stop in mid-word joins the bits before it to those after the
-  // restart into one word at the peer, and after TRAIN2 that word could read as TRAIN2R.
-  nd_link_start #(.PROBE(1'b0), .QUIET_CYCLES(16), .LOSS_CYCLES(CYCLES_PER_US)) tx_start (
+  logic tx_stop_request, tx_stop_hold;
+
+  nd_link_start #(.PROBE(1'b0), .RESET_DELAY(8), .LOSS_CYCLES(CYCLES_PER_US)) tx_start (
     .clk(clk_core), .rst(tx_start_rst), .restart(restart), .heartbeat(1'b0),
-    .stop(tx_stop), .gearbox_reset(tx_gearbox_reset), .domain_reset(tx_domain_reset));
+    .stop(tx_stop_request), .stop_hold(tx_stop_hold), .gearbox_reset(tx_gearbox_reset),
+    .domain_reset(tx_domain_reset));
 
   // RECEIVED CLOCK HEARTBEAT
   // The counter has no reset and runs whenever the divided clock does, so the core sees a lost forwarded
@@ -112,6 +114,25 @@ module nd_link_layer #(
   nd_reset_sync tx_reset       (.clk(tx_clk), .rst_in(tx_domain_reset), .rst_out(tx_rst));
   nd_reset_sync tx_fifo_reset  (.clk(tx_clk), .rst_in(rst_core), .rst_out(tx_fifo_rst));
   // verilator lint_on SYNCASYNCNET
+
+  // TRANSMIT STOP ON A WORD BOUNDARY
+  // The edge clock stops after the falling edge that sends the third bit of a word, so the gearboxes send the
+  // fourth after the restart and the peer assembles every word whole. A stop at any other edge would join part
+  // of one word to the next, and the first half of TRAIN2 with the first half of TRAIN1 reads as TRAIN2R. The
+  // request is taken into tx_clk and raises STOP at a falling edge of tx_clk, within the last bit pair of the
+  // word. stop_hold keeps STOP high while the gearboxes are reset and released, also when tx_clk does not run.
+  logic tx_stop_synced, tx_stop_word, tx_stop_clear;
+
+  assign tx_stop_clear = !tx_stop_request;
+
+  nd_sync sync_tx_stop (.clk(tx_clk), .rst(tx_stop_clear), .d(tx_stop_request), .q(tx_stop_synced));
+
+  always_ff @(negedge tx_clk or posedge tx_stop_clear) begin
+    if (tx_stop_clear) tx_stop_word <= 1'b0;
+    else               tx_stop_word <= tx_stop_synced;
+  end
+
+  assign tx_stop = tx_stop_word || tx_stop_hold;
 
   // CORE TO LINE CONTROL
   logic       reset_flag;

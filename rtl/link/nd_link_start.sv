@@ -2,7 +2,7 @@
 module nd_link_start #(
   parameter bit PROBE        = 1'b0,  // wait for the edge clock to be seen running, then start again
   parameter int STEP_CYCLES  = 8,     // core cycles between two steps
-  parameter int QUIET_CYCLES = 0,     // core cycles the edge clock still runs after the domain reset, before a stop
+  parameter int RESET_DELAY  = 0,     // core cycles from a reset to the gearbox reset, while the stop takes effect
   parameter int LOSS_CYCLES  = 94     // heartbeat silence taken as a lost edge clock, with PROBE
 ) (
   input  logic clk,
@@ -11,16 +11,15 @@ module nd_link_start #(
   input  logic heartbeat,             // divided-clock heartbeat, synchronized
   // The outputs start asserted from configuration, before the reset has been seen.
   /* verilator lint_off PROCASSINIT */
-  output logic stop          = 1'b1,  // ECLKSYNCB STOP
+  output logic stop          = 1'b1,  // ECLKSYNCB STOP, or the request for it with RESET_DELAY
+  output logic stop_hold     = 1'b1,  // high while the divider and gearboxes are reset and released
   output logic gearbox_reset = 1'b1,  // CLKDIVF RST and the RST of every DDR element
   output logic domain_reset  = 1'b1   // to the divided-clock domain's reset synchronizer
   /* verilator lint_on PROCASSINIT */
 );
 
   localparam int PROBE_CHANGES = 8;
-  localparam int TIMER_LIMIT   = (QUIET_CYCLES > LOSS_CYCLES) ? QUIET_CYCLES : LOSS_CYCLES;
-  localparam int TIMER_BITS    = $clog2(TIMER_LIMIT + 1);
-  localparam int QUIET_LAST    = (QUIET_CYCLES > 0) ? QUIET_CYCLES - 1 : 0;
+  localparam int TIMER_BITS    = $clog2(LOSS_CYCLES + 1);
 
   typedef enum logic [2:0] {
     START_RESET,      // stopped, divider and gearboxes in reset
@@ -28,8 +27,7 @@ module nd_link_start #(
     START_CLOCK,      // edge clock running, domain still in reset
     START_PROBE,      // edge clock released to see whether it runs
     START_STOP,       // edge clock stopped again before the resets
-    START_RUN,
-    START_QUIET       // domain in reset, edge clock still running
+    START_RUN
   } start_state_t;
 
   start_state_t              state;
@@ -39,79 +37,79 @@ module nd_link_start #(
   logic                      heartbeat_before;
   logic                      clock_seen;
   logic                      step_done;
-  logic                      quiet_done;
   logic                      beat;
   logic                      clock_gone;
-  logic                      quiet_first;
 
-  assign step_done   = timer == TIMER_BITS'(STEP_CYCLES - 1);
-  assign quiet_done  = timer == TIMER_BITS'(QUIET_LAST);
-  assign beat        = heartbeat != heartbeat_before;
-  assign clock_gone  = state == START_RUN && PROBE && silence == TIMER_BITS'(LOSS_CYCLES);
-  assign quiet_first = QUIET_CYCLES > 0 && (state == START_RUN || state == START_QUIET);
+  assign step_done  = timer == TIMER_BITS'(STEP_CYCLES - 1);
+  assign beat       = heartbeat != heartbeat_before;
+  assign clock_gone = state == START_RUN && PROBE && silence == TIMER_BITS'(LOSS_CYCLES);
 
-  // QUIET RESET
-  // With QUIET_CYCLES set, a reset puts the domain in reset at once but stops the edge clock only QUIET_CYCLES
-  // later, so the domain can fill the lanes with words that cannot alias before the stop cuts one in two. The
-  // sequence then leaves reset one cycle after rst, and a reset shorter than QUIET_CYCLES still gets its stop.
+  // DELAYED SEQUENCE RESET
+  // With RESET_DELAY set, a reset raises stop and the domain reset at once but resets the sequence, and with it
+  // the divider and the gearboxes, only RESET_DELAY cycles later. The stop then lands on a word boundary first.
+  // The sequence leaves reset a cycle after rst, and a reset shorter than the delay still runs the sequence.
   logic sequence_reset;
   logic reset_waiting;
 
-  if (QUIET_CYCLES > 0) begin : g_quiet_reset
-    // quiet_reset is also the asynchronous reset of the sequence below
+  if (RESET_DELAY > 0) begin : g_delayed_reset
+    // delayed_reset is also the asynchronous reset of the sequence below
     /* verilator lint_off PROCASSINIT */
     /* verilator lint_off SYNCASYNCNET */
     logic [1:0]            reset_seen    = '1;
-    logic                  quiet_running = 1'b0;
-    logic                  quiet_reset   = 1'b1;
+    logic                  delay_running = 1'b0;
+    logic                  delayed_reset = 1'b1;
     /* verilator lint_on SYNCASYNCNET */
     /* verilator lint_on PROCASSINIT */
-    logic [TIMER_BITS-1:0] quiet_count;
+    logic [TIMER_BITS-1:0] delay_count;
 
     // rst rises asynchronously, so it is sampled twice before it starts the count
     always_ff @(posedge clk) begin
       reset_seen <= {reset_seen[0], rst};
 
-      if (reset_seen[1] && rst && !quiet_running && !quiet_reset) begin
-        quiet_running <= 1'b1;
-        quiet_count   <= '0;
-      end else if (quiet_running) begin
-        quiet_count <= quiet_count + 1'b1;
-        if (quiet_count == TIMER_BITS'(QUIET_LAST)) begin
-          quiet_running <= 1'b0;
-          quiet_reset   <= 1'b1;
+      if (reset_seen[1] && rst && !delay_running && !delayed_reset) begin
+        delay_running <= 1'b1;
+        delay_count   <= '0;
+      end else if (delay_running) begin
+        delay_count <= delay_count + 1'b1;
+        if (delay_count == TIMER_BITS'(RESET_DELAY - 1)) begin
+          delay_running <= 1'b0;
+          delayed_reset <= 1'b1;
         end
       end
 
-      if (quiet_reset && !rst) quiet_reset <= 1'b0;
+      if (delayed_reset && !rst) delayed_reset <= 1'b0;
     end
 
-    assign sequence_reset = quiet_reset;
-    assign reset_waiting  = quiet_running || reset_seen[1];
+    assign sequence_reset = delayed_reset;
+    assign reset_waiting  = delay_running || reset_seen[1];
   end else begin : g_direct_reset
     assign sequence_reset = rst;
     assign reset_waiting  = 1'b0;
   end
 
   // OUTPUTS
-  // Every output is a flop set by its reset, so the gearboxes stop and reset with or without the divided clock.
-  always_ff @(posedge clk or posedge sequence_reset) begin
-    if (sequence_reset) begin
+  // Every output is a flop set by a reset, so the gearboxes stop and reset with or without the divided clock.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       stop          <= 1'b1;
-      gearbox_reset <= 1'b1;
+      domain_reset  <= 1'b1;
     end else begin
       stop          <= state == START_RESET || state == START_RELEASE || state == START_STOP;
-      gearbox_reset <= state == START_RESET;
-      if ((restart && !quiet_first) || clock_gone) stop <= 1'b1;
+      domain_reset  <= state != START_RUN;
+      if (restart || clock_gone || reset_waiting) begin
+        stop         <= 1'b1;
+        domain_reset <= 1'b1;
+      end
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      domain_reset  <= 1'b1;
+  always_ff @(posedge clk or posedge sequence_reset) begin
+    if (sequence_reset) begin
+      stop_hold     <= 1'b1;
+      gearbox_reset <= 1'b1;
     end else begin
-      domain_reset  <= state != START_RUN;
-      if (restart || clock_gone || reset_waiting) domain_reset <= 1'b1;
+      stop_hold     <= state == START_RESET || state == START_RELEASE;
+      gearbox_reset <= state == START_RESET;
     end
   end
 
@@ -124,7 +122,7 @@ module nd_link_start #(
       changes    <= '0;
       clock_seen <= 1'b0;
     end else begin
-      if (state == START_QUIET ? !quiet_done : !step_done) timer <= timer + 1'b1;
+      timer <= step_done ? timer : timer + 1'b1;
 
       // clock watch
       if (beat || gearbox_reset) silence <= '0;
@@ -163,18 +161,12 @@ module nd_link_start #(
           timer      <= '0;
           clock_seen <= 1'b0;
         end
-        START_QUIET: if (quiet_done) begin
-          state <= START_STOP;
-          timer <= '0;
-        end
         default: state <= START_RESET;
       endcase
 
-      // A restart stops the edge clock first and then runs the whole sequence, probe included. With QUIET_CYCLES
-      // set, a running domain is first held in reset with its edge clock running.
-      if (restart && !(quiet_first && state == START_QUIET)) begin
-        if (quiet_first) state <= START_QUIET;
-        else             state <= START_STOP;
+      // A restart stops the edge clock first and then runs the whole sequence, probe included.
+      if (restart) begin
+        state      <= START_STOP;
         timer      <= '0;
         clock_seen <= 1'b0;
       end

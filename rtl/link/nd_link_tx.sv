@@ -28,24 +28,6 @@ module nd_link_tx
     else     hold <= train_request;
   end
 
-  // WORDS IN RESET
-  // In reset the transmitter sends TRAIN1 for eight words, enough for a peer that is up to retrain, and IDLE
-  // after them. The gearbox start-up stops the edge clock only after that, so the bits on either side of a stop
-  // are zeros.
-  localparam int RESET_TRAIN1_WORDS = 8;
-
-  /* verilator lint_off PROCASSINIT */
-  logic [3:0] reset_words = '0;
-  /* verilator lint_on PROCASSINIT */
-  logic       reset_idle;
-
-  always_ff @(posedge clk) begin
-    if (!rst)                                       reset_words <= '0;
-    else if (reset_words != 4'(RESET_TRAIN1_WORDS)) reset_words <= reset_words + 1'b1;
-  end
-
-  assign reset_idle = rst && reset_words == 4'(RESET_TRAIN1_WORDS);
-
   // TRAINING STATE
   localparam logic [1:0] TX_TRAIN1 = 2'd0;
   localparam logic [1:0] TX_TRAIN2 = 2'd1;
@@ -172,7 +154,6 @@ module nd_link_tx
     placed_kind <= KIND_PLAIN;
     if (state != TX_UP) begin
       placed_word <= (state == TX_TRAIN1) ? WORD_TRAIN1 : train2_word;
-      if (reset_idle) placed_word <= WORD_IDLE;
     end else begin
       placed_word <= WORD_IDLE;
       case (frame_state)
