@@ -1,8 +1,9 @@
 // Gearbox start-up of one link direction, run in the core clock.
 module nd_link_start #(
-  parameter bit PROBE       = 1'b0,   // wait for the edge clock to be seen running, then start again
-  parameter int STEP_CYCLES = 8,      // core cycles between two steps
-  parameter int LOSS_CYCLES = 94      // heartbeat silence taken as a lost edge clock, with PROBE
+  parameter bit PROBE        = 1'b0,  // wait for the edge clock to be seen running, then start again
+  parameter int STEP_CYCLES  = 8,     // core cycles between two steps
+  parameter int RESET_DELAY  = 0,     // core cycles from a reset to the gearbox reset, while the stop takes effect
+  parameter int LOSS_CYCLES  = 94     // heartbeat silence taken as a lost edge clock, with PROBE
 ) (
   input  logic clk,
   input  logic rst,                   // asynchronous assertion, released in clk
@@ -10,7 +11,8 @@ module nd_link_start #(
   input  logic heartbeat,             // divided-clock heartbeat, synchronized
   // The outputs start asserted from configuration, before the reset has been seen.
   /* verilator lint_off PROCASSINIT */
-  output logic stop          = 1'b1,  // ECLKSYNCB STOP
+  output logic stop          = 1'b1,  // ECLKSYNCB STOP, or the request for it with RESET_DELAY
+  output logic stop_hold     = 1'b1,  // high while the divider and gearboxes are reset and released
   output logic gearbox_reset = 1'b1,  // CLKDIVF RST and the RST of every DDR element
   output logic domain_reset  = 1'b1   // to the divided-clock domain's reset synchronizer
   /* verilator lint_on PROCASSINIT */
@@ -36,32 +38,84 @@ module nd_link_start #(
   logic                      clock_seen;
   logic                      step_done;
   logic                      beat;
+  logic                      clock_gone;
 
-  assign step_done = timer == TIMER_BITS'(STEP_CYCLES - 1);
-  assign beat      = heartbeat != heartbeat_before;
+  assign step_done  = timer == TIMER_BITS'(STEP_CYCLES - 1);
+  assign beat       = heartbeat != heartbeat_before;
+  assign clock_gone = state == START_RUN && PROBE && silence == TIMER_BITS'(LOSS_CYCLES);
+
+  // DELAYED SEQUENCE RESET
+  // With RESET_DELAY set, a reset raises stop and the domain reset at once but resets the sequence, and with it
+  // the divider and the gearboxes, only RESET_DELAY cycles later. The stop then lands on a word boundary first.
+  // The sequence leaves reset a cycle after rst, and a reset shorter than the delay still runs the sequence.
+  logic sequence_reset;
+  logic reset_waiting;
+
+  if (RESET_DELAY > 0) begin : g_delayed_reset
+    // delayed_reset is also the asynchronous reset of the sequence below
+    /* verilator lint_off PROCASSINIT */
+    /* verilator lint_off SYNCASYNCNET */
+    logic [1:0]            reset_seen    = '1;
+    logic                  delay_running = 1'b0;
+    logic                  delayed_reset = 1'b1;
+    /* verilator lint_on SYNCASYNCNET */
+    /* verilator lint_on PROCASSINIT */
+    logic [TIMER_BITS-1:0] delay_count;
+
+    // rst rises asynchronously, so it is sampled twice before it starts the count
+    always_ff @(posedge clk) begin
+      reset_seen <= {reset_seen[0], rst};
+
+      if (reset_seen[1] && rst && !delay_running && !delayed_reset) begin
+        delay_running <= 1'b1;
+        delay_count   <= '0;
+      end else if (delay_running) begin
+        delay_count <= delay_count + 1'b1;
+        if (delay_count == TIMER_BITS'(RESET_DELAY - 1)) begin
+          delay_running <= 1'b0;
+          delayed_reset <= 1'b1;
+        end
+      end
+
+      if (delayed_reset && !rst) delayed_reset <= 1'b0;
+    end
+
+    assign sequence_reset = delayed_reset;
+    assign reset_waiting  = delay_running || reset_seen[1];
+  end else begin : g_direct_reset
+    assign sequence_reset = rst;
+    assign reset_waiting  = 1'b0;
+  end
 
   // OUTPUTS
-  // Every output is a flop set by the reset, so the gearboxes stop and reset as soon as the request arrives,
-  // with or without the divided clock.
+  // Every output is a flop set by a reset, so the gearboxes stop and reset with or without the divided clock.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       stop          <= 1'b1;
-      gearbox_reset <= 1'b1;
       domain_reset  <= 1'b1;
     end else begin
       stop          <= state == START_RESET || state == START_RELEASE || state == START_STOP;
-      gearbox_reset <= state == START_RESET;
       domain_reset  <= state != START_RUN;
-      if (restart || (state == START_RUN && PROBE && silence == TIMER_BITS'(LOSS_CYCLES))) begin
+      if (restart || clock_gone || reset_waiting) begin
         stop         <= 1'b1;
         domain_reset <= 1'b1;
       end
     end
   end
 
+  always_ff @(posedge clk or posedge sequence_reset) begin
+    if (sequence_reset) begin
+      stop_hold     <= 1'b1;
+      gearbox_reset <= 1'b1;
+    end else begin
+      stop_hold     <= state == START_RESET || state == START_RELEASE;
+      gearbox_reset <= state == START_RESET;
+    end
+  end
+
   // SEQUENCE
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge sequence_reset) begin
+    if (sequence_reset) begin
       state      <= START_RESET;
       timer      <= '0;
       silence    <= '0;
@@ -102,7 +156,7 @@ module nd_link_start #(
           state <= START_RESET;
           timer <= '0;
         end
-        START_RUN: if (PROBE && silence == TIMER_BITS'(LOSS_CYCLES)) begin
+        START_RUN: if (clock_gone) begin
           state      <= START_STOP;
           timer      <= '0;
           clock_seen <= 1'b0;

@@ -38,7 +38,9 @@ module nd_link_tx
   logic [8:0]  train_count;
   logic [15:0] train2_word;
 
-  assign train2_word = reset_flag ? WORD_TRAIN2R : WORD_TRAIN2;
+  // A reset sets the synchronized reset_flag at once, a word before the state is back at TRAIN1, so hold keeps
+  // that word from becoming TRAIN2R.
+  assign train2_word = reset_flag && !hold ? WORD_TRAIN2R : WORD_TRAIN2;
 
   // The divided clock is stopped while the gearbox start-up holds this domain in reset, so up is cleared by the
   // reset itself and never reaches the core from a transmitter in reset.
