@@ -24,6 +24,7 @@ module nd_soc_model #(
   int  window           = 32;             // requests waiting for their first reply
   int  fill_delay_ns    = 400;            // SoC response delays, uniform up to twice this
   int  flush_delay_ns   = 400;
+  int  flush_delay_min_ns = 0;            // added to the flush delay
   int  map_delay_ns     = 1000;           // DEREFERENCE parked to map page landed
   bit  traffic_on;
   bit  flush_gate_on;                     // hold flushes of gate_bucket
@@ -101,6 +102,7 @@ module nd_soc_model #(
   bit [61:0]  flush_key [$];              // {bucket, version} of every whole FLUSH
   bit [15:0]  flush_session [$];
   longint     flush_time [$];
+  longint     flush_start_time [$];       // arrival of its first chunk
   bit [7:0]   notice_code [$];
   bit [31:0]  notice_value [$];
   longint     notice_time [$];
@@ -639,6 +641,7 @@ module nd_soc_model #(
   // FLUSHES
   page_t     flush_image [bit [15:0]];
   int        flush_next_chunk [bit [15:0]];
+  longint    flush_first_chunk [bit [15:0]];
 
   task automatic take_flush_chunk(input bit [15:0] tag, input bit [1:0] sub, input logic [1023:0] payload);
     if (sub == 2'd0) flush_next_chunk[tag] = 0;
@@ -646,7 +649,10 @@ module nd_soc_model #(
       fail(now_ps(), $sformatf("%s: FLUSH %04x chunk %0d out of order", host_name(), tag, sub));
       return;
     end
-    if (sub == 2'd0) flush_image[tag] = '0;
+    if (sub == 2'd0) begin
+      flush_image[tag]       = '0;
+      flush_first_chunk[tag] = now_ps();
+    end
     flush_image[tag][1024*sub +: 1024] = payload;
     flush_next_chunk[tag] = flush_next_chunk[tag] + 1;
     if (sub == 2'd3) begin
@@ -655,6 +661,7 @@ module nd_soc_model #(
       flush_key.push_back({flush_image[tag][29:0], page_version(flush_image[tag])});
       flush_session.push_back(page_session(flush_image[tag]));
       flush_time.push_back(now_ps());
+      flush_start_time.push_back(flush_first_chunk[tag]);
       fork
         apply_flush(tag, flush_image[tag]);
       join_none
@@ -665,7 +672,7 @@ module nd_soc_model #(
   task automatic apply_flush(input bit [15:0] tag, input page_t image);
     int            outcome;
     logic [1023:0] payload;
-    #(longint'($urandom_range(2 * flush_delay_ns)) * 1000);
+    #(longint'(flush_delay_min_ns + $urandom_range(2 * flush_delay_ns)) * 1000);
     if (flush_gate_on && image[29:0] == gate_bucket) begin
       flushes_gated++;
       while (flush_gate_on) #10000;

@@ -747,6 +747,7 @@ module nd_top_tb;
   `include "tests_errors.svh"
   `include "tests_load.svh"
   `include "tests_review.svh"
+  `include "tests_faults_port.svh"
 
   initial begin
     string record_name;
@@ -770,6 +771,8 @@ module nd_top_tb;
       "reset_mgmt", "reset_sdram", "reset_link", "parked_full", "delta_full", "credit_exhaust", "registers",
       "order_reference_between", "order_zero_race", "order_reset_flushed", "reference_burst", "error_absent",
       "error_underflow", "landed_full", "sdram_reset_merge", "refill_ack_held", "old_session_image":
+        run_ports_test();
+      "malformed_credit", "copies_after_loss", "resend_count":
         run_ports_test();
       default: begin
         $display("tb: unknown test %s", test_name);

@@ -1,0 +1,405 @@
+  // ---------------------------------------------------------------------------------------------------------------
+  // HUB AND LINK FAULTS AT THE PINS
+
+  localparam bit [15:0] REG_DIRTY_THRESHOLD = 16'h0014;
+  localparam int        POOL_FULL [3] = '{32, 256, 64};    // request, dereference, completion
+
+  function automatic bit [15:0] hub_counter_address(input int event_index);
+    return 16'h0300 + 16'(4 * event_index);
+  endfunction
+
+  // Credit the FPGA advertises to the host in a pool, less what the host has sent there.
+  function automatic int pool_margin(input int host, input int pool);
+    logic [15:0] margin;
+    if (host == 0) margin = soc0.link.fpga_limit[pool] - soc0.link.sent_count[pool];
+    else           margin = soc1.link.fpga_limit[pool] - soc1.link.sent_count[pool];
+    return int'($signed(margin));
+  endfunction
+
+  task automatic expect_pools_full(input string what);
+    for (int host = 0; host < 2; host++)
+      for (int pool = 0; pool < 3; pool++) begin
+        $display("RESULT %s host %0d pool %0d credit %0d of %0d", what, host, pool, pool_margin(host, pool),
+                 POOL_FULL[pool]);
+        if (pool_margin(host, pool) != POOL_FULL[pool])
+          fail(now_ps(), $sformatf("%s: port %0d advertises %0d credits in pool %0d, expected %0d", what, host,
+                                   pool_margin(host, pool), pool, POOL_FULL[pool]));
+      end
+  endtask
+
+  // Waits until the host has sent every queued message and the FPGA has acknowledged them.
+  task automatic wait_sent(input int host, input int timeout_us, input string what);
+    longint deadline;
+    deadline = now_ps() + longint'(timeout_us) * 1000000;
+    while (host == 0 ? soc0.link.queued() + soc0.link.unacknowledged() != 0
+                     : soc1.link.queued() + soc1.link.unacknowledged() != 0) begin
+      if (now_ps() > deadline) begin
+        fail(now_ps(), $sformatf("%s: host %0d still holds %0d messages for want of credit after %0d us", what,
+                                 host, host == 0 ? soc0.link.queued() : soc1.link.queued(), timeout_us));
+        return;
+      end
+      #100000;
+    end
+  endtask
+
+  // MALFORMED MESSAGES
+  // Sent under the host's credit and kept out of the record, since the FPGA drops them.
+  int        malformed_sent;
+  bit [15:0] malformed_tag = 16'hB000;
+
+  task automatic send_malformed(input int host, input bit [7:0] code, input bit [5:0] length);
+    logic [1023:0] payload;
+    for (int i = 0; i < 32; i++) payload[32*i +: 32] = {16'hA5A5, 16'(i)};
+    if (host == 0) begin
+      soc0.unrecorded[{code, malformed_tag}] = 1;
+      soc0.link.send(code, 2'd0, malformed_tag, length, payload);
+    end else begin
+      soc1.unrecorded[{code, malformed_tag}] = 1;
+      soc1.link.send(code, 2'd0, malformed_tag, length, payload);
+    end
+    malformed_tag++;
+    malformed_sent++;
+  endtask
+
+  // Unlisted codes, length 0 and wrong lengths of listed codes, in every pool. Register packets of a wrong length
+  // address register 0, which is read-only, in case one is taken as a write.
+  task automatic send_malformed_round(input int host);
+    send_malformed(host, 8'h0A, 6'd1);
+    send_malformed(host, HIT, 6'd4);
+    send_malformed(host, 8'h7F, 6'd2);
+    send_malformed(host, FLUSH, 6'd32);
+    send_malformed(host, LANDED, 6'd0);
+    send_malformed(host, REG_READ, 6'd0);
+    send_malformed(host, LOOKUP, 6'd0);
+    send_malformed(host, DEREFERENCE, 6'd0);
+    send_malformed(host, LOOKUP, 6'd7);
+    send_malformed(host, REFERENCE, 6'd8);
+    send_malformed(host, DEREFERENCE, 6'd9);
+    send_malformed(host, LANDED, 6'd2);
+    send_malformed(host, FLUSH_ACK, 6'd2);
+    send_malformed(host, REG_WRITE, 6'd1);
+    send_malformed(host, REG_READ, 6'd2);
+    send_malformed(host, FILL_DATA, 6'd8);
+  endtask
+
+  // Every malformed message is counted once as dispatcher event 6, gets no reply and gives its credit back, so
+  // the port still carries fill data, acknowledgements and register packets after more than a pool's worth.
+  task automatic test_malformed_credit();
+    int        replies_before [2];
+    int        chunks, acks_before, reg_replies;
+    longint    start_ps;
+    bit [31:0] value;
+    set_register(0, REG_EPOCH_PERIOD, 32'd4);
+    wait_us(20);
+    expect_pools_full("before");
+    set_register(1, hub_counter_address(6), 32'd0);
+    wait_us(5);
+    replies_before[0] = soc0.reply_times.size();
+    replies_before[1] = soc1.reply_times.size();
+
+    // THREE UNLISTED CODES IN THE COMPLETION POOL
+    for (int i = 0; i < 3; i++) send_malformed(0, 8'h0A, 6'd1);
+    wait_sent(0, 50, "code 0A");
+    wait_us(20);
+    $display("RESULT malformed code_0A host 0 pool 2 credit %0d", pool_margin(0, 2));
+    if (pool_margin(0, 2) != POOL_FULL[2])
+      fail(now_ps(), $sformatf("20 us after three messages of code 0A port 0 advertises %0d of %0d completion credits",
+                               pool_margin(0, 2), POOL_FULL[2]));
+
+    // MORE THAN A POOL'S WORTH
+    for (int round = 0; round < 12; round++) send_malformed_round(0);
+    send_malformed_round(1);
+    wait_sent(0, 300, "malformed messages");
+    wait_sent(1, 300, "malformed messages");
+    wait_us(20);
+    expect_pools_full("after");
+    $display("RESULT malformed replies host 0 %0d host 1 %0d", soc0.reply_times.size() - replies_before[0],
+             soc1.reply_times.size() - replies_before[1]);
+    for (int host = 0; host < 2; host++) begin
+      int replies;
+      replies = (host == 0 ? soc0.reply_times.size() : soc1.reply_times.size()) - replies_before[host];
+      if (replies != 0) fail(now_ps(), $sformatf("host %0d received %0d messages after malformed ones", host, replies));
+    end
+    read_register(1, hub_counter_address(6), value);
+    expect_count("malformed messages", value, malformed_sent, malformed_sent);
+
+    // THE PORT STILL CARRIES COMPLETIONS
+    // Misses from both hosts, so the fills and flushes of some land on port 0. A message counts once the host
+    // has sent it and the FPGA acknowledged it.
+    start_ps    = now_ps();
+    acks_before = soc0.flush_acks_sent;
+    for (int i = 0; i < 12; i++) begin
+      bit [255:0] fp;
+      fp = soc0.random_fp(soc0.fresh_bucket());
+      if (i % 2 == 0) soc0.issue(REFERENCE, fp, soc0.extent_for(fp), soc0.take_token());
+      else            soc1.issue(REFERENCE, fp, soc1.extent_for(fp), soc1.take_token());
+      wait_us(2);
+    end
+    soc0.operations = soc0.issued;
+    soc1.operations = soc1.issued;
+    drain(400);
+    wait_us(20);
+    reg_replies = 0;
+    for (int i = 0; i < 4 && reg_replies == i; i++) begin
+      read_register(0, 16'h0000, value);
+      if (value == 32'h4E44_3031) reg_replies++;
+    end
+    wait_sent(0, 50, "completions");
+    chunks = 0;
+    foreach (soc0.fill_chunk_time[i]) if (soc0.fill_chunk_time[i] > start_ps) chunks++;
+    $display("RESULT malformed after host 0 FILL_DATA %0d FLUSH_ACK %0d ID reads %0d", chunks,
+             soc0.flush_acks_sent - acks_before, reg_replies);
+    if (chunks == 0) fail(now_ps(), "host 0 sent no FILL_DATA after the malformed messages");
+    if (soc0.flush_acks_sent == acks_before) fail(now_ps(), "host 0 sent no FLUSH_ACK after the malformed messages");
+    if (reg_replies != 4) fail(now_ps(), $sformatf("%0d of 4 ID reads on port 0 answered", reg_replies));
+    wait_us(20);
+    expect_pools_full("end");
+  endtask
+
+  // FLUSHES TAKEN BY EACH PORT
+  // {bucket, version} from the first two words of every first chunk the port takes.
+  bit [61:0] port_flush_key [2][$];
+  longint    port_flush_time [2][$];
+  int        port_flush_beat [2];
+  bit        port_flush_first [2];
+  bit [29:0] port_flush_bucket [2];
+
+  always @(posedge dut.clk_core)
+    for (int p = 0; p < 2; p++)
+      if (dut.rst_core) port_flush_beat[p] = 0;
+      else if (dut.port_blk_valid[p] && dut.port_blk_ready[p]) begin
+        if (port_flush_beat[p] == 0)
+          port_flush_first[p] = dut.port_blk_type[p*8 +: 8] == FLUSH && dut.port_blk_sub[p*2 +: 2] == 2'd0;
+        if (port_flush_first[p] && port_flush_beat[p] == 0) port_flush_bucket[p] = dut.port_blk_data[p*32 +: 30];
+        if (port_flush_first[p] && port_flush_beat[p] == 1) begin
+          port_flush_key[p].push_back({port_flush_bucket[p], dut.port_blk_data[p*32 +: 32]});
+          port_flush_time[p].push_back(now_ps());
+        end
+        port_flush_beat[p] = dut.port_blk_last[p] ? 0 : port_flush_beat[p] + 1;
+      end
+
+  function automatic bit key_listed(input bit [61:0] keys [$], input bit [61:0] key);
+    foreach (keys[i]) if (keys[i] == key) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // At least three flushes whole at SoC 0 and not applied, two of them of one shard, so copies of one shard
+  // queue behind each other.
+  function automatic bit copies_crowded();
+    int per_shard [4];
+    per_shard = '{4{0}};
+    foreach (soc0.flush_open[tag]) per_shard[soc0.flush_open[tag][33:32]]++;
+    return soc0.flush_open.size() >= 3 &&
+           (per_shard[0] > 1 || per_shard[1] > 1 || per_shard[2] > 1 || per_shard[3] > 1);
+  endfunction
+
+  function automatic int copies_arrived(input bit [61:0] owed [$], input longint from_ps);
+    int count;
+    count = 0;
+    foreach (owed[i]) begin
+      bit seen;
+      seen = 1'b0;
+      foreach (soc1.flush_key[j]) if (soc1.flush_key[j] == owed[i] && soc1.flush_time[j] > from_ps) seen = 1'b1;
+      if (seen) count++;
+    end
+    return count;
+  endfunction
+
+  // FLUSH COPIES AFTER A PORT LOSS
+  // Both hosts send 0.4 requests per microsecond, half of them REFERENCEs, so every shard has new images to flush
+  // while the copies are owed. SoC 0 holds its answers until at least three flushes are outstanding on port 0, and
+  // port 0 then loses its forwarded clock. Every flush outstanding there must reach host 1 as a copy, the k-th to
+  // arrive within 10 us + 3 us x (k - 1) of link_up falling, and no new flush may start on port 1 while copies are
+  // still owed.
+  task automatic test_copies_after_loss();
+    longint    hold_ps, down_ps, first_start, last_end, deadline;
+    bit [61:0] owed [$];
+    longint    copy_end [$], copy_start [$];
+    int        taken, partial, late, overtaken, downs;
+    set_register(0, REG_EPOCH_PERIOD, 32'd4);
+    set_register(0, REG_DIRTY_THRESHOLD, 32'd2);
+    soc0.lookup_percent    = 40;
+    soc1.lookup_percent    = 40;
+    soc0.reference_percent = 50;
+    soc1.reference_percent = 50;
+    start_rate();
+    set_traffic(operations, 2500, 10);
+    wait_us(60);
+
+    // HOLD AT SOC 0
+    hold_ps = now_ps();
+    taken   = port_flush_key[0].size();
+    soc0.bulk_hold = 1'b1;
+    deadline = now_ps() + 400 * 64'd1000000;
+    while (!copies_crowded() && now_ps() < deadline) #100000;
+    if (!copies_crowded()) begin
+      fail(now_ps(), $sformatf("only %0d flushes outstanding on port 0 after 400 us", soc0.flush_open.size()));
+      soc0.bulk_hold = 1'b0;
+      return;
+    end
+
+    // CLOCK OF PORT 0 STOPS
+    downs = port_down_ps[0].size();
+    fork
+      soc0.link.stop_clock(3000.0);
+    join_none
+    for (int waited = 0; waited < 100 && port_down_ps[0].size() == downs; waited++) #100000;
+    if (port_down_ps[0].size() == downs) begin
+      fail(now_ps(), "port 0 still up 10 us after its clock stopped");
+      soc0.bulk_hold = 1'b0;
+      return;
+    end
+    down_ps = port_down_ps[0][$];
+
+    // OWED COPIES
+    // Whole at SoC 0 and not applied, partly received, or taken by port 0 since the hold and never seen by the
+    // SoC. SoC 0 acknowledged nothing since the hold, so each of them is unacknowledged.
+    foreach (soc0.flush_open[tag]) if (!key_listed(owed, soc0.flush_open[tag])) owed.push_back(soc0.flush_open[tag]);
+    partial = 0;
+    foreach (soc0.flush_next_chunk[tag]) begin
+      bit [61:0] key;
+      key = {soc0.flush_image[tag][29:0], page_version(soc0.flush_image[tag])};
+      if (!key_listed(owed, key)) begin owed.push_back(key); partial++; end
+    end
+    for (int i = taken; i < port_flush_key[0].size(); i++)
+      if (port_flush_time[0][i] < down_ps && !key_listed(owed, port_flush_key[0][i]))
+        owed.push_back(port_flush_key[0][i]);
+    foreach (owed[i]) soc0.gated_buckets[owed[i][61:32]] = 1'b1;
+    soc0.bulk_hold = 1'b0;
+    $display("RESULT copies outstanding_on_port_0 %0d whole %0d partial %0d down_us %0.3f", owed.size(),
+             soc0.flush_open.size(), partial, real'(down_ps) / 1.0e6);
+    foreach (owed[i]) $display("RESULT copies owed bucket %08x shard %0d version %0d", owed[i][61:32], owed[i][33:32],
+                               owed[i][31:0]);
+
+    // ARRIVALS AT HOST 1
+    // Late copies are waited for, so their times can be reported.
+    wait_us(int'((RESEND_LIMIT_PS + RESEND_NEXT_PS * (owed.size() - 1)) / 1000000) + 1);
+    for (int waited = 0; waited < 200 && copies_arrived(owed, down_ps) < owed.size(); waited++) wait_us(1);
+    foreach (owed[i]) begin
+      int found;
+      found = -1;
+      foreach (soc1.flush_key[j])
+        if (found < 0 && soc1.flush_key[j] == owed[i] && soc1.flush_time[j] > down_ps) found = j;
+      if (found < 0)
+        fail(now_ps(), $sformatf("flush of bucket %08x version %0d outstanding on port 0 not copied to port 1",
+                                 owed[i][61:32], owed[i][31:0]));
+      else begin
+        copy_end.push_back(soc1.flush_time[found]);
+        copy_start.push_back(soc1.flush_start_time[found]);
+      end
+    end
+    copy_end.sort();
+    copy_start.sort();
+    late = 0;
+    foreach (copy_end[k]) begin
+      longint bound;
+      bound = RESEND_LIMIT_PS + RESEND_NEXT_PS * k;
+      $display("RESULT copies copy %0d of %0d after_us %0.3f bound_us %0.3f", k + 1, copy_end.size(),
+               real'(copy_end[k] - down_ps) / 1.0e6, real'(bound) / 1.0e6);
+      if (copy_end[k] - down_ps > bound) late++;
+    end
+    if (late != 0)
+      fail(now_ps(), $sformatf("%0d of %0d flush copies reached host 1 after their bound", late, owed.size()));
+
+    // NO NEW FLUSH BETWEEN COPIES
+    // A flush the port had begun before the first copy may finish first. Any other flush that starts on port 1
+    // between the first copy's first chunk and the last copy's end has overtaken a copy.
+    overtaken = 0;
+    if (copy_end.size() != 0) begin
+      first_start = copy_start[0];
+      last_end    = copy_end[copy_end.size() - 1];
+      foreach (soc1.flush_key[j])
+        if (!key_listed(owed, soc1.flush_key[j]) && soc1.flush_start_time[j] > first_start &&
+            soc1.flush_start_time[j] < last_end) begin
+          overtaken++;
+          $display("RESULT copies new_flush bucket %08x shard %0d at_us %0.3f", soc1.flush_key[j][61:32],
+                   soc1.flush_key[j][33:32], real'(soc1.flush_time[j] - down_ps) / 1.0e6);
+        end
+    end
+    $display("RESULT copies new_flushes_between_copies %0d", overtaken);
+    if (overtaken != 0)
+      fail(now_ps(), $sformatf("%0d new flushes reached host 1 ahead of a copy still owed", overtaken));
+    if (owed.size() < 3) fail(now_ps(), $sformatf("only %0d flushes outstanding on port 0 at the loss", owed.size()));
+
+    // PORT 0 BACK
+    soc0.gated_buckets.delete();
+    wait_link(0, 300);
+    wait_us(20);
+    drain(3000);
+  endtask
+
+  // RE-SENDS COUNTED AS SENT
+  // With FLUSH_TIMEOUT shorter than the SoCs take to acknowledge, a re-send may go out or be dropped when the
+  // acknowledgement comes first. Counter 3 must match the re-sent images that reached the SoCs.
+  task automatic test_resend_count();
+    longint        clear_ps;
+    bit [31:0]     sent, again, dropped;
+    bit [61:0]     seen [bit [77:0]];
+    int            messages, images;
+    set_register(0, REG_EPOCH_PERIOD, 32'd4);
+    set_register(0, REG_FLUSH_TIMEOUT, 32'd1);
+    for (int host = 0; host < 2; host++) begin
+      if (host == 0) begin soc0.flush_delay_min_ns = 2000; soc0.flush_delay_ns = 500; end
+      else           begin soc1.flush_delay_min_ns = 2000; soc1.flush_delay_ns = 500; end
+    end
+    wait_us(10);
+    set_register(0, hub_counter_address(3), 32'd0);
+    set_register(0, hub_counter_address(5), 32'd0);
+    set_register(0, hub_counter_address(14), 32'd0);
+    clear_ps = now_ps();
+    wait_us(2);
+
+    // SIX CHANGES
+    for (int i = 0; i < 6; i++) begin
+      bit [255:0] fp;
+      fp = soc0.random_fp(soc0.fresh_bucket());
+      if (i % 2 == 0) soc0.issue(REFERENCE, fp, soc0.extent_for(fp), soc0.take_token());
+      else            soc1.issue(REFERENCE, fp, soc1.extent_for(fp), soc1.take_token());
+      wait_us(10);
+    end
+    soc0.operations = soc0.issued;
+    soc1.operations = soc1.issued;
+    drain(500);
+    wait_us(40);
+
+    read_register(0, hub_counter_address(3), again);
+    read_register(0, hub_counter_address(5), sent);
+    read_register(0, hub_counter_address(14), dropped);
+    messages = 0;
+    images   = 0;
+    foreach (soc0.flush_key[i]) if (soc0.flush_time[i] > clear_ps) begin
+      messages++;
+      if (!seen.exists({soc0.flush_session[i], soc0.flush_key[i]})) begin
+        seen[{soc0.flush_session[i], soc0.flush_key[i]}] = soc0.flush_key[i];
+        images++;
+      end
+    end
+    foreach (soc1.flush_key[i]) if (soc1.flush_time[i] > clear_ps) begin
+      messages++;
+      if (!seen.exists({soc1.flush_session[i], soc1.flush_key[i]})) begin
+        seen[{soc1.flush_session[i], soc1.flush_key[i]}] = soc1.flush_key[i];
+        images++;
+      end
+    end
+    $display("RESULT resend images %0d resent %0d counters sent %0d again %0d dropped %0d", images, messages - images,
+             sent, again, dropped);
+    if (images == 0) fail(now_ps(), "no flush reached the SoCs");
+    expect_count("flush sent again", again, messages - images, messages - images);
+    // Whether a re-send also counts as a flush sent is left open by the register table, so either reading passes.
+    if (sent != images && sent != messages)
+      fail(now_ps(), $sformatf("flush sent reads %0d, against %0d images and %0d flushes at the SoCs", sent, images,
+                               messages));
+  endtask
+
+  initial begin
+    @(posedge ports_test_start);
+    if (test_name == "malformed_credit") begin test_malformed_credit(); ports_test_done = 1'b1; end
+  end
+  initial begin
+    @(posedge ports_test_start);
+    if (test_name == "copies_after_loss") begin test_copies_after_loss(); ports_test_done = 1'b1; end
+  end
+  initial begin
+    @(posedge ports_test_start);
+    if (test_name == "resend_count") begin test_resend_count(); ports_test_done = 1'b1; end
+  end
