@@ -211,11 +211,9 @@
   // port 0 then loses its forwarded clock. Every flush outstanding there must reach host 1 as a copy, the k-th to
   // arrive within 10 us + 3 us x (k - 1) of link_up falling, and no new flush may start on port 1 while copies are
   // still owed.
+  // The loss is repeated three times in one run, because whether a new image meets a copy at the hub depends on
+  // the traffic of the moment.
   task automatic test_copies_after_loss();
-    longint    hold_ps, down_ps, first_start, last_end, deadline;
-    bit [61:0] owed [$];
-    longint    copy_end [$], copy_start [$];
-    int        taken, partial, late, overtaken, downs;
     set_register(0, REG_EPOCH_PERIOD, 32'd4);
     set_register(0, REG_DIRTY_THRESHOLD, 32'd2);
     soc0.lookup_percent    = 40;
@@ -225,6 +223,18 @@
     start_rate();
     set_traffic(operations, 2500, 10);
     wait_us(60);
+    for (int round = 1; round <= 3; round++) begin
+      copies_after_loss_round(round);
+      wait_us(30);
+    end
+    drain(3000);
+  endtask
+
+  task automatic copies_after_loss_round(input int round);
+    longint    hold_ps, down_ps, first_start, last_end, deadline;
+    bit [61:0] owed [$];
+    longint    copy_end [$], copy_start [$];
+    int        taken, partial, late, overtaken, downs;
 
     // HOLD AT SOC 0
     hold_ps = now_ps();
@@ -266,10 +276,11 @@
         owed.push_back(port_flush_key[0][i]);
     foreach (owed[i]) soc0.gated_buckets[owed[i][61:32]] = 1'b1;
     soc0.bulk_hold = 1'b0;
-    $display("RESULT copies outstanding_on_port_0 %0d whole %0d partial %0d down_us %0.3f", owed.size(),
-             soc0.flush_open.size(), partial, real'(down_ps) / 1.0e6);
-    foreach (owed[i]) $display("RESULT copies owed bucket %08x shard %0d version %0d", owed[i][61:32], owed[i][33:32],
-                               owed[i][31:0]);
+    $display("RESULT copies round %0d outstanding_on_port_0 %0d whole %0d partial %0d down_us %0.3f", round,
+             owed.size(), soc0.flush_open.size(), partial, real'(down_ps) / 1.0e6);
+    foreach (owed[i])
+      $display("RESULT copies round %0d owed bucket %08x shard %0d version %0d", round, owed[i][61:32],
+               owed[i][33:32], owed[i][31:0]);
 
     // ARRIVALS AT HOST 1
     // Late copies are waited for, so their times can be reported.
@@ -281,8 +292,8 @@
       foreach (soc1.flush_key[j])
         if (found < 0 && soc1.flush_key[j] == owed[i] && soc1.flush_time[j] > down_ps) found = j;
       if (found < 0)
-        fail(now_ps(), $sformatf("flush of bucket %08x version %0d outstanding on port 0 not copied to port 1",
-                                 owed[i][61:32], owed[i][31:0]));
+        fail(now_ps(), $sformatf("round %0d: flush of bucket %08x version %0d owed on port 0 not copied to port 1",
+                                 round, owed[i][61:32], owed[i][31:0]));
       else begin
         copy_end.push_back(soc1.flush_time[found]);
         copy_start.push_back(soc1.flush_start_time[found]);
@@ -294,12 +305,13 @@
     foreach (copy_end[k]) begin
       longint bound;
       bound = RESEND_LIMIT_PS + RESEND_NEXT_PS * k;
-      $display("RESULT copies copy %0d of %0d after_us %0.3f bound_us %0.3f", k + 1, copy_end.size(),
-               real'(copy_end[k] - down_ps) / 1.0e6, real'(bound) / 1.0e6);
+      $display("RESULT copies round %0d copy %0d of %0d after_us %0.3f bound_us %0.3f", round, k + 1,
+               copy_end.size(), real'(copy_end[k] - down_ps) / 1.0e6, real'(bound) / 1.0e6);
       if (copy_end[k] - down_ps > bound) late++;
     end
     if (late != 0)
-      fail(now_ps(), $sformatf("%0d of %0d flush copies reached host 1 after their bound", late, owed.size()));
+      fail(now_ps(), $sformatf("round %0d: %0d of %0d flush copies reached host 1 after their bound", round, late,
+                               owed.size()));
 
     // NO NEW FLUSH BETWEEN COPIES
     // A flush the port had begun before the first copy may finish first. Any other flush that starts on port 1
@@ -312,20 +324,20 @@
         if (!key_listed(owed, soc1.flush_key[j]) && soc1.flush_start_time[j] > first_start &&
             soc1.flush_start_time[j] < last_end) begin
           overtaken++;
-          $display("RESULT copies new_flush bucket %08x shard %0d at_us %0.3f", soc1.flush_key[j][61:32],
-                   soc1.flush_key[j][33:32], real'(soc1.flush_time[j] - down_ps) / 1.0e6);
+          $display("RESULT copies round %0d new_flush bucket %08x shard %0d at_us %0.3f", round,
+                   soc1.flush_key[j][61:32], soc1.flush_key[j][33:32], real'(soc1.flush_time[j] - down_ps) / 1.0e6);
         end
     end
-    $display("RESULT copies new_flushes_between_copies %0d", overtaken);
+    $display("RESULT copies round %0d new_flushes_between_copies %0d", round, overtaken);
     if (overtaken != 0)
-      fail(now_ps(), $sformatf("%0d new flushes reached host 1 ahead of a copy still owed", overtaken));
-    if (owed.size() < 3) fail(now_ps(), $sformatf("only %0d flushes outstanding on port 0 at the loss", owed.size()));
+      fail(now_ps(), $sformatf("round %0d: %0d new flushes reached host 1 ahead of a copy still owed", round,
+                               overtaken));
+    if (owed.size() < 3)
+      fail(now_ps(), $sformatf("round %0d: only %0d flushes outstanding on port 0 at the loss", round, owed.size()));
 
     // PORT 0 BACK
     soc0.gated_buckets.delete();
     wait_link(0, 300);
-    wait_us(20);
-    drain(3000);
   endtask
 
   // RE-SENDS COUNTED AS SENT
