@@ -99,6 +99,7 @@ module nd_soc_model #(
   longint     fill_request_time [$];
   bit [15:0]  fill_chunk_tag [$];         // FILL_DATA chunks, at their first transmission
   longint     fill_chunk_time [$];
+  longint     flush_ack_time [$];         // FLUSH_ACK, at its first transmission
   bit [61:0]  flush_key [$];              // {bucket, version} of every whole FLUSH
   bit [15:0]  flush_session [$];
   longint     flush_time [$];
@@ -377,6 +378,7 @@ module nd_soc_model #(
           fill_chunk_tag.push_back(tag);
           fill_chunk_time.push_back(time_ps);
         end
+        if (kind == FLUSH_ACK) flush_ack_time.push_back(time_ps);
       end
       log_acknowledged();
       while (link.replay_log.size() > 0) begin

@@ -86,7 +86,7 @@
   // the port still carries fill data, acknowledgements and register packets after more than a pool's worth.
   task automatic test_malformed_credit();
     int        replies_before [2];
-    int        chunks, acks_before, reg_replies;
+    int        chunks, acks, reg_replies;
     longint    start_ps;
     bit [31:0] value;
     set_register(0, REG_EPOCH_PERIOD, 32'd4);
@@ -124,10 +124,9 @@
     expect_count("malformed messages", value, malformed_sent, malformed_sent);
 
     // THE PORT STILL CARRIES COMPLETIONS
-    // Misses from both hosts, so the fills and flushes of some land on port 0. A message counts once the host
-    // has sent it and the FPGA acknowledged it.
-    start_ps    = now_ps();
-    acks_before = soc0.flush_acks_sent;
+    // Misses from both hosts, so the fills and flushes of some land on port 0. A message counts at its first
+    // transmission.
+    start_ps = now_ps();
     for (int i = 0; i < 12; i++) begin
       bit [255:0] fp;
       fp = soc0.random_fp(soc0.fresh_bucket());
@@ -146,11 +145,12 @@
     end
     wait_sent(0, 50, "completions");
     chunks = 0;
+    acks   = 0;
     foreach (soc0.fill_chunk_time[i]) if (soc0.fill_chunk_time[i] > start_ps) chunks++;
-    $display("RESULT malformed after host 0 FILL_DATA %0d FLUSH_ACK %0d ID reads %0d", chunks,
-             soc0.flush_acks_sent - acks_before, reg_replies);
+    foreach (soc0.flush_ack_time[i]) if (soc0.flush_ack_time[i] > start_ps) acks++;
+    $display("RESULT malformed after host 0 FILL_DATA %0d FLUSH_ACK %0d ID reads %0d", chunks, acks, reg_replies);
     if (chunks == 0) fail(now_ps(), "host 0 sent no FILL_DATA after the malformed messages");
-    if (soc0.flush_acks_sent == acks_before) fail(now_ps(), "host 0 sent no FLUSH_ACK after the malformed messages");
+    if (acks == 0) fail(now_ps(), "host 0 sent no FLUSH_ACK after the malformed messages");
     if (reg_replies != 4) fail(now_ps(), $sformatf("%0d of 4 ID reads on port 0 answered", reg_replies));
     wait_us(20);
     expect_pools_full("end");
