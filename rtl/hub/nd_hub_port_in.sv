@@ -78,9 +78,9 @@ module nd_hub_port_in
   localparam logic [2:0] MODE_DROP    = 3'd6;
 
   // MESSAGE DECODE
-  // Applied to a beat as it enters the receive buffer; {length right, known, pool, class, REFERENCE,
-  // REG_WRITE}.
-  localparam int DECODE_BITS = 9;
+  // Applied to a beat as it enters the receive buffer; {length right, pool, class, REFERENCE, REG_WRITE}.
+  // An unlisted code has no listed length, so it is malformed, and it travels in the completion pool.
+  localparam int DECODE_BITS = 8;
 
   function automatic logic [DECODE_BITS-1:0] decode(input logic [7:0] kind, input logic [5:0] len);
     logic       known;
@@ -102,7 +102,7 @@ module nd_hub_port_in
       MSG_REG_READ:    begin expected = 6'd1;  class_mode = MODE_REG;    end
       default:         known = 1'b0;
     endcase
-    return {known && len == expected, known, pool, class_mode, kind == MSG_REFERENCE, kind == MSG_REG_WRITE};
+    return {known && len == expected, pool, class_mode, kind == MSG_REFERENCE, kind == MSG_REG_WRITE};
   endfunction
 
   // RECEIVE BUFFER
@@ -116,7 +116,6 @@ module nd_hub_port_in
   logic [31:0]          in_data;
   logic                 in_last;
   logic                 in_length_ok;
-  logic                 in_known;
   logic [1:0]           in_pool;
   logic [2:0]           in_class;
   logic                 in_reference;
@@ -161,7 +160,7 @@ module nd_hub_port_in
       skid_valid <= 1'b1;
     end
     if (!in_valid || in_ready) begin
-      {in_length_ok, in_known, in_pool, in_class, in_reference, in_reg_write, in_tag, in_sub, in_data, in_last} <=
+      {in_length_ok, in_pool, in_class, in_reference, in_reg_write, in_tag, in_sub, in_data, in_last} <=
         skid_valid ? skid : arriving;
     end
     if (accept) skid <= arriving;
@@ -247,7 +246,7 @@ module nd_hub_port_in
 
   always_ff @(posedge clk) begin
     if (!in_valid || in_ready) begin
-      in_fill <= load_first ? loading_beat[BEAT_BITS-1] && loading_beat[BEAT_BITS-5 -: 3] == MODE_FILL
+      in_fill <= load_first ? loading_beat[BEAT_BITS-1] && loading_beat[BEAT_BITS-4 -: 3] == MODE_FILL
                             : load_mode == MODE_FILL;
     end
   end
@@ -270,7 +269,6 @@ module nd_hub_port_in
   logic        act_reg_write;
   logic        act_malformed;     // dropped for its type or length
   logic        act_overrun;       // dropped for want of room
-  logic        act_known;
   logic [1:0]  act_pool;
   logic [4:0]  act_free_slot;
 
@@ -287,7 +285,6 @@ module nd_hub_port_in
     act_reg_write <= in_reg_write;
     act_malformed <= first && mode == MODE_DROP && !in_length_ok;
     act_overrun   <= first && mode == MODE_DROP && in_length_ok;
-    act_known     <= in_known;
     act_pool      <= in_pool;
     act_free_slot <= free_slot;
   end
@@ -470,7 +467,7 @@ module nd_hub_port_in
   logic [8:0] deref_owed;
   logic [6:0] completion_owed;
 
-  assign malformed_beat = act_valid && act_malformed && act_known;
+  assign malformed_beat = act_valid && act_malformed;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -145,6 +145,7 @@ module nd_link_ctrl
   logic [31:0] head0;               // {H0, H1}
   logic [15:0] head1_limit;         // H3
   logic        deliver;
+  logic        empty_beat;          // in-order frame without payload, handed on as one beat of length 0
   logic [5:0]  recv_left;
   logic        accept_idle;
 
@@ -180,17 +181,19 @@ module nd_link_ctrl
   always_comb begin
     case (recv_state)
       RECV_HEAD0: rf_ready = rf_data[35:32] != ENTRY_MARKER || accept_idle;
-      RECV_DATA:  rf_ready = !deliver || deliver_ready;
+      RECV_DATA:  rf_ready = !empty_beat && (!deliver || deliver_ready);
       default:    rf_ready = 1'b1;
     endcase
   end
 
-  assign deliver_valid = recv_state == RECV_DATA && deliver && rf_valid;
+  // A sequenced frame of length 0 is malformed, and the hub must still see it to count it and return its credit.
+  assign deliver_valid = recv_state == RECV_DATA && deliver && (rf_valid || empty_beat);
 
   nd_link_slice #(.WIDTH(65)) rx_slice (
     .clk(clk), .rst(rst),
     .in_valid(deliver_valid), .in_ready(deliver_ready),
-    .in_data({message_type, message_sub, message_tag, message_len, recv_left == 6'd1, rf_data[31:0]}),
+    .in_data({message_type, message_sub, message_tag, message_len, recv_left == 6'd1,
+              empty_beat ? 32'd0 : rf_data[31:0]}),
     .out_valid(rx_valid), .out_ready(rx_ready),
     .out_data({rx_type, rx_sub, rx_tag, rx_len, rx_last, rx_data}));
 
@@ -592,8 +595,9 @@ module nd_link_ctrl
           peer_limit_request    <= head1_limit;
           peer_limit_completion <= rf_data[15:0];
           deliver    <= head_in_order;
-          recv_left  <= head_len;
-          recv_state <= (head_len == '0) ? RECV_HEAD0 : RECV_DATA;
+          empty_beat <= head_len == '0;
+          recv_left  <= (head_len == '0) ? 6'd1 : head_len;
+          recv_state <= (head_len == '0 && !head_in_order) ? RECV_HEAD0 : RECV_DATA;
           if (link_state == LINK_UP) reset_flag <= 1'b0;
           if (head_in_order) begin
             expected_seq <= expected_seq + 1'b1;
@@ -607,7 +611,7 @@ module nd_link_ctrl
             nak_sent    <= 1'b1;
           end
         end
-        RECV_DATA: if (rf_valid && rf_ready) begin
+        RECV_DATA: if ((rf_valid && rf_ready) || (empty_beat && deliver_ready)) begin
           recv_left <= recv_left - 1'b1;
           if (recv_left == 6'd1) recv_state <= RECV_HEAD0;
         end
