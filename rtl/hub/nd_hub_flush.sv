@@ -54,7 +54,7 @@ module nd_hub_flush
   output logic [1:0]    blk_last,
 
   output logic [1:0]    event_sent,        // images ended this cycle, 0 to 2
-  output logic [2:0]    event_resend,      // 0 to 4
+  output logic [2:0]    event_resend,      // copies ended this cycle, 0 to 2
   output logic          event_discard,
   output logic [2:0]    event_ack          // 0 to 4
 );
@@ -682,15 +682,11 @@ module nd_hub_flush
   end
 
   // HANDSHAKE COUNTS
-  logic [2:0] resend_taken, ack_taken;
+  logic [2:0] ack_taken;
 
   always @* begin
-    resend_taken = '0;
-    ack_taken    = '0;
-    for (int s = 0; s < 4; s++) begin
-      resend_taken = resend_taken + 3'(resend_valid[s] && resend_ready[s]);
-      ack_taken    = ack_taken + 3'(shard_ack_valid[s] && shard_ack_ready[s]);
-    end
+    ack_taken = '0;
+    for (int s = 0; s < 4; s++) ack_taken = ack_taken + 3'(shard_ack_valid[s] && shard_ack_ready[s]);
   end
 
   // STATE UPDATES
@@ -724,7 +720,7 @@ module nd_hub_flush
     end else begin
       event_sent    <= 2'(image_end[0]) + 2'(image_end[1]);
       image_out     <= image_end;
-      event_resend  <= resend_taken;
+      event_resend  <= 3'(image_end[0] && bcopy[image_buffer[0]]) + 3'(image_end[1] && bcopy[image_buffer[1]]);
       event_discard <= stream_end && stream_discard;
       stream_done   <= stream_end;
       event_ack     <= ack_taken;
