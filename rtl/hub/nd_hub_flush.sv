@@ -103,6 +103,8 @@ module nd_hub_flush
   logic [5:0] bentry [BUFFERS];
   logic       buffer_any;
   logic       buffer_two;          // a new image leaves one free buffer behind
+  logic       buffer_three;
+  logic       buffer_new;          // a buffer holds a new image
   logic [1:0] buffer_free;
   // buffer state changes registered for the next cycle
   logic       lock_event;
@@ -121,14 +123,18 @@ module nd_hub_flush
   logic [3:0] port_load [2];
 
   always @* begin
-    buffer_any  = 1'b0;
-    buffer_two  = 1'b0;
-    buffer_free = '0;
+    buffer_any   = 1'b0;
+    buffer_two   = 1'b0;
+    buffer_three = 1'b0;
+    buffer_free  = '0;
+    buffer_new   = 1'b0;
     for (int b = BUFFERS - 1; b >= 0; b--) begin
+      if (bstate[b] != B_FREE && !bcopy[b]) buffer_new = 1'b1;
       if (bstate[b] == B_FREE) begin
-        buffer_two  = buffer_any;
-        buffer_any  = 1'b1;
-        buffer_free = 2'(b);
+        buffer_three = buffer_two;
+        buffer_two   = buffer_any;
+        buffer_any   = 1'b1;
+        buffer_free  = 2'(b);
       end
     end
   end
@@ -161,14 +167,24 @@ module nd_hub_flush
     .clk(clk), .wr_en(ram_write), .wr_addr(ram_write_addr), .wr_data(ram_write_data),
     .rd_en(ram_read), .rd_addr(ram_read_addr), .rd_data(ram_read_data));
 
-  // RE-SEND REQUESTS, one per shard at a time
-  logic [3:0]  resend_pending;
-  logic [5:0]  resend_entry [4];
-  logic [13:0] resend_slot_held [4];
-  logic        resend_port [4];          // port the flush last left on
+  // RE-SEND REQUESTS
+  // Two may be open per shard, so a shard holds its next re-send while it makes a copy and takes no snapshot
+  // between the copies of a lost port. Requests still leave one at a time on each shard's resend_valid.
+  localparam int RESENDS     = 2;
+  localparam int RESEND_BITS = 1;
+
+  logic [RESENDS-1:0] resend_open  [4];            // asked for, its copy not yet locked
+  logic [3:0]         resend_index [4][RESENDS];
+  logic [13:0]        resend_want  [4][RESENDS];
+  logic               resend_port  [4][RESENDS];   // port the flush last left on
+  logic [3:0]         resend_pending;
+  logic [13:0]        resend_slot_held [4];
 
   always @* begin
-    for (int s = 0; s < 4; s++) resend_slot[14*s +: 14] = resend_slot_held[s];
+    for (int s = 0; s < 4; s++) begin
+      resend_slot[14*s +: 14] = resend_slot_held[s];
+      resend_pending[s]       = resend_open[s] != '0;
+    end
   end
 
   // FREE ENTRIES
@@ -201,33 +217,58 @@ module nd_hub_flush
   logic [27:0] lock_bucket;
   logic        lock_take;
   logic        lock_pending;        // the re-send was still asked for when its beat was chosen
+  logic [RESEND_BITS-1:0] lock_element;
   logic        drop_event;          // the scanner gave up a re-send in the last cycle
   logic [1:0]  drop_event_shard;
+  logic [RESEND_BITS-1:0] drop_event_element;
   logic [5:0]  lock_entry;
 
   // The acceptance of each shard's first beat is registered, and the beat holds still meanwhile. A re-sent
   // image that no longer matches its request is taken and dropped.
   logic [3:0] acceptable;
   logic [3:0] acceptable_copy;
+  logic [3:0] acceptable_ahead;    // a new image that its shard's copy waits behind
   logic [3:0] resend_match;
   logic [3:0] slot_match;
+  logic [RESEND_BITS-1:0] slot_element [4];
+  logic [RESEND_BITS-1:0] match_element [4];
+  logic       buffer_ahead;
+
+  assign buffer_ahead = buffer_two || (buffer_any && !buffer_new);
 
   always @* begin
-    for (int s = 0; s < 4; s++) slot_match[s] = resend_pending[s] && resend_slot_held[s] == flush_slot[14*s +: 14];
-  end
-
-  always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      resend_match[s] <= slot_match[s];
-      acceptable[s]   <= flush_valid[s] && flush_first[s] && !flush_ready[s] &&
-                         (flush_resend[s] ? (!slot_match[s] || buffer_any) :
-                                            (spare_valid[s] && (resend_pending == '0 ? buffer_any : buffer_two)));
-      acceptable_copy[s] <= flush_valid[s] && flush_first[s] && !flush_ready[s] && flush_resend[s] &&
-                            (!slot_match[s] || buffer_any);
+      slot_match[s]   = 1'b0;
+      slot_element[s] = '0;
+      for (int k = RESENDS - 1; k >= 0; k--) begin
+        if (resend_open[s][k] && resend_want[s][k] == flush_slot[14*s +: 14]) begin
+          slot_match[s]   = 1'b1;
+          slot_element[s] = RESEND_BITS'(k);
+        end
+      end
     end
   end
 
-  // Copies for a lost port go first, so a new image never holds the stream or the buffers a copy needs.
+  // While a re-send is open, a new image leaves two buffers for copies. One that a copy of its own shard waits
+  // behind leaves one, or may take the last if every other buffer holds a copy, since the copies then leave
+  // first.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      resend_match[s]  <= slot_match[s];
+      match_element[s] <= slot_element[s];
+      acceptable[s]    <= flush_valid[s] && flush_first[s] && !flush_ready[s] &&
+                          (flush_resend[s] ? (!slot_match[s] || buffer_any) :
+                                             (spare_valid[s] && (resend_pending == '0 ? buffer_any :
+                                                                 resend_pending[s] ? buffer_ahead : buffer_three)));
+      acceptable_copy[s] <= flush_valid[s] && flush_first[s] && !flush_ready[s] && flush_resend[s] &&
+                            (!slot_match[s] || buffer_any);
+      acceptable_ahead[s] <= flush_valid[s] && flush_first[s] && !flush_ready[s] && !flush_resend[s] &&
+                             resend_pending[s] && spare_valid[s] && buffer_ahead;
+    end
+  end
+
+  // Copies for a lost port go first, so a new image never holds the stream or the buffers a copy needs. A shard
+  // whose copy waits behind a new image comes next, since its stream gives the copy only after that image.
   always @* begin
     plan       = 1'b0;
     plan_shard = stream_rotate;
@@ -235,6 +276,11 @@ module nd_hub_flush
       if (acceptable[2'(stream_rotate + 2'(k))]) begin
         plan       = !stream_active && !lock && !clearing && !rst;
         plan_shard = 2'(stream_rotate + 2'(k));
+      end
+    end
+    if (acceptable_ahead != '0) begin
+      for (int k = 3; k >= 0; k--) begin
+        if (acceptable_ahead[2'(stream_rotate + 2'(k))]) plan_shard = 2'(stream_rotate + 2'(k));
       end
     end
     if (acceptable_copy != '0) begin
@@ -250,7 +296,8 @@ module nd_hub_flush
     lock_shard   <= plan_shard;
     lock_new     <= !flush_resend[plan_shard];
     lock_match   <= resend_match[plan_shard];
-    lock_pending <= resend_pending[plan_shard];
+    lock_element <= match_element[plan_shard];
+    lock_pending <= resend_open[plan_shard][match_element[plan_shard]];
     lock_index   <= spare_index[plan_shard];
     lock_buffer  <= buffer_free;
     for (int s = 0; s < 4; s++) begin
@@ -265,8 +312,9 @@ module nd_hub_flush
   // beat is chosen, and a give-up in that cycle is seen as a registered event. The scanner acts in no lock
   // cycle, so it cannot give it up in the lock cycle itself.
   assign lock_take  = lock && (lock_new || (lock_match && lock_pending &&
-                                            !(drop_event && drop_event_shard == lock_shard)));
-  assign lock_entry = lock_new ? {lock_shard, lock_index} : resend_entry[lock_shard];
+                                            !(drop_event && drop_event_shard == lock_shard &&
+                                              drop_event_element == lock_element)));
+  assign lock_entry = {lock_shard, lock_new ? lock_index : resend_index[lock_shard][lock_element]};
 
   // STREAM IN
   logic [1:0] stream_shard;
@@ -393,7 +441,7 @@ module nd_hub_flush
     // asked for in the last cycle is excluded when acting.
     act_port_down   <= !link_up[judge_word[F_PORT]];
     act_bport_down  <= !link_up[bport[judge_word[F_BUFFER +: 2]]];
-    act_resend_free <= !resend_valid[scan_judge[5:4]] && !resend_pending[scan_judge[5:4]] && link_up != 2'b00;
+    act_resend_free <= !resend_valid[scan_judge[5:4]] && resend_open[scan_judge[5:4]] != '1 && link_up != 2'b00;
   end
 
   // act
@@ -409,6 +457,23 @@ module nd_hub_flush
   logic [1:0] start_buffer [2];
   logic [1:0] queued_any_q;        // each port's registered pick of a queued buffer
   logic [1:0] start_pick [2];
+  logic [RESEND_BITS-1:0] ask_element;
+  logic [RESEND_BITS-1:0] drop_element;
+  logic       drop_hit;
+
+  // open re-send slots of the entry's shard
+  always @* begin
+    ask_element  = '0;
+    drop_element = '0;
+    drop_hit     = 1'b0;
+    for (int k = RESENDS - 1; k >= 0; k--) begin
+      if (!resend_open[act_shard][k]) ask_element = RESEND_BITS'(k);
+      if (resend_open[act_shard][k] && resend_index[act_shard][k] == scan_act[3:0]) begin
+        drop_element = RESEND_BITS'(k);
+        drop_hit     = 1'b1;
+      end
+    end
+  end
 
   always @* begin
     next_state      = act_state;
@@ -496,10 +561,11 @@ module nd_hub_flush
       drop_event <= 1'b0;
     end else begin
       asked      <= ask_resend && act_commit;
-      drop_event <= drop_resend && act_commit && resend_entry[act_shard] == scan_act;
+      drop_event <= drop_resend && act_commit && drop_hit;
     end
-    asked_shard      <= act_shard;
-    drop_event_shard <= act_shard;
+    asked_shard        <= act_shard;
+    drop_event_shard   <= act_shard;
+    drop_event_element <= drop_element;
   end
 
   always @* begin
@@ -576,13 +642,36 @@ module nd_hub_flush
   // checked again when it is taken. The two ports never pick one buffer: a port picks only while its own
   // link is up, and the other port picks the buffer only while that link is down. A copy goes first, and may
   // start while it is still loading, because its port is fixed at the lock. Each frame then waits until its
-  // chunk is in the buffer.
+  // chunk is in the buffer. A new image is not started while a copy for the port waits for its first chunk, or
+  // stands at a shard's stream head with a buffer free for it, because the copy will be ready within one stream.
+  logic [1:0] copy_loading;
+  logic [1:0] copy_head_q;
+
+  always @* begin
+    for (int p = 0; p < 2; p++) begin
+      copy_loading[p] = 1'b0;
+      for (int b = 0; b < BUFFERS; b++)
+        if (bstate[b] == B_LOADING && bcopy[b] && (bport[b] == p[0] || !link_up[bport[b]])) copy_loading[p] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      copy_head_q[p] <= 1'b0;
+      for (int s = 0; s < 4; s++)
+        if (flush_valid[s] && flush_first[s] && flush_resend[s] && slot_match[s] && buffer_any &&
+            (resend_port[s][slot_element[s]] == p[0] || !link_up[resend_port[s][slot_element[s]]]))
+          copy_head_q[p] <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       queued_any_q[p] <= 1'b0;
       start_pick[p]   <= '0;
       for (int b = BUFFERS - 1; b >= 0; b--) begin
-        if (bstate[b] == B_QUEUED && (bport[b] == p[0] || !link_up[bport[b]]) && link_up[p] && !bcopy[b]) begin
+        if (bstate[b] == B_QUEUED && (bport[b] == p[0] || !link_up[bport[b]]) && link_up[p] && !bcopy[b] &&
+            !copy_loading[p] && !copy_head_q[p]) begin
           queued_any_q[p] <= 1'b1;
           start_pick[p]   <= 2'(b);
         end
@@ -702,7 +791,7 @@ module nd_hub_flush
       stream_rotate    <= '0;
       next_port        <= 1'b0;
       resend_valid     <= '0;
-      resend_pending   <= '0;
+      for (int s = 0; s < 4; s++) resend_open[s] <= '0;
       send_state[0]    <= SEND_IDLE;
       send_state[1]    <= SEND_IDLE;
       image_active     <= '0;
@@ -742,9 +831,9 @@ module nd_hub_flush
         stream_buffer     <= lock_buffer;
         stream_discard    <= !lock_take;
         stream_port_fixed <= !lock_new;
-        stream_port       <= resend_port[lock_shard];
+        stream_port       <= resend_port[lock_shard][lock_element];
         if (lock_new) spare_valid[lock_shard] <= 1'b0;
-        else if (lock_take) resend_pending[lock_shard] <= 1'b0;
+        else if (lock_take) resend_open[lock_shard][lock_element] <= 1'b0;
       end
       if (stream_beat) stream_index <= stream_index + 7'd1;
       if (stream_end) begin
@@ -829,13 +918,14 @@ module nd_hub_flush
       if (act_commit) begin
 
         if (ask_resend) begin
-          resend_valid[act_shard]     <= 1'b1;
-          resend_pending[act_shard]   <= 1'b1;
-          resend_entry[act_shard]     <= scan_act;
-          resend_slot_held[act_shard] <= act_word[F_SLOT +: 14];
-          resend_port[act_shard]      <= next_port_field;
+          resend_valid[act_shard]              <= 1'b1;
+          resend_slot_held[act_shard]          <= act_word[F_SLOT +: 14];
+          resend_open[act_shard][ask_element]  <= 1'b1;
+          resend_index[act_shard][ask_element] <= scan_act[3:0];
+          resend_want[act_shard][ask_element]  <= act_word[F_SLOT +: 14];
+          resend_port[act_shard][ask_element]  <= next_port_field;
         end
-        if (drop_resend && resend_entry[act_shard] == scan_act) resend_pending[act_shard] <= 1'b0;
+        if (drop_resend && drop_hit) resend_open[act_shard][drop_element] <= 1'b0;
       end
       for (int s = 0; s < 4; s++) begin
         if (resend_valid[s] && resend_ready[s]) resend_valid[s] <= 1'b0;
