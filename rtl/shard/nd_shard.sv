@@ -511,7 +511,6 @@ module nd_shard_core #(
   logic [31:0] buf_wdata, buf_rdata_a, buf_rdata_b;
 
   logic [7:0]  open_epoch;
-  logic [15:0] open_age_us;
   logic        epoch_update, epoch_up, dirty_mark, change_mark, durable_hold;
   logic [5:0]  epoch_update_value;
 
@@ -561,7 +560,7 @@ module nd_shard_core #(
   nd_shard_epoch epochs (
     .clk, .rst, .ready(epoch_ready), .epoch_period_us, .dirty_threshold, .change_mark, .dirty_mark,
     .hold(durable_hold), .update_valid(epoch_update), .update_index(epoch_update_value), .update_up(epoch_up),
-    .open_epoch, .open_age_us, .durable_epoch);
+    .open_epoch, .durable_epoch);
 
   // RESOURCE LOCKS
   // The directory and delta read-modify-writes hold their lock from read to write, so no two of them
@@ -2184,31 +2183,11 @@ module nd_shard_core #(
   logic [1:0] bg_idle_age;
   logic       merge_seen, drop_seen, record_seen, snapshot_seen;
 
-  // SNAPSHOT HOLD
-  // A snapshot taken at a page's first change holds the page while the requests that follow that change arrive, and
-  // a change among them parks for the whole snapshot. While every closed epoch is durable, every dirty page holds
-  // changes of the open epoch alone, which no durable epoch waits for, so snapshots wait until that epoch closes or
-  // is HOLD_US old. A miss that needs a victim flushed, a change without delta room or a nearly full FIFO ends the
-  // wait until the FIFO is empty.
-  localparam logic [15:0] HOLD_US = 16'd128;
-
-  logic snapshot_hold, flush_wanted;
-
-  always_ff @(posedge clk) begin
-    if (rst) flush_wanted <= 1'b0;
-    else if ((park_valid && (park_kind == WAIT_VICTIM || park_kind == WAIT_DELTA)) ||
-             (fg_state == F_ACT && decision_q == D_EVICT) || !fifo_room)
-      flush_wanted <= 1'b1;
-    else if (dirty_count == '0)
-      flush_wanted <= 1'b0;
-    snapshot_hold <= 8'(durable_epoch + 1'b1) == open_epoch && open_age_us < HOLD_US && !flush_wanted;
-  end
-
   always_ff @(posedge clk) begin
     merge_seen    <= merge_available && image_free;
     drop_seen     <= drop_available;
     record_seen   <= record_send_available;
-    snapshot_seen <= dirty_count != '0 && infl_free_available && image_free && !snapshot_hold;
+    snapshot_seen <= dirty_count != '0 && infl_free_available && image_free;
   end
 
   assign bg_settled = bg_idle_age == 2'd2;

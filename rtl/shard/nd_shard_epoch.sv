@@ -15,7 +15,6 @@ module nd_shard_epoch (
   input  logic        update_up,           // 1 count a page, 0 release it
 
   output logic [7:0]  open_epoch,
-  output logic [15:0] open_age_us,         // microseconds since the open epoch opened
   output logic [7:0]  durable_epoch
 );
 
@@ -44,8 +43,7 @@ module nd_shard_epoch (
   logic [7:0]  unfinished;
   logic        close;
 
-  assign unfinished  = open_epoch - durable_epoch;
-  assign open_age_us = age_us;
+  assign unfinished = open_epoch - durable_epoch;
 
   always_ff @(posedge clk) begin
     if (rst) close <= 1'b0;
