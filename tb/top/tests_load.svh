@@ -58,6 +58,14 @@
              count_over(picked, LATENCY_LIMIT_PS));
   endtask
 
+  // Every cached lookup over the limit, with the time it was noted and whether that lies in [from_ps, to_ps).
+  task automatic report_slow_lookups(input longint from_ps, input longint to_ps);
+    foreach (latency_list[i])
+      if (latency_list[i] > LATENCY_LIMIT_PS)
+        $display("RESULT slow_lookup noted_us %0.3f latency_us %0.3f steady %0d", real'(latency_time[i]) / 1.0e6,
+                 real'(latency_list[i]) / 1.0e6, latency_time[i] >= from_ps && latency_time[i] < to_ps);
+  endtask
+
   function automatic int count_over(input longint values [$], input longint limit);
     int count;
     count = 0;
@@ -359,6 +367,7 @@
 
     report_latency("all", 0, 64'h7FFF_FFFF_FFFF_FFFF, worst_ps);
     report_latency("steady", window_start_ps, window_end_ps, steady_worst_ps);
+    report_slow_lookups(window_start_ps, window_end_ps);
     $display("RESULT steady_window_us %0.1f to %0.1f requests %0d rate_ops_per_s %0.0f offered_ops_per_s %0.0f",
              real'(window_start_ps) / 1.0e6, real'(window_end_ps) / 1.0e6, window_end_issued - window_start_issued,
              rate, 2.0e12 / real'(interval_ps));
