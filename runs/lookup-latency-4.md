@@ -3,7 +3,8 @@
 The reference load misses the 4 us limit in its steady state at 8 of 12 seeds, although seed 1, which the README
 quotes, has none there. We ran `load` at seeds 1 to 12 on the RTL of 7dcbfd2 (8722d78), traced three of the slow
 steady-state lookups, and tried holding snapshots back until their epoch closes. The trial trimmed the longest
-lookups but gave as many over 4 us, so it was taken back (c04fdac, reverted by 3a78245). No RTL change is kept.
+lookups but left as many over 4 us in the steady state, so it was taken back (c04fdac, reverted by 3a78245). No RTL
+change is kept.
 
 ## What the slow lookups waited for
 
@@ -66,33 +67,53 @@ spent 2.3 to 2.4 us in the shard and 0.7 us in the hub's reply path.
 
 ## Snapshot hold (tried, taken back)
 
-The two traced snapshots started 0.1 and 3.4 us after a change to their page had replied, while more requests for
-it were arriving.
-A snapshot is needed only for an epoch that has closed, so we held snapshots back while every closed epoch was
-durable, until the open epoch closed or was 128 us old. A miss that needed a victim flushed, a change without
-delta room or a nearly full dirty FIFO lifted the hold until the FIFO was empty. The load uses the default
+The two traced snapshots started 0.1 and 3.4 us after a change to their page had replied, while more requests for it
+were arriving. A snapshot is needed only for an epoch that has closed, so we held snapshots back while every closed
+epoch was durable, until the open epoch closed or was 128 us old. A miss that needed a victim flushed, a change
+without delta room or a nearly full dirty FIFO lifted the hold until the FIFO was empty. The load uses the default
 EPOCH_PERIOD of 100 us.
 
-| seeds 1 to 8 | main | hold |
+Per seed, over 4 us in the whole run, then in the steady state with its maximum in us:
+
+| seed | main | hold |
 |---|---|---|
-| cached lookups | 115,244 | 115,246 |
-| over 4 us | 164 | 144 |
-| steady-state cached lookups | 80,738 | 80,699 |
-| steady state over 4 us | 10 | 12 |
+| 1 | 4, 0, 3.960 | 13, 3, 4.510 |
+| 2 | 20, 2, 5.335 | 13, 1, 4.296 |
+| 3 | 42, 2, 5.576 | 24, 2, 4.446 |
+| 4 | 28, 0, 3.729 | 30, 0, 3.652 |
+| 5 | 12, 2, 4.307 | 16, 3, 4.021 |
+| 6 | 22, 2, 6.421 | 20, 2, 4.471 |
+| 7 | 21, 0, 3.682 | 23, 1, 4.171 |
+| 8 | 15, 2, 4.433 | 5, 0, 3.814 |
+| 9 | 23, 4, 4.600 | 12, 1, 4.137 |
+| 10 | 12, 1, 4.009 | 8, 1, 4.112 |
+| 11 | 11, 1, 4.304 | 9, 0, 3.925 |
+| 12 | 14, 0, 3.987 | 7, 2, 4.356 |
+
+| seeds 1 to 12 | main | hold |
+|---|---|---|
+| cached lookups | 172,688 | 172,676 |
+| over 4 us | 224 | 180 |
+| steady-state cached lookups | 120,972 | 120,970 |
+| steady state over 4 us | 16 | 16 |
 | steady-state maximum | 6.421 us | 4.510 us |
-| steady state, parked over 3 us in the shard | 4 | 1 |
-| steady state, queued over 1.2 us before the shard | 5 | 9 |
-| steady state, other | 1 | 2 |
+| steady state, over 3 us in the shard | 4 | 1 |
+| steady state, over 1.2 us before the shard | 10 | 13 |
+| steady state, other | 2 | 2 |
 | FLUSH messages in the record, seed 1 | 18,304 | 17,708 |
 | FLUSH messages in the record, seed 3 | 18,548 | 17,620 |
 
-Every record passed the model check. The hold removed most chains from the steady state, but the lookups queued
-before the shard rose from 5 to 9, which we take to be the bursts of snapshots at each close (not traced), so the
-count over 4 us did not fall. At seed 1, the README's seed, the steady state went from 0 to 3 over 4 us and the
-whole run from 4 to 13, with six new lookups of 4.6 to 7.4 us between 447 and 950 us that spent 3.3 to 6.2 us in
-the shard (not traced). The flushes fell by only 3 to 5%, so few pages take two changes in one epoch at this load.
-The shard alone reached 131.22 and 123.67 MHz on seeds 1 and 2 with the hold (main 123.47 and 124.36 MHz), and the
-unit run without planted faults passed 27 of 27. The CI set and the planted faults were not run on it.
+Every record passed the model check. The hold removed most chains from the steady state and its maximum fell to
+4.510 us, but the lookups queued before the shard rose from 10 to 13, which we take to be the bursts of snapshots at
+each close (not traced), and the steady-state count over 4 us stayed at 16. Whole runs fell from 224 to 180 over 4
+us. At seed 1, the README's seed, the steady state went from 0 to 3 and the whole run from 4 to 13, with six new
+lookups of 4.6 to 7.4 us between 447 and 950 us that spent 3.3 to 6.2 us in the shard (not traced). The flushes fell
+by only 3 to 5%, so few pages take two changes in one epoch at this load. Under the hold a RELEASE or DONE also
+waits for a snapshot taken after its epoch closes, and their latency was not measured. We took the hold back because
+it leaves the count over the limit where it was and changes when every page is flushed. It is in c04fdac if the
+shorter tail is wanted. The shard alone reached 131.22 and 123.67 MHz on seeds 1 and 2 with the hold (main 123.47
+and 124.36 MHz), and the unit run without planted faults passed 27 of 27. The CI set and the planted faults were not
+run on it.
 
 ## The figure over twelve seeds
 
@@ -120,6 +141,12 @@ operations per second over its steady state (5,209 to 19,209 us).
 So over twelve seeds the steady state has 16 of 120,972 cached lookups over 4 us (one in 7,600), at most 4 in one
 seed, and none at 4 of the 12 seeds. The longest is 6.421 us. Whole runs have 4 to 42 over 4 us, 189 of the 225
 that the trace lines count in the first millisecond, with a maximum of 17.378 us.
+
+## Checks
+
+With main's RTL and the new print, `JOBS=3 tb/top/run.sh ci` passed 25 of 25, every record passing the model
+check, and `tb/top/run.sh load_short` at seed 1 gave the README's figures (2,879 cached lookups, 4 over 4 us,
+maximum 5.302 us, none in the steady state) and listed the four.
 
 ## Not run
 
