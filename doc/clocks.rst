@@ -125,7 +125,8 @@ outputs and the receive framing. The SoC is assumed to send a centre-aligned clo
 of the 1.667 ns bit (assumed). The edge clock reaches the IDDRX2F through the ECLKSYNCB and the edge clock tree,
 and the data does not. nextpnr models that tree as zero delay, so the tools do not tell us the offset, which is
 derived under link pin timing below. Each receive data lane passes through a DELAYF with a static setting
-(``RX_DATA_DELAY``, 0 by default) before its IDDRX2F. There is no eye scan at training.
+(``RX_DATA_DELAY``, 11 taps, the centred setting derived there) before its IDDRX2F. There is no eye scan at
+training.
 
 Gearbox start-up
 ~~~~~~~~~~~~~~~~
@@ -144,6 +145,14 @@ The sequence runs in the core clock and not in ``clk_ref``, as an earlier versio
 clock is the one free-running clock that reaches the port, and the link carries nothing while the core is
 down. The DDR elements are released together with the CLKDIVF, while the edge clock is stopped, and not with the
 domain reset. A DDR element released while its edge clock runs may start its count on any edge.
+
+On the transmit side the stop is taken into tx[p] through ``nd_sync`` and raised at a falling edge of tx[p], so
+the edge clock stops after the third bit pair of a word and the gearboxes send the fourth after the restart. The
+peer then assembles every word whole across a restart, where a stop inside a word would join part of one word to
+the next (the first half of TRAIN2 and the first half of TRAIN1 read as TRAIN2R). A transmit reset raises the
+stop and the domain reset at once and resets the divider and gearboxes 8 core cycles later, once the stop has
+taken effect. ``stop_hold`` keeps STOP high from the core side while they are reset and released, since tx[p]
+does not run then.
 
 The transmit side starts once its PLL is locked and its reset requests have ended. The receive side first checks
 that the forwarded clock runs. It releases the resets and the edge clock without releasing its domain, waits for
@@ -203,7 +212,7 @@ pins does not depend on the rate.
      - 25 ps nominal, spread not published
      - assumed (the vendor's ECP5 simulation model of DELAYF)
    * - DELAYF taps in use: received data lanes (``RX_DATA_DELAY``), forwarded clock (``TX_CLOCK_DELAY``)
-     - 0, 33
+     - 11, 33
      - design
    * - SoC skew of each data lane against each edge of its forwarded clock at its pins, duty-cycle error
        included
@@ -241,19 +250,19 @@ earlier than in the centred configuration, which moves the window that the FPGA 
      - Left for SoC and board, set-up, hold
      - Set-up margin
      - Hold margin
-   * - 0 (current)
+   * - 0
      - 0.788 ns, 0.238 ns
      - 0.538 ns
      - -0.012 ns
-   * - 11
+   * - 11 (in use)
      - 0.513 ns, 0.513 ns
      - 0.263 ns
      - 0.263 ns
 
-With the current setting of 0 the hold side fails the assumed SoC and board skews by 0.012 ns, and it depends on
-the tap delay: at 30 ps a tap only 0.183 ns would be left for the SoC and board. With 11 taps the data passes the
-same delay as in the centred configuration, so both sides leave 0.513 ns whatever the tap delay, and 0.263 ns
-after the assumed skews. ``RX_DATA_DELAY`` must therefore be 11. The skew allowed between lanes follows from the
+A setting of 0 would fail the assumed SoC and board skews on the hold side by 0.012 ns, and more with a longer
+tap (at 30 ps a tap only 0.183 ns would be left for the SoC and board). With 11 taps the data passes the same
+delay as in the centred configuration, so both sides leave 0.513 ns whatever the tap delay, and 0.263 ns after the
+assumed skews. ``RX_DATA_DELAY`` is therefore 11. The skew allowed between lanes follows from the
 same figures, because every lane of a port is sampled by one edge clock with one static setting. With 11 taps each
 lane may sit up to 0.513 ns either side of the centre at the pins, SoC and board together.
 
@@ -555,7 +564,7 @@ between the two trees.
      - two-flop level or toggle
      - 10.67 ns
    * - core to rx[p], tx[p]
-     - retrain requests
+     - retrain requests, each from a flop of its own, and the transmit stop request
      - two-flop level
      - 6.67 ns
    * - rx[p] to tx[p]
@@ -571,7 +580,8 @@ between the two trees.
      - asynchronous assertion, two-flop release
      - none, the release is timed inside the domain
    * - core to the primitives of rx[p] and tx[p]
-     - ECLKSYNCB STOP, CLKDIVF and DDR element resets, domain reset request
+     - ECLKSYNCB STOP (receive, and the transmit ``stop_hold``), CLKDIVF and DDR element resets, domain reset
+       request
      - asynchronous inputs of the primitives and of ``nd_reset_sync``
      - none, the start-up steps are 85 ns apart
 

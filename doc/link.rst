@@ -27,8 +27,8 @@ word, bit ``4l+3`` first in time.
 Receive side. The forwarded 300 MHz clock enters on a PCLK pin, drives an ECLKSYNCB and then
 the edge clock of four IDDRX2F gearboxes. A CLKDIVF with ``DIV "2.0"`` makes the 150 MHz receive
 clock. The SoC sends its clock centre-aligned to the data, which we assume. Every data lane
-passes a DELAYF with a static tap count (parameter ``RX_DATA_DELAY``, 0 by default). IDDRX2F
-output Q0 is the first bit in time and becomes bit ``4l+3``.
+passes a DELAYF with a static tap count (parameter ``RX_DATA_DELAY``, 11, the centred setting).
+IDDRX2F output Q0 is the first bit in time and becomes bit ``4l+3``.
 
 Transmit side. The 300 MHz PLL output drives an ECLKSYNCB and the edge clock of five ODDRX2F
 gearboxes, and a CLKDIVF makes the 150 MHz transmit clock. ODDRX2F input D0 leaves first. The
@@ -82,6 +82,8 @@ retrain or transmit reset, and then until its receiver is aligned.
   while up. The peer can only send a frame after it has gone up, which needs 64 of our
   TRAIN2R words, so it has applied our reset by then.
 - Training that has not finished 40 us after it started is abandoned and begun again.
+- Every restart of the transmit side stops its edge clock on a word boundary, so the peer never
+  assembles a word from parts of two (clock document, Gearbox start-up).
 
 Once up, TRAIN2 and TRAIN2R words between frames are ignored (they are the tail of the peer's
 training). Four consecutive TRAIN1 words between frames mean that the peer is retraining.
@@ -370,7 +372,7 @@ Parameter                 Default  Meaning
 ``DEREF_CREDITS``         0        our receive pool 1, granted at a link layer reset
 ``COMPLETION_CREDITS``    64       our receive pool 2, granted at a link layer reset
 ``CYCLES_PER_US``         94       core cycles per microsecond, rounded up (93.75 MHz)
-``RX_DATA_DELAY``         0        DELAYF taps on the received data lanes
+``RX_DATA_DELAY``         11       DELAYF taps on the received data lanes
 ``TX_CLOCK_DELAY``        33       DELAYF taps on the forwarded clock
 ========================  =======  ===================================================================
 
@@ -535,6 +537,11 @@ stream_gaps         replies miss a word in 25% of the cycles and bulk messages g
 drift_fast,         the model's clock 300 ppm fast, 300 ppm slow, and swept from -300 to +300 ppm
 drift_slow,         in steps of 50 ppm
 drift_sweep
+torn_timeout        ten trainings that time out while TRAIN2 is on the lanes, the peer aligned and not
+                    up: a second receiver assembles our lanes and finds only TRAIN1 or TRAIN2 while we
+                    train, at least 32 TRAIN1 after each stop, and the peer sees no false reset
+torn_restart        the same check over eight each of forced retrains, transmit resets, transmit PLL
+                    lock losses and TRAIN1 from the peer during our tail
 ==================  ==============================================================================
 
 In every test a monitor checks the start-up order at the primitives of both directions. The CLKDIVF and DDR element
