@@ -112,8 +112,8 @@ Messages
 
 Codes are those of the common package (``nd_pkg``). Payload words are listed in order, word 0 first. Every bit
 not named is zero on transmit. A message whose length is not the one listed, or whose code is not listed for its
-direction, is malformed. A malformed message is dropped and counted (dispatcher event 6), and no reply is sent for
-it.
+direction, is malformed. A malformed message is dropped and counted (dispatcher event 6), its credit is returned to the
+pool it was sent in (the completion pool for an unlisted code), and no reply is sent for it.
 
 Host to FPGA
 ~~~~~~~~~~~~

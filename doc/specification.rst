@@ -482,7 +482,10 @@ and tag cleared, other words left as they are) and, in the same page access, tak
 flush. The merge reads the whole page for that snapshot, but it writes to the live page only the words it changes
 (word 1, word 2, the changed count words and the removed entry's tag word), with words 0 and 3 rewritten unchanged
 in the burst that carries words 1 and 2. A LOOKUP may read the page while the snapshot is written (serialization).
-After that flush is acknowledged the FPGA sends FREED(fp, extent) on every live port, once per removal. A later
+After that flush is acknowledged the FPGA sends FREED(fp, extent) on every live port, once per removal. A shard
+holds eight FREED records. While all eight are in use the merge still takes its snapshot and sends the flush
+without the removal, and the merge of that flush's acknowledgement reads the whole page again and removes the
+entry then, once a record is free. A later
 REFERENCE to the fingerprint inserts a new entry. A REFERENCE that inserts the fingerprint again before the removal
 flush is acknowledged cancels the FREED, so FREED is sent only while the entry is still absent. Once sent, FREED can
 still cross such a REFERENCE on the other link (SoC obligations).
@@ -531,8 +534,9 @@ which the page takes no other access:
 4. Keep the pending parts of every entry that is in use in the refilled page, and copy its last-token word from
    the old live page, so the tokens of the kept changes stay in the page.
 5. Treat every other entry of the old live page that had a pending part as lost: an entry not in use in the
-   refilled page, and an entry whose last-token word is the word that could not be corrected. Delete its pending
-   part. Answer FAILED to every REFERENCE whose change went into it and that has not been released, and
+   refilled page, and an entry whose last-token word is the word that could not be corrected. A +1 and a -1 that
+   cancel leave no pending part, only their last token, so an entry with an unreadable last-token word is lost
+   whenever the page held changes that the store lacks, pending part or not. Delete its pending part. Answer FAILED to every REFERENCE whose change went into it and that has not been released, and
    ERROR(lost, stamp) to every -1 that was applied to it and has not been answered. A lost entry keeps the words
    of the refilled page.
 6. Recount the page's OUE.
