@@ -123,20 +123,29 @@ module nd_hub_flush
   logic [3:0] port_load [2];
 
   always @* begin
-    buffer_any   = 1'b0;
-    buffer_two   = 1'b0;
-    buffer_three = 1'b0;
-    buffer_free  = '0;
-    buffer_new   = 1'b0;
+    buffer_free = '0;
+    for (int b = BUFFERS - 1; b >= 0; b--) if (bstate[b] == B_FREE) buffer_free = 2'(b);
+  end
+
+  // Free buffer counts for the acceptance are a cycle old. Only a lock takes a buffer, and the stream it starts
+  // keeps the next plan more than a hundred cycles away.
+  always_ff @(posedge clk) begin
+    logic any, two, three;
+    any   = 1'b0;
+    two   = 1'b0;
+    three = 1'b0;
+    buffer_new <= 1'b0;
     for (int b = BUFFERS - 1; b >= 0; b--) begin
-      if (bstate[b] != B_FREE && !bcopy[b]) buffer_new = 1'b1;
+      if (bstate[b] != B_FREE && !bcopy[b]) buffer_new <= 1'b1;
       if (bstate[b] == B_FREE) begin
-        buffer_three = buffer_two;
-        buffer_two   = buffer_any;
-        buffer_any   = 1'b1;
-        buffer_free  = 2'(b);
+        three = two;
+        two   = any;
+        any   = 1'b1;
       end
     end
+    buffer_any   <= any;
+    buffer_two   <= two;
+    buffer_three <= three;
   end
 
   // images waiting or leaving on each port, a cycle old
@@ -226,8 +235,7 @@ module nd_hub_flush
   // The acceptance of each shard's first beat is registered, and the beat holds still meanwhile. A re-sent
   // image that no longer matches its request is taken and dropped.
   logic [3:0] acceptable;
-  logic [3:0] acceptable_copy;
-  logic [3:0] acceptable_ahead;    // a new image that its shard's copy waits behind
+  logic [3:0] candidate;           // acceptable and of the most preferred kind
   logic [3:0] resend_match;
   logic [3:0] slot_match;
   logic [RESEND_BITS-1:0] slot_element [4];
@@ -252,41 +260,36 @@ module nd_hub_flush
   // While a re-send is open, a new image leaves two buffers for copies. One that a copy of its own shard waits
   // behind leaves one, or may take the last if every other buffer holds a copy, since the copies then leave
   // first.
-  always_ff @(posedge clk) begin
+  logic [3:0] accept_next, copy_next, ahead_next;
+
+  always @* begin
     for (int s = 0; s < 4; s++) begin
-      resend_match[s]  <= slot_match[s];
-      match_element[s] <= slot_element[s];
-      acceptable[s]    <= flush_valid[s] && flush_first[s] && !flush_ready[s] &&
-                          (flush_resend[s] ? (!slot_match[s] || buffer_any) :
-                                             (spare_valid[s] && (resend_pending == '0 ? buffer_any :
-                                                                 resend_pending[s] ? buffer_ahead : buffer_three)));
-      acceptable_copy[s] <= flush_valid[s] && flush_first[s] && !flush_ready[s] && flush_resend[s] &&
-                            (!slot_match[s] || buffer_any);
-      acceptable_ahead[s] <= flush_valid[s] && flush_first[s] && !flush_ready[s] && !flush_resend[s] &&
-                             resend_pending[s] && spare_valid[s] && buffer_ahead;
+      accept_next[s] = flush_valid[s] && flush_first[s] && !flush_ready[s] &&
+                       (flush_resend[s] ? (!slot_match[s] || buffer_any) :
+                                          (spare_valid[s] && (resend_pending == '0 ? buffer_any :
+                                                              resend_pending[s] ? buffer_ahead : buffer_three)));
+      copy_next[s]   = accept_next[s] && flush_resend[s];
+      ahead_next[s]  = accept_next[s] && !flush_resend[s] && resend_pending[s];
     end
   end
 
   // Copies for a lost port go first, so a new image never holds the stream or the buffers a copy needs. A shard
-  // whose copy waits behind a new image comes next, since its stream gives the copy only after that image.
+  // whose copy waits behind a new image comes next, since its stream gives the copy only after that image. The
+  // preferred shards are registered, so the plan is one rotation.
+  always_ff @(posedge clk) begin
+    acceptable <= accept_next;
+    candidate  <= (copy_next != '0) ? copy_next : (ahead_next != '0) ? ahead_next : accept_next;
+    for (int s = 0; s < 4; s++) begin
+      resend_match[s]  <= slot_match[s];
+      match_element[s] <= slot_element[s];
+    end
+  end
+
   always @* begin
-    plan       = 1'b0;
+    plan       = !stream_active && !lock && !clearing && !rst && acceptable != '0;
     plan_shard = stream_rotate;
     for (int k = 3; k >= 0; k--) begin
-      if (acceptable[2'(stream_rotate + 2'(k))]) begin
-        plan       = !stream_active && !lock && !clearing && !rst;
-        plan_shard = 2'(stream_rotate + 2'(k));
-      end
-    end
-    if (acceptable_ahead != '0) begin
-      for (int k = 3; k >= 0; k--) begin
-        if (acceptable_ahead[2'(stream_rotate + 2'(k))]) plan_shard = 2'(stream_rotate + 2'(k));
-      end
-    end
-    if (acceptable_copy != '0) begin
-      for (int k = 3; k >= 0; k--) begin
-        if (acceptable_copy[2'(stream_rotate + 2'(k))]) plan_shard = 2'(stream_rotate + 2'(k));
-      end
+      if (candidate[2'(stream_rotate + 2'(k))]) plan_shard = 2'(stream_rotate + 2'(k));
     end
   end
 
@@ -402,6 +405,9 @@ module nd_hub_flush
   logic               act_port_down;
   logic               act_bport_down;     // the port that is sending the entry's image is down
   logic               act_resend_free;
+  logic [RESEND_BITS-1:0] ask_element;    // a free re-send slot of the entry's shard
+  logic [RESEND_BITS-1:0] drop_element;   // the open re-send of the entry, if any
+  logic               act_drop_hit;
   logic               asked;              // a re-send was asked for in the last cycle
   logic [1:0]         asked_shard;
 
@@ -442,6 +448,14 @@ module nd_hub_flush
     act_port_down   <= !link_up[judge_word[F_PORT]];
     act_bport_down  <= !link_up[bport[judge_word[F_BUFFER +: 2]]];
     act_resend_free <= !resend_valid[scan_judge[5:4]] && resend_open[scan_judge[5:4]] != '1 && link_up != 2'b00;
+    act_drop_hit    <= 1'b0;
+    for (int k = RESENDS - 1; k >= 0; k--) begin
+      if (!resend_open[scan_judge[5:4]][k]) ask_element <= RESEND_BITS'(k);
+      if (resend_open[scan_judge[5:4]][k] && resend_index[scan_judge[5:4]][k] == scan_judge[3:0]) begin
+        drop_element <= RESEND_BITS'(k);
+        act_drop_hit <= 1'b1;
+      end
+    end
   end
 
   // act
@@ -457,23 +471,10 @@ module nd_hub_flush
   logic [1:0] start_buffer [2];
   logic [1:0] queued_any_q;        // each port's registered pick of a queued buffer
   logic [1:0] start_pick [2];
-  logic [RESEND_BITS-1:0] ask_element;
-  logic [RESEND_BITS-1:0] drop_element;
   logic       drop_hit;
 
-  // open re-send slots of the entry's shard
-  always @* begin
-    ask_element  = '0;
-    drop_element = '0;
-    drop_hit     = 1'b0;
-    for (int k = RESENDS - 1; k >= 0; k--) begin
-      if (!resend_open[act_shard][k]) ask_element = RESEND_BITS'(k);
-      if (resend_open[act_shard][k] && resend_index[act_shard][k] == scan_act[3:0]) begin
-        drop_element = RESEND_BITS'(k);
-        drop_hit     = 1'b1;
-      end
-    end
-  end
+  // A re-send judged open is closed meanwhile only by its lock, which is checked again here.
+  assign drop_hit = act_drop_hit && resend_open[act_shard][drop_element];
 
   always @* begin
     next_state      = act_state;
@@ -583,7 +584,9 @@ module nd_hub_flush
       table_write      = !clear_index[6];
       table_write_addr = clear_index[5:0];
       table_write_data[F_STATE +: 3] = E_FREE;
-    end else if (act_commit && next_state != act_state) begin
+    end else if (act_commit) begin
+      // An unchanged entry is written back as read, so the write enable waits for no decision. Only the lock
+      // writes the table meanwhile, and act_stale covers it.
       table_write = 1'b1;
     end
   end
