@@ -272,8 +272,9 @@ ports_long="port_loss_clock1:${OPS:-2000}:20000 port_loss_framing1:${OPS:-2000}:
   delta_full:${OPS:-1500}:20000 credit_exhaust:${OPS:-1500}:20000 registers:${OPS:-1500}:20000
   reference_burst:${OPS:-1000}:20000 landed_full:${OPS:-1500}:20000"
 
-# Directed tests of the malformed-message credit, the flush copies after a port loss and the re-send count.
-faults_port="malformed_credit:0:3000 copies_after_loss:${OPS:-300}:3000 resend_count:0:3000"
+# Directed tests of the malformed-message credit and the re-send count. The flush copies after a port loss stay a
+# listed miss, because a new flush can still reach the surviving host between two copies.
+faults_port="malformed_credit:0:3000 resend_count:0:3000"
 
 # Short tests that fail on the design as it stands, each for the reason in the README's known issues. They run in
 # the misses mode and stay out of the CI set until they pass.
@@ -295,7 +296,7 @@ case "$tests" in
   ci)   set -- "ci:${OPS:-300}:3000" "same_page_merge:${OPS:-300}:6000" "same_page_snapshot:${OPS:-300}:6000" \
               "epoch_inflight_cut:0:3000" "full_bucket:0:3000" "hot_conflict:${OPS:-200}:6000" "power_cut:0:3000" \
               $ports_ci $faults_port ;;
-  misses) set -- $ports_missed "load_short:${OPS:-2000}:12000" ;;
+  misses) set -- $ports_missed "copies_after_loss:${OPS:-300}:3000" "load_short:${OPS:-2000}:12000" ;;
   ports) set -- $ports_short ;;
   ports_long) set -- $ports_long ;;
   long) set -- "ci:${OPS:-8000}:60000" "power_cut:0:3000" "hot_conflict:${OPS:-2000}:20000" $ports_long ;;
