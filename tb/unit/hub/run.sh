@@ -175,13 +175,19 @@ if [ "${FAULTS:-1}" = 1 ]; then
     "event counts: every flush sent" &
   throttle
   run_fault resend_count_or rtl/hub/nd_hub_flush.sv \
-    "event_resend  <= resend_taken;" "event_resend  <= 3'(resend_taken != '0);" \
+    "event_resend  <= 3'(image_end[0] && bcopy[image_buffer[0]]) + 3'(image_end[1] && bcopy[image_buffer[1]]);" \
+    "event_resend  <= 3'((image_end[0] && bcopy[image_buffer[0]]) || (image_end[1] && bcopy[image_buffer[1]]));" \
     "event counts: every flush sent again" &
+  # Only an image from a buffer marked as a copy counts as sent again.
+  throttle
+  run_fault resend_count_every_image rtl/hub/nd_hub_flush.sv \
+    "event_resend  <= 3'(image_end[0] && bcopy[image_buffer[0]]) + 3'(image_end[1] && bcopy[image_buffer[1]]);" \
+    "event_resend  <= 3'(image_end[0]) + 3'(image_end[1]);" "event counts: every flush sent again" &
   wait
   for name in hold_reset_value fill_flag_mode fill_port_view reply_valid_fetch reply_port_view \
               store_after_unlock claim_after_grant state_answer_late unreserve_dropped block_port_view \
               block_valid_fetch freed_word_kept stale_test_any_entry request_count_or sent_count_or \
-              resend_count_or; do
+              resend_count_or resend_count_every_image; do
     verdict=$(cat "$out/fault_$name/result" 2>/dev/null || echo "fail fault $name (no verdict)")
     echo "$verdict"
     if [ "${verdict%% *}" = pass ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi

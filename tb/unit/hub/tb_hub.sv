@@ -246,6 +246,21 @@ module tb_hub;
   int          paired_requests;           // cycles in which both ports took a fill offer
   int          paired_ends;               // cycles in which both ports ended an image
   int          grouped_resends;           // cycles with more than one re-send handshake
+  int          copies_taken;              // images ended on a port whose bucket and version ended before
+  int          paired_copy_ends;          // cycles in which both ports ended a copy
+
+  // An image is taken as a copy when an image of the same bucket and version has already ended on a port. This
+  // holds only while originals are not cut by a port loss, so only the event test reads these counts.
+  localparam int KEY_LOG = 1024;
+  logic [61:0] image_key [2];
+  logic [61:0] ended_key [KEY_LOG];
+  int          ended_count;
+  logic [1:0]  copy_end;
+
+  function automatic logic key_ended(input logic [61:0] key);
+    for (int i = 0; i < ended_count && i < KEY_LOG; i++) if (ended_key[i] == key) return 1'b1;
+    return 1'b0;
+  endfunction
 
   initial begin
     for (int p = 0; p < 2; p++) begin
@@ -262,9 +277,13 @@ module tb_hub;
     paired_requests     = 0;
     paired_ends         = 0;
     grouped_resends     = 0;
+    copies_taken        = 0;
+    paired_copy_ends    = 0;
+    ended_count         = 0;
   end
 
   always @(posedge clk) begin
+    copy_end = '0;
     for (int p = 0; p < 2; p++) begin
       if (port_rsp_valid[p] && link_rsp_ready[p]) begin
         rsp_word[p][rsp_count[p]][rsp_index[p]] = port_rsp_data[32*p +: 32];
@@ -292,7 +311,18 @@ module tb_hub;
           blk_cycle[p][blk_count[p]] = cycle;
           blk_count[p] = blk_count[p] + 1;
           if (port_blk_type[8*p +: 8] == MSG_FILL_REQUEST) fill_requests_taken++;
-          if (port_blk_type[8*p +: 8] == MSG_FLUSH && port_blk_sub[2*p +: 2] == 2'd3) images_taken++;
+          if (port_blk_type[8*p +: 8] == MSG_FLUSH && port_blk_sub[2*p +: 2] == 2'd0)
+            image_key[p] = {blk_word[p][blk_count[p] - 1][0][29:0], blk_word[p][blk_count[p] - 1][1]};
+          if (port_blk_type[8*p +: 8] == MSG_FLUSH && port_blk_sub[2*p +: 2] == 2'd3) begin
+            images_taken++;
+            if (key_ended(image_key[p])) begin
+              copies_taken++;
+              copy_end[p] = 1'b1;
+            end else begin
+              ended_key[ended_count % KEY_LOG] = image_key[p];
+              ended_count++;
+            end
+          end
           blk_index[p] = 0;
         end
       end
@@ -301,6 +331,7 @@ module tb_hub;
     for (int k = 0; k < 16; k++) if (event_pulse[k]) events[k]++;
     if ((dut.offer_valid & dut.offer_taken) == 2'b11) paired_requests++;
     if (dut.flush.image_end == 2'b11) paired_ends++;
+    if (copy_end == 2'b11) paired_copy_ends++;
     if (3'(shard_resend_valid[0] && shard_resend_ready[0]) + 3'(shard_resend_valid[1] && shard_resend_ready[1]) +
         3'(shard_resend_valid[2] && shard_resend_ready[2]) + 3'(shard_resend_valid[3] && shard_resend_ready[3]) > 3'd1)
       grouped_resends++;

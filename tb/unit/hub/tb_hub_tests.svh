@@ -1236,19 +1236,23 @@ task automatic test_port_loss();
 endtask
 
 // EVENTS RAISED BY BOTH PORTS OR SEVERAL SHARDS IN ONE CYCLE
-// Fill offers are taken on both ports at once when both NOTICEs leave together, images end together with
-// pair_ends, and held re-send requests of four shards are taken in one cycle. Every one must be counted.
+// Fill offers are taken on both ports at once when both NOTICEs leave together, images and then their time-out
+// copies end together with pair_ends, and held re-send requests of four shards are taken in one cycle. Every one
+// must be counted. Event 3 is compared with the copies that end on a port, not with the re-sends asked.
 task automatic test_event_counts();
   int b0 [2];
   int index;
   int limit;
   int resends;
   int acks;
+  int copies;
   int event_before [16];
   int requests_before = fill_requests_taken;
   int images_before   = images_taken;
+  int copies_before   = copies_taken;
   int paired_requests_before = paired_requests;
   int paired_ends_before     = paired_ends;
+  int paired_copies_before   = paired_copy_ends;
   int grouped_resends_before = grouped_resends;
   int resends_before = 0;
   int acks_before    = 0;
@@ -1298,14 +1302,21 @@ task automatic test_event_counts();
   for (int s = 0; s < 4; s++) queue_flush(s, 14'h260 + 14'(s), 30'h0077700 + 30'(s), 32'd40 + 32'(s), 1'b0);
   limit = cycle + 4000;
   while (images_taken < images_before + 4 && cycle < limit) idle(10);
-  pair_ends = 1'b0;
   check(paired_ends > paired_ends_before, "event counts: images ended on both ports in one cycle");
   limit = cycle + 20000;
   while (shard_resend_valid != 4'b1111 && cycle < limit) idle(1);
   check(shard_resend_valid == 4'b1111, "event counts: four re-send requests waiting");
   resend_hold = 4'b0000;
-  idle(1500);
+
+  // the copies go out on their own ports, also in pairs
+  limit = cycle + 4000;
+  while (copies_taken < copies_before + 4 && cycle < limit) idle(10);
+  pair_ends = 1'b0;
+  idle(100);
   check(grouped_resends > grouped_resends_before, "event counts: re-send requests taken together");
+  check(copies_taken - copies_before == 4, $sformatf("event counts: four copies ended on the ports (%0d)",
+                                                      copies_taken - copies_before));
+  check(paired_copy_ends > paired_copies_before, "event counts: copies ended on both ports in one cycle");
   for (int s = 0; s < 4; s++) send_flush_ack(s % 2, 16'h0000, 30'h0077700 + 30'(s), session, 32'd40 + 32'(s));
   idle(300);
   for (int s = 0; s < 4; s++) check(merges[s] == merged_before[s] + 1, "event counts: image acknowledged");
@@ -1324,9 +1335,11 @@ task automatic test_event_counts();
   if (events[5] - event_before[5] != images_taken - images_before)
     $display("event counts: %0d flushes counted, %0d sent", events[5] - event_before[5], images_taken - images_before);
   check(events[5] - event_before[5] == images_taken - images_before, "event counts: every flush sent");
-  if (events[3] - event_before[3] != resends)
-    $display("event counts: %0d re-sends counted, %0d asked", events[3] - event_before[3], resends);
-  check(events[3] - event_before[3] == resends, "event counts: every flush sent again");
+  copies = copies_taken - copies_before;
+  if (events[3] - event_before[3] != copies)
+    $display("event counts: %0d copies counted, %0d ended on the ports, %0d re-sends asked",
+             events[3] - event_before[3], copies, resends);
+  check(events[3] - event_before[3] == copies, "event counts: every flush sent again");
   check(events[11] - event_before[11] == acks, "event counts: every FLUSH_ACK passed on");
 endtask
 
