@@ -43,8 +43,9 @@ package of that name.
 The test command is `make check`. It runs, side by side: the lint in slang, Verilator and Icarus, the model unit
 tests, the unit testbenches (register slice, SDRAM channel, link port, shard, the shard's review-case tests, the
 protocol cases at the shard's ports, hub), the top-level CI set against the reference model, the pin and
-constraint checks, synthesis of the whole design with packing for the device, and the planted faults. It closes
-with one line, `checks: N passed, N failed`. A unit run that keeps a list of known misses fails when a listed case
+constraint checks, synthesis of the whole design with packing for the device, and the planted faults, and then
+the check that every two-flop synchronizer samples a flop of its source clock, in the synthesized and in the
+elaborated netlist (`make synchronizers`). It closes with one line, `checks: N passed, N failed`. A unit run that keeps a list of known misses fails when a listed case
 starts to pass, so the list cannot go stale.
 
 | command | what it does |
@@ -83,11 +84,11 @@ stand as written; where a figure misses one, it is in the known issues.
 | reference model unit tests | pass | 218 passed, with the token count through the 16-bit wrap | met | 36a2edd, `.ci/run` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
 | protocol models (rumur) | no error, no deadlock, under 5 min each | messages 11,179,806 states in 152 s; pipeline with accesses in flight 1,590,147 states in 26 s; 24 planted bad rules caught and the one planted change that must pass passes. The pipeline model with the page handed along a chain: 2,910,125 states in 371 s on one thread at a load average of about 15, every cover hit; its 13 planted copies give their verdicts, each on one thread (11 caught, `merge_ignores_lookup` and `hand_on_change_shared` equivalent and passing); the message copies were not run again | met for the earlier runs, times on a shared machine; the pipeline of 014466c was run on one thread only and took longer than 5 min there | models of a4540bc at da7219b, `make model`, `make model-planted`; `runs/model-check.md`; pipeline of 014466c, `runs/lookup-latency-3.md` |
-| link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 219.15 / 219.35 / 128.88; seed 2: 226.45 / 223.81 / 130.77 MHz, with the grant and push rules of the reply path (136.11 and 135.10 MHz core at 207d2e7) | met | 63a1eb6, `scripts/ooc.sh link 1 2`; `runs/reply-path.md` |
+| link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 211.82 / 225.38 / 130.91; seed 2: 210.22 / 230.41 / 121.46; seed 3: 216.83 / 221.09 / 134.28; seed 4: 197.43 / 239.41 / 134.61 MHz. The RTL of 7dcbfd2 gave 207.68 / 216.87 / 131.75 and 224.87 / 216.36 / 138.03 on seeds 1 and 2 on this machine, not the 219.15 / 219.35 / 128.88 and 226.45 / 223.81 / 130.77 MHz of 63a1eb6 | missed on seed 2 (core, a path of the received-message counters in the link control) and seed 4 (receive, the receiver state into the CRC enable), neither path changed (known issue 19) | cf71ebc, link RTL of 55fb208 except the length-0 frame, `scripts/ooc.sh link 1 2 3 4` |
 | SDRAM channel alone, real pins | sdram 165 MHz, core 125 MHz | seed 1: 182.98 / 171.32; seed 2: 181.65 / 155.40 MHz | met | b60f229, `scripts/ooc.sh sdram 1 2` |
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
-| hub alone | 125 MHz | 132.64 and 133.80 MHz on seeds 1 and 2, 9,906 LUT4, with the event counts (139.82 and 136.54 MHz before them at 8c2b9d4) | met | 245c68d, hub RTL of 7dcbfd2, `scripts/ooc.sh hub 1 2`; `runs/event-counts.md` |
-| shard alone | 125 MHz | 123.47, 124.36, 123.82 and 121.89 MHz on seeds 1 to 4 (7dcbfd2), worst path on every seed from the delta table's pending and in-flight parts through their sum and compare; 132.22, 129.07, 129.08 and 130.72 MHz at e0f8910 before the lookup latency round; 130.51, 122.20, 117.25 and 127.08 MHz at c244133 | missed on all four seeds by 0.04 to 0.21 ns; a registered delta sum met three of four alone but was left out after its image run (known issue 7) | 7dcbfd2 at e72370d, `scripts/ooc.sh shard 1 2 3 4`; `runs/area-2.md`, `runs/lookup-latency-3.md`, `runs/pnr-16.md` |
+| hub alone | 125 MHz | 124.55, 127.31, 127.93 and 127.13 MHz on seeds 1 to 4, 10,068 LUT4; 117.58 and 121.46 MHz on seeds 1 and 2 before the scheduler's timing changes; 132.64 and 133.80 MHz at 245c68d | missed on seed 1 by 0.03 ns, in the ordering queue's result state, which did not change (known issue 19) | ff8f487, hub RTL of 55fb208, `scripts/ooc.sh hub 1 2 3 4` |
+| shard alone | 125 MHz | 130.02, 119.76, 129.84 and 117.55 MHz on seeds 1 to 4 (a705d45, the shard RTL of 55fb208), 9,772 LUT4; 123.47, 124.36, 123.82 and 121.89 MHz at 7dcbfd2. Worst paths: seed 1 directory RAM to `fg_page_state_q`, seed 2 the access's `sending_background` to the page-buffer address, seed 3 the delta limit (7.70 ns), seed 4 the durable-epoch update; none runs through the mended logic | missed on seeds 2 and 4 (known issue 7) | a705d45, `scripts/ooc.sh shard 1 2 3 4`; `runs/area-2.md`, `runs/lookup-latency-3.md` |
 | core clock, whole image routed | 93.75 MHz | run 15 (7dcbfd2, 86% of the LUTs), one `make seeds` from a clean clone: 107.02, 106.84, 105.09 and 96.41 MHz on seeds 1 to 4, every clock met on all four, the committed seed 2 routed in 56 minutes. Run 13 (c244133, 90%): seeds 1 and 4 met, committed seed 2 did not finish; run 14 (run 13's netlist with the receive FIFO sites): seed 3 met at 98.84 MHz, seed 2 stopped after 3 hours. Run 11 (e405f26): 102.47, 101.93, 101.29 and 102.40 MHz | met on all four seeds (run 15) | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md`, `runs/pnr-14.md`, `runs/pnr-12.md`, `runs/pnr-11.md` and earlier |
 | SDRAM clock, whole image routed | 125 MHz | run 15 seeds 1 to 4: 150.44, 139.31, 137.36, 145.37 MHz | met | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md` |
 | link clocks, whole image routed | 150 MHz | lowest of the four per seed, run 15 seeds 1 to 4: 214.22, 213.90, 195.31, 197.24 MHz. Seed 3 of runs 12 and 13 failed a link's receive clock (94.64 and 112.74 MHz) before the receive FIFO RAM was fixed beside its link | met | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md`, `runs/pnr-14.md` |
@@ -101,32 +102,33 @@ stand as written; where a figure misses one, it is in the known issues.
 | power cuts | every cut checked, durable invariant holds | 200 of 200 pass (20 of each kind), each checked by the record checker with the durable invariant | met | 83736e6, `PARALLEL=4 CUTS=200 tb/top/run.sh cuts`; `runs/top-power-cuts.md` |
 | memory errors under load | corrected and counted, uncorrectable logged; FAILED and refill rules | 3 single-bit and 3 double-bit errors in a live entry, a header and a snapshot slot: every single-bit error corrected and counted and none logged, every double-bit error counted and logged, the snapshot-slot re-sends left, record check and durable invariant pass | met | 8e733aa, `tb/top/run.sh memory_errors` |
 | full-length run | every directory filled, evictions in steady state, checked against the model | every directory full at 656.2 ms; steady state 656.2 to 982.9 ms at 1,000,000 operations per second, 32,677 clean and 120 dirty evictions, 224,181 snapshots acknowledged, no re-send; the reference model's check of the 1 GB record passes (4,445,838 events, 983,040 requests); cached lookups mean 1.643 us, 99th percentile 2.648 us, maximum 4.442 us, 15 of 703,408 over 4 us (steady state 1.616, 2.622, 4.442 us, 4 of 233,621); fails only its 4 us check | run and checked, latency open (known issue 2) | 7dcbfd2, `PGO=1 tb/top/run.sh full` (2 h 45 min); `runs/top-full-4.md`, `runs/top-full-3.md`, `runs/top-full-2.md` |
-| line coverage of the top-level testbench | 90% of the RTL's lines | 4,978 of 5,297 lines, 94.0% (directed tests of the CI set and short port tests, 24 runs; 4,465 of 4,771, 93.6%, on 33d14db) | met | RTL of 7dcbfd2 at f2f56e4, `JOBS=3 tb/top/run.sh coverage`; `runs/signoff-7dcbfd2.md`, `runs/signoff-checks.md` |
+| line coverage of the top-level testbench | 90% of the RTL's lines | 5,145 of 5,367 lines, 95.9% (the CI set, the new directed tests and the short port tests, 28 runs; 94.0% on 7dcbfd2) | met | RTL of 55fb208 at becb5c6, `JOBS=3 tb/top/run.sh coverage`; `runs/signoff-55fb208.md` |
 | smoke test on the synthesized netlist | passes | passes in Verilator and the model check passes (netlist of 7dcbfd2); on 33d14db its record was identical to the RTL run's, times included | met | netlist of 7dcbfd2 at f2f56e4, `make smoke`; `runs/signoff-7dcbfd2.md` |
 | four-state start-up (Icarus) | no unknown control output after reset | 36,363 samples, 0 unknown | met | RTL of 7dcbfd2 at f2f56e4, `tb/top/run.sh xcheck`; `runs/signoff-7dcbfd2.md` |
 | pinout, every port on its ball with its I/O standard | all 270 port bits | 270 bits on 290 balls, banks as planned | met | 0e54126, `.ci/run` |
 
 ### Resources per unit
 
-From `python3 scripts/resources.py build/synth/nd_top.json` on the synthesized whole design of 7dcbfd2 (`make
-synth`, the netlist of run 15). LUT total is LUT4 plus six per distributed RAM (TRELLIS_DPR16X4) plus two per carry
+From `python3 scripts/resources.py build/synth/nd_top.json` on the synthesized whole design of the RTL of 55fb208 (`make
+synth`, the netlist of run 18). LUT total is LUT4 plus six per distributed RAM (TRELLIS_DPR16X4) plus two per carry
 cell (CCU2C). The requirement's figures are estimates, not bars.
 
 | unit | count | LUT4 | RAM LUTs | CCU2C | FF | EBR | LUT total | estimate | ratio | EBR estimate |
 |---|---|---|---|---|---|---|---|---|---|---|
-| host link | 2 | 3657 | 432 | 556 | 3234 | 8 | 5201 | 4800 | 1.08 | 12 |
-| SDRAM controller | 4 | 3117 | 1512 | 292 | 3932 | 0 | 5213 | 6000 | 0.87 | 0 |
-| dispatcher and response merger | 1 | 4039 | 48 | 254 | 5749 | 4 | 4595 | 2200 | 2.09 | 4 |
-| shard engine | 4 | 38009 | 3672 | 1096 | 25716 | 88 | 43873 | 20800 | 2.11 | 80 |
+| host link | 2 | 3746 | 432 | 564 | 3270 | 8 | 5306 | 4800 | 1.11 | 12 |
+| SDRAM controller | 4 | 3138 | 1512 | 292 | 3932 | 0 | 5234 | 6000 | 0.87 | 0 |
+| dispatcher and response merger | 1 | 4032 | 48 | 254 | 5743 | 4 | 4588 | 2200 | 2.09 | 4 |
+| shard engine | 4 | 38152 | 3672 | 1096 | 25788 | 88 | 44016 | 20800 | 2.12 | 80 |
 | count-delta table | 4 | 1104 | 0 | 20 | 1600 | 32 | 1144 | 10400 | 0.11 | 32 |
-| ordering queues | 2 | 3395 | 1056 | 278 | 2510 | 24 | 5007 | 3600 | 1.39 | 12 |
-| fill and flush scheduler | 1 | 2639 | 216 | 82 | 1696 | 7 | 3019 | 2400 | 1.26 | 4 |
+| ordering queues | 2 | 3381 | 1056 | 278 | 2510 | 24 | 4993 | 3600 | 1.39 | 12 |
+| fill and flush scheduler | 1 | 2852 | 216 | 82 | 1838 | 7 | 3232 | 2400 | 1.35 | 4 |
 | registers | 1 | 1167 | 66 | 360 | 1246 | 2 | 1953 | 1600 | 1.22 | 2 |
 | clocks, resets, top level | - | 12 | 0 | 0 | 19 | 0 | 12 | - | - | - |
-| total | | 57139 | 7002 | 2938 | 45702 | 165 | 70017 | 51800 | 1.35 | 146 |
+| total | | 57584 | 7002 | 2946 | 45946 | 165 | 70478 | 51800 | 1.36 | 146 |
 
-Against c244133 (60,738 LUT4, 73,536 LUT total) the design is 3,599 LUT4 smaller, and it packs to 72,279
-TRELLIS_COMB (86%) where c244133 packed to 75,750 (90%). Most of that is the shards' LUT mapping
+The mends of this release added 445 LUT4 against 7dcbfd2 (57,139), most of them in the flush scheduler's copy
+rules (213) and the link's transmit stop (89). Against c244133 (60,738 LUT4, 73,536 LUT total) the design is 3,154
+LUT4 smaller. Most of that is the shards' LUT mapping
 (`runs/area-2.md`): synth_ecp5 maps with abc9, which maps for delay and duplicates logic, and the wait table's 96
 key compares took 12 to 15 LUTs each where 9 or 10 do. `flow/map_luts.ys` maps the shards' modules with ABC's LUT
 script instead, which the shard alone times as well with (129.07 MHz and more on seeds 1 to 4 at e0f8910). The
@@ -154,28 +156,29 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    of margin), link control logic placed near the hub, and a shard's acknowledgement scan. The shard regions of
    `doc/floorplan.rst` keep each shard beside its channel's pins, but with them no seed finished routing once the
    design passed 90% of the LUTs (runs 6 to 9), so the image is placed without them, and they were not tried at 86%.
-2. **Cached-lookup latency not met.** In the 20 ms reference load (e72370d, RTL of 7dcbfd2, `tb/top/run.sh load`) 4
-   of 14,403 cached lookups took longer than 4 us: mean 1.863 us, 99th percentile 2.888 us, maximum 5.302 us. None
-   of the 10,106 in the steady state did (maximum 3.960 us). Before: 8 of 14,423 at c244133 (maximum 6.815 us), 16
-   at 703f201 and 52 at b2ed561. `load_short` has 4, 17 and 40 over 4 us at seeds 1, 2 and 3 (3 in the steady state
-   at seed 3, maximum 5.847 us), against 8, 22 and 26 on c244133, so the last round helped seeds 1 and 2 and made
-   seed 3 worse. Over seeds 1 to 9 of `load_short`, 014466c had 189 over against 214 on c244133
-   (`runs/lookup-latency-seed2.md`). Traces of seed 2 and of the port-loss tests at seed 3
-   (`runs/lookup-latency-seed2.md`, `runs/port-loss-seed3.md`) find the same causes every time:
-   - a hot page at start-up: the testbench draws most requests from the fingerprints referenced so far, so early
-     in a run 60 to 76% of both hosts' requests can go to one page, and the shard serves one page's requests one at
-     a time (about one per microsecond), so a queue forms at the hub and the shard's input;
-   - a change parked on a snapshot (4.7 to 5.3 us, 2.3 us of it the snapshot-slot write) or a merge of its page,
-     with the lookups of the page chained behind it and served one at a time after it.
-   Releasing a snapshot's page claim before its slot write, or letting a lookup pass a parked change of another
-   fingerprint, would shorten the second. Neither was tried: both change the page's apply order or the snapshot's
-   bookkeeping, which the protocol model would have to cover first. The requirement ("A cached lookup answers
-   within 4 microseconds ... at full load") names no exception, so a lookup of a page that takes most of the load
-   is part of this miss. Since e72370d a lookup counts as cached only once its page's fill check has ended
-   (`runs/cached-rule.md`); the earlier rule counted four lookups of seed 2, the steady-state one among them, that
-   were in fact waiting for their page's check. The full-length run of 7dcbfd2 had 15 of 703,408 cached lookups
-   over 4 us, 4 of them in the steady state (maximum 4.442 us, `runs/top-full-4.md`), against 36 and 11 on
-   c244133.
+2. **Cached-lookup latency not met.** Over seeds 1 to 12 of the 20 ms reference load on the RTL of 7dcbfd2
+   (`runs/lookup-latency-4.md`), 16 of 120,972 cached lookups in the steady state took longer than 4 us, with a
+   maximum of 6.421 us, and 224 of 172,688 over the whole runs (maximum 17.378 us, in the start-up). Per seed the
+   steady state has 0 to 4 over 4 us, none at seeds 1, 4, 7 and 12. Seed 1 alone, the figure quoted before, has 4
+   of 14,403 over the whole run (maximum 5.302 us) and none of 10,106 in the steady state. The figures of the RTL
+   of this release are in the status table. The traces find two causes:
+   - a change parked on a snapshot or a merge of its page, with the lookups of the page chained behind it. A
+     snapshot holds its page for its 16 bursts, at most two unconfirmed (4.5 to 5.6 us, more when lookups of other
+     pages reserve the channel first), the change is replayed from the start after it (1.1 to 1.3 us) and the
+     lookup follows (0.6 to 0.9 us). In 4 of the 16 steady-state misses and in every traced one;
+   - queues before the shard at a busy shard (10 of 16), and in the start-up a hot page: the testbench draws most
+     requests from the fingerprints referenced so far, so early in a run 60 to 76% of both hosts' requests can go
+     to one page, which the shard serves one request at a time.
+   Within the specification's rules the first chain cannot get under 4 us. Three attempts changed the rules and
+   missed: a snapshot releasing its page before its slot write (`runs/snapshot-release.md`) and a LOOKUP passing
+   the waiting requests of the other host (`runs/lookup-pass.md`) each cut the lookups over 4 us by about a third
+   but broke a CI test or the shard's timing, and holding snapshots until their epoch closes kept the 16
+   steady-state misses (`runs/lookup-latency-4.md`). The first two were built on branches whose RTL was not
+   kept; only their records remain. The requirement ("A cached lookup answers within 4 microseconds ... at full
+   load") names no exception, so a lookup of a page that takes most of the load is part of this miss. A lookup
+   counts as cached only once its page's fill check has ended (`runs/cached-rule.md`). The full-length run of
+   7dcbfd2 had 15 of 703,408 cached lookups over 4 us, 4 of them in the steady state (maximum 4.442 us,
+   `runs/top-full-4.md`).
 3. **Full-length run.** The full-length run of 7dcbfd2 (`runs/top-full-4.md`) filled every directory at 656.2 ms and
    answered 1,000,000 operations per second over the steady state to 982.9 ms, and the reference model's check of
    its 1 GB record passes. It fails only its 4 us check (15 cached lookups over, 4 in the steady state, maximum
@@ -217,9 +220,10 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    where the specification counts by arrival; at 3bf9efb that made one copy of `port_loss_framing0` at seed 3 count
    as late (12.240 us against 10 us). The long port-loss runs (2,000 operations per host) cannot drain within the
    test's 3,000 us, so their records fail the model check on open requests whatever the RTL does.
-7. **Shard.** Alone it reaches 123.47, 124.36, 123.82 and 121.89 MHz on seeds 1 to 4 at 7dcbfd2 against 125 MHz,
-   and on every seed the worst path is the foreground's delta limit, which adds the pending and in-flight parts and
-   compares the sum in one cycle (two carry chains). A registered sum, cycle-exact, took the shard alone to 130.72,
+7. **Shard.** Alone it reaches 130.02, 119.76, 129.84 and 117.55 MHz on seeds 1 to 4 with the mends of this
+   release (a705d45) against 125 MHz, each seed with another worst path and none through the mended logic. At
+   7dcbfd2 it reached 123.47, 124.36, 123.82 and 121.89 MHz, and on every seed the worst path was the foreground's
+   delta limit, which adds the pending and in-flight parts and compares the sum in one cycle (two carry chains). A registered sum, cycle-exact, took the shard alone to 130.72,
    121.40, 129.74 and 126.69 MHz, but the image built with it failed its committed seed (shard 3's acknowledgement
    scan, 86.94 MHz) and seed 1's SDRAM clock (`runs/pnr-16.md`), so it is not in this RTL. The area round had it at 132.22, 129.07, 129.08 and 130.72 MHz
    (e0f8910), and the lookup latency round took that back; alone, that round gave 127.58 and 120.79 MHz on seeds 1
@@ -284,10 +288,8 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
 13. **Out-of-context limits.** The SDRAM channel's run places its core-side ports on free pins with
     `--lpf-allow-unconstrained`; the image flow never uses that option. The input buffer's delay in the capture
     arithmetic comes from the database, since nextpnr's pad-to-flop path leaves it out.
-14. **Specification questions found by tests.** The shard snapshots a dirty page as soon as it has no flush in flight
-    rather than when its epoch closes; the specification's epoch section reads as though flushes wait for the close.
-    The specification's "Known limits" still describes the epoch check as an order check, where the checker now bounds
-    the field's step by stamps.
+14. **Specification question found by tests.** The specification's "Known limits" still describes the epoch check
+    as an order check, where the checker now bounds the field's step by stamps.
 15. **CI on a loaded machine.** A clean-clone `.ci/run` of 36a2edd passed 14 of 14 in 16 min 22 s beside four
     place-and-route runs, the full-length simulation and unit runs (the shard unit run with its 55 planted faults the
     longest step, 982 s), and one of 8f01974 in 12 min 30 s. The earlier machine took 25 minutes for 119803e, and at
@@ -297,7 +299,7 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
     machine's 48 GB of memory and stalled it. A full disk also breaks runs silently: while this machine's disk was
     full for a few minutes, several unit-run builds failed and the full-length run of c244133 lost a block of its
     record (`runs/top-full-3.md`); the builds were run again and passed.
-16. **Two review cases fail their directed tests.** In the hub, a FLUSH_ACK of the original image that arrives
+16. **Directed tests that fail.** In the hub, a FLUSH_ACK of the original image that arrives
     while the copy for a lost port waits in a page buffer does not cancel the copy when the other port is holding
     the copy back, so the copy is sent after the acknowledgement (`test_ack_cancels_held_copy`, a known miss of
     `tb/unit/hub/run.sh`). The hub commits an image to its port when the port's sender starts it, before the port
@@ -307,28 +309,45 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
     and sends no FLUSH_ACK) and fails the record check, which rejects every old-session image applied after
     SESSION is written. The specification asks that drain only of the SoCs that are live, and SoC 1's port is down
     when SoC 0 writes SESSION. The rule of the check or of the specification has to change before the test can join
-    CI.
-17. **Work not on main.** Four changes were built and tested on their own branches and are not in this RTL. The
-    first two, merged with the directed tests, were placed as run 17 (`runs/pnr-17.md`). It met every clock on
-    seeds 1, 3 and 4 (core 110.04, 106.19 and 97.65 MHz) but failed the committed seed on channel 1's SDRAM
-    sequencer (119.76 MHz), whose pins lie on the top and bottom edges. The two latency changes were not placed.
-    The records of the branches' own runs are `runs/timing-margin.md`, `runs/event-counts-2.md`,
-    `runs/port-loss-long.md`, `runs/lookup-pass.md` and `runs/snapshot-release.md`; the RTL commits they name are
-    not on main.
-    - Timing margin: the acknowledgement search in two stages, a core reset copy per SDRAM channel, the registered
-      delta sum and two cleanups, cycle-exact (the 22 CI records identical). Placed alone at 95e11ce it met every
-      clock on seeds 2 and 1, and seed 4 failed the core clock at 92.51 MHz on a shard's acknowledgement match.
-    - Event counts: FILL_REQUEST sent and flush sent again count messages that a port took, shard event 7 counts a
-      give-up and an uncorrectable word in one cycle as two, and the long port-loss runs drain by the operations
-      still to issue (`ports_long` 12 of 13 at seed 1, `port_loss_framing1` one lookup over 4 us). This fixes the
-      two untested counts of known issue 5.
-    - A LOOKUP passing waiting requests of the other host: over `load_short` and the three port-loss tests at
-      seeds 1 to 3, lookups over 4 us fell from 109 to 75 and silences from 4 to 2, all three port-loss tests pass
-      at seed 1, `ci` passes 22 of 22, but the shard alone fell to 120.44 MHz on seed 2 and the two-host pipeline
-      model did not finish (31.25 million states without an error when stopped).
-    - A snapshot releasing its page before its slot write: 109 to 76 over 4 us and 4 to 1 silences over the same
-      runs, pipeline model passes (3,404,867 states), but `port_loss_clock1` of the CI set fails at seed 1 (two
-      lookups over 4 us whose reads waited behind slot-write bursts), `load` has one steady-state lookup over 4 us
-      and the shard alone fell to 116.00 MHz on seed 1.
-    Directed unit tests of both latency rules, written from the specification, pass on their branches and fail on
-    this RTL where the rule is new.
+    CI. `fill_check_word0` (a durable page whose word 0 is one bit off) passes its own checks, ERROR(memory), one
+    error-log entry and alert_n, and fails the record check, which takes no durable page whose word 0 is not its
+    bucket; the same case is checked in the shard's unit run (`+fillcheck=1`), which passes. The record checker also
+    accepts an image that keeps an entry at count 0 that should have been removed, so only `removal_records`' own
+    checks catch a removal that is never made.
+17. **Copies after a port loss.** `copies_after_loss` (listed miss) repeats a port loss three times in a run with
+    both hosts at 0.4 operations per microsecond and at least three flushes owed. At seeds 2, 3 and 5 every copy is
+    complete within 10 us + 3 us x (k - 1) and no new flush comes between copies. At seed 1 one new flush of another
+    shard reaches the surviving host between two copies, which are still in bound, and at seed 4 one new flush in
+    the third round makes the two copies behind it late (19.347 and 22.447 us against 19 and 22 us). A new image
+    already in a page buffer starts at the port while the next copy has not yet reached the hub. The hub
+    now keeps two re-sends open per shard, takes a new image that a copy waits behind first at its stream, keeps
+    buffers for copies, and holds new images back while a copy loads or waits at a stream head. Holding new images
+    also while a re-send is asked for and not yet locked gave seed 4 no new flush but left seed 1's and made the
+    three copies of a round of seed 5 late by up to 0.86 us, so it is not in this RTL. With 8 flushes held at twice the reference rate,
+    one copy in 40 seeds of a scratch run was 1.09 us late. Copies start in buffer order, not age order, and with a
+    FLUSH_TIMEOUT shorter than a copy takes to arrive every re-send expires before its copy goes out.
+18. **Weaknesses of the refill, removal and link mends.**
+    - The refill decides a loss per page: an entry whose last-token word cannot be read is reported lost whenever
+      its page held changes that the store lacks, even when none of them was its own, so the hub can answer FAILED
+      or ERROR(lost) for a change of that entry that is durable but not yet released. After a refill given up, every
+      entry of such a page gets a notice. An entry missing from the refilled page whose +1 and -1 cancelled is
+      still not reported lost, because the old page's map is not kept.
+    - A removal put off for want of a FREED record is tried again at every flush of its page, with no bound on the
+      rounds while all eight records stay busy, and a refill while that flush is in flight drops the retry (the
+      entry keeps count 0, as for a lost removal flush).
+    - Shard event 7 counts every failed check of a fill or a refill, so a refill given up after four failed checks
+      counts five, and an uncorrectable word read in the cycle of a check's end still merges into one count.
+    - The transmit edge clock now stops on a word boundary. That rests on the primitive models: ECLKSYNCB taking
+      STOP in the next low phase of its edge clock and ODDRX2F holding its last bit while stopped. The route from the
+      falling-edge stop flop to ECLKSYNCB STOP must stay under one edge-clock period (3.33 ns), which no tool times.
+      A transmit PLL that loses lock can still stop its clock inside a word. The torn-word tests read internal
+      signals and reach four phases of the time-out against the word.
+    - The synchronizer check waives the three PLL lock inputs of the register block's status synchronizer by name,
+      does not check the 24 stages of the reset synchronizers, and over-approximates cones in the elaborated
+      netlist. In the synthesized netlist the retrain request was already a flop, because Yosys recodes the link
+      state one-hot, so only the elaborated netlist showed it.
+19. **Link port and hub alone.** The link port alone misses its core clock on seed 2 (121.46 MHz against 125, a
+    path from `head0` through the received-message counters of the link control, 8.23 ns) and its receive clock on
+    seed 4 (197.43 MHz against 200, the receiver state into the CRC enable). The hub alone misses on seed 1 (124.55
+    MHz, the ordering queue's result state). None of these paths changed; the placement moved with the netlist, and
+    the link's figures of 7dcbfd2 also came out lower on this machine than in the README of 63a1eb6.
