@@ -74,14 +74,15 @@ stand as written; where a figure misses one, it is in the known issues.
 
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
-| CI (`make check`) | every check passes, about 20 minutes | 14 of 14 checks pass on clean clones with an empty HOME, in 11 min 3 s for 0ac4f50 (the RTL of 7dcbfd2 with the CI set of 25 top-level tests), in 11 min 33 s for 075f47e (the RTL of 7dcbfd2) beside two simulations, and in 16 min 22 s for 36a2edd, beside four place-and-route runs, the full-length simulation and unit runs; the longest steps are the shard unit run with its 55 planted faults and 11 baselines (982 s) and the hub unit run (863 s). Earlier: 12 min 30 s for 8f01974 | met | 0ac4f50, 075f47e and 36a2edd, `.ci/run`; 8f01974 |
-| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well: shard 55, each argument set first run without a fault and required to pass, a coverage check alone not counted, `claim_ignores_wakeup` on its own wake-up phase (36a2edd); shard review cases 8 (9e5d7b5, `review.sh planted`); hub 16, three of them the event counts (245c68d); link 14 (63a1eb6); register slice 2; the record checker's rules each removed once in a copy (`runs/checker-speed.md`) | met | 36a2edd, `.ci/run`; the unit runs at the commits named |
-| top-level CI set against the reference model | every test passes | 25 of 25 pass at 0ac4f50 (`ci`, the six review-finding tests, `landed_full`, `sdram_reset_merge`, `refill_ack_held`, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests), every record passing the model check | met | 0ac4f50, `.ci/run` |
+| CI (`make check`) | every check passes, about 20 minutes | 15 of 15 checks pass on a clean clone of 55fb208 with an empty HOME, in 18 min 3 s beside four place-and-route runs and top-level simulations (load average up to about 40); the longest steps are the shard unit run with its 55 planted faults and 11 baselines (1,067 s) and the hub unit run (949 s). Earlier: 11 min 3 s for 0ac4f50 and 23 min 30 s for 8722d78 on this machine beside eight engineers' runs | met | 55fb208, `.ci/run`; 0ac4f50, 8722d78 |
+| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well: shard 55, each argument set first run without a fault and required to pass, a coverage check alone not counted, `claim_ignores_wakeup` on its own wake-up phase; shard review cases 8 (9e5d7b5, `review.sh planted`); hub 17, four of them the event counts, `resend_count_every_image` new; link 14; register slice 2; the record checker's rules each removed once in a copy (`runs/checker-speed.md`); the synchronizer check's nine-case self-test | met | 55fb208, `.ci/run`; 9e5d7b5 |
+| top-level CI set against the reference model | every test passes | 31 of 31 pass at 55fb208 (`ci`, the six review-finding tests, `landed_full`, `sdram_reset_merge`, `refill_ack_held`, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests, and the directed fault tests `refill_cancel_kept`, `refill_cancel_lost`, `removal_records`, `fill_check_logged`, `malformed_credit` and `resend_count`), every record passing the model check | met | 55fb208, `.ci/run`; `runs/design-faults.md` |
 | top-level short tests kept out of CI | pass | at seed 1 2 of 4 pass (`port_loss_framing1`, `port_loss_framing0`); `port_loss_clock0` has 1 of the surviving host's 31 cached lookups over 4 us (5.166 us) and `load_short` 4 of 2,879 (maximum 5.302 us, none in its steady state). At seeds 2 and 3 none pass: the port-loss tests have 2 to 8 and 9 to 13 lookups over 4 us (longest 9.235 and 14.332 us), the surviving port stays silent past the 4 us it owes a fast reply in two tests at seed 2 and one at seed 3, and `load_short` has 17 and 40 over (maximum 6.720 and 12.263 us; 0 and 3 in the steady state). Every copy of a lost port's flush is in bound and every record passes the model check (known issues 2 and 6). `old_session_image`, added later, fails only the record check (known issue 16) | open | e72370d (RTL of 7dcbfd2), `SEED=n JOBS=2 tb/top/run.sh misses`; `runs/port-loss-seed3.md`, `runs/lookup-latency-seed2.md`, `runs/port-loss-2.md` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean on the RTL; the testbench is read by Verilator and Icarus in their builds only, since slang stops on it with an internal assertion | met | 36a2edd, `.ci/run` |
-| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 43/43 (63a1eb6); shard 93/93: 27 runs, 11 planted-fault baselines and 55 planted faults; shard review cases 18/18 and protocol cases at the shard's ports 9/9; hub 571/571 with 16 planted faults and the test of events raised together (36a2edd); at 0ac4f50 the hub run adds `test_ack_cancels_copy` and runs `test_ack_cancels_held_copy` as a known miss (known issue 16), and every unit check passes in CI | met | 36a2edd and 0ac4f50, `.ci/run`; 63a1eb6, `tb/unit/link/run.sh` |
+| synchronizer sources | every two-flop synchronizer samples a flop of its source clock | 365 first-stage bits, 0 failing in the synthesized and the elaborated netlist; 3 PLL lock inputs waived by name, 24 reset synchronizer stages not checked; on 7dcbfd2 the elaborated netlist fails 4 (the retrain request, a decode of the link state) | met | 55fb208, `.ci/run` (`make synchronizers`) |
+| unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 47/47 with `torn_timeout` and `torn_restart`; shard 95/95: the runs with `+fillcheck=1`, 11 planted-fault baselines and 55 planted faults; shard review cases 18/18 and protocol cases at the shard's ports 9/9; hub 586/586 with 17 planted faults, `test_event_counts` comparing events 3 and 5 with the images seen at the ports, and `test_ack_cancels_held_copy` run as a known miss (known issue 16) | met | 55fb208, `.ci/run` |
 | whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 57,139 LUT4, 45,702 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 72,279 (86%) of 83,640 after packing; bitstreams packed on all four seeds | met | 7dcbfd2, `make synth`; run 15, `make seeds` |
-| reference model unit tests | pass | 218 passed, with the token count through the 16-bit wrap | met | 36a2edd, `.ci/run` |
+| reference model unit tests | pass | 218 passed, with the token count through the 16-bit wrap | met | 55fb208, `.ci/run` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
 | protocol models (rumur) | no error, no deadlock, under 5 min each | messages 11,179,806 states in 152 s; pipeline with accesses in flight 1,590,147 states in 26 s; 24 planted bad rules caught and the one planted change that must pass passes. The pipeline model with the page handed along a chain: 2,910,125 states in 371 s on one thread at a load average of about 15, every cover hit; its 13 planted copies give their verdicts, each on one thread (11 caught, `merge_ignores_lookup` and `hand_on_change_shared` equivalent and passing); the message copies were not run again | met for the earlier runs, times on a shared machine; the pipeline of 014466c was run on one thread only and took longer than 5 min there | models of a4540bc at da7219b, `make model`, `make model-planted`; `runs/model-check.md`; pipeline of 014466c, `runs/lookup-latency-3.md` |
 | link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 211.82 / 225.38 / 130.91; seed 2: 210.22 / 230.41 / 121.46; seed 3: 216.83 / 221.09 / 134.28; seed 4: 197.43 / 239.41 / 134.61 MHz. The RTL of 7dcbfd2 gave 207.68 / 216.87 / 131.75 and 224.87 / 216.36 / 138.03 on seeds 1 and 2 on this machine, not the 219.15 / 219.35 / 128.88 and 226.45 / 223.81 / 130.77 MHz of 63a1eb6 | missed on seed 2 (core, a path of the received-message counters in the link control) and seed 4 (receive, the receiver state into the CRC enable), neither path changed (known issue 19) | cf71ebc, link RTL of 55fb208 except the length-0 frame, `scripts/ooc.sh link 1 2 3 4` |
@@ -92,19 +93,20 @@ stand as written; where a figure misses one, it is in the known issues.
 | core clock, whole image routed | 93.75 MHz | run 15 (7dcbfd2, 86% of the LUTs), one `make seeds` from a clean clone: 107.02, 106.84, 105.09 and 96.41 MHz on seeds 1 to 4, every clock met on all four, the committed seed 2 routed in 56 minutes. Run 13 (c244133, 90%): seeds 1 and 4 met, committed seed 2 did not finish; run 14 (run 13's netlist with the receive FIFO sites): seed 3 met at 98.84 MHz, seed 2 stopped after 3 hours. Run 11 (e405f26): 102.47, 101.93, 101.29 and 102.40 MHz | met on all four seeds (run 15) | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md`, `runs/pnr-14.md`, `runs/pnr-12.md`, `runs/pnr-11.md` and earlier |
 | SDRAM clock, whole image routed | 125 MHz | run 15 seeds 1 to 4: 150.44, 139.31, 137.36, 145.37 MHz | met | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md` |
 | link clocks, whole image routed | 150 MHz | lowest of the four per seed, run 15 seeds 1 to 4: 214.22, 213.90, 195.31, 197.24 MHz. Seed 3 of runs 12 and 13 failed a link's receive clock (94.64 and 112.74 MHz) before the receive FIFO RAM was fixed beside its link | met | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md`, `runs/pnr-14.md` |
+| host link pin timing at 600 Mb/s | a budget of both directions with margins | receive at 11 DELAYF taps: 0.513 ns either side left for the SoC and board, 0.263 ns after the assumed 0.20 ns SoC and 0.05 ns board skews (0 taps would leave the hold side 0.012 ns short); transmit at 33 taps: data valid 0.615 ns before and 0.632 ns after each clock edge at the SoC's pins at 25 ps a tap. The window, tap and centred-setting figures are assumed from public ECP5 material, the buffer and gearbox figures from the Trellis database | met on assumed figures | 55fb208; clock document, link pin timing |
 | management clock, whole image routed | 25 MHz | run 15 seeds 1 to 4: 89.61, 87.99, 88.27, 86.81 MHz | met | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md` |
 | hold, whole image routed | no violation | 0 violations on all four seeds of run 15 | met | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md` |
 | clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on each of the four seeds of run 15, 0 failures | met | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md`, `scripts/check_crossings.py` |
 | utilization, whole image | fits | TRELLIS_COMB 72,279 of 83,640 (86%), TRELLIS_FF 45,302, DP16KD 165 of 208, 270 of 365 I/O (run 15); 75,750 (90%) in run 13 | fits | 7dcbfd2, run 15; `runs/pnr-15.md` |
-| cached lookup at the reference load | every one within 4 us | `load` (10,000 operations per host, 20 ms): 14,403 cached lookups, mean 1.863 us, 99th percentile 2.888 us, maximum 5.302 us, 4 over 4 us; steady state (5,209 to 19,209 us) 10,106, mean 1.857 us, 99th percentile 2.865 us, maximum 3.960 us, none over 4 us; model check passes. A lookup counts as cached when its page's fill check had ended before it reached the shard (`runs/cached-rule.md`) | open | e72370d (RTL of 7dcbfd2), `tb/top/run.sh load`; `runs/lookup-latency-3.md` (c244133: 8 over, maximum 6.815 us); `runs/lookup-latency-2.md`, `runs/lookup-replay.md`, `runs/reply-path.md` (b2ed561: 52 over 4 us) |
-| operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load (14,000 requests issued in the window and 13,999 answered in it); 1,000,000 per second over the 327 ms steady state of the full-length run of 7dcbfd2, whose record check passes | met | e72370d, `tb/top/run.sh load`; 7dcbfd2, `tb/top/run.sh full`, `runs/top-full-4.md` |
+| cached lookup at the reference load | every one within 4 us | seeds 1 to 12 of `load` (10,000 operations per host, 20 ms each): 216 of 172,663 cached lookups over 4 us (maximum 17.381 us, at start-up); steady state (5,209 to 19,209 us) 20 of 121,165 over 4 us, 0 to 3 per seed, maximum 5.808 us, none at seed 2; every record passes the model check. Seed 1: 14,394 cached, mean 1.866 us, 99th percentile 2.952 us, 13 over 4 us, steady state 2 over (5.808 us). On the RTL of 7dcbfd2 the same seeds gave 224 and 16 over 4 us (steady-state maximum 6.421 us). A lookup counts as cached when its page's fill check had ended before it reached the shard (`runs/cached-rule.md`) | open (known issue 2) | 55fb208, `SEED=n tb/top/run.sh load`, n = 1 to 12; `runs/lookup-latency-4.md` (7dcbfd2) |
+| operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load at 11 of seeds 1 to 12; at seed 8 the hosts issued 13,999 requests in the 14 ms window (999,929 per second, one request short, not traced) and 13,997 were answered in it; 1,000,000 per second over the 327 ms steady state of the full-length run of 7dcbfd2, whose record check passes | met at 11 of 12 seeds | 55fb208, `SEED=n tb/top/run.sh load`; 7dcbfd2, `tb/top/run.sh full`, `runs/top-full-4.md` |
 | saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,376,365 per second (237.6% above 1,000,000) and the record check passes; every step has cached lookups over 4 us (9 at 1,000,000, 1 at 1,200,480 per second; known issue 2) | rate met | RTL of bab2e69 at 517e74a, `tb/top/run.sh saturation`; `runs/removal-latency.md` (3,362,368 per second at a8a9065) |
 | power cuts | every cut checked, durable invariant holds | 200 of 200 pass (20 of each kind), each checked by the record checker with the durable invariant | met | 83736e6, `PARALLEL=4 CUTS=200 tb/top/run.sh cuts`; `runs/top-power-cuts.md` |
 | memory errors under load | corrected and counted, uncorrectable logged; FAILED and refill rules | 3 single-bit and 3 double-bit errors in a live entry, a header and a snapshot slot: every single-bit error corrected and counted and none logged, every double-bit error counted and logged, the snapshot-slot re-sends left, record check and durable invariant pass | met | 8e733aa, `tb/top/run.sh memory_errors` |
 | full-length run | every directory filled, evictions in steady state, checked against the model | every directory full at 656.2 ms; steady state 656.2 to 982.9 ms at 1,000,000 operations per second, 32,677 clean and 120 dirty evictions, 224,181 snapshots acknowledged, no re-send; the reference model's check of the 1 GB record passes (4,445,838 events, 983,040 requests); cached lookups mean 1.643 us, 99th percentile 2.648 us, maximum 4.442 us, 15 of 703,408 over 4 us (steady state 1.616, 2.622, 4.442 us, 4 of 233,621); fails only its 4 us check | run and checked, latency open (known issue 2) | 7dcbfd2, `PGO=1 tb/top/run.sh full` (2 h 45 min); `runs/top-full-4.md`, `runs/top-full-3.md`, `runs/top-full-2.md` |
 | line coverage of the top-level testbench | 90% of the RTL's lines | 5,145 of 5,367 lines, 95.9% (the CI set, the new directed tests and the short port tests, 28 runs; 94.0% on 7dcbfd2) | met | RTL of 55fb208 at becb5c6, `JOBS=3 tb/top/run.sh coverage`; `runs/signoff-55fb208.md` |
-| smoke test on the synthesized netlist | passes | passes in Verilator and the model check passes (netlist of 7dcbfd2); on 33d14db its record was identical to the RTL run's, times included | met | netlist of 7dcbfd2 at f2f56e4, `make smoke`; `runs/signoff-7dcbfd2.md` |
-| four-state start-up (Icarus) | no unknown control output after reset | 36,363 samples, 0 unknown | met | RTL of 7dcbfd2 at f2f56e4, `tb/top/run.sh xcheck`; `runs/signoff-7dcbfd2.md` |
+| smoke test on the synthesized netlist | passes | passes in Verilator and the model check passes (netlist of the RTL of 55fb208, simulated in 29 s) | met | becb5c6, `make smoke`; `runs/signoff-55fb208.md` |
+| four-state start-up (Icarus) | no unknown control output after reset | 36,363 samples, 0 unknown | met | RTL of 55fb208 at becb5c6, `tb/top/run.sh xcheck`; `runs/signoff-55fb208.md` |
 | pinout, every port on its ball with its I/O standard | all 270 port bits | 270 bits on 290 balls, banks as planned | met | 0e54126, `.ci/run` |
 
 ### Resources per unit
