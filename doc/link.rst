@@ -125,7 +125,8 @@ Type ``FRAME_NULL`` (``8'h00``) carries only the acknowledge and the credit limi
 ``len`` 0, is not sequenced and is never replayed. Its seq field is ignored by the receiver (we
 send our next sequence number). A NULL frame with ``sub`` 1 is a NAK and asks for a replay
 from ``ack+1``. Every other type is a message, carries one message and takes the next 8-bit
-sequence number.
+sequence number. A message frame of ``len`` 0 is passed to the core as one empty beat, which
+the hub drops as malformed and credits.
 
 Two frames worked out from these rules:
 

@@ -644,8 +644,11 @@ before it.
 
 The lost port's outstanding fills are requested again on the surviving port within 10 us of the port going down
 (``link_up`` low). Its outstanding flushes are copied to the surviving port one after another, and copies go ahead
-of new flushes at the hub's stream from the shards, in its page buffers and at the port. Counted in the order they
-reach the surviving host, the k-th copy is complete there within
+of new flushes at the hub's stream from the shards, in its page buffers and at the port. The hub keeps up to two
+re-sends open per shard, so a shard takes no snapshot between two copies, takes a new image that a copy waits
+behind next at its stream, and starts no new image on the port while a copy for it loads or waits at a stream
+head. A new image already in a page buffer can still start while the next copy has not reached the hub. Counted in
+the order they reach the surviving host, the k-th copy is complete there within
 
     10 us + 3 us x (k - 1)
 

@@ -77,11 +77,11 @@ stand as written; where a figure misses one, it is in the known issues.
 | CI (`make check`) | every check passes, about 20 minutes | 15 of 15 checks pass on a clean clone of 55fb208 with an empty HOME, in 18 min 3 s beside four place-and-route runs and top-level simulations (load average up to about 40); the longest steps are the shard unit run with its 55 planted faults and 11 baselines (1,067 s) and the hub unit run (949 s). Earlier: 11 min 3 s for 0ac4f50 and 23 min 30 s for 8722d78 on this machine beside eight engineers' runs | met | 55fb208, `.ci/run`; 0ac4f50, 8722d78 |
 | planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well: shard 55, each argument set first run without a fault and required to pass, a coverage check alone not counted, `claim_ignores_wakeup` on its own wake-up phase; shard review cases 8 (9e5d7b5, `review.sh planted`); hub 17, four of them the event counts, `resend_count_every_image` new; link 14; register slice 2; the record checker's rules each removed once in a copy (`runs/checker-speed.md`); the synchronizer check's nine-case self-test | met | 55fb208, `.ci/run`; 9e5d7b5 |
 | top-level CI set against the reference model | every test passes | 31 of 31 pass at 55fb208 (`ci`, the six review-finding tests, `landed_full`, `sdram_reset_merge`, `refill_ack_held`, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests, and the directed fault tests `refill_cancel_kept`, `refill_cancel_lost`, `removal_records`, `fill_check_logged`, `malformed_credit` and `resend_count`), every record passing the model check | met | 55fb208, `.ci/run`; `runs/design-faults.md` |
-| top-level short tests kept out of CI | pass | at seed 1 2 of 4 pass (`port_loss_framing1`, `port_loss_framing0`); `port_loss_clock0` has 1 of the surviving host's 31 cached lookups over 4 us (5.166 us) and `load_short` 4 of 2,879 (maximum 5.302 us, none in its steady state). At seeds 2 and 3 none pass: the port-loss tests have 2 to 8 and 9 to 13 lookups over 4 us (longest 9.235 and 14.332 us), the surviving port stays silent past the 4 us it owes a fast reply in two tests at seed 2 and one at seed 3, and `load_short` has 17 and 40 over (maximum 6.720 and 12.263 us; 0 and 3 in the steady state). Every copy of a lost port's flush is in bound and every record passes the model check (known issues 2 and 6). `old_session_image`, added later, fails only the record check (known issue 16) | open | e72370d (RTL of 7dcbfd2), `SEED=n JOBS=2 tb/top/run.sh misses`; `runs/port-loss-seed3.md`, `runs/lookup-latency-seed2.md`, `runs/port-loss-2.md` |
+| top-level short tests kept out of CI | pass | at seed 1 on 55fb208, 1 of 7 pass (`port_loss_framing0`). `port_loss_framing1` and `port_loss_clock0` fail every check timed from the loss, because the test reports the loss at 0 ps (known issue 6); `copies_after_loss` has one new flush between two copies (known issue 17); `old_session_image` and `fill_check_word0` fail only the record check (known issue 16); `load_short` has 11 of 2,851 cached lookups over 4 us (maximum 8.605 us, 3 in its steady state). On the RTL of 7dcbfd2 at seeds 2 and 3 none of the port-loss tests passed (2 to 13 lookups over 4 us, longest 14.332 us) | open | 55fb208 at becb5c6, `SEED=1 JOBS=4 tb/top/run.sh misses`; e72370d for seeds 2 and 3; `runs/port-loss-seed3.md`, `runs/port-loss-2.md` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean on the RTL; the testbench is read by Verilator and Icarus in their builds only, since slang stops on it with an internal assertion | met | 36a2edd, `.ci/run` |
 | synchronizer sources | every two-flop synchronizer samples a flop of its source clock | 365 first-stage bits, 0 failing in the synthesized and the elaborated netlist; 3 PLL lock inputs waived by name, 24 reset synchronizer stages not checked; on 7dcbfd2 the elaborated netlist fails 4 (the retrain request, a decode of the link state) | met | 55fb208, `.ci/run` (`make synchronizers`) |
 | unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 47/47 with `torn_timeout` and `torn_restart`; shard 95/95: the runs with `+fillcheck=1`, 11 planted-fault baselines and 55 planted faults; shard review cases 18/18 and protocol cases at the shard's ports 9/9; hub 586/586 with 17 planted faults, `test_event_counts` comparing events 3 and 5 with the images seen at the ports, and `test_ack_cancels_held_copy` run as a known miss (known issue 16) | met | 55fb208, `.ci/run` |
-| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 57,139 LUT4, 45,702 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 72,279 (86%) of 83,640 after packing; bitstreams packed on all four seeds | met | 7dcbfd2, `make synth`; run 15, `make seeds` |
+| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 57,584 LUT4, 45,946 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 72,748 (86%) of 83,640 after packing; bitstream packed on the committed seed | met | RTL of 55fb208, `make synth`; run 18, `make seeds` |
 | reference model unit tests | pass | 218 passed, with the token count through the 16-bit wrap | met | 55fb208, `.ci/run` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
 | protocol models (rumur) | no error, no deadlock, under 5 min each | messages 11,179,806 states in 152 s; pipeline with accesses in flight 1,590,147 states in 26 s; 24 planted bad rules caught and the one planted change that must pass passes. The pipeline model with the page handed along a chain: 2,910,125 states in 371 s on one thread at a load average of about 15, every cover hit; its 13 planted copies give their verdicts, each on one thread (11 caught, `merge_ignores_lookup` and `hand_on_change_shared` equivalent and passing); the message copies were not run again | met for the earlier runs, times on a shared machine; the pipeline of 014466c was run on one thread only and took longer than 5 min there | models of a4540bc at da7219b, `make model`, `make model-planted`; `runs/model-check.md`; pipeline of 014466c, `runs/lookup-latency-3.md` |
@@ -90,14 +90,14 @@ stand as written; where a figure misses one, it is in the known issues.
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
 | hub alone | 125 MHz | 124.55, 127.31, 127.93 and 127.13 MHz on seeds 1 to 4, 10,068 LUT4; 117.58 and 121.46 MHz on seeds 1 and 2 before the scheduler's timing changes; 132.64 and 133.80 MHz at 245c68d | missed on seed 1 by 0.03 ns, in the ordering queue's result state, which did not change (known issue 19) | ff8f487, hub RTL of 55fb208, `scripts/ooc.sh hub 1 2 3 4` |
 | shard alone | 125 MHz | 130.02, 119.76, 129.84 and 117.55 MHz on seeds 1 to 4 (a705d45, the shard RTL of 55fb208), 9,772 LUT4; 123.47, 124.36, 123.82 and 121.89 MHz at 7dcbfd2. Worst paths: seed 1 directory RAM to `fg_page_state_q`, seed 2 the access's `sending_background` to the page-buffer address, seed 3 the delta limit (7.70 ns), seed 4 the durable-epoch update; none runs through the mended logic | missed on seeds 2 and 4 (known issue 7) | a705d45, `scripts/ooc.sh shard 1 2 3 4`; `runs/area-2.md`, `runs/lookup-latency-3.md` |
-| core clock, whole image routed | 93.75 MHz | run 15 (7dcbfd2, 86% of the LUTs), one `make seeds` from a clean clone: 107.02, 106.84, 105.09 and 96.41 MHz on seeds 1 to 4, every clock met on all four, the committed seed 2 routed in 56 minutes. Run 13 (c244133, 90%): seeds 1 and 4 met, committed seed 2 did not finish; run 14 (run 13's netlist with the receive FIFO sites): seed 3 met at 98.84 MHz, seed 2 stopped after 3 hours. Run 11 (e405f26): 102.47, 101.93, 101.29 and 102.40 MHz | met on all four seeds (run 15) | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md`, `runs/pnr-14.md`, `runs/pnr-12.md`, `runs/pnr-11.md` and earlier |
-| SDRAM clock, whole image routed | 125 MHz | run 15 seeds 1 to 4: 150.44, 139.31, 137.36, 145.37 MHz | met | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md` |
-| link clocks, whole image routed | 150 MHz | lowest of the four per seed, run 15 seeds 1 to 4: 214.22, 213.90, 195.31, 197.24 MHz. Seed 3 of runs 12 and 13 failed a link's receive clock (94.64 and 112.74 MHz) before the receive FIFO RAM was fixed beside its link | met | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md`, `runs/pnr-14.md` |
+| core clock, whole image routed | 93.75 MHz | run 18 (RTL of 55fb208, 86% of the LUTs), one `make seeds` from a clean clone: committed seed 2 103.21 MHz with every clock met; seeds 1 and 3 failed (85.63 and 92.88 MHz, the register block's counter scan and a shard's acknowledgement match); seeds 4 to 6 RUN18_REST. Run 15 (7dcbfd2): 107.02, 106.84, 105.09 and 96.41 MHz on seeds 1 to 4, every clock met on all four | met on the committed seed, not on every seed (known issue 1) | 55fb208, run 18, `make seeds`; `runs/pnr-18.md`, `runs/pnr-15.md` |
+| SDRAM clock, whole image routed | 125 MHz | run 18 seeds 2, 1, 3: 150.69, 152.16, 146.37 MHz RUN18_SDRAM | met | 55fb208, run 18; `runs/pnr-18.md` |
+| link clocks, whole image routed | 150 MHz | lowest of the four per seed, run 18 seeds 2, 1, 3: 197.36, 198.73, 213.08 MHz RUN18_LINK | met | 55fb208, run 18; `runs/pnr-18.md` |
 | host link pin timing at 600 Mb/s | a budget of both directions with margins | receive at 11 DELAYF taps: 0.513 ns either side left for the SoC and board, 0.263 ns after the assumed 0.20 ns SoC and 0.05 ns board skews (0 taps would leave the hold side 0.012 ns short); transmit at 33 taps: data valid 0.615 ns before and 0.632 ns after each clock edge at the SoC's pins at 25 ps a tap. The window, tap and centred-setting figures are assumed from public ECP5 material, the buffer and gearbox figures from the Trellis database | met on assumed figures | 55fb208; clock document, link pin timing |
-| management clock, whole image routed | 25 MHz | run 15 seeds 1 to 4: 89.61, 87.99, 88.27, 86.81 MHz | met | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md` |
-| hold, whole image routed | no violation | 0 violations on all four seeds of run 15 | met | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md` |
-| clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on each of the four seeds of run 15, 0 failures | met | 7dcbfd2, run 15, `make seeds`; `runs/pnr-15.md`, `scripts/check_crossings.py` |
-| utilization, whole image | fits | TRELLIS_COMB 72,279 of 83,640 (86%), TRELLIS_FF 45,302, DP16KD 165 of 208, 270 of 365 I/O (run 15); 75,750 (90%) in run 13 | fits | 7dcbfd2, run 15; `runs/pnr-15.md` |
+| management clock, whole image routed | 25 MHz | run 18 seeds 2, 1, 3: 91.28, 91.22, 85.05 MHz RUN18_REF | met | 55fb208, run 18; `runs/pnr-18.md` |
+| hold, whole image routed | no violation | 0 violations on every routed seed of run 18 | met | 55fb208, run 18; `runs/pnr-18.md` |
+| clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on every routed seed of run 18, 0 failures; the transmit stop route to ECLKSYNCB STOP, which nextpnr does not time, is about 3.8 ns on the committed seed against the 3.33 ns it needs (known issue 18) | met for the table, missed for the transmit stop | 55fb208, run 18, `make seeds`; `runs/pnr-18.md`, `scripts/check_crossings.py` |
+| utilization, whole image | fits | TRELLIS_COMB 72,748 of 83,640 (86%), TRELLIS_FF 45,546, DP16KD 165 of 208, 270 of 365 I/O (run 18); 72,279 in run 15 | fits | 55fb208, run 18; `runs/pnr-18.md` |
 | cached lookup at the reference load | every one within 4 us | seeds 1 to 12 of `load` (10,000 operations per host, 20 ms each): 216 of 172,663 cached lookups over 4 us (maximum 17.381 us, at start-up); steady state (5,209 to 19,209 us) 20 of 121,165 over 4 us, 0 to 3 per seed, maximum 5.808 us, none at seed 2; every record passes the model check. Seed 1: 14,394 cached, mean 1.866 us, 99th percentile 2.952 us, 13 over 4 us, steady state 2 over (5.808 us). On the RTL of 7dcbfd2 the same seeds gave 224 and 16 over 4 us (steady-state maximum 6.421 us). A lookup counts as cached when its page's fill check had ended before it reached the shard (`runs/cached-rule.md`) | open (known issue 2) | 55fb208, `SEED=n tb/top/run.sh load`, n = 1 to 12; `runs/lookup-latency-4.md` (7dcbfd2) |
 | operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load at 11 of seeds 1 to 12; at seed 8 the hosts issued 13,999 requests in the 14 ms window (999,929 per second, one request short, not traced) and 13,997 were answered in it; 1,000,000 per second over the 327 ms steady state of the full-length run of 7dcbfd2, whose record check passes | met at 11 of 12 seeds | 55fb208, `SEED=n tb/top/run.sh load`; 7dcbfd2, `tb/top/run.sh full`, `runs/top-full-4.md` |
 | saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,376,365 per second (237.6% above 1,000,000) and the record check passes; every step has cached lookups over 4 us (9 at 1,000,000, 1 at 1,200,480 per second; known issue 2) | rate met | RTL of bab2e69 at 517e74a, `tb/top/run.sh saturation`; `runs/removal-latency.md` (3,362,368 per second at a8a9065) |
@@ -148,16 +148,15 @@ four shards and holds them in flops on both sides.
 
 Missed targets, failing or unbuilt checks, and weaknesses found by tests, models or reading. Each has its reason.
 
-1. **Core clock: closed by run 15, shard regions not used.** Run 15 (7dcbfd2, `runs/pnr-15.md`), one `make seeds`
-   from a clean clone, met every clock with hold and every crossing on all four seeds (core 107.02, 106.84, 105.09
-   and 96.41 MHz). Before it, the lookup latency round of c244133 took the image to 90% of the LUTs, where the
-   committed seed 2 did not finish routing in three hours (runs 13 and 14), and seed 3 of runs 12 and 13 failed a
-   link's receive clock because the placer pulled the receive FIFO's block RAM toward the hub. The RAM is now fixed
-   beside its link (`runs/pnr-14.md`), and the shards' LUT mapping took the image to 86% (`runs/area-2.md`). The
-   worst core paths of run 15 are the central core reset into the SDRAM channels' write crossings (seed 4, 0.70 ns
-   of margin), link control logic placed near the hub, and a shard's acknowledgement scan. The shard regions of
-   `doc/floorplan.rst` keep each shard beside its channel's pins, but with them no seed finished routing once the
-   design passed 90% of the LUTs (runs 6 to 9), so the image is placed without them, and they were not tried at 86%.
+1. **Core clock: met on the committed seed of run 18, not on every seed.** Run 18 (RTL of 55fb208,
+   `runs/pnr-18.md`), one `make seeds` from a clean clone, met every clock with hold and every crossing on the
+   committed seed 2 (core 103.21 MHz), and its bitstream is packed. Seeds 1 and 3 failed the core clock at 85.63
+   and 92.88 MHz, on the register block's 64-way counter select into the count FIFO and on a shard's
+   acknowledgement match, neither changed by this release; seeds 4 to 6 RUN18_REST. Run 15 (7dcbfd2) had met every
+   clock on all four seeds. A registered counter select and the two-stage acknowledgement search would take those
+   paths apart; neither is in this RTL. The shard regions of `doc/floorplan.rst` keep each shard beside its
+   channel's pins, but with them no seed finished routing once the design passed 90% of the LUTs (runs 6 to 9), so
+   the image is placed without them, and they were not tried at 86%.
 2. **Cached-lookup latency not met.** Over seeds 1 to 12 of the 20 ms reference load on the RTL of 7dcbfd2
    (`runs/lookup-latency-4.md`), 16 of 120,972 cached lookups in the steady state took longer than 4 us, with a
    maximum of 6.421 us, and 224 of 172,688 over the whole runs (maximum 17.378 us, in the start-up). Per seed the
@@ -222,6 +221,14 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    where the specification counts by arrival; at 3bf9efb that made one copy of `port_loss_framing0` at seed 3 count
    as late (12.240 us against 10 us). The long port-loss runs (2,000 operations per host) cannot drain within the
    test's 3,000 us, so their records fail the model check on open requests whatever the RTL does.
+   On the RTL of 55fb208 at seed 1 `port_loss_framing0` passes, and `port_loss_framing1` and `port_loss_clock0` fail
+   every check that is timed from the loss, because the test reports the loss at 0 ps: its record of `link_up`
+   falls holds no fall of the lost port. The SoC's record shows the lost link down for 4.7 us (295.6 to 300.3 us in
+   `port_loss_framing1`, 292.9 to 297.5 us in `port_loss_clock0`), where the RTL of 7dcbfd2 stayed down 19 us, and
+   the copies reached the surviving host 6.9 to 11.6 us after that fall. Why the test misses the fall was not
+   traced; with the link RTL of 7dcbfd2 in the same tree `port_loss_framing1` passes (loss at 296.1 us), so the
+   link mends change it. The two tests also have 2 and 1 of the surviving host's lookups over 4 us (4.747 and
+   4.594 us) and `port_loss_clock0` one silence of its surviving port past the fast-reply bound.
 7. **Shard.** Alone it reaches 130.02, 119.76, 129.84 and 117.55 MHz on seeds 1 to 4 with the mends of this
    release (a705d45) against 125 MHz, each seed with another worst path and none through the mended logic. At
    7dcbfd2 it reached 123.47, 124.36, 123.82 and 121.89 MHz, and on every seed the worst path was the foreground's
@@ -271,16 +278,16 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
 9. **Power cuts.** The 200 power cuts pass since the checker accepts the `sent` lines and unanswered register packets that a core reset allows and the testbench marks an empty final dump (83736e6). The messages that the SoC drops at a core reset without a power cut are not recorded, so the checker cannot judge them.
 10. **Not yet run:** place and route of the current RTL with the shard regions on any seed (the image is at 86% of
     the LUTs now, where they were last tried at 90%), the long port-loss runs to a drain (the test's 3,000 us drain
-    is shorter than 2,000 operations need, `runs/port-loss-seed3.md`), and saturation on the RTL of 7dcbfd2.
-    Coverage, the smoke test, the four-state run and both protocol models were run on it
-    (`runs/signoff-7dcbfd2.md`). The per-host quota counters and back-pressure thresholds that follow the first
+    is shorter than 2,000 operations need, `runs/port-loss-seed3.md`), saturation, the power cuts, memory errors
+    under load and the full-length run on the RTL of 55fb208 (their rows give older RTL), the misses set at seeds
+    other than 1, and the protocol models since a4540bc (unchanged). Coverage, the smoke test and the four-state
+    run were run on it (`runs/signoff-55fb208.md`). The per-host quota counters and back-pressure thresholds that follow the first
     release are not started.
-11. **Coverage gaps.** Line coverage is 94.0% on the RTL of 7dcbfd2 (`runs/signoff-7dcbfd2.md`), whose unreached
-    lines were not read one by one. On 33d14db (93.6%) the uncorrectable-error paths (about 230 lines of the
+11. **Coverage gaps.** Line coverage is 95.9% on the RTL of 55fb208 (`runs/signoff-55fb208.md`) and was 94.0% on
+    the RTL of 7dcbfd2 (`runs/signoff-7dcbfd2.md`). The unreached lines of neither were read one by one. On 33d14db (93.6%) the uncorrectable-error paths (about 230 lines of the
     shard's refill, rebuild and FAILED replay and the hub's lost-entry scan) were reached only by the long
     `memory_errors` run, and Verilator left five lines of the writer's reply function uncounted although every
-    reply passes through it. The coverage run of 7dcbfd2 includes `error_absent` and `error_underflow` but not the
-    three directed review tests added after it. The smoke test on the netlist builds only in Verilator (Icarus 13
+    reply passes through it. The coverage run of 55fb208 includes the directed review and fault tests. The smoke test on the netlist builds only in Verilator (Icarus 13
     rejects the testbench package's unpacked array parameters), runs one seed without delays, and uses behavioural
     models of DP16KD and TRELLIS_IO written for it, because the installed cell library has DP16KD as a black box
     and Verilator rejects its TRELLIS_IO. The wait for an ERROR is bounded at the testbench's own 100 us, since the
@@ -339,9 +346,13 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
       entry keeps count 0, as for a lost removal flush).
     - Shard event 7 counts every failed check of a fill or a refill, so a refill given up after four failed checks
       counts five, and an uncorrectable word read in the cycle of a check's end still merges into one count.
-    - The transmit edge clock now stops on a word boundary. That rests on the primitive models: ECLKSYNCB taking
-      STOP in the next low phase of its edge clock and ODDRX2F holding its last bit while stopped. The route from the
-      falling-edge stop flop to ECLKSYNCB STOP must stay under one edge-clock period (3.33 ns), which no tool times.
+    - The transmit edge clock now stops on a word boundary in simulation. That rests on the primitive models:
+      ECLKSYNCB taking STOP in the next low phase of its edge clock and ODDRX2F holding its last bit while stopped.
+      The path from the falling-edge stop flop to ECLKSYNCB STOP must stay under one edge-clock period (3.33 ns),
+      which nextpnr does not time, and on the committed seed of run 18 it is about 3.8 ns (3.25 and 3.24 ns of
+      routing after the flop and the OR with `stop_hold`), so in this image the stop can land one edge-clock period
+      late and the torn-word mend is not assured at the pins. The flop must be placed beside its ECLKSYNCB or the
+      path constrained.
       A transmit PLL that loses lock can still stop its clock inside a word. The torn-word tests read internal
       signals and reach four phases of the time-out against the word.
     - The synchronizer check waives the three PLL lock inputs of the register block's status synchronizer by name,

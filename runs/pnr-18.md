@@ -1,0 +1,52 @@
+# Run 18: the design-fault mends and the centred receive delay
+
+Run 18 placed the RTL of 55fb208 (e9ec67d): the refill, removal and fill-check mends in the shard, the copy rules,
+credits and event 3 in the hub, the transmit stop on a word boundary and the registered retrain request in the
+link, and 11 DELAYF taps on the received data lanes. One `PNR_LIMIT=9000 make seeds` from a clean clone, seeds 1 to
+4 side by side, beside CI and top-level simulations. The committed seed 2 routed in 57 minutes after synthesis.
+Seeds 5 and 6 were started half an hour later on the same netlist with `scripts/pnr.sh` as a second chance; the
+committed seed met, so they are not needed for the image and are reported for the spread.
+
+| clock | target MHz | seed 2 (committed) | seed 1 | seed 3 | seed 4 | seed 5 | seed 6 |
+|---|---|---|---|---|---|---|---|
+| clk_core | 93.75 | 103.21 | 85.63 FAIL | 92.88 FAIL | 107.98 | SEED5_CORE | SEED6_CORE |
+| clk_sdram | 125 | 150.69 | 152.16 | 146.37 | 155.01 | SEED5_SDRAM | SEED6_SDRAM |
+| lowest link clock | 150 | 197.36 | 198.73 | 213.08 | 204.92 | SEED5_LINK | SEED6_LINK |
+| clk_ref | 25 | 91.28 | 91.22 | 85.05 | 90.49 | SEED5_REF | SEED6_REF |
+| hold violations, crossings | 0 | 0, 16 pairs 0 | 0, 16 pairs 0 | 0, 16 pairs 0 | 0, 16 pairs 0 | SEED5_HOLD | SEED6_HOLD |
+
+```
+committed seed met: True
+utilization: DP16KD 165/208, EHXPLLL 3/4, TRELLIS_COMB 72748/83640, TRELLIS_FF 45546/83640, TRELLIS_IO 270/365
+bitstream: packed
+```
+
+The committed seed meets every clock with hold and every crossing, at 86% of the LUTs (72,748 TRELLIS_COMB, 469
+more than run 15). The core paths that fail the other seeds are in logic the mends did not touch:
+
+```
+seed 1: 11.68 ns from regs.scan to regs.count_fifo.storage (7 levels): the scan's 64-way counter select, then
+        3.68 ns of routing to the count FIFO's RAM
+seed 3: 10.77 ns from shard 3's bg_infl to infl_acked (7 levels), 3.31 ns of it on ack_match
+seed 2: 9.69 ns from the central core reset to hub.fill.forward (9 levels), 2.53 ns on rst_hub
+```
+
+The acknowledgement match of seed 3 is the path that the two-stage search of the timing-margin work took apart, and
+seed 1's is the register block's counter scan, which a registered select would cut. Neither is in this RTL.
+
+## Transmit stop route
+
+nextpnr does not time the path from the falling-edge stop flop of each transmit side to its ECLKSYNCB STOP. The
+routed report gives the net from the OR with `stop_hold` to STOP:
+
+| seed | link 0 | link 1 |
+|---|---|---|
+| 2 (committed) | 3.25 ns | 3.24 ns |
+| 3 | 2.37 ns | 3.74 ns |
+
+With the flop's clock-to-output (0.40 ns) and the LUT, the committed seed takes about 3.8 ns from the falling edge
+of tx[p] to STOP, more than the 3.33 ns (one edge-clock period) within which the stop must arrive to land on the
+word boundary that the link tests check in simulation. The stop can therefore land one edge-clock period late in
+this image (README, known issue 18).
+
+![placement, run 18 committed seed 2](pnr-18/placement-open-seed2.png)
