@@ -90,11 +90,11 @@ stand as written; where a figure misses one, it is in the known issues.
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
 | hub alone | 125 MHz | 124.55, 127.31, 127.93 and 127.13 MHz on seeds 1 to 4, 10,068 LUT4; 117.58 and 121.46 MHz on seeds 1 and 2 before the scheduler's timing changes; 132.64 and 133.80 MHz at 245c68d | missed on seed 1 by 0.03 ns, in the ordering queue's result state, which did not change (known issue 19) | ff8f487, hub RTL of 55fb208, `scripts/ooc.sh hub 1 2 3 4` |
 | shard alone | 125 MHz | 130.02, 119.76, 129.84 and 117.55 MHz on seeds 1 to 4 (a705d45, the shard RTL of 55fb208), 9,772 LUT4; 123.47, 124.36, 123.82 and 121.89 MHz at 7dcbfd2. Worst paths: seed 1 directory RAM to `fg_page_state_q`, seed 2 the access's `sending_background` to the page-buffer address, seed 3 the delta limit (7.70 ns), seed 4 the durable-epoch update; none runs through the mended logic | missed on seeds 2 and 4 (known issue 7) | a705d45, `scripts/ooc.sh shard 1 2 3 4`; `runs/area-2.md`, `runs/lookup-latency-3.md` |
-| core clock, whole image routed | 93.75 MHz | run 18 (RTL of 55fb208, 86% of the LUTs), one `make seeds` from a clean clone: committed seed 2 103.21 MHz with every clock met; seeds 1 and 3 failed (85.63 and 92.88 MHz, the register block's counter scan and a shard's acknowledgement match); seeds 4 to 6 RUN18_REST. Run 15 (7dcbfd2): 107.02, 106.84, 105.09 and 96.41 MHz on seeds 1 to 4, every clock met on all four | met on the committed seed, not on every seed (known issue 1) | 55fb208, run 18, `make seeds`; `runs/pnr-18.md`, `runs/pnr-15.md` |
-| SDRAM clock, whole image routed | 125 MHz | run 18 seeds 2, 1, 3: 150.69, 152.16, 146.37 MHz RUN18_SDRAM | met | 55fb208, run 18; `runs/pnr-18.md` |
-| link clocks, whole image routed | 150 MHz | lowest of the four per seed, run 18 seeds 2, 1, 3: 197.36, 198.73, 213.08 MHz RUN18_LINK | met | 55fb208, run 18; `runs/pnr-18.md` |
+| core clock, whole image routed | 93.75 MHz | run 18 (RTL of 55fb208, 86% of the LUTs), one `make seeds` from a clean clone: committed seed 2 103.21 MHz with every clock met; seeds 1 and 3 failed (85.63 and 92.88 MHz, the register block's counter scan and a shard's acknowledgement match); seeds 4, 5 and 6 (5 and 6 by `scripts/pnr.sh` on the same netlist) met every clock (107.98, 99.58 and 104.04 MHz). Run 15 (7dcbfd2): 107.02, 106.84, 105.09 and 96.41 MHz on seeds 1 to 4, every clock met on all four | met on the committed seed and 4 of 6 seeds (known issue 1) | 55fb208, run 18, `make seeds`; `runs/pnr-18.md`, `runs/pnr-15.md` |
+| SDRAM clock, whole image routed | 125 MHz | run 18 seeds 2, 1, 3: 150.69, 152.16, 146.37 MHz, seeds 4 to 6: 155.01, 159.92, 137.82 MHz | met | 55fb208, run 18; `runs/pnr-18.md` |
+| link clocks, whole image routed | 150 MHz | lowest of the four per seed, run 18 seeds 2, 1, 3: 197.36, 198.73, 213.08 MHz, seeds 4 to 6: 204.92, 208.81, 212.13 MHz | met | 55fb208, run 18; `runs/pnr-18.md` |
 | host link pin timing at 600 Mb/s | a budget of both directions with margins | receive at 11 DELAYF taps: 0.513 ns either side left for the SoC and board, 0.263 ns after the assumed 0.20 ns SoC and 0.05 ns board skews (0 taps would leave the hold side 0.012 ns short); transmit at 33 taps: data valid 0.615 ns before and 0.632 ns after each clock edge at the SoC's pins at 25 ps a tap. The window, tap and centred-setting figures are assumed from public ECP5 material, the buffer and gearbox figures from the Trellis database | met on assumed figures | 55fb208; clock document, link pin timing |
-| management clock, whole image routed | 25 MHz | run 18 seeds 2, 1, 3: 91.28, 91.22, 85.05 MHz RUN18_REF | met | 55fb208, run 18; `runs/pnr-18.md` |
+| management clock, whole image routed | 25 MHz | run 18 seeds 2, 1, 3: 91.28, 91.22, 85.05 MHz, seeds 4 to 6: 90.49, 85.01, 89.98 MHz | met | 55fb208, run 18; `runs/pnr-18.md` |
 | hold, whole image routed | no violation | 0 violations on every routed seed of run 18 | met | 55fb208, run 18; `runs/pnr-18.md` |
 | clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on every routed seed of run 18, 0 failures; the transmit stop route to ECLKSYNCB STOP, which nextpnr does not time, is about 3.8 ns on the committed seed against the 3.33 ns it needs (known issue 18) | met for the table, missed for the transmit stop | 55fb208, run 18, `make seeds`; `runs/pnr-18.md`, `scripts/check_crossings.py` |
 | utilization, whole image | fits | TRELLIS_COMB 72,748 of 83,640 (86%), TRELLIS_FF 45,546, DP16KD 165 of 208, 270 of 365 I/O (run 18); 72,279 in run 15 | fits | 55fb208, run 18; `runs/pnr-18.md` |
@@ -152,8 +152,8 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    `runs/pnr-18.md`), one `make seeds` from a clean clone, met every clock with hold and every crossing on the
    committed seed 2 (core 103.21 MHz), and its bitstream is packed. Seeds 1 and 3 failed the core clock at 85.63
    and 92.88 MHz, on the register block's 64-way counter select into the count FIFO and on a shard's
-   acknowledgement match, neither changed by this release; seeds 4 to 6 RUN18_REST. Run 15 (7dcbfd2) had met every
-   clock on all four seeds. A registered counter select and the two-stage acknowledgement search would take those
+   acknowledgement match, neither changed by this release. Seeds 4, 5 and 6 met every clock (107.98, 99.58 and
+   104.04 MHz). Run 15 (7dcbfd2) had met every clock on all four seeds. A registered counter select and the two-stage acknowledgement search would take those
    paths apart; neither is in this RTL. The shard regions of `doc/floorplan.rst` keep each shard beside its
    channel's pins, but with them no seed finished routing once the design passed 90% of the LUTs (runs 6 to 9), so
    the image is placed without them, and they were not tried at 86%.

@@ -9,11 +9,11 @@ committed seed met, so they are not needed for the image and are reported for th
 
 | clock | target MHz | seed 2 (committed) | seed 1 | seed 3 | seed 4 | seed 5 | seed 6 |
 |---|---|---|---|---|---|---|---|
-| clk_core | 93.75 | 103.21 | 85.63 FAIL | 92.88 FAIL | 107.98 | SEED5_CORE | SEED6_CORE |
-| clk_sdram | 125 | 150.69 | 152.16 | 146.37 | 155.01 | SEED5_SDRAM | SEED6_SDRAM |
-| lowest link clock | 150 | 197.36 | 198.73 | 213.08 | 204.92 | SEED5_LINK | SEED6_LINK |
-| clk_ref | 25 | 91.28 | 91.22 | 85.05 | 90.49 | SEED5_REF | SEED6_REF |
-| hold violations, crossings | 0 | 0, 16 pairs 0 | 0, 16 pairs 0 | 0, 16 pairs 0 | 0, 16 pairs 0 | SEED5_HOLD | SEED6_HOLD |
+| clk_core | 93.75 | 103.21 | 85.63 FAIL | 92.88 FAIL | 107.98 | 99.58 | 104.04 |
+| clk_sdram | 125 | 150.69 | 152.16 | 146.37 | 155.01 | 159.92 | 137.82 |
+| lowest link clock | 150 | 197.36 | 198.73 | 213.08 | 204.92 | 208.81 | 212.13 |
+| clk_ref | 25 | 91.28 | 91.22 | 85.05 | 90.49 | 85.01 | 89.98 |
+| hold violations, crossings | 0 | 0, 16 pairs 0 | 0, 16 pairs 0 | 0, 16 pairs 0 | 0, 16 pairs 0 | 0, 16 pairs 0 | 0, 16 pairs 0 |
 
 ```
 committed seed met: True
