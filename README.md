@@ -74,7 +74,7 @@ stand as written; where a figure misses one, it is in the known issues.
 
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
-| CI (`make check`) | every check passes, about 20 minutes | 15 of 15 checks pass on a clean clone of 55fb208 with an empty HOME, in 18 min 3 s beside four place-and-route runs and top-level simulations (load average up to about 40); the longest steps are the shard unit run with its 55 planted faults and 11 baselines (1,067 s) and the hub unit run (949 s). Earlier: 11 min 3 s for 0ac4f50 and 23 min 30 s for 8722d78 on this machine beside eight engineers' runs | met | 55fb208, `.ci/run`; 0ac4f50, 8722d78 |
+| CI (`make check`) | every check passes, about 20 minutes | 15 of 15 checks pass on clean clones with an empty HOME: 110369f (the tests of 55fb208) in 16 min 18 s on an otherwise idle machine, and 55fb208 in 18 min 3 s beside four place-and-route runs and top-level simulations (load average up to about 40); the longest steps are the shard unit run with its 55 planted faults and 11 baselines (1,067 s) and the hub unit run (949 s). Earlier: 11 min 3 s for 0ac4f50 and 23 min 30 s for 8722d78 on this machine beside eight engineers' runs | met | 110369f and 55fb208, `.ci/run`; 0ac4f50, 8722d78 |
 | planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well: shard 55, each argument set first run without a fault and required to pass, a coverage check alone not counted, `claim_ignores_wakeup` on its own wake-up phase; shard review cases 8 (9e5d7b5, `review.sh planted`); hub 17, four of them the event counts, `resend_count_every_image` new; link 14; register slice 2; the record checker's rules each removed once in a copy (`runs/checker-speed.md`); the synchronizer check's nine-case self-test | met | 55fb208, `.ci/run`; 9e5d7b5 |
 | top-level CI set against the reference model | every test passes | 31 of 31 pass at 55fb208 (`ci`, the six review-finding tests, `landed_full`, `sdram_reset_merge`, `refill_ack_held`, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests, and the directed fault tests `refill_cancel_kept`, `refill_cancel_lost`, `removal_records`, `fill_check_logged`, `malformed_credit` and `resend_count`), every record passing the model check | met | 55fb208, `.ci/run`; `runs/design-faults.md` |
 | top-level short tests kept out of CI | pass | at seed 1 on 55fb208, 1 of 7 pass (`port_loss_framing0`). `port_loss_framing1` and `port_loss_clock0` fail every check timed from the loss, because the test reports the loss at 0 ps (known issue 6); `copies_after_loss` has one new flush between two copies (known issue 17); `old_session_image` and `fill_check_word0` fail only the record check (known issue 16); `load_short` has 11 of 2,851 cached lookups over 4 us (maximum 8.605 us, 3 in its steady state). On the RTL of 7dcbfd2 at seeds 2 and 3 none of the port-loss tests passed (2 to 13 lookups over 4 us, longest 14.332 us) | open | 55fb208 at becb5c6, `SEED=1 JOBS=4 tb/top/run.sh misses`; e72370d for seeds 2 and 3; `runs/port-loss-seed3.md`, `runs/port-loss-2.md` |
