@@ -332,8 +332,8 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
     now keeps two re-sends open per shard, takes a new image that a copy waits behind first at its stream, keeps
     buffers for copies, and holds new images back while a copy loads or waits at a stream head. Holding new images
     also while a re-send is asked for and not yet locked gave seed 4 no new flush but left seed 1's and made the
-    three copies of a round of seed 5 late by up to 0.86 us, so it is not in this RTL. With 8 flushes held at twice the reference rate,
-    one copy in 40 seeds of a scratch run was 1.09 us late. Copies start in buffer order, not age order, and with a
+    three copies of a round of seed 5 late by up to 0.86 us, so it is not in this RTL. With 8 flushes held at twice
+    the reference rate, one copy in 40 seeds of a scratch hub run was 1.09 us late. Copies start in buffer order, not age order, and with a
     FLUSH_TIMEOUT shorter than a copy takes to arrive every re-send expires before its copy goes out.
 18. **Weaknesses of the refill, removal and link mends.**
     - The refill decides a loss per page: an entry whose last-token word cannot be read is reported lost whenever
