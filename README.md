@@ -77,7 +77,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | CI (`make check`) | every check passes, about 20 minutes | 15 of 15 checks pass on clean clones with an empty HOME: 110369f (the tests of 55fb208) in 16 min 18 s on an otherwise idle machine, and 55fb208 in 18 min 3 s beside four place-and-route runs and top-level simulations (load average up to about 40); the longest steps are the shard unit run with its 55 planted faults and 11 baselines (1,067 s) and the hub unit run (949 s). Earlier: 11 min 3 s for 0ac4f50 and 23 min 30 s for 8722d78 on this machine beside eight engineers' runs | met | 110369f and 55fb208, `.ci/run`; 0ac4f50, 8722d78 |
 | planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well: shard 55, each argument set first run without a fault and required to pass, a coverage check alone not counted, `claim_ignores_wakeup` on its own wake-up phase; shard review cases 8 (9e5d7b5, `review.sh planted`); hub 17, four of them the event counts, `resend_count_every_image` new; link 14; register slice 2; the record checker's rules each removed once in a copy (`runs/checker-speed.md`); the synchronizer check's nine-case self-test | met | 55fb208, `.ci/run`; 9e5d7b5 |
 | top-level CI set against the reference model | every test passes | 31 of 31 pass at 55fb208 (`ci`, the six review-finding tests, `landed_full`, `sdram_reset_merge`, `refill_ack_held`, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests, and the directed fault tests `refill_cancel_kept`, `refill_cancel_lost`, `removal_records`, `fill_check_logged`, `malformed_credit` and `resend_count`), every record passing the model check | met | 55fb208, `.ci/run`; `runs/design-faults.md` |
-| top-level short tests kept out of CI | pass | at seed 1 on 55fb208, 1 of 7 pass (`port_loss_framing0`). `port_loss_framing1` and `port_loss_clock0` fail every check timed from the loss, because the test reports the loss at 0 ps (known issue 6); `copies_after_loss` has one new flush between two copies (known issue 17); `old_session_image` and `fill_check_word0` fail only the record check (known issue 16); `load_short` has 11 of 2,851 cached lookups over 4 us (maximum 8.605 us, 3 in its steady state). On the RTL of 7dcbfd2 at seeds 2 and 3 none of the port-loss tests passed (2 to 13 lookups over 4 us, longest 14.332 us) | open | 55fb208 at becb5c6, `SEED=1 JOBS=4 tb/top/run.sh misses`; e72370d for seeds 2 and 3; `runs/port-loss-seed3.md`, `runs/port-loss-2.md` |
+| top-level short tests kept out of CI | pass | at seed 1 on 55fb208, 1 of 7 pass (`port_loss_framing0`). `port_loss_framing1` and `port_loss_clock0` fail every check timed from the loss, because the test reports the loss at 0 ps (known issue 6); `copies_after_loss` has one new flush between two copies (known issue 17); `old_session_image` and `fill_check_word0` fail only the record check (known issue 16); `load_short` has 11 of 2,851 cached lookups over 4 us (maximum 8.605 us, 3 in its steady state). On the RTL of 7dcbfd2 at seeds 2 and 3 none of the port-loss tests passed (2 to 13 lookups over 4 us, longest 14.332 us) | open | 55fb208 at becb5c6, `SEED=1 JOBS=4 tb/top/run.sh misses`, `runs/signoff-55fb208.md`; e72370d for seeds 2 and 3; `runs/port-loss-seed3.md`, `runs/port-loss-2.md` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean on the RTL; the testbench is read by Verilator and Icarus in their builds only, since slang stops on it with an internal assertion | met | 36a2edd, `.ci/run` |
 | synchronizer sources | every two-flop synchronizer samples a flop of its source clock | 365 first-stage bits, 0 failing in the synthesized and the elaborated netlist; 3 PLL lock inputs waived by name, 24 reset synchronizer stages not checked; on 7dcbfd2 the elaborated netlist fails 4 (the retrain request, a decode of the link state) | met | 55fb208, `.ci/run` (`make synchronizers`) |
 | unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 47/47 with `torn_timeout` and `torn_restart`; shard 95/95: the runs with `+fillcheck=1`, 11 planted-fault baselines and 55 planted faults; shard review cases 18/18 and protocol cases at the shard's ports 9/9; hub 586/586 with 17 planted faults, `test_event_counts` comparing events 3 and 5 with the images seen at the ports, and `test_ack_cancels_held_copy` run as a known miss (known issue 16) | met | 55fb208, `.ci/run` |
@@ -98,7 +98,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | hold, whole image routed | no violation | 0 violations on every routed seed of run 18 | met | 55fb208, run 18; `runs/pnr-18.md` |
 | clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on every routed seed of run 18, 0 failures; the transmit stop route to ECLKSYNCB STOP, which nextpnr does not time, is about 3.8 ns on the committed seed against the 3.33 ns it needs (known issue 18) | met for the table, missed for the transmit stop | 55fb208, run 18, `make seeds`; `runs/pnr-18.md`, `scripts/check_crossings.py` |
 | utilization, whole image | fits | TRELLIS_COMB 72,748 of 83,640 (86%), TRELLIS_FF 45,546, DP16KD 165 of 208, 270 of 365 I/O (run 18); 72,279 in run 15 | fits | 55fb208, run 18; `runs/pnr-18.md` |
-| cached lookup at the reference load | every one within 4 us | seeds 1 to 12 of `load` (10,000 operations per host, 20 ms each): 216 of 172,663 cached lookups over 4 us (maximum 17.381 us, at start-up); steady state (5,209 to 19,209 us) 20 of 121,165 over 4 us, 0 to 3 per seed, maximum 5.808 us, none at seed 2; every record passes the model check. Seed 1: 14,394 cached, mean 1.866 us, 99th percentile 2.952 us, 13 over 4 us, steady state 2 over (5.808 us). On the RTL of 7dcbfd2 the same seeds gave 224 and 16 over 4 us (steady-state maximum 6.421 us). A lookup counts as cached when its page's fill check had ended before it reached the shard (`runs/cached-rule.md`) | open (known issue 2) | 55fb208, `SEED=n tb/top/run.sh load`, n = 1 to 12; `runs/lookup-latency-4.md` (7dcbfd2) |
+| cached lookup at the reference load | every one within 4 us | seeds 1 to 12 of `load` (10,000 operations per host, 20 ms each): 216 of 172,663 cached lookups over 4 us (maximum 17.381 us, at start-up); steady state (5,209 to 19,209 us) 20 of 121,165 over 4 us, 0 to 3 per seed, maximum 5.808 us, none at seed 2; every record passes the model check. Seed 1: 14,394 cached, mean 1.866 us, 99th percentile 2.952 us, 13 over 4 us, steady state 2 over (5.808 us). On the RTL of 7dcbfd2 the same seeds gave 224 and 16 over 4 us (steady-state maximum 6.421 us). A lookup counts as cached when its page's fill check had ended before it reached the shard (`runs/cached-rule.md`) | open (known issue 2) | 55fb208, `SEED=n tb/top/run.sh load`, n = 1 to 12; `runs/signoff-55fb208.md`, `runs/lookup-latency-4.md` (7dcbfd2) |
 | operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load at 11 of seeds 1 to 12; at seed 8 the hosts issued 13,999 requests in the 14 ms window (999,929 per second, one request short, not traced) and 13,997 were answered in it; 1,000,000 per second over the 327 ms steady state of the full-length run of 7dcbfd2, whose record check passes | met at 11 of 12 seeds | 55fb208, `SEED=n tb/top/run.sh load`; 7dcbfd2, `tb/top/run.sh full`, `runs/top-full-4.md` |
 | saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,376,365 per second (237.6% above 1,000,000) and the record check passes; every step has cached lookups over 4 us (9 at 1,000,000, 1 at 1,200,480 per second; known issue 2) | rate met | RTL of bab2e69 at 517e74a, `tb/top/run.sh saturation`; `runs/removal-latency.md` (3,362,368 per second at a8a9065) |
 | power cuts | every cut checked, durable invariant holds | 200 of 200 pass (20 of each kind), each checked by the record checker with the durable invariant | met | 83736e6, `PARALLEL=4 CUTS=200 tb/top/run.sh cuts`; `runs/top-power-cuts.md` |
