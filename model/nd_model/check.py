@@ -253,9 +253,10 @@ class StoreHistory:
         self.writes = {}        # bucket -> [(time, session, version)]
         self.pages = {}
 
-    def record(self, time, page):
-        self.writes.setdefault(page.bucket, []).append((time, page.session, page.version))
-        self.pages.setdefault(page.bucket, []).append((time, page.copy()))
+    def record(self, time, page, bucket=None):
+        bucket = page.bucket if bucket is None else bucket
+        self.writes.setdefault(bucket, []).append((time, page.session, page.version))
+        self.pages.setdefault(bucket, []).append((time, page.copy()))
 
     def page_at(self, bucket, time):
         history = self.pages.get(bucket, [])
@@ -410,6 +411,7 @@ class Checker:
         self.dumps = 0
         self.traffic = 0
         self.store_pages_at = []        # snapshots of the store at dumps
+        self.planted = set()            # buckets whose initial page holds another bucket in word 0
         self.acknowledgeable = {}       # (soc, bucket, session, version) -> times written or kept
         self.link_events = []           # (time, port, up)
         self.mgmt_resets = []
@@ -447,8 +449,13 @@ class Checker:
                     if bucket in dump["pages"]:
                         fail(f"bucket {bucket:x} dumped twice", event)
                     page = Page(event.keys["w"])
+                    # A page of the initial store whose word 0 names another bucket is a planted fault, which
+                    # every fill of it must reject. A later dump may hold it only while no image replaced it.
                     if page.bucket != bucket:
-                        fail(f"dumped page of bucket {bucket:x} holds bucket {page.bucket:x} in word 0", event)
+                        if dump["initial"]:
+                            self.planted.add(bucket)
+                        elif bucket not in self.planted or page != self.store.pages.get(bucket):
+                            fail(f"dumped page of bucket {bucket:x} holds bucket {page.bucket:x} in word 0", event)
                     dump["pages"][bucket] = page
                 else:
                     key = (event.keys["fp"], event.keys["extent"])
@@ -694,9 +701,9 @@ class Checker:
     def finish_dump(self, dump):
         event = dump["event"]
         if dump["initial"]:
-            for page in dump["pages"].values():
-                self.store.put(page)
-                self.history.record(event.time, page)
+            for bucket, page in dump["pages"].items():
+                self.store.put(page, bucket)
+                self.history.record(event.time, page, bucket)
             for host in range(2):
                 for (fp, extent), refs in dump["maps"][host].items():
                     for _ in range(refs):

@@ -34,5 +34,5 @@ class DurableStore:
             return "keep"
         return "discard"
 
-    def put(self, page):
-        self.pages[page.bucket] = page.copy()
+    def put(self, page, bucket=None):
+        self.pages[page.bucket if bucket is None else bucket] = page.copy()

@@ -285,10 +285,9 @@ for spec in $ports_short; do
   if [[ " $(echo $misses) " == *" ${spec%%:*} "* ]]; then ports_missed="$ports_missed $spec"; else ports_ci="$ports_ci $spec"; fi
 done
 
-# Directed shard cases join the CI set. The fill whose word 0 is off stays a listed miss, because the record check
-# takes no durable page whose word 0 is not its bucket.
+# Directed shard cases join the CI set
 ports_ci="$ports_ci refill_cancel_kept:0:3000 refill_cancel_lost:0:3000 removal_records:0:3000 fill_check_logged:0:3000"
-ports_missed="$ports_missed fill_check_word0:0:3000"
+ports_ci="$ports_ci fill_check_word0:0:3000"
 
 # The CI set is the short mixed test, the directed tests of the review findings on the main path and the short
 # port, reset, table and ordering tests that pass.

@@ -1,6 +1,6 @@
-from expected import (LOST, MASK32, absent, applied, as_tuple, as_tuples, build_page, done, error, failed,
+from expected import (LOST, MASK32, MEMORY, absent, applied, as_tuple, as_tuples, build_page, done, error, failed,
                       hit, host_replies, make_fp, parked, persist, release)
-from records import Record, check
+from records import Record, check, hexes
 
 P = 0x00001232                  # shard 2
 A = make_fp(P, 0xA001, middle=1)
@@ -201,3 +201,40 @@ def test_request_that_found_the_error_answers_from_the_refill(tmp_path):
 def test_request_that_found_the_error_answering_the_lost_insert_fails(tmp_path):
     code, output = check(tmp_path, refill_record(("HIT", 0x0013, [EXTENT_B >> 32, EXTENT_B & MASK32, 1, 3])))
     assert code != 0 and "HIT" in output, output
+
+
+# RECORD CHECK OF A FILL THAT FAILS ITS CHECK (specification, fills: a page that fails its check is not used and
+# waiting requests get ERROR(memory)). The initial store holds a planted page whose word 0 names another bucket.
+def planted_record(answer, dump_word0=None):
+    bucket = 0x00001230
+    fp = make_fp(bucket, 0xA001, middle=1)
+    planted = build_page(bucket, version=1, session=1, entries={0: (fp, EXTENT_A, 1, 0x0001, 0)})
+    planted[0] = bucket ^ 0x80
+    record = Record()
+    record.add(f"store page bucket={bucket:x} w={hexes(planted)}")
+    record.session(1)
+    record.lookup(0, 0x0010, fp)
+    record.tx(0, "FILL_REQUEST", 0x0000, [bucket])
+    for sub in range(4):
+        record.rx(0, "FILL_DATA", 0x0000, planted[32 * sub: 32 * sub + 32], sub)
+    record.tx(0, *answer)
+    dumped = list(planted)
+    if dump_word0 is not None:
+        dumped[0] = dump_word0
+    record.add(f"store page bucket={bucket:x} w={hexes(dumped)}")
+    return record
+
+
+def test_planted_page_answered_error_memory_passes(tmp_path):
+    code, output = check(tmp_path, planted_record(("ERROR", 0x0010, [MEMORY, 0])))
+    assert code == 0, output
+
+
+def test_planted_page_used_for_a_hit_fails(tmp_path):
+    code, output = check(tmp_path, planted_record(("HIT", 0x0010, [EXTENT_A >> 32, EXTENT_A & MASK32, 1, 0])))
+    assert code != 0 and "no fill of bucket" in output, output
+
+
+def test_final_dump_word0_of_another_bucket_fails(tmp_path):
+    code, output = check(tmp_path, planted_record(("ERROR", 0x0010, [MEMORY, 0]), dump_word0=0x00001231))
+    assert code != 0 and "in word 0" in output, output
