@@ -1552,6 +1552,7 @@ task automatic test_stress();
   int event_before [16];
   int requests_before = fill_requests_taken;
   int images_before   = images_taken;
+  int copies_before   = copies_taken;
   int resends_before  = 0;
   int acks_before     = 0;
 
@@ -1693,15 +1694,12 @@ task automatic test_stress();
     resends_before -= resend_seen[s];
     acks_before    -= acks_seen[s];
   end
-  if (events[4] - event_before[4] != fill_requests_taken - requests_before ||
-      events[5] - event_before[5] != images_taken - images_before ||
-      events[3] - event_before[3] != -resends_before || events[11] - event_before[11] != -acks_before)
-    $display("stress: counted %0d/%0d/%0d/%0d, seen %0d/%0d/%0d/%0d (fill requests, flushes, re-sends, acks)",
-             events[4] - event_before[4], events[5] - event_before[5], events[3] - event_before[3],
-             events[11] - event_before[11], fill_requests_taken - requests_before, images_taken - images_before,
-             -resends_before, -acks_before);
+  $display("stress: counted %0d/%0d/%0d/%0d, seen %0d/%0d/%0d/%0d (fill requests, flushes, copies, acks), %0d re-sends",
+           events[4] - event_before[4], events[5] - event_before[5], events[3] - event_before[3],
+           events[11] - event_before[11], fill_requests_taken - requests_before, images_taken - images_before,
+           copies_taken - copies_before, -acks_before, -resends_before);
   check(events[4] - event_before[4] == fill_requests_taken - requests_before &&
         events[5] - event_before[5] == images_taken - images_before &&
-        events[3] - event_before[3] == -resends_before && events[11] - event_before[11] == -acks_before,
-        "stress: every fill request, flush, re-send and acknowledgement counted");
+        events[3] - event_before[3] == copies_taken - copies_before && events[11] - event_before[11] == -acks_before,
+        "stress: every fill request, flush, copy and acknowledgement counted");
 endtask
