@@ -83,7 +83,7 @@ module nd_link_layer #(
 
   logic tx_stop_request, tx_stop_hold;
 
-  nd_link_start #(.PROBE(1'b0), .RESET_DELAY(8), .LOSS_CYCLES(CYCLES_PER_US)) tx_start (
+  nd_link_start #(.PROBE(1'b0), .STOP_DELAY(16), .RESET_DELAY(24), .LOSS_CYCLES(CYCLES_PER_US)) tx_start (
     .clk(clk_core), .rst(tx_start_rst), .restart(restart), .heartbeat(1'b0),
     .stop(tx_stop_request), .stop_hold(tx_stop_hold), .gearbox_reset(tx_gearbox_reset),
     .domain_reset(tx_domain_reset));

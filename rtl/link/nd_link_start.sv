@@ -2,7 +2,8 @@
 module nd_link_start #(
   parameter bit PROBE        = 1'b0,  // wait for the edge clock to be seen running, then start again
   parameter int STEP_CYCLES  = 8,     // core cycles between two steps
-  parameter int RESET_DELAY  = 0,     // core cycles from a reset to the gearbox reset, while the stop takes effect
+  parameter int STOP_DELAY   = 0,     // core cycles the domain is held in reset before the stop
+  parameter int RESET_DELAY  = 0,     // core cycles from a reset to the gearbox reset, after the stop takes effect
   parameter int LOSS_CYCLES  = 94     // heartbeat silence taken as a lost edge clock, with PROBE
 ) (
   input  logic clk,
@@ -20,8 +21,10 @@ module nd_link_start #(
 
   localparam int PROBE_CHANGES = 8;
   localparam int TIMER_BITS    = $clog2(LOSS_CYCLES + 1);
+  localparam int DRAIN_BITS    = $clog2(STOP_DELAY + 2);
 
   typedef enum logic [2:0] {
+    START_DRAIN,      // edge clock running, domain in reset, before the stop
     START_RESET,      // stopped, divider and gearboxes in reset
     START_RELEASE,    // stopped, resets released
     START_CLOCK,      // edge clock running, domain still in reset
@@ -39,17 +42,24 @@ module nd_link_start #(
   logic                      step_done;
   logic                      beat;
   logic                      clock_gone;
+  logic [DRAIN_BITS-1:0]     drain_count;
+  logic                      drain_done;
 
   assign step_done  = timer == TIMER_BITS'(STEP_CYCLES - 1);
   assign beat       = heartbeat != heartbeat_before;
   assign clock_gone = state == START_RUN && PROBE && silence == TIMER_BITS'(LOSS_CYCLES);
+  assign drain_done = drain_count == DRAIN_BITS'(STOP_DELAY > 0 ? STOP_DELAY - 1 : 0);
 
   // DELAYED SEQUENCE RESET
-  // With RESET_DELAY set, a reset raises stop and the domain reset at once but resets the sequence, and with it
-  // the divider and the gearboxes, only RESET_DELAY cycles later. The stop then lands on a word boundary first.
-  // The sequence leaves reset a cycle after rst, and a reset shorter than the delay still runs the sequence.
+  // With RESET_DELAY set, a reset raises the domain reset at once, the stop STOP_DELAY cycles after the reset is
+  // seen, and resets the sequence, and with it the divider and the gearboxes, only RESET_DELAY cycles later. The
+  // stop then lands on a word boundary first. The sequence leaves reset a cycle after rst, and a reset shorter
+  // than the delay still runs the sequence.
   logic sequence_reset;
   logic reset_waiting;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic reset_drained;                // read with STOP_DELAY only
+  /* verilator lint_on UNUSEDSIGNAL */
 
   if (RESET_DELAY > 0) begin : g_delayed_reset
     // delayed_reset is also the asynchronous reset of the sequence below
@@ -82,24 +92,36 @@ module nd_link_start #(
 
     assign sequence_reset = delayed_reset;
     assign reset_waiting  = delay_running || reset_seen[1];
+    assign reset_drained  = delay_running && delay_count >= TIMER_BITS'(STOP_DELAY);
   end else begin : g_direct_reset
     assign sequence_reset = rst;
     assign reset_waiting  = 1'b0;
+    assign reset_drained  = 1'b1;
   end
 
   // OUTPUTS
   // Every output is a flop set by a reset, so the gearboxes stop and reset with or without the divided clock.
+  logic stop_state;
+
+  assign stop_state = state == START_RESET || state == START_RELEASE || state == START_STOP;
+
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      stop          <= 1'b1;
-      domain_reset  <= 1'b1;
-    end else begin
-      stop          <= state == START_RESET || state == START_RELEASE || state == START_STOP;
-      domain_reset  <= state != START_RUN;
-      if (restart || clock_gone || reset_waiting) begin
-        stop         <= 1'b1;
-        domain_reset <= 1'b1;
-      end
+    if (rst) domain_reset <= 1'b1;
+    else     domain_reset <= state != START_RUN || restart || clock_gone || reset_waiting;
+  end
+
+  // With STOP_DELAY set, the domain is held in reset for STOP_DELAY cycles before the stop, so the lanes carry
+  // the reset's TRAIN1 words when the edge clock stops. A stop that lands inside a word then joins two parts of
+  // TRAIN1, which never reads as TRAIN2R, even where the stop misses the word boundary at the pins.
+  if (STOP_DELAY > 0) begin : g_stop_drained
+    always_ff @(posedge clk or posedge sequence_reset) begin
+      if (sequence_reset) stop <= 1'b1;
+      else                stop <= stop_state || clock_gone || (reset_waiting && reset_drained);
+    end
+  end else begin : g_stop_at_once
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) stop <= 1'b1;
+      else     stop <= stop_state || restart || clock_gone || reset_waiting;
     end
   end
 
@@ -116,9 +138,10 @@ module nd_link_start #(
   // SEQUENCE
   always_ff @(posedge clk or posedge sequence_reset) begin
     if (sequence_reset) begin
-      state      <= START_RESET;
-      timer      <= '0;
-      silence    <= '0;
+      state       <= START_RESET;
+      timer       <= '0;
+      drain_count <= '0;
+      silence     <= '0;
       changes    <= '0;
       clock_seen <= 1'b0;
     end else begin
@@ -129,6 +152,13 @@ module nd_link_start #(
       else if (silence != TIMER_BITS'(LOSS_CYCLES)) silence <= silence + 1'b1;
 
       case (state)
+        START_DRAIN: begin
+          drain_count <= drain_count + 1'b1;
+          if (drain_done) begin
+            state <= START_STOP;
+            timer <= '0;
+          end
+        end
         START_RESET: if (step_done) begin
           state <= START_RELEASE;
           timer <= '0;
@@ -166,9 +196,10 @@ module nd_link_start #(
 
       // A restart stops the edge clock first and then runs the whole sequence, probe included.
       if (restart) begin
-        state      <= START_STOP;
-        timer      <= '0;
-        clock_seen <= 1'b0;
+        state       <= STOP_DELAY > 0 ? START_DRAIN : START_STOP;
+        timer       <= '0;
+        drain_count <= '0;
+        clock_seen  <= 1'b0;
       end
     end
   end

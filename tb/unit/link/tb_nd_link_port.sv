@@ -1091,9 +1091,10 @@ module tb_nd_link_port;
       // our training times out, so the time-out comes while we send TRAIN2 and the SoC is aligned and not up.
       // The core and transmit clocks come from one reference, so the time-out would meet the word at one phase
       // only. A forced retrain early in each round, one core cycle later each round, and a transmit reset over
-      // the start-up that follows it, one cycle longer in the second five rounds, move it instead.
+      // the start-up that follows it, one cycle longer each round and longer than the delay from a transmit reset
+      // to the gearbox reset, move it instead.
       int      resets_before, stops;
-      realtime opened;
+      realtime opened, requested;
       wait_us(20.0);
       resets_before = peer.stat_fpga_resets;
       stops = tx_stops;
@@ -1109,6 +1110,8 @@ module tb_nd_link_port;
         repeat (round % 5) @(posedge clk_core);
         @(posedge clk_core) force_retrain <= 1'b1;
         @(posedge clk_core) force_retrain <= 1'b0;
+        wait_request(1.0, "forced retrain");
+        requested = $realtime;
         wait_stop(stops, 1.0, "forced retrain");
         opened = tx_stop_time;
         stops  = tx_stops;
@@ -1116,11 +1119,12 @@ module tb_nd_link_port;
         @(negedge clk_core);
         if (dut.phy.tx_edge_sync.STOP !== 1'b1) fail("transmit edge clock ran when the transmit reset began");
         rst_tx = 1'b1;
-        repeat (4 + round / 5) @(negedge clk_core);
+        repeat (28 + round) @(negedge clk_core);
         rst_tx = 1'b0;
         wait_until(opened + 10000.0);
         watch_realign();
-        wait_until(opened + TIMEOUT_NS - 450.0);
+        $display("time-out round %0d: stop %0.1f ns after the request", round, opened - requested);
+        wait_until(requested + TIMEOUT_NS - 410.0);
         source_next = SOURCE_TRAIN1;
         wait_request(2.0, "training time-out");
         note_request(0, round);
