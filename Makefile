@@ -65,14 +65,19 @@ pack: synth
 pnr: synth
 	REGIONS=0 scripts/pnr.sh $(SEED)
 
-# Four seeds side by side, then the timing summary, the committed seed first, and the routed delays of the clock
-# crossings
+# Four seeds side by side, then the timing summary, the committed seed first, the routed delays of the clock
+# crossings, and the transmit stop path of each link, which nextpnr does not time
 RUNS := $(foreach s,$(SEED) $(filter-out $(SEED),$(SEEDS)),$(BUILD)/pnr/open-seed$(s))
 seeds: synth
 	for s in $(SEEDS); do REGIONS=0 scripts/pnr.sh $$s & done; wait
 	status=0; python3 scripts/timing_summary.py $(RUNS) || status=1; \
-	for run in $(RUNS); do python3 scripts/check_crossings.py $$run/report.json > $$run/crossings.txt || status=1; \
-	  tail -1 $$run/crossings.txt; done; exit $$status
+	python3 scripts/check_tx_stop.py --self-test > $(BUILD)/pnr/tx_stop_self_test.txt || \
+	  { grep -v '^pass' $(BUILD)/pnr/tx_stop_self_test.txt; status=1; }; \
+	for run in $(RUNS); do echo "## $$run"; \
+	  python3 scripts/check_crossings.py $$run/report.json > $$run/crossings.txt || status=1; \
+	  tail -1 $$run/crossings.txt; \
+	  python3 scripts/check_tx_stop.py $$run/report.json > $$run/tx_stop.txt || status=1; \
+	  cat $$run/tx_stop.txt; done; exit $$status
 
 # Units alone, out of context, seeds 1 and 2
 ooc:
