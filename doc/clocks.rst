@@ -154,6 +154,49 @@ stop and the domain reset at once and resets the divider and gearboxes 8 core cy
 taken effect. ``stop_hold`` keeps STOP high from the core side while they are reset and released, since tx[p]
 does not run then.
 
+The stop has one edge-clock period to reach ECLKSYNCB. CLKDIVF changes its output at rising edges of the edge
+clock, so the falling edge of tx[p] that clocks the stop flop comes with the rising edge E1 that sends the second
+bit of a word. ECLKSYNCB takes STOP while its input clock is low and then removes the next rising edge E2, one
+period (3.333 ns) after E1, so the last bit sent is the third. A stop that reaches ECLKSYNCB after E2 is taken in
+the next low phase, and the clock stops after the first bit of the next word. There is no lower bound, because
+ECLKSYNCB does not take STOP while its input is high. Measured from E1 at the ECLKSYNCB input, the terms below
+must add up to no more than that period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 22 28
+
+   * - Term
+     - Value
+     - Source
+   * - insertion of tx[p], from the ECLKSYNCB input through ECLKSYNCB, CLKDIVF and the primary clock to the flop
+     - counted as 0
+     - assumed, in neither the report nor the database
+   * - clock-to-output of the stop flop, then the OR LUT
+     - 0.395 ns, 0.180 ns
+     - database (SLOGICB, maximum), as nextpnr reports them
+   * - flop to LUT and LUT to STOP
+     - routed
+     - report
+   * - set-up of STOP before E2
+     - counted as 0
+     - assumed
+   * - budget, one edge-clock period (half the tx[p] period)
+     - 3.333 ns
+     - design
+
+nextpnr does not time STOP, and it treats tx[p] as an ideal clock. ``scripts/check_tx_stop.py`` takes the terms of
+each link from the worst routed path from the falling edge of tx[p] to an untimed sink, which must be this path,
+checks that they add up to the arrival the report gives for the net into STOP, and fails if the sum is over the
+period. ``make seeds`` runs it on every seed. Because the insertion and the set-up are counted as 0, a path over
+the budget is late for certain, while a path within it is on time only if its printed margin covers both. The
+budget also rests on what the primitive models stand in for:
+
+* ECLKSYNCB takes STOP as a level while its input is low, with no synchronizing flops of its own. Flops there would
+  stop the clock a fixed number of edges later and move the stop point in the word, whatever the route.
+* CLKDIVF changes its output on rising edges of its input, and ODDRX2F holds its last bit while the edge clock is
+  stopped.
+
 The transmit side starts once its PLL is locked and its reset requests have ended. The receive side first checks
 that the forwarded clock runs. It releases the resets and the edge clock without releasing its domain, waits for
 eight edges of a heartbeat (bit 3 of a free-running counter on the divided clock, seen through ``nd_sync``), then
