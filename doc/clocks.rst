@@ -146,13 +146,15 @@ clock is the one free-running clock that reaches the port, and the link carries 
 down. The DDR elements are released together with the CLKDIVF, while the edge clock is stopped, and not with the
 domain reset. A DDR element released while its edge clock runs may start its count on any edge.
 
-On the transmit side the stop is taken into tx[p] through ``nd_sync`` and raised at a falling edge of tx[p], so
-the edge clock stops after the third bit pair of a word and the gearboxes send the fourth after the restart. The
-peer then assembles every word whole across a restart, where a stop inside a word would join part of one word to
-the next (the first half of TRAIN2 and the first half of TRAIN1 read as TRAIN2R). A transmit reset raises the
-stop and the domain reset at once and resets the divider and gearboxes 8 core cycles later, once the stop has
-taken effect. ``stop_hold`` keeps STOP high from the core side while they are reset and released, since tx[p]
-does not run then.
+On the transmit side a restart or a transmit reset first holds the domain in reset for 16 core cycles (170 ns)
+with the edge clock running, so the lanes carry the reset's TRAIN1 for about 20 words before the stop. The stop is
+then taken into tx[p] through ``nd_sync`` and raised at a falling edge of tx[p], so the edge clock stops after the
+third bit of a word and the gearboxes send the fourth after the restart. The peer then assembles every word whole
+across a restart. A stop that misses this boundary at the pins joins two parts of TRAIN1, which has at most two
+ones in any four bits of a lane, so the peer can see one word shaped like TRAIN2 but never TRAIN2R (1110). Without
+the TRAIN1 words the first half of TRAIN2 and the first half of TRAIN1 would read as TRAIN2R, a peer reset. The
+divider and gearboxes are reset 8 core cycles after the stop, 24 after a transmit reset is seen. ``stop_hold``
+keeps STOP high from the core side while they are reset and released, since tx[p] does not run then.
 
 The stop has one edge-clock period to reach ECLKSYNCB. CLKDIVF changes its output at rising edges of the edge
 clock, so the falling edge of tx[p] that clocks the stop flop comes with the rising edge E1 that sends the second
@@ -189,8 +191,9 @@ nextpnr does not time STOP, and it treats tx[p] as an ideal clock. ``scripts/che
 each link from the worst routed path from the falling edge of tx[p] to an untimed sink, which must be this path,
 checks that they add up to the arrival the report gives for the net into STOP, and fails if the sum is over the
 period. ``make seeds`` runs it on every seed. Because the insertion and the set-up are counted as 0, a path over
-the budget is late for certain, while a path within it is on time only if its printed margin covers both. The
-budget also rests on what the primitive models stand in for:
+the budget is late for certain, while a path within it is on time only if its printed margin covers both. A late
+stop costs one torn TRAIN1 word at the peer and nothing more. The budget also rests on what the primitive models
+stand in for:
 
 * ECLKSYNCB takes STOP as a level while its input is low, with no synchronizing flops of its own. Flops there would
   stop the clock a fixed number of edges later and move the stop point in the word, whatever the route.
@@ -200,7 +203,7 @@ budget also rests on what the primitive models stand in for:
 The transmit side starts once its PLL is locked and its reset requests have ended. The receive side first checks
 that the forwarded clock runs. It releases the resets and the edge clock without releasing its domain, waits for
 eight edges of a heartbeat (bit 3 of a free-running counter on the divided clock, seen through ``nd_sync``), then
-stops the edge clock again and runs the whole sequence. Start-up takes about 0.3 us on the transmit side and
+stops the edge clock again and runs the whole sequence. Start-up takes about 0.5 us on the transmit side and
 1.1 us on the receive side.
 
 Both directions start again at every retrain, when the port enters the down state, which lasts 2 us. The receive

@@ -82,8 +82,9 @@ retrain or transmit reset, and then until its receiver is aligned.
   while up. The peer can only send a frame after it has gone up, which needs 64 of our
   TRAIN2R words, so it has applied our reset by then.
 - Training that has not finished 40 us after it started is abandoned and begun again.
-- Every restart of the transmit side stops its edge clock on a word boundary, so the peer never
-  assembles a word from parts of two (clock document, Gearbox start-up).
+- Every restart of the transmit side sends TRAIN1 for about 20 words and then stops its edge clock
+  on a word boundary, so the peer never assembles a word from parts of two. A stop that misses the
+  boundary at the pins joins two parts of TRAIN1, never a TRAIN2R (clock document, Gearbox start-up).
 
 Once up, TRAIN2 and TRAIN2R words between frames are ignored (they are the tail of the peer's
 training). Four consecutive TRAIN1 words between frames mean that the peer is retraining.
