@@ -259,7 +259,7 @@
       soc0.bulk_hold = 1'b0;
       return;
     end
-    down_ps = port_down_ps[0][$];
+    down_ps = port_down_ps[0][downs];
 
     // OWED COPIES
     // Whole at SoC 0 and not applied, partly received, or taken by port 0 since the hold and never seen by the

@@ -7,15 +7,13 @@
   localparam int     STATUS_RUNNING  = 32'h2F1F;
 
   // PORT STATE SEEN INSIDE THE IMAGE
+  // Every change of link_up is recorded at the time it happens. A test that must time something from a fall waits
+  // for the fall to appear here, never for link_up itself, because the record is written after link_up has changed.
   longint port_down_ps [2][$], port_up_ps [2][$];
-  bit     port_was_up [2];
 
-  always @(posedge dut.clk_core) begin
-    for (int p = 0; p < 2; p++) begin
-      if (port_was_up[p] && !dut.link_up[p]) port_down_ps[p].push_back(now_ps());
-      if (!port_was_up[p] && dut.link_up[p]) port_up_ps[p].push_back(now_ps());
-      port_was_up[p] = dut.link_up[p];
-    end
+  for (genvar p = 0; p < 2; p++) begin : g_port_state
+    always @(negedge dut.link_up[p]) port_down_ps[p].push_back(now_ps());
+    always @(posedge dut.link_up[p]) port_up_ps[p].push_back(now_ps());
   end
 
   function automatic int downs_since(input int port, input longint from_ps);
@@ -263,7 +261,7 @@
     int         fpga_resets [2];
     int         notices_before [2];
     int         warmup_us, after_us, core_resets_before;
-    int         partial_flushes;
+    int         partial_flushes, downs_before;
     longint     copy_times [$];
     survivor  = 1 - lost;
     core_resets_before = soc0.core_resets + soc1.core_resets;
@@ -294,22 +292,24 @@
     end
 
     // TAKE THE PORT DOWN
+    // The loss is the first fall recorded after the fault.
+    downs_before = port_down_ps[lost].size();
     if (by_clock) begin
       fork
         if (lost == 0) soc0.link.stop_clock(3000.0); else soc1.link.stop_clock(3000.0);
       join_none
     end else begin
-      for (int attempt = 0; attempt < 6 && dut.link_up[lost]; attempt++) begin
+      for (int attempt = 0; attempt < 6 && port_down_ps[lost].size() == downs_before; attempt++) begin
         if (lost == 0) soc0.link.corrupt_headers(4); else soc1.link.corrupt_headers(4);
-        for (int waited = 0; waited < 100 && dut.link_up[lost]; waited++) #100000;
+        for (int waited = 0; waited < 100 && port_down_ps[lost].size() == downs_before; waited++) #100000;
       end
     end
-    for (int waited = 0; waited < 100 && dut.link_up[lost]; waited++) #100000;
-    if (dut.link_up[lost]) begin
+    for (int waited = 0; waited < 100 && port_down_ps[lost].size() == downs_before; waited++) #100000;
+    if (port_down_ps[lost].size() == downs_before) begin
       fail(now_ps(), $sformatf("port %0d still up after the %s fault", lost, by_clock ? "clock" : "framing"));
       return;
     end
-    down_ps = port_down_ps[lost][$];
+    down_ps = port_down_ps[lost][downs_before];
     $display("tb: port %0d down at %0d ps", lost, down_ps);
     // The lost SoC answers again once its port is back, except the flushes it holds, which it neither writes nor
     // acknowledges until the last copy is due. An acknowledgement of the original after the retrain would rightly
@@ -384,7 +384,8 @@
 
     // RETRAIN AND RESUME
     wait_link(lost, 300);
-    up_ps = now_ps();
+    up_ps = 0;
+    foreach (port_up_ps[lost][i]) if (up_ps == 0 && port_up_ps[lost][i] > down_ps) up_ps = port_up_ps[lost][i];
     wait_us(after_us);
     window_end = now_ps();
     drain(3000);
@@ -407,7 +408,7 @@
       end
       if (!seen) fail(now_ps(), $sformatf("no NOTICE(port up, %0d) on port %0d", lost, host));
     end
-    $display("RESULT port_loss down_us %0.1f up_us %0.1f outage_us %0.1f", real'(down_ps) / 1.0e6,
+    $display("RESULT port_loss down_us %0.3f up_us %0.3f outage_us %0.3f", real'(down_ps) / 1.0e6,
              real'(up_ps) / 1.0e6, real'(up_ps - down_ps) / 1.0e6);
     check_cached_latency(survivor, window_start, window_end, "port_loss");
     check_reply_gaps(survivor, window_start, window_end, "port_loss");
