@@ -40,10 +40,10 @@ place_script="--pre-place $floorplan"
 # make seeds ends on its own. Such a run leaves no stamp and starts again the next time.
 limit=${PNR_LIMIT:-14400}
 scripts/stage.py "$out/stamp" "$out/result" "$netlist" "$lpf" "$floorplan" scripts/pnr.sh flow/dump_placement.py \
-    flow/capture_pins.py flow/receive_fifo_sites.py -- \
+    flow/capture_pins.py flow/receive_fifo_sites.py flow/tx_stop_sites.py -- \
   "ND_LPF=$lpf ND_PLACEMENT=$out/placement.txt timeout $limit nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $netlist --lpf $lpf \
      --placer $placer --router $router --seed $seed --report $out/report.json --detailed-timing-report \
-     --pre-pack flow/capture_pins.py --pre-pack flow/receive_fifo_sites.py $place_script --pre-route flow/dump_placement.py --textcfg $out/nd_top.config --log $out/nextpnr.log \
+     --pre-pack flow/capture_pins.py --pre-pack flow/receive_fifo_sites.py --pre-pack flow/tx_stop_sites.py $place_script --pre-route flow/dump_placement.py --textcfg $out/nd_top.config --log $out/nextpnr.log \
      > $out/stdout.txt 2>&1; code=\$?; echo \$code > $out/result; [ \$code != 124 ]"
 status=$(cat "$out/result")
 outlines="--regions $floorplan"
