@@ -36,6 +36,8 @@ flock build/floorplan/lock scripts/stage.py "build/floorplan/${variant}stamp" "$
 
 place_script="--pre-place $floorplan"
 [ "$regions" = 0 ] && place_script=""
+# nextpnr can log an error, such as a failed post-placement validity check, and still exit 0. Such a run is
+# recorded with exit 3 and packs no bitstream.
 # A seed still routing after PNR_LIMIT seconds (4 hours unless set) is stopped and reported as not routed, so
 # make seeds ends on its own. Such a run leaves no stamp and starts again the next time.
 limit=${PNR_LIMIT:-14400}
@@ -44,7 +46,8 @@ scripts/stage.py "$out/stamp" "$out/result" "$netlist" "$lpf" "$floorplan" scrip
   "ND_LPF=$lpf ND_PLACEMENT=$out/placement.txt timeout $limit nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $netlist --lpf $lpf \
      --placer $placer --router $router --seed $seed --report $out/report.json --detailed-timing-report \
      --pre-pack flow/capture_pins.py --pre-pack flow/receive_fifo_sites.py --pre-pack flow/tx_stop_sites.py $place_script --pre-route flow/dump_placement.py --textcfg $out/nd_top.config --log $out/nextpnr.log \
-     > $out/stdout.txt 2>&1; code=\$?; echo \$code > $out/result; [ \$code != 124 ]"
+     > $out/stdout.txt 2>&1; code=\$?; [ \$code = 0 ] && grep -q '^ERROR' $out/nextpnr.log && code=3; \
+     echo \$code > $out/result; [ \$code != 124 ]"
 status=$(cat "$out/result")
 outlines="--regions $floorplan"
 [ "$regions" = 0 ] && outlines=""
