@@ -63,13 +63,21 @@ scattered block RAM sites were the only unusual kind of region, so they were dro
 The registers, the clock and reset logic and the SDRAM pin flops (``channelN.phy``) are left unconstrained. The pin
 flops are free so that each can sit at its own pad, which matters for channel 1, whose pins are on two edges.
 
-Two cells are fixed in every run, with or without regions. ``flow/receive_fifo_sites.py`` puts each link's
+A few cells of each link are fixed in every run, with or without regions. ``flow/receive_fifo_sites.py`` puts each link's
 receive FIFO block RAM on the free EBR site nearest that link's receive clock pad (X4/Y46 for link 0 and X120/Y46
 for link 1 on this pinout). The FIFO is written on the 150 MHz receive clock and read on the core clock. Left
 free, the placer pulled link 0's RAM to X71/Y46 toward the hub in run 13 seed 3, and the receiver's write data
 flops went with it. A LUT shared by the receiver's state decode and that write data was packed beside those flops,
 so a receive-clock path crossed the device twice and link 0 received at 112.74 MHz. With the RAM at the edge the
 long wire is on the read side, where the RAM output is registered and the clock is slower.
+
+``flow/tx_stop_sites.py`` fixes each link's transmit stop cells beside its transmit ECLKSYNCB, because nextpnr does
+not time the path into STOP (clock document, Gearbox start-up). The falling-edge stop flop and the OR with
+``stop_hold`` go to slice C of the logic tile two rows above the ECLKSYNCB (X2/Y44 for link 0, X124/Y44 for link 1),
+which gave the shortest route to STOP of the tiles tried, and the two flops of its synchronizer go to slice D one
+row lower. The falling-edge flop needs a tile of its own, since the flops of one tile share their clock polarity,
+and the script takes no tile that already holds a fixed cell. nextpnr logs a failed validity check of a shared tile
+and still exits 0, so ``scripts/pnr.sh`` fails any run whose log holds an error.
 
 Regions
 -------
