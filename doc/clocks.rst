@@ -187,7 +187,8 @@ must add up to no more than that period.
      - 3.333 ns
      - design
 
-nextpnr does not time STOP, and it treats tx[p] as an ideal clock. ``scripts/check_tx_stop.py`` takes the terms of
+nextpnr does not time STOP, and it treats tx[p] as an ideal clock, so the stop flop, the OR and the synchronizer
+are fixed beside the ECLKSYNCB (floorplan document). ``scripts/check_tx_stop.py`` takes the terms of
 each link from the worst routed path from the falling edge of tx[p] to an untimed sink, which must be this path,
 checks that they add up to the arrival the report gives for the net into STOP, and fails if the sum is over the
 period. ``make seeds`` runs it on every seed. Because the insertion and the set-up are counted as 0, a path over
