@@ -194,9 +194,25 @@ module nd_link_layer #(
   nd_sync #(.WIDTH(2)) sync_rx_to_tx (
     .clk(tx_clk), .rst(tx_rst), .d({rx_aligned, rx_up}), .q({tx_rx_aligned, tx_rx_up}));
 
+  // TRANSMIT DRAIN
+  // From the start of a transmit restart or reset until the gearboxes are reset, the lanes carry IDLE. A stop that
+  // misses the word boundary at the pins then joins two IDLE words, and the peer cannot align on them, so it
+  // aligns afresh on the TRAIN1 after the restart. The flag is set by the gearbox reset, which is released while
+  // the edge clock is stopped.
+  logic tx_restarted, tx_quiet;
+
+  // verilator lint_off SYNCASYNCNET
+  always_ff @(posedge tx_clk or posedge tx_gearbox_reset) begin
+    if (tx_gearbox_reset) tx_restarted <= 1'b1;
+    else if (!tx_rst)     tx_restarted <= 1'b0;
+  end
+  // verilator lint_on SYNCASYNCNET
+
+  assign tx_quiet = tx_rst && !tx_restarted;
+
   nd_link_tx transmitter (
     .clk(tx_clk), .rst(tx_rst), .train_request(tx_train_request), .reset_flag(tx_reset_flag),
-    .rx_aligned(tx_rx_aligned), .rx_up(tx_rx_up),
+    .rx_aligned(tx_rx_aligned), .rx_up(tx_rx_up), .quiet(tx_quiet),
     .fifo_valid(tf_valid), .fifo_data(tf_read_data), .fifo_count(tf_count), .fifo_ready(tf_ready),
     .line_word(tx_word), .up(tx_up));
 

@@ -111,8 +111,7 @@ module nd_link_start #(
   end
 
   // With STOP_DELAY set, the domain is held in reset for STOP_DELAY cycles before the stop, so the lanes carry
-  // the reset's TRAIN1 words when the edge clock stops. A stop that lands inside a word then joins two parts of
-  // TRAIN1, which never reads as TRAIN2R, even where the stop misses the word boundary at the pins.
+  // the drain's IDLE words when the edge clock stops, even where the stop misses the word boundary at the pins.
   if (STOP_DELAY > 0) begin : g_stop_drained
     always_ff @(posedge clk or posedge sequence_reset) begin
       if (sequence_reset) stop <= 1'b1;

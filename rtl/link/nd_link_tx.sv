@@ -10,6 +10,7 @@ module nd_link_tx
   input  logic        reset_flag,       // synchronized, send TRAIN2R instead of TRAIN2
   input  logic        rx_aligned,       // synchronized from the receive side
   input  logic        rx_up,            // synchronized from the receive side
+  input  logic        quiet,            // send IDLE while the start-up drains the gearboxes
 
   input  logic        fifo_valid,
   input  logic [35:0] fifo_data,
@@ -235,6 +236,7 @@ module nd_link_tx
         crc32     <= 32'hFFFFFFFF;
       end
     endcase
+    if (quiet) line_word <= WORD_IDLE;
   end
 
 endmodule
