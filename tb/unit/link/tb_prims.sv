@@ -175,6 +175,28 @@ module tb_prims;
     if (edge_clock !== 1'b0) fail("ECLKSYNCB output runs while stopped");
     stop = 1'b0;
 
+    // LATE STOP: raised 0.1 ns after a rising edge, STOP passes no further rising edge, and one more when its
+    // route delays it by 1.3 periods; the restart is late by one period the same way
+    for (int late = 0; late < 2; late++) begin
+      sync.stop_delay_ps = late ? 4333 : 0;
+      @(posedge clkop);
+      #0.1 stop = 1'b1;
+      counted = 0;
+      repeat (6) begin
+        @(posedge clkop);
+        #0.1 if (edge_clock === 1'b1) counted++;
+      end
+      if (counted != late)
+        fail($sformatf("ECLKSYNCB with STOP %0d ps late passed %0d rising edges after STOP, expected %0d",
+                       sync.stop_delay_ps, counted, late));
+      stop = 1'b0;
+      delay_start = $realtime;
+      @(posedge edge_clock);
+      expect_near($sformatf("ECLKSYNCB restart with STOP %0d ps late", sync.stop_delay_ps),
+                  $realtime - delay_start, (late ? 2.0 : 1.0) * 10.0 / 3.0 - 0.1, 0.002);
+    end
+    sync.stop_delay_ps = 0;
+
     // RELEASE WHILE RUNNING: each model flags it, and the divider starts on the other phase
     divider_rst = 1'b1;
     gear_rst    = 1'b1;
