@@ -1,13 +1,24 @@
 #!/usr/bin/env bash
 # Usage: run.sh            lint, primitive models and every test under Icarus and Verilator
 #        run.sh planted [NAME]   each planted fault, or only NAME, against its test in a copy of the design
+# A test named NAME@PS runs NAME with the transmit edge clock's STOP landing PS picoseconds late.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out=${LINK_SIM_DIR:-$root/build/link/sim}
 mkdir -p "$out"
 
-tests=${LINK_TESTS:-"startup basic crc header credit clockstop rst_rx rst_tx rst_core peer_restart force_retrain withdraw rx_stall bulk_rate reply_wait stream_gaps drift_fast drift_slow drift_sweep torn_timeout torn_restart"}
+tests=${LINK_TESTS:-"startup basic crc header credit clockstop rst_rx rst_tx rst_core peer_restart force_retrain withdraw rx_stall bulk_rate reply_wait stream_gaps drift_fast drift_slow drift_sweep torn_timeout torn_restart torn_up"}
+
+# LATE TRANSMIT STOP
+# The route to the transmit ECLKSYNCB STOP is not timed by the placer. The restart tests run again with STOP late by
+# 0.5, 1, 1.3, 2, 2.7 and 3 edge clock periods of 3333.3 ps. The whole periods are a few picoseconds more, so STOP
+# lands just after the clock edge, as it does when on time, and not on it.
+if [ -z "${LINK_TESTS:-}" ]; then
+  for late in 1667 3336 4333 6669 9000 10002; do
+    tests="$tests torn_timeout@$late torn_restart@$late torn_up@$late"
+  done
+fi
 simulators=${LINK_SIMULATORS:-"icarus verilator"}
 
 packages="$root/rtl/common/nd_pkg.sv $root/rtl/link/nd_link_pkg.sv"
@@ -119,6 +130,13 @@ record() {
   fi
 }
 
+plusargs() {
+  case $1 in
+    *@*) echo "+TEST=${1%@*} +ECLKSYNCB_STOP_DELAY_PS=${1#*@}" ;;
+    *)   echo "+TEST=$1" ;;
+  esac
+}
+
 for simulator in $simulators; do
   case $simulator in
     icarus)
@@ -129,7 +147,7 @@ for simulator in $simulators; do
         failed=$((failed + 1))
         continue
       fi
-      run() { timeout 600 vvp -n "$out/icarus.vvp" "+TEST=$1"; } ;;
+      run() { timeout 600 vvp -n "$out/icarus.vvp" $(plusargs "$1"); } ;;
     verilator)
       check verilator_prims sh -c "verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_prims \
                                        -Mdir '$out/verilator_prims' -o tb '$here/tb_prims.sv' $(echo $prims) &&
@@ -140,7 +158,7 @@ for simulator in $simulators; do
         failed=$((failed + 1))
         continue
       fi
-      run() { timeout 600 "$out/verilator/tb" "+TEST=$1"; } ;;
+      run() { timeout 600 "$out/verilator/tb" $(plusargs "$1"); } ;;
     *)
       echo "FAIL  unknown simulator $simulator"
       failed=$((failed + 1))

@@ -110,8 +110,9 @@ module tb_nd_link_port;
   // The port's lanes are assembled as a peer's receiver does it: a bit per lane on both edges of the forwarded
   // clock, a word every fourth edge, and every lane aligned on its own by bit slips on the training nibbles. An
   // aligned lane stays aligned until the test asks for a new alignment, as a peer's receiver does until its own
-  // retrain. While watched, every word must be TRAIN1 or TRAIN2, because these tests never let the port finish
-  // its training and the port has had no link layer reset since it came up.
+  // retrain. The port has had no link layer reset of its own since it came up, so a TRAIN2R-shaped word between
+  // frames is an error while watched. In the tests that never let the port finish its training, every other word
+  // must be TRAIN1 or TRAIN2 as well.
   function automatic bit training_nibble(input logic [3:0] nibble);
     return nibble == 4'b1000 || nibble == 4'b1100 || nibble == 4'b1110;
   endfunction
@@ -124,6 +125,18 @@ module tb_nd_link_port;
   int          watch_train1, watch_train2, watch_bad, watch_bad_window;
   int          watch_train1_after;   // since the last transmit edge clock stop
   logic [15:0] watch_last, watch_before;
+  int          watch_train2r;        // TRAIN2R-shaped words between frames
+  int          watch_shifted;        // other words off the training patterns, with STOP late
+  bit          watch_frames;         // the port also sends frames while watched
+  bit          watch_follow_peer;    // align again whenever the SoC model does
+  int          watch_frame_words;
+  bit          watch_frame_head;
+
+  // A STOP that lands late at the edge clock gate can cut a word anywhere and leave the peer's alignment off the
+  // port's words until the peer aligns again, so other words are only counted then.
+  function automatic bit watch_strict();
+    return !watch_frames && dut.phy.tx_edge_sync.stop_delay_ps == 0;
+  endfunction
 
   task automatic watch_realign();
     for (int l = 0; l < 4; l++) begin
@@ -136,6 +149,8 @@ module tb_nd_link_port;
     watch_train2  = 0;
     watch_bad_window = 0;
     watch_last    = 'x;
+    watch_frame_words = 0;
+    watch_frame_head  = 0;
     watch_on      = 1;
   endtask
 
@@ -148,19 +163,40 @@ module tb_nd_link_port;
       if (watch_on && watch_aligned) begin
         watch_before = watch_last;
         watch_last   = word;
-        if (word == 16'h8888) begin
+        if (watch_frame_words > 0) begin
+          watch_frame_words--;
+          if (watch_frame_head) begin
+            watch_frame_head  = 0;
+            watch_frame_words = (word[5:0] <= 6'd32) ? 8 + 2 * int'(word[5:0]) : 0;
+          end
+        end else if (word == 16'h8888) begin
           watch_train1++;
           watch_train1_after++;
         end else if (word == 16'hCCCC) begin
           watch_train2++;
+        end else if (word == 16'hEEEE) begin
+          watch_bad++;
+          watch_bad_window++;
+          watch_train2r++;
+          if (watch_train2r > 20)
+            failed = 1;
+          else
+            fail($sformatf("peer received a TRAIN2R word after %h without a link layer reset of the port (STOP %0d ps late)",
+                           watch_before, dut.phy.tx_edge_sync.stop_delay_ps));
+        end else if (watch_frames) begin
+          if (word == 16'hA55A) begin
+            watch_frame_head  = 1;
+            watch_frame_words = 1;
+          end
+        end else if (!watch_strict()) begin
+          watch_bad++;
+          watch_bad_window++;
+          watch_shifted++;
         end else begin
           watch_bad++;
           watch_bad_window++;
           if (watch_bad_window > 3)
             failed = 1;
-          else if (word == 16'hEEEE)
-            fail($sformatf("peer received a TRAIN2R word after %h without a link layer reset of the port",
-                           watch_before));
           else
             fail($sformatf("peer received %h after %h while the port trains", word, watch_before));
         end
@@ -196,6 +232,95 @@ module tb_nd_link_port;
     tx_stops++;
     tx_stop_time       = $realtime;
     watch_train1_after = 0;
+  end
+
+  // The SoC model aligns again at every training of its own.
+  always @(peer.train_start) if (watch_follow_peer) watch_realign();
+
+  // RETRAIN START AT THE LANES
+  // After every transmit restart while watched, the lanes are read from the first bit the edge clock sends again,
+  // independently of any earlier alignment. Past at most three bits that the stop cut off, every lane must carry
+  // TRAIN1 for START_WORDS words at one word boundary, and from there only TRAIN1 and TRAIN2 until the port sends
+  // IDLE or a frame. This holds whatever the delay of STOP.
+  localparam int START_WORDS = 32;
+  localparam int START_BITS  = 4 * START_WORDS + 3;
+
+  logic [START_BITS-1:0] start_bits [4];
+  logic [3:0]  start_nibble [4];
+  int          start_count, start_offset, start_words;
+  int          start_phase = 3;      // 0 reading TRAIN1, 1 training, 2 up, 3 not watched
+  int          start_restarts, start_good;
+  logic [15:0] start_word, start_last;
+
+  function automatic string first_bits(input int lane);
+    string text;
+    text = "";
+    for (int b = 0; b < 16; b++) text = {text, start_bits[lane][b] ? "1" : "0"};
+    return text;
+  endfunction
+
+  always @(posedge dut.phy.tx_edge_sync.STOP) begin
+    if (start_phase == 0) begin
+      fail($sformatf("transmit side stopped again %0d bits after a restart, before TRAIN1 could be read", start_count));
+    end
+    start_phase = 3;
+  end
+
+  always @(negedge dut.phy.tx_edge_sync.STOP) begin
+    if (watch_on) begin
+      start_restarts++;
+      start_count = 0;
+      start_words = 0;
+      start_phase = 0;
+      start_last  = 'x;
+    end
+  end
+
+  always @(posedge tx_clk_pin or negedge tx_clk_pin) begin
+    bit train1;
+    if (start_phase == 0) begin
+      for (int l = 0; l < 4; l++) start_bits[l][start_count] = tx_data_pin[l];
+      start_count++;
+      if (start_count == START_BITS) begin
+        start_offset = -1;
+        for (int skip = 3; skip >= 0; skip--) begin
+          train1 = 1;
+          for (int l = 0; l < 4; l++)
+            for (int b = 0; b < 4 * START_WORDS; b++)
+              if (start_bits[l][skip + b] != (b % 4 == 0)) train1 = 0;
+          if (train1) start_offset = skip;
+        end
+        if (start_offset < 0) begin
+          fail($sformatf("retrain did not start with TRAIN1 at the lanes, first bits of lanes 0 to 3: %s %s %s %s",
+                         first_bits(0), first_bits(1), first_bits(2), first_bits(3)));
+          start_phase = 3;
+        end else begin
+          // the bits read past the TRAIN1 words begin the next word
+          start_good++;
+          start_phase = 1;
+          start_count = START_BITS - start_offset - 4 * START_WORDS;
+          for (int l = 0; l < 4; l++)
+            for (int b = start_offset + 4 * START_WORDS; b < START_BITS; b++)
+              start_nibble[l] = {start_nibble[l][2:0], start_bits[l][b]};
+        end
+      end
+    end else if (start_phase == 1 || start_phase == 2) begin
+      for (int l = 0; l < 4; l++) start_nibble[l] = {start_nibble[l][2:0], tx_data_pin[l]};
+      start_count = (start_count + 1) % 4;
+      if (start_count == 0 && start_phase == 1) begin
+        start_word = {start_nibble[3], start_nibble[2], start_nibble[1], start_nibble[0]};
+        start_words++;
+        if (start_word == 16'h8888 || start_word == 16'hCCCC) begin
+          start_last = start_word;
+        end else if ((start_word == 16'h0000 || start_word == 16'hA55A) && start_last == 16'hCCCC) begin
+          start_phase = 2;
+        end else begin
+          fail($sformatf("%0d words after a retrain started the port sent %h after %h", START_WORDS + start_words,
+                         start_word, start_last));
+          start_phase = 3;
+        end
+      end
+    end
   end
 
   // GEARBOX START-UP ORDER
@@ -818,6 +943,21 @@ module tb_nd_link_port;
              watch_train2);
   endtask
 
+  function automatic string up_kind_name(input int kind);
+    case (kind)
+      0: return "forced retrain while up";
+      1: return "loss of framing";
+      default: return "received clock loss";
+    endcase
+  endfunction
+
+  task automatic wait_down(input real limit_us, input string what);
+    realtime start;
+    start = $realtime;
+    while (link_up && $realtime - start < limit_us * 1000.0) #10;
+    if (link_up) fail($sformatf("%s: link still up after %0.1f us", what, limit_us));
+  endtask
+
   // A retrain request within limit_us, or a failure.
   task automatic wait_request(input real limit_us, input string what);
     realtime start;
@@ -828,11 +968,16 @@ module tb_nd_link_port;
 
   // Counted once the retrain has started: words that were neither TRAIN1 nor TRAIN2 since the last alignment, and
   // the TRAIN1 words since the stop, at least one line microsecond's worth less the start-up.
+  int start_good_noted;
+
   task automatic note_words(input int kind, input int round);
     $display("%s round %0d: %0d words at the peer neither TRAIN1 nor TRAIN2, then %0d TRAIN1", kind_name(kind),
              round, watch_bad_window, watch_train1_after);
-    if (watch_train1_after < 32)
+    if (watch_strict() && watch_train1_after < 32)
       fail($sformatf("%s round %0d: the retrain did not start with TRAIN1 at the peer", kind_name(kind), round));
+    if (start_good == start_good_noted)
+      fail($sformatf("%s round %0d: no restart read at the lanes that started with TRAIN1", kind_name(kind), round));
+    start_good_noted = start_good;
   endtask
 
   // Each kind must have requested its restarts at three tenths of a word at least, in both halves of the word.
@@ -1091,7 +1236,9 @@ module tb_nd_link_port;
       // our training times out, so the time-out comes while we send TRAIN2 and the SoC is aligned and not up.
       // The core and transmit clocks come from one reference, so the time-out would meet the word at one phase
       // only. A forced retrain early in each round, one core cycle later each round, and a transmit reset over
-      // the start-up that follows it, one cycle longer in the second five rounds, move it instead.
+      // the start-up that follows it move it instead. In the second five rounds the transmit reset outlasts the
+      // start-up's reset delay and grows by a cycle each round, so the transmit start-up moves against the time-out
+      // and the phases differ from the first five whatever the delay of STOP.
       int      resets_before, stops;
       realtime opened;
       wait_us(20.0);
@@ -1116,7 +1263,7 @@ module tb_nd_link_port;
         @(negedge clk_core);
         if (dut.phy.tx_edge_sync.STOP !== 1'b1) fail("transmit edge clock ran when the transmit reset began");
         rst_tx = 1'b1;
-        repeat (4 + round / 5) @(negedge clk_core);
+        repeat (round < ROUNDS ? 4 : 10 + round % 5) @(negedge clk_core);
         rst_tx = 1'b0;
         wait_until(opened + 10000.0);
         watch_realign();
@@ -1198,6 +1345,55 @@ module tb_nd_link_port;
       if (peer.stat_fpga_resets != resets_before)
         fail($sformatf("the SoC took %0d link layer resets of the port that never happened",
                        peer.stat_fpga_resets - resets_before));
+    end else if (test_name == "torn_up") begin
+      // Restarts of the transmit side while up and carrying frames, four rounds each: a forced retrain, a loss of
+      // framing on headers the SoC breaks, and a lost received clock. The lanes are watched at the SoC model's own
+      // alignment, which it finds again at each of its trainings, and between frames only.
+      int resets_before, retrains_before, to_fpga, to_host, good_before;
+      wait_us(20.0);
+      resets_before = peer.stat_fpga_resets;
+      retrains_before = events[4];
+      watch_frames = 1;
+      watch_follow_peer = 1;
+      watch_realign();
+      @(posedge clk_core) force_retrain <= 1'b1;
+      @(posedge clk_core) force_retrain <= 1'b0;
+      wait_link(60.0);
+      for (int round = 0; round < 4; round++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          wait_us(8.0);
+          good_before = start_good;
+          repeat (round) @(posedge clk_core);
+          case (kind)
+            0: begin
+              @(posedge clk_core) force_retrain <= 1'b1;
+              @(posedge clk_core) force_retrain <= 1'b0;
+            end
+            1: peer.corrupt_headers(4);
+            default: peer.stop_clock(1500.0);
+          endcase
+          wait_down(10.0, up_kind_name(kind));
+          wait_us(1.0);
+          wait_link(60.0);
+          to_fpga = delivered_to_fpga;
+          to_host = delivered_to_host;
+          wait_us(10.0);
+          $display("%s round %0d: %0d TRAIN2R-shaped words so far, %0d restarts read with TRAIN1, then %0d messages to the FPGA and %0d to the host in 10 us",
+                   up_kind_name(kind), round, watch_train2r, start_good - good_before, delivered_to_fpga - to_fpga,
+                   delivered_to_host - to_host);
+          if (start_good == good_before)
+            fail($sformatf("%s round %0d: no restart read at the lanes that started with TRAIN1", up_kind_name(kind),
+                           round));
+          if (delivered_to_fpga - to_fpga < 5 || delivered_to_host - to_host < 5)
+            fail($sformatf("%s round %0d: %0d messages to the FPGA and %0d to the host in 10 us after the link came up",
+                           up_kind_name(kind), round, delivered_to_fpga - to_fpga, delivered_to_host - to_host));
+        end
+      end
+      if (events[4] - retrains_before < 13)
+        fail($sformatf("%0d retrains counted, expected at least 13", events[4] - retrains_before));
+      if (peer.stat_fpga_resets != resets_before)
+        fail($sformatf("the SoC took %0d link layer resets of the port that never happened",
+                       peer.stat_fpga_resets - resets_before));
     end else if (test_name == "rx_stall") begin
       wait_us(20.0);
       rx_blocked = 1;
@@ -1250,8 +1446,12 @@ module tb_nd_link_port;
       $display("%s: latency ns, receive min %0.1f mean %0.1f max %0.1f (%0d), transmit min %0.1f mean %0.1f max %0.1f (%0d), reply wait max %0.1f",
                test_name, receive_min, receive_sum / receive_count, receive_max, receive_count,
                transmit_min, transmit_sum / transmit_count, transmit_max, transmit_count, wait_max);
-    if (test_name == "torn_timeout" || test_name == "torn_restart")
+    if (test_name == "torn_timeout" || test_name == "torn_restart" || test_name == "torn_up") begin
       $display("%s: %0d words at the peer neither TRAIN1 nor TRAIN2 while the port trained", test_name, watch_bad);
+      $display("%s: STOP %0d ps late (%0.2f edge clock periods), %0d TRAIN2R-shaped words, %0d other words off the training patterns, %0d restarts read, %0d started with TRAIN1",
+               test_name, dut.phy.tx_edge_sync.stop_delay_ps, dut.phy.tx_edge_sync.stop_delay_ps / (WORD_NS * 500.0),
+               watch_train2r, watch_shifted, start_restarts, start_good);
+    end
     if (failed) $display("FAIL %s", test_name);
     else        $display("PASS %s", test_name);
     $finish;
