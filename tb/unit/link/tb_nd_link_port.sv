@@ -1236,11 +1236,10 @@ module tb_nd_link_port;
       // our training times out, so the time-out comes while we send TRAIN2 and the SoC is aligned and not up.
       // The core and transmit clocks come from one reference, so the time-out would meet the word at one phase
       // only. A forced retrain early in each round, one core cycle later each round, and a transmit reset over
-      // the start-up that follows it move it instead. In the second five rounds the transmit reset outlasts the
-      // start-up's reset delay and grows by a cycle each round, so the transmit start-up moves against the time-out
-      // and the phases differ from the first five whatever the delay of STOP.
+      // the start-up that follows it, one cycle longer each round and longer than the delay from a transmit reset
+      // to the gearbox reset, move it instead.
       int      resets_before, stops;
-      realtime opened;
+      realtime opened, requested;
       wait_us(20.0);
       resets_before = peer.stat_fpga_resets;
       stops = tx_stops;
@@ -1256,6 +1255,8 @@ module tb_nd_link_port;
         repeat (round % 5) @(posedge clk_core);
         @(posedge clk_core) force_retrain <= 1'b1;
         @(posedge clk_core) force_retrain <= 1'b0;
+        wait_request(1.0, "forced retrain");
+        requested = $realtime;
         wait_stop(stops, 1.0, "forced retrain");
         opened = tx_stop_time;
         stops  = tx_stops;
@@ -1263,11 +1264,12 @@ module tb_nd_link_port;
         @(negedge clk_core);
         if (dut.phy.tx_edge_sync.STOP !== 1'b1) fail("transmit edge clock ran when the transmit reset began");
         rst_tx = 1'b1;
-        repeat (round < ROUNDS ? 4 : 10 + round % 5) @(negedge clk_core);
+        repeat (28 + round) @(negedge clk_core);
         rst_tx = 1'b0;
         wait_until(opened + 10000.0);
         watch_realign();
-        wait_until(opened + TIMEOUT_NS - 450.0);
+        $display("time-out round %0d: stop %0.1f ns after the request", round, opened - requested);
+        wait_until(requested + TIMEOUT_NS - 410.0);
         source_next = SOURCE_TRAIN1;
         wait_request(2.0, "training time-out");
         note_request(0, round);
