@@ -1236,8 +1236,9 @@ module tb_nd_link_port;
       // our training times out, so the time-out comes while we send TRAIN2 and the SoC is aligned and not up.
       // The core and transmit clocks come from one reference, so the time-out would meet the word at one phase
       // only. A forced retrain early in each round, one core cycle later each round, and a transmit reset over
-      // the start-up that follows it, one cycle longer each round and longer than the delay from a transmit reset
-      // to the gearbox reset, move it instead.
+      // the start-up that follows it, longer than the delay from a transmit reset to the gearbox reset, move it
+      // instead. The reset grows by a cycle each round and by one more in the second five rounds, which pairs the two
+      // shifts differently, so the time-out meets both halves of the word with STOP on time or late.
       int      resets_before, stops;
       realtime opened, requested;
       wait_us(20.0);
@@ -1264,7 +1265,7 @@ module tb_nd_link_port;
         @(negedge clk_core);
         if (dut.phy.tx_edge_sync.STOP !== 1'b1) fail("transmit edge clock ran when the transmit reset began");
         rst_tx = 1'b1;
-        repeat (28 + round) @(negedge clk_core);
+        repeat (28 + round + round / ROUNDS) @(negedge clk_core);
         rst_tx = 1'b0;
         wait_until(opened + 10000.0);
         watch_realign();
