@@ -82,8 +82,12 @@ retrain or transmit reset, and then until its receiver is aligned.
   while up. The peer can only send a frame after it has gone up, which needs 64 of our
   TRAIN2R words, so it has applied our reset by then.
 - Training that has not finished 40 us after it started is abandoned and begun again.
-- Every restart of the transmit side stops its edge clock on a word boundary, so the peer never
-  assembles a word from parts of two (clock document, Gearbox start-up).
+- Every restart of the transmit side first sends IDLE for about 20 words, then stops its edge clock
+  on a word boundary. After the restart the lanes carry at most seven bits of IDLE (the word the
+  gearboxes held and the bits the stop cut off), and then the retrain's TRAIN1. The peer cannot
+  align on IDLE, and a stop that misses the word boundary at the pins joins two parts of IDLE, so
+  the peer never assembles a TRAIN2R and aligns afresh on the TRAIN1 (clock document, Gearbox
+  start-up).
 
 Once up, TRAIN2 and TRAIN2R words between frames are ignored (they are the tail of the peer's
 training). Four consecutive TRAIN1 words between frames mean that the peer is retraining.
@@ -230,7 +234,7 @@ Link state
 State       Behaviour
 ==========  ===================================================================================
 down        at least 2 us; gearboxes of both directions started again, receive and transmit
-            domains held in training reset, TRAIN1 sent
+            domains held in training reset, IDLE sent until the transmit restart, then TRAIN1
 training    training as above; left for up when the receiver is up, the marker of this training
             has been read from the receive buffer and the transmit side has finished its tail
 up          ``link_up`` high, messages taken and sent
