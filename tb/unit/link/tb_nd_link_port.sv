@@ -112,7 +112,7 @@ module tb_nd_link_port;
   // aligned lane stays aligned until the test asks for a new alignment, as a peer's receiver does until its own
   // retrain. The port has had no link layer reset of its own since it came up, so a TRAIN2R-shaped word between
   // frames is an error while watched. In the tests that never let the port finish its training, every other word
-  // must be TRAIN1 or TRAIN2 as well.
+  // must be TRAIN1 or TRAIN2 as well, or the IDLE of a transmit drain.
   function automatic bit training_nibble(input logic [3:0] nibble);
     return nibble == 4'b1000 || nibble == 4'b1100 || nibble == 4'b1110;
   endfunction
@@ -131,6 +131,34 @@ module tb_nd_link_port;
   bit          watch_follow_peer;    // align again whenever the SoC model does
   int          watch_frame_words;
   bit          watch_frame_head;
+  int          watch_idle;           // IDLE words of transmit drains
+
+  // TRANSMIT DRAIN WINDOW
+  // IDLE may reach the peer from the start of a transmit restart or reset until the restart, and in the first
+  // nibble of each lane made only of bits sent after the restart, which is the word the gearboxes held. Bits are
+  // counted in forwarded clock edges from the restart, so the window fits the lanes whatever the delay of STOP.
+  bit          drain_open, drain_restarted;
+  int          drain_edges;
+
+  always @(posedge dut.layer.tx_domain_reset) begin
+    drain_open      = 1;
+    drain_restarted = 0;
+  end
+
+  always @(negedge dut.phy.tx_edge_sync.STOP) begin
+    if (drain_open) begin
+      drain_restarted = 1;
+      drain_edges     = 0;
+    end
+  end
+
+  function automatic bit drain_idle_legal();
+    bit legal;
+    legal = drain_open;
+    for (int l = 0; l < 4; l++)
+      if (drain_restarted && drain_edges - watch_offset[l] >= 8) legal = 0;
+    return legal;
+  endfunction
 
   // A STOP that lands late at the edge clock gate can cut a word anywhere and leave the peer's alignment off the
   // port's words until the peer aligns again, so other words are only counted then.
@@ -158,6 +186,7 @@ module tb_nd_link_port;
     logic [15:0] word;
     for (int l = 0; l < 4; l++) watch_history[l] = {watch_history[l][6:0], tx_data_pin[l]};
     watch_edges++;
+    if (drain_restarted) drain_edges++;
     if (watch_edges % 4 == 0) begin
       for (int l = 0; l < 4; l++) word[4*l +: 4] = watch_history[l][watch_offset[l] +: 4];
       if (watch_on && watch_aligned) begin
@@ -188,7 +217,9 @@ module tb_nd_link_port;
             watch_frame_head  = 1;
             watch_frame_words = 1;
           end
-        end else if (!watch_strict()) begin
+        end else if (word == 16'h0000 && drain_idle_legal()) begin
+          watch_idle++;
+        end else if (!watch_strict() && word != 16'h0000) begin
           watch_bad++;
           watch_bad_window++;
           watch_shifted++;
@@ -201,6 +232,7 @@ module tb_nd_link_port;
             fail($sformatf("peer received %h after %h while the port trains", word, watch_before));
         end
       end
+      if (drain_restarted && drain_edges >= 12) drain_open = 0;
       watch_aligned = 1;
       for (int l = 0; l < 4; l++) begin
         if (!watch_locked[l]) begin
@@ -239,11 +271,15 @@ module tb_nd_link_port;
 
   // RETRAIN START AT THE LANES
   // After every transmit restart while watched, the lanes are read from the first bit the edge clock sends again,
-  // independently of any earlier alignment. Past at most three bits that the stop cut off, every lane must carry
-  // TRAIN1 for START_WORDS words at one word boundary, and from there only TRAIN1 and TRAIN2 until the port sends
-  // IDLE or a frame. This holds whatever the delay of STOP.
+  // independently of any earlier alignment. Past at most seven bits of IDLE, the held word and the bits that the
+  // stop cut off, every lane must carry TRAIN1 for START_WORDS words at one word boundary, and from there only
+  // TRAIN1 and TRAIN2 until the port sends IDLE or a frame, or the next restart drains the lanes. This holds
+  // whatever the delay of STOP. The IDLE run that ends at each stop is measured at the lanes from the start of the
+  // restart, and must last at least DRAIN_WORDS words.
   localparam int START_WORDS = 32;
-  localparam int START_BITS  = 4 * START_WORDS + 3;
+  localparam int START_IDLE  = 7;
+  localparam int START_BITS  = 4 * START_WORDS + START_IDLE;
+  localparam int DRAIN_WORDS = 20;
 
   logic [START_BITS-1:0] start_bits [4];
   logic [3:0]  start_nibble [4];
@@ -251,6 +287,8 @@ module tb_nd_link_port;
   int          start_phase = 3;      // 0 reading TRAIN1, 1 training, 2 up, 3 not watched
   int          start_restarts, start_good;
   logic [15:0] start_word, start_last;
+  int          drain_bits;
+  int          drain_min = -1, drain_max = -1, start_idle_min = -1, start_idle_max = -1;
 
   function automatic string first_bits(input int lane);
     string text;
@@ -258,6 +296,8 @@ module tb_nd_link_port;
     for (int b = 0; b < 16; b++) text = {text, start_bits[lane][b] ? "1" : "0"};
     return text;
   endfunction
+
+  always @(posedge dut.layer.tx_domain_reset) drain_bits = 0;
 
   always @(posedge dut.phy.tx_edge_sync.STOP) begin
     if (start_phase == 0) begin
@@ -273,53 +313,77 @@ module tb_nd_link_port;
       start_words = 0;
       start_phase = 0;
       start_last  = 'x;
+      $display("%0t restart %0d: %0.2f words of IDLE at the lanes before the stop", $time, start_restarts,
+               drain_bits / 4.0);
+      if (drain_bits < 4 * DRAIN_WORDS)
+        fail($sformatf("restart %0d: only %0.2f words of IDLE at the lanes before the stop", start_restarts,
+                       drain_bits / 4.0));
+      if (drain_min < 0 || drain_bits < drain_min) drain_min = drain_bits;
+      if (drain_bits > drain_max) drain_max = drain_bits;
     end
+    drain_bits = 0;
   end
+
+  task automatic start_take(input logic [3:0] lanes);
+    for (int l = 0; l < 4; l++) start_nibble[l] = {start_nibble[l][2:0], lanes[l]};
+    start_count = (start_count + 1) % 4;
+    if (start_count == 0 && start_phase == 1) begin
+      start_word = {start_nibble[3], start_nibble[2], start_nibble[1], start_nibble[0]};
+      start_words++;
+      if (start_word == 16'h8888 || start_word == 16'hCCCC) begin
+        start_last = start_word;
+      end else if ((start_word == 16'h0000 || start_word == 16'hA55A) && start_last == 16'hCCCC) begin
+        start_phase = 2;
+      end else if (start_word == 16'h0000 && drain_open && !drain_restarted) begin
+        start_phase = 3;
+      end else begin
+        fail($sformatf("%0d words after a retrain started the port sent %h after %h", START_WORDS + start_words,
+                       start_word, start_last));
+        start_phase = 3;
+      end
+    end
+  endtask
 
   always @(posedge tx_clk_pin or negedge tx_clk_pin) begin
     bit train1;
+    logic [3:0] lanes;
+    if (drain_open && !drain_restarted) drain_bits = (tx_data_pin == 4'd0) ? drain_bits + 1 : 0;
     if (start_phase == 0) begin
       for (int l = 0; l < 4; l++) start_bits[l][start_count] = tx_data_pin[l];
       start_count++;
       if (start_count == START_BITS) begin
         start_offset = -1;
-        for (int skip = 3; skip >= 0; skip--) begin
+        for (int skip = START_IDLE; skip >= 0; skip--) begin
           train1 = 1;
-          for (int l = 0; l < 4; l++)
+          for (int l = 0; l < 4; l++) begin
+            for (int b = 0; b < skip; b++)
+              if (start_bits[l][b] != 1'b0) train1 = 0;
             for (int b = 0; b < 4 * START_WORDS; b++)
               if (start_bits[l][skip + b] != (b % 4 == 0)) train1 = 0;
+          end
           if (train1) start_offset = skip;
         end
         if (start_offset < 0) begin
-          fail($sformatf("retrain did not start with TRAIN1 at the lanes, first bits of lanes 0 to 3: %s %s %s %s",
-                         first_bits(0), first_bits(1), first_bits(2), first_bits(3)));
+          fail($sformatf("retrain did not start with TRAIN1 after at most %0d bits of IDLE at the lanes, first bits of lanes 0 to 3: %s %s %s %s",
+                         START_IDLE, first_bits(0), first_bits(1), first_bits(2), first_bits(3)));
           start_phase = 3;
         end else begin
-          // the bits read past the TRAIN1 words begin the next word
           start_good++;
+          $display("%0t restart %0d: %0d bits of IDLE before TRAIN1", $time, start_restarts, start_offset);
+          if (start_idle_min < 0 || start_offset < start_idle_min) start_idle_min = start_offset;
+          if (start_offset > start_idle_max) start_idle_max = start_offset;
+
+          // the bits read past the TRAIN1 words begin the next word
           start_phase = 1;
-          start_count = START_BITS - start_offset - 4 * START_WORDS;
-          for (int l = 0; l < 4; l++)
-            for (int b = start_offset + 4 * START_WORDS; b < START_BITS; b++)
-              start_nibble[l] = {start_nibble[l][2:0], start_bits[l][b]};
+          start_count = 0;
+          for (int b = start_offset + 4 * START_WORDS; b < START_BITS && start_phase == 1; b++) begin
+            for (int l = 0; l < 4; l++) lanes[l] = start_bits[l][b];
+            start_take(lanes);
+          end
         end
       end
     end else if (start_phase == 1 || start_phase == 2) begin
-      for (int l = 0; l < 4; l++) start_nibble[l] = {start_nibble[l][2:0], tx_data_pin[l]};
-      start_count = (start_count + 1) % 4;
-      if (start_count == 0 && start_phase == 1) begin
-        start_word = {start_nibble[3], start_nibble[2], start_nibble[1], start_nibble[0]};
-        start_words++;
-        if (start_word == 16'h8888 || start_word == 16'hCCCC) begin
-          start_last = start_word;
-        end else if ((start_word == 16'h0000 || start_word == 16'hA55A) && start_last == 16'hCCCC) begin
-          start_phase = 2;
-        end else begin
-          fail($sformatf("%0d words after a retrain started the port sent %h after %h", START_WORDS + start_words,
-                         start_word, start_last));
-          start_phase = 3;
-        end
-      end
+      start_take(tx_data_pin);
     end
   end
 
@@ -1454,6 +1518,16 @@ module tb_nd_link_port;
       $display("%s: STOP %0d ps late (%0.2f edge clock periods), %0d TRAIN2R-shaped words, %0d other words off the training patterns, %0d restarts read, %0d started with TRAIN1",
                test_name, dut.phy.tx_edge_sync.stop_delay_ps, dut.phy.tx_edge_sync.stop_delay_ps / (WORD_NS * 500.0),
                watch_train2r, watch_shifted, start_restarts, start_good);
+      if (drain_min < 0)
+        $display("%s: no IDLE measured at the lanes before a stop", test_name);
+      else
+        $display("%s: IDLE at the lanes before a stop %0.2f to %0.2f words", test_name, drain_min / 4.0,
+                 drain_max / 4.0);
+      if (start_idle_min < 0)
+        $display("%s: no restart read up to TRAIN1", test_name);
+      else
+        $display("%s: IDLE at the lanes after a restart %0d to %0d bits", test_name, start_idle_min, start_idle_max);
+      $display("%s: %0d IDLE words at the peer in transmit drains", test_name, watch_idle);
     end
     if (failed) $display("FAIL %s", test_name);
     else        $display("PASS %s", test_name);
