@@ -61,6 +61,12 @@ if [ "${1:-}" = planted ]; then
     "push_repeats_waiting_word%stream_gaps%nd_link_ctrl.sv%        tf_write <= !rst && word_read;%        tf_write <= !rst;"
     "bulk_without_lead%stream_gaps%nd_link_ctrl.sv%(accept_state == ACCEPT_RSP ? accept_beat != '0 : accept_beat >= 5'(BULK_LEAD));%accept_beat != '0;"
     "bulk_taken_early%reply_wait%nd_link_ctrl.sv%outstanding < 8'(REPLAY_SLOTS) && !replay_now && push_state == PUSH_IDLE && grant_space;%outstanding < 8'(REPLAY_SLOTS) && !replay_now;"
+    "drain_sends_train2%torn_restart%nd_link_tx.sv%if (quiet) line_word <= WORD_IDLE;%if (quiet) line_word <= WORD_TRAIN2;"
+    "drain_sends_train1%torn_timeout%nd_link_tx.sv%if (quiet) line_word <= WORD_IDLE;%if (quiet) line_word <= WORD_TRAIN1;"
+    "drain_word_past_restart%torn_timeout%nd_link_layer.sv%assign tx_quiet = tx_rst && !tx_restarted;%logic tx_restarted_seen;
+  always_ff @(posedge tx_clk) tx_restarted_seen <= tx_restarted;
+  assign tx_quiet = tx_rst && !tx_restarted_seen;"
+    "drain_until_release%torn_restart%nd_link_layer.sv%assign tx_quiet = tx_rst && !tx_restarted;%assign tx_quiet = tx_rst;"
   )
   for fault in "${faults[@]}"; do
     IFS='%' read -r -d '' name test file before after <<< "$fault"
