@@ -1472,11 +1472,13 @@ module tb_nd_link_port;
     end
 
     // DRAIN
+    // A peer already aligned when a late stop moves our word boundary goes up only after its own training time-out,
+    // and the messages queued meanwhile take up to about 250 us of line time.
     traffic_on = 0;
     begin
       real start;
       start = $realtime;
-      while (pending() != 0 && $realtime - start < 200000.0) #1000;
+      while (pending() != 0 && $realtime - start < 600000.0) #1000;
     end
     wait_us(5.0);
     lost_allowed = generation > 0;
