@@ -82,12 +82,13 @@ retrain or transmit reset, and then until its receiver is aligned.
   while up. The peer can only send a frame after it has gone up, which needs 64 of our
   TRAIN2R words, so it has applied our reset by then.
 - Training that has not finished 40 us after it started is abandoned and begun again.
-- Every restart of the transmit side first sends IDLE for about 20 words, then stops its edge clock
-  on a word boundary. After the restart the lanes carry at most seven bits of IDLE (the word the
-  gearboxes held and the bits the stop cut off), and then the retrain's TRAIN1. The peer cannot
-  align on IDLE, and a stop that misses the word boundary at the pins joins two parts of IDLE, so
-  the peer never assembles a TRAIN2R and aligns afresh on the TRAIN1 (clock document, Gearbox
-  start-up).
+- Every restart of the transmit side first sends IDLE for at least 20 words (28 to 35 in
+  simulation), then stops its edge clock on a word boundary. After the restart the lanes carry at
+  most seven bits of IDLE (the word the gearboxes held and the bits the stop cut off), and then the
+  retrain's TRAIN1. The peer cannot align on IDLE, and a stop that misses the word boundary at the
+  pins joins two parts of IDLE, so the peer never assembles a TRAIN2R (clock document, Gearbox
+  start-up). Such a stop moves the word boundary, and a peer that was aligned and not yet up then
+  sees no training word until its own training time-out, after which both sides train normally.
 
 Once up, TRAIN2 and TRAIN2R words between frames are ignored (they are the tail of the peer's
 training). Four consecutive TRAIN1 words between frames mean that the peer is retraining.
