@@ -82,9 +82,13 @@ retrain or transmit reset, and then until its receiver is aligned.
   while up. The peer can only send a frame after it has gone up, which needs 64 of our
   TRAIN2R words, so it has applied our reset by then.
 - Training that has not finished 40 us after it started is abandoned and begun again.
-- Every restart of the transmit side sends TRAIN1 for about 20 words and then stops its edge clock
-  on a word boundary, so the peer never assembles a word from parts of two. A stop that misses the
-  boundary at the pins joins two parts of TRAIN1, never a TRAIN2R (clock document, Gearbox start-up).
+- Every restart of the transmit side first sends IDLE for at least 20 words (28 to 35 in
+  simulation), then stops its edge clock on a word boundary. After the restart the lanes carry at
+  most seven bits of IDLE (the word the gearboxes held and the bits the stop cut off), and then the
+  retrain's TRAIN1. The peer cannot align on IDLE, and a stop that misses the word boundary at the
+  pins joins two parts of IDLE, so the peer never assembles a TRAIN2R (clock document, Gearbox
+  start-up). Such a stop moves the word boundary, and a peer that was aligned and not yet up then
+  sees no training word until its own training time-out, after which both sides train normally.
 
 Once up, TRAIN2 and TRAIN2R words between frames are ignored (they are the tail of the peer's
 training). Four consecutive TRAIN1 words between frames mean that the peer is retraining.
@@ -231,7 +235,7 @@ Link state
 State       Behaviour
 ==========  ===================================================================================
 down        at least 2 us; gearboxes of both directions started again, receive and transmit
-            domains held in training reset, TRAIN1 sent
+            domains held in training reset, IDLE sent until the transmit restart, then TRAIN1
 training    training as above; left for up when the receiver is up, the marker of this training
             has been read from the receive buffer and the transmit side has finished its tail
 up          ``link_up`` high, messages taken and sent
