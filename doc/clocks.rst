@@ -147,14 +147,17 @@ down. The DDR elements are released together with the CLKDIVF, while the edge cl
 domain reset. A DDR element released while its edge clock runs may start its count on any edge.
 
 On the transmit side a restart or a transmit reset first holds the domain in reset for 16 core cycles (170 ns)
-with the edge clock running, so the lanes carry the reset's TRAIN1 for about 20 words before the stop. The stop is
-then taken into tx[p] through ``nd_sync`` and raised at a falling edge of tx[p], so the edge clock stops after the
-third bit of a word and the gearboxes send the fourth after the restart. The peer then assembles every word whole
-across a restart. A stop that misses this boundary at the pins joins two parts of TRAIN1, which has at most two
-ones in any four bits of a lane, so the peer can see one word shaped like TRAIN2 but never TRAIN2R (1110). Without
-the TRAIN1 words the first half of TRAIN2 and the first half of TRAIN1 would read as TRAIN2R, a peer reset. The
-divider and gearboxes are reset 8 core cycles after the stop, 24 after a transmit reset is seen. ``stop_hold``
-keeps STOP high from the core side while they are reset and released, since tx[p] does not run then.
+with the edge clock running. The transmitter sends IDLE from the start of its domain reset until the gearbox reset
+(``quiet`` in ``nd_link_tx``, cleared by the gearbox reset while the edge clock is stopped), so the lanes carry IDLE
+for 28 to 35 words before the stop. The stop is then taken into tx[p] through ``nd_sync`` and raised at a falling
+edge of tx[p], so the edge clock stops after the third bit of a word and the gearboxes send the fourth after the
+restart. The peer then assembles every word whole across a restart. A stop that misses this boundary at the pins
+joins two parts of IDLE, or of IDLE and TRAIN1, which never read as TRAIN2R (1110). Without the drain the first
+half of TRAIN2 and the first half of TRAIN1 would read as TRAIN2R, a peer reset. IDLE rather than TRAIN1 is sent
+because a peer that retrains aligns on TRAIN1, and a late stop would then move the word boundary under an aligned
+peer at every retrain. The divider and gearboxes are reset 8 core cycles after the stop, 24 after a transmit reset
+is seen. ``stop_hold`` keeps STOP high from the core side while they are reset and released, since tx[p] does not
+run then.
 
 The stop has one edge-clock period to reach ECLKSYNCB. CLKDIVF changes its output at rising edges of the edge
 clock, so the falling edge of tx[p] that clocks the stop flop comes with the rising edge E1 that sends the second
@@ -193,7 +196,8 @@ each link from the worst routed path from the falling edge of tx[p] to an untime
 checks that they add up to the arrival the report gives for the net into STOP, and fails if the sum is over the
 period. ``make seeds`` runs it on every seed. Because the insertion and the set-up are counted as 0, a path over
 the budget is late for certain, while a path within it is on time only if its printed margin covers both. A late
-stop costs one torn TRAIN1 word at the peer and nothing more. The budget also rests on what the primitive models
+stop tears only IDLE, but it moves the word boundary, and a peer that was aligned and not yet up then waits for
+its own training time-out (host link document, Training). The budget also rests on what the primitive models
 stand in for:
 
 * ECLKSYNCB takes STOP as a level while its input is low, with no synchronizing flops of its own. Flops there would
