@@ -545,10 +545,20 @@ drift_slow,         in steps of 50 ppm
 drift_sweep
 torn_timeout        ten trainings that time out while TRAIN2 is on the lanes, the peer aligned and not
                     up: a second receiver assembles our lanes and finds only TRAIN1 or TRAIN2 while we
-                    train, at least 32 TRAIN1 after each stop, and the peer sees no false reset
+                    train, besides the IDLE of a transmit drain, and the peer sees no false reset
 torn_restart        the same check over eight each of forced retrains, transmit resets, transmit PLL
                     lock losses and TRAIN1 from the peer during our tail
+torn_up             twelve restarts while up and carrying frames (forced retrain, loss of framing, lost
+                    received clock): at least 5 messages each way within 10 us of every link-up
+NAME@PS             the three torn tests again with STOP at the transmit ECLKSYNCB late by PS
+                    picoseconds (0.5, 1, 1.3, 2, 2.7 and 3 edge-clock periods), through a delay in the
+                    ECLKSYNCB model
 ==================  ==============================================================================
+
+In the torn tests every watched transmit restart is also read at the lanes from its first bit, whatever its
+alignment: at least 20 words of IDLE before the stop, at most seven bits of IDLE after the restart, then 32 TRAIN1
+words at one word boundary and only TRAIN1 or TRAIN2 until IDLE or a frame, and never a word shaped like TRAIN2R
+between frames.
 
 In every test a monitor checks the start-up order at the primitives of both directions. The CLKDIVF and DDR element
 resets may fall only while STOP is high and the edge clock has had no edge for 10 ns, STOP may fall only after
@@ -601,6 +611,10 @@ receiver writes its buffer while held                    rst_rx: assertion, fram
 start of frame placed during training and reset          rst_tx: assertion, frame sent in reset
 receiver status flags cleared only on a clock edge       rst_rx: peer up for 2 us without a frame
 transmit tail and up state blind to the receiver         rst_rx: peer up for 2 us without a frame
+TRAIN2 in the transmit drain                             torn_restart: drain of 0.25 words, TRAIN2 held
+TRAIN1 in the transmit drain                             torn_timeout: drain of 0.50 words
+drain one word past the restart                          torn_timeout: IDLE after the restart, 9 zero bits
+drain until the domain reset is released                 torn_restart: no TRAIN1 in the first 135 bits
 =======================================================  ==================================================
 
 Not covered: the transmit underrun path (the FIFO never ran dry), dynamic DELAYF moves, lane
