@@ -200,25 +200,41 @@ module nd_regs #(
   logic [COUNTERS-1:0]                   core_events;
   logic [COUNTERS-1:0][PENDING_BITS-1:0] event_count;
   logic [COUNTERS-1:0]                   event_moved;
+  logic [COUNTERS-1:0]                   event_fired;     // the event of the cycle before
   logic [5:0]                            scan;
+  logic [5:0]                            picked_index;
+  logic [PENDING_BITS-1:0]               picked_value;
+  logic                                  picked_moved;
   logic                                  take;
   logic                                  count_fifo_wr_ready;
 
   assign core_events = {hub_event, shard_event, port_event};
-  assign take = event_moved[scan] && count_fifo_wr_ready;
+  assign take = picked_moved && count_fifo_wr_ready;
 
+  // The counter scanned is registered and written to the FIFO a cycle later. Its moved flag is cleared only when
+  // the FIFO takes the value and its event did not fire in the cycle of the scan, because the registered value
+  // leaves out that increment.
   always_ff @(posedge clk_core or posedge rst_cross_core) begin
     if (rst_cross_core) begin
-      event_count <= '0;
-      event_moved <= '0;
-      scan        <= '0;
+      event_count  <= '0;
+      event_moved  <= '0;
+      event_fired  <= '0;
+      scan         <= '0;
+      picked_moved <= 1'b0;
     end else begin
-      scan <= scan + 6'd1;
+      scan         <= scan + 6'd1;
+      picked_moved <= event_moved[scan];
+      event_fired  <= core_events;
       for (int i = 0; i < COUNTERS; i++) begin
         if (core_events[i]) event_count[i] <= event_count[i] + 1'b1;
-        event_moved[i] <= core_events[i] || (event_moved[i] && !(take && scan == 6'(i)));
+        event_moved[i] <= core_events[i] || (event_moved[i] && !(take && picked_index == 6'(i) && !event_fired[i]));
       end
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    picked_index <= scan;
+    picked_value <= event_count[scan];
   end
 
   logic        count_fifo_rd_valid, count_fifo_rd_ready;
@@ -226,7 +242,7 @@ module nd_regs #(
 
   nd_async_fifo #(.WIDTH(6 + PENDING_BITS), .ADDR_BITS(4)) count_fifo (
     .wr_clk(clk_core), .wr_rst(rst_cross_core),
-    .wr_valid(take), .wr_ready(count_fifo_wr_ready), .wr_data({scan, event_count[scan]}),
+    .wr_valid(take), .wr_ready(count_fifo_wr_ready), .wr_data({picked_index, picked_value}),
     .rd_clk(clk_mgmt), .rd_rst(rst_cross_mgmt),
     .rd_valid(count_fifo_rd_valid), .rd_ready(count_fifo_rd_ready), .rd_data(count_fifo_rd_data));
 

@@ -101,6 +101,22 @@ module nd_regs_tb;
     end
   endtask
 
+  // Two events of one counter, the second in the cycle its counter is scanned. The value sent then leaves out the
+  // second, so the counter must stay moved and be sent again.
+  task automatic pulse_at_scan(input int index);
+    while (dut.scan != 6'(index - 2)) @(negedge clk_core);
+    for (int n = 0; n < 2; n++) begin
+      if (index < 16)      port_event[index] = 1'b1;
+      else if (index < 48) shard_event[index - 16] = 1'b1;
+      else                 hub_event[index - 48] = 1'b1;
+      @(negedge clk_core);
+      port_event  = '0;
+      shard_event = '0;
+      hub_event   = '0;
+      @(negedge clk_core);
+    end
+  endtask
+
   logic [31:0] value;
   int retrains = 0;
   always @(negedge clk_core) if (force_retrain[1]) retrains++;
@@ -161,6 +177,15 @@ module nd_regs_tb;
     read_expect("shard 2 event 6", 16'h0258, 32'd9);
     read_expect("hub event 15", 16'h033C, 32'd4);
     read_expect("port 0 event 2", 16'h0108, 32'd0);
+
+    // An event in the cycle of its counter's scan
+    pulse_at_scan(5);
+    pulse_at_scan(16 + 8*1 + 3);
+    pulse_at_scan(48 + 4);
+    #3000000;
+    read_expect("port 0 event 5 at its scan", 16'h0114, 32'd2);
+    read_expect("shard 1 event 3 at its scan", 16'h022C, 32'd2);
+    read_expect("hub event 4 at its scan", 16'h0310, 32'd2);
 
     // Every event at once, every cycle, for a while: nothing may be lost.
     @(negedge clk_core);
