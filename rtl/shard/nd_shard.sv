@@ -707,12 +707,15 @@ module nd_shard_core #(
   logic [14:0] ack_read_tag;
   logic        ack_b_valid, ack_c_valid;
   logic [29:0] ack_a_bucket, ack_b_bucket, ack_c_bucket;
-  logic [15:0] ack_a_session, ack_b_session, ack_c_session;
+  logic [15:0] ack_a_session, ack_b_session;
   logic [31:0] ack_a_version, ack_b_version, ack_c_version;
   logic [3:0]  ack_b_index, ack_c_index;
   logic [INFLIGHT-1:0] ack_b_select, ack_c_select;   // the entry found, one-hot or zero
   logic        ack_c_equal;
+  logic        ack_c_session_equal;
+  logic        ack_c_ok;                   // version and session equal
   logic        ack_match;
+  logic [INFLIGHT-1:0] ack_set;            // the acknowledged flag set by this match
   logic [12:0] infl_set_scan;
   logic [14:0] infl_tag_scan;
 
@@ -761,7 +764,6 @@ module nd_shard_core #(
     ack_b_select  <= '0;
     if (ack_hit) ack_b_select[ack_read_index] <= 1'b1;
     ack_c_bucket  <= ack_b_bucket;
-    ack_c_session <= ack_b_session;
     ack_c_version <= ack_b_version;
     ack_c_index   <= ack_b_index;
     ack_c_select  <= ack_b_select;
@@ -825,11 +827,22 @@ module nd_shard_core #(
     ack_c_equal <= (infl_write_new || infl_write_chain) && infl_write_index == ack_b_index ?
                      infl_write_version == ack_b_version : ack_version_read == ack_b_version;
 
+  // The session is compared a cycle early as well. It changes only at the first SESSION write after a core reset,
+  // and until then the shard takes no request, so no entry is valid and no acknowledgement can match.
+  always_ff @(posedge clk) ack_c_session_equal <= ack_b_session == session;
+
   // The entry's flags are selected by the one-hot hit rather than by the index, and read in the cycle of the
-  // match, so a clear by the background one cycle earlier is seen.
-  assign ack_match = ack_c_valid && |(ack_c_select & infl_valid & ~infl_acked) &&
-                     ack_c_equal && ack_c_session == session &&
-                     !(rebuild_hold && ack_c_select[rebuild_index]);
+  // match, so a clear by the background one cycle earlier is seen. Each entry decides its own flag from its own
+  // select bit, so neither the flag update nor the rebuild skip waits for the OR of all entries or for a select
+  // by bg_infl. The entry found is the one at ack_c_index, so the rebuild hold compares that index.
+  assign ack_c_ok  = ack_c_valid && ack_c_equal && ack_c_session_equal;
+  assign ack_match = ack_c_ok && |(ack_c_select & infl_valid & ~infl_acked) &&
+                     !(rebuild_hold && ack_c_index == rebuild_index);
+
+  always_comb
+    for (int i = 0; i < INFLIGHT; i++)
+      ack_set[i] = ack_c_ok && ack_c_select[i] && infl_valid[i] && !infl_acked[i] &&
+                   !(rebuild_hold && rebuild_index == 4'(i));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -2809,10 +2822,12 @@ module nd_shard_core #(
   // Skip test of a rebuild claim, registered for B_RBD_CLAIM from the next values of its inputs. Between the re-send's
   // page read and the claim, bg_infl and bg_slot hold still and infl_valid changes only in other background states.
   // The acknowledged flag is set by a match and cleared only by the background, and a refill can start in any cycle.
+  // A match of bg_infl sets its flag only outside the rebuild hold. Its valid and acknowledged terms are left out,
+  // since the skip holds whenever either fails.
   logic rebuild_skip_q;
   always_ff @(posedge clk)
-    rebuild_skip_q <= infl_acked[bg_infl] || (ack_match && ack_c_select[bg_infl]) || !infl_valid[bg_infl] ||
-                      (fg_refill ? fg_slot == bg_slot : refill_active && refill_slot == bg_slot);
+    rebuild_skip_q <= infl_acked[bg_infl] || (ack_c_ok && ack_c_select[bg_infl] && !rebuild_hold) ||
+                      !infl_valid[bg_infl] || (fg_refill ? fg_slot == bg_slot : refill_active && refill_slot == bg_slot);
 
   // Background state
   always_ff @(posedge clk) begin
@@ -2847,7 +2862,7 @@ module nd_shard_core #(
       claim_armed <= 1'b0;
 
       // table updates from outside the sequencer
-      for (int i = 0; i < INFLIGHT; i++) if (ack_match && ack_c_select[i]) infl_acked[i] <= 1'b1;
+      for (int i = 0; i < INFLIGHT; i++) if (ack_set[i]) infl_acked[i] <= 1'b1;
       if (fg_first_pending) begin
         infl_pend_valid[fg_infl_index] <= 1'b1;
         infl_pend_counted[fg_infl_index] <= !infl_counted[fg_infl_index];
@@ -3603,6 +3618,8 @@ module nd_shard_core #(
     if (ack_valid && ack_ready) ack_opened <= '0;
     else if (infl_write_new) ack_opened[infl_write_index] <= 1'b1;
   end
+  logic [15:0] ack_c_session;
+  always @(posedge clk) ack_c_session <= ack_b_session;
 
   // Other background operations started while a found re-send had a free image, counted from the choice's inputs
   logic       resend_waiting_q;
@@ -3674,6 +3691,14 @@ module nd_shard_core #(
         (ack_c_equal !== (infl_version_ram[ack_c_index] == ack_c_version) ||
          {infl_tag_ram[ack_c_index], infl_slot[ack_c_index][13:1], SHARD_BITS} !== ack_c_bucket))
       $fatal(1, "%m: registered acknowledgement compare differs from the in-flight table in its match cycle");
+    if (rst === 1'b0 && ack_c_valid === 1'b1 && |(ack_c_select & infl_valid) &&
+        ack_c_session_equal !== (ack_c_session == session))
+      $fatal(1, "%m: registered session compare differs from the session in force in the match cycle");
+    if (rst === 1'b0 && ack_c_valid === 1'b1 &&
+        (ack_match !== |ack_set ||
+         ack_set !== (ack_c_select & {INFLIGHT{ack_c_ok && |(ack_c_select & infl_valid & ~infl_acked) &&
+                                                !(rebuild_hold && ack_c_select[rebuild_index])}})))
+      $fatal(1, "%m: acknowledgement match per entry differs from the match of the selected entry");
     if (rst === 1'b0 && bg_state == B_RSD_START && (rsd_hits_q & ~rsd_opened) != '0 &&
         (!rsd_found_q || rsd_hits_q !== {{(INFLIGHT - 1){1'b0}}, 1'b1} << rsd_index_q))
       $fatal(1, "%m: re-send entry from the search differs from the in-flight table in B_RSD_START");
