@@ -167,11 +167,15 @@ module nd_hub
   logic [1:0] port_up_sent [2];
 
   // The flush sender may start an image only while its port owes no NOTICE. The enable is registered, and a
-  // peer reset in the current cycle clears it at once.
+  // peer reset in the current cycle clears it at once. It falls a cycle after link_up, so that link_up, which
+  // comes from the port at the die's edge, does not reach the sender's start in the same cycle. A start in the
+  // first cycle down is undone like one in the last cycle up, which the link does not grant either: the sender's
+  // own registered view of the link aborts the image a cycle later, and the fill scanner asks again for a
+  // FILL_REQUEST whose port is down.
   logic [1:0] port_enable_q;
 
   assign notice_owed = (notice_core_reset & notice_armed) | peer_owed;
-  assign port_enable = port_enable_q & link_up & ~port_peer_reset;
+  assign port_enable = port_enable_q & ~port_peer_reset;
 
   always_ff @(posedge clk) begin
     if (rst) port_enable_q <= '0;
