@@ -195,8 +195,9 @@ module nd_regs #(
   // EVENT COUNTING, CORE SIDE
   // Each event drives a free-running 10-bit core counter. A scan visits one counter per cycle and sends the value of
   // any counter that moved through the FIFO, and management adds the difference from the value it last saw to the
-  // 32-bit counter. Management retires an update every two cycles (80 ns), so with all 64 events firing every cycle
-  // a counter is sent again within about 64 updates plus the FIFO, some 540 core cycles, before it can wrap.
+  // 32-bit counter. Management retires an update every two cycles (80 ns, 7.5 core cycles), and the scan takes
+  // whichever moved counter it stands at when the FIFO has room. With all 64 events firing every cycle a counter
+  // can therefore wait 15 passes of the scan (960 cycles) between sends, close to the 1,024 of its wrap.
   logic [COUNTERS-1:0]                   core_events;
   logic [COUNTERS-1:0][PENDING_BITS-1:0] event_count;
   logic [COUNTERS-1:0]                   event_moved;
