@@ -195,30 +195,47 @@ module nd_regs #(
   // EVENT COUNTING, CORE SIDE
   // Each event drives a free-running 10-bit core counter. A scan visits one counter per cycle and sends the value of
   // any counter that moved through the FIFO, and management adds the difference from the value it last saw to the
-  // 32-bit counter. Management retires an update every two cycles (80 ns), so with all 64 events firing every cycle
-  // a counter is sent again within about 64 updates plus the FIFO, some 540 core cycles, before it can wrap.
+  // 32-bit counter. Management retires an update every two cycles (80 ns, 7.5 core cycles), and the scan takes
+  // whichever moved counter it stands at when the FIFO has room. With all 64 events firing every cycle a counter
+  // can therefore wait 15 passes of the scan (960 cycles) between sends, close to the 1,024 of its wrap.
   logic [COUNTERS-1:0]                   core_events;
   logic [COUNTERS-1:0][PENDING_BITS-1:0] event_count;
   logic [COUNTERS-1:0]                   event_moved;
+  logic [COUNTERS-1:0]                   event_fired;     // the event of the cycle before
   logic [5:0]                            scan;
+  logic [5:0]                            picked_index;
+  logic [PENDING_BITS-1:0]               picked_value;
+  logic                                  picked_moved;
   logic                                  take;
   logic                                  count_fifo_wr_ready;
 
   assign core_events = {hub_event, shard_event, port_event};
-  assign take = event_moved[scan] && count_fifo_wr_ready;
+  assign take = picked_moved && count_fifo_wr_ready;
 
+  // The counter scanned is registered and written to the FIFO a cycle later. Its moved flag is cleared only when
+  // the FIFO takes the value and its event did not fire in the cycle of the scan, because the registered value
+  // leaves out that increment.
   always_ff @(posedge clk_core or posedge rst_cross_core) begin
     if (rst_cross_core) begin
-      event_count <= '0;
-      event_moved <= '0;
-      scan        <= '0;
+      event_count  <= '0;
+      event_moved  <= '0;
+      event_fired  <= '0;
+      scan         <= '0;
+      picked_moved <= 1'b0;
     end else begin
-      scan <= scan + 6'd1;
+      scan         <= scan + 6'd1;
+      picked_moved <= event_moved[scan];
+      event_fired  <= core_events;
       for (int i = 0; i < COUNTERS; i++) begin
         if (core_events[i]) event_count[i] <= event_count[i] + 1'b1;
-        event_moved[i] <= core_events[i] || (event_moved[i] && !(take && scan == 6'(i)));
+        event_moved[i] <= core_events[i] || (event_moved[i] && !(take && picked_index == 6'(i) && !event_fired[i]));
       end
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    picked_index <= scan;
+    picked_value <= event_count[scan];
   end
 
   logic        count_fifo_rd_valid, count_fifo_rd_ready;
@@ -226,7 +243,7 @@ module nd_regs #(
 
   nd_async_fifo #(.WIDTH(6 + PENDING_BITS), .ADDR_BITS(4)) count_fifo (
     .wr_clk(clk_core), .wr_rst(rst_cross_core),
-    .wr_valid(take), .wr_ready(count_fifo_wr_ready), .wr_data({scan, event_count[scan]}),
+    .wr_valid(take), .wr_ready(count_fifo_wr_ready), .wr_data({picked_index, picked_value}),
     .rd_clk(clk_mgmt), .rd_rst(rst_cross_mgmt),
     .rd_valid(count_fifo_rd_valid), .rd_ready(count_fifo_rd_ready), .rd_data(count_fifo_rd_data));
 
