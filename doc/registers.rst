@@ -152,7 +152,8 @@ Counters
 ^^^^^^^^
 
 Counters are 32 bits and saturate at 0xFFFFFFFF. A write of any value clears the counter. A management reset
-clears all of them. An event reaches its counter within 10 us.
+clears all of them. An event reaches its counter within 10 us, except while nearly every event fires in every
+cycle, when a counter can wait up to 960 core cycles (10.24 us) for its next update.
 
 .. list-table:: Port events
    :header-rows: 1

@@ -469,11 +469,15 @@ arrived, so these decisions are now taken from registers:
      - A search and two stages. The bucket is compared with one entry a cycle, read from the in-flight RAM a
        cycle before, and the search stops at its hit or after entry 15. An entry opened in the cycle of its read
        is skipped, since the RAM still gives its old bucket. The version of the entry found is read by index and
-       compared and the result registered, and the entry's flags, the session and the rebuild hold are tested in
-       the next cycle, where the acknowledged flag is set. A chained or rebuilt snapshot that writes the entry's
+       compared, the session is compared beside it, and both results are registered. In the next cycle each
+       entry tests its own select bit, flags and rebuild hold and sets its own acknowledged flag, so no index
+       selects from the one-hot hit on the way to the flags. The session changes only at the first SESSION
+       write after a core reset, before the shard takes a request, so the registered session compare never
+       differs from the session in force while an entry is valid. A chained or rebuilt snapshot that writes the entry's
        version in the compare cycle also clears its acknowledged flag, and a compare against the old version
        would set the flag again for a flush the SoC has not seen. In that cycle the written version is compared
-       instead of the table. An assertion checks the search against all entries at its end.
+       instead of the table. Assertions check the search against all entries at its end, the per-entry flags
+       against the match of the selected entry, and the registered session compare against the session.
    * - page-buffer address of the background
      - Word offsets of an entry and of a tag word are tables of constants, and a page area starts on a multiple
        of 128 words, so the area and the offset are joined rather than added. The copy of a removal record and
