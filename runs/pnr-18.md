@@ -37,16 +37,18 @@ seed 1's is the register block's counter scan, which a registered select would c
 ## Transmit stop route
 
 nextpnr does not time the path from the falling-edge stop flop of each transmit side to its ECLKSYNCB STOP. The
-routed report gives the net from the OR with `stop_hold` to STOP:
+report gives, for the net from the OR with `stop_hold` to STOP, the arrival at STOP counted from the flop's clock,
+so the figures below are the whole path (clock-to-output 0.395 ns, the route to the OR, the OR 0.180 ns and the
+route to STOP), without the insertion of tx[p]:
 
 | seed | link 0 | link 1 |
 |---|---|---|
 | 2 (committed) | 3.25 ns | 3.24 ns |
 | 3 | 2.37 ns | 3.74 ns |
 
-With the flop's clock-to-output (0.40 ns) and the LUT, the committed seed takes about 3.8 ns from the falling edge
-of tx[p] to STOP, more than the 3.33 ns (one edge-clock period) within which the stop must arrive to land on the
-word boundary that the link tests check in simulation. The stop can therefore land one edge-clock period late in
-this image (README, known issue 18).
+An earlier reading of this record added the flop and the OR again and gave about 3.8 ns for the committed seed.
+`scripts/check_tx_stop.py`, written later, reads the terms from the report: seed 2 is 3.248 and 3.241 ns against
+one edge-clock period (3.333 ns), 85 and 92 ps of margin before any clock insertion, which nextpnr does not give.
+Seeds 1, 3, 5 and 6 are over the period on at least one link (up to 4.249 ns).
 
 ![placement, run 18 committed seed 2](pnr-18/placement-open-seed2.png)
