@@ -643,7 +643,8 @@ module nd_hub_flush
 
   // A buffer waits for its port, or for either port once its own is down. The pick is registered and
   // checked again when it is taken. The two ports never pick one buffer: a port picks only while its own
-  // link is up, and the other port picks the buffer only while that link is down. A copy goes first, and may
+  // link is up and it holds no new image back, and it picks a new image of the other port only while that
+  // link is down or holds new images back. A copy goes first, and may
   // start while it is still loading, because its port is fixed at the lock. Each frame then waits until its
   // chunk is in the buffer. A new image is not started while a copy for the port waits for its first chunk, or
   // stands at a shard's stream head with a buffer free for it, because the copy will be ready within one stream.
@@ -668,13 +669,62 @@ module nd_hub_flush
     end
   end
 
+  // A shard streams a copy only after the new images ahead of it, and reads the copy's snapshot slot right after
+  // the operation that made such an image. Once a shard that owes the port a copy shows a new image at its
+  // stream head, or has had one taken, the port therefore starts no other new image until that shard's re-sends
+  // are locked. The wait ends after 4 us of idle port time, because the shard can meet a long operation first.
+  // A head image alone starts no wait while more than two new images are unsent, since it could get no buffer.
+  localparam logic [8:0] AHEAD_WAIT = 9'd375;
+
+  logic [1:0] owed         [4];   // shard s has a re-send open whose copy goes to port p
+  logic [3:0] ahead_taken;        // a new image of the shard was locked while it had a re-send open
+  logic [2:0] new_waiting;
+  logic [1:0] ahead_copy;
+  logic [1:0] ahead_copy_q;
+  logic [8:0] ahead_wait   [2];
+  logic [1:0] ahead_hold;
+  logic [1:0] new_held;           // the port starts no new image, and the other port may take them
+
+  always @* begin
+    new_waiting = '0;
+    for (int b = 0; b < BUFFERS; b++)
+      if ((bstate[b] == B_LOADING || bstate[b] == B_QUEUED) && !bcopy[b]) new_waiting = new_waiting + 3'd1;
+    for (int s = 0; s < 4; s++) begin
+      owed[s] = '0;
+      for (int k = 0; k < RESENDS; k++)
+        for (int p = 0; p < 2; p++)
+          if (resend_open[s][k] && (resend_port[s][k] == p[0] || !link_up[resend_port[s][k]])) owed[s][p] = 1'b1;
+    end
+    for (int p = 0; p < 2; p++) begin
+      ahead_copy[p] = 1'b0;
+      for (int s = 0; s < 4; s++)
+        if (owed[s][p] && (ahead_taken[s] || (flush_valid[s] && flush_first[s] && !flush_resend[s] &&
+                                              new_waiting <= 3'd2)))
+          ahead_copy[p] = 1'b1;
+      ahead_hold[p] = ahead_copy_q[p] && ahead_wait[p] != AHEAD_WAIT;
+      new_held[p]   = copy_loading[p] || copy_head_q[p] || ahead_hold[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ahead_copy_q <= ahead_copy;
+    for (int s = 0; s < 4; s++) begin
+      if (rst || !resend_pending[s])                         ahead_taken[s] <= 1'b0;
+      else if (lock_take && lock_new && lock_shard == 2'(s)) ahead_taken[s] <= 1'b1;
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (rst || !ahead_copy_q[p] || image_start[p]) ahead_wait[p] <= '0;
+      else if (ahead_hold[p] && !image_active[p]) ahead_wait[p] <= ahead_wait[p] + 9'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       queued_any_q[p] <= 1'b0;
       start_pick[p]   <= '0;
       for (int b = BUFFERS - 1; b >= 0; b--) begin
-        if (bstate[b] == B_QUEUED && (bport[b] == p[0] || !link_up[bport[b]]) && link_up[p] && !bcopy[b] &&
-            !copy_loading[p] && !copy_head_q[p]) begin
+        if (bstate[b] == B_QUEUED && (bport[b] == p[0] || !link_up[bport[b]] || new_held[bport[b]]) &&
+            link_up[p] && !bcopy[b] && !new_held[p]) begin
           queued_any_q[p] <= 1'b1;
           start_pick[p]   <= 2'(b);
         end

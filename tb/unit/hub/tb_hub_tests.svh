@@ -694,6 +694,193 @@ task automatic test_copy_first();
         "the copy and both new images merged once each");
 endtask
 
+// A COPY BEHIND A NEW IMAGE OF ITS SHARD GOES BEFORE THE OTHER NEW IMAGES
+// The shard streams a new image ahead of the copy for the lost port, and the port becomes free before the copy
+// reaches the hub. The port waits for the copy instead of starting another new image.
+task automatic test_copy_behind_new();
+  int b0 [2];
+  int frame;
+  int p, q;
+  int asked;
+  int copy_at, started_at, new_at;
+  logic [15:0] tag;
+  logic [29:0] bucket = 30'h0003460;
+  int merged_before [4];
+  for (int s = 0; s < 4; s++) merged_before[s] = merges[s];
+  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
+  queue_flush(0, 14'h60, bucket, 32'd41, 1'b0);
+  idle(400);
+  p = (find_flush_frame(0, b0[0], 2'd3, 16'd0, 1'b0) >= 0) ? 0 : 1;
+  q = 1 - p;
+  frame = find_flush_frame(p, b0[p], 2'd0, 16'd0, 1'b0);
+  check(frame >= 0, "FLUSH sent before its port is lost");
+  if (frame < 0) return;
+  tag = blk_tag[p][frame];
+
+  // port lost, the other port held in one image
+  auto_resend[0] = 1'b0;
+  asked = resend_seen[0];
+  link_up[p] = 1'b0;
+  for (int t = 0; t < 3000 && resend_seen[0] == asked; t++) idle(1);
+  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
+  port_blk_ready[q] = 1'b0;
+  queue_flush(3, 14'h67, 30'h0003467, 32'd7, 1'b0);
+  idle(300);
+
+  // a new image of shard 2, then one of shard 0 ahead of its copy
+  queue_flush(2, 14'h62, 30'h0003462, 32'd8, 1'b0);
+  idle(300);
+  queue_flush(0, 14'h64, 30'h0003464, 32'd9, 1'b0);
+  idle(300);
+  port_blk_ready[q] = 1'b1;
+  idle(200);
+  queue_flush(0, 14'h60, bucket, 32'd41, 1'b1);
+  idle(2500);
+  started_at = -1;
+  copy_at    = -1;
+  new_at     = -1;
+  for (int i = b0[q]; i < blk_count[q]; i++) begin
+    if (blk_type[q][i] == MSG_FLUSH && blk_sub[q][i] == 2'd0) begin
+      if (blk_word[q][i][0][29:0] == bucket && copy_at < 0) copy_at = i;
+      else if (started_at < 0) started_at = i;
+      else if (new_at < 0) new_at = i;
+    end
+  end
+  check(copy_at >= 0 && started_at >= 0 && new_at >= 0 && started_at < copy_at && copy_at < new_at,
+        "a copy behind a new image of its shard goes ahead of the other new images");
+
+  // leave the table empty for later tests
+  link_up[p] = 1'b1;
+  auto_resend[0] = 1'b1;
+  send_flush_ack(q, tag, bucket, session, 32'd41);
+  for (int i = b0[q]; i < blk_count[q]; i++)
+    if (blk_type[q][i] == MSG_FLUSH && blk_sub[q][i] == 2'd0 && blk_word[q][i][0][29:0] != bucket)
+      send_flush_ack(q, blk_tag[q][i], blk_word[q][i][0][29:0], session, blk_word[q][i][1]);
+  idle(400);
+  check(merges[0] == merged_before[0] + 2 && merges[2] == merged_before[2] + 1 && merges[3] == merged_before[3] + 1,
+        "the copy and the three new images merged once each");
+endtask
+
+// THE PORT WAITS FOR SUCH A COPY FOR A BOUNDED TIME
+// The same, but the shard never streams the copy. The port stays idle for a while and then sends the new images.
+task automatic test_copy_wait_bound();
+  int b0 [2];
+  int frame;
+  int p, q;
+  int asked;
+  int last_end, next_end, gap;
+  logic [15:0] tag;
+  logic [29:0] bucket = 30'h0003470;
+  int merged_before [4];
+  for (int s = 0; s < 4; s++) merged_before[s] = merges[s];
+  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
+  queue_flush(0, 14'h70, bucket, 32'd51, 1'b0);
+  idle(400);
+  p = (find_flush_frame(0, b0[0], 2'd3, 16'd0, 1'b0) >= 0) ? 0 : 1;
+  q = 1 - p;
+  frame = find_flush_frame(p, b0[p], 2'd0, 16'd0, 1'b0);
+  check(frame >= 0, "FLUSH sent before its port is lost");
+  if (frame < 0) return;
+  tag = blk_tag[p][frame];
+
+  auto_resend[0] = 1'b0;
+  asked = resend_seen[0];
+  link_up[p] = 1'b0;
+  for (int t = 0; t < 3000 && resend_seen[0] == asked; t++) idle(1);
+  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
+  port_blk_ready[q] = 1'b0;
+  queue_flush(3, 14'h77, 30'h0003477, 32'd7, 1'b0);
+  idle(300);
+  queue_flush(2, 14'h72, 30'h0003472, 32'd8, 1'b0);
+  idle(300);
+  queue_flush(0, 14'h74, 30'h0003474, 32'd9, 1'b0);
+  idle(300);
+  port_blk_ready[q] = 1'b1;
+  idle(2500);
+
+  // gap from the last frame of the image already started to the first frame of the next one
+  last_end = -1;
+  next_end = -1;
+  for (int i = b0[q]; i < blk_count[q]; i++) begin
+    if (blk_type[q][i] == MSG_FLUSH && blk_sub[q][i] == 2'd3 && last_end < 0) last_end = blk_cycle[q][i];
+    else if (blk_type[q][i] == MSG_FLUSH && blk_sub[q][i] == 2'd0 && last_end >= 0 && next_end < 0)
+      next_end = blk_cycle[q][i];
+  end
+  gap = next_end - last_end;
+  $display("copy wait bound: %0d cycles from the end of one image to the first frame of the next", gap);
+  check(last_end >= 0, "the image already started is sent");
+  check(last_end >= 0 && (next_end < 0 || gap > 300), "the port waits for the copy behind a new image");
+  check(last_end >= 0 && next_end >= 0 && gap < 500, "the wait for that copy is bounded");
+
+  link_up[p] = 1'b1;
+  auto_resend[0] = 1'b1;
+  send_flush_ack(p, tag, bucket, session, 32'd51);
+  for (int i = b0[q]; i < blk_count[q]; i++)
+    if (blk_type[q][i] == MSG_FLUSH && blk_sub[q][i] == 2'd0)
+      send_flush_ack(q, blk_tag[q][i], blk_word[q][i][0][29:0], session, blk_word[q][i][1]);
+  idle(400);
+  check(merges[0] == merged_before[0] + 2 && merges[2] == merged_before[2] + 1 && merges[3] == merged_before[3] + 1,
+        "the flush whose copy never came and the three new images merged once each");
+endtask
+
+// A NEW IMAGE HELD BACK FOR THE COPIES OF ONE PORT LEAVES ON THE OTHER
+// The lost port is back before its copy reaches the hub. A new image queued for the surviving port, which waits
+// for the copy, is sent on the port that came back.
+task automatic test_held_new_other_port();
+  int b0 [2];
+  int frame;
+  int p, q;
+  int asked;
+  int new_on_p, copy_on_q;
+  logic [15:0] tag;
+  logic [29:0] bucket = 30'h0003480;
+  int merged_before [4];
+  for (int s = 0; s < 4; s++) merged_before[s] = merges[s];
+  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
+  queue_flush(0, 14'h80, bucket, 32'd61, 1'b0);
+  idle(400);
+  p = (find_flush_frame(0, b0[0], 2'd3, 16'd0, 1'b0) >= 0) ? 0 : 1;
+  q = 1 - p;
+  frame = find_flush_frame(p, b0[p], 2'd0, 16'd0, 1'b0);
+  check(frame >= 0, "FLUSH sent before its port is lost");
+  if (frame < 0) return;
+  tag = blk_tag[p][frame];
+
+  // a new image of shard 0 queued for the surviving port while the other is down
+  auto_resend[0] = 1'b0;
+  asked = resend_seen[0];
+  link_up[p] = 1'b0;
+  for (int t = 0; t < 3000 && resend_seen[0] == asked; t++) idle(1);
+  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
+  port_blk_ready[q] = 1'b0;
+  queue_flush(3, 14'h87, 30'h0003487, 32'd7, 1'b0);
+  idle(300);
+  queue_flush(0, 14'h84, 30'h0003484, 32'd9, 1'b0);
+  idle(300);
+  link_up[p] = 1'b1;
+  idle(600);
+  new_on_p = -1;
+  for (int i = b0[p]; i < blk_count[p]; i++)
+    if (blk_type[p][i] == MSG_FLUSH && blk_sub[p][i] == 2'd0 && blk_word[p][i][0][29:0] == 30'h0003484) new_on_p = i;
+  check(new_on_p >= 0, "a new image held back for a copy of the surviving port leaves on the port that came back");
+
+  // the copy still goes to the surviving port
+  port_blk_ready[q] = 1'b1;
+  queue_flush(0, 14'h80, bucket, 32'd61, 1'b1);
+  auto_resend[0] = 1'b1;
+  idle(1500);
+  copy_on_q = find_flush_frame(q, b0[q], 2'd0, tag, 1'b1);
+  check(copy_on_q >= 0, "the copy is sent on the surviving port");
+  send_flush_ack(q, tag, bucket, session, 32'd61);
+  for (int k = 0; k < 2; k++)
+    for (int i = b0[k]; i < blk_count[k]; i++)
+      if (blk_type[k][i] == MSG_FLUSH && blk_sub[k][i] == 2'd0 && blk_word[k][i][0][29:0] != bucket)
+        send_flush_ack(k, blk_tag[k][i], blk_word[k][i][0][29:0], session, blk_word[k][i][1]);
+  idle(400);
+  check(merges[0] == merged_before[0] + 2 && merges[3] == merged_before[3] + 1,
+        "the copy and the two new images merged once each");
+endtask
+
 // AT MOST 16 FLUSHES IN FLIGHT PER SHARD
 task automatic test_flush_limit();
   int b0 [2];
@@ -1372,6 +1559,21 @@ task automatic run_tests();
     test_release_depth();
     return;
   end
+  if (only == "copy_behind_new") begin
+    test_session();
+    test_copy_behind_new();
+    return;
+  end
+  if (only == "copy_wait_bound") begin
+    test_session();
+    test_copy_wait_bound();
+    return;
+  end
+  if (only == "held_new_other_port") begin
+    test_session();
+    test_held_new_other_port();
+    return;
+  end
   if (only == "ack_cancels_held_copy") begin
     test_session();
     test_ack_cancels_held_copy();
@@ -1390,6 +1592,9 @@ task automatic run_tests();
   test_flush_port_back();
   test_ack_cancels_copy();
   test_copy_first();
+  test_copy_behind_new();
+  test_copy_wait_bound();
+  test_held_new_other_port();
   test_flush_limit();
   test_flush_merged_in_hub();
   test_dereference();
