@@ -183,11 +183,28 @@ if [ "${FAULTS:-1}" = 1 ]; then
   run_fault resend_count_every_image rtl/hub/nd_hub_flush.sv \
     "event_resend  <= 3'(image_end[0] && bcopy[image_buffer[0]]) + 3'(image_end[1] && bcopy[image_buffer[1]]);" \
     "event_resend  <= 3'(image_end[0]) + 3'(image_end[1]);" "event counts: every flush sent again" &
+  # A port waits for a copy behind a new image of its shard, for a bounded time, and its held images may leave on
+  # the other port.
+  throttle
+  run_fault ahead_hold_ignored rtl/hub/nd_hub_flush.sv \
+    "      new_held[p]   = copy_loading[p] || copy_head_q[p] || ahead_hold[p];" \
+    "      new_held[p]   = copy_loading[p] || copy_head_q[p];" \
+    "a copy behind a new image of its shard goes ahead of the other new images" &
+  throttle
+  run_fault ahead_wait_unbounded rtl/hub/nd_hub_flush.sv \
+    "      ahead_hold[p] = ahead_copy_q[p] && ahead_wait[p] != AHEAD_WAIT;" \
+    "      ahead_hold[p] = ahead_copy_q[p];" "the wait for that copy is bounded" &
+  throttle
+  run_fault held_stays_on_port rtl/hub/nd_hub_flush.sv \
+    "(bport[b] == p[0] || !link_up[bport[b]] || new_held[bport[b]]) &&" \
+    "(bport[b] == p[0] || !link_up[bport[b]]) &&" \
+    "a new image held back for a copy of the surviving port leaves on the port that came back" &
   wait
   for name in hold_reset_value fill_flag_mode fill_port_view reply_valid_fetch reply_port_view \
               store_after_unlock claim_after_grant state_answer_late unreserve_dropped block_port_view \
               block_valid_fetch freed_word_kept stale_test_any_entry request_count_or sent_count_or \
-              resend_count_or resend_count_every_image; do
+              resend_count_or resend_count_every_image ahead_hold_ignored ahead_wait_unbounded \
+              held_stays_on_port; do
     verdict=$(cat "$out/fault_$name/result" 2>/dev/null || echo "fail fault $name (no verdict)")
     echo "$verdict"
     if [ "${verdict%% *}" = pass ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
