@@ -273,7 +273,7 @@ ports_long="port_loss_clock1:${OPS:-2000}:20000 port_loss_framing1:${OPS:-2000}:
   reference_burst:${OPS:-1000}:20000 landed_full:${OPS:-1500}:20000"
 
 # Directed tests of the malformed-message credit and the re-send count. The flush copies after a port loss stay a
-# listed miss, because a new flush can still reach the surviving host between two copies.
+# listed miss, because a copy behind a long snapshot of its shard can still arrive past its bound.
 faults_port="malformed_credit:0:3000 resend_count:0:3000"
 
 # Short tests that fail on the design as it stands, each for the reason in the README's known issues. They run in
