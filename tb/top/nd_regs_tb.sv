@@ -88,16 +88,21 @@ module nd_regs_tb;
     check("write response", value, 32'd0);
   endtask
 
+  // one event for one cycle, from a falling edge
+  task automatic pulse_event(input int index);
+    if (index < 16)      port_event[index] = 1'b1;
+    else if (index < 48) shard_event[index - 16] = 1'b1;
+    else                 hub_event[index - 48] = 1'b1;
+    @(negedge clk_core);
+    port_event  = '0;
+    shard_event = '0;
+    hub_event   = '0;
+  endtask
+
   task automatic pulse_events(input int index, input int count);
     for (int n = 0; n < count; n++) begin
       @(negedge clk_core);
-      if (index < 16)      port_event[index] = 1'b1;
-      else if (index < 48) shard_event[index - 16] = 1'b1;
-      else                 hub_event[index - 48] = 1'b1;
-      @(negedge clk_core);
-      port_event  = '0;
-      shard_event = '0;
-      hub_event   = '0;
+      pulse_event(index);
     end
   endtask
 
@@ -106,13 +111,7 @@ module nd_regs_tb;
   task automatic pulse_at_scan(input int index);
     while (dut.scan != 6'(index - 2)) @(negedge clk_core);
     for (int n = 0; n < 2; n++) begin
-      if (index < 16)      port_event[index] = 1'b1;
-      else if (index < 48) shard_event[index - 16] = 1'b1;
-      else                 hub_event[index - 48] = 1'b1;
-      @(negedge clk_core);
-      port_event  = '0;
-      shard_event = '0;
-      hub_event   = '0;
+      pulse_event(index);
       @(negedge clk_core);
     end
   endtask
