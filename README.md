@@ -202,9 +202,12 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    acknowledgement of the old version merges in the RTL and is stale in the model. Power-cut seed 499, which
    under-counted before the -1 took its LANDED's place, passes now (f31521c); whether it still reaches the same
    overtaking was not checked. The dispatcher counts a FILL_REQUEST when its offer is taken, so a port that goes
-   down before the message leaves can make the counter exceed the messages sent; shard event 7 (an uncorrectable
+   down before the message leaves can make the counter exceed the messages sent, and since the flush sender's enable
+   falls a cycle after `link_up` (3345a2c) an offer can also be taken in the first cycle down; shard event 7 (an uncorrectable
    word or a fill given up) would count one where a give-up and a foreground uncorrectable word fall in one cycle.
-   Neither was tested (`runs/event-counts.md`).
+   Neither was tested (`runs/event-counts.md`). With every event firing in every cycle, a counter of the
+   register block waits up to 960 core cycles (10.24 us) between two updates, against its 10-bit wrap at 1,024, on
+   this RTL and the one before; the register map's 10 us holds below that load only.
 6. **Port-loss tests** (`tb/top/run.sh misses`, out of the CI set). A re-send that the shard has found takes its
    background's next turn, and a snapshot or merge still waiting to claim its page steps back for it (3d0b5ce,
    `runs/port-loss-2.md`), so `port_loss_clock1` copies both flushes in bound and is in the CI set. On e72370d (RTL
@@ -221,14 +224,17 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    where the specification counts by arrival; at 3bf9efb that made one copy of `port_loss_framing0` at seed 3 count
    as late (12.240 us against 10 us). The long port-loss runs (2,000 operations per host) cannot drain within the
    test's 3,000 us, so their records fail the model check on open requests whatever the RTL does.
-   On the RTL of 55fb208 at seed 1 `port_loss_framing0` passes, and `port_loss_framing1` and `port_loss_clock0` fail
-   every check that is timed from the loss, because the test reports the loss at 0 ps: its record of `link_up`
-   falls holds no fall of the lost port. The SoC's record shows the lost link down for 4.7 us (295.6 to 300.3 us in
-   `port_loss_framing1`, 292.9 to 297.5 us in `port_loss_clock0`), where the RTL of 7dcbfd2 stayed down 19 us, and
-   the copies reached the surviving host 6.9 to 11.6 us after that fall. Why the test misses the fall was not
-   traced; with the link RTL of 7dcbfd2 in the same tree `port_loss_framing1` passes (loss at 296.1 us), so the
-   link mends change it. The two tests also have 2 and 1 of the surviving host's lookups over 4 us (4.747 and
-   4.594 us) and `port_loss_clock0` one silence of its surviving port past the fast-reply bound.
+   The loss at 0 ps that `port_loss_framing1` and `port_loss_clock0` reported on the RTL of 55fb208 was a race in
+   the testbench (cde2491): the record of `link_up` was written on the core clock's edge after the fall, and a poll
+   between the fall and that edge found no fall. The record now follows `link_up` itself, and the tests time their
+   checks from the first fall after the fault. The lost port is down 4.64 us in all four tests, on the link RTL of
+   55fb208 and of 7dcbfd2 alike; the 19 us given before was the old outage figure, which ran until the test saw
+   the SoC's link back after its copy wait. On that RTL with the mended testbench, at seeds 1 to 3:
+   `port_loss_framing0` passes at seed 1 and fails 2 and 1 checks at seeds 2 and 3, `port_loss_framing1` passes at
+   seed 2 and fails 1 and 3, `port_loss_clock0` fails 2, 2 and 1, and `port_loss_clock1` (in CI, seed 1) passes at
+   seeds 1 and 2 and fails 2 at seed 3. Every copy is in bound; what fails are cached lookups of the surviving host
+   over 4 us (up to 9.035 us, known issue 2) and a surviving port silent past the fast-reply bound, most of them
+   before the loss. `port_loss_clock0` at seed 1 met its first copy's bound by 53 ns (9.947 us).
 7. **Shard.** Alone it reaches 130.02, 119.76, 129.84 and 117.55 MHz on seeds 1 to 4 with the mends of this
    release (a705d45) against 125 MHz, each seed with another worst path and none through the mended logic. At
    7dcbfd2 it reached 123.47, 124.36, 123.82 and 121.89 MHz, and on every seed the worst path was the foreground's
@@ -318,23 +324,23 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
     and sends no FLUSH_ACK) and fails the record check, which rejects every old-session image applied after
     SESSION is written. The specification asks that drain only of the SoCs that are live, and SoC 1's port is down
     when SoC 0 writes SESSION. The rule of the check or of the specification has to change before the test can join
-    CI. `fill_check_word0` (a durable page whose word 0 is one bit off) passes its own checks, ERROR(memory), one
-    error-log entry and alert_n, and fails the record check, which takes no durable page whose word 0 is not its
-    bucket; the same case is checked in the shard's unit run (`+fillcheck=1`), which passes. The record checker also
+    CI. The record checker takes a page of the initial store whose word 0 names another bucket as a planted fault,
+    which every fill of it must reject, so `fill_check_word0` passes and is in the CI set (b963ce1). The record checker also
     accepts an image that keeps an entry at count 0 that should have been removed, so only `removal_records`' own
     checks catch a removal that is never made.
 17. **Copies after a port loss.** `copies_after_loss` (listed miss) repeats a port loss three times in a run with
-    both hosts at 0.4 operations per microsecond and at least three flushes owed. At seeds 2, 3 and 5 every copy is
-    complete within 10 us + 3 us x (k - 1) and no new flush comes between copies. At seed 1 one new flush of another
-    shard reaches the surviving host between two copies, which are still in bound, and at seed 4 one new flush in
-    the third round makes the two copies behind it late (19.347 and 22.447 us against 19 and 22 us). A new image
-    already in a page buffer starts at the port while the next copy has not yet reached the hub. The hub
-    now keeps two re-sends open per shard, takes a new image that a copy waits behind first at its stream, keeps
-    buffers for copies, and holds new images back while a copy loads or waits at a stream head. Holding new images
-    also while a re-send is asked for and not yet locked gave seed 4 no new flush but left seed 1's and made the
-    three copies of a round of seed 5 late by up to 0.86 us, so it is not in this RTL. With 8 flushes held at twice
-    the reference rate, one copy in 40 seeds of a scratch hub run was 1.09 us late. Copies start in buffer order, not age order, and with a
-    FLUSH_TIMEOUT shorter than a copy takes to arrive every re-send expires before its copy goes out.
+    both hosts at 0.4 operations per microsecond and at least three flushes owed. A port now also waits for a copy
+    behind a new image of its shard, for at most 4 us of idle port time, and a new image held back on one port may
+    leave on the other (a0824c3, `runs/copies-after-loss.md`). Over seeds 1 to 40 no new flush comes between two
+    copies (7 before), and 3 of 441 copies are late, at seeds 1 and 39 (6 of 440 at 8 seeds before). At seed 1 two
+    copies of the third round arrive at 10.405 and 13.071 us against 10 and 13 us: shard 2 had begun a snapshot
+    0.67 us before the loss, which ran 4.7 us, and the copy was locked 6.8 us after the loss. At seed 39 one copy
+    arrives at 19.207 us against 19 us, behind a new image of its shard that waited 8.8 us for two free buffers.
+    Snapshots in this test average 5.0 us and reach 13.5 us, where the specification's first-copy steps count
+    2.8 us, so the bound itself rests on a figure the shard does not keep. If a lost port stays down and held new
+    images fill the buffers, a copy behind a new image still waits for buffers, and the 4 us limit then lets the
+    port go on with new images. Copies start in buffer order, not age order, and with a FLUSH_TIMEOUT shorter than a
+    copy takes to arrive every re-send expires before its copy goes out.
 18. **Weaknesses of the refill, removal and link mends.**
     - The refill decides a loss per page: an entry whose last-token word cannot be read is reported lost whenever
       its page held changes that the store lacks, even when none of them was its own, so the hub can answer FAILED
@@ -346,15 +352,19 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
       entry keeps count 0, as for a lost removal flush).
     - Shard event 7 counts every failed check of a fill or a refill, so a refill given up after four failed checks
       counts five, and an uncorrectable word read in the cycle of a check's end still merges into one count.
-    - The transmit edge clock now stops on a word boundary in simulation. That rests on the primitive models:
-      ECLKSYNCB taking STOP in the next low phase of its edge clock and ODDRX2F holding its last bit while stopped.
-      The path from the falling-edge stop flop to ECLKSYNCB STOP must stay under one edge-clock period (3.33 ns),
-      which nextpnr does not time, and on the committed seed of run 18 it is about 3.8 ns (3.25 and 3.24 ns of
-      routing after the flop and the OR with `stop_hold`), so in this image the stop can land one edge-clock period
-      late and the torn-word mend is not assured at the pins. The flop must be placed beside its ECLKSYNCB or the
-      path constrained.
-      A transmit PLL that loses lock can still stop its clock inside a word. The torn-word tests read internal
-      signals and reach four phases of the time-out against the word.
+    - The transmit stop is not timed by nextpnr. The start-up now sends IDLE for at least 20 words before every
+      transmit stop (28 to 35 in the link unit run), so a stop that lands late at the pins tears only IDLE and never
+      makes a TRAIN2R, and the stop cells are fixed beside each transmit ECLKSYNCB (`flow/tx_stop_sites.py`).
+      `scripts/check_tx_stop.py` adds up the routed path and fails a seed whose stop misses one edge-clock period
+      (3.333 ns), but it counts the insertion of tx[p] and the set-up at STOP as 0, since neither nextpnr nor the
+      Trellis database gives them, so a pass holds only if its printed margin covers both. The link unit run
+      repeats the three torn tests with STOP late by 0.5 to 3 edge-clock periods. A late stop still moves the word
+      boundary, and a peer that was aligned and not yet up (a training time-out of ours while it waits for our
+      TRAIN2) then sees no training word until its own 40 us training time-out: in `torn_timeout` with STOP three
+      periods late the link came up about 35 us late. The rule rests on the primitive models (ECLKSYNCB taking STOP
+      while its input is low, ODDRX2F holding its last word while stopped). A transmit PLL that loses lock can still
+      stop its clock inside a word. The drain checks open on an internal signal (`tx_domain_reset`), and restarts
+      made while the lane watcher is off (the forced retrain inside each `torn_timeout` round) are not read.
     - The synchronizer check waives the three PLL lock inputs of the register block's status synchronizer by name,
       does not check the 24 stages of the reset synchronizers, and over-approximates cones in the elaborated
       netlist. In the synthesized netlist the retrain request was already a flop, because Yosys recodes the link
