@@ -111,25 +111,27 @@ stand as written; where a figure misses one, it is in the known issues.
 
 ### Resources per unit
 
-From `python3 scripts/resources.py build/synth/nd_top.json` on the synthesized whole design of the RTL of 55fb208 (`make
-synth`, the netlist of run 18). LUT total is LUT4 plus six per distributed RAM (TRELLIS_DPR16X4) plus two per carry
+From `python3 scripts/resources.py build/synth/nd_top.json` on the synthesized whole design of the RTL of 499d4d5 (`make
+synth`, the netlist of run 19). LUT total is LUT4 plus six per distributed RAM (TRELLIS_DPR16X4) plus two per carry
 cell (CCU2C). The requirement's figures are estimates, not bars.
 
 | unit | count | LUT4 | RAM LUTs | CCU2C | FF | EBR | LUT total | estimate | ratio | EBR estimate |
 |---|---|---|---|---|---|---|---|---|---|---|
-| host link | 2 | 3746 | 432 | 564 | 3270 | 8 | 5306 | 4800 | 1.11 | 12 |
-| SDRAM controller | 4 | 3138 | 1512 | 292 | 3932 | 0 | 5234 | 6000 | 0.87 | 0 |
-| dispatcher and response merger | 1 | 4032 | 48 | 254 | 5743 | 4 | 4588 | 2200 | 2.09 | 4 |
-| shard engine | 4 | 38152 | 3672 | 1096 | 25788 | 88 | 44016 | 20800 | 2.12 | 80 |
-| count-delta table | 4 | 1104 | 0 | 20 | 1600 | 32 | 1144 | 10400 | 0.11 | 32 |
-| ordering queues | 2 | 3381 | 1056 | 278 | 2510 | 24 | 4993 | 3600 | 1.39 | 12 |
-| fill and flush scheduler | 1 | 2852 | 216 | 82 | 1838 | 7 | 3232 | 2400 | 1.35 | 4 |
-| registers | 1 | 1167 | 66 | 360 | 1246 | 2 | 1953 | 1600 | 1.22 | 2 |
+| host link | 2 | 3767 | 432 | 570 | 3284 | 8 | 5339 | 4800 | 1.11 | 12 |
+| SDRAM controller | 4 | 3136 | 1512 | 292 | 3932 | 0 | 5232 | 6000 | 0.87 | 0 |
+| dispatcher and response merger | 1 | 4035 | 48 | 254 | 5743 | 4 | 4591 | 2200 | 2.09 | 4 |
+| shard engine | 4 | 38415 | 3672 | 1096 | 25744 | 88 | 44279 | 20800 | 2.13 | 80 |
+| count-delta table | 4 | 1256 | 0 | 20 | 1600 | 32 | 1296 | 10400 | 0.12 | 32 |
+| ordering queues | 2 | 3361 | 1056 | 278 | 2510 | 24 | 4973 | 3600 | 1.38 | 12 |
+| fill and flush scheduler | 1 | 2903 | 216 | 92 | 1862 | 7 | 3303 | 2400 | 1.38 | 4 |
+| registers | 1 | 1186 | 66 | 360 | 1327 | 2 | 1972 | 1600 | 1.23 | 2 |
 | clocks, resets, top level | - | 12 | 0 | 0 | 19 | 0 | 12 | - | - | - |
-| total | | 57584 | 7002 | 2946 | 45946 | 165 | 70478 | 51800 | 1.36 | 146 |
+| total | | 58071 | 7002 | 2962 | 46021 | 165 | 70997 | 51800 | 1.37 | 146 |
 
-The mends of this release added 445 LUT4 against 7dcbfd2 (57,139), most of them in the flush scheduler's copy
-rules (213) and the link's transmit stop (89). Against c244133 (60,738 LUT4, 73,536 LUT total) the design is 3,154
+This release adds 487 LUT4 against 55fb208 (57,584): 263 in the shard engine, whose per-entry acknowledgement
+match is the change, 152 in the count-delta table, whose RTL did not change (a mapping difference), 51 in the flush
+scheduler's wait for a copy behind a new image, 21 in the link's transmit drain and 19 in the register block's
+registered counter select. The release before added 445 LUT4 against 7dcbfd2 (57,139). Against c244133 (60,738 LUT4, 73,536 LUT total) the design is 2,667
 LUT4 smaller. Most of that is the shards' LUT mapping
 (`runs/area-2.md`): synth_ecp5 maps with abc9, which maps for delay and duplicates logic, and the wait table's 96
 key compares took 12 to 15 LUTs each where 9 or 10 do. `flow/map_luts.ys` maps the shards' modules with ABC's LUT
