@@ -13,7 +13,7 @@ hub's port enable without `link_up` and its wait for a copy behind a new image. 
 | lowest link clock | 150 | 208.25 | 193.24 | 200.12 | 206.95 | 201.05 |
 | clk_ref | 25 | 89.21 | 89.98 | 88.45 | 89.62 | 93.17 |
 | hold violations, crossings | 0 | 0, 16 pairs 0 | 0, 16 pairs 0 | 0, 16 pairs 0 | 0, 16 pairs 0 | 0, 16 pairs 0 |
-| transmit stop, link 0 / 1 (ns) | 3.333 | 1.112 / 1.209 | 1.112 / 1.209 | 1.112 / 1.112 | within | within |
+| transmit stop, link 0 / 1 (ns) | 3.333 | 1.112 / 1.209 | 1.112 / 1.209 | 1.112 / 1.112 | 1.209 / 1.112 | 1.112 / 1.209 |
 
 Every routed seed met every clock with no hold violation, every crossing within its bound and both transmit stop
 paths within one edge-clock period before insertion, and packed its bitstream. Run 18 had failed seeds 1 and 3 on
