@@ -75,38 +75,38 @@ stand as written; where a figure misses one, it is in the known issues.
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
 | CI (`make check`) | every check passes, about 20 minutes | 15 of 15 checks pass on clean clones with an empty HOME: 110369f (the tests of 55fb208) in 16 min 18 s on an otherwise idle machine, and 55fb208 in 18 min 3 s beside four place-and-route runs and top-level simulations (load average up to about 40); the longest steps are the shard unit run with its 55 planted faults and 11 baselines (1,067 s) and the hub unit run (949 s). Earlier: 11 min 3 s for 0ac4f50 and 23 min 30 s for 8722d78 on this machine beside eight engineers' runs | met | 110369f and 55fb208, `.ci/run`; 0ac4f50, 8722d78 |
-| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints); the unit runs plant their own as well: shard 55, each argument set first run without a fault and required to pass, a coverage check alone not counted, `claim_ignores_wakeup` on its own wake-up phase; shard review cases 8 (9e5d7b5, `review.sh planted`); hub 17, four of them the event counts, `resend_count_every_image` new; link 14; register slice 2; the record checker's rules each removed once in a copy (`runs/checker-speed.md`); the synchronizer check's nine-case self-test | met | 55fb208, `.ci/run`; 9e5d7b5 |
-| top-level CI set against the reference model | every test passes | 31 of 31 pass at 55fb208 (`ci`, the six review-finding tests, `landed_full`, `sdram_reset_merge`, `refill_ack_held`, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests, and the directed fault tests `refill_cancel_kept`, `refill_cancel_lost`, `removal_records`, `fill_check_logged`, `malformed_credit` and `resend_count`), every record passing the model check | met | 55fb208, `.ci/run`; `runs/design-faults.md` |
-| top-level short tests kept out of CI | pass | at seed 1 on 55fb208, 1 of 7 pass (`port_loss_framing0`). `port_loss_framing1` and `port_loss_clock0` fail every check timed from the loss, because the test reports the loss at 0 ps (known issue 6); `copies_after_loss` has one new flush between two copies (known issue 17); `old_session_image` and `fill_check_word0` fail only the record check (known issue 16); `load_short` has 11 of 2,851 cached lookups over 4 us (maximum 8.605 us, 3 in its steady state). On the RTL of 7dcbfd2 at seeds 2 and 3 none of the port-loss tests passed (2 to 13 lookups over 4 us, longest 14.332 us) | open | 55fb208 at becb5c6, `SEED=1 JOBS=4 tb/top/run.sh misses`, `runs/signoff-55fb208.md`; e72370d for seeds 2 and 3; `runs/port-loss-seed3.md`, `runs/port-loss-2.md` |
+| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints; the link frame FIFO fault is judged by the link unit run's `basic` and `crc`, because the whole run waits out its time limits on the faulty copy); the unit runs plant their own as well: shard 55, each argument set first run without a fault and required to pass; shard review cases 8 (9e5d7b5, `review.sh planted`); hub 20, the three new ones the wait for a copy behind a new image, its limit and the other port's pick; link 18, the four new ones in the transmit drain; register slice 2, with the scan-cycle case failing on a copy without its `event_fired` term; the hub stress test's counter check failing on `resend_count_every_image`; the record checker's rules each removed once in a copy (`runs/checker-speed.md`); the synchronizer check's nine-case self-test; the transmit stop check's thirteen damaged reports | met | 5d43531, `.ci/run` and the unit runs' `planted` modes; 9e5d7b5 |
+| top-level CI set against the reference model | every test passes | 32 of 32 pass at 499d4d5 (`ci`, the six review-finding tests, `landed_full`, `sdram_reset_merge`, `refill_ack_held`, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests, and the directed fault tests `refill_cancel_kept`, `refill_cancel_lost`, `removal_records`, `fill_check_logged`, `fill_check_word0`, `malformed_credit` and `resend_count`), every record passing the model check | met | 499d4d5 in the tree of 5d43531, `tb/top/run.sh ci`; `runs/design-faults.md` |
+| top-level short tests kept out of CI | pass | at seed 1 on 499d4d5, 1 of 6 pass (`port_loss_framing0`). `port_loss_framing1` and `port_loss_clock0` fail only on the surviving host's lookups over 4 us (4.747 and 4.594 us) and, in `port_loss_clock0`, one silence of the surviving port, with every copy in bound (known issue 6); `copies_after_loss` has the three copies of its third round late by 0.18 to 0.40 us and no new flush between copies (known issue 17); `old_session_image` fails only the record check (known issue 16); `load_short` has 11 of 2,851 cached lookups over 4 us (maximum 8.605 us, 3 in its steady state) | open | 499d4d5, `SEED=1 JOBS=3 tb/top/run.sh misses`; `runs/signoff-499d4d5.md` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean on the RTL; the testbench is read by Verilator and Icarus in their builds only, since slang stops on it with an internal assertion | met | 36a2edd, `.ci/run` |
 | synchronizer sources | every two-flop synchronizer samples a flop of its source clock | 365 first-stage bits, 0 failing in the synthesized and the elaborated netlist; 3 PLL lock inputs waived by name, 24 reset synchronizer stages not checked; on 7dcbfd2 the elaborated netlist fails 4 (the retrain request, a decode of the link state) | met | 55fb208, `.ci/run` (`make synchronizers`) |
 | unit testbenches | pass | register slice 4/4 runs; SDRAM 6/6; link 47/47 with `torn_timeout` and `torn_restart`; shard 95/95: the runs with `+fillcheck=1`, 11 planted-fault baselines and 55 planted faults; shard review cases 18/18 and protocol cases at the shard's ports 9/9; hub 586/586 with 17 planted faults, `test_event_counts` comparing events 3 and 5 with the images seen at the ports, and `test_ack_cancels_held_copy` run as a known miss (known issue 16) | met | 55fb208, `.ci/run` |
-| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 57,584 LUT4, 45,946 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 72,748 (86%) of 83,640 after packing; bitstream packed on the committed seed | met | RTL of 55fb208, `make synth`; run 18, `make seeds` |
-| reference model unit tests | pass | 218 passed, with the token count through the 16-bit wrap | met | 55fb208, `.ci/run` |
+| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 58,071 LUT4, 46,021 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 73,283 (88%) of 83,640 after packing; bitstream packed on every routed seed | met | RTL of 499d4d5, `make synth`; run 19, `make seeds` |
+| reference model unit tests | pass | 221 passed, with the token count through the 16-bit wrap and the planted page of the initial store | met | 5d43531, `.ci/run` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
 | protocol models (rumur) | no error, no deadlock, under 5 min each | messages 11,179,806 states in 152 s; pipeline with accesses in flight 1,590,147 states in 26 s; 24 planted bad rules caught and the one planted change that must pass passes. The pipeline model with the page handed along a chain: 2,910,125 states in 371 s on one thread at a load average of about 15, every cover hit; its 13 planted copies give their verdicts, each on one thread (11 caught, `merge_ignores_lookup` and `hand_on_change_shared` equivalent and passing); the message copies were not run again | met for the earlier runs, times on a shared machine; the pipeline of 014466c was run on one thread only and took longer than 5 min there | models of a4540bc at da7219b, `make model`, `make model-planted`; `runs/model-check.md`; pipeline of 014466c, `runs/lookup-latency-3.md` |
-| link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 211.82 / 225.38 / 130.91; seed 2: 210.22 / 230.41 / 121.46; seed 3: 216.83 / 221.09 / 134.28; seed 4: 197.43 / 239.41 / 134.61 MHz. The RTL of 7dcbfd2 gave 207.68 / 216.87 / 131.75 and 224.87 / 216.36 / 138.03 on seeds 1 and 2 on this machine, not the 219.15 / 219.35 / 128.88 and 226.45 / 223.81 / 130.77 MHz of 63a1eb6 | missed on seed 2 (core, a path of the received-message counters in the link control) and seed 4 (receive, the receiver state into the CRC enable), neither path changed (known issue 19) | cf71ebc, link RTL of 55fb208 except the length-0 frame, `scripts/ooc.sh link 1 2 3 4` |
+| link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 197.90 / 216.64 / 128.88; seed 2: 222.47 / 235.52 / 133.60; seed 3: 211.82 / 222.22 / 137.95; seed 4: 211.60 / 224.57 / 140.33 MHz (rx / tx / core). Run 18's link RTL gave 211.82 / 225.38 / 130.91, 210.22 / 230.41 / 121.46, 216.83 / 221.09 / 134.28 and 197.43 / 239.41 / 134.61 | missed on seed 1 (receive, 5.05 ns from the receiver's word into a lane settle count, unchanged logic; known issue 19) | link RTL of 499d4d5, `scripts/ooc.sh link 1 2 3 4` |
 | SDRAM channel alone, real pins | sdram 165 MHz, core 125 MHz | seed 1: 182.98 / 171.32; seed 2: 181.65 / 155.40 MHz | met | b60f229, `scripts/ooc.sh sdram 1 2` |
-| register block alone | management 33.3 MHz, core 125 MHz | seed 1: 87.25 / 144.15; seed 2: 93.46 / 142.11 MHz | met | 2266ee6, `scripts/ooc.sh regs 1 2` |
-| hub alone | 125 MHz | 124.55, 127.31, 127.93 and 127.13 MHz on seeds 1 to 4, 10,068 LUT4; 117.58 and 121.46 MHz on seeds 1 and 2 before the scheduler's timing changes; 132.64 and 133.80 MHz at 245c68d | missed on seed 1 by 0.03 ns, in the ordering queue's result state, which did not change (known issue 19) | ff8f487, hub RTL of 55fb208, `scripts/ooc.sh hub 1 2 3 4` |
-| shard alone | 125 MHz | 130.02, 119.76, 129.84 and 117.55 MHz on seeds 1 to 4 (a705d45, the shard RTL of 55fb208), 9,772 LUT4; 123.47, 124.36, 123.82 and 121.89 MHz at 7dcbfd2. Worst paths: seed 1 directory RAM to `fg_page_state_q`, seed 2 the access's `sending_background` to the page-buffer address, seed 3 the delta limit (7.70 ns), seed 4 the durable-epoch update; none runs through the mended logic | missed on seeds 2 and 4 (known issue 7) | a705d45, `scripts/ooc.sh shard 1 2 3 4`; `runs/area-2.md`, `runs/lookup-latency-3.md` |
-| core clock, whole image routed | 93.75 MHz | run 18 (RTL of 55fb208, 86% of the LUTs), one `make seeds` from a clean clone: committed seed 2 103.21 MHz with every clock met; seeds 1 and 3 failed (85.63 and 92.88 MHz, the register block's counter scan and a shard's acknowledgement match); seeds 4, 5 and 6 (5 and 6 by `scripts/pnr.sh` on the same netlist) met every clock (107.98, 99.58 and 104.04 MHz). Run 15 (7dcbfd2): 107.02, 106.84, 105.09 and 96.41 MHz on seeds 1 to 4, every clock met on all four | met on the committed seed and 4 of 6 seeds (known issue 1) | 55fb208, run 18, `make seeds`; `runs/pnr-18.md`, `runs/pnr-15.md` |
-| SDRAM clock, whole image routed | 125 MHz | run 18 seeds 2, 1, 3: 150.69, 152.16, 146.37 MHz, seeds 4 to 6: 155.01, 159.92, 137.82 MHz | met | 55fb208, run 18; `runs/pnr-18.md` |
-| link clocks, whole image routed | 150 MHz | lowest of the four per seed, run 18 seeds 2, 1, 3: 197.36, 198.73, 213.08 MHz, seeds 4 to 6: 204.92, 208.81, 212.13 MHz | met | 55fb208, run 18; `runs/pnr-18.md` |
+| register block alone | management 33.3 MHz, core 125 MHz | seed 1: 89.98 / 169.38; seed 2: 88.52 / 168.58 MHz (138.66 and 148.30 MHz core before the registered counter select) | met | RTL of 499d4d5, `scripts/ooc.sh regs 1 2` |
+| hub alone | 125 MHz | 129.10, 134.93, 131.44 and 122.84 MHz on seeds 1 to 4, 10,260 LUT4; run 18's hub gave 124.55, 127.31, 127.93 and 127.13 MHz | missed on seed 4 (8.14 ns, the ordering queue's `landed_check` into a parked message word, which did not change; known issue 19) | RTL of 499d4d5, `scripts/ooc.sh hub 1 2 3 4` |
+| shard alone | 125 MHz | 118.99, 121.80, 122.80 and 127.49 MHz on seeds 1 to 4, 9,754 LUT4; every seed's worst path the foreground's delta limit, none through the acknowledgement match, which run 18's seed 3 failed on. Run 18's shard gave 130.02, 119.76, 129.84 and 117.55 MHz | missed on seeds 1 to 3 (known issue 7) | 1034d15, shard RTL of 499d4d5, `scripts/ooc.sh shard 1 2 3 4` |
+| core clock, whole image routed | 93.75 MHz | run 19 (RTL of 499d4d5, 88% of the LUTs), one `make seeds` from a clean clone with six seeds: committed seed 2 97.56 MHz, seeds 1, 3, 4 and 5 108.03, 105.04, 96.42 and 109.52 MHz, every clock met on each; seed 6 had not finished routing when this was written. Run 18 (55fb208) failed seeds 1 and 3 on the two paths that this RTL takes apart | met on the committed seed and on 5 of 5 routed seeds (known issue 1) | 499d4d5, run 19, `make seeds`; `runs/pnr-19.md`, `runs/pnr-18.md` |
+| SDRAM clock, whole image routed | 125 MHz | run 19 seeds 2, 1, 3, 4, 5: 136.20, 136.43, 148.04, 158.78, 151.86 MHz | met | 499d4d5, run 19; `runs/pnr-19.md` |
+| link clocks, whole image routed | 150 MHz | lowest of the four per seed, run 19 seeds 2, 1, 3, 4, 5: 208.25, 193.24, 200.12, 206.95, 201.05 MHz | met | 499d4d5, run 19; `runs/pnr-19.md` |
 | host link pin timing at 600 Mb/s | a budget of both directions with margins | receive at 11 DELAYF taps: 0.513 ns either side left for the SoC and board, 0.263 ns after the assumed 0.20 ns SoC and 0.05 ns board skews (0 taps would leave the hold side 0.012 ns short); transmit at 33 taps: data valid 0.615 ns before and 0.632 ns after each clock edge at the SoC's pins at 25 ps a tap. The window, tap and centred-setting figures are assumed from public ECP5 material, the buffer and gearbox figures from the Trellis database | met on assumed figures | 55fb208; clock document, link pin timing |
-| management clock, whole image routed | 25 MHz | run 18 seeds 2, 1, 3: 91.28, 91.22, 85.05 MHz, seeds 4 to 6: 90.49, 85.01, 89.98 MHz | met | 55fb208, run 18; `runs/pnr-18.md` |
-| hold, whole image routed | no violation | 0 violations on every routed seed of run 18 | met | 55fb208, run 18; `runs/pnr-18.md` |
-| clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on every routed seed of run 18, 0 failures; the transmit stop route to ECLKSYNCB STOP, which nextpnr does not time, is about 3.8 ns on the committed seed against the 3.33 ns it needs (known issue 18) | met for the table, missed for the transmit stop | 55fb208, run 18, `make seeds`; `runs/pnr-18.md`, `scripts/check_crossings.py` |
-| utilization, whole image | fits | TRELLIS_COMB 72,748 of 83,640 (86%), TRELLIS_FF 45,546, DP16KD 165 of 208, 270 of 365 I/O (run 18); 72,279 in run 15 | fits | 55fb208, run 18; `runs/pnr-18.md` |
-| cached lookup at the reference load | every one within 4 us | seeds 1 to 12 of `load` (10,000 operations per host, 20 ms each): 216 of 172,663 cached lookups over 4 us (maximum 17.381 us, at start-up); steady state (5,209 to 19,209 us) 20 of 121,165 over 4 us, 0 to 3 per seed, maximum 5.808 us, none at seed 2; every record passes the model check. Seed 1: 14,394 cached, mean 1.866 us, 99th percentile 2.952 us, 13 over 4 us, steady state 2 over (5.808 us). On the RTL of 7dcbfd2 the same seeds gave 224 and 16 over 4 us (steady-state maximum 6.421 us). A lookup counts as cached when its page's fill check had ended before it reached the shard (`runs/cached-rule.md`) | open (known issue 2) | 55fb208, `SEED=n tb/top/run.sh load`, n = 1 to 12; `runs/signoff-55fb208.md`, `runs/lookup-latency-4.md` (7dcbfd2) |
-| operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load at 11 of seeds 1 to 12; at seed 8 the hosts issued 13,999 requests in the 14 ms window (999,929 per second, one request short, not traced) and 13,997 were answered in it; 1,000,000 per second over the 327 ms steady state of the full-length run of 7dcbfd2, whose record check passes | met at 11 of 12 seeds | 55fb208, `SEED=n tb/top/run.sh load`; 7dcbfd2, `tb/top/run.sh full`, `runs/top-full-4.md` |
+| management clock, whole image routed | 25 MHz | run 19 seeds 2, 1, 3, 4, 5: 89.21, 89.98, 88.45, 89.62, 93.17 MHz | met | 499d4d5, run 19; `runs/pnr-19.md` |
+| hold, whole image routed | no violation | 0 violations on every routed seed of run 19 | met | 499d4d5, run 19; `runs/pnr-19.md` |
+| clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on every routed seed of run 19, 0 failures; the transmit stop path, which nextpnr does not time, is 1.112 to 1.209 ns on every routed seed against one edge-clock period (3.333 ns) before the insertion of tx[p], which no tool here gives (known issue 18); run 18 had 3.24 to 4.25 ns | met, the stop's insertion unknown | 499d4d5, run 19, `make seeds`; `runs/pnr-19.md`, `scripts/check_crossings.py`, `scripts/check_tx_stop.py` |
+| utilization, whole image | fits | TRELLIS_COMB 73,283 of 83,640 (88%), TRELLIS_FF 45,621, DP16KD 165 of 208, 270 of 365 I/O (run 19); 72,748 in run 18 | fits | 499d4d5, run 19; `runs/pnr-19.md` |
+| cached lookup at the reference load | every one within 4 us | seeds 1 to 12 of `load` (10,000 operations per host, 20 ms each): 216 of 172,663 cached lookups over 4 us (maximum 17.381 us, at start-up); steady state (5,207 to 19,207 us) 20 of 121,165 over 4 us, 0 to 3 per seed, maximum 5.808 us, none at seed 2; every record passes the model check. Every figure equals that of 55fb208 seed by seed. Seed 1: 14,394 cached, mean 1.866 us, 99th percentile 2.952 us, 13 over 4 us, steady state 2 over (5.808 us). A lookup counts as cached when its page's fill check had ended before it reached the shard (`runs/cached-rule.md`) | open (known issue 2) | 499d4d5, `SEED=n tb/top/run.sh load`, n = 1 to 12; `runs/signoff-499d4d5.md`, `runs/lookup-latency-4.md` (7dcbfd2) |
+| operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load at 11 of seeds 1 to 12; at seed 8 the hosts issued 13,999 requests in the 14 ms window (999,929 per second, one request short, not traced); 1,000,000 per second over the 327 ms steady state of the full-length run of 7dcbfd2, whose record check passes | met at 11 of 12 seeds | 499d4d5, `SEED=n tb/top/run.sh load`; 7dcbfd2, `tb/top/run.sh full`, `runs/top-full-4.md` |
 | saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,376,365 per second (237.6% above 1,000,000) and the record check passes; every step has cached lookups over 4 us (9 at 1,000,000, 1 at 1,200,480 per second; known issue 2) | rate met | RTL of bab2e69 at 517e74a, `tb/top/run.sh saturation`; `runs/removal-latency.md` (3,362,368 per second at a8a9065) |
 | power cuts | every cut checked, durable invariant holds | 200 of 200 pass (20 of each kind), each checked by the record checker with the durable invariant | met | 83736e6, `PARALLEL=4 CUTS=200 tb/top/run.sh cuts`; `runs/top-power-cuts.md` |
 | memory errors under load | corrected and counted, uncorrectable logged; FAILED and refill rules | 3 single-bit and 3 double-bit errors in a live entry, a header and a snapshot slot: every single-bit error corrected and counted and none logged, every double-bit error counted and logged, the snapshot-slot re-sends left, record check and durable invariant pass | met | 8e733aa, `tb/top/run.sh memory_errors` |
 | full-length run | every directory filled, evictions in steady state, checked against the model | every directory full at 656.2 ms; steady state 656.2 to 982.9 ms at 1,000,000 operations per second, 32,677 clean and 120 dirty evictions, 224,181 snapshots acknowledged, no re-send; the reference model's check of the 1 GB record passes (4,445,838 events, 983,040 requests); cached lookups mean 1.643 us, 99th percentile 2.648 us, maximum 4.442 us, 15 of 703,408 over 4 us (steady state 1.616, 2.622, 4.442 us, 4 of 233,621); fails only its 4 us check | run and checked, latency open (known issue 2) | 7dcbfd2, `PGO=1 tb/top/run.sh full` (2 h 45 min); `runs/top-full-4.md`, `runs/top-full-3.md`, `runs/top-full-2.md` |
-| line coverage of the top-level testbench | 90% of the RTL's lines | 5,145 of 5,367 lines, 95.9% (the CI set, the new directed tests and the short port tests, 28 runs; 94.0% on 7dcbfd2) | met | RTL of 55fb208 at becb5c6, `JOBS=3 tb/top/run.sh coverage`; `runs/signoff-55fb208.md` |
-| smoke test on the synthesized netlist | passes | passes in Verilator and the model check passes (netlist of the RTL of 55fb208, simulated in 29 s) | met | becb5c6, `make smoke`; `runs/signoff-55fb208.md` |
-| four-state start-up (Icarus) | no unknown control output after reset | 36,363 samples, 0 unknown | met | RTL of 55fb208 at becb5c6, `tb/top/run.sh xcheck`; `runs/signoff-55fb208.md` |
+| line coverage of the top-level testbench | 90% of the RTL's lines | 5,193 of 5,415 lines, 95.9% (the CI set, the directed fault tests and the short port tests, 28 runs; 95.9% on 55fb208) | met | RTL of 499d4d5 at 5d43531, `JOBS=3 tb/top/run.sh coverage`; `runs/signoff-499d4d5.md` |
+| smoke test on the synthesized netlist | passes | passes in Verilator and the model check passes (netlist of the RTL of 499d4d5, simulated in 37 s) | met | 5d43531, `make smoke`; `runs/signoff-499d4d5.md` |
+| four-state start-up (Icarus) | no unknown control output after reset | 36,363 samples, 0 unknown | met | RTL of 499d4d5 at 5d43531, `tb/top/run.sh xcheck`; `runs/signoff-499d4d5.md` |
 | pinout, every port on its ball with its I/O standard | all 270 port bits | 270 bits on 290 balls, banks as planned | met | 0e54126, `.ci/run` |
 
 ### Resources per unit
@@ -150,15 +150,16 @@ four shards and holds them in flops on both sides.
 
 Missed targets, failing or unbuilt checks, and weaknesses found by tests, models or reading. Each has its reason.
 
-1. **Core clock: met on the committed seed of run 18, not on every seed.** Run 18 (RTL of 55fb208,
-   `runs/pnr-18.md`), one `make seeds` from a clean clone, met every clock with hold and every crossing on the
-   committed seed 2 (core 103.21 MHz), and its bitstream is packed. Seeds 1 and 3 failed the core clock at 85.63
-   and 92.88 MHz, on the register block's 64-way counter select into the count FIFO and on a shard's
-   acknowledgement match, neither changed by this release. Seeds 4, 5 and 6 met every clock (107.98, 99.58 and
-   104.04 MHz). Run 15 (7dcbfd2) had met every clock on all four seeds. A registered counter select and the two-stage acknowledgement search would take those
-   paths apart; neither is in this RTL. The shard regions of `doc/floorplan.rst` keep each shard beside its
-   channel's pins, but with them no seed finished routing once the design passed 90% of the LUTs (runs 6 to 9), so
-   the image is placed without them, and they were not tried at 86%.
+1. **Core clock: margin.** Run 19 (RTL of 499d4d5, `runs/pnr-19.md`), one `make seeds` from a clean clone with
+   six seeds, met every clock with hold, every crossing and the transmit stop check on the committed seed 2 (core
+   97.56 MHz) and on seeds 1, 3, 4 and 5 (108.03, 105.04, 96.42 and 109.52 MHz), and packed each bitstream. Seed 6
+   had not finished routing when this was written. The committed seed has 0.43 ns of slack on the acknowledgement
+   search's compare (`ack_read_set` into `ack_scan`, 10.25 ns, 8.59 ns of it routing), one stage before the match
+   that this RTL takes apart; the two-stage search of `runs/timing-margin.md` would cut it. `link_up` and the peer
+   reset still reach the flush scheduler's start pick and buffer state in one cycle through the copy rules (seeds 1
+   and 5). The shard regions of `doc/floorplan.rst` keep each shard beside its channel's pins, but with them no
+   seed finished routing once the design passed 90% of the LUTs (runs 6 to 9), so the image is placed without them,
+   and they were not tried at 88%.
 2. **Cached-lookup latency not met.** Over seeds 1 to 12 of the 20 ms reference load on the RTL of 7dcbfd2
    (`runs/lookup-latency-4.md`), 16 of 120,972 cached lookups in the steady state took longer than 4 us, with a
    maximum of 6.421 us, and 224 of 172,688 over the whole runs (maximum 17.378 us, in the start-up). Per seed the
@@ -237,8 +238,11 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    seeds 1 and 2 and fails 2 at seed 3. Every copy is in bound; what fails are cached lookups of the surviving host
    over 4 us (up to 9.035 us, known issue 2) and a surviving port silent past the fast-reply bound, most of them
    before the loss. `port_loss_clock0` at seed 1 met its first copy's bound by 53 ns (9.947 us).
-7. **Shard.** Alone it reaches 130.02, 119.76, 129.84 and 117.55 MHz on seeds 1 to 4 with the mends of this
-   release (a705d45) against 125 MHz, each seed with another worst path and none through the mended logic. At
+7. **Shard.** Alone it reaches 118.99, 121.80, 122.80 and 127.49 MHz on seeds 1 to 4 with the per-entry
+   acknowledgement match (1034d15) against 125 MHz, every seed's worst path the foreground's delta limit; the
+   release before gave 130.02, 119.76, 129.84 and 117.55 MHz (a705d45), each seed with another worst path. The
+   registered session compare rests on the session changing only before the shard takes a request, which a
+   simulation assertion checks. At
    7dcbfd2 it reached 123.47, 124.36, 123.82 and 121.89 MHz, and on every seed the worst path was the foreground's
    delta limit, which adds the pending and in-flight parts and compares the sum in one cycle (two carry chains). A registered sum, cycle-exact, took the shard alone to 130.72,
    121.40, 129.74 and 126.69 MHz, but the image built with it failed its committed seed (shard 3's acknowledgement
@@ -284,15 +288,17 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    fail and was not committed. The transmit side restarts its training tail when the receiver goes down, and in
    every run the new marker was read before the tail ended, so the case is neither shown nor ruled out.
 9. **Power cuts.** The 200 power cuts pass since the checker accepts the `sent` lines and unanswered register packets that a core reset allows and the testbench marks an empty final dump (83736e6). The messages that the SoC drops at a core reset without a power cut are not recorded, so the checker cannot judge them.
-10. **Not yet run:** place and route of the current RTL with the shard regions on any seed (the image is at 86% of
+10. **Not yet run:** place and route of the current RTL with the shard regions on any seed (the image is at 88% of
     the LUTs now, where they were last tried at 90%), the long port-loss runs to a drain (the test's 3,000 us drain
     is shorter than 2,000 operations need, `runs/port-loss-seed3.md`), saturation, the power cuts, memory errors
-    under load and the full-length run on the RTL of 55fb208 (their rows give older RTL), the misses set at seeds
-    other than 1, and the protocol models since a4540bc (unchanged). Coverage, the smoke test and the four-state
-    run were run on it (`runs/signoff-55fb208.md`). The per-host quota counters and back-pressure thresholds that follow the first
-    release are not started.
-11. **Coverage gaps.** Line coverage is 95.9% on the RTL of 55fb208 (`runs/signoff-55fb208.md`) and was 94.0% on
-    the RTL of 7dcbfd2 (`runs/signoff-7dcbfd2.md`). The unreached lines of neither were read one by one. On 33d14db (93.6%) the uncorrectable-error paths (about 230 lines of the
+    under load and the full-length run on the RTL of 55fb208 or 499d4d5 (their rows give older RTL), the misses set
+    at seeds other than 1, `copies_after_loss` over seeds 1 to 40 on the release RTL (only on the hub branch,
+    `runs/copies-after-loss.md`), the hub's Icarus half and its planted faults with the shard and register changes
+    beside them (in CI only), and the protocol models since a4540bc (unchanged). Coverage, the smoke test, the
+    four-state run and the twelve load seeds were run on 499d4d5 (`runs/signoff-499d4d5.md`). The per-host quota
+    counters and back-pressure thresholds that follow the first release are not started.
+11. **Coverage gaps.** Line coverage is 95.9% on the RTL of 499d4d5 and of 55fb208 (`runs/signoff-499d4d5.md`,
+    `runs/signoff-55fb208.md`) and was 94.0% on the RTL of 7dcbfd2 (`runs/signoff-7dcbfd2.md`). The unreached lines of neither were read one by one. On 33d14db (93.6%) the uncorrectable-error paths (about 230 lines of the
     shard's refill, rebuild and FAILED replay and the hub's lost-entry scan) were reached only by the long
     `memory_errors` run, and Verilator left five lines of the writer's reply function uncounted although every
     reply passes through it. The coverage run of 55fb208 includes the directed review and fault tests. The smoke test on the netlist builds only in Verilator (Icarus 13
@@ -371,8 +377,9 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
       does not check the 24 stages of the reset synchronizers, and over-approximates cones in the elaborated
       netlist. In the synthesized netlist the retrain request was already a flop, because Yosys recodes the link
       state one-hot, so only the elaborated netlist showed it.
-19. **Link port and hub alone.** The link port alone misses its core clock on seed 2 (121.46 MHz against 125, a
-    path from `head0` through the received-message counters of the link control, 8.23 ns) and its receive clock on
-    seed 4 (197.43 MHz against 200, the receiver state into the CRC enable). The hub alone misses on seed 1 (124.55
-    MHz, the ordering queue's result state). None of these paths changed; the placement moved with the netlist, and
-    the link's figures of 7dcbfd2 also came out lower on this machine than in the README of 63a1eb6.
+19. **Link port and hub alone.** The link port alone misses its receive clock on seed 1 (197.90 MHz against 200,
+    5.05 ns from the receiver's word into a lane settle count); run 18's link missed its core clock on seed 2 and
+    its receive clock on seed 4 on other paths. The hub alone misses on seed 4 (122.84 MHz, 8.14 ns from the
+    ordering queue's `landed_check` into a parked message word); run 18's hub missed on seed 1 in the same queue.
+    None of these paths changed; the placement moves with the netlist. On a branch with the hub's copy rules and without the
+    port enable's change the hub alone gave 121.64 MHz on seed 1 (10,214 LUT4).
