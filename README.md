@@ -281,8 +281,8 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    show a message for one cycle after `link_up` falls, which the real link never takes. The
    PARKED order fault that the record checker flagged in the long load and saturation records ("PARKED ... while
    row N was free") is fixed (df3282d, `runs/parked-order.md`), but the hub test that shows it catches it in 2 of
-   14 rounds, depending on where the row walk stands when a burst arrives. The hub alone has 9.6 to 11.4 MHz of
-   margin at 125 MHz. We had suspected that a link-layer reset by the SoC while the
+   14 rounds, depending on where the row walk stands when a burst arrives. The hub alone is in the status table and
+   known issue 19. We had suspected that a link-layer reset by the SoC while the
    link core is still training is missed because the core keeps the "marker seen" of the first pass. A link test of
    that window passed on the unchanged link and also with the marker removed from the up condition, so it could not
    fail and was not committed. The transmit side restarts its training tail when the receiver goes down, and in
