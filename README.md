@@ -55,7 +55,7 @@ starts to pass, so the list cannot go stale.
 | `make model-planted` | the planted bad rules in copies of the models, each must be caught |
 | `make ooc` | the shard, hub, link port, SDRAM channel and register block alone, out of context, on two seeds |
 | `make pnr SEED=n` | place and route of the whole image on one seed without regions (committed seed 2), placement picture and bitstream if timing closes |
-| `make seeds` | seeds 1 to 4 side by side without regions, then the timing summary (committed seed 2 first) and the routed delays of the clock crossings, a seed still routing after `PNR_LIMIT` seconds (4 hours unless set) stopped and reported as not routed |
+| `make seeds` | seeds 1 to 4 side by side without regions, then the timing summary (committed seed 2 first), the routed delays of the clock crossings and the transmit stop path of each link, a seed still routing after `PNR_LIMIT` seconds (4 hours unless set) stopped and reported as not routed |
 | `make full` | every result from committed files: models, units alone, all seeds, the long top-level runs, coverage and the smoke test |
 | `tb/top/run.sh misses` | the short top-level tests that fail today (known issues), kept out of the CI set |
 | `tb/top/run.sh load`, `load_short`, `saturation` | the reference load, a short version, and a rising offered rate |
