@@ -21,10 +21,11 @@ chain_synth() {
   make --no-print-directory synth && make --no-print-directory pack
 }
 
-names=(lint model-tests unit-common unit-sdram unit-link unit-shard unit-shard-review unit-shard-cases unit-hub top-short pins constraints synth-pack planted-faults synchronizers)
+names=(lint model-tests unit-common unit-regs unit-sdram unit-link unit-shard unit-shard-review unit-shard-cases unit-hub top-short pins constraints synth-pack planted-faults synchronizers)
 step lint           scripts/lint.sh &
 step model-tests    python3 -m pytest -q tests/model &
 step unit-common    tb/unit/common/run.sh &
+step unit-regs      tb/top/run.sh regs &
 step unit-sdram     tb/unit/sdram/run.sh &
 step unit-link      tb/unit/link/run.sh &
 step unit-shard     tb/unit/shard/run.sh &
