@@ -90,11 +90,11 @@ stand as written; where a figure misses one, it is in the known issues.
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 89.98 / 169.38; seed 2: 88.52 / 168.58 MHz (138.66 and 148.30 MHz core before the registered counter select) | met | RTL of 499d4d5, `scripts/ooc.sh regs 1 2` |
 | hub alone | 125 MHz | 129.10, 134.93, 131.44 and 122.84 MHz on seeds 1 to 4, 10,260 LUT4; run 18's hub gave 124.55, 127.31, 127.93 and 127.13 MHz | missed on seed 4 (8.14 ns, the ordering queue's `landed_check` into a parked message word, which did not change; known issue 19) | RTL of 499d4d5, `scripts/ooc.sh hub 1 2 3 4` |
 | shard alone | 125 MHz | 118.99, 121.80, 122.80 and 127.49 MHz on seeds 1 to 4, 9,754 LUT4; every seed's worst path the foreground's delta limit, none through the acknowledgement match, which run 18's seed 3 failed on. Run 18's shard gave 130.02, 119.76, 129.84 and 117.55 MHz | missed on seeds 1 to 3 (known issue 7) | 1034d15, shard RTL of 499d4d5, `scripts/ooc.sh shard 1 2 3 4` |
-| core clock, whole image routed | 93.75 MHz | run 19 (RTL of 499d4d5, 88% of the LUTs), one `make seeds` from a clean clone with six seeds: committed seed 2 97.56 MHz, seeds 1, 3, 4 and 5 108.03, 105.04, 96.42 and 109.52 MHz, every clock met on each; seed 6 had not finished routing when this was written. Run 18 (55fb208) failed seeds 1 and 3 on the two paths that this RTL takes apart | met on the committed seed and on 5 of 5 routed seeds (known issue 1) | 499d4d5, run 19, `make seeds`; `runs/pnr-19.md`, `runs/pnr-18.md` |
-| SDRAM clock, whole image routed | 125 MHz | run 19 seeds 2, 1, 3, 4, 5: 136.20, 136.43, 148.04, 158.78, 151.86 MHz | met | 499d4d5, run 19; `runs/pnr-19.md` |
-| link clocks, whole image routed | 150 MHz | lowest of the four per seed, run 19 seeds 2, 1, 3, 4, 5: 208.25, 193.24, 200.12, 206.95, 201.05 MHz | met | 499d4d5, run 19; `runs/pnr-19.md` |
+| core clock, whole image routed | 93.75 MHz | run 19 (RTL of 499d4d5, 88% of the LUTs), one `make seeds` from a clean clone with six seeds: committed seed 2 97.56 MHz, seeds 1, 3, 4, 5 and 6 108.03, 105.04, 96.42, 109.52 and 97.41 MHz, every clock met on each. Run 18 (55fb208) failed seeds 1 and 3 on the two paths that this RTL takes apart | met on the committed seed and on all six seeds (known issue 1) | 499d4d5, run 19, `make seeds`; `runs/pnr-19.md`, `runs/pnr-18.md` |
+| SDRAM clock, whole image routed | 125 MHz | run 19 seeds 2, 1, 3, 4, 5, 6: 136.20, 136.43, 148.04, 158.78, 151.86, 164.39 MHz | met | 499d4d5, run 19; `runs/pnr-19.md` |
+| link clocks, whole image routed | 150 MHz | lowest of the four per seed, run 19 seeds 2, 1, 3, 4, 5, 6: 208.25, 193.24, 200.12, 206.95, 201.05, 207.04 MHz | met | 499d4d5, run 19; `runs/pnr-19.md` |
 | host link pin timing at 600 Mb/s | a budget of both directions with margins | receive at 11 DELAYF taps: 0.513 ns either side left for the SoC and board, 0.263 ns after the assumed 0.20 ns SoC and 0.05 ns board skews (0 taps would leave the hold side 0.012 ns short); transmit at 33 taps: data valid 0.615 ns before and 0.632 ns after each clock edge at the SoC's pins at 25 ps a tap. The window, tap and centred-setting figures are assumed from public ECP5 material, the buffer and gearbox figures from the Trellis database | met on assumed figures | 55fb208; clock document, link pin timing |
-| management clock, whole image routed | 25 MHz | run 19 seeds 2, 1, 3, 4, 5: 89.21, 89.98, 88.45, 89.62, 93.17 MHz | met | 499d4d5, run 19; `runs/pnr-19.md` |
+| management clock, whole image routed | 25 MHz | run 19 seeds 2, 1, 3, 4, 5, 6: 89.21, 89.98, 88.45, 89.62, 93.17, 82.99 MHz | met | 499d4d5, run 19; `runs/pnr-19.md` |
 | hold, whole image routed | no violation | 0 violations on every routed seed of run 19 | met | 499d4d5, run 19; `runs/pnr-19.md` |
 | clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on every routed seed of run 19, 0 failures; the transmit stop path, which nextpnr does not time, is 1.112 to 1.209 ns on every routed seed against one edge-clock period (3.333 ns) before the insertion of tx[p], which no tool here gives (known issue 18); run 18 had 3.24 to 4.25 ns | met, the stop's insertion unknown | 499d4d5, run 19, `make seeds`; `runs/pnr-19.md`, `scripts/check_crossings.py`, `scripts/check_tx_stop.py` |
 | utilization, whole image | fits | TRELLIS_COMB 73,283 of 83,640 (88%), TRELLIS_FF 45,621, DP16KD 165 of 208, 270 of 365 I/O (run 19); 72,748 in run 18 | fits | 499d4d5, run 19; `runs/pnr-19.md` |
@@ -152,8 +152,8 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
 
 1. **Core clock: margin.** Run 19 (RTL of 499d4d5, `runs/pnr-19.md`), one `make seeds` from a clean clone with
    six seeds, met every clock with hold, every crossing and the transmit stop check on the committed seed 2 (core
-   97.56 MHz) and on seeds 1, 3, 4 and 5 (108.03, 105.04, 96.42 and 109.52 MHz), and packed each bitstream. Seed 6
-   had not finished routing when this was written. The committed seed has 0.43 ns of slack on the acknowledgement
+   97.56 MHz) and on seeds 1, 3, 4, 5 and 6 (108.03, 105.04, 96.42, 109.52 and 97.41 MHz), and packed each
+   bitstream. The committed seed has 0.43 ns of slack on the acknowledgement
    search's compare (`ack_read_set` into `ack_scan`, 10.25 ns, 8.59 ns of it routing), one stage before the match
    that this RTL takes apart; the two-stage search of `runs/timing-margin.md` would cut it. `link_up` and the peer
    reset still reach the flush scheduler's start pick and buffer state in one cycle through the copy rules (seeds 1

@@ -6,17 +6,22 @@ drain, the registered counter select of the register block, the per-entry acknow
 hub's port enable without `link_up` and its wait for a copy behind a new image. Synthesis gives 58,071 LUT4 and
 46,021 FF; after packing TRELLIS_COMB is 73,283 of 83,640 (88%), TRELLIS_FF 45,621, DP16KD 165 of 208.
 
-| clock | target MHz | seed 2 (committed) | seed 1 | seed 3 | seed 4 | seed 5 |
-|---|---|---|---|---|---|---|
-| clk_core | 93.75 | 97.56 | 108.03 | 105.04 | 96.42 | 109.52 |
-| clk_sdram | 125 | 136.20 | 136.43 | 148.04 | 158.78 | 151.86 |
-| lowest link clock | 150 | 208.25 | 193.24 | 200.12 | 206.95 | 201.05 |
-| clk_ref | 25 | 89.21 | 89.98 | 88.45 | 89.62 | 93.17 |
-| hold violations, crossings | 0 | 0, 16 pairs 0 | 0, 16 pairs 0 | 0, 16 pairs 0 | 0, 16 pairs 0 | 0, 16 pairs 0 |
-| transmit stop, link 0 / 1 (ns) | 3.333 | 1.112 / 1.209 | 1.112 / 1.209 | 1.112 / 1.112 | 1.209 / 1.112 | 1.112 / 1.209 |
+| clock | target MHz | seed 2 (committed) | seed 1 | seed 3 | seed 4 | seed 5 | seed 6 |
+|---|---|---|---|---|---|---|---|
+| clk_core | 93.75 | 97.56 | 108.03 | 105.04 | 96.42 | 109.52 | 97.41 |
+| clk_sdram | 125 | 136.20 | 136.43 | 148.04 | 158.78 | 151.86 | 164.39 |
+| lowest link clock | 150 | 208.25 | 193.24 | 200.12 | 206.95 | 201.05 | 207.04 |
+| clk_ref | 25 | 89.21 | 89.98 | 88.45 | 89.62 | 93.17 | 82.99 |
+| hold violations, crossings | 0 | 0, 16 pairs 0 | 0, 16 pairs 0 | 0, 16 pairs 0 | 0, 16 pairs 0 | 0, 16 pairs 0 | 0, 16 pairs 0 |
+| transmit stop, link 0 / 1 (ns) | 3.333 | 1.112 / 1.209 | 1.112 / 1.209 | 1.112 / 1.112 | 1.209 / 1.112 | 1.112 / 1.209 | 1.209 / 1.209 |
 
-Every routed seed met every clock with no hold violation, every crossing within its bound and both transmit stop
-paths within one edge-clock period before insertion, and packed its bitstream. Run 18 had failed seeds 1 and 3 on
+All six seeds met every clock with no hold violation, every crossing within its bound and both transmit stop
+paths within one edge-clock period before insertion, and packed its bitstream. The run's summary line:
+
+```
+committed seed met: True; other seeds met: 5 of 5
+```
+ Run 18 had failed seeds 1 and 3 on
 the register block's counter select (85.63 MHz) and a shard's acknowledgement match (92.88 MHz); both paths are
 gone. Worst core paths:
 
@@ -44,6 +49,5 @@ check counts as 0. Run 18 had 3.24 to 4.25 ns before insertion and failed four o
 
 ## Not done
 
-- Seed 6 was still routing when this record was written (about 15,000 overused wires at 1 h 30 min).
 - The shard regions were not tried.
 - The insertion of tx[p] is not known, so the stop's margin is not proven at the pins.
