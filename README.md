@@ -74,15 +74,15 @@ stand as written; where a figure misses one, it is in the known issues.
 
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
-| CI (`make check`) | every check passes, about 20 minutes | 15 of 15 checks pass on a clean clone of 520a497 with an empty HOME in 16 min 25 s, beside the last place-and-route seed of run 19; the longest steps are the hub unit run (965 s) and the shard unit run with its 55 planted faults and 11 baselines (949 s). A clean clone of 499d4d5 failed 14 of 15 in 25 min 20 s beside six place-and-route seeds: the planted link fault was caught, but its whole link unit run passed the step's 1,500 s limit, so it is now judged by two link tests (5d43531). Earlier: 110369f in 16 min 18 s | met | 520a497, `.ci/run` |
-| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints; the link frame FIFO fault is judged by the link unit run's `basic` and `crc`, because the whole run waits out its time limits on the faulty copy); the unit runs plant their own as well: shard 55, each argument set first run without a fault and required to pass; shard review cases 8 (9e5d7b5, `review.sh planted`); hub 20, the three new ones the wait for a copy behind a new image, its limit and the other port's pick; link 18, the four new ones in the transmit drain; register slice 2, with the scan-cycle case failing on a copy without its `event_fired` term; the hub stress test's counter check failing on `resend_count_every_image`; the record checker's rules each removed once in a copy (`runs/checker-speed.md`); the synchronizer check's nine-case self-test; the transmit stop check's thirteen damaged reports | met | 5d43531, `.ci/run` and the unit runs' `planted` modes; 9e5d7b5 |
+| CI (`make check`) | every check passes, about 20 minutes | 16 of 16 checks pass on a clean clone of 15caa52 with an empty HOME in 16 min 17 s on an otherwise idle machine; the longest steps are the shard unit run with its 55 planted faults and 11 baselines (951 s) and the hub unit run (961 s). 520a497 passed 15 of 15 in 16 min 25 s, before the register block's testbench became a step. A clean clone of 499d4d5 failed 14 of 15 in 25 min 20 s beside six place-and-route seeds: the planted link fault was caught, but its whole link unit run passed the step's 1,500 s limit, so it is now judged by two link tests (5d43531) | met | 15caa52, `.ci/run`; 520a497 |
+| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints; the link frame FIFO fault is judged by the link unit run's `basic` and `crc`, because the whole run waits out its time limits on the faulty copy); the unit runs plant their own as well: shard 55, each argument set first run without a fault and required to pass; shard review cases 8 (9e5d7b5, `review.sh planted`); hub 20, the three new ones the wait for a copy behind a new image, its limit and the other port's pick; link 18, the four new ones in the transmit drain; register slice 2, with the scan-cycle case failing on a copy without its `event_fired` term; the hub stress test's counter check failing on `resend_count_every_image`; the record checker's rules each removed once in a copy (`runs/checker-speed.md`); the synchronizer check's nine-case self-test; the transmit stop check's thirteen damaged reports | met | 15caa52, `.ci/run` and the unit runs' `planted` modes; 9e5d7b5 |
 | top-level CI set against the reference model | every test passes | 32 of 32 pass at 499d4d5 (`ci`, the six review-finding tests, `landed_full`, `sdram_reset_merge`, `refill_ack_held`, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests, and the directed fault tests `refill_cancel_kept`, `refill_cancel_lost`, `removal_records`, `fill_check_logged`, `fill_check_word0`, `malformed_credit` and `resend_count`), every record passing the model check | met | 499d4d5 in the tree of 5d43531, `tb/top/run.sh ci`; `runs/design-faults.md` |
 | top-level short tests kept out of CI | pass | at seed 1 on 499d4d5, 1 of 6 pass (`port_loss_framing0`). `port_loss_framing1` and `port_loss_clock0` fail only on the surviving host's lookups over 4 us (4.747 and 4.594 us) and, in `port_loss_clock0`, one silence of the surviving port, with every copy in bound (known issue 6); `copies_after_loss` has the three copies of its third round late by 0.18 to 0.40 us and no new flush between copies (known issue 17); `old_session_image` fails only the record check (known issue 16); `load_short` has 11 of 2,851 cached lookups over 4 us (maximum 8.605 us, 3 in its steady state) | open | 499d4d5, `SEED=1 JOBS=3 tb/top/run.sh misses`; `runs/signoff-499d4d5.md` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean on the RTL; the testbench is read by Verilator and Icarus in their builds only, since slang stops on it with an internal assertion | met | 36a2edd, `.ci/run` |
-| synchronizer sources | every two-flop synchronizer samples a flop of its source clock | 365 first-stage bits, 0 failing in the synthesized and the elaborated netlist; 3 PLL lock inputs waived by name, 24 reset synchronizer stages not checked; on 7dcbfd2 the elaborated netlist fails 4 (the retrain request, a decode of the link state) | met | 520a497, `.ci/run` (`make synchronizers`) |
-| unit testbenches | pass | register slice 4/4 runs; register block 233/233 checks in Verilator and Icarus, with an event in its counter's scan cycle; SDRAM 6/6; link 85/85: the torn tests, `torn_up` and the three again with STOP late by 0.5 to 3 edge-clock periods; shard 95/95: the runs with `+fillcheck=1`, 11 planted-fault baselines and 55 planted faults; shard review cases 18/18 and protocol cases at the shard's ports 9/9; hub 613/613 with 20 planted faults, the stress test comparing event 3 with the copies seen at the ports, and `test_ack_cancels_held_copy` run as a known miss (known issue 16) | met | 520a497, `.ci/run`; the register block at 1547bcb, `tb/top/run.sh regs` |
+| synchronizer sources | every two-flop synchronizer samples a flop of its source clock | 365 first-stage bits, 0 failing in the synthesized and the elaborated netlist; 3 PLL lock inputs waived by name, 24 reset synchronizer stages not checked; on 7dcbfd2 the elaborated netlist fails 4 (the retrain request, a decode of the link state) | met | 15caa52, `.ci/run` (`make synchronizers`) |
+| unit testbenches | pass | register slice 4/4 runs; register block 233/233 checks in Verilator and Icarus, with an event in its counter's scan cycle; SDRAM 6/6; link 85/85: the torn tests, `torn_up` and the three again with STOP late by 0.5 to 3 edge-clock periods; shard 95/95: the runs with `+fillcheck=1`, 11 planted-fault baselines and 55 planted faults; shard review cases 18/18 and protocol cases at the shard's ports 9/9; hub 613/613 with 20 planted faults, the stress test comparing event 3 with the copies seen at the ports, and `test_ack_cancels_held_copy` run as a known miss (known issue 16) | met | 15caa52, `.ci/run` |
 | whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 58,071 LUT4, 46,021 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 73,283 (88%) of 83,640 after packing; bitstream packed on every routed seed | met | RTL of 499d4d5, `make synth`; run 19, `make seeds` |
-| reference model unit tests | pass | 221 passed, with the token count through the 16-bit wrap and the planted page of the initial store | met | 5d43531, `.ci/run` |
+| reference model unit tests | pass | 221 passed, with the token count through the 16-bit wrap and the planted page of the initial store | met | 15caa52, `.ci/run` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
 | protocol models (rumur) | no error, no deadlock, under 5 min each | messages 11,179,806 states in 152 s; pipeline with accesses in flight 1,590,147 states in 26 s; 24 planted bad rules caught and the one planted change that must pass passes. The pipeline model with the page handed along a chain: 2,910,125 states in 371 s on one thread at a load average of about 15, every cover hit; its 13 planted copies give their verdicts, each on one thread (11 caught, `merge_ignores_lookup` and `hand_on_change_shared` equivalent and passing); the message copies were not run again | met for the earlier runs, times on a shared machine; the pipeline of 014466c was run on one thread only and took longer than 5 min there | models of a4540bc at da7219b, `make model`, `make model-planted`; `runs/model-check.md`; pipeline of 014466c, `runs/lookup-latency-3.md` |
 | link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 197.90 / 216.64 / 128.88; seed 2: 222.47 / 235.52 / 133.60; seed 3: 211.82 / 222.22 / 137.95; seed 4: 211.60 / 224.57 / 140.33 MHz (rx / tx / core). Run 18's link RTL gave 211.82 / 225.38 / 130.91, 210.22 / 230.41 / 121.46, 216.83 / 221.09 / 134.28 and 197.43 / 239.41 / 134.61 | missed on seed 1 (receive, 5.05 ns from the receiver's word into a lane settle count, unchanged logic; known issue 19) | link RTL of 499d4d5, `scripts/ooc.sh link 1 2 3 4` |
