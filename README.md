@@ -362,7 +362,8 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
       counts five, and an uncorrectable word read in the cycle of a check's end still merges into one count.
     - The transmit stop is not timed by nextpnr. The start-up now sends IDLE for at least 20 words before every
       transmit stop (28 to 35 in the link unit run), so a stop that lands late at the pins tears only IDLE and never
-      makes a TRAIN2R, and the stop cells are fixed beside each transmit ECLKSYNCB (`flow/tx_stop_sites.py`).
+      makes a TRAIN2R, and the stop cells are fixed beside each transmit ECLKSYNCB (`flow/tx_stop_sites.py`,
+      `runs/transmit-stop.md`).
       `scripts/check_tx_stop.py` adds up the routed path and fails a seed whose stop misses one edge-clock period
       (3.333 ns), but it counts the insertion of tx[p] and the set-up at STOP as 0, since neither nextpnr nor the
       Trellis database gives them, so a pass holds only if its printed margin covers both. The link unit run
