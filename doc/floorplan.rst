@@ -75,7 +75,7 @@ long wire is on the read side, where the RAM output is registered and the clock 
 not time the path into STOP (clock document, Gearbox start-up). The falling-edge stop flop and the OR with
 ``stop_hold`` go to slice C of the logic tile two rows above the ECLKSYNCB (X2/Y44 for link 0, X124/Y44 for link 1),
 which gave the shortest route to STOP of the tiles tried, and the two flops of its synchronizer go to slice D one
-row lower. The falling-edge flop needs a tile of its own, since the flops of one tile share their clock polarity,
+row further up. The falling-edge flop needs a tile of its own, since the flops of one tile share their clock polarity,
 and the script takes no tile that already holds a fixed cell. nextpnr logs a failed validity check of a shared tile
 and still exits 0, so ``scripts/pnr.sh`` fails any run whose log holds an error.
 

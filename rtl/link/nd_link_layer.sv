@@ -196,8 +196,8 @@ module nd_link_layer #(
 
   // TRANSMIT DRAIN
   // From the start of a transmit restart or reset until the gearboxes are reset, the lanes carry IDLE. A stop that
-  // misses the word boundary at the pins then joins two IDLE words, and the peer cannot align on them, so it
-  // aligns afresh on the TRAIN1 after the restart. The flag is set by the gearbox reset, which is released while
+  // misses the word boundary at the pins then joins two IDLE words, and a peer that retrains cannot align on them,
+  // so it aligns on the TRAIN1 after the restart. The flag is set by the gearbox reset, which is released while
   // the edge clock is stopped.
   logic tx_restarted, tx_quiet;
 

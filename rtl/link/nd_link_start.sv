@@ -141,8 +141,8 @@ module nd_link_start #(
       timer       <= '0;
       drain_count <= '0;
       silence     <= '0;
-      changes    <= '0;
-      clock_seen <= 1'b0;
+      changes     <= '0;
+      clock_seen  <= 1'b0;
     end else begin
       timer <= step_done ? timer : timer + 1'b1;
 
@@ -193,7 +193,8 @@ module nd_link_start #(
         default: state <= START_RESET;
       endcase
 
-      // A restart stops the edge clock first and then runs the whole sequence, probe included.
+      // A restart drains the domain where STOP_DELAY is set, stops the edge clock and then runs the whole
+      // sequence, probe included.
       if (restart) begin
         state       <= STOP_DELAY > 0 ? START_DRAIN : START_STOP;
         timer       <= '0;

@@ -23,7 +23,7 @@ from 47 to 85 checks and passes 85 of 85 (5d43531's tree). Four planted faults i
 ## Placement
 
 `flow/tx_stop_sites.py` fixes the stop flop and the OR to slice C of the tile two rows above each transmit
-ECLKSYNCB, and the synchronizer to slice D one row lower. A probe of all LUT sites in ten tiles each side found
+ECLKSYNCB, and the synchronizer to slice D one row further up. A probe of all LUT sites in ten tiles each side found
 that tile fastest (0.176 ns from the OR to STOP). nextpnr 0.11.1 logs a failed validity check when the falling-edge
 flop shares a tile with rising-edge flops and still exits 0, so `scripts/pnr.sh` now fails a run whose log holds
 an error.
