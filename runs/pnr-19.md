@@ -47,6 +47,8 @@ check counts as 0. Run 18 had 3.24 to 4.25 ns before insertion and failed four o
 
 ![placement, run 19 committed seed 2](pnr-19/placement-open-seed2.png)
 
+Later commits change comments in `rtl/link` only (6cb05ef), so the netlist of this run is that of the landed RTL.
+
 ## Not done
 
 - The shard regions were not tried.
