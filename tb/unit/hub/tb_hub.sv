@@ -3,9 +3,11 @@
 module tb_hub;
   import nd_pkg::*;
 
+  localparam real CLOCK_PERIOD = 10.666;   // ns, core clock
+
   logic clk = 1'b0;
   logic rst;
-  always #5.333 clk = ~clk;
+  always #(CLOCK_PERIOD / 2) clk = ~clk;
 
   int cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;

@@ -881,6 +881,238 @@ task automatic test_held_new_other_port();
         "the copy and the two new images merged once each");
 endtask
 
+// COPIES FOR A LOST PORT GET AHEAD OF THE NEW IMAGES HELD FOR THEM
+// Port 0 is lost after the first frame of an image, with two more flushes outstanding there. The cut image keeps
+// its buffer for port 0, port 1 has started one new image and two more wait for it, and shard 0 shows a new
+// image at its stream head with both of its copies behind it. That leaves one buffer once port 1's image is out.
+// Shard 2 streams its copy 4 us after the loss, as after a snapshot it had begun. Port 0 stays down for 30 us,
+// longer than the last copy's bound, so its return cannot be what frees the buffers.
+function automatic int find_image(input int p, input int from, input logic [29:0] bucket);
+  for (int i = from; i < blk_count[p]; i++)
+    if (blk_type[p][i] == MSG_FLUSH && blk_sub[p][i] == 2'd0 && blk_word[p][i][0] == {2'b00, bucket}) return i;
+  return -1;
+endfunction
+
+function automatic int count_image(input int p, input int from, input logic [29:0] bucket);
+  int n = 0;
+  for (int i = from; i < blk_count[p]; i++)
+    if (blk_type[p][i] == MSG_FLUSH && blk_sub[p][i] == 2'd0 && blk_word[p][i][0] == {2'b00, bucket}) n++;
+  return n;
+endfunction
+
+function automatic real since_loss(input int loss_cycle, input int frame_cycle);
+  return (real'(frame_cycle - loss_cycle) + 0.5) * CLOCK_PERIOD / 1000.0;
+endfunction
+
+task automatic test_copy_ahead_held_buffers();
+  // images 0 and 1 are outstanding on port 0, 2 is cut there, 3 is started on port 1, 4 and 5 wait for port 1
+  // and 6 is shard 0's head image
+  localparam int IMAGES = 7;
+  localparam int OWED   = 3;
+  int          shard   [IMAGES];
+  logic [13:0] slot    [IMAGES];
+  logic [29:0] bucket  [IMAGES];
+  logic [31:0] version [IMAGES];
+  int          first_frame [IMAGES];
+  int          last_frame  [IMAGES];
+  logic [15:0] tag [IMAGES];
+  int          finish_order [OWED];
+  int          start [2];
+  int          b0 [2];
+  int          merged_before [4];
+  int          asked_before [4];
+  int          expected_merges [4];
+  int          ended_before, loss, shard_copy_at, back_at;
+  int          frame, next_sub, index, swap;
+  int          window_first, window_last, new_in_window;
+  real         elapsed, bound;
+  string       measured;
+  logic        ok, in_order, all_arrived;
+
+  shard = '{0, 2, 0, 3, 2, 3, 0};
+  for (int i = 0; i < IMAGES; i++) begin
+    slot[i]    = 14'h1C0 + 14'(i);
+    bucket[i]  = 30'h0003500 + 30'(16 * i + shard[i]);
+    version[i] = 32'd80 + 32'(i);
+  end
+  for (int s = 0; s < 4; s++) begin
+    merged_before[s]   = merges[s];
+    expected_merges[s] = 0;
+  end
+  for (int i = 0; i < IMAGES; i++) expected_merges[shard[i]]++;
+  // Port 1's host acknowledges only at the end, so the time-out is raised to keep its images from being sent
+  // again meanwhile.
+  flush_timeout_us = 16'd200;
+  auto_resend[2]   = 1'b0;
+
+  // two flushes outstanding on port 0
+  for (int k = 0; k < 2; k++) begin
+    start[k] = blk_count[k];
+    b0[k]    = blk_count[k];
+  end
+  ended_before = images_taken;
+  link_up = 2'b01;
+  queue_flush(shard[0], slot[0], bucket[0], version[0], 1'b0);
+  queue_flush(shard[1], slot[1], bucket[1], version[1], 1'b0);
+  for (int t = 0; t < 2000 && images_taken < ended_before + 2; t++) idle(1);
+  idle(200);
+  for (int i = 0; i < 2; i++) begin
+    frame = find_image(0, b0[0], bucket[i]);
+    ok = 1'b0;
+    if (frame >= 0) image_ok(0, frame, bucket[i], version[i], ok);
+    check(ok, $sformatf("held buffers: flush of shard %0d sent whole on port 0 before the loss", shard[i]));
+  end
+
+  // port 0 starts the cut image, port 1 the next, two more wait and shard 0's head image finds no buffer
+  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
+  port_blk_ready = 2'b00;
+  queue_flush(shard[2], slot[2], bucket[2], version[2], 1'b0);
+  idle(300);
+  link_up = 2'b11;
+  for (int i = 3; i < IMAGES; i++) begin
+    queue_flush(shard[i], slot[i], bucket[i], version[i], 1'b0);
+    idle(300);
+  end
+  check(fq_tail[0] - fq_head[0] == 1 && fq_slot[0][fq_head[0] % FLUSH_QUEUE] == slot[6] && fs_index[0] <= 2 &&
+        blk_count[0] == b0[0] && blk_count[1] == b0[1],
+        "held buffers: every buffer taken and shard 0's new image waiting at its stream head");
+
+  // port 0 lost between the first and second frames of its image
+  for (int s = 0; s < 4; s++) asked_before[s] = resend_seen[s];
+  port_blk_ready[0] = 1'b1;
+  for (int t = 0; t < 400 && find_image(0, b0[0], bucket[2]) < 0; t++) @(negedge clk);
+  port_blk_ready[0] = 1'b0;
+  link_up[0] = 1'b0;
+  port_blk_ready[1] = 1'b1;
+  loss = cycle;
+  b0[1] = blk_count[1];
+
+  // shard 2 busy with a snapshot until 4 us after the loss
+  shard_copy_at = loss + int'(4000.0 / CLOCK_PERIOD);
+  back_at       = loss + int'(30000.0 / CLOCK_PERIOD);
+  while (resend_seen[2] == asked_before[2] && cycle < shard_copy_at) idle(1);
+  check(resend_seen[2] == asked_before[2] + 1 && resend_last[2] == slot[1],
+        "held buffers: shard 2 asked for its copy before it streams it");
+  while (cycle < shard_copy_at) idle(1);
+  queue_flush(shard[1], slot[1], bucket[1], version[1], 1'b1);
+  while (cycle < back_at) idle(1);
+  link_up[0] = 1'b1;
+  port_blk_ready[0] = 1'b1;
+  idle(1500);
+
+  // what port 1 sent after the loss
+  for (int i = 0; i < IMAGES; i++) begin
+    first_frame[i] = find_image(1, b0[1], bucket[i]);
+    last_frame[i]  = -1;
+    if (first_frame[i] >= 0)
+      last_frame[i] = find_flush_frame(1, first_frame[i], 2'd3, blk_tag[1][first_frame[i]], 1'b1);
+  end
+  for (int i = b0[1]; i < blk_count[1]; i++) begin
+    if (blk_type[1][i] == MSG_FLUSH && blk_sub[1][i] == 2'd0) begin
+      index = -1;
+      for (int k = 0; k < IMAGES; k++) if (first_frame[k] == i) index = k;
+      frame = (index >= 0) ? last_frame[index] : -1;
+      $display("held buffers: port 1 %s of shard %0d, bucket %h, first frame %.2f us, last frame %.2f us",
+               (index >= 0 && index < OWED) ? "copy " : "image", blk_word[1][i][0][1:0], blk_word[1][i][0][29:0],
+               since_loss(loss, blk_cycle[1][i]), (frame >= 0) ? since_loss(loss, blk_cycle[1][frame]) : -1.0);
+    end
+  end
+
+  // 1. every copy reaches port 1 whole, the k-th complete within 10 us + 3 us x (k - 1)
+  all_arrived = 1'b1;
+  for (int i = 0; i < OWED; i++) begin
+    ok = 1'b0;
+    if (first_frame[i] >= 0 && last_frame[i] >= 0) image_ok(1, first_frame[i], bucket[i], version[i], ok);
+    check(ok && count_image(1, b0[1], bucket[i]) == 1,
+          $sformatf("held buffers: copy of shard %0d bucket %h sent once and whole on port 1", shard[i], bucket[i]));
+    if (!ok) all_arrived = 1'b0;
+    finish_order[i] = i;
+  end
+  // missing copies sort last
+  for (int i = 0; i < OWED; i++)
+    for (int j = 0; j < OWED - 1 - i; j++)
+      if (last_frame[finish_order[j + 1]] >= 0 &&
+          (last_frame[finish_order[j]] < 0 || last_frame[finish_order[j]] > last_frame[finish_order[j + 1]])) begin
+        swap                = finish_order[j];
+        finish_order[j]     = finish_order[j + 1];
+        finish_order[j + 1] = swap;
+      end
+  for (int k = 0; k < OWED; k++) begin
+    index   = finish_order[k];
+    bound   = 10.0 + 3.0 * k;
+    elapsed = (last_frame[index] >= 0) ? since_loss(loss, blk_cycle[1][last_frame[index]]) : -1.0;
+    if (last_frame[index] >= 0) begin
+      $display("held buffers: copy %0d (shard %0d, bucket %h) complete %.2f us after link_up fell, bound %.1f us",
+               k + 1, shard[index], bucket[index], elapsed, bound);
+      measured = $sformatf("%.2f us", elapsed);
+    end else begin
+      measured = "missing";
+    end
+    check(last_frame[index] >= 0 && elapsed <= bound,
+          $sformatf("held buffers: copy %0d complete on port 1 within %.1f us (%s)", k + 1, bound, measured));
+  end
+
+  // 2. no new image starts on port 1 from the first copy's first frame to the last copy's last frame
+  new_in_window = 0;
+  if (all_arrived) begin
+    window_first = first_frame[0];
+    window_last  = last_frame[0];
+    for (int i = 1; i < OWED; i++) begin
+      if (first_frame[i] < window_first) window_first = first_frame[i];
+      if (last_frame[i] > window_last)   window_last  = last_frame[i];
+    end
+    for (int i = OWED; i < IMAGES; i++)
+      if (first_frame[i] > window_first && first_frame[i] < window_last) begin
+        new_in_window++;
+        $display("held buffers: new image of shard %0d starts at %.2f us, between the copies", shard[i],
+                 since_loss(loss, blk_cycle[1][first_frame[i]]));
+      end
+  end
+  check(all_arrived && new_in_window == 0, "held buffers: no new image starts on port 1 among the copies");
+
+  // the cut image is finished on port 0 after its return
+  next_sub = 0;
+  in_order = 1'b1;
+  frame    = find_image(0, b0[0], bucket[2]);
+  for (int i = (frame >= 0) ? frame : blk_count[0]; i < blk_count[0]; i++) begin
+    if (blk_type[0][i] == MSG_FLUSH && blk_tag[0][i] == blk_tag[0][frame]) begin
+      if (int'(blk_sub[0][i]) != next_sub % 4) in_order = 1'b0;
+      next_sub++;
+    end
+  end
+  check(frame >= 0 && in_order && next_sub == 4, "held buffers: the cut image finished on port 0, four chunks in order");
+
+  // 3. every image sent and acknowledged, and merged once
+  for (int i = 0; i < IMAGES; i++) begin
+    check(count_image(0, start[0], bucket[i]) + count_image(1, start[1], bucket[i]) == (i < OWED ? 2 : 1),
+          $sformatf("held buffers: image of shard %0d bucket %h sent %0s", shard[i], bucket[i],
+                    i < OWED ? "on port 0 and again on port 1" : "once"));
+  end
+  for (int i = 0; i < IMAGES; i++) begin
+    tag[i] = 16'h0000;
+    for (int p = 1; p >= 0; p--) begin
+      index = find_image(p, start[p], bucket[i]);
+      if (index >= 0) tag[i] = blk_tag[p][index];
+    end
+    send_flush_ack(1, tag[i], bucket[i], session, version[i]);
+  end
+  idle(600);
+  for (int s = 0; s < 4; s++)
+    check(merges[s] == merged_before[s] + expected_merges[s],
+          $sformatf("held buffers: every image of shard %0d merged once (%0d of %0d)", s, merges[s] - merged_before[s],
+                    expected_merges[s]));
+
+  // table empty: nothing is sent again after the time-out
+  flush_timeout_us = 16'd40;
+  auto_resend[2]   = 1'b1;
+  for (int s = 0; s < 4; s++) asked_before[s] = resend_seen[s];
+  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
+  idle(5000);
+  check(resend_seen[0] == asked_before[0] && resend_seen[1] == asked_before[1] && resend_seen[2] == asked_before[2] &&
+        resend_seen[3] == asked_before[3] && find_blk(0, b0[0], MSG_FLUSH) < 0 && find_blk(1, b0[1], MSG_FLUSH) < 0,
+        "held buffers: nothing left in flight after the acknowledgements");
+endtask
+
 // AT MOST 16 FLUSHES IN FLIGHT PER SHARD
 task automatic test_flush_limit();
   int b0 [2];
@@ -1574,6 +1806,11 @@ task automatic run_tests();
     test_held_new_other_port();
     return;
   end
+  if (only == "copy_ahead_held_buffers") begin
+    test_session();
+    test_copy_ahead_held_buffers();
+    return;
+  end
   if (only == "ack_cancels_held_copy") begin
     test_session();
     test_ack_cancels_held_copy();
@@ -1595,6 +1832,7 @@ task automatic run_tests();
   test_copy_behind_new();
   test_copy_wait_bound();
   test_held_new_other_port();
+  test_copy_ahead_held_buffers();
   test_flush_limit();
   test_flush_merged_in_hub();
   test_dereference();
