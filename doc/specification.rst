@@ -647,11 +647,17 @@ The lost port's outstanding fills are requested again on the surviving port with
 of new flushes at the hub's stream from the shards, in its page buffers and at the port. The hub keeps up to two
 re-sends open per shard, so a shard takes no snapshot between two copies, takes a new image that a copy waits
 behind next at its stream, and starts no new image on the port while a copy for it loads or waits at a stream
-head. Once a shard that owes the port a copy shows a new image at its stream head, or has had one taken since the
-re-send was asked, the port starts no other new image until that shard's re-sends are locked. A head image alone
-starts no wait while more than two new images are unsent, since it could get no buffer then. The wait ends after
-4 us of idle port time, so a long operation in the shard never stalls the port, and a new image held back on one
-port may leave on the other port while that one is up and holds nothing back. Counted in
+head.
+
+While a shard owes a copy, a new image ahead of it at the shard's stream goes into a page buffer only when two
+buffers are free, or one and every other buffer holds a copy. Otherwise the hub takes the image off the stream
+unsent and asks the shard for it again once no copy is owed. The copy behind it therefore never
+waits for a buffer that new images keep, and the image is sent later as a new flush (counted as sent, neither
+as sent again nor as dropped). Once a shard that owes the port a copy shows a new image at its stream head, or
+has had one taken while a buffer is free for the copy, the port starts no other new image until that shard's
+copies are locked. With every buffer taken, a copy can only follow an image out, so the port then goes on. The
+wait also ends after 4 us of idle port time, so a long operation in the shard never stalls the port, and a new
+image held back on one port may leave on the other port while that one is up and holds nothing back. Counted in
 the order they reach the surviving host, the k-th copy is complete there within
 
     10 us + 3 us x (k - 1)

@@ -69,6 +69,8 @@ module nd_hub_flush
   localparam logic [2:0] E_SENT      = 3'd3;  // waiting for the acknowledgement
   localparam logic [2:0] E_RESEND    = 3'd4;  // the shard must stream the snapshot again
   localparam logic [2:0] E_WAITING   = 3'd5;  // re-send asked for, image not yet streaming
+  localparam logic [2:0] E_DEFERRED  = 3'd6;  // new image taken off the stream unsent, to be streamed again
+  localparam logic [2:0] E_DEFER_ASK = 3'd7;  // deferred image asked for again
 
   localparam int F_TIME   = 0;
   localparam int F_BUCKET = 16;   // bucket[29:2], the shard being the entry's
@@ -105,6 +107,8 @@ module nd_hub_flush
   logic       buffer_two;          // a new image leaves one free buffer behind
   logic       buffer_three;
   logic       buffer_new;          // a buffer holds a new image
+  logic       buffer_soon;         // a buffer is free or sent out, so free within a scanner lap
+  logic       buffer_coming;       // a buffer is free or will be without a held new image leaving
   logic [1:0] buffer_free;
   // buffer state changes registered for the next cycle
   logic       lock_event;
@@ -134,9 +138,15 @@ module nd_hub_flush
     any   = 1'b0;
     two   = 1'b0;
     three = 1'b0;
-    buffer_new <= 1'b0;
+    buffer_new    <= 1'b0;
+    buffer_soon   <= 1'b0;
+    buffer_coming <= 1'b0;
     for (int b = BUFFERS - 1; b >= 0; b--) begin
       if (bstate[b] != B_FREE && !bcopy[b]) buffer_new <= 1'b1;
+      if (bstate[b] == B_FREE || bstate[b] == B_OUT) buffer_soon <= 1'b1;
+      if (bstate[b] == B_FREE || bstate[b] == B_OUT || (bstate[b] == B_SENDING && link_up[bport[b]]) ||
+          (bstate[b] != B_SENDING && bcopy[b]))
+        buffer_coming <= 1'b1;
       if (bstate[b] == B_FREE) begin
         three = two;
         two   = any;
@@ -183,16 +193,17 @@ module nd_hub_flush
   localparam int RESEND_BITS = 1;
 
   logic [RESENDS-1:0] resend_open  [4];            // asked for, its copy not yet locked
+  logic [RESENDS-1:0] resend_first [4];            // a deferred image, never sent
   logic [3:0]         resend_index [4][RESENDS];
   logic [13:0]        resend_want  [4][RESENDS];
   logic               resend_port  [4][RESENDS];   // port the flush last left on
-  logic [3:0]         resend_pending;
+  logic [3:0]         copy_pending;                // a copy is owed, not counting deferred images
   logic [13:0]        resend_slot_held [4];
 
   always @* begin
     for (int s = 0; s < 4; s++) begin
       resend_slot[14*s +: 14] = resend_slot_held[s];
-      resend_pending[s]       = resend_open[s] != '0;
+      copy_pending[s]         = (resend_open[s] & ~resend_first[s]) != '0;
     end
   end
 
@@ -226,6 +237,9 @@ module nd_hub_flush
   logic [27:0] lock_bucket;
   logic        lock_take;
   logic        lock_pending;        // the re-send was still asked for when its beat was chosen
+  logic        lock_first;          // the re-send is of a deferred image
+  logic        lock_defer;          // taken off the stream without a buffer
+  logic        lock_first_image;
   logic [RESEND_BITS-1:0] lock_element;
   logic        drop_event;          // the scanner gave up a re-send in the last cycle
   logic [1:0]  drop_event_shard;
@@ -236,8 +250,10 @@ module nd_hub_flush
   // image that no longer matches its request is taken and dropped.
   logic [3:0] acceptable;
   logic [3:0] candidate;           // acceptable and of the most preferred kind
+  logic [3:0] deferral;            // would be taken off the stream
   logic [3:0] resend_match;
   logic [3:0] slot_match;
+  logic [3:0] slot_first;
   logic [RESEND_BITS-1:0] slot_element [4];
   logic [RESEND_BITS-1:0] match_element [4];
   logic       buffer_ahead;
@@ -254,22 +270,27 @@ module nd_hub_flush
           slot_element[s] = RESEND_BITS'(k);
         end
       end
+      slot_first[s] = resend_first[s][slot_element[s]];
     end
   end
 
-  // While a re-send is open, a new image leaves two buffers for copies. One that a copy of its own shard waits
+  // While a copy is owed, a new image leaves two buffers for copies. One that a copy of its own shard waits
   // behind leaves one, or may take the last if every other buffer holds a copy, since the copies then leave
-  // first.
-  logic [3:0] accept_next, copy_next, ahead_next;
+  // first. Otherwise it is taken off the stream and asked for again once no copy is owed, because held new
+  // images may keep the buffers it would wait for while the port waits for its copy. A deferred image streamed
+  // again is taken like a copy.
+  logic [3:0] head_new, accept_next, copy_next, ahead_next, deferral_next;
 
   always @* begin
     for (int s = 0; s < 4; s++) begin
-      accept_next[s] = flush_valid[s] && flush_first[s] && !flush_ready[s] &&
-                       (flush_resend[s] ? (!slot_match[s] || buffer_any) :
-                                          (spare_valid[s] && (resend_pending == '0 ? buffer_any :
-                                                              resend_pending[s] ? buffer_ahead : buffer_three)));
-      copy_next[s]   = accept_next[s] && flush_resend[s];
-      ahead_next[s]  = accept_next[s] && !flush_resend[s] && resend_pending[s];
+      head_new[s]      = flush_valid[s] && flush_first[s] && !flush_resend[s];
+      accept_next[s]   = flush_valid[s] && flush_first[s] && !flush_ready[s] &&
+                         (flush_resend[s] ? (!slot_match[s] || buffer_any) :
+                                            (spare_valid[s] && (copy_pending == '0 ? buffer_any :
+                                                                copy_pending[s] || buffer_three)));
+      copy_next[s]     = accept_next[s] && flush_resend[s];
+      ahead_next[s]    = accept_next[s] && !flush_resend[s] && copy_pending[s];
+      deferral_next[s] = head_new[s] && copy_pending[s] && !buffer_ahead;
     end
   end
 
@@ -279,6 +300,7 @@ module nd_hub_flush
   always_ff @(posedge clk) begin
     acceptable <= accept_next;
     candidate  <= (copy_next != '0) ? copy_next : (ahead_next != '0) ? ahead_next : accept_next;
+    deferral   <= deferral_next;
     for (int s = 0; s < 4; s++) begin
       resend_match[s]  <= slot_match[s];
       match_element[s] <= slot_element[s];
@@ -301,6 +323,8 @@ module nd_hub_flush
     lock_match   <= resend_match[plan_shard];
     lock_element <= match_element[plan_shard];
     lock_pending <= resend_open[plan_shard][match_element[plan_shard]];
+    lock_first   <= resend_first[plan_shard][match_element[plan_shard]];
+    lock_defer   <= deferral[plan_shard];
     lock_index   <= spare_index[plan_shard];
     lock_buffer  <= buffer_free;
     for (int s = 0; s < 4; s++) begin
@@ -318,11 +342,13 @@ module nd_hub_flush
                                             !(drop_event && drop_event_shard == lock_shard &&
                                               drop_event_element == lock_element)));
   assign lock_entry = {lock_shard, lock_new ? lock_index : resend_index[lock_shard][lock_element]};
+  assign lock_first_image = lock_new || (lock_match && lock_first);
 
   // STREAM IN
   logic [1:0] stream_shard;
   logic [1:0] stream_buffer;
   logic       stream_discard;
+  logic       stream_defer;
   logic       stream_port_fixed;
   logic       stream_port;
   logic [6:0] stream_index;
@@ -405,6 +431,7 @@ module nd_hub_flush
   logic               act_port_down;
   logic               act_bport_down;     // the port that is sending the entry's image is down
   logic               act_resend_free;
+  logic               act_resend_idle;    // no copy is owed and the shard has no re-send open or being asked
   logic [RESEND_BITS-1:0] ask_element;    // a free re-send slot of the entry's shard
   logic [RESEND_BITS-1:0] drop_element;   // the open re-send of the entry, if any
   logic               act_drop_hit;
@@ -448,6 +475,8 @@ module nd_hub_flush
     act_port_down   <= !link_up[judge_word[F_PORT]];
     act_bport_down  <= !link_up[bport[judge_word[F_BUFFER +: 2]]];
     act_resend_free <= !resend_valid[scan_judge[5:4]] && resend_open[scan_judge[5:4]] != '1 && link_up != 2'b00;
+    act_resend_idle <= !resend_valid[scan_judge[5:4]] && resend_open[scan_judge[5:4]] == '0 && copy_pending == '0 &&
+                       link_up != 2'b00;
     act_drop_hit    <= 1'b0;
     for (int k = RESENDS - 1; k >= 0; k--) begin
       if (!resend_open[scan_judge[5:4]][k]) ask_element <= RESEND_BITS'(k);
@@ -538,14 +567,26 @@ module nd_hub_flush
           set_time   = 1'b1;
         end
       end
-      E_WAITING: begin
+      E_WAITING, E_DEFER_ASK: begin
         if (act_match) begin
           take_result = 1'b1;
           next_state  = E_FREE;
           drop_resend = 1'b1;
         end else if (act_expired) begin
-          next_state  = E_RESEND;
+          next_state  = (act_state == E_DEFER_ASK) ? E_DEFERRED : E_RESEND;
           drop_resend = 1'b1;
+        end
+      end
+      // A deferred image is asked for again only while no copy is owed and its shard has no re-send open, so it
+      // never takes the place of a copy.
+      E_DEFERRED: begin
+        if (act_match) begin
+          take_result = 1'b1;
+          next_state  = E_FREE;
+        end else if (act_resend_idle && !(asked && asked_shard == act_shard)) begin
+          ask_resend = 1'b1;
+          next_state = E_DEFER_ASK;
+          set_time   = 1'b1;
         end
       end
       default: ;
@@ -578,7 +619,7 @@ module nd_hub_flush
     if (set_time) table_write_data[F_TIME +: 16] = now_us;
     if (lock_take) begin
       table_write      = 1'b1;
-      table_write_data = {E_HUB, 1'b0, lock_buffer, lock_slot, lock_bucket, 16'd0};
+      table_write_data = {lock_defer ? E_DEFERRED : E_HUB, 1'b0, lock_buffer, lock_slot, lock_bucket, 16'd0};
       table_write_addr = lock_entry;
     end else if (clearing) begin
       table_write      = !clear_index[6];
@@ -647,15 +688,18 @@ module nd_hub_flush
   // link is down or holds new images back. A copy goes first, and may
   // start while it is still loading, because its port is fixed at the lock. Each frame then waits until its
   // chunk is in the buffer. A new image is not started while a copy for the port waits for its first chunk, or
-  // stands at a shard's stream head with a buffer free for it, because the copy will be ready within one stream.
+  // stands at a shard's stream head with a buffer free or sent out, because the copy will be ready within one
+  // stream.
   logic [1:0] copy_loading;
   logic [1:0] copy_head_q;
 
-  always @* begin
+  // Copy loading is registered from the lock event as well as the buffer state, so it follows the copy's stream
+  // head without a gap.
+  always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      copy_loading[p] = 1'b0;
+      copy_loading[p] <= lock_event && lock_event_copy && (stream_port == p[0] || !link_up[stream_port]);
       for (int b = 0; b < BUFFERS; b++)
-        if (bstate[b] == B_LOADING && bcopy[b] && (bport[b] == p[0] || !link_up[bport[b]])) copy_loading[p] = 1'b1;
+        if (bstate[b] == B_LOADING && bcopy[b] && (bport[b] == p[0] || !link_up[bport[b]])) copy_loading[p] <= 1'b1;
     end
   end
 
@@ -663,22 +707,20 @@ module nd_hub_flush
     for (int p = 0; p < 2; p++) begin
       copy_head_q[p] <= 1'b0;
       for (int s = 0; s < 4; s++)
-        if (flush_valid[s] && flush_first[s] && flush_resend[s] && slot_match[s] && buffer_any &&
+        if (flush_valid[s] && flush_first[s] && flush_resend[s] && slot_match[s] && !slot_first[s] && buffer_soon &&
             (resend_port[s][slot_element[s]] == p[0] || !link_up[resend_port[s][slot_element[s]]]))
           copy_head_q[p] <= 1'b1;
     end
   end
 
-  // A shard streams a copy only after the new images ahead of it, and reads the copy's snapshot slot right after
-  // the operation that made such an image. Once a shard that owes the port a copy shows a new image at its
-  // stream head, or has had one taken, the port therefore starts no other new image until that shard's re-sends
-  // are locked. The wait ends after 4 us of idle port time, because the shard can meet a long operation first.
-  // A head image alone starts no wait while more than two new images are unsent, since it could get no buffer.
+  // While a shard owes the port a copy, the port starts no other new image, so the copy goes first even when
+  // its shard is busy or streams a new image ahead of it. A new head image is always taken, into a buffer or off
+  // the stream. When every buffer is kept for a lost port or holds a new image waiting to be sent, the copy can
+  // only follow such an image out, so the port goes on. The wait also ends after 4 us of idle port time, because
+  // the shard can meet a long operation first.
   localparam logic [8:0] AHEAD_WAIT = 9'd375;
 
-  logic [1:0] owed         [4];   // shard s has a re-send open whose copy goes to port p
-  logic [3:0] ahead_taken;        // a new image of the shard was locked while it had a re-send open
-  logic [2:0] new_waiting;
+  logic [1:0] owed         [4];   // shard s has a copy open that goes to port p
   logic [1:0] ahead_copy;
   logic [1:0] ahead_copy_q;
   logic [8:0] ahead_wait   [2];
@@ -686,21 +728,17 @@ module nd_hub_flush
   logic [1:0] new_held;           // the port starts no new image, and the other port may take them
 
   always @* begin
-    new_waiting = '0;
-    for (int b = 0; b < BUFFERS; b++)
-      if ((bstate[b] == B_LOADING || bstate[b] == B_QUEUED) && !bcopy[b]) new_waiting = new_waiting + 3'd1;
     for (int s = 0; s < 4; s++) begin
       owed[s] = '0;
       for (int k = 0; k < RESENDS; k++)
         for (int p = 0; p < 2; p++)
-          if (resend_open[s][k] && (resend_port[s][k] == p[0] || !link_up[resend_port[s][k]])) owed[s][p] = 1'b1;
+          if (resend_open[s][k] && !resend_first[s][k] &&
+              (resend_port[s][k] == p[0] || !link_up[resend_port[s][k]])) owed[s][p] = 1'b1;
     end
     for (int p = 0; p < 2; p++) begin
       ahead_copy[p] = 1'b0;
       for (int s = 0; s < 4; s++)
-        if (owed[s][p] && (ahead_taken[s] || (flush_valid[s] && flush_first[s] && !flush_resend[s] &&
-                                              new_waiting <= 3'd2)))
-          ahead_copy[p] = 1'b1;
+        if (owed[s][p] && (buffer_coming || head_new[s])) ahead_copy[p] = 1'b1;
       ahead_hold[p] = ahead_copy_q[p] && ahead_wait[p] != AHEAD_WAIT;
       new_held[p]   = copy_loading[p] || copy_head_q[p] || ahead_hold[p];
     end
@@ -708,10 +746,6 @@ module nd_hub_flush
 
   always_ff @(posedge clk) begin
     ahead_copy_q <= ahead_copy;
-    for (int s = 0; s < 4; s++) begin
-      if (rst || !resend_pending[s])                         ahead_taken[s] <= 1'b0;
-      else if (lock_take && lock_new && lock_shard == 2'(s)) ahead_taken[s] <= 1'b1;
-    end
     for (int p = 0; p < 2; p++) begin
       if (rst || !ahead_copy_q[p] || image_start[p]) ahead_wait[p] <= '0;
       else if (ahead_hold[p] && !image_active[p]) ahead_wait[p] <= ahead_wait[p] + 9'd1;
@@ -844,7 +878,10 @@ module nd_hub_flush
       stream_rotate    <= '0;
       next_port        <= 1'b0;
       resend_valid     <= '0;
-      for (int s = 0; s < 4; s++) resend_open[s] <= '0;
+      for (int s = 0; s < 4; s++) begin
+        resend_open[s]  <= '0;
+        resend_first[s] <= '0;
+      end
       send_state[0]    <= SEND_IDLE;
       send_state[1]    <= SEND_IDLE;
       image_active     <= '0;
@@ -863,7 +900,7 @@ module nd_hub_flush
       event_sent    <= 2'(image_end[0]) + 2'(image_end[1]);
       image_out     <= image_end;
       event_resend  <= 3'(image_end[0] && bcopy[image_buffer[0]]) + 3'(image_end[1] && bcopy[image_buffer[1]]);
-      event_discard <= stream_end && stream_discard;
+      event_discard <= stream_end && stream_discard && !stream_defer;
       stream_done   <= stream_end;
       event_ack     <= ack_taken;
       if (clearing) begin
@@ -882,8 +919,9 @@ module nd_hub_flush
         stream_index      <= '0;
         stream_rotate     <= lock_shard + 2'd1;
         stream_buffer     <= lock_buffer;
-        stream_discard    <= !lock_take;
-        stream_port_fixed <= !lock_new;
+        stream_discard    <= !lock_take || lock_defer;
+        stream_defer      <= lock_take && lock_defer;
+        stream_port_fixed <= !lock_first_image;
         stream_port       <= resend_port[lock_shard][lock_element];
         if (lock_new) spare_valid[lock_shard] <= 1'b0;
         else if (lock_take) resend_open[lock_shard][lock_element] <= 1'b0;
@@ -977,6 +1015,7 @@ module nd_hub_flush
           resend_index[act_shard][ask_element] <= scan_act[3:0];
           resend_want[act_shard][ask_element]  <= act_word[F_SLOT +: 14];
           resend_port[act_shard][ask_element]  <= next_port_field;
+          resend_first[act_shard][ask_element] <= act_state == E_DEFERRED;
         end
         if (drop_resend && drop_hit) resend_open[act_shard][drop_element] <= 1'b0;
       end
@@ -1038,7 +1077,7 @@ module nd_hub_flush
       detach_event <= 1'b0;
       start_event <= '0;
     end else begin
-      lock_event  <= lock_take;
+      lock_event  <= lock_take && !lock_defer;
       abort_event <= abort;
       free_event  <= act_commit && free_buffer;
       detach_event <= act_commit && detach_buffer;
@@ -1046,7 +1085,7 @@ module nd_hub_flush
     end
     lock_event_buffer     <= lock_buffer;
     lock_event_entry      <= lock_entry;
-    lock_event_copy       <= !lock_new;
+    lock_event_copy       <= !lock_first_image;
     abort_event_buffer[0] <= image_buffer[0];
     abort_event_buffer[1] <= image_buffer[1];
     free_event_buffer     <= act_buffer;
@@ -1112,6 +1151,9 @@ module nd_hub_flush
           blk_valid[p] !== (out_valid[p] && (port_up[p] || (send_state[p] == SEND_FRAME && frame_started[p]))))
         $fatal(1, "%m: registered blk_valid of port %0d differs from the sender state", p);
     end
+    // a lock takes only a free buffer, and a deferred image takes none
+    if (rst === 1'b0 && lock_event && bstate[lock_event_buffer] != B_FREE)
+      $fatal(1, "%m: image locked into buffer %0d, which is not free", lock_event_buffer);
   end
 `endif
 
