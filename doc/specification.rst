@@ -645,19 +645,22 @@ before it.
 The lost port's outstanding fills are requested again on the surviving port within 10 us of the port going down
 (``link_up`` low). Its outstanding flushes are copied to the surviving port one after another, and copies go ahead
 of new flushes at the hub's stream from the shards, in its page buffers and at the port. The hub keeps up to two
-re-sends open per shard, so a shard takes no snapshot between two copies, takes a new image that a copy waits
-behind next at its stream, and starts no new image on the port while a copy for it loads or waits at a stream
-head.
+re-sends open per shard, so a shard takes no snapshot between two copies, and takes a new image that a copy
+waits behind next at its stream.
 
 While a shard owes a copy, a new image ahead of it at the shard's stream goes into a page buffer only when two
 buffers are free, or one and every other buffer holds a copy. Otherwise the hub takes the image off the stream
-unsent and asks the shard for it again once no copy is owed. The copy behind it therefore never
-waits for a buffer that new images keep, and the image is sent later as a new flush (counted as sent, neither
-as sent again nor as dropped). Once a shard that owes the port a copy shows a new image at its stream head, or
-has had one taken while a buffer is free for the copy, the port starts no other new image until that shard's
-copies are locked. With every buffer taken, a copy can only follow an image out, so the port then goes on. The
-wait also ends after 4 us of idle port time, so a long operation in the shard never stalls the port, and a new
-image held back on one port may leave on the other port while that one is up and holds nothing back. Counted in
+unsent and asks the shard for it again once no copy is owed, and it is then sent as a new flush (counted as
+sent, neither as sent again nor as dropped). The copy behind it therefore never waits for a buffer that new
+images keep.
+
+While a copy is owed to a port, that port starts no new image. A copy that is loading or stands at a stream head
+with a buffer free or sent out holds the port until it is sent. Otherwise the hold lasts while a buffer is free,
+sent out, being sent on a live port or holding a copy, or while the copy's shard shows a new image at its stream
+head. When every buffer is kept for a lost port or holds a new image waiting to be sent, the copy can only
+follow such an image out, so the port goes on. The hold also ends after 4 us of idle port time, so a long
+operation in the shard never stalls the port, and a new image held back on one port may leave on the other port
+while that one is up and holds nothing back. Counted in
 the order they reach the surviving host, the k-th copy is complete there within
 
     10 us + 3 us x (k - 1)
