@@ -658,9 +658,10 @@ While a copy is owed to a port, that port starts no new image. A copy that is lo
 with a buffer free or sent out holds the port until it is sent. Otherwise the hold lasts while a buffer is free,
 sent out, being sent on a live port or holding a copy, or while the copy's shard shows a new image at its stream
 head. When every buffer is kept for a lost port or holds a new image waiting to be sent, the copy can only
-follow such an image out, so the port goes on. The hold also ends after 4 us of idle port time, so a long
-operation in the shard never stalls the port, and a new image held back on one port may leave on the other port
-while that one is up and holds nothing back. Counted in
+follow such an image out, so the port goes on. The hold also ends after 6.66 us of idle port time (624 core
+cycles), so a long operation in the shard never stalls the port. A copy that has not reached the hub by then
+misses the first copy's 10 us in any case, after its first chunk (0.34 us) and four frames (3.0 us). A new image
+held back on one port may leave on the other port while that one is up and holds nothing back. Counted in
 the order they reach the surviving host, the k-th copy is complete there within
 
     10 us + 3 us x (k - 1)

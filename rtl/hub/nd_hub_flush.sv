@@ -716,14 +716,15 @@ module nd_hub_flush
   // While a shard owes the port a copy, the port starts no other new image, so the copy goes first even when
   // its shard is busy or streams a new image ahead of it. A new head image is always taken, into a buffer or off
   // the stream. When every buffer is kept for a lost port or holds a new image waiting to be sent, the copy can
-  // only follow such an image out, so the port goes on. The wait also ends after 4 us of idle port time, because
-  // the shard can meet a long operation first.
-  localparam logic [8:0] AHEAD_WAIT = 9'd375;
+  // only follow such an image out, so the port goes on. The wait also ends after 6.66 us of idle port time,
+  // because the shard can meet a long operation first. A copy that reaches the hub later misses its 10 us bound
+  // after its first chunk and four frames in any case.
+  localparam logic [9:0] AHEAD_WAIT = 10'd624;
 
   logic [1:0] owed         [4];   // shard s has a copy open that goes to port p
   logic [1:0] ahead_copy;
   logic [1:0] ahead_copy_q;
-  logic [8:0] ahead_wait   [2];
+  logic [9:0] ahead_wait   [2];
   logic [1:0] ahead_hold;
   logic [1:0] new_held;           // the port starts no new image, and the other port may take them
 
@@ -748,7 +749,7 @@ module nd_hub_flush
     ahead_copy_q <= ahead_copy;
     for (int p = 0; p < 2; p++) begin
       if (rst || !ahead_copy_q[p] || image_start[p]) ahead_wait[p] <= '0;
-      else if (ahead_hold[p] && !image_active[p]) ahead_wait[p] <= ahead_wait[p] + 9'd1;
+      else if (ahead_hold[p] && !image_active[p]) ahead_wait[p] <= ahead_wait[p] + 10'd1;
     end
   end
 
