@@ -26,6 +26,7 @@ module nd_soc_model #(
   int  flush_delay_ns   = 400;
   int  flush_delay_min_ns = 0;            // added to the flush delay
   int  map_delay_ns     = 1000;           // DEREFERENCE parked to map page landed
+  int  map_delay_min_ns = 0;              // added to the map delay
   bit  traffic_on;
   bit  flush_gate_on;                     // hold flushes of gate_bucket
   bit [29:0] gate_bucket;
@@ -592,7 +593,7 @@ module nd_soc_model #(
 
   task automatic land_after_drop(input int serial);
     bit [255:0] fp;
-    #(longint'($urandom_range(2 * map_delay_ns)) * 1000);
+    #(longint'(map_delay_min_ns + $urandom_range(2 * map_delay_ns)) * 1000);
     while (landed_hold || recovering) #1000000;
     if (!ops.exists(serial) || ops[serial].state != WAIT_DROP) return;
     fp = ops[serial].fp;

@@ -295,7 +295,8 @@ case "$tests" in
   ci)   set -- "ci:${OPS:-300}:3000" "same_page_merge:${OPS:-300}:6000" "same_page_snapshot:${OPS:-300}:6000" \
               "epoch_inflight_cut:0:3000" "full_bucket:0:3000" "hot_conflict:${OPS:-200}:6000" "power_cut:0:3000" \
               $ports_ci $faults_port ;;
-  misses) set -- $ports_missed "copies_after_loss:${OPS:-300}:3000" "load_short:${OPS:-2000}:12000" ;;
+  misses) set -- $ports_missed "copies_after_loss:${OPS:-300}:3000" "copies_after_loss_mixed:0:4000" \
+                 "load_short:${OPS:-2000}:12000" ;;
   ports) set -- $ports_short ;;
   ports_long) set -- $ports_long ;;
   long) set -- "ci:${OPS:-8000}:60000" "power_cut:0:3000" "hot_conflict:${OPS:-2000}:20000" $ports_long ;;

@@ -340,6 +340,277 @@
     wait_link(0, 300);
   endtask
 
+  // FLUSH IMAGES LEAVING EACH PORT
+  // An image is open from the first word of its first chunk taken by the port to the last word of its fourth.
+  // Whether it was open is noted at each fall of link_up.
+  int  port_image_starts [2];
+  bit  port_image_open [2];
+  bit  port_image_open_at_down [2][$];
+  bit  image_word_next [2];
+  bit  image_chunk_flush [2];
+  bit  [1:0] image_chunk_sub [2];
+  bit  image_link_was [2];
+
+  always @(posedge dut.clk_core)
+    for (int p = 0; p < 2; p++) begin
+      if (image_link_was[p] && !dut.link_up[p]) port_image_open_at_down[p].push_back(port_image_open[p]);
+      image_link_was[p] = dut.link_up[p];
+      if (dut.rst_core) begin
+        port_image_open[p] = 1'b0;
+        image_word_next[p] = 1'b0;
+      end else if (dut.port_blk_valid[p] && dut.port_blk_ready[p]) begin
+        if (!image_word_next[p]) begin
+          image_chunk_flush[p] = dut.port_blk_type[p*8 +: 8] == FLUSH;
+          image_chunk_sub[p]   = dut.port_blk_sub[p*2 +: 2];
+          if (image_chunk_flush[p] && image_chunk_sub[p] == 2'd0) begin
+            port_image_open[p] = 1'b1;
+            port_image_starts[p]++;
+          end
+        end
+        if (dut.port_blk_last[p] && image_chunk_flush[p] && image_chunk_sub[p] == 2'd3) port_image_open[p] = 1'b0;
+        image_word_next[p] = !dut.port_blk_last[p];
+      end
+    end
+
+  // FLUSHES AT EITHER SOC
+  function automatic int flushes_open(input int host);
+    return host == 0 ? soc0.flush_open.size() : soc1.flush_open.size();
+  endfunction
+
+  function automatic void gate_bucket(input int host, input bit [29:0] bucket);
+    if (host == 0) soc0.gated_buckets[bucket] = 1'b1;
+    else           soc1.gated_buckets[bucket] = 1'b1;
+  endfunction
+
+  function automatic void ungate_buckets(input int host);
+    if (host == 0) soc0.gated_buckets.delete();
+    else           soc1.gated_buckets.delete();
+  endfunction
+
+  task automatic stop_forwarded_clock(input int host);
+    if (host == 0) soc0.link.stop_clock(3000.0);
+    else           soc1.link.stop_clock(3000.0);
+  endtask
+
+  // Flushes the SoC holds whole and unapplied, then those it holds in part.
+  function automatic void flushes_held(input int host, output bit [61:0] whole [$], output bit [61:0] part [$]);
+    bit [61:0] open [bit [15:0]];
+    int        next_chunk [bit [15:0]];
+    page_t     image [bit [15:0]];
+    whole.delete();
+    part.delete();
+    if (host == 0) begin open = soc0.flush_open; next_chunk = soc0.flush_next_chunk; image = soc0.flush_image; end
+    else           begin open = soc1.flush_open; next_chunk = soc1.flush_next_chunk; image = soc1.flush_image; end
+    foreach (open[tag]) whole.push_back(open[tag]);
+    foreach (next_chunk[tag]) part.push_back({image[tag][29:0], page_version(image[tag])});
+  endfunction
+
+  // {bucket, version}, start and end of every whole FLUSH the SoC received.
+  function automatic void flushes_received(input int host, output bit [61:0] keys [$], output longint starts [$],
+                                           output longint ends [$]);
+    if (host == 0) begin keys = soc0.flush_key; starts = soc0.flush_start_time; ends = soc0.flush_time; end
+    else           begin keys = soc1.flush_key; starts = soc1.flush_start_time; ends = soc1.flush_time; end
+  endfunction
+
+  function automatic int copies_seen(input int host, input bit [61:0] owed [$], input longint from_ps);
+    bit [61:0] keys [$];
+    longint    starts [$], ends [$];
+    int        count;
+    flushes_received(host, keys, starts, ends);
+    count = 0;
+    foreach (owed[i]) begin
+      bit seen;
+      seen = 1'b0;
+      foreach (keys[j]) if (keys[j] == owed[i] && ends[j] > from_ps) seen = 1'b1;
+      if (seen) count++;
+    end
+    return count;
+  endfunction
+
+  // FLUSH COPIES AFTER A LOSS IN MID-IMAGE, EITHER PORT
+  // Both hosts send 0.4 requests per microsecond (half LOOKUP, 35 % REFERENCE, the rest DEREFERENCE landed 1 to
+  // 5 us later) on twelve pages, six of them holding entries, with a tenth of the requests going to new pages.
+  // In each round one SoC holds its FLUSH_ACKs and FILL_DATA. Once three flushes are outstanding on its port, 0 to
+  // 5 us later, its forwarded clock stops as the port starts sending a FLUSH image, so the port goes down with the
+  // image part sent. The rounds alternate between the ports, starting on one drawn from the seed.
+  localparam int MIXED_ROUNDS = 6;
+
+  task automatic test_copies_after_loss_mixed();
+    bit [29:0]  buckets [12];
+    bit [255:0] fp;
+    int         first_port;
+    set_register(0, REG_EPOCH_PERIOD, 32'd4);
+    set_register(0, REG_DIRTY_THRESHOLD, 32'd2);
+
+    // TWELVE PAGES, SIX WITH ENTRIES
+    for (int i = 0; i < 12; i++) begin
+      buckets[i] = {28'($urandom), 2'(i % 4)};
+      known_buckets.push_back(buckets[i]);
+    end
+    for (int i = 0; i < 6; i++)
+      for (int host = 0; host < 2; host++) begin
+        fp = soc0.random_fp(buckets[i]);
+        known_fps.push_back(fp);
+        if (host == 0) soc0.issue(REFERENCE, fp, soc0.extent_for(fp), soc0.take_token());
+        else           soc1.issue(REFERENCE, fp, soc1.extent_for(fp), soc1.take_token());
+      end
+    soc0.operations = soc0.issued;
+    soc1.operations = soc1.issued;
+    drain(300);
+
+    // MIXED TRAFFIC
+    soc0.lookup_percent    = 50;
+    soc1.lookup_percent    = 50;
+    soc0.reference_percent = 35;
+    soc1.reference_percent = 35;
+    soc0.map_delay_min_ns  = 1000;
+    soc1.map_delay_min_ns  = 1000;
+    soc0.map_delay_ns      = 2000;
+    soc1.map_delay_ns      = 2000;
+    start_rate();
+    set_traffic(1000000, 2500, 10);
+    wait_us(60);
+
+    first_port = $urandom_range(1);
+    for (int round = 1; round <= MIXED_ROUNDS; round++) begin
+      mixed_loss_round(round, (first_port + round - 1) % 2);
+      wait_us(30);
+    end
+    soc0.operations = soc0.issued;
+    soc1.operations = soc1.issued;
+    drain(3000);
+  endtask
+
+  task automatic mixed_loss_round(input int round, input int lost);
+    int         other, taken, downs, image_downs, partial, late, overtaken, image_starts, delay_ns;
+    bit         mid_image;
+    longint     hold_ps, crowded_ps, stop_ps, down_ps, deadline, first_start, last_end;
+    bit [61:0]  owed [$], whole [$], part [$], keys [$];
+    longint     starts [$], ends [$], copy_end [$], copy_start [$];
+    other = 1 - lost;
+
+    // HOLD AT THE SOC
+    hold_ps = now_ps();
+    taken   = port_flush_key[lost].size();
+    hold_bulk(lost, 1'b1);
+    deadline = now_ps() + 400 * 64'd1000000;
+    while (flushes_open(lost) < 3 && now_ps() < deadline) #100000;
+    if (flushes_open(lost) < 3) begin
+      fail(now_ps(), $sformatf("round %0d: only %0d flushes outstanding on port %0d after 400 us", round,
+                               flushes_open(lost), lost));
+      hold_bulk(lost, 1'b0);
+      return;
+    end
+    crowded_ps = now_ps();
+
+    // CLOCK STOPS AS AN IMAGE STARTS
+    delay_ns = $urandom_range(5000);
+    #(longint'(delay_ns) * 1000);
+    image_starts = port_image_starts[lost];
+    deadline = now_ps() + 200 * 64'd1000000;
+    while (port_image_starts[lost] == image_starts && now_ps() < deadline) #10000;
+    if (port_image_starts[lost] == image_starts) begin
+      fail(now_ps(), $sformatf("round %0d: port %0d started no FLUSH image within 200 us", round, lost));
+      hold_bulk(lost, 1'b0);
+      return;
+    end
+    stop_ps     = now_ps();
+    downs       = port_down_ps[lost].size();
+    image_downs = port_image_open_at_down[lost].size();
+    fork
+      stop_forwarded_clock(lost);
+    join_none
+    for (int waited = 0; waited < 100 && port_down_ps[lost].size() == downs; waited++) #100000;
+    if (port_down_ps[lost].size() == downs) begin
+      fail(now_ps(), $sformatf("round %0d: port %0d still up 10 us after its clock stopped", round, lost));
+      hold_bulk(lost, 1'b0);
+      return;
+    end
+    down_ps = port_down_ps[lost][downs];
+    for (int waited = 0; waited < 10 && port_image_open_at_down[lost].size() == image_downs; waited++) #100000;
+    mid_image = port_image_open_at_down[lost].size() > image_downs && port_image_open_at_down[lost][image_downs];
+
+    // OWED COPIES
+    // Whole at the SoC and not applied, partly received, or taken by the port since the hold and never seen by
+    // the SoC. The SoC acknowledged nothing since the hold, so each of them is unacknowledged.
+    flushes_held(lost, whole, part);
+    foreach (whole[i]) if (!key_listed(owed, whole[i])) owed.push_back(whole[i]);
+    partial = 0;
+    foreach (part[i]) if (!key_listed(owed, part[i])) begin owed.push_back(part[i]); partial++; end
+    for (int i = taken; i < port_flush_key[lost].size(); i++)
+      if (port_flush_time[lost][i] < down_ps && !key_listed(owed, port_flush_key[lost][i]))
+        owed.push_back(port_flush_key[lost][i]);
+    foreach (owed[i]) gate_bucket(lost, owed[i][61:32]);
+    hold_bulk(lost, 1'b0);
+    $display("RESULT mixed round %0d port %0d owed %0d whole %0d partial %0d mid_image %0d down_us %0.3f", round,
+             lost, owed.size(), whole.size(), partial, mid_image, real'(down_ps) / 1.0e6);
+    $display("RESULT mixed round %0d port %0d held_us %0.3f delay_us %0.3f stop_to_down_us %0.3f", round, lost,
+             real'(crowded_ps - hold_ps) / 1.0e6, real'(delay_ns) / 1.0e3, real'(down_ps - stop_ps) / 1.0e6);
+    foreach (owed[i])
+      $display("RESULT mixed round %0d owed bucket %08x shard %0d version %0d", round, owed[i][61:32],
+               owed[i][33:32], owed[i][31:0]);
+    if (!mid_image)
+      fail(now_ps(), $sformatf("round %0d: port %0d went down with no FLUSH image part sent", round, lost));
+    if (owed.size() < 3)
+      fail(now_ps(), $sformatf("round %0d: only %0d flushes outstanding on port %0d at the loss", round, owed.size(),
+                               lost));
+
+    // ARRIVALS AT THE OTHER HOST
+    // Late copies are waited for, so their times can be reported.
+    wait_us(int'((RESEND_LIMIT_PS + RESEND_NEXT_PS * (owed.size() - 1)) / 1000000) + 1);
+    for (int waited = 0; waited < 200 && copies_seen(other, owed, down_ps) < owed.size(); waited++) wait_us(1);
+    flushes_received(other, keys, starts, ends);
+    foreach (owed[i]) begin
+      int found;
+      found = -1;
+      foreach (keys[j]) if (found < 0 && keys[j] == owed[i] && ends[j] > down_ps) found = j;
+      if (found < 0)
+        fail(now_ps(), $sformatf("round %0d: flush of bucket %08x version %0d owed on port %0d not copied to port %0d",
+                                 round, owed[i][61:32], owed[i][31:0], lost, other));
+      else begin
+        copy_end.push_back(ends[found]);
+        copy_start.push_back(starts[found]);
+      end
+    end
+    copy_end.sort();
+    copy_start.sort();
+    late = 0;
+    foreach (copy_end[k]) begin
+      longint bound, after;
+      bound = RESEND_LIMIT_PS + RESEND_NEXT_PS * k;
+      after = copy_end[k] - down_ps;
+      $display("RESULT mixed round %0d port %0d copy %0d of %0d after_us %0.3f bound_us %0.3f%s", round, lost, k + 1,
+               owed.size(), real'(after) / 1.0e6, real'(bound) / 1.0e6,
+               after > bound ? $sformatf(" late_by_us %0.3f", real'(after - bound) / 1.0e6) : "");
+      if (after > bound) late++;
+    end
+    $display("RESULT mixed round %0d port %0d late %0d", round, lost, late);
+    if (late != 0)
+      fail(now_ps(), $sformatf("round %0d: %0d of %0d flush copies reached host %0d after their bound", round, late,
+                               owed.size(), other));
+
+    // NO NEW FLUSH BETWEEN COPIES
+    overtaken = 0;
+    if (copy_end.size() != 0) begin
+      first_start = copy_start[0];
+      last_end    = copy_end[copy_end.size() - 1];
+      foreach (keys[j])
+        if (!key_listed(owed, keys[j]) && starts[j] > first_start && starts[j] < last_end) begin
+          overtaken++;
+          $display("RESULT mixed round %0d port %0d new_flush bucket %08x shard %0d at_us %0.3f", round, lost,
+                   keys[j][61:32], keys[j][33:32], real'(ends[j] - down_ps) / 1.0e6);
+        end
+    end
+    $display("RESULT mixed round %0d port %0d new_flushes_between_copies %0d", round, lost, overtaken);
+    if (overtaken != 0)
+      fail(now_ps(), $sformatf("round %0d: %0d new flushes reached host %0d ahead of a copy still owed", round,
+                               overtaken, other));
+
+    // PORT BACK
+    ungate_buckets(lost);
+    wait_link(lost, 300);
+  endtask
+
   // RE-SENDS COUNTED AS SENT
   // With FLUSH_TIMEOUT shorter than the SoCs take to acknowledge, a re-send may go out or be dropped when the
   // acknowledgement comes first. Counter 3 must match the re-sent images that reached the SoCs.
@@ -410,6 +681,10 @@
   initial begin
     @(posedge ports_test_start);
     if (test_name == "copies_after_loss") begin test_copies_after_loss(); ports_test_done = 1'b1; end
+  end
+  initial begin
+    @(posedge ports_test_start);
+    if (test_name == "copies_after_loss_mixed") begin test_copies_after_loss_mixed(); ports_test_done = 1'b1; end
   end
   initial begin
     @(posedge ports_test_start);
