@@ -199,12 +199,40 @@ if [ "${FAULTS:-1}" = 1 ]; then
     "(bport[b] == p[0] || !link_up[bport[b]] || new_held[bport[b]]) &&" \
     "(bport[b] == p[0] || !link_up[bport[b]]) &&" \
     "a new image held back for a copy of the surviving port leaves on the port that came back" &
+  # A head image that a copy waits behind is taken off the stream when it finds no buffer, asked for again once no
+  # copy is owed, and counted as a new flush. A port owed a copy goes on when no buffer can free without it.
+  throttle
+  run_fault deferral_dropped rtl/hub/nd_hub_flush.sv \
+    "copy_pending[s] || buffer_three)));" "copy_pending[s] ? buffer_ahead : buffer_three)));" \
+    "held buffers: copy 2 complete on port 1 within" &
+  throttle
+  run_fault hold_without_buffer rtl/hub/nd_hub_flush.sv \
+    "if (owed[s][p] && (buffer_coming || head_new[s])) ahead_copy[p] = 1'b1;" "if (owed[s][p]) ahead_copy[p] = 1'b1;" \
+    "full buffers: port 1 goes on with a waiting new image" &
+  throttle
+  run_fault deferred_counted_as_copy rtl/hub/nd_hub_flush.sv \
+    "lock_event_copy       <= !lock_first_image;" "lock_event_copy       <= !lock_new;" \
+    "deferred image: only the real copies counted as sent again" &
+  throttle
+  run_fault deferred_counted_as_dropped rtl/hub/nd_hub_flush.sv \
+    "event_discard <= stream_end && stream_discard && !stream_defer;" "event_discard <= stream_end && stream_discard;" \
+    "deferred image: nothing counted as dropped before sending" &
+  throttle
+  run_fault deferred_asked_early rtl/hub/nd_hub_flush.sv \
+    "resend_open[scan_judge[5:4]] == '0 && copy_pending == '0 &&" "resend_open[scan_judge[5:4]] == '0 &&" \
+    "deferred image: asked for again only after every copy owed at the loss was locked" &
+  # Copy loading follows the lock event, so no new image starts in the cycle before the copy's buffer shows it.
+  throttle
+  run_fault copy_loading_gap rtl/hub/nd_hub_flush.sv \
+    "copy_loading[p] <= lock_event && lock_event_copy && (stream_port == p[0] || !link_up[stream_port]);" \
+    "copy_loading[p] <= 1'b0;" "held buffers: no new image starts on port 1 among the copies" &
   wait
   for name in hold_reset_value fill_flag_mode fill_port_view reply_valid_fetch reply_port_view \
               store_after_unlock claim_after_grant state_answer_late unreserve_dropped block_port_view \
               block_valid_fetch freed_word_kept stale_test_any_entry request_count_or sent_count_or \
               resend_count_or resend_count_every_image ahead_hold_ignored ahead_wait_unbounded \
-              held_stays_on_port; do
+              held_stays_on_port deferral_dropped hold_without_buffer deferred_counted_as_copy \
+              deferred_counted_as_dropped deferred_asked_early copy_loading_gap; do
     verdict=$(cat "$out/fault_$name/result" 2>/dev/null || echo "fail fault $name (no verdict)")
     echo "$verdict"
     if [ "${verdict%% *}" = pass ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi

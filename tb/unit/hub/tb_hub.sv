@@ -665,8 +665,13 @@ module tb_hub;
   logic [3:0]  fs_active;
   logic [3:0]  auto_resend;
   int          first_offered [4];
+  int          fq_taken_at [4][FLUSH_QUEUE];   // cycle the hub took the image's first beat
   int          resend_seen [4];
   logic [13:0] resend_last [4];
+  // re-send requests taken, for the order of requests against streams
+  localparam int RESEND_LOG = 256;
+  int          resend_cycle [4][RESEND_LOG];
+  logic [13:0] resend_slot_log [4][RESEND_LOG];
   // pages in flight at the shard, for its merge decision
   logic        inflight_valid   [4][32];
   logic [29:0] inflight_bucket  [4][32];
@@ -743,6 +748,7 @@ module tb_hub;
     for (int s = 0; s < 4; s++) begin
       if (shard_flush_valid[s] && shard_flush_first[s] && !shard_flush_ready[s]) first_offered[s] = first_offered[s] + 1;
       if (fs_active[s] && shard_flush_ready[s]) begin
+        if (fs_index[s] == 0) fq_taken_at[s][fq_head[s] % FLUSH_QUEUE] = cycle;
         if (fs_index[s] == 127) begin
           fs_active[s] <= 1'b0;
           fs_index[s]  <= 0;
@@ -755,6 +761,8 @@ module tb_hub;
         first_offered[s] = 0;
       end
       if (shard_resend_valid[s] && shard_resend_ready[s]) begin
+        resend_cycle[s][resend_seen[s] % RESEND_LOG]    = cycle;
+        resend_slot_log[s][resend_seen[s] % RESEND_LOG] = shard_resend_slot[14*s +: 14];
         resend_seen[s] = resend_seen[s] + 1;
         resend_last[s] = shard_resend_slot[14*s +: 14];
         if (auto_resend[s]) begin

@@ -1178,6 +1178,442 @@ task automatic test_flush_merged_in_hub();
   check(merges[2] >= 1 && frames == 0, "an image merged while it waited in the hub is not sent");
 endtask
 
+// A HEAD IMAGE TAKEN OFF THE STREAM FOR THE COPIES IS SENT LATER AS A NEW FLUSH
+// As in the held-buffer case, with the copies spread over three shards: shard 1 owes one copy behind its head
+// image, shard 2 one of the cut image, and shard 3 one that it streams only 6 us after the loss. Once port 1's
+// started image is out, one buffer is free and the others hold the cut image and two new ones, so shard 1's head
+// image is taken off the stream. Shard 1's own copy is locked before shard 3 streams, and the head image must
+// still wait for shard 3's copy. It must then reach a port once as a new flush, and count as sent, never as sent
+// again or as dropped.
+function automatic int find_queued(input int s, input int from, input logic [13:0] slot, input logic resend);
+  for (int i = from; i < fq_tail[s]; i++)
+    if (fq_slot[s][i % FLUSH_QUEUE] == slot && fq_resend[s][i % FLUSH_QUEUE] == resend) return i;
+  return -1;
+endfunction
+
+function automatic int count_resend_asked(input int s, input int from, input logic [13:0] slot);
+  int n = 0;
+  for (int i = from; i < resend_seen[s]; i++) if (resend_slot_log[s][i % RESEND_LOG] == slot) n++;
+  return n;
+endfunction
+
+function automatic int find_resend_asked(input int s, input int from, input logic [13:0] slot);
+  for (int i = from; i < resend_seen[s]; i++) if (resend_slot_log[s][i % RESEND_LOG] == slot) return i;
+  return -1;
+endfunction
+
+task automatic test_deferred_image_counts();
+  // images 0 and 1 are outstanding on port 0, 2 is cut there, 3 is started on port 1, 4 and 5 wait for port 1
+  // and 6 is shard 1's head image
+  localparam int IMAGES   = 7;
+  localparam int OWED     = 3;
+  localparam int DEFERRED = 6;
+  int          shard   [IMAGES];
+  logic [13:0] slot    [IMAGES];
+  logic [29:0] bucket  [IMAGES];
+  logic [31:0] version [IMAGES];
+  int          first_frame [IMAGES];
+  int          copy_queued [OWED];
+  logic [15:0] tag [IMAGES];
+  int          start [2];
+  int          b0 [2];
+  int          queue_at_loss [4];
+  int          asked_before [4];
+  int          merged_before [4];
+  int          expected_merges [4];
+  int          event_before [16];
+  int          images_before;
+  int          loss, shard_copy_at, back_at;
+  int          ask, restream, deferred_port, frame, copies, sent;
+  logic        ok, after_copies;
+
+  shard = '{1, 3, 2, 0, 3, 0, 1};
+  for (int i = 0; i < IMAGES; i++) begin
+    slot[i]    = 14'h2C0 + 14'(i);
+    bucket[i]  = 30'h0006700 + 30'(16 * i + shard[i]);
+    version[i] = 32'd140 + 32'(i);
+  end
+  for (int s = 0; s < 4; s++) begin
+    merged_before[s]   = merges[s];
+    expected_merges[s] = 0;
+  end
+  for (int i = 0; i < IMAGES; i++) expected_merges[shard[i]]++;
+  for (int k = 0; k < 16; k++) event_before[k] = events[k];
+  images_before    = images_taken;
+  flush_timeout_us = 16'd200;
+  auto_resend[3]   = 1'b0;
+
+  // two flushes outstanding on port 0
+  for (int k = 0; k < 2; k++) begin
+    start[k] = blk_count[k];
+    b0[k]    = blk_count[k];
+  end
+  link_up = 2'b01;
+  queue_flush(shard[0], slot[0], bucket[0], version[0], 1'b0);
+  queue_flush(shard[1], slot[1], bucket[1], version[1], 1'b0);
+  for (int t = 0; t < 2000 && images_taken < images_before + 2; t++) idle(1);
+  idle(200);
+  for (int i = 0; i < 2; i++) begin
+    frame = find_image(0, b0[0], bucket[i]);
+    ok = 1'b0;
+    if (frame >= 0) image_ok(0, frame, bucket[i], version[i], ok);
+    check(ok, $sformatf("deferred image: flush of shard %0d sent whole on port 0 before the loss", shard[i]));
+  end
+
+  // every buffer taken, shard 1's new image waiting at its stream head
+  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
+  port_blk_ready = 2'b00;
+  queue_flush(shard[2], slot[2], bucket[2], version[2], 1'b0);
+  idle(300);
+  link_up = 2'b11;
+  for (int i = 3; i < IMAGES; i++) begin
+    queue_flush(shard[i], slot[i], bucket[i], version[i], 1'b0);
+    idle(300);
+  end
+  check(fq_tail[1] - fq_head[1] == 1 && fq_slot[1][fq_head[1] % FLUSH_QUEUE] == slot[DEFERRED] && fs_index[1] <= 2 &&
+        blk_count[0] == b0[0] && blk_count[1] == b0[1],
+        "deferred image: every buffer taken and shard 1's new image waiting at its stream head");
+
+  // port 0 lost between the first and second frames of its image
+  for (int s = 0; s < 4; s++) begin
+    asked_before[s]  = resend_seen[s];
+    queue_at_loss[s] = fq_tail[s];
+  end
+  port_blk_ready[0] = 1'b1;
+  for (int t = 0; t < 400 && find_image(0, b0[0], bucket[2]) < 0; t++) @(negedge clk);
+  port_blk_ready[0] = 1'b0;
+  link_up[0] = 1'b0;
+  port_blk_ready[1] = 1'b1;
+  loss = cycle;
+  b0[1] = blk_count[1];
+
+  // shard 3 streams its copy 6 us after the loss
+  shard_copy_at = loss + int'(6000.0 / CLOCK_PERIOD);
+  back_at       = loss + int'(30000.0 / CLOCK_PERIOD);
+  while (cycle < shard_copy_at) idle(1);
+  check(count_resend_asked(3, asked_before[3], slot[1]) == 1, "deferred image: shard 3 asked for its copy");
+  queue_flush(shard[1], slot[1], bucket[1], version[1], 1'b1);
+  while (cycle < back_at) idle(1);
+  link_up[0] = 1'b1;
+  port_blk_ready[0] = 1'b1;
+  idle(1500);
+
+  for (int i = 0; i < IMAGES; i++) first_frame[i] = find_image(1, b0[1], bucket[i]);
+  for (int i = b0[1]; i < blk_count[1]; i++)
+    if (blk_type[1][i] == MSG_FLUSH && blk_sub[1][i] == 2'd0)
+      $display("deferred image: port 1 image of shard %0d, bucket %h, first frame %.2f us", blk_word[1][i][0][1:0],
+               blk_word[1][i][0][29:0], since_loss(loss, blk_cycle[1][i]));
+
+  // 1. the head image went through the hub unsent and was asked for again once, after every copy was locked
+  for (int i = 0; i < OWED; i++) copy_queued[i] = find_queued(shard[i], queue_at_loss[shard[i]], slot[i], 1'b1);
+  ask      = find_resend_asked(1, asked_before[1], slot[DEFERRED]);
+  restream = find_queued(1, queue_at_loss[1], slot[DEFERRED], 1'b1);
+  check(count_resend_asked(1, asked_before[1], slot[DEFERRED]) == 1 && restream >= 0 &&
+        fq_head[1] == fq_tail[1],
+        "deferred image: shard 1's head image taken off the stream and asked for again once");
+  after_copies = ask >= 0;
+  for (int i = 0; i < OWED; i++) begin
+    if (copy_queued[i] < 0 || copy_queued[i] >= fq_head[shard[i]]) after_copies = 1'b0;
+    else if (ask >= 0 && resend_cycle[1][ask % RESEND_LOG] <= fq_taken_at[shard[i]][copy_queued[i] % FLUSH_QUEUE]) begin
+      after_copies = 1'b0;
+      $display("deferred image: asked again at %.2f us, copy of shard %0d bucket %h taken at %.2f us",
+               since_loss(loss, resend_cycle[1][ask % RESEND_LOG]), shard[i], bucket[i],
+               since_loss(loss, fq_taken_at[shard[i]][copy_queued[i] % FLUSH_QUEUE]));
+    end
+  end
+  check(after_copies, "deferred image: asked for again only after every copy owed at the loss was locked");
+
+  // 2. sent once as a new flush, whole and under one tag, after the copies started
+  deferred_port = (find_image(0, b0[0], bucket[DEFERRED]) >= 0) ? 0 : 1;
+  frame = find_image(deferred_port, b0[deferred_port], bucket[DEFERRED]);
+  ok = 1'b0;
+  if (frame >= 0) image_ok(deferred_port, frame, bucket[DEFERRED], version[DEFERRED], ok);
+  check(ok && count_image(0, start[0], bucket[DEFERRED]) + count_image(1, start[1], bucket[DEFERRED]) == 1,
+        "deferred image: sent whole and once");
+  after_copies = frame >= 0;
+  for (int i = 0; i < OWED; i++)
+    if (first_frame[i] < 0 || (deferred_port == 1 && first_frame[i] > frame) ||
+        (deferred_port == 0 && blk_cycle[1][first_frame[i]] > blk_cycle[0][frame]))
+      after_copies = 1'b0;
+  check(after_copies, "deferred image: first frame after the first frame of every copy");
+  for (int i = 0; i < IMAGES; i++) begin
+    tag[i] = 16'h0000;
+    for (int p = 1; p >= 0; p--) begin
+      frame = find_image(p, start[p], bucket[i]);
+      if (frame >= 0) tag[i] = blk_tag[p][frame];
+    end
+  end
+
+  // 3. counted once as sent, the copies alone as sent again, nothing as dropped
+  copies = 0;
+  sent   = 0;
+  for (int i = 0; i < IMAGES; i++) begin
+    sent += count_image(0, start[0], bucket[i]) + count_image(1, start[1], bucket[i]);
+    if (i < OWED) copies += count_image(1, b0[1], bucket[i]);
+  end
+  $display("deferred image: counted %0d sent, %0d sent again, %0d dropped; seen %0d images, %0d ended, %0d copies",
+           events[5] - event_before[5], events[3] - event_before[3], events[14] - event_before[14], sent,
+           images_taken - images_before, copies);
+  check(sent == IMAGES + OWED && images_taken - images_before == sent && events[5] - event_before[5] == sent,
+        "deferred image: every image that ended on a port counted once as sent (event 5)");
+  check(copies == OWED && events[3] - event_before[3] == copies,
+        "deferred image: only the real copies counted as sent again (event 3)");
+  check(events[14] == event_before[14], "deferred image: nothing counted as dropped before sending (event 14)");
+
+  // 4. acknowledged by its tag and merged once
+  for (int i = 0; i < IMAGES; i++)
+    if (i != DEFERRED) send_flush_ack(1, tag[i], bucket[i], session, version[i]);
+  idle(600);
+  check(merges[1] == merged_before[1] + expected_merges[1] - 1, "deferred image: not merged before its acknowledgement");
+  send_flush_ack(deferred_port, tag[DEFERRED], bucket[DEFERRED], session, version[DEFERRED]);
+  idle(600);
+  for (int s = 0; s < 4; s++)
+    check(merges[s] == merged_before[s] + expected_merges[s],
+          $sformatf("deferred image: every image of shard %0d merged once (%0d of %0d)", s,
+                    merges[s] - merged_before[s], expected_merges[s]));
+
+  // nothing left in flight
+  flush_timeout_us = 16'd40;
+  auto_resend[3]   = 1'b1;
+  for (int s = 0; s < 4; s++) asked_before[s] = resend_seen[s];
+  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
+  idle(5000);
+  check(resend_seen[0] == asked_before[0] && resend_seen[1] == asked_before[1] && resend_seen[2] == asked_before[2] &&
+        resend_seen[3] == asked_before[3] && find_blk(0, b0[0], MSG_FLUSH) < 0 && find_blk(1, b0[1], MSG_FLUSH) < 0,
+        "deferred image: nothing left in flight after the acknowledgements");
+endtask
+
+// A PORT OWED A COPY GOES ON WHEN EVERY BUFFER IS KEPT OR HOLDS A WAITING NEW IMAGE
+// Port 0 is lost after the first frame of an image, with a flush of shard 0 outstanding there. Port 1 is up but
+// owes a NOTICE after its peer's restart, and its reply side is held, so at the loss it has started nothing: the
+// cut image keeps one buffer and three new images fill the others. Shard 0 shows a new image at its stream head
+// with its copy behind. The notice is let go once that copy stands at the head, while a hold of up to 4 us of
+// idle time would still have more than 1 us to run. Port 1 must then start a waiting new image at once, since
+// no copy can get a buffer before one leaves.
+task automatic test_copy_full_buffers();
+  // 0 is outstanding on port 0, 1 is cut there, 2 to 4 wait and 5 is shard 0's head image
+  localparam int IMAGES   = 6;
+  localparam int OWED     = 2;
+  localparam int HEAD     = 5;
+  localparam real GO_ON_US = 1.0;
+  int          shard   [IMAGES];
+  logic [13:0] slot    [IMAGES];
+  logic [29:0] bucket  [IMAGES];
+  logic [31:0] version [IMAGES];
+  int          first_frame [IMAGES];
+  int          last_frame  [IMAGES];
+  int          finish_order [OWED];
+  logic [15:0] tag [IMAGES];
+  int          start [2];
+  int          b0 [2];
+  int          queue_at_loss [4];
+  int          asked_before [4];
+  int          merged_before [4];
+  int          expected_merges [4];
+  int          images_before;
+  int          loss, owed_at, enabled_at, back_at;
+  int          frame, first_new, index, swap, next_sub, ask, new_before_copies, new_between;
+  int          window_first, window_last;
+  real         elapsed, bound;
+  string       measured;
+  logic        ok, in_order, all_arrived, after_copies;
+
+  shard = '{0, 1, 2, 3, 2, 0};
+  for (int i = 0; i < IMAGES; i++) begin
+    slot[i]    = 14'h2E0 + 14'(i);
+    bucket[i]  = 30'h0006900 + 30'(16 * i + shard[i]);
+    version[i] = 32'd160 + 32'(i);
+  end
+  for (int s = 0; s < 4; s++) begin
+    merged_before[s]   = merges[s];
+    expected_merges[s] = 0;
+  end
+  for (int i = 0; i < IMAGES; i++) expected_merges[shard[i]]++;
+  images_before    = images_taken;
+  flush_timeout_us = 16'd200;
+
+  // one flush outstanding on port 0
+  for (int k = 0; k < 2; k++) begin
+    start[k] = blk_count[k];
+    b0[k]    = blk_count[k];
+  end
+  link_up = 2'b01;
+  queue_flush(shard[0], slot[0], bucket[0], version[0], 1'b0);
+  for (int t = 0; t < 2000 && images_taken < images_before + 1; t++) idle(1);
+  idle(200);
+  frame = find_image(0, b0[0], bucket[0]);
+  ok = 1'b0;
+  if (frame >= 0) image_ok(0, frame, bucket[0], version[0], ok);
+  check(ok, "full buffers: flush of shard 0 sent whole on port 0 before the loss");
+
+  // port 0 starts the image to be cut, three more wait for it and shard 0's head image finds no buffer
+  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
+  port_blk_ready[0] = 1'b0;
+  for (int i = 1; i < IMAGES; i++) begin
+    queue_flush(shard[i], slot[i], bucket[i], version[i], 1'b0);
+    idle(300);
+  end
+  check(fq_tail[0] - fq_head[0] == 1 && fq_slot[0][fq_head[0] % FLUSH_QUEUE] == slot[HEAD] && fs_index[0] <= 2 &&
+        blk_count[0] == b0[0], "full buffers: every buffer taken and shard 0's new image waiting at its stream head");
+
+  // port 1 back, its peer restarted and its reply side held
+  port_rsp_ready[1]  = 1'b0;
+  port_peer_reset[1] = 1'b1;
+  idle(1);
+  port_peer_reset[1] = 1'b0;
+  link_up[1] = 1'b1;
+  idle(50);
+
+  // port 0 lost between the first and second frames of its image
+  for (int s = 0; s < 4; s++) begin
+    asked_before[s]  = resend_seen[s];
+    queue_at_loss[s] = fq_tail[s];
+  end
+  port_blk_ready[0] = 1'b1;
+  for (int t = 0; t < 400 && find_image(0, b0[0], bucket[1]) < 0; t++) @(negedge clk);
+  port_blk_ready[0] = 1'b0;
+  link_up[0] = 1'b0;
+  loss = cycle;
+  b0[1] = blk_count[1];
+
+  // the notice leaves once shard 0's copy stands at its stream head
+  for (int t = 0; t < 400 && !(shard_flush_valid[0] && shard_flush_first[0] && shard_flush_resend[0]); t++) idle(1);
+  check(shard_flush_valid[0] && shard_flush_first[0] && shard_flush_resend[0] &&
+        fq_slot[0][fq_head[0] % FLUSH_QUEUE] == slot[0] && blk_count[1] == b0[1],
+        "full buffers: shard 0's copy at its stream head, port 1 silent");
+  ask = find_resend_asked(0, asked_before[0], slot[0]);
+  owed_at = (ask >= 0) ? resend_cycle[0][ask % RESEND_LOG] : cycle;
+  index = find_resend_asked(1, asked_before[1], slot[1]);
+  if (index >= 0 && resend_cycle[1][index % RESEND_LOG] < owed_at) owed_at = resend_cycle[1][index % RESEND_LOG];
+  port_rsp_ready[1] = 1'b1;
+  enabled_at = cycle;
+  $display("full buffers: first copy asked %.2f us after the loss, port 1 released at %.2f us",
+           since_loss(loss, owed_at), since_loss(loss, enabled_at));
+  check(ask >= 0 && real'(enabled_at - owed_at) * CLOCK_PERIOD / 1000.0 < 4.0 - GO_ON_US,
+        "full buffers: port 1 released while a 4 us hold would outlast the limit");
+
+  back_at = loss + int'(30000.0 / CLOCK_PERIOD);
+  while (cycle < back_at) idle(1);
+  link_up[0] = 1'b1;
+  port_blk_ready[0] = 1'b1;
+  idle(1500);
+
+  // what port 1 sent after the loss
+  for (int i = 0; i < IMAGES; i++) begin
+    first_frame[i] = find_image(1, b0[1], bucket[i]);
+    last_frame[i]  = -1;
+    if (first_frame[i] >= 0)
+      last_frame[i] = find_flush_frame(1, first_frame[i], 2'd3, blk_tag[1][first_frame[i]], 1'b1);
+  end
+  for (int i = b0[1]; i < blk_count[1]; i++)
+    if (blk_type[1][i] == MSG_FLUSH && blk_sub[1][i] == 2'd0)
+      $display("full buffers: port 1 image of shard %0d, bucket %h, first frame %.2f us", blk_word[1][i][0][1:0],
+               blk_word[1][i][0][29:0], since_loss(loss, blk_cycle[1][i]));
+
+  // 1. the port goes on with a waiting new image. A port that holds nothing has the first frame out in about
+  // 40 cycles (notice, registered pick, start, two fetch cycles, 32 words).
+  first_new = find_flush_frame(1, b0[1], 2'd0, 16'd0, 1'b0);
+  index = -1;
+  for (int i = 0; i < IMAGES; i++) if (first_new >= 0 && first_frame[i] == first_new) index = i;
+  elapsed = (first_new >= 0) ? real'(blk_cycle[1][first_new] - enabled_at) * CLOCK_PERIOD / 1000.0 : -1.0;
+  measured = "nothing sent";
+  if (first_new >= 0) measured = $sformatf("%.2f us", elapsed);
+  check(index >= 2 && index <= 4 && elapsed <= GO_ON_US,
+        $sformatf("full buffers: port 1 goes on with a waiting new image within %.1f us (%s)", GO_ON_US, measured));
+
+  // 2. every copy whole and once on port 1, the k-th complete within 10 us + 3 us x (k - 1)
+  all_arrived = 1'b1;
+  for (int i = 0; i < OWED; i++) begin
+    ok = 1'b0;
+    if (first_frame[i] >= 0 && last_frame[i] >= 0) image_ok(1, first_frame[i], bucket[i], version[i], ok);
+    check(ok && count_image(1, b0[1], bucket[i]) == 1,
+          $sformatf("full buffers: copy of shard %0d bucket %h sent once and whole on port 1", shard[i], bucket[i]));
+    if (!ok) all_arrived = 1'b0;
+    finish_order[i] = i;
+  end
+  if (last_frame[finish_order[1]] >= 0 &&
+      (last_frame[finish_order[0]] < 0 || last_frame[finish_order[0]] > last_frame[finish_order[1]])) begin
+    swap            = finish_order[0];
+    finish_order[0] = finish_order[1];
+    finish_order[1] = swap;
+  end
+  for (int k = 0; k < OWED; k++) begin
+    index   = finish_order[k];
+    bound   = 10.0 + 3.0 * k;
+    elapsed = (last_frame[index] >= 0) ? since_loss(loss, blk_cycle[1][last_frame[index]]) : -1.0;
+    measured = "missing";
+    if (last_frame[index] >= 0) measured = $sformatf("%.2f us", elapsed);
+    check(last_frame[index] >= 0 && elapsed <= bound,
+          $sformatf("full buffers: copy %0d complete on port 1 within %.1f us (%s)", k + 1, bound, measured));
+  end
+
+  // 3. one new image ahead of the copies, none among them
+  new_before_copies = 0;
+  new_between       = 0;
+  if (all_arrived) begin
+    window_first = (first_frame[0] < first_frame[1]) ? first_frame[0] : first_frame[1];
+    window_last  = (last_frame[0] > last_frame[1]) ? last_frame[0] : last_frame[1];
+    for (int i = OWED; i < IMAGES; i++) begin
+      if (first_frame[i] >= 0 && first_frame[i] < window_first) new_before_copies++;
+      if (first_frame[i] > window_first && first_frame[i] < window_last) new_between++;
+    end
+  end
+  check(all_arrived && new_before_copies == 1 && new_between == 0,
+        $sformatf("full buffers: one new image ahead of the copies (%0d), none among them (%0d)", new_before_copies,
+                  new_between));
+
+  // 4. the head image taken off the stream, asked for again once and sent once after the copies
+  ask = find_resend_asked(0, asked_before[0], slot[HEAD]);
+  check(count_resend_asked(0, asked_before[0], slot[HEAD]) == 1 && find_queued(0, queue_at_loss[0], slot[HEAD], 1'b1) >= 0,
+        "full buffers: shard 0's head image taken off the stream and asked for again once");
+  frame = find_image(1, b0[1], bucket[HEAD]);
+  ok = 1'b0;
+  if (frame >= 0) image_ok(1, frame, bucket[HEAD], version[HEAD], ok);
+  after_copies = all_arrived && frame > first_frame[0] && frame > first_frame[1];
+  check(ok && after_copies && count_image(0, start[0], bucket[HEAD]) + count_image(1, start[1], bucket[HEAD]) == 1,
+        "full buffers: the head image sent once and whole on port 1, after the copies");
+
+  // the cut image is finished on port 0 after its return
+  next_sub = 0;
+  in_order = 1'b1;
+  frame    = find_image(0, b0[0], bucket[1]);
+  for (int i = (frame >= 0) ? frame : blk_count[0]; i < blk_count[0]; i++) begin
+    if (blk_type[0][i] == MSG_FLUSH && blk_tag[0][i] == blk_tag[0][frame]) begin
+      if (int'(blk_sub[0][i]) != next_sub % 4) in_order = 1'b0;
+      next_sub++;
+    end
+  end
+  check(frame >= 0 && in_order && next_sub == 4, "full buffers: the cut image finished on port 0, four chunks in order");
+
+  // 5. every image sent and acknowledged, and merged once
+  for (int i = 0; i < IMAGES; i++)
+    check(count_image(0, start[0], bucket[i]) + count_image(1, start[1], bucket[i]) == (i < OWED ? 2 : 1),
+          $sformatf("full buffers: image of shard %0d bucket %h sent %0s", shard[i], bucket[i],
+                    i < OWED ? "on port 0 and again on port 1" : "once"));
+  for (int i = 0; i < IMAGES; i++) begin
+    tag[i] = 16'h0000;
+    for (int p = 1; p >= 0; p--) begin
+      index = find_image(p, start[p], bucket[i]);
+      if (index >= 0) tag[i] = blk_tag[p][index];
+    end
+    send_flush_ack(1, tag[i], bucket[i], session, version[i]);
+  end
+  idle(600);
+  for (int s = 0; s < 4; s++)
+    check(merges[s] == merged_before[s] + expected_merges[s],
+          $sformatf("full buffers: every image of shard %0d merged once (%0d of %0d)", s, merges[s] - merged_before[s],
+                    expected_merges[s]));
+
+  // table empty: nothing is sent again after the time-out
+  flush_timeout_us = 16'd40;
+  for (int s = 0; s < 4; s++) asked_before[s] = resend_seen[s];
+  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
+  idle(5000);
+  check(resend_seen[0] == asked_before[0] && resend_seen[1] == asked_before[1] && resend_seen[2] == asked_before[2] &&
+        resend_seen[3] == asked_before[3] && find_blk(0, b0[0], MSG_FLUSH) < 0 && find_blk(1, b0[1], MSG_FLUSH) < 0,
+        "full buffers: nothing left in flight after the acknowledgements");
+endtask
+
 // LANDED NEVER WAITS, DONE AFTER THE DURABLE EPOCH
 task automatic test_dereference();
   int index;
@@ -1813,6 +2249,16 @@ task automatic run_tests();
     test_copy_ahead_held_buffers();
     return;
   end
+  if (only == "deferred_image_counts") begin
+    test_session();
+    test_deferred_image_counts();
+    return;
+  end
+  if (only == "copy_full_buffers") begin
+    test_session();
+    test_copy_full_buffers();
+    return;
+  end
   if (only == "ack_cancels_held_copy") begin
     test_session();
     test_ack_cancels_held_copy();
@@ -1837,6 +2283,8 @@ task automatic run_tests();
   test_copy_ahead_held_buffers();
   test_flush_limit();
   test_flush_merged_in_hub();
+  test_deferred_image_counts();
+  test_copy_full_buffers();
   test_dereference();
   test_landed_order();
   test_parked_full();
