@@ -323,12 +323,15 @@ The cases below broke the rules as written.
        the copies further.
      - medium
      - Copies go ahead of new images at the hub's stream, its page buffers and the port, a new image leaves one
-       buffer free while a copy is asked for, and a copy starts one chunk behind its load. The specification
+       buffer free while a copy is asked for or is taken off the stream and sent after the copies, the port holds
+       new images while a copy is owed to it, and a copy starts one chunk behind its load. The specification
        gives the k-th copy 10 us + 3 us x (k - 1), with the arithmetic in its surviving-port section. A found
        re-send takes the shard's next background turn, and a snapshot or merge waiting to claim its page steps
        back for it. One background operation longer than a snapshot still delays the copy (known limit).
      - Top-level tests ``port_loss_clock0``, ``port_loss_clock1``, ``port_loss_framing0`` and ``port_loss_framing1``
-       (each copy against its place), hub unit test ``test_copy_first``, shard assertions on the operations and claim
+       (each copy against its place), ``copies_after_loss`` and ``copies_after_loss_mixed`` (losses inside an
+       image on either port, in CI), hub unit tests ``test_copy_first`` and ``test_copy_ahead_held_buffers``, shard
+       assertions on the operations and claim
        waits ahead of a found re-send with the planted faults ``resend_behind_fills`` and ``resend_waits_for_claim``.
        ``port_loss_clock1`` is in CI, and the other three are listed misses (``tb/top/run.sh misses``) for the
        surviving port's lookup latency and reply gaps, with every copy in bound (README, known issue 6). The number of

@@ -75,44 +75,44 @@ stand as written; where a figure misses one, it is in the known issues.
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
 | CI (`make check`) | every check passes, about 20 minutes | 16 of 16 checks pass on a clean clone of 15caa52 with an empty HOME in 16 min 17 s on an otherwise idle machine; the longest steps are the shard unit run with its 55 planted faults and 11 baselines (951 s) and the hub unit run (961 s). 520a497 passed 15 of 15 in 16 min 25 s, before the register block's testbench became a step. A clean clone of 499d4d5 failed 14 of 15 in 25 min 20 s beside six place-and-route seeds: the planted link fault was caught, but its whole link unit run passed the step's 1,500 s limit, so it is now judged by two link tests (5d43531) | met | 15caa52, `.ci/run`; 520a497 |
-| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints; the link frame FIFO fault is judged by the link unit run's `basic` and `crc`, because the whole run waits out its time limits on the faulty copy); the unit runs plant their own as well: shard 55, each argument set first run without a fault and required to pass; shard review cases 8 (9e5d7b5, `review.sh planted`); hub 20, the three new ones the wait for a copy behind a new image, its limit and the other port's pick; link 18, the four new ones in the transmit drain; register slice 2, with the scan-cycle case failing on a copy without its `event_fired` term; the hub stress test's counter check failing on `resend_count_every_image`; the record checker's rules each removed once in a copy (`runs/checker-speed.md`); the synchronizer check's nine-case self-test; the transmit stop check's thirteen damaged reports | met | 15caa52, `.ci/run` and the unit runs' `planted` modes; 9e5d7b5 |
-| top-level CI set against the reference model | every test passes | 32 of 32 pass at 499d4d5 (`ci`, the six review-finding tests, `landed_full`, `sdram_reset_merge`, `refill_ack_held`, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests, and the directed fault tests `refill_cancel_kept`, `refill_cancel_lost`, `removal_records`, `fill_check_logged`, `fill_check_word0`, `malformed_credit` and `resend_count`), every record passing the model check | met | 499d4d5 in the tree of 5d43531, `tb/top/run.sh ci`; `runs/design-faults.md` |
-| top-level short tests kept out of CI | pass | at seed 1 on 499d4d5, 1 of 6 pass (`port_loss_framing0`). `port_loss_framing1` and `port_loss_clock0` fail only on the surviving host's lookups over 4 us (4.747 and 4.594 us) and, in `port_loss_clock0`, one silence of the surviving port, with every copy in bound (known issue 6); `copies_after_loss` has the three copies of its third round late by 0.18 to 0.40 us and no new flush between copies (known issue 17); `old_session_image` fails only the record check (known issue 16); `load_short` has 11 of 2,851 cached lookups over 4 us (maximum 8.605 us, 3 in its steady state) | open | 499d4d5, `SEED=1 JOBS=3 tb/top/run.sh misses`; `runs/signoff-499d4d5.md` |
+| planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints; the link frame FIFO fault is judged by the link unit run's `basic` and `crc`, because the whole run waits out its time limits on the faulty copy); the unit runs plant their own as well: shard 55, each argument set first run without a fault and required to pass; shard review cases 8 (9e5d7b5, `review.sh planted`); hub 26, the six new ones on the deferred head image (its deferral, its counts as sent again and as dropped, its early request) and the port's hold (without a coming buffer, and the copy-loading gap); link 18, the four new ones in the transmit drain; register slice 2, with the scan-cycle case failing on a copy without its `event_fired` term; the hub stress test's counter check failing on `resend_count_every_image`; the record checker's rules each removed once in a copy (`runs/checker-speed.md`); the synchronizer check's nine-case self-test; the transmit stop check's thirteen damaged reports | met | 15caa52, `.ci/run` and the unit runs' `planted` modes; 9e5d7b5 |
+| top-level CI set against the reference model | every test passes | 33 of 33 pass on the RTL of d2f2ee5 with `copies_after_loss_mixed` added (`ci`, the six review-finding tests, `landed_full`, `sdram_reset_merge`, `refill_ack_held`, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests, and the directed fault tests `refill_cancel_kept`, `refill_cancel_lost`, `removal_records`, `fill_check_logged`, `fill_check_word0`, `copies_after_loss_mixed`, `malformed_credit` and `resend_count`), every record passing the model check | met | 088c336, `tb/top/run.sh ci`; `runs/design-faults.md`, `runs/copies-after-loss-2.md` |
+| top-level short tests kept out of CI | pass | at seed 1 on the RTL of d2f2ee5, 3 of 6 pass (`port_loss_framing1`, `port_loss_clock0`, `port_loss_framing0`); at seeds 2 and 3 five of those six runs fail the surviving host's lookup check with every copy in bound (known issue 6); `copies_after_loss` has the three copies of its third round late by 0.54, 0.46 and 0.54 us behind a 5.18 us snapshot of the copies' shard and no new flush between copies (known issue 17); `old_session_image` fails only the record check (known issue 16); `load_short` has 11 of 2,851 cached lookups over 4 us (maximum 8.605 us, 3 in its steady state) | open | d2f2ee5, `SEED=1 JOBS=3 tb/top/run.sh misses`; `runs/signoff-d2f2ee5.md` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean on the RTL; the testbench is read by Verilator and Icarus in their builds only, since slang stops on it with an internal assertion | met | 36a2edd, `.ci/run` |
 | synchronizer sources | every two-flop synchronizer samples a flop of its source clock | 365 first-stage bits, 0 failing in the synthesized and the elaborated netlist; 3 PLL lock inputs waived by name, 24 reset synchronizer stages not checked; on 7dcbfd2 the elaborated netlist fails 4 (the retrain request, a decode of the link state) | met | 15caa52, `.ci/run` (`make synchronizers`) |
-| unit testbenches | pass | register slice 4/4 runs; register block 233/233 checks in Verilator and Icarus, with an event in its counter's scan cycle; SDRAM 6/6; link 85/85: the torn tests, `torn_up` and the three again with STOP late by 0.5 to 3 edge-clock periods; shard 95/95: the runs with `+fillcheck=1`, 11 planted-fault baselines and 55 planted faults; shard review cases 18/18 and protocol cases at the shard's ports 9/9; hub 613/613 with 20 planted faults, the stress test comparing event 3 with the copies seen at the ports, and `test_ack_cancels_held_copy` run as a known miss (known issue 16) | met | 15caa52, `.ci/run` |
-| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 58,071 LUT4, 46,021 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 73,283 (88%) of 83,640 after packing; bitstream packed on every routed seed | met | RTL of 499d4d5, `make synth`; run 19, `make seeds` |
+| unit testbenches | pass | register slice 4/4 runs; register block 233/233 checks in Verilator and Icarus, with an event in its counter's scan cycle; SDRAM 6/6; link 85/85: the torn tests, `torn_up` and the three again with STOP late by 0.5 to 3 edge-clock periods; shard 95/95: the runs with `+fillcheck=1`, 11 planted-fault baselines and 55 planted faults; shard review cases 18/18 and protocol cases at the shard's ports 9/9; hub HUB_UNIT_FIGURE, the stress test comparing event 3 with the copies seen at the ports, and `test_ack_cancels_held_copy` run as a known miss (known issue 16); the other units' figures are of 15caa52 | met | HUB_UNIT_COMMIT, `tb/unit/hub/run.sh`; 15caa52, `.ci/run` |
+| whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 57,841 LUT4, 46,040 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 73,053 (87%) of 83,640 after packing; bitstream packed on every routed seed | met | RTL of d2f2ee5, `make synth`; run 20, `make seeds` |
 | reference model unit tests | pass | 221 passed, with the token count through the 16-bit wrap and the planted page of the initial store | met | 15caa52, `.ci/run` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
 | protocol models (rumur) | no error, no deadlock, under 5 min each | messages 11,179,806 states in 152 s; pipeline with accesses in flight 1,590,147 states in 26 s; 24 planted bad rules caught and the one planted change that must pass passes. The pipeline model with the page handed along a chain: 2,910,125 states in 371 s on one thread at a load average of about 15, every cover hit; its 13 planted copies give their verdicts, each on one thread (11 caught, `merge_ignores_lookup` and `hand_on_change_shared` equivalent and passing); the message copies were not run again | met for the earlier runs, times on a shared machine; the pipeline of 014466c was run on one thread only and took longer than 5 min there | models of a4540bc at da7219b, `make model`, `make model-planted`; `runs/model-check.md`; pipeline of 014466c, `runs/lookup-latency-3.md` |
 | link port alone | rx and tx 200 MHz, core 125 MHz | seed 1: 197.90 / 216.64 / 128.88; seed 2: 222.47 / 235.52 / 133.60; seed 3: 211.82 / 222.22 / 137.95; seed 4: 211.60 / 224.57 / 140.33 MHz (rx / tx / core). Run 18's link RTL gave 211.82 / 225.38 / 130.91, 210.22 / 230.41 / 121.46, 216.83 / 221.09 / 134.28 and 197.43 / 239.41 / 134.61 | missed on seed 1 (receive, 5.05 ns from the receiver's word into a lane settle count, unchanged logic; known issue 19) | link RTL of 499d4d5, `scripts/ooc.sh link 1 2 3 4` |
 | SDRAM channel alone, real pins | sdram 165 MHz, core 125 MHz | seed 1: 182.98 / 171.32; seed 2: 181.65 / 155.40 MHz | met | b60f229, `scripts/ooc.sh sdram 1 2` |
 | register block alone | management 33.3 MHz, core 125 MHz | seed 1: 89.98 / 169.38; seed 2: 88.52 / 168.58 MHz (138.66 and 148.30 MHz core before the registered counter select) | met | RTL of 499d4d5, `scripts/ooc.sh regs 1 2` |
-| hub alone | 125 MHz | 129.10, 134.93, 131.44 and 122.84 MHz on seeds 1 to 4, 10,260 LUT4; run 18's hub gave 124.55, 127.31, 127.93 and 127.13 MHz | missed on seed 4 (8.14 ns, the ordering queue's `landed_check` into a parked message word, which did not change; known issue 19) | RTL of 499d4d5, `scripts/ooc.sh hub 1 2 3 4` |
+| hub alone | 125 MHz | 132.54, 129.70, 132.71 and 126.69 MHz on seeds 1 to 4, 10,266 LUT4; 499d4d5's hub gave 129.10, 134.93, 131.44 and 122.84 MHz. The first form of the deferral, with copy loading decoded from the buffer states in the start pick's cycle, gave 118.33 to 123.64 MHz on all four | met on seeds 1 to 4 | RTL of d2f2ee5, `scripts/ooc.sh hub 1 2 3 4` |
 | shard alone | 125 MHz | 118.99, 121.80, 122.80 and 127.49 MHz on seeds 1 to 4, 9,754 LUT4; every seed's worst path the foreground's delta limit, none through the acknowledgement match, which run 18's seed 3 failed on. Run 18's shard gave 130.02, 119.76, 129.84 and 117.55 MHz | missed on seeds 1 to 3 (known issue 7) | 1034d15, shard RTL of 499d4d5, `scripts/ooc.sh shard 1 2 3 4` |
-| core clock, whole image routed | 93.75 MHz | run 19 (RTL of 499d4d5, 88% of the LUTs), one `make seeds` from a clean clone with six seeds: committed seed 2 97.56 MHz, seeds 1, 3, 4, 5 and 6 108.03, 105.04, 96.42, 109.52 and 97.41 MHz, every clock met on each. Run 18 (55fb208) failed seeds 1 and 3 on the two paths that this RTL takes apart | met on the committed seed and on all six seeds (known issue 1) | 499d4d5, run 19, `make seeds`; `runs/pnr-19.md`, `runs/pnr-18.md` |
-| SDRAM clock, whole image routed | 125 MHz | run 19 seeds 2, 1, 3, 4, 5, 6: 136.20, 136.43, 148.04, 158.78, 151.86, 164.39 MHz | met | 499d4d5, run 19; `runs/pnr-19.md` |
-| link clocks, whole image routed | 150 MHz | lowest of the four per seed, run 19 seeds 2, 1, 3, 4, 5, 6: 208.25, 193.24, 200.12, 206.95, 201.05, 207.04 MHz | met | 499d4d5, run 19; `runs/pnr-19.md` |
+| core clock, whole image routed | 93.75 MHz | run 20 (RTL of d2f2ee5, 87% of the LUTs), one `make seeds` from a clean clone with six seeds: committed seed 2 104.85 MHz, seeds 1, 3, 4, 5 and 6 105.25, 107.20, 102.63, 95.00 and 100.86 MHz, every clock met on each. Run 19 (499d4d5) gave 97.56 MHz on seed 2 and met on all six seeds as well | met on the committed seed and on all six seeds (known issue 1) | d2f2ee5, run 20, `make seeds`; `runs/pnr-20.md`, `runs/pnr-19.md` |
+| SDRAM clock, whole image routed | 125 MHz | run 20 seeds 2, 1, 3, 4, 5, 6: 133.71, 151.77, 160.33, 136.69, 135.30, 125.83 MHz | met | d2f2ee5, run 20; `runs/pnr-20.md` |
+| link clocks, whole image routed | 150 MHz | lowest of the four per seed, run 20 seeds 2, 1, 3, 4, 5, 6: 202.63, 194.48, 213.22, 177.05, 202.18, 197.32 MHz | met | d2f2ee5, run 20; `runs/pnr-20.md` |
 | host link pin timing at 600 Mb/s | a budget of both directions with margins | receive at 11 DELAYF taps: 0.513 ns either side left for the SoC and board, 0.263 ns after the assumed 0.20 ns SoC and 0.05 ns board skews (0 taps would leave the hold side 0.012 ns short); transmit at 33 taps: data valid 0.615 ns before and 0.632 ns after each clock edge at the SoC's pins at 25 ps a tap. The window, tap and centred-setting figures are assumed from public ECP5 material, the buffer and gearbox figures from the Trellis database | met on assumed figures | 55fb208; clock document, link pin timing |
-| management clock, whole image routed | 25 MHz | run 19 seeds 2, 1, 3, 4, 5, 6: 89.21, 89.98, 88.45, 89.62, 93.17, 82.99 MHz | met | 499d4d5, run 19; `runs/pnr-19.md` |
-| hold, whole image routed | no violation | 0 violations on every routed seed of run 19 | met | 499d4d5, run 19; `runs/pnr-19.md` |
-| clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on every routed seed of run 19, 0 failures; the transmit stop path, which nextpnr does not time, is 1.112 to 1.209 ns on every routed seed against one edge-clock period (3.333 ns) before the insertion of tx[p], which no tool here gives (known issue 18); run 18 had 3.24 to 4.25 ns | met, the stop's insertion unknown | 499d4d5, run 19, `make seeds`; `runs/pnr-19.md`, `scripts/check_crossings.py`, `scripts/check_tx_stop.py` |
-| utilization, whole image | fits | TRELLIS_COMB 73,283 of 83,640 (88%), TRELLIS_FF 45,621, DP16KD 165 of 208, 270 of 365 I/O (run 19); 72,748 in run 18 | fits | 499d4d5, run 19; `runs/pnr-19.md` |
-| cached lookup at the reference load | every one within 4 us | seeds 1 to 12 of `load` (10,000 operations per host, 20 ms each): 216 of 172,663 cached lookups over 4 us (maximum 17.381 us, at start-up); steady state (5,207 to 19,207 us) 20 of 121,165 over 4 us, 0 to 3 per seed, maximum 5.808 us, none at seed 2; every record passes the model check. Every figure equals that of 55fb208 seed by seed. Seed 1: 14,394 cached, mean 1.866 us, 99th percentile 2.952 us, 13 over 4 us, steady state 2 over (5.808 us). A lookup counts as cached when its page's fill check had ended before it reached the shard (`runs/cached-rule.md`) | open (known issue 2) | 499d4d5, `SEED=n tb/top/run.sh load`, n = 1 to 12; `runs/signoff-499d4d5.md`, `runs/lookup-latency-4.md` (7dcbfd2) |
-| operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load at 11 of seeds 1 to 12; at seed 8 the hosts issued 13,999 requests in the 14 ms window (999,929 per second, one request short, not traced); 1,000,000 per second over the 327 ms steady state of the full-length run of 7dcbfd2, whose record check passes | met at 11 of 12 seeds | 499d4d5, `SEED=n tb/top/run.sh load`; 7dcbfd2, `tb/top/run.sh full`, `runs/top-full-4.md` |
+| management clock, whole image routed | 25 MHz | run 20 seeds 2, 1, 3, 4, 5, 6: 90.67, 91.03, 92.79, 88.72, 89.33, 89.96 MHz | met | d2f2ee5, run 20; `runs/pnr-20.md` |
+| hold, whole image routed | no violation | 0 violations on every routed seed of run 20 | met | d2f2ee5, run 20; `runs/pnr-20.md` |
+| clock crossings, routed delays | every pair listed and within its bound | 16 routed pairs on every routed seed of run 20, 0 failures; the transmit stop path, which nextpnr does not time, is 1.112 to 1.843 ns on every routed seed against one edge-clock period (3.333 ns) before the insertion of tx[p], which no tool here gives (known issue 18); run 18 had 3.24 to 4.25 ns | met, the stop's insertion unknown | d2f2ee5, run 20, `make seeds`; `runs/pnr-20.md`, `scripts/check_crossings.py`, `scripts/check_tx_stop.py` |
+| utilization, whole image | fits | TRELLIS_COMB 73,053 of 83,640 (87%), TRELLIS_FF 45,640, DP16KD 165 of 208, 270 of 365 I/O (run 20); 73,283 in run 19 | fits | d2f2ee5, run 20; `runs/pnr-20.md` |
+| cached lookup at the reference load | every one within 4 us | seeds 1 to 12 of `load` (10,000 operations per host, 20 ms each): 216 of 172,663 cached lookups over 4 us (maximum 17.381 us, at start-up); steady state (5,207 to 19,207 us) 20 of 121,165 over 4 us, 0 to 3 per seed, maximum 5.808 us, none at seed 2; every record passes the model check. Every figure equals that of 499d4d5 and 55fb208 seed by seed. Seed 1: 14,394 cached, mean 1.866 us, 99th percentile 2.952 us, 13 over 4 us, steady state 2 over (5.808 us). A lookup counts as cached when its page's fill check had ended before it reached the shard (`runs/cached-rule.md`) | open (known issue 2) | d2f2ee5, `SEED=n tb/top/run.sh load`, n = 1 to 12; `runs/signoff-d2f2ee5.md`, `runs/lookup-latency-4.md` (7dcbfd2) |
+| operations per second at the reference load | 1,000,000 | 1,000,000 per second offered and achieved over the steady state of the 20 ms load at 11 of seeds 1 to 12; at seed 8 the hosts issued 13,999 requests in the 14 ms window (999,929 per second, one request short, not traced); 1,000,000 per second over the 327 ms steady state of the full-length run of 7dcbfd2, whose record check passes | met at 11 of 12 seeds | d2f2ee5 and 499d4d5, `SEED=n tb/top/run.sh load`; 7dcbfd2, `tb/top/run.sh full`, `runs/top-full-4.md` |
 | saturation | headroom over 1,000,000 | achieved rate follows the offered one to 3,376,365 per second (237.6% above 1,000,000) and the record check passes; every step has cached lookups over 4 us (9 at 1,000,000, 1 at 1,200,480 per second; known issue 2) | rate met | RTL of bab2e69 at 517e74a, `tb/top/run.sh saturation`; `runs/removal-latency.md` (3,362,368 per second at a8a9065) |
 | power cuts | every cut checked, durable invariant holds | 200 of 200 pass (20 of each kind), each checked by the record checker with the durable invariant | met | 83736e6, `PARALLEL=4 CUTS=200 tb/top/run.sh cuts`; `runs/top-power-cuts.md` |
 | memory errors under load | corrected and counted, uncorrectable logged; FAILED and refill rules | 3 single-bit and 3 double-bit errors in a live entry, a header and a snapshot slot: every single-bit error corrected and counted and none logged, every double-bit error counted and logged, the snapshot-slot re-sends left, record check and durable invariant pass | met | 8e733aa, `tb/top/run.sh memory_errors` |
 | full-length run | every directory filled, evictions in steady state, checked against the model | every directory full at 656.2 ms; steady state 656.2 to 982.9 ms at 1,000,000 operations per second, 32,677 clean and 120 dirty evictions, 224,181 snapshots acknowledged, no re-send; the reference model's check of the 1 GB record passes (4,445,838 events, 983,040 requests); cached lookups mean 1.643 us, 99th percentile 2.648 us, maximum 4.442 us, 15 of 703,408 over 4 us (steady state 1.616, 2.622, 4.442 us, 4 of 233,621); fails only its 4 us check | run and checked, latency open (known issue 2) | 7dcbfd2, `PGO=1 tb/top/run.sh full` (2 h 45 min); `runs/top-full-4.md`, `runs/top-full-3.md`, `runs/top-full-2.md` |
-| line coverage of the top-level testbench | 90% of the RTL's lines | 5,193 of 5,415 lines, 95.9% (the CI set, the directed fault tests and the short port tests, 28 runs; 95.9% on 55fb208) | met | RTL of 499d4d5 at 5d43531, `JOBS=3 tb/top/run.sh coverage`; `runs/signoff-499d4d5.md` |
-| smoke test on the synthesized netlist | passes | passes in Verilator and the model check passes (netlist of the RTL of 499d4d5, simulated in 37 s) | met | 5d43531, `make smoke`; `runs/signoff-499d4d5.md` |
-| four-state start-up (Icarus) | no unknown control output after reset | 36,363 samples, 0 unknown | met | RTL of 499d4d5 at 5d43531, `tb/top/run.sh xcheck`; `runs/signoff-499d4d5.md` |
+| line coverage of the top-level testbench | 90% of the RTL's lines | 5,206 of 5,434 lines, 95.8% (the CI set, the directed fault tests and the short port tests, 28 runs; 95.9% on 499d4d5) | met | RTL of d2f2ee5, `JOBS=3 tb/top/run.sh coverage`; `runs/signoff-d2f2ee5.md` |
+| smoke test on the synthesized netlist | passes | passes in Verilator and the model check passes (netlist of run 20, simulated in 38 s) | met | d2f2ee5, `make smoke`; `runs/signoff-d2f2ee5.md` |
+| four-state start-up (Icarus) | no unknown control output after reset | 36,363 samples, 0 unknown | met | RTL of d2f2ee5, `tb/top/run.sh xcheck`; `runs/signoff-d2f2ee5.md` |
 | pinout, every port on its ball with its I/O standard | all 270 port bits | 270 bits on 290 balls, banks as planned | met | 0e54126, `.ci/run` |
 
 ### Resources per unit
 
-From `python3 scripts/resources.py build/synth/nd_top.json` on the synthesized whole design of the RTL of 499d4d5 (`make
-synth`, the netlist of run 19). LUT total is LUT4 plus six per distributed RAM (TRELLIS_DPR16X4) plus two per carry
+From `python3 scripts/resources.py build/synth/nd_top.json` on the synthesized whole design of the RTL of d2f2ee5 (`make
+synth`, the netlist of run 20). LUT total is LUT4 plus six per distributed RAM (TRELLIS_DPR16X4) plus two per carry
 cell (CCU2C). The requirement's figures are estimates, not bars.
 
 | unit | count | LUT4 | RAM LUTs | CCU2C | FF | EBR | LUT total | estimate | ratio | EBR estimate |
@@ -120,15 +120,16 @@ cell (CCU2C). The requirement's figures are estimates, not bars.
 | host link | 2 | 3767 | 432 | 570 | 3284 | 8 | 5339 | 4800 | 1.11 | 12 |
 | SDRAM controller | 4 | 3136 | 1512 | 292 | 3932 | 0 | 5232 | 6000 | 0.87 | 0 |
 | dispatcher and response merger | 1 | 4035 | 48 | 254 | 5743 | 4 | 4591 | 2200 | 2.09 | 4 |
-| shard engine | 4 | 38415 | 3672 | 1096 | 25744 | 88 | 44279 | 20800 | 2.13 | 80 |
+| shard engine | 4 | 38129 | 3672 | 1096 | 25744 | 88 | 43993 | 20800 | 2.12 | 80 |
 | count-delta table | 4 | 1256 | 0 | 20 | 1600 | 32 | 1296 | 10400 | 0.12 | 32 |
 | ordering queues | 2 | 3361 | 1056 | 278 | 2510 | 24 | 4973 | 3600 | 1.38 | 12 |
-| fill and flush scheduler | 1 | 2903 | 216 | 92 | 1862 | 7 | 3303 | 2400 | 1.38 | 4 |
+| fill and flush scheduler | 1 | 2959 | 216 | 92 | 1881 | 7 | 3359 | 2400 | 1.40 | 4 |
 | registers | 1 | 1186 | 66 | 360 | 1327 | 2 | 1972 | 1600 | 1.23 | 2 |
 | clocks, resets, top level | - | 12 | 0 | 0 | 19 | 0 | 12 | - | - | - |
-| total | | 58071 | 7002 | 2962 | 46021 | 165 | 70997 | 51800 | 1.37 | 146 |
+| total | | 57841 | 7002 | 2962 | 46040 | 165 | 70767 | 51800 | 1.37 | 146 |
 
-This release adds 487 LUT4 against 55fb208 (57,584): 263 in the shard engine, whose per-entry acknowledgement
+This release has 230 LUT4 fewer than 499d4d5 (58,071): the flush scheduler's deferral and hold add 56, and the
+shards, whose RTL did not change, map to 286 fewer. The release of 499d4d5 added 487 LUT4 against 55fb208 (57,584): 263 in the shard engine, whose per-entry acknowledgement
 match is the change, 152 in the count-delta table, whose RTL did not change (a mapping difference), 51 in the flush
 scheduler's wait for a copy behind a new image, 21 in the link's transmit drain and 19 in the register block's
 registered counter select. The release before added 445 LUT4 against 7dcbfd2 (57,139). Against c244133 (60,738 LUT4, 73,536 LUT total) the design is 2,667
@@ -150,16 +151,17 @@ four shards and holds them in flops on both sides.
 
 Missed targets, failing or unbuilt checks, and weaknesses found by tests, models or reading. Each has its reason.
 
-1. **Core clock: margin.** Run 19 (RTL of 499d4d5, `runs/pnr-19.md`), one `make seeds` from a clean clone with
+1. **Core clock: margin.** Run 20 (RTL of d2f2ee5, `runs/pnr-20.md`), one `make seeds` from a clean clone with
    six seeds, met every clock with hold, every crossing and the transmit stop check on the committed seed 2 (core
-   97.56 MHz) and on seeds 1, 3, 4, 5 and 6 (108.03, 105.04, 96.42, 109.52 and 97.41 MHz), and packed each
-   bitstream. The committed seed has 0.43 ns of slack on the acknowledgement
-   search's compare (`ack_read_set` into `ack_scan`, 10.25 ns, 8.59 ns of it routing), one stage before the match
-   that this RTL takes apart; the two-stage search of `runs/timing-margin.md` would cut it. `link_up` and the peer
-   reset still reach the flush scheduler's start pick and buffer state in one cycle through the copy rules (seeds 1
-   and 5). The shard regions of `doc/floorplan.rst` keep each shard beside its channel's pins, but with them no
-   seed finished routing once the design passed 90% of the LUTs (runs 6 to 9), so the image is placed without them,
-   and they were not tried at 88%.
+   104.85 MHz) and on seeds 1, 3, 4, 5 and 6 (105.25, 107.20, 102.63, 95.00 and 100.86 MHz), and packed each
+   bitstream. Seed 5 has 0.14 ns of core slack, on an SDRAM command crossing's write pointer (10.53 ns, 9.23 ns of
+   it routing), and seed 6's SDRAM clock 125.83 MHz against 125. The acknowledgement search's compare, the
+   committed seed's worst path in run 19, is seed 1's now (9.50 ns); the two-stage search of
+   `runs/timing-margin.md` would cut it. Copy loading is a flop now, and no seed's worst path runs from `link_up`
+   into the flush scheduler's start pick, which seeds 1 and 5 of run 19 showed. The shard regions of
+   `doc/floorplan.rst` keep each shard beside its channel's pins, but with them no seed finished routing once the
+   design passed 90% of the LUTs (runs 6 to 9), so the image is placed without them, and they were not tried at
+   87% or 88%.
 2. **Cached-lookup latency not met.** Over seeds 1 to 12 of the 20 ms reference load on the RTL of 7dcbfd2
    (`runs/lookup-latency-4.md`), 16 of 120,972 cached lookups in the steady state took longer than 4 us, with a
    maximum of 6.421 us, and 224 of 172,688 over the whole runs (maximum 17.378 us, in the start-up). Per seed the
@@ -237,7 +239,11 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    seed 2 and fails 1 and 3, `port_loss_clock0` fails 2, 2 and 1, and `port_loss_clock1` (in CI, seed 1) passes at
    seeds 1 and 2 and fails 2 at seed 3. Every copy is in bound; what fails are cached lookups of the surviving host
    over 4 us (up to 9.035 us, known issue 2) and a surviving port silent past the fast-reply bound, most of them
-   before the loss. `port_loss_clock0` at seed 1 met its first copy's bound by 53 ns (9.947 us).
+   before the loss. `port_loss_clock0` at seed 1 met its first copy's bound by 53 ns (9.947 us). On the RTL of
+   d2f2ee5, whose port holds new images while a copy is owed, all three pass at seed 1 because the flush traffic
+   after the loss moved, and five of their six runs at seeds 2 and 3 fail the lookup check (up to 8.968 us, three
+   with a silence), every copy in bound; `port_loss_clock0` at seed 1 meets its one copy's bound by 73 ns
+   (`runs/signoff-d2f2ee5.md`).
 7. **Shard.** Alone it reaches 118.99, 121.80, 122.80 and 127.49 MHz on seeds 1 to 4 with the per-entry
    acknowledgement match (1034d15) against 125 MHz, every seed's worst path the foreground's delta limit; the
    release before gave 130.02, 119.76, 129.84 and 117.55 MHz (a705d45), each seed with another worst path. The
@@ -288,17 +294,18 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
    fail and was not committed. The transmit side restarts its training tail when the receiver goes down, and in
    every run the new marker was read before the tail ended, so the case is neither shown nor ruled out.
 9. **Power cuts.** The 200 power cuts pass since the checker accepts the `sent` lines and unanswered register packets that a core reset allows and the testbench marks an empty final dump (83736e6). The messages that the SoC drops at a core reset without a power cut are not recorded, so the checker cannot judge them.
-10. **Not yet run:** place and route of the current RTL with the shard regions on any seed (the image is at 88% of
+10. **Not yet run:** place and route of the current RTL with the shard regions on any seed (the image is at 87% of
     the LUTs now, where they were last tried at 90%), the long port-loss runs to a drain (the test's 3,000 us drain
     is shorter than 2,000 operations need, `runs/port-loss-seed3.md`), saturation, the power cuts, memory errors
-    under load and the full-length run on the RTL of 55fb208 or 499d4d5 (their rows give older RTL), the misses set
-    at seeds other than 1, `copies_after_loss` over seeds 1 to 40 on the release RTL (only on the hub branch,
-    `runs/copies-after-loss.md`), the hub's Icarus half and its planted faults with the shard and register changes
-    beside them (in CI only), and the protocol models since a4540bc (unchanged). Coverage, the smoke test, the
-    four-state run and the twelve load seeds were run on 499d4d5 (`runs/signoff-499d4d5.md`). The per-host quota
+    under load and the full-length run on the RTL of 55fb208, 499d4d5 or d2f2ee5 (their rows give older RTL), the
+    misses set at seeds other than 1 (`copies_after_loss` and `copies_after_loss_mixed` were run over seeds 1 to 40
+    and 1 to 24, the three port-loss misses at seeds 2 and 3, `runs/copies-after-loss-2.md`,
+    `runs/signoff-d2f2ee5.md`), and the protocol models since a4540bc (unchanged). Coverage, the smoke test, the
+    four-state run, the twelve load seeds and the hub unit run with its planted faults were run on the RTL of
+    d2f2ee5 (`runs/signoff-d2f2ee5.md`). The per-host quota
     counters and back-pressure thresholds that follow the first release are not started.
-11. **Coverage gaps.** Line coverage is 95.9% on the RTL of 499d4d5 and of 55fb208 (`runs/signoff-499d4d5.md`,
-    `runs/signoff-55fb208.md`) and was 94.0% on the RTL of 7dcbfd2 (`runs/signoff-7dcbfd2.md`). The unreached lines of neither were read one by one. On 33d14db (93.6%) the uncorrectable-error paths (about 230 lines of the
+11. **Coverage gaps.** Line coverage is 95.8% on the RTL of d2f2ee5 and 95.9% on that of 499d4d5 and of 55fb208
+    (`runs/signoff-d2f2ee5.md`, `runs/signoff-499d4d5.md`, `runs/signoff-55fb208.md`) and was 94.0% on the RTL of 7dcbfd2 (`runs/signoff-7dcbfd2.md`). The unreached lines of neither were read one by one. On 33d14db (93.6%) the uncorrectable-error paths (about 230 lines of the
     shard's refill, rebuild and FAILED replay and the hub's lost-entry scan) were reached only by the long
     `memory_errors` run, and Verilator left five lines of the writer's reply function uncounted although every
     reply passes through it. The coverage run of 55fb208 includes the directed review and fault tests. The smoke test on the netlist builds only in Verilator (Icarus 13
@@ -336,19 +343,18 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
     which every fill of it must reject, so `fill_check_word0` passes and is in the CI set (b963ce1). The record checker also
     accepts an image that keeps an entry at count 0 that should have been removed, so only `removal_records`' own
     checks catch a removal that is never made.
-17. **Copies after a port loss.** `copies_after_loss` (listed miss) repeats a port loss three times in a run with
-    both hosts at 0.4 operations per microsecond and at least three flushes owed. A port now also waits for a copy
-    behind a new image of its shard, for at most 4 us of idle port time, and a new image held back on one port may
-    leave on the other (a0824c3, `runs/copies-after-loss.md`). Over seeds 1 to 40 no new flush comes between two
-    copies (7 before), and 3 of 441 copies are late, at seeds 1 and 39 (6 of 440 at 8 seeds before). At seed 1 two
-    copies of the third round arrive at 10.405 and 13.071 us against 10 and 13 us: shard 2 had begun a snapshot
-    0.67 us before the loss, which ran 4.7 us, and the copy was locked 6.8 us after the loss. At seed 39 one copy
-    arrives at 19.207 us against 19 us, behind a new image of its shard that waited 8.8 us for two free buffers.
-    Snapshots in this test average 5.0 us and reach 13.5 us, where the specification's first-copy steps count
-    2.8 us, so the bound itself rests on a figure the shard does not keep. If a lost port stays down and held new
-    images fill the buffers, a copy behind a new image still waits for buffers, and the 4 us limit then lets the
-    port go on with new images. Copies start in buffer order, not age order, and with a FLUSH_TIMEOUT shorter than a
-    copy takes to arrive every re-send expires before its copy goes out.
+17. **Copies after a port loss.** A new image ahead of an owed copy that finds no buffer is now taken off the
+    shard's stream and asked for again once no copy is owed, and a port holds new images while a copy is owed to
+    it, for at most 6.66 us of idle time, so held new images no longer keep the buffers that the copy's way in
+    needs (`runs/copies-after-loss-2.md`). Over seeds 1 to 40 of `copies_after_loss`, 5 of 432 copies are late,
+    at seeds 1 and 25 (8 of 435 at seeds 1, 4, 8 and 39 on 499d4d5), and no new flush comes between copies.
+    `copies_after_loss_mixed`, whose losses fall inside an image on either port, passes seeds 1 to 24 (seeds 7,
+    11, 13 and 23 failed on 499d4d5) and is in the CI set. The two late rounds are first copies at 10.542 and
+    10.138 us against 10 us: their shard had begun a snapshot before the loss that ran 5.18 and 5.41 us, where
+    the specification's first-copy steps count 2.8 us, and the port started each copy within 0.4 us of its lock.
+    A deferred image waits until no copy is owed anywhere, so with a FLUSH_TIMEOUT shorter than the SoCs take to
+    acknowledge it can wait without a shown bound. Copies start in buffer order, not age order, and with a
+    FLUSH_TIMEOUT shorter than a copy takes to arrive every re-send expires before its copy goes out.
 18. **Weaknesses of the refill, removal and link mends.**
     - The refill decides a loss per page: an entry whose last-token word cannot be read is reported lost whenever
       its page held changes that the store lacks, even when none of them was its own, so the hub can answer FAILED
@@ -380,7 +386,7 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
       state one-hot, so only the elaborated netlist showed it.
 19. **Link port and hub alone.** The link port alone misses its receive clock on seed 1 (197.90 MHz against 200,
     5.05 ns from the receiver's word into a lane settle count); run 18's link missed its core clock on seed 2 and
-    its receive clock on seed 4 on other paths. The hub alone misses on seed 4 (122.84 MHz, 8.14 ns from the
-    ordering queue's `landed_check` into a parked message word); run 18's hub missed on seed 1 in the same queue.
-    None of these paths changed; the placement moves with the netlist. On a branch with the hub's copy rules and without the
-    port enable's change the hub alone gave 121.64 MHz on seed 1 (10,214 LUT4).
+    its receive clock on seed 4 on other paths. The hub alone of d2f2ee5 meets 125 MHz on seeds 1 to 4; that
+    of 499d4d5 missed on seed 4 (122.84 MHz, 8.14 ns from the ordering queue's `landed_check` into a parked
+    message word) and run 18's on seed 1 in the same queue, so that queue's margin is thin. None of these paths
+    changed; the placement moves with the netlist.
