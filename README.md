@@ -80,7 +80,7 @@ stand as written; where a figure misses one, it is in the known issues.
 | top-level short tests kept out of CI | pass | at seed 1 on the RTL of d2f2ee5, 3 of 6 pass (`port_loss_framing1`, `port_loss_clock0`, `port_loss_framing0`); at seeds 2 and 3 five of those six runs fail the surviving host's lookup check with every copy in bound (known issue 6); `copies_after_loss` has the three copies of its third round late by 0.54, 0.46 and 0.54 us behind a 5.18 us snapshot of the copies' shard and no new flush between copies (known issue 17); `old_session_image` fails only the record check (known issue 16); `load_short` has 11 of 2,851 cached lookups over 4 us (maximum 8.605 us, 3 in its steady state) | open | d2f2ee5, `SEED=1 JOBS=3 tb/top/run.sh misses`; `runs/signoff-d2f2ee5.md` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean on the RTL; the testbench is read by Verilator and Icarus in their builds only, since slang stops on it with an internal assertion | met | 36a2edd, `.ci/run` |
 | synchronizer sources | every two-flop synchronizer samples a flop of its source clock | 365 first-stage bits, 0 failing in the synthesized and the elaborated netlist; 3 PLL lock inputs waived by name, 24 reset synchronizer stages not checked; on 7dcbfd2 the elaborated netlist fails 4 (the retrain request, a decode of the link state) | met | 15caa52, `.ci/run` (`make synchronizers`) |
-| unit testbenches | pass | register slice 4/4 runs; register block 233/233 checks in Verilator and Icarus, with an event in its counter's scan cycle; SDRAM 6/6; link 85/85: the torn tests, `torn_up` and the three again with STOP late by 0.5 to 3 edge-clock periods; shard 95/95: the runs with `+fillcheck=1`, 11 planted-fault baselines and 55 planted faults; shard review cases 18/18 and protocol cases at the shard's ports 9/9; hub HUB_UNIT_FIGURE, the stress test comparing event 3 with the copies seen at the ports, and `test_ack_cancels_held_copy` run as a known miss (known issue 16); the other units' figures are of 15caa52 | met | HUB_UNIT_COMMIT, `tb/unit/hub/run.sh`; 15caa52, `.ci/run` |
+| unit testbenches | pass | register slice 4/4 runs; register block 233/233 checks in Verilator and Icarus, with an event in its counter's scan cycle; SDRAM 6/6; link 85/85: the torn tests, `torn_up` and the three again with STOP late by 0.5 to 3 edge-clock periods; shard 95/95: the runs with `+fillcheck=1`, 11 planted-fault baselines and 55 planted faults; shard review cases 18/18 and protocol cases at the shard's ports 9/9; hub 749/749 (350 checks in Verilator and in Icarus, two stress seeds, 26 planted faults, lint), among them `copy_ahead_held_buffers`, which fails on 499d4d5, `deferred_image_counts` and `copy_full_buffers`, the stress test comparing event 3 with the copies seen at the ports, and `test_ack_cancels_held_copy` run as a known miss (known issue 16); the other units' figures are of 15caa52 | met | 6a69901, `tb/unit/hub/run.sh`; 15caa52, `.ci/run` |
 | whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 57,841 LUT4, 46,040 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 73,053 (87%) of 83,640 after packing; bitstream packed on every routed seed | met | RTL of d2f2ee5, `make synth`; run 20, `make seeds` |
 | reference model unit tests | pass | 221 passed, with the token count through the 16-bit wrap and the planted page of the initial store | met | 15caa52, `.ci/run` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |

@@ -9,9 +9,9 @@ seeds of run 20, at load averages of about 10 to 16.
 |---|---|---|
 | four-state start-up (Icarus) | `tb/top/run.sh xcheck` | 36,363 samples after 12 us, 0 with an unknown control output |
 | line coverage | `JOBS=3 tb/top/run.sh coverage` | 5,206 of 5,434 lines, 95.8%, 28 runs, 483 s to merge after a 280 s build; `nd_hub_flush.sv` 497 of 528 |
-| smoke test on the netlist | `make smoke` | SMOKE_RESULT |
+| smoke test on the netlist | `make smoke` | pass, record check passes, built in 527 s, simulated in 38 s |
 | top-level CI set | `tb/top/run.sh ci` | 33 of 33 pass, `copies_after_loss_mixed` among them |
-| hub unit run | `JOBS=4 tb/unit/hub/run.sh` | HUB_RESULT |
+| hub unit run | `JOBS=4 tb/unit/hub/run.sh` | 749 passed, 0 failed: Verilator 350 and Icarus 350 checks, stress seeds 2 and 3, 26 planted faults each caught, lint clean; the known miss `ack_cancels_held_copy` fails as listed |
 
 The protocol models were not run again; neither model changed since a4540bc, and the hub's copy rules are not
 among the rules they describe.
