@@ -353,7 +353,9 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
     10.138 us against 10 us: their shard had begun a snapshot before the loss that ran 5.18 and 5.41 us, where
     the specification's first-copy steps count 2.8 us, and the port started each copy within 0.4 us of its lock.
     A deferred image waits until no copy is owed anywhere, so with a FLUSH_TIMEOUT shorter than the SoCs take to
-    acknowledge it can wait without a shown bound. Copies start in buffer order, not age order, and with a
+    acknowledge it can wait without a shown bound. The hold covers a copy asked for after a time-out too, so a
+    port can sit idle for up to 6.66 us before each new image while such a copy's shard is busy; no test measures
+    what that does to release latency under time-outs. Copies start in buffer order, not age order, and with a
     FLUSH_TIMEOUT shorter than a copy takes to arrive every re-send expires before its copy goes out.
 18. **Weaknesses of the refill, removal and link mends.**
     - The refill decides a loss per page: an entry whose last-token word cannot be read is reported lost whenever
