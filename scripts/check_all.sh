@@ -31,7 +31,9 @@ step unit-link      tb/unit/link/run.sh &
 step unit-shard     tb/unit/shard/run.sh &
 step unit-shard-review tb/unit/shard/review.sh &
 step unit-shard-cases env OFFSETS="0 5 10 15" JOBS=2 tb/unit/shard_cases/run.sh &
-step unit-hub       tb/unit/hub/run.sh &
+# The hub's 26 planted faults each build a model, so they run eight at a time; the other steps are done by the
+# time most of them start.
+step unit-hub       env JOBS=8 tb/unit/hub/run.sh &
 step top-short      tb/top/run.sh ci &
 step pins           make --no-print-directory pins &
 step constraints    make --no-print-directory constraints &
