@@ -62,7 +62,7 @@ seed 25, round 3: snapshot 458.705 -> 464.113 us (5.41 us), copy locked 466.087 
 The port started each copy within 0.4 us of its lock, so the hub cannot take these copies sooner. The first copy
 rests on the specification's 2.8 us for the operation the shard began, which these snapshots exceed.
 
-The hub unit test `copy_ahead_held_buffers` builds the filed case at the hub alone (a buffer kept for the lost
+The hub unit test `copy_ahead_held_buffers` builds the first traced case at the hub alone (a buffer kept for the lost
 port, two held new images, a shard with a new head image and two copies behind it, another shard's copy 4 us
 late). On 499d4d5 it fails: copies 2 and 3 complete at 14.99 and 17.33 us against 13 and 16 us, and a held new
 image starts between the copies after the port sat idle for the 4 us limit. On this release the copies complete at
