@@ -193,18 +193,6 @@
            (per_shard[0] > 1 || per_shard[1] > 1 || per_shard[2] > 1 || per_shard[3] > 1);
   endfunction
 
-  function automatic int copies_arrived(input bit [61:0] owed [$], input longint from_ps);
-    int count;
-    count = 0;
-    foreach (owed[i]) begin
-      bit seen;
-      seen = 1'b0;
-      foreach (soc1.flush_key[j]) if (soc1.flush_key[j] == owed[i] && soc1.flush_time[j] > from_ps) seen = 1'b1;
-      if (seen) count++;
-    end
-    return count;
-  endfunction
-
   // FLUSH COPIES AFTER A PORT LOSS
   // Both hosts send 0.4 requests per microsecond, half of them REFERENCEs, so every shard has new images to flush
   // while the copies are owed. SoC 0 holds its answers until at least three flushes are outstanding on port 0, and
@@ -231,10 +219,9 @@
   endtask
 
   task automatic copies_after_loss_round(input int round);
-    longint    hold_ps, down_ps, first_start, last_end, deadline;
+    longint    hold_ps, down_ps, deadline;
     bit [61:0] owed [$];
-    longint    copy_end [$], copy_start [$];
-    int        taken, partial, late, overtaken, downs;
+    int        taken, partial, downs;
 
     // HOLD AT SOC 0
     hold_ps = now_ps();
@@ -282,56 +269,7 @@
       $display("RESULT copies round %0d owed bucket %08x shard %0d version %0d", round, owed[i][61:32],
                owed[i][33:32], owed[i][31:0]);
 
-    // ARRIVALS AT HOST 1
-    // Late copies are waited for, so their times can be reported.
-    wait_us(int'((RESEND_LIMIT_PS + RESEND_NEXT_PS * (owed.size() - 1)) / 1000000) + 1);
-    for (int waited = 0; waited < 200 && copies_arrived(owed, down_ps) < owed.size(); waited++) wait_us(1);
-    foreach (owed[i]) begin
-      int found;
-      found = -1;
-      foreach (soc1.flush_key[j])
-        if (found < 0 && soc1.flush_key[j] == owed[i] && soc1.flush_time[j] > down_ps) found = j;
-      if (found < 0)
-        fail(now_ps(), $sformatf("round %0d: flush of bucket %08x version %0d owed on port 0 not copied to port 1",
-                                 round, owed[i][61:32], owed[i][31:0]));
-      else begin
-        copy_end.push_back(soc1.flush_time[found]);
-        copy_start.push_back(soc1.flush_start_time[found]);
-      end
-    end
-    copy_end.sort();
-    copy_start.sort();
-    late = 0;
-    foreach (copy_end[k]) begin
-      longint bound;
-      bound = RESEND_LIMIT_PS + RESEND_NEXT_PS * k;
-      $display("RESULT copies round %0d copy %0d of %0d after_us %0.3f bound_us %0.3f", round, k + 1,
-               copy_end.size(), real'(copy_end[k] - down_ps) / 1.0e6, real'(bound) / 1.0e6);
-      if (copy_end[k] - down_ps > bound) late++;
-    end
-    if (late != 0)
-      fail(now_ps(), $sformatf("round %0d: %0d of %0d flush copies reached host 1 after their bound", round, late,
-                               owed.size()));
-
-    // NO NEW FLUSH BETWEEN COPIES
-    // A flush the port had begun before the first copy may finish first. Any other flush that starts on port 1
-    // between the first copy's first chunk and the last copy's end has overtaken a copy.
-    overtaken = 0;
-    if (copy_end.size() != 0) begin
-      first_start = copy_start[0];
-      last_end    = copy_end[copy_end.size() - 1];
-      foreach (soc1.flush_key[j])
-        if (!key_listed(owed, soc1.flush_key[j]) && soc1.flush_start_time[j] > first_start &&
-            soc1.flush_start_time[j] < last_end) begin
-          overtaken++;
-          $display("RESULT copies round %0d new_flush bucket %08x shard %0d at_us %0.3f", round,
-                   soc1.flush_key[j][61:32], soc1.flush_key[j][33:32], real'(soc1.flush_time[j] - down_ps) / 1.0e6);
-        end
-    end
-    $display("RESULT copies round %0d new_flushes_between_copies %0d", round, overtaken);
-    if (overtaken != 0)
-      fail(now_ps(), $sformatf("round %0d: %0d new flushes reached host 1 ahead of a copy still owed", round,
-                               overtaken));
+    judge_copies($sformatf("copies round %0d", round), round, 0, owed, down_ps);
     if (owed.size() < 3)
       fail(now_ps(), $sformatf("round %0d: only %0d flushes outstanding on port 0 at the loss", round, owed.size()));
 
@@ -427,6 +365,68 @@
     return count;
   endfunction
 
+  // COPIES AT THE SURVIVING HOST
+  // Every flush owed on the lost port must reach the other host as a copy, the k-th to arrive within
+  // 10 us + 3 us x (k - 1) of link_up falling, and no other flush may start there between the first copy's start
+  // and the last copy's end. Late copies are waited for, so their times can be reported.
+  task automatic judge_copies(input string label, input int round, input int lost, input bit [61:0] owed [$],
+                              input longint down_ps);
+    int        other, late, overtaken;
+    bit [61:0] keys [$];
+    longint    starts [$], ends [$], copy_end [$], copy_start [$];
+    longint    first_start, last_end;
+    other = 1 - lost;
+    wait_us(int'((RESEND_LIMIT_PS + RESEND_NEXT_PS * (owed.size() - 1)) / 1000000) + 1);
+    for (int waited = 0; waited < 200 && copies_seen(other, owed, down_ps) < owed.size(); waited++) wait_us(1);
+    flushes_received(other, keys, starts, ends);
+    foreach (owed[i]) begin
+      int found;
+      found = -1;
+      foreach (keys[j]) if (found < 0 && keys[j] == owed[i] && ends[j] > down_ps) found = j;
+      if (found < 0)
+        fail(now_ps(), $sformatf("round %0d: flush of bucket %08x version %0d owed on port %0d not copied to port %0d",
+                                 round, owed[i][61:32], owed[i][31:0], lost, other));
+      else begin
+        copy_end.push_back(ends[found]);
+        copy_start.push_back(starts[found]);
+      end
+    end
+    copy_end.sort();
+    copy_start.sort();
+    late = 0;
+    foreach (copy_end[k]) begin
+      longint bound, after;
+      bound = RESEND_LIMIT_PS + RESEND_NEXT_PS * k;
+      after = copy_end[k] - down_ps;
+      $display("RESULT %s copy %0d of %0d after_us %0.3f bound_us %0.3f%s", label, k + 1, owed.size(),
+               real'(after) / 1.0e6, real'(bound) / 1.0e6,
+               after > bound ? $sformatf(" late_by_us %0.3f", real'(after - bound) / 1.0e6) : "");
+      if (after > bound) late++;
+    end
+    $display("RESULT %s late %0d", label, late);
+    if (late != 0)
+      fail(now_ps(), $sformatf("round %0d: %0d of %0d flush copies reached host %0d after their bound", round, late,
+                               owed.size(), other));
+
+    // NO NEW FLUSH BETWEEN COPIES
+    // A flush the port had begun before the first copy may finish first.
+    overtaken = 0;
+    if (copy_end.size() != 0) begin
+      first_start = copy_start[0];
+      last_end    = copy_end[copy_end.size() - 1];
+      foreach (keys[j])
+        if (!key_listed(owed, keys[j]) && starts[j] > first_start && starts[j] < last_end) begin
+          overtaken++;
+          $display("RESULT %s new_flush bucket %08x shard %0d at_us %0.3f", label, keys[j][61:32], keys[j][33:32],
+                   real'(ends[j] - down_ps) / 1.0e6);
+        end
+    end
+    $display("RESULT %s new_flushes_between_copies %0d", label, overtaken);
+    if (overtaken != 0)
+      fail(now_ps(), $sformatf("round %0d: %0d new flushes reached host %0d ahead of a copy still owed", round,
+                               overtaken, other));
+  endtask
+
   // FLUSH COPIES AFTER A LOSS IN MID-IMAGE, EITHER PORT
   // Both hosts send 0.4 requests per microsecond (half LOOKUP, 35 % REFERENCE, the rest DEREFERENCE landed 1 to
   // 5 us later) on twelve pages, six of them holding entries, with a tenth of the requests going to new pages.
@@ -482,12 +482,10 @@
   endtask
 
   task automatic mixed_loss_round(input int round, input int lost);
-    int         other, taken, downs, image_downs, partial, late, overtaken, image_starts, delay_ns;
+    int         taken, downs, image_downs, partial, image_starts, delay_ns;
     bit         mid_image;
-    longint     hold_ps, crowded_ps, stop_ps, down_ps, deadline, first_start, last_end;
-    bit [61:0]  owed [$], whole [$], part [$], keys [$];
-    longint     starts [$], ends [$], copy_end [$], copy_start [$];
-    other = 1 - lost;
+    longint     hold_ps, crowded_ps, stop_ps, down_ps, deadline;
+    bit [61:0]  owed [$], whole [$], part [$];
 
     // HOLD AT THE SOC
     hold_ps = now_ps();
@@ -555,56 +553,7 @@
       fail(now_ps(), $sformatf("round %0d: only %0d flushes outstanding on port %0d at the loss", round, owed.size(),
                                lost));
 
-    // ARRIVALS AT THE OTHER HOST
-    // Late copies are waited for, so their times can be reported.
-    wait_us(int'((RESEND_LIMIT_PS + RESEND_NEXT_PS * (owed.size() - 1)) / 1000000) + 1);
-    for (int waited = 0; waited < 200 && copies_seen(other, owed, down_ps) < owed.size(); waited++) wait_us(1);
-    flushes_received(other, keys, starts, ends);
-    foreach (owed[i]) begin
-      int found;
-      found = -1;
-      foreach (keys[j]) if (found < 0 && keys[j] == owed[i] && ends[j] > down_ps) found = j;
-      if (found < 0)
-        fail(now_ps(), $sformatf("round %0d: flush of bucket %08x version %0d owed on port %0d not copied to port %0d",
-                                 round, owed[i][61:32], owed[i][31:0], lost, other));
-      else begin
-        copy_end.push_back(ends[found]);
-        copy_start.push_back(starts[found]);
-      end
-    end
-    copy_end.sort();
-    copy_start.sort();
-    late = 0;
-    foreach (copy_end[k]) begin
-      longint bound, after;
-      bound = RESEND_LIMIT_PS + RESEND_NEXT_PS * k;
-      after = copy_end[k] - down_ps;
-      $display("RESULT mixed round %0d port %0d copy %0d of %0d after_us %0.3f bound_us %0.3f%s", round, lost, k + 1,
-               owed.size(), real'(after) / 1.0e6, real'(bound) / 1.0e6,
-               after > bound ? $sformatf(" late_by_us %0.3f", real'(after - bound) / 1.0e6) : "");
-      if (after > bound) late++;
-    end
-    $display("RESULT mixed round %0d port %0d late %0d", round, lost, late);
-    if (late != 0)
-      fail(now_ps(), $sformatf("round %0d: %0d of %0d flush copies reached host %0d after their bound", round, late,
-                               owed.size(), other));
-
-    // NO NEW FLUSH BETWEEN COPIES
-    overtaken = 0;
-    if (copy_end.size() != 0) begin
-      first_start = copy_start[0];
-      last_end    = copy_end[copy_end.size() - 1];
-      foreach (keys[j])
-        if (!key_listed(owed, keys[j]) && starts[j] > first_start && starts[j] < last_end) begin
-          overtaken++;
-          $display("RESULT mixed round %0d port %0d new_flush bucket %08x shard %0d at_us %0.3f", round, lost,
-                   keys[j][61:32], keys[j][33:32], real'(ends[j] - down_ps) / 1.0e6);
-        end
-    end
-    $display("RESULT mixed round %0d port %0d new_flushes_between_copies %0d", round, lost, overtaken);
-    if (overtaken != 0)
-      fail(now_ps(), $sformatf("round %0d: %0d new flushes reached host %0d ahead of a copy still owed", round,
-                               overtaken, other));
+    judge_copies($sformatf("mixed round %0d port %0d", round, lost), round, lost, owed, down_ps);
 
     // PORT BACK
     ungate_buckets(lost);

@@ -479,11 +479,8 @@ endtask
 task automatic test_flush_cut();
   int b0 [2];
   int frame;
-  int next_sub;
   int merged_before = merges[3];
   logic ok;
-  logic in_order;
-  logic [15:0] tag;
   logic [29:0] bucket = 30'h0004563;
   for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
   link_up = 2'b01;
@@ -497,7 +494,6 @@ task automatic test_flush_cut();
     link_up = 2'b11;
     return;
   end
-  tag = blk_tag[0][frame];
   link_up = 2'b10;
   idle(2000);
   frame = find_flush_frame(1, b0[1], 2'd0, 16'd0, 1'b0);
@@ -508,15 +504,7 @@ task automatic test_flush_cut();
   end
   link_up = 2'b11;
   idle(2000);
-  next_sub = 0;
-  in_order = 1'b1;
-  for (int i = b0[0]; i < blk_count[0]; i++) begin
-    if (blk_type[0][i] == MSG_FLUSH && blk_tag[0][i] == tag) begin
-      if (int'(blk_sub[0][i]) != next_sub % 4) in_order = 1'b0;
-      next_sub++;
-    end
-  end
-  check(in_order && next_sub == 4, "the cut image is finished on its own port, four chunks in order");
+  check_cut_image_finished(b0[0], bucket, "the cut image is finished on its own port, four chunks in order");
   send_flush_ack(1, 16'h0000, bucket, session, 32'd31);
   idle(100);
   check(merges[3] == merged_before + 1, "acknowledged once through the other port");
@@ -906,6 +894,36 @@ function automatic real since_loss(input int loss_cycle, input int frame_cycle);
   return (real'(frame_cycle - loss_cycle) + 0.5) * CLOCK_PERIOD / 1000.0;
 endfunction
 
+// A CUT IMAGE AND THE TABLE AFTER A TEST
+// The image cut by a port loss is finished on port 0 after its return, its four chunks in order under one tag.
+task automatic check_cut_image_finished(input int from, input logic [29:0] bucket, input string message);
+  int   frame, next_sub;
+  logic in_order;
+  next_sub = 0;
+  in_order = 1'b1;
+  frame    = find_image(0, from, bucket);
+  for (int i = (frame >= 0) ? frame : blk_count[0]; i < blk_count[0]; i++) begin
+    if (blk_type[0][i] == MSG_FLUSH && blk_tag[0][i] == blk_tag[0][frame]) begin
+      if (int'(blk_sub[0][i]) != next_sub % 4) in_order = 1'b0;
+      next_sub++;
+    end
+  end
+  check(frame >= 0 && in_order && next_sub == 4, message);
+endtask
+
+// With every image acknowledged, nothing is asked for or sent again after the time-out.
+task automatic check_nothing_in_flight(input string label);
+  int asked_before [4];
+  int b0 [2];
+  flush_timeout_us = 16'd40;
+  for (int s = 0; s < 4; s++) asked_before[s] = resend_seen[s];
+  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
+  idle(5000);
+  check(resend_seen[0] == asked_before[0] && resend_seen[1] == asked_before[1] && resend_seen[2] == asked_before[2] &&
+        resend_seen[3] == asked_before[3] && find_blk(0, b0[0], MSG_FLUSH) < 0 && find_blk(1, b0[1], MSG_FLUSH) < 0,
+        {label, ": nothing left in flight after the acknowledgements"});
+endtask
+
 task automatic test_copy_ahead_held_buffers();
   // images 0 and 1 are outstanding on port 0, 2 is cut there, 3 is started on port 1, 4 and 5 wait for port 1
   // and 6 is shard 0's head image
@@ -925,11 +943,11 @@ task automatic test_copy_ahead_held_buffers();
   int          asked_before [4];
   int          expected_merges [4];
   int          ended_before, loss, shard_copy_at, back_at;
-  int          frame, next_sub, index, swap;
+  int          frame, index, swap;
   int          window_first, window_last, new_in_window;
   real         elapsed, bound;
   string       measured;
-  logic        ok, in_order, all_arrived;
+  logic        ok, all_arrived;
 
   shard = '{0, 2, 0, 3, 2, 3, 0};
   for (int i = 0; i < IMAGES; i++) begin
@@ -1073,16 +1091,7 @@ task automatic test_copy_ahead_held_buffers();
   check(all_arrived && new_in_window == 0, "held buffers: no new image starts on port 1 among the copies");
 
   // the cut image is finished on port 0 after its return
-  next_sub = 0;
-  in_order = 1'b1;
-  frame    = find_image(0, b0[0], bucket[2]);
-  for (int i = (frame >= 0) ? frame : blk_count[0]; i < blk_count[0]; i++) begin
-    if (blk_type[0][i] == MSG_FLUSH && blk_tag[0][i] == blk_tag[0][frame]) begin
-      if (int'(blk_sub[0][i]) != next_sub % 4) in_order = 1'b0;
-      next_sub++;
-    end
-  end
-  check(frame >= 0 && in_order && next_sub == 4, "held buffers: the cut image finished on port 0, four chunks in order");
+  check_cut_image_finished(b0[0], bucket[2], "held buffers: the cut image finished on port 0, four chunks in order");
 
   // 3. every image sent and acknowledged, and merged once
   for (int i = 0; i < IMAGES; i++) begin
@@ -1105,14 +1114,8 @@ task automatic test_copy_ahead_held_buffers();
                     expected_merges[s]));
 
   // table empty: nothing is sent again after the time-out
-  flush_timeout_us = 16'd40;
   auto_resend[2]   = 1'b1;
-  for (int s = 0; s < 4; s++) asked_before[s] = resend_seen[s];
-  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
-  idle(5000);
-  check(resend_seen[0] == asked_before[0] && resend_seen[1] == asked_before[1] && resend_seen[2] == asked_before[2] &&
-        resend_seen[3] == asked_before[3] && find_blk(0, b0[0], MSG_FLUSH) < 0 && find_blk(1, b0[1], MSG_FLUSH) < 0,
-        "held buffers: nothing left in flight after the acknowledgements");
+  check_nothing_in_flight("held buffers");
 endtask
 
 // AT MOST 16 FLUSHES IN FLIGHT PER SHARD
@@ -1373,14 +1376,8 @@ task automatic test_deferred_image_counts();
                     merges[s] - merged_before[s], expected_merges[s]));
 
   // nothing left in flight
-  flush_timeout_us = 16'd40;
   auto_resend[3]   = 1'b1;
-  for (int s = 0; s < 4; s++) asked_before[s] = resend_seen[s];
-  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
-  idle(5000);
-  check(resend_seen[0] == asked_before[0] && resend_seen[1] == asked_before[1] && resend_seen[2] == asked_before[2] &&
-        resend_seen[3] == asked_before[3] && find_blk(0, b0[0], MSG_FLUSH) < 0 && find_blk(1, b0[1], MSG_FLUSH) < 0,
-        "deferred image: nothing left in flight after the acknowledgements");
+  check_nothing_in_flight("deferred image");
 endtask
 
 // A PORT OWED A COPY GOES ON WHEN EVERY BUFFER IS KEPT OR HOLDS A WAITING NEW IMAGE
@@ -1412,11 +1409,11 @@ task automatic test_copy_full_buffers();
   int          expected_merges [4];
   int          images_before;
   int          loss, owed_at, enabled_at, back_at;
-  int          frame, first_new, index, swap, next_sub, ask, new_before_copies, new_between;
+  int          frame, first_new, index, swap, ask, new_before_copies, new_between;
   int          window_first, window_last;
   real         elapsed, bound;
   string       measured;
-  logic        ok, in_order, all_arrived, after_copies;
+  logic        ok, all_arrived, after_copies;
 
   shard = '{0, 1, 2, 3, 2, 0};
   for (int i = 0; i < IMAGES; i++) begin
@@ -1574,16 +1571,7 @@ task automatic test_copy_full_buffers();
         "full buffers: the head image sent once and whole on port 1, after the copies");
 
   // the cut image is finished on port 0 after its return
-  next_sub = 0;
-  in_order = 1'b1;
-  frame    = find_image(0, b0[0], bucket[1]);
-  for (int i = (frame >= 0) ? frame : blk_count[0]; i < blk_count[0]; i++) begin
-    if (blk_type[0][i] == MSG_FLUSH && blk_tag[0][i] == blk_tag[0][frame]) begin
-      if (int'(blk_sub[0][i]) != next_sub % 4) in_order = 1'b0;
-      next_sub++;
-    end
-  end
-  check(frame >= 0 && in_order && next_sub == 4, "full buffers: the cut image finished on port 0, four chunks in order");
+  check_cut_image_finished(b0[0], bucket[1], "full buffers: the cut image finished on port 0, four chunks in order");
 
   // 5. every image sent and acknowledged, and merged once
   for (int i = 0; i < IMAGES; i++)
@@ -1605,13 +1593,7 @@ task automatic test_copy_full_buffers();
                     expected_merges[s]));
 
   // table empty: nothing is sent again after the time-out
-  flush_timeout_us = 16'd40;
-  for (int s = 0; s < 4; s++) asked_before[s] = resend_seen[s];
-  for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
-  idle(5000);
-  check(resend_seen[0] == asked_before[0] && resend_seen[1] == asked_before[1] && resend_seen[2] == asked_before[2] &&
-        resend_seen[3] == asked_before[3] && find_blk(0, b0[0], MSG_FLUSH) < 0 && find_blk(1, b0[1], MSG_FLUSH) < 0,
-        "full buffers: nothing left in flight after the acknowledgements");
+  check_nothing_in_flight("full buffers");
 endtask
 
 // LANDED NEVER WAITS, DONE AFTER THE DURABLE EPOCH
