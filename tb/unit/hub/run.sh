@@ -114,125 +114,97 @@ EOF
 
 if [ "${FAULTS:-1}" = 1 ]; then
   throttle() { while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do sleep 1; done; }
-  throttle
-  run_fault hold_reset_value rtl/hub/nd_hub_port_in.sv \
-    "    if (rst) hold_q <= 1'b1;" "    if (rst) hold_q <= 1'b0;" "hold rose outside reset" &
-  throttle
-  run_fault fill_flag_mode rtl/hub/nd_hub_port_in.sv \
+  # Each fault is listed once: plant records its name for the verdicts and starts it in the background.
+  faults=()
+  plant() { faults+=("$1"); throttle; run_fault "$@" & }
+  plant hold_reset_value rtl/hub/nd_hub_port_in.sv \
+    "    if (rst) hold_q <= 1'b1;" "    if (rst) hold_q <= 1'b0;" "hold rose outside reset"
+  plant fill_flag_mode rtl/hub/nd_hub_port_in.sv \
     "    load_mode    = (in_valid && first) ? mode : mode_held;" "    load_mode    = mode_held;" \
-    "registered fill flag differs" &
-  throttle
-  run_fault fill_port_view rtl/hub/nd_hub_fill.sv \
-    "    else     port_up <= link_up;" "    else     port_up <= 2'b11;" "registered port view differs" &
-  throttle
-  run_fault reply_valid_fetch rtl/hub/nd_hub_reply.sv \
+    "registered fill flag differs"
+  plant fill_port_view rtl/hub/nd_hub_fill.sv \
+    "    else     port_up <= link_up;" "    else     port_up <= 2'b11;" "registered port view differs"
+  plant reply_valid_fetch rtl/hub/nd_hub_reply.sv \
     "word_valid_next = spare_valid || fetch_pending;" "word_valid_next = spare_valid;" \
-    "registered rsp_valid differs" &
-  throttle
-  run_fault reply_port_view rtl/hub/nd_hub_reply.sv \
-    "    else     port_up <= link_up;" "    else     port_up <= 1'b1;" "registered port view differs" &
-  throttle
-  run_fault store_after_unlock rtl/hub/nd_hub_fill.sv \
+    "registered rsp_valid differs"
+  plant reply_port_view rtl/hub/nd_hub_reply.sv \
+    "    else     port_up <= link_up;" "    else     port_up <= 1'b1;" "registered port view differs"
+  plant store_after_unlock rtl/hub/nd_hub_fill.sv \
     "            if (chunk_end[p]) forward[p] <= FWD_IDLE;" \
     "            if (chunk_end[p]) begin forward[p] <= FWD_IDLE; shard_locked[forward_entry[p][3:2]] <= 1'b0; end" \
-    "stored after its shard was unlocked" &
-  throttle
-  run_fault claim_after_grant rtl/hub/nd_hub_order.sv \
+    "stored after its shard was unlocked"
+  plant claim_after_grant rtl/hub/nd_hub_order.sv \
     "issue_want <= !issue_grant && claim_wait < 4'd14;" "issue_want <= claim_wait < 4'd14;" \
-    "registered issue_want differs" &
-  throttle
-  run_fault state_answer_late rtl/hub/nd_hub_order.sv \
+    "registered issue_want differs"
+  plant state_answer_late rtl/hub/nd_hub_order.sv \
     "&& !(result_state_q && result_state_take) && !result_state_ready;" "&& !(result_state_q && result_state_take);" \
-    "state request was written twice" &
-  throttle
-  run_fault unreserve_dropped rtl/hub/nd_hub_reply.sv \
-    "      unreserve_q <= unreserve;" "      unreserve_q <= 1'b0;" "reserved space differs" &
-  throttle
-  run_fault block_port_view rtl/hub/nd_hub_flush.sv \
-    "    else     port_up <= link_up;" "    else     port_up <= 2'b11;" "registered port view differs" &
-  throttle
-  run_fault block_valid_fetch rtl/hub/nd_hub_flush.sv \
+    "state request was written twice"
+  plant unreserve_dropped rtl/hub/nd_hub_reply.sv \
+    "      unreserve_q <= unreserve;" "      unreserve_q <= 1'b0;" "reserved space differs"
+  plant block_port_view rtl/hub/nd_hub_flush.sv \
+    "    else     port_up <= link_up;" "    else     port_up <= 2'b11;" "registered port view differs"
+  plant block_valid_fetch rtl/hub/nd_hub_flush.sv \
     "out_valid_next[p] = spare_word_valid[p] || arriving[p];" "out_valid_next[p] = spare_word_valid[p];" \
-    "registered blk_valid" &
+    "registered blk_valid"
   # The forwarder's stale test is registered from the scanner's write a cycle early.
-  throttle
-  run_fault stale_test_any_entry rtl/hub/nd_hub_fill.sv \
+  plant stale_test_any_entry rtl/hub/nd_hub_fill.sv \
     "judge_stale_q   <= (status_write || allocate || resend) && a_entry == s1_entry;" \
-    "judge_stale_q   <= (status_write || allocate || resend);" "registered stale test differs" &
+    "judge_stale_q   <= (status_write || allocate || resend);" "registered stale test differs"
   # A FREED word taken on the wrong field leaves the stream in place, so the message repeats its first word.
-  throttle
-  run_fault freed_word_kept rtl/hub/nd_hub_writer.sv \
+  plant freed_word_kept rtl/hub/nd_hub_writer.sv \
     "freed_ready[s] = b_reply_select[6*s + 5];" "freed_ready[s] = b_reply_select[6*s + 4];" \
-    "FREED carries fp and extent" &
+    "FREED carries fp and extent"
   # An event raised on both ports, or by several shards, in one cycle is counted once per occurrence.
-  throttle
-  run_fault request_count_or rtl/hub/nd_hub_fill.sv \
+  plant request_count_or rtl/hub/nd_hub_fill.sv \
     "event_request   <= 2'(offer_taken[0] && offer_valid[0]) + 2'(offer_taken[1] && offer_valid[1]);" \
-    "event_request   <= 2'(|(offer_taken & offer_valid));" "event counts: every FILL_REQUEST" &
-  throttle
-  run_fault sent_count_or rtl/hub/nd_hub_flush.sv \
+    "event_request   <= 2'(|(offer_taken & offer_valid));" "event counts: every FILL_REQUEST"
+  plant sent_count_or rtl/hub/nd_hub_flush.sv \
     "event_sent    <= 2'(image_end[0]) + 2'(image_end[1]);" "event_sent    <= 2'(|image_end);" \
-    "event counts: every flush sent" &
-  throttle
-  run_fault resend_count_or rtl/hub/nd_hub_flush.sv \
+    "event counts: every flush sent"
+  plant resend_count_or rtl/hub/nd_hub_flush.sv \
     "event_resend  <= 3'(image_end[0] && bcopy[image_buffer[0]]) + 3'(image_end[1] && bcopy[image_buffer[1]]);" \
     "event_resend  <= 3'((image_end[0] && bcopy[image_buffer[0]]) || (image_end[1] && bcopy[image_buffer[1]]));" \
-    "event counts: every flush sent again" &
+    "event counts: every flush sent again"
   # Only an image from a buffer marked as a copy counts as sent again.
-  throttle
-  run_fault resend_count_every_image rtl/hub/nd_hub_flush.sv \
+  plant resend_count_every_image rtl/hub/nd_hub_flush.sv \
     "event_resend  <= 3'(image_end[0] && bcopy[image_buffer[0]]) + 3'(image_end[1] && bcopy[image_buffer[1]]);" \
-    "event_resend  <= 3'(image_end[0]) + 3'(image_end[1]);" "event counts: every flush sent again" &
+    "event_resend  <= 3'(image_end[0]) + 3'(image_end[1]);" "event counts: every flush sent again"
   # A port waits for a copy behind a new image of its shard, for a bounded time, and its held images may leave on
   # the other port.
-  throttle
-  run_fault ahead_hold_ignored rtl/hub/nd_hub_flush.sv \
+  plant ahead_hold_ignored rtl/hub/nd_hub_flush.sv \
     "      new_held[p]   = copy_loading[p] || copy_head_q[p] || ahead_hold[p];" \
     "      new_held[p]   = copy_loading[p] || copy_head_q[p];" \
-    "a copy behind a new image of its shard goes ahead of the other new images" &
-  throttle
-  run_fault ahead_wait_unbounded rtl/hub/nd_hub_flush.sv \
+    "a copy behind a new image of its shard goes ahead of the other new images"
+  plant ahead_wait_unbounded rtl/hub/nd_hub_flush.sv \
     "      ahead_hold[p] = ahead_copy_q[p] && ahead_wait[p] != AHEAD_WAIT;" \
-    "      ahead_hold[p] = ahead_copy_q[p];" "the wait for that copy is bounded" &
-  throttle
-  run_fault held_stays_on_port rtl/hub/nd_hub_flush.sv \
+    "      ahead_hold[p] = ahead_copy_q[p];" "the wait for that copy is bounded"
+  plant held_stays_on_port rtl/hub/nd_hub_flush.sv \
     "(bport[b] == p[0] || !link_up[bport[b]] || new_held[bport[b]]) &&" \
     "(bport[b] == p[0] || !link_up[bport[b]]) &&" \
-    "a new image held back for a copy of the surviving port leaves on the port that came back" &
+    "a new image held back for a copy of the surviving port leaves on the port that came back"
   # A head image that a copy waits behind is taken off the stream when it finds no buffer, asked for again once no
   # copy is owed, and counted as a new flush. A port owed a copy goes on when no buffer can free without it.
-  throttle
-  run_fault deferral_dropped rtl/hub/nd_hub_flush.sv \
+  plant deferral_dropped rtl/hub/nd_hub_flush.sv \
     "copy_pending[s] || buffer_three)));" "copy_pending[s] ? buffer_ahead : buffer_three)));" \
-    "held buffers: copy 2 complete on port 1 within" &
-  throttle
-  run_fault hold_without_buffer rtl/hub/nd_hub_flush.sv \
+    "held buffers: copy 2 complete on port 1 within"
+  plant hold_without_buffer rtl/hub/nd_hub_flush.sv \
     "if (owed[s][p] && (buffer_coming || head_new[s])) ahead_copy[p] = 1'b1;" "if (owed[s][p]) ahead_copy[p] = 1'b1;" \
-    "full buffers: port 1 goes on with a waiting new image" &
-  throttle
-  run_fault deferred_counted_as_copy rtl/hub/nd_hub_flush.sv \
+    "full buffers: port 1 goes on with a waiting new image"
+  plant deferred_counted_as_copy rtl/hub/nd_hub_flush.sv \
     "lock_event_copy       <= !lock_first_image;" "lock_event_copy       <= !lock_new;" \
-    "deferred image: only the real copies counted as sent again" &
-  throttle
-  run_fault deferred_counted_as_dropped rtl/hub/nd_hub_flush.sv \
+    "deferred image: only the real copies counted as sent again"
+  plant deferred_counted_as_dropped rtl/hub/nd_hub_flush.sv \
     "event_discard <= stream_end && stream_discard && !stream_defer;" "event_discard <= stream_end && stream_discard;" \
-    "deferred image: nothing counted as dropped before sending" &
-  throttle
-  run_fault deferred_asked_early rtl/hub/nd_hub_flush.sv \
+    "deferred image: nothing counted as dropped before sending"
+  plant deferred_asked_early rtl/hub/nd_hub_flush.sv \
     "resend_open[scan_judge[5:4]] == '0 && copy_pending == '0 &&" "resend_open[scan_judge[5:4]] == '0 &&" \
-    "deferred image: asked for again only after every copy owed at the loss was locked" &
+    "deferred image: asked for again only after every copy owed at the loss was locked"
   # Copy loading follows the lock event, so no new image starts in the cycle before the copy's buffer shows it.
-  throttle
-  run_fault copy_loading_gap rtl/hub/nd_hub_flush.sv \
+  plant copy_loading_gap rtl/hub/nd_hub_flush.sv \
     "copy_loading[p] <= lock_event && lock_event_copy && (stream_port == p[0] || !link_up[stream_port]);" \
-    "copy_loading[p] <= 1'b0;" "held buffers: no new image starts on port 1 among the copies" &
+    "copy_loading[p] <= 1'b0;" "held buffers: no new image starts on port 1 among the copies"
   wait
-  for name in hold_reset_value fill_flag_mode fill_port_view reply_valid_fetch reply_port_view \
-              store_after_unlock claim_after_grant state_answer_late unreserve_dropped block_port_view \
-              block_valid_fetch freed_word_kept stale_test_any_entry request_count_or sent_count_or \
-              resend_count_or resend_count_every_image ahead_hold_ignored ahead_wait_unbounded \
-              held_stays_on_port deferral_dropped hold_without_buffer deferred_counted_as_copy \
-              deferred_counted_as_dropped deferred_asked_early copy_loading_gap; do
+  for name in "${faults[@]}"; do
     verdict=$(cat "$out/fault_$name/result" 2>/dev/null || echo "fail fault $name (no verdict)")
     echo "$verdict"
     if [ "${verdict%% *}" = pass ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
