@@ -74,7 +74,7 @@ stand as written; where a figure misses one, it is in the known issues.
 
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
-| CI (`make check`) | every check passes, about 20 minutes | 16 of 16 checks pass on a clean clone of 930d604 with an empty HOME in 20 min 48 s on an otherwise idle machine; the longest steps are the hub unit run with its 26 planted faults built eight at a time (1,230 s) and the shard unit run with its 55 planted faults and 11 baselines (931 s). A clean clone of 0af98fb passed 16 of 16 in 31 min 3 s, the hub run taking 1,848 s with its faults four at a time. 15caa52 passed 16 of 16 in 16 min 17 s with 20 hub faults | met | 930d604, `.ci/run`; 0af98fb, 15caa52 |
+| CI (`make check`) | every check passes, about 20 minutes | 16 of 16 checks pass on a clean clone of cf084cb with an empty HOME in 19 min 56 s on an otherwise idle machine; the longest steps are the hub unit run with its 26 planted faults built eight at a time (1,180 s) and the shard unit run with its 55 planted faults and 11 baselines (869 s). 930d604 passed 16 of 16 in 20 min 48 s. A clean clone of 0af98fb passed 16 of 16 in 31 min 3 s, the hub run taking 1,848 s with its faults four at a time. 15caa52 passed 16 of 16 in 16 min 17 s with 20 hub faults | met | cf084cb, `.ci/run`; 930d604, 0af98fb, 15caa52 |
 | planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints; the link frame FIFO fault is judged by the link unit run's `basic` and `crc`, because the whole run waits out its time limits on the faulty copy); the unit runs plant their own as well: shard 55, each argument set first run without a fault and required to pass; shard review cases 8 (9e5d7b5, `review.sh planted`); hub 26, the six new ones on the deferred head image (its deferral, its counts as sent again and as dropped, its early request) and the port's hold (without a coming buffer, and the copy-loading gap); link 18, the four new ones in the transmit drain; register slice 2, with the scan-cycle case failing on a copy without its `event_fired` term; the hub stress test's counter check failing on `resend_count_every_image`; the record checker's rules each removed once in a copy (`runs/checker-speed.md`); the synchronizer check's nine-case self-test; the transmit stop check's thirteen damaged reports | met | 15caa52, `.ci/run` and the unit runs' `planted` modes; 9e5d7b5 |
 | top-level CI set against the reference model | every test passes | 33 of 33 pass on the RTL of d2f2ee5 with `copies_after_loss_mixed` added (`ci`, the six review-finding tests, `landed_full`, `sdram_reset_merge`, `refill_ack_held`, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests, and the directed fault tests `refill_cancel_kept`, `refill_cancel_lost`, `removal_records`, `fill_check_logged`, `fill_check_word0`, `copies_after_loss_mixed`, `malformed_credit` and `resend_count`), every record passing the model check | met | 088c336, `tb/top/run.sh ci`; `runs/design-faults.md`, `runs/copies-after-loss-2.md` |
 | top-level short tests kept out of CI | pass | at seed 1 on the RTL of d2f2ee5, 3 of 6 pass (`port_loss_framing1`, `port_loss_clock0`, `port_loss_framing0`); at seeds 2 and 3 five of those six runs fail the surviving host's lookup check with every copy in bound (known issue 6); `copies_after_loss` has the three copies of its third round late by 0.54, 0.46 and 0.54 us behind a 5.18 us snapshot of the copies' shard and no new flush between copies (known issue 17); `old_session_image` fails only the record check (known issue 16); `load_short` has 11 of 2,851 cached lookups over 4 us (maximum 8.605 us, 3 in its steady state) | open | d2f2ee5, `SEED=1 JOBS=3 tb/top/run.sh misses`; `runs/signoff-d2f2ee5.md` |
