@@ -76,11 +76,11 @@ stand as written; where a figure misses one, it is in the known issues.
 |---|---|---|---|---|
 | CI (`make check`) | every check passes, about 20 minutes | 16 of 16 checks pass on a clean clone of cf084cb with an empty HOME in 19 min 56 s on an otherwise idle machine; the longest steps are the hub unit run with its 26 planted faults built eight at a time (1,180 s) and the shard unit run with its 55 planted faults and 11 baselines (869 s). 930d604 passed 16 of 16 in 20 min 48 s. A clean clone of 0af98fb passed 16 of 16 in 31 min 3 s, the hub run taking 1,848 s with its faults four at a time. 15caa52 passed 16 of 16 in 16 min 17 s with 20 hub faults | met | cf084cb, `.ci/run`; 930d604, 0af98fb, 15caa52 |
 | planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints; the link frame FIFO fault is judged by the link unit run's `basic` and `crc`, because the whole run waits out its time limits on the faulty copy); the unit runs plant their own as well: shard 55, each argument set first run without a fault and required to pass; shard review cases 8 (9e5d7b5, `review.sh planted`); hub 26, the six new ones on the deferred head image (its deferral, its counts as sent again and as dropped, its early request) and the port's hold (without a coming buffer, and the copy-loading gap); link 18, the four new ones in the transmit drain; register slice 2, with the scan-cycle case failing on a copy without its `event_fired` term; the hub stress test's counter check failing on `resend_count_every_image`; the record checker's rules each removed once in a copy (`runs/checker-speed.md`); the synchronizer check's nine-case self-test; the transmit stop check's thirteen damaged reports | met | 15caa52, `.ci/run` and the unit runs' `planted` modes; 9e5d7b5 |
-| top-level CI set against the reference model | every test passes | 33 of 33 pass on the RTL of d2f2ee5 with `copies_after_loss_mixed` added (`ci`, the six review-finding tests, `landed_full`, `sdram_reset_merge`, `refill_ack_held`, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests, and the directed fault tests `refill_cancel_kept`, `refill_cancel_lost`, `removal_records`, `fill_check_logged`, `fill_check_word0`, `copies_after_loss_mixed`, `malformed_credit` and `resend_count`), every record passing the model check | met | 088c336, `tb/top/run.sh ci`; `runs/design-faults.md`, `runs/copies-after-loss-2.md` |
+| top-level CI set against the reference model | every test passes | 33 of 33 pass on the RTL of d2f2ee5 with `copies_after_loss_mixed` added (`ci`, the six review-finding tests, `landed_full`, `sdram_reset_merge`, `refill_ack_held`, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests, and the directed fault tests `refill_cancel_kept`, `refill_cancel_lost`, `removal_records`, `fill_check_logged`, `fill_check_word0`, `copies_after_loss_mixed`, `malformed_credit` and `resend_count`), every record passing the model check | met | 088c336 and bd802a2, `tb/top/run.sh ci`; `runs/design-faults.md`, `runs/copies-after-loss-2.md` |
 | top-level short tests kept out of CI | pass | at seed 1 on the RTL of d2f2ee5, 3 of 6 pass (`port_loss_framing1`, `port_loss_clock0`, `port_loss_framing0`); at seeds 2 and 3 five of those six runs fail the surviving host's lookup check with every copy in bound (known issue 6); `copies_after_loss` has the three copies of its third round late by 0.54, 0.46 and 0.54 us behind a 5.18 us snapshot of the copies' shard and no new flush between copies (known issue 17); `old_session_image` fails only the record check (known issue 16); `load_short` has 11 of 2,851 cached lookups over 4 us (maximum 8.605 us, 3 in its steady state) | open | d2f2ee5, `SEED=1 JOBS=3 tb/top/run.sh misses`; `runs/signoff-d2f2ee5.md` |
 | lint in slang, Verilator -Wall, Icarus 13 | clean | clean on the RTL; the testbench is read by Verilator and Icarus in their builds only, since slang stops on it with an internal assertion | met | 36a2edd, `.ci/run` |
 | synchronizer sources | every two-flop synchronizer samples a flop of its source clock | 365 first-stage bits, 0 failing in the synthesized and the elaborated netlist; 3 PLL lock inputs waived by name, 24 reset synchronizer stages not checked; on 7dcbfd2 the elaborated netlist fails 4 (the retrain request, a decode of the link state) | met | 15caa52, `.ci/run` (`make synchronizers`) |
-| unit testbenches | pass | register slice 4/4 runs; register block 233/233 checks in Verilator and Icarus, with an event in its counter's scan cycle; SDRAM 6/6; link 85/85: the torn tests, `torn_up` and the three again with STOP late by 0.5 to 3 edge-clock periods; shard 95/95: the runs with `+fillcheck=1`, 11 planted-fault baselines and 55 planted faults; shard review cases 18/18 and protocol cases at the shard's ports 9/9; hub 749/749 (350 checks in Verilator and in Icarus, two stress seeds, 26 planted faults, lint), among them `copy_ahead_held_buffers`, which fails on 499d4d5, `deferred_image_counts` and `copy_full_buffers`, the stress test comparing event 3 with the copies seen at the ports, and `test_ack_cancels_held_copy` run as a known miss (known issue 16); the other units' figures are of 15caa52 | met | 6a69901, `tb/unit/hub/run.sh`; 15caa52, `.ci/run` |
+| unit testbenches | pass | register slice 4/4 runs; register block 233/233 checks in Verilator and Icarus, with an event in its counter's scan cycle; SDRAM 6/6; link 85/85: the torn tests, `torn_up` and the three again with STOP late by 0.5 to 3 edge-clock periods; shard 95/95: the runs with `+fillcheck=1`, 11 planted-fault baselines and 55 planted faults; shard review cases 18/18 and protocol cases at the shard's ports 9/9; hub 749/749 (350 checks in Verilator and in Icarus, two stress seeds, 26 planted faults, lint), among them `copy_ahead_held_buffers`, which fails on 499d4d5, `deferred_image_counts` and `copy_full_buffers`, the stress test comparing event 3 with the copies seen at the ports, and `test_ack_cancels_held_copy` run as a known miss (known issue 16); the other units' figures are of 15caa52 | met | cf084cb, `.ci/run` (hub 749 of 749) and 6a69901, `tb/unit/hub/run.sh`; 15caa52, `.ci/run` |
 | whole design synthesizes and packs | packs for LFE5U-85F CABGA756 | 57,841 LUT4, 46,040 FF, 165 DP16KD after synthesis, 270 of 365 I/O; TRELLIS_COMB 73,053 (87%) of 83,640 after packing; bitstream packed on every routed seed | met | RTL of d2f2ee5, `make synth`; run 20, `make seeds` |
 | reference model unit tests | pass | 221 passed, with the token count through the 16-bit wrap and the planted page of the initial store | met | 15caa52, `.ci/run` |
 | protocol cases | replay against the model, pipeline cases at the shard's ports | 23 of 23 replay; 9 of 9 pipeline cases at the shard's ports | met | 50f236a, `make check` |
