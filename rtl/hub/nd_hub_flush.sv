@@ -104,11 +104,9 @@ module nd_hub_flush
   logic       bcopy  [BUFFERS];    // holds a copy sent again from the snapshot slot
   logic [5:0] bentry [BUFFERS];
   logic       buffer_any;
-  logic       buffer_two;          // a new image leaves one free buffer behind
-  logic       buffer_three;
-  logic       buffer_new;          // a buffer holds a new image
   logic       buffer_soon;         // a buffer is free or sent out, so free within a scanner lap
-  logic       buffer_coming;       // a buffer is free or will be without a held new image leaving
+  logic       copy_room_two;       // two buffers neither kept for a lost port nor holding a waiting new image
+  logic       copy_room_three;
   logic [1:0] buffer_free;
   // buffer state changes registered for the next cycle
   logic       lock_event;
@@ -138,24 +136,20 @@ module nd_hub_flush
     any   = 1'b0;
     two   = 1'b0;
     three = 1'b0;
-    buffer_new    <= 1'b0;
-    buffer_soon   <= 1'b0;
-    buffer_coming <= 1'b0;
+    buffer_any  <= 1'b0;
+    buffer_soon <= 1'b0;
     for (int b = BUFFERS - 1; b >= 0; b--) begin
-      if (bstate[b] != B_FREE && !bcopy[b]) buffer_new <= 1'b1;
+      if (bstate[b] == B_FREE) buffer_any <= 1'b1;
       if (bstate[b] == B_FREE || bstate[b] == B_OUT) buffer_soon <= 1'b1;
-      if (bstate[b] == B_FREE || bstate[b] == B_OUT || (bstate[b] == B_SENDING && link_up[bport[b]]) ||
-          (bstate[b] != B_SENDING && bcopy[b]))
-        buffer_coming <= 1'b1;
-      if (bstate[b] == B_FREE) begin
+      if (!(bstate[b] == B_SENDING && !link_up[bport[b]]) &&
+          !((bstate[b] == B_LOADING || bstate[b] == B_QUEUED) && !bcopy[b])) begin
         three = two;
         two   = any;
         any   = 1'b1;
       end
     end
-    buffer_any   <= any;
-    buffer_two   <= two;
-    buffer_three <= three;
+    copy_room_two   <= two;
+    copy_room_three <= three;
   end
 
   // images waiting or leaving on each port, a cycle old
@@ -258,7 +252,7 @@ module nd_hub_flush
   logic [RESEND_BITS-1:0] match_element [4];
   logic       buffer_ahead;
 
-  assign buffer_ahead = buffer_two || (buffer_any && !buffer_new);
+  assign buffer_ahead = buffer_any && copy_room_three;
 
   always @* begin
     for (int s = 0; s < 4; s++) begin
@@ -274,11 +268,11 @@ module nd_hub_flush
     end
   end
 
-  // While a copy is owed, a new image leaves two buffers for copies. One that a copy of its own shard waits
-  // behind leaves one, or may take the last if every other buffer holds a copy, since the copies then leave
-  // first. Otherwise it is taken off the stream and asked for again once no copy is owed, because held new
-  // images may keep the buffers it would wait for while the port waits for its copy. A deferred image streamed
-  // again is taken like a copy.
+  // While a copy is owed, the stream takes no new image of a shard that owes none, so a copy reaching its stream
+  // head never waits for one. A new image that a copy of its own shard waits behind takes a buffer only if two
+  // others stay free, sent out, being sent on a live port or holding copies, so the copies keep two buffers and
+  // each loads while the one before it is sent. Otherwise it is taken off the stream and asked for again once no
+  // copy is owed. A deferred image streamed again is taken like a copy.
   logic [3:0] head_new, accept_next, copy_next, ahead_next, deferral_next;
 
   always @* begin
@@ -286,8 +280,7 @@ module nd_hub_flush
       head_new[s]      = flush_valid[s] && flush_first[s] && !flush_resend[s];
       accept_next[s]   = flush_valid[s] && flush_first[s] && !flush_ready[s] &&
                          (flush_resend[s] ? (!slot_match[s] || buffer_any) :
-                                            (spare_valid[s] && (copy_pending == '0 ? buffer_any :
-                                                                copy_pending[s] || buffer_three)));
+                                            (spare_valid[s] && (copy_pending == '0 ? buffer_any : copy_pending[s])));
       copy_next[s]     = accept_next[s] && flush_resend[s];
       ahead_next[s]    = accept_next[s] && !flush_resend[s] && copy_pending[s];
       deferral_next[s] = head_new[s] && copy_pending[s] && !buffer_ahead;
@@ -428,6 +421,9 @@ module nd_hub_flush
   logic [1:0]         act_shard;
   logic [2:0]         act_bstate;
   logic               act_bport;
+  logic               act_bcopy;
+  logic               act_evict;          // copies are owed and fewer than two buffers are left to them
+  logic [1:0]         evict_gap;          // cycles until an eviction shows in the buffer counts
   logic               act_port_down;
   logic               act_bport_down;     // the port that is sending the entry's image is down
   logic               act_resend_free;
@@ -465,6 +461,8 @@ module nd_hub_flush
     act_buffer  <= judge_word[F_BUFFER +: 2];
     act_bstate  <= bstate[judge_word[F_BUFFER +: 2]];
     act_bport   <= bport[judge_word[F_BUFFER +: 2]];
+    act_bcopy   <= bcopy[judge_word[F_BUFFER +: 2]];
+    act_evict   <= copy_pending != '0 && !copy_room_two;
     act_expired <= (now_us - judge_word[F_TIME +: 16]) >= timeout_us;
     act_match   <= ack_state == A_MATCH && !ack_done && ack_target == scan_judge[5:4] &&
                    ack_held_bucket[29:2] == judge_word[F_BUCKET +: 28];
@@ -496,14 +494,22 @@ module nd_hub_flush
   logic       ask_resend;
   logic       drop_resend;
   logic       take_result;
+  logic       evict;
   logic [1:0] image_start;
   logic [1:0] start_buffer [2];
   logic [1:0] queued_any_q;        // each port's registered pick of a queued buffer
   logic [1:0] start_pick [2];
   logic       drop_hit;
+  logic       queued_unpicked;     // the entry's buffer waits and no sender has picked or started it
 
   // A re-send judged open is closed meanwhile only by its lock, which is checked again here.
   assign drop_hit = act_drop_hit && resend_open[act_shard][drop_element];
+
+  assign queued_unpicked = act_bstate == B_QUEUED &&
+                           !(start_event[0] && start_event_buffer[0] == act_buffer) &&
+                           !(start_event[1] && start_event_buffer[1] == act_buffer) &&
+                           !(queued_any_q[0] && start_pick[0] == act_buffer) &&
+                           !(queued_any_q[1] && start_pick[1] == act_buffer);
 
   always @* begin
     next_state      = act_state;
@@ -514,6 +520,7 @@ module nd_hub_flush
     ask_resend      = 1'b0;
     drop_resend     = 1'b0;
     take_result     = 1'b0;
+    evict           = 1'b0;
     case (act_state)
       E_HUB, E_HUB_ACKED: begin
         if (act_bstate == B_OUT) begin
@@ -521,11 +528,7 @@ module nd_hub_flush
           next_state      = (act_state == E_HUB_ACKED) ? E_FREE : E_SENT;
           next_port_field = act_bport;
           set_time        = 1'b1;
-        end else if (act_state == E_HUB_ACKED && act_bstate == B_QUEUED &&
-                     !(start_event[0] && start_event_buffer[0] == act_buffer) &&
-                     !(start_event[1] && start_event_buffer[1] == act_buffer) &&
-                     !(queued_any_q[0] && start_pick[0] == act_buffer) &&
-                     !(queued_any_q[1] && start_pick[1] == act_buffer)) begin
+        end else if (act_state == E_HUB_ACKED && queued_unpicked) begin
           // merged before it left: the image is not sent
           free_buffer = 1'b1;
           next_state  = E_FREE;
@@ -539,6 +542,12 @@ module nd_hub_flush
         end else if (act_state == E_HUB && act_match) begin
           take_result = 1'b1;
           next_state  = E_HUB_ACKED;
+        end else if (act_state == E_HUB && act_evict && evict_gap == 2'd0 && !act_bcopy && queued_unpicked) begin
+          // A waiting new image leaves its buffer to the copies and is asked for again once no copy is owed. One
+          // at a time, so the counts show each eviction before the next.
+          free_buffer = 1'b1;
+          evict       = 1'b1;
+          next_state  = E_DEFERRED;
         end
       end
       // The port field names where a re-send goes. A lost port sends it to the other one for good, even if the
@@ -601,9 +610,12 @@ module nd_hub_flush
     if (rst) begin
       asked      <= 1'b0;
       drop_event <= 1'b0;
+      evict_gap  <= '0;
     end else begin
       asked      <= ask_resend && act_commit;
       drop_event <= drop_resend && act_commit && drop_hit;
+      if (evict && act_commit) evict_gap <= 2'd3;
+      else if (evict_gap != 2'd0) evict_gap <= evict_gap - 2'd1;
     end
     asked_shard        <= act_shard;
     drop_event_shard   <= act_shard;
@@ -714,11 +726,10 @@ module nd_hub_flush
   end
 
   // While a shard owes the port a copy, the port starts no other new image, so the copy goes first even when
-  // its shard is busy or streams a new image ahead of it. A new head image is always taken, into a buffer or off
-  // the stream. When every buffer is kept for a lost port or holds a new image waiting to be sent, the copy can
-  // only follow such an image out, so the port goes on. The wait also ends after 6.66 us of idle port time,
-  // because the shard can meet a long operation first. A copy that reaches the hub later misses its 10 us bound
-  // after its first chunk and four frames in any case.
+  // its shard is busy or streams a new image ahead of it. Waiting new images give up their buffers when copies
+  // are short of them, so the hold never keeps a copy out. It ends after 6.66 us of idle port time, because the
+  // shard can meet a long operation first. A copy that reaches the hub later misses its 10 us bound after its
+  // first chunk and four frames in any case.
   localparam logic [9:0] AHEAD_WAIT = 10'd624;
 
   logic [1:0] owed         [4];   // shard s has a copy open that goes to port p
@@ -739,7 +750,7 @@ module nd_hub_flush
     for (int p = 0; p < 2; p++) begin
       ahead_copy[p] = 1'b0;
       for (int s = 0; s < 4; s++)
-        if (owed[s][p] && (buffer_coming || head_new[s])) ahead_copy[p] = 1'b1;
+        if (owed[s][p]) ahead_copy[p] = 1'b1;
       ahead_hold[p] = ahead_copy_q[p] && ahead_wait[p] != AHEAD_WAIT;
       new_held[p]   = copy_loading[p] || copy_head_q[p] || ahead_hold[p];
     end

@@ -2055,6 +2055,7 @@ module nd_shard_core #(
   logic [13:0] fill_slot_q;
   logic [1:0]  fill_chunk_q;
   logic        resend_pending;
+  logic        bg_step_back;                   // a snapshot still reading its page gives way to a re-send
   logic [13:0] resend_slot_q;
   logic [2:0]  chk_sub;
   logic        chk_ok;
@@ -2217,6 +2218,17 @@ module nd_shard_core #(
   always_ff @(posedge clk)
     resend_turn <= !rst && resend_pending && (resend_turn || bg_state != B_IDLE);
 
+  // A snapshot still reading its page has changed nothing either, so it steps back for a found re-send as well:
+  // it issues no more bursts, waits for those in flight, puts its page back on the dirty list and wakes the
+  // requests parked on the page. Without this a copy for a lost port waits for the whole snapshot, about 5 us under
+  // load. An uncorrectable word already read keeps the snapshot going, so its refill starts.
+  always_ff @(posedge clk) begin
+    if (rst || bg_state == B_IDLE) bg_step_back <= 1'b0;
+    else if (bg_state == B_PAGE_RD && bg_op == OP_SNAPSHOT && resend_pending && rsd_found_q && !bg_read_bad &&
+             !bg_acc_finish)
+      bg_step_back <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       bg_choice   <= C_NONE;
@@ -2317,7 +2329,7 @@ module nd_shard_core #(
         bg_acc_tag     = FILL_AREA + {4'd0, bg_issued[0], 4'd0};
       end
       B_PAGE_RD: begin
-        bg_acc_req     = bg_issued != 4'd8;
+        bg_acc_req     = bg_issued != 4'd8 && !bg_step_back;
         bg_acc_address = page_address(bg_slot, bg_op == OP_RESEND, {bg_issued[2:0], 4'd0});
       end
       B_PAGE_WR: begin
@@ -3086,7 +3098,10 @@ module nd_shard_core #(
           bg_tag   <= way_tag[bg_slot[0]];
           bg_state <= B_PAGE_RD;
         end
-        B_REPUSH: if (!bg_shared_busy) bg_state <= B_IDLE;
+        B_REPUSH: if (!bg_shared_busy) begin
+          if (bg_step_back) bg_state <= B_EVENT;
+          else              bg_state <= B_IDLE;
+        end
 
         // merge of an acknowledged flush
         // A refill that began after the choice takes this flush itself.
@@ -3254,7 +3269,13 @@ module nd_shard_core #(
         // page read in bursts
         B_PAGE_RD: begin
           if (bg_acc_grant) bg_issued <= bg_issued + 1'b1;
-          if (bg_acc_finish) begin
+          if (bg_step_back) begin
+            if (bg_in_flight == 2'd0) begin
+              image_busy[bg_image] <= 1'b0;
+              bg_claim_valid       <= 1'b0;
+              bg_state             <= B_REPUSH;
+            end
+          end else if (bg_acc_finish) begin
             bg_burst <= bg_burst + 1'b1;
             if (bg_finish_bad) bg_read_bad <= 1'b1;
             if (bg_burst == 3'd7) begin
