@@ -107,6 +107,7 @@ module nd_hub_flush
   logic       buffer_soon;         // a buffer is free or sent out, so free within a scanner lap
   logic       copy_room_two;       // two buffers neither kept for a lost port nor holding a waiting new image
   logic       copy_room_three;
+  logic       copies_overdue;      // a port held for its whole wait, so new images flow until no copy is owed
   logic [1:0] buffer_free;
   // buffer state changes registered for the next cycle
   logic       lock_event;
@@ -280,10 +281,11 @@ module nd_hub_flush
       head_new[s]      = flush_valid[s] && flush_first[s] && !flush_resend[s];
       accept_next[s]   = flush_valid[s] && flush_first[s] && !flush_ready[s] &&
                          (flush_resend[s] ? (!slot_match[s] || buffer_any) :
-                                            (spare_valid[s] && (copy_pending == '0 ? buffer_any : copy_pending[s])));
+                                            (spare_valid[s] && (copy_pending == '0 || copies_overdue ? buffer_any :
+                                                                copy_pending[s])));
       copy_next[s]     = accept_next[s] && flush_resend[s];
       ahead_next[s]    = accept_next[s] && !flush_resend[s] && copy_pending[s];
-      deferral_next[s] = head_new[s] && copy_pending[s] && !buffer_ahead;
+      deferral_next[s] = head_new[s] && copy_pending[s] && !buffer_ahead && !copies_overdue;
     end
   end
 
@@ -462,7 +464,7 @@ module nd_hub_flush
     act_bstate  <= bstate[judge_word[F_BUFFER +: 2]];
     act_bport   <= bport[judge_word[F_BUFFER +: 2]];
     act_bcopy   <= bcopy[judge_word[F_BUFFER +: 2]];
-    act_evict   <= copy_pending != '0 && !copy_room_two;
+    act_evict   <= copy_pending != '0 && !copy_room_two && !copies_overdue;
     act_expired <= (now_us - judge_word[F_TIME +: 16]) >= timeout_us;
     act_match   <= ack_state == A_MATCH && !ack_done && ack_target == scan_judge[5:4] &&
                    ack_held_bucket[29:2] == judge_word[F_BUCKET +: 28];
@@ -473,7 +475,8 @@ module nd_hub_flush
     act_port_down   <= !link_up[judge_word[F_PORT]];
     act_bport_down  <= !link_up[bport[judge_word[F_BUFFER +: 2]]];
     act_resend_free <= !resend_valid[scan_judge[5:4]] && resend_open[scan_judge[5:4]] != '1 && link_up != 2'b00;
-    act_resend_idle <= !resend_valid[scan_judge[5:4]] && resend_open[scan_judge[5:4]] == '0 && copy_pending == '0 &&
+    act_resend_idle <= !resend_valid[scan_judge[5:4]] && resend_open[scan_judge[5:4]] == '0 &&
+                       (copy_pending == '0 || copies_overdue) &&
                        link_up != 2'b00;
     act_drop_hit    <= 1'b0;
     for (int k = RESENDS - 1; k >= 0; k--) begin
@@ -727,9 +730,11 @@ module nd_hub_flush
 
   // While a shard owes the port a copy, the port starts no other new image, so the copy goes first even when
   // its shard is busy or streams a new image ahead of it. Waiting new images give up their buffers when copies
-  // are short of them, so the hold never keeps a copy out. It ends after 6.66 us of idle port time, because the
-  // shard can meet a long operation first. A copy that reaches the hub later misses its 10 us bound after its
-  // first chunk and four frames in any case.
+  // are short of them, so the hold never keeps a copy out. Once a port has held for 6.66 us of idle time, the
+  // copies are overdue, because the shard met a long operation, and a copy that reaches the hub later misses its
+  // 10 us bound after its first chunk and four frames in any case. New images then flow as if no copy were owed,
+  // and deferred ones are asked for again, until every copy has been locked, so a copy that never comes stalls
+  // nothing.
   localparam logic [9:0] AHEAD_WAIT = 10'd624;
 
   logic [1:0] owed         [4];   // shard s has a copy open that goes to port p
@@ -751,13 +756,15 @@ module nd_hub_flush
       ahead_copy[p] = 1'b0;
       for (int s = 0; s < 4; s++)
         if (owed[s][p]) ahead_copy[p] = 1'b1;
-      ahead_hold[p] = ahead_copy_q[p] && ahead_wait[p] != AHEAD_WAIT;
+      ahead_hold[p] = ahead_copy_q[p] && ahead_wait[p] != AHEAD_WAIT && !copies_overdue;
       new_held[p]   = copy_loading[p] || copy_head_q[p] || ahead_hold[p];
     end
   end
 
   always_ff @(posedge clk) begin
     ahead_copy_q <= ahead_copy;
+    if (rst || copy_pending == '0) copies_overdue <= 1'b0;
+    else if (ahead_wait[0] == AHEAD_WAIT || ahead_wait[1] == AHEAD_WAIT) copies_overdue <= 1'b1;
     for (int p = 0; p < 2; p++) begin
       if (rst || !ahead_copy_q[p] || image_start[p]) ahead_wait[p] <= '0;
       else if (ahead_hold[p] && !image_active[p]) ahead_wait[p] <= ahead_wait[p] + 10'd1;

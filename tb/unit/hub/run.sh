@@ -176,20 +176,28 @@ if [ "${FAULTS:-1}" = 1 ]; then
     "      new_held[p]   = copy_loading[p] || copy_head_q[p];" \
     "a copy behind a new image of its shard goes ahead of the other new images"
   plant ahead_wait_unbounded rtl/hub/nd_hub_flush.sv \
-    "      ahead_hold[p] = ahead_copy_q[p] && ahead_wait[p] != AHEAD_WAIT;" \
+    "      ahead_hold[p] = ahead_copy_q[p] && ahead_wait[p] != AHEAD_WAIT && !copies_overdue;" \
     "      ahead_hold[p] = ahead_copy_q[p];" "the wait for that copy is bounded"
   plant held_stays_on_port rtl/hub/nd_hub_flush.sv \
     "(bport[b] == p[0] || !link_up[bport[b]] || new_held[bport[b]]) &&" \
     "(bport[b] == p[0] || !link_up[bport[b]]) &&" \
     "a new image held back for a copy of the surviving port leaves on the port that came back"
   # A head image that a copy waits behind is taken off the stream when it finds no buffer, asked for again once no
-  # copy is owed, and counted as a new flush. A port owed a copy goes on when no buffer can free without it.
+  # copy is owed, and counted as a new flush.
   plant deferral_dropped rtl/hub/nd_hub_flush.sv \
-    "copy_pending[s] || buffer_three)));" "copy_pending[s] ? buffer_ahead : buffer_three)));" \
+    "copy_pending[s])));" "copy_pending[s] && buffer_ahead)));" \
     "held buffers: copy 2 complete on port 1 within"
-  plant hold_without_buffer rtl/hub/nd_hub_flush.sv \
-    "if (owed[s][p] && (buffer_coming || head_new[s])) ahead_copy[p] = 1'b1;" "if (owed[s][p]) ahead_copy[p] = 1'b1;" \
-    "full buffers: port 1 goes on with a waiting new image"
+  # Waiting new images give up their buffers while copies have fewer than two, a kept buffer counting as taken,
+  # and once a port has held for its whole wait new images flow again.
+  plant evict_never rtl/hub/nd_hub_flush.sv \
+    "act_evict   <= copy_pending != '0 && !copy_room_two && !copies_overdue;" "act_evict   <= 1'b0;" \
+    "held images: copy 4 complete on port 1 within"
+  plant room_counts_kept rtl/hub/nd_hub_flush.sv \
+    "if (!(bstate[b] == B_SENDING && !link_up[bport[b]]) &&" "if (" \
+    "one buffer: copy 5 complete on port 1 within"
+  plant overdue_never rtl/hub/nd_hub_flush.sv \
+    "else if (ahead_wait[0] == AHEAD_WAIT || ahead_wait[1] == AHEAD_WAIT) copies_overdue <= 1'b1;" \
+    "else copies_overdue <= 1'b0;" "the flush whose copy never came and the three new images merged once each"
   plant deferred_counted_as_copy rtl/hub/nd_hub_flush.sv \
     "lock_event_copy       <= !lock_first_image;" "lock_event_copy       <= !lock_new;" \
     "deferred image: only the real copies counted as sent again"

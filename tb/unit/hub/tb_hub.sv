@@ -128,8 +128,27 @@ module tb_hub;
     end_hold = {2{pair_ends && at_image_end != 2'b11}} & at_image_end;
   end
 
+  // With frame_period[p] set, port p starts a block message at most once in that many cycles, as the link does
+  // when a reply frame goes between two frames.
+  int         frame_period [2];
+  int         frame_begin  [2];
+  logic [1:0] pace_hold;
+
+  initial begin
+    frame_period = '{0, 0};
+    frame_begin  = '{0, 0};
+  end
+
+  assign pace_hold[0] = frame_period[0] != 0 && !blk_mid[0] && cycle < frame_begin[0] + frame_period[0];
+  assign pace_hold[1] = frame_period[1] != 0 && !blk_mid[1] && cycle < frame_begin[1] + frame_period[1];
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++)
+      if (port_blk_valid[p] && link_blk_ready[p] && !blk_mid[p]) frame_begin[p] <= cycle;
+  end
+
   assign link_rsp_ready = port_rsp_ready & (link_up | rsp_mid);
-  assign link_blk_ready = port_blk_ready & (link_up | blk_mid) & ~end_hold;
+  assign link_blk_ready = port_blk_ready & (link_up | blk_mid) & ~end_hold & ~pace_hold;
 
   nd_hub dut (.*, .port_rsp_ready(link_rsp_ready), .port_blk_ready(link_blk_ready));
 

@@ -706,15 +706,15 @@ task automatic test_copy_behind_new();
   if (frame < 0) return;
   tag = blk_tag[p][frame];
 
-  // port lost, the other port held in one image
-  auto_resend[0] = 1'b0;
-  asked = resend_seen[0];
-  link_up[p] = 1'b0;
-  for (int t = 0; t < 3000 && resend_seen[0] == asked; t++) idle(1);
+  // the other port held in one image, then the port lost
   for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
   port_blk_ready[q] = 1'b0;
   queue_flush(3, 14'h67, 30'h0003467, 32'd7, 1'b0);
   idle(300);
+  auto_resend[0] = 1'b0;
+  asked = resend_seen[0];
+  link_up[p] = 1'b0;
+  for (int t = 0; t < 3000 && resend_seen[0] == asked; t++) idle(1);
 
   // a new image of shard 2, then one of shard 0 ahead of its copy
   queue_flush(2, 14'h62, 30'h0003462, 32'd8, 1'b0);
@@ -772,14 +772,14 @@ task automatic test_copy_wait_bound();
   if (frame < 0) return;
   tag = blk_tag[p][frame];
 
-  auto_resend[0] = 1'b0;
-  asked = resend_seen[0];
-  link_up[p] = 1'b0;
-  for (int t = 0; t < 3000 && resend_seen[0] == asked; t++) idle(1);
   for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
   port_blk_ready[q] = 1'b0;
   queue_flush(3, 14'h77, 30'h0003477, 32'd7, 1'b0);
   idle(300);
+  auto_resend[0] = 1'b0;
+  asked = resend_seen[0];
+  link_up[p] = 1'b0;
+  for (int t = 0; t < 3000 && resend_seen[0] == asked; t++) idle(1);
   queue_flush(2, 14'h72, 30'h0003472, 32'd8, 1'b0);
   idle(300);
   queue_flush(0, 14'h74, 30'h0003474, 32'd9, 1'b0);
@@ -1015,6 +1015,8 @@ task automatic test_copy_ahead_held_buffers();
         "held buffers: shard 2 asked for its copy before it streams it");
   while (cycle < shard_copy_at) idle(1);
   queue_flush(shard[1], slot[1], bucket[1], version[1], 1'b1);
+  // shard 2 answers later re-sends again, such as one for a new image taken out of its buffer meanwhile
+  auto_resend[2] = 1'b1;
   while (cycle < back_at) idle(1);
   link_up[0] = 1'b1;
   port_blk_ready[0] = 1'b1;
@@ -1296,6 +1298,8 @@ task automatic test_deferred_image_counts();
   while (cycle < shard_copy_at) idle(1);
   check(count_resend_asked(3, asked_before[3], slot[1]) == 1, "deferred image: shard 3 asked for its copy");
   queue_flush(shard[1], slot[1], bucket[1], version[1], 1'b1);
+  // shard 3 answers later re-sends again, such as one for a new image taken out of its buffer meanwhile
+  auto_resend[3] = 1'b1;
   while (cycle < back_at) idle(1);
   link_up[0] = 1'b1;
   port_blk_ready[0] = 1'b1;
@@ -1380,13 +1384,12 @@ task automatic test_deferred_image_counts();
   check_nothing_in_flight("deferred image");
 endtask
 
-// A PORT OWED A COPY GOES ON WHEN EVERY BUFFER IS KEPT OR HOLDS A WAITING NEW IMAGE
+// COPIES GET BUFFERS WHEN EVERY BUFFER IS KEPT OR HOLDS A WAITING NEW IMAGE
 // Port 0 is lost after the first frame of an image, with a flush of shard 0 outstanding there. Port 1 is up but
 // owes a NOTICE after its peer's restart, and its reply side is held, so at the loss it has started nothing: the
 // cut image keeps one buffer and three new images fill the others. Shard 0 shows a new image at its stream head
-// with its copy behind. The notice is let go once that copy stands at the head, while a hold of up to 4 us of
-// idle time would still have more than 1 us to run. Port 1 must then start a waiting new image at once, since
-// no copy can get a buffer before one leaves.
+// with its copy behind. The notice is let go once that copy stands at the head. Waiting new images must give up
+// buffers to the copies, so port 1 starts a copy at once and sends no new image before the copies.
 task automatic test_copy_full_buffers();
   // 0 is outstanding on port 0, 1 is cut there, 2 to 4 wait and 5 is shard 0's head image
   localparam int IMAGES   = 6;
@@ -1507,16 +1510,16 @@ task automatic test_copy_full_buffers();
       $display("full buffers: port 1 image of shard %0d, bucket %h, first frame %.2f us", blk_word[1][i][0][1:0],
                blk_word[1][i][0][29:0], since_loss(loss, blk_cycle[1][i]));
 
-  // 1. the port goes on with a waiting new image. A port that holds nothing has the first frame out in about
-  // 40 cycles (notice, registered pick, start, two fetch cycles, 32 words).
+  // 1. the port starts a copy. A port that holds nothing has the first frame out in about 40 cycles (notice,
+  // registered pick, start, two fetch cycles, 32 words).
   first_new = find_flush_frame(1, b0[1], 2'd0, 16'd0, 1'b0);
   index = -1;
   for (int i = 0; i < IMAGES; i++) if (first_new >= 0 && first_frame[i] == first_new) index = i;
   elapsed = (first_new >= 0) ? real'(blk_cycle[1][first_new] - enabled_at) * CLOCK_PERIOD / 1000.0 : -1.0;
   measured = "nothing sent";
   if (first_new >= 0) measured = $sformatf("%.2f us", elapsed);
-  check(index >= 2 && index <= 4 && elapsed <= GO_ON_US,
-        $sformatf("full buffers: port 1 goes on with a waiting new image within %.1f us (%s)", GO_ON_US, measured));
+  check(index >= 0 && index < OWED && elapsed <= GO_ON_US,
+        $sformatf("full buffers: port 1 starts a copy within %.1f us (%s)", GO_ON_US, measured));
 
   // 2. every copy whole and once on port 1, the k-th complete within 10 us + 3 us x (k - 1)
   all_arrived = 1'b1;
@@ -1544,7 +1547,7 @@ task automatic test_copy_full_buffers();
           $sformatf("full buffers: copy %0d complete on port 1 within %.1f us (%s)", k + 1, bound, measured));
   end
 
-  // 3. one new image ahead of the copies, none among them
+  // 3. no new image ahead of the copies or among them
   new_before_copies = 0;
   new_between       = 0;
   if (all_arrived) begin
@@ -1555,8 +1558,8 @@ task automatic test_copy_full_buffers();
       if (first_frame[i] > window_first && first_frame[i] < window_last) new_between++;
     end
   end
-  check(all_arrived && new_before_copies == 1 && new_between == 0,
-        $sformatf("full buffers: one new image ahead of the copies (%0d), none among them (%0d)", new_before_copies,
+  check(all_arrived && new_before_copies == 0 && new_between == 0,
+        $sformatf("full buffers: no new image ahead of the copies (%0d) or among them (%0d)", new_before_copies,
                   new_between));
 
   // 4. the head image taken off the stream, asked for again once and sent once after the copies
@@ -1594,6 +1597,366 @@ task automatic test_copy_full_buffers();
 
   // table empty: nothing is sent again after the time-out
   check_nothing_in_flight("full buffers");
+endtask
+
+// COPIES THAT SHARE ONE PAGE BUFFER
+// Port 1 takes a block frame at most every 0.75 us, as the link does with a reply frame between frames, so an image
+// takes 3.0 us there. Copies loaded into one buffer, each only after the one before has gone out, then come more
+// than 3 us apart. The images of a scene are numbered: first those outstanding on port 0 at the
+// loss, whose copies are owed to port 1, then the new ones.
+localparam int PACED_FRAME  = 70;    // core cycles, 0.75 us
+localparam int SCENE_IMAGES = 12;
+
+int          scene_count;
+int          scene_owed;
+int          scene_cut;              // image cut on port 0, or -1
+logic [13:0] scene_slot_base;
+logic [29:0] scene_bucket_base;
+logic [31:0] scene_version_base;
+int          scene_shard   [SCENE_IMAGES];
+logic [13:0] scene_slot    [SCENE_IMAGES];
+logic [29:0] scene_bucket  [SCENE_IMAGES];
+logic [31:0] scene_version [SCENE_IMAGES];
+int          scene_start   [2];      // first record of each port in the scene
+int          scene_before  [2];      // first record of each port once the images are in the hub
+int          scene_after   [2];      // first record of each port after the loss
+int          scene_loss;
+int          scene_merged  [4];
+
+task automatic scene_begin(input logic [13:0] slot_base, input logic [29:0] bucket_base,
+                           input logic [31:0] version_base, input int owed, input int cut);
+  scene_count        = 0;
+  scene_owed         = owed;
+  scene_cut          = cut;
+  scene_slot_base    = slot_base;
+  scene_bucket_base  = bucket_base;
+  scene_version_base = version_base;
+  for (int k = 0; k < 2; k++) scene_start[k] = blk_count[k];
+  for (int s = 0; s < 4; s++) scene_merged[s] = merges[s];
+  // Port 1's host acknowledges only at the end, so the time-out is raised to keep its images from being sent
+  // again meanwhile.
+  flush_timeout_us = 16'd200;
+endtask
+
+task automatic scene_add(input int shard);
+  scene_shard[scene_count]   = shard;
+  scene_slot[scene_count]    = scene_slot_base + 14'(scene_count);
+  scene_bucket[scene_count]  = scene_bucket_base + 30'(16 * scene_count + shard);
+  scene_version[scene_count] = scene_version_base + 32'(scene_count);
+  scene_count++;
+endtask
+
+task automatic scene_queue(input int i);
+  queue_flush(scene_shard[i], scene_slot[i], scene_bucket[i], scene_version[i], 1'b0);
+endtask
+
+// images 0 to count - 1 sent whole on port 0 alone
+task automatic scene_outstanding(input string label, input int count);
+  int   ended_before, frame;
+  logic ok;
+  ended_before = images_taken;
+  link_up = 2'b01;
+  for (int i = 0; i < count; i++) scene_queue(i);
+  for (int t = 0; t < 4000 && images_taken < ended_before + count; t++) idle(1);
+  idle(200);
+  for (int i = 0; i < count; i++) begin
+    frame = find_image(0, scene_start[0], scene_bucket[i]);
+    ok = 1'b0;
+    if (frame >= 0) image_ok(0, frame, scene_bucket[i], scene_version[i], ok);
+    check(ok, $sformatf("%s: flush of shard %0d bucket %h sent whole on port 0 before the loss", label,
+                        scene_shard[i], scene_bucket[i]));
+  end
+endtask
+
+// Port 0 is lost between the first and second frames of the cut image, or before it took any frame, and port 1
+// goes on at the link's pace.
+task automatic scene_lose_port();
+  if (scene_cut >= 0) begin
+    port_blk_ready[0] = 1'b1;
+    for (int t = 0; t < 400 && find_image(0, scene_before[0], scene_bucket[scene_cut]) < 0; t++) @(negedge clk);
+    port_blk_ready[0] = 1'b0;
+  end
+  link_up[0] = 1'b0;
+  frame_period[1]   = PACED_FRAME;
+  port_blk_ready[1] = 1'b1;
+  scene_loss = cycle;
+  for (int k = 0; k < 2; k++) scene_after[k] = blk_count[k];
+endtask
+
+function automatic int scene_expected(input int i);
+  return (i < scene_owed) ? 2 : 1;
+endfunction
+
+function automatic logic scene_all_sent();
+  for (int i = 0; i < scene_count; i++)
+    if (count_image(0, scene_start[0], scene_bucket[i]) + count_image(1, scene_start[1], scene_bucket[i]) <
+        scene_expected(i)) return 1'b0;
+  return 1'b1;
+endfunction
+
+// Port 0 comes back after the last copy's bound, so its return cannot be what frees the buffers. Then every
+// image is sent and acknowledged.
+task automatic scene_finish(input string label, input real back_us);
+  int          first_frame  [SCENE_IMAGES];
+  int          last_frame   [SCENE_IMAGES];
+  int          finish_order [SCENE_IMAGES];
+  logic [15:0] tag          [SCENE_IMAGES];
+  int          expected_merges [4];
+  int          back_at, frame, index, swap, sent;
+  int          window_first, window_last, new_in_window;
+  real         elapsed, bound;
+  string       measured;
+  logic        ok, all_arrived;
+
+  back_at = scene_loss + int'(back_us * 1000.0 / CLOCK_PERIOD);
+  while (cycle < back_at) idle(1);
+  link_up[0] = 1'b1;
+  port_blk_ready[0] = 1'b1;
+  for (int t = 0; t < 8000 && !scene_all_sent(); t++) idle(1);
+  idle(1500);
+  frame_period[1] = 0;
+
+  // what port 1 sent after the loss
+  for (int i = 0; i < scene_count; i++) begin
+    first_frame[i] = find_image(1, scene_after[1], scene_bucket[i]);
+    last_frame[i]  = -1;
+    if (first_frame[i] >= 0)
+      last_frame[i] = find_flush_frame(1, first_frame[i], 2'd3, blk_tag[1][first_frame[i]], 1'b1);
+  end
+  for (int i = scene_after[1]; i < blk_count[1]; i++) begin
+    if (blk_type[1][i] == MSG_FLUSH && blk_sub[1][i] == 2'd0) begin
+      index = -1;
+      for (int k = 0; k < scene_count; k++) if (first_frame[k] == i) index = k;
+      frame = (index >= 0) ? last_frame[index] : -1;
+      $display("%s: port 1 %s of shard %0d, bucket %h, first frame %.2f us, last frame %.2f us", label,
+               (index >= 0 && index < scene_owed) ? "copy " : "image", blk_word[1][i][0][1:0],
+               blk_word[1][i][0][29:0], since_loss(scene_loss, blk_cycle[1][i]),
+               (frame >= 0) ? since_loss(scene_loss, blk_cycle[1][frame]) : -1.0);
+    end
+  end
+
+  // 1. every copy reaches port 1 once and whole, the k-th complete within 10 us + 3 us x (k - 1)
+  all_arrived = 1'b1;
+  for (int i = 0; i < scene_owed; i++) begin
+    ok = 1'b0;
+    if (first_frame[i] >= 0 && last_frame[i] >= 0) image_ok(1, first_frame[i], scene_bucket[i], scene_version[i], ok);
+    check(ok && count_image(1, scene_after[1], scene_bucket[i]) == 1,
+          $sformatf("%s: copy of shard %0d bucket %h sent once and whole on port 1", label, scene_shard[i],
+                    scene_bucket[i]));
+    if (!ok) all_arrived = 1'b0;
+    finish_order[i] = i;
+  end
+  // missing copies sort last
+  for (int i = 0; i < scene_owed; i++)
+    for (int j = 0; j < scene_owed - 1 - i; j++)
+      if (last_frame[finish_order[j + 1]] >= 0 &&
+          (last_frame[finish_order[j]] < 0 || last_frame[finish_order[j]] > last_frame[finish_order[j + 1]])) begin
+        swap                = finish_order[j];
+        finish_order[j]     = finish_order[j + 1];
+        finish_order[j + 1] = swap;
+      end
+  for (int k = 0; k < scene_owed; k++) begin
+    index    = finish_order[k];
+    bound    = 10.0 + 3.0 * k;
+    measured = "missing";
+    elapsed  = -1.0;
+    if (last_frame[index] >= 0) begin
+      elapsed  = since_loss(scene_loss, blk_cycle[1][last_frame[index]]);
+      measured = $sformatf("%.2f us", elapsed);
+      $display("%s: copy %0d (shard %0d, bucket %h) first frame %.2f us, complete %.2f us, bound %.1f us", label,
+               k + 1, scene_shard[index], scene_bucket[index],
+               since_loss(scene_loss, blk_cycle[1][first_frame[index]]), elapsed, bound);
+    end
+    check(last_frame[index] >= 0 && elapsed <= bound,
+          $sformatf("%s: copy %0d complete on port 1 within %.1f us (%s)", label, k + 1, bound, measured));
+  end
+
+  // 2. no new image starts on port 1 from the first copy's first frame to the last copy's last frame
+  new_in_window = 0;
+  if (all_arrived) begin
+    window_first = first_frame[0];
+    window_last  = last_frame[0];
+    for (int i = 1; i < scene_owed; i++) begin
+      if (first_frame[i] < window_first) window_first = first_frame[i];
+      if (last_frame[i] > window_last)   window_last  = last_frame[i];
+    end
+    for (int i = scene_owed; i < scene_count; i++)
+      if (first_frame[i] > window_first && first_frame[i] < window_last) begin
+        new_in_window++;
+        $display("%s: new image of shard %0d starts at %.2f us, between the copies", label, scene_shard[i],
+                 since_loss(scene_loss, blk_cycle[1][first_frame[i]]));
+      end
+  end
+  check(all_arrived && new_in_window == 0, {label, ": no new image starts on port 1 among the copies"});
+
+  // 3. the cut image is finished on port 0 after its return
+  if (scene_cut >= 0)
+    check_cut_image_finished(scene_before[0], scene_bucket[scene_cut],
+                             {label, ": the cut image finished on port 0, four chunks in order"});
+
+  // 4. every outstanding image sent on port 0 and again on port 1, every new image exactly once
+  for (int i = 0; i < scene_count; i++) begin
+    sent = count_image(0, scene_start[0], scene_bucket[i]) + count_image(1, scene_start[1], scene_bucket[i]);
+    check(sent == scene_expected(i),
+          $sformatf("%s: image of shard %0d bucket %h sent %0s (%0d)", label, scene_shard[i], scene_bucket[i],
+                    i < scene_owed ? "on port 0 and again on port 1" : "once", sent));
+  end
+
+  // 5. every image acknowledged and merged once
+  for (int s = 0; s < 4; s++) expected_merges[s] = 0;
+  for (int i = 0; i < scene_count; i++) begin
+    expected_merges[scene_shard[i]]++;
+    tag[i] = 16'h0000;
+    for (int p = 1; p >= 0; p--) begin
+      index = find_image(p, scene_start[p], scene_bucket[i]);
+      if (index >= 0) tag[i] = blk_tag[p][index];
+    end
+    send_flush_ack(1, tag[i], scene_bucket[i], session, scene_version[i]);
+  end
+  idle(600);
+  for (int s = 0; s < 4; s++)
+    check(merges[s] == scene_merged[s] + expected_merges[s],
+          $sformatf("%s: every image of shard %0d merged once (%0d of %0d)", label, s, merges[s] - scene_merged[s],
+                    expected_merges[s]));
+
+  check_nothing_in_flight(label);
+endtask
+
+// Port 0 is lost in the second frame of an image of shard 1, with four flushes of shard 3 outstanding there. The
+// cut image keeps its buffer, and port 1 is sending one new image and holds another. Once that image is out,
+// shard 1 shows a new image ahead of its copy while two buffers are free, and shard 3 one ahead of its four
+// copies, as after snapshots the shards had begun. Shard 1 has its copy ready 6 us after the loss. A hub that
+// keeps two buffers for the copies sends them back to back from about 9.6 us on.
+task automatic test_copies_one_buffer();
+  // images 0 to 3 are outstanding on port 0, 4 is cut there, 5 is started on port 1 and 6 waits, 7 and 8 are
+  // the new head images of shards 1 and 3
+  localparam int CUT    = 4;
+  localparam int HEAD_1 = 7;
+  localparam int HEAD_3 = 8;
+  int head_1_at, head_3_at, copy_1_at, started_end;
+
+  scene_begin(14'h300, 30'h0006B00, 32'd200, 5, CUT);
+  for (int i = 0; i < 4; i++) scene_add(3);
+  scene_add(1);
+  scene_add(0);
+  scene_add(2);
+  scene_add(1);
+  scene_add(3);
+  scene_outstanding("one buffer", 4);
+
+  // port 0 starts the image to be cut, port 1 the next one, and one more waits
+  for (int k = 0; k < 2; k++) scene_before[k] = blk_count[k];
+  port_blk_ready = 2'b00;
+  scene_queue(CUT);
+  idle(300);
+  link_up = 2'b11;
+  scene_queue(5);
+  idle(300);
+  scene_queue(6);
+  idle(300);
+  check(fq_head[0] == fq_tail[0] && fq_head[1] == fq_tail[1] && fq_head[2] == fq_tail[2] &&
+        blk_count[0] == scene_before[0] && blk_count[1] == scene_before[1],
+        "one buffer: three new images in the hub, none sent");
+
+  // shards 1 and 3 take their re-send requests only once their head images are out
+  resend_hold[1] = 1'b1;
+  resend_hold[3] = 1'b1;
+  scene_lose_port();
+  head_1_at = scene_loss + int'(3800.0 / CLOCK_PERIOD);
+  head_3_at = scene_loss + int'(4300.0 / CLOCK_PERIOD);
+  copy_1_at = scene_loss + int'(6000.0 / CLOCK_PERIOD);
+  while (cycle < head_1_at) idle(1);
+  started_end = find_flush_frame(1, scene_after[1], 2'd3, 16'd0, 1'b0);
+  check(started_end >= 0 && blk_cycle[1][started_end] + PACED_FRAME < cycle,
+        "one buffer: port 1's started image out 0.75 us before shard 1's head image");
+  check(shard_resend_valid[1] && shard_resend_slot[14 +: 14] == scene_slot[CUT] && shard_resend_valid[3],
+        "one buffer: shards 1 and 3 asked for copies before they stream them");
+  scene_queue(HEAD_1);
+  while (cycle < head_3_at) idle(1);
+  scene_queue(HEAD_3);
+  resend_hold[3] = 1'b0;
+  while (cycle < copy_1_at) idle(1);
+  resend_hold[1] = 1'b0;
+  scene_finish("one buffer", 30.0);
+endtask
+
+// The same with no new head images. Port 0 is lost in the second frame of an image of shard 0, with four more
+// flushes outstanding there, and port 1 is sending one new image and holds two. Shards 0, 2 and 3 take their
+// re-send requests 6.6 us after the loss.
+task automatic test_copies_held_images();
+  // images 0 to 3 are outstanding on port 0, 4 is cut there, 5 is started on port 1 and 6 and 7 wait
+  localparam int CUT = 4;
+  int copies_at;
+
+  scene_begin(14'h320, 30'h0006D00, 32'd220, 5, CUT);
+  scene_add(2);
+  scene_add(3);
+  scene_add(2);
+  scene_add(3);
+  scene_add(0);
+  scene_add(1);
+  scene_add(1);
+  scene_add(2);
+  scene_outstanding("held images", 4);
+
+  for (int k = 0; k < 2; k++) scene_before[k] = blk_count[k];
+  port_blk_ready = 2'b00;
+  scene_queue(CUT);
+  idle(300);
+  link_up = 2'b11;
+  for (int i = 5; i < 8; i++) begin
+    scene_queue(i);
+    idle(300);
+  end
+  check(fq_head[0] == fq_tail[0] && fq_head[1] == fq_tail[1] && fq_head[2] == fq_tail[2] &&
+        blk_count[0] == scene_before[0] && blk_count[1] == scene_before[1],
+        "held images: every buffer taken, none sent");
+
+  resend_hold = 4'b1101;
+  scene_lose_port();
+  copies_at = scene_loss + int'(6600.0 / CLOCK_PERIOD);
+  while (cycle < copies_at) idle(1);
+  check(shard_resend_valid == 4'b1101, "held images: shards 0, 2 and 3 asked for copies before they stream them");
+  resend_hold = '0;
+  scene_finish("held images", 30.0);
+endtask
+
+// Three new images held and no buffer kept. Port 0 has five flushes outstanding and a new image started with no
+// frame taken when it is lost, so that image waits for port 1 with two others while port 1 sends a fourth.
+task automatic test_copies_three_held();
+  // images 0 to 4 are outstanding on port 0, 5 to 8 are new
+  int copies_at;
+
+  scene_begin(14'h340, 30'h0006F00, 32'd240, 5, -1);
+  scene_add(0);
+  scene_add(2);
+  scene_add(3);
+  scene_add(2);
+  scene_add(3);
+  scene_add(1);
+  scene_add(2);
+  scene_add(1);
+  scene_add(0);
+  scene_outstanding("three held", 5);
+
+  for (int k = 0; k < 2; k++) scene_before[k] = blk_count[k];
+  port_blk_ready = 2'b00;
+  link_up = 2'b11;
+  for (int i = 5; i < 9; i++) begin
+    scene_queue(i);
+    idle(300);
+  end
+  check(fq_head[0] == fq_tail[0] && fq_head[1] == fq_tail[1] && fq_head[2] == fq_tail[2] &&
+        blk_count[0] == scene_before[0] && blk_count[1] == scene_before[1],
+        "three held: every buffer taken, none sent");
+
+  resend_hold = 4'b1101;
+  scene_lose_port();
+  copies_at = scene_loss + int'(6600.0 / CLOCK_PERIOD);
+  while (cycle < copies_at) idle(1);
+  check(shard_resend_valid == 4'b1101, "three held: shards 0, 2 and 3 asked for copies before they stream them");
+  resend_hold = '0;
+  scene_finish("three held", 30.0);
 endtask
 
 // LANDED NEVER WAITS, DONE AFTER THE DURABLE EPOCH
@@ -2241,6 +2604,21 @@ task automatic run_tests();
     test_copy_full_buffers();
     return;
   end
+  if (only == "copies_one_buffer") begin
+    test_session();
+    test_copies_one_buffer();
+    return;
+  end
+  if (only == "copies_held_images") begin
+    test_session();
+    test_copies_held_images();
+    return;
+  end
+  if (only == "copies_three_held") begin
+    test_session();
+    test_copies_three_held();
+    return;
+  end
   if (only == "ack_cancels_held_copy") begin
     test_session();
     test_ack_cancels_held_copy();
@@ -2267,6 +2645,9 @@ task automatic run_tests();
   test_flush_merged_in_hub();
   test_deferred_image_counts();
   test_copy_full_buffers();
+  test_copies_one_buffer();
+  test_copies_held_images();
+  test_copies_three_held();
   test_dereference();
   test_landed_order();
   test_parked_full();
