@@ -2033,6 +2033,7 @@ module nd_shard_core #(
   logic [9:0]         mrg_hit, mrg_need;
   logic               mrg_whole;                 // a count reaches zero, so the whole-page merge runs
   logic [9:0]         mrg_removed;               // entries removed, whose tag words go to the live page
+  logic [RECORDS-1:0] mrg_marked;                // records the merge marked for sending at its claim
   logic               removed_word;
 
   logic [2:0]  bg_burst;                       // bursts confirmed
@@ -2218,15 +2219,25 @@ module nd_shard_core #(
   always_ff @(posedge clk)
     resend_turn <= !rst && resend_pending && (resend_turn || bg_state != B_IDLE);
 
-  // A snapshot still reading its page has changed nothing either, so it steps back for a found re-send as well:
-  // it issues no more bursts, waits for those in flight, puts its page back on the dirty list and wakes the
-  // requests parked on the page. Without this a copy for a lost port waits for the whole snapshot, about 5 us under
-  // load. An uncorrectable word already read keeps the snapshot going, so its refill starts.
+  // A snapshot still reading its page has changed nothing either, and a merge still reading its words has
+  // changed only the records it marked for sending, so each steps back for a found re-send as well. It issues no
+  // more reads, waits for those in flight, releases its page and page image and wakes the requests parked on the
+  // page. A snapshot puts its page back on the dirty list, and a merge its records back to waiting. Without this
+  // a copy for a lost port waits for the whole operation, 5 to 10 us under load. An uncorrectable word already
+  // read keeps the operation going, so its refill starts.
+  logic bg_reading;
+
+  assign bg_reading = (bg_state == B_PAGE_RD && (bg_op == OP_SNAPSHOT || bg_op == OP_MERGE)) ||
+                      (bg_op == OP_MERGE &&
+                       (bg_state == B_MRG_HDR || bg_state == B_MRG_MAP_RD || bg_state == B_MRG_MAP_WAIT ||
+                        bg_state == B_MRG_MAP || bg_state == B_MRG_ENT || bg_state == B_MRG_ENT_REQ ||
+                        bg_state == B_MRG_ENT_W1 || bg_state == B_MRG_ENT_W2 || bg_state == B_MRG_ENT_MOD ||
+                        bg_state == B_MRG_CNT || bg_state == B_MRG_ADD || bg_state == B_MRG_ADD_RD ||
+                        bg_state == B_MRG_ADD_WAIT || bg_state == B_MRG_ADD_SUM || bg_state == B_MRG_ADD_WR));
+
   always_ff @(posedge clk) begin
     if (rst || bg_state == B_IDLE) bg_step_back <= 1'b0;
-    else if (bg_state == B_PAGE_RD && bg_op == OP_SNAPSHOT && resend_pending && rsd_found_q && !bg_read_bad &&
-             !bg_acc_finish)
-      bg_step_back <= 1'b1;
+    else if (bg_reading && resend_pending && rsd_found_q && !bg_read_bad && !bg_acc_finish) bg_step_back <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -2339,13 +2350,13 @@ module nd_shard_core #(
                                       {bg_issued[2:0], 4'd0});
       end
       B_MRG_HDR: begin
-        bg_acc_req     = bg_issued == 4'd0;
+        bg_acc_req     = bg_issued == 4'd0 && !bg_step_back;
         bg_acc_address = page_address(bg_slot, 1'b0, 7'd0);
         bg_acc_length  = 6'd8;
         bg_acc_tag     = bg_base;
       end
       B_MRG_CNT: begin
-        bg_acc_req     = bg_issued != 4'd10 && mrg_need[bg_issued];
+        bg_acc_req     = bg_issued != 4'd10 && mrg_need[bg_issued] && !bg_step_back;
         bg_acc_address = page_address(bg_slot, 1'b0, entry_word(bg_issued, 4'd10));
         bg_acc_length  = 6'd1;
         bg_acc_tag     = {bg_area, entry_word(bg_issued, 4'd10)};
@@ -3122,8 +3133,10 @@ module nd_shard_core #(
           bg_image       <= image_pick_q;
           image_busy[image_pick_q] <= 1'b1;
           bg_area        <= {1'b0, image_pick_q};
-          for (int r = 0; r < RECORDS; r++)
+          for (int r = 0; r < RECORDS; r++) begin
+            mrg_marked[r] <= record_state[r] == RECORD_ACK && record_infl[r] == bg_infl;
             if (record_state[r] == RECORD_ACK && record_infl[r] == bg_infl) record_state[r] <= RECORD_SEND;
+          end
           mrg_hit   <= '0;
           mrg_need  <= '0;
           mrg_whole <= infl_retry[bg_infl];
@@ -3269,13 +3282,7 @@ module nd_shard_core #(
         // page read in bursts
         B_PAGE_RD: begin
           if (bg_acc_grant) bg_issued <= bg_issued + 1'b1;
-          if (bg_step_back) begin
-            if (bg_in_flight == 2'd0) begin
-              image_busy[bg_image] <= 1'b0;
-              bg_claim_valid       <= 1'b0;
-              bg_state             <= B_REPUSH;
-            end
-          end else if (bg_acc_finish) begin
+          if (!bg_step_back && bg_acc_finish) begin
             bg_burst <= bg_burst + 1'b1;
             if (bg_finish_bad) bg_read_bad <= 1'b1;
             if (bg_burst == 3'd7) begin
@@ -3613,6 +3620,20 @@ module nd_shard_core #(
 
         default: bg_state <= B_IDLE;
       endcase
+
+      // step back for a found re-send, once no read is in flight
+      if (bg_step_back && bg_in_flight == 2'd0 && !bg_acc_finish &&
+          (bg_state == B_PAGE_RD || bg_state == B_MRG_HDR || bg_state == B_MRG_ENT || bg_state == B_MRG_CNT ||
+           bg_state == B_MRG_ADD)) begin
+        image_busy[bg_image] <= 1'b0;
+        bg_claim_valid       <= 1'b0;
+        if (bg_op == OP_SNAPSHOT) bg_state <= B_REPUSH;
+        else begin
+          for (int r = 0; r < RECORDS; r++)
+            if (record_state[r] == RECORD_SEND && mrg_marked[r]) record_state[r] <= RECORD_ACK;
+          bg_state <= B_EVENT;
+        end
+      end
 
       for (int r = 0; r < RECORDS; r++) if (record_cancel[r]) record_state[r] <= RECORD_FREE;
     end

@@ -202,6 +202,12 @@ run_test verilator_removal_page_words "$build/obj/tb_verilator" +requests=300 +s
 # Acknowledgements let through while a re-send reads an unreadable snapshot slot, so the rebuild is skipped.
 run_test verilator_rebuild_skip_after_ack "$build/obj/tb_verilator" +requests=300 +seed=3 +rbdskip=1
 
+# A re-send found while a snapshot of another page reads its live page. The snapshot steps back, so the copy reaches
+# the flush stream first and within the bursts in flight and the slot read. A snapshot that has read its page
+# finishes first, and the copy follows it.
+run_test verilator_resend_during_snapshot "$build/obj/tb_verilator" +requests=300 +seed=3 +snapresend=1
+run_test verilator_resend_after_page_read "$build/obj/tb_verilator" +requests=300 +seed=3 +snapresend=2
+
 # A lookup of another entry shares the snapshot chained to a zero-count removal and is answered before it ends.
 run_test icarus_lookup_during_removal vvp -n "$build/tb_icarus" +requests=20 +seed=2 +removal=1
 run_test verilator_lookup_during_removal "$build/obj/tb_verilator" +requests=300 +seed=3 +removal=1

@@ -2137,9 +2137,234 @@ module tb_shard;
     wait_durable(400000);
   endtask
 
+  // RE-SEND DURING A SNAPSHOT
+  // A re-send asked for while a snapshot of another page runs. A snapshot that has not finished reading its live
+  // page steps back: its bursts in flight finish, the copy's slot read follows at once, and the snapshot is taken
+  // again behind the copy. A snapshot that has read its page finishes first, and the copy follows it.
+  // While a round is measured the channel model takes every command and read word at once, so a 16-word read holds
+  // it for at most 43 cycles (the command, up to 26 cycles of latency and 16 words). The copy must then reach the
+  // flush port within the snapshot's two bursts in flight and the eight of the slot read, plus 48 cycles for the
+  // search of 16 in-flight entries, the choice, the command and confirmation paths and the start of the stream.
+  localparam int CLOCK_NS      = 10;
+  localparam int BURST_CYCLES  = 43;
+  localparam int RESEND_STEPS  = 48;
+  localparam int COPY_BOUND    = 10 * BURST_CYCLES + RESEND_STEPS;
+  localparam int IDLE_BOUND    = 8 * BURST_CYCLES + RESEND_STEPS;
+  localparam int RESEND_COPY   = 13;      // page whose flush is sent again
+  localparam int RESEND_OTHER  = 14;      // a second flush in flight
+  localparam int RESEND_SNAP   = 12;      // page snapshotted meanwhile
+  localparam int AT_IDLE       = 0;       // request positions: no snapshot running
+  localparam int AFTER_READ    = 8;       // eight cycles after the snapshot's last read word
+  localparam int AT_SLOT_WRITE = 9;       // at the snapshot's first slot write
+
+  bit          resend_watch;
+  logic [21:0] snap_live, snap_slot;
+  logic [15:0] snap_read_ids;
+  int          snap_reads, snap_page_reads, snap_reads_done, snap_slot_writes, reads_done_at_request;
+  int          copies_seen, snap_images_seen;
+  longint      resend_taken, copy_first, copy_last, image_first;
+
+  always @(posedge clk) begin
+    if (!rst && resend_watch) begin
+      if (mem_cmd_valid && mem_cmd_ready && !mem_cmd_write && mem_cmd_len == 6'd16 &&
+          mem_cmd_addr[21:7] == snap_live[21:7]) begin
+        snap_reads++;
+        if (mem_cmd_addr[6:0] == 7'd0) snap_page_reads++;
+        snap_read_ids[mem_cmd_id] = 1'b1;
+      end
+      if (mem_rdata_valid && mem_rdata_last && snap_read_ids[mem_rdata_id]) begin
+        snap_read_ids[mem_rdata_id] = 1'b0;
+        snap_reads_done++;
+      end
+      if (mem_cmd_valid && mem_cmd_ready && mem_cmd_write && mem_cmd_addr[21:7] == snap_slot[21:7])
+        snap_slot_writes++;
+      if (resend_valid && resend_ready) begin
+        resend_taken          = cycle;
+        reads_done_at_request = snap_reads_done;
+      end
+      if (flush_valid && flush_first && flush_resend && flush_bucket == bucket[RESEND_COPY] && copy_first < 0)
+        copy_first = cycle;
+      if (flush_valid && flush_ready && flush_last && flush_resend && flush_bucket == bucket[RESEND_COPY]) begin
+        copy_last = cycle;
+        copies_seen++;
+      end
+      if (flush_valid && flush_first && !flush_resend && flush_bucket == bucket[RESEND_SNAP] && image_first < 0)
+        image_first = cycle;
+      if (flush_valid && flush_ready && flush_last && !flush_resend && flush_bucket == bucket[RESEND_SNAP])
+        snap_images_seen++;
+    end
+  end
+
+  // nanoseconds from the re-send request
+  function automatic longint since_request(input longint at);
+    return at < 0 ? -1 : (at - resend_taken) * CLOCK_NS;
+  endfunction
+
+  // One round: two flushes in flight with their acknowledgements held, a change of a third page whose snapshot
+  // starts at once, and the re-send of the first flush at the given position of that snapshot.
+  task automatic resend_round(input int position, input int f);
+    int n, k, ready_before, read_before;
+    logic [31:0] copy_version, snap_version;
+    string where;
+    if (position == AT_IDLE)                 where = "re-send with the background idle";
+    else if (position < AFTER_READ)          where = $sformatf("re-send at read burst %0d of a snapshot", position);
+    else if (position == AFTER_READ)         where = "re-send after a snapshot's page read";
+    else                                     where = "re-send at a snapshot's first slot write";
+    wait_durable(400000);
+    repeat (2000) @(negedge clk);
+    hold_acks = 1'b1;
+    issue(0, SREQ_REFERENCE, RESEND_COPY, 2);
+    issue(1, SREQ_REFERENCE, RESEND_OTHER, 4);
+    wait_quiet(100000);
+    wait_image(RESEND_COPY);
+    wait_image(RESEND_OTHER);
+    repeat (200) @(negedge clk);
+    copy_version = flush_version_of[RESEND_COPY];
+    snap_version = flush_version_of[RESEND_SNAP];
+
+    // watch from the change of the snapshotted page on
+    snap_live        = page_address(14'(slot_of[RESEND_SNAP]), 1'b0, 7'd0);
+    snap_slot        = page_address(14'(slot_of[RESEND_SNAP]), 1'b1, 7'd0);
+    snap_read_ids    = '0;
+    snap_reads       = 0;
+    snap_page_reads  = 0;
+    snap_reads_done  = 0;
+    snap_slot_writes = 0;
+    copies_seen      = 0;
+    snap_images_seen = 0;
+    copy_first       = -1;
+    copy_last        = -1;
+    image_first      = -1;
+    ready_before = memory.ready_percent;
+    read_before  = memory.read_percent;
+    memory.ready_percent = 100;
+    memory.read_percent  = 100;
+    resend_watch = 1'b1;
+    if (position != AT_IDLE) issue(position % 2, SREQ_REFERENCE, RESEND_SNAP, f);
+
+    n = 0;
+    while (!(position == AT_IDLE || (position < AFTER_READ && snap_reads >= position) ||
+             (position == AFTER_READ && snap_reads_done == 8) || (position == AT_SLOT_WRITE && snap_slot_writes > 0)) &&
+           n < 100000) begin
+      @(negedge clk);
+      n++;
+    end
+    check(n < 100000, $sformatf("%s: the snapshot never got there", where));
+    if (position == AFTER_READ) repeat (8) @(negedge clk);
+    resend_valid <= 1'b1;
+    resend_slot  <= 14'(slot_of[RESEND_COPY]);
+    `HANDSHAKE(resend_ready)
+    resend_valid <= 1'b0;
+
+    n = 0;
+    while ((copies_seen == 0 || (position != AT_IDLE && snap_images_seen == 0)) && n < 20000) begin
+      @(negedge clk);
+      n++;
+    end
+    memory.ready_percent = ready_before;
+    memory.read_percent  = read_before;
+    wait_quiet(100000);
+    repeat (2000) @(negedge clk);
+    resend_watch = 1'b0;
+    $display("%s: copy at %0d ns, its last word at %0d ns, snapshot image at %0d ns, bound %0d ns, page read %0d times",
+             where, since_request(copy_first), since_request(copy_last), since_request(image_first),
+             (position == AT_IDLE ? IDLE_BOUND : COPY_BOUND) * CLOCK_NS, snap_page_reads);
+    check(copies_seen == 1, $sformatf("%s: %0d copies sent", where, copies_seen));
+
+    // where the request met the snapshot
+    if (position != AT_IDLE && position < AFTER_READ)
+      cover_check(reads_done_at_request < 8, $sformatf("%s: page read over at the request", where));
+    if (position >= AFTER_READ)
+      cover_check(reads_done_at_request == 8, $sformatf("%s: page read not over at the request", where));
+
+    // order and time of the copy
+    if (position == AT_IDLE) begin
+      check(copy_first >= 0 && copy_first - resend_taken <= IDLE_BOUND,
+            $sformatf("%s: copy on the flush port %0d ns after the request, bound %0d ns", where,
+                      since_request(copy_first), IDLE_BOUND * CLOCK_NS));
+    end else if (position < AFTER_READ) begin
+      check(copy_first >= 0 && (image_first < 0 || copy_first < image_first),
+            $sformatf("copy behind a snapshot in its page read: %s, copy at %0d ns, snapshot image at %0d ns", where,
+                      since_request(copy_first), since_request(image_first)));
+      check(copy_first >= 0 && copy_first - resend_taken <= COPY_BOUND,
+            $sformatf("copy behind a snapshot in its page read: %s, copy at %0d ns, bound %0d ns", where,
+                      since_request(copy_first), COPY_BOUND * CLOCK_NS));
+      check(snap_page_reads == 2,
+            $sformatf("copy behind a snapshot in its page read: %s, page read %0d times, not stepped back and taken again",
+                      where, snap_page_reads));
+    end else begin
+      check(image_first >= 0 && copy_first > image_first,
+            $sformatf("%s: copy at %0d ns ahead of the snapshot image at %0d ns", where, since_request(copy_first),
+                      since_request(image_first)));
+      check(snap_page_reads == 1, $sformatf("%s: page read %0d times", where, snap_page_reads));
+    end
+
+    // the snapshot's one image carries every change, one version up
+    if (position != AT_IDLE) begin
+      k = find_entry(RESEND_SNAP, fps[RESEND_SNAP][f]);
+      check(snap_images_seen == 1, $sformatf("%s: %0d snapshot images sent", where, snap_images_seen));
+      check(last_image_change[RESEND_SNAP] == change_count[RESEND_SNAP],
+            $sformatf("%s: snapshot image holds changes up to %0d of %0d", where, last_image_change[RESEND_SNAP],
+                      change_count[RESEND_SNAP]));
+      check(last_image[RESEND_SNAP][1] == snap_version + 1,
+            $sformatf("%s: snapshot image version %0d after %0d", where, last_image[RESEND_SNAP][1], snap_version));
+      check(k >= 0 && last_image[RESEND_SNAP][8 + 12 * k + 10] == model_page[RESEND_SNAP][8 + 12 * k + 10],
+            $sformatf("%s: snapshot image count %0d, expected %0d", where, last_image[RESEND_SNAP][8 + 12 * k + 10],
+                      model_page[RESEND_SNAP][8 + 12 * k + 10]));
+    end
+
+    // Both acknowledgements merge, and the copy's own comes back stale. The live pages then hold the counts.
+    hold_acks = 1'b0;
+    wait_durable(400000);
+    repeat (3000) @(negedge clk);
+    check(!image_outstanding[RESEND_COPY] && acked_version[RESEND_COPY] == copy_version,
+          $sformatf("%s: flush sent again not merged (version %0d, merged %0d)", where, copy_version,
+                    acked_version[RESEND_COPY]));
+    if (position != AT_IDLE) begin
+      check(!image_outstanding[RESEND_SNAP] && acked_version[RESEND_SNAP] == snap_version + 1,
+            $sformatf("%s: snapshot flush not merged (version %0d, merged %0d)", where, snap_version + 1,
+                      acked_version[RESEND_SNAP]));
+      check(live_word(RESEND_SNAP, 1) == snap_version + 1 &&
+            live_word(RESEND_SNAP, 8 + 12 * k + 10) == model_page[RESEND_SNAP][8 + 12 * k + 10],
+            $sformatf("%s: live page after the merge has version %0d count %0d, expected %0d and %0d", where,
+                      live_word(RESEND_SNAP, 1), live_word(RESEND_SNAP, 8 + 12 * k + 10), snap_version + 1,
+                      model_page[RESEND_SNAP][8 + 12 * k + 10]));
+    end
+    k = find_entry(RESEND_COPY, fps[RESEND_COPY][2]);
+    check(k >= 0 && live_word(RESEND_COPY, 8 + 12 * k + 10) == model_page[RESEND_COPY][8 + 12 * k + 10],
+          $sformatf("%s: live count of the page sent again %0d, expected %0d", where,
+                    live_word(RESEND_COPY, 8 + 12 * k + 10), model_page[RESEND_COPY][8 + 12 * k + 10]));
+    issue(0, SREQ_LOOKUP, RESEND_COPY, 2);
+    if (position != AT_IDLE) issue(1, SREQ_LOOKUP, RESEND_SNAP, f);
+    wait_quiet(100000);
+  endtask
+
+  // Positions in the snapshot's page read, where it steps back, or after it, where it finishes first.
+  task automatic resend_during_snapshot(input bit in_read);
+    int resend_percent_before;
+    int positions_in_read [3] = '{1, 3, 6};
+    resend_percent_before = resend_percent;
+    resend_percent = 0;
+    while (pending_resend.size() != 0) @(negedge clk);
+    issue(0, SREQ_LOOKUP, RESEND_SNAP, 4);
+    issue(1, SREQ_LOOKUP, RESEND_COPY, 4);
+    issue(0, SREQ_LOOKUP, RESEND_OTHER, 4);
+    wait_quiet(100000);
+    resend_round(AT_IDLE, 0);
+    if (in_read) for (int r = 0; r < 3; r++) resend_round(positions_in_read[r], 2 + r);
+    else begin
+      resend_round(AFTER_READ, 2);
+      resend_round(AT_SLOT_WRITE, 3);
+      resend_round(AFTER_READ, 2);
+      resend_round(AT_SLOT_WRITE, 3);
+    end
+    wait_durable(400000);
+    resend_percent = resend_percent_before;
+  endtask
+
   // MAIN
   int requests, drop_rate, seed, delta_wait_test, memory_error_test, memory_latency, review_test, late_percent;
-  int parked_test, reinsert_test, removal_test, handon_test, wakeup_test, fill_check_test;
+  int parked_test, reinsert_test, removal_test, handon_test, wakeup_test, fill_check_test, snapshot_resend_test;
   logic [31:0] spare_rng;
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -2157,6 +2382,7 @@ module tb_shard;
     if (!$value$plusargs("handon=%d", handon_test)) handon_test = 0;
     if (!$value$plusargs("wakeup=%d", wakeup_test)) wakeup_test = 0;
     if (!$value$plusargs("fillcheck=%d", fill_check_test)) fill_check_test = 0;
+    if (!$value$plusargs("snapresend=%d", snapshot_resend_test)) snapshot_resend_test = 0;
     for (int b = 0; b < NB; b++) begin
       corrupt_word[b] = 3;
       corrupt_mask[b] = 32'h1;
@@ -2169,6 +2395,7 @@ module tb_shard;
     cover_wakeup_at_claim = 0;
     group_on        = 1'b0;
     watch_on = 1'b0;
+    resend_watch = 1'b0;
     if (!$value$plusargs("rbdskip=%d", rebuild_skip_test)) rebuild_skip_test = 0;
     cover_rebuild_skip = 0;
     cover_ack_copy = 0;
@@ -2372,6 +2599,15 @@ module tb_shard;
       $display("request woken in the cycle a snapshot may claim its page");
       for (int r = 0; r < 3; r++) wakeup_at_claim(4 * (r + 1), 1, 2 * r);
       $display("wake-ups at a claim test of their page: %0d", cover_wakeup_at_claim);
+    end
+
+    if (snapshot_resend_test == 1) begin
+      $display("re-send while a snapshot reads its page");
+      resend_during_snapshot(1'b1);
+    end
+    if (snapshot_resend_test == 2) begin
+      $display("re-send after a snapshot has read its page");
+      resend_during_snapshot(1'b0);
     end
 
     $display("random traffic, %0d requests", requests);
