@@ -749,6 +749,7 @@ module nd_top_tb;
   `include "tests_review.svh"
   `include "tests_faults_shard.svh"
   `include "tests_faults_port.svh"
+  `include "copy_steps.svh"
 
   initial begin
     string record_name;
@@ -774,7 +775,7 @@ module nd_top_tb;
       "error_underflow", "landed_full", "sdram_reset_merge", "refill_ack_held", "old_session_image":
         run_ports_test();
       "refill_cancel_kept", "refill_cancel_lost", "removal_records", "fill_check_logged", "fill_check_word0",
-      "malformed_credit", "copies_after_loss", "copies_after_loss_mixed", "resend_count":
+      "malformed_credit", "copies_after_loss", "copies_after_loss_mixed", "copies_after_loss_any", "resend_count":
         run_ports_test();
       default: begin
         $display("tb: unknown test %s", test_name);

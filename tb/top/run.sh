@@ -288,7 +288,7 @@ done
 # Directed shard cases join the CI set
 ports_ci="$ports_ci refill_cancel_kept:0:3000 refill_cancel_lost:0:3000 removal_records:0:3000 fill_check_logged:0:3000"
 ports_ci="$ports_ci fill_check_word0:0:3000"
-ports_ci="$ports_ci copies_after_loss_mixed:0:4000"
+ports_ci="$ports_ci copies_after_loss_mixed:0:4000 copies_after_loss_any:0:4000"
 
 # The CI set is the short mixed test, the directed tests of the review findings on the main path and the short
 # port, reset, table and ordering tests that pass.

@@ -157,12 +157,15 @@
   endtask
 
   // FLUSHES TAKEN BY EACH PORT
-  // {bucket, version} from the first two words of every first chunk the port takes.
+  // {bucket, version} from the first two words of every first chunk the port takes, timed by its first word. A
+  // frame begun goes out whole, so an image whose first word was taken by the edge at which link_up falls, or
+  // before, is outstanding there even when its second word follows the fall.
   bit [61:0] port_flush_key [2][$];
   longint    port_flush_time [2][$];
   int        port_flush_beat [2];
   bit        port_flush_first [2];
   bit [29:0] port_flush_bucket [2];
+  longint    port_flush_start [2];
 
   always @(posedge dut.clk_core)
     for (int p = 0; p < 2; p++)
@@ -170,10 +173,13 @@
       else if (dut.port_blk_valid[p] && dut.port_blk_ready[p]) begin
         if (port_flush_beat[p] == 0)
           port_flush_first[p] = dut.port_blk_type[p*8 +: 8] == FLUSH && dut.port_blk_sub[p*2 +: 2] == 2'd0;
-        if (port_flush_first[p] && port_flush_beat[p] == 0) port_flush_bucket[p] = dut.port_blk_data[p*32 +: 30];
+        if (port_flush_first[p] && port_flush_beat[p] == 0) begin
+          port_flush_bucket[p] = dut.port_blk_data[p*32 +: 30];
+          port_flush_start[p]  = now_ps();
+        end
         if (port_flush_first[p] && port_flush_beat[p] == 1) begin
           port_flush_key[p].push_back({port_flush_bucket[p], dut.port_blk_data[p*32 +: 32]});
-          port_flush_time[p].push_back(now_ps());
+          port_flush_time[p].push_back(port_flush_start[p]);
         end
         port_flush_beat[p] = dut.port_blk_last[p] ? 0 : port_flush_beat[p] + 1;
       end
@@ -259,7 +265,7 @@
       if (!key_listed(owed, key)) begin owed.push_back(key); partial++; end
     end
     for (int i = taken; i < port_flush_key[0].size(); i++)
-      if (port_flush_time[0][i] < down_ps && !key_listed(owed, port_flush_key[0][i]))
+      if (port_flush_time[0][i] <= down_ps && !key_listed(owed, port_flush_key[0][i]))
         owed.push_back(port_flush_key[0][i]);
     foreach (owed[i]) soc0.gated_buckets[owed[i][61:32]] = 1'b1;
     soc0.bulk_hold = 1'b0;
@@ -433,9 +439,12 @@
   // In each round one SoC holds its FLUSH_ACKs and FILL_DATA. Once three flushes are outstanding on its port, 0 to
   // 5 us later, its forwarded clock stops as the port starts sending a FLUSH image, so the port goes down with the
   // image part sent. The rounds alternate between the ports, starting on one drawn from the seed.
+  // copies_after_loss_any stops the clock at the end of the 0 to 5 us instead, in eight rounds, so the loss falls
+  // wherever the port happens to be: in an image, between images or idle.
   localparam int MIXED_ROUNDS = 6;
+  localparam int ANY_ROUNDS   = 8;
 
-  task automatic test_copies_after_loss_mixed();
+  task automatic test_copies_after_loss_mixed(input bit at_image_start);
     bit [29:0]  buckets [12];
     bit [255:0] fp;
     int         first_port;
@@ -472,8 +481,8 @@
     wait_us(60);
 
     first_port = $urandom_range(1);
-    for (int round = 1; round <= MIXED_ROUNDS; round++) begin
-      mixed_loss_round(round, (first_port + round - 1) % 2);
+    for (int round = 1; round <= (at_image_start ? MIXED_ROUNDS : ANY_ROUNDS); round++) begin
+      mixed_loss_round(round, (first_port + round - 1) % 2, at_image_start);
       wait_us(30);
     end
     soc0.operations = soc0.issued;
@@ -481,11 +490,13 @@
     drain(3000);
   endtask
 
-  task automatic mixed_loss_round(input int round, input int lost);
+  task automatic mixed_loss_round(input int round, input int lost, input bit at_image_start);
     int         taken, downs, image_downs, partial, image_starts, delay_ns;
     bit         mid_image;
     longint     hold_ps, crowded_ps, stop_ps, down_ps, deadline;
     bit [61:0]  owed [$], whole [$], part [$];
+    string      label;
+    label = at_image_start ? "mixed" : "any";
 
     // HOLD AT THE SOC
     hold_ps = now_ps();
@@ -501,16 +512,18 @@
     end
     crowded_ps = now_ps();
 
-    // CLOCK STOPS AS AN IMAGE STARTS
+    // CLOCK STOPS, AS AN IMAGE STARTS IF ASKED
     delay_ns = $urandom_range(5000);
     #(longint'(delay_ns) * 1000);
-    image_starts = port_image_starts[lost];
-    deadline = now_ps() + 200 * 64'd1000000;
-    while (port_image_starts[lost] == image_starts && now_ps() < deadline) #10000;
-    if (port_image_starts[lost] == image_starts) begin
-      fail(now_ps(), $sformatf("round %0d: port %0d started no FLUSH image within 200 us", round, lost));
-      hold_bulk(lost, 1'b0);
-      return;
+    if (at_image_start) begin
+      image_starts = port_image_starts[lost];
+      deadline = now_ps() + 200 * 64'd1000000;
+      while (port_image_starts[lost] == image_starts && now_ps() < deadline) #10000;
+      if (port_image_starts[lost] == image_starts) begin
+        fail(now_ps(), $sformatf("round %0d: port %0d started no FLUSH image within 200 us", round, lost));
+        hold_bulk(lost, 1'b0);
+        return;
+      end
     end
     stop_ps     = now_ps();
     downs       = port_down_ps[lost].size();
@@ -536,24 +549,24 @@
     partial = 0;
     foreach (part[i]) if (!key_listed(owed, part[i])) begin owed.push_back(part[i]); partial++; end
     for (int i = taken; i < port_flush_key[lost].size(); i++)
-      if (port_flush_time[lost][i] < down_ps && !key_listed(owed, port_flush_key[lost][i]))
+      if (port_flush_time[lost][i] <= down_ps && !key_listed(owed, port_flush_key[lost][i]))
         owed.push_back(port_flush_key[lost][i]);
     foreach (owed[i]) gate_bucket(lost, owed[i][61:32]);
     hold_bulk(lost, 1'b0);
-    $display("RESULT mixed round %0d port %0d owed %0d whole %0d partial %0d mid_image %0d down_us %0.3f", round,
-             lost, owed.size(), whole.size(), partial, mid_image, real'(down_ps) / 1.0e6);
-    $display("RESULT mixed round %0d port %0d held_us %0.3f delay_us %0.3f stop_to_down_us %0.3f", round, lost,
+    $display("RESULT %s round %0d port %0d owed %0d whole %0d partial %0d mid_image %0d down_us %0.3f", label,
+             round, lost, owed.size(), whole.size(), partial, mid_image, real'(down_ps) / 1.0e6);
+    $display("RESULT %s round %0d port %0d held_us %0.3f delay_us %0.3f stop_to_down_us %0.3f", label, round, lost,
              real'(crowded_ps - hold_ps) / 1.0e6, real'(delay_ns) / 1.0e3, real'(down_ps - stop_ps) / 1.0e6);
     foreach (owed[i])
-      $display("RESULT mixed round %0d owed bucket %08x shard %0d version %0d", round, owed[i][61:32],
+      $display("RESULT %s round %0d owed bucket %08x shard %0d version %0d", label, round, owed[i][61:32],
                owed[i][33:32], owed[i][31:0]);
-    if (!mid_image)
+    if (at_image_start && !mid_image)
       fail(now_ps(), $sformatf("round %0d: port %0d went down with no FLUSH image part sent", round, lost));
     if (owed.size() < 3)
       fail(now_ps(), $sformatf("round %0d: only %0d flushes outstanding on port %0d at the loss", round, owed.size(),
                                lost));
 
-    judge_copies($sformatf("mixed round %0d port %0d", round, lost), round, lost, owed, down_ps);
+    judge_copies($sformatf("%s round %0d port %0d", label, round, lost), round, lost, owed, down_ps);
 
     // PORT BACK
     ungate_buckets(lost);
@@ -633,7 +646,11 @@
   end
   initial begin
     @(posedge ports_test_start);
-    if (test_name == "copies_after_loss_mixed") begin test_copies_after_loss_mixed(); ports_test_done = 1'b1; end
+    if (test_name == "copies_after_loss_mixed") begin test_copies_after_loss_mixed(1'b1); ports_test_done = 1'b1; end
+  end
+  initial begin
+    @(posedge ports_test_start);
+    if (test_name == "copies_after_loss_any") begin test_copies_after_loss_mixed(1'b0); ports_test_done = 1'b1; end
   end
   initial begin
     @(posedge ports_test_start);

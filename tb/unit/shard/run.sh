@@ -208,6 +208,11 @@ run_test verilator_rebuild_skip_after_ack "$build/obj/tb_verilator" +requests=30
 run_test verilator_resend_during_snapshot "$build/obj/tb_verilator" +requests=300 +seed=3 +snapresend=1
 run_test verilator_resend_after_page_read "$build/obj/tb_verilator" +requests=300 +seed=3 +snapresend=2
 
+# The same for a merge of another page that still reads its words, of counts, of a removal and of the removal's
+# chained snapshot, which sends its FREED exactly once. A merge that has begun its writes finishes first.
+run_test verilator_resend_during_merge "$build/obj/tb_verilator" +requests=300 +seed=3 +mrgresend=1
+run_test verilator_resend_after_merge_writes "$build/obj/tb_verilator" +requests=300 +seed=3 +mrgresend=2
+
 # A lookup of another entry shares the snapshot chained to a zero-count removal and is answered before it ends.
 run_test icarus_lookup_during_removal vvp -n "$build/tb_icarus" +requests=20 +seed=2 +removal=1
 run_test verilator_lookup_during_removal "$build/obj/tb_verilator" +requests=300 +seed=3 +removal=1
@@ -240,7 +245,7 @@ fi
 # Every build takes about 0.8 GB, and 48 at once beside other runs filled the 48 GB of memory. Each argument set
 # also runs without a fault, and a fault counts only where its set passed.
 baselines=("" "+ackcopy=1" "+handon=1" "+handon=2" "+parked=1" "+rbdskip=1" "+reinsert=1" "+removal=1" "+removal=2"
-           "+seed=10 +parked=1" "+wakeup=1")
+           "+seed=10 +parked=1" "+wakeup=1" "+snapresend=1" "+mrgresend=1")
 for args in "${baselines[@]}"; do
   run_baseline $args &
 done
@@ -414,6 +419,12 @@ run_mutant merge_end_pending_dropped rtl/shard/nd_shard.sv \
 run_mutant background_send_any_owner rtl/shard/nd_shard_access.sv \
   "sending_background <= entry_write[current] && entry_owner[current];" \
   "sending_background <= entry_write[current];"
+# A snapshot or merge still reading steps back for a found re-send, and the merge's marked records wait again.
+run_mutant step_back_never rtl/shard/nd_shard.sv \
+  "!bg_acc_finish) bg_step_back <= 1'b1;" "!bg_acc_finish) bg_step_back <= 1'b0;" +snapresend=1
+run_mutant step_back_records_freed rtl/shard/nd_shard.sv \
+  "if (record_state[r] == RECORD_SEND && mrg_marked[r]) record_state[r] <= RECORD_ACK;" \
+  "if (record_state[r] == RECORD_SEND && mrg_marked[r]) record_state[r] <= RECORD_FREE;" +mrgresend=1
 
 wait
 for args in "${baselines[@]}"; do

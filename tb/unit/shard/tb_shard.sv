@@ -500,6 +500,7 @@ module tb_shard;
   bit          expect_merged [$];
   int          ack_delay_max;
   bit          hold_acks;
+  int          held_bucket;               // bucket whose acknowledgements alone are held, or -1
   bit          replies_at_once;
   bit          hold_replies;
   logic [319:0] image_freed [NB][10];
@@ -727,7 +728,7 @@ module tb_shard;
       end
       due_index = -1;
       for (int i = pending_ack_due.size() - 1; i >= 0; i--)
-        if (pending_ack_due[i] <= cycle && !hold_acks) due_index = i;
+        if (pending_ack_due[i] <= cycle && !hold_acks && pending_ack_bucket[i] != held_bucket) due_index = i;
       if (due_index >= 0) begin
         b = pending_ack_bucket[due_index];
         v = pending_ack_version[due_index];
@@ -2362,9 +2363,289 @@ module tb_shard;
     resend_percent = resend_percent_before;
   endtask
 
+  // RE-SEND DURING A MERGE
+  // A re-send asked for while the merge of another page's acknowledged flush runs. A merge still reading its words
+  // steps back like a snapshot and is taken again behind the copy, so the copy must reach the flush port before any
+  // write of the merged page and within COPY_BOUND, because the merge has at most two reads in flight and none is
+  // longer than a 16-word burst. A merge that has begun its writes finishes first, chained snapshot included, and
+  // the copy follows it. The flush sent again keeps its acknowledgement held until the copy is out.
+  localparam int MERGE_PAGE     = 12;     // page whose flush is merged
+  localparam int MERGE_REMOVED  = 7;      // fingerprint taken to zero by the removal merges
+  localparam int PLAIN_MERGE    = 0;      // merge kinds
+  localparam int REMOVAL_MERGE  = 1;      // a count reaches zero and the whole page is read
+  localparam int CHAINED_MERGE  = 2;      // merge of the removal's chained snapshot, which sends the FREED
+  localparam int AT_HEADER_READ = 0;      // request positions in the merge
+  localparam int AT_LOOKUPS     = 1;      // header words back, delta lookups running
+  localparam int AT_COUNT_READ  = 2;
+  localparam int AT_PAGE_READ   = 3;      // second burst of the whole-page read
+  localparam int AT_LIVE_WRITE  = 4;
+  localparam logic [1:0] RECORD_TO_SEND = 2'd3;   // state of a removal record whose FREED is due
+
+  bit          merge_watch;
+  logic [13:0] merge_slot;
+  logic [31:0] merge_version;             // version of the flush whose merge is met
+  logic [15:0] merge_header_ids;
+  bit          merge_on, merge_claimed, merge_requested;
+  int          merge_claims, header_reads, headers_done, count_reads, page_reads, live_writes;
+  int          writes_at_request, writes_before_copy, merge_copies, records_at_request;
+  bit          merge_at_request;
+  longint      merge_request_at, merge_copy_first, merge_released, merge_write_after;
+
+  always @(posedge clk) begin
+    if (!rst && merge_watch) begin
+      merge_on = dut.core.bg_claim_valid && dut.core.bg_claim_slot == merge_slot && dut.core.bg_op == BG_MERGE &&
+                 dut.core.bg_version == merge_version;
+      if (merge_on && !merge_claimed) merge_claims++;
+      merge_claimed = merge_on;
+
+      // commands of the live page
+      if (mem_cmd_valid && mem_cmd_ready && mem_cmd_addr[21:7] == page_address(merge_slot, 1'b0, 7'd0) >> 7) begin
+        if (mem_cmd_write && merge_on) live_writes++;
+        if (mem_cmd_write && merge_requested && merge_write_after < 0) merge_write_after = cycle;
+        if (mem_cmd_write && merge_requested && merge_copy_first < 0) writes_before_copy++;
+        if (!mem_cmd_write && merge_on && mem_cmd_len == 6'd8) begin
+          header_reads++;
+          merge_header_ids[mem_cmd_id] = 1'b1;
+        end
+        if (!mem_cmd_write && merge_on && mem_cmd_len == 6'd1)  count_reads++;
+        if (!mem_cmd_write && merge_on && mem_cmd_len == 6'd16) page_reads++;
+      end
+      if (mem_rdata_valid && mem_rdata_last && merge_header_ids[mem_rdata_id]) begin
+        merge_header_ids[mem_rdata_id] = 1'b0;
+        headers_done++;
+      end
+
+      if (resend_valid && resend_ready) begin
+        merge_requested   = 1'b1;
+        merge_request_at  = cycle;
+        merge_at_request  = merge_on;
+        writes_at_request = live_writes;
+        records_at_request = 0;
+        for (int r = 0; r < 8; r++)
+          if (dut.core.record_state[r] == RECORD_TO_SEND && dut.core.record_infl[r] == dut.core.bg_infl)
+            records_at_request++;
+      end
+      if (merge_requested && merge_released < 0 &&
+          !(dut.core.bg_claim_valid && dut.core.bg_claim_slot == merge_slot))
+        merge_released = cycle;
+      if (flush_valid && flush_first && flush_resend && flush_bucket == bucket[RESEND_COPY] && merge_copy_first < 0)
+        merge_copy_first = cycle;
+      if (flush_valid && flush_ready && flush_last && flush_resend && flush_bucket == bucket[RESEND_COPY])
+        merge_copies++;
+    end
+  end
+
+  // nanoseconds after the re-send request
+  function automatic longint after_request(input longint at);
+    return at < 0 ? -1 : (at - merge_request_at) * CLOCK_NS;
+  endfunction
+
+  // One round: the flush of the copy's page in flight with its acknowledgement held, changes of the merged page
+  // flushed and acknowledged, and the re-send at the given position of the merge.
+  task automatic merge_round(input int kind, input int position);
+    int n, k, freed_before, ready_before, read_before, last_changed, differing;
+    logic [31:0] copy_version, live;
+    bit reached;
+    string kind_name, position_name, where;
+    case (kind)
+      PLAIN_MERGE:   kind_name = "a merge of counts";
+      REMOVAL_MERGE: kind_name = "a removal merge";
+      default:       kind_name = "the merge of a chained snapshot";
+    endcase
+    case (position)
+      AT_HEADER_READ: position_name = "the header read";
+      AT_LOOKUPS:     position_name = "the delta lookups";
+      AT_COUNT_READ:  position_name = "the first count read";
+      AT_PAGE_READ:   position_name = "the second page burst";
+      default:        position_name = "the first live write";
+    endcase
+    where = $sformatf("re-send at %s of %s", position_name, kind_name);
+
+    // the fingerprint to remove is in the page at count 1
+    if (kind != PLAIN_MERGE && find_entry(MERGE_PAGE, fps[MERGE_PAGE][MERGE_REMOVED]) < 0) begin
+      issue(0, SREQ_REFERENCE, MERGE_PAGE, MERGE_REMOVED);
+      wait_quiet(100000);
+    end
+    wait_durable(400000);
+    repeat (3000) @(negedge clk);
+    k = find_entry(MERGE_PAGE, fps[MERGE_PAGE][MERGE_REMOVED]);
+    if (kind != PLAIN_MERGE)
+      check(k >= 0 && model_page[MERGE_PAGE][8 + 12 * k + 10] == 1,
+            $sformatf("%s: no entry at count 1 to remove", where));
+
+    // both flushes out, the merged page's led by the -1 to zero in a removal round
+    freed_before = cover_freed;
+    hold_acks    = 1'b1;
+    held_bucket  = RESEND_COPY;
+    if (kind != PLAIN_MERGE) issue(0, SREQ_DECREMENT, MERGE_PAGE, MERGE_REMOVED);
+    last_changed = kind == PLAIN_MERGE ? 6 : 4;
+    for (int f = 2; f <= last_changed; f++) issue(f % 2, SREQ_REFERENCE, MERGE_PAGE, f);
+    issue(1, SREQ_REFERENCE, RESEND_COPY, 2);
+    wait_quiet(100000);
+    wait_image(RESEND_COPY);
+    wait_image(MERGE_PAGE);
+    repeat (200) @(negedge clk);
+    copy_version  = flush_version_of[RESEND_COPY];
+    merge_version = flush_version_of[MERGE_PAGE] + (kind == CHAINED_MERGE ? 1 : 0);
+
+    // watch from the merged page's acknowledgement on
+    merge_slot         = 14'(slot_of[MERGE_PAGE]);
+    merge_header_ids   = '0;
+    merge_claimed      = 1'b0;
+    merge_requested    = 1'b0;
+    merge_at_request   = 1'b0;
+    merge_claims       = 0;
+    header_reads       = 0;
+    headers_done       = 0;
+    count_reads        = 0;
+    page_reads         = 0;
+    live_writes        = 0;
+    writes_at_request  = 0;
+    writes_before_copy = 0;
+    records_at_request = 0;
+    merge_copies       = 0;
+    merge_request_at   = -1;
+    merge_copy_first   = -1;
+    merge_released     = -1;
+    merge_write_after  = -1;
+    ready_before = memory.ready_percent;
+    read_before  = memory.read_percent;
+    memory.ready_percent = 100;
+    memory.read_percent  = 100;
+    merge_watch = 1'b1;
+    hold_acks   = 1'b0;
+
+    n = 0;
+    reached = 1'b0;
+    while (!reached && n < 100000) begin
+      @(negedge clk);
+      n++;
+      case (position)
+        AT_HEADER_READ: reached = header_reads > 0;
+        AT_LOOKUPS:     reached = headers_done > 0;
+        AT_COUNT_READ:  reached = count_reads > 0;
+        AT_PAGE_READ:   reached = page_reads > 1;
+        default:        reached = live_writes > 0;
+      endcase
+    end
+    check(reached, $sformatf("%s: the merge never got there", where));
+    resend_valid <= 1'b1;
+    resend_slot  <= 14'(slot_of[RESEND_COPY]);
+    `HANDSHAKE(resend_ready)
+    resend_valid <= 1'b0;
+
+    n = 0;
+    while (merge_copies == 0 && n < 20000) begin
+      @(negedge clk);
+      n++;
+    end
+    memory.ready_percent = ready_before;
+    memory.read_percent  = read_before;
+    held_bucket = -1;
+    wait_durable(400000);
+    repeat (3000) @(negedge clk);
+    merge_watch = 1'b0;
+    $display("%s: copy at %0d ns, page released at %0d ns, first live write at %0d ns, %0d claims, bound %0d ns",
+             where, after_request(merge_copy_first), after_request(merge_released), after_request(merge_write_after),
+             merge_claims, COPY_BOUND * CLOCK_NS);
+    check(merge_copies == 1, $sformatf("%s: %0d copies sent", where, merge_copies));
+
+    // order and time of the copy
+    if (position != AT_LIVE_WRITE) begin
+      cover_check(merge_at_request && writes_at_request == 0, $sformatf("%s: merge not reading at the request", where));
+      check(merge_copy_first >= 0 && writes_before_copy == 0,
+            $sformatf("copy behind a merge in its reads: %s, copy at %0d ns after %0d live writes of the merged page",
+                      where, after_request(merge_copy_first), writes_before_copy));
+      check(merge_copy_first >= 0 && merge_copy_first - merge_request_at <= COPY_BOUND,
+            $sformatf("copy behind a merge in its reads: %s, copy at %0d ns, bound %0d ns", where,
+                      after_request(merge_copy_first), COPY_BOUND * CLOCK_NS));
+      check(merge_claims == 2,
+            $sformatf("copy behind a merge in its reads: %s, merge claimed its page %0d times, %s", where,
+                      merge_claims, "not stepped back and taken again"));
+    end else begin
+      cover_check(merge_at_request && writes_at_request > 0, $sformatf("%s: merge not writing at the request", where));
+      check(merge_released >= 0 && merge_copy_first > merge_released,
+            $sformatf("%s: copy at %0d ns ahead of the merge's end at %0d ns", where, after_request(merge_copy_first),
+                      after_request(merge_released)));
+      check(merge_claims == 1, $sformatf("%s: merge claimed its page %0d times", where, merge_claims));
+    end
+    if (kind == CHAINED_MERGE)
+      cover_check(records_at_request > 0, $sformatf("%s: no FREED marked for sending at the request", where));
+
+    // Every flush is merged. The live page then holds the model's map, tags and counts.
+    check(!image_outstanding[MERGE_PAGE] && acked_version[MERGE_PAGE] == flush_version_of[MERGE_PAGE],
+          $sformatf("%s: merged page's flush %0d not merged", where, flush_version_of[MERGE_PAGE]));
+    check(live_word(MERGE_PAGE, 1) == acked_version[MERGE_PAGE],
+          $sformatf("%s: live page version %0d, merged %0d", where, live_word(MERGE_PAGE, 1),
+                    acked_version[MERGE_PAGE]));
+    differing = 0;
+    live = live_word(MERGE_PAGE, 2);
+    if (live[9:0] != model_page[MERGE_PAGE][2][9:0]) differing++;
+    for (int w = 3; w < 8; w++) if (live_word(MERGE_PAGE, w) != model_page[MERGE_PAGE][w]) differing++;
+    for (int e = 0; e < 10; e++)
+      if (model_page[MERGE_PAGE][2][e] &&
+          live_word(MERGE_PAGE, 8 + 12 * e + 10) != model_page[MERGE_PAGE][8 + 12 * e + 10]) begin
+        $display("  %s: entry %0d count %0d, expected %0d", where, e, live_word(MERGE_PAGE, 8 + 12 * e + 10),
+                 model_page[MERGE_PAGE][8 + 12 * e + 10]);
+        differing++;
+      end
+    check(differing == 0, $sformatf("%s: live page differs from the model in %0d header or count words", where,
+                                    differing));
+    if (kind != PLAIN_MERGE) begin
+      check(find_entry(MERGE_PAGE, fps[MERGE_PAGE][MERGE_REMOVED]) < 0,
+            $sformatf("%s: entry at zero not removed", where));
+      check(cover_freed == freed_before + 1, $sformatf("%s: %0d FREED notices, expected 1", where,
+                                                       cover_freed - freed_before));
+    end else begin
+      check(cover_freed == freed_before, $sformatf("%s: %0d FREED notices, expected none", where,
+                                                   cover_freed - freed_before));
+    end
+
+    // the copy's flush merged once
+    k = find_entry(RESEND_COPY, fps[RESEND_COPY][2]);
+    check(!image_outstanding[RESEND_COPY] && acked_version[RESEND_COPY] == copy_version,
+          $sformatf("%s: flush sent again not merged (version %0d, merged %0d)", where, copy_version,
+                    acked_version[RESEND_COPY]));
+    check(k >= 0 && live_word(RESEND_COPY, 8 + 12 * k + 10) == model_page[RESEND_COPY][8 + 12 * k + 10],
+          $sformatf("%s: live count of the page sent again %0d, expected %0d", where,
+                    live_word(RESEND_COPY, 8 + 12 * k + 10), model_page[RESEND_COPY][8 + 12 * k + 10]));
+    for (int f = 2; f <= MERGE_REMOVED; f++) issue(f % 2, SREQ_LOOKUP, MERGE_PAGE, f);
+    issue(0, SREQ_LOOKUP, RESEND_COPY, 2);
+    wait_quiet(100000);
+  endtask
+
+  // Positions in the merge's reads, where it steps back, or at its first write, where it finishes first.
+  task automatic resend_during_merge(input bit in_reads);
+    int resend_percent_before;
+    resend_percent_before = resend_percent;
+    resend_percent = 0;
+    while (pending_resend.size() != 0) @(negedge clk);
+
+    // five entries of the merged page, so that a merge of counts reads five count words
+    for (int f = 2; f < 7; f++) issue(f % 2, SREQ_REFERENCE, MERGE_PAGE, f);
+    issue(1, SREQ_REFERENCE, RESEND_COPY, 2);
+    wait_quiet(100000);
+    if (in_reads) begin
+      merge_round(PLAIN_MERGE, AT_HEADER_READ);
+      merge_round(PLAIN_MERGE, AT_LOOKUPS);
+      merge_round(PLAIN_MERGE, AT_COUNT_READ);
+      merge_round(REMOVAL_MERGE, AT_LOOKUPS);
+      merge_round(REMOVAL_MERGE, AT_PAGE_READ);
+      merge_round(CHAINED_MERGE, AT_HEADER_READ);
+      merge_round(CHAINED_MERGE, AT_LOOKUPS);
+    end else begin
+      merge_round(PLAIN_MERGE, AT_LIVE_WRITE);
+      merge_round(REMOVAL_MERGE, AT_LIVE_WRITE);
+      merge_round(CHAINED_MERGE, AT_LIVE_WRITE);
+    end
+    wait_durable(400000);
+    resend_percent = resend_percent_before;
+  endtask
+
   // MAIN
   int requests, drop_rate, seed, delta_wait_test, memory_error_test, memory_latency, review_test, late_percent;
   int parked_test, reinsert_test, removal_test, handon_test, wakeup_test, fill_check_test, snapshot_resend_test;
+  int merge_resend_test;
   logic [31:0] spare_rng;
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -2383,6 +2664,7 @@ module tb_shard;
     if (!$value$plusargs("wakeup=%d", wakeup_test)) wakeup_test = 0;
     if (!$value$plusargs("fillcheck=%d", fill_check_test)) fill_check_test = 0;
     if (!$value$plusargs("snapresend=%d", snapshot_resend_test)) snapshot_resend_test = 0;
+    if (!$value$plusargs("mrgresend=%d", merge_resend_test)) merge_resend_test = 0;
     for (int b = 0; b < NB; b++) begin
       corrupt_word[b] = 3;
       corrupt_mask[b] = 32'h1;
@@ -2396,11 +2678,13 @@ module tb_shard;
     group_on        = 1'b0;
     watch_on = 1'b0;
     resend_watch = 1'b0;
+    merge_watch  = 1'b0;
     if (!$value$plusargs("rbdskip=%d", rebuild_skip_test)) rebuild_skip_test = 0;
     cover_rebuild_skip = 0;
     cover_ack_copy = 0;
     cover_ack_version_write = 0;
     hold_acks = 1'b0;
+    held_bucket = -1;
     cover_delta_wait = 0;
     resend_percent = 10;
     rng = 32'h9e37_79b9 ^ 32'(seed * 7919);
@@ -2608,6 +2892,14 @@ module tb_shard;
     if (snapshot_resend_test == 2) begin
       $display("re-send after a snapshot has read its page");
       resend_during_snapshot(1'b0);
+    end
+    if (merge_resend_test == 1) begin
+      $display("re-send while a merge reads its words");
+      resend_during_merge(1'b1);
+    end
+    if (merge_resend_test == 2) begin
+      $display("re-send after a merge has begun its writes");
+      resend_during_merge(1'b0);
     end
 
     $display("random traffic, %0d requests", requests);
