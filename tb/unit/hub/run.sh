@@ -198,6 +198,11 @@ if [ "${FAULTS:-1}" = 1 ]; then
   plant overdue_never rtl/hub/nd_hub_flush.sv \
     "else if (ahead_wait[0] == AHEAD_WAIT || ahead_wait[1] == AHEAD_WAIT) copies_overdue <= 1'b1;" \
     "else copies_overdue <= 1'b0;" "the flush whose copy never came and the three new images merged once each"
+  # While copies are owed the stream takes no new image of a shard that owes none.
+  plant other_new_streamed rtl/hub/nd_hub_flush.sv \
+    "(spare_valid[s] && (copy_pending == '0 || copies_overdue ? buffer_any :" \
+    "(spare_valid[s] && (copy_pending == '0 || copies_overdue || !copy_pending[s] ? buffer_any :" \
+    "copy stream first: shard 2's new image held at its stream head"
   plant deferred_counted_as_copy rtl/hub/nd_hub_flush.sv \
     "lock_event_copy       <= !lock_first_image;" "lock_event_copy       <= !lock_new;" \
     "deferred image: only the real copies counted as sent again"
@@ -205,7 +210,7 @@ if [ "${FAULTS:-1}" = 1 ]; then
     "event_discard <= stream_end && stream_discard && !stream_defer;" "event_discard <= stream_end && stream_discard;" \
     "deferred image: nothing counted as dropped before sending"
   plant deferred_asked_early rtl/hub/nd_hub_flush.sv \
-    "resend_open[scan_judge[5:4]] == '0 && copy_pending == '0 &&" "resend_open[scan_judge[5:4]] == '0 &&" \
+    "                       (copy_pending == '0 || copies_overdue) &&" "                       " \
     "deferred image: asked for again only after every copy owed at the loss was locked"
   # Copy loading follows the lock event, so no new image starts in the cycle before the copy's buffer shows it.
   plant copy_loading_gap rtl/hub/nd_hub_flush.sv \

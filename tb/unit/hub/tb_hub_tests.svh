@@ -843,11 +843,12 @@ task automatic test_held_new_other_port();
   for (int k = 0; k < 2; k++) b0[k] = blk_count[k];
   port_blk_ready[q] = 1'b0;
   queue_flush(3, 14'h87, 30'h0003487, 32'd7, 1'b0);
-  idle(300);
+  idle(150);
   queue_flush(0, 14'h84, 30'h0003484, 32'd9, 1'b0);
-  idle(300);
+  idle(200);
+  // back and checked well inside the surviving port's 6.66 us hold, after which new images flow anyway
   link_up[p] = 1'b1;
-  idle(600);
+  idle(200);
   new_on_p = -1;
   for (int i = b0[p]; i < blk_count[p]; i++)
     if (blk_type[p][i] == MSG_FLUSH && blk_sub[p][i] == 2'd0 &&
@@ -1959,6 +1960,134 @@ task automatic test_copies_three_held();
   scene_finish("three held", 30.0);
 endtask
 
+// WHILE A COPY IS OWED THE STREAM TAKES NO NEW IMAGE OF ANOTHER SHARD
+// Port 0 is lost with one flush of shard 0 outstanding. Once the copy is asked for, shard 2 shows a new image at
+// its stream head, and shard 0 streams the copy half a stream later, well inside the port's 6.66 us hold. The
+// slice before the hub takes the first two beats of any image, so an image counts as taken by the hub once the
+// shard's third beat is taken.
+function automatic logic flush_taken(input int s, input int index);
+  return fq_head[s] > index || (fq_head[s] == index && fs_index[s] > 2);
+endfunction
+
+task automatic test_copy_stream_first();
+  // From the copy at the shard port, a cycle each: the slice takes its first beat, the acceptance is registered
+  // (with the plan), the lock, the stream start, the slice ready again and the third beat, 6 cycles in all.
+  localparam int HEAD_WAIT  = 64;    // core cycles, half of a 128-word stream
+  localparam int TAKE_LIMIT = 8;     // two cycles spare
+  logic [13:0] copy_slot    = 14'h360;
+  logic [29:0] copy_bucket  = 30'h0007100;
+  logic [31:0] copy_version = 32'd260;
+  logic [13:0] new_slot     = 14'h362;
+  logic [29:0] new_bucket   = 30'h0007122;
+  logic [31:0] new_version  = 32'd262;
+  int          start [2];
+  int          after [2];
+  int          merged_before [4];
+  int          images_before, asked, loss;
+  int          copy_index, new_index, copy_at, new_head_at, copy_head_at, copy_taken_at, new_taken_at;
+  int          frame, copy_frame, new_frame, new_port;
+  logic [15:0] copy_tag, new_tag;
+  logic        ok, held;
+
+  for (int s = 0; s < 4; s++) merged_before[s] = merges[s];
+  for (int k = 0; k < 2; k++) start[k] = blk_count[k];
+  flush_timeout_us = 16'd200;
+  port_blk_ready   = 2'b11;
+
+  // one flush of shard 0 outstanding on port 0
+  images_before = images_taken;
+  link_up = 2'b01;
+  queue_flush(0, copy_slot, copy_bucket, copy_version, 1'b0);
+  for (int t = 0; t < 2000 && images_taken < images_before + 1; t++) idle(1);
+  idle(200);
+  frame = find_image(0, start[0], copy_bucket);
+  ok = 1'b0;
+  if (frame >= 0) image_ok(0, frame, copy_bucket, copy_version, ok);
+  check(ok, "copy stream first: flush of shard 0 sent whole on port 0 before the loss");
+  link_up = 2'b11;
+  idle(100);
+
+  // port 0 lost, the copy asked of shard 0 and held back there
+  auto_resend[0] = 1'b0;
+  asked = resend_seen[0];
+  link_up[0] = 1'b0;
+  loss = cycle;
+  for (int k = 0; k < 2; k++) after[k] = blk_count[k];
+  for (int t = 0; t < 3000 && resend_seen[0] == asked; t++) idle(1);
+  check(resend_seen[0] == asked + 1 && resend_last[0] == copy_slot, "copy stream first: copy asked of shard 0");
+
+  // shard 2's new image at its stream head, then shard 0's copy
+  new_index = fq_tail[2];
+  queue_flush(2, new_slot, new_bucket, new_version, 1'b0);
+  copy_index    = -1;
+  copy_at       = -1;
+  new_head_at   = -1;
+  copy_head_at  = -1;
+  copy_taken_at = -1;
+  new_taken_at  = -1;
+  held          = 1'b0;
+  for (int t = 0; t < 3000 && (copy_taken_at < 0 || new_taken_at < 0); t++) begin
+    idle(1);
+    if (new_head_at < 0 && fq_head[2] == new_index && shard_flush_valid[2] && shard_flush_first[2]) begin
+      new_head_at = cycle;
+      copy_at     = cycle + HEAD_WAIT;
+    end
+    if (new_taken_at < 0 && flush_taken(2, new_index)) new_taken_at = cycle;
+    if (copy_index >= 0) begin
+      if (copy_head_at < 0 && fq_head[0] == copy_index && shard_flush_valid[0] && shard_flush_first[0])
+        copy_head_at = cycle;
+      if (copy_taken_at < 0 && flush_taken(0, copy_index)) copy_taken_at = cycle;
+    end else if (copy_at >= 0 && cycle >= copy_at) begin
+      held       = new_taken_at < 0;
+      copy_index = fq_tail[0];
+      queue_flush(0, copy_slot, copy_bucket, copy_version, 1'b1);
+      auto_resend[0] = 1'b1;
+    end
+  end
+  $display("copy stream first: copy asked %.2f us after the loss, shard 2 at its head %.2f us, copy at its head %.2f us",
+           since_loss(loss, resend_cycle[0][asked % RESEND_LOG]), since_loss(loss, new_head_at),
+           since_loss(loss, copy_head_at));
+  $display("copy stream first: copy taken %0d cycles after reaching its head, shard 2's image %0d cycles after the copy",
+           copy_taken_at - copy_head_at, new_taken_at - copy_taken_at);
+  check(new_head_at >= 0 && copy_index >= 0 && held,
+        $sformatf("copy stream first: shard 2's new image held at its stream head for %0d cycles while the copy is owed",
+                  HEAD_WAIT));
+  check(copy_head_at >= 0 && copy_taken_at >= 0 && copy_taken_at - copy_head_at <= TAKE_LIMIT,
+        $sformatf("copy stream first: copy taken within %0d cycles of reaching its stream head (%0d)", TAKE_LIMIT,
+                  (copy_taken_at >= 0 && copy_head_at >= 0) ? copy_taken_at - copy_head_at : -1));
+  check(copy_taken_at >= 0 && new_taken_at > copy_taken_at,
+        "copy stream first: shard 2's new image taken from its stream head only after the copy");
+
+  // the copy first on port 1, then the new image
+  for (int t = 0; t < 3000 && (find_image(1, after[1], copy_bucket) < 0 ||
+                               count_image(0, after[0], new_bucket) + count_image(1, after[1], new_bucket) == 0); t++)
+    idle(1);
+  idle(600);
+  copy_frame = find_image(1, after[1], copy_bucket);
+  ok = 1'b0;
+  if (copy_frame >= 0) image_ok(1, copy_frame, copy_bucket, copy_version, ok);
+  check(ok && copy_frame == find_flush_frame(1, after[1], 2'd0, 16'd0, 1'b0) &&
+        count_image(1, after[1], copy_bucket) == 1,
+        "copy stream first: the copy is the first image on port 1, sent once and whole");
+  new_port  = (find_image(0, after[0], new_bucket) >= 0) ? 0 : 1;
+  new_frame = find_image(new_port, after[new_port], new_bucket);
+  ok = 1'b0;
+  if (new_frame >= 0) image_ok(new_port, new_frame, new_bucket, new_version, ok);
+  check(ok && count_image(0, start[0], new_bucket) + count_image(1, start[1], new_bucket) == 1,
+        "copy stream first: shard 2's new image sent once and whole");
+
+  // both acknowledged and merged once
+  link_up[0] = 1'b1;
+  copy_tag = (copy_frame >= 0) ? blk_tag[1][copy_frame] : 16'h0000;
+  new_tag  = (new_frame >= 0) ? blk_tag[new_port][new_frame] : 16'h0000;
+  send_flush_ack(1, copy_tag, copy_bucket, session, copy_version);
+  send_flush_ack(new_port, new_tag, new_bucket, session, new_version);
+  idle(600);
+  check(merges[0] == merged_before[0] + 1 && merges[2] == merged_before[2] + 1,
+        "copy stream first: the flush and the new image merged once each");
+  check_nothing_in_flight("copy stream first");
+endtask
+
 // LANDED NEVER WAITS, DONE AFTER THE DURABLE EPOCH
 task automatic test_dereference();
   int index;
@@ -2619,6 +2748,11 @@ task automatic run_tests();
     test_copies_three_held();
     return;
   end
+  if (only == "copy_stream_first") begin
+    test_session();
+    test_copy_stream_first();
+    return;
+  end
   if (only == "ack_cancels_held_copy") begin
     test_session();
     test_ack_cancels_held_copy();
@@ -2648,6 +2782,7 @@ task automatic run_tests();
   test_copies_one_buffer();
   test_copies_held_images();
   test_copies_three_held();
+  test_copy_stream_first();
   test_dereference();
   test_landed_order();
   test_parked_full();
