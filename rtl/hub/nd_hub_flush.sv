@@ -741,6 +741,7 @@ module nd_hub_flush
   logic [1:0] ahead_copy;
   logic [1:0] ahead_copy_q;
   logic [9:0] ahead_wait   [2];
+  logic [1:0] ahead_done;         // ahead_wait is at AHEAD_WAIT, kept as a flop off the start pick's path
   logic [1:0] ahead_hold;
   logic [1:0] new_held;           // the port starts no new image, and the other port may take them
 
@@ -756,7 +757,7 @@ module nd_hub_flush
       ahead_copy[p] = 1'b0;
       for (int s = 0; s < 4; s++)
         if (owed[s][p]) ahead_copy[p] = 1'b1;
-      ahead_hold[p] = ahead_copy_q[p] && ahead_wait[p] != AHEAD_WAIT && !copies_overdue;
+      ahead_hold[p] = ahead_copy_q[p] && !ahead_done[p] && !copies_overdue;
       new_held[p]   = copy_loading[p] || copy_head_q[p] || ahead_hold[p];
     end
   end
@@ -764,10 +765,15 @@ module nd_hub_flush
   always_ff @(posedge clk) begin
     ahead_copy_q <= ahead_copy;
     if (rst || copy_pending == '0) copies_overdue <= 1'b0;
-    else if (ahead_wait[0] == AHEAD_WAIT || ahead_wait[1] == AHEAD_WAIT) copies_overdue <= 1'b1;
+    else if (ahead_done != 2'b00) copies_overdue <= 1'b1;
     for (int p = 0; p < 2; p++) begin
-      if (rst || !ahead_copy_q[p] || image_start[p]) ahead_wait[p] <= '0;
-      else if (ahead_hold[p] && !image_active[p]) ahead_wait[p] <= ahead_wait[p] + 10'd1;
+      if (rst || !ahead_copy_q[p] || image_start[p]) begin
+        ahead_wait[p] <= '0;
+        ahead_done[p] <= 1'b0;
+      end else if (ahead_hold[p] && !image_active[p]) begin
+        ahead_wait[p] <= ahead_wait[p] + 10'd1;
+        ahead_done[p] <= ahead_wait[p] == AHEAD_WAIT - 10'd1;
+      end
     end
   end
 

@@ -176,7 +176,7 @@ if [ "${FAULTS:-1}" = 1 ]; then
     "      new_held[p]   = copy_loading[p] || copy_head_q[p];" \
     "a copy behind a new image of its shard goes ahead of the other new images"
   plant ahead_wait_unbounded rtl/hub/nd_hub_flush.sv \
-    "      ahead_hold[p] = ahead_copy_q[p] && ahead_wait[p] != AHEAD_WAIT && !copies_overdue;" \
+    "      ahead_hold[p] = ahead_copy_q[p] && !ahead_done[p] && !copies_overdue;" \
     "      ahead_hold[p] = ahead_copy_q[p];" "the wait for that copy is bounded"
   plant held_stays_on_port rtl/hub/nd_hub_flush.sv \
     "(bport[b] == p[0] || !link_up[bport[b]] || new_held[bport[b]]) &&" \
@@ -196,7 +196,7 @@ if [ "${FAULTS:-1}" = 1 ]; then
     "if (!(bstate[b] == B_SENDING && !link_up[bport[b]]) &&" "if (" \
     "one buffer: copy 5 complete on port 1 within"
   plant overdue_never rtl/hub/nd_hub_flush.sv \
-    "else if (ahead_wait[0] == AHEAD_WAIT || ahead_wait[1] == AHEAD_WAIT) copies_overdue <= 1'b1;" \
+    "else if (ahead_done != 2'b00) copies_overdue <= 1'b1;" \
     "else copies_overdue <= 1'b0;" "the flush whose copy never came and the three new images merged once each"
   # While copies are owed the stream takes no new image of a shard that owes none.
   plant other_new_streamed rtl/hub/nd_hub_flush.sv \
