@@ -353,3 +353,23 @@ The cases below broke the rules as written.
        ``test_ack_cancels_held_copy`` does the same with the copy already in a page buffer and held back by the
        other port. It fails, since the copy still goes out, and runs as a known miss of ``tb/unit/hub/run.sh``
        (README known issue 16).
+   * - Port 0 goes down with five flushes outstanding, cut in the middle of an image, which keeps one buffer for
+       its return, while new images wait in two others for port 1. Every copy goes through the one buffer left and
+       is locked only after the one before has gone out, so the copies come 3.3 to 3.9 us apart and the fourth and
+       fifth are late. Separately, a first copy waits for a snapshot its shard has just begun (4.6 to 4.9 us at 0.4
+       operations per microsecond and host) and then for its slot read (2.3 us), and may wait for the hub's stream
+       to take another shard's new image, so it is complete after 10.66 to 11.26 us.
+     - medium
+     - Waiting new images leave their buffers, one at a time, while copies have fewer than two, and a new image
+       ahead of a copy takes a buffer only when two stay for copies. The stream takes no new image of a shard that
+       owes no copy while copies are owed. A snapshot still reading its page and a merge still reading its words
+       step back for a found re-send. Once a port has held for 6.66 us of idle time the copies are overdue and new
+       images flow again, so a copy that never comes stalls nothing. The step table gives figures measured at the
+       reference load. A merge that removes an entry, past its reads, still delays a copy by up to about 4 us
+       (known limit).
+     - Hub unit tests ``copies_one_buffer``, ``copies_held_images``, ``copies_three_held`` and
+       ``copy_stream_first`` with the planted faults ``evict_never``, ``room_counts_kept``, ``overdue_never`` and
+       ``other_new_streamed``; shard runs ``resend_during_snapshot``, ``resend_during_merge``,
+       ``resend_after_page_read`` and ``resend_after_merge_writes`` with the planted faults ``step_back_never`` and
+       ``step_back_records_freed``; top-level test ``copies_after_loss_any`` (losses at any point of the port's
+       traffic, in CI) and the seed sweeps of ``runs/copies-after-loss-3.md``.

@@ -238,8 +238,8 @@ cycle, when a counter can wait up to 960 core cycles (10.24 us) for its next upd
    * - 13
      - NOTICE sent, one for each port it is sent on
    * - 14
-     - flush image dropped before sending (an image taken off the stream to let a copy pass is sent later and
-       not counted here)
+     - flush image dropped before sending (an image taken off the stream or out of its page buffer to let
+       copies pass is sent later and not counted here)
    * - 15
      - FREED sent, one for each port it is sent on
 

@@ -378,6 +378,14 @@ change writes 6 live words where it wrote 128, and the page is held from the cla
 before, but lookups may read it from the start of the chain. A removal deferred because every FREED record was in use now waits for a merge that changes the
 entry's count, since the partial merge does not look at counts it does not change.
 
+A found re-send of a flush for a lost port does not wait for a snapshot still in its page read or a merge still
+before its writes (steps 1 to 4, or the whole-page merge's page read). Either has changed nothing but the merge's
+FREED records, marked for sending at its claim. It issues no more reads, waits until ``bg_in_flight`` is 0,
+releases its claim and page image and ends through ``B_EVENT``, which wakes the requests parked on the page. A
+snapshot first puts its page back on the dirty list (``B_REPUSH``), and a merge puts its marked records back to
+waiting. The re-send then takes the next turn, and the operation is chosen again later. An uncorrectable word
+already read keeps the operation going, so its refill starts as before.
+
 Registered decisions
 --------------------
 

@@ -648,52 +648,72 @@ of new flushes at the hub's stream from the shards, in its page buffers and at t
 re-sends open per shard, so a shard takes no snapshot between two copies, and takes a new image that a copy
 waits behind next at its stream.
 
-While a shard owes a copy, a new image ahead of it at the shard's stream goes into a page buffer only when two
-buffers are free, or one and every other buffer holds a copy. Otherwise the hub takes the image off the stream
-unsent and asks the shard for it again once no copy is owed, and it is then sent as a new flush (counted as
-sent, neither as sent again nor as dropped). The copy behind it therefore never waits for a buffer that new
-images keep.
+While a copy is owed, the hub's stream takes no new image from a shard that owes none, so a copy that reaches its
+shard's stream head never waits for another shard's image. A new image ahead of a copy at its own shard's stream
+goes into a page buffer only when a buffer is free and two others are free, sent out, being sent on a live port or
+holding copies. Otherwise the hub takes the image off the stream unsent. New images already waiting in buffers give
+way as well: while copies are owed and fewer than two buffers are neither kept for a lost port nor hold a waiting
+new image, the hub takes such an image out of its buffer, one at a time. An image taken off the stream or out of
+its buffer is asked for again once no copy is owed and then sent as a new flush (counted as sent, neither as sent
+again nor as dropped). The copies therefore keep two buffers, and each one loads while the one before it is sent.
 
 While a copy is owed to a port, that port starts no new image. A copy that is loading or stands at a stream head
-with a buffer free or sent out holds the port until it is sent. Otherwise the hold lasts while a buffer is free,
-sent out, being sent on a live port or holding a copy, or while the copy's shard shows a new image at its stream
-head. When every buffer is kept for a lost port or holds a new image waiting to be sent, the copy can only
-follow such an image out, so the port goes on. The hold also ends after 6.66 us of idle port time (624 core
-cycles), so a long operation in the shard never stalls the port. A copy that has not reached the hub by then
-misses the first copy's 10 us in any case, after its first chunk (0.34 us) and four frames (3.0 us). A new image
-held back on one port may leave on the other port while that one is up and holds nothing back. Counted in
-the order they reach the surviving host, the k-th copy is complete there within
+with a buffer free or sent out holds the port until it is sent. The hold ends after 6.66 us of idle port time (624
+core cycles), because the shard can meet a long operation first, and a copy that has not reached the hub by then
+misses the first copy's 10 us after its first chunk (0.34 us) and four frames (3.0 us) in any case. The copies are
+then overdue. Until none is owed, new images leave as if no copy were owed: the ports start them, the stream takes
+them from every shard, no waiting image leaves its buffer and images taken off are asked for again, so a copy that
+never comes stalls nothing. A new image held back on one port may leave on the other port while that one is up
+and holds nothing back. Counted in the order they reach the surviving host, the k-th copy is complete there within
 
     10 us + 3 us x (k - 1)
 
 of the port going down. A copy cancelled by its acknowledgement keeps its place in this count. The first copy
-takes the following steps, of which the port's and the shard's run side by side:
+takes the steps below. The figures are the median and the maximum over the first copies of 480 losses at the
+reference load (0.5 operations per microsecond and host, eight losses in each of seeds 1 to 60 of the test
+``copies_after_loss_any``, losses at any point of the port's traffic):
 
-.. list-table:: First flush copy after a port loss
+.. list-table:: First flush copy after a port loss, reference load
    :header-rows: 1
-   :widths: 70 30
+   :widths: 64 18 18
 
    * - Step
-     - Time
-   * - scan of the 64-entry in-flight table, one entry per cycle and four stages
-     - 0.73 us
-   * - re-send request to the shard through two register slices, and its choice
-     - 0.1 us
-   * - background operation the shard has begun, a snapshot (see below)
-     - 2.8 us
+     - Median
+     - Maximum
+   * - scan of the 64-entry in-flight table, one entry per cycle, and the re-send request to the shard through
+       two register slices
+     - 0.27 us
+     - 1.29 us
+   * - rest of a background operation the shard has begun, a snapshot past its page read at most (see below),
+       and the re-send's choice
+     - 0.15 us
+     - 2.36 us
    * - snapshot-slot read, 8 bursts of 16 words, at most two unconfirmed behind requests
-     - 1.9 us
-   * - first chunk streamed into a page buffer, 32 words at 93.75 MHz, the rest follows behind the port
-     - 0.34 us
-   * - four frames of 74 line words at 150 MHz (1.97 us), with a reply frame between frames
-     - 3.0 us
+     - 1.87 us
+     - 2.44 us
+   * - wait for the hub's stream, which takes a new image of the copy's shard off the stream ahead of it or
+       another shard's copy
+     - 0.11 us
+     - 2.27 us
+   * - first chunk into a page buffer, 32 words at 93.75 MHz, or the end of a FLUSH the port had begun
+     - 0.42 us
+     - 1.26 us
+   * - four frames of 74 line words at 150 MHz (1.97 us), with reply frames between them
+     - 2.52 us
+     - 3.47 us
+   * - last frame to the host
+     - 0.50 us
+     - 0.51 us
    * - total
-     - 8.9 us
+     - 6.18 us
+     - 9.63 us
 
-Meanwhile the port may finish a FLUSH it started before the copy was ready (3.0 us), which the shard's 5.9 us
-cover. Each further copy is paced by the port at 3.0 us. The hub takes a shard's stream in 1.37 us, and a shard
-reads its next snapshot slot while the previous copy streams, so copies of one shard follow each other within
-about 2.8 us.
+The maxima fall on different losses and do not add up. The longest first copy came behind a snapshot that had
+begun its slot write and whose new image the hub's stream then took off ahead of the copy. Each further copy is
+paced by the port at 3.0 us (2.34 to 4.49 us apart, median 2.99 us, in the same runs). The hub takes a shard's
+stream in 1.37 us, and a shard reads its next snapshot slot while the previous copy streams, so copies of one shard
+follow each other within about 2.8 us. In those runs the k-th copy was complete within 9.63, 12.42, 15.24, 18.07
+and 20.85 us for k = 1 to 5.
 
 At the reference load a port carries at most 100,000 flushes per second (budgets), and a flush is acknowledged
 about 4 us after its first frame (3 us of frames, the SoC's write, *assumed* under 1 us, and the acknowledgement).
@@ -704,12 +724,17 @@ acknowledgements lets the number grow, for example to four in the port-loss test
 after 19 us.
 
 Once the shard has found the re-send's entry in its in-flight table and a page image is free, the re-send takes
-the background's next turn. It waits only for the operation that was running when it came, and a snapshot or
-merge that is still waiting to claim its page steps back for it and is chosen again afterwards, because it has
-changed nothing yet. Fill data, fill checks, refill steps, FREED reads and merges therefore hold a copy back by
-one operation at most. That operation can still be longer than a snapshot. A fill's check took 3.2 us in the
-port-loss tests, and a merge that removes an entry reads the whole page and then snapshots it again under the same
-claim (9.1 us when it still wrote the whole page back). These are known limits of the shard.
+the background's next turn. It waits only for the operation that was running when it came. A snapshot or merge
+that is still waiting to claim its page steps back for it and is chosen again afterwards, because it has changed
+nothing yet. So does a snapshot still reading its live page, and a merge still reading its words (up to its last
+count read, or the whole-page read of a merge that removes an entry). Each stops issuing reads, waits for those
+in flight, releases its page and page image and wakes the requests parked on the page. The snapshot puts its page
+back on the dirty list, and the merge puts the FREED records it marked at its claim back to waiting, so a FREED
+never leaves before its merge. This step back needs no free page image, since it frees one. Fill data, fill checks, refill steps, FREED reads, snapshots past their page read and
+merges past their reads therefore hold a copy back by one operation at most. That operation can still be longer
+than a snapshot's rest. A fill's check took 3.2 us in the port-loss tests, and a merge that removes an entry
+writes the page and then snapshots it again under the same claim, which kept a copy waiting up to 4.1 us after
+the request at the reference load. These are known limits of the shard.
 
 The surviving port's reply stream (every message in the host's pool 2) is bounded as follows. A lookup of a
 cached page is answered within 4 us, and PARKED needs no shard access, so it is never later than that. We call

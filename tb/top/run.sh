@@ -288,7 +288,7 @@ done
 # Directed shard cases join the CI set
 ports_ci="$ports_ci refill_cancel_kept:0:3000 refill_cancel_lost:0:3000 removal_records:0:3000 fill_check_logged:0:3000"
 ports_ci="$ports_ci fill_check_word0:0:3000"
-ports_ci="$ports_ci copies_after_loss_mixed:0:4000 copies_after_loss_any:0:4000"
+ports_ci="$ports_ci copies_after_loss:300:3000 copies_after_loss_mixed:0:4000 copies_after_loss_any:0:4000"
 
 # The CI set is the short mixed test, the directed tests of the review findings on the main path and the short
 # port, reset, table and ordering tests that pass.
@@ -296,7 +296,7 @@ case "$tests" in
   ci)   set -- "ci:${OPS:-300}:3000" "same_page_merge:${OPS:-300}:6000" "same_page_snapshot:${OPS:-300}:6000" \
               "epoch_inflight_cut:0:3000" "full_bucket:0:3000" "hot_conflict:${OPS:-200}:6000" "power_cut:0:3000" \
               $ports_ci $faults_port ;;
-  misses) set -- $ports_missed "copies_after_loss:${OPS:-300}:3000" "load_short:${OPS:-2000}:12000" ;;
+  misses) set -- $ports_missed "load_short:${OPS:-2000}:12000" ;;
   ports) set -- $ports_short ;;
   ports_long) set -- $ports_long ;;
   long) set -- "ci:${OPS:-8000}:60000" "power_cut:0:3000" "hot_conflict:${OPS:-2000}:20000" $ports_long ;;

@@ -245,7 +245,7 @@ fi
 # Every build takes about 0.8 GB, and 48 at once beside other runs filled the 48 GB of memory. Each argument set
 # also runs without a fault, and a fault counts only where its set passed.
 baselines=("" "+ackcopy=1" "+handon=1" "+handon=2" "+parked=1" "+rbdskip=1" "+reinsert=1" "+removal=1" "+removal=2"
-           "+seed=10 +parked=1" "+wakeup=1" "+snapresend=1" "+mrgresend=1")
+           "+seed=8 +parked=1" "+wakeup=1" "+snapresend=1" "+mrgresend=1")
 for args in "${baselines[@]}"; do
   run_baseline $args &
 done
@@ -324,10 +324,10 @@ run_mutant resend_index_off rtl/shard/nd_shard.sv \
 run_mutant resend_behind_fills rtl/shard/nd_shard.sv \
   "      else if (resend_turn && resend_yield)                            bg_choice <= C_RESEND;" ""
 # A snapshot that keeps waiting to claim its page ahead of a found re-send, caught by the RTL's count of the
-# cycles the re-send spends behind it. The parked phase keeps pages busy long enough, and of seeds 1 to 15 only
-# 9, 10, 13 and 15 meet a re-send there, so it runs at seed 10.
+# cycles the re-send spends behind it. The parked phase keeps pages busy long enough. Since snapshots and merges
+# still reading step back as well, of seeds 1 to 17 only 2, 8 and 15 meet a re-send there, so it runs at seed 8.
 run_mutant resend_waits_for_claim rtl/shard/nd_shard.sv \
-  "          end else if (resend_yield) begin" "          end else if (1'b0) begin" +seed=10 +parked=1
+  "          end else if (resend_yield) begin" "          end else if (1'b0) begin" +seed=8 +parked=1
 run_mutant sweep_compare_inverted rtl/shard/nd_shard.sv \
   "sweep_equal[k] <= sweep_print[12 * k +: 12] == op_fp[12 * k +: 12];" \
   "sweep_equal[k] <= sweep_print[12 * k +: 12] == ~op_fp[12 * k +: 12];" +reinsert=1
