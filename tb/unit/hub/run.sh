@@ -215,7 +215,7 @@ if [ "${FAULTS:-1}" = 1 ]; then
   # Copy loading follows the lock event, so no new image starts in the cycle before the copy's buffer shows it.
   plant copy_loading_gap rtl/hub/nd_hub_flush.sv \
     "copy_loading[p] <= lock_event && lock_event_copy && (stream_port == p[0] || !link_up[stream_port]);" \
-    "copy_loading[p] <= 1'b0;" "held buffers: no new image starts on port 1 among the copies"
+    "copy_loading[p] <= 1'b0;" "a copy behind a new image of its shard goes ahead of the other new images"
   wait
   for name in "${faults[@]}"; do
     verdict=$(cat "$out/fault_$name/result" 2>/dev/null || echo "fail fault $name (no verdict)")

@@ -721,8 +721,9 @@ task automatic test_copy_behind_new();
   idle(300);
   queue_flush(0, 14'h64, 30'h0003464, 32'd9, 1'b0);
   idle(300);
+  // the copy reaches the hub after the started image has left, while the port is idle and holding
   port_blk_ready[q] = 1'b1;
-  idle(200);
+  idle(450);
   queue_flush(0, 14'h60, bucket, 32'd41, 1'b1);
   idle(2500);
   started_at = -1;
