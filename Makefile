@@ -4,7 +4,7 @@ PRIMS   := flow/ecp5_blackboxes.sv
 RTL     := $(shell grep -v '^\s*\#' rtl/files.f | grep -v '^\s*$$')
 LPF     := constraints/nd_top.lpf
 DEVICE  := --85k --package CABGA756 --speed 8
-SEED    ?= 2
+SEED    ?= 1
 SEEDS   ?= 1 2 3 4
 
 .PHONY: check lint model model-planted ooc synth elab synchronizers ports pins constraints pack pnr seeds coverage smoke full clean
