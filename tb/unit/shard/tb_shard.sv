@@ -2196,10 +2196,34 @@ module tb_shard;
     end
   end
 
-  // nanoseconds from the re-send request
-  function automatic longint since_request(input longint at);
-    return at < 0 ? -1 : (at - resend_taken) * CLOCK_NS;
+  // nanoseconds from the re-send request taken at cycle from
+  function automatic longint ns_after(input longint at, input longint from);
+    return at < 0 ? -1 : (at - from) * CLOCK_NS;
   endfunction
+
+  function automatic longint since_request(input longint at);
+    return ns_after(at, resend_taken);
+  endfunction
+
+  // the re-send of the copy's flush
+  task automatic ask_copy_resend();
+    resend_valid <= 1'b1;
+    resend_slot  <= 14'(slot_of[RESEND_COPY]);
+    `HANDSHAKE(resend_ready)
+    resend_valid <= 1'b0;
+  endtask
+
+  // The flush sent again is merged once, and the live page holds its count.
+  task automatic check_copy_merged(input string where, input logic [31:0] copy_version);
+    int k;
+    k = find_entry(RESEND_COPY, fps[RESEND_COPY][2]);
+    check(!image_outstanding[RESEND_COPY] && acked_version[RESEND_COPY] == copy_version,
+          $sformatf("%s: flush sent again not merged (version %0d, merged %0d)", where, copy_version,
+                    acked_version[RESEND_COPY]));
+    check(k >= 0 && live_word(RESEND_COPY, 8 + 12 * k + 10) == model_page[RESEND_COPY][8 + 12 * k + 10],
+          $sformatf("%s: live count of the page sent again %0d, expected %0d", where,
+                    live_word(RESEND_COPY, 8 + 12 * k + 10), model_page[RESEND_COPY][8 + 12 * k + 10]));
+  endtask
 
   // One round: two flushes in flight with their acknowledgements held, a change of a third page whose snapshot
   // starts at once, and the re-send of the first flush at the given position of that snapshot.
@@ -2252,10 +2276,7 @@ module tb_shard;
     end
     check(n < 100000, $sformatf("%s: the snapshot never got there", where));
     if (position == AFTER_READ) repeat (8) @(negedge clk);
-    resend_valid <= 1'b1;
-    resend_slot  <= 14'(slot_of[RESEND_COPY]);
-    `HANDSHAKE(resend_ready)
-    resend_valid <= 1'b0;
+    ask_copy_resend();
 
     n = 0;
     while ((copies_seen == 0 || (position != AT_IDLE && snap_images_seen == 0)) && n < 20000) begin
@@ -2318,9 +2339,7 @@ module tb_shard;
     hold_acks = 1'b0;
     wait_durable(400000);
     repeat (3000) @(negedge clk);
-    check(!image_outstanding[RESEND_COPY] && acked_version[RESEND_COPY] == copy_version,
-          $sformatf("%s: flush sent again not merged (version %0d, merged %0d)", where, copy_version,
-                    acked_version[RESEND_COPY]));
+    check_copy_merged(where, copy_version);
     if (position != AT_IDLE) begin
       check(!image_outstanding[RESEND_SNAP] && acked_version[RESEND_SNAP] == snap_version + 1,
             $sformatf("%s: snapshot flush not merged (version %0d, merged %0d)", where, snap_version + 1,
@@ -2331,10 +2350,6 @@ module tb_shard;
                       live_word(RESEND_SNAP, 1), live_word(RESEND_SNAP, 8 + 12 * k + 10), snap_version + 1,
                       model_page[RESEND_SNAP][8 + 12 * k + 10]));
     end
-    k = find_entry(RESEND_COPY, fps[RESEND_COPY][2]);
-    check(k >= 0 && live_word(RESEND_COPY, 8 + 12 * k + 10) == model_page[RESEND_COPY][8 + 12 * k + 10],
-          $sformatf("%s: live count of the page sent again %0d, expected %0d", where,
-                    live_word(RESEND_COPY, 8 + 12 * k + 10), model_page[RESEND_COPY][8 + 12 * k + 10]));
     issue(0, SREQ_LOOKUP, RESEND_COPY, 2);
     if (position != AT_IDLE) issue(1, SREQ_LOOKUP, RESEND_SNAP, f);
     wait_quiet(100000);
@@ -2435,9 +2450,8 @@ module tb_shard;
     end
   end
 
-  // nanoseconds after the re-send request
   function automatic longint after_request(input longint at);
-    return at < 0 ? -1 : (at - merge_request_at) * CLOCK_NS;
+    return ns_after(at, merge_request_at);
   endfunction
 
   // One round: the flush of the copy's page in flight with its acknowledgement held, changes of the merged page
@@ -2529,10 +2543,7 @@ module tb_shard;
       endcase
     end
     check(reached, $sformatf("%s: the merge never got there", where));
-    resend_valid <= 1'b1;
-    resend_slot  <= 14'(slot_of[RESEND_COPY]);
-    `HANDSHAKE(resend_ready)
-    resend_valid <= 1'b0;
+    ask_copy_resend();
 
     n = 0;
     while (merge_copies == 0 && n < 20000) begin
@@ -2601,14 +2612,7 @@ module tb_shard;
                                                    cover_freed - freed_before));
     end
 
-    // the copy's flush merged once
-    k = find_entry(RESEND_COPY, fps[RESEND_COPY][2]);
-    check(!image_outstanding[RESEND_COPY] && acked_version[RESEND_COPY] == copy_version,
-          $sformatf("%s: flush sent again not merged (version %0d, merged %0d)", where, copy_version,
-                    acked_version[RESEND_COPY]));
-    check(k >= 0 && live_word(RESEND_COPY, 8 + 12 * k + 10) == model_page[RESEND_COPY][8 + 12 * k + 10],
-          $sformatf("%s: live count of the page sent again %0d, expected %0d", where,
-                    live_word(RESEND_COPY, 8 + 12 * k + 10), model_page[RESEND_COPY][8 + 12 * k + 10]));
+    check_copy_merged(where, copy_version);
     for (int f = 2; f <= MERGE_REMOVED; f++) issue(f % 2, SREQ_LOOKUP, MERGE_PAGE, f);
     issue(0, SREQ_LOOKUP, RESEND_COPY, 2);
     wait_quiet(100000);
