@@ -74,7 +74,7 @@ stand as written; where a figure misses one, it is in the known issues.
 
 | item | target | figure | state | commit, run |
 |---|---|---|---|---|
-| CI (`make check`) | every check passes, about 20 minutes | 16 of 16 checks pass on a clean clone of f4dc3cc with an empty HOME in 44 min 45 s, on a machine loaded for its first half by the sign-off runs of this release and then by the CI's own 29 hub and 57 shard planted faults building side by side; the longest steps were the hub unit run (2,671 s) and the shard unit run (1,970 s). A clean clone of 7ab7f80 on an otherwise idle machine had passed 14 of 16 steps after 32 minutes (the shard unit run 1,657 s), with 16 of the hub's 29 planted faults judged, the rest still building and the synchronizer check, which runs last, not yet started, where cf084cb passed 16 of 16 in 19 min 56 s with 26 hub faults | checks met; the time is over 20 minutes (known issue 15) | f4dc3cc and 7ab7f80, `.ci/run`; cf084cb |
+| CI (`make check`) | every check passes, about 20 minutes | 16 of 16 checks pass on a clean clone of f4dc3cc with an empty HOME in 44 min 45 s, on a machine loaded for its first half by the sign-off runs of this release and then by the CI's own 29 hub and 57 shard planted faults building side by side; the longest steps were the hub unit run (2,671 s) and the shard unit run (1,970 s). A clean clone of 7ab7f80 on an otherwise idle machine passed 16 of 16 in 39 min 18 s, the hub unit run taking 2,335 s and the shard unit run 1,657 s, where cf084cb passed 16 of 16 in 19 min 56 s with 26 hub faults | checks met; the time is over 20 minutes (known issue 15) | f4dc3cc and 7ab7f80, `.ci/run`; cf084cb |
 | planted faults | each caught by its check | 4 of 4 in CI (three in the RTL, one in the constraints; the link frame FIFO fault is judged by the link unit run's `basic` and `crc`, because the whole run waits out its time limits on the faulty copy); the unit runs plant their own as well: shard 57, each argument set first run without a fault and required to pass, the two new ones on the step back of snapshots and merges still reading (never taken, and the merge's records freed instead of returned to waiting), and the claim-wait fault moved to seed 8; shard review cases 8 (9e5d7b5, `review.sh planted`); hub 29, the new ones on the copies' buffers (no eviction, a kept buffer counted as room), the overdue copies and the stream rule, two following their rewritten lines and the hold without a coming buffer gone with its logic; link 18; register slice 2; the hub stress test's counter check failing on `resend_count_every_image`; the record checker's rules each removed once in a copy (`runs/checker-speed.md`); the synchronizer check's nine-case self-test; the transmit stop check's thirteen damaged reports | met | RTL of 9520132, `tb/unit/hub/run.sh` and `tb/unit/shard/run.sh` (see the unit row); 15caa52, `.ci/run`; 9e5d7b5 |
 | top-level CI set against the reference model | every test passes | 35 of 35 pass on the RTL of 3b47fd3 with `copies_after_loss` and `copies_after_loss_any` added (`ci`, the six review-finding tests, `landed_full`, `sdram_reset_merge`, `refill_ack_held`, `port_loss_clock1`, the short reset, register, table, ordering and ERROR tests, and the directed fault tests `refill_cancel_kept`, `refill_cancel_lost`, `removal_records`, `fill_check_logged`, `fill_check_word0`, `copies_after_loss`, `copies_after_loss_mixed`, `copies_after_loss_any`, `malformed_credit` and `resend_count`), every record passing the model check. The release's hub differs from 3b47fd3 only by a flop that is cycle for cycle the compare it replaces; `ci` and `copies_after_loss_any` seed 7 give identical records on both | met | 3b47fd3 and 97598ee, `tb/top/run.sh ci`; 9520132 for the identical records; `runs/copies-after-loss-3.md` |
 | top-level short tests kept out of CI | pass | at seed 1 on the RTL of 3b47fd3, 3 of 5 pass (`port_loss_framing1`, `port_loss_clock0`, `port_loss_framing0`); on the RTL of 9520132 at seeds 2 and 3 five of those six runs fail the surviving host's lookup check (up to 8.968 us, three with a silence) with every copy in bound (known issue 6); `old_session_image` fails only the record check (known issue 16); `load_short` has 11 of 2,851 cached lookups over 4 us (maximum 8.605 us, 3 in its steady state) | open | 3b47fd3, `SEED=1 JOBS=4 tb/top/run.sh misses`; 9520132, seeds 2 and 3; `runs/signoff-9520132.md` |
@@ -328,7 +328,7 @@ Missed targets, failing or unbuilt checks, and weaknesses found by tests, models
     arithmetic comes from the database, since nextpnr's pad-to-flop path leaves it out.
 14. **Specification question found by tests.** The specification's "Known limits" still describes the epoch check
     as an order check, where the checker now bounds the field's step by stamps.
-15. **CI time and CI on a loaded machine.** The planted faults of this release (hub 29, shard 57 with 13 baselines) took a clean-clone CI past 20 minutes even on an otherwise idle machine, since the CI's own fault builds load it: 7ab7f80 had 14 of 16 steps passed after 32 minutes, its hub faults still building. Building the hub's faults with more than one job each, or fewer of them at once beside the shard's, was not tried. A clean-clone `.ci/run` of 36a2edd passed 14 of 14 in 16 min 22 s beside four
+15. **CI time and CI on a loaded machine.** The planted faults of this release (hub 29, shard 57 with 13 baselines) took a clean-clone CI past 20 minutes even on an otherwise idle machine, since the CI's own fault builds load it: 7ab7f80 passed 16 of 16 in 39 min 18 s, the hub run with its planted faults taking 2,335 s of it. Building the hub's faults with more than one job each, or fewer of them at once beside the shard's, was not tried. A clean-clone `.ci/run` of 36a2edd passed 14 of 14 in 16 min 22 s beside four
     place-and-route runs, the full-length simulation and unit runs (the shard unit run with its 55 planted faults the
     longest step, 982 s), and one of 8f01974 in 12 min 30 s. The earlier machine took 25 minutes for 119803e, and at
     load averages of 35 to 95 it ran two planted-fault copies and the hub's Icarus run past their time limits (1,500 s
